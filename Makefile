@@ -1,0 +1,188 @@
+# sargasso-vio build, check and implementation targets
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+
+BUILD := build
+SEED ?= 1
+FREQUENCY ?= 67
+
+# Sources
+PACKAGE        := rtl/core/vio_pkg.sv
+CORE_SOURCES   := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/core/*.sv)))
+ASIC_SOURCES   := $(sort $(wildcard rtl/asic/*.sv))
+FPGA_SOURCES   := $(sort $(wildcard rtl/fpga/*.sv))
+ECP5_MODELS    := $(sort $(wildcard flow/ecp5/*.sv))
+ECP5_BLACKBOX  := $(foreach model,$(ECP5_MODELS),--blackboxed-module $(basename $(notdir $(model))))
+
+# Yosys reads the FPGA hierarchy by module name (one module per file, named
+# after it), so a core file that no top uses yet cannot stop synthesis.
+FPGA_SEARCH    := -y rtl/fpga -y rtl/core -y flow/ecp5 -Y .sv $(ECP5_BLACKBOX)
+
+VERILATOR      := verilator
+YOSYS          := yosys
+NEXTPNR        := nextpnr-ecp5
+DEVICE         := --85k --package CABGA554 --speed 7
+
+# Checks that CI runs, in order. Every area appends its own targets here.
+CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check pack-check \
+             constraint-mutants
+
+.PHONY: all ci tools lint lint-fpga lint-asic cell-inference cell-test cell-mutants \
+        pins pin-check synth pnr pnr-seeds pack-check constraint-mutants ooc clean
+
+all: lint synth
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$check"; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+tools:
+	@for tool in $(VERILATOR) $(YOSYS) $(NEXTPNR) ecppack g++ python3; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@$(YOSYS) -p "help read_slang" > /dev/null || { echo "yosys has no read_slang"; exit 1; }
+
+# Lint
+#
+# Verilator finds the FPGA hierarchy under vio_top by module name, except the
+# package, which must be read before its first import. The core and ASIC pass
+# has no single top, so every unused module is elaborated as one.
+lint: lint-fpga lint-asic
+
+lint-fpga:
+	@mkdir -p $(BUILD)/lint
+	$(VERILATOR) --lint-only -Wall --top-module vio_top flow/lint.vlt \
+	  -y rtl/fpga -y rtl/core -y flow/ecp5 $(PACKAGE) rtl/fpga/vio_top.sv
+	$(YOSYS) -q -l $(BUILD)/lint/fpga.log -p "read_slang -Werror $(FPGA_SEARCH) \
+	  --top vio_top $(PACKAGE) rtl/fpga/vio_top.sv; \
+	  hierarchy -check -top vio_top; proc; check -assert"
+
+lint-asic:
+	@mkdir -p $(BUILD)/lint
+	$(VERILATOR) --lint-only -Wall -Wno-MULTITOP flow/lint.vlt $(CORE_SOURCES) $(ASIC_SOURCES)
+	$(YOSYS) -q -l $(BUILD)/lint/asic.log -p "read_slang -Werror $(CORE_SOURCES) \
+	  $(ASIC_SOURCES); hierarchy -check; proc; check -assert"
+
+# Wrapper cells
+cell-inference:
+	@mkdir -p $(BUILD)/cells
+	python3 flow/cell_inference.py --build $(BUILD)/cells
+
+CELL_TEST_FLAGS := --cc --exe --build -O2 -Wall -GBITS=32 -GDEPTH_LOG2=4 \
+                   --top-module vio_async_fifo -CFLAGS "-std=c++17 -O2" -MAKEFLAGS -s
+
+cell-test:
+	@mkdir -p $(BUILD)/cells
+	for set in asic fpga; do \
+	  $(VERILATOR) $(CELL_TEST_FLAGS) --Mdir $(BUILD)/cells/fifo_$$set \
+	    rtl/core/vio_async_fifo.sv rtl/$$set/vio_sram_2clock.sv rtl/$$set/vio_sync_cell.sv \
+	    rtl/$$set/vio_reset_sync.sv tb/cells/async_fifo_test.cpp > $(BUILD)/cells/build_$$set.log; \
+	  echo "cells $$set:"; \
+	  $(BUILD)/cells/fifo_$$set/Vvio_async_fifo; \
+	done
+	for set in asic fpga; do \
+	  $(VERILATOR) --cc --exe --build -O2 -Wall --top-module clock_cells \
+	    -CFLAGS "-std=c++17 -O2 $$([ $$set = fpga ] && echo -DFPGA_CELLS)" -MAKEFLAGS -s \
+	    --Mdir $(BUILD)/cells/clock_$$set tb/cells/clock_cells.sv rtl/$$set/vio_clock_divider.sv \
+	    rtl/$$set/vio_clock_gate.sv tb/cells/clock_cells_test.cpp > $(BUILD)/cells/clock_build_$$set.log; \
+	  $(BUILD)/cells/clock_$$set/Vclock_cells > $(BUILD)/cells/clock_$$set.txt; \
+	done
+	diff $(BUILD)/cells/clock_asic.txt $(BUILD)/cells/clock_fpga.txt
+	@echo "clock cells: ASIC and FPGA load edges agree over $$(grep -c edge $(BUILD)/cells/clock_asic.txt) events"
+
+# Planted faults in copies of the FIFO. Each must make the cell test fail.
+cell-mutants:
+	@mkdir -p $(BUILD)/cells/mutants
+	python3 flow/cell_mutants.py --build $(BUILD)/cells/mutants
+
+# Pins
+pins:
+	python3 tools/pinplan.py --lpf flow/vio.lpf --table $(BUILD)/pins.md
+
+pin-check:
+	@mkdir -p $(BUILD)/pins
+	python3 tools/pinplan.py --lpf $(BUILD)/pins/vio.lpf --table $(BUILD)/pins/pins.md
+	diff -u flow/vio.lpf $(BUILD)/pins/vio.lpf
+	python3 tools/pinplan.py --check-top rtl/fpga/vio_top.sv
+
+# Synthesis and place and route of the whole design
+$(BUILD)/synth/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
+	@mkdir -p $(BUILD)/synth
+	$(YOSYS) -q -l $(BUILD)/synth/yosys.log -p "read_slang $(FPGA_SEARCH) --top vio_top \
+	  $(PACKAGE) rtl/fpga/vio_top.sv; \
+	  synth_ecp5 -nowidelut -top vio_top -json $@; \
+	  tee -q -o $(BUILD)/synth/utilization.txt stat"
+	grep -E '^ +[0-9]+ +[A-Z]' $(BUILD)/synth/utilization.txt | sort -u
+
+synth: $(BUILD)/synth/vio_top.json
+
+PNR_CLOCKS := core_clock sdram_clock_internal usb_clock camera0_pixel_clock camera1_pixel_clock
+
+pnr: $(BUILD)/synth/vio_top.json
+	@mkdir -p $(BUILD)/pnr/seed$(SEED)
+	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --placer static --seed $(SEED) \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
+	  --placed-svg $(BUILD)/pnr/seed$(SEED)/placed.svg \
+	  --textcfg $(BUILD)/pnr/seed$(SEED)/vio_top.config -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/vio_top.config $(BUILD)/pnr/seed$(SEED)/vio_top.bit
+	python3 flow/placement_png.py $(BUILD)/pnr/seed$(SEED)/placed.svg \
+	  $(BUILD)/pnr/seed$(SEED)/placement.png
+	python3 flow/crossings.py $(BUILD)/pnr/seed$(SEED)/report.json
+	python3 flow/report.py $(BUILD)/pnr/seed$(SEED)/report.json $(addprefix --clock ,$(PNR_CLOCKS))
+
+# Seeds side by side, since nextpnr places and routes on one thread
+SEEDS ?= 1 2 3 4
+
+pnr-seeds: $(BUILD)/synth/vio_top.json
+	$(MAKE) --no-print-directory -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
+
+pnr-seed-%: $(BUILD)/synth/vio_top.json
+	@mkdir -p $(BUILD)/pnr
+	$(MAKE) --no-print-directory pnr SEED=$* > $(BUILD)/pnr/seed$*.out 2>&1 \
+	  && echo "seed $*: passed" || { echo "seed $*: failed, see $(BUILD)/pnr/seed$*.out"; exit 1; }
+
+# Bank voltages are only checked when nextpnr writes the configuration, and it
+# needs placed I/O for that, so CI places without routing. --pack-only never
+# reaches the check and aborts when asked for a configuration.
+pack-check: $(BUILD)/synth/vio_top.json
+	@mkdir -p $(BUILD)/pack
+	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --placer static --no-route \
+	  --textcfg $(BUILD)/pack/vio_top.config --report $(BUILD)/pack/report.json \
+	  -l $(BUILD)/pack/nextpnr.log
+	python3 flow/report.py --utilization-only $(BUILD)/pack/report.json
+
+# Planted faults in copies of the constraints. nextpnr must reject each.
+constraint-mutants: $(BUILD)/synth/vio_top.json
+	@mkdir -p $(BUILD)/pack/mutants
+	python3 flow/constraint_mutants.py --netlist $< --lpf flow/vio.lpf --build $(BUILD)/pack/mutants
+
+# One unit out of context, every clock timed at FREQUENCY (MHz), with optional
+# parameter overrides such as PARAMETERS="BITS=32 DEPTH_LOG2=4"
+UNIT_SOURCE = $(firstword $(wildcard rtl/core/$(UNIT).sv rtl/fpga/$(UNIT).sv))
+
+ooc:
+	@test -n "$(UNIT_SOURCE)" || { echo "usage: make ooc UNIT=<module> [FREQUENCY=67] [PARAMETERS=...]"; exit 1; }
+	@mkdir -p $(BUILD)/ooc/$(UNIT)
+	$(YOSYS) -q -l $(BUILD)/ooc/$(UNIT)/yosys.log -p "read_slang $(FPGA_SEARCH) \
+	  --top $(UNIT) $(addprefix -G ,$(PARAMETERS)) $(PACKAGE) $(UNIT_SOURCE); \
+	  synth_ecp5 -nowidelut -top $(UNIT) -json $(BUILD)/ooc/$(UNIT)/$(UNIT).json"
+	$(NEXTPNR) -q $(DEVICE) --json $(BUILD)/ooc/$(UNIT)/$(UNIT).json --out-of-context \
+	  --freq $(FREQUENCY) --seed $(SEED) --report $(BUILD)/ooc/$(UNIT)/report.json \
+	  --detailed-timing-report -l $(BUILD)/ooc/$(UNIT)/nextpnr.log
+	python3 flow/report.py $(BUILD)/ooc/$(UNIT)/report.json
+	python3 flow/crossings.py $(BUILD)/ooc/$(UNIT)/report.json
+
+clean:
+	rm -rf $(BUILD)/lint $(BUILD)/cells $(BUILD)/pins $(BUILD)/synth $(BUILD)/pnr \
+	  $(BUILD)/pack $(BUILD)/ooc

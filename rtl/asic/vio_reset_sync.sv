@@ -1,0 +1,19 @@
+// Reset synchronizer cell, asynchronous assertion and synchronous release
+module vio_reset_sync (
+  input  logic clock,
+  input  logic reset_in_n,
+  output logic reset_out_n
+);
+
+  logic first;
+
+  always_ff @(posedge clock or negedge reset_in_n)
+    if (!reset_in_n) begin
+      first       <= 1'b0;
+      reset_out_n <= 1'b0;
+    end else begin
+      first       <= 1'b1;
+      reset_out_n <= first;
+    end
+
+endmodule

@@ -1,0 +1,206 @@
+#!/usr/bin/env python3
+"""Pin plan of the LFE5U-85F CABGA554 prototype: writes flow/vio.lpf and the pin table."""
+import argparse
+import json
+import re
+import sys
+
+DATABASE = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+PACKAGE = "CABGA554"
+
+BANK_STANDARD = {2: "LVCMOS33", 3: "LVCMOS33", 4: "LVCMOS33", 6: "LVCMOS18", 7: "LVCMOS18"}
+
+# Clock inputs sit on the dedicated clock pins named by the architecture
+FIXED = {
+    "reference_clock": "W25",
+    "usb_clock": "N21",
+    "camera0_pixel_clock": "N6",
+    "camera1_pixel_clock": "H2",
+}
+
+# Left free: voltage references, the complement of each used clock pin and the
+# PLL inputs we do not use.
+RESERVED_FUNCTIONS = re.compile(r"VREF|GPLL")
+RESERVED_PINS = {"W24", "N22", "N5", "H1"}
+
+CLOCKS_MHZ = {
+    "reference_clock": 25,
+    "usb_clock": 60,
+    "camera0_pixel_clock": 27,
+    "camera1_pixel_clock": 27,
+}
+
+
+def bus(name, width):
+    return [f"{name}[{index}]" for index in range(width)]
+
+
+def camera(number):
+    prefix = f"camera{number}_"
+    return ([(prefix + "pixel_clock", "input")]
+            + [(port, "input") for port in bus(prefix + "data", 10)]
+            + [(prefix + "line_valid", "input"), (prefix + "frame_valid", "input"),
+               (prefix + "exposure", "output"), (prefix + "standby", "output"),
+               (prefix + "reset_bar", "output"), (prefix + "serial_clock", "inout"),
+               (prefix + "serial_data", "inout")])
+
+
+# Ports per bank, in the order they take the bank's pins
+BANKS = {
+    7: camera(0),
+    6: camera(1),
+    3: ([("reference_clock", "input"), ("sdram_clock", "output"),
+         ("sdram_clock_enable", "output"), ("sdram_chip_select_n", "output"),
+         ("sdram_row_strobe_n", "output"), ("sdram_column_strobe_n", "output"),
+         ("sdram_write_enable_n", "output")]
+        + [(port, "output") for port in bus("sdram_bank", 2)]
+        + [(port, "output") for port in bus("sdram_address", 13)]
+        + [(port, "output") for port in bus("sdram_mask", 2)]
+        + [(port, "inout") for port in bus("sdram_data", 16)]),
+    2: ([("usb_clock", "input")]
+        + [(port, "inout") for port in bus("usb_data", 8)]
+        + [("usb_receive_full_n", "input"), ("usb_transmit_empty_n", "input"),
+           ("usb_read_n", "output"), ("usb_write_n", "output"),
+           ("usb_output_enable_n", "output"), ("usb_send_immediate_n", "output")]),
+    4: ([("imu_serial_clock", "output"), ("imu_serial_out", "output"),
+         ("imu_serial_in", "input"), ("imu_chip_select_n", "output"),
+         ("imu_interrupt", "input"), ("reset_button_n", "input")]
+        + [(port, "output") for port in bus("led", 4)]),
+}
+
+SIDE = {7: "left", 6: "left", 3: "right", 2: "right", 4: "bottom"}
+
+# Extra IOBUF settings: open drain with pull-ups, fast edges on the SDRAM bus
+PULL_UP = re.compile(r"^camera\d_serial_(clock|data)$|^reset_button_n$")
+FAST = re.compile(r"^sdram_(?!clock$)")
+
+
+def load_pins(path):
+    database = json.load(open(path))
+    metadata = {(entry["row"], entry["col"], entry["pio"]): entry
+                for entry in database["pio_metadata"]}
+    pins = {}
+    for name, location in database["packages"][PACKAGE].items():
+        entry = metadata[(location["row"], location["col"], location["pio"])]
+        pins[name] = {"bank": entry["bank"], "row": location["row"], "col": location["col"],
+                      "pio": location["pio"], "function": entry.get("function", "")}
+    return pins
+
+
+def side_of(pin):
+    if pin["col"] == 0:
+        return "left"
+    if pin["row"] == 0:
+        return "top"
+    if pin["row"] >= 95:
+        return "bottom"
+    return "right"
+
+
+def assign(pins):
+    plan = {}
+    for bank, ports in BANKS.items():
+        anchors = [pins[FIXED[port]] for port, _ in ports if port in FIXED]
+        anchor_row = anchors[0]["row"] if anchors else 0
+        anchor_col = anchors[0]["col"] if anchors else 0
+        free = [name for name, pin in pins.items()
+                if pin["bank"] == bank and name not in FIXED.values()
+                and name not in RESERVED_PINS
+                and not RESERVED_FUNCTIONS.search(pin["function"])]
+        free.sort(key=lambda name: (abs(pins[name]["row"] - anchor_row)
+                                    + abs(pins[name]["col"] - anchor_col),
+                                    pins[name]["row"], pins[name]["col"], pins[name]["pio"]))
+        needed = [port for port, _ in ports if port not in FIXED]
+        if len(needed) > len(free):
+            sys.exit(f"bank {bank}: {len(needed)} ports for {len(free)} usable pins")
+        for port, direction in ports:
+            name = FIXED[port] if port in FIXED else free.pop(0)
+            pin = pins[name]
+            if pin["bank"] != bank or side_of(pin) != SIDE[bank]:
+                sys.exit(f"{port}: pin {name} is in bank {pin['bank']} on the {side_of(pin)}")
+            plan[port] = {"pin": name, "bank": bank, "direction": direction,
+                          "standard": BANK_STANDARD[bank], "function": pin["function"]}
+    return plan
+
+
+def write_lpf(plan, path):
+    lines = ["# Generated by tools/pinplan.py from the Trellis I/O database, do not edit",
+             "BLOCK RESETPATHS;", ""]
+
+    lines.append("# Clocks")
+    for port, frequency in CLOCKS_MHZ.items():
+        lines.append(f'FREQUENCY PORT "{port}" {frequency} MHZ;')
+
+    for bank in BANKS:
+        lines += ["", f"# Bank {bank}, {BANK_STANDARD[bank]}"]
+        for port, entry in plan.items():
+            if entry["bank"] != bank:
+                continue
+            settings = [f"IO_TYPE={entry['standard']}"]
+            if PULL_UP.search(port):
+                settings.append("PULLMODE=UP")
+            if FAST.search(port) and entry["direction"] != "input":
+                settings.append("SLEWRATE=FAST")
+            lines.append(f'LOCATE COMP "{port}" SITE "{entry["pin"]}";')
+            lines.append(f'IOBUF PORT "{port}" {" ".join(settings)};')
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def write_table(plan, path):
+    lines = ["| port | pin | bank | standard | direction |", "|---|---|---|---|---|"]
+    for port, entry in plan.items():
+        lines.append(f"| {port} | {entry['pin']} | {entry['bank']} | {entry['standard']} "
+                     f"| {entry['direction']} |")
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def top_ports(path):
+    """Port bits and directions of a SystemVerilog top, from its ANSI port list."""
+    text = re.sub(r"//.*", "", open(path).read())
+    header = re.search(r"module\s+\w+\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S).group(1)
+    ports = {}
+    for match in re.finditer(r"(input|output|inout)\s+(?:logic|wire)?\s*(\[(\d+):(\d+)\])?\s*(\w+)",
+                             header):
+        direction, _, high, low, name = match.groups()
+        if high is None:
+            ports[name] = direction
+        else:
+            for index in range(int(low), int(high) + 1):
+                ports[f"{name}[{index}]"] = direction
+    return ports
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--database", default=DATABASE)
+    parser.add_argument("--lpf")
+    parser.add_argument("--table")
+    parser.add_argument("--check-top")
+    arguments = parser.parse_args()
+
+    plan = assign(load_pins(arguments.database))
+    if len(plan) != 101:
+        sys.exit(f"pin plan has {len(plan)} ports, expected 101")
+
+    if arguments.lpf:
+        write_lpf(plan, arguments.lpf)
+    if arguments.table:
+        write_table(plan, arguments.table)
+
+    if arguments.check_top:
+        ports = top_ports(arguments.check_top)
+        problems = [f"{port}: in the top, not in the pin plan" for port in ports if port not in plan]
+        problems += [f"{port}: in the pin plan, not in the top" for port in plan if port not in ports]
+        problems += [f"{port}: {ports[port]} in the top, {plan[port]['direction']} in the pin plan"
+                     for port in plan if port in ports and ports[port] != plan[port]["direction"]]
+        for problem in problems:
+            print(problem)
+        print(f"pin plan against {arguments.check_top}: {len(ports)} ports, "
+              f"{len(problems)} mismatches")
+        if problems:
+            return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
