@@ -1,0 +1,531 @@
+// Unit tests of the bit-exact model, and with --planted the bad inputs each test must reject
+#include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <filesystem>
+#include <fstream>
+#include <functional>
+#include <sstream>
+#include <string>
+#include <vector>
+
+#include "vio/chip.hpp"
+#include "vio/scenario.hpp"
+
+namespace {
+
+struct Test {
+  const char *name;
+  std::function<bool(bool bad)> body;
+};
+
+int failures_in_test = 0;
+
+void check(bool condition, const char *what, long long got, long long expected) {
+  if (condition)
+    return;
+  ++failures_in_test;
+  if (failures_in_test <= 3)
+    std::printf("    %s: got %lld, expected %lld\n", what, got, expected);
+}
+
+void check(bool condition, const char *what) {
+  if (condition)
+    return;
+  ++failures_in_test;
+  if (failures_in_test <= 3)
+    std::printf("    %s failed\n", what);
+}
+
+#define EXPECT_EQ(got, expected)                                      \
+  do {                                                                \
+    long long got_value = (long long)(got);                           \
+    long long expected_value = (long long)(expected);                 \
+    check(got_value == expected_value, #got, got_value, expected_value); \
+  } while (0)
+
+// smooth texture with structure at every pyramid level
+double texture(double x, double y) {
+  return 128 + 45 * std::sin(0.31 * x + 1.0) * std::cos(0.23 * y) + 35 * std::sin(0.17 * x + 0.29 * y) +
+         25 * std::cos(0.41 * x - 0.13 * y + 2) + 20 * std::sin(0.05 * x + 0.07 * y);
+}
+
+vio::Image8 textured(int width, int height, double shift_x, double shift_y) {
+  vio::Image8 image(width, height);
+  for (int y = 0; y < height; ++y)
+    for (int x = 0; x < width; ++x)
+      image.at(x, y) = uint8_t(std::lround(texture(x - shift_x, y - shift_y)));
+  return image;
+}
+
+// fixed-point primitives
+
+bool test_reciprocal(bool bad) {
+  int64_t offset = bad ? 1 : 0;
+  EXPECT_EQ(vio::restoring_reciprocal(65536 + offset), 131071);
+  EXPECT_EQ(vio::restoring_reciprocal(131071 + offset), 65536);
+  EXPECT_EQ(vio::restoring_reciprocal(100000 + offset), 85899);
+  const int64_t dividend = (int64_t(1) << 33) - 1;
+  for (int64_t m_d = 65536; m_d < 131072; ++m_d)
+    if (vio::restoring_reciprocal(m_d + offset) != dividend / m_d) {
+      check(false, "exhaustive reciprocal", m_d, dividend / m_d);
+      break;
+    }
+  return failures_in_test == 0;
+}
+
+bool test_normalization(bool bad) {
+  vio::LevelTemplate level;
+  level.h_xx = bad ? 300001 * 4 : 300000;
+  level.h_yy = 200000;
+  level.h_xy = 50000;
+  vio::invert_hessian(level, vio::BuilderThresholds{});
+  EXPECT_EQ(level.s, 2);
+  EXPECT_EQ(level.a, 75000);
+  EXPECT_EQ(level.b, 12500);
+  EXPECT_EQ(level.c, 50000);
+  EXPECT_EQ(level.d, 3593750000ll);
+  EXPECT_EQ(level.n, 32);
+  EXPECT_EQ(level.e_d, 15);
+  EXPECT_EQ(level.m_d, 109672);
+  EXPECT_EQ(level.reciprocal, 78323);
+  EXPECT_EQ(level.t, 16);
+  EXPECT_EQ(level.inverse.m_xx, 59755);
+  EXPECT_EQ(level.inverse.m_yy, 89633);
+  EXPECT_EQ(level.inverse.m_xy, -14939);
+  EXPECT_EQ(level.inverse.k0, 29);
+  EXPECT_EQ(int(level.status), int(vio::BuildStatus::ok));
+
+  // negative b shifts by floor, and d <= 0 is low texture
+  vio::LevelTemplate flat;
+  flat.h_xx = 1000;
+  flat.h_yy = 1000;
+  flat.h_xy = bad ? 999 : -1000;
+  vio::invert_hessian(flat, vio::BuilderThresholds{});
+  EXPECT_EQ(int(flat.status), int(vio::BuildStatus::low_texture));
+  return failures_in_test == 0;
+}
+
+bool test_rejection_thresholds(bool bad) {
+  vio::LevelTemplate level;
+  level.h_xx = 300000;
+  level.h_yy = 200000;
+  level.h_xy = 50000;
+  // n + 2s = 36, d << s = 14375000000, a + c = 125000 so the eigenvalue limit is 115000
+  vio::BuilderThresholds thresholds{bad ? 36 : 37, 0};
+  vio::invert_hessian(level, thresholds);
+  EXPECT_EQ(int(level.status), int(vio::BuildStatus::low_texture));
+  vio::invert_hessian(level, vio::BuilderThresholds{36, 0});
+  EXPECT_EQ(int(level.status), int(vio::BuildStatus::ok));
+
+  // d = 5750000 and a + c = 5000, so the eigenvalue limit is 1150
+  vio::LevelTemplate weak;
+  weak.h_xx = 3000;
+  weak.h_yy = 2000;
+  weak.h_xy = 500;
+  vio::invert_hessian(weak, vio::BuilderThresholds{23, 1151});
+  EXPECT_EQ(int(weak.status), int(vio::BuildStatus::low_eigenvalue));
+  vio::invert_hessian(weak, vio::BuilderThresholds{23, 1150});
+  EXPECT_EQ(int(weak.status), int(vio::BuildStatus::ok));
+  vio::invert_hessian(weak, vio::BuilderThresholds{24, 0});
+  EXPECT_EQ(int(weak.status), int(vio::BuildStatus::low_texture));
+  return failures_in_test == 0;
+}
+
+bool test_bilinear(bool bad) {
+  EXPECT_EQ(vio::bilinear(10, 20, 30, bad ? 41 : 40, 64, 128), 360);     // 22.5 exactly
+  EXPECT_EQ(vio::bilinear(0, 255, 0, 255, 255, 0), 4064);                 // 254.00390625 rounds down
+  EXPECT_EQ(vio::bilinear(200, 100, 0, 50, 128, 192), 900);              // 56.25
+  EXPECT_EQ(vio::bilinear(7, 7, 7, 7, 255, 255), 112);
+  return failures_in_test == 0;
+}
+
+bool test_fpn_and_levels(bool bad) {
+  EXPECT_EQ(vio::correct_pixel(1000, bad ? 50 : -50), 255);    // clamps at 1023, then at 255
+  EXPECT_EQ(vio::correct_pixel(10, 20), 0);
+  EXPECT_EQ(vio::correct_pixel(513, 0), 128);
+  EXPECT_EQ(vio::correct_pixel(514, 0), 129);
+  EXPECT_EQ(vio::correct_pixel(600, 88), 128);
+  EXPECT_EQ(vio::correct_pixel(100, -1024), 255);
+  EXPECT_EQ(vio::level_coordinate(1000, 1), 500);
+  EXPECT_EQ(vio::level_coordinate(1000, 3), 125);
+  EXPECT_EQ(vio::level_coordinate(-5, 2), -1);
+  EXPECT_EQ(vio::level_coordinate(-7, 1), -3);
+  return failures_in_test == 0;
+}
+
+bool test_edge_clamping(bool bad) {
+  vio::Image8 image(4, 4);
+  for (int y = 0; y < 4; ++y)
+    for (int x = 0; x < 4; ++x)
+      image.at(x, y) = uint8_t(10 * y + x);
+  std::vector<uint8_t> tile = vio::fetch_window(image, bad ? -2 : -3, -3, 16);
+  EXPECT_EQ(tile[0], 0);                 // (-3, -3)
+  EXPECT_EQ(tile[3 * 16 + 4], 1);        // (1, 0)
+  EXPECT_EQ(tile[15 * 16 + 15], 33);     // (12, 12)
+  EXPECT_EQ(tile[5 * 16 + 0], 20);       // (-3, 2)
+  EXPECT_EQ(tile[0 * 16 + 6], 3);        // (3, -3)
+  return failures_in_test == 0;
+}
+
+bool test_pyramid_edges(bool bad) {
+  vio::Image8 image(32, 32, 0);
+  image.at(0, 0) = 255;
+  image.at(31, 31) = bad ? 200 : 255;
+  vio::Pyramid pyramid = vio::build_pyramid(image);
+  EXPECT_EQ(pyramid[1].width, 16);
+  EXPECT_EQ(pyramid[3].height, 4);
+  EXPECT_EQ(pyramid[1].at(0, 0), 121);    // (121 * 255 + 128) >> 8
+  EXPECT_EQ(pyramid[1].at(1, 0), 11);     // (11 * 255 + 128) >> 8
+  EXPECT_EQ(pyramid[1].at(1, 1), 1);      // (255 + 128) >> 8
+  // centre 30 reaches pixel 31 with weight 4 and, clamped from 32, weight 1
+  EXPECT_EQ(pyramid[1].at(15, 15), 25);   // (25 * 255 + 128) >> 8
+  vio::Image8 flat(48, 32, 77);
+  vio::Pyramid flat_pyramid = vio::build_pyramid(flat);
+  for (int level = 1; level < vio::levels; ++level)
+    EXPECT_EQ(flat_pyramid[level].clamped(-5, 100), 77);
+  return failures_in_test == 0;
+}
+
+bool test_inverse_against_double(bool bad) {
+  vio::Image8 image = textured(96, 96, 0, 0);
+  double worst = 0;
+  for (int trial = 0; trial < 200; ++trial) {
+    int x = 8 + (trial * 37) % 80, y = 8 + (trial * 53) % 80;
+    vio::LevelTemplate level = vio::build_level(image, 0, x * 256, y * 256, vio::BuilderThresholds{});
+    if (level.status != vio::BuildStatus::ok)
+      continue;
+    double hxx = double(level.h_xx), hyy = double(level.h_yy), hxy = double(level.h_xy);
+    if (bad)
+      hxy += 0.01 * hxx;
+    double det = hxx * hyy - hxy * hxy;
+    double exact[3] = {hyy / det, hxx / det, -hxy / det};
+    double scale = std::ldexp(1.0, level.t - 33 - level.e_d - level.s);
+    double model[3] = {level.inverse.m_xx * scale, level.inverse.m_yy * scale,
+                       level.inverse.m_xy * scale};
+    double largest = std::max(std::fabs(exact[0]), std::fabs(exact[1]));
+    for (int entry = 0; entry < 3; ++entry)
+      worst = std::max(worst, std::fabs(model[entry] - exact[entry]) / largest);
+  }
+  // stated tolerance: every entry within 2^-12 of the largest diagonal entry
+  check(worst <= std::ldexp(1.0, -12), "inverse error, 1e-6 units", (long long)(worst * 1e6),
+        (long long)(std::ldexp(1.0, -12) * 1e6));
+  return failures_in_test == 0;
+}
+
+bool test_tracking_shift(bool bad) {
+  const double shifts[5][2] = {{0.37, -0.61}, {1.27, -0.16}, {-2.83, 0.29}, {4.6, 3.1}, {-3.9, 2.7}};
+  vio::Image8 reference = textured(288, 320, 0, 0);
+  vio::Pyramid reference_pyramid = vio::build_pyramid(reference);
+  vio::TrackParams params;
+  params.conv_threshold = 4;
+  params.resid_threshold = 262143;
+  for (const auto &shift : shifts) {
+    vio::Image8 moved = textured(288, 320, shift[0] + (bad ? 0.2 : 0), shift[1]);
+    vio::Pyramid pyramid = vio::build_pyramid(moved);
+    vio::Template feature = vio::build_template(reference_pyramid, 140 * 256 + 40, 150 * 256 - 90,
+                                                vio::BuilderThresholds{});
+    vio::TrackResult result = vio::track_feature(pyramid, feature, 140 * 256 + 40, 150 * 256 - 90, params);
+    double error_x = result.x / 256.0 - (140 + 40 / 256.0 + shift[0]);
+    double error_y = result.y / 256.0 - (150 - 90 / 256.0 + shift[1]);
+    if (std::getenv("VIO_TEST_VERBOSE"))
+      std::printf("    shift %.2f %.2f result %.4f %.4f status %d iterations %d/%d/%d/%d\n", shift[0],
+                  shift[1], result.x / 256.0, result.y / 256.0, int(result.status),
+                  result.iterations[3], result.iterations[2], result.iterations[1],
+                  result.iterations[0]);
+    EXPECT_EQ(int(result.status), int(vio::Status::tracked));
+    check(std::hypot(error_x, error_y) < 0.05, "tracking error, 1/256 px",
+          std::lround(256 * std::hypot(error_x, error_y)), 13);
+  }
+  return failures_in_test == 0;
+}
+
+// loss statuses, their precedence and the tile-exit bit, checked against each run's own trace
+bool test_loss_statuses(bool bad) {
+  vio::Pyramid reference = vio::build_pyramid(textured(288, 320, 0, 0));
+  vio::Pyramid moved = vio::build_pyramid(textured(288, 320, 0.37, -0.61));
+  vio::Template feature = vio::build_template(reference, 140 * 256, 150 * 256, vio::BuilderThresholds{});
+  vio::TrackParams params;
+  params.resid_threshold = 262143;
+
+  // rho grows at the second level-3 iteration
+  params.diverge_limit = bad ? 0 : 1;
+  vio::TrackResult diverged = vio::track_feature(moved, feature, 140 * 256, 150 * 256, params);
+  EXPECT_EQ(int(diverged.status), int(vio::Status::lost_diverged));
+  EXPECT_EQ(diverged.iterations[3], 2);
+  EXPECT_EQ(diverged.iterations[2], 0);
+  if (diverged.trace.size() == 2)
+    check(diverged.trace[1].rho > diverged.trace[0].rho, "rho growth", diverged.trace[1].rho,
+          diverged.trace[0].rho);
+
+  // residual test after level 0
+  params.diverge_limit = 0;
+  params.conv_threshold = 8;
+  params.resid_threshold = 0;
+  vio::TrackResult residual = vio::track_feature(moved, feature, 140 * 256, 150 * 256, params);
+  EXPECT_EQ(int(residual.status), int(vio::Status::lost_residual));
+  check(residual.iterations[0] > 0 && !residual.trace.empty() && residual.trace.back().rho > 0,
+        "level 0 ran with a residual");
+
+  // tile error at level 2 ends the feature at the start of that level
+  params.resid_threshold = 262143;
+  vio::TrackResult error = vio::track_feature(moved, feature, 140 * 256, 150 * 256, params, 2);
+  EXPECT_EQ(int(error.status), int(vio::Status::store_error));
+  EXPECT_EQ(error.iterations[2], 0);
+  EXPECT_EQ(error.x, 4 * (error.level_runs[2].start_x + feature.level[2].inverse.r_x));
+
+  // start border test, and the store error winning over it
+  vio::TrackResult border = vio::track_feature(moved, feature, -20 * 256, 150 * 256, params);
+  EXPECT_EQ(int(border.status), int(vio::Status::lost_border));
+  EXPECT_EQ(border.iterations[3], 0);
+  EXPECT_EQ(border.x, -20 * 256);
+  vio::TrackResult both = vio::track_feature(moved, feature, -20 * 256, 150 * 256, params, 3);
+  EXPECT_EQ(int(both.status), int(vio::Status::store_error));
+
+  // 28 px off at level 0 is 3.5 px at level 3, so the level-3 tile is left
+  vio::TrackResult exit = vio::track_feature(moved, feature, 168 * 256, 150 * 256, params);
+  EXPECT_EQ(exit.tile_exit, 8);
+  const vio::LevelRun &run = exit.level_runs[3];
+  int64_t last_x = 0, last_y = 0;
+  for (const vio::Iteration &iteration : exit.trace)
+    if (iteration.level == 3) {
+      last_x = iteration.next_x;
+      last_y = iteration.next_y;
+    }
+  int64_t offset_x = (last_x >> 8) - run.tile_x, offset_y = (last_y >> 8) - run.tile_y;
+  bool outside = offset_x < 4 || offset_x > 11 || offset_y < 4 || offset_y > 11;
+  check(outside && run.iterations < vio::max_iterations, "level 3 ended outside its tile");
+  return failures_in_test == 0;
+}
+
+bool test_records(bool bad) {
+  vio::FrameHeader header;
+  header.camera = 1;
+  header.number = 0xbeef;
+  header.generation = 0x5a;
+  header.timestamp = 0x89abcdef;
+  header.overrun = true;
+  header.count = bad ? 191 : 192;
+  vio::Record record = vio::header_record(header);
+  // 69:62 = 0xc0, 61 overrun, 59:28 timestamp, 27:20 generation, 19:4 frame, 3 camera, type 1
+  check(record.hex() == "30289abcdef5abeef9", "header hex");
+  vio::Record parsed;
+  check(vio::Record::from_hex(record.hex(), parsed) && parsed == record, "hex round trip");
+  int iterations[4] = {10, 3, 2, 1};
+  vio::Record feature = vio::feature_record(0, 191, -300, 200000, iterations, 1, 0x9);
+  EXPECT_EQ(feature.get(29, 12), 0);
+  EXPECT_EQ(feature.get(46, 30), 131071);
+  EXPECT_EQ(feature.get(50, 47), 10);
+  EXPECT_EQ(feature.get(62, 59), 1);
+  EXPECT_EQ(feature.get(69, 66), 9);
+  return failures_in_test == 0;
+}
+
+// slot lifecycle, generations, acceptance and ordering
+bool test_chip_rules(bool bad) {
+  vio::Chip chip(288, 320, 96);
+  vio::Image16 raw(288, 320);
+  for (int y = 0; y < 320; ++y)
+    for (int x = 0; x < 288; ++x)
+      raw.at(x, y) = uint16_t(4 * std::lround(texture(x, y)));
+
+  vio::TrackParams params;
+  params.prediction_mode = vio::PredictionMode::hold;
+  params.conv_threshold = 8;
+  params.resid_threshold = 262143;
+  chip.stage_params(0, params);
+  chip.stage_valid(0, 5, true);
+  chip.stage_valid(0, 150, true);
+  EXPECT_EQ(chip.commit(), 1);
+
+  vio::FrameInput frame;
+  frame.raw = &raw;
+  frame.number = 7;
+  frame.timestamp = 1000;
+  vio::FrameOutput first = chip.process_frame(0, frame);
+  EXPECT_EQ(first.header.count, 0);
+
+  // builds on frame 7, tracked from frame 8 on
+  vio::BuildCommand build;
+  build.slot = 150;
+  build.x0 = 100 * 256;
+  build.y0 = 120 * 256;
+  build.frame = bad ? 6 : 7;
+  EXPECT_EQ(int(chip.build(build).status), int(vio::BuildStatus::ok));
+  build.slot = 5;
+  EXPECT_EQ(int(chip.build(build).status), int(vio::BuildStatus::ok));
+  build.slot = 6;
+  build.outcome = vio::BuildOutcome::store_error;
+  EXPECT_EQ(int(chip.build(build).status), int(vio::BuildStatus::store_error));
+
+  frame.number = 8;
+  vio::FrameOutput second = chip.process_frame(0, frame);
+  EXPECT_EQ(second.header.count, 2);
+  EXPECT_EQ(second.header.generation, 1);
+  EXPECT_EQ(second.features.size(), 2u);
+  if (second.features.size() == 2) {
+    EXPECT_EQ(second.features[0].slot, 5);
+    EXPECT_EQ(second.features[1].slot, 150);
+    EXPECT_EQ(second.features[1].result.x, 100 * 256);
+  }
+
+  // live slot and stale frame
+  build = vio::BuildCommand{};
+  build.slot = 5;
+  build.frame = 8;
+  EXPECT_EQ(int(chip.build(build).status), int(vio::BuildStatus::slot_live));
+  build.frame = 7;
+  EXPECT_EQ(int(chip.build(build).status), int(vio::BuildStatus::frame_stale));
+
+  // failed reservation: marker only, tracking still runs
+  frame.number = 9;
+  frame.reservation_failed = true;
+  vio::FrameOutput third = chip.process_frame(0, frame);
+  EXPECT_EQ(third.records.size(), 1u);
+  EXPECT_EQ(int(third.records[0].type()), int(vio::RecordType::dropped));
+  EXPECT_EQ(third.records[0].get(69, 62), 2);
+  EXPECT_EQ(chip.stream(0).size(), 10u);   // 1 + 3 builds + 3 + 2 replies + 1
+  return failures_in_test == 0;
+}
+
+// 104 slots per engine: slot 207 belongs to engine 1 and is tracked like any other
+bool test_wide_budget(bool bad) {
+  vio::Chip chip(752, 480, 104);
+  EXPECT_EQ(chip.camera_slots(), 208);
+  vio::Image16 raw(752, 480);
+  for (int y = 0; y < 480; ++y)
+    for (int x = 0; x < 752; ++x)
+      raw.at(x, y) = uint16_t(4 * std::lround(texture(x, y)));
+  vio::TrackParams params;
+  params.resid_threshold = 262143;
+  chip.stage_params(1, params);
+  chip.stage_valid(1, 207, true);
+  chip.commit();
+  vio::FrameInput frame;
+  frame.raw = &raw;
+  frame.number = 1;
+  chip.process_frame(1, frame);
+  vio::BuildCommand build;
+  build.camera = 1;
+  build.slot = 207;
+  build.x0 = 700 * 256;
+  build.y0 = 400 * 256;
+  build.frame = 1;
+  chip.build(build);
+  frame.number = 2;
+  if (bad) {
+    chip.stage_valid(1, 207, false);
+    chip.commit();
+  }
+  vio::FrameOutput output = chip.process_frame(1, frame);
+  EXPECT_EQ(output.features.size(), 1u);
+  if (!output.features.empty()) {
+    EXPECT_EQ(output.features[0].slot, 207);
+    EXPECT_EQ(output.features[0].record.get(11, 4), 207);
+  }
+  return failures_in_test == 0;
+}
+
+// gyro samples integrated between triggers give the scene's rotation
+bool test_gyro_integration(bool bad) {
+  vio::SceneConfig config;
+  config.frames = 20;
+  vio::Scene scene(config);
+  std::vector<vio::GyroSample> samples = scene.gyro();
+  if (bad)
+    config.imu_rotation[2] += 90;
+  double worst = 0;
+  for (int camera = 0; camera < 2; ++camera)
+    for (int frame = 1; frame < config.frames; ++frame) {
+      vio::Matrix3 measured = vio::integrate_gyro(config, samples, camera,
+                                                  scene.frame_timestamp(frame - 1),
+                                                  scene.frame_timestamp(frame));
+      vio::Matrix3 truth = vio::multiply(vio::transpose(scene.camera_rotation(camera, scene.frame_time(frame - 1))),
+                                         scene.camera_rotation(camera, scene.frame_time(frame)));
+      vio::Vector3 difference = vio::rotation_vector(vio::multiply(vio::transpose(truth), measured));
+      worst = std::max(worst, std::sqrt(difference[0] * difference[0] + difference[1] * difference[1] +
+                                        difference[2] * difference[2]) * 180 / 3.14159265358979);
+    }
+  // noise and 1/16.4 deg/s steps leave well under a hundredth of a degree per frame
+  check(worst < 0.01, "gyro rotation error, millidegrees", std::lround(worst * 1000), 10);
+  return failures_in_test == 0;
+}
+
+// vio_scene's script replayed through the runner gives the host loop's records
+bool test_script_replay(bool bad) {
+  vio::SceneConfig config;
+  config.width = 288;
+  config.height = 320;
+  config.frames = 3;
+  config.supersampling = 1;
+  config.feature_spacing = 16;
+  vio::Scene scene(config);
+  std::string directory = std::filesystem::temp_directory_path().string() + "/vio_model_replay";
+  std::filesystem::create_directories(directory + "/camera0");
+  std::filesystem::create_directories(directory + "/camera1");
+  std::ostringstream script;
+  vio::HostLoopOptions options;
+  options.script = &script;
+  options.frame_directory = directory;
+  vio::HostLoop host(scene, options);
+  host.calibrate_fpn();
+  auto frames = vio::render_frames(scene, 0, config.frames, 4);
+  for (int frame = 0; frame < config.frames; ++frame)
+    host.step(frame, {&frames[frame][0], &frames[frame][1]});
+
+  std::string text = script.str();
+  if (bad)
+    text.replace(text.find("commit"), 6, "commit\ncommit");
+  std::istringstream input(text);
+  std::vector<vio::Record> replayed;
+  vio::ScriptRunner runner(directory);
+  runner.run(input, [&](const vio::Record &record) { replayed.push_back(record); });
+  check(replayed == host.stream(), "replayed records equal", (long long)replayed.size(),
+        (long long)host.stream().size());
+  check(host.observations().size() > 300, "features tracked", (long long)host.observations().size(), 300);
+  std::filesystem::remove_all(directory);
+  return failures_in_test == 0;
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+  bool planted = argc > 1 && !std::strcmp(argv[1], "--planted");
+  const Test tests[] = {
+      {"reciprocal", test_reciprocal},
+      {"normalization", test_normalization},
+      {"rejection thresholds", test_rejection_thresholds},
+      {"bilinear", test_bilinear},
+      {"fpn and level coordinates", test_fpn_and_levels},
+      {"edge clamping", test_edge_clamping},
+      {"pyramid edges", test_pyramid_edges},
+      {"inverse against double", test_inverse_against_double},
+      {"tracking a shift", test_tracking_shift},
+      {"loss statuses", test_loss_statuses},
+      {"records", test_records},
+      {"chip rules", test_chip_rules},
+      {"104 slots per engine", test_wide_budget},
+      {"gyro integration", test_gyro_integration},
+      {"script replay", test_script_replay},
+  };
+
+  int passed = 0, failed = 0;
+  for (const Test &test : tests) {
+    failures_in_test = 0;
+    bool ok = false;
+    try {
+      ok = test.body(planted);
+    } catch (const std::exception &error) {
+      std::printf("    exception: %s\n", error.what());
+    }
+    ok = ok && failures_in_test == 0;
+    // a planted run passes a test only when the bad input is caught
+    bool counted = planted ? !ok : ok;
+    std::printf("%s %s%s\n", counted ? "PASS" : "FAIL", test.name,
+                planted ? (ok ? " (bad input not caught)" : " (bad input caught)") : "");
+    (counted ? passed : failed)++;
+  }
+  std::printf("%s%d passed, %d failed\n", planted ? "planted: " : "", passed, failed);
+  return failed == 0 ? 0 : 1;
+}
