@@ -1,0 +1,30 @@
+# Frame-buffer protocol models, checked with rumur
+
+BUILD ?= ../build/store/murphi
+MODELS := frame_buffer store_pipeline
+TIME_LIMIT := 300
+
+.PHONY: model tool clean
+.SECONDARY:
+
+model: $(addprefix $(BUILD)/,$(addsuffix .log,$(MODELS)))
+
+tool:
+	@command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+
+$(BUILD)/%.c: %.m | tool
+	mkdir -p $(BUILD)
+	rumur --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	gcc -std=gnu11 -O2 -mcx16 -o $@ $< -lpthread
+
+# timeout exits non-zero past the limit, and the verifier exits non-zero on any error
+$(BUILD)/%.log: $(BUILD)/%
+	timeout $(TIME_LIMIT) $< > $@.tmp 2>&1 || (tail -40 $@.tmp; exit 1)
+	grep -q "No error found" $@.tmp || (tail -40 $@.tmp; exit 1)
+	mv $@.tmp $@
+	@echo "$*: $$(grep -A2 'State Space Explored' $@ | tail -1 | sed 's/^[[:space:]]*//')"
+
+clean:
+	rm -rf $(BUILD)
