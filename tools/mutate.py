@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+"""Planted-fault check: draws faulty lines into a table and runs each against its check."""
+
+import argparse
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TABLE = os.path.join(REPO, "tests", "cases", "mutants.tsv")
+COLUMNS = ["id", "file", "line", "operator", "original", "mutated", "check"]
+
+# fault operators, in the order they are tried on a line
+OPERATORS = ["relational", "logical", "constant", "arithmetic", "condition", "bit", "delete"]
+
+
+def code_part(line):
+    return line.split("//", 1)[0]
+
+
+def mutate_relational(line):
+    code = code_part(line)
+    # " <= " is left alone, since it is also the nonblocking assignment
+    for pattern, replacement in ((" == ", " != "), (" != ", " == "), (" >= ", " < "),
+                                 (" < ", " >= "), (" > ", " <= ")):
+        index = code.find(pattern)
+        if index >= 0:
+            return line[:index] + replacement + line[index + len(pattern):]
+    return None
+
+
+def mutate_logical(line):
+    code = code_part(line)
+    for pattern, replacement in (("&&", "||"), ("||", "&&")):
+        index = code.find(pattern)
+        if index >= 0:
+            return line[:index] + replacement + line[index + 2:]
+    return None
+
+
+def mutate_constant(line):
+    code = code_part(line)
+    if re.match(r"\s*(localparam|parameter|input|output|logic|wire|reg|typedef)\b", code):
+        return None
+    match = re.search(r"(\d+)'([dh])([0-9a-fA-F_]+)", code)
+    if match:
+        width, base, digits = int(match.group(1)), match.group(2), match.group(3).replace("_", "")
+        value = (int(digits, 10 if base == "d" else 16) + 1) % (1 << width)
+        text = f"{width}'{base}{value if base == 'd' else format(value, 'x')}"
+        return line[:match.start()] + text + line[match.end():]
+    match = re.search(r"(?<![\w'\[:])(\d+)(?![\w'])", code)
+    if match and not re.search(r"\[[^\]]*$", code[:match.start()]):
+        return line[:match.start()] + str(int(match.group(1)) + 1) + line[match.end():]
+    return None
+
+
+def mutate_arithmetic(line):
+    code = code_part(line)
+    match = re.search(r"(?<=\w|\)|\s)\s\+\s(?=\w|\()", code)
+    if match:
+        return line[:match.start()] + " - " + line[match.end():]
+    match = re.search(r"(?<=\w|\)|\s)\s-\s(?=\w|\()", code)
+    if match:
+        return line[:match.start()] + " + " + line[match.end():]
+    return None
+
+
+def mutate_condition(line):
+    code = code_part(line)
+    match = re.search(r"\bif\s*\((.*)\)\s*(begin)?\s*$", code)
+    if not match:
+        return None
+    return line[:match.start(1)] + "!(" + match.group(1) + ")" + line[match.end(1):]
+
+
+def mutate_bit(line):
+    code = code_part(line)
+    for pattern, replacement in (("1'b1", "1'b0"), ("1'b0", "1'b1")):
+        index = code.find(pattern)
+        if index >= 0:
+            return line[:index] + replacement + line[index + 4:]
+    return None
+
+
+def mutate_delete(line):
+    return "" if line.strip() and not line.strip().startswith(("#", "//")) else None
+
+
+MUTATORS = {
+    "relational": mutate_relational,
+    "logical": mutate_logical,
+    "constant": mutate_constant,
+    "arithmetic": mutate_arithmetic,
+    "condition": mutate_condition,
+    "bit": mutate_bit,
+    "delete": mutate_delete,
+}
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    rows = []
+    with open(TABLE) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != COLUMNS:
+            sys.exit(f"mutate: {TABLE} has an unexpected header")
+        for text in handle:
+            if text.strip():
+                fields = text.rstrip("\n").split("\t")
+                if len(fields) != len(COLUMNS):
+                    sys.exit(f"mutate: unparsed table line: {text!r}")
+                rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+
+def write_table(rows):
+    os.makedirs(os.path.dirname(TABLE), exist_ok=True)
+    with open(TABLE, "w") as handle:
+        handle.write("\t".join(COLUMNS) + "\n")
+        for row in rows:
+            handle.write("\t".join(row[c] for c in COLUMNS) + "\n")
+
+
+def escape(text):
+    return text.replace("\\", "\\\\").replace("\t", "\\t")
+
+
+def unescape(text):
+    return text.replace("\\t", "\t").replace("\\\\", "\\")
+
+
+def draw(args):
+    rows = read_table()
+    taken = {(row["file"], row["line"]) for row in rows}
+    operators = args.operators.split(",") if args.operators else OPERATORS
+    for name in operators:
+        if name not in MUTATORS:
+            sys.exit(f"mutate: unknown operator {name}")
+    generator = random.Random(args.seed)
+    candidates = []
+    for path in args.files:
+        with open(os.path.join(REPO, path)) as handle:
+            for number, text in enumerate(handle, 1):
+                text = text.rstrip("\n")
+                if (path, str(number)) in taken or not code_part(text).strip():
+                    continue
+                for name in operators:
+                    mutated = MUTATORS[name](text)
+                    if mutated is not None and mutated != text:
+                        candidates.append((path, number, name, text, mutated))
+    if len(candidates) < args.count:
+        sys.exit("mutate: not enough eligible lines")
+    next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
+    for path, number, name, text, mutated in generator.sample(candidates, args.count):
+        rows.append({"id": f"M{next_id}", "file": path, "line": str(number), "operator": name,
+                     "original": escape(text), "mutated": escape(mutated), "check": args.check})
+        print(f"M{next_id} {path}:{number} {name}")
+        next_id += 1
+    write_table(rows)
+
+
+def copy_tree(destination):
+    if os.path.exists(destination):
+        shutil.rmtree(destination)
+    listing = subprocess.run(["git", "-C", REPO, "ls-files", "-co", "--exclude-standard"],
+                             check=True, capture_output=True, text=True).stdout.split("\n")
+    for name in filter(None, listing):
+        source = os.path.join(REPO, name)
+        if os.path.isfile(source) and not os.path.islink(source):
+            target = os.path.join(destination, name)
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy2(source, target)
+
+
+def run(args):
+    rows = read_table()
+    if not rows:
+        sys.exit("mutate: the fault table is empty")
+    selected = [row for row in rows if not args.ids or row["id"] in args.ids.split(",")]
+    killed, survived, broken = 0, 0, 0
+    for row in selected:
+        workdir = os.path.join(args.workdir, row["id"])
+        copy_tree(workdir)
+        path = os.path.join(workdir, row["file"])
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        index = int(row["line"]) - 1
+        if index >= len(lines) or lines[index] != unescape(row["original"]):
+            print(f"{row['id']} BROKEN: line {row['file']}:{row['line']} no longer matches the table")
+            broken += 1
+            continue
+        lines[index] = unescape(row["mutated"])
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines))
+        started = time.time()
+        environment = dict(os.environ, BUILD=os.path.join(workdir, "build"))
+        log_path = os.path.join(args.workdir, row["id"] + ".log")
+        with open(log_path, "w") as log:
+            result = subprocess.run(row["check"], shell=True, cwd=workdir, env=environment,
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
+        seconds = time.time() - started
+        with open(log_path) as log:
+            unbuilt = re.search(r"^%(Error|Warning)", log.read(), re.MULTILINE)
+        if unbuilt:
+            broken += 1
+            print(f"{row['id']} BROKEN: the fault does not build, see {log_path}")
+        elif result.returncode != 0:
+            killed += 1
+            print(f"{row['id']} caught by '{row['check']}' ({seconds:.0f} s)")
+        else:
+            survived += 1
+            print(f"{row['id']} NOT CAUGHT: {row['file']}:{row['line']} {row['operator']} "
+                  f"passes '{row['check']}' ({seconds:.0f} s)")
+        if not args.keep:
+            shutil.rmtree(workdir)
+    print(f"planted faults: {killed} caught, {survived} not caught, {broken} broken")
+    return 0 if survived == 0 and broken == 0 and killed >= 3 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    drawing = commands.add_parser("draw", help="append rows to the fault table")
+    drawing.add_argument("--seed", type=int, required=True)
+    drawing.add_argument("--count", type=int, default=1)
+    drawing.add_argument("--check", required=True, help="command that must fail on the fault")
+    drawing.add_argument("--operators", help="comma-separated subset of " + ",".join(OPERATORS))
+    drawing.add_argument("files", nargs="+", help="paths relative to the repository")
+    running = commands.add_parser("run", help="plant every fault and run its check")
+    running.add_argument("--ids", help="comma-separated row ids")
+    running.add_argument("--workdir", default=os.path.join(REPO, "build", "mutants"))
+    running.add_argument("--timeout", type=int, default=900)
+    running.add_argument("--keep", action="store_true")
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args)
+        return 0
+    return run(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
