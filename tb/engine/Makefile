@@ -1,0 +1,114 @@
+# Tracking engine unit testbench
+REPOSITORY := $(abspath ../..)
+BUILD := $(REPOSITORY)/build/engine
+RTL := $(REPOSITORY)/rtl
+MODEL := $(REPOSITORY)/model
+
+RTL_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_sram_dp.sv $(RTL)/asic/vio_regfile.sv \
+  $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv $(RTL)/core/tracking_engine.sv
+MODEL_SOURCES := $(addprefix $(MODEL)/src/,image.cpp template.cpp track.cpp record.cpp chip.cpp)
+TESTBENCH := $(CURDIR)/tb_engine.cpp
+CONTROL_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_sram_dp.sv $(RTL)/core/tracking_control.sv
+CONTROL_TESTBENCH := $(CURDIR)/tb_control.cpp
+
+VERILATOR_FLAGS := --cc --exe --build -j 8 \
+  -CFLAGS "-std=c++17 -O2 -I$(MODEL)/include" \
+  -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
+
+.PHONY: test lint update run planted full-load control four-state ooc clean
+
+test: lint update run planted full-load control four-state
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tracking_engine $(RTL_SOURCES)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tracking_engine -GSLOTS=104 -GENGINE=3 $(RTL_SOURCES)
+	yosys -q -p "read_slang $(RTL_SOURCES) --top tracking_engine; hierarchy -top tracking_engine; proc; check -assert"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tracking_control $(CONTROL_SOURCES)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tracking_control -GSLOTS=104 -GCAMERA=1 $(CONTROL_SOURCES)
+	yosys -q -p "read_slang $(CONTROL_SOURCES) --top tracking_control; hierarchy -top tracking_control; proc; check -assert"
+
+# engine 0 at 96 slots, engine 3 (camera 1, upper half) at 104 slots
+$(BUILD)/slots96/Vtracking_engine: ENGINE := 0
+$(BUILD)/slots104/Vtracking_engine: ENGINE := 3
+
+$(BUILD)/slots%/Vtracking_engine: $(RTL_SOURCES) $(MODEL_SOURCES) $(TESTBENCH)
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) --top-module tracking_engine -GSLOTS=$* -GENGINE=$(ENGINE) \
+	  -CFLAGS "-DSLOTS=$* -DENGINE=$(ENGINE)" --Mdir $(dir $@) \
+	  $(RTL_SOURCES) $(TESTBENCH) $(MODEL_SOURCES) -o Vtracking_engine
+
+# 288x320 with random clock-enable gaps and slow tiles, then 752x480 at 104 slots
+run: $(BUILD)/slots96/Vtracking_engine $(BUILD)/slots104/Vtracking_engine
+	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 1 --frames 6 --disable 10
+	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 2 --frames 6 --latency 200
+	timeout 600 $(BUILD)/slots104/Vtracking_engine --seed 3 --width 752 --height 480 --frames 6
+	timeout 600 $(BUILD)/slots104/Vtracking_engine --seed 5 --frames 6 --disable 25
+	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 6 --frames 4 --reset-frame 2
+
+# the planted threshold must be caught
+planted: $(BUILD)/slots96/Vtracking_engine
+	! timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 1 --frames 2 --planted
+
+# every feature at the cap, for lane occupancy. With tiles at once the template path alone
+# limits the lanes, then tiles take 100 to 200 cycles.
+full-load: $(BUILD)/slots96/Vtracking_engine
+	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 4 --width 752 --height 480 --frames 1 --full-load --latency 0 --minimum-occupancy 98
+	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 4 --width 752 --height 480 --frames 2 --full-load --latency 100
+
+UPDATE_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/core/engine_update.sv
+
+$(BUILD)/update/Vengine_update: $(UPDATE_SOURCES) $(CURDIR)/tb_update.cpp
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) --top-module engine_update --Mdir $(dir $@) \
+	  $(UPDATE_SOURCES) $(CURDIR)/tb_update.cpp -o Vengine_update
+
+# the update stage alone over the full input ranges, then with a planted threshold
+update: $(BUILD)/update/Vengine_update
+	timeout 300 $(BUILD)/update/Vengine_update
+	! timeout 300 $(BUILD)/update/Vengine_update --planted
+
+$(BUILD)/control/Vtracking_control: $(CONTROL_SOURCES) $(CONTROL_TESTBENCH)
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) --top-module tracking_control -GSLOTS=96 -GCAMERA=1 --Mdir $(dir $@) \
+	  $(CONTROL_SOURCES) $(CONTROL_TESTBENCH) -o Vtracking_control
+
+# registers, commit copy, publish latching and pass handshakes, then a planted expectation
+control: $(BUILD)/control/Vtracking_control
+	timeout 300 $(BUILD)/control/Vtracking_control
+	! timeout 300 $(BUILD)/control/Vtracking_control --planted
+
+# no unknown control output after reset (Icarus), then the planted run without a reset
+four-state:
+	@mkdir -p $(BUILD)/four_state
+	iverilog -g2012 -o $(BUILD)/four_state/tb.vvp -s tb_four_state $(RTL)/core/vio_pkg.sv \
+	  $(RTL)/asic/vio_sram_dp.sv $(RTL)/asic/vio_regfile.sv $(RTL)/core/engine_lanes.sv \
+	  $(RTL)/core/engine_update.sv $(RTL)/core/tracking_engine.sv $(RTL)/core/tracking_control.sv \
+	  $(CURDIR)/tb_four_state.sv
+	timeout 120 vvp -n $(BUILD)/four_state/tb.vvp | grep -q "TEST PASSED"
+	! timeout 120 vvp -n $(BUILD)/four_state/tb.vvp +planted | grep -q "TEST PASSED"
+
+# out of context at 67 MHz, outside CI (several minutes each)
+OOC_SEED ?= 1
+OOC_SLOTS ?= 96
+OOC_ENGINE ?= 0
+OOC := $(BUILD)/ooc_$(OOC_SLOTS)_$(OOC_ENGINE)_$(OOC_SEED)
+FPGA_CELLS := $(RTL)/fpga/vio_sram_dp.sv $(RTL)/fpga/vio_regfile.sv
+
+ooc:
+	@mkdir -p $(OOC) $(BUILD)/control_ooc
+	yosys -q -l $(OOC)/yosys.log -p "read_slang $(RTL)/core/vio_pkg.sv $(FPGA_CELLS) \
+	  $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv $(RTL)/core/tracking_engine.sv \
+	  --top tracking_engine -G SLOTS=$(OOC_SLOTS) -G ENGINE=$(OOC_ENGINE); \
+	  synth_ecp5 -nowidelut -top tracking_engine -json $(OOC)/engine.json; tee -q -o $(OOC)/stat.txt stat"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(OOC)/engine.json --out-of-context \
+	  --freq 67 --seed $(OOC_SEED) --report $(OOC)/report.json -l $(OOC)/nextpnr.log
+	yosys -q -l $(BUILD)/control_ooc/yosys.log -p "read_slang $(RTL)/core/vio_pkg.sv \
+	  $(RTL)/fpga/vio_sram_dp.sv $(RTL)/core/tracking_control.sv --top tracking_control \
+	  -G SLOTS=$(OOC_SLOTS); synth_ecp5 -nowidelut -top tracking_control \
+	  -json $(BUILD)/control_ooc/control.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(BUILD)/control_ooc/control.json \
+	  --out-of-context --freq 67 --seed $(OOC_SEED) -l $(BUILD)/control_ooc/nextpnr.log
+	grep -h "Max frequency" $(OOC)/nextpnr.log $(BUILD)/control_ooc/nextpnr.log | tail -n 3
+
+clean:
+	rm -rf $(BUILD)/slots96 $(BUILD)/slots104 $(BUILD)/control $(BUILD)/update
