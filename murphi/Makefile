@@ -1,7 +1,7 @@
-# Frame-buffer protocol models, checked with rumur
+# Frame-buffer and bridge replay protocol models, checked with rumur
 
-BUILD ?= ../build/store/murphi
-MODELS := frame_buffer store_pipeline
+BUILD ?= ../build/murphi
+MODELS := frame_buffer store_pipeline bridge_replay
 TIME_LIMIT := 300
 
 .PHONY: model tool clean

@@ -1,0 +1,49 @@
+# Host interface, global control and result queue testbench
+
+ROOT  := $(abspath ../..)
+BUILD ?= $(ROOT)/build/host/tb
+
+RTL_ROOT ?= $(ROOT)/rtl
+RTL := $(RTL_ROOT)/core/vio_pkg.sv \
+       $(RTL_ROOT)/asic/vio_sync_cell.sv \
+       $(RTL_ROOT)/asic/vio_reset_sync.sv \
+       $(RTL_ROOT)/asic/vio_sram_dp.sv \
+       $(RTL_ROOT)/asic/vio_sram_2clock.sv \
+       $(RTL_ROOT)/asic/vio_regfile.sv \
+       $(RTL_ROOT)/core/vio_async_fifo.sv \
+       $(RTL_ROOT)/core/bridge_core.sv \
+       $(RTL_ROOT)/core/host_packet_decoder.sv \
+       $(RTL_ROOT)/core/host_bus_master.sv \
+       $(RTL_ROOT)/core/host_transmit.sv \
+       $(RTL_ROOT)/core/host_interface.sv \
+       $(RTL_ROOT)/core/global_control.sv \
+       $(RTL_ROOT)/core/result_queue.sv
+
+UNITS := host_interface global_control result_queue
+
+.PHONY: test lint four-state clean
+
+test: lint $(BUILD)/Vhost_tb_top
+	timeout 1500 $(BUILD)/Vhost_tb_top
+
+lint:
+	for unit in $(UNITS); do \
+	  verilator --lint-only -Wall $(ROOT)/flow/lint.vlt $(RTL) --top-module $$unit || exit 1; \
+	  yosys -q -p "read_slang -Werror $(RTL) --top $$unit; hierarchy -check -top $$unit; proc; check -assert" || exit 1; \
+	done
+
+$(BUILD)/Vhost_tb_top: $(RTL) host_tb_top.sv host_tb.cpp ft232h_model.hpp host_packets.hpp
+	mkdir -p $(BUILD)
+	verilator --cc --exe --build -j 4 -Wno-fatal --top-module host_tb_top \
+	  -CFLAGS "-std=c++17 -O2" -Mdir $(BUILD) -o Vhost_tb_top \
+	  $(RTL) host_tb_top.sv host_tb.cpp
+
+# Icarus four-state run, outside CI
+four-state: $(RTL) host_tb_top.sv host_four_state.sv
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/host_four_state $(RTL) host_tb_top.sv host_four_state.sv
+	timeout 120 vvp $(BUILD)/host_four_state | tee $(BUILD)/four_state.log
+	grep -q "^PASS" $(BUILD)/four_state.log
+
+clean:
+	rm -rf $(BUILD)
