@@ -1,0 +1,525 @@
+#include "harness.hpp"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+
+#include "Vvio_top.h"
+#include "Vvio_top___024root.h"
+#include "Vvio_top_sensor_capture.h"
+#include "verilated.h"
+#include "verilated_cov.h"
+
+// Paths of the public nets, fixed by the instance names in vio_top and vio_pll
+#define PLL_NET(name) top->rootp->vio_top__DOT__pll__DOT__pll__DOT__##name
+#define TOP_NET(name) top->rootp->vio_top__DOT__##name
+
+namespace {
+
+constexpr double kUsbHz = 60e6;
+constexpr double kPixelHz = 27e6;
+constexpr double kReferenceHz = 25e6;
+
+}  // namespace
+
+Harness::Harness(const HarnessOptions &harness_options)
+    : options(harness_options),
+      context(new VerilatedContext),
+      sdram(),
+      bridge(uint32_t(harness_options.seed * 7 + 1)),
+      sensor{SensorModel(0, harness_options.width, harness_options.height),
+             SensorModel(1, harness_options.width, harness_options.height)},
+      i2c{I2cSlave(0x48), I2cSlave(0x48)},
+      reference_(kReferenceHz, harness_options.seed * 11 + 1),
+      usb_oscillator_(kUsbHz, harness_options.seed * 11 + 2),
+      pixel_oscillator_{DriftingOscillator(kPixelHz, harness_options.seed * 11 + 3),
+                        DriftingOscillator(kPixelHz, harness_options.seed * 11 + 4)} {
+  // registers and memories without a reset start random, as on the ASIC
+  context->randReset(2);
+  context->randSeed(int(harness_options.seed % 1000000) + 1);
+  top.reset(new Vvio_top(context.get()));
+  bridge.config = options.bridge;
+
+  // every oscillator starts at its own error and wanders
+  double start = options.drift_start_ppm;
+  reference_.set_drift(start, options.drift_limit_ppm, options.drift_step_ppm);
+  usb_oscillator_.set_drift(-start * 0.7, options.drift_limit_ppm, options.drift_step_ppm);
+  pixel_oscillator_[0].set_drift(start * 0.4, options.drift_limit_ppm, options.drift_step_ppm);
+  pixel_oscillator_[1].set_drift(-start, options.drift_limit_ppm, options.drift_step_ppm);
+
+  // pins at power-up
+  top->reset_button_n = 0;
+  top->reference_clock = 0;
+  top->usb_clock = 0;
+  top->camera0_pixel_clock = 0;
+  top->camera1_pixel_clock = 0;
+  top->usb_receive_full_n = 1;
+  top->usb_transmit_empty_n = 1;
+  top->camera0_serial_clock = 1;
+  top->camera0_serial_data = 1;
+  top->camera1_serial_clock = 1;
+  top->camera1_serial_data = 1;
+  top->imu_interrupt = 0;
+  top->imu_serial_in = 0;
+  PLL_NET(output_op) = 0;
+  PLL_NET(output_os) = 0;
+  PLL_NET(output_os2) = 0;
+  PLL_NET(output_os3) = 0;
+  PLL_NET(locked) = 0;
+  evaluate();
+
+  setup_pll();
+  usb_.next_ps = usb_oscillator_.period_ps() * 0.37;
+  pixel_[0].next_ps = pixel_oscillator_[0].period_ps() * 0.21;
+  pixel_[1].next_ps = pixel_oscillator_[1].period_ps() * 0.64;
+  button_release_ps_ = double(options.button_release_ps);
+}
+
+Harness::~Harness() {
+  top->final();
+}
+
+void Harness::setup_pll() {
+  // The VCO runs at the reference times multiplier over divider. Every output is a
+  // whole number of VCO cycles, so one step of an eighth of a VCO cycle serves all.
+  int multiplier = PLL_NET(vco_multiplier);
+  int divider = PLL_NET(vco_divider);
+  if (multiplier <= 0 || divider <= 0 || multiplier % divider != 0) {
+    fail("PLL settings give no whole VCO multiple of the reference");
+    multiplier = divider = 1;
+  }
+  int vco_per_reference = multiplier / divider;
+  reference_pin_.start(vco_per_reference, 0);
+  core_.enabled = PLL_NET(enabled) & 1;
+  sdram_clock_.enabled = (PLL_NET(enabled) >> 1) & 1;
+  shift_.enabled = (PLL_NET(enabled) >> 2) & 1;
+  if (!core_.enabled || !sdram_clock_.enabled || !shift_.enabled)
+    fail("PLL output CLKOP, CLKOS or CLKOS2 disabled");
+  core_.start(PLL_NET(divide_op), int16_t(PLL_NET(phase_op)));
+  sdram_clock_.start(PLL_NET(divide_os), int16_t(PLL_NET(phase_os)));
+  shift_.start(PLL_NET(divide_os2), int16_t(PLL_NET(phase_os2)));
+  step_ps_ = reference_.period_ps() / (8.0 * vco_per_reference);
+  pll_step_ = 0;
+  pll_step_time_ps_ = 0;
+
+  double core_hz = kReferenceHz * vco_per_reference / double(PLL_NET(divide_op));
+  double sdram_hz = kReferenceHz * vco_per_reference / double(PLL_NET(divide_os));
+  if (std::fabs(core_hz - 50e6) > 1 || std::fabs(sdram_hz - 100e6) > 1
+      || PLL_NET(divide_os2) != PLL_NET(divide_os))
+    fail("PLL outputs are not core 50 MHz and sdram 100 MHz: " + std::to_string(core_hz) + " and "
+         + std::to_string(sdram_hz) + " Hz");
+}
+
+void Harness::fail(const std::string &message) {
+  char text[64];
+  std::snprintf(text, sizeof text, "%.3f us: ", now_us());
+  if (failures.size() < 200)
+    failures.push_back(text + message);
+}
+
+void Harness::evaluate() {
+  top->eval();
+  evaluations_++;
+  fall_pending_ = false;
+}
+
+bool Harness::core_reset_n() const { return TOP_NET(core_reset_n); }
+bool Harness::sdram_reset_n() const { return TOP_NET(sdram_reset_n); }
+bool Harness::usb_reset_n() const { return TOP_NET(usb_reset_n); }
+bool Harness::pixel_reset_n(int camera) const { return (TOP_NET(pixel_reset_n) >> camera) & 1; }
+bool Harness::camera_core_reset_n(int camera) const {
+  return (TOP_NET(camera_core_reset_n) >> camera) & 1;
+}
+
+// The channel stretches its reset and releases the pixel-clock side through its own
+// synchronizer, so this, not the top's pixel_reset_n, ends the domain's reset.
+bool Harness::capture_front_reset_n(int camera) const {
+  auto *capture = camera ? top->rootp->__PVT__vio_top__DOT__core__DOT__video__BRA__1__KET____DOT__capture
+                         : top->rootp->__PVT__vio_top__DOT__core__DOT__video__BRA__0__KET____DOT__capture;
+  return capture->pixel_channel_reset_n;
+}
+
+bool Harness::macro_reset_active() const { return TOP_NET(macro_reset_active); }
+bool Harness::macro_request_valid() const { return TOP_NET(macro_request_valid); }
+bool Harness::macro_request_ready() const { return TOP_NET(macro_request_ready); }
+
+double Harness::ppm(Clock clock) const {
+  switch (clock) {
+  case Clock::usb: return usb_oscillator_.ppm();
+  case Clock::pixel0: return pixel_oscillator_[0].ppm();
+  case Clock::pixel1: return pixel_oscillator_[1].ppm();
+  default: return reference_.ppm();
+  }
+}
+
+void Harness::step() {
+  // next event of each source
+  int64_t pll_next = reference_pin_.next_step;
+  if (locked_)
+    pll_next = std::min({pll_next, core_.next_step, sdram_clock_.next_step, shift_.next_step});
+  double pll_time = pll_step_time_ps_ + double(pll_next - pll_step_) * step_ps_;
+
+  double next = pll_time;
+  if (usb_.running)
+    next = std::min(next, usb_.next_ps);
+  for (int camera = 0; camera < 2; camera++)
+    if (pixel_[camera].running)
+      next = std::min(next, pixel_[camera].next_ps);
+  if (!locked_ && options.lock_delay_ps > now_ps_)
+    next = std::min(next, double(options.lock_delay_ps));
+  if (button_release_ps_ > now_ps_)
+    next = std::min(next, button_release_ps_);
+
+  const double epsilon = 1e-3;
+  now_ps_ = next;
+
+  // PLL lock and the reset button, between clock edges
+  if (!locked_ && now_ps_ >= double(options.lock_delay_ps) - epsilon) {
+    locked_ = true;
+    PLL_NET(locked) = 1;
+    // outputs start on the next whole reference period
+    int64_t period = reference_pin_.period_steps;
+    int64_t start = ((pll_step_ + period) / period) * period;
+    for (PllOutput *output : {&core_, &sdram_clock_, &shift_}) {
+      output->next_step = start + output->phase_steps;
+      output->level = false;
+    }
+  }
+  if (button_release_ps_ > 0 && now_ps_ >= button_release_ps_ - epsilon) {
+    top->reset_button_n = 1;
+    button_release_ps_ = 0;
+  }
+
+  bool pll_event = std::fabs(pll_time - next) < epsilon;
+  bool core_rise = false, sdram_rise = false, shift_rise = false, reference_rise = false;
+  bool any_rise = false;
+  if (pll_event) {
+    pll_step_time_ps_ = pll_time;
+    pll_step_ = pll_next;
+    auto toggles = [&](PllOutput &output) { return output.next_step == pll_next; };
+    if (toggles(reference_pin_)) {
+      reference_rise = !reference_pin_.level;
+      reference_pin_.advance();
+      if (reference_rise) {
+        reference_.wander();
+        step_ps_ = reference_.period_ps() / double(reference_pin_.period_steps);
+      }
+    }
+    if (locked_) {
+      if (toggles(core_)) {
+        core_rise = !core_.level;
+        core_.advance();
+      }
+      if (toggles(sdram_clock_)) {
+        sdram_rise = !sdram_clock_.level;
+        sdram_clock_.advance();
+      }
+      if (toggles(shift_)) {
+        shift_rise = !shift_.level;
+        shift_.advance();
+      }
+    }
+    any_rise = core_rise || sdram_rise || shift_rise || reference_rise;
+  }
+  bool usb_event = usb_.running && std::fabs(usb_.next_ps - next) < epsilon;
+  bool usb_rise = usb_event && !usb_.level;
+  bool pixel_event[2], pixel_rise[2];
+  for (int camera = 0; camera < 2; camera++) {
+    pixel_event[camera] = pixel_[camera].running && std::fabs(pixel_[camera].next_ps - next) < epsilon;
+    pixel_rise[camera] = pixel_event[camera] && !pixel_[camera].level;
+    any_rise = any_rise || pixel_rise[camera];
+  }
+  any_rise = any_rise || usb_rise;
+
+  // A falling edge is evaluated lazily, together with the next event, but always
+  // before the next rising edge of any clock.
+  if (any_rise && fall_pending_)
+    evaluate();
+
+  // pins sampled by the devices at this edge
+  if (sdram_rise)
+    sdram_before_edge();
+  if (usb_rise)
+    usb_before_edge();
+  bool sampled_exposure[2], sampled_reset_bar[2], sampled_standby[2];
+  for (int camera = 0; camera < 2; camera++) {
+    sampled_exposure[camera] = sensor_exposure_[camera];
+    sampled_reset_bar[camera] = camera ? top->camera1_reset_bar : top->camera0_reset_bar;
+    sampled_standby[camera] = camera ? top->camera1_standby : top->camera0_standby;
+  }
+
+  // new levels
+  if (pll_event) {
+    top->reference_clock = reference_pin_.level;
+    PLL_NET(output_op) = core_.level;
+    PLL_NET(output_os) = sdram_clock_.level;
+    PLL_NET(output_os2) = shift_.level;
+  }
+  if (usb_event) {
+    usb_.level = !usb_.level;
+    top->usb_clock = usb_.level;
+    usb_.next_ps += usb_oscillator_.period_ps() / 2;
+    if (usb_rise) {
+      usb_.rising_edges++;
+      usb_oscillator_.wander();
+    }
+  }
+  for (int camera = 0; camera < 2; camera++) {
+    if (!pixel_event[camera])
+      continue;
+    pixel_[camera].level = !pixel_[camera].level;
+    if (camera)
+      top->camera1_pixel_clock = pixel_[camera].level;
+    else
+      top->camera0_pixel_clock = pixel_[camera].level;
+    pixel_[camera].next_ps += pixel_oscillator_[camera].period_ps() / 2;
+    if (pixel_rise[camera]) {
+      pixel_[camera].rising_edges++;
+      pixel_oscillator_[camera].wander();
+    }
+  }
+
+  if (any_rise)
+    evaluate();
+  else
+    fall_pending_ = true;
+
+  // devices respond after the edge
+  if (sdram_rise)
+    sdram_after_edge();
+  if (usb_rise)
+    usb_after_edge();
+  for (int camera = 0; camera < 2; camera++)
+    if (pixel_rise[camera]) {
+      SensorModel &model = sensor[camera];
+      model.rising_edge(sampled_exposure[camera], sampled_reset_bar[camera], sampled_standby[camera]);
+      if (!model.frames.empty()) {
+        SensorFrame &frame = model.frames.back();
+        if (frame.first_pixel_edge == model.edges() && frame.first_pixel_us == 0)
+          frame.first_pixel_us = now_us();
+        if (frame.last_pixel_edge == model.edges() && frame.last_pixel_us == 0)
+          frame.last_pixel_us = now_us();
+      }
+      pixel_after_edge(camera);
+      if (on_pixel_edge)
+        on_pixel_edge(camera);
+    }
+  if (core_rise)
+    core_rising();
+}
+
+void Harness::pixel_after_edge(int camera) {
+  const SensorModel &model = sensor[camera];
+  if (camera) {
+    top->camera1_frame_valid = model.frame_valid();
+    top->camera1_line_valid = model.line_valid();
+    top->camera1_data = model.data();
+  } else {
+    top->camera0_frame_valid = model.frame_valid();
+    top->camera0_line_valid = model.line_valid();
+    top->camera0_data = model.data();
+  }
+}
+
+void Harness::core_rising() {
+  core_cycle_++;
+
+  // EXPOSURE as each sensor sees it, camera 1 a cycle late with the planted skew
+  bool exposure[2] = {bool(top->camera0_exposure), bool(top->camera1_exposure)};
+  bool seen[2] = {exposure[0], options.exposure_skew ? exposure_delayed_ : exposure[1]};
+  exposure_delayed_ = exposure[1];
+  for (int camera = 0; camera < 2; camera++) {
+    if (seen[camera] && !sensor_exposure_[camera])
+      exposure_rises[camera].push_back({core_cycle_, now_ps_});
+    sensor_exposure_[camera] = seen[camera];
+  }
+  if (exposure_rises[0].size() + exposure_rises[1].size() > 0 && (core_cycle_ & 1023) == 0)
+    check_exposure_alignment();
+
+  drive_serial_lines();
+
+  imu.core_edge(core_cycle_, top->imu_serial_clock, top->imu_serial_out, top->imu_chip_select_n);
+  top->imu_interrupt = imu.interrupt();
+  top->imu_serial_in = imu.serial_in();
+
+  if (on_core_edge)
+    on_core_edge();
+}
+
+void Harness::drive_serial_lines() {
+  bool fpga_scl_low[2] = {top->camera0_serial_clock__en && !top->camera0_serial_clock__out,
+                          top->camera1_serial_clock__en && !top->camera1_serial_clock__out};
+  bool fpga_sda_low[2] = {top->camera0_serial_data__en && !top->camera0_serial_data__out,
+                          top->camera1_serial_data__en && !top->camera1_serial_data__out};
+  for (int camera = 0; camera < 2; camera++) {
+    bool scl = !fpga_scl_low[camera] && !i2c[camera].pull_scl();
+    bool sda = !fpga_sda_low[camera] && !i2c[camera].pull_sda();
+    i2c[camera].update(scl, sda, core_cycle_);
+    scl = !fpga_scl_low[camera] && !i2c[camera].pull_scl();
+    sda = !fpga_sda_low[camera] && !i2c[camera].pull_sda();
+    if (camera) {
+      top->camera1_serial_clock = scl;
+      top->camera1_serial_data = sda;
+    } else {
+      top->camera0_serial_clock = scl;
+      top->camera0_serial_data = sda;
+    }
+  }
+}
+
+// The model sees the pins from the second edge on, because the first edge after
+// lock launches whatever the registers held at configuration. Its cycle numbers
+// therefore lag ours by one.
+void Harness::sdram_before_edge() {
+  uint16_t value;
+  if (sdram_edges_ == 0 || !sdram.read_bus(sdram_edges_ - 1, value))
+    value = uint16_t(random_());
+  top->sdram_data = value;
+}
+
+void Harness::sdram_after_edge() {
+  SdramPins pins;
+  pins.cke = top->sdram_clock_enable;
+  pins.cs_n = top->sdram_chip_select_n;
+  pins.ras_n = top->sdram_row_strobe_n;
+  pins.cas_n = top->sdram_column_strobe_n;
+  pins.we_n = top->sdram_write_enable_n;
+  pins.bank = top->sdram_bank;
+  pins.address = top->sdram_address;
+  pins.mask = top->sdram_mask;
+  unsigned enable = top->sdram_data__en;
+  if (enable != 0 && enable != 0xffff)
+    fail("SDRAM DQ output enables differ between bits");
+  pins.dq_driven = enable != 0;
+  pins.dq = top->sdram_data__out;
+
+  size_t errors = sdram.errors().size();
+  if (sdram_edges_ != 0)
+    sdram.clock(pins);
+  for (size_t index = errors; index < sdram.errors().size(); index++)
+    fail("SDRAM model: " + sdram.errors()[index]);
+  sdram_edges_++;
+
+  // A controller reset alone must be followed by PRECHARGE ALL and LOAD MODE. The
+  // command launched at the edge the reset arrives with was chosen before it.
+  bool in_reset = !sdram_reset_n();
+  if (in_reset && !sdram_reset_seen_ && core_reset_n()) {
+    sdram.expect_reinitialization();
+    sdram_resets_++;
+  }
+  sdram_reset_seen_ = in_reset;
+}
+
+void Harness::usb_before_edge() {
+  usb_pins_before_.data_out = top->usb_data__out;
+  usb_pins_before_.data_drive = top->usb_data__en != 0;
+  usb_pins_before_.rd_n = top->usb_read_n;
+  usb_pins_before_.wr_n = top->usb_write_n;
+  usb_pins_before_.oe_n = top->usb_output_enable_n;
+  usb_pins_before_.siwu_n = top->usb_send_immediate_n;
+  if (top->usb_data__en != 0 && top->usb_data__en != 0xff)
+    fail("bridge D output enables differ between bits");
+}
+
+void Harness::usb_after_edge() {
+  uint64_t contention = bridge.contention;
+  uint64_t undriven = bridge.undriven_write;
+  uint64_t without_oe = bridge.read_without_oe;
+  bridge.edge(usb_pins_before_);
+  if (bridge.contention != contention)
+    fail("bridge D driven by the FPGA while OE# is low");
+  if (bridge.undriven_write != undriven)
+    fail("bridge WR# low with D not driven");
+  if (bridge.read_without_oe != without_oe)
+    fail("bridge RD# low with OE# high");
+
+  Ft232hPins after;
+  after.data_out = top->usb_data__out;
+  after.data_drive = top->usb_data__en != 0;
+  after.oe_n = top->usb_output_enable_n;
+  top->usb_transmit_empty_n = bridge.txe_n();
+  top->usb_receive_full_n = bridge.rxf_n();
+  top->usb_data = bridge.data_in(after);
+  if (on_usb_edge)
+    on_usb_edge();
+}
+
+void Harness::run_for_us(double microseconds) {
+  double end = now_ps_ + microseconds * 1e6;
+  while (now_ps_ < end && !context->gotFinish())
+    step();
+}
+
+bool Harness::run_until(const std::function<bool()> &done, double timeout_us) {
+  double end = now_ps_ + timeout_us * 1e6;
+  while (!done()) {
+    if (now_ps_ >= end)
+      return false;
+    step();
+  }
+  return true;
+}
+
+void Harness::stop_pixel_clock(int camera) {
+  pixel_[camera].running = false;
+}
+
+void Harness::start_pixel_clock(int camera, bool abandon_frame) {
+  if (pixel_[camera].running)
+    return;
+  pixel_[camera].running = true;
+  pixel_[camera].next_ps = now_ps_ + pixel_oscillator_[camera].period_ps() / 2;
+  if (abandon_frame) {
+    sensor[camera].abandon_frame();
+    pixel_after_edge(camera);
+  }
+}
+
+void Harness::stop_usb_clock() {
+  usb_.running = false;
+}
+
+void Harness::start_usb_clock() {
+  if (usb_.running)
+    return;
+  usb_.running = true;
+  usb_.next_ps = now_ps_ + usb_oscillator_.period_ps() / 2;
+}
+
+void Harness::press_button(double microseconds) {
+  top->reset_button_n = 0;
+  button_release_ps_ = now_ps_ + microseconds * 1e6;
+}
+
+void Harness::check_exposure_alignment() {
+  size_t common = std::min(exposure_rises[0].size(), exposure_rises[1].size());
+  for (size_t index = exposure_checked_; index < common; index++)
+    if (exposure_rises[0][index].core_cycle != exposure_rises[1][index].core_cycle) {
+      fail("EXPOSURE rise " + std::to_string(index) + " seen by sensor 0 in core cycle "
+           + std::to_string(exposure_rises[0][index].core_cycle) + " and by sensor 1 in core cycle "
+           + std::to_string(exposure_rises[1][index].core_cycle));
+    }
+  exposure_checked_ = common;
+  // a rise that only one sensor saw shows within one cycle
+  if (exposure_rises[0].size() != exposure_rises[1].size()) {
+    const auto &longer = exposure_rises[0].size() > exposure_rises[1].size() ? exposure_rises[0]
+                                                                              : exposure_rises[1];
+    if (core_cycle_ > longer.back().core_cycle + 1)
+      fail("EXPOSURE rose for one sensor only");
+  }
+}
+
+void Harness::finish_checks() {
+  check_exposure_alignment();
+  for (int camera = 0; camera < 2; camera++)
+    for (const std::string &error : i2c[camera].errors)
+      fail("I2C slave " + std::to_string(camera) + ": " + error);
+}
+
+void Harness::write_coverage(const std::string &path) {
+#if VM_COVERAGE
+  context->coveragep()->write(path.c_str());
+#else
+  (void)path;
+#endif
+}

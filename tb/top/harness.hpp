@@ -1,0 +1,162 @@
+// Verilated vio_top with its clocks, the board's devices and the pin-level checks
+#pragma once
+
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "clock_source.hpp"
+#include "devices.hpp"
+#include "ft232h_model.hpp"
+#include "sdram_model.h"
+
+class Vvio_top;
+class VerilatedContext;
+class VerilatedCovContext;
+
+struct HarnessOptions {
+  uint64_t seed = 1;
+  int width = 288;
+  int height = 320;
+
+  // oscillator error walk in ppm
+  double drift_start_ppm = 40;
+  double drift_limit_ppm = 100;
+  double drift_step_ppm = 2;
+
+  // planted fault, camera 1's EXPOSURE reaching its sensor one core cycle late
+  bool exposure_skew = false;
+
+  Ft232hConfig bridge;
+  uint64_t lock_delay_ps = 2000000;       // 2 us after the reference starts
+  uint64_t button_release_ps = 5000000;
+};
+
+// Counts and times at one clock pin
+enum class Clock { reference, core, sdram, shift, usb, pixel0, pixel1 };
+
+class Harness {
+public:
+  explicit Harness(const HarnessOptions &options);
+  ~Harness();
+
+  HarnessOptions options;
+  std::unique_ptr<VerilatedContext> context;
+  std::unique_ptr<Vvio_top> top;
+
+  SdramModel sdram;
+  Ft232hModel bridge;
+  SensorModel sensor[2];
+  I2cSlave i2c[2];
+  ImuModel imu;
+
+  // time
+  double now_ps() const { return now_ps_; }
+  double now_us() const { return now_ps_ * 1e-6; }
+  uint64_t core_cycle() const { return core_cycle_; }
+  uint64_t usb_cycle() const { return usb_.rising_edges; }
+  uint64_t sdram_cycle() const { return sdram_edges_; }
+  uint64_t pixel_cycle(int camera) const { return pixel_[camera].rising_edges; }
+
+  // advance the simulation
+  void step();
+  void run_for_us(double microseconds);
+  // false on time-out
+  bool run_until(const std::function<bool()> &done, double timeout_us);
+
+  // hooks called after every rising core edge and every rising usb edge
+  std::function<void()> on_core_edge;
+  std::function<void()> on_usb_edge;
+  std::function<void(int camera)> on_pixel_edge;
+
+  // clock control
+  void stop_pixel_clock(int camera);
+  void start_pixel_clock(int camera, bool abandon_frame);
+  void stop_usb_clock();
+  void start_usb_clock();
+  bool pixel_clock_running(int camera) const { return pixel_[camera].running; }
+  void press_button(double microseconds);
+
+  // domain resets seen inside the top
+  bool core_reset_n() const;
+  bool sdram_reset_n() const;
+  bool usb_reset_n() const;
+  bool pixel_reset_n(int camera) const;
+  bool camera_core_reset_n(int camera) const;
+  bool capture_front_reset_n(int camera) const;   // the reset of the capture's pixel-clock side
+
+  // pyramid macro port, in the cycle after the latest core edge
+  bool macro_reset_active() const;
+  bool macro_request_valid() const;
+  bool macro_request_ready() const;
+
+  // checks at the pins
+  struct ExposureEdge {
+    uint64_t core_cycle = 0;
+    double time_ps = 0;
+  };
+  std::vector<ExposureEdge> exposure_rises[2];   // as each sensor sees EXPOSURE
+  std::vector<std::string> failures;
+  void fail(const std::string &message);
+  void check_exposure_alignment();               // both rises in one core cycle
+  void finish_checks();
+
+  // drive the sensor pins now, after a change made outside a pixel edge
+  void refresh_sensor_pins(int camera) { pixel_after_edge(camera); }
+
+  // figures
+  double ppm(Clock clock) const;
+  uint64_t evaluations() const { return evaluations_; }
+  uint64_t sdram_resets() const { return sdram_resets_; }
+
+  // coverage
+  void write_coverage(const std::string &path);
+
+private:
+  void setup_pll();
+  void evaluate();
+  void core_rising();
+  void sdram_before_edge();
+  void sdram_after_edge();
+  void usb_before_edge();
+  void usb_after_edge();
+  void pixel_after_edge(int camera);
+  void drive_serial_lines();
+
+  double now_ps_ = 0;
+  uint64_t core_cycle_ = 0;
+  uint64_t sdram_edges_ = 0;
+  uint64_t evaluations_ = 0;
+
+  // PLL group, stepped in eighths of a VCO cycle from the reference oscillator
+  DriftingOscillator reference_;
+  bool locked_ = false;
+  double pll_start_ps_ = 0;
+  double step_ps_ = 0;
+  int64_t pll_step_ = 0;
+  double pll_step_time_ps_ = 0;
+  PllOutput reference_pin_;
+  PllOutput core_;
+  PllOutput sdram_clock_;
+  PllOutput shift_;
+
+  DriftingOscillator usb_oscillator_;
+  DriftingOscillator pixel_oscillator_[2];
+  ClockPin usb_;
+  ClockPin pixel_[2];
+  bool fall_pending_ = false;
+  double button_release_ps_ = 0;
+
+  Ft232hPins usb_pins_before_;
+  bool exposure_last_[2] = {false, false};
+  bool exposure_delayed_ = false;
+  bool sensor_exposure_[2] = {false, false};
+  bool sdram_reset_seen_ = false;
+  uint64_t sdram_resets_ = 0;
+  size_t exposure_checked_ = 0;
+  std::mt19937 random_;
+};

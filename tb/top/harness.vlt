@@ -1,0 +1,12 @@
+`verilator_config
+// Domain resets read by the testbench
+public_flat_rd -module "vio_top" -var "core_reset_n"
+public_flat_rd -module "vio_top" -var "sdram_reset_n"
+public_flat_rd -module "vio_top" -var "usb_reset_n"
+public_flat_rd -module "vio_top" -var "pixel_reset_n"
+public_flat_rd -module "vio_top" -var "camera_core_reset_n"
+lint_off -rule UNUSEDPARAM -file "*/vio_pkg.sv"
+public_flat_rd -module "sensor_capture" -var "pixel_channel_reset_n"
+public_flat_rd -module "vio_top" -var "macro_reset_active"
+public_flat_rd -module "vio_top" -var "macro_request_valid"
+public_flat_rd -module "vio_top" -var "macro_request_ready"

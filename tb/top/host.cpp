@@ -1,0 +1,841 @@
+#include "host.hpp"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+
+namespace {
+
+struct Field {
+  const char *name;
+  int msb;
+  int lsb;
+};
+
+const std::vector<Field> &fields_of(unsigned type) {
+  static const std::vector<Field> header = {
+      {"type", 2, 0},           {"camera", 3, 3},       {"frame", 19, 4},   {"generation", 27, 20},
+      {"timestamp", 59, 28},    {"dropped", 60, 60},    {"overrun", 61, 61}, {"count", 69, 62},
+      {"spare", 71, 70}};
+  static const std::vector<Field> feature = {
+      {"type", 2, 0},          {"camera", 3, 3},          {"slot", 11, 4},
+      {"x", 29, 12},           {"y", 46, 30},             {"iterations0", 50, 47},
+      {"iterations1", 54, 51}, {"iterations2", 58, 55},   {"iterations3", 62, 59},
+      {"status", 65, 63},      {"tile_exit", 69, 66},     {"spare", 71, 70}};
+  static const std::vector<Field> build = {
+      {"type", 2, 0},    {"camera", 3, 3},          {"slot", 11, 4},   {"frame", 27, 12},
+      {"status", 30, 28}, {"failing_level", 32, 31}, {"m_d", 50, 33},   {"n_plus_2s", 56, 51},
+      {"spare", 71, 57}};
+  static const std::vector<Field> other = {{"type", 2, 0}, {"body", 63, 3}, {"top", 71, 64}};
+  switch (type) {
+  case 1:
+  case 3: return header;
+  case 2: return feature;
+  case 4: return build;
+  default: return other;
+  }
+}
+
+}  // namespace
+
+std::string record_difference(const vio::Record &rtl, const vio::Record &model) {
+  std::string text;
+  unsigned type = unsigned(model.get(2, 0));
+  for (const Field &field : fields_of(type)) {
+    uint64_t a = rtl.get(field.msb, field.lsb);
+    uint64_t b = model.get(field.msb, field.lsb);
+    if (a == b)
+      continue;
+    char part[96];
+    std::snprintf(part, sizeof part, "%s%s rtl %llu model %llu", text.empty() ? "" : ", ",
+                  field.name, (unsigned long long)a, (unsigned long long)b);
+    text += part;
+  }
+  return text;
+}
+
+Host::Host(Harness &bench, const vio::SceneConfig &scene_config, const HostSetup &host_setup)
+    : harness(bench), setup(host_setup), scene(scene_config),
+      chip(host_setup.width, host_setup.height, host_setup.slots_per_engine) {
+  for (int camera = 0; camera < 2; camera++) {
+    slot_state[camera].assign(2 * setup.slots_per_engine, SlotState::free);
+    slot_position[camera].assign(2 * setup.slots_per_engine, {0, 0});
+    harness.sensor[camera].image_source = [this](int which, uint32_t trigger) {
+      return raw(which, trigger);
+    };
+  }
+  harness.on_usb_edge = [this] {
+    // the last byte of every ninth taken byte closes a record at the pins
+    std::vector<uint8_t> &taken = harness.bridge.taken;
+    while (taken_seen_ + 9 <= taken.size()) {
+      taken_seen_ += 9;
+      record_pin_time_us.push_back(harness.now_us());
+    }
+    if (taken.size() > (1u << 20)) {
+      size_t whole = taken_seen_;
+      taken.erase(taken.begin(), taken.begin() + long(whole));
+      taken_seen_ = 0;
+    }
+    poll();
+  };
+}
+
+void Host::fail(const std::string &message) {
+  char text[64];
+  std::snprintf(text, sizeof text, "%.3f us: ", harness.now_us());
+  if (failures.size() < 200)
+    failures.push_back(text + message);
+}
+
+// Bridge traffic
+
+void Host::write(uint16_t address, const std::vector<uint32_t> &words) {
+  for (size_t first = 0; first < words.size(); first += 256) {
+    size_t count = std::min<size_t>(256, words.size() - first);
+    std::vector<uint32_t> part(words.begin() + long(first), words.begin() + long(first + count));
+    std::vector<uint8_t> bytes = host::write_packet(uint16_t(address + first), part);
+    harness.bridge.to_device.insert(harness.bridge.to_device.end(), bytes.begin(), bytes.end());
+  }
+}
+
+void Host::read(uint16_t address, std::function<void(uint32_t)> done) {
+  std::vector<uint8_t> bytes = host::read_packet(address, 1);
+  harness.bridge.to_device.insert(harness.bridge.to_device.end(), bytes.begin(), bytes.end());
+  reads_.push_back({address, std::move(done)});
+}
+
+bool Host::read_now(uint16_t address, uint32_t &value, double timeout_us) {
+  bool answered = false;
+  read(address, [&](uint32_t data) {
+    value = data;
+    answered = true;
+  });
+  if (!harness.run_until([&] { return answered; }, timeout_us)) {
+    char text[64];
+    std::snprintf(text, sizeof text, "no answer to the read of 0x%04x", address);
+    fail(text);
+    return false;
+  }
+  return true;
+}
+
+bool Host::settle(double timeout_us) {
+  bool done = harness.run_until([&] { return reads_.empty() && builds_waiting() == 0; }, timeout_us);
+  if (!done)
+    fail("host traffic did not settle: " + std::to_string(reads_.size()) + " reads and "
+         + std::to_string(builds_waiting()) + " builds outstanding");
+  return done;
+}
+
+void Host::set_stall(bool stalled) {
+  if (stalled) {
+    if (harness.bridge.config.drain_per_edge > 0)
+      drain_rate_ = harness.bridge.config.drain_per_edge;
+    harness.bridge.config.drain_per_edge = 0;
+  } else {
+    harness.bridge.config.drain_per_edge = drain_rate_;
+  }
+}
+
+void Host::poll() {
+  std::vector<uint8_t> &received = harness.bridge.received;
+  if (received.size() >= 9) {
+    size_t whole = received.size() / 9 * 9;
+    for (size_t position = 0; position < whole; position += 9) {
+      uint32_t words[3] = {0, 0, 0};
+      for (int index = 0; index < 9; index++)
+        words[index / 4] |= uint32_t(received[position + size_t(index)]) << (8 * (index % 4));
+      take_record(vio::Record::from_words(words));
+    }
+    received.erase(received.begin(), received.begin() + long(whole));
+  }
+  issue_builds();
+}
+
+void Host::take_record(const vio::Record &record) {
+  records_received++;
+  stream.push_back(record);
+  unsigned type = unsigned(record.get(2, 0));
+
+  if (type == 6) {
+    uint16_t address = uint16_t(record.get(19, 4));
+    uint32_t data = uint32_t(record.get(51, 20));
+    if (reads_.empty()) {
+      fail("register read data without a read: " + record.hex());
+      return;
+    }
+    Read front = std::move(reads_.front());
+    reads_.pop_front();
+    if (front.address != address) {
+      char text[96];
+      std::snprintf(text, sizeof text, "read of 0x%04x answered for 0x%04x", front.address, address);
+      fail(text);
+    }
+    if (front.done)
+      front.done(data);
+    return;
+  }
+  if (type == 5) {
+    imu_records.push_back(record);
+    return;
+  }
+  if (type < 1 || type > 4) {
+    fail("record of unknown type: " + record.hex());
+    return;
+  }
+
+  int camera = int(record.get(3, 3));
+  std::deque<Event> &events = events_[camera];
+  auto open_frame = [&]() -> ReceivedFrame * {
+    if (events.empty())
+      return nullptr;
+    ReceivedFrame &last = events.back().received;
+    bool open = last.records.size() < last.count + 1 && !last.results_dropped && !last.header_lost;
+    return open ? &last : nullptr;
+  };
+
+  if (type == 1 || type == 3) {
+    if (type == 1 && plant_header_loss && record.get(69, 62) > 0 && ++planted_headers_ == 3)
+      return;
+    if (ReceivedFrame *open = open_frame()) {
+      fail("camera " + std::to_string(camera) + " frame " + std::to_string(open->number) + " has "
+           + std::to_string(open->records.size() - 1) + " of its " + std::to_string(open->count)
+           + " records before the next header");
+      open->count = uint32_t(open->records.size() - 1);
+    }
+    Event event;
+    ReceivedFrame &frame = event.received;
+    frame.camera = camera;
+    frame.number = uint32_t(record.get(19, 4));
+    frame.generation = uint32_t(record.get(27, 20));
+    frame.timestamp = uint32_t(record.get(59, 28));
+    frame.dropped = record.get(60, 60);
+    frame.overrun = record.get(61, 61);
+    frame.count = type == 1 ? uint32_t(record.get(69, 62)) : 0;
+    frame.results_dropped = type == 3;
+    frame.records.push_back(record);
+    frame.arrival_us = harness.now_us();
+    frame.header_us = frame.arrival_us;
+    frame.last_stream_index = stream.size() - 1;
+    if (!frame.results_dropped)
+      fill_gap(camera, frame.number);
+    resync_[camera] = false;
+    events.push_back(std::move(event));
+    if (on_header)
+      on_header(events.back().received);
+  } else if (type == 2) {
+    ReceivedFrame *open = open_frame();
+    if (!open && resync_[camera]) {
+      fail("camera " + std::to_string(camera) + " feature record after a bridge reset before the next header: "
+           + vio::describe(record));
+      return;
+    }
+    if (!open) {
+      fail("camera " + std::to_string(camera) + " feature record without its header: "
+           + vio::describe(record));
+      return;
+    }
+    open->records.push_back(record);
+    open->arrival_us = harness.now_us();
+    open->last_stream_index = stream.size() - 1;
+  } else {
+    replies_[camera].push_back(record);
+  }
+  advance_camera(camera);
+}
+
+// A build reply goes to the model once the model has passed the frame it names, because the
+// build ran on that frame after its publish. Its entry may still reach the stream ahead of the
+// frame's header when the builder reserved it in the cycles before the publish.
+void Host::advance_camera(int camera) {
+  std::deque<Event> &events = events_[camera];
+  std::deque<vio::Record> &replies = replies_[camera];
+  while (true) {
+    while (!replies.empty()) {
+      const vio::Record &reply = replies.front();
+      uint32_t frame = uint32_t(reply.get(27, 12));
+      bool stale = reply.get(30, 28) == 3;
+      bool reached = chip.has_frame(camera) && ((chip.latest_frame(camera) - frame) & 0xffff) < 0x8000;
+      if (!stale && !reached)
+        break;
+      vio::Record taken = reply;
+      replies.pop_front();
+      process_reply(taken);
+    }
+    if (events.empty())
+      return;
+    ReceivedFrame &frame = events.front().received;
+    if (!frame.results_dropped && !frame.header_lost && frame.records.size() < frame.count + 1)
+      return;
+    process_frame(frame);
+    frames[camera].push_back(std::move(frame));
+    events.pop_front();
+    if (on_frame)
+      on_frame(frames[camera].back());
+  }
+}
+
+void Host::compare(const std::string &what, const vio::Record &rtl, const vio::Record &model) {
+  if (rtl == model)
+    return;
+  record_mismatches++;
+  if (record_mismatches <= 40)
+    fail(what + ": " + record_difference(rtl, model) + " (rtl " + rtl.hex() + ", model "
+         + model.hex() + ")");
+}
+
+void Host::process_frame(ReceivedFrame &frame) {
+  const int camera = frame.camera;
+
+  // the trigger this frame belongs to
+  const vio::Image16 *image = nullptr;
+  uint32_t trigger = 0;
+  bool found = false;
+  for (auto entry = images_[camera].rbegin(); entry != images_[camera].rend(); ++entry)
+    if ((entry->first & 0xffff) == frame.number) {
+      trigger = entry->first;
+      image = &entry->second;
+      found = true;
+      break;
+    }
+  if (!found && !(frame.dropped || frame.overrun)) {
+    fail("camera " + std::to_string(camera) + " header for frame " + std::to_string(frame.number)
+         + ", which its sensor never sent");
+    return;
+  }
+
+  // trigger timestamp against the EXPOSURE edge, cycle for cycle
+  const auto &rises = harness.exposure_rises[camera];
+  if (found && trigger < rises.size() && !frame.header_lost) {
+    int64_t offset = int64_t(rises[trigger].core_cycle) - int64_t(frame.timestamp);
+    if (!timestamp_offset_known_) {
+      timestamp_offset_known_ = true;
+      timestamp_offset_ = offset;
+    } else if (offset != timestamp_offset_) {
+      fail("camera " + std::to_string(camera) + " frame " + std::to_string(frame.number)
+           + " trigger timestamp " + std::to_string(frame.timestamp) + " is "
+           + std::to_string(offset - timestamp_offset_)
+           + " cycles off the EXPOSURE edge that other frames keep");
+    }
+  }
+
+  if (int(frame.generation) > chip.generation()) {
+    fail("camera " + std::to_string(camera) + " frame " + std::to_string(frame.number)
+         + " uses generation " + std::to_string(frame.generation) + ", the host committed only "
+         + std::to_string(chip.generation()));
+    return;
+  }
+
+  if (frame.header_lost)
+    frame.generation = frames[camera].empty() ? 0 : frames[camera].back().generation;
+
+  // A COMMIT sent 200 us before the frame's last pixel reached the chip before the publish,
+  // so the header carries its generation or a later one.
+  if (found && !frame.dropped && !frame.overrun && !frame.header_lost) {
+    double last_pixel_us = 0;
+    for (const SensorFrame &sent : harness.sensor[camera].frames)
+      if (sent.trigger == trigger)
+        last_pixel_us = sent.last_pixel_us;
+    int floor = -1;
+    for (const auto &entry : commits_)
+      if (entry.first < last_pixel_us - 200)
+        floor = entry.second;
+    if (floor >= 0 && ((int(frame.generation) - floor) & 255) >= 128)
+      fail("camera " + std::to_string(camera) + " frame " + std::to_string(frame.number) + " uses generation "
+           + std::to_string(frame.generation) + ", older than generation " + std::to_string(floor)
+           + " committed before its last pixel");
+  }
+
+  vio::FrameInput input;
+  input.raw = image;
+  input.number = frame.number;
+  input.timestamp = frame.timestamp;
+  input.dropped = frame.dropped;
+  input.overrun = frame.overrun;
+  input.generation = int(frame.generation);
+  input.reservation_failed = frame.results_dropped;
+
+  // the RTL's store errors, at the first level that never iterated
+  for (size_t index = 1; index < frame.records.size(); index++) {
+    const vio::Record &record = frame.records[index];
+    if (record.get(65, 63) != 4)
+      continue;
+    vio::StoreErrorInjection injection;
+    injection.slot = int(record.get(11, 4));
+    injection.level = 0;
+    for (int level = 3; level >= 0; level--)
+      if (record.get(50 + 4 * level, 47 + 4 * level) == 0) {
+        injection.level = level;
+        break;
+      }
+    input.store_errors.push_back(injection);
+  }
+
+  try {
+    frame.model = chip.process_frame(camera, input);
+  } catch (const std::exception &error) {
+    fail(std::string("model rejected frame: ") + error.what());
+    return;
+  }
+
+  std::vector<vio::Record> expected = frame.model.records;
+  if (frame.header_lost)
+    return;
+  if (frame.truncated && expected.size() > frame.records.size())
+    expected.resize(frame.records.size());
+  if (plant_record_fault && expected.size() > 1 && frames[camera].size() == 3)
+    expected[1].set(20, 20, expected[1].get(20, 20) ^ 1);
+
+  std::string where = "camera " + std::to_string(camera) + " frame " + std::to_string(frame.number);
+  if (expected.size() != frame.records.size()) {
+    record_mismatches++;
+    fail(where + ": " + std::to_string(frame.records.size()) + " records, the model has "
+         + std::to_string(expected.size()));
+  }
+  size_t common = std::min(expected.size(), frame.records.size());
+  int before = int(record_mismatches);
+  for (size_t index = 0; index < common; index++)
+    compare(where + " record " + std::to_string(index), frame.records[index], expected[index]);
+  frame.mismatches = int(record_mismatches) - before;
+
+  // the host's view of its slots
+  for (const vio::FeatureOutput &feature : frame.model.features) {
+    auto status = feature.result.status;
+    if (status == vio::Status::tracked)
+      slot_position[camera][size_t(feature.slot)] = {feature.result.x, feature.result.y};
+    else if (status != vio::Status::store_error)
+      slot_state[camera][size_t(feature.slot)] = SlotState::free;
+  }
+}
+
+void Host::process_reply(const vio::Record &record) {
+  int camera = int(record.get(3, 3));
+  int slot = int(record.get(11, 4));
+  uint32_t frame = uint32_t(record.get(27, 12));
+  int status = int(record.get(30, 28));
+
+  if (build_issued_[camera].empty()) {
+    fail("build reply without a command: " + vio::describe(record));
+    return;
+  }
+  BuildRequest request = build_issued_[camera].front();
+  build_issued_[camera].pop_front();
+  if (request.slot != slot || (request.frame & 0xffff) != frame) {
+    fail("build reply for slot " + std::to_string(slot) + " frame " + std::to_string(frame)
+         + ", the command named slot " + std::to_string(request.slot) + " frame "
+         + std::to_string(request.frame));
+  }
+
+  vio::BuildCommand command;
+  command.camera = camera;
+  command.slot = request.slot;
+  command.x0 = request.x;
+  command.y0 = request.y;
+  command.frame = request.frame;
+  command.outcome = status == 3   ? vio::BuildOutcome::frame_stale
+                    : status == 5 ? vio::BuildOutcome::store_error
+                                  : vio::BuildOutcome::accepted;
+  BuildResult result;
+  result.request = request;
+  result.record = record;
+  result.status = status;
+  try {
+    result.model = chip.build(command);
+  } catch (const std::exception &error) {
+    fail(std::string("model rejected build: ") + error.what());
+    return;
+  }
+  compare("camera " + std::to_string(camera) + " build slot " + std::to_string(slot) + " frame "
+              + std::to_string(frame),
+          record, result.model.record);
+
+  auto &state = slot_state[camera][size_t(request.slot)];
+  if (result.model.status == vio::BuildStatus::ok) {
+    state = SlotState::live;
+    slot_position[camera][size_t(request.slot)] = {request.x, request.y};
+  } else if (result.model.status != vio::BuildStatus::slot_live) {
+    state = SlotState::free;
+  }
+  builds.push_back(result);
+  if (on_build)
+    on_build(builds.back());
+}
+
+void Host::bridge_reset() {
+  harness.bridge.to_device.clear();
+  harness.bridge.host_purge();
+  taken_seen_ = 0;
+  reads_.clear();
+  status_read_pending_ = false;
+  for (int camera = 0; camera < 2; camera++) {
+    for (Event &event : events_[camera])
+      if (!event.received.results_dropped
+          && event.received.records.size() < event.received.count + 1) {
+        event.received.truncated = true;
+        event.received.count = uint32_t(event.received.records.size() - 1);
+      }
+    resync_[camera] = true;
+    reset_since_frame_[camera] = true;
+    advance_camera(camera);
+  }
+}
+
+// Frames sent by the sensor between the last header and this one lost their header in
+// a bridge reset. The model still passes them, with the generation of the frame before,
+// so the tests keep COMMIT away from bridge resets.
+void Host::fill_gap(int camera, uint32_t number) {
+  bool reset = reset_since_frame_[camera];
+  reset_since_frame_[camera] = false;
+  uint32_t last = 0;
+  bool have_last = false;
+  if (!events_[camera].empty()) {
+    last = events_[camera].back().received.number;
+    have_last = true;
+  }
+  if (!have_last && !frames[camera].empty()) {
+    last = frames[camera].back().number;
+    have_last = true;
+  }
+  if (!have_last)
+    return;
+  for (const SensorFrame &sent : harness.sensor[camera].frames) {
+    uint32_t missing = sent.trigger & 0xffff;
+    uint32_t after_last = (missing - last) & 0xffff;
+    uint32_t before_this = (number - missing) & 0xffff;
+    if (sent.first_pixel_edge == 0 || after_last == 0 || before_this == 0 || after_last > 0x8000
+        || before_this > 0x8000)
+      continue;
+    if (!reset)
+      continue;
+    Event event;
+    event.received.camera = camera;
+    event.received.number = missing;
+    event.received.header_lost = true;
+    event.received.dropped = !sent.complete;
+    events_[camera].push_back(std::move(event));
+  }
+}
+
+// Builds
+
+void Host::request_build(const BuildRequest &request) {
+  build_queue_[request.camera].push_back(request);
+  slot_state[request.camera][size_t(request.slot)] = SlotState::building;
+}
+
+size_t Host::builds_waiting() const {
+  return build_queue_[0].size() + build_queue_[1].size() + build_issued_[0].size()
+         + build_issued_[1].size();
+}
+
+void Host::issue_builds() {
+  if (status_read_pending_ || (build_queue_[0].empty() && build_queue_[1].empty()))
+    return;
+  status_read_pending_ = true;
+  read(registers::build_status, [this](uint32_t status) {
+    status_read_pending_ = false;
+    if (status & 0x30)
+      fail("BUILD_STATUS shows a refused GO: " + std::to_string(status));
+    for (int camera = 0; camera < 2; camera++) {
+      if (build_queue_[camera].empty() || ((status >> (2 + camera)) & 1))
+        continue;
+      BuildRequest request = build_queue_[camera].front();
+      build_queue_[camera].pop_front();
+      request.issued_us = harness.now_us();
+      write(registers::build_slot,
+            {uint32_t(request.slot), uint32_t(request.x) & 0xfffff, uint32_t(request.y) & 0xfffff,
+             request.frame & 0xffff, uint32_t(camera)});
+      build_issued_[camera].push_back(request);
+    }
+  });
+}
+
+// Writes mirrored into the model
+
+void Host::write_geometry() {
+  write(registers::width, {uint32_t(setup.width), uint32_t(setup.height)});
+}
+
+void Host::write_fpn_tables() {
+  for (int camera = 0; camera < 2; camera++) {
+    std::vector<uint32_t> words;
+    const std::vector<int> &offsets = scene.fpn(camera);
+    for (int column = 0; column < setup.width; column++) {
+      int offset = int(vio::clamp(column < int(offsets.size()) ? offsets[size_t(column)] : 0, -1024, 1023));
+      chip.write_fpn(camera, column, offset);
+      words.push_back(uint32_t(offset) & 0x7ff);
+    }
+    write(registers::capture(camera, registers::fpn_table), words);
+  }
+}
+
+void Host::stage_params(int camera, const vio::TrackParams &params) {
+  staged_params_[camera] = params;
+  chip.stage_params(camera, params);
+  write(registers::tracking(camera, registers::prediction_mode),
+        {uint32_t(params.prediction_mode), params.conv_threshold, params.resid_threshold,
+         params.diverge_limit, uint32_t(params.builder.det_log2), uint32_t(params.builder.eigenvalue)});
+}
+
+void Host::stage_valid(int camera, int slot, bool valid) {
+  chip.stage_valid(camera, slot, valid);
+  const auto &mask = chip.staging(camera).valid;
+  int word = slot / 32;
+  uint32_t value = 0;
+  for (int bit = 0; bit < 32; bit++)
+    if (word * 32 + bit < int(mask.size()) && mask[size_t(word * 32 + bit)])
+      value |= 1u << bit;
+  write(registers::tracking(camera, uint16_t(registers::valid_mask + word)), {value});
+}
+
+void Host::stage_valid_range(int camera, int first, int count, bool valid) {
+  for (int slot = first; slot < first + count; slot++)
+    chip.stage_valid(camera, slot, valid);
+  const auto &mask = chip.staging(camera).valid;
+  std::vector<uint32_t> words;
+  for (size_t word = 0; word * 32 < mask.size(); word++) {
+    uint32_t value = 0;
+    for (size_t bit = 0; bit < 32 && word * 32 + bit < mask.size(); bit++)
+      if (mask[word * 32 + bit])
+        value |= 1u << bit;
+    words.push_back(value);
+  }
+  write(registers::tracking(camera, registers::valid_mask), words);
+}
+
+void Host::stage_prediction(int camera, int slot, int64_t x, int64_t y) {
+  chip.stage_prediction(camera, slot, x, y);
+  write(registers::tracking(camera, uint16_t(registers::prediction_table + 2 * slot)),
+        {uint32_t(x) & 0xfffff, uint32_t(y) & 0xfffff});
+}
+
+void Host::commit() {
+  commits_.push_back({harness.now_us(), (chip.commit() + (plant_generation ? 1 : 0)) & 255});
+  write(registers::commit, {1});
+}
+
+// Sensor I2C
+
+namespace {
+constexpr uint32_t kStart = 1u << 8;
+constexpr uint32_t kStop = 1u << 9;
+constexpr uint32_t kRead = 1u << 10;
+constexpr uint32_t kNack = 1u << 11;
+constexpr uint8_t kSensorAddress = 0x48;
+}  // namespace
+
+bool Host::i2c_write(int camera, uint8_t reg, uint16_t value) {
+  uint32_t commands[4] = {kStart | (kSensorAddress << 1), reg, uint32_t(value >> 8),
+                          kStop | (value & 0xff)};
+  for (uint32_t command : commands) {
+    write(registers::capture(camera, registers::i2c_command), {command});
+    uint32_t status = 0x100;
+    for (int poll = 0; poll < 400 && (status & 0x100); poll++) {
+      harness.run_for_us(5);
+      if (!read_now(registers::capture(camera, registers::i2c_status), status))
+        return false;
+    }
+    if (status & 0x100) {
+      fail("I2C master of camera " + std::to_string(camera) + " stays busy");
+      return false;
+    }
+    if (status & 0x600) {
+      fail("I2C write of camera " + std::to_string(camera) + " not acknowledged or refused, status "
+           + std::to_string(status));
+      return false;
+    }
+  }
+  return true;
+}
+
+bool Host::i2c_read(int camera, uint8_t reg, uint16_t &value) {
+  uint32_t commands[5] = {kStart | (kSensorAddress << 1), reg, kStart | (kSensorAddress << 1) | 1,
+                          kRead, kRead | kNack | kStop};
+  value = 0;
+  for (int index = 0; index < 5; index++) {
+    write(registers::capture(camera, registers::i2c_command), {commands[index]});
+    uint32_t status = 0x100;
+    for (int poll = 0; poll < 400 && (status & 0x100); poll++) {
+      harness.run_for_us(5);
+      if (!read_now(registers::capture(camera, registers::i2c_status), status))
+        return false;
+    }
+    if (status & 0x100) {
+      fail("I2C master of camera " + std::to_string(camera) + " stays busy");
+      return false;
+    }
+    if (index < 3 && (status & 0x600)) {
+      fail("I2C read of camera " + std::to_string(camera) + " not acknowledged, status "
+           + std::to_string(status));
+      return false;
+    }
+    if (index >= 3)
+      value = uint16_t((value << 8) | (status & 0xff));
+  }
+  return true;
+}
+
+// Frames
+
+const vio::Image16 *Host::raw(int camera, uint32_t trigger) {
+  auto found = images_[camera].find(trigger);
+  if (found == images_[camera].end()) {
+    vio::Image16 image = scene.render(camera, setup.scene_frame_offset + int(trigger));
+    found = images_[camera].emplace(trigger, std::move(image)).first;
+  }
+  return &found->second;
+}
+
+std::vector<std::pair<int64_t, int64_t>> Host::pick_features(int camera, int count, int margin,
+                                                             int spacing) {
+  std::vector<std::pair<int64_t, int64_t>> chosen;
+  if (!chip.has_frame(camera))
+    return chosen;
+  const vio::Image8 &image = chip.corrected(camera);
+  std::vector<float> score = vio::corner_score(image);
+  std::vector<std::pair<float, int>> candidates;
+  for (int y = margin; y < image.height - margin; y++)
+    for (int x = margin; x < image.width - margin; x++)
+      candidates.push_back({score[size_t(y) * size_t(image.width) + size_t(x)], y * image.width + x});
+  std::sort(candidates.begin(), candidates.end(),
+            [](const auto &a, const auto &b) { return a.first > b.first; });
+
+  std::vector<std::pair<int64_t, int64_t>> taken;
+  for (size_t slot = 0; slot < slot_state[camera].size(); slot++)
+    if (slot_state[camera][slot] != SlotState::free)
+      taken.push_back(slot_position[camera][slot]);
+  int64_t limit = int64_t(spacing) * 256;
+  for (const auto &candidate : candidates) {
+    if (int(chosen.size()) >= count)
+      break;
+    int64_t x = int64_t(candidate.second % image.width) * 256 + (candidate.second * 37) % 256 - 128;
+    int64_t y = int64_t(candidate.second / image.width) * 256 + (candidate.second * 91) % 256 - 128;
+    bool near = false;
+    for (const auto &other : taken)
+      if (std::llabs(other.first - x) < limit && std::llabs(other.second - y) < limit) {
+        near = true;
+        break;
+      }
+    if (near)
+      continue;
+    chosen.push_back({x, y});
+    taken.push_back({x, y});
+  }
+  return chosen;
+}
+
+// Positions within band pixels of a border, taken in turn from the four edges and
+// the four corners (corners are band x band squares), best corner score first.
+std::vector<std::pair<int64_t, int64_t>> Host::pick_border_features(int camera, int count, int band) {
+  std::vector<std::pair<int64_t, int64_t>> chosen;
+  if (!chip.has_frame(camera))
+    return chosen;
+  const vio::Image8 &image = chip.corrected(camera);
+  std::vector<float> score = vio::corner_score(image);
+  const int width = image.width, height = image.height;
+
+  auto region_of = [&](int x, int y) {
+    bool left = x < band, right = x >= width - band, top = y < band, bottom = y >= height - band;
+    if (top && left) return 0;
+    if (top && right) return 1;
+    if (bottom && left) return 2;
+    if (bottom && right) return 3;
+    if (left) return 4;
+    if (right) return 5;
+    if (top) return 6;
+    if (bottom) return 7;
+    return -1;
+  };
+  std::vector<std::vector<std::pair<float, int>>> regions(8);
+  for (int y = 0; y < height; y++)
+    for (int x = 0; x < width; x++) {
+      int region = region_of(x, y);
+      if (region >= 0)
+        regions[size_t(region)].push_back({score[size_t(y) * size_t(width) + size_t(x)], y * width + x});
+    }
+  for (auto &region : regions)
+    std::sort(region.begin(), region.end(), [](const auto &a, const auto &b) { return a.first > b.first; });
+
+  std::vector<std::pair<int64_t, int64_t>> taken;
+  for (size_t slot = 0; slot < slot_state[camera].size(); slot++)
+    if (slot_state[camera][slot] != SlotState::free)
+      taken.push_back(slot_position[camera][slot]);
+  std::vector<size_t> next(8, 0);
+  const int64_t limit = 10 * 256;
+  bool progress = true;
+  while (int(chosen.size()) < count && progress) {
+    progress = false;
+    for (size_t region = 0; region < 8 && int(chosen.size()) < count; region++) {
+      while (next[region] < regions[region].size()) {
+        int index = regions[region][next[region]++].second;
+        int64_t x = int64_t(index % width) * 256 + (index * 53) % 256 - 128;
+        int64_t y = int64_t(index / width) * 256 + (index * 29) % 256 - 128;
+        x = std::max<int64_t>(0, x);
+        y = std::max<int64_t>(0, y);
+        bool near = false;
+        for (const auto &other : taken)
+          if (std::llabs(other.first - x) < limit && std::llabs(other.second - y) < limit) {
+            near = true;
+            break;
+          }
+        if (near)
+          continue;
+        chosen.push_back({x, y});
+        taken.push_back({x, y});
+        progress = true;
+        break;
+      }
+    }
+  }
+  return chosen;
+}
+
+void Host::finish(bool expect_all_frames) {
+  for (int camera = 0; camera < 2; camera++) {
+    if (!events_[camera].empty())
+      fail("camera " + std::to_string(camera) + " stream ends with " + std::to_string(events_[camera].size())
+           + " frames short of records");
+    if (!replies_[camera].empty())
+      fail("camera " + std::to_string(camera) + " has " + std::to_string(replies_[camera].size())
+           + " build replies naming frames that never arrived");
+    if (expect_all_frames) {
+      // every frame its sensor started has exactly one header
+      std::map<uint32_t, int> headers;
+      for (const ReceivedFrame &frame : frames[camera])
+        headers[frame.number]++;
+      for (const SensorFrame &sent : harness.sensor[camera].frames) {
+        if (sent.first_pixel_edge == 0)
+          continue;
+        int seen = headers.count(sent.trigger & 0xffff) ? headers[sent.trigger & 0xffff] : 0;
+        if (seen != 1)
+          fail("camera " + std::to_string(camera) + " frame " + std::to_string(sent.trigger) + " has "
+               + std::to_string(seen) + " headers");
+      }
+    }
+  }
+  // every IMU stamp within 20 us (1000 core cycles) after an interrupt of the model IMU
+  if (!imu_records.empty() && !timestamp_offset_known_)
+    fail("IMU records but no frame header to relate the timebase to the testbench's cycles");
+  const std::vector<uint64_t> &interrupts = harness.imu.interrupt_cycles;
+  for (const vio::Record &record : imu_records) {
+    if (!timestamp_offset_known_)
+      break;
+    uint32_t stamp = uint32_t(record.get(23, 4));
+    bool near = false;
+    for (uint64_t cycle : interrupts) {
+      uint32_t expected = uint32_t(int64_t(cycle) - timestamp_offset_ + 1) & 0xfffff;
+      uint32_t late = (stamp - expected) & 0xfffff;
+      if (late <= 1000) {
+        near = true;
+        break;
+      }
+    }
+    if (!near)
+      fail("IMU sample stamped " + std::to_string(stamp) + " lies more than 20 us after every interrupt");
+  }
+
+  if (!reads_.empty())
+    fail(std::to_string(reads_.size()) + " register reads never answered");
+  if (builds_waiting())
+    fail(std::to_string(builds_waiting()) + " builds never answered");
+}

@@ -1,0 +1,224 @@
+// Host over the bridge model, with register traffic, record decoding and the model mirror
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <functional>
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "harness.hpp"
+#include "host_packets.hpp"
+#include "vio/chip.hpp"
+#include "vio/scene.hpp"
+
+// Register addresses, window in bits 15:12
+namespace registers {
+constexpr uint16_t identity = 0x0000;
+constexpr uint16_t width = 0x0002;
+constexpr uint16_t height = 0x0003;
+constexpr uint16_t camera_enable = 0x0004;
+constexpr uint16_t frame_period = 0x0005;
+constexpr uint16_t exposure_length = 0x0006;
+constexpr uint16_t trigger = 0x0007;
+constexpr uint16_t commit = 0x000B;
+constexpr uint16_t reset = 0x000C;
+constexpr uint16_t error_flags = 0x000D;
+
+inline uint16_t capture(int camera, uint16_t offset) { return uint16_t(0x1000 * (camera + 1) + offset); }
+constexpr uint16_t capture_status = 0x000;
+constexpr uint16_t capture_frames = 0x002;
+constexpr uint16_t i2c_command = 0x004;
+constexpr uint16_t i2c_status = 0x005;
+constexpr uint16_t fpn_table = 0x400;
+
+constexpr uint16_t store_status = 0x3000;
+
+constexpr uint16_t build_slot = 0x4000;
+constexpr uint16_t build_go = 0x4004;
+constexpr uint16_t build_status = 0x4005;
+
+inline uint16_t tracking(int camera, uint16_t offset) { return uint16_t(0x5000 + 0x1000 * camera + offset); }
+constexpr uint16_t prediction_mode = 0x001;
+constexpr uint16_t valid_mask = 0x010;
+constexpr uint16_t prediction_table = 0x400;
+
+constexpr uint16_t queue_status = 0x7000;
+}  // namespace registers
+
+// One published frame of one camera as the host received it
+struct ReceivedFrame {
+  int camera = 0;
+  uint32_t number = 0;
+  uint32_t generation = 0;
+  uint32_t timestamp = 0;
+  bool dropped = false;
+  bool overrun = false;
+  bool results_dropped = false;
+  uint32_t count = 0;
+  std::vector<vio::Record> records;     // header or marker first
+  double header_us = 0;                 // header or marker taken by the host
+  double arrival_us = 0;                // last record taken by the host
+  size_t last_stream_index = 0;         // position of its last record in the stream
+  bool truncated = false;               // cut short by a bridge reset
+  bool header_lost = false;             // header lost in a bridge reset, inferred from the gap
+  vio::FrameOutput model;
+  int mismatches = 0;
+};
+
+struct BuildRequest {
+  int camera = 0;
+  int slot = 0;
+  int64_t x = 0;
+  int64_t y = 0;
+  uint32_t frame = 0;
+  double issued_us = 0;                 // GO written to the bridge
+};
+
+struct BuildResult {
+  BuildRequest request;
+  vio::Record record;
+  vio::BuildOutput model;
+  int status = 0;
+};
+
+struct HostSetup {
+  int width = 288;
+  int height = 320;
+  int slots_per_engine = 96;
+  int scene_frame_offset = 0;           // scene frame rendered for trigger 0
+};
+
+class Host {
+public:
+  Host(Harness &harness, const vio::SceneConfig &scene_config, const HostSetup &setup);
+
+  Harness &harness;
+  HostSetup setup;
+  vio::Scene scene;
+  vio::Chip chip;
+
+  // register traffic, in bus order
+  void write(uint16_t address, const std::vector<uint32_t> &words);
+  void read(uint16_t address, std::function<void(uint32_t)> done);
+  bool idle() const { return reads_.empty() && builds_waiting() == 0; }
+  size_t reads_outstanding() const { return reads_.size(); }
+  // run until every read is answered and every queued build has its reply
+  bool settle(double timeout_us);
+  // one register read, returned once answered
+  bool read_now(uint16_t address, uint32_t &value, double timeout_us = 2000);
+
+  // writes mirrored into the model
+  void write_geometry();
+  void write_fpn_tables();
+  void stage_params(int camera, const vio::TrackParams &params);
+  void stage_valid(int camera, int slot, bool valid);
+  void stage_valid_range(int camera, int first, int count, bool valid);
+  void stage_prediction(int camera, int slot, int64_t x, int64_t y);
+  void commit();
+
+  // template builds, issued one at a time per camera after polling BUILD_STATUS
+  void request_build(const BuildRequest &request);
+  size_t builds_waiting() const;
+
+  // sensor I2C transfers through the capture window
+  bool i2c_write(int camera, uint8_t reg, uint16_t value);
+  bool i2c_read(int camera, uint8_t reg, uint16_t &value);
+
+  // raw frames, by trigger index
+  const vio::Image16 *raw(int camera, uint32_t trigger);
+
+  // results
+  std::vector<ReceivedFrame> frames[2];
+  std::vector<BuildResult> builds;
+  std::vector<vio::Record> imu_records;
+  uint64_t records_received = 0;
+  uint64_t record_mismatches = 0;
+  std::vector<std::string> failures;
+  void fail(const std::string &message);
+
+  // called after the model has processed each frame and each build reply
+  std::function<void(const ReceivedFrame &)> on_frame;
+  std::function<void(const BuildResult &)> on_build;
+  // called when a header or marker arrives, while the frame's pass may still run
+  std::function<void(const ReceivedFrame &)> on_header;
+
+  // After a bridge reset the host purges both directions of the bridge and forgets its
+  // outstanding reads. The device abandons the record in progress and skips feature
+  // records up to the next header, so open frames end short and lost headers leave gaps.
+  void bridge_reset();
+
+  // time at the bridge pins of the last byte of every record, by stream index
+  std::vector<double> record_pin_time_us;
+
+  // the plant option flips one bit of one model record before the comparison
+  bool plant_record_fault = false;
+  bool plant_header_loss = false;
+  bool plant_generation = false;     // the host notes each COMMIT one generation ahead
+
+  // a record as if it had arrived from the bridge, for planted faults
+  void receive_record(const vio::Record &record) { take_record(record); }
+
+  // every record decoded, in stream order
+  std::vector<vio::Record> stream;
+
+  // no bytes drained from the bridge while the host stalls
+  void set_stall(bool stalled);
+
+  // feature positions for new builds, best corners first, spaced and inside margin
+  std::vector<std::pair<int64_t, int64_t>> pick_features(int camera, int count, int margin,
+                                                         int spacing);
+  std::vector<std::pair<int64_t, int64_t>> pick_border_features(int camera, int count, int band);
+
+  // slots the host believes tracked or being built
+  enum class SlotState { free, building, live };
+  std::vector<SlotState> slot_state[2];
+  std::vector<std::pair<int64_t, int64_t>> slot_position[2];
+
+  // checks run at the end
+  void finish(bool expect_all_frames);
+
+private:
+  void poll();
+  void take_record(const vio::Record &record);
+  void advance_camera(int camera);
+  void process_frame(ReceivedFrame &frame);
+  void process_reply(const vio::Record &record);
+  void compare(const std::string &what, const vio::Record &rtl, const vio::Record &model);
+  void issue_builds();
+
+  std::deque<uint8_t> pending_bytes_;
+  struct Read {
+    uint16_t address;
+    std::function<void(uint32_t)> done;
+  };
+  std::deque<Read> reads_;
+
+  // frames per camera in stream order, each waiting for its records, and build replies
+  struct Event {
+    ReceivedFrame received;
+  };
+  std::deque<Event> events_[2];
+  std::deque<vio::Record> replies_[2];
+
+  std::deque<BuildRequest> build_queue_[2];
+  std::deque<BuildRequest> build_issued_[2];
+  bool status_read_pending_ = false;
+
+  std::map<uint32_t, vio::Image16> images_[2];
+  bool timestamp_offset_known_ = false;
+  int64_t timestamp_offset_ = 0;
+  vio::TrackParams staged_params_[2];
+  std::vector<std::pair<double, int>> commits_;   // time each COMMIT left the host, generation
+  bool resync_[2] = {false, false};
+  bool reset_since_frame_[2] = {false, false};
+  size_t taken_seen_ = 0;
+  int planted_headers_ = 0;
+  void fill_gap(int camera, uint32_t number);
+  double drain_rate_ = 1.0;
+};
+
+std::string record_difference(const vio::Record &rtl, const vio::Record &model);

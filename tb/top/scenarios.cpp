@@ -1,0 +1,1623 @@
+#include "scenarios.hpp"
+
+#include <algorithm>
+#include <chrono>
+#include <cmath>
+#include <cstdio>
+#include <cstdarg>
+#include <fstream>
+#include <map>
+#include <memory>
+#include <random>
+#include <set>
+
+#include "Vvio_top.h"
+#include "host.hpp"
+
+namespace {
+
+std::string format(const char *pattern, ...) __attribute__((format(printf, 1, 2)));
+std::string format(const char *pattern, ...) {
+  char text[512];
+  va_list arguments;
+  va_start(arguments, pattern);
+  std::vsnprintf(text, sizeof text, pattern, arguments);
+  va_end(arguments);
+  return text;
+}
+
+struct Plan {
+  std::string scene_file = "tests/cases/ci_288x320.scene";
+  int width = 288;
+  int height = 320;
+  int slots = 96;
+  int features = 48;                 // per camera, half on each engine
+  int margin = 12;
+  int spacing = 16;
+  bool border_features = false;
+  uint32_t frame_period = 280000;    // core cycles, 5.6 ms
+  uint32_t exposure_length = 500;
+  int conv_threshold = -1;           // the scene's unless set
+  HarnessOptions harness;
+};
+
+// Feature records of a set of frames and how many converged at each level, which means
+// the level ended on the update test, before the cap and without leaving its tile.
+struct Convergence {
+  int features = 0;
+  int tracked = 0;
+  std::array<int, 4> converged{};
+
+  void add(const vio::Record &record) {
+    if (record.get(2, 0) != 2)
+      return;
+    features++;
+    if (record.get(65, 63) == 0)
+      tracked++;
+    for (int level = 0; level < 4; level++) {
+      uint64_t iterations = record.get(50 + 4 * level, 47 + 4 * level);
+      bool exit = (record.get(66 + level, 66 + level)) != 0;
+      if (iterations >= 1 && iterations < 10 && !exit)
+        converged[size_t(level)]++;
+    }
+  }
+  double share(int level) const { return features ? double(converged[size_t(level)]) / features : 0.0; }
+  std::string text() const {
+    return format("%d feature records, %d tracked, converged at levels 0..3: %.1f%% %.1f%% %.1f%% %.1f%%",
+                  features, tracked, 100 * share(0), 100 * share(1), 100 * share(2), 100 * share(3));
+  }
+};
+
+class Run {
+public:
+  Run(const Plan &test_plan, const TestArguments &test_arguments, const std::string &test_name)
+      : plan(test_plan), arguments(test_arguments), name(test_name) {
+    plan.harness.seed = arguments.seed * 1000 + std::hash<std::string>()(name) % 997;
+    plan.harness.width = plan.width;
+    plan.harness.height = plan.height;
+    harness.reset(new Harness(plan.harness));
+    scene_config = vio::SceneConfig::load(arguments.repository + "/" + plan.scene_file);
+    scene_config.width = plan.width;
+    scene_config.height = plan.height;
+    scene_config.slots_per_engine = plan.slots;
+    HostSetup setup;
+    setup.width = plan.width;
+    setup.height = plan.height;
+    setup.slots_per_engine = plan.slots;
+    host.reset(new Host(*harness, scene_config, setup));
+
+    params.prediction_mode = vio::PredictionMode::hold;
+    params.conv_threshold = uint32_t(plan.conv_threshold >= 0 ? plan.conv_threshold
+                                                             : scene_config.conv_threshold);
+    params.resid_threshold = uint32_t(scene_config.resid_threshold);
+    params.diverge_limit = uint32_t(scene_config.diverge_limit);
+    params.builder.det_log2 = scene_config.det_log2_threshold;
+    params.builder.eigenvalue = scene_config.eig_threshold;
+
+    for (int engine = 0; engine < 2; engine++)
+      for (int index = 0; index < plan.features / 2; index++)
+        used_slots.push_back(engine * plan.slots + index);
+
+    host->on_frame = [this](const ReceivedFrame &frame) { frame_done(frame); };
+    harness->on_core_edge = [this] { core_edge(); };
+    start_wall = std::chrono::steady_clock::now();
+  }
+
+  Plan plan;
+  TestArguments arguments;
+  std::string name;
+  vio::SceneConfig scene_config;
+  vio::TrackParams params;
+  std::unique_ptr<Harness> harness;
+  std::unique_ptr<Host> host;
+  std::vector<int> used_slots;
+  TestOutcome outcome;
+  bool refill = true;
+  std::function<void(const ReceivedFrame &)> after_frame;
+  std::chrono::steady_clock::time_point start_wall;
+
+  // actions at a time or on a condition, run from the core-edge hook
+  void at(double time_us, std::function<void()> action) { timed_.insert({time_us, std::move(action)}); }
+  void when(std::function<bool()> condition, std::function<void()> action) {
+    watches_.push_back({std::move(condition), std::move(action)});
+  }
+
+  void power_up() {
+    if (!harness->run_until([&] { return harness->core_reset_n() && harness->usb_reset_n(); }, 50)) {
+      harness->fail("core or bridge reset never released");
+      return;
+    }
+    // the SDRAM controller waits 100 us after configuration
+    harness->run_for_us(110);
+    uint32_t identity = 0;
+    if (host->read_now(registers::identity, identity) && identity != 0x5356494f)
+      harness->fail(format("identity register reads 0x%08x", identity));
+  }
+
+  void configure(int enable_mask = 3) {
+    host->write_geometry();
+    host->write_fpn_tables();
+    for (int camera = 0; camera < 2; camera++) {
+      host->stage_params(camera, params);
+      for (int slot : used_slots)
+        host->chip.stage_valid(camera, slot, true);
+      host->stage_valid_range(camera, 0, 0, true);
+    }
+    host->commit();
+    host->write(registers::exposure_length, {plan.exposure_length});
+    host->write(registers::frame_period, {plan.frame_period});
+    host->write(registers::camera_enable, {uint32_t(enable_mask)});
+    uint32_t width = 0;
+    host->read_now(registers::width, width);
+    if (width != uint32_t(plan.width))
+      harness->fail(format("width register reads %u after writing %d", width, plan.width));
+  }
+
+  size_t frames(int camera) const { return host->frames[camera].size(); }
+
+  bool run_frames(int camera_mask, size_t count, double timeout_ms) {
+    size_t target[2] = {frames(0) + count, frames(1) + count};
+    bool done = harness->run_until(
+        [&] {
+          for (int camera = 0; camera < 2; camera++)
+            if (((camera_mask >> camera) & 1) && frames(camera) < target[camera])
+              return false;
+          return true;
+        },
+        timeout_ms * 1000);
+    if (!done)
+      harness->fail(format("frames did not arrive: camera 0 has %zu of %zu, camera 1 %zu of %zu",
+                           frames(0), target[0], frames(1), target[1]));
+    return done;
+  }
+
+  void stop_triggers() {
+    host->write(registers::frame_period, {0});
+    host->settle(20000);
+    // the last frames finish their readout, pass and records
+    double period_us = plan.frame_period / 50.0;
+    harness->run_until(
+        [&] {
+          return !harness->sensor[0].in_frame() && !harness->sensor[1].in_frame()
+                 && !harness->sensor[0].exposing() && !harness->sensor[1].exposing();
+        },
+        2 * period_us);
+    harness->run_for_us(3000);
+    host->settle(20000);
+  }
+
+  TestOutcome finish(bool expect_all_frames = true, uint32_t allowed_error_flags = 0) {
+    uint32_t flags = 0;
+    if (host->read_now(registers::error_flags, flags) && (flags & ~allowed_error_flags) != 0)
+      harness->fail(format("error flags 0x%04x set", flags & ~allowed_error_flags));
+    uint32_t status = 0;
+    if (host->read_now(registers::build_status, status) && (status & 0x30))
+      harness->fail(format("BUILD_STATUS 0x%x shows a refused GO", status));
+
+    // tracking control holds the host's last generation
+    for (int camera = 0; camera < 2; camera++)
+      if (host->read_now(registers::tracking(camera, 0x000), status)
+          && ((status >> 16) & 0xff) != uint32_t(host->chip.generation() & 0xff))
+        harness->fail(format("camera %d committed generation %u, the host committed %d", camera,
+                             (status >> 16) & 0xff, host->chip.generation()));
+
+    // queue and tracking counters against the records the host received
+    uint32_t markers = 0, unsent = 0, marker_count[2] = {0, 0};
+    for (int camera = 0; camera < 2; camera++)
+      for (const ReceivedFrame &frame : host->frames[camera])
+        if (frame.results_dropped) {
+          markers++;
+          marker_count[camera]++;
+          unsent += uint32_t(frame.records.front().get(69, 62));
+        }
+    const struct {
+      uint16_t address;
+      const char *name;
+      uint32_t expected;
+    } counters[] = {{0x7002, "FRAMES_DROPPED", markers},   {0x7003, "MARKERS_LOST", 0},
+                    {0x7004, "IMU_DROPPED", 0},            {0x7005, "RECORDS_DISCARDED", unsent},
+                    {0x7006, "RECORD_ERRORS", 0},
+                    {registers::tracking(0, 0x009), "camera 0 DROPPED_COUNT", marker_count[0]},
+                    {registers::tracking(1, 0x009), "camera 1 DROPPED_COUNT", marker_count[1]}};
+    for (const auto &counter : counters)
+      if (expect_all_frames && host->read_now(counter.address, status) && status != counter.expected)
+        harness->fail(format("%s reads %u, the host counts %u", counter.name, status, counter.expected));
+    for (int camera = 0; camera < 2 && expect_all_frames; camera++) {
+      const ReceivedFrame *last = nullptr;
+      for (const ReceivedFrame &frame : host->frames[camera])
+        if (!frame.dropped && !frame.overrun)
+          last = &frame;
+      uint32_t reserved = last ? (last->results_dropped ? uint32_t(last->records.front().get(69, 62)) : last->count) : 0;
+      if (last && host->read_now(registers::tracking(camera, 0x007), status) && status != reserved)
+        harness->fail(format("camera %d LAST_COUNT reads %u, its last frame has %u", camera, status, reserved));
+    }
+
+    // every frame the capture saw start ends whole or aborted
+    std::string counts = "capture frames whole/aborted:";
+    for (int camera = 0; camera < 2 && expect_all_frames; camera++) {
+      uint32_t frames_register = 0;
+      if (!host->read_now(registers::capture(camera, registers::capture_frames), frames_register))
+        continue;
+      uint32_t started = 0;
+      for (const SensorFrame &frame : harness->sensor[camera].frames)
+        started += frame.first_pixel_edge != 0;
+      uint32_t whole = frames_register & 0xffff, aborted = frames_register >> 16;
+      counts += format(" camera %d %u/%u of %u started", camera, whole, aborted, started);
+      if (whole + aborted != started)
+        harness->fail(format("camera %d capture counts %u whole and %u aborted frames, its sensor started %u",
+                             camera, whole, aborted, started));
+    }
+    if (expect_all_frames)
+      outcome.figures.push_back(counts);
+    host->finish(expect_all_frames);
+    harness->finish_checks();
+
+    outcome.failures.insert(outcome.failures.end(), harness->failures.begin(), harness->failures.end());
+    outcome.failures.insert(outcome.failures.end(), host->failures.begin(), host->failures.end());
+
+    double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - start_wall).count();
+    std::map<int, int> by_status;
+    for (const BuildResult &build : host->builds)
+      by_status[build.status]++;
+    std::string builds = format("%zu builds:", host->builds.size());
+    const char *names[] = {"ok", "low_texture", "low_eigenvalue", "frame_stale", "slot_live", "store_error", "?", "?"};
+    for (const auto &entry : by_status)
+      builds += format(" %s %d", names[entry.first & 7], entry.second);
+    outcome.figures.push_back(format("frames: camera 0 %zu, camera 1 %zu; %llu records, %llu mismatches; %s",
+                                     frames(0), frames(1), (unsigned long long)host->records_received,
+                                     (unsigned long long)host->record_mismatches, builds.c_str()));
+    outcome.figures.push_back(format("%.2f ms simulated, %llu core cycles in %.1f s (%.0f core cycles/s)",
+                                     harness->now_us() / 1000, (unsigned long long)harness->core_cycle(),
+                                     wall, harness->core_cycle() / std::max(wall, 1e-3)));
+    if (!arguments.coverage_directory.empty())
+      harness->write_coverage(arguments.coverage_directory + "/" + name + ".dat.part");
+    outcome.passed = outcome.failures.empty();
+    return outcome;
+  }
+
+  Convergence convergence(bool model, size_t first_frame = 0) const {
+    Convergence result;
+    for (int camera = 0; camera < 2; camera++)
+      for (size_t index = first_frame; index < host->frames[camera].size(); index++) {
+        const ReceivedFrame &frame = host->frames[camera][index];
+        const std::vector<vio::Record> &records = model ? frame.model.records : frame.records;
+        for (const vio::Record &record : records)
+          result.add(record);
+      }
+    return result;
+  }
+
+  // new builds for the free slots of this camera, naming this frame
+  void refill_slots(const ReceivedFrame &frame) {
+    int camera = frame.camera;
+    std::vector<int> free;
+    for (int slot : used_slots)
+      if (host->slot_state[camera][size_t(slot)] == Host::SlotState::free)
+        free.push_back(slot);
+    if (free.empty())
+      return;
+    auto positions = plan.border_features
+                         ? host->pick_border_features(camera, int(free.size()), 64)
+                         : host->pick_features(camera, int(free.size()), plan.margin, plan.spacing);
+    for (size_t index = 0; index < positions.size() && index < free.size(); index++) {
+      BuildRequest request;
+      request.camera = camera;
+      request.slot = free[index];
+      request.x = positions[index].first;
+      request.y = positions[index].second;
+      request.frame = frame.number;
+      host->request_build(request);
+    }
+  }
+
+private:
+  std::multimap<double, std::function<void()>> timed_;
+  struct Watch {
+    std::function<bool()> condition;
+    std::function<void()> action;
+  };
+  std::vector<Watch> watches_;
+
+  void frame_done(const ReceivedFrame &frame) {
+    if (refill && !frame.dropped && !frame.overrun && !frame.header_lost && !frame.results_dropped)
+      refill_slots(frame);
+    if (after_frame)
+      after_frame(frame);
+  }
+
+  void core_edge() {
+    while (!timed_.empty() && timed_.begin()->first <= harness->now_us()) {
+      auto action = std::move(timed_.begin()->second);
+      timed_.erase(timed_.begin());
+      action();
+    }
+    if (watches_.empty())
+      return;
+    for (size_t index = 0; index < watches_.size();) {
+      if (watches_[index].condition()) {
+        auto action = std::move(watches_[index].action);
+        watches_.erase(watches_.begin() + long(index));
+        action();
+      } else {
+        index++;
+      }
+    }
+  }
+};
+
+// Sensor frames by trigger, for expectations on particular frames
+const SensorFrame *sensor_frame(const Harness &harness, int camera, uint32_t trigger) {
+  for (const SensorFrame &frame : harness.sensor[camera].frames)
+    if (frame.trigger == trigger)
+      return &frame;
+  return nullptr;
+}
+
+const ReceivedFrame *received(const Host &host, int camera, uint32_t number) {
+  for (const ReceivedFrame &frame : host.frames[camera])
+    if (frame.number == (number & 0xffff))
+      return &frame;
+  return nullptr;
+}
+
+// Every frame of a camera is whole and unflagged, except those listed
+void expect_whole_frames(Run &run, int camera, const std::set<uint32_t> &except, uint32_t from = 0) {
+  for (const ReceivedFrame &frame : run.host->frames[camera]) {
+    if (except.count(frame.number) || frame.number < from)
+      continue;
+    if (frame.dropped || frame.overrun || frame.results_dropped)
+      run.harness->fail(format("camera %d frame %u flagged (dropped %d, overrun %d, results dropped %d)",
+                               camera, frame.number, frame.dropped, frame.overrun, frame.results_dropped));
+  }
+}
+
+// The first full pass: features seeded on the first frame, then tracked
+bool seed_and_track(Run &run, int tracked_frames) {
+  if (!run.run_frames(3, 1, 40))
+    return false;
+  return run.run_frames(3, size_t(tracked_frames), tracked_frames * (run.plan.frame_period / 50.0 / 1000.0) + 20);
+}
+
+// Tests
+
+TestOutcome test_smoke(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "smoke");
+  run.refill = false;
+  run.power_up();
+
+  // sensor registers through I2C on both cameras
+  for (int camera = 0; camera < 2; camera++) {
+    run.harness->i2c[camera].stretch_cycles = camera ? 400 : 0;
+    if (run.host->i2c_write(camera, 0x07, uint16_t(0x0398 + camera))) {
+      uint16_t value = 0;
+      if (run.host->i2c_read(camera, 0x07, value) && value != 0x0398 + camera)
+        run.harness->fail(format("camera %d sensor register 0x07 reads 0x%04x", camera, value));
+      if (run.harness->i2c[camera].registers[0x07] != 0x0398 + camera)
+        run.harness->fail(format("camera %d I2C slave holds 0x%04x", camera, run.harness->i2c[camera].registers[0x07]));
+    }
+  }
+
+  run.configure();
+  run.run_frames(3, 2, 30);
+  run.stop_triggers();
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+  return run.finish();
+}
+
+TestOutcome test_tracking(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "tracking");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 5);
+  run.stop_triggers();
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+
+  // DR-5: at least 80% of the feature records converge at every level
+  Convergence rtl = run.convergence(false);
+  Convergence model = run.convergence(true);
+  run.outcome.figures.push_back("rtl:   " + rtl.text());
+  run.outcome.figures.push_back("model: " + model.text());
+  if (rtl.features < 150)
+    run.harness->fail(format("only %d feature records, too few to judge convergence", rtl.features));
+  for (int level = 0; level < 4; level++)
+    if (rtl.share(level) < 0.8)
+      run.harness->fail(format("%.1f%% of feature records converge at level %d, below 80%%",
+                               100 * rtl.share(level), level));
+  return run.finish();
+}
+
+// The FT232H raises TXE# at random edges for 2 to 12 edges. Once the features are
+// seeded, the host reads the bridge's 1 KB buffer like a USB host: one 512-byte packet
+// per 125 us microframe, taken only when 512 bytes are waiting or SIWU# asked for it.
+// A frame pair's records then fill the buffer, and TXE# stays high until the next
+// packet. RXF# drops out between the bytes of host packets.
+TestOutcome test_bridge_backpressure(const TestArguments &arguments) {
+  Plan plan;
+  plan.features = 192;
+  plan.harness.bridge.txe_rise_chance = arguments.setting("txe_chance", 0.04);
+  plan.harness.bridge.txe_min_high = int(arguments.setting("txe_min", 2));
+  plan.harness.bridge.txe_max_high = int(arguments.setting("txe_max", 12));
+  plan.harness.bridge.rxf_gap_chance = arguments.setting("rxf_chance", 0.05);
+  plan.harness.bridge.rxf_gap_max = int(arguments.setting("rxf_max", 6));
+  plan.harness.bridge.transmit_capacity = size_t(arguments.setting("capacity", 1024));
+  Run run(plan, arguments, "bridge_backpressure");
+
+  uint64_t full_edges = 0;
+  uint64_t packets = 0;
+  uint64_t flushes_seen = 0;
+  Ft232hModel &bridge = run.harness->bridge;
+  bool usb_host = true;
+  std::function<void()> microframe = [&] {
+    if (!usb_host)
+      return;
+    bool flush = bridge.send_immediate != flushes_seen;
+    flushes_seen = bridge.send_immediate;
+    if (bridge.buffered() >= 512 || (flush && bridge.buffered() > 0)) {
+      packets++;
+      bridge.config.drain_per_edge = 4;
+      run.at(run.harness->now_us() + 512 / 4 / 60.0, [&] {
+        if (usb_host)
+          bridge.config.drain_per_edge = 0;
+      });
+    }
+    run.at(run.harness->now_us() + 125, microframe);
+  };
+  run.harness->on_usb_edge = [&, poll = run.harness->on_usb_edge] {
+    if (bridge.buffered() >= bridge.config.transmit_capacity)
+      full_edges++;
+    poll();
+  };
+
+  run.power_up();
+  run.configure();
+  run.run_frames(3, 1, 40);
+  run.host->settle(20000);
+  bridge.config.drain_per_edge = 0;
+  run.at(run.harness->now_us() + 1, microframe);
+  run.run_frames(3, 4, 60);
+  run.harness->run_for_us(2000);
+  usb_host = false;
+  size_t reads = run.host->reads_outstanding();
+  run.outcome.figures.push_back(format("%zu reads and %zu builds waiting when the host reads continuously again",
+                                       reads, run.host->builds_waiting()));
+  bridge.config.drain_per_edge = 1;
+  run.stop_triggers();
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+  run.outcome.figures.push_back(format("at the end: %zu bytes buffered, %zu bytes to the device, TXE# %d, RXF# %d",
+                                       bridge.buffered(), bridge.to_device.size(), bridge.txe_n(), bridge.rxf_n()));
+  uint64_t bytes = run.host->records_received * 9;
+  run.outcome.figures.push_back(format("%llu bytes through the bridge, %llu USB packets, buffer full for %llu usb edges",
+                                       (unsigned long long)bytes, (unsigned long long)packets,
+                                       (unsigned long long)full_edges));
+  if (full_edges == 0)
+    run.harness->fail("the bridge's buffer never filled");
+  return run.finish();
+}
+
+TestOutcome test_host_stall(const TestArguments &arguments) {
+  Plan plan;
+  plan.features = 192;
+  Run run(plan, arguments, "host_stall");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 2);
+
+  // The host stops reading for six frame periods, longer than the queue's frame
+  // pair and the bridge's buffer together. A build goes in during the stall.
+  double stall_us = arguments.setting("stall_frames", 6) * plan.frame_period / 50.0;
+  run.host->set_stall(true);
+  double start = run.harness->now_us();
+  run.at(start + stall_us * 0.3, [&] {
+    const auto &frames = run.host->frames[0];
+    if (frames.empty())
+      return;
+    for (int slot : run.used_slots)
+      if (run.host->slot_state[0][size_t(slot)] == Host::SlotState::free) {
+        BuildRequest request;
+        request.camera = 0;
+        request.slot = slot;
+        request.x = 100 * 256;
+        request.y = 100 * 256;
+        request.frame = frames.back().number;
+        run.host->request_build(request);
+        break;
+      }
+  });
+  run.harness->run_for_us(stall_us);
+  run.host->set_stall(false);
+  run.run_frames(3, 3, 40);
+  run.stop_triggers();
+
+  int markers = 0;
+  for (int camera = 0; camera < 2; camera++) {
+    std::string line = format("camera %d:", camera);
+    for (const ReceivedFrame &frame : run.host->frames[camera]) {
+      markers += frame.results_dropped;
+      line += format(" %u%s", frame.number, frame.results_dropped ? "m" : frame.overrun ? "o" : frame.dropped ? "d" : "");
+    }
+    run.outcome.figures.push_back(line + " (m results dropped, o overrun, d dropped)");
+  }
+  run.outcome.figures.push_back(format("%d results-dropped markers after a %.1f ms stall", markers, stall_us / 1000));
+  if (markers == 0)
+    run.harness->fail("the stall filled no queue: no results-dropped marker");
+  // failed reservations set error flag bits 14 and 15
+  return run.finish(true, 0xc000);
+}
+
+TestOutcome test_random_writes(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "random_writes");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+
+  // builds, frees, threshold and prediction writes with a COMMIT at random times
+  std::mt19937 random(uint32_t(arguments.seed * 77 + 5));
+  double start = run.harness->now_us();
+  double end = start + 5 * plan.frame_period / 50.0;
+  int actions = 0;
+  for (double time = start + 50; time < end; time += 150 + random() % 500) {
+    run.at(time, [&run, &random, &actions] {
+      Host &host = *run.host;
+      int camera = int(random() % 2);
+      int slot = run.used_slots[random() % run.used_slots.size()];
+      actions++;
+      switch (random() % 5) {
+      case 0: {
+        // Build on the frame of the latest trigger, read from TRIGGER_NUMBER, which may not
+        // be published yet or may be in its pass.
+        if (random() % 2) {
+          int free_slot = -1;
+          for (int used : run.used_slots)
+            if (host.slot_state[camera][size_t(used)] == Host::SlotState::free)
+              free_slot = used;
+          int chosen = free_slot >= 0 ? free_slot : slot;
+          if (host.slot_state[camera][size_t(chosen)] == Host::SlotState::building)
+            break;
+          host.slot_state[camera][size_t(chosen)] = Host::SlotState::building;
+          host.read(0x0008, [&run, camera, chosen](uint32_t number) {
+            BuildRequest request;
+            request.camera = camera;
+            request.slot = chosen;
+            request.x = (40 + 7 * chosen % 200) * 256 + 77;
+            request.y = (30 + 11 * chosen % 250) * 256 + 129;
+            request.frame = number & 0xffff;
+            run.host->request_build(request);
+          });
+          break;
+        }
+        // build on the latest frame the host knows, whatever the slot's state
+        if (host.frames[camera].empty())
+          break;
+        const ReceivedFrame &latest = host.frames[camera].back();
+        auto positions = host.pick_features(camera, 1, 12, 12);
+        if (positions.empty() || host.slot_state[camera][size_t(slot)] == Host::SlotState::building)
+          break;
+        BuildRequest request;
+        request.camera = camera;
+        request.slot = slot;
+        request.x = positions[0].first;
+        request.y = positions[0].second;
+        request.frame = latest.number;
+        host.request_build(request);
+        break;
+      }
+      case 1:
+        host.stage_valid(camera, slot, false);
+        host.commit();
+        break;
+      case 2:
+        host.stage_valid(camera, slot, true);
+        host.commit();
+        break;
+      case 3: {
+        vio::TrackParams params = run.params;
+        params.conv_threshold = uint32_t(random() % 24);
+        params.resid_threshold = uint32_t(20000 + random() % 40000);
+        params.diverge_limit = uint32_t(random() % 4);
+        params.builder.det_log2 = int(16 + random() % 8);
+        params.builder.eigenvalue = int(300 + random() % 900);
+        host.stage_params(camera, params);
+        host.commit();
+        break;
+      }
+      default: {
+        // host predictions: the last result of every slot, then host mode
+        vio::TrackParams params = run.params;
+        params.prediction_mode = (random() % 2) ? vio::PredictionMode::host : vio::PredictionMode::hold;
+        for (int used : run.used_slots) {
+          auto position = host.slot_position[camera][size_t(used)];
+          host.stage_prediction(camera, used, position.first + int64_t(random() % 512) - 256,
+                                position.second + int64_t(random() % 512) - 256);
+        }
+        host.stage_params(camera, params);
+        host.commit();
+        break;
+      }
+      }
+    });
+  }
+  // every 250 us a build on the frame of the latest trigger, for a free slot if there is one,
+  // which meets that frame before its publish, in its pass or after it
+  for (double time = start + 120; time < end; time += 250) {
+    run.at(time, [&run, &random] {
+      Host &host = *run.host;
+      int camera = int(random() % 2);
+      std::vector<int> candidates;
+      for (int used : run.used_slots)
+        if (host.slot_state[camera][size_t(used)] == Host::SlotState::free)
+          candidates.push_back(used);
+      if (candidates.empty())
+        candidates.push_back(run.used_slots[random() % run.used_slots.size()]);
+      for (int used : candidates) {
+        if (host.slot_state[camera][size_t(used)] == Host::SlotState::building)
+          break;
+        host.slot_state[camera][size_t(used)] = Host::SlotState::building;
+        host.read(0x0008, [&run, camera, used](uint32_t number) {
+          BuildRequest request;
+          request.camera = camera;
+          request.slot = used;
+          request.x = (40 + 7 * used % 200) * 256 + 77;
+          request.y = (30 + 11 * used % 250) * 256 + 129;
+          request.frame = number & 0xffff;
+          run.host->request_build(request);
+        });
+        break;
+      }
+    });
+  }
+
+  // builds naming a frame whose pass is still running, issued when its header arrives
+  int pass_builds = 0;
+  run.host->on_header = [&](const ReceivedFrame &frame) {
+    if (frame.dropped || frame.overrun || frame.results_dropped || run.harness->now_us() > end)
+      return;
+    double delay = double(random() % 400);
+    int camera = frame.camera;
+    uint32_t number = frame.number;
+    run.at(run.harness->now_us() + delay, [&run, &random, &pass_builds, camera, number] {
+      Host &host = *run.host;
+      for (int attempt = 0; attempt < 4; attempt++) {
+        int slot = run.used_slots[random() % run.used_slots.size()];
+        if (host.slot_state[camera][size_t(slot)] == Host::SlotState::building)
+          continue;
+        BuildRequest request;
+        request.camera = camera;
+        request.slot = slot;
+        request.x = int64_t(16 + random() % uint32_t(run.plan.width - 32)) * 256 + int64_t(random() % 256);
+        request.y = int64_t(16 + random() % uint32_t(run.plan.height - 32)) * 256 + int64_t(random() % 256);
+        request.frame = number;
+        host.request_build(request);
+        pass_builds++;
+        break;
+      }
+    });
+  };
+  run.harness->run_until([&] { return run.harness->now_us() > end; }, end - start + 100);
+  run.host->on_header = nullptr;
+  run.run_frames(3, 1, 20);
+  run.stop_triggers();
+
+  // builds that the chip ran on a frame whose header the host had not seen when it sent GO
+  int early = 0;
+  for (const BuildResult &build : run.host->builds) {
+    const ReceivedFrame *frame = received(*run.host, build.request.camera, build.request.frame);
+    if (build.status != 3 && frame && build.request.issued_us < frame->header_us)
+      early++;
+  }
+  run.outcome.figures.push_back(format("%d builds accepted on a frame before its header reached the host", early));
+
+  std::set<uint32_t> generations;
+  for (int camera = 0; camera < 2; camera++)
+    for (const ReceivedFrame &frame : run.host->frames[camera])
+      generations.insert(frame.generation);
+  run.outcome.figures.push_back(format("%d host actions, %d builds issued at a header, %d commits, %zu generations seen in headers",
+                                       actions, pass_builds, run.host->chip.generation(), generations.size()));
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+  return run.finish();
+}
+
+TestOutcome test_borders(const TestArguments &arguments) {
+  Plan plan;
+  plan.border_features = true;
+  plan.margin = 0;
+  plan.features = 64;
+  Run run(plan, arguments, "borders");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 3);
+  run.stop_triggers();
+
+  // every border and corner region has features that were built and tracked
+  const int band = 64;
+  std::array<int, 8> built{}, tracked{};
+  auto region = [&](int64_t x, int64_t y) {
+    double px = x / 256.0, py = y / 256.0;
+    bool left = px < band, right = px >= plan.width - band, top = py < band, bottom = py >= plan.height - band;
+    if (top && left) return 0;
+    if (top && right) return 1;
+    if (bottom && left) return 2;
+    if (bottom && right) return 3;
+    if (left) return 4;
+    if (right) return 5;
+    if (top) return 6;
+    if (bottom) return 7;
+    return -1;
+  };
+  std::map<std::pair<int, int>, int> slot_region;
+  for (const BuildResult &build : run.host->builds)
+    if (build.status == 0) {
+      int where = region(build.request.x, build.request.y);
+      if (where >= 0)
+        built[size_t(where)]++;
+      slot_region[{build.request.camera, build.request.slot}] = where;
+    }
+  for (int camera = 0; camera < 2; camera++)
+    for (const ReceivedFrame &frame : run.host->frames[camera])
+      for (size_t index = 1; index < frame.records.size(); index++) {
+        const vio::Record &record = frame.records[index];
+        auto found = slot_region.find({camera, int(record.get(11, 4))});
+        if (found != slot_region.end() && found->second >= 0 && record.get(65, 63) == 0)
+          tracked[size_t(found->second)]++;
+      }
+  const char *names[] = {"top-left", "top-right", "bottom-left", "bottom-right", "left", "right", "top", "bottom"};
+  std::string text = "built/tracked records per region:";
+  for (int where = 0; where < 8; where++) {
+    text += format(" %s %d/%d", names[where], built[size_t(where)], tracked[size_t(where)]);
+    if (built[size_t(where)] == 0 || tracked[size_t(where)] == 0)
+      run.harness->fail(format("no feature built and tracked in the %s region", names[where]));
+  }
+  run.outcome.figures.push_back(text);
+  return run.finish();
+}
+
+TestOutcome test_sdram_reset(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "sdram_reset");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+
+  Harness &harness = *run.harness;
+  uint64_t resets_before = harness.sdram.counts().modes;
+
+  // A request offered in the first cycle after macro_reset_active falls is taken in it.
+  int releases = 0, first_cycle_offers = 0;
+  bool was_active = false;
+  std::function<void()> watch_release = [&] {
+    run.when([&] {
+      bool active = harness.macro_reset_active();
+      bool falling = was_active && !active;
+      was_active = active;
+      return falling && harness.core_reset_n();
+    }, [&] {
+      releases++;
+      if (harness.macro_request_valid()) {
+        first_cycle_offers++;
+        if (!harness.macro_request_ready())
+          harness.fail("request offered in the first cycle after the macro's reset is not taken");
+      }
+      watch_release();
+    });
+  };
+  watch_release();
+
+  // in mid-tracking: 300 us after camera 0's last pixel, half-way through its pass
+  size_t next = harness.sensor[0].frames.size();
+  uint32_t tracking_trigger = 0;
+  run.when([&] { return harness.sensor[0].frames.size() > next && harness.sensor[0].frames[next].complete; },
+           [&] {
+             tracking_trigger = harness.sensor[0].frames[next].trigger;
+             run.at(harness.now_us() + arguments.setting("tracking_reset_us", 300),
+                    [&] { run.host->write(registers::reset, {0x4}); });
+           });
+  run.run_frames(3, 2, 30);
+
+  // in mid-write: half-way through the readout of camera 0's next frame
+  size_t write_index = harness.sensor[0].frames.size();
+  uint32_t write_trigger = 0;
+  double readout_us = plan.height * (plan.width + 94) / 27.0;
+  run.when([&] { return harness.sensor[0].frames.size() > write_index && harness.sensor[0].in_frame(); },
+           [&] {
+             write_trigger = harness.sensor[0].frames[write_index].trigger;
+             run.at(harness.now_us() + readout_us / 2, [&] { run.host->write(registers::reset, {0x4}); });
+           });
+  run.run_frames(3, 3, 40);
+  run.stop_triggers();
+
+  // features of the tracking pass finish with store_error and stay live
+  int store_errors = 0;
+  for (int camera = 0; camera < 2; camera++)
+    for (const ReceivedFrame &frame : run.host->frames[camera])
+      for (size_t index = 1; index < frame.records.size(); index++)
+        store_errors += frame.records[index].get(65, 63) == 4;
+  const ReceivedFrame *tracked = received(*run.host, 0, tracking_trigger);
+  const ReceivedFrame *written[2] = {received(*run.host, 0, write_trigger), received(*run.host, 1, write_trigger)};
+  run.outcome.figures.push_back(format("reset in tracking of frame %u: %d store_error records; reset in the writes of frame %u: headers %s, %s",
+                                       tracking_trigger, store_errors, write_trigger,
+                                       written[0] ? (written[0]->dropped ? "dropped" : "not flagged") : "missing",
+                                       written[1] ? (written[1]->dropped ? "dropped" : "not flagged") : "missing"));
+  uint32_t pass_cycles = 0;
+  run.host->read_now(registers::tracking(0, 0x008), pass_cycles);
+  const SensorFrame *tracking_sent = sensor_frame(harness, 0, tracking_trigger);
+  if (tracked && tracking_sent)
+    run.outcome.figures.push_back(format("frame %u: header %.1f us and last record %.1f us after the last pixel; last pass %u cycles",
+                                         tracking_trigger, tracked->header_us - tracking_sent->last_pixel_us,
+                                         tracked->arrival_us - tracking_sent->last_pixel_us, pass_cycles));
+  if (store_errors == 0)
+    harness.fail("the reset in mid-tracking ended no tile read with an error");
+  if (!tracked)
+    harness.fail(format("camera 0 frame %u of the mid-tracking reset has no header", tracking_trigger));
+  // both sensors read out together, so both frames lose writes
+  for (int camera = 0; camera < 2; camera++) {
+    if (!written[camera])
+      harness.fail(format("camera %d frame %u of the mid-write reset has no header", camera, write_trigger));
+    else if (!written[camera]->dropped || written[camera]->count != 0)
+      harness.fail(format("camera %d frame %u lost writes in the reset but was published (dropped %d, %u records)",
+                          camera, write_trigger, written[camera]->dropped, written[camera]->count));
+  }
+  run.outcome.figures.push_back(format("%d macro resets ended, %d with a request offered in the first cycle after",
+                                       releases, first_cycle_offers));
+  if (releases != 2)
+    harness.fail(format("macro_reset_active fell %d times for two controller resets", releases));
+  uint64_t modes = harness.sdram.counts().modes - resets_before;
+  if (harness.sdram_resets() != 2 || modes < 2)
+    harness.fail(format("%llu controller resets seen, %llu mode-register loads after them",
+                        (unsigned long long)harness.sdram_resets(), (unsigned long long)modes));
+
+  // frames of camera 1 and the later frames of camera 0 are whole
+  expect_whole_frames(run, 0, {write_trigger & 0xffff});
+  expect_whole_frames(run, 1, {write_trigger & 0xffff});
+  return run.finish();
+}
+
+TestOutcome test_domain_resets(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "domain_resets");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  std::set<uint32_t> flagged[2];
+  std::vector<std::string> notes;
+
+  for (int camera = 0; camera < 2; camera++) {
+    // channel reset in mid-frame: that frame is dropped and flagged, the other camera untouched
+    size_t index = harness.sensor[camera].frames.size();
+    uint32_t mid_trigger = 0;
+    bool done = false;
+    run.when([&, camera, index] { return harness.sensor[camera].frames.size() > index && harness.sensor[camera].in_frame(); },
+             [&, camera, index] {
+               mid_trigger = harness.sensor[camera].frames[index].trigger;
+               run.at(harness.now_us() + 1500, [&, camera] {
+                 host.write(registers::reset, {1u << camera});
+                 done = true;
+               });
+             });
+    run.run_frames(3, 2, 40);
+    if (!done)
+      harness.fail(format("camera %d channel reset never issued", camera));
+    flagged[camera].insert(mid_trigger & 0xffff);
+    const ReceivedFrame *frame = received(host, camera, mid_trigger);
+    if (!frame || !frame->dropped)
+      harness.fail(format("camera %d frame %u reset in mid-frame is %s", camera, mid_trigger,
+                          frame ? "not flagged dropped" : "missing"));
+
+    // channel reset during the exposure; the sensor raises FRAME_VALID right after
+    // the pixel-clock edge that releases the capture's pixel-side reset
+    index = harness.sensor[camera].frames.size();
+    uint32_t first_trigger = 0;
+    uint64_t release_edge = 0;
+    bool forced = false;
+    int phase = -1;
+    harness.on_pixel_edge = [&, camera](int which) {
+      if (which != camera || phase < 0)
+        return;
+      if (phase == 0 && !harness.capture_front_reset_n(camera))
+        phase = 1;
+      else if (phase == 1 && harness.capture_front_reset_n(camera)) {
+        phase = -1;
+        release_edge = harness.pixel_cycle(camera);
+        forced = harness.sensor[camera].start_readout_now();
+        harness.refresh_sensor_pins(camera);
+      }
+    };
+    run.when([&, camera, index] { return harness.sensor[camera].frames.size() > index && harness.sensor[camera].exposing(); },
+             [&, camera, index] {
+               first_trigger = harness.sensor[camera].frames[index].trigger;
+               host.write(registers::reset, {1u << camera});
+               phase = 0;
+             });
+    run.run_frames(3, 2, 40);
+    harness.on_pixel_edge = nullptr;
+    if (!forced)
+      harness.fail(format("camera %d: the reset outlasted the exposure, no frame started after it", camera));
+    const ReceivedFrame *frame_after = received(host, camera, first_trigger);
+    const ReceivedFrame *frame_next = received(host, camera, first_trigger + 1);
+    notes.push_back(format("camera %d: FRAME_VALID rose before pixel edge %llu, the first after the capture's reset; frame %u %s",
+                           camera, (unsigned long long)(release_edge + 1), first_trigger,
+                           frame_after ? (frame_after->dropped ? "dropped" : "whole") : "without header"));
+    if (!frame_after)
+      harness.fail(format("camera %d frame %u starting in the first pixel clock after the reset has no header", camera,
+                          first_trigger));
+    else if (frame_after->dropped)
+      flagged[camera].insert(first_trigger & 0xffff);
+    if (!frame_next || frame_next->dropped)
+      harness.fail(format("camera %d frame %u after the reset is %s", camera, first_trigger + 1,
+                          frame_next ? "flagged dropped" : "missing"));
+  }
+
+  // bridge reset in mid-traffic, with a read waiting when it ends
+  uint64_t release_usb = 0, first_read_usb = 0;
+  bool answered = false;
+  uint32_t answer = 0;
+  size_t index = harness.sensor[0].frames.size();
+  run.when([&] { return harness.sensor[0].frames.size() > index && harness.sensor[0].frames[index].complete; },
+           [&] {
+             run.at(harness.now_us() + 900, [&] {
+               host.write(registers::reset, {0x8});
+               run.when([&] { return !harness.usb_reset_n(); }, [&] {
+                 host.bridge_reset();
+                 host.read(registers::width, [&](uint32_t value) {
+                   answered = true;
+                   answer = value;
+                 });
+                 run.when([&] { return harness.usb_reset_n(); }, [&] {
+                   release_usb = harness.usb_cycle();
+                   size_t waiting = harness.bridge.to_device.size();
+                   run.when([&, waiting] { return harness.bridge.to_device.size() < waiting; },
+                            [&] { first_read_usb = harness.usb_cycle(); });
+                 });
+               });
+             });
+           });
+  run.run_frames(3, 3, 40);
+  notes.push_back(format("bridge reset: first byte read %llu usb cycles after the release",
+                         (unsigned long long)(first_read_usb - release_usb)));
+  if (!answered || answer != uint32_t(plan.width))
+    harness.fail("register read waiting across the bridge reset not answered correctly");
+  if (first_read_usb == 0 || first_read_usb - release_usb > 8)
+    harness.fail(format("first byte after the bridge reset read %llu usb cycles after the release",
+                        (unsigned long long)(first_read_usb - release_usb)));
+
+  // the bridge clock stops for 5 us in mid-traffic, which resets the bridge, with a read waiting
+  uint64_t stop_release = 0, stop_first_read = 0;
+  bool stop_answered = false, stop_reset = false;
+  index = harness.sensor[1].frames.size();
+  run.when([&] { return harness.sensor[1].frames.size() > index && harness.sensor[1].frames[index].complete; },
+           [&] {
+             run.at(harness.now_us() + 650, [&] {
+               harness.stop_usb_clock();
+               run.when([&] { return !harness.usb_reset_n(); }, [&] {
+                 stop_reset = true;
+                 host.bridge_reset();
+                 host.read(registers::height, [&](uint32_t value) { stop_answered = value == uint32_t(plan.height); });
+               });
+               run.at(harness.now_us() + 5, [&] {
+                 harness.start_usb_clock();
+                 run.when([&] { return harness.usb_reset_n(); }, [&] {
+                   stop_release = harness.usb_cycle();
+                   size_t waiting = harness.bridge.to_device.size();
+                   run.when([&, waiting] { return harness.bridge.to_device.size() < waiting; },
+                            [&] { stop_first_read = harness.usb_cycle(); });
+                 });
+               });
+             });
+           });
+  run.run_frames(3, 3, 40);
+  notes.push_back(format("stopped bridge clock: first byte read %llu usb cycles after the release",
+                         (unsigned long long)(stop_first_read - stop_release)));
+  if (!stop_reset)
+    harness.fail("the stopped bridge clock did not reset the bridge");
+  if (!stop_answered)
+    harness.fail("register read waiting across the stopped bridge clock not answered correctly");
+  if (stop_first_read == 0 || stop_first_read - stop_release > 8)
+    harness.fail(format("first byte after the stopped bridge clock read %llu usb cycles after the release",
+                        (unsigned long long)(stop_first_read - stop_release)));
+
+  run.stop_triggers();
+  for (auto &note : notes)
+    run.outcome.figures.push_back(note);
+  expect_whole_frames(run, 0, flagged[0]);
+  expect_whole_frames(run, 1, flagged[1]);
+  // capture aborts of both cameras (error flag bits 8 and 9) and the stopped bridge clock (bit 3)
+  return run.finish(true, 0x0308);
+}
+
+TestOutcome test_drifting_clocks(const TestArguments &arguments) {
+  Plan plan;
+  plan.harness.drift_start_ppm = 300;
+  plan.harness.drift_limit_ppm = 1000;
+  plan.harness.drift_step_ppm = 40;
+  Run run(plan, arguments, "drifting_clocks");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 3);
+  run.stop_triggers();
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+  run.outcome.figures.push_back(format("final errors: reference %.0f ppm, usb %.0f ppm, pix0 %.0f ppm, pix1 %.0f ppm",
+                                       run.harness->ppm(Clock::reference), run.harness->ppm(Clock::usb),
+                                       run.harness->ppm(Clock::pixel0), run.harness->ppm(Clock::pixel1)));
+  return run.finish();
+}
+
+TestOutcome test_pixel_stop(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "pixel_stop");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  Harness &harness = *run.harness;
+
+  // camera 0's pixel clock stops half-way through a frame for 300 us; the sensor
+  // drops that frame and starts again at the next trigger
+  size_t index = harness.sensor[0].frames.size();
+  uint32_t stopped_trigger = 0;
+  double readout_us = plan.height * (plan.width + 94) / 27.0;
+  run.when([&] { return harness.sensor[0].frames.size() > index && harness.sensor[0].in_frame(); },
+           [&] {
+             stopped_trigger = harness.sensor[0].frames[index].trigger;
+             run.at(harness.now_us() + readout_us / 2, [&] {
+               harness.stop_pixel_clock(0);
+               run.at(harness.now_us() + 300, [&] { harness.start_pixel_clock(0, true); });
+             });
+           });
+  run.run_frames(3, 3, 40);
+  run.stop_triggers();
+
+  const ReceivedFrame *stopped = received(*run.host, 0, stopped_trigger);
+  const ReceivedFrame *other = received(*run.host, 1, stopped_trigger);
+  const ReceivedFrame *next = received(*run.host, 0, stopped_trigger + 1);
+  if (!stopped || !stopped->dropped || stopped->count != 0)
+    harness.fail(format("camera 0 frame %u with the stopped clock is %s", stopped_trigger,
+                        stopped ? "not flagged dropped" : "missing"));
+  if (!other || other->dropped || other->count == 0)
+    harness.fail(format("camera 1 frame %u is not whole and tracked", stopped_trigger));
+  if (!next || next->dropped || next->count == 0)
+    harness.fail(format("camera 0 does not resume with frame %u", stopped_trigger + 1));
+  else {
+    // the features survive the lost frame
+    int tracked = 0;
+    for (size_t record = 1; record < next->records.size(); record++)
+      tracked += next->records[record].get(65, 63) == 0;
+    run.outcome.figures.push_back(format("camera 0 frame %u dropped, frame %u tracks %d of its %u features",
+                                         stopped_trigger, stopped_trigger + 1, tracked, next->count));
+    if (tracked < int(next->count * 8 / 10))
+      harness.fail(format("only %d of %u features survive the dropped frame", tracked, next->count));
+  }
+  expect_whole_frames(run, 0, {stopped_trigger & 0xffff});
+  expect_whole_frames(run, 1, {});
+  // camera 0's capture abort sets error flag bit 8
+  return run.finish(true, 0x0100);
+}
+
+TestOutcome expect_failure(TestOutcome outcome, const std::string &needle, const char *what,
+                           bool exclusive = true);
+
+// Camera 0 sends a frame with a line one pixel long, one with a line too few, one with a
+// line too many, and is disabled in the middle of a fourth. Each frame is dropped with its
+// abort cause in STATUS, the next frame is whole, and camera 1 is never touched.
+TestOutcome test_sensor_faults(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "sensor_faults");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+
+  struct Fault {
+    const char *name;
+    uint32_t cause;
+    std::function<void()> arm;
+  };
+  SensorModel &sensor = harness.sensor[0];
+  std::vector<Fault> faults = {
+      {"line 100 one pixel long", 3, [&] { sensor.next_long_line = 100; }},
+      {"one line too few", 4, [&] { sensor.next_line_count = plan.height - 1; }},
+      {"one line too many", 4, [&] { sensor.next_line_count = plan.height + 1; }},
+      {"camera disabled in mid-frame", 6, [&] {
+         size_t index = sensor.frames.size();
+         run.when([&, index] { return sensor.frames.size() > index && sensor.in_frame(); }, [&] {
+           run.at(harness.now_us() + 1000, [&] {
+             host.write(registers::camera_enable, {2});
+             run.at(harness.now_us() + 300, [&] { host.write(registers::camera_enable, {3}); });
+           });
+         });
+       }},
+  };
+  std::set<uint32_t> flagged;
+  for (const Fault &fault : faults) {
+    harness.run_until([&] { return !sensor.in_frame() && !sensor.exposing(); }, 10000);
+    size_t index = sensor.frames.size();
+    fault.arm();
+    run.run_frames(3, 2, 30);
+    if (sensor.frames.size() <= index) {
+      harness.fail(format("no frame after arming \"%s\"", fault.name));
+      continue;
+    }
+    uint32_t trigger = sensor.frames[index].trigger;
+    flagged.insert(trigger & 0xffff);
+    const ReceivedFrame *frame = received(host, 0, trigger);
+    const ReceivedFrame *next = received(host, 0, trigger + 1);
+    uint32_t status = 0;
+    host.read_now(registers::capture(0, registers::capture_status), status);
+    run.outcome.figures.push_back(format("%s: frame %u %s, STATUS cause %u, next frame %s", fault.name, trigger,
+                                         frame ? (frame->dropped ? "dropped" : "not flagged") : "missing",
+                                         (status >> 4) & 7, next ? (next->dropped ? "dropped" : "whole") : "missing"));
+    if (!frame || !frame->dropped || frame->count != 0)
+      harness.fail(format("camera 0 frame %u with %s is %s", trigger, fault.name,
+                          frame ? "not dropped" : "missing"));
+    if (((status >> 4) & 7) != fault.cause)
+      harness.fail(format("capture 0 STATUS shows abort cause %u after %s, expected %u", (status >> 4) & 7,
+                          fault.name, fault.cause));
+    if (!next || next->dropped)
+      harness.fail(format("camera 0 frame %u after %s is %s", trigger + 1, fault.name,
+                          next ? "dropped" : "missing"));
+  }
+  run.stop_triggers();
+  expect_whole_frames(run, 0, flagged);
+  expect_whole_frames(run, 1, {});
+  // capture aborts of camera 0 set error flag bit 8
+  return run.finish(true, 0x0100);
+}
+
+
+
+// Register windows against the interface document: reset values, an illegal geometry, the
+// LEDs, read-back of the capture and staging registers, a manual trigger refused while its
+// EXPOSURE pulse is high, the flat-field sums and a host window read of the published pyramid.
+TestOutcome registers_run(const TestArguments &arguments, bool plant) {
+  Plan plan;
+  plan.frame_period = 0;
+  Run run(plan, arguments, "registers");
+  run.refill = false;
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  run.power_up();
+
+  auto expect = [&](uint16_t address, uint32_t expected, const char *name) {
+    uint32_t value = 0;
+    if (host.read_now(address, value) && value != expected)
+      harness.fail(format("%s (0x%04x) reads 0x%x, expected 0x%x", name, address, value, expected));
+    return value;
+  };
+
+  // reset values
+  expect(registers::identity, 0x5356494f, "IDENTITY");
+  expect(0x0001, 0x00010000, "VERSION");
+  expect(registers::width, 752, "WIDTH");
+  expect(registers::height, 480, "HEIGHT");
+  expect(registers::camera_enable, 0, "CAMERA_ENABLE");
+  expect(registers::frame_period, 833333, "FRAME_PERIOD");
+  expect(registers::exposure_length, 500, "EXPOSURE_LENGTH");
+  expect(registers::commit, 0, "COMMIT");
+  expect(0x000E, 0x100, "LED");
+  expect(registers::error_flags, 0, "ERROR_FLAGS");
+  expect(registers::capture(0, 0x001), 4096, "capture 0 TIMEOUT");
+  run.configure();
+
+  // an illegal width is ignored and flagged
+  host.write(registers::width, {300});
+  expect(registers::width, uint32_t(plan.width), "WIDTH after an illegal write");
+  expect(registers::error_flags, 0x10, "ERROR_FLAGS after an illegal write");
+  host.write(registers::error_flags, {0x10});
+  expect(registers::error_flags, 0, "ERROR_FLAGS after clearing");
+
+  // LEDs under host control
+  host.write(0x000E, {0x005});
+  harness.run_for_us(2);
+  if (harness.top->led != 0x5)
+    harness.fail(format("LED pins show 0x%x after writing 0x005", unsigned(harness.top->led)));
+  host.write(0x000E, {0x100});
+
+  // capture and staging read-back
+  host.write(registers::capture(1, 0x001), {5000});
+  expect(registers::capture(1, 0x001), 5000, "capture 1 TIMEOUT");
+  host.write(registers::capture(1, 0x001), {4096});
+  expect(registers::capture(0, registers::fpn_table + 5),
+         uint32_t(int32_t(vio::clamp(host.scene.fpn(0)[5], -1024, 1023))), "capture 0 OFFSET[5]");
+  const vio::TrackParams &params = run.params;
+  expect(registers::tracking(1, 0x002), params.conv_threshold, "CONV_THRESHOLD");
+  expect(registers::tracking(1, 0x003), params.resid_threshold, "RESID_THRESHOLD");
+  expect(registers::tracking(1, 0x005), uint32_t(params.builder.det_log2), "DET_LOG2_THRESHOLD");
+  expect(registers::tracking(1, 0x006), uint32_t(params.builder.eigenvalue), "EIG_THRESHOLD");
+  expect(registers::tracking(0, registers::valid_mask + 3), 0x00ffffff, "VALID[3] of camera 0");
+  host.stage_prediction(1, 7, -12345, 54321);
+  expect(registers::tracking(1, uint16_t(registers::prediction_table + 14)), uint32_t(-12345), "PREDICTION_X[7]");
+  expect(registers::tracking(1, uint16_t(registers::prediction_table + 15)), 54321, "PREDICTION_Y[7]");
+  uint32_t queue_status = 0;
+  if (host.read_now(0x7000, queue_status) && ((queue_status >> 16) & 0x3ff) != 0)
+    harness.fail(format("queue STATUS shows %u entries in use with no frame published", (queue_status >> 16) & 0x3ff));
+
+  // flat-field accumulation of 16 rows of camera 0's next frame
+  host.write(registers::capture(0, 0x003), {0x104});
+  expect(registers::capture(0, 0x003), 0x104, "FLAT armed");
+
+  // two TRIGGER writes inside one EXPOSURE pulse give one trigger and the trigger flag
+  size_t rises = harness.exposure_rises[0].size();
+  host.write(registers::trigger, {1});
+  host.write(registers::trigger, {1});
+  harness.run_for_us(20);
+  uint32_t number = expect(0x0008, 0, "TRIGGER_NUMBER of the first trigger");
+  uint32_t timestamp = 0;
+  host.read_now(0x0009, timestamp);
+  expect(registers::error_flags, 0x20, "ERROR_FLAGS after a refused trigger");
+  if (harness.exposure_rises[0].size() != rises + 1)
+    harness.fail(format("%zu EXPOSURE rises for two TRIGGER writes in one pulse",
+                        harness.exposure_rises[0].size() - rises));
+  run.run_frames(3, 1, 20);
+  for (int camera = 0; camera < 2; camera++) {
+    const ReceivedFrame *frame = received(host, camera, number);
+    if (!frame || frame->timestamp != timestamp)
+      harness.fail(format("camera %d header of trigger %u %s", camera, number,
+                          frame ? "has another timestamp than TRIGGER_TIMESTAMP" : "missing"));
+  }
+
+  // flat-field sums against the model
+  expect(registers::capture(0, 0x003), 0x304, "FLAT done");
+  std::vector<uint32_t> sums = vio::flat_field_sums(*host.raw(0, number), 4);
+  if (plant)
+    sums[17] += 1;
+  int wrong = 0, sums_compared = 0, pixels_compared = 0;
+  for (int column = 0; column < plan.width; column++)
+    host.read(uint16_t(registers::capture(0, 0x800) + column), [&, column](uint32_t value) {
+      sums_compared++;
+      if (value != sums[size_t(column)] && wrong++ < 4)
+        harness.fail(format("flat-field sum of column %d reads %u, the model has %u", column, value,
+                            sums[size_t(column)]));
+    });
+  host.settle(2000);
+
+  // host window read of level 1 around the top-left corner of camera 0's published frame
+  uint32_t status = 0;
+  host.read_now(registers::store_status, status);
+  int buffer = ((status & 7) == 5) ? 0 : (((status >> 3) & 7) == 5) ? 1 : -1;
+  if (buffer < 0) {
+    harness.fail(format("store status 0x%x shows no published buffer for camera 0", status));
+  } else {
+    const int level = 1, left = -5, top = 7;
+    host.write(0x3001, {(uint32_t(left) & 0xfff) | ((uint32_t(top) & 0x7ff) << 12) | (uint32_t(level) << 24)
+                        | (uint32_t(buffer) << 26)});
+    uint32_t done = 0;
+    for (int poll = 0; poll < 100 && !(done & 2); poll++)
+      host.read_now(0x3002, done);
+    if (!(done & 2) || (done & 4))
+      harness.fail(format("host window read ends with host_status 0x%x", done));
+    std::vector<uint8_t> expected = vio::fetch_window(host.chip.pyramid(0)[level], left, top, 16);
+    if (plant)
+      expected[100] ^= 4;
+    int mismatches = 0;
+    for (int word = 0; word < 64; word++)
+      host.read(uint16_t(0x3100 + word), [&, word](uint32_t value) {
+        pixels_compared += 4;
+        for (int pixel = 0; pixel < 4; pixel++)
+          if (((value >> (8 * pixel)) & 0xff) != expected[size_t(4 * word + pixel)] && mismatches++ < 4)
+            harness.fail(format("host window pixel %d reads %u, the model has %u", 4 * word + pixel,
+                                (value >> (8 * pixel)) & 0xff, expected[size_t(4 * word + pixel)]));
+      });
+    host.settle(2000);
+  }
+
+  run.outcome.figures.push_back(format("%d flat-field sums and %d host window pixels compared with the model",
+                                       sums_compared, pixels_compared));
+  if (sums_compared != plan.width || pixels_compared != 256)
+    harness.fail("flat-field sums or host window pixels not all read");
+
+  // an unused offset reads zero and sets the access flag, a stray byte and an unknown opcode
+  // set the framing flag, and the decoder finds the next packet
+  expect(0x000F, 0, "unused offset 0x00F");
+  std::vector<uint8_t> stray = {0x33, 0xa5, 0x07};
+  harness.bridge.to_device.insert(harness.bridge.to_device.end(), stray.begin(), stray.end());
+  expect(registers::error_flags, 0x23, "ERROR_FLAGS after an unused offset and stray bytes");
+  host.write(registers::error_flags, {0x3});
+
+  // a packet cut short is abandoned after 131,072 quiet core cycles and sets the framing flag
+  std::vector<uint8_t> partial = {0xa5, 0x02, 0x03};
+  harness.bridge.to_device.insert(harness.bridge.to_device.end(), partial.begin(), partial.end());
+  harness.run_for_us(2700);
+  expect(registers::error_flags, 0x22, "ERROR_FLAGS after a packet cut short");
+  host.write(registers::error_flags, {0x2});
+  uint32_t before = 0, after = 0;
+  host.read_now(0x000A, before);
+  host.read_now(0x000A, after);
+  if (after <= before)
+    harness.fail(format("TIMEBASE reads %u, then %u", before, after));
+  expect(registers::tracking(0, registers::prediction_mode), 0, "PREDICTION_MODE");
+  expect(registers::tracking(0, 0x004), params.diverge_limit, "DIVERGE_LIMIT");
+  host.write(registers::capture(0, registers::i2c_status), {0});
+  expect(registers::capture(0, registers::i2c_status), 0, "I2C_STATUS after a clearing write");
+
+  // queue counters clear
+  host.write(0x7007, {1});
+  expect(0x7001, 0, "HIGH_WATER after CLEAR");
+
+  run.stop_triggers();
+  return run.finish(true, 0x20);
+}
+
+TestOutcome test_registers(const TestArguments &arguments) {
+  return registers_run(arguments, false);
+}
+
+// one flat-field sum and one host window pixel of the model altered
+TestOutcome test_planted_registers(const TestArguments &arguments) {
+  TestOutcome outcome = registers_run(arguments, true);
+  TestOutcome sums = expect_failure(outcome, "flat-field sum of column 17", "flat-field sum", false);
+  TestOutcome window = expect_failure(outcome, "host window pixel 100", "host window pixel", false);
+  TestOutcome result;
+  result.figures = sums.figures;
+  result.figures.insert(result.figures.end(), window.figures.begin(), window.figures.end());
+  result.failures = sums.failures;
+  result.failures.insert(result.failures.end(), window.failures.begin(), window.failures.end());
+  if (outcome.failures.size() != 2)
+    result.failures.push_back(format("%zu reports, expected the two planted ones", outcome.failures.size()));
+  result.passed = result.failures.empty();
+  return result;
+}
+
+// the host believes its COMMIT gave one generation more than the chip's
+TestOutcome test_planted_generation(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "planted_generation");
+  run.refill = false;
+  run.host->plant_generation = true;
+  run.power_up();
+  run.configure();
+  run.run_frames(3, 2, 20);
+  run.stop_triggers();
+  return expect_failure(run.finish(), "older than generation", "COMMIT noted one generation ahead");
+}
+
+// IMU records with a stamp 2 us and 40 us after an interrupt; only the second is reported
+TestOutcome test_planted_imu(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "planted_imu");
+  run.refill = false;
+  run.power_up();
+  run.configure();
+  run.run_frames(3, 1, 20);
+  run.stop_triggers();
+  const auto &interrupts = run.harness->imu.interrupt_cycles;
+  if (interrupts.size() < 3)
+    run.harness->fail("the IMU model raised too few interrupts");
+  else
+    for (int late_cycles : {100, 2000}) {
+      const ReceivedFrame &frame = run.host->frames[0].front();
+      int64_t offset = int64_t(run.harness->exposure_rises[0][frame.number].core_cycle) - int64_t(frame.timestamp);
+      vio::Record record;
+      record.set(2, 0, 5);
+      record.set(23, 4, uint64_t(int64_t(interrupts[1]) - offset + 1 + late_cycles) & 0xfffff);
+      run.host->receive_record(record);
+    }
+  return expect_failure(run.finish(), "IMU sample", "IMU stamp 40 us after its interrupt");
+}
+
+// TXE# high for single edges breaks the replay rule's assumption, and the bridge must flag
+// it as an order error. The host then resets the bridge and finds the flag and a clean stream.
+TestOutcome test_bridge_single_edge(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "bridge_single_edge");
+  run.refill = false;
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  run.power_up();
+  host.write(registers::error_flags, {0xffff});
+
+  harness.bridge.config.txe_rise_chance = 0.05;
+  harness.bridge.config.txe_min_high = 1;
+  harness.bridge.config.txe_max_high = 1;
+  for (int read = 0; read < 400; read++)
+    host.read(registers::identity, nullptr);
+  harness.run_for_us(300);
+  harness.bridge.config.txe_rise_chance = 0;
+
+  host.write(registers::reset, {0x8});
+  harness.run_until([&] { return !harness.usb_reset_n(); }, 100);
+  host.bridge_reset();
+  harness.run_until([&] { return harness.usb_reset_n(); }, 100);
+  host.failures.clear();
+
+  TestOutcome outcome;
+  uint32_t flags = 0, identity = 0;
+  if (!host.read_now(registers::error_flags, flags) || !host.read_now(registers::identity, identity))
+    outcome.failures.push_back("no register reads after the bridge reset");
+  if (!(flags & 0x4))
+    outcome.failures.push_back(format("ERROR_FLAGS 0x%x without the order-error bit after single-edge TXE# pulses", flags));
+  if (identity != 0x5356494f)
+    outcome.failures.push_back(format("IDENTITY reads 0x%x after the bridge reset", identity));
+  outcome.failures.insert(outcome.failures.end(), harness.failures.begin(), harness.failures.end());
+  outcome.failures.insert(outcome.failures.end(), host.failures.begin(), host.failures.end());
+  outcome.figures.push_back(format("ERROR_FLAGS 0x%04x after single-edge TXE# pulses", flags));
+  outcome.passed = outcome.failures.empty();
+  return outcome;
+}
+
+// Planted faults: each must make its check fail
+
+// The planted run must fail on its check. An exclusive plant must fail nowhere else:
+// every report names it.
+TestOutcome expect_failure(TestOutcome outcome, const std::string &needle, const char *what,
+                           bool exclusive) {
+  TestOutcome result;
+  size_t caught = 0;
+  for (const std::string &failure : outcome.failures)
+    if (failure.find(needle) != std::string::npos)
+      caught++;
+  bool only = caught != 0 && (!exclusive || caught == outcome.failures.size());
+  result.passed = only;
+  result.figures.push_back(format("%s: %s (%zu of %zu reports)", what, caught ? "caught" : "NOT caught", caught,
+                                  outcome.failures.size()));
+  if (!outcome.failures.empty())
+    result.figures.push_back("first report: " + outcome.failures.front());
+  if (!caught)
+    result.failures.push_back(std::string("planted fault not caught: ") + what);
+  else if (!only)
+    for (const std::string &failure : outcome.failures)
+      if (failure.find(needle) == std::string::npos)
+        result.failures.push_back("report unrelated to the planted fault: " + failure);
+  return result;
+}
+
+TestOutcome test_planted_exposure(const TestArguments &arguments) {
+  Plan plan;
+  plan.harness.exposure_skew = true;
+  Run run(plan, arguments, "planted_exposure");
+  run.power_up();
+  run.configure();
+  run.harness->run_until([&] { return run.harness->exposure_rises[0].size() >= 2; }, 20000);
+  run.harness->run_for_us(100);
+  return expect_failure(run.finish(false), "EXPOSURE", "camera 1 EXPOSURE one core cycle late");
+}
+
+TestOutcome test_planted_record(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "planted_record");
+  run.host->plant_record_fault = true;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 3);
+  run.stop_triggers();
+  return expect_failure(run.finish(), "record 1: x rtl", "one model record bit flipped");
+}
+
+TestOutcome test_planted_header(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "planted_header");
+  run.host->plant_header_loss = true;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 3);
+  run.stop_triggers();
+  // Its records are then filed under no frame, and the model, which never sees the
+  // frame, disagrees with the later ones as well.
+  return expect_failure(run.finish(), "without its header", "third header with records removed", false);
+}
+
+TestOutcome test_planted_convergence(const TestArguments &) {
+  // feature records that all hit the cap at level 2
+  Convergence convergence;
+  for (int index = 0; index < 200; index++) {
+    int iterations[4] = {3, 4, 10, 5};
+    convergence.add(vio::feature_record(0, index % 192, 1000, 1000, iterations, 0, 0));
+  }
+  TestOutcome outcome;
+  for (int level = 0; level < 4; level++)
+    if (convergence.share(level) < 0.8)
+      outcome.failures.push_back(format("%.1f%% of feature records converge at level %d", 100 * convergence.share(level), level));
+  return expect_failure(outcome, "level 2", "every feature at the level-2 cap");
+}
+
+TestOutcome test_fullsize(const TestArguments &arguments) {
+  Plan plan;
+  plan.scene_file = "tests/cases/accuracy_752x480.scene";
+  plan.width = 752;
+  plan.height = 480;
+  plan.features = 192;
+  plan.frame_period = 833333;
+  plan.conv_threshold = 0;
+  plan.spacing = 20;
+  Run run(plan, arguments, "fullsize");
+  run.power_up();
+  run.configure();
+
+  // frame 0 seeds every slot, frame 1 is the measured pair
+  run.run_frames(3, 1, 60);
+  auto wall_start = std::chrono::steady_clock::now();
+  uint64_t cycles_start = run.harness->core_cycle();
+  run.run_frames(3, 3, 80);
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+  uint64_t cycles = run.harness->core_cycle() - cycles_start;
+  run.stop_triggers();
+
+  // the latest frame pair in which both cameras track all 192 features
+  const ReceivedFrame *pair[2] = {nullptr, nullptr};
+  for (const ReceivedFrame &candidate : run.host->frames[0]) {
+    const ReceivedFrame *other = received(*run.host, 1, candidate.number);
+    if (!candidate.dropped && candidate.count >= 192 && other && !other->dropped && other->count >= 192) {
+      pair[0] = &candidate;
+      pair[1] = other;
+    }
+  }
+  if (!pair[0])
+    run.harness->fail("no frame pair with 192 tracked features on both cameras");
+
+  // latency from each camera's last pixel to its last record at the bridge pins
+  std::vector<std::string> lines;
+  for (int camera = 0; camera < 2 && pair[0]; camera++) {
+    const ReceivedFrame *frame = pair[camera];
+    const SensorFrame *sent = sensor_frame(*run.harness, camera, frame->number);
+    if (!sent || frame->last_stream_index >= run.host->record_pin_time_us.size()) {
+      run.harness->fail(format("camera %d: no pin time for the last record", camera));
+      continue;
+    }
+    double pin_us = run.host->record_pin_time_us[frame->last_stream_index];
+    double latency_us = pin_us - sent->last_pixel_us;
+    int capped = 0, tracked = 0;
+    for (size_t index = 1; index < frame->records.size(); index++) {
+      bool all = true;
+      for (int level = 0; level < 4; level++)
+        all = all && frame->records[index].get(50 + 4 * level, 47 + 4 * level) == 10;
+      capped += all;
+      tracked += frame->records[index].get(65, 63) == 0;
+    }
+    lines.push_back(format("camera %d frame %u: %u features, %d tracked, %d at the cap on every level, "
+                           "last pixel to last record at the pins %.3f ms",
+                           camera, frame->number, frame->count, tracked, capped, latency_us / 1000));
+    if (latency_us > 8000)
+      run.harness->fail(format("camera %d latency %.3f ms above 8 ms", camera, latency_us / 1000));
+  }
+  double rate = cycles / std::max(wall, 1e-3);
+  double run_300 = 300.0 * plan.frame_period / rate;
+  lines.push_back(format("simulator: %.0f core cycles/s over the tracked frames", rate));
+  lines.push_back(format("300 frames at %u core cycles each: %.0f s (%.1f h)", plan.frame_period, run_300, run_300 / 3600));
+  for (auto &line : lines)
+    run.outcome.figures.push_back(line);
+  TestOutcome outcome = run.finish();
+  if (!arguments.figures_path.empty()) {
+    std::ofstream figures(arguments.figures_path);
+    for (auto &line : outcome.figures)
+      figures << line << "\n";
+    for (auto &line : outcome.failures)
+      figures << "FAIL " << line << "\n";
+    figures << (outcome.passed ? "passed" : "failed") << "\n";
+  }
+  return outcome;
+}
+
+}  // namespace
+
+const std::vector<TestCase> &test_cases() {
+  static const std::vector<TestCase> cases = {
+      {"smoke", true, test_smoke},
+      {"tracking", true, test_tracking},
+      {"bridge_backpressure", true, test_bridge_backpressure},
+      {"host_stall", true, test_host_stall},
+      {"random_writes", true, test_random_writes},
+      {"borders", true, test_borders},
+      {"sdram_reset", true, test_sdram_reset},
+      {"domain_resets", true, test_domain_resets},
+      {"drifting_clocks", true, test_drifting_clocks},
+      {"pixel_stop", true, test_pixel_stop},
+      {"registers", true, test_registers},
+      {"sensor_faults", true, test_sensor_faults},
+      {"bridge_single_edge", true, test_bridge_single_edge},
+      {"planted_exposure", true, test_planted_exposure},
+      {"planted_record", true, test_planted_record},
+      {"planted_header", true, test_planted_header},
+      {"planted_convergence", true, test_planted_convergence},
+      {"planted_registers", true, test_planted_registers},
+      {"planted_imu", true, test_planted_imu},
+      {"planted_generation", true, test_planted_generation},
+      {"fullsize", false, test_fullsize},
+  };
+  return cases;
+}
