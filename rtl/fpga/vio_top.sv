@@ -1,10 +1,11 @@
 // ECP5 top level of the feature matcher prototype.
-// It holds the PLL, one reset synchronizer per clock domain and the I/O cell
-// registers of every synchronous interface. Each interface section ends in plain
-// nets on the unit side, where the core units are connected; until a unit is
-// connected its outputs are tied to the pins' safe state.
+// It holds the PLL, one reset synchronizer per clock domain, the I/O cell
+// registers of every synchronous interface, the core and the SDRAM version of the
+// pyramid macro. Pins of units that are not built stay in their safe state.
 module vio_top #(
-  parameter int SDRAM_SHIFT_DEGREES = 180
+  // The SDRAM interface budget wants 202.5 degrees, and the PLL rounds 202 to it.
+  parameter int SDRAM_SHIFT_DEGREES = 202,
+  parameter int SLOTS               = 96
 ) (
   // board clock and reset
   input  logic        reference_clock,
@@ -92,18 +93,16 @@ module vio_top #(
   logic       sdram_reset_request;
   logic       usb_reset_request;
 
-  assign camera_reset_request = 2'b00;
-  assign sdram_reset_request  = 1'b0;
-  assign usb_reset_request    = 1'b0;
-
   // Domain resets
   logic       board_reset_n;
   logic       core_reset_n;
   logic       sdram_reset_n;
   logic       usb_reset_n;
-
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] pixel_reset_n;
+
+  // The capture channels make their own core-side reset from the request, so this
+  // one is only observed by the testbench.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [1:0] camera_core_reset_n;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -144,62 +143,104 @@ module vio_top #(
 
   // Unit side of the pins
   //
-  // Registered pin values for the units and the values the units drive. The
-  // inputs are unread and the outputs tied off until the units are connected.
-
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Registered pin values for the units and the values the units drive. The IMU
+  // front end is not built, so its inputs are unread and its outputs idle.
   logic [1:0][9:0] camera_pixel_data;
   logic [1:0]      camera_line_valid;
   logic [1:0]      camera_frame_valid;
   logic [1:0]      camera_serial_clock_level;
   logic [1:0]      camera_serial_data_level;
-  logic [15:0]     sdram_read_data;
   logic [7:0]      usb_read_data;
   logic            usb_receive_full_registered_n;
   logic            usb_transmit_empty_registered_n;
+
+  /* verilator lint_off UNUSEDSIGNAL */
   logic            imu_serial_in_registered;
   logic            imu_interrupt_level;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic            exposure;
+  logic [1:0]      exposure;
   logic [1:0]      camera_enable;
   logic [1:0]      camera_serial_clock_pull_low;
   logic [1:0]      camera_serial_data_pull_low;
-
-  assign exposure                     = 1'b0;
-  assign camera_enable                = 2'b00;
-  assign camera_serial_clock_pull_low = 2'b00;
-  assign camera_serial_data_pull_low  = 2'b00;
-
-  logic        sdram_command_clock_enable;
-  logic [3:0]  sdram_command;              // {CS#, RAS#, CAS#, WE#}
-  logic [1:0]  sdram_command_bank;
-  logic [12:0] sdram_command_address;
-  logic [1:0]  sdram_command_mask;
-  logic [15:0] sdram_write_data;
-  logic        sdram_drive_data;
-
-  assign sdram_command_clock_enable = 1'b0;
-  assign sdram_command              = 4'b1111;
-  assign sdram_command_bank         = 2'b00;
-  assign sdram_command_address      = 13'd0;
-  assign sdram_command_mask         = 2'b11;
-  assign sdram_write_data           = 16'd0;
-  assign sdram_drive_data           = 1'b0;
 
   logic [7:0]  usb_write_data;
   logic        usb_drive_data;
   logic [3:0]  usb_strobes_n;              // {RD#, WR#, OE#, SIWU#}
 
-  assign usb_write_data = 8'd0;
-  assign usb_drive_data = 1'b0;
-  assign usb_strobes_n  = 4'b1111;
-
   logic [2:0]  imu_pins;                   // {SCLK, MOSI, CS#}
   logic [3:0]  led_state;
 
-  assign imu_pins  = 3'b101;
-  assign led_state = 4'b0000;
+  assign imu_pins = 3'b101;
+
+  // Core
+  logic        macro_request_valid;
+  logic        macro_request_ready;
+  logic        macro_request_write;
+  logic [23:0] macro_request_address;
+  logic [4:0]  macro_request_length;
+  logic [5:0]  macro_request_tag;
+  logic        macro_write_valid;
+  logic        macro_write_ready;
+  logic [31:0] macro_write_data;
+  logic        macro_response_valid;
+  logic [5:0]  macro_response_tag;
+  logic        macro_response_kind;
+  logic [31:0] macro_response_data;
+  logic        macro_response_last;
+  logic        macro_response_error;
+  logic        macro_reset_active;
+  logic        macro_ready_for_use;
+
+  vio_core #(
+    .SLOTS (SLOTS)
+  ) core (
+    .clock                        (core_clock),
+    .reset_n                      (core_reset_n),
+    .usb_clock                    (usb_clock),
+    .usb_reset_n                  (usb_reset_n),
+    .usb_data_in                  (usb_read_data),
+    .usb_receive_full_n           (usb_receive_full_registered_n),
+    .usb_transmit_empty_n         (usb_transmit_empty_registered_n),
+    .usb_data_out                 (usb_write_data),
+    .usb_data_drive               (usb_drive_data),
+    .usb_read_n                   (usb_strobes_n[3]),
+    .usb_write_n                  (usb_strobes_n[2]),
+    .usb_output_enable_n          (usb_strobes_n[1]),
+    .usb_send_immediate_n         (usb_strobes_n[0]),
+    .pixel_clock                  (pixel_clock),
+    .pixel_reset_n                (pixel_reset_n),
+    .camera_data                  (camera_pixel_data),
+    .camera_line_valid            (camera_line_valid),
+    .camera_frame_valid           (camera_frame_valid),
+    .camera_serial_clock_level    (camera_serial_clock_level),
+    .camera_serial_data_level     (camera_serial_data_level),
+    .camera_serial_clock_pull_low (camera_serial_clock_pull_low),
+    .camera_serial_data_pull_low  (camera_serial_data_pull_low),
+    .camera_exposure              (exposure),
+    .camera_enable                (camera_enable),
+    .camera_reset_request         (camera_reset_request),
+    .sdram_reset_request          (sdram_reset_request),
+    .usb_reset_request            (usb_reset_request),
+    .macro_request_valid          (macro_request_valid),
+    .macro_request_ready          (macro_request_ready),
+    .macro_request_write          (macro_request_write),
+    .macro_request_address        (macro_request_address),
+    .macro_request_length         (macro_request_length),
+    .macro_request_tag            (macro_request_tag),
+    .macro_write_valid            (macro_write_valid),
+    .macro_write_ready            (macro_write_ready),
+    .macro_write_data             (macro_write_data),
+    .macro_response_valid         (macro_response_valid),
+    .macro_response_tag           (macro_response_tag),
+    .macro_response_kind          (macro_response_kind),
+    .macro_response_data          (macro_response_data),
+    .macro_response_last          (macro_response_last),
+    .macro_response_error         (macro_response_error),
+    .macro_reset_active           (macro_reset_active),
+    .macro_ready_for_use          (macro_ready_for_use),
+    .led                          (led_state)
+  );
 
   // Cameras
   //
@@ -233,7 +274,7 @@ module vio_top #(
     vio_io_output #(.BITS(3), .RESET_VALUE(3'b000)) control_output (
       .clock   (core_clock),
       .reset_n (core_reset_n),
-      .d       ({exposure, 1'b0, camera_enable[camera]}),
+      .d       ({exposure[camera], 1'b0, camera_enable[camera]}),
       .pad     ({camera_exposure_pin[camera], camera_standby_pin[camera],
                  camera_reset_bar_pin[camera]})
     );
@@ -265,32 +306,42 @@ module vio_top #(
 
   // SDRAM
   //
-  // Every command, address and data register sits in the I/O cell on sdram.
-  // The SDRAM clock pin alone runs from the shifted clock, through the output
-  // DDR register, because an I/O cell has one clock for all its registers.
-  // Held in reset the pins show CKE low, no command and a released bus.
-  vio_io_clock_output sdram_clock_output (
-    .clock (sdram_shift_clock),
-    .pad   (sdram_clock)
-  );
-
-  vio_io_output #(.BITS(22), .RESET_VALUE({1'b0, 4'b1111, 2'b00, 13'd0, 2'b11})) sdram_command_output (
-    .clock   (sdram_clock_internal),
-    .reset_n (sdram_reset_n),
-    .d       ({sdram_command_clock_enable, sdram_command, sdram_command_bank,
-               sdram_command_address, sdram_command_mask}),
-    .pad     ({sdram_clock_enable, sdram_chip_select_n, sdram_row_strobe_n,
-               sdram_column_strobe_n, sdram_write_enable_n, sdram_bank, sdram_address,
-               sdram_mask})
-  );
-
-  vio_io_inout #(.BITS(16)) sdram_data_pads (
-    .clock   (sdram_clock_internal),
-    .reset_n (sdram_reset_n),
-    .d       (sdram_write_data),
-    .drive   (sdram_drive_data),
-    .q       (sdram_read_data),
-    .pad     (sdram_data)
+  // The pyramid macro holds the controller and every SDRAM pin register, so the
+  // pins connect straight to it. Its controller reset is the sdram domain reset,
+  // which the host's request asserts asynchronously.
+  pyramid_macro pyramid (
+    .clock                 (core_clock),
+    .reset_n               (core_reset_n),
+    .memory_reset_n        (sdram_reset_n),
+    .macro_request_valid   (macro_request_valid),
+    .macro_request_ready   (macro_request_ready),
+    .macro_request_write   (macro_request_write),
+    .macro_request_address (macro_request_address),
+    .macro_request_length  (macro_request_length),
+    .macro_request_tag     (macro_request_tag),
+    .macro_write_valid     (macro_write_valid),
+    .macro_write_ready     (macro_write_ready),
+    .macro_write_data      (macro_write_data),
+    .macro_response_valid  (macro_response_valid),
+    .macro_response_tag    (macro_response_tag),
+    .macro_response_kind   (macro_response_kind),
+    .macro_response_data   (macro_response_data),
+    .macro_response_last   (macro_response_last),
+    .macro_response_error  (macro_response_error),
+    .macro_reset_active    (macro_reset_active),
+    .macro_ready_for_use   (macro_ready_for_use),
+    .sdram_clock           (sdram_clock_internal),
+    .sdram_shift_clock     (sdram_shift_clock),
+    .sdram_clk             (sdram_clock),
+    .sdram_cke             (sdram_clock_enable),
+    .sdram_cs_n            (sdram_chip_select_n),
+    .sdram_ras_n           (sdram_row_strobe_n),
+    .sdram_cas_n           (sdram_column_strobe_n),
+    .sdram_we_n            (sdram_write_enable_n),
+    .sdram_ba              (sdram_bank),
+    .sdram_a               (sdram_address),
+    .sdram_dqm             (sdram_mask),
+    .sdram_dq              (sdram_data)
   );
 
   // USB FIFO bridge
