@@ -4,8 +4,260 @@ Feature matcher specification
 The feature matcher takes two 752x480 global-shutter sensors at 60 frames/s, corrects their column
 fixed-pattern noise, builds a four-level pyramid per frame in SDRAM, and aligns up to 192 features
 per camera (208 in the later budget) by inverse-compositional Lucas-Kanade. This document fixes the
-arithmetic, the formats and the unit interfaces that the RTL and the bit-exact model share. Where
-this document gives a width or a rounding rule, the model and the RTL follow it exactly.
+arithmetic, the formats, the protocols and the budgets that the RTL and the bit-exact model share.
+Where it gives a width or a rounding rule, the model and the RTL follow it exactly. The ports,
+registers and records seen by the host are in the feature matcher interface document.
+
+Units and clocks
+----------------
+
+Every unit is written for an ASIC and lives in ``rtl/core``, except the SDRAM controller, which
+sits behind the pyramid macro in ``rtl/fpga``. The core runs at 50 MHz. Only the pixel-clock front
+end of each capture channel, the bridge side of the host interface and the SDRAM controller run on
+other clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 8 28
+
+   * - unit
+     - modules
+     - copies
+     - clocks
+   * - global control (geometry, trigger, timebase, COMMIT, reset requests)
+     - ``global_control``
+     - 1
+     - core
+   * - host interface (bridge, packet decoder, register bus master, record serializer)
+     - ``host_interface``, ``bridge_core``, ``host_packet_decoder``, ``host_bus_master``,
+       ``host_transmit``
+     - 1
+     - usb, core
+   * - result queue
+     - ``result_queue``
+     - 1
+     - core
+   * - sensor capture, column FPN correction, I2C master
+     - ``sensor_capture``, ``capture_front``, ``capture_pipeline``, ``capture_i2c``
+     - 2
+     - pixel c, core, divided I2C clock
+   * - pyramid builder
+     - ``pyramid_builder``, ``pyramid_level``, ``pyramid_packer``
+     - 2
+     - core
+   * - pyramid store
+     - ``pyramid_store``, ``store_frame_control`` (one per camera)
+     - 1
+     - core
+   * - pyramid macro (SDRAM controller on the prototype)
+     - ``pyramid_macro``, ``sdram_controller``, ``sdram_phy``
+     - 1
+     - core, sdram
+   * - template and inverse-Hessian builder
+     - ``template_builder`` (one per camera), ``builder_registers``
+     - 2
+     - gated core
+   * - tracking control (staging set, publish, pass)
+     - ``tracking_control``
+     - 2
+     - core
+   * - tracking engine
+     - ``tracking_engine``, ``engine_lanes``, ``engine_update``
+     - 4
+     - gated core
+   * - IMU front end (later work)
+     -
+     - 1
+     - core, divided SPI clock
+   * - trace capture (later work)
+     -
+     - 1
+     - gated core
+
+Engines 0 and 1 serve camera 0 and engines 2 and 3 serve camera 1. The template builder and
+tracking control of camera c serve engines 2c and 2c+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 16 18
+
+   * - clock
+     - source
+     - frequency
+     - pin
+     - drives
+   * - ``reference_clock``
+     - board oscillator
+     - 25 MHz
+     - W25 (LRC_GPLL0T_IN)
+     - the PLL (EHXPLL_LR)
+   * - ``core_clock``
+     - PLL CLKOP, 600 MHz VCO / 12
+     - 50 MHz
+     -
+     - every core unit
+   * - ``sdram_clock``
+     - PLL CLKOS, VCO / 6
+     - 100 MHz
+     -
+     - SDRAM controller and its I/O registers
+   * - ``sdram_shift_clock``
+     - PLL CLKOS2, VCO / 6, 202.5 degrees after CLKOS
+     - 100 MHz
+     -
+     - SDRAM clock pin through ODDRX1F
+   * - ``usb_clock``
+     - bridge CLKOUT
+     - 60 MHz
+     - N21 (PCLKT2_0)
+     - bridge side of the host interface
+   * - ``camera0_pixel_clock``
+     - sensor 0
+     - 27 MHz, at most 36 MHz
+     - N6 (PCLKT7_0)
+     - capture 0 front end
+   * - ``camera1_pixel_clock``
+     - sensor 1
+     - 27 MHz, at most 36 MHz
+     - H2 (PCLKT6_0)
+     - capture 1 front end
+
+The sensors are clocked by their own oscillator, so the two pixel clocks, ``usb_clock`` and
+``core_clock`` are mutually asynchronous and may drift. The PLL sets the shifted clock's phase from
+the parameter ``SDRAM_SHIFT_DEGREES`` of ``vio_top`` in steps of 7.5 degrees, an eighth of a VCO
+cycle. ``vio_top`` sets 202, which rounds to 202.5 degrees. The phase comes from the SDRAM budget
+in the interface document, section "SDRAM".
+
+Divided and gated clocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the ASIC the slow interfaces run on divided clocks and idle units have their clocks stopped by
+clock-gate cells. Every such unit has a ``clock`` port and a ``clock_enable`` port and advances its
+state only when ``clock_enable`` is high. The ASIC cells drive the divided or gated clock with the
+enable tied high. The FPGA cells pass ``core_clock`` through and turn the divider into a one-cycle
+enable pulse and the gate into a level enable. Either way every edge of the unit's clock is an edge
+of ``core_clock``, so the ports between such a unit and its core neighbours need no synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - cell
+     - enable
+   * - I2C master
+     - ``vio_clock_divider``, DIVIDE = 125
+     - a tick every 2.5 µs. The command stays stable from the command toggle until the master's
+       done toggle follows it.
+   * - template builder
+     - ``vio_clock_gate``
+     - the builder's own ``clock_request``, high while a command is pending or a build runs and
+       held until every output pulse has ended
+   * - tracking engine
+     - ``vio_clock_gate``
+     - from ``pass_start`` until the cycle after ``pass_done``, and while the camera's builder
+       requests its clock
+   * - SPI master (IMU front end)
+     - ``vio_clock_divider``
+     - later work
+   * - trace capture
+     - ``vio_clock_gate``
+     - later work
+
+The engine's clock must also run while its camera's builder runs, because the builder writes
+templates, inverses and ready bits straight into the engine. ``test_enable`` is tied low in the
+core.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Data crosses between domains only in ``vio_async_fifo`` instances, and single bits only through
+``vio_sync_cell`` or ``vio_reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - signal
+     - from, to
+     - cell
+   * - pixel and control beats of camera c
+     - pixel c to core
+     - ``vio_async_fifo``, 13 bits, 16 words
+   * - bytes from the host
+     - usb to core
+     - ``vio_async_fifo``, 8 bits, 16 words
+   * - bytes to the host
+     - core to usb
+     - ``vio_async_fifo``, 8 bits, 16 words
+   * - bridge state, usb reset, usb heartbeat
+     - usb to core
+     - ``vio_sync_cell``
+   * - macro requests and write beats
+     - core to sdram
+     - ``vio_async_fifo``, 36 bits, 32 words
+   * - macro responses
+     - sdram to core
+     - ``vio_async_fifo``, 41 bits, 16 words
+   * - controller initialized
+     - sdram to core
+     - ``vio_sync_cell``
+   * - I2C clock and data pins
+     - pin to core
+     - ``vio_sync_cell``
+   * - reset requests
+     - core to each domain
+     - ``vio_reset_sync`` of the target domain
+
+A reset request feeds an asynchronous reset input, so it comes straight from a core flip-flop with
+no logic in between. ``flow/crossings.py`` lists every net of the routed design whose driver and
+endpoint lie in different domains. The run fails unless each ends at the first flop of a
+synchronizer or at an asynchronous reset input, and unless a synchronizer input is routed within
+half the period of the faster clock.
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The shared types are in ``rtl/core/vio_pkg.sv``. A valid/ready pair transfers in a cycle in which
+both are high. Frame numbers are 16 bits and timestamps 32 bits of the free-running core-cycle
+timebase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - interface
+     - rule
+   * - global control to all
+     - ``width`` and ``height`` (W0, H0), a one-cycle ``trigger`` with ``trigger_tag`` (trigger
+       count and the timebase of that cycle), ``timebase``, ``commit`` with the new
+       ``generation``, ``camera_enable`` and the reset requests
+   * - capture to builder
+     - one ``pixel_beat_t`` per ``pixel_valid``, no back-pressure. ``frame_start`` comes with the
+       first pixel and the tag of the latest trigger, and ``frame_abort`` pulses after the last
+       delivered pixel of a dropped frame
+   * - builder to store
+     - ``segment_t`` on ``segment_valid``/``segment_ready``. ``frame_start`` and its tag come
+       before the first segment, and ``frame_end`` after the last segment of all four levels.
+       ``frame_abort`` is forwarded and no ``frame_end`` follows it
+   * - store to tracking control
+     - ``publish_valid`` with buffer, tag and the dropped and overrun flags, answered by one
+       ``pass_release`` per announcement
+   * - template builder to store
+     - ``hold_request`` with a frame number, held until ``hold_grant`` (with ``hold_buffer``) or
+       ``hold_deny``, then ``hold_release``
+   * - tile reads
+     - one port per requester (engines 0 to 3, builders 0 and 1, host). Every
+       ``tile_request_t`` is answered by exactly its rows (16, or 10 for a template window) in
+       order, ``last`` on the final one and ``error`` on rows ended by a controller reset. No
+       back-pressure on rows
+   * - builder to engines
+     - template rows, inverses and ``slot_ready_set`` or ``slot_ready_clear`` with camera-wide
+       slot numbers. Each engine takes the slots it owns. ``slot_live_query`` to tracking control
+       is answered in the next cycle
+   * - engines and tracking control to the result queue
+     - ranked ``record_t`` per engine, and at publish a reservation with the header and the
+       record count, answered by ``reserve_dropped`` in the cycle of the transfer
 
 Notation
 --------
@@ -21,7 +273,8 @@ Frame geometry
 
 The level-0 width W0 and height H0 come from registers, so the 752x480 sensor and the 288x320
 window used in CI run the same RTL. Both must be multiples of 16, with W0 at most 1008 and H0 at
-most 512. Level l+1 has W(l+1) = W(l)/2 and H(l+1) = H(l)/2.
+most 512. Level l+1 has W(l+1) = W(l)/2 and H(l+1) = H(l)/2. The pyramid builder latches the
+geometry at each frame start.
 
 =====  =========  =========
 level  752x480    288x320
@@ -32,6 +285,26 @@ level  752x480    288x320
 3      94 x 60    36 x 40
 =====  =========  =========
 
+In the CI window a level-3 template (10 rows) and tile (16 rows) fit, and tiles cross block rows and
+columns at every level.
+
+Sensor capture
+--------------
+
+The pixel-clock side of a channel holds only the input registers, a frame and line tracker and the
+write side of a 16-word asynchronous FIFO. An active pixel has FRAME_VALID and LINE_VALID both
+high. Each pixel is written one pixel clock late, so the last pixel of a line can carry its
+end-of-line mark, and the fall of FRAME_VALID follows the pixels as a control beat. The core side
+takes one beat per cycle, so the FIFO fills only while the core side is in reset.
+
+The core side checks every pixel against the geometry registers, corrects it and rounds it to 8
+bits. It holds the last pixel of a frame until the sensor's frame end arrives. A frame therefore
+ends in ``frame_abort``, and never in a frame end, when a line or the row count is wrong, pixels
+were lost at the FIFO, a new frame starts inside it, its camera is disabled inside it, or no beat
+arrives for ``TIMEOUT`` core cycles. The channel then waits for the next rise of FRAME_VALID. A
+stopped pixel clock therefore drops only its own frame, and the other channel shares no logic with
+this one. The abort causes are listed with the STATUS register in the interface document.
+
 Column FPN correction
 ---------------------
 
@@ -40,15 +313,19 @@ matérielle dédiée aux systèmes de vision active basés sur un imageur CMOS",
 restricted to one offset per column. The sensor pixel p (10 bits, unsigned) at column i is
 corrected with the signed 11-bit table entry o(i) and rounded to the 8-bit pyramid format:
 
-.. code-block:: none
+.. code-block:: text
 
    c = clamp(p - o(i), 0, 1023)
    y = min((c + 2) >> 2, 255)
 
 The flat-field accumulator adds the raw pixel p (before correction) of 2^k consecutive rows,
 k = 0 to 8, into an 18-bit unsigned sum per column, starting at the first row of the next frame
-after the host arms it. The host derives the table from the sums as the column mean less the mean
-of all columns.
+that starts after the host arms it. When that frame ends before 2^k rows, the count goes on with
+the next frame, and an abort during the accumulation ends it with an error. The host derives the
+table from the sums as the column mean less the mean of all columns. The model covers only
+2^k <= H0.
+
+Both tables are 1024-word macros, because the geometry registers allow 1008 columns.
 
 Pyramid
 -------
@@ -56,7 +333,7 @@ Pyramid
 Level l+1 pixel (i, j) is centred on level-l pixel (2i, 2j). With w = [1, 4, 6, 4, 1] and
 indices clamped to the level (edge pixels replicated):
 
-.. code-block:: none
+.. code-block:: text
 
    s = sum over m, n in -2..2 of w[m+2] * w[n+2] * I_l[clamp(2j+m, 0, H_l-1)][clamp(2i+n, 0, W_l-1)]
    I_(l+1)[j][i] = (s + 128) >> 8
@@ -64,12 +341,29 @@ indices clamped to the level (edge pixels replicated):
 The sum is exact (at most 16 bits), so the horizontal and vertical passes may be taken in either
 order as long as no intermediate value is rounded.
 
+The builder takes one level-0 pixel per core cycle, 1.85 times the sensor's 27 MHz peak. Each of
+its three reduction steps keeps the last four input rows in one macro word per column (1024, 512
+and 256 words of 32 bits) and makes output row j of level l+1 while input row 2j+2 streams in. The
+last output row is made while the last input row arrives, which then stands in for the missing
+rows below. Each level's pixels are packed into 32-pixel row segments, one block row wide, and a
+partial block at the right edge is padded with the last pixel.
+
+Segments and the frame marks leave through one 16-entry queue in stream order, so the store sees
+``frame_start`` before the first segment and ``frame_end`` after the last one even while it stalls.
+One entry is kept for an abort mark, and the other 15 ride out about 500 core cycles (10 µs) of
+store stall at the sensor's pixel rate. When a level finishes a segment that the queue cannot take
+before that level's next pixel, the frame is overrun. Its remaining pixels are dropped and it ends
+in ``frame_abort`` after the segments already queued, or without any mark if not even its start
+was queued. A ``frame_start`` that arrives while the previous frame is still open aborts the
+previous frame, unless that frame finishes in the same cycle. The last level-3 segment is queued
+about 24 cycles after the last level-0 pixel when the store is ready.
+
 Level coordinates
 -----------------
 
 A level-0 position x0 maps to level l as
 
-.. code-block:: none
+.. code-block:: text
 
    x_l = x0                         for l = 0
    x_l = (x0 + 2^(l-1)) >> l        for l > 0
@@ -82,17 +376,20 @@ Template building
 A template is built for one slot from a level-0 position (x0, y0) in frame N. At each level l
 the builder rounds the level position to the nearest pixel and keeps the rounding offset:
 
-.. code-block:: none
+.. code-block:: text
 
    X_l = (x_l + 128) >> 8            integer pixel, ties upwards
    r_l = x_l - 256 * X_l             offset in [-128, 127], 9 bits signed
 
 The 10x10 window W[j][i], i, j = 0..9, is level-l pixel (X_l - 5 + i, Y_l - 5 + j), clamped to the
 level like every other fetch. The template is its 8x8 interior, T[v][u] = W[v+1][u+1], so the
-template's pixel (4, 4) sits on (X_l, Y_l). Gradients are central differences without the halving,
-so they are 9 bits signed:
+template's pixel (4, 4) sits on (X_l, Y_l). The window origin (X_l - 5, Y_l - 5) is saturated to the
+signed 12-bit x and 11-bit y of a tile request. A saturated window lies entirely outside the level,
+so the store returns the same replicated edge pixels as for the exact origin.
 
-.. code-block:: none
+Gradients are central differences without the halving, so they are 9 bits signed:
+
+.. code-block:: text
 
    gx[v][u] = W[v+1][u+2] - W[v+1][u]
    gy[v][u] = W[v+2][u+1] - W[v][u+1]
@@ -100,7 +397,7 @@ so they are 9 bits signed:
 The Hessian sums run over the 64 interior pixels. Hxx and Hyy are at most 22 bits unsigned and Hxy
 is 23 bits signed.
 
-.. code-block:: none
+.. code-block:: text
 
    Hxx = sum gx^2      Hyy = sum gy^2      Hxy = sum gx*gy
 
@@ -109,17 +406,18 @@ Inverse Hessian
 
 The Hessian is first reduced to 17-bit magnitudes so that every product fits an 18x18 multiplier:
 
-.. code-block:: none
+.. code-block:: text
 
    s = max(0, bitlen(max(Hxx, Hyy)) - 17)
    a = Hxx >> s       c = Hyy >> s       b = Hxy >> s        (b arithmetic)
    d = a*c - b*b                                                (36 bits signed)
 
-A level with d <= 0 is rejected (status ``low_texture``). Otherwise the determinant is normalized
-to a 17-bit mantissa and its reciprocal is computed by restoring division, one quotient bit per
-cycle, which gives the exact floor:
+A level with d <= 0 is rejected (status ``low_texture``) and gets an inverse of zeros (m_xx = m_xy
+= m_yy = 0, k0 = 0) with its rounding offsets. Otherwise the determinant is normalized to a 17-bit
+mantissa and its reciprocal is computed by restoring division, one quotient bit per cycle, which
+gives the exact floor:
 
-.. code-block:: none
+.. code-block:: text
 
    n   = bitlen(d)                  1..35
    e_d = n - 17
@@ -128,7 +426,7 @@ cycle, which gives the exact floor:
 
 The inverse is kept in block floating point with 18-bit signed mantissas and one shift per level:
 
-.. code-block:: none
+.. code-block:: text
 
    p_xx = c*R        p_yy = a*R        p_xy = -(b*R)
    t    = max(0, bitlen(max(p_xx, p_yy, |p_xy|)) - 17)
@@ -137,18 +435,21 @@ The inverse is kept in block floating point with 18-bit signed mantissas and one
 
 The inverse Hessian is then [m_xx m_xy; m_xy m_yy] * 2^(t - 33 - e_d - s). The shift k0 also
 folds in the unhalved gradients, the 4 fractional bits of the error and the 8 fractional bits of
-the position, as derived under "Iteration" below.
+the position, as derived under "Iteration" below. Note that k0 can be clamped from below. A window
+whose only two gradients are (-254, -255) and (253, 254) gives d = 1, s = 0 and t = 17, so k0 is
+clamped from -5 to 0.
 
 Template rejection
 ~~~~~~~~~~~~~~~~~~
 
 Every level is tested, and the template is rejected if any level fails. Two register thresholds
-apply. The determinant test rejects a level when ``n + 2*s < det_log2_threshold``, which compares
-the bit length of the unreduced determinant with a 6-bit register. The eigenvalue test uses the
-bound lambda_min >= det / trace and rejects a level when ``(d << s) < eig_threshold * (a + c)``,
-with eig_threshold a 16-bit register in the units of H (four times the squared intensity gradient,
-since the gradients are not halved). The status of the first failing level, coarsest first, is
-reported.
+apply. The determinant test rejects a level when d <= 0 or ``n + 2*s < det_log2_threshold``, which
+compares the bit length of the unreduced determinant with a 6-bit register. The eigenvalue test
+uses the bound lambda_min >= det / trace and rejects a level when
+``(d << s) < eig_threshold * (a + c)``, with eig_threshold a 16-bit register in the units of H
+(four times the squared intensity gradient, since the gradients are not halved). Within a level the
+determinant test comes first. The levels are built from level 3 down, and the status of the first
+failing level, coarsest first, is reported.
 
 Tracking
 --------
@@ -158,7 +459,7 @@ the position of the template's pixel (4, 4) in the new frame. The feature point 
 q_l + r_l. A prediction p (level 0, 8 fractional bits) starts level 3, and each finer level starts
 from the coarser result:
 
-.. code-block:: none
+.. code-block:: text
 
    q_3 start   = x_3(p) - r_3               (x_3 as in "Level coordinates")
    q_(l-1) start = 2*(q_l + r_l) - r_(l-1)
@@ -180,7 +481,7 @@ With fx = q_x & 255 and fy = q_y & 255, patch pixel (u, v) samples the tile arou
 (xi - 4 + u, yi - 4 + v). Writing p00, p01, p10 and p11 for that pixel and its right, lower and
 lower-right neighbours:
 
-.. code-block:: none
+.. code-block:: text
 
    h0 = 256*p00 + fx*(p01 - p00)              16 bits, exact
    h1 = 256*p10 + fx*(p11 - p10)
@@ -190,14 +491,14 @@ lower-right neighbours:
 
 Over the 64 pixels the engine accumulates
 
-.. code-block:: none
+.. code-block:: text
 
    b_x = sum gx*e       b_y = sum gy*e        28 bits signed
    rho = sum |e|                              18 bits unsigned
 
 and reduces the mismatch vector to 18 bits before the 2x2 update:
 
-.. code-block:: none
+.. code-block:: text
 
    s_b = max(0, bitlen(max(|b_x|, |b_y|)) - 17)
    b_x' = b_x >> s_b     b_y' = b_y >> s_b
@@ -209,7 +510,8 @@ and reduces the mismatch vector to 18 bits before the 2x2 update:
    q   = q - D
 
 The update D is in 1/256 pixel. The shift follows from D = 2 * H^-1 * b * 256 / 16 with
-H^-1 = m * 2^(t - 33 - e_d - s), so k0 = 28 + e_d + s - t.
+H^-1 = m * 2^(t - 33 - e_d - s), so k0 = 28 + e_d + s - t. The engine forms D with one right shift
+for both signs of k, using ((u << 12) + 2^(k+11)) >> (k + 12), which equals the rule above.
 
 Level end and loss
 ~~~~~~~~~~~~~~~~~~
@@ -220,15 +522,16 @@ After each iteration the engine increments the level's iteration count and tests
    0 <= P_y <= 256*(H0-1), or the feature is lost (``lost_border``). The same test is applied to
    every level's start position.
 2. Divergence. When rho exceeds the previous iteration's rho of the same level, a growth count is
-   incremented, and otherwise cleared. When the 4-bit register diverge_limit is not zero and the
-   count reaches it, the feature is lost (``lost_diverged``).
-3. Convergence. When max(|D_x|, |D_y|) < conv_threshold (16-bit register, 1/256 pixel), the level
-   ends. A threshold of zero therefore never converges and every level runs to the cap.
+   incremented, and otherwise cleared. The first iteration of a level has no previous rho and
+   leaves the count at zero. When the 4-bit register diverge_limit is not zero and the count
+   reaches it, the feature is lost (``lost_diverged``).
+3. Convergence. When ``max(|D_x|, |D_y|) < conv_threshold`` (16-bit register, 1/256 pixel), the
+   level ends. A threshold of zero therefore never converges and every level runs to the cap.
 4. Cap. After ten iterations the level ends.
 
-At the end of level 0, a feature whose last rho exceeds the 18-bit register resid_threshold is lost
-(``lost_residual``). A tile read that ends with an error finishes the feature at once with
-``store_error``.
+The tile-exit test runs after these four and only when the level continues. At the end of level 0,
+a feature whose last rho exceeds the 18-bit register resid_threshold is lost (``lost_residual``).
+A tile read that ends with an error finishes the feature at once with ``store_error``.
 
 Status
 ~~~~~~
@@ -245,8 +548,17 @@ code    name            meaning
 ======  ==============  =====================================================================
 
 When several apply in the same step, store_error wins over lost_border, which wins over
-lost_diverged, which wins over lost_residual. A lost feature's slot stops being tracked. A store error leaves the
-slot live with its previous position.
+lost_diverged, which wins over lost_residual. A store error on a level's tile therefore wins over
+the border test of that level's start position, because the engine decides both when the tile's
+last row has arrived.
+
+Every status other than tracked and store_error is a loss. A loss clears the slot's ``ready`` bit,
+so the slot stops being tracked. A store error leaves the slot live with its previous position.
+
+The record of a feature carries the level-0 point (q + r_l) << l of the level where it finished,
+clamped to the record's fields. For a store error this is the start point of the level whose tile
+failed, and for no_prediction it is the slot's stored position. A level that never ran reports an
+iteration count of zero.
 
 Slots, predictions and host writes
 ----------------------------------
@@ -257,26 +569,863 @@ committed ``valid`` bit, latched at F's publish, is set and its template is ``re
 built on frame N sets ``ready`` when the build finishes with status ok, so the slot is tracked from
 frame N+1 on. A rejected build clears ``ready``, and so does a loss reported by the engine.
 
+Shadow copies and the generation number
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Everything the host writes that tracking reads goes first to a staging set. A write to the COMMIT
 register makes the staging set the committed set and increments the 8-bit generation number. At
 each publish a camera latches the committed set, and the frame header carries the generation it
 used. The committed set holds, per camera: the valid mask, the prediction mode, the prediction
 table, conv_threshold, resid_threshold and diverge_limit, and the builder's det_log2_threshold and
-eig_threshold. The builder uses the set latched by the pass of the frame it builds from.
+eig_threshold. The builder uses the thresholds latched by the pass of the frame it builds from.
+After a reset every staging and committed field is zero. A resid_threshold of zero loses every
+feature with a nonzero residual, so the host stages every parameter before its first COMMIT.
 
-A build names camera, slot, level-0 position and frame N. It is accepted only while N is the latest
-complete frame of its camera and a reply entry can be reserved, and it is rejected (``slot_live``)
-when the slot is tracked in N's pass. The publish of frame N+1 waits until a build on frame N has
-finished, and once N+1 is published, builds naming N are rejected (``frame_stale``). So the only
-outcome that depends on timing is the acceptance itself, which the reply reports and which the
-model takes as an input.
+Tracking control keeps its prediction tables in one macro of four 256-entry banks. Bank 0 is the
+staging table, and the committed and latched tables are two of banks 1 to 3. A commit copies the
+staging table into the bank that is neither committed nor latched, two cycles per slot, which is
+384 cycles (7.7 µs) at 96 slots per engine and 416 cycles at 104. The bank, the scalars
+and the valid bits become the committed set together at the end of the copy. Host writes to the
+window wait while the copy runs, so nothing written after the commit leaks into it. A publish also
+waits for the copy, so the set it latches always belongs to the generation it reports. A second
+commit during a copy only advances the generation, since the staging set cannot have changed in
+between.
 
-Prediction modes: ``hold`` (0) starts level 3 from the slot's last tracked position, or its build
-position after a build. ``host`` (1) starts from the committed prediction table. ``gyro`` (2) uses
-the IMU projection. After tracking, a slot's position becomes the result (status tracked) and is
-kept otherwise.
+A dropped or overrun frame is announced with a flagged header (record count 0) and changes no slot.
+It does not change the thresholds that builds on the previous published frame use.
 
-Results are ordered deterministically. At publish the result queue reserves the header and one
-entry per tracked slot, and each record goes to the entry of its rank among the tracked slots of
-its camera, in increasing slot order. The queue sends entries in order and waits for an entry that
-is not yet written, so every camera's stream is header, then records in slot order.
+Prediction modes
+~~~~~~~~~~~~~~~~
+
+``hold`` (0) starts level 3 from the slot's last tracked position, or its build position after a
+build. ``host`` (1) starts from the latched prediction table. ``gyro`` (2) uses the IMU projection,
+and a slot with no projection for the frame is reported ``no_prediction``. After tracking, a slot's
+position becomes the result (status tracked) and is kept otherwise.
+
+Template builds
+~~~~~~~~~~~~~~~
+
+A build names camera, slot, level-0 position and frame N. Each camera keeps one pending command
+behind the build in progress. The builder first reserves a reply entry in the result queue, which
+always succeeds after a wait, and then asks the store to hold frame N. The hold is denied
+(``frame_stale``) unless N is the latest published frame of the camera. The build is then rejected
+(``slot_live``) when the slot is tracked in N's pass. Otherwise it reads the four windows, writes
+every template row and inverse to the camera's engines, sets or clears ``ready``, sends its reply
+and releases the frame. A read error stops the build at that level with ``store_error`` and clears
+``ready``.
+
+While a build holds frame N the store does not publish N+1, and once N+1 is published builds naming
+N are stale. A flagged announcement does not publish a frame, so builds on N are still accepted
+after a dropped or overrun N+1. The only outcome that depends on timing is therefore the hold
+itself, which the reply reports and which the model takes as an input.
+
+The slot_live rule costs a rebuilt slot one frame. The model's accuracy runs on the 300-frame
+752x480 scene show that the host must rebuild templates under rotation, because a translational 8x8
+template misfits by a tenth of a pixel after a few degrees. With a 0.2 px rebuild threshold the
+model then places 98.0% of the features within 0.1 pixel of the truth, but it sends 17% fewer
+records than without rebuilds, because every rebuilt slot misses one frame. Near the image edges
+the level-3 window and tile hold replicated edge pixels that do not move with the scene, and the
+same run shows 27 false locks of 9 to 29 px, all within 64 px of a border.
+
+Result order
+------------
+
+Results are ordered deterministically. The result queue is a ring of 512 entries of 72 bits, which
+are allocated in order and sent in order. At publish, tracking control reserves the header and one
+entry per live slot, and the header is written at once. Each record goes to the entry of its rank
+among the tracked slots of its camera, in increasing slot order, and engine 2c+1 ranks its records
+after the live count of engine 2c. The reader waits at the first entry not yet written, so every
+camera's stream is its header followed by its records in slot order, whatever order the engines
+finish in. A record carries its rank but not its frame, so a camera's next frame is reserved only
+after both engines have handed over every record of the previous one. The store's rule that no
+frame is published while a pass is open guarantees this.
+
+The queue performs one operation per cycle, granted in this order: the reservation of camera 0,
+then of camera 1, build-reply reservations, build-reply writes, engine records round robin and IMU
+records. A reservation is answered in the cycle of its transfer, and the queue never waits for the
+host, so tracking is never blocked by it. Register read records from the host interface go ahead of
+the queue's entries, but only between records.
+
+One entry is kept for each builder's reply and one for each camera's results-dropped marker, and
+the rest is the general space. A reply or marker takes a general entry while there is one and its
+kept entry otherwise. A kept entry is free again only once the record that used it has been sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - operation
+     - needs
+     - when it does not fit
+   * - reservation of a frame with n records
+     - n + 1 general entries
+     - ``reserve_dropped``, and a results-dropped marker is written instead
+   * - results-dropped marker
+     - one general entry, else the camera's kept entry
+     - counted as a lost marker
+   * - build-reply reservation
+     - one general entry, else the builder's kept entry
+     - waits until the host has read the builder's previous reply
+   * - IMU record
+     - one general entry
+     - accepted, dropped and counted
+
+The marker is the reserved header with type 3 and the number of live slots as its count, and the
+records of its frame are accepted and discarded. A build-reply reservation is never refused,
+because a builder has at most one reply outstanding. A frame pair takes 386 entries at 192 features
+per camera and 418 at 208, so the queue holds a complete frame pair and the engines do not stall
+while the host reads at the bridge's normal rate. During a longer host stall the first dropped
+frames get markers from the general space, then each camera gets one more marker from its kept
+entry, and later dropped frames are only counted. The host sees them as a gap in the frame numbers
+of that camera's headers and markers, and never as records without their header. Flagged frames get
+a header with count 0.
+
+Bridge replay
+-------------
+
+The bridge registers its outputs in the I/O cells, so it learns that TXE# has risen two edges after
+the FT232H stopped taking bytes. It keeps every byte in an 8-byte window, retires a byte only when
+WR# and TXE# were both low at the same edge, and replays it otherwise, as the interface document's
+"USB bridge" describes. The rule relies on TXE# staying high for at least two edges once it rises.
+
+The replay rule was model-checked in Murphi cycle by cycle (``murphi/bridge_replay.m``), with the
+bridge's pointers, its two bytes in flight, one I/O register each way and an FT232H whose TXE#
+changes freely apart from the minimum high time. With six and with eleven bytes to send, bytes
+arriving from the crossing at any time and TXE# high for at least two edges, no byte is taken twice
+or out of order, no order error is raised, at most three bytes are in flight and every byte can
+still be delivered (422 and 1,159 states). With a minimum high time of one edge the checker finds
+the reordering in 32 states. That counterexample became the ``txe_single_edge`` test, which must
+break the byte comparison and set the order-error flag. The model leaves out reads, resets and the
+byte values, which it replaces by their sequence numbers.
+
+Pyramid store
+-------------
+
+The store holds both cameras' pyramids in the pyramid macro, double-buffered and block-linear. It
+turns the builders' segments into 16-word writes, answers tile and window reads from the four
+engines, the two builders and the host, and decides which buffer each camera's writer and readers
+may use.
+
+Block-linear layout
+~~~~~~~~~~~~~~~~~~~
+
+A 32x32-pixel block fills one 1 KB SDRAM page (512 columns of 16 bits). Pixel (x, y) of a level is
+in block (bx, by) = (x / 32, y / 32) and in word (y mod 32) * 16 + (x mod 32) / 2 of the page, with
+the even pixel in the low byte. The 24-bit word address is {row[12:0], bank[1:0], column[8:0]}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - field
+     - bits
+     - value
+   * - row[12]
+     - 1
+     - 0
+   * - row[11]
+     - 1
+     - camera
+   * - row[10]
+     - 1
+     - buffer
+   * - row[9:8]
+     - 2
+     - level
+   * - row[7:4]
+     - 4
+     - by
+   * - row[3:0]
+     - 4
+     - bx[4:1]
+   * - bank
+     - 2
+     - {bx[1] xor by[0], bx[0]}, which is (bx + 2 by) mod 4
+   * - column[8:4]
+     - 5
+     - y mod 32
+   * - column[3:0]
+     - 4
+     - word within the block row
+
+Any 2x2 group of blocks therefore touches all four banks, and every (camera, buffer, level, bx, by)
+has its own page. Each level gets the space of a full 32 x 16 block grid, which wastes space at the
+coarse levels but keeps the row address a plain concatenation. The four buffers use rows 0 to 4095
+of the part's 8192. At 752x480 a frame of one camera fills 486 pages (360, 96, 24 and 6 per level),
+so the four buffers fill 1,944 of the 32,768 pages of a 256 Mbit part.
+
+Writes
+~~~~~~
+
+The store takes a segment into the camera's segment register when the register is empty
+(``segment_ready`` is its inverse). A write request is always 16 words at column {y mod 32, 0000}
+of the segment's block, and its data leaves as eight 32-bit beats. A segment of a frame that has no
+buffer, or whose frame was damaged by a controller reset, is taken and dropped, so the builder never
+waits on a lost frame.
+
+Tile reads
+~~~~~~~~~~
+
+A request names camera, buffer, level, the top-left pixel (x, y), which may lie outside the level,
+and the window (16x16 tile or 10x10 template window of N = 16 or 10 pixels). The store clamps the
+span to the level, xa = clamp(x, 0, W-1) and xb = clamp(x + N - 1, 0, W-1), and fetches words xa/2
+to xb/2 of each row, at most nine. The fetch is split in two requests where it crosses a block
+boundary. Row r is fetched from level row clamp(y + r, 0, H-1), so rows above and below the level
+repeat the edge row. Fetched words land in a ring of 16 row slots, and a formatter builds each
+output row with pixel i taken from level column clamp(x + i, 0, W-1). Because every fetch is
+clamped to the level, no fetch wraps into another block or reads the padding of a partial block.
+Pixels 10 to 15 of a window row are zero.
+
+Rows leave in the order they were issued, across all ports, so every port sees its rows 0 to N-1
+in order. The row register is shared by all ports, with one ``tile_row_valid`` per port. The macro
+answers in request order, so one beat count serves every slot.
+
+========================================================  ============================
+figure                                                    value
+========================================================  ============================
+tile accepted to first fetch                              2 cycles
+formatter, per row                                        5 or 6 cycles
+256 odd-aligned tiles on four ports, no stalls            26,509 cycles, 6.5 per row
+========================================================  ============================
+
+Arbitration
+~~~~~~~~~~~
+
+Every cycle in which the request register is free, the arbiter loads one request. A waiting segment
+wins when the write-data register is free, and the two cameras alternate when both wait. Otherwise
+the tile sequencer issues its next row part if it has a free row slot. The sequencer takes one tile
+request at a time, round robin over engines 0 to 3 and builders 0 and 1, and takes the host port
+only when none of them waits. So pyramid writes come first, then tile reads round robin, then host
+reads.
+
+Frame-buffer ownership
+----------------------
+
+Each camera has two buffers, and each buffer is in one of six states.
+
+=========  ===================================================================================
+state      meaning
+=========  ===================================================================================
+free       holds nothing that will be read
+writing    the writer's buffer for the current frame
+flushing   frame ended, some writes not yet issued at the pins or still in the segment register
+draining   frame lost, waiting for its issued writes before it is freed
+complete   every write issued, waiting to be published
+published  the latest published frame, read by the pass and by a builder hold
+=========  ===================================================================================
+
+These are the messages of one camera.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - message
+     - from
+     - effect
+   * - ``frame_start`` with tag
+     - builder
+     - takes a free buffer if the other buffer is free or published, otherwise the frame is an
+       overrun
+   * - segment
+     - builder
+     - becomes a write request, counted as outstanding for the buffer
+   * - ``frame_end``
+     - builder
+     - writing becomes flushing, or draining with a dropped announcement if the frame was damaged
+   * - ``frame_abort``
+     - builder
+     - writing becomes draining, with a dropped announcement
+   * - write issued (response kind 1)
+     - macro
+     - one fewer outstanding write. Flushing becomes complete at zero, and draining becomes free
+   * - controller reset
+     - macro
+     - outstanding counts are cleared, the writing frame is damaged, a flushing frame is dropped,
+       and read rows in flight end with errors
+   * - ``publish_valid``
+     - store
+     - a complete buffer becomes published and the previous published buffer becomes free, or a
+       flagged frame is announced
+   * - ``pass_release``
+     - tracking control
+     - the pass of the last announcement is over
+   * - ``hold_request`` with frame
+     - template builder
+     - granted on the published buffer when its frame number matches and no hold is active,
+       otherwise denied
+   * - ``hold_release``
+     - template builder
+     - the hold ends
+
+A buffer is published only after the macro has reported its last write issued at the SDRAM pins.
+The store publishes only while no pass is open and no hold is active. Every announcement, flagged
+or not, needs its ``pass_release``, and a hold on frame N delays the publish of N+1. A frame start
+takes a buffer only when no older frame is flushing or complete, so at most one frame waits to be
+published and the writer never reaches the published buffer. A frame that starts within the flush
+time of the previous one (a few microseconds at most) is therefore an overrun. A lost frame always
+passes through draining and is freed one cycle later if nothing is outstanding.
+
+Dropped and overrun frames are announced through ``publish_valid`` with ``publish_dropped`` or
+``publish_overrun`` set and no buffer. One flagged announcement waits at a time. A newer flagged
+frame replaces a waiting one, and a frame lost in its flush gives way to a newer flagged frame that
+waits behind it. Announcements therefore always leave in increasing frame order, and a replaced
+announcement shows as a gap in the frame numbers and in the store's replaced count.
+
+``hold_request`` stays high until ``hold_grant`` or ``hold_deny`` pulses, one cycle after the
+request, or two when a publish happens in that cycle. A hold is therefore never granted on the
+buffer that the publish frees. Frame numbers are compared with the latest published frame, so a
+flagged announcement does not end a hold on the frame before it. The core keeps a builder's hold
+request from the store from an unflagged publish until that frame's ``pass_start``, so tracking
+control has started the pass of frame N by the time a hold on N is granted, and the builder's
+thresholds and slot_live answer belong to N's pass. The store keeps no state for a request it has
+not answered, so holding the request back is safe.
+
+A controller reset ends every outstanding read with an error. Every row slot still waiting for data
+is completed with ``error`` and zero pixels, and the tile being issued hands out its remaining rows
+with ``error`` without fetching them, so every request is answered by all its rows. The features
+waiting on them finish with ``store_error`` and the pass releases the buffer. A complete or
+published buffer keeps its frame, because all its writes were issued before the reset. A frame
+whose writes were not all issued is announced as dropped.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The protocol was model-checked with two Murphi models before its RTL was written, and the pipeline
+model was checked again after the RTL moved every decision onto the cycle's registered state.
+``make model`` runs them with rumur, together with the model of "Bridge replay", and fails unless
+each prints "No error found" within five minutes.
+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 54 14 14
+
+   * - model
+     - size
+     - states
+     - time
+   * - ``frame_buffer`` (messages)
+     - one camera, two buffers, a writer of four frames of two writes that may abort any frame,
+       the macro as an in-order queue of three, up to two controller resets at any time, the pass
+       and two hold attempts on any frame number
+     - 746,201
+     - 2 s
+   * - ``store_pipeline`` (one core cycle per rule)
+     - one camera, three frames of two writes, tiles of two rows of one or two parts, three row
+       slots, a macro queue of two on its own clock with responses in any order, two resets
+     - 2,097,102
+     - 25 s
+
+The models check ownership (one published buffer at most, the writer never in a read buffer), data
+(a reader never sees another frame's data or misses a write), order (announcements in increasing
+frame order, tile rows in order) and deadlock. Each counterexample they found led to a rule and a
+testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 34 14
+
+   * - counterexample
+     - model
+     - rule
+     - test
+   * - Frame N flushing, N+1 aborted and announced, then a reset drops N, which is announced after
+       N+1.
+     - frame_buffer
+     - A flagged frame waits behind an older flushing or complete frame, and a frame lost in its
+       flush gives way to a newer flagged one.
+     - ``flush_reset``
+   * - N+1 starts while N flushes, both become complete, and two buffers are published.
+     - frame_buffer
+     - A frame start takes a buffer only when no older frame flushes or waits.
+     - ``flush_start``
+   * - A reset falls between the two parts of a split row, and the failed tile allocates the row
+       again.
+     - store_pipeline
+     - A failed tile skips the row whose first part was issued, since the reset ends that slot.
+     - ``split_reset``
+   * - A reset starts and ends between two store cycles, and a write request survives in the store
+       with its data gone.
+     - store_pipeline
+     - The macro holds ``macro_reset_active`` for at least one core cycle. It does so for about
+       0.3 µs.
+     - model assumption
+   * - An overrun in the cycle of a publish is judged against the buffer being published and
+       announced after the next frame.
+     - store_pipeline
+     - The flag's position is judged on the next state of the buffer table.
+     - ``publish_collision``
+
+Every model was also run on copies with a planted fault (a frame complete without waiting for its
+writes, a reset that leaves the writing frame undamaged or keeps the outstanding read tags, a
+flush that ends without the segment register, a lost frame that keeps its segment register, a reset
+that keeps the request register, an overrun judged on the registered table, a failed tile that
+allocates every row again), and every copy failed.
+
+The models hold no pixel data (a buffer records the frame of its writes and how many were issued)
+and no geometry. The second camera is left out, since the cameras share only the issue arbiter. The
+pipeline model has no template-builder hold and no host port, and it delivers a complete head slot
+in one cycle where the RTL reads it out over five or six. It lets the macro return responses in any
+order, which the macro never does. The hold answer in the cycle of a publish is covered by the
+``publish_collision`` testbench case instead.
+
+Pyramid macro
+-------------
+
+The store reaches the frame memory through the pyramid macro, a request, write-data and response
+interface in the core domain. On the ASIC the macro is a behavioural memory. On the prototype it is
+two asynchronous FIFOs into the 100 MHz ``sdram`` domain, the SDRAM controller and its I/O cells.
+Both versions have the same core-side ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clock``
+     - in
+     - 1
+     - core clock
+   * - ``reset_n``
+     - in
+     - 1
+     - core reset, asynchronous assertion. It also resets the controller
+   * - ``memory_reset_n``
+     - in
+     - 1
+     - controller reset request, asynchronous, active low
+   * - ``macro_request_valid``, ``macro_request_ready``
+     - in, out
+     - 1
+     - request handshake
+   * - ``macro_request_write``
+     - in
+     - 1
+     - 1 write, 0 read
+   * - ``macro_request_address``
+     - in
+     - 24
+     - word address {row[12:0], bank[1:0], column[8:0]}
+   * - ``macro_request_length``
+     - in
+     - 5
+     - words, 1 to 16, with ``column + length <= 512``
+   * - ``macro_request_tag``
+     - in
+     - 6
+     - returned with every response of the request
+   * - ``macro_write_valid``, ``macro_write_ready``
+     - in, out
+     - 1
+     - write-data handshake
+   * - ``macro_write_data``
+     - in
+     - 32
+     - two words, bits 15:0 at the lower address
+   * - ``macro_response_valid``
+     - out
+     - 1
+     - response entry, no back-pressure
+   * - ``macro_response_tag``
+     - out
+     - 6
+     - tag of the request
+   * - ``macro_response_kind``
+     - out
+     - 1
+     - 0 read data, 1 write issued at the SDRAM pins
+   * - ``macro_response_data``
+     - out
+     - 32
+     - two words, bits 15:0 at the lower address (kind 0 only)
+   * - ``macro_response_last``
+     - out
+     - 1
+     - final entry of the request
+   * - ``macro_response_error``
+     - out
+     - 1
+     - request refused (length 0, above 16 or crossing a page), sent with ``last``
+   * - ``macro_reset_active``
+     - out
+     - 1
+     - controller in reset or initializing, so no transfer is taken or given
+   * - ``macro_ready_for_use``
+     - out
+     - 1
+     - the inverse of ``macro_reset_active``
+
+The store uses write tags {1, 000, camera, buffer} and read tags {0, row slot[3:0], part}.
+
+Transfers
+~~~~~~~~~
+
+A read of ``length`` words returns ceil(length/2) entries of kind 0, the first word of the request
+in bits 15:0 of the first entry. An odd length leaves bits 31:16 of the final entry zero. A write
+takes ceil(length/2) beats, in request order, and ignores bits 31:16 of an odd write's final beat.
+The prototype takes a write's beats only after the request itself, so the store offers a request
+without waiting for its beats to be taken and never holds a beat back waiting for a response. When
+the last word of a write has been issued at the SDRAM pins, the macro returns one entry of kind 1
+with ``last`` set, and that entry is what lets the store publish a frame.
+
+Responses come back in request order, reads and writes alike. Every accepted request is answered by
+exactly its entries, ending with ``last``, unless a controller reset intervenes. Outstanding
+requests are limited only by the two handshakes. A refused request takes no write beats and is
+answered by one entry with ``last`` and ``error`` and the request's kind. A refusal is a store bug,
+never a run-time event.
+
+Macro reset
+~~~~~~~~~~~
+
+``macro_reset_active`` rises within four core cycles of ``memory_reset_n`` or ``reset_n`` going low,
+and stays high until the controller has initialized again. While it is high both ready outputs and
+``macro_response_valid`` are low. A request or beat taken before it rose and not yet answered with
+``last`` is never answered. The store ends those tags itself and treats every write without its
+kind-1 entry as lost. A request offered in the first cycle after ``macro_reset_active`` falls is
+taken in that cycle.
+
+A ``memory_reset_n`` pulse of a few cycles is enough. A pulse longer than about 7 µs postpones more
+than one refresh, which the SDRAM model reports as an error, although the data survives because
+each row needs a refresh only every 64 ms.
+
+SDRAM controller
+~~~~~~~~~~~~~~~~
+
+The controller serves requests in order with burst length 1 and CAS latency 2. Each bank keeps its
+row open until a request needs another row of that bank or a refresh is due, so consecutive
+requests to one block issue one column command per cycle. While the current request still issues
+column commands, the next request's bank is precharged and activated if it differs from the
+current bank, so the activations of different banks overlap. A request moves into the current slot
+only once the slot is empty, which costs one idle cycle per request and keeps the command choice
+short enough for 133 MHz.
+
+A READ enters a record line that meets its data six cycles after the command is chosen, and the
+words are paired into entries there. A write's completion entry travels the same line, so it leaves
+behind every earlier read and only after its last WRITE was launched at the pins. READs and
+completions reserve space in a 16-entry output queue before they are issued, so data already on its
+way always has a place.
+
+A bank that a command has just touched is never ready in the next cycle, because every timer a
+command sets starts above zero. Every two-cycle minimum (tRCD, tRP, tRRD, tWR) is therefore met by
+construction, and the timers matter only for tRAS, tRC, tRFC and the bus turnaround. A WRITE follows
+the last READ by at least four cycles.
+
+An AUTO REFRESH is due every 760 cycles (7.6 µs). The controller stops choosing new commands, waits
+until every open bank meets tRAS and tWR, precharges all banks and refreshes, so the interval never
+exceeds about 770 cycles against the 781 that 8192 refreshes in 64 ms allow.
+
+After every reset the controller waits 8 cycles with NOP, enough for tRAS, tRC, tWR and tRFC of a
+command launched just before the reset, because the SDRAM may still hold open rows. It then issues
+PRECHARGE ALL, LOAD MODE REGISTER (0x020, burst length 1, sequential, CAS latency 2) and two AUTO
+REFRESH commands before it accepts work. Only a global reset adds the 100 µs power-up wait in
+front, because a wait that long after a controller reset alone would let refreshes lapse while the
+part still holds data. The part's timings are parameters of the RTL and the model, with the assumed
+figures listed in the interface document, section "SDRAM".
+
+=================================================  ===================================
+figure                                             value
+=================================================  ===================================
+``memory_reset_n`` high to ``macro_reset_active``  at most 14 core cycles
+low
+global reset to ``macro_ready_for_use``            10,065 sdram cycles (100.7 µs)
+command chosen to read word in the controller      6 sdram cycles
+tile rows of 9 words, 16 per tile, at the pins     175 MB/s (0.88 words per cycle)
+segment writes of 16 words at the pins             163 MB/s (0.81 words per cycle)
+=================================================  ===================================
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released synchronously after two edges
+of its own clock by a ``vio_reset_sync``. A domain can be reset alone, and the table gives what
+that does to its peers. A write of one to a bit of global control's RESET register requests a reset
+of that domain for 64 core cycles. Global control also resets the usb domain when it has seen no
+edge of the bridge's heartbeat for 64 core cycles (1.28 µs), which means the usb clock has stopped.
+The bridge toggles the heartbeat every four usb cycles, and the request repeats every 128 core
+cycles while the clock stays stopped, so the bridge restarts on the first edges of a returning
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - asserted by
+     - effect on the domain and its peers
+   * - core
+     - button, PLL not locked
+     - Clears every core unit with its registers, the SDRAM controller (with the 100 µs power-up
+       wait) and, through the joint FIFO resets, the far side of every FIFO. The pixel and usb
+       domains keep running but see no ready FIFO until the core is out of reset. The store clears
+       every buffer, so no frame is published until a new one has been written.
+   * - camera core c
+     - button, PLL not locked, RESET bit c
+     - Stretched to at least 16 core cycles and asserted together in the pixel side, the
+       core-side pipeline and the I2C master of channel c. Registers, the offset table and the
+       sums keep their contents. The flat-field state returns to idle and an I2C transfer stops
+       with both lines released. A frame in progress ends with ``frame_abort``, so the builder
+       forwards the abort and the store announces the frame as dropped. The other channel is not
+       touched.
+   * - pixel c
+     - button, RESET bit c
+     - RESET bit c resets this domain together with the channel. Its reset alone, as the capture
+       testbench applies it, resets the tracker and empties the FIFO through its joint reset. The
+       core side then sees no beats and aborts the frame in progress after ``TIMEOUT`` (cause 1). The tracker takes
+       FRAME_VALID as high out of reset, so it waits for the next rise instead of starting a frame
+       on the remaining lines.
+   * - sdram
+     - button, PLL not locked, RESET bit 2
+     - Empties both macro FIFOs and raises ``macro_reset_active``. The store issues nothing, drops
+       its request and write-data registers, ends every outstanding read with an error and
+       damages the frame being written. Tracking sees ``store_error`` on the features whose tiles
+       failed, and the next frame starts in a clean buffer. The controller reinitializes without
+       the power-up wait, within 14 core cycles of the request's end.
+   * - usb
+     - button, RESET bit 3, the usb clock detector
+     - Resets the bridge and empties both byte crossings. The packet decoder abandons a packet in
+       progress without a flag, and the words of a write packet that were complete before the
+       break have been applied. The serializer abandons the record in progress and skips feature
+       records until the next header or results-dropped marker, so every feature record the host
+       receives afterwards follows its header. A register read waiting in the bus master is sent
+       after the reset, but a read record already being serialized is lost. The register bus,
+       global control and the result queue are not reset, and the queue keeps every entry that had
+       not entered the serializer.
+
+No port accepts a transfer while the logic behind it is in reset. A FIFO shows not-ready and
+not-valid on both sides while either side is in reset, and it is emptied before either side accepts
+a transfer again. The write side becomes ready only after it has seen the read side out of reset,
+4 to 8 write edges after the later release at comparable clocks and up to 34 write edges when the
+read clock is ten times slower. A unit on the far side sees ``write_ready`` or ``read_valid`` drop
+without warning when the other side's reset is asserted, and treats that as a flush.
+
+The first access after a reset has these outcomes. The store takes a tile request offered in the
+first cycle after ``macro_reset_active`` falls, and keeps ``tile_request_ready`` low until then.
+After a core reset no store port takes a transfer in the cycle the reset ends, and segments are
+taken from the next cycle on. A frame that starts while the controller is still initializing is
+damaged from its start and announced as dropped, which after a core reset means every frame that
+starts in the first 100 µs. A pyramid builder builds whole a frame that starts in the first cycle
+after its reset. A capture register access held during a channel reset is answered in the first
+cycle after it ends. The builder's register block keeps ``bus_ready`` low during its reset and in
+the first cycle after it.
+The result queue clears its written flags in the 128 cycles after a reset, and none of its ports is
+ready during them. The first host byte after a bridge reset is read within a few usb cycles of its
+end.
+
+
+Budgets
+-------
+
+Latency and bandwidth
+~~~~~~~~~~~~~~~~~~~~~
+
+A sensor line is 846 pixel clocks (752 active and an assumed 94 of blanking), or 31.3 µs, and a
+frame's readout of 480 lines takes 15.04 ms. At 60 frames/s that leaves 1.63 ms between one frame's
+last pixel and the next frame's first. A camera's pyramid is 360,960 + 90,240 + 22,560 + 5,640 =
+479,400 bytes, so the two cameras write 57.5 MB/s on average and 63.8 MB/s during readout.
+
+A tile at even alignment is eight words per row, but at odd alignment its 16 pixels span 17 bytes,
+so each row takes nine words and the tile 288 bytes. A frame pair of 384 features on four levels
+reads 1,536 tiles, or 442 KB. Tile reads average 23.6 MB/s over a second but all fall inside the
+latency window. They start 0.15 ms after the last pixel, once the frame is published and projected.
+At the 140 MB/s usable (70% of the 200 MB/s peak) the 1.48 ms left before the next frame serve
+207 KB, and the remaining 235 KB are served at the 76 MB/s that readout writes leave, in 3.1 ms.
+
+==============================================  ============  ============
+step after the last pixel                       192 features  208 features
+==============================================  ============  ============
+last pyramid rows written and frame published   0.1 ms        0.1 ms
+projection of every feature                     0.05 ms       0.05 ms
+tile reads, compute overlapped                  4.57 ms       5.06 ms
+last contexts finish                            0.05 ms       0.05 ms
+result records through the bridge               0.3 ms        0.33 ms
+total                                           5.1 ms        5.6 ms
+==============================================  ============  ============
+
+Both totals are within the 8 ms of the requirements. The top-level testbench measures, at 752x480
+with 192 features per camera on all slots and conv_threshold 0, 3.68 ms from camera 0's last pixel
+to its last record at the bridge pins and 3.64 ms for camera 1, in one frame pair. Nearly every
+feature ran to the cap on every level. The case of 208 features has not been run yet. The measured
+controller rates, 175 MB/s for tile rows and 163 MB/s for segment writes at the pins, are above the
+140 MB/s assumed. Each read-data entry holds two SDRAM words, so the core side can take the full 200
+MB/s. The store's formatter delivers a 16-pixel row every 6.5 cycles, or 1,536 tiles in 3.2 ms,
+inside the tile-read time.
+
+Compute is not the limit. A turn of 16 cycles is one iteration of one context on the four lanes,
+and an engine whose 96 features all hit the cap on all four levels needs 96 x 4 x 10 x 16 = 61,440
+cycles, or 1.23 ms (66,560 cycles or 1.33 ms at 104 slots). The loop of one context (address, tile
+read, bilinear, error, products, lane sum, accumulation, 2x2 update, tests) is 48 cycles, three
+turns, so three ready contexts keep the lanes full and the fourth covers a tile fetch. Each turn
+reads ten template rows at one row per cycle, and the next context's first rows are read during the
+current turn, so the template port never idles the lanes. The engine's testbench measures a
+full-load pass of 61,976 cycles (lane occupancy 99.2%) with tiles delivered at once, and of 70,088
+cycles (87.7%, 1.40 ms) with tiles arriving 100 to 200 cycles after the request. Two contexts then
+sometimes wait for tiles together, and the other two cannot fill every turn because a context takes
+at most one turn in three. Both are well inside the 4.57 ms of tile reads.
+
+The pyramid builder's queue rides out 10 µs of store stall during readout. A template build takes
+about 10 µs of computation plus four window reads, at most 601 cycles without the reads.
+
+Resources
+~~~~~~~~~
+
+The LFE5U-85F has 83,640 LUTs, 208 EBR blocks and 156 18x18 multipliers. The requirements'
+estimates total 47,400 LUTs, 138 EBR and 114 multipliers, or 57%, 66% and 73%. The table gives the
+Yosys figures per copy for the whole of ``vio_top`` at 96 slots, with every unit kept as its own
+hierarchy level for the count. LUT counts LUT4 cells plus two per carry cell, without LUT RAM, and
+LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 10 10 8 10 28
+
+   * - unit
+     - copies
+     - LUT
+     - LUT RAM blocks
+     - EBR
+     - multipliers
+     - estimate LUT / EBR / multipliers
+   * - tracking engine
+     - 4
+     - 7,100
+     - 145
+     - 23
+     - 24
+     - 6,000 / 23 / 24
+   * - template builder
+     - 2
+     - 1,567
+     - 36
+     - 0
+     - 3
+     - 2,000 / 2 / 3
+   * - builder registers
+     - 1
+     - 87
+     - 0
+     - 0
+     - 0
+     -
+   * - tracking control
+     - 2
+     - 900
+     - 0
+     - 3
+     - 0
+     -
+   * - pyramid builder
+     - 2
+     - 2,710
+     - 69
+     - 4
+     - 0
+     - 2,500 / 4 / 0
+   * - sensor capture
+     - 2
+     - 740
+     - 0
+     - 3
+     - 0
+     - 1,200 / 2 / 0
+   * - pyramid store
+     - 1
+     - 3,566
+     - 13
+     - 6
+     - 0
+     - 3,500 / 8 / 0 with the macro
+   * - pyramid macro (prototype)
+     - 1
+     - 717
+     - 19
+     - 3
+     - 0
+     -
+   * - host interface
+     - 1
+     - 708
+     - 4
+     - 2
+     - 0
+     - 1,500 / 2 / 0 with the queue and global control
+   * - result queue
+     - 1
+     - 1,305
+     - 16
+     - 2
+     - 0
+     -
+   * - global control
+     - 1
+     - 586
+     - 0
+     - 0
+     - 0
+     -
+   * - core glue and top level
+     - 1
+     - 33
+     - 0
+     - 0
+     - 0
+     -
+   * - IMU front end (later work)
+     - 1
+     -
+     -
+     -
+     -
+     - 4,500 / 4 / 12
+   * - trace capture (later work)
+     - 1
+     -
+     -
+     -
+     -
+     - 2,500 / 16 / 0
+
+Placed by nextpnr, the whole design takes 54,325 TRELLIS_COMB cells (65.0%, logic, carry and LUT
+RAM together), 32,093 flip-flops (38.4%), 125 EBRs (60.1%) and 102 multipliers (65.4%). With the
+estimates for the IMU front end and trace capture it will need about 61,300 LUTs (73%), 145 EBRs
+(70%) and 114 multipliers (73%). The LUT figure is well above the requirements' estimate but fits
+the device. The engines account for most of the excess. Of an engine's logic LUTs the lanes take
+about 1,250, the update about 1,230 and the tile buffer's read port about 390. The old-data bypass
+that the FPGA ``vio_sram_dp`` adds to the four engine memories takes about 330 LUTs and 600
+flip-flops, and the context registers, manager and slot state take the remaining 2,200 or so. The
+store exceeds its estimate by the formatter's per-pixel edge replication and its per-slot state.
+
+The engine's 23 EBRs follow from its memories. The templates take 3,840 rows of 80 bits (96 slots,
+four levels, ten rows), two banks of 2048 rows of nine 2K x 9 blocks, or 18 EBRs. The inverses (384
+words of 78 bits) take three blocks and the slot positions (96 words of 40 bits) two. The tile
+buffer (16 rows of 16 pixels for each of four contexts) is LUT RAM. Tracking control's prediction
+table, one 1024 x 40 macro, takes three EBRs per camera. Capture uses a third EBR because its
+16-word pixel FIFO maps to block RAM, and so do the host interface's two byte crossings.
+
+At 104 slots the template RAM needs 4,160 rows and a third bank of nine EBRs per engine, so an
+engine takes 32 EBRs. The whole design then takes 54,887 TRELLIS_COMB cells (65.6%) and 161 EBRs
+(77.4%), or about 61,900 LUTs (74%) and 181 EBRs (87%) with the IMU front end and trace capture.
+The multiplier count does not change.
+
+Later work
+----------
+
+The IMU front end (SPI master, gyro integration, projection) and trace capture are not built yet,
+and their fixed-point arithmetic is not yet fixed. Their intended operation is this. The IMU
+interrupt is synchronized and stamped on the core timebase, never at the end of the SPI transfer.
+Each camera integrates the gyro rate, less a host-written bias, from the trigger of its last tracked
+frame to the current trigger, with partial weights for the samples at the ends, from a 256-sample
+ring. A gap beyond 128 ms reports the camera's slots ``no_prediction``. The rotation becomes the
+homography H = K R K^-1 of each camera, each feature's last position is mapped through H, and one
+reciprocal per feature (Newton-Raphson from a seed table) finishes the projection. Until then the
+model takes gyro-mode predictions and the no-prediction flag as inputs.
+
+Trace capture records per-iteration engine events in a 4096 x 72-bit buffer around a trigger on
+slot, status, iteration count and residual growth. An event holds engine (2 bits), slot (7), level
+(2), iteration (4), level-0 position (35) and residual (16), 66 bits in all. The update is left out,
+because it is the difference of a slot's successive positions, and a level-start event records the
+starting position. The engines already emit one event per iteration and per level start on their
+trace ports.

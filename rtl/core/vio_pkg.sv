@@ -3,7 +3,7 @@ package vio_pkg;
 
   localparam int LEVELS          = 4;
   localparam int MAX_WIDTH_BITS  = 10;   // W0 <= 1024
-  localparam int MAX_HEIGHT_BITS = 9;    // H0 <= 512
+  localparam int MAX_HEIGHT_BITS = 10;   // H0 <= 512
   localparam int POSITION_BITS   = 20;   // signed, 8 fractional bits
   localparam int MAX_ITERATIONS  = 10;
 

@@ -1,0 +1,124 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before the RTL was written, by working
+concrete cases through it: rates, buffer depths, clock crossings, resources and pins. Each row gives
+the failing case, its severity, the fix now in the design and the test or run that covers it.
+Tests named with ``tb/top`` are cases of the top-level testbench (``make -C tb/top ci``), and the
+others are unit testbenches (``make -C tb/<unit> test``). A row whose test does not exist yet says
+so, and the README lists it as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The SDRAM controller alone is reset 2 ms after the last pixel with tile reads queued. The
+       core keeps counting the flushed tags as outstanding, so the contexts never finish, the
+       buffer is never released and the camera stops. A reset 50 µs after the last pixel could
+       also publish a frame with lost writes, and the first ACTIVATE may hit a bank with a row
+       still open.
+     - serious
+     - Outstanding tags end with an error and their features finish with ``store_error``. A frame
+       is published only after the macro reports its last write issued at the pins. Every reset is
+       followed by PRECHARGE ALL and a mode-register load.
+     - ``tb/top`` ``sdram_reset`` (controller reset in the pass and half-way through a readout,
+       under the timing-checking SDRAM model), ``tb/sdram`` macro-test (nine resets in mid-traffic,
+       each followed by a request in the first cycle after it), ``tb/store`` ``reset_write``,
+       ``reset_read``, ``split_reset``, ``flush_reset`` and ``core_reset``, and ``make model``.
+   * - DR-2
+     - Camera 0's pixel clock stops in frame N. Integrating only N to N+1 misses a frame of
+       rotation, 35 px at level 0 at 300 deg/s, beyond a level-3 tile.
+     - serious
+     - Each camera integrates from the trigger of its last tracked frame, with a 256-sample ring
+       and slots lost after a 128 ms gap.
+     - ``tb/top`` ``pixel_stop``, in hold mode only. The gyro prediction across a dropped frame
+       under rotation is not yet tested, because the IMU front end is not built.
+   * - DR-3
+     - A template build for a free slot arrives 0.3 ms into the pass. Whether the slot is tracked
+       depends on SDRAM arbitration, so the model cannot follow it.
+     - serious
+     - Staging set, COMMIT with a generation number, latch at publish, builds live from the next
+       frame, builds of a live slot rejected.
+     - ``tb/top`` ``random_writes`` (builds, frees, threshold, mode and table changes with
+       COMMIT at random times, builds naming a frame whose pass is still running, seen to fail on
+       ``planted_generation``), ``tb/engine`` tracking control checks and ``make -C model
+       test``.
+   * - DR-4
+     - A feature at (24, 240) is at (3, 30) on level 3, so its window spans columns -2 to 7.
+       Block-linear addressing wraps a negative block index into another block.
+     - serious
+     - Every template and tile fetch is clamped and edge pixels are replicated. Loss is judged on
+       the level-0 position.
+     - ``tb/top`` ``borders`` (64 features per camera within 64 px of the four edges and four
+       corners), ``tb/builder`` (positions near and outside every border, saturated origins) and
+       ``tb/store`` ``pyramid``.
+   * - DR-5
+     - CI frames of 48 lines give a 6-row level 3, so no template fits and the coarse-to-fine
+       hand-off never runs in CI.
+     - serious
+     - The CI window is 288 x 320, so level 3 is 36 x 40.
+     - ``tb/top`` ``tracking`` (at least 80% of feature records converge at every level, seen to
+       fail on ``planted_convergence``).
+   * - DR-6
+     - The model takes the RTL's timestamps as inputs, so a late stamp or a late EXPOSURE output
+       passes unnoticed.
+     - serious
+     - The testbench checks both EXPOSURE edges in one core cycle and every IMU stamp within
+       20 µs of its interrupt.
+     - ``tb/top`` EXPOSURE check in every run, seen to fail on ``planted_exposure``, and the IMU
+       stamp check, seen to fail on ``planted_imu`` (a sample 40 µs after its interrupt). Until the
+       IMU front end is built the stamp check has only planted samples to judge.
+   * - DR-7
+     - DQ captured on a shifted clock while its output register runs on ``sdram``. An ECP5 I/O
+       cell has one clock, so packing fails on all 16 DQ pins.
+     - serious
+     - Every DQ register on ``sdram``. Only the SDRAM clock pin is driven from ``sdram_shift``
+       through ODDRX1F, with the phase (202.5 degrees) set by the interface budget.
+     - ``make pack-check`` in CI, the macro packed with the project's SDRAM pins (every pin
+       register in its IOLOGIC, no clock conflict), and the SDRAM budget in the interface
+       document, section "SDRAM".
+   * - DR-8
+     - With registered TXE# and WR#, the bytes driven in the two edges after TXE# rises are not
+       taken. 384 records exceed the bridge's 1 KB buffer, so this happens every frame.
+     - serious
+     - The bridge keeps its last two bytes and retires a byte only when WR# and TXE# were both low
+       at the same edge.
+     - ``tb/top`` ``bridge_backpressure`` and ``bridge_single_edge``, ``tb/host`` ``txe_random``
+       and ``txe_single_edge``, and the bridge replay model in ``make model``.
+   * - DR-9
+     - The host stops reading for 25 ms. Frame N+1's header is dropped while its records get in,
+       so the host files them under frame N.
+     - moderate
+     - A frame's header and records are reserved at publish, or one results-dropped marker is
+       written instead. Build replies have reserved entries.
+     - ``tb/top`` ``host_stall`` (seen to fail on ``planted_header``) and ``tb/host``
+       ``queue_stall`` and ``queue_keepout``.
+   * - DR-10
+     - At odd alignment a tile moves 288 bytes, so a frame pair reads 442 KB. A read-data FIFO of
+       one word per core cycle caps reads at 100 MB/s.
+     - moderate
+     - Budget redone (5.1 ms at 192 features, 5.6 ms at 208). Two SDRAM words per read-data entry.
+     - ``make -C tb/top fullsize`` (3.68 ms from last pixel to last record at 192 features per
+       camera, one frame pair), ``tb/sdram`` throughput (175 MB/s of tile rows) and ``tb/store``
+       ``tile_rate``. The 208-feature latency is not yet measured.
+   * - DR-11
+     - A 16-cycle turn needs ten template rows. At one row every two cycles the compute takes
+       1.54 ms rather than 1.23 ms.
+     - moderate
+     - One template row per cycle, with the next context's first rows fetched during the current
+       turn.
+     - ``tb/engine`` full load with every feature at the cap (lane occupancy 99.2% with tiles at
+       once, 87.7% with tiles after 100 to 200 cycles).
+   * - DR-12
+     - Engine, slot, level, iteration, position, update and residual need 90 bits against a 72-bit
+       trace entry.
+     - moderate
+     - The update is dropped, since it is the difference of successive positions, and a
+       level-start event records the starting position. That leaves 66 bits.
+     - Not yet tested. Trace capture is not built.
