@@ -3,6 +3,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -euo pipefail -c
 
+# A product whose recipe failed must never pass as up to date
+.DELETE_ON_ERROR:
+
 BUILD := build
 SEED ?= 1
 FREQUENCY ?= 67
@@ -24,31 +27,96 @@ YOSYS          := yosys
 NEXTPNR        := nextpnr-ecp5
 DEVICE         := --85k --package CABGA554 --speed 7
 
-# Checks that CI runs, in order. Every area appends its own targets here.
-CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check pack-check \
-             constraint-mutants
+# Unit testbenches, each run by its own make -C tb/<area> test
+UNIT_TESTS := video store sdram builder engine host
+
+# Checks that CI runs. Every area appends its own targets here.
+CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check model-test \
+             $(addsuffix -test,$(UNIT_TESTS)) synth pack-check io-check constraint-mutants \
+             top-test planted-faults
 
 .PHONY: all ci tools lint lint-fpga lint-asic cell-inference cell-test cell-mutants \
-        pins pin-check synth pnr pnr-seeds pack-check constraint-mutants ooc clean
+        pins pin-check synth pnr pnr-seeds pack-check io-check constraint-mutants ooc clean \
+        model-test top-test planted-faults model $(addsuffix -test,$(UNIT_TESTS))
 
 all: lint synth
 
+# Continuous integration
+#
+# Checks run side by side, each with its own log in $(CI_LOGS), and the
+# summary comes when all have ended. A check that needs another one's product
+# runs only after that check has passed.
+CI_LOGS          := $(BUILD)/ci/logs
+CI_JOBS          ?= 8
+CI_CHECK_TIMEOUT ?= 3600
+CI_SUMMARY       := ^([0-9]+ passed|[A-Za-z][A-Za-z0-9 _.()/-]*: .*(passed|failed|caught|mismatch|agree))
+
+# The longest checks start first
+CI_LONGEST := synth top-test planted-faults sdram-test engine-test
+CI_ORDER    = $(filter $(CI_CHECKS),$(CI_LONGEST)) $(filter-out $(CI_LONGEST),$(CI_CHECKS))
+
 ci:
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@started=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-checks CI_GOALS="$(addprefix ci-,$(CI_ORDER))" \
+	  || true; \
+	passed=0; failed=0; \
 	for check in $(CI_CHECKS); do \
-	  echo "=== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then \
+	  log=$(CI_LOGS)/$$check.log; \
+	  status=$$(cat $(CI_LOGS)/$$check.status 2> /dev/null || echo "failed, did not run"); \
+	  echo "=== $$check: $$status"; \
+	  if [[ $$status == passed* ]]; then \
 	    passed=$$((passed + 1)); \
+	    grep -E '$(CI_SUMMARY)' $$log | tail -n 6 || true; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$check"; \
+	    failed=$$((failed + 1)); \
+	    if [ -f $$log ]; then tail -n 30 $$log; echo "log: $$log"; fi; \
 	  fi; \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "failed:$$failures"; fi; \
+	echo "ci wall time: $$(( $$(date +%s) - started )) s"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Every check, listed by ci on the command line
+ci-checks: $(CI_GOALS)
+	@true
+
+# Shared build products
+ci-video-test ci-top-test: | ci-model-test
+ci-pack-check: ci-synth ci-io-check
+ci-constraint-mutants: ci-synth ci-io-check
+
+# A check runs its own steps one at a time, as it does alone, since the
+# testbench makefiles are only tried serially. A timed-out check is killed with
+# everything it started.
+CI_CHECK_FLAGS = $(filter-out -j% --jobserver-auth=% --jobserver-fds=%,$(MAKEFLAGS))
+
+ci-%:
+	@started=$$(date +%s); \
+	log=$(CI_LOGS)/$*.log; \
+	missing=""; \
+	for needed in $(patsubst ci-%,%,$^); do \
+	  grep -q '^passed' $(CI_LOGS)/$$needed.status 2> /dev/null || missing="$$missing $$needed"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  status="failed, not run since it needs$$missing"; \
+	  echo "$$status" > $$log; \
+	elif MAKEFLAGS='$(CI_CHECK_FLAGS)' timeout -k 30 $(CI_CHECK_TIMEOUT) \
+	       $(MAKE) --no-print-directory $* > $$log 2>&1; then \
+	  status=passed; \
+	else \
+	  code=$$?; \
+	  status="failed, exit $$code"; \
+	  if [ $$code -eq 124 ] || [ $$code -eq 137 ]; then \
+	    status="failed, timed out after $(CI_CHECK_TIMEOUT) s"; \
+	  fi; \
+	fi; \
+	echo "$$status, $$(( $$(date +%s) - started )) s" > $(CI_LOGS)/$*.status; \
+	echo "$*: $$status, $$(( $$(date +%s) - started )) s"
+
 tools:
-	@for tool in $(VERILATOR) $(YOSYS) $(NEXTPNR) ecppack g++ python3; do \
+	@for tool in $(VERILATOR) $(YOSYS) $(NEXTPNR) ecppack g++ python3 iverilog vvp git timeout; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@$(YOSYS) -p "help read_slang" > /dev/null || { echo "yosys has no read_slang"; exit 1; }
@@ -73,6 +141,21 @@ lint-asic:
 	$(VERILATOR) --lint-only -Wall -Wno-MULTITOP flow/lint.vlt $(CORE_SOURCES) $(ASIC_SOURCES)
 	$(YOSYS) -q -l $(BUILD)/lint/asic.log -p "read_slang -Werror $(CORE_SOURCES) \
 	  $(ASIC_SOURCES); hierarchy -check; proc; check -assert"
+
+# Model and testbenches
+model-test:
+	$(MAKE) -C model test
+
+$(addsuffix -test,$(UNIT_TESTS)): %-test:
+	$(MAKE) -C tb/$* test
+
+# The top-level testbench's CI set runs on the whole vio_top
+top-test:
+	$(MAKE) -C tb/top ci
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C murphi model
 
 # Wrapper cells
 cell-inference:
@@ -152,20 +235,43 @@ pnr-seed-%: $(BUILD)/synth/vio_top.json
 	$(MAKE) --no-print-directory pnr SEED=$* > $(BUILD)/pnr/seed$*.out 2>&1 \
 	  && echo "seed $*: passed" || { echo "seed $*: failed, see $(BUILD)/pnr/seed$*.out"; exit 1; }
 
-# Bank voltages are only checked when nextpnr writes the configuration, and it
-# needs placed I/O for that, so CI places without routing. --pack-only never
-# reaches the check and aborts when asked for a configuration.
-pack-check: $(BUILD)/synth/vio_top.json
+# The whole design is packed for the device with the project's pins. Placing it
+# takes over ten minutes, and nextpnr checks bank voltages only when it writes the
+# configuration of a placed design, so the I/O standards are checked on the pin
+# shell instead. It has every pin of vio_top with the same I/O cells and clocks,
+# and places in seconds.
+pack-check: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/report.json
 	@mkdir -p $(BUILD)/pack
-	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --placer static --no-route \
-	  --textcfg $(BUILD)/pack/vio_top.config --report $(BUILD)/pack/report.json \
-	  -l $(BUILD)/pack/nextpnr.log
+	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --pack-only \
+	  --report $(BUILD)/pack/report.json -l $(BUILD)/pack/nextpnr.log
 	python3 flow/report.py --utilization-only $(BUILD)/pack/report.json
+	python3 flow/io_cells.py $(BUILD)/pin_shell/report.json $(BUILD)/pack/report.json
+
+$(BUILD)/pin_shell/vio_pin_shell.json: flow/vio_pin_shell.sv $(FPGA_SOURCES) $(ECP5_MODELS)
+	@mkdir -p $(BUILD)/pin_shell
+	$(VERILATOR) --lint-only -Wall --top-module vio_pin_shell flow/lint.vlt \
+	  -y rtl/fpga -y flow/ecp5 flow/vio_pin_shell.sv
+	$(YOSYS) -q -l $(BUILD)/pin_shell/yosys.log -p "read_slang -Werror $(FPGA_SEARCH) \
+	  --top vio_pin_shell $(PACKAGE) flow/vio_pin_shell.sv; hierarchy -check -top vio_pin_shell; \
+	  synth_ecp5 -nowidelut -top vio_pin_shell -json $@"
+
+$(BUILD)/pin_shell/report.json: $(BUILD)/pin_shell/vio_pin_shell.json flow/vio.lpf
+	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --placer static --no-route \
+	  --textcfg $(BUILD)/pin_shell/vio_pin_shell.config --report $@ -l $(BUILD)/pin_shell/nextpnr.log
+
+io-check: $(BUILD)/pin_shell/report.json
+	python3 tools/pinplan.py --check-top flow/vio_pin_shell.sv
+	python3 flow/report.py --utilization-only $<
 
 # Planted faults in copies of the constraints. nextpnr must reject each.
-constraint-mutants: $(BUILD)/synth/vio_top.json
-	@mkdir -p $(BUILD)/pack/mutants
-	python3 flow/constraint_mutants.py --netlist $< --lpf flow/vio.lpf --build $(BUILD)/pack/mutants
+constraint-mutants: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/vio_pin_shell.json
+	@mkdir -p $(BUILD)/pin_shell/mutants
+	python3 flow/constraint_mutants.py --shell $(BUILD)/pin_shell/vio_pin_shell.json \
+	  --design $< --lpf flow/vio.lpf --build $(BUILD)/pin_shell/mutants
+
+# Planted faults of tests/cases/mutants.tsv, each in a copy of the tree
+planted-faults:
+	python3 tools/mutate.py run --workdir $(abspath $(BUILD))/mutants
 
 # One unit out of context, every clock timed at FREQUENCY (MHz), with optional
 # parameter overrides such as PARAMETERS="BITS=32 DEPTH_LOG2=4"
@@ -185,4 +291,4 @@ ooc:
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/cells $(BUILD)/pins $(BUILD)/synth $(BUILD)/pnr \
-	  $(BUILD)/pack $(BUILD)/ooc
+	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(CI_LOGS)

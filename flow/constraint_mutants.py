@@ -31,10 +31,15 @@ def swapped_banks(text):
 
 MUTANTS = [wrong_standard, missing_pin, swapped_banks]
 
+# Packing alone sees a missing LOCATE but no bank voltage, so only that fault
+# also goes to the whole design.
+PACKING_MUTANTS = [missing_pin]
+
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--shell", required=True, help="pin shell netlist, placed for each fault")
+    parser.add_argument("--design", required=True, help="whole design netlist, packed only")
     parser.add_argument("--lpf", required=True)
     parser.add_argument("--build", required=True)
     arguments = parser.parse_args()
@@ -42,7 +47,7 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
     original = pathlib.Path(arguments.lpf).read_text()
 
-    caught = 0
+    runs = []
     for mutant in MUTANTS:
         text = mutant(original)
         if text == original:
@@ -50,21 +55,37 @@ def main():
             return 1
         lpf = build / f"{mutant.__name__}.lpf"
         lpf.write_text(text)
-        command = ["nextpnr-ecp5", *DEVICE, "--json", arguments.netlist, "--lpf", str(lpf),
-                   "--placer", "static", "--no-route",
-                   "--textcfg", str(build / f"{mutant.__name__}.config"),
-                   "-l", str(build / f"{mutant.__name__}.log")]
-        result = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
-        errors = [line for line in open(build / f"{mutant.__name__}.log")
-                  if line.startswith("ERROR")]
-        if result.returncode != 0 and errors:
-            caught += 1
-            print(f"{mutant.__name__} ({mutant.__doc__}): caught, {errors[0].strip()}")
-        else:
-            print(f"{mutant.__name__} ({mutant.__doc__}): NOT caught")
 
-    print(f"constraint mutants: {caught} of {len(MUTANTS)} caught")
-    return 0 if caught == len(MUTANTS) else 1
+        name = f"{mutant.__name__}_shell"
+        runs.append((mutant, "pin shell placed", name,
+                     ["--json", arguments.shell, "--lpf", str(lpf), "--placer", "static",
+                      "--no-route", "--textcfg", str(build / f"{name}.config")]))
+        if mutant in PACKING_MUTANTS:
+            name = f"{mutant.__name__}_design"
+            runs.append((mutant, "whole design packed", name,
+                         ["--json", arguments.design, "--lpf", str(lpf), "--pack-only"]))
+
+    # nextpnr runs on one thread, so every run starts at once
+    processes = [subprocess.Popen(["nextpnr-ecp5", *DEVICE, *options,
+                                   "-l", str(build / f"{name}.log")],
+                                  stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+                 for _, _, name, options in runs]
+
+    caught = 0
+    for (mutant, design, name, _), process in zip(runs, processes):
+        returncode = process.wait(timeout=900)
+        log = build / f"{name}.log"
+        errors = [line for line in open(log) if line.startswith("ERROR")] if log.exists() else []
+        if returncode != 0 and errors:
+            caught += 1
+            # nextpnr ends its last message with the error count, on the same line
+            message = re.sub(r"\d+ warnings?, \d+ errors?$", "", errors[0].strip())
+            print(f"{mutant.__name__} ({mutant.__doc__}), {design}: caught, {message}")
+        else:
+            print(f"{mutant.__name__} ({mutant.__doc__}), {design}: NOT caught, see {log}")
+
+    print(f"constraint mutants: {caught} of {len(runs)} caught")
+    return 0 if caught == len(runs) else 1
 
 
 if __name__ == "__main__":

@@ -25,8 +25,11 @@ ERROR: IO 'led[2]' is unconstrained in LPF (override this error with --lpf-allow
 ERROR: Error processing 'camera1_exposure$tr_io': incompatible IO voltages 3V3 and 1V8 on bank 3.
 ```
 
-`make pack-check` therefore places without routing and writes the configuration, and
-`make constraint-mutants` repeats the three faults in every CI run.
+CI therefore places without routing and writes the configuration. Once every unit was wired in,
+placing the whole design took over ten minutes, so CI now does this on a pin shell with the same
+101 ports and I/O cells and no core (`make io-check`), packs the whole design with `--pack-only`
+and compares its I/O cells with the shell's (`make pack-check`), and plants the three faults on the
+shell (`make constraint-mutants`). The CI timing record has the figures.
 
 ## Place and route, seed 1
 

@@ -1,0 +1,27 @@
+# CI run time
+
+Once every unit and the top-level testbench were in, `make ci` ran its checks one after another and
+took 3,973 s (66 min) on a clean build folder, against an aim of twenty minutes. Whole-design placement
+was most of it: 23 min for the pack check (synthesis about 7.5 min, placement about 15) and 29 min for
+the constraint faults, two of which placed the whole design again. Everything else took about 14 min.
+
+Two changes followed. The checks now run side by side (eight at a time), each with its own log and
+status file under `build/ci/logs`, a time-out, and a "not run" failure when a check it depends on
+failed. And the I/O legality checks, which need a placed design because nextpnr checks bank voltages
+only when it writes a configuration, moved to a pin shell (`flow/vio_pin_shell.sv`) that has the same
+101 ports, PLL, reset synchronizers and I/O cells as the top level but no core, so it places in
+seconds. The whole design is still synthesized and packed, with `--pack-only`, and its I/O cells are
+compared with the shell's.
+
+| run, clean build folder in a fresh copy of the tree | wall time | result |
+|---|---|---|
+| before, checks in sequence | 3,973 s | 16 passed, 0 failed |
+| after, `make ci` | 496 s | 19 passed, 0 failed |
+| after, `env -i HOME=$(mktemp -d) PATH=/usr/bin:/bin CI=true bash .ci/run` | 448 s | 19 passed, 0 failed |
+
+The machine was shared with four place-and-route runs during all of these, so the times are high.
+Whole-design synthesis (7 to 8 min) now sets the wall time. The pin shell has one more SIOLOGIC than
+the design, because the IMU inputs are not registered while the IMU front end is not built, so the
+I/O cell comparison requires equal counts of TRELLIS_IO and EHXPLLL and at least as many IOLOGIC,
+SIOLOGIC and DCCA in the shell. Forcing synthesis to fail made the dependent checks report "not
+run", and a three-second time-out killed a check and marked it "timed out".
