@@ -1,6 +1,6 @@
 # Model accuracy
 
-The bit-exact model tracked the scene `tests/cases/accuracy_752x480.scene` (seed 20261) for 300
+At commit c10e9b6 the bit-exact model tracked the scene `tests/cases/accuracy_752x480.scene` (seed 20261) for 300
 frames at 752x480 on both cameras with 192 features per camera, using `make -C model accuracy`.
 The rig rotates by up to 20, 12 and 4 degrees about its three axes (39 deg/s at peak) and
 translates by 3 to 4 mm in front of a textured plane 4 m away, with a focal length of 400 px.

@@ -2,14 +2,21 @@
 
 We checked the pyramid store's frame-buffer protocol with two rumur models before its RTL was
 written, and checked the pipeline model again after the RTL's timing fix changed the cycle
-order. `make model` runs both (rumur 2025.02.02 from Debian, verifier built with
+order. At commit 3b54f86, `make model` runs both, and the bridge replay model beside them (rumur 2025.02.02 from Debian, verifier built with
 `gcc -O2 -mcx16`, 15 threads). Each must print "No error found" within
 five minutes, or the target fails.
 
 ```
 frame_buffer: 746201 states, 3557391 rules fired in 2s.
 store_pipeline: 2097102 states, 13611822 rules fired in 25s.
+bridge_replay: 422 states, 1292 rules fired in 0s.
 ```
+
+The bridge replay model (`murphi/bridge_replay.m`) steps the bridge's transmit pointers with one I/O
+register each way, one rule per CLKOUT edge, and TXE# free apart from a minimum high time. With TXE#
+high for at least two edges it finds no error for 6 bytes (422 states) and for 11 bytes (1,159
+states). With single-edge TXE# pulses it finds the reordering in 32 states, which is why the
+interface assumes at least two edges and flags shorter pulses.
 
 The message model (`murphi/frame_buffer.m`) has one camera with two buffers, a writer of four
 frames of two writes each that may abort any frame, the SDRAM macro as an in-order queue of three
