@@ -1,0 +1,37 @@
+# Units out of context
+
+Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context` (`make ooc UNIT=... FREQUENCY=...`
+or the unit's own timing target), against a clock about a third above its own, since the full
+device takes part of the margin back. The runs were made on each unit as it was committed, before
+integration.
+
+| unit | clock | target MHz | achieved MHz | seeds | logic cells | FF | EBR | multipliers |
+|---|---|---:|---:|---|---:|---:|---:|---:|
+| tracking engine, 96 slots | core | 67 | 87.83, 90.18, 90.43, 89.09 | 1 to 4 | 8,367 | 4,591 | 23 | 24 |
+| tracking engine, 104 slots | core | 67 | 80.50 | 1 | 8,588 | 4,694 | 32 | 24 |
+| tracking control, 104 slots | core | 67 | 113.68 | 1 | 981 | 1,273 | 3 | 0 |
+| template builder | core | 67 | 117.2, 112.6, 107.1, 109.1 | 1 to 4 | 1,878 | 851 | 0 | 3 |
+| SDRAM controller alone | sdram | 133 | 140.1, 147.7, 142.0 | 1 to 3 | | | | |
+| pyramid macro, sdram side | sdram | 133 | 142.2, 149.4, 150.7 | 1 to 3 | 584 LUT4 | 663 | 3 | 0 |
+| pyramid macro, core side | core | 67 | 165.5, 165.5, 163.7 | 1 to 3 | | | | |
+| pyramid store | core | 67 | 87.78, 87.19, 86.56, 81.95 | 1 to 4 | 3,891 LUT4 | 2,462 | 6 | 0 |
+| pyramid builder | core | 67 | 104.7 | 1 | 3,429 | 2,463 | 4 | 0 |
+| sensor capture, core side | core | 67 | 78.9 | 1 | 807 | 483 | 3 | 0 |
+| sensor capture, pixel side | pix | 36 | 169.6 | 1 | | | | |
+| bridge core | usb | 80 | 209.0 | 1 | 140 LUT4 | 48 | 0 | 0 |
+| host interface, core side | core | 80 | 97.5 | 1 | 938 LUT4 | 398 | 2 | 0 |
+| host interface, usb side | usb | 80 | 162.8 | 1 | | | | |
+| global control | core | 67 | 151.3 | 1 | 654 LUT4 | 333 | 0 | 0 |
+| result queue | core | 67 | 83.9 | 1 | 1,461 LUT4 | 647 | 2 | 0 |
+| async FIFO, largest used | both | 133 | 143 / 168 | 1 | | | | |
+
+Every unit met its target. Three needed work first. The template builder reached 72.9 MHz with
+2,794 LUT4 until every normalizing shift was made to run one bit per cycle. Capture was at 67.15 MHz
+until a register was added after the FIFO's block-RAM output. The SDRAM controller closed 133 MHz
+only after a request was allowed to move up into an empty slot alone, which costs one idle cycle per
+request and took the controller's tile reads from 180 to 175 MB/s. The engine's critical path is
+the level start (inverse read and q = base - r), not the iteration loop.
+
+Out of context the pin registers are ordinary flip-flops, so the paths from the controller and
+bridge registers to their I/O cells are timed only in the whole-device runs.
