@@ -37,8 +37,10 @@ so, and the README lists it as open.
      - serious
      - Each camera integrates from the trigger of its last tracked frame, with a 256-sample ring
        and slots lost after a 128 ms gap.
-     - ``tb/top`` ``pixel_stop``, in hold mode only. The gyro prediction across a dropped frame
-       under rotation is not yet tested, because the IMU front end is not built.
+     - ``tb/top`` ``pixel_stop``, in hold mode only. The model's "gyro across a dropped frame"
+       test (83.8 px of image motion, all 40 features within 0.5 px, 29 with a one-period
+       interval) covers the arithmetic. The RTL is not tested, because the IMU front end is not
+       built.
    * - DR-3
      - A template build for a free slot arrives 0.3 ms into the pass. Whether the slot is tracked
        depends on SDRAM arbitration, so the model cannot follow it.

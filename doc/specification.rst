@@ -627,6 +627,173 @@ records than without rebuilds, because every rebuilt slot misses one frame. Near
 the level-3 window and tile hold replicated edge pixels that do not move with the scene, and the
 same run shows 27 false locks of 9 to 29 px, all within 64 px of a border.
 
+Gyro integration and projection
+-------------------------------
+
+In gyro mode each live slot starts level 3 from its last position moved by the rotation that the
+gyro measured since the camera's last tracked frame. The rotation is integrated from the IMU ring,
+turned into a homography of the camera, and every slot position is mapped through it. This runs at
+the frame's publish, when every sample stamped before its trigger has long reached the ring, and
+the arithmetic below is what the model computes.
+
+IMU samples
+~~~~~~~~~~~
+
+A sample holds three 16-bit signed rates g[i] in IMU axes and the 32-bit core timebase at its
+data-ready edge. We assume a sensor range of ±2000 deg/s, so one unit is 1/16.4 deg/s. The ring
+keeps the latest 256 samples in the order of their stamps, which increase strictly.
+
+The host writes these registers for each camera. They belong to the committed set and are latched
+at publish like the thresholds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - register
+     - bits
+     - meaning
+   * - GYRO_BIAS[i]
+     - 16 signed
+     - bias in gyro units, i = x, y, z
+   * - IMU_ROTATION[r][i]
+     - 16 signed
+     - camera axis r from IMU axis i, Q1.14
+   * - GYRO_SCALE
+     - 16 unsigned
+     - radians per gyro unit and core cycle, in units of 2^-51
+   * - FOCAL_X, FOCAL_Y
+     - 16 unsigned
+     - focal lengths in 1/16 pixel, 1024 to 65535 (64 to 4096 px), with FOCAL_X / FOCAL_Y
+       between 1/2 and 2
+   * - CENTRE_X, CENTRE_Y
+     - 14 unsigned
+     - principal point, level 0, in 1/16 pixel
+
+The assumed sensor at a 50 MHz core clock needs GYRO_SCALE = pi / (180 * 16.4 * 50e6) * 2^51,
+rounded to 47,928.
+
+Integration
+~~~~~~~~~~~
+
+The interval runs from T0, the trigger of the camera's last published frame, to T1, the trigger of
+the frame being published. A dropped or overrun frame is not published, so after one the interval
+spans two or more frame periods. The first publish after a reset has no T0 and reports every live
+slot ``no_prediction``.
+
+A sample stands for the rate from its own stamp to the next stamp. The sample before T0 therefore
+gets the partial weight from T0 to the next stamp, and the last sample before T1 the weight up to
+T1. Samples stamped after T1 are ignored, and the weights add up to D exactly. With stamps t_k
+taken relative to T0:
+
+.. code-block:: text
+
+   D    = (T1 - T0) mod 2^32                     no prediction when D > 6,400,000 (128 ms)
+   a_k  = (t_k - T0) mod 2^32, as signed 32 bits
+   k0   = newest sample with a_k <= 0              no prediction when the ring holds none
+   e_k  = a_(k+1) when a_(k+1) <= D, else D       for k0 <= k and a_k <= D
+                                                  no prediction when e_k - a_k > 131,072
+   w_k  = e_k - max(a_k, 0)                       18 bits unsigned
+   S[i] = sum of w_k * (g_k[i] - GYRO_BIAS[i])    40 bits signed
+
+The span limit of 131,072 cycles (2.6 ms) lets one missing sample of a 1 kHz IMU pass, but not
+two in a row. A lost start sample means the ring was overrun or the IMU stopped.
+
+Rotation
+~~~~~~~~
+
+The sums are scaled to radians and turned into the camera's axes. The rotation vector theta is
+held in units of 2^-20 rad and clamped to ±0.5 rad per axis, far beyond what the tiles can follow.
+
+.. code-block:: text
+
+   phi[i]   = (S[i] * GYRO_SCALE + 2^30) >> 31                  25 bits signed
+   theta[r] = clamp((sum over i of IMU_ROTATION[r][i] * phi[i] + 2^13) >> 14,
+                    -2^19, 2^19 - 1)                             20 bits signed
+
+The camera turned by theta, so a ray of the earlier frame appears in the current camera rotated
+by the inverse. R is the second-order expansion I - [theta]x + [theta]x^2 / 2 of that rotation, in
+Q1.16 (18 bits signed). With h_ij = (theta_i * theta_j + 2^24) >> 25 and
+t_i = (theta_i + 8) >> 4:
+
+.. code-block:: text
+
+   R = |  2^16 - h_yy - h_zz    t_z + h_xy           -t_y + h_xz        |
+       | -t_z + h_xy            2^16 - h_xx - h_zz    t_x + h_yz        |
+       |  t_y + h_xz           -t_x + h_yz            2^16 - h_xx - h_yy |
+
+Homography
+~~~~~~~~~~
+
+The homography H = K R K^-1 is applied in coordinates centred on the principal point, where it
+becomes G = diag(fx, fy, 1) R diag(1/fx, 1/fy, 1). The inverse focal lengths come from restoring
+division, one quotient bit per cycle as in the template builder, once per frame:
+
+.. code-block:: text
+
+   a_x  = floor(2^40 / FOCAL_X)            a_y = floor(2^40 / FOCAL_Y)       31 bits
+   r_xy = (FOCAL_X * a_y + 2^23) >> 24      r_yx = (FOCAL_Y * a_x + 2^23) >> 24
+
+   G00 = R00                          G01 = (R01 * r_xy + 2^15) >> 16    G02 = R02 * FOCAL_X
+   G10 = (R10 * r_yx + 2^15) >> 16    G11 = R11                          G12 = R12 * FOCAL_Y
+   G20 = (R20 * a_x + 2^19) >> 20     G21 = (R21 * a_y + 2^19) >> 20     G22 = R22
+
+G00 to G11 and G22 are Q1.16 in 18 bits signed, G02 and G12 are in 2^-20 pixel (34 bits signed),
+and G20 and G21 are in 2^-32 per pixel (27 bits signed).
+
+Each live slot's position (x, y) is then mapped as
+
+.. code-block:: text
+
+   u = x - 16 * CENTRE_X          v = y - 16 * CENTRE_Y          19 bits signed, 1/256 px
+   X = G00 * u + G01 * v + (G02 << 4)                            2^-24 px, 39 bits signed
+   Y = G10 * u + G11 * v + (G12 << 4)
+   Z = G20 * u + G21 * v + (G22 << 24)                           2^-40, 47 bits signed
+
+and a slot with Z < 2^38 (a depth below 1/4) has no prediction.
+
+Projection reciprocal
+~~~~~~~~~~~~~~~~~~~~~
+
+Z is normalized to an 18-bit mantissa, and its reciprocal starts from a 64-entry seed table
+indexed by the six bits after the leading one. Each seed is 2^35 over the midpoint of its interval,
+which leaves a relative error below 2^-7. One third-order Newton-Raphson step, q = s (1 + e + e^2)
+with e the relative error, then needs only three 18 x 18 products (m * s, e * e and
+s * (e + e2)):
+
+.. code-block:: text
+
+   n  = bitlen(Z)                                      39 to 46
+   m  = Z >> (n - 18)                                  [2^17, 2^18)
+   i  = (m >> 11) - 64
+   s  = (floor(2^36 / (2^17 + 2^11 * i + 2^10)) + 1) >> 1     18 bits unsigned
+   e  = (2^35 - m * s) >> 11                           18 bits signed
+   e2 = (e * e) >> 24                                  11 bits unsigned
+   q  = s + ((s * (e + e2) + 2^23) >> 24)              18 bits unsigned
+
+Over all 2^17 mantissas q is floor(2^35 / m) or the next integer. For example, m = 2^17 gives
+s = 260,112 and q = 262,144 exactly.
+
+The numerators are rounded to 1/256 pixel before the two quotient products, and the result is
+clamped to the 20-bit signed prediction format:
+
+.. code-block:: text
+
+   X' = (X + 2^15) >> 16                               23 bits signed
+   P  = (X' * q + 2^(n - 24)) >> (n - 23)
+   p_x = clamp(16 * CENTRE_X + P, -2^19, 2^19 - 1)
+
+and the same for y. A prediction outside the image is lost by the border test of the level-3 start
+position. Per feature this takes six products for X, Y and Z (the two of Z with a 27-bit operand),
+three for the reciprocal and two for the quotient. The per-frame terms use the same multipliers
+before the first slot.
+
+Against the exact homography of the same theta, the fixed-point mapping is within 0.03 px over a
+752x480 image for rotations up to 0.06 rad (3.4 degrees in one interval, or 200 deg/s at 60
+frames/s). Most of that is the second-order form. For example, theta_y = 10,486 (0.0100 rad) at
+fx = fy = 400 px maps the principal point (375.5, 239.5) to x = 95,105/256 = 371.504 px, where
+the exact value is 371.500 px.
+
 Result order
 ------------
 
@@ -1413,15 +1580,11 @@ The multiplier count does not change.
 Later work
 ----------
 
-The IMU front end (SPI master, gyro integration, projection) and trace capture are not built yet,
-and their fixed-point arithmetic is not yet fixed. Their intended operation is this. The IMU
-interrupt is synchronized and stamped on the core timebase, never at the end of the SPI transfer.
-Each camera integrates the gyro rate, less a host-written bias, from the trigger of its last tracked
-frame to the current trigger, with partial weights for the samples at the ends, from a 256-sample
-ring. A gap beyond 128 ms reports the camera's slots ``no_prediction``. The rotation becomes the
-homography H = K R K^-1 of each camera, each feature's last position is mapped through H, and one
-reciprocal per feature (Newton-Raphson from a seed table) finishes the projection. Until then the
-model takes gyro-mode predictions and the no-prediction flag as inputs.
+The IMU front end (SPI master, ring, integration and projection) and trace capture are not built
+yet. The IMU interrupt is synchronized and stamped on the core timebase, never at the end of the SPI
+transfer. The arithmetic of the integration and projection is fixed under "Gyro integration and
+projection", and the model computes gyro-mode predictions from the samples and triggers it is
+given.
 
 Trace capture records per-iteration engine events in a 4096 x 72-bit buffer around a trigger on
 slot, status, iteration count and residual growth. An event holds engine (2 bits), slot (7), level

@@ -42,6 +42,22 @@ void Chip::stage_params(int camera, const TrackParams &params) {
   staging_.at(camera).params = params;
 }
 
+void Chip::stage_gyro(int camera, const GyroParams &params) {
+  if (params.focal_x < 1024 || params.focal_y < 1024 || params.centre_x >= 16384 ||
+      params.centre_y >= 16384 || params.focal_x > 2 * params.focal_y ||
+      params.focal_y > 2 * params.focal_x)
+    throw std::invalid_argument("intrinsics outside the specification's range");
+  staging_.at(camera).gyro = params;
+}
+
+void Chip::imu_sample(const ImuSample &sample) {
+  if (!imu_ring_.empty() && int32_t(sample.timestamp - imu_ring_.back().timestamp) <= 0)
+    throw std::invalid_argument("IMU stamps must increase");
+  imu_ring_.push_back(sample);
+  if (int(imu_ring_.size()) > imu_ring_samples)
+    imu_ring_.pop_front();
+}
+
 int Chip::commit() {
   generation_ = (generation_ + 1) & 255;
   history_[generation_] = staging_;
@@ -86,7 +102,25 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
     out.header.count += live_[camera][slot];
   }
 
-  if (set.params.prediction_mode == PredictionMode::gyro && !input.no_prediction &&
+  // gyro projection of every live slot from its last position
+  const bool gyro_mode = set.params.prediction_mode == PredictionMode::gyro;
+  const bool given = !input.gyro_prediction.empty() || input.no_prediction;
+  if (gyro_mode && !given) {
+    out.projected = true;
+    out.projections.assign(camera_slots(), Projection{});
+    GyroIntegration integration;
+    if (has_tracked_[camera])
+      integration = integrate_samples(imu_ring_, tracked_trigger_[camera], input.timestamp, set.gyro);
+    out.gyro = gyro_frame(integration, set.gyro);
+    for (int slot = 0; slot < camera_slots(); ++slot)
+      if (live_[camera][slot] && integration.valid)
+        out.projections[slot] = project(out.gyro, set.gyro, slots_[camera][slot].position.x,
+                                        slots_[camera][slot].position.y);
+  }
+  has_tracked_[camera] = true;
+  tracked_trigger_[camera] = input.timestamp;
+
+  if (gyro_mode && given && !input.no_prediction &&
       int(input.gyro_prediction.size()) < camera_slots())
     throw std::invalid_argument("gyro mode needs a prediction per slot");
 
@@ -98,7 +132,9 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
     FeatureOutput feature;
     feature.slot = slot;
 
-    if (set.params.prediction_mode == PredictionMode::gyro && input.no_prediction) {
+    const bool missing = gyro_mode && (out.projected ? !out.projections[slot].valid
+                                                     : input.no_prediction);
+    if (missing) {
       feature.result.status = Status::no_prediction;
       feature.result.x = state.position.x;
       feature.result.y = state.position.y;
@@ -106,7 +142,9 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
       Point prediction = state.position;
       if (set.params.prediction_mode == PredictionMode::host)
         prediction = set.prediction[slot];
-      else if (set.params.prediction_mode == PredictionMode::gyro)
+      else if (gyro_mode && out.projected)
+        prediction = Point{out.projections[slot].x, out.projections[slot].y};
+      else if (gyro_mode)
         prediction = input.gyro_prediction[slot];
 
       int error_level = -1;

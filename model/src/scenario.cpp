@@ -171,6 +171,27 @@ void ScriptRunner::execute(const std::vector<std::string> &words,
   } else if (verb == "predict") {
     chip.stage_prediction(int(number(words, 1)), int(number(words, 2)), number(words, 3),
                           number(words, 4));
+  } else if (verb == "gyro") {
+    if (words.size() != 19)
+      throw std::invalid_argument("gyro needs camera, bias, rotation, scale and intrinsics");
+    GyroParams params;
+    for (int axis = 0; axis < 3; ++axis)
+      params.bias[axis] = int16_t(number(words, size_t(axis) + 2));
+    for (int row = 0; row < 3; ++row)
+      for (int column = 0; column < 3; ++column)
+        params.rotation[row][column] = int16_t(number(words, size_t(5 + 3 * row + column)));
+    params.scale = uint16_t(number(words, 14));
+    params.focal_x = uint16_t(number(words, 15));
+    params.focal_y = uint16_t(number(words, 16));
+    params.centre_x = uint16_t(number(words, 17));
+    params.centre_y = uint16_t(number(words, 18));
+    chip.stage_gyro(int(number(words, 1)), params);
+  } else if (verb == "imu") {
+    ImuSample sample;
+    sample.timestamp = uint32_t(number(words, 1));
+    for (int axis = 0; axis < 3; ++axis)
+      sample.rate[axis] = int16_t(number(words, size_t(axis) + 2));
+    chip.imu_sample(sample);
   } else if (verb == "commit") {
     chip.commit();
   } else if (verb == "frame" || verb == "flagged") {
@@ -302,6 +323,31 @@ void reference_track(const Pyramid &pyramid, const Template &feature_template, d
 
 // host loop
 
+GyroParams gyro_params(const SceneConfig &config, int camera) {
+  GyroParams out;
+  for (int axis = 0; axis < 3; ++axis)
+    out.bias[axis] = int16_t(std::lround(config.gyro_bias[axis] * config.gyro_scale));
+
+  Vector3 imu_angles = config.imu_rotation, relative_angles = config.camera1_rotation;
+  for (int axis = 0; axis < 3; ++axis) {
+    imu_angles[axis] *= pi / 180.0;
+    relative_angles[axis] *= pi / 180.0;
+  }
+  Matrix3 camera_from_imu = transpose(rotation(imu_angles));
+  if (camera == 1)
+    camera_from_imu = multiply(transpose(rotation(relative_angles)), camera_from_imu);
+  for (int row = 0; row < 3; ++row)
+    for (int column = 0; column < 3; ++column)
+      out.rotation[row][column] = int16_t(std::lround(camera_from_imu[row][column] * 16384.0));
+
+  out.scale = uint16_t(std::lround(pi / 180.0 / config.gyro_scale / config.core_clock *
+                                   std::ldexp(1.0, 51)));
+  out.focal_x = out.focal_y = uint16_t(std::lround(config.focal * 16));
+  out.centre_x = uint16_t(std::lround((config.width - 1) / 2.0 * 16));
+  out.centre_y = uint16_t(std::lround((config.height - 1) / 2.0 * 16));
+  return out;
+}
+
 HostLoop::HostLoop(const Scene &scene, const HostLoopOptions &options)
     : scene_(scene),
       options_(options),
@@ -326,7 +372,23 @@ HostLoop::HostLoop(const Scene &scene, const HostLoopOptions &options)
   std::snprintf(text, sizeof text, "geometry %d %d %d", config.width, config.height,
                 config.slots_per_engine);
   command(text);
+  if (options.gyro_prediction)
+    params_.prediction_mode = PredictionMode::gyro;
   for (int camera = 0; camera < 2; ++camera) {
+    if (options.gyro_prediction) {
+      GyroParams gyro = gyro_params(config, camera);
+      chip_.stage_gyro(camera, gyro);
+      std::ostringstream line;
+      line << "gyro " << camera;
+      for (int16_t bias : gyro.bias)
+        line << ' ' << bias;
+      for (const auto &row : gyro.rotation)
+        for (int16_t entry : row)
+          line << ' ' << entry;
+      line << ' ' << gyro.scale << ' ' << gyro.focal_x << ' ' << gyro.focal_y << ' '
+           << gyro.centre_x << ' ' << gyro.centre_y;
+      command(line.str());
+    }
     chip_.stage_params(camera, params_);
     std::snprintf(text, sizeof text, "params %d %s %u %u %u %d %d", camera,
                   mode_name(params_.prediction_mode), params_.conv_threshold,
@@ -438,7 +500,7 @@ void HostLoop::step(int frame, const std::array<const Image16 *, 2> &raw) {
         }
       }
 
-      if (feature.active) {
+      if (feature.active && !options_.gyro_prediction) {
         int64_t x = std::llround(feature.predicted_x * 256);
         int64_t y = std::llround(feature.predicted_y * 256);
         chip_.stage_prediction(camera, slot, x, y);
@@ -455,6 +517,18 @@ void HostLoop::step(int frame, const std::array<const Image16 *, 2> &raw) {
   }
   int generation = chip_.commit();
   command("commit");
+
+  // IMU samples written before the publish, some of them after the trigger
+  if (options_.gyro_prediction) {
+    const uint32_t until = scene_.frame_timestamp(frame) + uint32_t(0.008 * config.core_clock);
+    for (; next_sample_ < gyro_.size() && gyro_[next_sample_].timestamp <= until; ++next_sample_) {
+      const GyroSample &sample = gyro_[next_sample_];
+      chip_.imu_sample(ImuSample{sample.timestamp, sample.raw});
+      std::snprintf(text, sizeof text, "imu %u %d %d %d", sample.timestamp, sample.raw[0],
+                    sample.raw[1], sample.raw[2]);
+      command(text);
+    }
+  }
 
   // publish and pass
   for (int camera = 0; camera < 2; ++camera) {
@@ -475,6 +549,10 @@ void HostLoop::step(int frame, const std::array<const Image16 *, 2> &raw) {
 
     for (const FeatureOutput &result : output.features) {
       Feature &feature = features_[camera][result.slot];
+      if (output.projected && output.projections[result.slot].valid) {
+        feature.predicted_x = output.projections[result.slot].x / 256.0;
+        feature.predicted_y = output.projections[result.slot].y / 256.0;
+      }
       Observation observation;
       observation.frame = frame;
       observation.camera = camera;

@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <deque>
 #include <filesystem>
 #include <fstream>
 #include <functional>
@@ -452,8 +453,286 @@ bool test_gyro_integration(bool bad) {
   return failures_in_test == 0;
 }
 
+// Newton-Raphson reciprocal of the projection against exact division
+bool test_newton_reciprocal(bool bad) {
+  int64_t offset = bad ? 1 : 0;
+  EXPECT_EQ(vio::reciprocal_seed(0), 260112);
+  EXPECT_EQ(vio::reciprocal_seed(63), 131586);
+  EXPECT_EQ(vio::newton_reciprocal((1 << 17) + offset), 1 << 18);
+  EXPECT_EQ(vio::newton_reciprocal((1 << 18) - 1 + offset), 131073);
+
+  // within one unit of 2^35 / m over every mantissa
+  for (int64_t mantissa = 1 << 17; mantissa < (1 << 18); ++mantissa) {
+    const int64_t reciprocal = vio::newton_reciprocal(mantissa + offset);
+    const int64_t floor = (int64_t(1) << 35) / mantissa;
+    if (reciprocal != floor && !(reciprocal == floor + 1 && floor * mantissa != int64_t(1) << 35)) {
+      check(false, "exhaustive Newton-Raphson reciprocal", reciprocal, floor);
+      break;
+    }
+  }
+  return failures_in_test == 0;
+}
+
+std::deque<vio::ImuSample> imu_ring(uint32_t first, uint32_t step, int count) {
+  std::deque<vio::ImuSample> ring;
+  for (int index = 0; index < count; ++index)
+    ring.push_back(vio::ImuSample{first + uint32_t(index) * step,
+                                  {int16_t(10 * index), int16_t(-20), int16_t(300 - index)}});
+  return ring;
+}
+
+// partial weights of the samples at both ends of the interval
+bool test_gyro_weights(bool bad) {
+  vio::GyroParams params;
+  params.bias = {2, 0, -1};
+  std::deque<vio::ImuSample> ring = imu_ring(1000, 50000, 4);
+
+  // stamps 1000, 51000, 101000, 151000, interval 30000 to 120000
+  vio::GyroIntegration sums = vio::integrate_samples(ring, bad ? 30500 : 30000, 120000, params);
+  EXPECT_EQ(sums.valid, 1);
+  EXPECT_EQ(sums.first, 0);
+  EXPECT_EQ(sums.last, 2);
+  EXPECT_EQ(sums.sum[0], 21000 * -2 + 50000 * 8 + 19000 * 18);
+  EXPECT_EQ(sums.sum[1], 90000 * -20);
+  EXPECT_EQ(sums.sum[2], 21000 * 301 + 50000 * 300 + 19000 * 299);
+
+  // interval inside one sample
+  sums = vio::integrate_samples(ring, 60000, 70000, params);
+  EXPECT_EQ(sums.first, 1);
+  EXPECT_EQ(sums.sum[2], 10000 * 300);
+
+  // stamps across the wrap of the timebase
+  ring = imu_ring(0xffff0000u, 50000, 4);
+  sums = vio::integrate_samples(ring, 0xffff0000u + 25000, 0xffff0000u + 75000, params);
+  EXPECT_EQ(sums.valid, 1);
+  EXPECT_EQ(sums.sum[1], 50000 * -20);
+  return failures_in_test == 0;
+}
+
+// an interval beyond 128 ms, a missing sample or a lost start gives no prediction
+bool test_gyro_gap(bool bad) {
+  vio::GyroParams params;
+  std::deque<vio::ImuSample> ring = imu_ring(0, 50000, 140);
+  const uint32_t limit = 6400000;
+  EXPECT_EQ(vio::integrate_samples(ring, 10, 10 + limit, params).valid, 1);
+  EXPECT_EQ(vio::integrate_samples(ring, 10, 11 + limit - (bad ? 2 : 0), params).valid, 0);
+
+  // two missing samples leave a 150000-cycle span
+  ring.erase(ring.begin() + 50, ring.begin() + 52);
+  EXPECT_EQ(vio::integrate_samples(ring, 1000000, 2000000, params).valid, 1);
+  EXPECT_EQ(vio::integrate_samples(ring, 2000000, bad ? 2400000 : 2600000, params).valid, 0);
+
+  // start older than the oldest sample in the ring
+  EXPECT_EQ(vio::integrate_samples(ring, bad ? 0 : 0xffffff00u, 100000, params).valid, 0);
+  return failures_in_test == 0;
+}
+
+vio::GyroParams projection_params() {
+  vio::GyroParams params;
+  for (int axis = 0; axis < 3; ++axis)
+    params.rotation[axis][axis] = 16384;
+  params.scale = 1 << 15;
+  params.focal_x = params.focal_y = 400 * 16;
+  params.centre_x = 6008;       // 375.5 px
+  params.centre_y = 3832;       // 239.5 px
+  return params;
+}
+
+// hand-worked projection, and the whole image against double precision
+bool test_gyro_projection(bool bad) {
+  vio::GyroParams params = projection_params();
+  vio::GyroIntegration sums;
+  sums.valid = true;
+
+  // no rotation maps every position onto itself
+  vio::GyroFrame frame = vio::gyro_frame(sums, params);
+  vio::Projection point = vio::project(frame, params, 100 * 256 + 17, 400 * 256 + 3);
+  EXPECT_EQ(point.x, 100 * 256 + 17);
+  EXPECT_EQ(point.y, 400 * 256 + 3);
+
+  // 10486 / 2^20 rad about the camera's y axis moves the centre by -f tan(theta)
+  sums.sum = {0, int64_t(bad ? 10487 : 10486) << 16, 0};
+  frame = vio::gyro_frame(sums, params);
+  EXPECT_EQ(frame.theta[1], 10486);
+  EXPECT_EQ(frame.rotation[0][2], -655);
+  EXPECT_EQ(frame.rotation[2][2], 65533);
+  point = vio::project(frame, params, 6008 * 16, 3832 * 16);
+  EXPECT_EQ(point.denominator, int64_t(65533) << 24);
+  EXPECT_EQ(point.length, 40);
+  EXPECT_EQ(point.mantissa, 262132);
+  EXPECT_EQ(point.x, 95105);
+  EXPECT_EQ(point.y, 3832 * 16);
+
+  // rotations up to 0.06 rad, within 0.03 px of the exact homography
+  double worst = 0;
+  const double focal = 400, centre_x = 375.5, centre_y = 239.5;
+  const int64_t angles[][3] = {{20000, -35000, 9000}, {-52000, 4000, 30000}, {7000, 12000, -52000}};
+  for (const auto &angle : angles) {
+    sums.sum = {angle[0] << 16, angle[1] << 16, angle[2] << 16};
+    frame = vio::gyro_frame(sums, params);
+    vio::Vector3 theta{};
+    for (int axis = 0; axis < 3; ++axis)
+      theta[axis] = -double(angle[axis]) / 1048576.0;
+    vio::Matrix3 rotation = vio::rotation(theta);
+    for (int y = 0; y < 480; y += 40)
+      for (int x = 0; x < 752; x += 47) {
+        point = vio::project(frame, params, x * 256, y * 256);
+        vio::Vector3 ray = vio::multiply(rotation, vio::Vector3{(x - centre_x) / focal, (y - centre_y) / focal, 1});
+        double exact_x = centre_x + focal * ray[0] / ray[2];
+        double exact_y = centre_y + focal * ray[1] / ray[2];
+        worst = std::max(worst, std::hypot(point.x / 256.0 - exact_x, point.y / 256.0 - exact_y));
+      }
+  }
+  check(worst < 0.03, "projection error, 1/1000 px", std::lround(worst * 1000), 30);
+  return failures_in_test == 0;
+}
+
+// gyro mode in the chip: a dropped frame extends the interval, a long gap loses the slot
+bool test_gyro_chip(bool bad) {
+  vio::Chip chip(288, 320, 96);
+  vio::Image16 raw(288, 320);
+  for (int y = 0; y < 320; ++y)
+    for (int x = 0; x < 288; ++x)
+      raw.at(x, y) = uint16_t(4 * std::lround(texture(x, y)));
+  vio::TrackParams params;
+  params.prediction_mode = vio::PredictionMode::gyro;
+  params.conv_threshold = 8;
+  params.resid_threshold = 262143;
+  vio::GyroParams gyro = projection_params();
+  gyro.centre_x = 143 * 16;
+  gyro.centre_y = 159 * 16;
+  chip.stage_params(0, params);
+  chip.stage_gyro(0, gyro);
+  chip.stage_valid(0, 0, true);
+  chip.commit();
+
+  // one sample per millisecond, at rest
+  uint32_t stamp = 0;
+  auto samples_until = [&](uint32_t end) {
+    for (; stamp <= end; stamp += 50000)
+      chip.imu_sample(vio::ImuSample{stamp, {0, 0, 0}});
+  };
+  samples_until(120000);
+  vio::FrameInput frame;
+  frame.raw = &raw;
+  frame.number = 1;
+  frame.timestamp = 100000;
+  chip.process_frame(0, frame);
+  vio::BuildCommand build;
+  build.x0 = 140 * 256 + 30;
+  build.y0 = 150 * 256 + 100;
+  build.frame = 1;
+  chip.build(build);
+
+  // frame 2 dropped, frame 3 integrates from frame 1
+  vio::FrameInput dropped;
+  dropped.number = 2;
+  dropped.timestamp = 933333;
+  dropped.dropped = true;
+  chip.process_frame(0, dropped);
+  samples_until(1800000);
+  frame.number = 3;
+  frame.timestamp = 1766666;
+  vio::FrameOutput output = chip.process_frame(0, frame);
+  EXPECT_EQ(output.projected, 1);
+  EXPECT_EQ(output.gyro.integration.from, 100000u);
+  EXPECT_EQ(output.projections[0].x, build.x0);
+  EXPECT_EQ(output.projections[0].y, build.y0);
+  EXPECT_EQ(int(output.features.at(0).result.status), int(vio::Status::tracked));
+
+  // next trigger 128 ms and one cycle later
+  frame.number = 4;
+  frame.timestamp = 1766666 + 6400001 - (bad ? 2 : 0);
+  samples_until(frame.timestamp + 100000);
+  output = chip.process_frame(0, frame);
+  EXPECT_EQ(int(output.features.at(0).result.status), int(vio::Status::no_prediction));
+  return failures_in_test == 0;
+}
+
+// a dropped frame under fast rotation: the interval spans both frame periods
+bool test_gyro_dropped_frame(bool bad) {
+  vio::SceneConfig config;
+  config.width = 288;
+  config.height = 320;
+  config.frames = 3;
+  config.supersampling = 1;
+  config.fpn_sigma = 0;
+  config.rotation_amplitude = {6.0, 0.0, 0.0};
+  config.rotation_frequency = {12.3, 0.43, 0.23};
+  config.translation_amplitude = {0.0, 0.0, 0.0};
+  vio::Scene scene(config);
+  std::vector<vio::GyroSample> samples = scene.gyro();
+  auto frames = vio::render_frames(scene, 0, 3, 4);
+
+  vio::Chip chip(config.width, config.height, 96);
+  vio::TrackParams params;
+  params.prediction_mode = vio::PredictionMode::gyro;
+  params.conv_threshold = 8;
+  params.resid_threshold = 262143;
+  params.builder.det_log2 = config.det_log2_threshold;
+  params.builder.eigenvalue = config.eig_threshold;
+  chip.stage_params(0, params);
+  chip.stage_gyro(0, vio::gyro_params(config, 0));
+  for (int slot = 0; slot < 40; ++slot)
+    chip.stage_valid(0, slot, true);
+  chip.commit();
+  size_t next = 0;
+  auto samples_until = [&](int frame) {
+    uint32_t until = scene.frame_timestamp(frame) + 400000;
+    for (; next < samples.size() && samples[next].timestamp <= until; ++next)
+      chip.imu_sample(vio::ImuSample{samples[next].timestamp, samples[next].raw});
+  };
+
+  // templates on frame 0 across the centre
+  vio::FrameInput input;
+  input.raw = &frames[0][0];
+  input.timestamp = scene.frame_timestamp(0);
+  samples_until(0);
+  chip.process_frame(0, input);
+  for (int slot = 0; slot < 40; ++slot) {
+    vio::BuildCommand build;
+    build.slot = slot;
+    build.x0 = (110 + 10 * (slot % 8)) * 256;
+    build.y0 = (100 + 28 * (slot / 8)) * 256;
+    chip.build(build);
+  }
+
+  // frame 1 dropped, or tracked on frame 0's image when planted
+  input.number = 1;
+  input.timestamp = scene.frame_timestamp(1);
+  input.dropped = !bad;
+  samples_until(1);
+  chip.process_frame(0, input);
+
+  input.number = 2;
+  input.dropped = false;
+  input.raw = &frames[2][0];
+  input.timestamp = scene.frame_timestamp(2);
+  samples_until(2);
+  vio::FrameOutput output = chip.process_frame(0, input);
+
+  int built = 0, close = 0;
+  double shift = 0;
+  for (const vio::FeatureOutput &feature : output.features) {
+    const int slot = feature.slot;
+    double x0 = (110 + 10 * (slot % 8)), y0 = (100 + 28 * (slot / 8));
+    vio::Vector3 point = scene.back_project(0, scene.frame_time(0), x0, y0);
+    double truth_x, truth_y;
+    scene.project(0, scene.frame_time(2), point, truth_x, truth_y);
+    shift = std::max(shift, std::hypot(truth_x - x0, truth_y - y0));
+    ++built;
+    if (feature.result.status == vio::Status::tracked &&
+        std::hypot(feature.result.x / 256.0 - truth_x, feature.result.y / 256.0 - truth_y) < 0.5)
+      ++close;
+  }
+  check(shift > 60, "image motion over the two periods, px", std::lround(shift), 60);
+  check(built >= 30, "templates built", built, 30);
+  check(10 * close >= 9 * built, "features within 0.5 px", close, built);
+  return failures_in_test == 0;
+}
+
 // vio_scene's script replayed through the runner gives the host loop's records
-bool test_script_replay(bool bad) {
+bool script_replay(bool bad, bool gyro) {
   vio::SceneConfig config;
   config.width = 288;
   config.height = 320;
@@ -461,13 +740,14 @@ bool test_script_replay(bool bad) {
   config.supersampling = 1;
   config.feature_spacing = 16;
   vio::Scene scene(config);
-  std::string directory = std::filesystem::temp_directory_path().string() + "/vio_model_replay";
+  std::string directory = std::filesystem::temp_directory_path().string() + (gyro ? "/vio_model_replay_gyro" : "/vio_model_replay");
   std::filesystem::create_directories(directory + "/camera0");
   std::filesystem::create_directories(directory + "/camera1");
   std::ostringstream script;
   vio::HostLoopOptions options;
   options.script = &script;
   options.frame_directory = directory;
+  options.gyro_prediction = gyro;
   vio::HostLoop host(scene, options);
   host.calibrate_fpn();
   auto frames = vio::render_frames(scene, 0, config.frames, 4);
@@ -484,9 +764,15 @@ bool test_script_replay(bool bad) {
   check(replayed == host.stream(), "replayed records equal", (long long)replayed.size(),
         (long long)host.stream().size());
   check(host.observations().size() > 300, "features tracked", (long long)host.observations().size(), 300);
+  if (gyro)
+    check(text.find("\nimu ") != std::string::npos && text.find("\ngyro 1 ") != std::string::npos,
+          "gyro registers and samples in the script");
   std::filesystem::remove_all(directory);
   return failures_in_test == 0;
 }
+
+bool test_script_replay(bool bad) { return script_replay(bad, false); }
+bool test_gyro_script_replay(bool bad) { return script_replay(bad, true); }
 
 }  // namespace
 
@@ -507,7 +793,14 @@ int main(int argc, char **argv) {
       {"chip rules", test_chip_rules},
       {"104 slots per engine", test_wide_budget},
       {"gyro integration", test_gyro_integration},
+      {"Newton-Raphson reciprocal", test_newton_reciprocal},
+      {"gyro end weights", test_gyro_weights},
+      {"gyro gaps", test_gyro_gap},
+      {"gyro projection", test_gyro_projection},
+      {"gyro mode in the chip", test_gyro_chip},
+      {"gyro across a dropped frame", test_gyro_dropped_frame},
       {"script replay", test_script_replay},
+      {"gyro script replay", test_gyro_script_replay},
   };
 
   int passed = 0, failed = 0;

@@ -245,6 +245,18 @@ int main(int argc, char **argv) {
                 met ? "met" : "MISSED");
     for (const auto &cause : summary.causes)
       std::printf("  miss cause %-36s %zu\n", cause.first.c_str(), cause.second);
+    if (runs[index].gyro) {
+      std::vector<double> errors;
+      for (const vio::Observation &observation : hosts[index]->observations())
+        if (observation.status == vio::Status::tracked)
+          errors.push_back(observation.prediction_error);
+      std::sort(errors.begin(), errors.end());
+      if (!errors.empty())
+        std::printf("  fixed-point gyro projection: %zu no_prediction, prediction error median "
+                    "%.4f px, p99 %.4f px, worst %.3f px\n",
+                    summary.lost[int(vio::Status::no_prediction)], errors[errors.size() / 2],
+                    errors[errors.size() * 99 / 100], errors.back());
+    }
     if (summary.referenced)
       std::printf("  double-precision reference: %s within 0.1 px, model minus reference median "
                   "%.4f px, p99 %.4f px, worst %.3f px\n",

@@ -6,7 +6,7 @@ MODEL := $(REPOSITORY)/model
 
 RTL_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_sram_dp.sv $(RTL)/asic/vio_regfile.sv \
   $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv $(RTL)/core/tracking_engine.sv
-MODEL_SOURCES := $(addprefix $(MODEL)/src/,image.cpp template.cpp track.cpp record.cpp chip.cpp)
+MODEL_SOURCES := $(addprefix $(MODEL)/src/,image.cpp template.cpp track.cpp record.cpp chip.cpp gyro.cpp)
 TESTBENCH := $(CURDIR)/tb_engine.cpp
 CONTROL_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_sram_dp.sv $(RTL)/core/tracking_control.sv
 CONTROL_TESTBENCH := $(CURDIR)/tb_control.cpp

@@ -3,8 +3,10 @@
 
 #include <array>
 #include <cstdint>
+#include <deque>
 #include <vector>
 
+#include "vio/gyro.hpp"
 #include "vio/image.hpp"
 #include "vio/record.hpp"
 #include "vio/template.hpp"
@@ -24,6 +26,7 @@ struct CameraSet {
   std::vector<bool> valid;
   std::vector<Point> prediction;
   TrackParams params;
+  GyroParams gyro;
 };
 
 struct Slot {
@@ -47,8 +50,9 @@ struct FrameInput {
   int generation = -1;                    // committed set used, -1 for the latest
   bool reservation_failed = false;        // queue answered reserve_dropped
   std::vector<StoreErrorInjection> store_errors;
-  std::vector<Point> gyro_prediction;     // per slot, gyro mode only
-  bool no_prediction = false;             // IMU gap beyond 128 ms, gyro mode only
+  // gyro mode takes these when given, and projects from the IMU ring otherwise
+  std::vector<Point> gyro_prediction;     // per slot
+  bool no_prediction = false;             // camera-wide
 };
 
 struct FeatureOutput {
@@ -62,6 +66,9 @@ struct FrameOutput {
   int generation = 0;
   std::vector<FeatureOutput> features;
   std::vector<Record> records;            // what the camera's stream received
+  bool projected = false;                 // gyro terms below were computed
+  GyroFrame gyro;
+  std::vector<Projection> projections;    // per slot, live slots only
 };
 
 enum class BuildOutcome : uint8_t {
@@ -104,9 +111,14 @@ class Chip {
   void stage_valid(int camera, int slot, bool valid);
   void stage_prediction(int camera, int slot, int64_t x, int64_t y);
   void stage_params(int camera, const TrackParams &params);
+  void stage_gyro(int camera, const GyroParams &params);
   int commit();
   int generation() const { return generation_; }
   const CameraSet &committed(int camera, int generation) const;
+
+  // IMU sample into the ring, in the order the RTL wrote it
+  void imu_sample(const ImuSample &sample);
+  const std::deque<ImuSample> &imu_ring() const { return imu_ring_; }
 
   // publish and pass of one frame
   FrameOutput process_frame(int camera, const FrameInput &input);
@@ -142,6 +154,9 @@ class Chip {
   std::array<bool, cameras> has_frame_{};
   std::array<uint32_t, cameras> latest_frame_{};
   std::array<std::vector<Record>, cameras> stream_;
+  std::deque<ImuSample> imu_ring_;
+  std::array<bool, cameras> has_tracked_{};
+  std::array<uint32_t, cameras> tracked_trigger_{};   // trigger of the last published frame
 };
 
 }  // namespace vio

@@ -27,6 +27,9 @@ std::vector<std::array<Image16, 2>> render_frames(const Scene &scene, int first,
 void write_pgm(const std::string &path, const Image16 &image);
 Image16 read_pgm(const std::string &path);
 
+// the host's gyro registers for a scene
+GyroParams gyro_params(const SceneConfig &config, int camera);
+
 // runs a script against a chip, frames relative to directory
 class ScriptRunner {
  public:
@@ -128,6 +131,7 @@ class HostLoop {
   void collect(int camera);
   double distortion(int camera, const Feature &feature, double time) const;
   std::vector<GyroSample> gyro_;
+  size_t next_sample_ = 0;
   void seed_features(int camera, int frame);
   bool build(int camera, int slot, int frame, double x, double y, double score);
 };

@@ -49,9 +49,9 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 
 ## Status
 
-The RTL figures below come from commit c383fe3 (the one later RTL change renames an unused package
-constant), the model figures from c10e9b6, the Murphi figures from 3b54f86 and the CI time from
-06d1da5. Each names its run record in `runs/`.
+The RTL figures below come from commit c383fe3 (the one later RTL change corrects an unused package
+constant), the model figures from c10e9b6 (the fixed-point gyro row from the commit that adds it),
+the Murphi figures from 3b54f86 and the CI time from 06d1da5. Each names its run record in `runs/`.
 
 ### Met
 
@@ -59,13 +59,13 @@ constant), the model figures from c10e9b6, the Murphi figures from 3b54f86 and t
 |---|---|---|
 | every record equal to the bit-exact model, top-level testbench | 20 CI tests and the full-size frame pair, 0 mismatches | `runs/fullsize-frame-pair.md` |
 | tracked positions on the bridge pins within 8 ms of the last pixel, every feature at the cap | 3.677 ms (camera 0), 3.638 ms (camera 1) at 752x480, 192 features per camera | `runs/fullsize-frame-pair.md` |
-| 90% of features within 0.1 px of ground truth (model, 300 frames, both cameras) | 98.00%, and 97.99% with every feature at the cap | `runs/model-accuracy.md` |
+| 90% of features within 0.1 px of ground truth (model, 300 frames, both cameras) | 98.00%, 97.99% with every feature at the cap, 97.97% with the fixed-point gyro prediction | `runs/model-accuracy.md` |
 | frame-buffer, store-pipeline and bridge-replay protocols model-checked | no error, each under 30 s | `runs/murphi-models.md` |
 | 101 pins with pin, bank and I/O standard, bank voltages legal | pin check and nextpnr configuration pass | `runs/top-skeleton.md` |
 | whole design synthesized and packed for LFE5U-85F CABGA554 | CI | |
 | 96 slots per engine, 104 builds | lint, synthesis and pack check at both sizes | |
 | 300-frame RTL run under four hours | worked out at 1.4 h from the measured 51,046 core cycles/s | `runs/fullsize-frame-pair.md` |
-| every clock met on the committed seed and on one other | seeds 1 and 4, all five clocks | `runs/pnr-full-device.md` |
+| every clock met on the committed seed and on one other | seeds 1, 3 and 4, all five clocks | `runs/pnr-full-device.md` |
 | every unit a third faster than its clock out of context | engine 87.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 209 MHz at 80, all others met | `runs/ooc-units.md` |
 
 Place and route of the whole design (`runs/pnr-full-device.md`), routed Fmax in MHz, with every clock
@@ -74,9 +74,10 @@ constrained and no allow-fail or allow-unconstrained option:
 | seed | core (50) | sdram (100) | usb (60) | pix0 (27) | pix1 (27) |
 |---|---|---|---|---|---|
 | 1 (committed) | 61.82 | 116.05 | 137.29 | 174.49 | 186.88 |
+| 3 | 63.82 | 117.40 | 141.26 | 173.61 | 164.12 |
 | 4 | 64.82 | 120.06 | 150.33 | 167.93 | 169.35 |
 
-Seeds 2 and 3 had not finished routing when the record was written. The design takes 54,469 logic
+Seed 2 had not finished routing after more than an hour when the record was written. The design takes 54,469 logic
 cells (65.1%), 125 of 208 block RAMs, 102 of 156 multipliers and 101 I/O. The bitstream packs. Every
 one of the 102 nets between clock domains ends at a synchronizer, the worst at 1.57 ns routed.
 
@@ -105,10 +106,13 @@ four-state run of the top level.
 
 Every missed target, failing test, unbuilt part and known weakness is listed here.
 
-1. **IMU front end not built.** SPI master, gyro integration with partial end weights, the 256-sample
-   ring, homography and projection reciprocal are open, and their arithmetic is not yet in the
-   specification. Gyro prediction mode answers `no_prediction`. Review finding DR-2 is covered in hold
-   mode only (`pixel_stop`), and DR-6 checks IMU stamps only on planted samples.
+1. **IMU front end not built.** The SPI master, the 256-sample ring, gyro integration with partial end
+   weights, the homography and the projection reciprocal exist in the specification and the model
+   only, and the gyro registers have no addresses yet. In the RTL, gyro prediction mode answers
+   `no_prediction`. Review finding DR-2 is covered in hold mode only at the top level (`pixel_stop`)
+   and in the model for gyro mode, and DR-6 checks IMU stamps only on planted samples. The model's
+   projection takes 11 products per feature against the architecture's 9 plus 3, and two of them have
+   a 27-bit operand, so the RTL will spread them over cycles.
 2. **Trace capture not built.** DR-12 has no test. Register window 0x9 answers zero with the access
    error flag.
 3. **Bridge input timing does not close on paper.** The bridge budget in the interface document needs

@@ -1,8 +1,8 @@
 # Bit-exact model
 
 The model computes what the chip reports, record for record. It follows the specification's
-arithmetic for FPN correction, the pyramid, template and inverse-Hessian building and the tracking
-iterations, and the slot, generation and ordering rules. Only integers are used on that path. The
+arithmetic for FPN correction, the pyramid, template and inverse-Hessian building, the tracking
+iterations and the gyro integration and projection, and the slot, generation and ordering rules. Only integers are used on that path. The
 scene generator and the host loop around it use floating point, because they stand for the world
 and the host.
 
@@ -22,6 +22,7 @@ Testbenches include `model/include` and link `build/model/libviomodel.a` (and
 |---|---|
 | `vio/image.hpp` | `Image8`, `Image16`, `Pyramid`, `correct_pixel`, `correct_frame`, `flat_field_sums`, `reduce_level`, `build_pyramid`, `level_coordinate`, `fetch_window` (edge replication) |
 | `vio/template.hpp` | `build_template`, `build_level`, `invert_hessian`, `restoring_reciprocal`, `LevelTemplate` (window, gradients, every intermediate of the inverse, `Inverse` as in `inverse_t`) |
+| `vio/gyro.hpp` | `ImuSample`, `GyroParams` (bias, camera-from-IMU rotation, scale, intrinsics), `integrate_samples`, `gyro_frame` (rotation vector, R, homography), `project`, `newton_reciprocal`, `reciprocal_seed` |
 | `vio/track.hpp` | `bilinear`, `iterate` (one iteration on a 16x16 tile), `track_feature` (all levels, with per-iteration trace and per-level tile origin) |
 | `vio/record.hpp` | `Record` (72 bits, `hex`, `to_words` for a Verilator wide signal), record encoders, `describe` |
 | `vio/chip.hpp` | `Chip`, the whole matcher for both cameras |
@@ -34,10 +35,15 @@ then replays what the testbench did, in the order the RTL saw it:
 - `write_fpn(camera, column, offset)` for the FPN table.
 - `stage_valid`, `stage_prediction` and `stage_params` write the staging set, and `commit()` makes
   it the committed set with the next generation. Every committed set is kept by generation.
+- `stage_gyro(camera, params)` writes the gyro registers of the staging set, and
+  `imu_sample(sample)` puts a sample into the 256-sample ring, in the order the RTL wrote it.
 - `process_frame(camera, input)` publishes one frame and runs its pass. The input holds the raw
   10-bit image, frame number, trigger timestamp, dropped and overrun flags, the generation the RTL
   latched (so the order of a COMMIT and a publish is taken from the RTL), whether the queue
-  reservation failed, and any tile reads that ended with an error.
+  reservation failed, and any tile reads that ended with an error. In gyro mode the model projects
+  every live slot from the ring and the triggers, and `FrameOutput` carries the per-frame terms
+  (`gyro`) and each slot's `Projection`. A caller that sets `gyro_prediction` or `no_prediction` in
+  the input gets those instead, as before.
 - `build(command)` runs a build on the latest complete frame. The caller says whether the hold was
   denied (`frame_stale`) or a window read failed (`store_error`), and the model decides the rest.
 
@@ -61,6 +67,8 @@ of 1/256.
 | `params CAMERA MODE CONV RESID DIVERGE DET EIG` | staging parameters, MODE is `hold`, `host` or `gyro` |
 | `valid CAMERA SLOT 0/1` | staging valid bit |
 | `predict CAMERA SLOT X Y` | staging prediction |
+| `gyro CAMERA BX BY BZ R00 R01 ... R22 SCALE FX FY CX CY` | staging gyro registers, rotation in Q1.14, intrinsics in 1/16 pixel |
+| `imu TIMESTAMP GX GY GZ` | one IMU sample into the ring |
 | `commit` | COMMIT |
 | `frame CAMERA NUMBER TIMESTAMP FILE [generation G] [reservation_failed] [store_error SLOT LEVEL]...` | publish and pass of a frame read from a PGM file |
 | `flagged CAMERA NUMBER TIMESTAMP dropped/overrun [generation G] [reservation_failed]` | header of a flagged frame |
@@ -85,7 +93,9 @@ area by supersampling, then get column FPN and Gaussian noise and are rounded to
 sees the rig rate in the IMU frame with bias and noise at 1 kHz.
 
 The host loop calibrates the FPN table from the model's flat-field sums, predicts in host mode
-from each feature's position in the previous frame moved by the true rotation, builds new features
+from each feature's position in the previous frame moved by the true rotation (or, with
+`gyro_prediction`, sets gyro mode, writes the gyro registers and feeds every sample up to 8 ms past
+each trigger), builds new features
 on the strongest free corners, and rebuilds a feature at its own estimate once the rotation since
 the build would move the template's corners by more than `retemplate_distortion` pixels. A rebuilt
 slot misses the frame of its rebuild, because a slot live in a pass cannot be built on that frame.

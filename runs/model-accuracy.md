@@ -18,7 +18,17 @@ scene point under the position where the feature's template was cut.
 | converging | 8 | 0.2 px | 93,338 | 91,468 | 98.00% | 0.033 px | 0.069 px | 0.113 px | 153 | met |
 | capped | 0 | 0.2 px | 93,301 | 91,422 | 97.99% | 0.033 px | 0.069 px | 0.112 px | 150 | met |
 | gyro prediction | 8 | 0.2 px | 93,333 | 91,440 | 97.97% | 0.033 px | 0.069 px | 0.113 px | 148 | met |
+| gyro prediction, fixed point | 8 | 0.2 px | 93,333 | 91,440 | 97.97% | 0.033 px | 0.069 px | 0.113 px | 148 | met |
 | no retemplating | 8 | never | 112,146 | 32,419 | 28.91% | 0.184 px | 0.550 px | 19.1 px | 410 | missed |
+
+The fixed-point row was run after c6b9feb, once the specification fixed the gyro integration and
+projection, with the full `make -C model accuracy` (300 frames, 123 s on 14 threads). The host then
+sets gyro mode, writes the bias, camera-from-IMU rotation, gyro scale and intrinsics, and feeds the
+samples, and the model itself integrates and projects every live slot. No slot was reported
+no_prediction. The chip's prediction lies within 0.045 px of the truth at the median and 0.141 px at
+the 99th percentile, which includes the previous result's own error and the parallax of the
+translation. Every count matches the double-precision gyro row. Over the first 16 frames the two
+record streams differ in 67 of 6,187 records, all in iteration counts and never in a position.
 
 With conv_threshold 8 the levels take 1.7, 2.0, 1.9 and 1.8 iterations on average (level 3 to 0).
 With conv_threshold 0 every level runs to the cap of ten, except four level-0 runs that left their

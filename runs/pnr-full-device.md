@@ -30,7 +30,7 @@ between units in one cycle. The top-level testbench passed all 20 CI tests on th
 |---|---|---|---|---|---|---|
 | 1 | 61.82 | 116.05 | 137.29 | 174.49 | 186.88 | all met |
 | 2 | | | | | | routing had not finished when this record was written |
-| 3 | | | | | | routing had not finished when this record was written |
+| 3 | 63.82 | 117.40 | 141.26 | 173.61 | 164.12 | all met |
 | 4 | 64.82 | 120.06 | 150.33 | 167.93 | 169.35 | all met |
 
 Figures are nextpnr's routed Fmax in MHz. Placement took about 9 minutes and routing 20 to 35
