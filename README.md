@@ -77,11 +77,13 @@ constrained and no allow-fail or allow-unconstrained option:
 | 3 | 63.82 | 117.40 | 141.26 | 173.61 | 164.12 |
 | 4 | 64.82 | 120.06 | 150.33 | 167.93 | 169.35 |
 
-Seed 2 had not finished routing after more than an hour when the record was written. The design takes 54,469 logic
-cells (65.1%), 125 of 208 block RAMs, 102 of 156 multipliers and 101 I/O. The bitstream packs. Every
-one of the 102 nets between clock domains ends at a synchronizer, the worst at 1.57 ns routed.
+Seed 2 had not finished routing after more than an hour when the record was written. The design
+takes 54,469 logic cells (65.1%), 125 of 208 block RAMs, 102 of 156 multipliers and 101 I/O. The
+bitstream packs. Every one of the 102 nets between clock domains ends at a synchronizer, the worst
+at 1.57 ns routed.
 
-A clean CI run takes about 8 minutes (`runs/ci-time.md`).
+A clean CI run took 410 s at c6b9feb and 390 s at 2b3e772, from a fresh clone with an empty HOME
+(`runs/ci-time.md` has the change that brought it down from 66 minutes).
 
 ### Built
 
@@ -94,7 +96,7 @@ host).
 
 ### Open
 
-The IMU front end (SPI, gyro integration, projection) and trace capture are not built. Their pins
+The IMU front end RTL (SPI, gyro integration, projection) and trace capture are not built. Their pins
 (IMU SCLK, MOSI and CS# held inactive, MISO and INT unread) stay in a safe state, register windows
 0x8 and 0x9 answer zero with the access-error flag, and gyro prediction mode reports
 `no_prediction`. The 208-feature budget has been synthesized at 104 slots per engine but not placed,
