@@ -188,7 +188,7 @@ module vio_pin_shell #(
   );
 
   // USB FIFO bridge
-  vio_io_input #(.BITS(2)) usb_flag_input (
+  vio_io_input #(.BITS(2), .FALLING_EDGE(1'b1)) usb_flag_input (
     .clock (usb_clock),
     .pad   ({usb_receive_full_n, usb_transmit_empty_n}),
     .q     (usb_flags_registered)
@@ -201,7 +201,7 @@ module vio_pin_shell #(
     .pad     ({usb_read_n, usb_write_n, usb_output_enable_n, usb_send_immediate_n})
   );
 
-  vio_io_inout #(.BITS(8)) usb_data_pads (
+  vio_io_inout #(.BITS(8), .INPUT_DELAY(127)) usb_data_pads (
     .clock   (usb_clock),
     .reset_n (usb_reset_n),
     .d       ({8{usb_toggle}}),

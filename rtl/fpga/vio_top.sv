@@ -348,7 +348,11 @@ module vio_top #(
   //
   // All bridge pins are registered on usb, so the bridge logic sees a flag one
   // edge after the pin and its strobes reach the pins one edge after it sets them.
-  vio_io_input #(.BITS(2)) usb_flag_input (
+  // The FT232H can change its outputs 1.0 ns after CLKOUT, before our register
+  // clock arrives, so RXF# and TXE# are sampled on the falling edge and retimed,
+  // and D, whose cell has to run on the rising edge, takes 127 delay taps
+  // (about 3.2 ns).
+  vio_io_input #(.BITS(2), .FALLING_EDGE(1'b1)) usb_flag_input (
     .clock (usb_clock),
     .pad   ({usb_receive_full_n, usb_transmit_empty_n}),
     .q     ({usb_receive_full_registered_n, usb_transmit_empty_registered_n})
@@ -361,7 +365,7 @@ module vio_top #(
     .pad     ({usb_read_n, usb_write_n, usb_output_enable_n, usb_send_immediate_n})
   );
 
-  vio_io_inout #(.BITS(8)) usb_data_pads (
+  vio_io_inout #(.BITS(8), .INPUT_DELAY(127)) usb_data_pads (
     .clock   (usb_clock),
     .reset_n (usb_reset_n),
     .d       (usb_write_data),

@@ -49,9 +49,12 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 
 ## Status
 
-The RTL figures below come from commit c383fe3 (the one later RTL change corrects an unused package
-constant), the model figures from c10e9b6 (the fixed-point gyro row from the commit that adds it),
-the Murphi figures from 3b54f86 and the CI time from 06d1da5. Each names its run record in `runs/`.
+The place-and-route, full-size and out-of-context figures below come from commit c383fe3. Two RTL
+changes came later: an unused package constant, and the bridge input cells (falling-edge RXF# and
+TXE#, delayed D), which lint, synthesis, the pack check and every testbench passed in CI but which
+have not been placed and routed in the whole design. The model figures come from c10e9b6 (the
+fixed-point gyro row from the commit that adds it), the Murphi figures from 3b54f86 and the CI time
+from 06d1da5. Each names its run record in `runs/`.
 
 ### Met
 
@@ -82,7 +85,8 @@ takes 54,469 logic cells (65.1%), 125 of 208 block RAMs, 102 of 156 multipliers 
 bitstream packs. Every one of the 102 nets between clock domains ends at a synchronizer, the worst
 at 1.57 ns routed.
 
-A clean CI run took 410 s at c6b9feb and 390 s at 2b3e772, from a fresh clone with an empty HOME
+A clean CI run took 410 s at c6b9feb, 390 s at 2b3e772 and 396 s with the bridge input cells, from
+a fresh clone with an empty HOME
 (`runs/ci-time.md` has the change that brought it down from 66 minutes).
 
 ### Built
@@ -117,10 +121,13 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    a 27-bit operand, so the RTL will spread them over cycles.
 2. **Trace capture not built.** DR-12 has no test. Register window 0x9 answers zero with the access
    error flag.
-3. **Bridge input timing does not close on paper.** The bridge budget in the interface document needs
-   RXF# and TXE# captured on the falling edge and about 3 ns of input delay on D, while the top level
-   captures all bridge inputs on the rising edge with no delay, which misses hold by about 3.0 ns on
-   the assumed FT232H figures. The testbench does not model pin delays, so it cannot show this.
+3. **Bridge input timing closes on paper with little margin.** RXF# and TXE# are captured on the
+   falling usb edge in their I/O cells and retimed on the rising edge, and the D inputs pass through
+   a DELAYG at its largest setting (127 taps, about 3.2 ns at an assumed 25 ps a tap). On the assumed
+   FT232H figures that leaves 0.2 ns of hold on D. A larger delay needs another mechanism, and
+   nextpnr does not time the I/O delay. The testbench models no pin delays, so it cannot show this,
+   and the whole design has not been placed and routed with these cells (the pin shell has, with every
+   clock met).
 4. **Assumed I/O figures.** The SDRAM budget (phase 202.5 degrees) and the bridge budget use assumed
    ECP5 I/O register and board figures, marked as such in the interface document.
 5. **Hold timing not shown.** nextpnr 0.11 printed no hold or min-time violation line for any run. It
