@@ -85,9 +85,9 @@ takes 54,469 logic cells (65.1%), 125 of 208 block RAMs, 102 of 156 multipliers 
 bitstream packs. Every one of the 102 nets between clock domains ends at a synchronizer, the worst
 at 1.57 ns routed.
 
-A clean CI run took 410 s at c6b9feb, 390 s at 2b3e772 and 396 s with the bridge input cells, from
-a fresh clone with an empty HOME
-(`runs/ci-time.md` has the change that brought it down from 66 minutes).
+A clean CI run took 410 s at c6b9feb, 390 s at 2b3e772 and 396 s with the bridge input cells, from a
+fresh clone with an empty HOME (`runs/ci-time.md` has the change that brought it down from 66
+minutes).
 
 ### Built
 
