@@ -89,16 +89,16 @@ so, and the README lists it as open.
      - With registered TXE# and WR#, the bytes driven in the two edges after TXE# rises are not
        taken. 384 records exceed the bridge's 1 KB buffer, so this happens every frame.
      - serious
-     - The bridge keeps its last two bytes and retires a byte only when WR# and TXE# were both low
-       at the same edge.
+     - The bridge retires a byte only when WR# and TXE# were both low at the same edge and sends
+       it again otherwise. With the fix of DR-13 it keeps one byte in flight.
      - ``tb/top`` ``bridge_backpressure`` and ``bridge_single_edge``, ``tb/host`` ``txe_random``
        and ``txe_single_edge``, and the bridge replay model in ``make model``.
    * - DR-9
      - The host stops reading for 25 ms. Frame N+1's header is dropped while its records get in,
        so the host files them under frame N.
      - moderate
-     - A frame's header and records are reserved at publish, or one results-dropped marker is
-       written instead. Build replies have reserved entries.
+     - A frame's header and records are reserved at publish, or the frame joins its camera's
+       results-dropped marker (DR-17). Build replies have reserved entries.
      - ``tb/top`` ``host_stall`` (seen to fail on ``planted_header``) and ``tb/host``
        ``queue_stall`` and ``queue_keepout``.
    * - DR-10
@@ -124,3 +124,76 @@ so, and the README lists it as open.
      - The update is dropped, since it is the difference of successive positions, and a
        level-start event records the starting position. That leaves 66 bits.
      - Not yet tested. Trace capture is not built.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked five more cases through it. Each one
+held for the plan as first written, and the design now handles all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - The bridge drives bytes A, B and C on consecutive edges, and TXE# is high at the edge that
+       presents A only. B is on the pins before the bridge sees the refusal, so the FT232H takes B,
+       and the replay then sends A after it. Nothing in the FT232H's protocol gives TXE# a minimum
+       high time.
+     - serious
+     - One byte in flight. A byte is driven only after a cycle with WR# high and is judged two
+       edges later, so nothing follows a refused byte. Writes run at 30 MB/s, and a frame pair's
+       records leave in 0.14 ms.
+     - ``tb/top`` ``bridge_single_edge`` (seen to fail on ``planted_byte_swap``), ``tb/host``
+       ``txe_single_edge``, ``txe_random`` and ``write_rate``, and the bridge replay model in
+       ``make model``, which finds the reordering with the earlier rule.
+   * - DR-14
+     - A build on frame N for a free slot is granted 2 µs before N+1 is published and runs past the
+       publish, so the slot would be written while it is live, or go live with a position of N and
+       a gyro interval that starts at N+1.
+     - serious
+     - Already in the design. A hold on N postpones the publish of N+1, and once N+1 is complete
+       and N's pass is over the publish goes ahead of any new hold, so it waits for at most one
+       build. The build's slot is live from N+1, and the command behind it is refused as stale.
+     - ``tb/top`` ``build_straddle`` (GO swept from 300 µs before to 200 µs after the last pixel
+       of N+1, with no publish while a hold is active), ``tb/store`` ``hold`` and the store
+       pipeline model in ``make model``.
+   * - DR-15
+     - The bridge alone is reset half-way through a bulk write of 192 predictions. The rest of the
+       payload is read after the reset, and a payload byte equal to the sync byte starts a packet
+       that can write any register. Bytes lost from the record stream misframe the host's side
+       in the same way.
+     - serious
+     - Both directions are framed in COBS with a zero-byte delimiter that cannot occur inside a
+       frame, and the decoder checks each frame's length against its count. After a bridge reset
+       the decoder discards everything up to the next zero byte, and the chip starts its stream
+       with a zero byte.
+     - ``tb/top`` ``bridge_reset_packet`` (seen to fail on ``planted_misframe``) and ``tb/host``
+       ``bulk_write_reset``, ``framing`` and ``transmit_reset``.
+   * - DR-16
+     - The SDRAM controller is reset during the pass of frame N, and slot 2 ends with a store
+       error while slot 1 has finished. Slot 2 keeps its position of N-1, but gyro prediction
+       integrates from N's trigger for every slot of the camera, so slot 2 misses a frame of
+       rotation, 39 px at 300 deg/s with a 450 px focal length.
+     - serious
+     - A store error makes the slot's prediction for the frame its position, so every slot of a
+       camera refers to the same frame after each pass. The model follows the same rule.
+     - ``tb/top`` ``store_error_prediction`` (a model that keeps the old position disagrees with
+       the chip), ``tb/engine`` with store errors in gyro mode followed by hold mode, and the
+       model's "gyro after a store error".
+   * - DR-17
+     - The host stops reading for 40 ms. Both cameras' reservations for N+1 fail in the same
+       microseconds, the single kept marker entry goes to camera 0, and camera 1's N+1 and both
+       N+2 frames reach the host with neither header nor marker.
+     - moderate
+     - Each camera keeps one pending marker outside the queue, with its first and last frame
+       numbers, their generations and counts of flagged frames and unsent records. Later drops
+       extend it, and it is written as soon as a general entry is free, ahead of that camera's
+       next header.
+     - ``tb/top`` ``host_stall_both`` and ``tb/host`` ``queue_stall``, ``queue_markers`` and
+       ``queue_marker_race``.

@@ -553,7 +553,13 @@ the border test of that level's start position, because the engine decides both 
 last row has arrived.
 
 Every status other than tracked and store_error is a loss. A loss clears the slot's ``ready`` bit,
-so the slot stops being tracked. A store error leaves the slot live with its previous position.
+so the slot stops being tracked. A store error leaves the slot live and makes its level-0 prediction for the
+frame its position (the unchanged position in hold mode, the latched table entry in host mode and
+the projection in gyro mode). Every slot of a camera then
+holds a position of the same frame after every pass, which gyro prediction relies on, because it
+integrates the rotation once per camera from that frame's trigger. Keeping the previous position
+instead would lose one frame of rotation, about 39 px at 300 degrees/s with a 450 px focal length,
+far beyond the reach of a level-3 tile.
 
 The record of a feature carries the level-0 point (q + r_l) << l of the level where it finished,
 clamped to the record's fields. For a store error this is the start point of the level whose tile
@@ -597,10 +603,14 @@ It does not change the thresholds that builds on the previous published frame us
 Prediction modes
 ~~~~~~~~~~~~~~~~
 
-``hold`` (0) starts level 3 from the slot's last tracked position, or its build position after a
-build. ``host`` (1) starts from the latched prediction table. ``gyro`` (2) uses the IMU projection,
-and a slot with no projection for the frame is reported ``no_prediction``. After tracking, a slot's
-position becomes the result (status tracked) and is kept otherwise.
+``hold`` (0) starts level 3 from the slot's position, which is its last tracked position or its
+build position after a build. ``host`` (1) starts from the latched prediction table. ``gyro`` (2)
+uses the IMU projection, and a slot with no projection for the frame is reported
+``no_prediction``. After tracking, a slot's position becomes the result when the status is tracked
+and the prediction when it is store_error. A slot that the host leaves out of the valid mask for
+some frames keeps the position of the last frame it was tracked in, while gyro prediction covers
+only the camera's interval, so in gyro mode the host rebuilds such a slot before making it valid
+again.
 
 Template builds
 ~~~~~~~~~~~~~~~
@@ -615,7 +625,11 @@ and releases the frame. A read error stops the build at that level with ``store_
 ``ready``.
 
 While a build holds frame N the store does not publish N+1, and once N+1 is published builds naming
-N are stale. A flagged announcement does not publish a frame, so builds on N are still accepted
+N are stale. A build that is granted N shortly before N+1 is complete therefore ends before the
+publish of N+1, which waits for it, and the slot is live from N+1 as for any other build on N.
+Once N+1 is complete and N's pass is over, the publish goes ahead of any new hold request, so it
+waits for at most the one build in progress, about 10 µs plus its four window reads. The command
+waiting behind that build then asks for its hold after the publish and is refused as stale. A flagged announcement does not publish a frame, so builds on N are still accepted
 after a dropped or overrun N+1. The only outcome that depends on timing is therefore the hold
 itself, which the reply reports and which the model takes as an input.
 
@@ -807,15 +821,25 @@ finish in. A record carries its rank but not its frame, so a camera's next frame
 after both engines have handed over every record of the previous one. The store's rule that no
 frame is published while a pass is open guarantees this.
 
-The queue performs one operation per cycle, granted in this order: the reservation of camera 0,
-then of camera 1, build-reply reservations, build-reply writes, engine records round robin and IMU
-records. A reservation is answered in the cycle of its transfer, and the queue never waits for the
-host, so tracking is never blocked by it. Register read records from the host interface go ahead of
-the queue's entries, but only between records.
+The queue performs one operation per cycle, granted in this order: the results-dropped marker of
+camera 0, then of camera 1, the reservation of camera 0, then of camera 1, build-reply
+reservations, build-reply writes, engine records round robin and IMU records. A marker is granted
+only while a general entry is free, so it goes ahead of its camera's reservation whenever it can
+be written, and a reservation waits at most two cycles. It is answered in the cycle of its transfer,
+and the queue never waits for the host, so tracking is never blocked by it. Register read records
+from the host interface go ahead of the queue's entries, but only between records.
 
-One entry is kept for each builder's reply and one for each camera's results-dropped marker, and
-the rest is the general space. A reply or marker takes a general entry while there is one and its
-kept entry otherwise. A kept entry is free again only once the record that used it has been sent.
+One entry is kept for each builder's reply, and the rest is the general space. A reply takes a
+general entry while there is one and its kept entry otherwise. A kept entry is free again only once
+the record that used it has been sent.
+
+Each camera has one pending results-dropped marker outside the queue. When a reservation does not
+fit, the frame's records are dropped and the frame joins the marker. An empty marker starts with
+the frame as its first and last frame, and a pending one takes the frame as its new last frame. The
+marker counts the flagged frames and the feature records it stands for, and keeps the generations
+of its first and last frames. It is written as soon as a general entry is free, so it always
+lands after the records of the frame before its first and before the header of the frame after its
+last.
 
 .. list-table::
    :header-rows: 1
@@ -824,12 +848,12 @@ kept entry otherwise. A kept entry is free again only once the record that used 
    * - operation
      - needs
      - when it does not fit
-   * - reservation of a frame with n records
+   * - reservation of a frame with n records (n = 0 for a flagged frame)
      - n + 1 general entries
-     - ``reserve_dropped``, and a results-dropped marker is written instead
+     - ``reserve_dropped``, and the frame joins the camera's pending marker
    * - results-dropped marker
-     - one general entry, else the camera's kept entry
-     - counted as a lost marker
+     - one general entry
+     - stays pending
    * - build-reply reservation
      - one general entry, else the builder's kept entry
      - waits until the host has read the builder's previous reply
@@ -837,33 +861,42 @@ kept entry otherwise. A kept entry is free again only once the record that used 
      - one general entry
      - accepted, dropped and counted
 
-The marker is the reserved header with type 3 and the number of live slots as its count, and the
-records of its frame are accepted and discarded. A build-reply reservation is never refused,
-because a builder has at most one reply outstanding. A frame pair takes 386 entries at 192 features
-per camera and 418 at 208, so the queue holds a complete frame pair and the engines do not stall
-while the host reads at the bridge's normal rate. During a longer host stall the first dropped
-frames get markers from the general space, then each camera gets one more marker from its kept
-entry, and later dropped frames are only counted. The host sees them as a gap in the frame numbers
-of that camera's headers and markers, and never as records without their header. Flagged frames get
-a header with count 0.
+The records of a dropped frame are accepted and discarded. A build-reply reservation is never
+refused, because a builder has at most one reply outstanding. A frame pair takes 386 entries at 192
+features per camera and 418 at 208, so the queue holds a complete frame pair and the engines do not
+stall while the host reads at the bridge's normal rate.
+
+For example, the host stops reading for 40 ms while the queue holds frame pair N, 386 of its 510
+general entries. Both frames N+1 are published a few cycles apart and neither reservation fits, so
+each camera's marker for N+1 is written at once into the free entries, and so is each one for N+2.
+Once build replies or IMU records have used up the general space, a failed frame stays in its
+camera's pending marker, and later drops extend it. When the host resumes, each pending marker is
+written as soon as the reader frees an entry, and the next header of that camera follows it. Every
+frame number of a camera thus reaches the host either in a header or inside exactly one marker, in
+order, and no feature record arrives without its header.
 
 Bridge replay
 -------------
 
-The bridge registers its outputs in the I/O cells, so it learns that TXE# has risen two edges after
-the FT232H stopped taking bytes. It keeps every byte in an 8-byte window, retires a byte only when
-WR# and TXE# were both low at the same edge, and replays it otherwise, as the interface document's
-"USB bridge" describes. The rule relies on TXE# staying high for at least two edges once it rises.
+The bridge registers its outputs in the I/O cells, so it learns whether the FT232H took a byte two
+edges after driving it. It therefore keeps one byte in flight: a byte is driven only after a cycle
+with WR# high, it is retired when WR# and TXE# were both low at the same edge, and it is driven
+again otherwise, as the interface document's "USB bridge" describes. The FT232H may raise TXE# for
+any number of edges, one included, because no second byte is ever on its way behind a refused one.
+Writes move one byte every two edges. The earlier rule, which drove a byte every cycle and replayed
+the last two, reordered bytes when TXE# was high for a single edge, and nothing in the FT232H's
+protocol rules that out.
 
-The replay rule was model-checked in Murphi cycle by cycle (``murphi/bridge_replay.m``), with the
-bridge's pointers, its two bytes in flight, one I/O register each way and an FT232H whose TXE#
-changes freely apart from the minimum high time. With six and with eleven bytes to send, bytes
-arriving from the crossing at any time and TXE# high for at least two edges, no byte is taken twice
-or out of order, no order error is raised, at most three bytes are in flight and every byte can
-still be delivered (422 and 1,159 states). With a minimum high time of one edge the checker finds
-the reordering in 32 states. That counterexample became the ``txe_single_edge`` test, which must
-break the byte comparison and set the order-error flag. The model leaves out reads, resets and the
-byte values, which it replaces by their sequence numbers.
+The rule was model-checked in Murphi cycle by cycle (``murphi/bridge_replay.m``), with the bridge's
+pointers, its byte in flight, one I/O register each way and an FT232H whose TXE# may change at
+every edge. The bridge may also decline to drive in any cycle, which stands in for reads. With six
+and with eleven bytes to send, no byte is taken twice or out of order, at most one byte is in
+flight, every retired byte was taken and every byte can still be delivered (160 and 300 states,
+each in well under a second). The same model with the earlier rule finds the reordering within
+114 states, where byte 0 is refused at a single-edge TXE# pulse and byte 1 is taken first. The host
+testbench's ``txe_single_edge`` and the top-level ``bridge_single_edge`` pulse TXE# for exactly
+one edge and compare the byte stream. The model leaves out reads, resets and the byte values, which it
+replaces by their sequence numbers.
 
 Pyramid store
 -------------
@@ -1328,7 +1361,8 @@ clock.
      - Clears every core unit with its registers, the SDRAM controller (with the 100 µs power-up
        wait) and, through the joint FIFO resets, the far side of every FIFO. The pixel and usb
        domains keep running but see no ready FIFO until the core is out of reset. The store clears
-       every buffer, so no frame is published until a new one has been written.
+       every buffer, so no frame is published until a new one has been written. The packet
+       decoder discards host bytes up to the first zero byte.
    * - camera core c
      - button, PLL not locked, RESET bit c
      - Stretched to at least 16 core cycles and asserted together in the pixel side, the
@@ -1353,11 +1387,12 @@ clock.
        the power-up wait, within 14 core cycles of the request's end.
    * - usb
      - button, RESET bit 3, the usb clock detector
-     - Resets the bridge and empties both byte crossings. The packet decoder abandons a packet in
-       progress without a flag, and the words of a write packet that were complete before the
-       break have been applied. The serializer abandons the record in progress and skips feature
-       records until the next header or results-dropped marker, so every feature record the host
-       receives afterwards follows its header. A register read waiting in the bus master is sent
+     - Resets the bridge and empties both byte crossings. The packet decoder abandons a frame in
+       progress without a flag and discards every byte up to the next zero byte, and the words of
+       a write packet that were complete before the break have been applied. The serializer
+       abandons the record in progress, sends a zero byte first, and skips feature records until
+       the next header or results-dropped marker, so every feature record the host receives
+       afterwards follows its header. A register read waiting in the bus master is sent
        after the reset, but a read record already being serialized is lost. The register bus,
        global control and the result queue are not reset, and the queue keeps every entry that had
        not entered the serializer.
@@ -1412,7 +1447,9 @@ result records through the bridge               0.3 ms        0.33 ms
 total                                           5.1 ms        5.6 ms
 ==============================================  ============  ============
 
-Both totals are within the 8 ms of the requirements. The top-level testbench measures, at 752x480
+Both totals are within the 8 ms of the requirements. A record is 11 bytes on the wire and the
+bridge writes one byte every two edges, so the 386 records of a frame pair leave in 0.14 ms (418 in
+0.15 ms), inside the 0.3 ms allowed for them, and a full queue of 512 records in 0.19 ms. The top-level testbench measures, at 752x480
 with 192 features per camera on all slots and conv_threshold 0, 3.68 ms from camera 0's last pixel
 to its last record at the bridge pins and 3.64 ms for camera 1, in one frame pair. Nearly every
 feature ran to the cap on every level. The case of 208 features has not been run yet. The measured

@@ -1,7 +1,7 @@
 # Frame-buffer and bridge replay protocol models, checked with rumur
 
 BUILD ?= ../build/murphi
-MODELS := frame_buffer store_pipeline bridge_replay
+MODELS := frame_buffer store_pipeline bridge_replay bridge_replay_6
 TIME_LIMIT := 300
 
 .PHONY: model tool clean
@@ -15,6 +15,13 @@ tool:
 $(BUILD)/%.c: %.m | tool
 	mkdir -p $(BUILD)
 	rumur --output $@ $<
+
+# The bridge model once more with six bytes to send
+$(BUILD)/bridge_replay_6.c: bridge_replay.m | tool
+	mkdir -p $(BUILD)
+	sed 's/^  BYTES: 11;/  BYTES: 6;/' $< > $(BUILD)/bridge_replay_6.m
+	grep -q '^  BYTES: 6;' $(BUILD)/bridge_replay_6.m
+	rumur --output $@ $(BUILD)/bridge_replay_6.m
 
 $(BUILD)/%: $(BUILD)/%.c
 	gcc -std=gnu11 -O2 -mcx16 -o $@ $< -lpthread

@@ -82,9 +82,7 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
 
   // flagged frame, header only
   if (input.dropped || input.overrun) {
-    out.records.push_back(input.reservation_failed ? dropped_record(out.header)
-                                                   : header_record(out.header));
-    stream_[camera].insert(stream_[camera].end(), out.records.begin(), out.records.end());
+    queue_frame(camera, input.reservation_failed, out);
     return out;
   }
 
@@ -134,12 +132,12 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
 
     const bool missing = gyro_mode && (out.projected ? !out.projections[slot].valid
                                                      : input.no_prediction);
+    Point prediction = state.position;
     if (missing) {
       feature.result.status = Status::no_prediction;
       feature.result.x = state.position.x;
       feature.result.y = state.position.y;
     } else {
-      Point prediction = state.position;
       if (set.params.prediction_mode == PredictionMode::host)
         prediction = set.prediction[slot];
       else if (gyro_mode && out.projected)
@@ -159,7 +157,9 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
     const TrackResult &result = feature.result;
     if (result.status == Status::tracked)
       state.position = Point{result.x, result.y};
-    else if (result.status != Status::store_error)
+    else if (result.status == Status::store_error)
+      state.position = prediction;
+    else
       state.ready = false;
 
     feature.record = feature_record(camera, slot, result.x, result.y, result.iterations.data(),
@@ -167,16 +167,34 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
     out.features.push_back(std::move(feature));
   }
 
-  // queue reservation
-  if (input.reservation_failed) {
-    out.records.push_back(dropped_record(out.header));
-  } else {
-    out.records.push_back(header_record(out.header));
-    for (const FeatureOutput &feature : out.features)
-      out.records.push_back(feature.record);
-  }
-  stream_[camera].insert(stream_[camera].end(), out.records.begin(), out.records.end());
+  queue_frame(camera, input.reservation_failed, out);
   return out;
+}
+
+// A frame without room in the queue joins the camera's marker, and otherwise the pending marker
+// goes ahead of its header and records.
+void Chip::queue_frame(int camera, bool reservation_failed, FrameOutput &out) {
+  if (reservation_failed) {
+    add_to_marker(marker_[camera], marker_pending_[camera], out.header);
+    marker_pending_[camera] = true;
+    return;
+  }
+  if (marker_pending_[camera])
+    out.records.push_back(flush_marker(camera));
+  const long first_new = long(out.records.size());
+  out.records.push_back(header_record(out.header));
+  for (const FeatureOutput &feature : out.features)
+    out.records.push_back(feature.record);
+  stream_[camera].insert(stream_[camera].end(), out.records.begin() + first_new, out.records.end());
+}
+
+Record Chip::flush_marker(int camera) {
+  if (!marker_pending_[camera])
+    throw std::logic_error("no results-dropped marker is pending");
+  marker_pending_[camera] = false;
+  Record record = marker_record(marker_[camera]);
+  stream_[camera].push_back(record);
+  return record;
 }
 
 BuildOutput Chip::build(const BuildCommand &command) {

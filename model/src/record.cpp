@@ -1,3 +1,4 @@
+#include <algorithm>
 #include "vio/record.hpp"
 
 #include <cctype>
@@ -78,8 +79,31 @@ Record header_record(const FrameHeader &header) {
   return frame_record(RecordType::header, header);
 }
 
-Record dropped_record(const FrameHeader &header) {
-  return frame_record(RecordType::dropped, header);
+void add_to_marker(DroppedMarker &marker, bool pending, const FrameHeader &header) {
+  if (!pending) {
+    marker = DroppedMarker{};
+    marker.camera = header.camera;
+    marker.first = header.number & 0xffff;
+    marker.first_generation = header.generation & 0xff;
+  }
+  marker.last = header.number & 0xffff;
+  marker.last_generation = header.generation & 0xff;
+  if ((header.dropped || header.overrun) && marker.flagged < 255)
+    marker.flagged++;
+  marker.records = std::min<uint32_t>(marker.records + header.count, 4095);
+}
+
+Record marker_record(const DroppedMarker &marker) {
+  Record out;
+  out.set(2, 0, uint64_t(RecordType::dropped));
+  out.set(3, 3, uint64_t(marker.camera));
+  out.set(19, 4, marker.first);
+  out.set(35, 20, marker.last);
+  out.set(43, 36, marker.first_generation);
+  out.set(51, 44, marker.last_generation);
+  out.set(59, 52, marker.flagged);
+  out.set(71, 60, marker.records);
+  return out;
 }
 
 Record feature_record(int camera, int slot, int64_t x, int64_t y, const int iterations[4],

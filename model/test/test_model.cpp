@@ -1,4 +1,5 @@
 // Unit tests of the bit-exact model, and with --planted the bad inputs each test must reject
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -7,6 +8,7 @@
 #include <filesystem>
 #include <fstream>
 #include <functional>
+#include <memory>
 #include <sstream>
 #include <string>
 #include <vector>
@@ -379,14 +381,28 @@ bool test_chip_rules(bool bad) {
   build.frame = 7;
   EXPECT_EQ(int(chip.build(build).status), int(vio::BuildStatus::frame_stale));
 
-  // failed reservation: marker only, tracking still runs
+  // failed reservations: the frames join one marker, tracking still runs
   frame.number = 9;
   frame.reservation_failed = true;
   vio::FrameOutput third = chip.process_frame(0, frame);
-  EXPECT_EQ(third.records.size(), 1u);
-  EXPECT_EQ(int(third.records[0].type()), int(vio::RecordType::dropped));
-  EXPECT_EQ(third.records[0].get(69, 62), 2);
-  EXPECT_EQ(chip.stream(0).size(), 10u);   // 1 + 3 builds + 3 + 2 replies + 1
+  EXPECT_EQ(third.records.size(), 0u);
+  EXPECT_EQ(chip.marker_pending(0), true);
+  frame.number = 10;
+  chip.process_frame(0, frame);
+  EXPECT_EQ(chip.stream(0).size(), 9u);    // 1 + 3 builds + 3 + 2 replies
+  frame.number = 11;
+  frame.reservation_failed = false;
+  vio::FrameOutput fourth = chip.process_frame(0, frame);
+  EXPECT_EQ(fourth.records.size(), 4u);    // marker, header, two features
+  const vio::Record &marker = fourth.records[0];
+  EXPECT_EQ(int(marker.type()), int(vio::RecordType::dropped));
+  EXPECT_EQ(marker.get(19, 4), 9);
+  EXPECT_EQ(marker.get(35, 20), 10);
+  EXPECT_EQ(marker.get(59, 52), 0);
+  EXPECT_EQ(marker.get(71, 60), 4);
+  EXPECT_EQ(int(fourth.records[1].type()), int(vio::RecordType::header));
+  EXPECT_EQ(chip.marker_pending(0), false);
+  EXPECT_EQ(chip.stream(0).size(), 13u);
   return failures_in_test == 0;
 }
 
@@ -649,85 +665,167 @@ bool test_gyro_chip(bool bad) {
   return failures_in_test == 0;
 }
 
-// a dropped frame under fast rotation: the interval spans both frame periods
-bool test_gyro_dropped_frame(bool bad) {
+// Three frames of a fast rotation about x, in gyro mode, with 40 templates built on frame 0
+// across the centre
+struct GyroRun {
   vio::SceneConfig config;
-  config.width = 288;
-  config.height = 320;
-  config.frames = 3;
-  config.supersampling = 1;
-  config.fpn_sigma = 0;
-  config.rotation_amplitude = {6.0, 0.0, 0.0};
-  config.rotation_frequency = {12.3, 0.43, 0.23};
-  config.translation_amplitude = {0.0, 0.0, 0.0};
-  vio::Scene scene(config);
-  std::vector<vio::GyroSample> samples = scene.gyro();
-  auto frames = vio::render_frames(scene, 0, 3, 4);
-
-  vio::Chip chip(config.width, config.height, 96);
-  vio::TrackParams params;
-  params.prediction_mode = vio::PredictionMode::gyro;
-  params.conv_threshold = 8;
-  params.resid_threshold = 262143;
-  params.builder.det_log2 = config.det_log2_threshold;
-  params.builder.eigenvalue = config.eig_threshold;
-  chip.stage_params(0, params);
-  chip.stage_gyro(0, vio::gyro_params(config, 0));
-  for (int slot = 0; slot < 40; ++slot)
-    chip.stage_valid(0, slot, true);
-  chip.commit();
+  std::unique_ptr<vio::Scene> scene;
+  std::vector<vio::GyroSample> samples;
+  std::vector<std::array<vio::Image16, 2>> frames;
+  std::unique_ptr<vio::Chip> chip;
   size_t next = 0;
-  auto samples_until = [&](int frame) {
-    uint32_t until = scene.frame_timestamp(frame) + 400000;
-    for (; next < samples.size() && samples[next].timestamp <= until; ++next)
-      chip.imu_sample(vio::ImuSample{samples[next].timestamp, samples[next].raw});
-  };
 
-  // templates on frame 0 across the centre
-  vio::FrameInput input;
-  input.raw = &frames[0][0];
-  input.timestamp = scene.frame_timestamp(0);
-  samples_until(0);
-  chip.process_frame(0, input);
-  for (int slot = 0; slot < 40; ++slot) {
-    vio::BuildCommand build;
-    build.slot = slot;
-    build.x0 = (110 + 10 * (slot % 8)) * 256;
-    build.y0 = (100 + 28 * (slot / 8)) * 256;
-    chip.build(build);
+  GyroRun() {
+    config.width = 288;
+    config.height = 320;
+    config.frames = 3;
+    config.supersampling = 1;
+    config.fpn_sigma = 0;
+    config.rotation_amplitude = {6.0, 0.0, 0.0};
+    config.rotation_frequency = {12.3, 0.43, 0.23};
+    config.translation_amplitude = {0.0, 0.0, 0.0};
+    scene = std::make_unique<vio::Scene>(config);
+    samples = scene->gyro();
+    frames = vio::render_frames(*scene, 0, 3, 4);
+
+    chip = std::make_unique<vio::Chip>(config.width, config.height, 96);
+    vio::TrackParams params;
+    params.prediction_mode = vio::PredictionMode::gyro;
+    params.conv_threshold = 8;
+    params.resid_threshold = 262143;
+    params.builder.det_log2 = config.det_log2_threshold;
+    params.builder.eigenvalue = config.eig_threshold;
+    chip->stage_params(0, params);
+    chip->stage_gyro(0, vio::gyro_params(config, 0));
+    for (int slot = 0; slot < 40; ++slot)
+      chip->stage_valid(0, slot, true);
+    chip->commit();
+
+    vio::FrameInput input;
+    input.raw = &frames[0][0];
+    input.timestamp = scene->frame_timestamp(0);
+    samples_until(0);
+    chip->process_frame(0, input);
+    for (int slot = 0; slot < 40; ++slot) {
+      vio::BuildCommand build;
+      build.slot = slot;
+      vio::Point point = built(slot);
+      build.x0 = point.x;
+      build.y0 = point.y;
+      chip->build(build);
+    }
   }
 
+  static vio::Point built(int slot) {
+    return vio::Point{(110 + 10 * (slot % 8)) * 256, (100 + 28 * (slot / 8)) * 256};
+  }
+
+  void samples_until(int frame) {
+    uint32_t until = scene->frame_timestamp(frame) + 400000;
+    for (; next < samples.size() && samples[next].timestamp <= until; ++next)
+      chip->imu_sample(vio::ImuSample{samples[next].timestamp, samples[next].raw});
+  }
+
+  // level-0 distance of a tracked feature from the truth at frame 2, or -1 when lost
+  double error_at_frame_2(const vio::FeatureOutput &feature, double *motion = nullptr) const {
+    vio::Point start = built(feature.slot);
+    vio::Vector3 point = scene->back_project(0, scene->frame_time(0), start.x / 256.0, start.y / 256.0);
+    double truth_x, truth_y;
+    scene->project(0, scene->frame_time(2), point, truth_x, truth_y);
+    if (motion)
+      *motion = std::hypot(truth_x - start.x / 256.0, truth_y - start.y / 256.0);
+    if (feature.result.status != vio::Status::tracked)
+      return -1;
+    return std::hypot(feature.result.x / 256.0 - truth_x, feature.result.y / 256.0 - truth_y);
+  }
+};
+
+// a dropped frame under fast rotation: the interval spans both frame periods
+bool test_gyro_dropped_frame(bool bad) {
+  GyroRun run;
+  vio::Chip &chip = *run.chip;
+  vio::FrameInput input;
+
   // frame 1 dropped, or tracked on frame 0's image when planted
+  input.raw = &run.frames[0][0];
   input.number = 1;
-  input.timestamp = scene.frame_timestamp(1);
+  input.timestamp = run.scene->frame_timestamp(1);
   input.dropped = !bad;
-  samples_until(1);
+  run.samples_until(1);
   chip.process_frame(0, input);
 
   input.number = 2;
   input.dropped = false;
-  input.raw = &frames[2][0];
-  input.timestamp = scene.frame_timestamp(2);
-  samples_until(2);
+  input.raw = &run.frames[2][0];
+  input.timestamp = run.scene->frame_timestamp(2);
+  run.samples_until(2);
   vio::FrameOutput output = chip.process_frame(0, input);
 
   int built = 0, close = 0;
   double shift = 0;
   for (const vio::FeatureOutput &feature : output.features) {
-    const int slot = feature.slot;
-    double x0 = (110 + 10 * (slot % 8)), y0 = (100 + 28 * (slot / 8));
-    vio::Vector3 point = scene.back_project(0, scene.frame_time(0), x0, y0);
-    double truth_x, truth_y;
-    scene.project(0, scene.frame_time(2), point, truth_x, truth_y);
-    shift = std::max(shift, std::hypot(truth_x - x0, truth_y - y0));
+    double motion = 0;
+    double error = run.error_at_frame_2(feature, &motion);
+    shift = std::max(shift, motion);
     ++built;
-    if (feature.result.status == vio::Status::tracked &&
-        std::hypot(feature.result.x / 256.0 - truth_x, feature.result.y / 256.0 - truth_y) < 0.5)
+    if (error >= 0 && error < 0.5)
       ++close;
   }
   check(shift > 60, "image motion over the two periods, px", std::lround(shift), 60);
   check(built >= 30, "templates built", built, 30);
   check(10 * close >= 9 * built, "features within 0.5 px", close, built);
+  return failures_in_test == 0;
+}
+
+// A store error on frame 1 leaves the slot at its frame-1 prediction, so frame 2's projection from
+// frame 1's trigger finds it. The planted run predicts the failed slots from frame 0's positions.
+bool test_gyro_store_error(bool bad) {
+  GyroRun run;
+  vio::Chip &chip = *run.chip;
+
+  // frame 1: every level-3 tile read of the even slots ends with an error
+  vio::FrameInput input;
+  input.number = 1;
+  input.raw = &run.frames[1][0];
+  input.timestamp = run.scene->frame_timestamp(1);
+  run.samples_until(1);
+  for (int slot = 0; slot < 40; slot += 2)
+    input.store_errors.push_back(vio::StoreErrorInjection{slot, 3});
+  if (bad) {
+    vio::Chip copy = chip;
+    vio::FrameOutput projected = copy.process_frame(0, input);
+    input.gyro_prediction.assign(size_t(chip.camera_slots()), vio::Point{});
+    for (int slot = 0; slot < 40; ++slot) {
+      const vio::Projection &projection = projected.projections[size_t(slot)];
+      input.gyro_prediction[size_t(slot)] =
+          slot % 2 == 0 ? GyroRun::built(slot) : vio::Point{projection.x, projection.y};
+    }
+  }
+  vio::FrameOutput middle = chip.process_frame(0, input);
+  int errors = 0;
+  for (const vio::FeatureOutput &feature : middle.features)
+    errors += feature.result.status == vio::Status::store_error;
+  check(errors == 20, "store errors on frame 1", errors, 20);
+
+  input.number = 2;
+  input.raw = &run.frames[2][0];
+  input.timestamp = run.scene->frame_timestamp(2);
+  input.store_errors.clear();
+  input.gyro_prediction.clear();
+  run.samples_until(2);
+  vio::FrameOutput output = chip.process_frame(0, input);
+
+  int count = 0, close = 0;
+  for (const vio::FeatureOutput &feature : output.features) {
+    if (feature.slot % 2 != 0)
+      continue;
+    ++count;
+    double error = run.error_at_frame_2(feature);
+    if (error >= 0 && error < 0.5)
+      ++close;
+  }
+  check(count >= 15, "slots with a store error on frame 1", count, 15);
+  check(10 * close >= 9 * count, "features within 0.5 px after the store error", close, count);
   return failures_in_test == 0;
 }
 
@@ -799,6 +897,7 @@ int main(int argc, char **argv) {
       {"gyro projection", test_gyro_projection},
       {"gyro mode in the chip", test_gyro_chip},
       {"gyro across a dropped frame", test_gyro_dropped_frame},
+      {"gyro after a store error", test_gyro_store_error},
       {"script replay", test_script_replay},
       {"gyro script replay", test_gyro_script_replay},
   };

@@ -1,8 +1,8 @@
 // FT232H synchronous FIFO bridge on the usb clock.
-// The pins pass through one I/O register each way, so a value driven in cycle m is sampled
-// by the FT232H at edge m+2, and TXE#, RXF# and D seen in cycle m are the levels the FT232H
-// presented at edge m. A transmitted byte is retired only when its WR# and TXE# were low at
-// the same edge, and a refused byte is sent again with everything after it.
+// The pins pass through one I/O register each way, so a value driven in cycle m is sampled by the
+// FT232H at edge m+2, and TXE#, RXF# and D seen in cycle m are the levels it presented at edge m.
+// We keep one byte in flight. A byte is driven only after a cycle with WR# high, judged two cycles
+// later by the TXE# level seen then, and driven again when TXE# was high.
 module bridge_core #(
   parameter int BURST_LENGTH = 64,
   parameter int FLUSH_IDLE   = 32
@@ -28,8 +28,7 @@ module bridge_core #(
   output logic       transmit_ready,
   input  logic [7:0] transmit_data,
 
-  output logic       heartbeat,
-  output logic       order_error
+  output logic       heartbeat
 );
 
   typedef enum logic [1:0] {
@@ -41,30 +40,30 @@ module bridge_core #(
 
   mode_e mode;
 
-  // Transmit window
+  // Transmit buffer
   //
-  // Bytes stay in the window from the FIFO until retired. retire_pointer is the oldest byte
-  // not yet taken, send_pointer the next one to drive.
-  logic [7:0] transmit_window [8];
-  logic [3:0] fill_pointer;
-  logic [3:0] send_pointer;
-  logic [3:0] retire_pointer;
+  // Two bytes: the one in flight and the next. send_pointer names the byte to drive, which is
+  // the one after retire_pointer while a byte is in flight, so a byte judged taken is followed
+  // by the next one in the same cycle without a multiplexer on TXE#.
+  logic [7:0] transmit_buffer [2];
+  logic [1:0] fill_pointer;
+  logic [1:0] send_pointer;
+  logic [1:0] retire_pointer;
   logic       transmit_pending;
   logic       transmit_fill;
 
   assign transmit_pending = (send_pointer != fill_pointer);
-  assign transmit_ready   = (fill_pointer - retire_pointer) != 4'd8;
+  assign transmit_ready   = (fill_pointer - retire_pointer) != 2'd2;
   assign transmit_fill    = transmit_valid & transmit_ready;
 
-  // In-flight writes, index 0 driven last cycle, index 1 the cycle before
+  // Index 0 driven last cycle, index 1 the cycle before
   logic [1:0] write_sent;
-  logic [1:0] write_cancelled;
   logic       judge_taken;
   logic       judge_refused;
   logic       emit;
 
-  assign judge_taken   = write_sent[1] & ~write_cancelled[1] & ~pin_txe_n;
-  assign judge_refused = write_sent[1] & ~write_cancelled[1] & pin_txe_n;
+  assign judge_taken   = write_sent[1] & ~pin_txe_n;
+  assign judge_refused = write_sent[1] & pin_txe_n;
 
   // Receive skid
   //
@@ -80,9 +79,9 @@ module bridge_core #(
   logic       receive_fire;
   logic       read_strobe;
 
-  assign read_taken   = read_sent[1] & ~pin_rxf_n;
-  assign receive_fire = receive_valid & receive_ready;
-  assign read_room    = ({1'b0, skid_count} + {3'b0, read_sent[0]} + {3'b0, read_sent[1]}) < 4'd4;
+  assign read_taken    = read_sent[1] & ~pin_rxf_n;
+  assign receive_fire  = receive_valid & receive_ready;
+  assign read_room     = ({1'b0, skid_count} + {3'b0, read_sent[0]} + {3'b0, read_sent[1]}) < 4'd4;
   assign receive_valid = (skid_count != 3'd0);
   assign receive_data  = skid[skid_head];
 
@@ -99,7 +98,7 @@ module bridge_core #(
     read_strobe = 1'b0;
     case (mode)
       WRITE:
-        emit = transmit_pending & ~pin_txe_n;
+        emit = transmit_pending & ~pin_txe_n & ~write_sent[0];
       READ:
         read_strobe = receive_wanted & read_room;
       default: ;
@@ -130,8 +129,10 @@ module bridge_core #(
             last_burst_write <= 1'b0;
           end
 
+        // The next byte may only reach the buffer in the cycle after a drive.
         WRITE:
-          if (!transmit_pending || (receive_wanted && (burst_done || pin_txe_n)))
+          if ((!transmit_pending && !write_sent[0])
+              || (receive_wanted && (burst_done || pin_txe_n)))
             mode <= IDLE;
 
         READ_ENABLE:
@@ -154,12 +155,10 @@ module bridge_core #(
   // Transmit bookkeeping
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      fill_pointer    <= '0;
-      send_pointer    <= '0;
-      retire_pointer  <= '0;
-      write_sent      <= '0;
-      write_cancelled <= '0;
-      order_error     <= 1'b0;
+      fill_pointer   <= '0;
+      send_pointer   <= '0;
+      retire_pointer <= '0;
+      write_sent     <= '0;
     end else begin
       if (transmit_fill)
         fill_pointer <= fill_pointer + 1'b1;
@@ -167,22 +166,17 @@ module bridge_core #(
       if (judge_taken)
         retire_pointer <= retire_pointer + 1'b1;
 
-      // Refused byte, so replay from it. The byte driven last cycle is already on its way
-      // and is marked so that the FT232H taking it shows up as an order error.
       if (judge_refused)
         send_pointer <= retire_pointer;
       else if (emit)
         send_pointer <= send_pointer + 1'b1;
 
-      write_sent      <= {write_sent[0], emit};
-      write_cancelled <= {write_cancelled[0] | judge_refused, 1'b0};
-
-      order_error <= write_sent[1] & write_cancelled[1] & ~pin_txe_n;
+      write_sent <= {write_sent[0], emit};
     end
 
   always_ff @(posedge clock)
     if (transmit_fill)
-      transmit_window[fill_pointer[2:0]] <= transmit_data;
+      transmit_buffer[fill_pointer[0]] <= transmit_data;
 
   // Receive bookkeeping
   always_ff @(posedge clock or negedge reset_n)
@@ -231,7 +225,7 @@ module bridge_core #(
     end
 
   // Pin drive
-  assign pin_data_out   = transmit_window[send_pointer[2:0]];
+  assign pin_data_out   = transmit_buffer[send_pointer[0]];
   assign pin_data_drive = (mode == WRITE);
   assign pin_wr_n       = ~emit;
   assign pin_oe_n       = ~(mode == READ_ENABLE || mode == READ);

@@ -37,7 +37,6 @@ module global_control #(
   input  logic                usb_heartbeat,
   input  logic                access_error,
   input  logic                framing_error,
-  input  logic                order_error,
   input  logic [7:0]          error_events,
 
   output logic [3:0]          led
@@ -287,7 +286,7 @@ module global_control #(
   logic [15:0] error_set;
 
   assign error_set = {error_events, 2'b00, trigger_refused, geometry_rejected,
-                      usb_stopped & ~reset_active[3], order_error, framing_error, access_error};
+                      usb_stopped & ~reset_active[3], 1'b0, framing_error, access_error};
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n)

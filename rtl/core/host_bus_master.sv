@@ -4,7 +4,8 @@
 // and an error pulse, as does an access that its unit answers with bus_error.
 module host_bus_master #(
   parameter logic [15:0] WINDOWS_PRESENT = 16'h03FF,
-  parameter int          ACCESS_TIMEOUT  = 255
+  // above the 416-cycle commit copy, during which tracking control holds its window
+  parameter int          ACCESS_TIMEOUT  = 1023
 ) (
   input  logic              clock,
   input  logic              reset_n,

@@ -1,8 +1,7 @@
 // Host interface: the FT232H bridge on the usb clock, the two byte FIFOs that cross to the
 // core clock, the packet decoder, the register bus master and the record serializer.
 module host_interface #(
-  parameter logic [15:0] WINDOWS_PRESENT = 16'h03FF,
-  parameter int          PACKET_TIMEOUT  = 131072
+  parameter logic [15:0] WINDOWS_PRESENT = 16'h03FF
 ) (
   input  logic              usb_clock,
   input  logic              usb_reset_n,
@@ -33,8 +32,7 @@ module host_interface #(
 
   output logic              usb_heartbeat,
   output logic              access_error,
-  output logic              framing_error,
-  output logic              order_error
+  output logic              framing_error
 );
 
   // Bridge, usb clock
@@ -44,7 +42,6 @@ module host_interface #(
   logic       usb_transmit_valid;
   logic       usb_transmit_ready;
   logic [7:0] usb_transmit_data;
-  logic       usb_order_error;
 
   bridge_core bridge (
     .clock          (usb_clock),
@@ -64,8 +61,7 @@ module host_interface #(
     .transmit_valid (usb_transmit_valid),
     .transmit_ready (usb_transmit_ready),
     .transmit_data  (usb_transmit_data),
-    .heartbeat      (usb_heartbeat),
-    .order_error    (usb_order_error)
+    .heartbeat      (usb_heartbeat)
   );
 
   // Clock crossings
@@ -102,38 +98,25 @@ module host_interface #(
     .read_data     (usb_transmit_data)
   );
 
-  // Bridge reset and order errors seen from the core
-  logic usb_order_seen;
+  // Bridge reset seen from the core
+  logic usb_out_of_reset;
   logic usb_running;
-  logic order_seen;
-  logic order_seen_last;
   logic bridge_in_reset;
 
-  // The order-error level is cleared only by a bridge reset, so its rising edge is the first
-  // order error after each reset.
   always_ff @(posedge usb_clock or negedge usb_reset_n)
     if (!usb_reset_n)
-      usb_order_seen <= 1'b0;
-    else if (usb_order_error)
-      usb_order_seen <= 1'b1;
+      usb_out_of_reset <= 1'b0;
+    else
+      usb_out_of_reset <= 1'b1;
 
-  vio_sync_cell #(.BITS(2)) bridge_state_sync (
+  vio_sync_cell #(.BITS(1)) bridge_state_sync (
     .clock   (clock),
     .reset_n (reset_n),
-    .d       ({usb_reset_n, usb_order_seen}),
-    .q       ({usb_running, order_seen})
+    .d       (usb_out_of_reset),
+    .q       (usb_running)
   );
 
   assign bridge_in_reset = ~usb_running;
-
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
-      order_seen_last <= 1'b0;
-      order_error     <= 1'b0;
-    end else begin
-      order_seen_last <= order_seen;
-      order_error     <= order_seen & ~order_seen_last;
-    end
 
   // Packets to register accesses
   logic        request_valid;
@@ -142,10 +125,10 @@ module host_interface #(
   logic [15:0] request_address;
   logic [31:0] request_data;
 
-  host_packet_decoder #(.PACKET_TIMEOUT(PACKET_TIMEOUT)) decoder (
+  host_packet_decoder decoder (
     .clock           (clock),
     .reset_n         (reset_n),
-    .abort           (bridge_in_reset),
+    .bridge_in_reset (bridge_in_reset),
     .byte_valid      (receive_valid),
     .byte_ready      (receive_ready),
     .byte_data       (receive_data),

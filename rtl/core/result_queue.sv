@@ -2,7 +2,8 @@
 // A 512-entry ring of 72-bit records is allocated and read in order. A frame's header and all
 // its records are allocated at publish, each engine record lands at its rank, and the reader
 // waits at the head until a written flag, holding the lap parity of the entry's pointer, shows
-// it filled. Two entries stay kept for build replies and one per camera for a dropped marker.
+// it filled. Frames that find no room join a results-dropped marker held per camera outside the
+// ring, which is written ahead of everything else once a general entry is free.
 module result_queue #(
   parameter int ENGINES = 4
 ) (
@@ -80,8 +81,7 @@ module result_queue #(
 
   // A kept entry is free again only once the reader has passed it.
   logic [1:0] reply_kept_in_use;
-  logic [1:0] marker_in_use;
-  pointer_t   kept_entry [4];
+  pointer_t   kept_entry [2];
 
   assign used = allocate_pointer - read_pointer;
 
@@ -95,7 +95,7 @@ module result_queue #(
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n)
-      general_free <= pointer_t'(ENTRIES - 4);
+      general_free <= pointer_t'(ENTRIES - 2);
     else
       general_free <= general_free - general_taken + pointer_t'(read_issue && !kept_release);
 
@@ -104,9 +104,23 @@ module result_queue #(
   logic [7:0] frame_count [2];
   logic [1:0] frame_dropped;
 
+  // Pending results-dropped markers
+  logic [1:0]  marker_pending;
+  logic [15:0] marker_first [2];
+  logic [15:0] marker_last [2];
+  logic [7:0]  marker_first_generation [2];
+  logic [7:0]  marker_last_generation [2];
+  logic [7:0]  marker_flagged [2];
+  logic [11:0] marker_records [2];
+
   // Arbitration, one operation per cycle
+  //
+  // A marker needs a general entry, so while one is free it goes ahead of its camera's
+  // reservation. A reservation granted with no general entry free cannot fit and only extends
+  // the marker.
   typedef enum logic [2:0] {
     GRANT_NONE,
+    GRANT_MARKER,
     GRANT_RESERVE,
     GRANT_REPLY_RESERVE,
     GRANT_REPLY,
@@ -124,7 +138,12 @@ module result_queue #(
     grant_index  = 1'b0;
     grant_engine = engine_turn;
     if (initialized) begin
-      if (reserve_valid[0]) begin
+      if (marker_pending[0] && general_available) begin
+        grant = GRANT_MARKER;
+      end else if (marker_pending[1] && general_available) begin
+        grant       = GRANT_MARKER;
+        grant_index = 1'b1;
+      end else if (reserve_valid[0]) begin
         grant = GRANT_RESERVE;
       end else if (reserve_valid[1]) begin
         grant       = GRANT_RESERVE;
@@ -155,7 +174,6 @@ module result_queue #(
 
   // Operation decode
   logic       reserve_fits;
-  logic       marker_kept;
   logic [8:0] reserve_size;
   logic       record_camera_granted;
   logic [7:0] record_rank_granted;
@@ -163,7 +181,6 @@ module result_queue #(
 
   assign reserve_size          = {1'b0, reserve_count[grant_index]} + 9'd1;
   assign reserve_fits          = (general_free >= {1'b0, reserve_size});
-  assign marker_kept           = ~marker_in_use[grant_index];
   assign record_camera_granted = record_camera[grant_engine];
   assign record_rank_granted   = record_rank[grant_engine];
   assign record_in_range       = (record_rank_granted < frame_count[record_camera_granted]);
@@ -186,11 +203,18 @@ module result_queue #(
     endcase
   end
 
+  // Marker record of the granted camera
+  record_t marker_record;
+
+  assign marker_record = {marker_records[grant_index], marker_flagged[grant_index],
+                          marker_last_generation[grant_index],
+                          marker_first_generation[grant_index], marker_last[grant_index],
+                          marker_first[grant_index], grant_index, RECORD_DROPPED};
+
   // Entry write
   logic     write_enable;
   pointer_t write_pointer;
   record_t  write_record;
-  logic     marker_lost;
   logic     imu_dropped;
   logic     record_discarded;
   logic     record_error;
@@ -199,21 +223,16 @@ module result_queue #(
     write_enable     = 1'b0;
     write_pointer    = allocate_pointer;
     write_record     = reserve_header[grant_index];
-    marker_lost      = 1'b0;
     imu_dropped      = 1'b0;
     record_discarded = 1'b0;
     record_error     = 1'b0;
     case (grant)
+      GRANT_MARKER: begin
+        write_enable = 1'b1;
+        write_record = marker_record;
+      end
       GRANT_RESERVE:
-        if (reserve_fits) begin
-          write_enable = 1'b1;
-        end else if (general_available || marker_kept) begin
-          write_enable        = 1'b1;
-          write_record[2:0]   = RECORD_DROPPED;
-          write_record[69:62] = reserve_count[grant_index];
-        end else begin
-          marker_lost = 1'b1;
-        end
+        write_enable = reserve_fits;
       GRANT_REPLY: begin
         write_enable  = 1'b1;
         write_pointer = reply_entry[grant_index];
@@ -244,11 +263,11 @@ module result_queue #(
   always_comb begin
     general_taken = '0;
     case (grant)
+      GRANT_MARKER:
+        general_taken = 10'd1;
       GRANT_RESERVE:
         if (reserve_fits)
           general_taken = {1'b0, reserve_size};
-        else if (general_available)
-          general_taken = 10'd1;
       GRANT_REPLY_RESERVE:
         if (general_available)
           general_taken = 10'd1;
@@ -261,12 +280,9 @@ module result_queue #(
 
   always_comb begin
     kept_release = 1'b0;
-    for (int c = 0; c < 2; c++) begin
-      if (reply_kept_in_use[c] && kept_entry[{1'b0, 1'(c)}] == read_pointer)
+    for (int b = 0; b < 2; b++)
+      if (reply_kept_in_use[b] && kept_entry[b] == read_pointer)
         kept_release = 1'b1;
-      if (marker_in_use[c] && kept_entry[{1'b1, 1'(c)}] == read_pointer)
-        kept_release = 1'b1;
-    end
   end
 
   always_ff @(posedge clock or negedge reset_n)
@@ -277,38 +293,31 @@ module result_queue #(
       reply_outstanding <= '0;
       reply_pending     <= '0;
       reply_kept_in_use <= '0;
-      marker_in_use     <= '0;
       for (int c = 0; c < 2; c++) begin
         frame_base[c]   <= '0;
         frame_count[c]  <= '0;
         reply_entry[c]  <= '0;
         reply_record[c] <= '0;
+        kept_entry[c]   <= '0;
       end
-      for (int k = 0; k < 4; k++)
-        kept_entry[k] <= '0;
     end else begin
       case (grant)
+        GRANT_MARKER:
+          allocate_pointer <= allocate_pointer + 10'd1;
         GRANT_RESERVE: begin
           frame_base[grant_index]    <= allocate_pointer;
           frame_count[grant_index]   <= reserve_count[grant_index];
           frame_dropped[grant_index] <= ~reserve_fits;
           if (reserve_fits)
             allocate_pointer <= allocate_pointer + {1'b0, reserve_size};
-          else if (general_available)
-            allocate_pointer <= allocate_pointer + 10'd1;
-          else if (marker_kept) begin
-            allocate_pointer                <= allocate_pointer + 10'd1;
-            marker_in_use[grant_index]      <= 1'b1;
-            kept_entry[{1'b1, grant_index}] <= allocate_pointer;
-          end
         end
         GRANT_REPLY_RESERVE: begin
           allocate_pointer               <= allocate_pointer + 10'd1;
           reply_entry[grant_index]       <= allocate_pointer;
           reply_outstanding[grant_index] <= 1'b1;
           if (!general_available) begin
-            reply_kept_in_use[grant_index]  <= 1'b1;
-            kept_entry[{1'b0, grant_index}] <= allocate_pointer;
+            reply_kept_in_use[grant_index] <= 1'b1;
+            kept_entry[grant_index]        <= allocate_pointer;
           end
         end
         GRANT_REPLY: begin
@@ -330,11 +339,52 @@ module result_queue #(
           reply_record[b]  <= reply[b];
         end
 
+      for (int b = 0; b < 2; b++)
+        if (read_issue && reply_kept_in_use[b] && kept_entry[b] == read_pointer)
+          reply_kept_in_use[b] <= 1'b0;
+    end
+
+  // Marker bookkeeping
+  //
+  // A frame whose reservation fails joins its camera's marker, as the first frame of an empty
+  // one. The counts saturate at their field widths.
+  /* verilator lint_off UNUSEDSIGNAL */
+  record_t     join_header;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        join_marker;
+  logic        join_flagged;
+  logic [12:0] join_records;
+
+  assign join_header  = reserve_header[grant_index];
+  assign join_marker  = (grant == GRANT_RESERVE) & ~reserve_fits;
+  assign join_flagged = join_header[60] | join_header[61];
+  assign join_records = (marker_pending[grant_index] ? {1'b0, marker_records[grant_index]} : 13'd0)
+                        + {5'b0, reserve_count[grant_index]};
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      marker_pending <= '0;
       for (int c = 0; c < 2; c++) begin
-        if (read_issue && reply_kept_in_use[c] && kept_entry[{1'b0, 1'(c)}] == read_pointer)
-          reply_kept_in_use[c] <= 1'b0;
-        if (read_issue && marker_in_use[c] && kept_entry[{1'b1, 1'(c)}] == read_pointer)
-          marker_in_use[c] <= 1'b0;
+        marker_first[c]            <= '0;
+        marker_last[c]             <= '0;
+        marker_first_generation[c] <= '0;
+        marker_last_generation[c]  <= '0;
+        marker_flagged[c]          <= '0;
+        marker_records[c]          <= '0;
+      end
+    end else if (grant == GRANT_MARKER) begin
+      marker_pending[grant_index] <= 1'b0;
+    end else if (join_marker) begin
+      marker_pending[grant_index]         <= 1'b1;
+      marker_last[grant_index]            <= join_header[19:4];
+      marker_last_generation[grant_index] <= join_header[27:20];
+      marker_records[grant_index]         <= join_records[12] ? 12'hFFF : join_records[11:0];
+      if (!marker_pending[grant_index]) begin
+        marker_first[grant_index]            <= join_header[19:4];
+        marker_first_generation[grant_index] <= join_header[27:20];
+        marker_flagged[grant_index]          <= {7'b0, join_flagged};
+      end else if (join_flagged && marker_flagged[grant_index] != 8'hFF) begin
+        marker_flagged[grant_index] <= marker_flagged[grant_index] + 1'b1;
       end
     end
 
@@ -423,7 +473,7 @@ module result_queue #(
   localparam logic [11:0] ADDRESS_STATUS            = 12'h000;
   localparam logic [11:0] ADDRESS_HIGH_WATER        = 12'h001;
   localparam logic [11:0] ADDRESS_FRAMES_DROPPED    = 12'h002;
-  localparam logic [11:0] ADDRESS_MARKERS_LOST      = 12'h003;
+  localparam logic [11:0] ADDRESS_MARKERS           = 12'h003;
   localparam logic [11:0] ADDRESS_IMU_DROPPED       = 12'h004;
   localparam logic [11:0] ADDRESS_RECORDS_DISCARDED = 12'h005;
   localparam logic [11:0] ADDRESS_RECORD_ERRORS     = 12'h006;
@@ -433,7 +483,7 @@ module result_queue #(
   logic        clear;
   pointer_t    high_water;
   logic [15:0] frames_dropped;
-  logic [15:0] markers_lost;
+  logic [15:0] markers_written;
   logic [15:0] imus_dropped;
   logic [15:0] records_discarded;
   logic [15:0] record_errors;
@@ -454,7 +504,7 @@ module result_queue #(
       bus_error         <= 1'b0;
       high_water        <= '0;
       frames_dropped    <= '0;
-      markers_lost      <= '0;
+      markers_written   <= '0;
       imus_dropped      <= '0;
       records_discarded <= '0;
       record_errors     <= '0;
@@ -468,7 +518,7 @@ module result_queue #(
           ADDRESS_STATUS:            bus_read_data <= {6'b0, used, 15'b0, initialized};
           ADDRESS_HIGH_WATER:        bus_read_data <= {22'b0, high_water};
           ADDRESS_FRAMES_DROPPED:    bus_read_data <= {16'b0, frames_dropped};
-          ADDRESS_MARKERS_LOST:      bus_read_data <= {16'b0, markers_lost};
+          ADDRESS_MARKERS:           bus_read_data <= {16'b0, markers_written};
           ADDRESS_IMU_DROPPED:       bus_read_data <= {16'b0, imus_dropped};
           ADDRESS_RECORDS_DISCARDED: bus_read_data <= {16'b0, records_discarded};
           ADDRESS_RECORD_ERRORS:     bus_read_data <= {16'b0, record_errors};
@@ -480,16 +530,15 @@ module result_queue #(
       if (clear) begin
         high_water        <= '0;
         frames_dropped    <= '0;
-        markers_lost      <= '0;
+        markers_written   <= '0;
         imus_dropped      <= '0;
         records_discarded <= '0;
         record_errors     <= '0;
       end else begin
         if (used > high_water)
           high_water <= used;
-        frames_dropped    <= saturating_increment(frames_dropped,
-                                                  grant == GRANT_RESERVE && !reserve_fits);
-        markers_lost      <= saturating_increment(markers_lost, marker_lost);
+        frames_dropped    <= saturating_increment(frames_dropped, join_marker);
+        markers_written   <= saturating_increment(markers_written, grant == GRANT_MARKER);
         imus_dropped      <= saturating_increment(imus_dropped, imu_dropped);
         records_discarded <= saturating_increment(records_discarded, record_discarded);
         record_errors     <= saturating_increment(record_errors, record_error | reply_error);

@@ -185,6 +185,8 @@ module tracking_engine
   logic signed [19:0]         context_q_y [CONTEXTS];
   logic signed [8:0]          context_r_x [CONTEXTS];
   logic signed [8:0]          context_r_y [CONTEXTS];
+  logic signed [19:0]         context_prediction_x [CONTEXTS];
+  logic signed [19:0]         context_prediction_y [CONTEXTS];
   logic signed [11:0]         context_tile_x [CONTEXTS];
   logic signed [10:0]         context_tile_y [CONTEXTS];
   logic [2:0]                 context_offset_x [CONTEXTS];
@@ -683,11 +685,20 @@ module tracking_engine
   // waits for a cycle without them. Both never name the same slot, since the builder writes only
   // slots that are not live.
   assign writeback_now = manager_state == MANAGER_WRITEBACK && !builder_slot_write;
-  assign manager_position_write = writeback_now && finish_status == STATUS_TRACKED;
+  assign manager_position_write = writeback_now &&
+                                  (finish_status == STATUS_TRACKED || finish_status == STATUS_STORE_ERROR);
   assign position_write_enable  = builder_position_write || manager_position_write;
   assign position_write_address = builder_position_write ? local_slot(slot_ready_slot) : manager_slot;
-  assign position_write_data    = builder_position_write ? {slot_ready_x, slot_ready_y} :
-                                  {20'(finish_level_x), 20'(finish_level_y)};
+  // A store error leaves the slot at its prediction, so that every slot of the camera holds a
+  // position of this frame for the next gyro interval.
+  always_comb begin
+    if (builder_position_write)
+      position_write_data = {slot_ready_x, slot_ready_y};
+    else if (finish_status == STATUS_STORE_ERROR)
+      position_write_data = {context_prediction_x[manager_context], context_prediction_y[manager_context]};
+    else
+      position_write_data = {20'(finish_level_x), 20'(finish_level_y)};
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -806,11 +817,18 @@ module tracking_engine
 
       // stored position, reported if no prediction comes
       if (manager_state == MANAGER_DISPATCH_POSITION) begin
-        context_q_x[manager_context]   <= stored_x;
-        context_q_y[manager_context]   <= stored_y;
+        context_q_x[manager_context]          <= stored_x;
+        context_q_y[manager_context]          <= stored_y;
+        context_prediction_x[manager_context] <= stored_x;
+        context_prediction_y[manager_context] <= stored_y;
         context_r_x[manager_context]   <= '0;
         context_r_y[manager_context]   <= '0;
         context_level[manager_context] <= 2'd0;
+      end
+
+      if (manager_state == MANAGER_PREDICT_WAIT && prediction_response_valid) begin
+        context_prediction_x[manager_context] <= prediction_response_x;
+        context_prediction_y[manager_context] <= prediction_response_y;
       end
 
       if (manager_state == MANAGER_PREDICT_WAIT && prediction_response_valid &&

@@ -106,7 +106,6 @@ module vio_core
   logic        usb_heartbeat;
   logic        access_error;
   logic        framing_error;
-  logic        order_error;
   logic [7:0]  error_events;
 
   global_control control (
@@ -134,7 +133,6 @@ module vio_core
     .usb_heartbeat        (usb_heartbeat),
     .access_error         (access_error),
     .framing_error        (framing_error),
-    .order_error          (order_error),
     .error_events         (error_events),
     .led                  (led)
   );
@@ -172,8 +170,7 @@ module vio_core
     .queue_record   (queue_record),
     .usb_heartbeat  (usb_heartbeat),
     .access_error   (access_error),
-    .framing_error  (framing_error),
-    .order_error    (order_error)
+    .framing_error  (framing_error)
   );
 
   // Capture and pyramid builders

@@ -21,6 +21,10 @@ RTL := $(RTL_ROOT)/core/vio_pkg.sv \
 
 UNITS := host_interface global_control result_queue
 
+# Record layouts and the results-dropped marker come from the bit-exact model
+MODEL := $(ROOT)/model
+MODEL_SOURCES := $(MODEL)/src/record.cpp $(MODEL)/src/image.cpp
+
 .PHONY: test lint four-state clean
 
 test: lint $(BUILD)/Vhost_tb_top
@@ -32,11 +36,12 @@ lint:
 	  yosys -q -p "read_slang -Werror $(RTL) --top $$unit; hierarchy -check -top $$unit; proc; check -assert" || exit 1; \
 	done
 
-$(BUILD)/Vhost_tb_top: $(RTL) host_tb_top.sv host_tb.cpp ft232h_model.hpp host_packets.hpp
+$(BUILD)/Vhost_tb_top: $(RTL) host_tb_top.sv host_tb.cpp ft232h_model.hpp host_packets.hpp \
+                      $(MODEL_SOURCES) $(MODEL)/include/vio/record.hpp
 	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 4 -Wno-fatal --top-module host_tb_top \
-	  -CFLAGS "-std=c++17 -O2" -Mdir $(BUILD) -o Vhost_tb_top \
-	  $(RTL) host_tb_top.sv host_tb.cpp
+	  -CFLAGS "-std=c++17 -O2 -I$(MODEL)/include" -Mdir $(BUILD) -o Vhost_tb_top \
+	  $(RTL) host_tb_top.sv host_tb.cpp $(MODEL_SOURCES)
 
 # Icarus four-state run, outside CI
 four-state: $(RTL) host_tb_top.sv host_four_state.sv

@@ -17,12 +17,16 @@ struct Ft232hPins {
 
 struct Ft232hConfig {
   double txe_rise_chance = 0.0;  // per edge, while TXE# is low
-  int txe_min_high = 2;          // edges
+  int txe_min_high = 1;          // edges
   int txe_max_high = 12;
   double rxf_gap_chance = 0.0;   // per edge, while data is waiting
   int rxf_gap_max = 8;
   size_t transmit_capacity = 1024;
   double drain_per_edge = 1.0;   // bytes the host reads per edge, 0 stalls it
+
+  // Planted faults, for showing that the checks catch them
+  bool take_while_txe_high = false;
+  int lose_taken_bytes = 0;      // the next bytes taken vanish
 };
 
 class Ft232hModel {
@@ -34,12 +38,15 @@ public:
   // Host side
   std::deque<uint8_t> to_device;     // bytes the host has written, not yet read by the FPGA
   std::vector<uint8_t> taken;        // every byte the FPGA wrote, in order
+  std::vector<uint64_t> taken_edges; // edge of each byte in taken
+  uint64_t edges = 0;
   std::vector<uint8_t> received;     // bytes the host has drained from the transmit buffer
 
   // Protocol faults
   uint64_t contention = 0;           // FPGA and FT232H both driving D at an edge
   uint64_t undriven_write = 0;       // WR# low with D not driven
   uint64_t read_without_oe = 0;      // RD# low with OE# high
+  uint64_t write_back_to_back = 0;   // WR# low at two edges in a row
   uint64_t send_immediate = 0;
 
   bool txe_n() const { return txe_n_; }
@@ -56,10 +63,19 @@ public:
   void edge(const Ft232hPins &pins) {
     if (pins.data_drive && !pins.oe_n) contention++;
 
-    if (!pins.wr_n && !txe_n_) {
+    edges++;
+    if (!pins.wr_n && !last_wr_n_) write_back_to_back++;
+    last_wr_n_ = pins.wr_n;
+
+    if (!pins.wr_n && (!txe_n_ || config.take_while_txe_high)) {
       if (!pins.data_drive) undriven_write++;
-      taken.push_back(pins.data_out);
-      buffer_.push_back(pins.data_out);
+      if (config.lose_taken_bytes > 0) {
+        config.lose_taken_bytes--;
+      } else {
+        taken.push_back(pins.data_out);
+        taken_edges.push_back(edges);
+        buffer_.push_back(pins.data_out);
+      }
     }
 
     if (!pins.rd_n && pins.oe_n) read_without_oe++;
@@ -96,12 +112,13 @@ public:
     buffer_.clear();
     received.clear();
     taken.clear();
+    taken_edges.clear();
   }
 
   // Start of a run, after the FPGA has come out of its power-on reset
   void clear() {
     host_purge();
-    contention = undriven_write = read_without_oe = send_immediate = 0;
+    contention = undriven_write = read_without_oe = write_back_to_back = send_immediate = 0;
   }
 
   size_t buffered() const { return buffer_.size(); }
@@ -118,4 +135,5 @@ private:
   int rxf_gap_left_ = 0;
   bool txe_n_ = false;
   bool rxf_n_ = true;
+  bool last_wr_n_ = true;
 };

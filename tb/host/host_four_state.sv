@@ -47,6 +47,7 @@ module host_four_state;
     .usb_clock            (usb_clock),
     .clock                (clock),
     .button_n             (button_n),
+    .usb_reset_force      (1'b0),
     .usb_data_pin_in      (8'h00),
     .usb_rxf_n_pin        (1'b1),
     .usb_txe_n_pin        (1'b0),

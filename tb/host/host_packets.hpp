@@ -7,12 +7,55 @@
 
 namespace host {
 
-constexpr uint8_t SYNC_BYTE = 0xA5;
 constexpr uint8_t OPCODE_WRITE = 0x01;
 constexpr uint8_t OPCODE_READ = 0x02;
 
-inline std::vector<uint8_t> write_packet(uint16_t address, const std::vector<uint32_t> &words) {
-  std::vector<uint8_t> bytes = {SYNC_BYTE, OPCODE_WRITE, static_cast<uint8_t>(address),
+// COBS encoding of one frame, with its zero delimiter
+inline std::vector<uint8_t> cobs_encode(const std::vector<uint8_t> &content) {
+  std::vector<uint8_t> out;
+  out.reserve(content.size() + content.size() / 254 + 2);
+  size_t code_at = out.size();
+  out.push_back(0);
+  uint8_t code = 1;
+  for (uint8_t byte : content) {
+    if (byte == 0) {
+      out[code_at] = code;
+      code_at = out.size();
+      out.push_back(0);
+      code = 1;
+      continue;
+    }
+    out.push_back(byte);
+    if (++code == 0xFF) {
+      out[code_at] = code;
+      code_at = out.size();
+      out.push_back(0);
+      code = 1;
+    }
+  }
+  out[code_at] = code;
+  out.push_back(0);
+  return out;
+}
+
+// Decodes one frame given without its delimiter, false when the codes overrun it
+inline bool cobs_decode(const uint8_t *frame, size_t length, std::vector<uint8_t> &content) {
+  content.clear();
+  size_t position = 0;
+  while (position < length) {
+    uint8_t code = frame[position++];
+    if (code == 0 || position + code - 1 > length)
+      return false;
+    for (int i = 1; i < code; i++)
+      content.push_back(frame[position++]);
+    if (code != 0xFF && position < length)
+      content.push_back(0);
+  }
+  return true;
+}
+
+inline std::vector<uint8_t> write_content(uint16_t address, const std::vector<uint32_t> &words) {
+  std::vector<uint8_t> bytes = {OPCODE_WRITE, static_cast<uint8_t>(address),
                                 static_cast<uint8_t>(address >> 8),
                                 static_cast<uint8_t>(words.size() - 1)};
   for (uint32_t word : words)
@@ -20,9 +63,17 @@ inline std::vector<uint8_t> write_packet(uint16_t address, const std::vector<uin
   return bytes;
 }
 
-inline std::vector<uint8_t> read_packet(uint16_t address, unsigned count) {
-  return {SYNC_BYTE, OPCODE_READ, static_cast<uint8_t>(address), static_cast<uint8_t>(address >> 8),
+inline std::vector<uint8_t> read_content(uint16_t address, unsigned count) {
+  return {OPCODE_READ, static_cast<uint8_t>(address), static_cast<uint8_t>(address >> 8),
           static_cast<uint8_t>(count - 1)};
+}
+
+inline std::vector<uint8_t> write_packet(uint16_t address, const std::vector<uint32_t> &words) {
+  return cobs_encode(write_content(address, words));
+}
+
+inline std::vector<uint8_t> read_packet(uint16_t address, unsigned count) {
+  return cobs_encode(read_content(address, count));
 }
 
 // 72-bit record, bit i of the record is bit i % 8 of byte i / 8
@@ -73,15 +124,31 @@ enum RecordType : unsigned {
   RECORD_READ = 6
 };
 
-inline std::vector<Record> decode_records(const std::vector<uint8_t> &stream, size_t *leftover = nullptr) {
+// Splits a device stream at its zero bytes. Frames that do not decode to nine bytes are
+// discarded and counted, empty frames ignored, and the bytes after the last delimiter are left.
+inline std::vector<Record> decode_records(const std::vector<uint8_t> &stream, size_t *leftover = nullptr,
+                                          size_t *discarded = nullptr) {
   std::vector<Record> records;
-  size_t position = 0;
-  for (; position + 9 <= stream.size(); position += 9) {
-    Record record;
-    for (int i = 0; i < 9; i++) record.bytes[i] = stream[position + i];
-    records.push_back(record);
+  std::vector<uint8_t> content;
+  size_t start = 0;
+  size_t bad = 0;
+  for (size_t position = 0; position < stream.size(); position++) {
+    if (stream[position] != 0)
+      continue;
+    size_t length = position - start;
+    if (length > 0) {
+      if (cobs_decode(stream.data() + start, length, content) && content.size() == 9) {
+        Record record;
+        for (int i = 0; i < 9; i++) record.bytes[i] = content[size_t(i)];
+        records.push_back(record);
+      } else {
+        bad++;
+      }
+    }
+    start = position + 1;
   }
-  if (leftover) *leftover = stream.size() - position;
+  if (leftover) *leftover = stream.size() - start;
+  if (discarded) *discarded = bad;
   return records;
 }
 

@@ -3,6 +3,7 @@ module host_tb_top (
   input  logic                       usb_clock,
   input  logic                       clock,
   input  logic                       button_n,
+  input  logic                       usb_reset_force,
 
   input  logic [7:0]                 usb_data_pin_in,
   input  logic                       usb_rxf_n_pin,
@@ -73,7 +74,7 @@ module host_tb_top (
 
   vio_reset_sync usb_reset_sync (
     .clock       (usb_clock),
-    .reset_in_n  (button_n & ~usb_reset_request),
+    .reset_in_n  (button_n & ~usb_reset_request & ~usb_reset_force),
     .reset_out_n (usb_reset_n)
   );
 
@@ -158,7 +159,6 @@ module host_tb_top (
   logic             usb_heartbeat;
   logic             access_error;
   logic             framing_error;
-  logic             order_error;
   vio_pkg::frame_tag_t trigger_tag;
 
   host_interface host (
@@ -187,8 +187,7 @@ module host_tb_top (
     .queue_record   (queue_record),
     .usb_heartbeat  (usb_heartbeat),
     .access_error   (access_error),
-    .framing_error  (framing_error),
-    .order_error    (order_error)
+    .framing_error  (framing_error)
   );
 
   global_control control (
@@ -216,7 +215,6 @@ module host_tb_top (
     .usb_heartbeat        (usb_heartbeat),
     .access_error         (access_error),
     .framing_error        (framing_error),
-    .order_error          (order_error),
     .error_events         (error_events),
     .led                  (led)
   );
@@ -263,8 +261,7 @@ module host_tb_top (
   // The queue's general space count against its pointers and kept entries
   logic [9:0] kept_free;
 
-  assign kept_free = 10'(!queue.reply_kept_in_use[0]) + 10'(!queue.reply_kept_in_use[1])
-                     + 10'(!queue.marker_in_use[0]) + 10'(!queue.marker_in_use[1]);
+  assign kept_free = 10'(!queue.reply_kept_in_use[0]) + 10'(!queue.reply_kept_in_use[1]);
   assign monitor_space_error = queue.initialized
                                && (queue.general_free != 10'd512 - queue.used - kept_free);
 

@@ -13,6 +13,7 @@
 // Paths of the public nets, fixed by the instance names in vio_top and vio_pll
 #define PLL_NET(name) top->rootp->vio_top__DOT__pll__DOT__pll__DOT__##name
 #define TOP_NET(name) top->rootp->vio_top__DOT__##name
+#define CORE_NET(name) top->rootp->vio_top__DOT__core__DOT__##name
 
 namespace {
 
@@ -338,6 +339,27 @@ void Harness::core_rising() {
 
   drive_serial_lines();
 
+  bool usb_reset = !usb_reset_n();
+  if (usb_reset && !usb_reset_seen_ && on_usb_reset)
+    on_usb_reset();
+  usb_reset_seen_ = usb_reset;
+
+  if (record_store_events) {
+    for (int camera = 0; camera < 2; camera++) {
+      auto event = [&](StoreEventKind kind) {
+        store_events.push_back({core_cycle_, now_us(), camera, kind});
+      };
+      if ((CORE_NET(publish_valid) >> camera) & 1) {
+        bool flagged = ((CORE_NET(publish_dropped) | CORE_NET(publish_overrun)) >> camera) & 1;
+        event(flagged ? StoreEventKind::flagged_publish : StoreEventKind::publish);
+      }
+      if ((CORE_NET(hold_grant) >> camera) & 1)
+        event(StoreEventKind::grant);
+      if ((CORE_NET(hold_release) >> camera) & 1)
+        event(StoreEventKind::release);
+    }
+  }
+
   imu.core_edge(core_cycle_, top->imu_serial_clock, top->imu_serial_out, top->imu_chip_select_n);
   top->imu_interrupt = imu.interrupt();
   top->imu_serial_in = imu.serial_in();
@@ -425,6 +447,29 @@ void Harness::usb_after_edge() {
   uint64_t contention = bridge.contention;
   uint64_t undriven = bridge.undriven_write;
   uint64_t without_oe = bridge.read_without_oe;
+  uint64_t back_to_back = bridge.write_back_to_back;
+
+  // A byte is driven only in a cycle that saw TXE# low and follows a cycle with WR# high.
+  // The core sees at cycle m the TXE# of edge m, and the FT232H samples WR# at edge m+2.
+  if (!usb_pins_before_.wr_n && transmit_high_before_[1])
+    fail("bridge WR# low at an edge two edges after TXE# was high");
+  transmit_high_before_[1] = transmit_high_before_[0];
+  transmit_high_before_[0] = bridge.txe_n();
+
+  // TXE# pulses and the writes they refuse
+  if (bridge.txe_n()) {
+    transmit_high_edges_++;
+    if (!usb_pins_before_.wr_n) {
+      refused_writes++;
+      refused_in_pulse_ = true;
+    }
+  } else {
+    if (transmit_high_edges_ == 1 && refused_in_pulse_)
+      single_edge_refusals++;
+    transmit_high_edges_ = 0;
+    refused_in_pulse_ = false;
+  }
+
   bridge.edge(usb_pins_before_);
   if (bridge.contention != contention)
     fail("bridge D driven by the FPGA while OE# is low");
@@ -432,6 +477,8 @@ void Harness::usb_after_edge() {
     fail("bridge WR# low with D not driven");
   if (bridge.read_without_oe != without_oe)
     fail("bridge RD# low with OE# high");
+  if (bridge.write_back_to_back != back_to_back)
+    fail("bridge WR# low at two edges in a row");
 
   Ft232hPins after;
   after.data_out = top->usb_data__out;

@@ -1,7 +1,9 @@
 // Verilated vio_top with its clocks, the board's devices and the pin-level checks
 #pragma once
 
+#include <cstdarg>
 #include <cstdint>
+#include <cstdio>
 #include <deque>
 #include <functional>
 #include <memory>
@@ -13,6 +15,17 @@
 #include "devices.hpp"
 #include "ft232h_model.hpp"
 #include "sdram_model.h"
+
+// printf into a string, for check messages
+inline std::string format(const char *pattern, ...) __attribute__((format(printf, 1, 2)));
+inline std::string format(const char *pattern, ...) {
+  char text[512];
+  va_list arguments;
+  va_start(arguments, pattern);
+  std::vsnprintf(text, sizeof text, pattern, arguments);
+  va_end(arguments);
+  return text;
+}
 
 class Vvio_top;
 class VerilatedContext;
@@ -72,6 +85,8 @@ public:
   std::function<void()> on_core_edge;
   std::function<void()> on_usb_edge;
   std::function<void(int camera)> on_pixel_edge;
+  // called in the first core cycle that sees the bridge's reset asserted
+  std::function<void()> on_usb_reset;
 
   // clock control
   void stop_pixel_clock(int camera);
@@ -107,6 +122,22 @@ public:
 
   // drive the sensor pins now, after a change made outside a pixel edge
   void refresh_sensor_pins(int camera) { pixel_after_edge(camera); }
+
+  // writes refused at the bridge pins (WR# low at an edge with TXE# high), and those inside
+  // a TXE# pulse of exactly one edge
+  uint64_t refused_writes = 0;
+  uint64_t single_edge_refusals = 0;
+
+  // publishes and holds at the store, recorded when asked for
+  enum class StoreEventKind { publish, flagged_publish, grant, release };
+  struct StoreEvent {
+    uint64_t core_cycle = 0;
+    double time_us = 0;
+    int camera = 0;
+    StoreEventKind kind = StoreEventKind::publish;
+  };
+  bool record_store_events = false;
+  std::vector<StoreEvent> store_events;
 
   // figures
   double ppm(Clock clock) const;
@@ -157,6 +188,10 @@ private:
   bool sensor_exposure_[2] = {false, false};
   bool sdram_reset_seen_ = false;
   uint64_t sdram_resets_ = 0;
+  bool usb_reset_seen_ = false;
+  int transmit_high_edges_ = 0;
+  bool transmit_high_before_[2] = {false, false};   // TXE# one and two edges ago
+  bool refused_in_pulse_ = false;
   size_t exposure_checked_ = 0;
   std::mt19937 random_;
 };

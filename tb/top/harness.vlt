@@ -10,3 +10,9 @@ public_flat_rd -module "sensor_capture" -var "pixel_channel_reset_n"
 public_flat_rd -module "vio_top" -var "macro_reset_active"
 public_flat_rd -module "vio_top" -var "macro_request_valid"
 public_flat_rd -module "vio_top" -var "macro_request_ready"
+// Publishes and holds at the store
+public_flat_rd -module "vio_core" -var "publish_valid"
+public_flat_rd -module "vio_core" -var "publish_dropped"
+public_flat_rd -module "vio_core" -var "publish_overrun"
+public_flat_rd -module "vio_core" -var "hold_grant"
+public_flat_rd -module "vio_core" -var "hold_release"

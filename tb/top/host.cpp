@@ -2,9 +2,11 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdarg>
 #include <cstdio>
 
 namespace {
+
 
 struct Field {
   const char *name;
@@ -54,6 +56,38 @@ std::string record_difference(const vio::Record &rtl, const vio::Record &model) 
   return text;
 }
 
+std::vector<std::string> coverage_failures(int camera, const std::vector<ReceivedFrame> &frames,
+                                           const std::vector<SensorFrame> &sent) {
+  std::vector<std::string> failures;
+  std::map<uint32_t, int> seen;
+  bool have_last = false;
+  uint32_t last = 0;
+  for (const ReceivedFrame &frame : frames) {
+    uint32_t span = (frame.last_number - frame.number) & 0xffff;
+    if (have_last && ((frame.number - last - 1) & 0xffff) >= 0x7fff)
+      failures.push_back(format("camera %d frame %u reaches the host after frame %u", camera, frame.number, last));
+    if (span >= 0x8000) {
+      failures.push_back(format("camera %d marker of frames %u to %u ends before it starts", camera,
+                                frame.number, frame.last_number));
+      continue;
+    }
+    for (uint32_t step = 0; step <= span; step++)
+      seen[(frame.number + step) & 0xffff]++;
+    last = frame.last_number;
+    have_last = true;
+  }
+  for (const SensorFrame &frame : sent) {
+    if (frame.first_pixel_edge == 0)
+      continue;
+    auto found = seen.find(frame.trigger & 0xffff);
+    int count = found == seen.end() ? 0 : found->second;
+    if (count != 1)
+      failures.push_back(format("camera %d frame %u reaches the host %d times, in headers and markers", camera,
+                                frame.trigger, count));
+  }
+  return failures;
+}
+
 Host::Host(Harness &bench, const vio::SceneConfig &scene_config, const HostSetup &host_setup)
     : harness(bench), setup(host_setup), scene(scene_config),
       chip(host_setup.width, host_setup.height, host_setup.slots_per_engine) {
@@ -64,20 +98,29 @@ Host::Host(Harness &bench, const vio::SceneConfig &scene_config, const HostSetup
       return raw(which, trigger);
     };
   }
+
+  // a session starts with a zero byte, which ends whatever an earlier one left
+  harness.bridge.to_device.push_back(0);
+
   harness.on_usb_edge = [this] {
-    // the last byte of every ninth taken byte closes a record at the pins
+    // the last byte of every record frame at the pins
     std::vector<uint8_t> &taken = harness.bridge.taken;
-    while (taken_seen_ + 9 <= taken.size()) {
-      taken_seen_ += 9;
-      record_pin_time_us.push_back(harness.now_us());
+    std::vector<uint8_t> content;
+    for (uint8_t byte : taken) {
+      pin_bytes_++;
+      if (byte != 0) {
+        pin_frame_.push_back(byte);
+        continue;
+      }
+      if (host::cobs_decode(pin_frame_.data(), pin_frame_.size(), content) && content.size() == 9)
+        record_pin_time_us.push_back(harness.now_us());
+      pin_frame_.clear();
     }
-    if (taken.size() > (1u << 20)) {
-      size_t whole = taken_seen_;
-      taken.erase(taken.begin(), taken.begin() + long(whole));
-      taken_seen_ = 0;
-    }
+    taken.clear();
+    harness.bridge.taken_edges.clear();
     poll();
   };
+  harness.on_usb_reset = [this] { bridge_reset(); };
 }
 
 void Host::fail(const std::string &message) {
@@ -139,17 +182,72 @@ void Host::set_stall(bool stalled) {
 
 void Host::poll() {
   std::vector<uint8_t> &received = harness.bridge.received;
-  if (received.size() >= 9) {
-    size_t whole = received.size() / 9 * 9;
-    for (size_t position = 0; position < whole; position += 9) {
-      uint32_t words[3] = {0, 0, 0};
-      for (int index = 0; index < 9; index++)
-        words[index / 4] |= uint32_t(received[position + size_t(index)]) << (8 * (index % 4));
-      take_record(vio::Record::from_words(words));
+  for (uint8_t byte : received) {
+    // the first byte the FT232H took after a bridge reset
+    if (!restart_marks_.empty() && restart_marks_.front() == received_bytes_) {
+      while (!restart_marks_.empty() && restart_marks_.front() == received_bytes_)
+        restart_marks_.pop_front();
+      expect_zero_ = true;
     }
-    received.erase(received.begin(), received.begin() + long(whole));
+    received_bytes_++;
+    if (expect_zero_) {
+      expect_zero_ = false;
+      if (byte != 0) {
+        fail(format("the first byte after a bridge reset is 0x%02x, not a zero byte", byte));
+        frames_discarded += !frame_bytes_.empty();
+        frame_bytes_.assign(1, byte);
+        restart_stream();
+        continue;
+      }
+      end_frame(true);
+      restart_stream();
+      continue;
+    }
+    if (byte != 0) {
+      frame_bytes_.push_back(byte);
+      continue;
+    }
+    if (frame_bytes_.empty()) {
+      empty_frames++;
+      fail("empty frame in the device stream without a bridge reset");
+      continue;
+    }
+    end_frame(false);
   }
+  received.clear();
   issue_builds();
+}
+
+// A frame ended by a zero byte. The frame in progress at a bridge reset may be cut short,
+// and one whose delimiter alone was missing is whole.
+void Host::end_frame(bool at_reset) {
+  std::vector<uint8_t> bytes;
+  bytes.swap(frame_bytes_);
+  if (bytes.empty()) {
+    empty_frames++;
+    return;
+  }
+  if (plant_byte_swap && !byte_swap_done && feature_records_ >= plant_swap_after)
+    swap_planted_bytes(bytes);
+
+  std::vector<uint8_t> content;
+  bool decoded = host::cobs_decode(bytes.data(), bytes.size(), content);
+  if (!decoded || content.size() != 9) {
+    frames_discarded++;
+    if (!at_reset)
+      fail("device frame of " + std::to_string(bytes.size())
+           + " bytes that is not a record, without a bridge reset before it");
+    return;
+  }
+  std::vector<uint8_t> canonical = host::cobs_encode(content);
+  canonical.pop_back();
+  if (canonical != bytes)
+    fail("device frame of " + std::to_string(bytes.size()) + " bytes is not the COBS encoding of its record");
+
+  uint32_t words[3] = {0, 0, 0};
+  for (int index = 0; index < 9; index++)
+    words[index / 4] |= uint32_t(content[size_t(index)]) << (8 * (index % 4));
+  take_record(vio::Record::from_words(words));
 }
 
 void Host::take_record(const vio::Record &record) {
@@ -160,6 +258,24 @@ void Host::take_record(const vio::Record &record) {
   if (type == 6) {
     uint16_t address = uint16_t(record.get(19, 4));
     uint32_t data = uint32_t(record.get(51, 20));
+
+    // Answers to reads sent before a bridge reset come in order ahead of the reset. After
+    // it only a read that was waiting in the bus master is answered, as the first read.
+    if (!doubtful_reads_.empty()) {
+      auto found = std::find(doubtful_reads_.begin(), doubtful_reads_.end(), address);
+      bool after = doubtful_until_record_;
+      bool ambiguous = after && !reads_.empty() && reads_.front().address == address;
+      if (after)
+        doubtful_until_record_ = false;
+      if (found != doubtful_reads_.end() && !ambiguous) {
+        doubtful_reads_.erase(doubtful_reads_.begin(), found + 1);
+        if (after)
+          doubtful_reads_.clear();
+        return;
+      }
+      if (after)
+        doubtful_reads_.clear();
+    }
     if (reads_.empty()) {
       fail("register read data without a read: " + record.hex());
       return;
@@ -207,23 +323,31 @@ void Host::take_record(const vio::Record &record) {
     ReceivedFrame &frame = event.received;
     frame.camera = camera;
     frame.number = uint32_t(record.get(19, 4));
-    frame.generation = uint32_t(record.get(27, 20));
-    frame.timestamp = uint32_t(record.get(59, 28));
-    frame.dropped = record.get(60, 60);
-    frame.overrun = record.get(61, 61);
-    frame.count = type == 1 ? uint32_t(record.get(69, 62)) : 0;
     frame.results_dropped = type == 3;
+    if (frame.results_dropped) {
+      frame.last_number = uint32_t(record.get(35, 20));
+      frame.generation = uint32_t(record.get(43, 36));
+      frame.last_generation = uint32_t(record.get(51, 44));
+    } else {
+      frame.last_number = frame.number;
+      frame.generation = uint32_t(record.get(27, 20));
+      frame.last_generation = frame.generation;
+      frame.timestamp = uint32_t(record.get(59, 28));
+      frame.dropped = record.get(60, 60);
+      frame.overrun = record.get(61, 61);
+      frame.count = uint32_t(record.get(69, 62));
+    }
     frame.records.push_back(record);
     frame.arrival_us = harness.now_us();
     frame.header_us = frame.arrival_us;
     frame.last_stream_index = stream.size() - 1;
-    if (!frame.results_dropped)
-      fill_gap(camera, frame.number);
+    fill_gap(camera, frame.number);
     resync_[camera] = false;
     events.push_back(std::move(event));
     if (on_header)
       on_header(events.back().received);
   } else if (type == 2) {
+    feature_records_++;
     ReceivedFrame *open = open_frame();
     if (!open && resync_[camera]) {
       fail("camera " + std::to_string(camera) + " feature record after a bridge reset before the next header: "
@@ -247,27 +371,34 @@ void Host::take_record(const vio::Record &record) {
 // A build reply goes to the model once the model has passed the frame it names, because the
 // build ran on that frame after its publish. Its entry may still reach the stream ahead of the
 // frame's header when the builder reserved it in the cycles before the publish.
+void Host::process_replies(int camera) {
+  std::deque<vio::Record> &replies = replies_[camera];
+  while (!replies.empty()) {
+    const vio::Record &reply = replies.front();
+    uint32_t frame = uint32_t(reply.get(27, 12));
+    bool stale = reply.get(30, 28) == 3;
+    bool reached = chip.has_frame(camera) && ((chip.latest_frame(camera) - frame) & 0xffff) < 0x8000;
+    if (!stale && !reached)
+      break;
+    vio::Record taken = reply;
+    replies.pop_front();
+    process_reply(taken);
+  }
+}
+
 void Host::advance_camera(int camera) {
   std::deque<Event> &events = events_[camera];
-  std::deque<vio::Record> &replies = replies_[camera];
   while (true) {
-    while (!replies.empty()) {
-      const vio::Record &reply = replies.front();
-      uint32_t frame = uint32_t(reply.get(27, 12));
-      bool stale = reply.get(30, 28) == 3;
-      bool reached = chip.has_frame(camera) && ((chip.latest_frame(camera) - frame) & 0xffff) < 0x8000;
-      if (!stale && !reached)
-        break;
-      vio::Record taken = reply;
-      replies.pop_front();
-      process_reply(taken);
-    }
+    process_replies(camera);
     if (events.empty())
       return;
     ReceivedFrame &frame = events.front().received;
     if (!frame.results_dropped && !frame.header_lost && frame.records.size() < frame.count + 1)
       return;
-    process_frame(frame);
+    if (frame.results_dropped)
+      process_marker(frame);
+    else
+      process_frame(frame);
     frames[camera].push_back(std::move(frame));
     events.pop_front();
     if (on_frame)
@@ -329,22 +460,9 @@ void Host::process_frame(ReceivedFrame &frame) {
   if (frame.header_lost)
     frame.generation = frames[camera].empty() ? 0 : frames[camera].back().generation;
 
-  // A COMMIT sent 200 us before the frame's last pixel reached the chip before the publish,
-  // so the header carries its generation or a later one.
-  if (found && !frame.dropped && !frame.overrun && !frame.header_lost) {
-    double last_pixel_us = 0;
-    for (const SensorFrame &sent : harness.sensor[camera].frames)
-      if (sent.trigger == trigger)
-        last_pixel_us = sent.last_pixel_us;
-    int floor = -1;
-    for (const auto &entry : commits_)
-      if (entry.first < last_pixel_us - 200)
-        floor = entry.second;
-    if (floor >= 0 && ((int(frame.generation) - floor) & 255) >= 128)
-      fail("camera " + std::to_string(camera) + " frame " + std::to_string(frame.number) + " uses generation "
-           + std::to_string(frame.generation) + ", older than generation " + std::to_string(floor)
-           + " committed before its last pixel");
-  }
+  if (found && !frame.dropped && !frame.overrun && !frame.header_lost)
+    check_generation("camera " + std::to_string(camera) + " frame " + std::to_string(frame.number), camera,
+                     trigger, frame.generation);
 
   vio::FrameInput input;
   input.raw = image;
@@ -353,7 +471,6 @@ void Host::process_frame(ReceivedFrame &frame) {
   input.dropped = frame.dropped;
   input.overrun = frame.overrun;
   input.generation = int(frame.generation);
-  input.reservation_failed = frame.results_dropped;
 
   // the RTL's store errors, at the first level that never iterated
   for (size_t index = 1; index < frame.records.size(); index++) {
@@ -398,14 +515,112 @@ void Host::process_frame(ReceivedFrame &frame) {
     compare(where + " record " + std::to_string(index), frame.records[index], expected[index]);
   frame.mismatches = int(record_mismatches) - before;
 
-  // the host's view of its slots
-  for (const vio::FeatureOutput &feature : frame.model.features) {
+  update_slots(camera, frame.model);
+}
+
+// the host's view of its slots
+void Host::update_slots(int camera, const vio::FrameOutput &output) {
+  for (const vio::FeatureOutput &feature : output.features) {
     auto status = feature.result.status;
     if (status == vio::Status::tracked)
       slot_position[camera][size_t(feature.slot)] = {feature.result.x, feature.result.y};
     else if (status != vio::Status::store_error)
       slot_state[camera][size_t(feature.slot)] = SlotState::free;
   }
+}
+
+// A COMMIT sent 200 us before the frame's last pixel reached the chip before the publish,
+// so the frame carries its generation or a later one.
+void Host::check_generation(const std::string &where, int camera, uint32_t trigger, uint32_t generation) {
+  double last_pixel_us = 0;
+  for (const SensorFrame &sent : harness.sensor[camera].frames)
+    if (sent.trigger == trigger)
+      last_pixel_us = sent.last_pixel_us;
+  int floor = -1;
+  for (const auto &entry : commits_)
+    if (entry.first < last_pixel_us - 200)
+      floor = entry.second;
+  if (floor >= 0 && ((int(generation) - floor) & 255) >= 128)
+    fail(where + " uses generation " + std::to_string(generation) + ", older than generation "
+         + std::to_string(floor) + " committed before its last pixel");
+}
+
+bool Host::frame_of_number(int camera, uint32_t number, uint32_t &trigger, const SensorFrame *&sent) {
+  const std::vector<SensorFrame> &frames_sent = harness.sensor[camera].frames;
+  for (auto entry = frames_sent.rbegin(); entry != frames_sent.rend(); ++entry)
+    if ((entry->trigger & 0xffff) == number && entry->first_pixel_edge != 0) {
+      trigger = entry->trigger;
+      sent = &*entry;
+      return true;
+    }
+  return false;
+}
+
+// A results-dropped marker stands for consecutive frames whose reservation failed. Each of
+// them goes through the model as a failed reservation, flagged when its sensor frame was cut
+// short, and the marker the model then holds must equal the record. Build replies naming a
+// frame of the range are applied right after that frame.
+void Host::process_marker(ReceivedFrame &frame) {
+  const int camera = frame.camera;
+  std::string where = format("camera %d marker of frames %u to %u", camera, frame.number, frame.last_number);
+  uint32_t span = (frame.last_number - frame.number) & 0xffff;
+  if (span >= 0x8000) {
+    fail(where + ": it ends before it starts");
+    return;
+  }
+  if (frame.generation != frame.last_generation && span > 1) {
+    fail(where + format(": the frames span generations %u to %u, and the model cannot follow, because "
+                        "the host committed while they were dropped and the marker does not say "
+                        "which frames used which generation",
+                        frame.generation, frame.last_generation));
+    return;
+  }
+
+  for (uint32_t step = 0; step <= span; step++) {
+    uint32_t number = (frame.number + step) & 0xffff;
+    uint32_t trigger = 0;
+    const SensorFrame *sent = nullptr;
+    if (!frame_of_number(camera, number, trigger, sent)) {
+      if (step == 0 || step == span)
+        fail(where + format(": its sensor never sent frame %u", number));
+      continue;
+    }
+    uint32_t generation = step == span ? frame.last_generation : frame.generation;
+    if (int(generation) > chip.generation()) {
+      fail(where + format(": generation %u, the host committed only %d", generation, chip.generation()));
+      return;
+    }
+    if (sent->complete)
+      check_generation(where + format(", frame %u,", number), camera, trigger, generation);
+
+    vio::FrameInput input;
+    input.raw = raw(camera, trigger);
+    input.number = number;
+    const auto &rises = harness.exposure_rises[camera];
+    if (timestamp_offset_known_ && trigger < rises.size())
+      input.timestamp = uint32_t(int64_t(rises[trigger].core_cycle) - timestamp_offset_);
+    input.dropped = !sent->complete;
+    input.generation = int(generation);
+    input.reservation_failed = true;
+    try {
+      frame.covered.push_back(chip.process_frame(camera, input));
+    } catch (const std::exception &error) {
+      fail(where + ": model rejected frame " + std::to_string(number) + ": " + error.what());
+      return;
+    }
+    update_slots(camera, frame.covered.back());
+    process_replies(camera);
+  }
+
+  if (!chip.marker_pending(camera)) {
+    fail(where + ": the model holds no marker for it");
+    return;
+  }
+  vio::Record expected = chip.flush_marker(camera);
+  frame.model.records = {expected};
+  int before = int(record_mismatches);
+  compare(where, frame.records.front(), expected);
+  frame.mismatches = int(record_mismatches) - before;
 }
 
 void Host::process_reply(const vio::Record &record) {
@@ -418,8 +633,17 @@ void Host::process_reply(const vio::Record &record) {
     fail("build reply without a command: " + vio::describe(record));
     return;
   }
-  BuildRequest request = build_issued_[camera].front();
-  build_issued_[camera].pop_front();
+  // unpolled GOs ahead of the one answered were refused
+  std::deque<BuildRequest> &issued = build_issued_[camera];
+  size_t answered = 0;
+  while (answered < issued.size() && issued[answered].unpolled
+         && !(issued[answered].slot == slot && (issued[answered].frame & 0xffff) == frame))
+    answered++;
+  if (answered < issued.size() && answered > 0 && issued[answered].slot == slot
+      && (issued[answered].frame & 0xffff) == frame)
+    issued.erase(issued.begin(), issued.begin() + long(answered));
+  BuildRequest request = issued.front();
+  issued.pop_front();
   if (request.slot != slot || (request.frame & 0xffff) != frame) {
     fail("build reply for slot " + std::to_string(slot) + " frame " + std::to_string(frame)
          + ", the command named slot " + std::to_string(request.slot) + " frame "
@@ -462,14 +686,25 @@ void Host::process_reply(const vio::Record &record) {
 }
 
 void Host::bridge_reset() {
-  harness.bridge.to_device.clear();
-  harness.bridge.host_purge();
-  taken_seen_ = 0;
+  bridge_resets++;
+  restart_marks_.push_back(pin_bytes_ + harness.bridge.taken.size());
+  if (purge_on_bridge_reset)
+    harness.bridge.to_device.clear();
+  harness.bridge.to_device.push_back(0);
+  for (const Read &read : reads_)
+    doubtful_reads_.push_back(read.address);
   reads_.clear();
   status_read_pending_ = false;
+}
+
+// The device abandons the record in progress and skips feature records up to the next header
+// or marker, so the frames still open end short here.
+void Host::restart_stream() {
+  stream_restarts++;
+  doubtful_until_record_ = true;
   for (int camera = 0; camera < 2; camera++) {
     for (Event &event : events_[camera])
-      if (!event.received.results_dropped
+      if (!event.received.results_dropped && !event.received.header_lost
           && event.received.records.size() < event.received.count + 1) {
         event.received.truncated = true;
         event.received.count = uint32_t(event.received.records.size() - 1);
@@ -478,6 +713,30 @@ void Host::bridge_reset() {
     reset_since_frame_[camera] = true;
     advance_camera(camera);
   }
+}
+
+// Two data bytes of one feature record, beyond its type, camera and slot, change places
+// as if the bridge had reordered them.
+void Host::swap_planted_bytes(std::vector<uint8_t> &bytes) {
+  std::vector<uint8_t> content;
+  if (!host::cobs_decode(bytes.data(), bytes.size(), content) || content.size() != 9 || (content[0] & 7) != 2)
+    return;
+  std::vector<long> position(9, -1);
+  size_t index = 0, out = 0;
+  while (index < bytes.size()) {
+    uint8_t code = bytes[index++];
+    for (int data = 1; data < code && index < bytes.size(); data++, index++, out++)
+      if (out < 9)
+        position[out] = long(index);
+    if (code != 0xff && index < bytes.size())
+      out++;
+  }
+  for (size_t byte = 2; byte + 1 < 9; byte++)
+    if (position[byte] >= 0 && position[byte + 1] == position[byte] + 1 && content[byte] != content[byte + 1]) {
+      std::swap(bytes[size_t(position[byte])], bytes[size_t(position[byte + 1])]);
+      byte_swap_done = true;
+      return;
+    }
 }
 
 // Frames sent by the sensor between the last header and this one lost their header in
@@ -489,11 +748,11 @@ void Host::fill_gap(int camera, uint32_t number) {
   uint32_t last = 0;
   bool have_last = false;
   if (!events_[camera].empty()) {
-    last = events_[camera].back().received.number;
+    last = events_[camera].back().received.last_number;
     have_last = true;
   }
   if (!have_last && !frames[camera].empty()) {
-    last = frames[camera].back().number;
+    last = frames[camera].back().last_number;
     have_last = true;
   }
   if (!have_last)
@@ -510,6 +769,7 @@ void Host::fill_gap(int camera, uint32_t number) {
     Event event;
     event.received.camera = camera;
     event.received.number = missing;
+    event.received.last_number = missing;
     event.received.header_lost = true;
     event.received.dropped = !sent.complete;
     events_[camera].push_back(std::move(event));
@@ -524,8 +784,20 @@ void Host::request_build(const BuildRequest &request) {
 }
 
 size_t Host::builds_waiting() const {
-  return build_queue_[0].size() + build_queue_[1].size() + build_issued_[0].size()
-         + build_issued_[1].size();
+  size_t waiting = build_queue_[0].size() + build_queue_[1].size();
+  for (int camera = 0; camera < 2; camera++)
+    for (const BuildRequest &request : build_issued_[camera])
+      waiting += !request.unpolled;
+  return waiting;
+}
+
+void Host::send_build(const BuildRequest &request) {
+  BuildRequest sent = request;
+  sent.unpolled = true;
+  sent.issued_us = harness.now_us();
+  write(registers::build_slot, {uint32_t(sent.slot), uint32_t(sent.x) & 0xfffff, uint32_t(sent.y) & 0xfffff,
+                                sent.frame & 0xffff, uint32_t(sent.camera)});
+  build_issued_[sent.camera].push_back(sent);
 }
 
 void Host::issue_builds() {
@@ -798,21 +1070,16 @@ void Host::finish(bool expect_all_frames) {
     if (!replies_[camera].empty())
       fail("camera " + std::to_string(camera) + " has " + std::to_string(replies_[camera].size())
            + " build replies naming frames that never arrived");
-    if (expect_all_frames) {
-      // every frame its sensor started has exactly one header
-      std::map<uint32_t, int> headers;
-      for (const ReceivedFrame &frame : frames[camera])
-        headers[frame.number]++;
-      for (const SensorFrame &sent : harness.sensor[camera].frames) {
-        if (sent.first_pixel_edge == 0)
-          continue;
-        int seen = headers.count(sent.trigger & 0xffff) ? headers[sent.trigger & 0xffff] : 0;
-        if (seen != 1)
-          fail("camera " + std::to_string(camera) + " frame " + std::to_string(sent.trigger) + " has "
-               + std::to_string(seen) + " headers");
-      }
-    }
+    std::vector<std::string> coverage = coverage_failures(camera, frames[camera], harness.sensor[camera].frames);
+    for (const std::string &failure : coverage)
+      if (expect_all_frames || failure.find("reaches the host 0 times") == std::string::npos)
+        fail(failure);
   }
+
+  // every bridge reset shows in the device stream
+  if (stream_restarts != bridge_resets || expect_zero_ || !restart_marks_.empty())
+    fail(format("%d bridge resets, the device stream restarted %d times with a zero byte", bridge_resets,
+                stream_restarts));
   // every IMU stamp within 20 us (1000 core cycles) after an interrupt of the model IMU
   if (!imu_records.empty() && !timestamp_offset_known_)
     fail("IMU records but no frame header to relate the timebase to the testbench's cycles");
@@ -836,6 +1103,11 @@ void Host::finish(bool expect_all_frames) {
 
   if (!reads_.empty())
     fail(std::to_string(reads_.size()) + " register reads never answered");
+  for (int camera = 0; camera < 2; camera++) {
+    auto &issued = build_issued_[camera];
+    while (!issued.empty() && issued.back().unpolled)
+      issued.pop_back();
+  }
   if (builds_waiting())
     fail(std::to_string(builds_waiting()) + " builds never answered");
 }

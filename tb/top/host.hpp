@@ -58,6 +58,8 @@ struct ReceivedFrame {
   bool dropped = false;
   bool overrun = false;
   bool results_dropped = false;
+  uint32_t last_number = 0;             // a marker's last frame, the number itself for a header
+  uint32_t last_generation = 0;
   uint32_t count = 0;
   std::vector<vio::Record> records;     // header or marker first
   double header_us = 0;                 // header or marker taken by the host
@@ -66,6 +68,7 @@ struct ReceivedFrame {
   bool truncated = false;               // cut short by a bridge reset
   bool header_lost = false;             // header lost in a bridge reset, inferred from the gap
   vio::FrameOutput model;
+  std::vector<vio::FrameOutput> covered;   // model passes of the frames a marker stands for
   int mismatches = 0;
 };
 
@@ -76,6 +79,7 @@ struct BuildRequest {
   int64_t y = 0;
   uint32_t frame = 0;
   double issued_us = 0;                 // GO written to the bridge
+  bool unpolled = false;                // GO sent without polling BUILD_STATUS, may be refused
 };
 
 struct BuildResult {
@@ -123,6 +127,8 @@ public:
   // template builds, issued one at a time per camera after polling BUILD_STATUS
   void request_build(const BuildRequest &request);
   size_t builds_waiting() const;
+  // a GO at once, without polling; it is refused when the camera's pending command still waits
+  void send_build(const BuildRequest &request);
 
   // sensor I2C transfers through the capture window
   bool i2c_write(int camera, uint8_t reg, uint16_t value);
@@ -146,18 +152,29 @@ public:
   // called when a header or marker arrives, while the frame's pass may still run
   std::function<void(const ReceivedFrame &)> on_header;
 
-  // After a bridge reset the host purges both directions of the bridge and forgets its
-  // outstanding reads. The device abandons the record in progress and skips feature
-  // records up to the next header, so open frames end short and lost headers leave gaps.
+  // Called when the bridge's reset asserts. The host drops what it still had for the device,
+  // unless told to keep it, sends a zero byte and no longer waits for its outstanding reads.
+  // In the device stream the reset shows as a zero byte at the point where the FT232H stopped
+  // taking bytes, so open frames end short there and lost headers leave gaps.
   void bridge_reset();
+  bool purge_on_bridge_reset = true;
 
   // time at the bridge pins of the last byte of every record, by stream index
   std::vector<double> record_pin_time_us;
+
+  // device stream
+  uint64_t frames_discarded = 0;     // record frames cut by a bridge reset
+  uint64_t empty_frames = 0;         // zero bytes right after a bridge reset
+  int bridge_resets = 0;
+  int stream_restarts = 0;
 
   // the plant option flips one bit of one model record before the comparison
   bool plant_record_fault = false;
   bool plant_header_loss = false;
   bool plant_generation = false;     // the host notes each COMMIT one generation ahead
+  bool plant_byte_swap = false;      // two bytes of one feature record swapped on arrival
+  int plant_swap_after = 150;        // feature records before the swapped one
+  bool byte_swap_done = false;
 
   // a record as if it had arrived from the bridge, for planted faults
   void receive_record(const vio::Record &record) { take_record(record); }
@@ -183,19 +200,38 @@ public:
 
 private:
   void poll();
+  void end_frame(bool at_reset);
+  void restart_stream();
+  void swap_planted_bytes(std::vector<uint8_t> &bytes);
   void take_record(const vio::Record &record);
   void advance_camera(int camera);
+  void process_replies(int camera);
   void process_frame(ReceivedFrame &frame);
+  void process_marker(ReceivedFrame &frame);
+  void update_slots(int camera, const vio::FrameOutput &output);
+  bool frame_of_number(int camera, uint32_t number, uint32_t &trigger, const SensorFrame *&sent);
+  void check_generation(const std::string &where, int camera, uint32_t trigger, uint32_t generation);
   void process_reply(const vio::Record &record);
   void compare(const std::string &what, const vio::Record &rtl, const vio::Record &model);
   void issue_builds();
 
-  std::deque<uint8_t> pending_bytes_;
   struct Read {
     uint16_t address;
     std::function<void(uint32_t)> done;
   };
   std::deque<Read> reads_;
+  // reads sent before a bridge reset, which may or may not be answered
+  std::deque<uint16_t> doubtful_reads_;
+  bool doubtful_until_record_ = false;
+
+  // COBS frames of the device stream, at the pins and at the host
+  std::vector<uint8_t> pin_frame_;
+  uint64_t pin_bytes_ = 0;
+  std::vector<uint8_t> frame_bytes_;
+  uint64_t received_bytes_ = 0;
+  std::deque<uint64_t> restart_marks_;   // bytes taken before each bridge reset
+  bool expect_zero_ = false;
+  int feature_records_ = 0;
 
   // frames per camera in stream order, each waiting for its records, and build replies
   struct Event {
@@ -215,10 +251,14 @@ private:
   std::vector<std::pair<double, int>> commits_;   // time each COMMIT left the host, generation
   bool resync_[2] = {false, false};
   bool reset_since_frame_[2] = {false, false};
-  size_t taken_seen_ = 0;
   int planted_headers_ = 0;
   void fill_gap(int camera, uint32_t number);
   double drain_rate_ = 1.0;
 };
 
 std::string record_difference(const vio::Record &rtl, const vio::Record &model);
+
+// Each frame the sensor started must reach the host once, in a header or inside a marker,
+// and the headers and markers of a camera must name increasing frames.
+std::vector<std::string> coverage_failures(int camera, const std::vector<ReceivedFrame> &frames,
+                                           const std::vector<SensorFrame> &sent);

@@ -16,15 +16,6 @@
 
 namespace {
 
-std::string format(const char *pattern, ...) __attribute__((format(printf, 1, 2)));
-std::string format(const char *pattern, ...) {
-  char text[512];
-  va_list arguments;
-  va_start(arguments, pattern);
-  std::vsnprintf(text, sizeof text, pattern, arguments);
-  va_end(arguments);
-  return text;
-}
 
 struct Plan {
   std::string scene_file = "tests/cases/ci_288x320.scene";
@@ -202,33 +193,44 @@ public:
                              (status >> 16) & 0xff, host->chip.generation()));
 
     // queue and tracking counters against the records the host received
-    uint32_t markers = 0, unsent = 0, marker_count[2] = {0, 0};
+    uint32_t markers = 0, frames_dropped = 0, unsent = 0, marker_frames[2] = {0, 0};
     for (int camera = 0; camera < 2; camera++)
       for (const ReceivedFrame &frame : host->frames[camera])
         if (frame.results_dropped) {
+          uint32_t covered = ((frame.last_number - frame.number) & 0xffff) + 1;
           markers++;
-          marker_count[camera]++;
-          unsent += uint32_t(frame.records.front().get(69, 62));
+          frames_dropped += covered;
+          marker_frames[camera] += covered;
+          unsent += uint32_t(frame.records.front().get(71, 60));
         }
     const struct {
       uint16_t address;
       const char *name;
       uint32_t expected;
-    } counters[] = {{0x7002, "FRAMES_DROPPED", markers},   {0x7003, "MARKERS_LOST", 0},
-                    {0x7004, "IMU_DROPPED", 0},            {0x7005, "RECORDS_DISCARDED", unsent},
+    } counters[] = {{0x7002, "FRAMES_DROPPED", frames_dropped}, {0x7003, "MARKERS", markers},
+                    {0x7004, "IMU_DROPPED", 0},                 {0x7005, "RECORDS_DISCARDED", unsent},
                     {0x7006, "RECORD_ERRORS", 0},
-                    {registers::tracking(0, 0x009), "camera 0 DROPPED_COUNT", marker_count[0]},
-                    {registers::tracking(1, 0x009), "camera 1 DROPPED_COUNT", marker_count[1]}};
+                    {registers::tracking(0, 0x009), "camera 0 DROPPED_COUNT", marker_frames[0]},
+                    {registers::tracking(1, 0x009), "camera 1 DROPPED_COUNT", marker_frames[1]}};
     for (const auto &counter : counters)
       if (expect_all_frames && host->read_now(counter.address, status) && status != counter.expected)
         harness->fail(format("%s reads %u, the host counts %u", counter.name, status, counter.expected));
     for (int camera = 0; camera < 2 && expect_all_frames; camera++) {
-      const ReceivedFrame *last = nullptr;
-      for (const ReceivedFrame &frame : host->frames[camera])
-        if (!frame.dropped && !frame.overrun)
-          last = &frame;
-      uint32_t reserved = last ? (last->results_dropped ? uint32_t(last->records.front().get(69, 62)) : last->count) : 0;
-      if (last && host->read_now(registers::tracking(camera, 0x007), status) && status != reserved)
+      bool any = false;
+      uint32_t reserved = 0;
+      for (const ReceivedFrame &frame : host->frames[camera]) {
+        if (frame.results_dropped) {
+          for (const vio::FrameOutput &output : frame.covered)
+            if (!output.header.dropped && !output.header.overrun) {
+              reserved = output.header.count;
+              any = true;
+            }
+        } else if (!frame.dropped && !frame.overrun) {
+          reserved = frame.model.header.count;
+          any = true;
+        }
+      }
+      if (any && host->read_now(registers::tracking(camera, 0x007), status) && status != reserved)
         harness->fail(format("camera %d LAST_COUNT reads %u, its last frame has %u", camera, status, reserved));
     }
 
@@ -266,6 +268,18 @@ public:
     outcome.figures.push_back(format("frames: camera 0 %zu, camera 1 %zu; %llu records, %llu mismatches; %s",
                                      frames(0), frames(1), (unsigned long long)host->records_received,
                                      (unsigned long long)host->record_mismatches, builds.c_str()));
+    if (host->bridge_resets > 1) {
+      int short_frames = 0, lost_headers = 0;
+      for (int camera = 0; camera < 2; camera++)
+        for (const ReceivedFrame &frame : host->frames[camera]) {
+          short_frames += frame.truncated;
+          lost_headers += frame.header_lost;
+        }
+      outcome.figures.push_back(format("device stream: %d bridge resets after power-up, %llu empty frames and %llu "
+                                       "records cut after them; %d frames ended short, %d headers lost",
+                                       host->bridge_resets - 1, (unsigned long long)host->empty_frames - 1,
+                                       (unsigned long long)host->frames_discarded, short_frames, lost_headers));
+    }
     outcome.figures.push_back(format("%.2f ms simulated, %llu core cycles in %.1f s (%.0f core cycles/s)",
                                      harness->now_us() / 1000, (unsigned long long)harness->core_cycle(),
                                      wall, harness->core_cycle() / std::max(wall, 1e-3)));
@@ -359,6 +373,9 @@ const ReceivedFrame *received(const Host &host, int camera, uint32_t number) {
       return &frame;
   return nullptr;
 }
+
+TestOutcome expect_failure(TestOutcome outcome, const std::string &needle, const char *what,
+                           bool exclusive = true);
 
 // Every frame of a camera is whole and unflagged, except those listed
 void expect_whole_frames(Run &run, int camera, const std::set<uint32_t> &except, uint32_t from = 0) {
@@ -545,6 +562,101 @@ TestOutcome test_host_stall(const TestArguments &arguments) {
   run.outcome.figures.push_back(format("%d results-dropped markers after a %.1f ms stall", markers, stall_us / 1000));
   if (markers == 0)
     run.harness->fail("the stall filled no queue: no results-dropped marker");
+  // failed reservations set error flag bits 14 and 15
+  return run.finish(true, 0xc000);
+}
+
+// The host stops reading for 40 ms while both cameras track 96 features each. The queue and
+// the FT232H hold about three frame pairs, so both cameras' later frames fail their
+// reservations. Half-way through, the host sends 70 build commands per camera on an old frame
+// without polling. Their frame_stale replies take the general entries that the markers would
+// otherwise use, so the markers stay pending and each grows over several frames. A GO that
+// finds its camera's builder waiting for a reply entry is refused.
+TestOutcome test_host_stall_both(const TestArguments &arguments) {
+  Plan plan;
+  plan.features = 96;
+  Run run(plan, arguments, "host_stall_both");
+  Host &host = *run.host;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  run.refill = false;
+  host.settle(20000);
+
+  std::vector<int> spare;
+  for (int engine = 0; engine < 2; engine++)
+    for (int index = plan.features / 2; index < plan.slots; index++)
+      spare.push_back(engine * plan.slots + index);
+  const int commands = int(arguments.setting("stale_builds", 70));
+  double stall_us = arguments.setting("stall_ms", 40) * 1000;
+  double start = run.harness->now_us();
+  for (int command = 0; command < commands && command < int(spare.size()); command++)
+    run.at(start + stall_us * 0.55 + 20 * command, [&host, &spare, command] {
+      for (int camera = 0; camera < 2; camera++) {
+        BuildRequest request;
+        request.camera = camera;
+        request.slot = spare[size_t(command)];
+        request.x = 100 * 256;
+        request.y = 100 * 256;
+        request.frame = 0;
+        host.send_build(request);
+      }
+    });
+  host.set_stall(true);
+  run.harness->run_for_us(stall_us);
+  host.set_stall(false);
+  run.run_frames(3, 2, 40);
+  run.stop_triggers();
+
+  // refused GOs against the replies
+  int answered[2] = {0, 0};
+  for (const BuildResult &build : host.builds)
+    if (build.request.unpolled) {
+      answered[build.request.camera]++;
+      if (build.status != 3)
+        run.harness->fail(format("camera %d build on frame 0 replies status %d", build.request.camera, build.status));
+    }
+  uint32_t status = 0;
+  if (host.read_now(registers::build_status, status))
+    for (int camera = 0; camera < 2; camera++) {
+      bool refused = (status >> (4 + camera)) & 1;
+      if (refused != (answered[camera] < commands))
+        run.harness->fail(format("camera %d: %d of %d GOs answered, BUILD_STATUS refused bit %d", camera,
+                                 answered[camera], commands, refused));
+    }
+  host.write(registers::build_status, {0x30});
+  run.outcome.figures.push_back(format("GOs sent without polling: %d of %d answered on camera 0, %d of %d on camera 1",
+                                       answered[0], commands, answered[1], commands));
+
+  for (int camera = 0; camera < 2; camera++) {
+    std::string line = format("camera %d:", camera);
+    uint32_t longest = 0;
+    for (const ReceivedFrame &frame : run.host->frames[camera]) {
+      if (frame.results_dropped) {
+        uint32_t covered = ((frame.last_number - frame.number) & 0xffff) + 1;
+        longest = std::max(longest, covered);
+        line += format(" [%u-%u, %u flagged, %u records not sent]", frame.number, frame.last_number,
+                       unsigned(frame.records.front().get(59, 52)), unsigned(frame.records.front().get(71, 60)));
+      } else {
+        line += format(" %u%s", frame.number, frame.dropped || frame.overrun ? "f" : "");
+      }
+    }
+    run.outcome.figures.push_back(line + " (markers in brackets, f flagged)");
+    if (longest < 2)
+      run.harness->fail(format("camera %d: no results-dropped marker stands for several frames", camera));
+
+    // the coverage check reports a lost marker and one that arrives twice
+    std::vector<ReceivedFrame> lost = run.host->frames[camera], twice = lost;
+    auto marker = std::find_if(lost.begin(), lost.end(), [](const ReceivedFrame &frame) { return frame.results_dropped; });
+    if (marker == lost.end())
+      continue;
+    size_t index = size_t(marker - lost.begin());
+    lost.erase(marker);
+    twice.insert(twice.begin() + long(index), twice[index]);
+    const auto &sent = run.harness->sensor[camera].frames;
+    if (coverage_failures(camera, lost, sent).empty() || coverage_failures(camera, twice, sent).empty())
+      run.harness->fail(format("camera %d: the coverage check misses a lost or repeated marker", camera));
+  }
   // failed reservations set error flag bits 14 and 15
   return run.finish(true, 0xc000);
 }
@@ -877,6 +989,498 @@ TestOutcome test_sdram_reset(const TestArguments &arguments) {
   return run.finish();
 }
 
+// Host predictions a few pixels off every slot's position, and an SDRAM controller reset in
+// the pass of frame E, so some features end with store_error. Frame E+1 runs in hold mode and
+// starts each such slot from its prediction for E. A copy of the model that keeps the position
+// from before E instead must disagree with the chip on E+1.
+TestOutcome test_store_error_prediction(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "store_error_prediction");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  run.refill = false;
+  host.settle(20000);
+
+  // host mode, each prediction 6 px right and 4 px up of the slot's position
+  const int slots = host.chip.camera_slots();
+  vio::TrackParams host_params = run.params;
+  host_params.prediction_mode = vio::PredictionMode::host;
+  for (int camera = 0; camera < 2; camera++) {
+    for (int slot : run.used_slots) {
+      vio::Point position = host.chip.slot(camera, slot).position;
+      host.stage_prediction(camera, slot, position.x + 6 * 256, position.y - 4 * 256);
+    }
+    host.stage_params(camera, host_params);
+  }
+  host.commit();
+  const int host_generation = host.chip.generation();
+  const uint32_t error_frame = (host.frames[0].back().number + 1) & 0xffff;
+
+  // SDRAM controller resets every 100 us from 250 us after camera 0's last pixel of E, each
+  // ending the tile reads in flight
+  int resets_written = 0;
+  run.when([&] {
+    const SensorFrame *sent = sensor_frame(harness, 0, error_frame);
+    return sent && sent->complete;
+  }, [&] {
+    for (int reset = 0; reset < 4; reset++)
+      run.at(harness.now_us() + arguments.setting("tracking_reset_us", 250) + 100 * reset, [&] {
+        host.write(registers::reset, {0x4});
+        resets_written++;
+      });
+  });
+
+  // positions before E, a model copy after it, and the old rule's records of E+1
+  std::array<std::vector<vio::Point>, 2> previous, before_error;
+  std::array<std::set<int>, 2> errors;
+  std::array<std::unique_ptr<vio::Chip>, 2> old_rule;
+  int hold_generation = -1;
+  int errors_seen = 0, differing = 0, differing_errors = 0, compared = 0;
+  bool hold_ok[2] = {false, false};
+  for (int camera = 0; camera < 2; camera++)
+    for (int slot = 0; slot < slots; slot++)
+      previous[camera].push_back(host.chip.slot(camera, slot).position);
+
+  run.after_frame = [&](const ReceivedFrame &frame) {
+    const int camera = frame.camera;
+    if (frame.results_dropped || frame.header_lost)
+      return;
+    if (frame.number == error_frame) {
+      if (int(frame.generation) != host_generation)
+        harness.fail(format("camera %d frame %u uses generation %u, not the host-mode generation %d", camera,
+                            frame.number, frame.generation, host_generation));
+      before_error[camera] = previous[camera];
+      old_rule[camera].reset(new vio::Chip(host.chip));
+      for (size_t index = 1; index < frame.records.size(); index++)
+        if (frame.records[index].get(65, 63) == 4)
+          errors[camera].insert(int(frame.records[index].get(11, 4)));
+      errors_seen += int(errors[camera].size());
+      if (old_rule[0] && old_rule[1]) {
+        vio::TrackParams hold_params = run.params;
+        for (int other = 0; other < 2; other++)
+          host.stage_params(other, hold_params);
+        host.commit();
+        hold_generation = host.chip.generation();
+      }
+    } else if (frame.number == ((error_frame + 1) & 0xffff) && old_rule[camera]) {
+      hold_ok[camera] = int(frame.generation) == hold_generation;
+      vio::Chip &copy = *old_rule[camera];
+      vio::CameraSet set = host.chip.committed(camera, int(frame.generation));
+      set.params.prediction_mode = vio::PredictionMode::host;
+      for (int slot = 0; slot < slots; slot++)
+        set.prediction[size_t(slot)] = errors[camera].count(slot) ? before_error[camera][size_t(slot)]
+                                                                  : copy.slot(camera, slot).position;
+      copy.staging(camera) = set;
+      vio::FrameInput input;
+      input.raw = host.raw(camera, frame.number);
+      input.number = frame.number;
+      input.timestamp = frame.timestamp;
+      input.generation = copy.commit();
+      vio::FrameOutput output = copy.process_frame(camera, input);
+      for (size_t index = 0; index < output.features.size() && index + 1 < frame.records.size(); index++) {
+        const vio::FeatureOutput &feature = output.features[index];
+        compared++;
+        if (feature.record != frame.records[index + 1]) {
+          differing++;
+          differing_errors += errors[camera].count(feature.slot) ? 1 : 0;
+        }
+      }
+    }
+    previous[camera].clear();
+    for (int slot = 0; slot < slots; slot++)
+      previous[camera].push_back(host.chip.slot(camera, slot).position);
+  };
+
+  run.run_frames(3, 2, 40);
+  run.stop_triggers();
+
+  run.outcome.figures.push_back(format("frame %u: %zu and %zu store_error records on cameras 0 and 1", error_frame,
+                                       errors[0].size(), errors[1].size()));
+  run.outcome.figures.push_back(format("frame %u in hold mode: a model that keeps the position from before the "
+                                       "store error differs in %d of %d feature records, %d of them store-error slots",
+                                       error_frame + 1, differing, compared, differing_errors));
+  if (resets_written != 4)
+    harness.fail("the SDRAM controller resets were not all written");
+  if (errors_seen == 0)
+    harness.fail(format("the reset in the pass of frame %u ended no feature with store_error", error_frame));
+  if (!hold_ok[0] || !hold_ok[1])
+    harness.fail(format("frame %u did not run in hold mode on both cameras", error_frame + 1));
+  if (errors_seen > 0 && differing_errors == 0)
+    harness.fail("the model copy without the position update agrees with the chip on every store-error slot, "
+                 "so the comparison cannot tell the two rules apart");
+  return run.finish();
+}
+
+// Builds naming frame N with their GO at a sweep of times around the publish of N+1, from
+// well before N+1's last pixel to after its publish, on valid slots that were never built.
+// A build granted before N+1 is complete holds back its publish, so every reply is ok or
+// frame_stale, and an ok slot is tracked from N+1 on.
+TestOutcome test_build_straddle(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "build_straddle");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  harness.record_store_events = true;
+
+  // spare slots, valid from the first COMMIT on
+  std::vector<int> spare;
+  for (int engine = 0; engine < 2; engine++)
+    for (int index = plan.features / 2; index < plan.features / 2 + 24; index++)
+      spare.push_back(engine * plan.slots + index);
+  const std::set<int> spare_slots(spare.begin(), spare.end());
+  for (int camera = 0; camera < 2; camera++)
+    for (int slot : spare)
+      host.chip.stage_valid(camera, slot, true);
+  run.power_up();
+  run.configure();
+
+  // four rounds per camera, each a quarter of the offsets from N+1's expected last pixel
+  const std::vector<double> offsets = {-300, -120, -60, -30, -15, -5, -2, 0, 1, 2, 3,
+                                       5, 10, 15, 20, 25, 30, 40, 60, 80, 120, 200};
+  struct SweepBuild {
+    BuildRequest request;
+    double offset_us;
+    double last_pixel_us;
+  };
+  std::vector<SweepBuild> sweep;
+  size_t next_spare[2] = {0, 0};
+  int rounds[2] = {0, 0};
+  bool sweeping = false;
+  run.after_frame = [&](const ReceivedFrame &frame) {
+    const int camera = frame.camera;
+    if (!sweeping || rounds[camera] >= 4 || frame.results_dropped || frame.dropped || frame.overrun
+        || frame.header_lost)
+      return;
+    const SensorFrame *sent = sensor_frame(harness, camera, frame.number);
+    if (!sent || !sent->complete)
+      return;
+    int group = (rounds[camera]++ + 2 * camera) % 4;
+    std::vector<double> chosen;
+    for (size_t index = size_t(group); index < offsets.size(); index += 4)
+      chosen.push_back(offsets[index]);
+    auto positions = host.pick_features(camera, int(chosen.size()), plan.margin, plan.spacing);
+    double last_pixel_us = sent->last_pixel_us + plan.frame_period / 50.0;
+    for (size_t index = 0; index < chosen.size() && index < positions.size(); index++) {
+      BuildRequest request;
+      request.camera = camera;
+      request.slot = spare[next_spare[camera]++];
+      request.x = positions[index].first;
+      request.y = positions[index].second;
+      request.frame = frame.number;
+      host.slot_position[camera][size_t(request.slot)] = positions[index];
+      sweep.push_back({request, chosen[index], last_pixel_us});
+      run.at(last_pixel_us + chosen[index], [&host, request] { host.request_build(request); });
+    }
+  };
+
+  run.run_frames(3, 1, 40);
+  sweeping = true;
+  run.run_frames(3, 6, 60);
+  run.stop_triggers();
+
+  // every reply ok or frame_stale, and an ok slot tracked in N+1
+  auto untracked = [&](const std::function<const ReceivedFrame *(int, uint32_t)> &frame_of) {
+    std::vector<std::string> failures;
+    for (const BuildResult &build : host.builds) {
+      if (build.status != 0 || !spare_slots.count(build.request.slot))
+        continue;
+      const ReceivedFrame *next = frame_of(build.request.camera, build.request.frame + 1);
+      bool tracked = false;
+      for (size_t index = 1; next && index < next->records.size(); index++)
+        tracked = tracked || int(next->records[index].get(11, 4)) == build.request.slot;
+      if (!tracked)
+        failures.push_back(format("camera %d slot %d built on frame %u is not tracked in frame %u",
+                                  build.request.camera, build.request.slot, build.request.frame,
+                                  build.request.frame + 1));
+    }
+    return failures;
+  };
+  for (const std::string &failure : untracked([&](int camera, uint32_t number) { return received(host, camera, number); }))
+    harness.fail(failure);
+
+  std::map<double, std::string> by_offset;
+  int replies = 0, ok = 0, stale = 0;
+  double latest_ok = -1e9, earliest_stale = 1e9;
+  for (const SweepBuild &entry : sweep) {
+    const BuildResult *result = nullptr;
+    for (const BuildResult &build : host.builds)
+      if (build.request.camera == entry.request.camera && build.request.slot == entry.request.slot
+          && build.request.frame == entry.request.frame)
+        result = &build;
+    if (!result)
+      continue;
+    replies++;
+    double go_us = result->request.issued_us - entry.last_pixel_us;
+    const SensorFrame *next = sensor_frame(harness, entry.request.camera, entry.request.frame + 1);
+    if (next)
+      go_us = result->request.issued_us - next->last_pixel_us;
+    if (result->status == 0) {
+      ok++;
+      latest_ok = std::max(latest_ok, go_us);
+    } else if (result->status == 3) {
+      stale++;
+      earliest_stale = std::min(earliest_stale, go_us);
+    } else {
+      harness.fail(format("camera %d slot %d on frame %u, GO %.1f us from the last pixel of frame %u, replies status %d",
+                          entry.request.camera, entry.request.slot, entry.request.frame, go_us,
+                          entry.request.frame + 1, result->status));
+    }
+    by_offset[entry.offset_us] += format(" %s", result->status == 0 ? "ok" : result->status == 3 ? "stale" : "other");
+  }
+  std::string table = "replies by GO offset from the next frame's last pixel:";
+  for (const auto &entry : by_offset)
+    table += format(" %+.0f us:%s;", entry.first, entry.second.c_str());
+  run.outcome.figures.push_back(table);
+
+  // publishes held back by a build, and none while a build holds the frame before
+  int straddled = 0, holds = 0;
+  for (int camera = 0; camera < 2; camera++) {
+    bool holding = false;
+    uint64_t released = 0;
+    for (const Harness::StoreEvent &event : harness.store_events) {
+      if (event.camera != camera)
+        continue;
+      switch (event.kind) {
+      case Harness::StoreEventKind::grant:
+        holding = true;
+        holds++;
+        break;
+      case Harness::StoreEventKind::release:
+        holding = false;
+        released = event.core_cycle;
+        break;
+      case Harness::StoreEventKind::publish:
+        if (holding)
+          harness.fail(format("camera %d publishes at %.3f us while a build holds the frame before", camera,
+                              event.time_us));
+        if (released && event.core_cycle - released <= 8)
+          straddled++;
+        break;
+      default:
+        break;
+      }
+    }
+  }
+  run.outcome.figures.push_back(format("%zu sweep builds, %d replies: %d ok (latest GO %+.1f us), %d frame_stale "
+                                       "(earliest GO %+.1f us); %d holds, %d publishes waited for a build's release",
+                                       sweep.size(), replies, ok, latest_ok, stale, earliest_stale, holds, straddled));
+  if (straddled == 0)
+    harness.fail("no build straddled a publish: the sweep missed the window");
+  if (ok == 0 || stale == 0)
+    harness.fail("the sweep did not give both ok and frame_stale replies");
+
+  // the tracking check reports an ok slot whose record is missing from N+1
+  for (const BuildResult &build : host.builds) {
+    if (build.status != 0 || !spare_slots.count(build.request.slot))
+      continue;
+    const ReceivedFrame *next = received(host, build.request.camera, build.request.frame + 1);
+    if (!next)
+      break;
+    ReceivedFrame doctored = *next;
+    for (size_t index = 1; index < doctored.records.size(); index++)
+      if (int(doctored.records[index].get(11, 4)) == build.request.slot) {
+        doctored.records.erase(doctored.records.begin() + long(index));
+        break;
+      }
+    auto failures = untracked([&](int camera, uint32_t number) {
+      return camera == build.request.camera && number == ((build.request.frame + 1) & 0xffff)
+                 ? &doctored : received(host, camera, number);
+    });
+    if (failures.empty())
+      harness.fail("the check misses an ok slot that is not tracked in the next frame");
+    break;
+  }
+  return run.finish();
+}
+
+// A bridge reset first cuts a frame's feature records short. Then the host writes camera 0's
+// whole prediction table in two bulk packets, once right behind a RESET write that resets the
+// bridge and once with the bridge's clock stopped half-way through the first packet. The words
+// of the slots not in use are chosen so that the rest of the payload, decoded from a byte
+// inside it, writes CAMERA_ENABLE or RESET. After each reset no register has changed, and the
+// host rewrites the table and tracks in host mode. The plant puts a zero byte in front of such
+// a byte, as a decoder that failed to skip to the end of the frame would see it.
+TestOutcome bridge_reset_packet_run(const TestArguments &arguments, const char *name, bool plant) {
+  Plan plan;
+  Run run(plan, arguments, name);
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  run.refill = false;
+  host.settle(20000);
+
+  // A bridge reset while a frame's feature records are on their way. The frame ends short,
+  // and no feature record reaches the host before the next header.
+  if (!plant) {
+    bool cut = false;
+    host.on_header = [&](const ReceivedFrame &frame) {
+      if (cut || frame.camera != 0 || frame.results_dropped || frame.count < 20)
+        return;
+      cut = true;
+      host.write(registers::reset, {0x8});
+    };
+    run.run_frames(3, 2, 40);
+    host.on_header = nullptr;
+    int short_frames = 0;
+    for (int camera = 0; camera < 2; camera++)
+      for (const ReceivedFrame &frame : host.frames[camera])
+        short_frames += frame.truncated;
+    if (short_frames == 0)
+      harness.fail("the bridge reset at a header cut no frame short");
+  }
+
+  std::vector<std::pair<uint16_t, std::string>> watched = {
+      {registers::width, "WIDTH"},
+      {registers::height, "HEIGHT"},
+      {registers::camera_enable, "CAMERA_ENABLE"},
+      {registers::frame_period, "FRAME_PERIOD"},
+      {registers::exposure_length, "EXPOSURE_LENGTH"},
+      {registers::commit, "COMMIT"},
+      {registers::reset, "RESET"},
+      {0x000E, "LED"}};
+  for (int camera = 0; camera < 2; camera++) {
+    watched.push_back({registers::capture(camera, 0x001), format("capture %d TIMEOUT", camera)});
+    for (uint16_t offset = 0x001; offset <= 0x006; offset++)
+      watched.push_back({registers::tracking(camera, offset), format("tracking %d offset 0x%03x", camera, offset)});
+    for (uint16_t word = 0; word < 6; word++)
+      watched.push_back({registers::tracking(camera, uint16_t(registers::valid_mask + word)),
+                         format("camera %d VALID[%u]", camera, word)});
+  }
+  for (uint16_t offset = 0; offset < 4; offset++)
+    watched.push_back({uint16_t(registers::build_slot + offset), format("builder offset 0x%03x", offset)});
+
+  auto snapshot = [&] {
+    std::vector<uint32_t> values;
+    for (const auto &entry : watched) {
+      uint32_t value = 0;
+      host.read_now(entry.first, value);
+      values.push_back(value);
+    }
+    return values;
+  };
+  auto compare_registers = [&](const std::vector<uint32_t> &before, const char *when) {
+    std::vector<uint32_t> after = snapshot();
+    for (size_t index = 0; index < watched.size(); index++)
+      if (after[index] != before[index])
+        harness.fail(format("%s (0x%04x) reads 0x%x %s, 0x%x before", watched[index].second.c_str(),
+                            watched[index].first, after[index], when, before[index]));
+  };
+
+  // camera 0's table, the slots in use at their positions and the others in three patterns
+  const uint32_t patterns[3][2] = {{0x00040103, 0x00000000}, {0x000C0103, 0x00000300}, {0x00012300, 0x00012300}};
+  const std::set<int> used(run.used_slots.begin(), run.used_slots.end());
+  std::vector<uint32_t> words;
+  auto stage_table = [&] {
+    words.clear();
+    int spare = 0;
+    for (int slot = 0; slot < host.chip.camera_slots(); slot++) {
+      int64_t x, y;
+      if (used.count(slot)) {
+        x = host.chip.slot(0, slot).position.x;
+        y = host.chip.slot(0, slot).position.y;
+      } else {
+        const uint32_t *pair = patterns[spare++ % 3];
+        x = int64_t(pair[0]);
+        y = int64_t(pair[1]);
+      }
+      host.chip.stage_prediction(0, slot, x, y);
+      words.push_back(uint32_t(x) & 0xfffff);
+      words.push_back(uint32_t(y) & 0xfffff);
+    }
+  };
+  const uint16_t table = registers::tracking(0, registers::prediction_table);
+  stage_table();
+  size_t first_packet = host::write_packet(table, std::vector<uint32_t>(words.begin(), words.begin() + 256)).size();
+  size_t second_packet = host::write_packet(uint16_t(table + 256), std::vector<uint32_t>(words.begin() + 256, words.end())).size();
+
+  // a misframing decoder would write CAMERA_ENABLE from here
+  const std::vector<uint8_t> camera_enable_write = {0x03, 0x01, 0x04, 0x01, 0x01, 0x01, 0x01};
+  auto plant_zero = [&] {
+    std::deque<uint8_t> &bytes = harness.bridge.to_device;
+    auto found = std::search(bytes.begin(), bytes.end(), camera_enable_write.begin(), camera_enable_write.end());
+    if (found == bytes.end())
+      harness.fail("no CAMERA_ENABLE pattern left in the payload");
+    else
+      bytes.insert(found, 0);
+  };
+
+  // RESET write, then the table
+  std::vector<uint32_t> before = snapshot();
+  host.purge_on_bridge_reset = false;
+  size_t left_at_reset[2] = {0, 0};
+  bool reset_seen = false;
+  run.when([&] { return !harness.usb_reset_n(); }, [&] {
+    reset_seen = true;
+    left_at_reset[0] = harness.bridge.to_device.size() - 1;
+    if (plant)
+      plant_zero();
+  });
+  host.write(registers::reset, {0x8});
+  host.write(table, words);
+  harness.run_until([&] { return reset_seen && harness.usb_reset_n() && harness.bridge.to_device.empty(); }, 500);
+  harness.run_for_us(5);
+  if (!reset_seen)
+    harness.fail("the RESET write did not reset the bridge");
+  compare_registers(before, "after the bridge reset in the table write");
+  uint32_t flags = 0;
+  if (host.read_now(registers::error_flags, flags) && flags != 0)
+    harness.fail(format("ERROR_FLAGS reads 0x%x after the bridge reset in the table write", flags));
+  if (plant)
+    return run.finish(false);
+
+  // the table again, with the bridge's clock stopped half-way through its first packet
+  before = snapshot();
+  reset_seen = false;
+  run.when([&] { return harness.bridge.to_device.size() <= second_packet + first_packet / 2; }, [&] {
+    harness.stop_usb_clock();
+    run.at(harness.now_us() + 5, [&] { harness.start_usb_clock(); });
+    run.when([&] { return !harness.usb_reset_n(); }, [&] {
+      reset_seen = true;
+      left_at_reset[1] = harness.bridge.to_device.size() - 1;
+    });
+  });
+  host.write(table, words);
+  harness.run_until([&] { return reset_seen && harness.usb_reset_n() && harness.bridge.to_device.empty(); }, 500);
+  harness.run_for_us(5);
+  host.purge_on_bridge_reset = true;
+  if (!reset_seen)
+    harness.fail("the stopped bridge clock did not reset the bridge");
+  compare_registers(before, "after the bridge reset with the clock stopped");
+  if (host.read_now(registers::error_flags, flags) && flags != 0x8)
+    harness.fail(format("ERROR_FLAGS reads 0x%x after the stopped bridge clock, expected 0x8", flags));
+  host.write(registers::error_flags, {0x8});
+  run.outcome.figures.push_back(format("bulk write of %zu + %zu bytes: %zu left at the RESET write's bridge reset, "
+                                       "%zu left at the stopped clock's",
+                                       first_packet, second_packet, left_at_reset[0], left_at_reset[1]));
+
+  // the whole table once more, and host mode on camera 0
+  stage_table();
+  host.write(table, words);
+  vio::TrackParams params = run.params;
+  params.prediction_mode = vio::PredictionMode::host;
+  host.stage_params(0, params);
+  host.commit();
+  run.run_frames(3, 2, 40);
+  run.stop_triggers();
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+  return run.finish();
+}
+
+TestOutcome test_bridge_reset_packet(const TestArguments &arguments) {
+  return bridge_reset_packet_run(arguments, "bridge_reset_packet", false);
+}
+
+TestOutcome test_planted_misframe(const TestArguments &arguments) {
+  return expect_failure(bridge_reset_packet_run(arguments, "planted_misframe", true), "CAMERA_ENABLE",
+                        "payload decoded from inside the frame after a bridge reset", false);
+}
+
 TestOutcome test_domain_resets(const TestArguments &arguments) {
   Plan plan;
   Run run(plan, arguments, "domain_resets");
@@ -964,7 +1568,6 @@ TestOutcome test_domain_resets(const TestArguments &arguments) {
              run.at(harness.now_us() + 900, [&] {
                host.write(registers::reset, {0x8});
                run.when([&] { return !harness.usb_reset_n(); }, [&] {
-                 host.bridge_reset();
                  host.read(registers::width, [&](uint32_t value) {
                    answered = true;
                    answer = value;
@@ -997,7 +1600,6 @@ TestOutcome test_domain_resets(const TestArguments &arguments) {
                harness.stop_usb_clock();
                run.when([&] { return !harness.usb_reset_n(); }, [&] {
                  stop_reset = true;
-                 host.bridge_reset();
                  host.read(registers::height, [&](uint32_t value) { stop_answered = value == uint32_t(plan.height); });
                });
                run.at(harness.now_us() + 5, [&] {
@@ -1099,8 +1701,6 @@ TestOutcome test_pixel_stop(const TestArguments &arguments) {
   return run.finish(true, 0x0100);
 }
 
-TestOutcome expect_failure(TestOutcome outcome, const std::string &needle, const char *what,
-                           bool exclusive = true);
 
 // Camera 0 sends a frame with a line one pixel long, one with a line too few, one with a
 // line too many, and is disabled in the middle of a fourth. Each frame is dropped with its
@@ -1234,6 +1834,15 @@ TestOutcome registers_run(const TestArguments &arguments, bool plant) {
   host.stage_prediction(1, 7, -12345, 54321);
   expect(registers::tracking(1, uint16_t(registers::prediction_table + 14)), uint32_t(-12345), "PREDICTION_X[7]");
   expect(registers::tracking(1, uint16_t(registers::prediction_table + 15)), 54321, "PREDICTION_Y[7]");
+
+  // a staging write right behind a COMMIT waits for the commit copy and is applied
+  host.commit();
+  host.write(registers::tracking(0, 0x002), {params.conv_threshold + 5});
+  expect(registers::tracking(0, 0x002), params.conv_threshold + 5, "CONV_THRESHOLD written right behind a COMMIT");
+  expect(registers::error_flags, 0, "ERROR_FLAGS after a staging write right behind a COMMIT");
+  host.write(registers::tracking(0, 0x002), {params.conv_threshold});
+  host.write(registers::error_flags, {0x1});
+
   uint32_t queue_status = 0;
   if (host.read_now(0x7000, queue_status) && ((queue_status >> 16) & 0x3ff) != 0)
     harness.fail(format("queue STATUS shows %u entries in use with no frame published", (queue_status >> 16) & 0x3ff));
@@ -1312,20 +1921,35 @@ TestOutcome registers_run(const TestArguments &arguments, bool plant) {
   if (sums_compared != plan.width || pixels_compared != 256)
     harness.fail("flat-field sums or host window pixels not all read");
 
-  // an unused offset reads zero and sets the access flag, a stray byte and an unknown opcode
-  // set the framing flag, and the decoder finds the next packet
+  // An unused offset reads zero and sets the access flag. A frame with an unknown opcode, one
+  // that ends inside its second word and one that runs past its count set the framing flag,
+  // and only the complete words named by the count are applied. Empty frames set nothing.
   expect(0x000F, 0, "unused offset 0x00F");
-  std::vector<uint8_t> stray = {0x33, 0xa5, 0x07};
-  harness.bridge.to_device.insert(harness.bridge.to_device.end(), stray.begin(), stray.end());
-  expect(registers::error_flags, 0x23, "ERROR_FLAGS after an unused offset and stray bytes");
+  auto send = [&](const std::vector<uint8_t> &content) {
+    std::vector<uint8_t> bytes = host::cobs_encode(content);
+    harness.bridge.to_device.insert(harness.bridge.to_device.end(), bytes.begin(), bytes.end());
+  };
+  send({0x07, 0x0E, 0x00, 0x00, 0x05, 0x00, 0x00, 0x00});
+  expect(registers::error_flags, 0x23, "ERROR_FLAGS after an unused offset and an unknown opcode");
+  expect(0x000E, 0x100, "LED after a frame with an unknown opcode");
   host.write(registers::error_flags, {0x3});
 
-  // a packet cut short is abandoned after 131,072 quiet core cycles and sets the framing flag
-  std::vector<uint8_t> partial = {0xa5, 0x02, 0x03};
-  harness.bridge.to_device.insert(harness.bridge.to_device.end(), partial.begin(), partial.end());
-  harness.run_for_us(2700);
-  expect(registers::error_flags, 0x22, "ERROR_FLAGS after a packet cut short");
+  std::vector<uint8_t> short_frame = host::write_content(0x000E, {0x005, 0x100});
+  short_frame.resize(short_frame.size() - 2);
+  send(short_frame);
+  expect(0x000E, 0x005, "LED after a frame that ends inside its second word");
+  expect(registers::error_flags, 0x22, "ERROR_FLAGS after a frame that ends early");
   host.write(registers::error_flags, {0x2});
+
+  std::vector<uint8_t> long_frame = host::write_content(0x000E, {0x100});
+  long_frame.insert(long_frame.end(), {0x11, 0x22, 0x33});
+  send(long_frame);
+  expect(0x000E, 0x100, "LED after a frame that runs past its count");
+  expect(registers::error_flags, 0x22, "ERROR_FLAGS after a frame that runs past its count");
+  host.write(registers::error_flags, {0x2});
+
+  harness.bridge.to_device.insert(harness.bridge.to_device.end(), {0x00, 0x00});
+  expect(registers::error_flags, 0x20, "ERROR_FLAGS after two empty frames");
   uint32_t before = 0, after = 0;
   host.read_now(0x000A, before);
   host.read_now(0x000A, after);
@@ -1401,44 +2025,56 @@ TestOutcome test_planted_imu(const TestArguments &arguments) {
   return expect_failure(run.finish(), "IMU sample", "IMU stamp 40 us after its interrupt");
 }
 
-// TXE# high for single edges breaks the replay rule's assumption, and the bridge must flag
-// it as an order error. The host then resets the bridge and finds the flag and a clean stream.
-TestOutcome test_bridge_single_edge(const TestArguments &arguments) {
+// TXE# rises for single edges during tracking traffic. The bridge keeps one byte in flight,
+// so it drives every refused byte again before the next one and the stream stays whole.
+TestOutcome single_edge_run(const TestArguments &arguments, const char *name, bool plant) {
   Plan plan;
-  Run run(plan, arguments, "bridge_single_edge");
-  run.refill = false;
+  plan.harness.bridge.txe_rise_chance = arguments.setting("txe_chance", 0.05);
+  plan.harness.bridge.txe_min_high = 1;
+  plan.harness.bridge.txe_max_high = 1;
+  Run run(plan, arguments, name);
   Harness &harness = *run.harness;
   Host &host = *run.host;
+  host.plant_byte_swap = plant;
+  host.plant_swap_after = 60;
   run.power_up();
-  host.write(registers::error_flags, {0xffff});
+  run.configure();
+  seed_and_track(run, 1);
 
-  harness.bridge.config.txe_rise_chance = 0.05;
-  harness.bridge.config.txe_min_high = 1;
-  harness.bridge.config.txe_max_high = 1;
-  for (int read = 0; read < 400; read++)
-    host.read(registers::identity, nullptr);
-  harness.run_for_us(300);
-  harness.bridge.config.txe_rise_chance = 0;
+  int identities = 0;
+  for (int read = 0; read < 100; read++)
+    host.read(registers::identity, [&](uint32_t value) {
+      if (value != 0x5356494f)
+        harness.fail(format("IDENTITY reads 0x%08x under single-edge TXE# pulses", value));
+      identities++;
+    });
+  host.settle(2000);
+  run.stop_triggers();
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
 
-  host.write(registers::reset, {0x8});
-  harness.run_until([&] { return !harness.usb_reset_n(); }, 100);
-  host.bridge_reset();
-  harness.run_until([&] { return harness.usb_reset_n(); }, 100);
-  host.failures.clear();
+  uint32_t flags = 0;
+  if (host.read_now(registers::error_flags, flags) && (flags & 0x4))
+    harness.fail(format("ERROR_FLAGS 0x%x has reserved bit 2 set", flags));
+  run.outcome.figures.push_back(format("%llu bytes refused by TXE#, %llu of them in pulses of one edge; %d identity reads",
+                                       (unsigned long long)harness.refused_writes,
+                                       (unsigned long long)harness.single_edge_refusals, identities));
+  if (harness.single_edge_refusals < 100)
+    harness.fail(format("only %llu bytes refused in single-edge TXE# pulses, too few to judge",
+                        (unsigned long long)harness.single_edge_refusals));
+  if (plant && !host.byte_swap_done)
+    harness.fail("no feature record to swap bytes in");
+  return run.finish();
+}
 
-  TestOutcome outcome;
-  uint32_t flags = 0, identity = 0;
-  if (!host.read_now(registers::error_flags, flags) || !host.read_now(registers::identity, identity))
-    outcome.failures.push_back("no register reads after the bridge reset");
-  if (!(flags & 0x4))
-    outcome.failures.push_back(format("ERROR_FLAGS 0x%x without the order-error bit after single-edge TXE# pulses", flags));
-  if (identity != 0x5356494f)
-    outcome.failures.push_back(format("IDENTITY reads 0x%x after the bridge reset", identity));
-  outcome.failures.insert(outcome.failures.end(), harness.failures.begin(), harness.failures.end());
-  outcome.failures.insert(outcome.failures.end(), host.failures.begin(), host.failures.end());
-  outcome.figures.push_back(format("ERROR_FLAGS 0x%04x after single-edge TXE# pulses", flags));
-  outcome.passed = outcome.failures.empty();
-  return outcome;
+TestOutcome test_bridge_single_edge(const TestArguments &arguments) {
+  return single_edge_run(arguments, "bridge_single_edge", false);
+}
+
+// two data bytes of one feature record change places on their way to the host
+TestOutcome test_planted_byte_swap(const TestArguments &arguments) {
+  return expect_failure(single_edge_run(arguments, "planted_byte_swap", true), " rtl ",
+                        "two bytes of a feature record swapped");
 }
 
 // Planted faults: each must make its check fail
@@ -1596,27 +2232,34 @@ TestOutcome test_fullsize(const TestArguments &arguments) {
 }  // namespace
 
 const std::vector<TestCase> &test_cases() {
+  // longest first, so the CI set finishes soon after its slowest test
   static const std::vector<TestCase> cases = {
-      {"smoke", true, test_smoke},
+      {"domain_resets", true, test_domain_resets},
+      {"host_stall", true, test_host_stall},
+      {"host_stall_both", true, test_host_stall_both},
+      {"sensor_faults", true, test_sensor_faults},
+      {"random_writes", true, test_random_writes},
+      {"build_straddle", true, test_build_straddle},
       {"tracking", true, test_tracking},
       {"bridge_backpressure", true, test_bridge_backpressure},
-      {"host_stall", true, test_host_stall},
-      {"random_writes", true, test_random_writes},
-      {"borders", true, test_borders},
       {"sdram_reset", true, test_sdram_reset},
-      {"domain_resets", true, test_domain_resets},
-      {"drifting_clocks", true, test_drifting_clocks},
-      {"pixel_stop", true, test_pixel_stop},
-      {"registers", true, test_registers},
-      {"sensor_faults", true, test_sensor_faults},
-      {"bridge_single_edge", true, test_bridge_single_edge},
-      {"planted_exposure", true, test_planted_exposure},
-      {"planted_record", true, test_planted_record},
+      {"store_error_prediction", true, test_store_error_prediction},
+      {"bridge_reset_packet", true, test_bridge_reset_packet},
       {"planted_header", true, test_planted_header},
-      {"planted_convergence", true, test_planted_convergence},
-      {"planted_registers", true, test_planted_registers},
-      {"planted_imu", true, test_planted_imu},
+      {"pixel_stop", true, test_pixel_stop},
+      {"bridge_single_edge", true, test_bridge_single_edge},
+      {"planted_byte_swap", true, test_planted_byte_swap},
+      {"borders", true, test_borders},
+      {"drifting_clocks", true, test_drifting_clocks},
+      {"planted_record", true, test_planted_record},
       {"planted_generation", true, test_planted_generation},
+      {"planted_misframe", true, test_planted_misframe},
+      {"smoke", true, test_smoke},
+      {"planted_exposure", true, test_planted_exposure},
+      {"planted_imu", true, test_planted_imu},
+      {"registers", true, test_registers},
+      {"planted_registers", true, test_planted_registers},
+      {"planted_convergence", true, test_planted_convergence},
       {"fullsize", false, test_fullsize},
   };
   return cases;

@@ -48,7 +48,7 @@ struct FrameInput {
   bool dropped = false;
   bool overrun = false;
   int generation = -1;                    // committed set used, -1 for the latest
-  bool reservation_failed = false;        // queue answered reserve_dropped
+  bool reservation_failed = false;        // queue answered reserve_dropped, frame joins the marker
   std::vector<StoreErrorInjection> store_errors;
   // gyro mode takes these when given, and projects from the IMU ring otherwise
   std::vector<Point> gyro_prediction;     // per slot
@@ -65,7 +65,7 @@ struct FrameOutput {
   FrameHeader header;
   int generation = 0;
   std::vector<FeatureOutput> features;
-  std::vector<Record> records;            // what the camera's stream received
+  std::vector<Record> records;            // what the camera's stream received, a pending marker first
   bool projected = false;                 // gyro terms below were computed
   GyroFrame gyro;
   std::vector<Projection> projections;    // per slot, live slots only
@@ -130,6 +130,11 @@ class Chip {
   const std::vector<Record> &stream(int camera) const { return stream_[camera]; }
   std::vector<Record> take_stream(int camera);
 
+  // results-dropped marker of the frames whose reservation failed since the last header
+  bool marker_pending(int camera) const { return marker_pending_[camera]; }
+  const DroppedMarker &pending_marker(int camera) const { return marker_[camera]; }
+  Record flush_marker(int camera);
+
   // intermediate products of the latest complete frame
   const Image8 &corrected(int camera) const { return corrected_[camera]; }
   const Pyramid &pyramid(int camera) const { return pyramid_[camera]; }
@@ -139,6 +144,8 @@ class Chip {
   bool live_in_last_pass(int camera, int slot) const { return live_[camera][slot]; }
 
  private:
+  void queue_frame(int camera, bool reservation_failed, FrameOutput &out);
+
   int width_;
   int height_;
   int slots_per_engine_;
@@ -154,6 +161,8 @@ class Chip {
   std::array<bool, cameras> has_frame_{};
   std::array<uint32_t, cameras> latest_frame_{};
   std::array<std::vector<Record>, cameras> stream_;
+  std::array<DroppedMarker, cameras> marker_{};
+  std::array<bool, cameras> marker_pending_{};
   std::deque<ImuSample> imu_ring_;
   std::array<bool, cameras> has_tracked_{};
   std::array<uint32_t, cameras> tracked_trigger_{};   // trigger of the last published frame

@@ -42,8 +42,20 @@ struct FrameHeader {
   uint32_t count = 0;
 };
 
+// Pending results-dropped marker of one camera: consecutive frames whose reservation failed
+struct DroppedMarker {
+  int camera = 0;
+  uint32_t first = 0;
+  uint32_t last = 0;
+  uint32_t first_generation = 0;
+  uint32_t last_generation = 0;
+  uint32_t flagged = 0;       // saturates at 255
+  uint32_t records = 0;       // feature records not sent, saturates at 4095
+};
+
 Record header_record(const FrameHeader &header);
-Record dropped_record(const FrameHeader &header);
+void add_to_marker(DroppedMarker &marker, bool pending, const FrameHeader &header);
+Record marker_record(const DroppedMarker &marker);
 Record feature_record(int camera, int slot, int64_t x, int64_t y, const int iterations[4],
                       int status, int tile_exit);
 Record build_record(int camera, int slot, uint32_t frame, int status, int failing_level,
