@@ -34,7 +34,7 @@ VERILATOR_FLAGS := --cc --exe --build --top-module vio_top --pins-inout-enables 
 
 CI_TIMEOUT ?= 900
 
-.PHONY: all build model ci fullsize coverage smoke clean
+.PHONY: all build model ci fullsize fullrun coverage smoke clean
 
 all: build
 
@@ -63,6 +63,10 @@ ci: build
 
 fullsize: build
 	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test fullsize --log $(BUILD)/fullsize --figures $(BUILD)/fullsize.txt
+
+# 300 frames per camera at worst-case load, about 1.5 hours
+fullrun: build
+	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test fullrun --log $(BUILD)/fullrun --figures $(BUILD)/fullrun.txt
 
 coverage: $(BUILD)/coverage/Vvio_top
 	rm -f $(BUILD)/coverage/*.dat.part

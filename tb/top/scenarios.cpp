@@ -2152,6 +2152,113 @@ TestOutcome test_planted_convergence(const TestArguments &) {
   return expect_failure(outcome, "level 2", "every feature at the level-2 cap");
 }
 
+// Full-length run: 300 frames per camera at 752x480 with every feature at the iteration cap and
+// lost slots rebuilt, and camera 1's pixel clock stopped for 300 us half-way through its frame
+// at the middle of the run. Every record is compared with the model, and the latency from each
+// tracked frame's last pixel to its last record at the pins is measured.
+TestOutcome test_fullrun(const TestArguments &arguments) {
+  Plan plan;
+  plan.scene_file = "tests/cases/accuracy_752x480.scene";
+  plan.width = 752;
+  plan.height = 480;
+  plan.features = 192;
+  plan.frame_period = 833333;
+  plan.conv_threshold = 0;
+  plan.spacing = 20;
+  const size_t frames = size_t(arguments.setting("frames", 300));
+  Run run(plan, arguments, "fullrun");
+  Harness &harness = *run.harness;
+  run.power_up();
+  run.configure();
+
+  size_t stop_index = frames / 2;
+  uint32_t stopped_trigger = 0;
+  bool stopped = false;
+  double readout_us = plan.height * (plan.width + 94) / 27.0;
+  run.when([&] { return harness.sensor[1].frames.size() > stop_index && harness.sensor[1].in_frame(); },
+           [&] {
+             stopped_trigger = harness.sensor[1].frames[stop_index].trigger;
+             stopped = true;
+             run.at(harness.now_us() + readout_us / 2, [&] {
+               harness.stop_pixel_clock(1);
+               run.at(harness.now_us() + 300, [&] { harness.start_pixel_clock(1, true); });
+             });
+           });
+
+  auto wall_start = std::chrono::steady_clock::now();
+  run.run_frames(3, frames, double(frames) * plan.frame_period / 50e3 + 100);
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+  run.stop_triggers();
+
+  // latency of every tracked frame, worst case per camera
+  for (int camera = 0; camera < 2; camera++) {
+    double worst_us = 0, total_us = 0;
+    uint32_t worst_frame = 0;
+    int measured = 0, capped_frames = 0;
+    size_t records = 0;
+    for (const ReceivedFrame &frame : run.host->frames[camera]) {
+      records += frame.records.size();
+      if (frame.dropped || frame.overrun || frame.results_dropped || frame.count == 0)
+        continue;
+      const SensorFrame *sent = sensor_frame(harness, camera, frame.number);
+      if (!sent || frame.last_stream_index >= run.host->record_pin_time_us.size()) {
+        harness.fail(format("camera %d frame %u: no pin time for the last record", camera, frame.number));
+        continue;
+      }
+      double latency_us = run.host->record_pin_time_us[frame.last_stream_index] - sent->last_pixel_us;
+      if (latency_us > worst_us) {
+        worst_us = latency_us;
+        worst_frame = frame.number;
+      }
+      total_us += latency_us;
+      measured++;
+      int capped = 0;
+      for (size_t index = 1; index < frame.records.size(); index++) {
+        bool all = true;
+        for (int level = 0; level < 4; level++)
+          all = all && frame.records[index].get(50 + 4 * level, 47 + 4 * level) == 10;
+        capped += all;
+      }
+      capped_frames += capped * 10 >= int(frame.count) * 9;
+      if (latency_us > 8000)
+        harness.fail(format("camera %d frame %u latency %.3f ms above 8 ms", camera, frame.number,
+                            latency_us / 1000));
+    }
+    run.outcome.figures.push_back(format(
+        "camera %d: %zu frames, %zu records, %d tracked frames measured, %d with 90%% of features at the cap, "
+        "latency mean %.3f ms, worst %.3f ms (frame %u)",
+        camera, run.host->frames[camera].size(), records, measured, capped_frames,
+        measured ? total_us / measured / 1000 : 0.0, worst_us / 1000, worst_frame));
+  }
+
+  if (!stopped) {
+    harness.fail("camera 1's pixel clock was never stopped");
+  } else {
+    const ReceivedFrame *lost = received(*run.host, 1, stopped_trigger);
+    const ReceivedFrame *next = received(*run.host, 1, stopped_trigger + 1);
+    if (!lost || !lost->dropped)
+      harness.fail(format("camera 1 frame %u with the stopped clock is not flagged dropped", stopped_trigger));
+    if (!next || next->dropped || next->count == 0)
+      harness.fail(format("camera 1 does not resume with frame %u", stopped_trigger + 1));
+    run.outcome.figures.push_back(format("camera 1 frame %u dropped by the stopped pixel clock", stopped_trigger));
+  }
+  run.outcome.figures.push_back(format("%.0f s of simulation, %llu core cycles", wall,
+                                       (unsigned long long)harness.core_cycle()));
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {stopped_trigger & 0xffff});
+
+  TestOutcome outcome = run.finish(true, 0x0200);
+  if (!arguments.figures_path.empty()) {
+    std::ofstream figures(arguments.figures_path);
+    for (auto &line : outcome.figures)
+      figures << line << "\n";
+    for (auto &line : outcome.failures)
+      figures << "FAIL " << line << "\n";
+    figures << (outcome.passed ? "passed" : "failed") << "\n";
+  }
+  return outcome;
+}
+
 TestOutcome test_fullsize(const TestArguments &arguments) {
   Plan plan;
   plan.scene_file = "tests/cases/accuracy_752x480.scene";
@@ -2261,6 +2368,7 @@ const std::vector<TestCase> &test_cases() {
       {"planted_registers", true, test_planted_registers},
       {"planted_convergence", true, test_planted_convergence},
       {"fullsize", false, test_fullsize},
+      {"fullrun", false, test_fullrun},
   };
   return cases;
 }
