@@ -677,7 +677,9 @@ void Host::process_reply(const vio::Record &record) {
   if (result.model.status == vio::BuildStatus::ok) {
     state = SlotState::live;
     slot_position[camera][size_t(request.slot)] = {request.x, request.y};
-  } else if (result.model.status != vio::BuildStatus::slot_live) {
+  } else {
+    // A slot lost in the named frame's pass was still live in it, so slot_live leaves it free
+    // for a build on a later frame.
     state = SlotState::free;
   }
   builds.push_back(result);

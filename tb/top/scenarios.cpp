@@ -2195,6 +2195,7 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
     double worst_us = 0, total_us = 0;
     uint32_t worst_frame = 0;
     int measured = 0, capped_frames = 0;
+    uint32_t fewest = 0xffffffffu;
     size_t records = 0;
     for (const ReceivedFrame &frame : run.host->frames[camera]) {
       records += frame.records.size();
@@ -2212,6 +2213,7 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
       }
       total_us += latency_us;
       measured++;
+      fewest = std::min(fewest, frame.count);
       int capped = 0;
       for (size_t index = 1; index < frame.records.size(); index++) {
         bool all = true;
@@ -2225,9 +2227,9 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
                             latency_us / 1000));
     }
     run.outcome.figures.push_back(format(
-        "camera %d: %zu frames, %zu records, %d tracked frames measured, %d with 90%% of features at the cap, "
-        "latency mean %.3f ms, worst %.3f ms (frame %u)",
-        camera, run.host->frames[camera].size(), records, measured, capped_frames,
+        "camera %d: %zu frames, %zu records, %d tracked frames measured, fewest features %u, %d with 90%% of "
+        "features at the cap, latency mean %.3f ms, worst %.3f ms (frame %u)",
+        camera, run.host->frames[camera].size(), records, measured, measured ? fewest : 0, capped_frames,
         measured ? total_us / measured / 1000 : 0.0, worst_us / 1000, worst_frame));
   }
 
