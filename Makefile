@@ -200,10 +200,13 @@ pin-check:
 	python3 tools/pinplan.py --check-top rtl/fpga/vio_top.sv
 
 # Synthesis and place and route of the whole design
+# TOP_PARAMETERS=SLOTS=104 gives the 208-feature build, in a BUILD folder of its own
+TOP_PARAMETERS ?=
+
 $(BUILD)/synth/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
 	@mkdir -p $(BUILD)/synth
 	$(YOSYS) -q -l $(BUILD)/synth/yosys.log -p "read_slang $(FPGA_SEARCH) --top vio_top \
-	  $(PACKAGE) rtl/fpga/vio_top.sv; \
+	  $(addprefix -G ,$(TOP_PARAMETERS)) $(PACKAGE) rtl/fpga/vio_top.sv; \
 	  synth_ecp5 -nowidelut -top vio_top -json $@; \
 	  tee -q -o $(BUILD)/synth/utilization.txt stat"
 	grep -E '^ +[0-9]+ +[A-Z]' $(BUILD)/synth/utilization.txt | sort -u
@@ -292,3 +295,15 @@ ooc:
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/cells $(BUILD)/pins $(BUILD)/synth $(BUILD)/pnr \
 	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(CI_LOGS)
+
+# Release checks, outside CI
+#
+# The four-state run of vio_top in Icarus and the smoke test of the synthesized netlist.
+# Each has its own makefile and build folder, and each must also catch its planted fault.
+.PHONY: four-state netlist-smoke
+
+four-state:
+	$(MAKE) -j2 -C tb/four_state run
+
+netlist-smoke:
+	$(MAKE) -C tb/netlist run

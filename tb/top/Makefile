@@ -6,7 +6,9 @@ MAKEFLAGS   += --no-print-directory
 
 HERE      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT      := $(abspath $(HERE)/../..)
-BUILD     := $(ROOT)/build/tbtop
+# SLOTS=104 builds the 208-feature top level in a folder of its own
+SLOTS     ?= 96
+BUILD     := $(ROOT)/build/tbtop$(if $(filter 96,$(SLOTS)),,$(SLOTS))
 VERILATOR := verilator
 JOBS      ?= 8
 
@@ -23,18 +25,18 @@ TESTBENCH := $(HERE)/main.cpp $(HERE)/harness.cpp $(HERE)/devices.cpp $(HERE)/ho
 HEADERS := $(wildcard $(HERE)/*.hpp) $(ROOT)/tb/sdram/sdram_model.h $(ROOT)/tb/host/ft232h_model.hpp \
            $(ROOT)/tb/host/host_packets.hpp
 
-CXXFLAGS := -std=c++17 -O2 -I$(HERE) -I$(ROOT)/tb/sdram -I$(ROOT)/tb/host -I$(ROOT)/model/include
+CXXFLAGS := -std=c++17 -O2 -DVIO_SLOTS=$(SLOTS) -I$(HERE) -I$(ROOT)/tb/sdram -I$(ROOT)/tb/host -I$(ROOT)/model/include
 
 # The ECP5 primitives come from ecp5/ here, ahead of everything else, so the PLL's
 # outputs are the testbench's clocks.
-VERILATOR_FLAGS := --cc --exe --build --top-module vio_top --pins-inout-enables -Wno-fatal \
+VERILATOR_FLAGS := --cc --exe --build --top-module vio_top -GSLOTS=$(SLOTS) --pins-inout-enables -Wno-fatal \
                    -Wno-lint -Wno-style --x-assign unique --x-initial unique \
                    -y $(HERE)/ecp5 -y $(ROOT)/rtl/fpga -y $(ROOT)/rtl/core $(HERE)/harness.vlt \
                    --build-jobs $(JOBS) -CFLAGS "$(CXXFLAGS)" -LDFLAGS "$(MODEL_LIBRARIES) -pthread"
 
 CI_TIMEOUT ?= 900
 
-.PHONY: all build model ci fullsize fullrun coverage smoke clean
+.PHONY: all build model ci fullsize fullsize-208 fullrun coverage smoke clean
 
 all: build
 
@@ -63,6 +65,12 @@ ci: build
 
 fullsize: build
 	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test fullsize --log $(BUILD)/fullsize --figures $(BUILD)/fullsize.txt
+
+# the same frame pair at 208 features per camera, on the 104-slot build
+fullsize-208:
+	$(MAKE) SLOTS=104 build
+	$(ROOT)/build/tbtop104/obj/Vvio_top --repository $(ROOT) --test fullsize208 --log $(ROOT)/build/tbtop104/fullsize \
+	  --figures $(ROOT)/build/tbtop104/fullsize.txt
 
 # 300 frames per camera at worst-case load, about 1.5 hours
 fullrun: build

@@ -14,6 +14,10 @@
 #include "Vvio_top.h"
 #include "host.hpp"
 
+#ifndef VIO_SLOTS
+#define VIO_SLOTS 96
+#endif
+
 namespace {
 
 
@@ -173,7 +177,8 @@ public:
                  && !harness->sensor[0].exposing() && !harness->sensor[1].exposing();
         },
         2 * period_us);
-    harness->run_for_us(3000);
+    // the last records are due within the 8 ms latency limit
+    harness->run_for_us(8000);
     host->settle(20000);
   }
 
@@ -2261,16 +2266,21 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
   return outcome;
 }
 
-TestOutcome test_fullsize(const TestArguments &arguments) {
+TestOutcome fullsize(const TestArguments &arguments, int slots, const char *name) {
   Plan plan;
   plan.scene_file = "tests/cases/accuracy_752x480.scene";
   plan.width = 752;
   plan.height = 480;
-  plan.features = 192;
+  plan.slots = slots;
+  plan.features = 2 * slots;
   plan.frame_period = 833333;
   plan.conv_threshold = 0;
   plan.spacing = 20;
-  Run run(plan, arguments, "fullsize");
+  Run run(plan, arguments, name);
+  if (slots != VIO_SLOTS) {
+    run.harness->fail(format("%s needs the top level built with SLOTS=%d, this one has %d", name, slots, VIO_SLOTS));
+    return run.finish();
+  }
   run.power_up();
   run.configure();
 
@@ -2283,17 +2293,18 @@ TestOutcome test_fullsize(const TestArguments &arguments) {
   uint64_t cycles = run.harness->core_cycle() - cycles_start;
   run.stop_triggers();
 
-  // the latest frame pair in which both cameras track all 192 features
+  // the latest frame pair in which all features of both cameras are tracked
   const ReceivedFrame *pair[2] = {nullptr, nullptr};
   for (const ReceivedFrame &candidate : run.host->frames[0]) {
     const ReceivedFrame *other = received(*run.host, 1, candidate.number);
-    if (!candidate.dropped && candidate.count >= 192 && other && !other->dropped && other->count >= 192) {
+    if (!candidate.dropped && candidate.count >= uint32_t(plan.features) && other && !other->dropped
+        && other->count >= uint32_t(plan.features)) {
       pair[0] = &candidate;
       pair[1] = other;
     }
   }
   if (!pair[0])
-    run.harness->fail("no frame pair with 192 tracked features on both cameras");
+    run.harness->fail(format("no frame pair with %d tracked features on both cameras", plan.features));
 
   // latency from each camera's last pixel to its last record at the bridge pins
   std::vector<std::string> lines;
@@ -2340,6 +2351,9 @@ TestOutcome test_fullsize(const TestArguments &arguments) {
 
 }  // namespace
 
+TestOutcome test_fullsize(const TestArguments &arguments) { return fullsize(arguments, 96, "fullsize"); }
+TestOutcome test_fullsize208(const TestArguments &arguments) { return fullsize(arguments, 104, "fullsize208"); }
+
 const std::vector<TestCase> &test_cases() {
   // longest first, so the CI set finishes soon after its slowest test
   static const std::vector<TestCase> cases = {
@@ -2370,6 +2384,7 @@ const std::vector<TestCase> &test_cases() {
       {"planted_registers", true, test_planted_registers},
       {"planted_convergence", true, test_planted_convergence},
       {"fullsize", false, test_fullsize},
+      {"fullsize208", false, test_fullsize208},
       {"fullrun", false, test_fullrun},
   };
   return cases;
