@@ -13,10 +13,20 @@ bridge_replay: 422 states, 1292 rules fired in 0s.
 ```
 
 The bridge replay model (`murphi/bridge_replay.m`) steps the bridge's transmit pointers with one I/O
-register each way, one rule per CLKOUT edge, and TXE# free apart from a minimum high time. With TXE#
-high for at least two edges it finds no error for 6 bytes (422 states) and for 11 bytes (1,159
-states). With single-edge TXE# pulses it finds the reordering in 32 states, which is why the
-interface assumes at least two edges and flags shorter pulses.
+register each way, one rule per CLKOUT edge. In its first form, with two bytes in flight and TXE#
+high for at least two edges, it found no error for 6 bytes (422 states) and 11 bytes (1,159
+states), and with single-edge TXE# pulses it found the reordering in 32 states. Because the FT232H
+promises no minimum high time, the bridge now keeps one byte in flight. At commit b4f8ba0 the model
+has that rule and TXE# free at every edge:
+
+```
+bridge_replay: 300 states, 1856 rules fired in 0s.
+bridge_replay_6: 160 states, 976 rules fired in 0s.
+```
+
+A copy with the old rule and TXE# free finds the reordering within 114 states. Copies that judge a
+byte one cycle early, drop the WR#-high gap, retire a refused byte or leave the last byte stuck
+each fail.
 
 The message model (`murphi/frame_buffer.m`) has one camera with two buffers, a writer of four
 frames of two writes each that may abort any frame, the SDRAM macro as an in-order queue of three

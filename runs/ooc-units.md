@@ -35,3 +35,22 @@ the level start (inverse read and q = base - r), not the iteration loop.
 
 Out of context the pin registers are ordinary flip-flops, so the paths from the controller and
 bridge registers to their I/O cells are timed only in the whole-device runs.
+
+## After the host link changes
+
+The units changed by commit b4f8ba0 were timed again on that commit, seed 1, with
+`make ooc UNIT=... FREQUENCY=... BUILD=build/ooc-b4f8ba0`.
+
+| unit | clock | target MHz | before | after | logic cells | FF | EBR | multipliers |
+|---|---|---:|---:|---:|---:|---:|---:|---:|
+| bridge core | usb | 80 | 209.0 | 222.22 | 126 LUT4 | 40 | 0 | 0 |
+| host interface, core side | core | 67 | 97.5 (at 80) | 91.48 | 972 LUT4 | 386 | 2 | 0 |
+| host interface, usb side | usb | 67 | 162.8 (at 80) | 161.60 | | | | |
+| global control | core | 67 | 151.3 | 153.63 | 646 LUT4 | 333 | 0 | 0 |
+| result queue | core | 67 | 83.9 | 79.10 | 1,628 LUT4 | 763 | 2 | 0 |
+| tracking engine, 96 slots | core | 67 | 87.83 | 91.76 | 8,491 LUT4 | 4,591 | 23 | 24 |
+
+All still meet their targets. The result queue lost about 5 MHz to the marker grant, which adds a
+level ahead of its write enable, and now clears its 67 MHz target by 18%. The host
+interface was timed at 67 MHz this time and at 80 MHz before, so its two figures are not from the
+same constraint.
