@@ -174,8 +174,12 @@ module bridge_core #(
       write_sent <= {write_sent[0], emit};
     end
 
-  always_ff @(posedge clock)
-    if (transmit_fill)
+  // Reset, because D is driven from the buffer for a cycle or two after a burst's last byte,
+  // and an entry never written would put an unknown level on the pins.
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      transmit_buffer <= '{default: '0};
+    else if (transmit_fill)
       transmit_buffer[fill_pointer[0]] <= transmit_data;
 
   // Receive bookkeeping

@@ -1,0 +1,85 @@
+# Smoke test of the synthesized netlist (run from the repository root with make netlist-smoke)
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+MAKEFLAGS   += --no-print-directory
+
+HERE      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT      := $(abspath $(HERE)/../..)
+
+# A BUILD given to the root makefile is relative to the root, so this one is fixed
+override BUILD := $(ROOT)/build/netlist
+
+YOSYS     := yosys
+VERILATOR := verilator
+JOBS      ?= 4
+TIMEOUT   ?= 3600
+
+.DELETE_ON_ERROR:
+.PHONY: all netlist build run clean
+
+all: run
+
+# Synthesis as the synth target runs it, written as a Verilog netlist
+ECP5_CELLS := $(sort $(wildcard $(ROOT)/flow/ecp5/*.sv))
+BLACKBOXES := $(foreach cell,$(ECP5_CELLS),--blackboxed-module $(basename $(notdir $(cell))))
+SOURCES    := $(wildcard $(ROOT)/rtl/core/*.sv $(ROOT)/rtl/fpga/*.sv) $(ECP5_CELLS)
+
+$(BUILD)/vio_top.v: $(SOURCES)
+	@mkdir -p $(BUILD)
+	cd $(ROOT) && $(YOSYS) -q -l $(BUILD)/yosys.log -p "read_slang -y rtl/fpga -y rtl/core \
+	  -y flow/ecp5 -Y .sv $(BLACKBOXES) --top vio_top rtl/core/vio_pkg.sv rtl/fpga/vio_top.sv; \
+	  synth_ecp5 -nowidelut -top vio_top; tee -q -o $(BUILD)/utilization.txt stat; \
+	  write_verilog -noattr $@"
+
+netlist: $(BUILD)/vio_top.v
+
+# Cell models
+#
+# LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4 come from the installed library. Its
+# TRELLIS_IO compares T with Z, which Verilator rejects at the pins, so ours is read first
+# and the installed one is dropped as a duplicate. The library has DP16KD as a black box and
+# no MULT18X18D, so both are modelled here. The PLL, DDR output and delay cells are those of
+# the top-level testbench, whose PLL outputs are driven from C++.
+CELL_LIBRARY := $(shell $(YOSYS)-config --datdir)/ecp5
+CELLS := $(HERE)/TRELLIS_IO.sv $(CELL_LIBRARY)/common_sim.vh $(CELL_LIBRARY)/ccu2c_sim.vh \
+         $(HERE)/DP16KD.sv $(HERE)/MULT18X18D.sv $(ROOT)/tb/top/ecp5/EHXPLLL.sv \
+         $(ROOT)/tb/top/ecp5/ODDRX1F.sv $(ROOT)/tb/top/ecp5/DELAYG.sv
+
+TESTBENCH := $(HERE)/netlist_smoke.cpp $(ROOT)/tb/sdram/sdram_model.cpp
+HEADERS   := $(ROOT)/tb/sdram/sdram_model.h $(ROOT)/tb/host/ft232h_model.hpp \
+             $(ROOT)/tb/host/host_packets.hpp
+CXXFLAGS  := -std=c++17 -O2 -I$(ROOT)/tb/sdram -I$(ROOT)/tb/host
+
+# The netlist has false combinational loops through LUTs, which Verilator settles by
+# iteration, and its cells carry specify blocks, which it ignores.
+VERILATOR_FLAGS := --cc --exe --build --top-module vio_top --pins-inout-enables -DNO_INCLUDES \
+                   -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-SPECIFYIGN -Wno-UNOPTFLAT \
+                   --threads 1 --build-jobs $(JOBS) -CFLAGS "$(CXXFLAGS)"
+
+$(BUILD)/obj/Vvio_top: $(BUILD)/vio_top.v $(CELLS) $(TESTBENCH) $(HEADERS)
+	@mkdir -p $(BUILD)/obj
+	@started=$$(date +%s); \
+	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj $(CELLS) $(BUILD)/vio_top.v $(TESTBENCH) \
+	  > $(BUILD)/build.log 2>&1 || { tail -40 $(BUILD)/build.log; exit 1; }; \
+	echo "netlist model built in $$(( $$(date +%s) - started )) s"
+
+build: $(BUILD)/obj/Vvio_top
+
+# The smoke test must pass, and fail once a byte is lost at the bridge
+run: $(BUILD)/obj/Vvio_top
+	@status=0; \
+	timeout $(TIMEOUT) $< > $(BUILD)/run.log 2>&1 || true; \
+	cat $(BUILD)/run.log; \
+	grep -q '^netlist smoke: passed' $(BUILD)/run.log || status=1; \
+	timeout $(TIMEOUT) $< --plant-lost-byte > $(BUILD)/planted.log 2>&1 || true; \
+	if grep -q '^netlist smoke with a byte lost at the bridge: failed' $(BUILD)/planted.log; then \
+	  echo "planted lost bridge byte: caught"; \
+	else \
+	  echo "planted lost bridge byte: missed, see $(BUILD)/planted.log"; \
+	  status=1; \
+	fi; \
+	exit $$status
+
+clean:
+	rm -rf $(BUILD)

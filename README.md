@@ -46,67 +46,76 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 | `make ooc UNIT=m FREQUENCY=f` | one unit out of context | outside CI |
 | `make -C model accuracy` | 300-frame accuracy run of the model | outside CI |
 | `make -C tb/top fullsize` | frame pair at 752x480, 192 features per camera at the iteration cap | outside CI |
+| `make -C tb/top fullrun` | 300 frames per camera at 752x480 at the iteration cap, with a pixel clock stop | outside CI |
+| `make -C tb/top fullsize-208` | the frame pair at 208 features per camera, on a 104-slot build | outside CI |
+| `make -C tb/top coverage` | the CI tests of the top-level testbench with line, branch and toggle coverage | outside CI |
+| `make four-state` | Icarus four-state run of vio_top after reset, with a planted unknown | outside CI |
+| `make netlist-smoke` | pin-level smoke test of the synthesized netlist in Verilator, with a planted lost byte | outside CI |
 
 ## Status
 
-The place-and-route, full-size and out-of-context figures below come from commit c383fe3. Two RTL
-changes came later: an unused package constant, and the bridge input cells (falling-edge RXF# and
-TXE#, delayed D), which lint, synthesis, the pack check and every testbench passed in CI but which
-have not been placed and routed in the whole design. The model figures come from c10e9b6 (the
-fixed-point gyro row from the commit that adds it), the Murphi figures from 3b54f86 and the CI time
-from 06d1da5. Each names its run record in `runs/`.
+The place-and-route figures below come from commit b4f8ba0, and so do the host link, Murphi and
+frame-pair figures. The coverage figure comes from 6e23914, the 300-frame run from 0850e92 and the
+208-feature frame pair from b2879ff, which changed only the testbench after b4f8ba0. One RTL change
+came after the place-and-route run: the bridge's two-byte transmit buffer has a reset now (16
+flip-flops), which CI and the four-state run passed but which has not been placed and routed. The
+model accuracy figures come from c10e9b6 (the fixed-point gyro row from the commit that adds it)
+and the out-of-context figures from c383fe3, with the changed units timed again at b4f8ba0. Each
+figure names its run record in `runs/`.
 
 ### Met
 
 | requirement | figure | record |
 |---|---|---|
-| every record equal to the bit-exact model, top-level testbench | 20 CI tests and the full-size frame pair, 0 mismatches | `runs/fullsize-frame-pair.md` |
-| tracked positions on the bridge pins within 8 ms of the last pixel, every feature at the cap | 3.677 ms (camera 0), 3.638 ms (camera 1) at 752x480, 192 features per camera | `runs/fullsize-frame-pair.md` |
+| every record equal to the bit-exact model, top-level testbench | 26 CI tests, the full-size frame pair and the 300-frame run, 0 mismatches | `runs/host-link.md`, `runs/fullrun.md` |
+| tracked positions on the bridge pins within 8 ms of the last pixel, every feature at the cap | 3.727 ms (camera 0), 3.654 ms (camera 1) for the frame pair at 752x480 and 192 features per camera, worst 3.741 ms over 300 frames, 4.139 ms for a frame pair at 208 features | `runs/host-link.md`, `runs/fullrun.md`, `runs/fullsize-208.md` |
+| full-length RTL run, 300 frames on both cameras at worst-case load with a pixel clock stopped | 301 frames per camera, at least 180 of 192 features in every tracked frame with 90% of them at the cap, 145,902 records, 0 mismatches, camera 1's frame 150 dropped by its stopped clock, 74 min | `runs/fullrun.md` |
 | 90% of features within 0.1 px of ground truth (model, 300 frames, both cameras) | 98.00%, 97.99% with every feature at the cap, 97.97% with the fixed-point gyro prediction | `runs/model-accuracy.md` |
-| frame-buffer, store-pipeline and bridge-replay protocols model-checked | no error, each under 30 s | `runs/murphi-models.md` |
+| frame-buffer, store-pipeline and bridge protocols model-checked | no error, each under 30 s | `runs/murphi-models.md` |
+| bytes reach the host in order whatever TXE# does, the link resynchronizes after a reset anywhere on the path, every dropped frame is reported | tb/host 21 checks, tb/top `bridge_single_edge`, `bridge_reset_packet`, `host_stall_both` | `runs/host-link.md` |
 | 101 pins with pin, bank and I/O standard, bank voltages legal | pin check and nextpnr configuration pass | `runs/top-skeleton.md` |
 | whole design synthesized and packed for LFE5U-85F CABGA554 | CI | |
 | 96 slots per engine, 104 builds | lint, synthesis and pack check at both sizes | |
-| 300-frame RTL run under four hours | worked out at 1.4 h from the measured 51,046 core cycles/s | `runs/fullsize-frame-pair.md` |
-| every clock met on the committed seed and on one other | seeds 1, 3 and 4, all five clocks | `runs/pnr-full-device.md` |
-| every unit a third faster than its clock out of context | engine 87.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 209 MHz at 80, all others met | `runs/ooc-units.md` |
+| every clock met, hold included, on the committed seed and on at least one other | all four seeds, all five clocks, no hold violation reported | `runs/pnr-host-link.md` |
+| every clock crossing listed, synchronized and bounded in the routed delays | 101 nets, worst synchronizer path 1.90 ns | `runs/pnr-host-link.md` |
+| testbench line coverage of 90% | 92% (1,382 of 1,498 lines) | `runs/coverage.md` |
+| no unknown control output after reset (Icarus four-state run) | 23,184 clock edges over 30 µs, planted unknown caught | `runs/release-checks.md` |
+| smoke test on the synthesized netlist | pin-level bench passes at b2879ff, planted lost byte caught | `runs/release-checks.md` |
+| every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, all others met | `runs/ooc-units.md` |
 
-Place and route of the whole design (`runs/pnr-full-device.md`), routed Fmax in MHz, with every clock
+Place and route of the whole design (`runs/pnr-host-link.md`), routed Fmax in MHz, with every clock
 constrained and no allow-fail or allow-unconstrained option:
 
 | seed | core (50) | sdram (100) | usb (60) | pix0 (27) | pix1 (27) |
 |---|---|---|---|---|---|
-| 1 (committed) | 61.82 | 116.05 | 137.29 | 174.49 | 186.88 |
-| 3 | 63.82 | 117.40 | 141.26 | 173.61 | 164.12 |
-| 4 | 64.82 | 120.06 | 150.33 | 167.93 | 169.35 |
+| 1 (committed) | 59.08 | 122.73 | 136.65 | 153.89 | 184.74 |
+| 2 | 63.14 | 123.47 | 144.51 | 175.65 | 190.15 |
+| 3 | 62.03 | 123.58 | 141.86 | 173.49 | 190.99 |
+| 4 | 61.29 | 115.27 | 138.45 | 172.74 | 169.52 |
 
-Seed 2 had not finished routing after more than an hour when the record was written. The design
-takes 54,469 logic cells (65.1%), 125 of 208 block RAMs, 102 of 156 multipliers and 101 I/O. The
-bitstream packs. Every one of the 102 nets between clock domains ends at a synchronizer, the worst
-at 1.57 ns routed.
+The design takes 55,396 logic cells (66.2%), 125 of 208 block RAMs, 102 of 156 multipliers and 101
+I/O. The bitstream packs.
 
-A clean CI run took 410 s at c6b9feb, 390 s at 2b3e772 and 396 s with the bridge input cells, from a
-fresh clone with an empty HOME (`runs/ci-time.md` has the change that brought it down from 66
-minutes).
+A clean CI run took 478 s at b2879ff from a fresh clone with an empty HOME, with place and route
+and the 300-frame run sharing the machine (`runs/ci-time.md` has the change that brought CI down
+from 66 minutes).
 
 ### Built
 
 Capture with column FPN correction, flat-field accumulator and sensor I2C (x2), pyramid builder
 (x2), pyramid store with the frame-buffer protocol and the SDRAM controller at 100 MHz, template
 and inverse-Hessian builder (x2), tracking engine with four bilinear lanes and four contexts (x4),
-tracking control (x2), result queue with per-frame reservation, USB FIFO bridge with byte replay,
-host register bus and global control. Predictions come from the host (prediction modes hold and
-host).
+tracking control (x2), result queue with per-frame reservation and per-camera results-dropped
+markers, USB FIFO bridge with one byte in flight and COBS framing both ways, host register bus and
+global control. Predictions come from the host (prediction modes hold and host).
 
 ### Open
 
 The IMU front end RTL (SPI, gyro integration, projection) and trace capture are not built. Their pins
 (IMU SCLK, MOSI and CS# held inactive, MISO and INT unread) stay in a safe state, register windows
 0x8 and 0x9 answer zero with the access-error flag, and gyro prediction mode reports
-`no_prediction`. The 208-feature budget has been synthesized at 104 slots per engine but not placed,
-routed or run at full size. The release items are open: the 300-frame run, all four seeds of place and
-route with a hold figure, coverage above 90% (89% now), the netlist smoke test and the Icarus
-four-state run of the top level.
+`no_prediction`. The full-length runs lack the trace trigger on a diverging feature, and the
+208-feature build has been run for one frame pair but not placed and routed to the end.
 
 ## Known issues
 
@@ -116,36 +125,38 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    weights, the homography and the projection reciprocal exist in the specification and the model
    only, and the gyro registers have no addresses yet. In the RTL, gyro prediction mode answers
    `no_prediction`. Review finding DR-2 is covered in hold mode only at the top level (`pixel_stop`)
-   and in the model for gyro mode, and DR-6 checks IMU stamps only on planted samples. The model's
-   projection takes 11 products per feature against the architecture's 9 plus 3, and two of them have
-   a 27-bit operand, so the RTL will spread them over cycles.
+   and in the model for gyro mode, DR-16 in gyro mode only in the model and the engine testbench,
+   and DR-6 checks IMU stamps only on planted samples. The model's projection takes 11 products per
+   feature against the architecture's 9 plus 3, and two of them have a 27-bit operand, so the RTL
+   will spread them over cycles.
 2. **Trace capture not built.** DR-12 has no test. Register window 0x9 answers zero with the access
    error flag.
-3. **Bridge input timing closes on paper with little margin.** RXF# and TXE# are captured on the
-   falling usb edge in their I/O cells and retimed on the rising edge, and the D inputs pass through
-   a DELAYG at its largest setting (127 taps, about 3.2 ns at an assumed 25 ps a tap). On the assumed
-   FT232H figures that leaves 0.2 ns of hold on D. A larger delay needs another mechanism, and
-   nextpnr does not time the I/O delay. The testbench models no pin delays, so it cannot show this,
-   and the whole design has not been placed and routed with these cells (the pin shell has, with every
-   clock met).
+3. **Bridge input timing rests on assumed figures with little margin.** RXF# and TXE# are captured on
+   the falling usb edge in their I/O cells and retimed on the rising edge, and the D inputs pass
+   through a DELAYG at its largest setting (127 taps, about 3.2 ns at an assumed 25 ps a tap). On
+   the assumed FT232H figures that leaves 0.2 ns of hold on D. A larger delay needs another
+   mechanism. The whole design now places and routes with these cells and meets the usb clock on all
+   four seeds, but nextpnr does not time the I/O delay, and the testbench models no pin delays.
 4. **Assumed I/O figures.** The SDRAM budget (phase 202.5 degrees) and the bridge budget use assumed
    ECP5 I/O register and board figures, marked as such in the interface document.
-5. **Hold timing not shown.** nextpnr 0.11 printed no hold or min-time violation line for any run. It
-   prints that line only when a violation exists, and whether its ECP5 model computes hold at all was
-   not checked, so no hold slack figure is available.
-6. **LUT estimates exceeded.** The whole design without IMU and trace takes 54,325 logic cells (65.0%
+5. **No hold slack figure.** nextpnr 0.11.1 reported no hold or min-time violation on any of the four
+   seeds, and its source logs one as an error unless allow-fail is set. It prints no hold slack,
+   though, and no planted hold violation was tried to show that its ECP5 data give nonzero hold
+   requirements.
+6. **LUT estimates exceeded.** The whole design without IMU and trace takes 55,396 logic cells (66.2%
    of the LFE5U-85F) against 40,400 LUTs estimated for the same units. Per copy, in Yosys counts: engine
    about 7,100 against 6,000, store with SDRAM macro about 4,300 against 3,500, host group about 2,700
    against 1,500, pyramid builder 2,710 against 2,500. Capture uses 3 block RAMs against 2, because the
    small pixel FIFO maps to block RAM. The figures are estimates and the design was neither padded nor
-   cut to meet them. With the IMU and trace estimates added the device would be about 73% full.
-7. **Lane occupancy.** With tile reads arriving after 100 to 200 cycles the lanes are busy 87.7% of a
+   cut to meet them. With the IMU and trace estimates added the device would be about 74% full.
+7. **Core margin below a third.** Seed 1 routes the core clock at 59.08 MHz, 18.2% above 50 MHz, and
+   the best seed at 26.3%. The worst paths are routing across the device, from capture's enable
+   register to its frame-tag clock enable and from a template builder's reply to the result queue,
+   which has no register slice on that port.
+8. **Lane occupancy.** With tile reads arriving after 100 to 200 cycles the lanes are busy 87.7% of a
    full-load pass (1.40 ms against the 1.23 ms of full occupancy), because two contexts can wait for
    tiles at once. The loop is 48 cycles deep against the architecture's estimate of about 31. The pass
    is still far inside the tile-read window.
-8. **Testbench line coverage 89%**, below the 90% a release needs. Capture abort causes 2 (pixels lost
-   at the FIFO) and 5 (frame start inside a frame) cannot occur while the core side runs and are never
-   exercised.
 9. **Rebuilding a tracked slot costs a frame.** A build is rejected for a slot that is live in the
    named frame's pass, so a host that rebuilds worn templates must drop the slot from the valid mask
    for one frame. The model's 90% accuracy depends on such rebuilds (28.9% without them, since an 8x8
@@ -164,5 +175,18 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 15. **FPGA block RAM wrapper.** `vio_sram_dp` keeps old-data read-during-write behaviour, which costs
     a bypass of about 157 flip-flops and 88 LUTs on a 2048x72 memory although no unit reads and writes
     one address in the same cycle.
-16. **208 features per camera** builds at 104 slots (161 of 208 block RAMs) but has not been placed,
-    routed or run at full size.
+16. **208 features per camera** builds at 104 slots (161 of 208 block RAMs) and its frame pair reaches
+    the pins in 4.139 ms with every record equal to the model, but it has not been placed and
+    routed to the end, and the 300-frame run was made at 192 features.
+17. **A results-dropped marker spanning a COMMIT** gives only the generations of its first and last
+    frames, so a host cannot tell which set the frames between them used. The top-level testbench
+    stops with a message when that happens over three or more frames, and no test produces it.
+18. **A register read record lost at a bridge reset** is specified but no test loses one in the
+    serializer.
+19. **The top-level testbench's smoke test does not run on the netlist from the repository.** The
+    netlist keeps none of the internal reset and store names that the harness probes, so
+    `make netlist-smoke` runs a pin-level bench instead. The harness's smoke test passed on the
+    netlist only in a modified copy. Both release checks cover the 96-slot build only.
+20. **Bridge writes at 30 MB/s.** With one byte in flight the bridge moves one byte every two edges,
+    half of what the FT232H can take. A frame pair's records leave in 0.14 ms, inside the 0.3 ms
+    budget.
