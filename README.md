@@ -96,9 +96,8 @@ constrained and no allow-fail or allow-unconstrained option:
 The design takes 55,396 logic cells (66.2%), 125 of 208 block RAMs, 102 of 156 multipliers and 101
 I/O. The bitstream packs.
 
-A clean CI run took 478 s at b2879ff from a fresh clone with an empty HOME, with place and route
-and the 300-frame run sharing the machine (`runs/ci-time.md` has the change that brought CI down
-from 66 minutes).
+A clean CI run took 431 s at 87efa54 from a fresh clone with an empty HOME, with place and route
+sharing the machine (`runs/ci-time.md` has the change that brought CI down from 66 minutes).
 
 ### Built
 
