@@ -55,13 +55,13 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 ## Status
 
 The place-and-route figures below come from commit b4f8ba0, and so do the host link, Murphi and
-frame-pair figures. The coverage figure comes from 6e23914, the 300-frame run from 0850e92 and the
-208-feature frame pair from b2879ff, which changed only the testbench after b4f8ba0. One RTL change
-came after the place-and-route run: the bridge's two-byte transmit buffer has a reset now (16
-flip-flops), which CI and the four-state run passed but which has not been placed and routed. The
-model accuracy figures come from c10e9b6 (the fixed-point gyro row from the commit that adds it)
-and the out-of-context figures from c383fe3, with the changed units timed again at b4f8ba0. Each
-figure names its run record in `runs/`.
+frame-pair figures. The 208-feature figures come from b2879ff, whose RTL is that of b4f8ba0, the
+coverage figure from 6e23914 and the 300-frame run from 0850e92. One RTL change came after the
+place-and-route runs: the bridge's two-byte transmit buffer has a reset now (16 flip-flops), which
+CI and the four-state run passed but which has not been placed and routed. The model accuracy
+figures come from c10e9b6 (the fixed-point gyro row from the commit that adds it) and the
+out-of-context figures from c383fe3, with the changed units timed again at b4f8ba0. Each figure
+names its run record in `runs/`.
 
 ### Met
 
@@ -81,6 +81,7 @@ figure names its run record in `runs/`.
 | testbench line coverage of 90% | 92% (1,382 of 1,498 lines) | `runs/coverage.md` |
 | no unknown control output after reset (Icarus four-state run) | 23,184 clock edges over 30 µs, planted unknown caught | `runs/release-checks.md` |
 | smoke test on the synthesized netlist | pin-level bench passes at b2879ff, planted lost byte caught | `runs/release-checks.md` |
+| 208 features per camera at the same clocks and latency | frame pair 4.139 ms, 0 mismatches; seed 1 of the 104-slot build meets every clock (core 59.56 MHz, 161 block RAMs) | `runs/fullsize-208.md`, `runs/pnr-208.md` |
 | every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, all others met | `runs/ooc-units.md` |
 
 Place and route of the whole design (`runs/pnr-host-link.md`), routed Fmax in MHz, with every clock
@@ -113,8 +114,9 @@ global control. Predictions come from the host (prediction modes hold and host).
 The IMU front end RTL (SPI, gyro integration, projection) and trace capture are not built. Their pins
 (IMU SCLK, MOSI and CS# held inactive, MISO and INT unread) stay in a safe state, register windows
 0x8 and 0x9 answer zero with the access-error flag, and gyro prediction mode reports
-`no_prediction`. The full-length runs lack the trace trigger on a diverging feature, and the
-208-feature build has been run for one frame pair but not placed and routed to the end.
+`no_prediction`. The full-length runs lack the trace trigger on a diverging feature. The
+208-feature build has been run for one frame pair, and one of its two seeds has been placed and
+routed with every clock met.
 
 ## Known issues
 
@@ -175,8 +177,9 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     a bypass of about 157 flip-flops and 88 LUTs on a 2048x72 memory although no unit reads and writes
     one address in the same cycle.
 16. **208 features per camera** builds at 104 slots (161 of 208 block RAMs) and its frame pair reaches
-    the pins in 4.139 ms with every record equal to the model, but it has not been placed and
-    routed to the end, and the 300-frame run was made at 192 features.
+    the pins in 4.139 ms with every record equal to the model. Seed 1 places and routes with every
+    clock met (core 59.56 MHz), but seed 2 was still routing, congested, after 80 minutes, so a
+    second seed has not met every clock. The 300-frame run was made at 192 features.
 17. **A results-dropped marker spanning a COMMIT** gives only the generations of its first and last
     frames, so a host cannot tell which set the frames between them used. The top-level testbench
     stops with a message when that happens over three or more frames, and no test produces it.
