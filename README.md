@@ -80,7 +80,7 @@ names its run record in `runs/`.
 | every clock crossing listed, synchronized and bounded in the routed delays | 101 nets, worst synchronizer path 1.90 ns | `runs/pnr-host-link.md` |
 | testbench line coverage of 90% | 92% (1,382 of 1,498 lines) | `runs/coverage.md` |
 | no unknown control output after reset (Icarus four-state run) | 23,184 clock edges over 30 µs, planted unknown caught | `runs/release-checks.md` |
-| smoke test on the synthesized netlist | pin-level bench passes at b2879ff, planted lost byte caught | `runs/release-checks.md` |
+| smoke test on the synthesized netlist | pin-level bench passes at 87efa54, planted lost byte caught | `runs/release-checks.md` |
 | 208 features per camera at the same clocks and latency | frame pair 4.139 ms, 0 mismatches; seed 1 of the 104-slot build meets every clock (core 59.56 MHz, 161 block RAMs) | `runs/fullsize-208.md`, `runs/pnr-208.md` |
 | every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, all others met | `runs/ooc-units.md` |
 

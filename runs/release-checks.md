@@ -49,7 +49,16 @@ written, both offset tables (block RAM) read back with sign extension, TIMEBASE 
 1,040 core cycles and ERROR_FLAGS stayed zero. With a byte of the first answer dropped by the
 FT232H model the run failed, as it must. A clean build took 30 minutes (synthesis 405 s, Verilator
 349 s, C++ 1,006 s) and the netlist ran at about 1,000 core cycles/s, fifty times slower than the
-RTL.
+RTL. On commit 87efa54, after the bridge buffer got its reset, it passed again:
+
+```
+PASS TIMEBASE advanced by 1041 over 1040 core cycles
+PASS ERROR_FLAGS clear
+SDRAM commands: 1 mode loads, 6 refreshes, 5 precharges
+140.4 us simulated, 6918 core cycles in 5.1 s (1346 core cycles/s)
+netlist smoke: passed
+planted lost bridge byte: caught
+```
 
 The top-level testbench's own smoke test was also run on the same netlist, in a copy of the
 testbench changed to derive its reset nets from the pins, since the netlist keeps none of the
