@@ -98,4 +98,24 @@ package vio_pkg;
     logic [15:0] eig_threshold;
   } track_params_t;
 
+  // host gyro settings of one camera, latched at publish like the thresholds
+  typedef struct packed {
+    logic [2:0][15:0]      bias;         // signed gyro units, [0] is x
+    logic [2:0][2:0][15:0] rotation;     // signed Q1.14, [r][i] camera axis r from IMU axis i
+    logic [15:0]           scale;        // rad per gyro unit and core cycle, 2^-51
+    logic [15:0]           focal_x;      // 1/16 pixel
+    logic [15:0]           focal_y;
+    logic [13:0]           centre_x;     // level 0, 1/16 pixel
+    logic [13:0]           centre_y;
+  } gyro_params_t;
+
+  // IMU ring entry
+  typedef struct packed {
+    logic [2:0][15:0] rate;              // signed gyro units, [0] is x
+    logic [31:0]      timestamp;         // core timebase at the data-ready edge
+  } imu_sample_t;
+
+  // trace buffer entry
+  typedef logic [71:0] trace_entry_t;
+
 endpackage
