@@ -36,7 +36,7 @@ CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check model-te
              top-test planted-faults
 
 .PHONY: all ci tools lint lint-fpga lint-asic cell-inference cell-test cell-mutants \
-        pins pin-check synth pnr pnr-seeds pack-check io-check constraint-mutants ooc clean \
+        pins pin-check synth utilization pnr pnr-seeds pack-check io-check constraint-mutants ooc clean \
         model-test top-test planted-faults model $(addsuffix -test,$(UNIT_TESTS))
 
 all: lint synth
@@ -212,6 +212,10 @@ $(BUILD)/synth/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
 	grep -E '^ +[0-9]+ +[A-Z]' $(BUILD)/synth/utilization.txt | sort -u
 
 synth: $(BUILD)/synth/vio_top.json
+
+# Resource use per unit against the requirements' estimates, by cell name
+utilization: $(BUILD)/synth/vio_top.json
+	python3 flow/unit_utilization.py $<
 
 PNR_CLOCKS := core_clock sdram_clock_internal usb_clock camera0_pixel_clock camera1_pixel_clock
 
