@@ -205,6 +205,9 @@ Data crosses between domains only in ``vio_async_fifo`` instances, and single bi
    * - I2C clock and data pins
      - pin to core
      - ``vio_sync_cell``
+   * - I2C master out of reset
+     - I2C to core
+     - ``vio_sync_cell``
    * - reset requests
      - core to each domain
      - ``vio_reset_sync`` of the target domain
@@ -1361,8 +1364,8 @@ clock.
      - Clears every core unit with its registers, the SDRAM controller (with the 100 µs power-up
        wait) and, through the joint FIFO resets, the far side of every FIFO. The pixel and usb
        domains keep running but see no ready FIFO until the core is out of reset. The store clears
-       every buffer, so no frame is published until a new one has been written. The packet
-       decoder discards host bytes up to the first zero byte.
+       every buffer, so no frame is published until a new one has been written, and the queue
+       loses every record. The host sees what is described below the table.
    * - camera core c
      - button, PLL not locked, RESET bit c
      - Stretched to at least 16 core cycles and asserted together in the pixel side, the
@@ -1372,12 +1375,16 @@ clock.
        forwards the abort and the store announces the frame as dropped. The other channel is not
        touched.
    * - pixel c
-     - button, RESET bit c
-     - RESET bit c resets this domain together with the channel. Its reset alone, as the capture
-       testbench applies it, resets the tracker and empties the FIFO through its joint reset. The
-       core side then sees no beats and aborts the frame in progress after ``TIMEOUT`` (cause 1). The tracker takes
-       FRAME_VALID as high out of reset, so it waits for the next rise instead of starting a frame
-       on the remaining lines.
+     - button, RESET bit c, RESET bit 5 + c
+     - RESET bit c resets this domain together with the channel. RESET bit 5 + c resets it alone
+       for 64 core cycles. The tracker and the FIFO's write side are cleared, and the joint reset
+       empties the FIFO on both sides before either accepts a beat again. The core side of the
+       channel keeps its registers, tables, flat-field state and I2C master, and its pipeline
+       aborts the frame in progress in the first cycle of the request (cause 7), so the store
+       announces that frame as dropped. A frame whose first pixel has not yet reached the core
+       side is lost without an announcement, and the host sees a gap in that camera's frame
+       numbers. The tracker takes FRAME_VALID as high out of reset, so it waits for the next rise
+       instead of starting a frame on the remaining lines. The other channel is not touched.
    * - sdram
      - button, PLL not locked, RESET bit 2
      - Empties both macro FIFOs and raises ``macro_reset_active``. The store issues nothing, drops
@@ -1404,14 +1411,35 @@ a transfer again. The write side becomes ready only after it has seen the read s
 read clock is ten times slower. A unit on the far side sees ``write_ready`` or ``read_valid`` drop
 without warning when the other side's reset is asserted, and treats that as a flush.
 
+After a core reset the host sees the following. The record being sent is cut short, and the
+serializer then sends a zero byte, so the host discards the partial frame. No record of the frames
+before the reset follows, and the next record is a register read or the header of a new frame. A
+host byte that the bridge had not passed to the core is lost, and the packet decoder discards every
+byte up to the first zero byte, so the host starts again with a zero byte. Every register reads its
+reset value (generation 0, CAMERA_ENABLE 0, FRAME_PERIOD 833,333), and the first trigger after the
+reset is numbered 0. The host must write the geometry, the offset tables, the staging sets and a
+COMMIT again, and wait 100 µs for the SDRAM controller, before it enables the cameras. Templates are
+lost with the core, so tracking starts from new builds. After a reset by the button the bridge is
+reset as well, and the first byte the host receives is the zero byte. After a PLL lock loss the
+bridge keeps running and fills its four-byte receive skid, but no byte crosses to the core until the
+reset ends.
+
 The first access after a reset has these outcomes. The store takes a tile request offered in the
 first cycle after ``macro_reset_active`` falls, and keeps ``tile_request_ready`` low until then.
 After a core reset no store port takes a transfer in the cycle the reset ends, and segments are
 taken from the next cycle on. A frame that starts while the controller is still initializing is
 damaged from its start and announced as dropped, which after a core reset means every frame that
 starts in the first 100 µs. A pyramid builder builds whole a frame that starts in the first cycle
-after its reset. A capture register access held during a channel reset is answered in the first
-cycle after it ends. The builder's register block keeps ``bus_ready`` low during its reset and in
+after its reset. A frame whose FRAME_VALID rises in the first pixel clock after a channel reset or a
+pixel reset ends is captured and built whole, provided its first LINE_VALID follows FRAME_VALID by at
+least four pixel clocks, because the FIFO's write side is ready within eight pixel clocks of the
+release and the first pixel is written into it four pixel clocks after its LINE_VALID. A capture
+register access held during a channel reset is answered in the first cycle after it ends. An access
+to I2C_COMMAND or I2C_STATUS also waits for the I2C master, which leaves reset on its own divided
+clock up to three divided periods (375 core cycles at DIVIDE = 125) after the channel, and it is
+answered in the first cycle after the master's out-of-reset flag reaches the core. The first host
+byte waiting in the bridge reaches the packet decoder within 16 core cycles of the end of a core
+reset. The builder's register block keeps ``bus_ready`` low during its reset and in
 the first cycle after it.
 The result queue clears its written flags in the 128 cycles after a reset, and none of its ports is
 ready during them. The first host byte after a bridge reset is read within a few usb cycles of its

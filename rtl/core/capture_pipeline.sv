@@ -3,12 +3,14 @@
 // 8 bits, and the raw pixels of armed rows are added into the flat-field column sums.
 // The last pixel of a frame is held back until the sensor's frame end arrives, so a
 // frame with extra or missing lines, lost pixels or a stopped pixel clock ends in
-// frame_abort instead of a frame end.
+// frame_abort instead of a frame end. A flush, given while the pixel-clock side is reset,
+// aborts the frame in progress at once.
 module capture_pipeline
   import vio_pkg::*;
 (
   input  logic               clock,
   input  logic               reset_n,
+  input  logic               flush,
 
   input  logic               beat_valid,
   output logic               beat_ready,
@@ -51,6 +53,7 @@ module capture_pipeline
   localparam logic [2:0] CAUSE_LINE_COUNT  = 3'd4;
   localparam logic [2:0] CAUSE_RESTART     = 3'd5;
   localparam logic [2:0] CAUSE_DISABLED    = 3'd6;
+  localparam logic [2:0] CAUSE_PIXEL_RESET = 3'd7;
 
   localparam logic [1:0] FLAT_IDLE    = 2'd0;
   localparam logic [1:0] FLAT_ARMED   = 2'd1;
@@ -102,7 +105,7 @@ module capture_pipeline
   logic [9:0]  pixel_line;
   logic        pixel_last;
 
-  assign start_accepted = beat_pixel & beat_start & ~in_frame & enable;
+  assign start_accepted = beat_pixel & beat_start & ~in_frame & enable & ~flush;
   assign frame_pixel    = start_accepted | (beat_pixel & ~beat_start & in_frame);
   assign pixel_column   = start_accepted ? 10'd0 : column;
   assign pixel_line     = start_accepted ? 10'd0 : line;
@@ -120,7 +123,10 @@ module capture_pipeline
     end_now      = 1'b0;
     pixel_now    = 1'b0;
 
-    if (in_frame & ~enable) begin
+    if (in_frame & flush) begin
+      abort_now    = 1'b1;
+      abort_reason = CAUSE_PIXEL_RESET;
+    end else if (in_frame & ~enable) begin
       abort_now    = 1'b1;
       abort_reason = CAUSE_DISABLED;
     end else if (in_frame & beat_pixel & beat_start) begin

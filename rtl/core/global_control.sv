@@ -2,7 +2,8 @@
 // It holds the frame geometry, the camera enables, the free-running timebase and the trigger
 // generator, whose single exposure register drives both EXPOSURE outputs so both cameras start
 // in the same core cycle. It also owns the COMMIT generation, the per-domain reset pulses, the
-// sticky error flags and a detector that resets the bridge when the usb clock stops.
+// sticky error flags and a detector that resets the bridge when the usb clock stops. Geometry
+// writes are refused while a camera is enabled or the core still uses the geometry.
 module global_control #(
   parameter logic [31:0] IDENTITY        = 32'h5356_494F,
   parameter logic [31:0] VERSION         = 32'h0001_0000,
@@ -33,6 +34,9 @@ module global_control #(
   output logic [1:0]          camera_reset_request,
   output logic                sdram_reset_request,
   output logic                usb_reset_request,
+  output logic [1:0]          pixel_reset_request,
+
+  input  logic                geometry_busy,
 
   input  logic                usb_heartbeat,
   input  logic                access_error,
@@ -58,6 +62,9 @@ module global_control #(
   localparam logic [11:0] ADDRESS_ERROR_FLAGS       = 12'h00D;
   localparam logic [11:0] ADDRESS_LED               = 12'h00E;
 
+  // RESET bits with a domain behind them
+  localparam logic [7:0] RESET_DOMAINS = 8'b0110_1111;
+
   localparam int PULSE_BITS = $clog2(RESET_PULSE + 1);
   localparam int STOP_BITS  = $clog2(USB_STOP_CYCLES + 1);
 
@@ -72,18 +79,23 @@ module global_control #(
   logic [15:0] exposure_length;
   logic [15:0] error_flags;
   logic [8:0]  led_control;
-  logic [3:0]  reset_active;
+  logic [7:0]  reset_active;
   logic        manual_trigger;
   logic        geometry_rejected;
 
   // Geometry, a multiple of 16 within the specification's limits
+  //
+  // Capture, the store and the engines read the geometry registers directly, so a write is
+  // refused while a camera is enabled, a pass is open or a build runs.
   logic        width_legal;
   logic        height_legal;
+  logic        geometry_locked;
 
-  assign width_legal  = (bus_write_data[3:0] == 4'd0) && (bus_write_data[31:4] != '0)
-                        && (bus_write_data[31:0] <= 32'd1008);
-  assign height_legal = (bus_write_data[3:0] == 4'd0) && (bus_write_data[31:4] != '0)
-                        && (bus_write_data[31:0] <= 32'd512);
+  assign geometry_locked = (|camera_enable) | geometry_busy;
+  assign width_legal     = (bus_write_data[3:0] == 4'd0) && (bus_write_data[31:4] != '0)
+                           && (bus_write_data[31:0] <= 32'd1008) && !geometry_locked;
+  assign height_legal    = (bus_write_data[3:0] == 4'd0) && (bus_write_data[31:4] != '0)
+                           && (bus_write_data[31:0] <= 32'd512) && !geometry_locked;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -119,7 +131,7 @@ module global_control #(
           ADDRESS_TRIGGER_TIMESTAMP: bus_read_data <= trigger_tag.timestamp;
           ADDRESS_TIMEBASE:          bus_read_data <= timebase;
           ADDRESS_COMMIT:            bus_read_data <= {24'b0, generation};
-          ADDRESS_RESET:             bus_read_data <= {28'b0, reset_active};
+          ADDRESS_RESET:             bus_read_data <= {24'b0, reset_active};
           ADDRESS_ERROR_FLAGS:       bus_read_data <= {16'b0, error_flags};
           ADDRESS_LED:               bus_read_data <= {23'b0, led_control};
           default:                   bus_error     <= 1'b1;
@@ -248,14 +260,17 @@ module global_control #(
         silent_cycles <= silent_cycles + 1'b1;
     end
 
-  // Reset pulses, bit 0 camera 0, 1 camera 1, 2 SDRAM controller, 3 bridge
-  logic [PULSE_BITS-1:0] pulse_count [4];
-  logic [3:0]            pulse_start;
+  // Reset pulses
+  //
+  // Bit 0 camera 0, 1 camera 1, 2 SDRAM controller, 3 bridge, 5 and 6 the pixel-clock domain
+  // of camera 0 and 1 alone.
+  logic [PULSE_BITS-1:0] pulse_count [8];
+  logic [7:0]            pulse_start;
 
   always_comb begin
     pulse_start = '0;
     if (write_access && bus_address == ADDRESS_RESET)
-      pulse_start = bus_write_data[3:0];
+      pulse_start = bus_write_data[7:0] & RESET_DOMAINS;
     if (usb_stopped)
       pulse_start[3] = 1'b1;
   end
@@ -263,10 +278,10 @@ module global_control #(
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
       reset_active <= '0;
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 8; i++)
         pulse_count[i] <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 8; i++) begin
         if (pulse_start[i]) begin
           reset_active[i] <= 1'b1;
           pulse_count[i]  <= PULSE_BITS'(RESET_PULSE - 1);
@@ -281,6 +296,7 @@ module global_control #(
   assign camera_reset_request = reset_active[1:0];
   assign sdram_reset_request  = reset_active[2];
   assign usb_reset_request    = reset_active[3];
+  assign pixel_reset_request  = reset_active[6:5];
 
   // Sticky error flags, write one to clear
   logic [15:0] error_set;

@@ -2,7 +2,8 @@
 // through an asynchronous FIFO to the core-side pipeline, which checks the geometry,
 // corrects column FPN and rounds to 8 bits for the pyramid builder. The channel also
 // holds the flat-field sums, the sensor's I2C master and the register window, and a
-// channel reset request resets its pixel-clock side, pipeline and I2C master only.
+// channel reset request resets its pixel-clock side, pipeline and I2C master only. A
+// pixel reset request resets the pixel-clock side alone, and the pipeline aborts its frame.
 module sensor_capture
   import vio_pkg::*;
 #(
@@ -22,6 +23,7 @@ module sensor_capture
   input  logic         camera_enable,
   input  frame_tag_t   trigger_tag,
   input  logic         channel_reset_request,
+  input  logic         pixel_reset_request,
 
   input  logic         bus_select,
   input  logic         bus_write,
@@ -81,7 +83,7 @@ module sensor_capture
 
   vio_reset_sync pixel_reset_sync (
     .clock       (pixel_clock),
-    .reset_in_n  (pixel_reset_n & ~channel_hold),
+    .reset_in_n  (pixel_reset_n & ~channel_hold & ~pixel_reset_request),
     .reset_out_n (pixel_channel_reset_n)
   );
 
@@ -139,9 +141,12 @@ module sensor_capture
   logic [17:0] host_read_data;
   logic        table_write_refused;
 
+  // The crossing empties on both sides at once when the pixel side is reset, so the
+  // pipeline is told to end the frame in progress instead of waiting for TIMEOUT.
   capture_pipeline pipeline (
     .clock               (clock),
     .reset_n             (channel_reset_n),
+    .flush               (pixel_reset_request),
     .beat_valid          (core_valid),
     .beat_ready          (core_ready),
     .beat                (core_beat),
@@ -221,6 +226,29 @@ module sensor_capture
     .reset_out_n (i2c_reset_n)
   );
 
+  // The master leaves reset on its own divided clock, up to three divided periods after
+  // the channel, so its registers wait for this flag as well.
+  logic i2c_out_of_reset;
+  logic i2c_running;
+  logic i2c_resetting;
+
+  always_ff @(posedge i2c_clock or negedge i2c_reset_n)
+    if (!i2c_reset_n)
+      i2c_out_of_reset <= 1'b0;
+    else
+      i2c_out_of_reset <= 1'b1;
+
+  vio_sync_cell #(
+    .BITS (1)
+  ) i2c_state_sync (
+    .clock   (clock),
+    .reset_n (reset_n),
+    .d       (i2c_out_of_reset),
+    .q       (i2c_running)
+  );
+
+  assign i2c_resetting = channel_resetting | ~i2c_running;
+
   vio_sync_cell #(
     .BITS (2)
   ) i2c_line_sync (
@@ -271,8 +299,11 @@ module sensor_capture
   logic        command_refused;
   logic [31:0] register_data;
 
+  logic        access_i2c;
+
   assign access_memory = bus_address[11] ^ bus_address[10];
-  assign access_waits  = channel_resetting &
+  assign access_i2c    = (bus_address == REGISTER_I2C) | (bus_address == REGISTER_I2C_STATUS);
+  assign access_waits  = (access_i2c ? i2c_resetting : channel_resetting) &
                          (bus_address != REGISTER_STATUS) &
                          (bus_address != REGISTER_TIMEOUT) &
                          (bus_address != REGISTER_FRAMES);
@@ -368,10 +399,10 @@ module sensor_capture
       // A table access cut by a channel reset starts again after it. The command
       // toggle follows the I2C master into reset, or the master would run the
       // last command again when it comes out.
-      if (channel_resetting) begin
+      if (channel_resetting)
         memory_started <= 1'b0;
+      if (i2c_resetting)
         command_toggle <= 1'b0;
-      end
     end
 
 endmodule

@@ -31,6 +31,7 @@ module tracking_control
   input  logic         publish_dropped,
   input  logic         publish_overrun,
   output logic         pass_release,
+  output logic         pass_open,
 
   // result queue
   output logic         reserve_valid,
@@ -350,6 +351,9 @@ module tracking_control
       endcase
     end
   end
+
+  // From the publish until its release
+  assign pass_open = publish_pending | (pass_state != PASS_IDLE);
 
   assign pass_prediction_mode = latched.prediction_mode;
   assign pass_conv_threshold  = latched.conv_threshold;

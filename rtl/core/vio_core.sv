@@ -108,6 +108,9 @@ module vio_core
   logic        framing_error;
   logic [7:0]  error_events;
 
+  logic [1:0] pixel_reset_request;
+  logic       geometry_busy;
+
   global_control control (
     .clock                (clock),
     .reset_n              (reset_n),
@@ -130,6 +133,8 @@ module vio_core
     .camera_reset_request (camera_reset_request),
     .sdram_reset_request  (sdram_reset_request),
     .usb_reset_request    (usb_reset_request),
+    .pixel_reset_request  (pixel_reset_request),
+    .geometry_busy        (geometry_busy),
     .usb_heartbeat        (usb_heartbeat),
     .access_error         (access_error),
     .framing_error        (framing_error),
@@ -203,6 +208,7 @@ module vio_core
       .camera_enable         (camera_enable[camera]),
       .trigger_tag           (trigger_tag),
       .channel_reset_request (camera_reset_request[camera]),
+      .pixel_reset_request   (pixel_reset_request[camera]),
       .bus_select            (bus_select[WINDOW_CAPTURE + camera]),
       .bus_write             (bus_write),
       .bus_address           (bus_address),
@@ -248,6 +254,7 @@ module vio_core
   logic [1:0]    publish_dropped;
   logic [1:0]    publish_overrun;
   logic [1:0]    pass_release;
+  logic [1:0]    pass_open;
 
   logic [1:0]    hold_request;
   logic [1:0]    store_hold_request;
@@ -367,6 +374,9 @@ module vio_core
     .command_frame  (command_frame),
     .builder_busy   (builder_clock_request)
   );
+
+  // Geometry in use by a pass or a template build
+  assign geometry_busy = (|pass_open) | (|builder_clock_request);
 
   // Result queue
   logic [ENGINES-1:0]          record_valid;
@@ -534,6 +544,7 @@ module vio_core
       .publish_dropped             (publish_dropped[camera]),
       .publish_overrun             (publish_overrun[camera]),
       .pass_release                (pass_release[camera]),
+      .pass_open                   (pass_open[camera]),
       .reserve_valid               (reserve_valid[camera]),
       .reserve_count               (reserve_count[camera]),
       .reserve_header              (reserve_header[camera]),

@@ -151,6 +151,7 @@ module tb_four_state;
     .publish_dropped            (1'b0),
     .publish_overrun            (1'b0),
     .pass_release               (pass_release),
+    .pass_open                  (),
     .reserve_valid              (reserve_valid),
     .reserve_count              (reserve_count),
     .reserve_header             (reserve_header),

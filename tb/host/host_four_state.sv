@@ -94,6 +94,8 @@ module host_four_state;
     .camera_reset_request (camera_reset_request),
     .sdram_reset_request  (sdram_reset_request),
     .usb_reset_request    (usb_reset_request),
+    .pixel_reset_request  (),
+    .geometry_busy        (1'b0),
     .led                  (led),
     .error_events         (8'h00),
     .usb_reset_n          (usb_reset_n),

@@ -28,6 +28,7 @@ constexpr uint64_t USB_HALF_PS = 8333;    // 60 MHz, before drift
 constexpr uint16_t REG_IDENTITY = 0x000;
 constexpr uint16_t REG_WIDTH = 0x002;
 constexpr uint16_t REG_HEIGHT = 0x003;
+constexpr uint16_t REG_CAMERA_ENABLE = 0x004;
 constexpr uint16_t REG_FRAME_PERIOD = 0x005;
 constexpr uint16_t REG_EXPOSURE_LENGTH = 0x006;
 constexpr uint16_t REG_TRIGGER = 0x007;
@@ -137,6 +138,7 @@ public:
     usb_half_ps_ = static_cast<uint64_t>(USB_HALF_PS * (1.0 + usb_drift_ppm * 1e-6));
     top->button_n = 0;
     top->usb_reset_force = 0;
+    top->geometry_busy = 0;
     top->usb_rxf_n_pin = 1;
     top->usb_txe_n_pin = 0;
     top->eval();
@@ -1933,6 +1935,59 @@ bool test_global_control(std::string &why) {
   bench.read_register(REG_ERROR_FLAGS, flags);
   if (bench.top->width != 288 || bench.top->height != 320 || !(flags & ERROR_GEOMETRY)) {
     why = "illegal geometry accepted";
+    return false;
+  }
+
+  // Geometry writes while a camera is enabled or the core uses the geometry are refused
+  struct Locked {
+    const char *name;
+    uint32_t enable;
+    bool busy;
+  };
+  for (const Locked &locked : {Locked{"camera 0 enabled", 1, false}, Locked{"camera 1 enabled", 2, false},
+                               Locked{"pass or build in progress", 0, true}}) {
+    bench.write_register(REG_ERROR_FLAGS, 0xFFFF);
+    bench.write_register(REG_CAMERA_ENABLE, locked.enable);
+    bench.top->geometry_busy = locked.busy;
+    bench.write_register(REG_WIDTH, 272);
+    bench.write_register(REG_HEIGHT, 304);
+    bench.top->geometry_busy = 0;
+    bench.write_register(REG_CAMERA_ENABLE, 0);
+    bench.read_register(REG_ERROR_FLAGS, flags);
+    if (bench.top->width != 288 || bench.top->height != 320 || !(flags & ERROR_GEOMETRY)) {
+      why = std::string("geometry written with ") + locked.name;
+      return false;
+    }
+  }
+  bench.write_register(REG_WIDTH, 272);
+  if (bench.top->width != 272) {
+    why = "geometry write refused with both cameras disabled and the core idle";
+    return false;
+  }
+  bench.write_register(REG_WIDTH, 288);
+
+  // Pixel-domain resets alone, and RESET bits without a domain ignored
+  bench.send(host::write_packet(REG_RESET, {0x90}));
+  bench.run_cycles(200);
+  uint32_t resets = 0;
+  bench.read_register(REG_RESET, resets);
+  if (resets != 0 || bench.top->pixel_reset_request || bench.top->camera_reset_request) {
+    why = "RESET bits 4 or 7 requested a reset";
+    return false;
+  }
+  bench.send(host::write_packet(REG_RESET, {0x60}));
+  if (!bench.run_until([&] { return bench.top->pixel_reset_request == 3; }, 20000)) {
+    why = "pixel reset pulses";
+    return false;
+  }
+  uint64_t pixel_start = bench.core_cycles;
+  if (bench.top->camera_reset_request || bench.top->sdram_reset_request) {
+    why = "a pixel reset request started another domain's reset";
+    return false;
+  }
+  bench.run_until([&] { return !bench.top->pixel_reset_request; }, 1000);
+  if (bench.core_cycles - pixel_start < 60) {
+    why = "pixel reset pulse length";
     return false;
   }
 

@@ -54,6 +54,8 @@ module host_tb_top (
   output logic [1:0]                 camera_reset_request,
   output logic                       sdram_reset_request,
   output logic                       usb_reset_request,
+  output logic [1:0]                 pixel_reset_request,
+  input  logic                       geometry_busy,
   output logic [3:0]                 led,
   input  logic [7:0]                 error_events,
 
@@ -212,6 +214,8 @@ module host_tb_top (
     .camera_reset_request (camera_reset_request),
     .sdram_reset_request  (sdram_reset_request),
     .usb_reset_request    (usb_reset_request),
+    .pixel_reset_request  (pixel_reset_request),
+    .geometry_busy        (geometry_busy),
     .usb_heartbeat        (usb_heartbeat),
     .access_error         (access_error),
     .framing_error        (framing_error),

@@ -74,6 +74,7 @@ Harness::Harness(const HarnessOptions &harness_options)
   pixel_[0].next_ps = pixel_oscillator_[0].period_ps() * 0.21;
   pixel_[1].next_ps = pixel_oscillator_[1].period_ps() * 0.64;
   button_release_ps_ = double(options.button_release_ps);
+  relock_ps_ = double(options.lock_delay_ps);
 }
 
 Harness::~Harness() {
@@ -140,6 +141,13 @@ bool Harness::capture_front_reset_n(int camera) const {
   return capture->pixel_channel_reset_n;
 }
 
+unsigned Harness::tile_request_valid() const { return CORE_NET(tile_request_valid); }
+unsigned Harness::tile_request_ready() const { return CORE_NET(tile_request_ready); }
+unsigned Harness::pass_open() const { return CORE_NET(pass_open); }
+bool Harness::host_byte_taken() const {
+  return CORE_NET(host__DOT__receive_valid) && CORE_NET(host__DOT__receive_ready);
+}
+
 bool Harness::macro_reset_active() const { return TOP_NET(macro_reset_active); }
 bool Harness::macro_request_valid() const { return TOP_NET(macro_request_valid); }
 bool Harness::macro_request_ready() const { return TOP_NET(macro_request_ready); }
@@ -166,8 +174,8 @@ void Harness::step() {
   for (int camera = 0; camera < 2; camera++)
     if (pixel_[camera].running)
       next = std::min(next, pixel_[camera].next_ps);
-  if (!locked_ && options.lock_delay_ps > now_ps_)
-    next = std::min(next, double(options.lock_delay_ps));
+  if (!locked_ && relock_ps_ > now_ps_)
+    next = std::min(next, relock_ps_);
   if (button_release_ps_ > now_ps_)
     next = std::min(next, button_release_ps_);
 
@@ -175,7 +183,7 @@ void Harness::step() {
   now_ps_ = next;
 
   // PLL lock and the reset button, between clock edges
-  if (!locked_ && now_ps_ >= double(options.lock_delay_ps) - epsilon) {
+  if (!locked_ && now_ps_ >= relock_ps_ - epsilon) {
     locked_ = true;
     PLL_NET(locked) = 1;
     // outputs start on the next whole reference period
@@ -284,6 +292,11 @@ void Harness::step() {
     evaluate();
   else
     fall_pending_ = true;
+
+  bool core_reset = !core_reset_n();
+  if (core_reset && !core_reset_seen_ && on_core_reset)
+    on_core_reset();
+  core_reset_seen_ = core_reset;
 
   // devices respond after the edge
   if (sdram_rise)
@@ -536,6 +549,31 @@ void Harness::start_usb_clock() {
 void Harness::press_button(double microseconds) {
   top->reset_button_n = 0;
   button_release_ps_ = now_ps_ + microseconds * 1e6;
+}
+
+void Harness::drop_lock(double microseconds) {
+  locked_ = false;
+  relock_ps_ = now_ps_ + microseconds * 1e6;
+  core_.level = sdram_clock_.level = shift_.level = false;
+  PLL_NET(locked) = 0;
+  PLL_NET(output_op) = 0;
+  PLL_NET(output_os) = 0;
+  PLL_NET(output_os2) = 0;
+  evaluate();
+}
+
+void Harness::restart_trigger_numbering() {
+  check_exposure_alignment();
+  for (int camera = 0; camera < 2; camera++) {
+    if (sensor[camera].in_frame() || sensor[camera].exposing())
+      fail(format("camera %d sensor busy when the trigger count restarts", camera));
+    for (SensorFrame &frame : sensor[camera].frames)
+      earlier_frames[camera].push_back(frame);
+    sensor[camera].frames.clear();
+    sensor[camera].triggers_seen = 0;
+    exposure_rises[camera].clear();
+  }
+  exposure_checked_ = 0;
 }
 
 void Harness::check_exposure_alignment() {

@@ -95,6 +95,15 @@ public:
   void start_usb_clock();
   bool pixel_clock_running(int camera) const { return pixel_[camera].running; }
   void press_button(double microseconds);
+  // the PLL loses lock, its outputs stop low, and it locks again after the given time
+  void drop_lock(double microseconds);
+  bool pll_locked() const { return locked_; }
+  // called at the first evaluation that sees the core reset asserted after power-up
+  std::function<void()> on_core_reset;
+  // A core reset restarts the trigger count, so the sensors' trigger indices start again at 0.
+  // Their earlier frames move to earlier_frames.
+  void restart_trigger_numbering();
+  std::vector<SensorFrame> earlier_frames[2];
 
   // domain resets seen inside the top
   bool core_reset_n() const;
@@ -108,6 +117,12 @@ public:
   bool macro_reset_active() const;
   bool macro_request_valid() const;
   bool macro_request_ready() const;
+  // store tile ports, bit per port (engines 0 to 3, builders 0 and 1)
+  unsigned tile_request_valid() const;
+  unsigned tile_request_ready() const;
+  unsigned pass_open() const;
+  // a host byte taken from the usb-to-core crossing in this cycle
+  bool host_byte_taken() const;
 
   // checks at the pins
   struct ExposureEdge {
@@ -189,6 +204,8 @@ private:
   bool sdram_reset_seen_ = false;
   uint64_t sdram_resets_ = 0;
   bool usb_reset_seen_ = false;
+  bool core_reset_seen_ = true;
+  double relock_ps_ = 0;
   int transmit_high_edges_ = 0;
   bool transmit_high_before_[2] = {false, false};   // TXE# one and two edges ago
   bool refused_in_pulse_ = false;

@@ -16,3 +16,9 @@ public_flat_rd -module "vio_core" -var "publish_dropped"
 public_flat_rd -module "vio_core" -var "publish_overrun"
 public_flat_rd -module "vio_core" -var "hold_grant"
 public_flat_rd -module "vio_core" -var "hold_release"
+// Reset boundaries of the store's tile ports, the host byte crossing and the open passes
+public_flat_rd -module "vio_core" -var "tile_request_valid"
+public_flat_rd -module "vio_core" -var "tile_request_ready"
+public_flat_rd -module "vio_core" -var "pass_open"
+public_flat_rd -module "host_interface" -var "receive_valid"
+public_flat_rd -module "host_interface" -var "receive_ready"

@@ -183,6 +183,11 @@ void Host::set_stall(bool stalled) {
 void Host::poll() {
   std::vector<uint8_t> &received = harness.bridge.received;
   for (uint8_t byte : received) {
+    // the device stream from before a core reset ends at the next zero byte
+    while (!device_marks_.empty() && device_marks_.front() <= received_bytes_) {
+      device_marks_.pop_front();
+      device_restart_pending_ = true;
+    }
     // the first byte the FT232H took after a bridge reset
     if (!restart_marks_.empty() && restart_marks_.front() == received_bytes_) {
       while (!restart_marks_.empty() && restart_marks_.front() == received_bytes_)
@@ -201,10 +206,17 @@ void Host::poll() {
       }
       end_frame(true);
       restart_stream();
+      if (device_restart_pending_)
+        restart_device();
       continue;
     }
     if (byte != 0) {
       frame_bytes_.push_back(byte);
+      continue;
+    }
+    if (device_restart_pending_) {
+      end_frame(true);
+      restart_device();
       continue;
     }
     if (frame_bytes_.empty()) {
@@ -693,10 +705,56 @@ void Host::bridge_reset() {
   if (purge_on_bridge_reset)
     harness.bridge.to_device.clear();
   harness.bridge.to_device.push_back(0);
+  forget_reads();
+}
+
+// reads sent so far may or may not be answered
+void Host::forget_reads() {
   for (const Read &read : reads_)
     doubtful_reads_.push_back(read.address);
   reads_.clear();
   status_read_pending_ = false;
+}
+
+void Host::device_reset() {
+  device_resets++;
+  device_marks_.push_back(pin_bytes_ + harness.bridge.taken.size());
+  harness.bridge.to_device.clear();
+  harness.bridge.to_device.push_back(0);
+  forget_reads();
+  for (int camera = 0; camera < 2; camera++) {
+    build_queue_[camera].clear();
+    build_issued_[camera].clear();
+  }
+}
+
+// Frames still open end short and go through the old model. Everything the host knew of the
+// device then starts again.
+void Host::restart_device() {
+  device_restart_pending_ = false;
+  device_restarts++;
+  for (int camera = 0; camera < 2; camera++) {
+    end_open_frames(camera);
+    events_[camera].clear();
+    replies_[camera].clear();
+    build_queue_[camera].clear();
+    build_issued_[camera].clear();
+    for (ReceivedFrame &frame : frames[camera])
+      frames_before_reset[camera].push_back(std::move(frame));
+    frames[camera].clear();
+    slot_state[camera].assign(slot_state[camera].size(), SlotState::free);
+    slot_position[camera].assign(slot_position[camera].size(), {0, 0});
+    images_[camera].clear();
+    staged_params_[camera] = vio::TrackParams();
+    resync_[camera] = false;
+    reset_since_frame_[camera] = false;
+  }
+  doubtful_reads_.clear();
+  doubtful_until_record_ = false;
+  status_read_pending_ = false;
+  commits_.clear();
+  timestamp_offset_known_ = false;
+  chip = vio::Chip(setup.width, setup.height, setup.slots_per_engine);
 }
 
 // The device abandons the record in progress and skips feature records up to the next header
@@ -705,16 +763,20 @@ void Host::restart_stream() {
   stream_restarts++;
   doubtful_until_record_ = true;
   for (int camera = 0; camera < 2; camera++) {
-    for (Event &event : events_[camera])
-      if (!event.received.results_dropped && !event.received.header_lost
-          && event.received.records.size() < event.received.count + 1) {
-        event.received.truncated = true;
-        event.received.count = uint32_t(event.received.records.size() - 1);
-      }
     resync_[camera] = true;
     reset_since_frame_[camera] = true;
-    advance_camera(camera);
+    end_open_frames(camera);
   }
+}
+
+void Host::end_open_frames(int camera) {
+  for (Event &event : events_[camera])
+    if (!event.received.results_dropped && !event.received.header_lost
+        && event.received.records.size() < event.received.count + 1) {
+      event.received.truncated = true;
+      event.received.count = uint32_t(event.received.records.size() - 1);
+    }
+  advance_camera(camera);
 }
 
 // Two data bytes of one feature record, beyond its type, camera and slot, change places
@@ -1078,6 +1140,8 @@ void Host::finish(bool expect_all_frames) {
         fail(failure);
   }
 
+  if (device_restarts != device_resets || device_restart_pending_ || !device_marks_.empty())
+    fail(format("%d core resets, the device stream restarted %d times", device_resets, device_restarts));
   // every bridge reset shows in the device stream
   if (stream_restarts != bridge_resets || expect_zero_ || !restart_marks_.empty())
     fail(format("%d bridge resets, the device stream restarted %d times with a zero byte", bridge_resets,

@@ -159,6 +159,15 @@ public:
   void bridge_reset();
   bool purge_on_bridge_reset = true;
 
+  // Called when the core reset asserts. The host drops what it still had for the device, sends
+  // a zero byte and no longer waits for its reads or builds. At the first zero byte the device
+  // sends after that point, the model starts again as after power-up, and the frames received
+  // so far move to frames_before_reset.
+  void device_reset();
+  int device_resets = 0;
+  int device_restarts = 0;
+  std::vector<ReceivedFrame> frames_before_reset[2];
+
   // time at the bridge pins of the last byte of every record, by stream index
   std::vector<double> record_pin_time_us;
 
@@ -202,6 +211,9 @@ private:
   void poll();
   void end_frame(bool at_reset);
   void restart_stream();
+  void restart_device();
+  void end_open_frames(int camera);
+  void forget_reads();
   void swap_planted_bytes(std::vector<uint8_t> &bytes);
   void take_record(const vio::Record &record);
   void advance_camera(int camera);
@@ -230,6 +242,8 @@ private:
   std::vector<uint8_t> frame_bytes_;
   uint64_t received_bytes_ = 0;
   std::deque<uint64_t> restart_marks_;   // bytes taken before each bridge reset
+  std::deque<uint64_t> device_marks_;    // bytes taken before each core reset
+  bool device_restart_pending_ = false;
   bool expect_zero_ = false;
   int feature_records_ = 0;
 

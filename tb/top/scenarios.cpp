@@ -904,22 +904,23 @@ TestOutcome test_sdram_reset(const TestArguments &arguments) {
   Harness &harness = *run.harness;
   uint64_t resets_before = harness.sdram.counts().modes;
 
-  // A request offered in the first cycle after macro_reset_active falls is taken in it.
-  int releases = 0, first_cycle_offers = 0;
+  // The store keeps its tile ports not ready while the macro is in reset, and takes a tile
+  // request offered in the first cycle after macro_reset_active falls in that cycle.
+  std::vector<int> first_cycle_offers;
   bool was_active = false;
   std::function<void()> watch_release = [&] {
     run.when([&] {
       bool active = harness.macro_reset_active();
       bool falling = was_active && !active;
       was_active = active;
+      if (active && harness.core_reset_n() && harness.tile_request_ready())
+        harness.fail("a tile request taken while the macro is in reset");
       return falling && harness.core_reset_n();
     }, [&] {
-      releases++;
-      if (harness.macro_request_valid()) {
-        first_cycle_offers++;
-        if (!harness.macro_request_ready())
-          harness.fail("request offered in the first cycle after the macro's reset is not taken");
-      }
+      unsigned offered = harness.tile_request_valid();
+      first_cycle_offers.push_back(__builtin_popcount(offered));
+      if (offered && !(harness.tile_request_ready() & offered))
+        harness.fail("tile request offered in the first cycle after the macro's reset is not taken");
       watch_release();
     });
   };
@@ -979,10 +980,15 @@ TestOutcome test_sdram_reset(const TestArguments &arguments) {
       harness.fail(format("camera %d frame %u lost writes in the reset but was published (dropped %d, %u records)",
                           camera, write_trigger, written[camera]->dropped, written[camera]->count));
   }
-  run.outcome.figures.push_back(format("%d macro resets ended, %d with a request offered in the first cycle after",
-                                       releases, first_cycle_offers));
-  if (releases != 2)
-    harness.fail(format("macro_reset_active fell %d times for two controller resets", releases));
+  std::string offers;
+  for (int count : first_cycle_offers)
+    offers += format(" %d", count);
+  run.outcome.figures.push_back(format("%zu macro resets ended, tile ports offering a request in the first cycle after each:%s",
+                                       first_cycle_offers.size(), offers.c_str()));
+  if (first_cycle_offers.size() != 2)
+    harness.fail(format("macro_reset_active fell %zu times for two controller resets", first_cycle_offers.size()));
+  else if (first_cycle_offers[0] == 0)
+    harness.fail("no tile request waited at the end of the reset in mid-tracking");
   uint64_t modes = harness.sdram.counts().modes - resets_before;
   if (harness.sdram_resets() != 2 || modes < 2)
     harness.fail(format("%llu controller resets seen, %llu mode-register loads after them",
@@ -992,6 +998,42 @@ TestOutcome test_sdram_reset(const TestArguments &arguments) {
   expect_whole_frames(run, 0, {write_trigger & 0xffff});
   expect_whole_frames(run, 1, {write_trigger & 0xffff});
   return run.finish();
+}
+
+// A RESET request written during the camera's next exposure, with the sensor raising FRAME_VALID
+// right after the pixel-clock edge that releases the capture's pixel side. Two frame pairs run.
+struct ResetBeforeReadout {
+  uint32_t trigger = 0;
+  uint64_t release_edge = 0;
+  bool forced = false;
+};
+
+ResetBeforeReadout reset_before_readout(Run &run, int camera, uint32_t request) {
+  Harness &harness = *run.harness;
+  ResetBeforeReadout result;
+  size_t index = harness.sensor[camera].frames.size();
+  int phase = -1;
+  harness.on_pixel_edge = [&, camera](int which) {
+    if (which != camera || phase < 0)
+      return;
+    if (phase == 0 && !harness.capture_front_reset_n(camera))
+      phase = 1;
+    else if (phase == 1 && harness.capture_front_reset_n(camera)) {
+      phase = -1;
+      result.release_edge = harness.pixel_cycle(camera);
+      result.forced = harness.sensor[camera].start_readout_now();
+      harness.refresh_sensor_pins(camera);
+    }
+  };
+  run.when([&, camera, index] { return harness.sensor[camera].frames.size() > index && harness.sensor[camera].exposing(); },
+           [&, camera, index, request] {
+             result.trigger = harness.sensor[camera].frames[index].trigger;
+             run.host->write(registers::reset, {request});
+             phase = 0;
+           });
+  run.run_frames(3, 2, 40);
+  harness.on_pixel_edge = nullptr;
+  return result;
 }
 
 // Host predictions a few pixels off every slot's position, and an SDRAM controller reset in
@@ -1489,6 +1531,8 @@ TestOutcome test_planted_misframe(const TestArguments &arguments) {
 TestOutcome test_domain_resets(const TestArguments &arguments) {
   Plan plan;
   Run run(plan, arguments, "domain_resets");
+  for (int camera = 0; camera < 2; camera++)
+    run.harness->sensor[camera].frame_valid_lead = int(arguments.setting("frame_valid_lead", 6));
   run.power_up();
   run.configure();
   seed_and_track(run, 1);
@@ -1521,31 +1565,10 @@ TestOutcome test_domain_resets(const TestArguments &arguments) {
 
     // channel reset during the exposure; the sensor raises FRAME_VALID right after
     // the pixel-clock edge that releases the capture's pixel-side reset
-    index = harness.sensor[camera].frames.size();
-    uint32_t first_trigger = 0;
-    uint64_t release_edge = 0;
-    bool forced = false;
-    int phase = -1;
-    harness.on_pixel_edge = [&, camera](int which) {
-      if (which != camera || phase < 0)
-        return;
-      if (phase == 0 && !harness.capture_front_reset_n(camera))
-        phase = 1;
-      else if (phase == 1 && harness.capture_front_reset_n(camera)) {
-        phase = -1;
-        release_edge = harness.pixel_cycle(camera);
-        forced = harness.sensor[camera].start_readout_now();
-        harness.refresh_sensor_pins(camera);
-      }
-    };
-    run.when([&, camera, index] { return harness.sensor[camera].frames.size() > index && harness.sensor[camera].exposing(); },
-             [&, camera, index] {
-               first_trigger = harness.sensor[camera].frames[index].trigger;
-               host.write(registers::reset, {1u << camera});
-               phase = 0;
-             });
-    run.run_frames(3, 2, 40);
-    harness.on_pixel_edge = nullptr;
+    ResetBeforeReadout start = reset_before_readout(run, camera, 1u << camera);
+    uint32_t first_trigger = start.trigger;
+    uint64_t release_edge = start.release_edge;
+    bool forced = start.forced;
     if (!forced)
       harness.fail(format("camera %d: the reset outlasted the exposure, no frame started after it", camera));
     const ReceivedFrame *frame_after = received(host, camera, first_trigger);
@@ -1557,7 +1580,8 @@ TestOutcome test_domain_resets(const TestArguments &arguments) {
       harness.fail(format("camera %d frame %u starting in the first pixel clock after the reset has no header", camera,
                           first_trigger));
     else if (frame_after->dropped)
-      flagged[camera].insert(first_trigger & 0xffff);
+      harness.fail(format("camera %d frame %u starting in the first pixel clock after the reset is dropped, "
+                          "not built whole", camera, first_trigger));
     if (!frame_next || frame_next->dropped)
       harness.fail(format("camera %d frame %u after the reset is %s", camera, first_trigger + 1,
                           frame_next ? "flagged dropped" : "missing"));
@@ -1636,6 +1660,272 @@ TestOutcome test_domain_resets(const TestArguments &arguments) {
   expect_whole_frames(run, 1, flagged[1]);
   // capture aborts of both cameras (error flag bits 8 and 9) and the stopped bridge clock (bit 3)
   return run.finish(true, 0x0308);
+}
+
+// The pixel-clock domain of each camera reset alone (RESET bits 5 and 6), once in mid-frame and
+// once during the exposure with FRAME_VALID rising in the first pixel clock after the reset ends
+TestOutcome test_pixel_reset(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "pixel_reset");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  std::set<uint32_t> flagged[2];
+
+  for (int camera = 0; camera < 2; camera++) {
+    uint32_t request = 1u << (5 + camera);
+
+    // mid-frame: the core side aborts the frame at once and keeps its own state
+    size_t index = harness.sensor[camera].frames.size();
+    uint32_t mid_trigger = 0;
+    bool issued = false, core_side_reset = false;
+    int front_resets = 0;
+    bool front_was_reset = false;
+    run.when([&, camera, index] { return harness.sensor[camera].frames.size() > index && harness.sensor[camera].in_frame(); },
+             [&, camera, index, request] {
+               mid_trigger = harness.sensor[camera].frames[index].trigger;
+               run.at(harness.now_us() + 1500, [&, request] {
+                 host.write(registers::reset, {request});
+                 issued = true;
+               });
+             });
+    harness.on_pixel_edge = [&, camera](int which) {
+      if (which != camera)
+        return;
+      bool in_reset = !harness.capture_front_reset_n(camera);
+      front_resets += in_reset && !front_was_reset;
+      front_was_reset = in_reset;
+      core_side_reset = core_side_reset || !harness.camera_core_reset_n(camera);
+    };
+    run.run_frames(3, 2, 40);
+    harness.on_pixel_edge = nullptr;
+    if (!issued || front_resets != 1)
+      harness.fail(format("camera %d pixel reset: request %s, the pixel side was reset %d times", camera,
+                          issued ? "written" : "never written", front_resets));
+    if (core_side_reset)
+      harness.fail(format("camera %d pixel reset reached the core side of the channel", camera));
+    flagged[camera].insert(mid_trigger & 0xffff);
+    const ReceivedFrame *frame = received(host, camera, mid_trigger);
+    if (!frame || !frame->dropped)
+      harness.fail(format("camera %d frame %u with a pixel reset in mid-frame is %s", camera, mid_trigger,
+                          frame ? "not flagged dropped" : "missing"));
+    uint32_t status = 0;
+    if (host.read_now(registers::capture(camera, registers::capture_status), status) && ((status >> 4) & 7) != 7)
+      harness.fail(format("camera %d abort cause %u after a pixel reset, expected 7", camera, (status >> 4) & 7));
+
+    // during the exposure, with the readout starting right after the pixel side's release
+    ResetBeforeReadout start = reset_before_readout(run, camera, request);
+    uint32_t first_trigger = start.trigger;
+    uint64_t release_edge = start.release_edge;
+    bool forced = start.forced;
+    if (!forced)
+      harness.fail(format("camera %d: the pixel reset outlasted the exposure, no frame started after it", camera));
+    const ReceivedFrame *frame_after = received(host, camera, first_trigger);
+    run.outcome.figures.push_back(format("camera %d: frame %u aborted by the pixel reset; FRAME_VALID rose before pixel edge %llu, "
+                                         "the first after the reset, and frame %u is %s",
+                                         camera, mid_trigger, (unsigned long long)(release_edge + 1), first_trigger,
+                                         frame_after ? (frame_after->dropped ? "dropped" : "whole") : "without header"));
+    if (!frame_after || frame_after->dropped)
+      harness.fail(format("camera %d frame %u starting in the first pixel clock after the pixel reset is %s", camera,
+                          first_trigger, frame_after ? "dropped, not built whole" : "missing"));
+  }
+
+  run.stop_triggers();
+  expect_whole_frames(run, 0, flagged[0]);
+  expect_whole_frames(run, 1, flagged[1]);
+  // capture aborts of both cameras
+  return run.finish(true, 0x0300);
+}
+
+// A core reset from the reset button and one from a PLL lock loss, each in the middle of a
+// tracking pass. The host then sees the rest of the record in progress, a zero byte and a device
+// at its reset values. A packet sent without a zero byte in front is discarded, the read behind
+// it is answered, and tracking starts again from the first trigger, numbered 0.
+TestOutcome test_core_reset(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "core_reset");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  host.purge_on_bridge_reset = false;
+  harness.on_core_reset = [&] {
+    harness.restart_trigger_numbering();
+    host.device_reset();
+  };
+
+  const struct {
+    const char *name;
+    bool lock;
+  } causes[] = {{"reset button", false}, {"PLL lock loss", true}};
+  for (const auto &cause : causes) {
+    if (!((int(arguments.setting("causes", 3)) >> (cause.lock ? 1 : 0)) & 1))
+      continue;
+    // 300 us after camera 0's last pixel, inside the pass
+    size_t next = harness.sensor[0].frames.size();
+    if (!harness.run_until([&] { return harness.sensor[0].frames.size() > next && harness.sensor[0].frames[next].complete; },
+                           20000)) {
+      harness.fail(format("%s: no frame before the reset", cause.name));
+      break;
+    }
+    uint32_t tracked_trigger = harness.sensor[0].frames[next].trigger;
+    harness.run_for_us(arguments.setting("core_reset_us", 300));
+    unsigned open = harness.pass_open();
+    size_t records_before = host.records_received;
+    if (!harness.bridge.to_device.empty())
+      harness.fail(format("%s: host bytes still waiting at the reset", cause.name));
+
+    int bridge_resets = host.bridge_resets;
+    int device_resets = host.device_resets;
+    int restarts = host.device_restarts;
+    if (cause.lock)
+      harness.drop_lock(5);
+    else
+      harness.press_button(5);
+    if (!harness.run_until([&] { return host.device_resets > device_resets && (cause.lock || host.bridge_resets > bridge_resets); },
+                           10)) {
+      harness.fail(format("%s: no core reset", cause.name));
+      break;
+    }
+
+    // a write packet without a zero byte in front, then a read
+    harness.bridge.to_device.clear();
+    if (arguments.setting("planted_zero", 0) != 0)
+      harness.bridge.to_device.push_back(0);
+    std::vector<uint8_t> write = host::write_packet(registers::width, {272});
+    harness.bridge.to_device.insert(harness.bridge.to_device.end(), write.begin(), write.end());
+    bool answered = false;
+    uint32_t width = 0;
+    host.read(registers::width, [&](uint32_t value) {
+      answered = true;
+      width = value;
+    });
+
+    size_t waiting = harness.bridge.to_device.size();
+    harness.run_until([&] { return harness.core_reset_n(); }, 50);
+    uint64_t release = harness.core_cycle();
+    // the bridge may fill its four-byte receive skid, but nothing crosses while the core is in reset
+    if (waiting - harness.bridge.to_device.size() > 4)
+      harness.fail(format("%s: the bridge took %zu host bytes while the core was in reset", cause.name,
+                          waiting - harness.bridge.to_device.size()));
+    if (!harness.run_until([&] { return harness.host_byte_taken(); }, 20))
+      harness.fail(format("%s: no host byte reached the decoder after the reset", cause.name));
+    uint64_t first_byte = harness.core_cycle() - release;
+    if (!harness.run_until([&] { return answered && host.device_restarts > restarts; }, 200))
+      harness.fail(format("%s: the read waiting at the reset was not answered, or the device stream did not restart",
+                          cause.name));
+    if (first_byte > 16)
+      harness.fail(format("%s: first host byte taken %llu core cycles after the reset", cause.name,
+                          (unsigned long long)first_byte));
+    if (width != 752)
+      harness.fail(format("%s: WIDTH reads %u, the packet before the first zero byte was not discarded", cause.name,
+                          width));
+
+    // reset values
+    uint32_t value = 0;
+    const struct {
+      uint16_t address;
+      const char *name;
+      uint32_t expected;
+    } resets[] = {{registers::commit, "COMMIT", 0},
+                  {registers::camera_enable, "CAMERA_ENABLE", 0},
+                  {registers::frame_period, "FRAME_PERIOD", 833333},
+                  {0x0008, "TRIGGER_NUMBER", 0},
+                  {registers::error_flags, "ERROR_FLAGS", 0},
+                  {0x7002, "FRAMES_DROPPED", 0}};
+    for (const auto &entry : resets)
+      if (host.read_now(entry.address, value) && value != entry.expected)
+        harness.fail(format("%s: %s reads %u after the reset, expected %u", cause.name, entry.name, value,
+                            entry.expected));
+    const ReceivedFrame *cut = nullptr;
+    for (const ReceivedFrame &frame : host.frames_before_reset[0])
+      if (frame.number == (tracked_trigger & 0xffff))
+        cut = &frame;
+    run.outcome.figures.push_back(format("%s in the pass of frame %u (passes open 0x%x): %zu records before it; frame %u %s; "
+                                         "first host byte taken %llu core cycles after the reset",
+                                         cause.name, tracked_trigger, open, records_before, tracked_trigger,
+                                         cut ? format("had %zu of %u records", cut->records.size() - 1,
+                                                      cut->records.front().get(69, 62) > 0
+                                                          ? unsigned(cut->records.front().get(69, 62)) : 0u).c_str()
+                                             : "had no header",
+                                         (unsigned long long)first_byte));
+    if (!open)
+      harness.fail(format("%s: no pass was open at the reset", cause.name));
+
+    // the controller's power-up wait, then the host sets the device up again
+    harness.run_for_us(110);
+    run.configure();
+    seed_and_track(run, 1);
+    for (int camera = 0; camera < 2; camera++)
+      if (host.frames[camera].empty() || host.frames[camera].front().number != 0
+          || host.frames[camera].front().generation != 1)
+        harness.fail(format("%s: camera %d's first frame after the reset is not frame 0 of generation 1", cause.name,
+                            camera));
+  }
+
+  run.stop_triggers();
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+  return run.finish();
+}
+
+// WIDTH and HEIGHT writes are refused and flagged while a camera is enabled or a pass is open
+TestOutcome test_geometry_lock(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "geometry_lock");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+
+  auto attempt = [&](const char *when, bool refused) {
+    host.write(registers::error_flags, {0x10});
+    bool open_before = harness.pass_open() != 0;
+    host.write(registers::width, {272, 304});
+    uint32_t width = 0, height = 0, flags = 0;
+    host.read_now(registers::width, width);
+    host.read_now(registers::height, height);
+    host.read_now(registers::error_flags, flags);
+    bool open_after = harness.pass_open() != 0;
+    run.outcome.figures.push_back(format("geometry written %s: %ux%u, geometry flag %u, pass open %d before and %d after",
+                                         when, width, height, (flags >> 4) & 1, open_before, open_after));
+    bool kept = width == uint32_t(plan.width) && height == uint32_t(plan.height);
+    if (refused && (!kept || !(flags & 0x10)))
+      harness.fail(format("geometry written %s: %ux%u, flag %u", when, width, height, (flags >> 4) & 1));
+    if (!refused && (width != 272 || height != 304 || (flags & 0x10)))
+      harness.fail(format("geometry written %s refused: %ux%u, flag %u", when, width, height, (flags >> 4) & 1));
+    return open_before && open_after;
+  };
+
+  // both cameras enabled, between passes
+  attempt("with both cameras enabled", true);
+
+  // both cameras disabled while the pass of the frame just read out runs
+  size_t next = harness.sensor[0].frames.size();
+  harness.run_until([&] { return harness.sensor[0].frames.size() > next && harness.sensor[0].frames[next].complete; },
+                    20000);
+  harness.run_until([&] { return harness.pass_open() != 0; }, 500);
+  host.write(registers::camera_enable, {0});
+  if (!attempt("with a pass open and both cameras disabled", true))
+    harness.fail("the pass closed before the geometry write was checked");
+
+  // idle: the write is taken, and the CI geometry is written back
+  host.settle(20000);
+  harness.run_until([&] { return harness.pass_open() == 0; }, 5000);
+  harness.run_for_us(20);
+  attempt("with both cameras disabled and no pass open", false);
+  host.write_geometry();
+  host.write(registers::error_flags, {0x10});
+  host.write(registers::camera_enable, {3});
+  run.run_frames(3, 2, 40);
+  run.stop_triggers();
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+  return run.finish();
 }
 
 TestOutcome test_drifting_clocks(const TestArguments &arguments) {
@@ -2358,6 +2648,9 @@ const std::vector<TestCase> &test_cases() {
   // longest first, so the CI set finishes soon after its slowest test
   static const std::vector<TestCase> cases = {
       {"domain_resets", true, test_domain_resets},
+      {"core_reset", true, test_core_reset},
+      {"pixel_reset", true, test_pixel_reset},
+      {"geometry_lock", true, test_geometry_lock},
       {"host_stall", true, test_host_stall},
       {"host_stall_both", true, test_host_stall_both},
       {"sensor_faults", true, test_sensor_faults},

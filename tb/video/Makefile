@@ -37,17 +37,33 @@ $(BUILD)/capture/Vcapture_pair: capture_test.cpp capture_pair.sv $(PACKAGE) $(CE
 	verilator $(VERILATOR_FLAGS) --public-flat-rw --Mdir $(BUILD)/capture --top-module capture_pair \
 	  $(PACKAGE) $(CELL_SOURCES) $(CAPTURE_SOURCES) $(abspath capture_pair.sv) $(abspath capture_test.cpp) -o Vcapture_pair
 
+# A copy of the channel whose I2C window opens with the channel's own two-cycle reset window,
+# as before the master's out-of-reset flag was brought back to the core
+I2C_GATE_PLANT := $(BUILD)/capture_i2c_gate/sensor_capture.sv
+
+$(I2C_GATE_PLANT): $(REPOSITORY)/rtl/core/sensor_capture.sv
+	@mkdir -p $(dir $@)
+	sed 's/assign i2c_resetting = channel_resetting | ~i2c_running;/assign i2c_resetting = channel_resetting;/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/capture_i2c_gate/Vcapture_pair: capture_test.cpp capture_pair.sv $(PACKAGE) $(CELL_SOURCES) $(CAPTURE_SOURCES) $(MODEL_LIBRARY) $(I2C_GATE_PLANT)
+	verilator $(VERILATOR_FLAGS) --public-flat-rw --Mdir $(BUILD)/capture_i2c_gate --top-module capture_pair \
+	  $(PACKAGE) $(CELL_SOURCES) $(filter-out %/sensor_capture.sv,$(CAPTURE_SOURCES)) $(I2C_GATE_PLANT) \
+	  $(abspath capture_pair.sv) $(abspath capture_test.cpp) -o Vcapture_pair
+
 # every check must also fail once on a planted error
 test: all
 	$(BUILD)/pyramid/Vpyramid_builder
 	$(BUILD)/capture/Vcapture_pair
 	$(MAKE) plant
 
-plant: all
+plant: all $(BUILD)/capture_i2c_gate/Vcapture_pair
 	! $(BUILD)/pyramid/Vpyramid_builder --plant > $(BUILD)/pyramid_plant.log
 	grep -q "^FAIL" $(BUILD)/pyramid_plant.log
 	! $(BUILD)/capture/Vcapture_pair --plant > $(BUILD)/capture_plant.log
 	grep -q "^FAIL" $(BUILD)/capture_plant.log
+	! $(BUILD)/capture_i2c_gate/Vcapture_pair > $(BUILD)/capture_i2c_gate.log
+	grep -q "^FAIL I2C command taken while its master is in reset" $(BUILD)/capture_i2c_gate.log
 
 clean:
-	rm -rf $(BUILD)/pyramid $(BUILD)/capture
+	rm -rf $(BUILD)/pyramid $(BUILD)/capture $(BUILD)/capture_i2c_gate

@@ -16,6 +16,7 @@ module capture_pair
   input  logic [1:0]   sensor_frame_valid,
   input  logic [1:0]   camera_enable,
   input  logic [1:0]   channel_reset_request,
+  input  logic [1:0]   pixel_reset_request,
 
   input  logic [1:0]   bus_select,
   input  logic         bus_write,
@@ -61,6 +62,7 @@ module capture_pair
       .camera_enable         (camera_enable[c]),
       .trigger_tag           (trigger[c]),
       .channel_reset_request (channel_reset_request[c]),
+      .pixel_reset_request   (pixel_reset_request[c]),
       .bus_select            (bus_select[c]),
       .bus_write             (bus_write),
       .bus_address           (bus_address),

@@ -56,7 +56,8 @@ struct SensorFrame {
   long stop_at = -1;          // pixel clocks into the frame
   uint64_t stop_time = 0;     // ps
   long reset_at = -1;         // pixel clocks into the frame, channel reset
-  long pixel_reset_at = -1;   // pixel clocks into the frame, pixel-domain reset
+  long pixel_reset_at = -1;   // pixel clocks into the frame, pixel-domain reset at its input
+  long pixel_request_at = -1; // pixel clocks into the frame, RESET bit 5 request of 64 cycles
   long disable_at = -1;       // pixel clocks into the frame, camera disabled
 };
 
@@ -284,6 +285,7 @@ class Bench {
       : sensors_{Sensor(37037.0, 0.01), Sensor(36500.0, 0.015)}, slave_(0x5c) {
     top_.reset_n = 0;
     top_.pixel_reset_n = 0;
+    top_.pixel_reset_request = 0;
     top_.width = width;
     top_.height = height;
     top_.i2c_scl_in = 3;
@@ -344,6 +346,8 @@ class Bench {
           set_bit(top_.camera_enable, c, 0);
           top_.eval();
         }
+        if (frame.pixel_request_at >= 0 && sensor.frame_clock() == frame.pixel_request_at)
+          pixel_request_cycles_[c] = 64;
         if (frame.pixel_reset_at >= 0 && sensor.frame_clock() == frame.pixel_reset_at) {
           set_bit(top_.pixel_reset_n, c, 0);
           top_.eval();
@@ -426,12 +430,16 @@ class Bench {
 
   void drive() {
     top_.channel_reset_request = 0;
-    for (int c = 0; c < 2; ++c)
+    for (int c = 0; c < 2; ++c) {
       if (reset_pending_[c]) {
         reset_pending_[c] = false;
         set_bit(top_.channel_reset_request, c, 1);
         reset_seen_[c] = true;
       }
+      set_bit(top_.pixel_reset_request, c, pixel_request_cycles_[c] > 0);
+      if (pixel_request_cycles_[c] > 0)
+        --pixel_request_cycles_[c];
+    }
     if (first_cycle_hook_)
       first_cycle_hook_();
   }
@@ -501,6 +509,7 @@ class Bench {
   bool reset_pending_[2] = {false, false};
   bool reset_seen_[2] = {false, false};
   int pixel_reset_release_[2] = {0, 0};
+  int pixel_request_cycles_[2] = {0, 0};
   int stop_events_ = 0;
   long cycle_ = 0;
 
@@ -672,6 +681,12 @@ int main(int argc, char **argv) {
   steps.push_back({"after pixel-domain reset", plain(), true, 0});
   {
     SensorFrame frame = plain();
+    frame.pixel_request_at = 30000;
+    steps.push_back({"pixel reset request", frame, false, 7});
+  }
+  steps.push_back({"after pixel reset request", plain(), true, 0});
+  {
+    SensorFrame frame = plain();
     frame.disable_at = 50000;
     steps.push_back({"camera disabled", frame, false, 6});
   }
@@ -818,6 +833,55 @@ int main(int argc, char **argv) {
          "I2C command after the channel reset");
   expect(!(bench.top_.i2c_scl_drive_low & 1) && !(bench.top_.i2c_sda_drive_low & 1),
          "I2C bus not released after STOP");
+
+  // I2C commands at the end of a channel reset. The master's reset is released on its divided
+  // clock, up to 250 core cycles after the channel's, and a command written before that must
+  // wait. One write is issued while the channel reset is held, the other in the first cycle
+  // after the channel's own two-cycle window has closed.
+  auto &capture0 = *root.__PVT__capture_pair__DOT__channel__BRA__0__KET____DOT__capture;
+  for (int early = 0; early < 2; ++early) {
+    const char *when = early ? "after the channel's window" : "during the channel reset";
+    long issued = -1, master_release = -1, gate_open = -1, answered = -1;
+    bool resetting_last = false;
+    int starts_before = bench.slave_.starts;
+    uint32_t command = (0x5cu << 1) | 1u << 8 | 1u << 9;
+    bench.first_cycle_hook_ = [&]() {
+      bool resetting = capture0.channel_resetting;
+      if (issued >= 0 && answered < 0 && !bench.bus_busy_)
+        answered = bench.cycle_;
+      if (issued >= 0 && master_release < 0 && capture0.i2c_reset_n)
+        master_release = bench.cycle_;
+      if (issued >= 0 && gate_open < 0 && !capture0.i2c_resetting)
+        gate_open = bench.cycle_;
+      bool issue_now = early ? (resetting_last && !resetting) : resetting;
+      if (issued < 0 && issue_now && !bench.bus_busy_) {
+        bench.start_access(0, true, register_i2c, command);
+        issued = bench.cycle_;
+      }
+      resetting_last = resetting;
+    };
+    bench.reset_pending_[0] = true;
+    bench.run_until([&] { return answered >= 0 && master_release >= 0; }, 2000,
+                    std::string("I2C write ") + when);
+    bench.first_cycle_hook_ = nullptr;
+    uint32_t i2c_status;
+    long polls = 0;
+    do {
+      bench.run(100);
+      i2c_status = bench.read(0, register_i2c_status);
+    } while ((i2c_status >> 8 & 1) && ++polls < 2000);
+    std::printf("I2C write %s: issued in cycle %ld, master out of reset in %ld, window open in %ld, "
+                "answered in %ld\n",
+                when, issued, master_release, gate_open, answered);
+    expect(issued >= 0 && master_release > issued,
+           std::string("I2C write ") + when + " not issued while the master was in reset");
+    expect(master_release >= 0 && answered > master_release,
+           std::string("I2C command taken while its master is in reset, ") + when);
+    expect(answered == gate_open + 1,
+           std::string("I2C write ") + when + " not answered in the first cycle the window opens");
+    expect(bench.slave_.starts == starts_before + 1 && !(i2c_status >> 9 & 1) && !(i2c_status >> 10 & 1),
+           std::string("I2C command written ") + when + " not executed once");
+  }
 
   // channel 1 must be untouched by everything on channel 0
   bench.run_until([&] { return bench.sensors_[1].frame_ended; }, 4000000, "channel 1 frame");

@@ -164,31 +164,29 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    translational template built a few degrees of rotation earlier misfits by about 0.1 px).
 10. **False locks near the border.** In the 300-frame accuracy run, 27 of 93,338 records locked 9 to
     29 px off, all within 64 px of a border, where the level-3 window is filled by edge replication.
-11. **SDRAM access in the first cycle after its reset** is shown by the macro testbench only. At the top
-    level the store never offered a request in that cycle.
-12. **A pixel domain is reset only with its channel.** There is no register that resets a pixel-clock
-    domain without the core side of the same camera.
-13. **A frame header can wait behind the other camera's records.** Results leave in queue order, so a
+11. **SDRAM macro port in the first cycle after its reset** is shown by the macro testbench only. At
+    the top level the store takes a waiting tile request in that cycle (`sdram_reset`), but its own
+    request register is cleared during the reset, so it offers nothing to the macro before the
+    second cycle.
+12. **A frame header can wait behind the other camera's records.** Results leave in queue order, so a
     header reached the host about 0.7 ms after the last pixel in CI. A host cannot time builds from
     headers and must use TRIGGER_NUMBER.
-14. **Geometry changes are not guarded.** WIDTH and HEIGHT must only be changed with both cameras
-    disabled and no pass open. Otherwise the outcome is not defined.
-15. **FPGA block RAM wrapper.** `vio_sram_dp` keeps old-data read-during-write behaviour, which costs
+13. **FPGA block RAM wrapper.** `vio_sram_dp` keeps old-data read-during-write behaviour, which costs
     a bypass of about 157 flip-flops and 88 LUTs on a 2048x72 memory although no unit reads and writes
     one address in the same cycle.
-16. **208 features per camera** builds at 104 slots (161 of 208 block RAMs) and its frame pair reaches
+14. **208 features per camera** builds at 104 slots (161 of 208 block RAMs) and its frame pair reaches
     the pins in 4.139 ms with every record equal to the model. Seed 1 places and routes with every
     clock met (core 59.56 MHz), but seed 2 was still routing, congested, after 80 minutes, so a
     second seed has not met every clock. The 300-frame run was made at 192 features.
-17. **A results-dropped marker spanning a COMMIT** gives only the generations of its first and last
+15. **A results-dropped marker spanning a COMMIT** gives only the generations of its first and last
     frames, so a host cannot tell which set the frames between them used. The top-level testbench
     stops with a message when that happens over three or more frames, and no test produces it.
-18. **A register read record lost at a bridge reset** is specified but no test loses one in the
+16. **A register read record lost at a bridge reset** is specified but no test loses one in the
     serializer.
-19. **The top-level testbench's smoke test does not run on the netlist from the repository.** The
+17. **The top-level testbench's smoke test does not run on the netlist from the repository.** The
     netlist keeps none of the internal reset and store names that the harness probes, so
     `make netlist-smoke` runs a pin-level bench instead. The harness's smoke test passed on the
     netlist only in a modified copy. Both release checks cover the 96-slot build only.
-20. **Bridge writes at 30 MB/s.** With one byte in flight the bridge moves one byte every two edges,
+18. **Bridge writes at 30 MB/s.** With one byte in flight the bridge moves one byte every two edges,
     half of what the FT232H can take. A frame pair's records leave in 0.14 ms, inside the 0.3 ms
     budget.
