@@ -39,8 +39,8 @@ so, and the README lists it as open.
        and slots lost after a 128 ms gap.
      - ``tb/top`` ``pixel_stop``, in hold mode only. The model's "gyro across a dropped frame"
        test (83.8 px of image motion, all 40 features within 0.5 px, 29 with a one-period
-       interval) covers the arithmetic. The RTL is not tested, because the IMU front end is not
-       built.
+       interval) covers the arithmetic. The RTL is not tested, because the IMU predictor is not
+       built. The front end's 256-entry ring is tested in ``tb/imu`` ``ring_wrap``.
    * - DR-3
      - A template build for a free slot arrives 0.3 ms into the pass. Whether the slot is tracked
        depends on SDRAM arbitration, so the model cannot follow it.
@@ -74,8 +74,10 @@ so, and the README lists it as open.
      - The testbench checks both EXPOSURE edges in one core cycle and every IMU stamp within
        20 µs of its interrupt.
      - ``tb/top`` EXPOSURE check in every run, seen to fail on ``planted_exposure``, and the IMU
-       stamp check, seen to fail on ``planted_imu`` (a sample 40 µs after its interrupt). Until the
-       IMU front end is built the stamp check has only planted samples to judge.
+       stamp check, seen to fail on ``planted_imu`` (a sample 40 µs after its interrupt), which now
+       judges the front end's records in every top-level run. ``tb/imu`` checks every stamp against
+       its interrupt edge within 2 to 3 core cycles, with both cell sets, and fails on the planted
+       ``stamp_at_end`` (the stamp taken when the burst ends, 758 cycles late).
    * - DR-7
      - DQ captured on a shifted clock while its output register runs on ``sdram``. An ECP5 I/O
        cell has one clock, so packing fails on all 16 DQ pins.

@@ -65,8 +65,8 @@ other clocks.
      - ``tracking_engine``, ``engine_lanes``, ``engine_update``
      - 4
      - gated core
-   * - IMU front end (later work)
-     -
+   * - IMU front end (SPI master, interrupt stamp, ring)
+     - ``imu_front_end``, ``imu_spi_master``
      - 1
      - core, divided SPI clock
    * - trace capture (later work)
@@ -158,8 +158,9 @@ of ``core_clock``, so the ports between such a unit and its core neighbours need
      - from ``pass_start`` until the cycle after ``pass_done``, and while the camera's builder
        requests its clock
    * - SPI master (IMU front end)
-     - ``vio_clock_divider``
-     - later work
+     - ``vio_clock_divider``, DIVIDE = 2
+     - a tick every 40 ns. The transfer command stays stable from the command toggle until the
+       master's done toggle follows it.
    * - trace capture
      - ``vio_clock_gate``
      - later work
@@ -207,6 +208,12 @@ Data crosses between domains only in ``vio_async_fifo`` instances, and single bi
      - ``vio_sync_cell``
    * - I2C master out of reset
      - I2C to core
+     - ``vio_sync_cell``
+   * - IMU interrupt pin
+     - pin to core
+     - ``vio_sync_cell``
+   * - SPI master out of reset
+     - divided SPI to core
      - ``vio_sync_cell``
    * - reset requests
      - core to each domain
@@ -261,6 +268,10 @@ timebase.
    * - engines and tracking control to the result queue
      - ranked ``record_t`` per engine, and at publish a reservation with the header and the
        record count, answered by ``reserve_dropped`` in the cycle of the transfer
+   * - IMU front end to the predictor and the result queue
+     - ``imu_sample_t`` ring entries read with one cycle of latency, ``ring_write_index`` (the
+       next entry to be written) and ``ring_count`` (0 to 256, 0 during an IMU reset). A type-5
+       ``record_t`` on ``imu_record_valid``, held until ``imu_record_ready``
 
 Notation
 --------
@@ -643,6 +654,60 @@ model then places 98.0% of the features within 0.1 pixel of the truth, but it se
 records than without rebuilds, because every rebuilt slot misses one frame. Near the image edges
 the level-3 window and tile hold replicated edge pixels that do not move with the scene, and the
 same run shows 27 false locks of 9 to 29 px, all within 64 px of a border.
+
+IMU front end
+-------------
+
+The IMU front end writes the sensor's configuration after every reset and then reads the gyro on
+each data-ready interrupt. We assume an MPU-6500-class part in SPI mode 3, whose figures are listed
+under "IMU port" in the interface document. The sequencer runs in the core domain and hands one
+transfer at a time to the SPI master, which runs on the divided SPI clock (40 ns ticks) and drives
+SCLK, MOSI and CS# from its own registers.
+
+A transfer lowers CS#, waits one SCLK half-period, and shifts its bytes out most significant bit
+first. SCLK idles high, MOSI changes as SCLK falls, and MISO is sampled at the end of each high
+phase, just before the next falling edge, which gives the part a whole SCLK period to answer
+through both pin registers. CS# rises 13 ticks (520 ns) after the last high phase and stays high
+for 25 ticks before the next transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - transfer
+     - bytes
+     - SCLK
+   * - configuration write
+     - table address with bit 7 clear, value
+     - CONFIG_HALF_PERIOD ticks per half-period, at least 13 (961.5 kHz), 18.68 µs a write
+   * - burst read
+     - BURST_ADDRESS with bit 7 set, then six bytes read (x, y, z, high byte first)
+     - DATA_HALF_PERIOD ticks, at least 2 (6.25 MHz). The default 3 (4.17 MHz) keeps CS# low
+       for 14.08 µs
+
+After a reset the seven default table entries take 130.8 µs, and interrupts are not sampled until
+they are done. An INT rise is synchronized by a ``vio_sync_cell`` and stamped at once. If the
+synchronizer's first flop sees INT high at the edge that ends the cycle whose timebase is t, the
+stamp is t + 2, or t + 3 when that flop resolves a cycle late. The burst starts a few cycles
+later, and the sample enters the ring and is offered to the result queue 1 µs after CS# rises,
+about 15.1 µs after the edge at the default SCLK. Stamps are therefore within 60 ns of the pin and
+never depend on the transfer.
+
+An edge is accepted when the table has been written, CONTROL.ENABLE is set and no rerun is
+pending. An edge that comes while an accepted one still waits for its sample (from the accepted
+edge up to and including the cycle its sample is written) is an overrun. It is counted in
+OVERRUNS and gets no burst and no stamp, and the sample in flight keeps its own stamp. At 1 kHz
+the part cannot overrun a 15 µs burst, so the counter shows a glitching INT line. Edges during
+configuration or with ENABLE clear are counted in INTERRUPTS only.
+
+Each sample is written to entry ``ring_write_index`` of the 256 x 80-bit ring (a ``vio_sram_dp``
+macro), and ``ring_write_index`` and ``ring_count`` (saturating at 256) move in the cycle of the
+write. A read of entry ``ring_write_index - 1`` issued in the next cycle returns the new sample, and
+a read of the entry being overwritten returns the old one. The same sample becomes a type-5 record
+held on ``imu_record_valid`` until the queue takes it. The queue grants IMU records after every
+other request and drops them when no general entry is free, so a record can wait behind engine
+records. A sample written while the previous record still waits gets no record and is counted in
+RECORDS_SKIPPED. It is still in the ring.
 
 Gyro integration and projection
 -------------------------------
@@ -1403,6 +1468,17 @@ clock.
        after the reset, but a read record already being serialized is lost. The register bus,
        global control and the result queue are not reset, and the queue keeps every entry that had
        not entered the serializer.
+   * - IMU front end
+     - button, PLL not locked, RESET bit 4
+     - Resets the front end's sequencer, ring pointers, counters and latest sample at once, and the
+       SPI master on the divided clock, whose registers raise CS# and SCLK and lower MOSI at
+       once, so a transfer in progress is abandoned. ``ring_count`` and ``ring_write_index`` are 0
+       from the first cycle of the request, so the predictor sees no samples, and ring reads are
+       not performed until the unit is out of reset. A record not yet taken by the queue is
+       withdrawn, and the queue keeps every IMU record it already holds. The configuration table,
+       CONTROL, BURST_ADDRESS and the half-periods keep their values. When the master is out of
+       reset the table is written again from entry 0 and sampling resumes. The interrupt
+       synchronizer runs on, so an INT level that was already high is not taken as a new edge.
 
 No port accepts a transfer while the logic behind it is in reset. A FIFO shows not-ready and
 not-valid on both sides while either side is in reset, and it is emptied before either side accepts
@@ -1442,7 +1518,11 @@ byte waiting in the bridge reaches the packet decoder within 16 core cycles of t
 reset. The builder's register block keeps ``bus_ready`` low during its reset and in
 the first cycle after it.
 The result queue clears its written flags in the 128 cycles after a reset, and none of its ports is
-ready during them. The first host byte after a bridge reset is read within a few usb cycles of its
+ready during them. The IMU front end counts as out of reset only once the SPI master's own
+out-of-reset flag has crossed back to the core. Until then a register access other than STATUS
+waits, a ring read is ignored and no record is offered. An access issued in the first cycle after
+the request ends is answered within 10 cycles at SPI_DIVIDE = 2 (7 with the FPGA cells and 9 with
+the ASIC cells in the unit testbench). The first host byte after a bridge reset is read within a few usb cycles of its
 end.
 
 
@@ -1605,13 +1685,13 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - 0
      - 0
      -
-   * - IMU front end (later work)
+   * - IMU front end
      - 1
-     -
-     -
-     -
-     -
-     - 4,500 / 4 / 12
+     - 1,185
+     - 0
+     - 3
+     - 0
+     - 4,500 / 4 / 12 with the predictor
    * - trace capture (later work)
      - 1
      -
@@ -1619,6 +1699,11 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      -
      -
      - 2,500 / 16 / 0
+
+The IMU front end's row comes from the unit synthesized alone (``make ooc``), since the whole
+design has not been counted with it yet. Its ring takes three EBRs because 80 bits need three 36-bit
+ports, and the table, the latest sample, the waiting record and the counters take most of its 913
+flip-flops.
 
 Placed by nextpnr, the whole design takes 54,325 TRELLIS_COMB cells (65.0%, logic, carry and LUT
 RAM together), 32,093 flip-flops (38.4%), 125 EBRs (60.1%) and 102 multipliers (65.4%). With the
@@ -1645,9 +1730,9 @@ The multiplier count does not change.
 Later work
 ----------
 
-The IMU front end (SPI master, ring, integration and projection) and trace capture are not built
-yet. The IMU interrupt is synchronized and stamped on the core timebase, never at the end of the SPI
-transfer. The arithmetic of the integration and projection is fixed under "Gyro integration and
+The gyro integration and projection (the IMU predictor) and trace capture are not built yet. The
+predictor reads the IMU front end's ring through its read port, which ``vio_core`` leaves idle for
+now. The arithmetic of the integration and projection is fixed under "Gyro integration and
 projection", and the model computes gyro-mode predictions from the samples and triggers it is
 given.
 

@@ -29,6 +29,13 @@ module vio_asic_top #(
   output logic            usb_output_enable_n,
   output logic            usb_send_immediate_n,
 
+  // IMU, SCLK, MOSI and CS# straight from the SPI master's registers
+  output logic            imu_serial_clock,
+  output logic            imu_serial_out,
+  output logic            imu_chip_select_n,
+  input  logic            imu_serial_in,
+  input  logic            imu_interrupt,
+
   output logic [3:0]      led
 );
 
@@ -108,6 +115,11 @@ module vio_asic_top #(
     .camera_serial_data_pull_low  (camera_serial_data_pull_low),
     .camera_exposure              (camera_exposure),
     .camera_enable                (camera_reset_bar),
+    .imu_serial_clock             (imu_serial_clock),
+    .imu_serial_out               (imu_serial_out),
+    .imu_chip_select_n            (imu_chip_select_n),
+    .imu_serial_in                (imu_serial_in),
+    .imu_interrupt                (imu_interrupt),
     .camera_reset_request         (camera_reset_request),
     .sdram_reset_request          (sdram_reset_request),
     .usb_reset_request            (usb_reset_request),

@@ -34,6 +34,7 @@ module global_control #(
   output logic [1:0]          camera_reset_request,
   output logic                sdram_reset_request,
   output logic                usb_reset_request,
+  output logic                imu_reset_request,
   output logic [1:0]          pixel_reset_request,
 
   input  logic                geometry_busy,
@@ -63,7 +64,7 @@ module global_control #(
   localparam logic [11:0] ADDRESS_LED               = 12'h00E;
 
   // RESET bits with a domain behind them
-  localparam logic [7:0] RESET_DOMAINS = 8'b0110_1111;
+  localparam logic [7:0] RESET_DOMAINS = 8'b0111_1111;
 
   localparam int PULSE_BITS = $clog2(RESET_PULSE + 1);
   localparam int STOP_BITS  = $clog2(USB_STOP_CYCLES + 1);
@@ -262,8 +263,8 @@ module global_control #(
 
   // Reset pulses
   //
-  // Bit 0 camera 0, 1 camera 1, 2 SDRAM controller, 3 bridge, 5 and 6 the pixel-clock domain
-  // of camera 0 and 1 alone.
+  // Bit 0 camera 0, 1 camera 1, 2 SDRAM controller, 3 bridge, 4 IMU front end, 5 and 6 the
+  // pixel-clock domain of camera 0 and 1 alone.
   logic [PULSE_BITS-1:0] pulse_count [8];
   logic [7:0]            pulse_start;
 
@@ -296,6 +297,7 @@ module global_control #(
   assign camera_reset_request = reset_active[1:0];
   assign sdram_reset_request  = reset_active[2];
   assign usb_reset_request    = reset_active[3];
+  assign imu_reset_request    = reset_active[4];
   assign pixel_reset_request  = reset_active[6:5];
 
   // Sticky error flags, write one to clear

@@ -37,6 +37,13 @@ module vio_core
   output logic [1:0]       camera_exposure,
   output logic [1:0]       camera_enable,
 
+  // IMU, the output registers and MISO's input register are in the top level
+  output logic             imu_serial_clock,
+  output logic             imu_serial_out,
+  output logic             imu_chip_select_n,
+  input  logic             imu_serial_in,
+  input  logic             imu_interrupt,
+
   // Domain reset requests, each a core flip-flop
   output logic [1:0]       camera_reset_request,
   output logic             sdram_reset_request,
@@ -74,9 +81,10 @@ module vio_core
   localparam int WINDOW_BUILDER  = 4;
   localparam int WINDOW_TRACKING = 5;
   localparam int WINDOW_QUEUE    = 7;
+  localparam int WINDOW_IMU      = 8;
 
-  // The IMU (0x8) and trace (0x9) windows are not built and answer as absent windows do.
-  localparam logic [15:0] WINDOWS_PRESENT = 16'h00FF;
+  // The trace window (0x9) is not built and answers as absent windows do.
+  localparam logic [15:0] WINDOWS_PRESENT = 16'h01FF;
 
   logic [15:0]       bus_select;
   logic              bus_write;
@@ -86,9 +94,9 @@ module vio_core
   logic [15:0][31:0] bus_read_data;
   logic [15:0]       bus_error;
 
-  assign bus_ready[15:8]     = '0;
-  assign bus_read_data[15:8] = '0;
-  assign bus_error[15:8]     = '0;
+  assign bus_ready[15:9]     = '0;
+  assign bus_read_data[15:9] = '0;
+  assign bus_error[15:9]     = '0;
 
   // Units without an error answer
   assign bus_error[6:1] = '0;
@@ -96,8 +104,8 @@ module vio_core
   // Global control
   logic [9:0]  width;
   logic [9:0]  height;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] timebase;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic        trigger;
   /* verilator lint_on UNUSEDSIGNAL */
   frame_tag_t  trigger_tag;
@@ -107,6 +115,7 @@ module vio_core
   logic        access_error;
   logic        framing_error;
   logic [7:0]  error_events;
+  logic        imu_reset_request;
 
   logic [1:0] pixel_reset_request;
   logic       geometry_busy;
@@ -135,6 +144,7 @@ module vio_core
     .usb_reset_request    (usb_reset_request),
     .pixel_reset_request  (pixel_reset_request),
     .geometry_busy        (geometry_busy),
+    .imu_reset_request    (imu_reset_request),
     .usb_heartbeat        (usb_heartbeat),
     .access_error         (access_error),
     .framing_error        (framing_error),
@@ -378,6 +388,45 @@ module vio_core
   // Geometry in use by a pass or a template build
   assign geometry_busy = (|pass_open) | (|builder_clock_request);
 
+  // IMU front end
+  //
+  // The ring's read port waits for the predictor, so it is idle here.
+  logic        imu_record_valid;
+  logic        imu_record_ready;
+  record_t     imu_record;
+  /* verilator lint_off UNUSEDSIGNAL */
+  imu_sample_t ring_read_data;
+  logic [7:0]  ring_write_index;
+  logic [8:0]  ring_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  imu_front_end imu (
+    .clock             (clock),
+    .reset_n           (reset_n),
+    .reset_request     (imu_reset_request),
+    .timebase          (timebase),
+    .bus_select        (bus_select[WINDOW_IMU]),
+    .bus_write         (bus_write),
+    .bus_address       (bus_address),
+    .bus_write_data    (bus_write_data),
+    .bus_ready         (bus_ready[WINDOW_IMU]),
+    .bus_read_data     (bus_read_data[WINDOW_IMU]),
+    .bus_error         (bus_error[WINDOW_IMU]),
+    .spi_clock_pin     (imu_serial_clock),
+    .spi_data_out      (imu_serial_out),
+    .spi_chip_select_n (imu_chip_select_n),
+    .spi_data_in       (imu_serial_in),
+    .interrupt_pin     (imu_interrupt),
+    .imu_record_valid  (imu_record_valid),
+    .imu_record_ready  (imu_record_ready),
+    .imu_record        (imu_record),
+    .ring_read_enable  (1'b0),
+    .ring_read_address (8'd0),
+    .ring_read_data    (ring_read_data),
+    .ring_write_index  (ring_write_index),
+    .ring_count        (ring_count)
+  );
+
   // Result queue
   logic [ENGINES-1:0]          record_valid;
   logic [ENGINES-1:0]          record_ready;
@@ -414,9 +463,6 @@ module vio_core
   logic [1:0]                  reply_reserve_ready;
   logic [1:0]                  reply_valid;
   record_t [1:0]               reply;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic                        imu_record_ready;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   result_queue #(
     .ENGINES (ENGINES)
@@ -444,9 +490,9 @@ module vio_core
     .reply_reserve_ready (reply_reserve_ready),
     .reply_valid         (reply_valid),
     .reply               (reply),
-    .imu_record_valid    (1'b0),
+    .imu_record_valid    (imu_record_valid),
     .imu_record_ready    (imu_record_ready),
-    .imu_record          ('0),
+    .imu_record          (imu_record),
     .queue_valid         (queue_valid),
     .queue_ready         (queue_ready),
     .queue_record        (queue_record)

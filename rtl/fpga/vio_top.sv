@@ -1,7 +1,7 @@
 // ECP5 top level of the feature matcher prototype.
 // It holds the PLL, one reset synchronizer per clock domain, the I/O cell
 // registers of every synchronous interface, the core and the SDRAM version of the
-// pyramid macro. Pins of units that are not built stay in their safe state.
+// pyramid macro.
 module vio_top #(
   // The SDRAM interface budget wants 202.5 degrees, and the PLL rounds 202 to it.
   parameter int SDRAM_SHIFT_DEGREES = 202,
@@ -143,8 +143,7 @@ module vio_top #(
 
   // Unit side of the pins
   //
-  // Registered pin values for the units and the values the units drive. The IMU
-  // front end is not built, so its inputs are unread and its outputs idle.
+  // Registered pin values for the units and the values the units drive
   logic [1:0][9:0] camera_pixel_data;
   logic [1:0]      camera_line_valid;
   logic [1:0]      camera_frame_valid;
@@ -153,11 +152,7 @@ module vio_top #(
   logic [7:0]      usb_read_data;
   logic            usb_receive_full_registered_n;
   logic            usb_transmit_empty_registered_n;
-
-  /* verilator lint_off UNUSEDSIGNAL */
   logic            imu_serial_in_registered;
-  logic            imu_interrupt_level;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   logic [1:0]      exposure;
   logic [1:0]      camera_enable;
@@ -170,8 +165,6 @@ module vio_top #(
 
   logic [2:0]  imu_pins;                   // {SCLK, MOSI, CS#}
   logic [3:0]  led_state;
-
-  assign imu_pins = 3'b101;
 
   // Core
   logic        macro_request_valid;
@@ -219,6 +212,11 @@ module vio_top #(
     .camera_serial_data_pull_low  (camera_serial_data_pull_low),
     .camera_exposure              (exposure),
     .camera_enable                (camera_enable),
+    .imu_serial_clock             (imu_pins[2]),
+    .imu_serial_out               (imu_pins[1]),
+    .imu_chip_select_n            (imu_pins[0]),
+    .imu_serial_in                (imu_serial_in_registered),
+    .imu_interrupt                (imu_interrupt),
     .camera_reset_request         (camera_reset_request),
     .sdram_reset_request          (sdram_reset_request),
     .usb_reset_request            (usb_reset_request),
@@ -376,7 +374,9 @@ module vio_top #(
 
   // IMU
   //
-  // The interrupt is asynchronous and goes to the IMU unit's own synchronizer.
+  // SCLK, MOSI and CS# leave the SPI master's registers through output registers, which hold
+  // the idle levels (SCLK high, MOSI low, CS# high) during a core reset. The interrupt is
+  // asynchronous and goes raw to the IMU unit's own synchronizer.
   vio_io_output #(.BITS(3), .RESET_VALUE(3'b101)) imu_output (
     .clock   (core_clock),
     .reset_n (core_reset_n),
@@ -389,8 +389,6 @@ module vio_top #(
     .pad   (imu_serial_in),
     .q     (imu_serial_in_registered)
   );
-
-  assign imu_interrupt_level = imu_interrupt;
 
   // LEDs
   vio_io_output #(.BITS(4), .RESET_VALUE(4'b0000)) led_output (

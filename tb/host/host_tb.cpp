@@ -1967,12 +1967,12 @@ bool test_global_control(std::string &why) {
   bench.write_register(REG_WIDTH, 288);
 
   // Pixel-domain resets alone, and RESET bits without a domain ignored
-  bench.send(host::write_packet(REG_RESET, {0x90}));
+  bench.send(host::write_packet(REG_RESET, {0xff00}));
   bench.run_cycles(200);
   uint32_t resets = 0;
   bench.read_register(REG_RESET, resets);
   if (resets != 0 || bench.top->pixel_reset_request || bench.top->camera_reset_request) {
-    why = "RESET bits 4 or 7 requested a reset";
+    why = "a RESET bit without a domain requested a reset";
     return false;
   }
   bench.send(host::write_packet(REG_RESET, {0x60}));

@@ -47,6 +47,10 @@ constexpr uint16_t valid_mask = 0x010;
 constexpr uint16_t prediction_table = 0x400;
 
 constexpr uint16_t queue_status = 0x7000;
+
+constexpr uint16_t imu_samples = 0x8006;
+constexpr uint16_t imu_records_skipped = 0x8009;
+constexpr uint16_t queue_imu_dropped = 0x7004;
 }  // namespace registers
 
 // One published frame of one camera as the host received it
@@ -141,6 +145,7 @@ public:
   std::vector<ReceivedFrame> frames[2];
   std::vector<BuildResult> builds;
   std::vector<vio::Record> imu_records;
+  size_t imu_records_planted = 0;       // added by a test, not sent by the chip
   uint64_t records_received = 0;
   uint64_t record_mismatches = 0;
   std::vector<std::string> failures;

@@ -213,13 +213,27 @@ public:
       const char *name;
       uint32_t expected;
     } counters[] = {{0x7002, "FRAMES_DROPPED", frames_dropped}, {0x7003, "MARKERS", markers},
-                    {0x7004, "IMU_DROPPED", 0},                 {0x7005, "RECORDS_DISCARDED", unsent},
+                    {0x7005, "RECORDS_DISCARDED", unsent},
                     {0x7006, "RECORD_ERRORS", 0},
                     {registers::tracking(0, 0x009), "camera 0 DROPPED_COUNT", marker_frames[0]},
                     {registers::tracking(1, 0x009), "camera 1 DROPPED_COUNT", marker_frames[1]}};
     for (const auto &counter : counters)
       if (expect_all_frames && host->read_now(counter.address, status) && status != counter.expected)
         harness->fail(format("%s reads %u, the host counts %u", counter.name, status, counter.expected));
+
+    // Every IMU sample is received, dropped by the queue, skipped while a record waited, or still
+    // on its way. SAMPLES is read last, and at most two records can be on their way.
+    uint32_t imu_dropped = 0, imu_skipped = 0, imu_samples = 0;
+    if (expect_all_frames && host->read_now(registers::queue_imu_dropped, imu_dropped)
+        && host->read_now(registers::imu_records_skipped, imu_skipped)
+        && host->read_now(registers::imu_samples, imu_samples)) {
+      size_t received = host->imu_records.size() - host->imu_records_planted;
+      int64_t unaccounted = int64_t(imu_samples) - int64_t(received) - imu_dropped - imu_skipped;
+      if (unaccounted < -1 || unaccounted > 2)
+        harness->fail(format("IMU front end wrote %u samples, the host received %zu, the queue dropped %u and "
+                             "%u were skipped",
+                             imu_samples, received, imu_dropped, imu_skipped));
+    }
     for (int camera = 0; camera < 2 && expect_all_frames; camera++) {
       bool any = false;
       uint32_t reserved = 0;
@@ -2316,6 +2330,7 @@ TestOutcome test_planted_imu(const TestArguments &arguments) {
       record.set(2, 0, 5);
       record.set(23, 4, uint64_t(int64_t(interrupts[1]) - offset + 1 + late_cycles) & 0xfffff);
       run.host->receive_record(record);
+      run.host->imu_records_planted++;
     }
   return expect_failure(run.finish(), "IMU sample", "IMU stamp 40 us after its interrupt");
 }

@@ -82,7 +82,7 @@ names its run record in `runs/`.
 | no unknown control output after reset (Icarus four-state run) | 23,184 clock edges over 30 µs, planted unknown caught | `runs/release-checks.md` |
 | smoke test on the synthesized netlist | pin-level bench passes at 87efa54, planted lost byte caught | `runs/release-checks.md` |
 | 208 features per camera at the same clocks and latency | frame pair 4.139 ms, 0 mismatches; seed 1 of the 104-slot build meets every clock (core 59.56 MHz, 161 block RAMs) | `runs/fullsize-208.md`, `runs/pnr-208.md` |
-| every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, all others met | `runs/ooc-units.md` |
+| every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, IMU front end 167.8 MHz at 67, all others met | `runs/ooc-units.md` |
 
 Place and route of the whole design (`runs/pnr-host-link.md`), routed Fmax in MHz, with every clock
 constrained and no allow-fail or allow-unconstrained option:
@@ -107,14 +107,17 @@ Capture with column FPN correction, flat-field accumulator and sensor I2C (x2), 
 and inverse-Hessian builder (x2), tracking engine with four bilinear lanes and four contexts (x4),
 tracking control (x2), result queue with per-frame reservation and per-camera results-dropped
 markers, USB FIFO bridge with one byte in flight and COBS framing both ways, host register bus and
-global control. Predictions come from the host (prediction modes hold and host).
+global control. The IMU front end configures the IMU over SPI after every reset, stamps each
+data-ready edge on the core timebase and places the samples in its 256-entry ring and in the record
+stream (`tb/imu`, both cell sets, and out of context at 67 MHz). Predictions come from the host
+(prediction modes hold and host).
 
 ### Open
 
-The IMU front end RTL (SPI, gyro integration, projection) and trace capture are not built. Their pins
-(IMU SCLK, MOSI and CS# held inactive, MISO and INT unread) stay in a safe state, register windows
-0x8 and 0x9 answer zero with the access-error flag, and gyro prediction mode reports
-`no_prediction`. The full-length runs lack the trace trigger on a diverging feature. The
+The IMU predictor (gyro integration and projection) and trace capture are not built. The IMU ring's
+read port is idle, register window 0x9 answers zero with the access-error flag, and gyro prediction
+mode reports `no_prediction`. The place-and-route, coverage, four-state and netlist figures above
+predate the IMU front end. The full-length runs lack the trace trigger on a diverging feature. The
 208-feature build has been run for one frame pair, and one of its two seeds has been placed and
 routed with every clock met.
 
@@ -122,9 +125,9 @@ routed with every clock met.
 
 Every missed target, failing test, unbuilt part and known weakness is listed here.
 
-1. **IMU front end not built.** The SPI master, the 256-sample ring, gyro integration with partial end
-   weights, the homography and the projection reciprocal exist in the specification and the model
-   only, and the gyro registers have no addresses yet. In the RTL, gyro prediction mode answers
+1. **IMU predictor not built.** Gyro integration with partial end weights, the homography and the
+   projection reciprocal exist in the specification and the model only. The IMU front end and its
+   ring are built, but nothing reads the ring yet, and gyro prediction mode answers
    `no_prediction`. Review finding DR-2 is covered in hold mode only at the top level (`pixel_stop`)
    and in the model for gyro mode, DR-16 in gyro mode only in the model and the engine testbench,
    and DR-6 checks IMU stamps only on planted samples. The model's projection takes 11 products per
@@ -190,3 +193,16 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 18. **Bridge writes at 30 MB/s.** With one byte in flight the bridge moves one byte every two edges,
     half of what the FT232H can take. A frame pair's records leave in 0.14 ms, inside the 0.3 ms
     budget.
+21. **IMU part behaviour assumed.** The configuration table, the SPI timing and the MISO budget rest
+    on assumed MPU-6500 figures (interface document, "IMU port"). The unit testbench's part model
+    also assumes that the part holds its gyro registers during a burst read and ignores a byte cut
+    short by CS#. The top-level IMU model answers MISO at once and does not check the
+    configuration writes, so only `tb/imu` checks them.
+22. **IMU front end not placed and routed in the whole design.** It meets 67 MHz out of context, but
+    the whole-device runs, coverage, four-state run and netlist smoke test predate it. Its limits
+    (13 and 2 ticks per SCLK half-period, the 25-tick CS# gap) assume the 50 MHz core clock.
+23. **Capture's I2C master can take a command while in reset.** With the ASIC divider (125 core
+    cycles a tick) the I2C master leaves a channel reset up to 250 core cycles after the capture
+    window stops waiting, so an I2C command written in between is accepted and runs only when the
+    master is out of reset. The IMU front end avoids this by waiting for its SPI master's
+    out-of-reset flag, and capture could do the same.

@@ -54,3 +54,23 @@ All still meet their targets. The result queue lost about 5 MHz to the marker gr
 level ahead of its write enable, and now clears its 67 MHz target by 18%. The host
 interface was timed at 67 MHz this time and at 80 MHz before, so its two figures are not from the
 same constraint.
+
+## IMU front end
+
+The IMU front end was timed on its own with `make ooc UNIT=imu_front_end FREQUENCY=67`, seed 1,
+with the FPGA cells, so the SPI master runs on `clock` with the divider's enable.
+
+| unit | clock | target MHz | achieved MHz | seeds | logic cells | FF | EBR | multipliers |
+|---|---|---:|---:|---|---:|---:|---:|---:|
+| IMU front end | core | 67 | 167.81 | 1 | 1,251 (979 LUT4, 103 CCU2C) | 913 | 3 | 0 |
+
+```
+Info: Max frequency for clock 'clock': 167.81 MHz (PASS at 67.00 MHz)
+crossings: 0 nets, 0 problems
+```
+
+It meets its target with a wide margin. The longest path runs from the SPI master's tick counter
+to the enable of its receive shift register. An earlier version without the CS# hold and with a one-tick minimum
+data half-period gave 165.92 MHz. The ring's three DP16KD carry the old-data bypass of the FPGA
+`vio_sram_dp`, about 170 of the flip-flops. The ASIC divided clock is not timed here.
+
