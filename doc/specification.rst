@@ -69,8 +69,8 @@ other clocks.
      - ``imu_front_end``, ``imu_spi_master``
      - 1
      - core, divided SPI clock
-   * - trace capture (later work)
-     -
+   * - trace capture
+     - ``trace_capture``
      - 1
      - gated core
 
@@ -163,7 +163,7 @@ of ``core_clock``, so the ports between such a unit and its core neighbours need
        master's done toggle follows it.
    * - trace capture
      - ``vio_clock_gate``
-     - later work
+     - while armed or in its own reset, and for every access to window 0x9
 
 The engine's clock must also run while its camera's builder runs, because the builder writes
 templates, inverses and ready bits straight into the engine. ``test_enable`` is tied low in the
@@ -1405,6 +1405,156 @@ tile rows of 9 words, 16 per tile, at the pins     175 MB/s (0.88 words per cycl
 segment writes of 16 words at the pins             163 MB/s (0.81 words per cycle)
 =================================================  ===================================
 
+Trace capture
+-------------
+
+Trace capture records what the four engines do, iteration by iteration, around a trigger, so that
+the host can follow a feature that diverged or was lost. Every level start, iteration and finish
+that an engine reports while capture is armed becomes one 72-bit entry of a 4096-entry ring, a
+``vio_sram_dp`` macro of 16 EBRs. The host chooses the trigger and how many entries before it to
+keep, and reads the ring through register window 0x9 once capture has stopped.
+
+The update D is not stored. An iteration entry holds the level-0 point after its update, and the
+entry before it for the same slot holds the point before it, either the previous iteration of the
+same level or the level start, which records the start point. Since P = (q + r_l) << l, the update
+is rebuilt as
+
+.. code-block:: text
+
+   D = (P_before - P_after) >> l
+
+so a level-2 iteration from x = 40,196 to x = 40,180 has D_x = 16 >> 2 = 4, or 1/64 pixel at
+level 2. A point clamped to the field (x = 0 or 2^18-1, y = 0 or 2^17-1) gives no exact
+update.
+
+Events
+~~~~~~
+
+Each engine reports at most one event per cycle on its trace port, in its own order. A level start
+and a finish come from the manager and an iteration from the update stage, and when both fall in
+one cycle the manager event follows one cycle later. That cycle is always free, because results
+come one per 16-cycle turn and manager events at least three cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - event
+     - when
+     - fields
+   * - level start
+     - level setup, before the tile read
+     - level, iteration 0, start point (q + r_l) << l, residual 0
+   * - iteration
+     - every iteration result
+     - level, iteration 1 to 10, point after the update, rho, growth count after the iteration
+   * - finish
+     - record prepared
+     - the level where the feature finished and its iteration count, the record's point, the rho
+       of that level's last iteration (0 if it ran none), status
+
+A feature therefore leaves one level start per level that it began, every iteration and one
+finish. A ``no_prediction`` slot leaves only its finish, at level 0 with its stored position. Every
+point is clamped as the feature record clamps it.
+
+Entry format
+~~~~~~~~~~~~
+
+======  ==========  ===========================================================================
+bits    field       content
+======  ==========  ===========================================================================
+1:0     kind        0 level start, 1 iteration, 2 finish
+3:2     engine      0 to 3, so camera = engine / 2
+10:4    slot        the engine's own slot, camera slot = (engine mod 2) * SLOTS + slot
+12:11   level
+16:13   iteration   as in the event table
+20:17   info        growth count of an iteration, status of a finish, 0 for a level start
+38:21   x           level-0 point, unsigned, 8 fractional bits, clamped to 18 bits
+55:39   y           as x, 17 bits
+71:56   residual    rho, saturated to 65,535
+======  ==========  ===========================================================================
+
+Triggers
+~~~~~~~~
+
+Every event is compared with the trigger registers when it enters capture, and the result travels
+with it. TRIGGER_ENABLE selects the conditions below. The event matches when any selected condition
+holds, or with its ALL bit set when every selected one does, so the slot and growth conditions
+together catch a diverging iteration of one slot. With no condition selected nothing matches.
+
+==========  ====================================================================================
+condition   the event matches when
+==========  ====================================================================================
+slot        its engine and slot equal TRIGGER_SLOT
+status      it is a finish whose status equals TRIGGER_STATUS
+iteration   it is an iteration whose number equals TRIGGER_ITERATION
+growth      it is an iteration whose growth count is at least TRIGGER_GROWTH
+==========  ====================================================================================
+
+The growth count is the engine's own (see "Level end and loss"), so a feature diverges in the trace
+before the engine loses it whenever TRIGGER_GROWTH is below diverge_limit. A FORCE write triggers at
+once.
+
+Capture and readout
+~~~~~~~~~~~~~~~~~~~
+
+An ARM write clears the ring's state and captures the events reported from the next cycle on. The
+entries of one engine keep its order, and the entries of different engines are written in the
+order that a round-robin arbiter takes them from their FIFOs, so events of one cycle can land in
+any order. Before the trigger the ring wraps, and ENTRY_COUNT stops at 4096.
+
+The trigger entry is the first entry written after ARM whose event matched. For a forced trigger it
+is the next entry written after the FORCE, whatever its event. At the trigger, capture keeps the
+last P = min(PRE_DEPTH, entries written so far) entries before it (PRE_COUNT) and then writes until
+the ring holds 4096 entries, that is the trigger entry and 4095 - P more, and stops with FULL set. A
+STOP write ends capture earlier, and events still waiting in the FIFOs are then dropped. The
+entries in time order are
+
+.. code-block:: text
+
+   entry k = ring[(FIRST_INDEX + k) mod 4096],  k = 0 .. ENTRY_COUNT - 1
+   FIRST_INDEX = (WRITE_INDEX - ENTRY_COUNT) mod 4096
+
+and the trigger entry is k = PRE_COUNT, at TRIGGER_INDEX. For example, with PRE_DEPTH 1000 and a
+trigger at the 3000th entry after ARM, TRIGGER_INDEX is 2999, FIRST_INDEX 1999, and capture stops
+after index 1998 with the ring full. The host writes READ_INDEX, reads DATA0 to DATA2, and each
+DATA2 read moves to the next entry, so a whole ring takes one write and 12,288 reads.
+
+Capture never stalls an engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring takes one entry per cycle, and every engine has its own 64-entry FIFO in front of the
+arbiter. In any window of W cycles an engine reports at most:
+
+* W/16 + 1 iterations, since results leave at one phase of the 16-cycle turn,
+* W/16 + 4 level starts, since each start reads a 16-row tile whose rows arrive one per cycle on
+  the engine's port and a context starts its next level only after its tile is in,
+* finishes that the manager must find time for. A dispatch takes 6 manager cycles (5 when it is
+  answered ``no_prediction``), a later level start 5 and a finish 4, and every finish belongs to a
+  dispatch, apart from the four features already in the contexts.
+
+Filling the manager with these gives at most 11W/48 + 9 events an engine (0.229 per cycle), and
+0.917W + 36 for the four engines. Manager events are also at least three cycles apart, which bounds
+four engines by 1.39W + 12 over short windows. The entries waiting in all four FIFOs together,
+the largest difference between events and written entries over any window, are therefore at most
+32, half of one FIFO. The testbench drives four engines with a stream that follows their timing,
+with tiles at once and only the quickest features (0.44 events per cycle in all), and asserts in
+every cycle that no FIFO drops an event. The largest backlog it sees is 5 entries. LOST still counts
+any event dropped at a full FIFO.
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+Trace capture runs on the core clock through a ``vio_clock_gate``, enabled while it is armed or in
+its own reset and during every access to its window.
+
+RESET bit 7 of global control resets trace capture alone. It clears every register of window 0x9,
+the FIFOs and the capture state, so capture stops, ENTRY_COUNT reads 0 and the trigger and depth
+registers return to zero. The ring keeps its contents but holds no valid entry. The engines are not
+touched, and their events during the reset are neither captured nor counted. While the reset lasts,
+STATUS reads as 8 (resetting) and every other access waits, and an access held through it is
+answered in the first cycle after the reset ends.
+
 Resets
 ------
 
@@ -1479,6 +1629,10 @@ clock.
        CONTROL, BURST_ADDRESS and the half-periods keep their values. When the master is out of
        reset the table is written again from entry 0 and sampling resumes. The interrupt
        synchronizer runs on, so an INT level that was already high is not taken as a new edge.
+   * - trace
+     - button, PLL not locked, RESET bit 7
+     - Clears trace capture's registers, FIFOs and capture state, as "Trace capture" describes.
+       The engines and the register bus are not touched.
 
 No port accepts a transfer while the logic behind it is in reset. A FIFO shows not-ready and
 not-valid on both sides while either side is in reset, and it is emptied before either side accepts
@@ -1692,18 +1846,19 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - 3
      - 0
      - 4,500 / 4 / 12 with the predictor
-   * - trace capture (later work)
+   * - trace capture (out of context)
      - 1
-     -
-     -
-     -
-     -
+     - 1,961
+     - 288
+     - 16
+     - 0
      - 2,500 / 16 / 0
 
 The IMU front end's row comes from the unit synthesized alone (``make ooc``), since the whole
 design has not been counted with it yet. Its ring takes three EBRs because 80 bits need three 36-bit
 ports, and the table, the latest sample, the waiting record and the counters take most of its 913
-flip-flops.
+flip-flops. Trace capture's LUT RAM is its four 64-entry FIFOs. Out of context it meets 67 MHz at 94.2 MHz.
+The whole-design figures below come from the design without it.
 
 Placed by nextpnr, the whole design takes 54,325 TRELLIS_COMB cells (65.0%, logic, carry and LUT
 RAM together), 32,093 flip-flops (38.4%), 125 EBRs (60.1%) and 102 multipliers (65.4%). With the
@@ -1735,10 +1890,3 @@ predictor reads the IMU front end's ring through its read port, which ``vio_core
 now. The arithmetic of the integration and projection is fixed under "Gyro integration and
 projection", and the model computes gyro-mode predictions from the samples and triggers it is
 given.
-
-Trace capture records per-iteration engine events in a 4096 x 72-bit buffer around a trigger on
-slot, status, iteration count and residual growth. An event holds engine (2 bits), slot (7), level
-(2), iteration (4), level-0 position (35) and residual (16), 66 bits in all. The update is left out,
-because it is the difference of a slot's successive positions, and a level-start event records the
-starting position. The engines already emit one event per iteration and per level start on their
-trace ports.

@@ -5,7 +5,8 @@ CXX ?= g++
 CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Werror -pthread -Iinclude
 ARFLAGS := rcs
 
-LIBRARY_SOURCES := src/image.cpp src/template.cpp src/track.cpp src/record.cpp src/gyro.cpp src/chip.cpp
+LIBRARY_SOURCES := src/image.cpp src/template.cpp src/track.cpp src/record.cpp src/gyro.cpp src/chip.cpp \
+                   src/trace.cpp
 SCENE_SOURCES := src/scene.cpp src/scenario.cpp
 LIBRARY_OBJECTS := $(LIBRARY_SOURCES:src/%.cpp=$(BUILD)/obj/%.o)
 SCENE_OBJECTS := $(SCENE_SOURCES:src/%.cpp=$(BUILD)/obj/%.o)

@@ -137,6 +137,8 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
       feature.result.status = Status::no_prediction;
       feature.result.x = state.position.x;
       feature.result.y = state.position.y;
+      if (tracing_)
+        feature.trace = no_prediction_trace(state.position.x, state.position.y);
     } else {
       if (set.params.prediction_mode == PredictionMode::host)
         prediction = set.prediction[slot];
@@ -150,7 +152,8 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
         if (injection.slot == slot)
           error_level = injection.level;
       feature.result = track_feature(pyramid_[camera], state.feature_template, prediction.x,
-                                     prediction.y, set.params, error_level);
+                                     prediction.y, set.params, error_level,
+                                     tracing_ ? &feature.trace : nullptr);
     }
 
     // slot update

@@ -1,6 +1,7 @@
 #include "vio/image.hpp"
 
 #include <algorithm>
+#include <cmath>
 #include <stdexcept>
 
 namespace vio {
@@ -86,6 +87,19 @@ std::vector<uint8_t> fetch_window(const Image8 &level, int left, int top, int si
     for (int a = 0; a < size; ++a)
       window[size_t(b) * size + a] = level.clamped(left + a, top + b);
   return window;
+}
+
+double texture_value(double x, double y) {
+  return 128 + 45 * std::sin(0.31 * x + 1.0) * std::cos(0.23 * y) + 35 * std::sin(0.17 * x + 0.29 * y) +
+         25 * std::cos(0.41 * x - 0.13 * y + 2) + 20 * std::sin(0.05 * x + 0.07 * y);
+}
+
+Image8 textured(int width, int height, double shift_x, double shift_y) {
+  Image8 image(width, height);
+  for (int y = 0; y < height; ++y)
+    for (int x = 0; x < width; ++x)
+      image.at(x, y) = uint8_t(std::lround(texture_value(x - shift_x, y - shift_y)));
+  return image;
 }
 
 }  // namespace vio

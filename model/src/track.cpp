@@ -81,7 +81,7 @@ Iteration iterate(const std::vector<uint8_t> &tile, int tile_x, int tile_y,
 
 TrackResult track_feature(const Pyramid &pyramid, const Template &feature_template,
                           int64_t prediction_x, int64_t prediction_y, const TrackParams &params,
-                          int store_error_level) {
+                          int store_error_level, FeatureTrace *trace) {
   TrackResult out;
   const int width = pyramid[0].width;
   const int height = pyramid[0].height;
@@ -111,6 +111,13 @@ TrackResult track_feature(const Pyramid &pyramid, const Template &feature_templa
     run.tile_x = int((q_x >> 8) - 8);
     run.tile_y = int((q_y >> 8) - 8);
     out.finish_level = level;
+    if (trace) {
+      TraceEvent start;
+      start.level = level;
+      start.x = (q_x + r_x) * scale;
+      start.y = (q_y + r_y) * scale;
+      trace->push_back(start);
+    }
 
     // tile read error wins over the start border test
     if (level == store_error_level) {
@@ -152,6 +159,17 @@ TrackResult track_feature(const Pyramid &pyramid, const Template &feature_templa
       iteration.growth = growth;
       previous_rho = iteration.rho;
       out.trace.push_back(iteration);
+      if (trace) {
+        TraceEvent step;
+        step.kind = TraceKind::iteration;
+        step.level = level;
+        step.iteration = number;
+        step.x = (q_x + r_x) * scale;
+        step.y = (q_y + r_y) * scale;
+        step.rho = iteration.rho;
+        step.growth = growth;
+        trace->push_back(step);
+      }
 
       if (border) {
         out.status = Status::lost_border;
@@ -179,7 +197,27 @@ TrackResult track_feature(const Pyramid &pyramid, const Template &feature_templa
   const int64_t finish_scale = int64_t(1) << out.finish_level;
   out.x = (q_x + finish.r_x) * finish_scale;
   out.y = (q_y + finish.r_y) * finish_scale;
+  if (trace) {
+    TraceEvent end;
+    end.kind = TraceKind::finish;
+    end.level = out.finish_level;
+    end.iteration = out.iterations[out.finish_level];
+    end.x = out.x;
+    end.y = out.y;
+    end.rho = end.iteration > 0 ? last_rho : 0;
+    end.status = out.status;
+    trace->push_back(end);
+  }
   return out;
+}
+
+FeatureTrace no_prediction_trace(int64_t x, int64_t y) {
+  TraceEvent end;
+  end.kind = TraceKind::finish;
+  end.x = x;
+  end.y = y;
+  end.status = Status::no_prediction;
+  return FeatureTrace{end};
 }
 
 }  // namespace vio

@@ -15,6 +15,7 @@
 
 #include "vio/chip.hpp"
 #include "vio/scenario.hpp"
+#include "vio/trace.hpp"
 
 namespace {
 
@@ -47,20 +48,6 @@ void check(bool condition, const char *what) {
     long long expected_value = (long long)(expected);                 \
     check(got_value == expected_value, #got, got_value, expected_value); \
   } while (0)
-
-// smooth texture with structure at every pyramid level
-double texture(double x, double y) {
-  return 128 + 45 * std::sin(0.31 * x + 1.0) * std::cos(0.23 * y) + 35 * std::sin(0.17 * x + 0.29 * y) +
-         25 * std::cos(0.41 * x - 0.13 * y + 2) + 20 * std::sin(0.05 * x + 0.07 * y);
-}
-
-vio::Image8 textured(int width, int height, double shift_x, double shift_y) {
-  vio::Image8 image(width, height);
-  for (int y = 0; y < height; ++y)
-    for (int x = 0; x < width; ++x)
-      image.at(x, y) = uint8_t(std::lround(texture(x - shift_x, y - shift_y)));
-  return image;
-}
 
 // fixed-point primitives
 
@@ -192,7 +179,7 @@ bool test_pyramid_edges(bool bad) {
 }
 
 bool test_inverse_against_double(bool bad) {
-  vio::Image8 image = textured(96, 96, 0, 0);
+  vio::Image8 image = vio::textured(96, 96, 0, 0);
   double worst = 0;
   for (int trial = 0; trial < 200; ++trial) {
     int x = 8 + (trial * 37) % 80, y = 8 + (trial * 53) % 80;
@@ -219,13 +206,13 @@ bool test_inverse_against_double(bool bad) {
 
 bool test_tracking_shift(bool bad) {
   const double shifts[5][2] = {{0.37, -0.61}, {1.27, -0.16}, {-2.83, 0.29}, {4.6, 3.1}, {-3.9, 2.7}};
-  vio::Image8 reference = textured(288, 320, 0, 0);
+  vio::Image8 reference = vio::textured(288, 320, 0, 0);
   vio::Pyramid reference_pyramid = vio::build_pyramid(reference);
   vio::TrackParams params;
   params.conv_threshold = 4;
   params.resid_threshold = 262143;
   for (const auto &shift : shifts) {
-    vio::Image8 moved = textured(288, 320, shift[0] + (bad ? 0.2 : 0), shift[1]);
+    vio::Image8 moved = vio::textured(288, 320, shift[0] + (bad ? 0.2 : 0), shift[1]);
     vio::Pyramid pyramid = vio::build_pyramid(moved);
     vio::Template feature = vio::build_template(reference_pyramid, 140 * 256 + 40, 150 * 256 - 90,
                                                 vio::BuilderThresholds{});
@@ -246,8 +233,8 @@ bool test_tracking_shift(bool bad) {
 
 // loss statuses, their precedence and the tile-exit bit, checked against each run's own trace
 bool test_loss_statuses(bool bad) {
-  vio::Pyramid reference = vio::build_pyramid(textured(288, 320, 0, 0));
-  vio::Pyramid moved = vio::build_pyramid(textured(288, 320, 0.37, -0.61));
+  vio::Pyramid reference = vio::build_pyramid(vio::textured(288, 320, 0, 0));
+  vio::Pyramid moved = vio::build_pyramid(vio::textured(288, 320, 0.37, -0.61));
   vio::Template feature = vio::build_template(reference, 140 * 256, 150 * 256, vio::BuilderThresholds{});
   vio::TrackParams params;
   params.resid_threshold = 262143;
@@ -302,6 +289,97 @@ bool test_loss_statuses(bool bad) {
   return failures_in_test == 0;
 }
 
+// engine trace of a diverging and a converging feature, the entries made of it, and every update
+// rebuilt from the entries against the model's own. The planted run corrupts one traced point.
+bool test_trace(bool bad) {
+  vio::Pyramid reference = vio::build_pyramid(vio::textured(288, 320, 0, 0));
+  vio::Pyramid moved = vio::build_pyramid(vio::textured(288, 320, 0.37, -0.61));
+  vio::Template feature = vio::build_template(reference, 140 * 256, 150 * 256, vio::BuilderThresholds{});
+  vio::TrackParams params;
+  params.resid_threshold = 262143;
+
+  for (int run = 0; run < 2; ++run) {
+    params.diverge_limit = run == 0 ? 1 : 0;
+    params.conv_threshold = run == 0 ? 0 : 4;
+    vio::FeatureTrace trace;
+    vio::TrackResult plain = vio::track_feature(moved, feature, 140 * 256, 150 * 256, params);
+    vio::TrackResult traced = vio::track_feature(moved, feature, 140 * 256, 150 * 256, params, -1, &trace);
+    EXPECT_EQ(traced.x, plain.x);
+    EXPECT_EQ(traced.y, plain.y);
+    EXPECT_EQ(int(traced.status), int(plain.status));
+    EXPECT_EQ(int(traced.status), int(run == 0 ? vio::Status::lost_diverged : vio::Status::tracked));
+
+    // one start per level that ran, every iteration, one finish last
+    size_t starts = 0, steps = 0;
+    for (const vio::TraceEvent &event : trace) {
+      starts += event.kind == vio::TraceKind::level_start;
+      steps += event.kind == vio::TraceKind::iteration;
+    }
+    size_t levels_run = 0;
+    for (const vio::LevelRun &level_run : traced.level_runs)
+      levels_run += level_run.ran;
+    EXPECT_EQ(starts, levels_run);
+    EXPECT_EQ(steps, traced.trace.size());
+    check(!trace.empty() && trace.back().kind == vio::TraceKind::finish, "finish event last");
+    if (run == 0 && !trace.empty()) {
+      EXPECT_EQ(trace.back().level, 3);
+      EXPECT_EQ(trace.back().iteration, 2);
+      EXPECT_EQ(trace[2].growth, 1);
+      EXPECT_EQ(trace.back().rho, traced.trace.back().rho);
+    }
+
+    if (bad && run == 1 && trace.size() > 3)
+      trace[2].x += 1 << trace[2].level;
+
+    // entries of engine 2, slot 57, and the updates rebuilt from them
+    std::vector<vio::TraceEntry> entries = vio::trace_entries(2, 57, trace);
+    std::vector<vio::TraceFields> fields;
+    for (const vio::TraceEntry &entry : entries) {
+      fields.push_back(vio::unpack_trace_entry(entry));
+      check(vio::pack_trace_entry(fields.back()) == entry, "entry round trip");
+      EXPECT_EQ(fields.back().engine, 2);
+      EXPECT_EQ(fields.back().slot, 57);
+    }
+    EXPECT_EQ(int(fields.back().kind), int(vio::TraceKind::finish));
+    EXPECT_EQ(fields.back().info, int(traced.status));
+    std::vector<vio::RebuiltUpdate> updates = vio::rebuild_updates(fields);
+    EXPECT_EQ(updates.size(), traced.trace.size());
+    for (size_t i = 0; i < updates.size() && i < traced.trace.size(); ++i) {
+      const vio::Iteration &iteration = traced.trace[i];
+      check(updates[i].exact, "update rebuilt exactly");
+      EXPECT_EQ(updates[i].level, iteration.level);
+      EXPECT_EQ(updates[i].iteration, iteration.number);
+      EXPECT_EQ(updates[i].d_x, iteration.d_x);
+      EXPECT_EQ(updates[i].d_y, iteration.d_y);
+    }
+  }
+
+  // field positions of one entry, typed from the specification's table
+  vio::TraceFields fields;
+  fields.kind = vio::TraceKind::finish;
+  fields.engine = 3;
+  fields.slot = 103;
+  fields.level = 2;
+  fields.iteration = 10;
+  fields.info = 2;
+  fields.x = 0x2abcd;
+  fields.y = 0x1f00f;
+  fields.residual = 0xfffe;
+  check(vio::pack_trace_entry(fields).hex() == "fffef807d579a5567e", "entry hex");
+
+  // a residual above 16 bits saturates, a negative point clamps to zero
+  vio::FeatureTrace wide(1);
+  wide[0].kind = vio::TraceKind::iteration;
+  wide[0].rho = 200000;
+  wide[0].x = -5;
+  wide[0].y = 1 << 20;
+  vio::TraceFields saturated = vio::unpack_trace_entry(vio::trace_entries(0, 0, wide)[0]);
+  EXPECT_EQ(saturated.residual, 65535);
+  EXPECT_EQ(saturated.x, 0);
+  EXPECT_EQ(saturated.y, (1 << 17) - 1);
+  return failures_in_test == 0;
+}
+
 bool test_records(bool bad) {
   vio::FrameHeader header;
   header.camera = 1;
@@ -331,7 +409,7 @@ bool test_chip_rules(bool bad) {
   vio::Image16 raw(288, 320);
   for (int y = 0; y < 320; ++y)
     for (int x = 0; x < 288; ++x)
-      raw.at(x, y) = uint16_t(4 * std::lround(texture(x, y)));
+      raw.at(x, y) = uint16_t(4 * std::lround(vio::texture_value(x, y)));
 
   vio::TrackParams params;
   params.prediction_mode = vio::PredictionMode::hold;
@@ -413,7 +491,7 @@ bool test_wide_budget(bool bad) {
   vio::Image16 raw(752, 480);
   for (int y = 0; y < 480; ++y)
     for (int x = 0; x < 752; ++x)
-      raw.at(x, y) = uint16_t(4 * std::lround(texture(x, y)));
+      raw.at(x, y) = uint16_t(4 * std::lround(vio::texture_value(x, y)));
   vio::TrackParams params;
   params.resid_threshold = 262143;
   chip.stage_params(1, params);
@@ -609,7 +687,7 @@ bool test_gyro_chip(bool bad) {
   vio::Image16 raw(288, 320);
   for (int y = 0; y < 320; ++y)
     for (int x = 0; x < 288; ++x)
-      raw.at(x, y) = uint16_t(4 * std::lround(texture(x, y)));
+      raw.at(x, y) = uint16_t(4 * std::lround(vio::texture_value(x, y)));
   vio::TrackParams params;
   params.prediction_mode = vio::PredictionMode::gyro;
   params.conv_threshold = 8;
@@ -887,6 +965,7 @@ int main(int argc, char **argv) {
       {"inverse against double", test_inverse_against_double},
       {"tracking a shift", test_tracking_shift},
       {"loss statuses", test_loss_statuses},
+      {"engine trace and rebuilt updates", test_trace},
       {"records", test_records},
       {"chip rules", test_chip_rules},
       {"104 slots per engine", test_wide_budget},

@@ -36,6 +36,7 @@ module global_control #(
   output logic                usb_reset_request,
   output logic                imu_reset_request,
   output logic [1:0]          pixel_reset_request,
+  output logic                trace_reset_request,
 
   input  logic                geometry_busy,
 
@@ -64,7 +65,7 @@ module global_control #(
   localparam logic [11:0] ADDRESS_LED               = 12'h00E;
 
   // RESET bits with a domain behind them
-  localparam logic [7:0] RESET_DOMAINS = 8'b0111_1111;
+  localparam logic [7:0] RESET_DOMAINS = 8'b1111_1111;
 
   localparam int PULSE_BITS = $clog2(RESET_PULSE + 1);
   localparam int STOP_BITS  = $clog2(USB_STOP_CYCLES + 1);
@@ -264,7 +265,7 @@ module global_control #(
   // Reset pulses
   //
   // Bit 0 camera 0, 1 camera 1, 2 SDRAM controller, 3 bridge, 4 IMU front end, 5 and 6 the
-  // pixel-clock domain of camera 0 and 1 alone.
+  // pixel-clock domain of camera 0 and 1 alone, 7 trace capture.
   logic [PULSE_BITS-1:0] pulse_count [8];
   logic [7:0]            pulse_start;
 
@@ -299,6 +300,7 @@ module global_control #(
   assign usb_reset_request    = reset_active[3];
   assign imu_reset_request    = reset_active[4];
   assign pixel_reset_request  = reset_active[6:5];
+  assign trace_reset_request  = reset_active[7];
 
   // Sticky error flags, write one to clear
   logic [15:0] error_set;

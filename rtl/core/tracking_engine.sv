@@ -78,7 +78,10 @@ module tracking_engine
   output logic [3:0]   trace_iteration,
   output logic [17:0]  trace_x,
   output logic [16:0]  trace_y,
-  output logic [17:0]  trace_rho
+  output logic [17:0]  trace_rho,
+  output logic [3:0]   trace_growth,
+  output logic         trace_finish,
+  output logic [2:0]   trace_status
 );
 
   localparam int  CONTEXTS       = 4;
@@ -930,34 +933,82 @@ module tracking_engine
   end
 
   // trace events
-  logic trace_pulse;
+  // A feature's iterations, level starts and finish leave as one event per cycle. An iteration
+  // and a manager event can meet in one cycle, so the manager event is held for one cycle, which
+  // is always free of both kinds, because results come one per 16-cycle turn and manager events
+  // (level setup, record prepare) at least three cycles apart.
+  typedef struct packed {
+    logic        level_start;
+    logic        finish;
+    logic [7:0]  slot;
+    logic [1:0]  level;
+    logic [3:0]  iteration;
+    logic [17:0] x;
+    logic [16:0] y;
+    logic [17:0] rho;
+    logic [3:0]  growth;
+    logic [2:0]  status;
+  } trace_event_t;
+
+  logic         manager_event;
+  logic [3:0]   finish_iterations;
+  trace_event_t result_trace;
+  trace_event_t manager_trace;
+  trace_event_t held_trace;
+  logic         held_valid;
+  logic         trace_pulse;
+
+  assign manager_event = manager_state == MANAGER_LEVEL_SETUP ||
+                         manager_state == MANAGER_RECORD_PREPARE;
+  assign finish_iterations = context_counts[manager_context][{context_level[manager_context], 2'b00} +: 4];
+
+  always_comb begin
+    result_trace             = '0;
+    result_trace.slot        = FIRST_SLOT + 8'(context_slot[result_context]);
+    result_trace.level       = context_level[result_context];
+    result_trace.iteration   = result_iteration;
+    result_trace.x           = clamp_x(result_point_x);
+    result_trace.y           = clamp_y(result_point_y);
+    result_trace.rho         = result_rho;
+    result_trace.growth      = result_growth;
+
+    manager_trace            = '0;
+    manager_trace.slot       = FIRST_SLOT + 8'(manager_slot);
+    if (manager_state == MANAGER_RECORD_PREPARE) begin
+      manager_trace.finish    = 1'b1;
+      manager_trace.level     = context_level[manager_context];
+      manager_trace.iteration = finish_iterations;
+      manager_trace.x         = record_x;
+      manager_trace.y         = record_y;
+      manager_trace.rho       = (finish_iterations == 4'd0) ? 18'd0 : context_rho[manager_context];
+      manager_trace.status    = finish_status;
+    end else begin
+      manager_trace.level_start = 1'b1;
+      manager_trace.level       = manager_level;
+      manager_trace.x           = clamp_x(setup_point_x);
+      manager_trace.y           = clamp_y(setup_point_y);
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      trace_pulse       <= 1'b0;
-      trace_level_start <= 1'b0;
+      trace_pulse <= 1'b0;
+      held_valid  <= 1'b0;
     end else if (clock_enable) begin
-      trace_pulse       <= result_valid || manager_state == MANAGER_LEVEL_SETUP;
-      trace_level_start <= !result_valid;
+      trace_pulse <= result_valid || manager_event || held_valid;
+      held_valid  <= result_valid && manager_event;
     end
   end
 
   assign trace_valid = trace_pulse && clock_enable;
 
-  logic signed [23:0] trace_point_x;
-  logic signed [23:0] trace_point_y;
-
-  assign trace_point_x = result_valid ? result_point_x : setup_point_x;
-  assign trace_point_y = result_valid ? result_point_y : setup_point_y;
-
   always_ff @(posedge clock) begin
     if (clock_enable) begin
-      trace_slot      <= FIRST_SLOT + 8'(result_valid ? context_slot[result_context] : manager_slot);
-      trace_level     <= result_valid ? context_level[result_context] : manager_level;
-      trace_iteration <= result_valid ? result_iteration : 4'd0;
-      trace_rho       <= result_valid ? result_rho : 18'd0;
-      trace_x <= clamp_x(trace_point_x);
-      trace_y <= clamp_y(trace_point_y);
+      if (result_valid && manager_event)
+        held_trace <= manager_trace;
+      {trace_level_start, trace_finish, trace_slot, trace_level, trace_iteration, trace_x, trace_y,
+       trace_rho, trace_growth, trace_status} <= result_valid ? result_trace :
+                                                 held_valid   ? held_trace : manager_trace;
     end
   end
 

@@ -82,9 +82,9 @@ module vio_core
   localparam int WINDOW_TRACKING = 5;
   localparam int WINDOW_QUEUE    = 7;
   localparam int WINDOW_IMU      = 8;
+  localparam int WINDOW_TRACE    = 9;
 
-  // The trace window (0x9) is not built and answers as absent windows do.
-  localparam logic [15:0] WINDOWS_PRESENT = 16'h01FF;
+  localparam logic [15:0] WINDOWS_PRESENT = 16'h03FF;
 
   logic [15:0]       bus_select;
   logic              bus_write;
@@ -94,9 +94,9 @@ module vio_core
   logic [15:0][31:0] bus_read_data;
   logic [15:0]       bus_error;
 
-  assign bus_ready[15:9]     = '0;
-  assign bus_read_data[15:9] = '0;
-  assign bus_error[15:9]     = '0;
+  assign bus_ready[15:10]     = '0;
+  assign bus_read_data[15:10] = '0;
+  assign bus_error[15:10]     = '0;
 
   // Units without an error answer
   assign bus_error[6:1] = '0;
@@ -119,6 +119,7 @@ module vio_core
 
   logic [1:0] pixel_reset_request;
   logic       geometry_busy;
+  logic        trace_reset_request;
 
   global_control control (
     .clock                (clock),
@@ -145,6 +146,7 @@ module vio_core
     .pixel_reset_request  (pixel_reset_request),
     .geometry_busy        (geometry_busy),
     .imu_reset_request    (imu_reset_request),
+    .trace_reset_request  (trace_reset_request),
     .usb_heartbeat        (usb_heartbeat),
     .access_error         (access_error),
     .framing_error        (framing_error),
@@ -506,6 +508,17 @@ module vio_core
 
   // Tracking control, template builders and engines of each camera
   logic [ENGINES-1:0]        engine_clock;
+  logic [ENGINES-1:0]        trace_valid;
+  logic [ENGINES-1:0]        trace_level_start;
+  logic [ENGINES-1:0]        trace_finish;
+  logic [ENGINES-1:0][7:0]   trace_slot;
+  logic [ENGINES-1:0][1:0]   trace_level;
+  logic [ENGINES-1:0][3:0]   trace_iteration;
+  logic [ENGINES-1:0][17:0]  trace_x;
+  logic [ENGINES-1:0][16:0]  trace_y;
+  logic [ENGINES-1:0][17:0]  trace_rho;
+  logic [ENGINES-1:0][3:0]   trace_growth;
+  logic [ENGINES-1:0][2:0]   trace_status;
   logic [ENGINES-1:0]        engine_clock_enable;
   logic [ENGINES-1:0]        engine_clock_request;
   logic [ENGINES-1:0]        pass_count_valid;
@@ -723,18 +736,6 @@ module vio_core
   for (genvar engine = 0; engine < ENGINES; engine++) begin : engines
     localparam int CAMERA = engine / 2;
 
-    // Trace capture is not built
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic        trace_valid;
-    logic        trace_level_start;
-    logic [7:0]  trace_slot;
-    logic [1:0]  trace_level;
-    logic [3:0]  trace_iteration;
-    logic [17:0] trace_x;
-    logic [16:0] trace_y;
-    logic [17:0] trace_rho;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     // Clock request
     //
     // The engine has no request output of its own. Its clock runs from pass_start until the cycle
@@ -814,15 +815,61 @@ module vio_core
       .record_camera               (engine_record_camera[engine]),
       .record_rank                 (engine_record_rank[engine]),
       .record                      (engine_record[engine]),
-      .trace_valid                 (trace_valid),
-      .trace_level_start           (trace_level_start),
-      .trace_slot                  (trace_slot),
-      .trace_level                 (trace_level),
-      .trace_iteration             (trace_iteration),
-      .trace_x                     (trace_x),
-      .trace_y                     (trace_y),
-      .trace_rho                   (trace_rho)
+      .trace_valid                 (trace_valid[engine]),
+      .trace_level_start           (trace_level_start[engine]),
+      .trace_slot                  (trace_slot[engine]),
+      .trace_level                 (trace_level[engine]),
+      .trace_iteration             (trace_iteration[engine]),
+      .trace_x                     (trace_x[engine]),
+      .trace_y                     (trace_y[engine]),
+      .trace_rho                   (trace_rho[engine]),
+      .trace_growth                (trace_growth[engine]),
+      .trace_finish                (trace_finish[engine]),
+      .trace_status                (trace_status[engine])
     );
   end
+
+  // Trace capture
+  //
+  // Its clock runs while it is armed or in its own reset, and for every access to its window.
+  logic trace_clock;
+  logic trace_clock_enable;
+  logic trace_clock_request;
+
+  vio_clock_gate trace_gate (
+    .clock_in    (clock),
+    .enable      (trace_clock_request | bus_select[WINDOW_TRACE] | trace_reset_request),
+    .test_enable (1'b0),
+    .clock_out   (trace_clock),
+    .enable_out  (trace_clock_enable)
+  );
+
+  trace_capture #(
+    .SLOTS (SLOTS)
+  ) trace_unit (
+    .clock             (trace_clock),
+    .clock_enable      (trace_clock_enable),
+    .reset_n           (reset_n),
+    .reset_request     (trace_reset_request),
+    .clock_request     (trace_clock_request),
+    .bus_select        (bus_select[WINDOW_TRACE]),
+    .bus_write         (bus_write),
+    .bus_address       (bus_address),
+    .bus_write_data    (bus_write_data),
+    .bus_ready         (bus_ready[WINDOW_TRACE]),
+    .bus_read_data     (bus_read_data[WINDOW_TRACE]),
+    .bus_error         (bus_error[WINDOW_TRACE]),
+    .trace_valid       (trace_valid),
+    .trace_level_start (trace_level_start),
+    .trace_finish      (trace_finish),
+    .trace_slot        (trace_slot),
+    .trace_level       (trace_level),
+    .trace_iteration   (trace_iteration),
+    .trace_x           (trace_x),
+    .trace_y           (trace_y),
+    .trace_rho         (trace_rho),
+    .trace_growth      (trace_growth),
+    .trace_status      (trace_status)
+  );
 
 endmodule

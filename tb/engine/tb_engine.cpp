@@ -138,6 +138,8 @@ class Bench {
   std::deque<TileJob> tile_jobs_;
   std::map<std::tuple<int, int, int>, bool> error_tiles_;
   std::map<int, vio::Record> records_;
+  std::map<int, vio::FeatureTrace> traces_;
+  uint64_t trace_events_ = 0;
   bool prediction_pending_ = false;
   uint64_t prediction_due_ = 0;
   int prediction_slot_ = 0;
@@ -182,6 +184,7 @@ class Bench {
 
   void pass(const vio::FrameInput &input, const vio::FrameOutput &expected, bool junk,
             bool reset_during = false);
+  void compare_trace(const vio::FeatureOutput &feature);
   void reset_midway();
   void store_cycle();
   void prediction_cycle();
@@ -323,10 +326,41 @@ void Bench::reset_midway() {
     fail("old tile rows not drained");
 }
 
+// Every trace event of the feature's slot against the model's, with points clamped as the port
+// clamps them and the fields that the event kind leaves zero
+void Bench::compare_trace(const vio::FeatureOutput &feature) {
+  const vio::FeatureTrace &got = traces_[feature.slot];
+  const vio::FeatureTrace &want = feature.trace;
+  if (got.size() != want.size())
+    fail("slot " + std::to_string(feature.slot) + ": " + std::to_string(got.size()) +
+         " trace events, model " + std::to_string(want.size()));
+  for (size_t i = 0; i < got.size() && i < want.size(); ++i) {
+    const vio::TraceEvent &a = got[i];
+    const vio::TraceEvent &b = want[i];
+    bool iteration = b.kind == vio::TraceKind::iteration;
+    bool finish = b.kind == vio::TraceKind::finish;
+    bool same = a.kind == b.kind && a.level == b.level && a.iteration == b.iteration &&
+                a.x == vio::clamp(b.x, 0, (1 << 18) - 1) && a.y == vio::clamp(b.y, 0, (1 << 17) - 1) &&
+                a.rho == b.rho && a.growth == (iteration ? b.growth : 0) &&
+                a.status == (finish ? b.status : vio::Status::tracked);
+    ++trace_events_;
+    if (!same) {
+      fail("slot " + std::to_string(feature.slot) + " trace event " + std::to_string(i) +
+           ": kind " + std::to_string(int(a.kind)) + " level " + std::to_string(a.level) +
+           " iteration " + std::to_string(a.iteration) + " x " + std::to_string(a.x) + " rho " +
+           std::to_string(a.rho) + ", model kind " + std::to_string(int(b.kind)) + " level " +
+           std::to_string(b.level) + " iteration " + std::to_string(b.iteration) + " x " +
+           std::to_string(b.x) + " rho " + std::to_string(b.rho));
+      return;
+    }
+  }
+}
+
 void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected, bool junk,
                  bool reset_during) {
   const vio::CameraSet &set = chip_.committed(camera, expected.generation);
   records_.clear();
+  traces_.clear();
   tile_jobs_.clear();
   iterations_ = 0;
   first_request_ = 0;
@@ -463,8 +497,23 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
           fail("record camera");
         last_record_ = cycle_;
       }
-      if (dut_->trace_valid && !dut_->trace_level_start)
-        ++iterations_;
+      if (dut_->trace_valid) {
+        vio::TraceEvent event;
+        event.kind = dut_->trace_level_start ? vio::TraceKind::level_start
+                     : dut_->trace_finish    ? vio::TraceKind::finish
+                                             : vio::TraceKind::iteration;
+        if (dut_->trace_level_start && dut_->trace_finish)
+          fail("trace event both a level start and a finish");
+        event.level = dut_->trace_level;
+        event.iteration = dut_->trace_iteration;
+        event.x = dut_->trace_x;
+        event.y = dut_->trace_y;
+        event.rho = dut_->trace_rho;
+        event.growth = dut_->trace_growth;
+        event.status = vio::Status(dut_->trace_status);
+        traces_[dut_->trace_slot].push_back(event);
+        iterations_ += event.kind == vio::TraceKind::iteration;
+      }
       if (dut_->pass_done)
         done = true;
     }
@@ -490,6 +539,7 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
     if (found->second != feature.record)
       fail("rank " + std::to_string(rank) + "\n   rtl   " + vio::describe(found->second) +
            "\n   model " + vio::describe(feature.record));
+    compare_trace(feature);
   }
 
   // summary
@@ -530,6 +580,7 @@ int Bench::run() {
     shift_x_ = 0.0;
     shift_y_ = 0.0;
   }
+  chip_.set_tracing(true);
 
   // frame 0, nothing live
   frame_number_ = 0;
@@ -665,7 +716,8 @@ int Bench::run() {
   }
   }
 
-  std::printf("%d records compared, %d junk builder writes, %d failures\n", checked_, junk_writes_, failures_);
+  std::printf("%d records and %llu trace events compared, %d junk builder writes, %d failures\n",
+              checked_, (unsigned long long)trace_events_, junk_writes_, failures_);
   return failures_ ? 1 : 0;
 }
 

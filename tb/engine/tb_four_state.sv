@@ -30,6 +30,9 @@ module tb_four_state;
   logic [17:0]      trace_x;
   logic [16:0]      trace_y;
   logic [17:0]      trace_rho;
+  logic [3:0]       trace_growth;
+  logic             trace_finish;
+  logic [2:0]       trace_status;
 
   tracking_engine #(
     .SLOTS (SLOTS),
@@ -91,7 +94,10 @@ module tb_four_state;
     .trace_iteration            (trace_iteration),
     .trace_x                    (trace_x),
     .trace_y                    (trace_y),
-    .trace_rho                  (trace_rho)
+    .trace_rho                  (trace_rho),
+    .trace_growth               (trace_growth),
+    .trace_finish               (trace_finish),
+    .trace_status               (trace_status)
   );
 
   // tracking control

@@ -2004,6 +2004,20 @@ bool test_global_control(std::string &why) {
     return false;
   }
 
+  // Trace capture alone, bit 7, a pulse as long as the others
+  bench.send(host::write_packet(REG_RESET, {0x80}));
+  if (!bench.run_until([&] { return bench.top->trace_reset_request; }, 20000) ||
+      bench.top->camera_reset_request || bench.top->sdram_reset_request) {
+    why = "trace reset pulse";
+    return false;
+  }
+  start = bench.core_cycles;
+  bench.run_until([&] { return !bench.top->trace_reset_request; }, 1000);
+  if (bench.core_cycles - start < 60 || bench.top->trace_reset_request) {
+    why = "trace reset pulse length";
+    return false;
+  }
+
   // External error events and the LED register
   bench.write_register(REG_ERROR_FLAGS, 0xFFFF);
   bench.top->error_events = 0x20;

@@ -56,6 +56,7 @@ module host_tb_top (
   output logic                       usb_reset_request,
   output logic [1:0]                 pixel_reset_request,
   input  logic                       geometry_busy,
+  output logic                       trace_reset_request,
   output logic [3:0]                 led,
   input  logic [7:0]                 error_events,
 
@@ -216,6 +217,7 @@ module host_tb_top (
     .usb_reset_request    (usb_reset_request),
     .pixel_reset_request  (pixel_reset_request),
     .geometry_busy        (geometry_busy),
+    .trace_reset_request  (trace_reset_request),
     .usb_heartbeat        (usb_heartbeat),
     .access_error         (access_error),
     .framing_error        (framing_error),

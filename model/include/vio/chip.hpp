@@ -59,6 +59,7 @@ struct FeatureOutput {
   int slot = 0;
   TrackResult result;
   Record record;
+  FeatureTrace trace;                     // engine trace, only while tracing is on
 };
 
 struct FrameOutput {
@@ -123,6 +124,9 @@ class Chip {
   // publish and pass of one frame
   FrameOutput process_frame(int camera, const FrameInput &input);
 
+  // keep every feature's engine trace in the frame output
+  void set_tracing(bool on) { tracing_ = on; }
+
   // build reply goes to the camera's stream
   BuildOutput build(const BuildCommand &command);
 
@@ -166,6 +170,7 @@ class Chip {
   std::deque<ImuSample> imu_ring_;
   std::array<bool, cameras> has_tracked_{};
   std::array<uint32_t, cameras> tracked_trigger_{};   // trigger of the last published frame
+  bool tracing_ = false;
 };
 
 }  // namespace vio

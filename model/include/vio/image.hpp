@@ -57,4 +57,8 @@ int64_t level_coordinate(int64_t position0, int level);
 // 16x16 tile or 10x10 window with edge replication
 std::vector<uint8_t> fetch_window(const Image8 &level, int left, int top, int size);
 
+// smooth test texture with structure at every pyramid level, and an image of it moved by a shift
+double texture_value(double x, double y);
+Image8 textured(int width, int height, double shift_x, double shift_y);
+
 }  // namespace vio

@@ -70,6 +70,23 @@ struct LevelRun {
   bool ran = false;
 };
 
+// Engine trace of one feature, in the values its trace port reports. Points are level-0
+// points (q + r_l) << l with 8 fractional bits, before the port clamps them.
+enum class TraceKind : uint8_t { level_start = 0, iteration = 1, finish = 2 };
+
+struct TraceEvent {
+  TraceKind kind = TraceKind::level_start;
+  int level = 0;
+  int iteration = 0;           // 1..10, the finishing level's count for a finish, 0 at a start
+  int64_t x = 0;
+  int64_t y = 0;
+  int64_t rho = 0;             // 18 bits, 0 at a start and for a finish without an iteration
+  int growth = 0;              // iterations only
+  Status status = Status::tracked;   // finish only
+};
+
+using FeatureTrace = std::vector<TraceEvent>;
+
 struct TrackResult {
   Status status = Status::tracked;
   int64_t x = 0;               // level-0 point, 8 fractional bits, not clamped
@@ -81,9 +98,13 @@ struct TrackResult {
   std::vector<Iteration> trace;
 };
 
-// store_error_level: level whose tile read ends with an error, or -1
+// store_error_level: level whose tile read ends with an error, or -1. The engine trace is
+// appended to trace when it is given.
 TrackResult track_feature(const Pyramid &pyramid, const Template &feature_template,
                           int64_t prediction_x, int64_t prediction_y, const TrackParams &params,
-                          int store_error_level = -1);
+                          int store_error_level = -1, FeatureTrace *trace = nullptr);
+
+// the one event of a slot reported no_prediction at its stored position
+FeatureTrace no_prediction_trace(int64_t x, int64_t y);
 
 }  // namespace vio

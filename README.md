@@ -82,7 +82,7 @@ names its run record in `runs/`.
 | no unknown control output after reset (Icarus four-state run) | 23,184 clock edges over 30 µs, planted unknown caught | `runs/release-checks.md` |
 | smoke test on the synthesized netlist | pin-level bench passes at 87efa54, planted lost byte caught | `runs/release-checks.md` |
 | 208 features per camera at the same clocks and latency | frame pair 4.139 ms, 0 mismatches; seed 1 of the 104-slot build meets every clock (core 59.56 MHz, 161 block RAMs) | `runs/fullsize-208.md`, `runs/pnr-208.md` |
-| every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, IMU front end 167.8 MHz at 67, all others met | `runs/ooc-units.md` |
+| every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, IMU front end 167.8 MHz at 67, trace capture 94.2 MHz at 67, all others met | `runs/ooc-units.md` |
 
 Place and route of the whole design (`runs/pnr-host-link.md`), routed Fmax in MHz, with every clock
 constrained and no allow-fail or allow-unconstrained option:
@@ -107,16 +107,15 @@ Capture with column FPN correction, flat-field accumulator and sensor I2C (x2), 
 and inverse-Hessian builder (x2), tracking engine with four bilinear lanes and four contexts (x4),
 tracking control (x2), result queue with per-frame reservation and per-camera results-dropped
 markers, USB FIFO bridge with one byte in flight and COBS framing both ways, host register bus and
-global control. The IMU front end configures the IMU over SPI after every reset, stamps each
+global control, trace capture with register triggers. The IMU front end configures the IMU over SPI after every reset, stamps each
 data-ready edge on the core timebase and places the samples in its 256-entry ring and in the record
 stream (`tb/imu`, both cell sets, and out of context at 67 MHz). Predictions come from the host
 (prediction modes hold and host).
 
 ### Open
 
-The IMU predictor (gyro integration and projection) and trace capture are not built. The IMU ring's
-read port is idle, register window 0x9 answers zero with the access-error flag, and gyro prediction
-mode reports `no_prediction`. The place-and-route, coverage, four-state and netlist figures above
+The IMU predictor (gyro integration and projection) is not built. The IMU ring's read port is idle,
+and gyro prediction mode reports `no_prediction`. Trace capture is built and unit-tested. The place-and-route, coverage, four-state and netlist figures above
 predate the IMU front end. The full-length runs lack the trace trigger on a diverging feature. The
 208-feature build has been run for one frame pair, and one of its two seeds has been placed and
 routed with every clock met.
@@ -133,8 +132,14 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    and DR-6 checks IMU stamps only on planted samples. The model's projection takes 11 products per
    feature against the architecture's 9 plus 3, and two of them have a 27-bit operand, so the RTL
    will spread them over cycles.
-2. **Trace capture not built.** DR-12 has no test. Register window 0x9 answers zero with the access
-   error flag.
+2. **Trace capture has no top-level test.** DR-12 is covered by the engine testbench, which compares
+   every trace event with the model, and by the trace testbench, which captures model traces and
+   rebuilds every update from the entries. No top-level or full-length run yet triggers on a
+   diverging feature and compares its trace with the model, and the whole design has not been placed
+   and routed with trace capture in it. Its out-of-context figures are 1,961 LUTs and 288 LUT RAM
+   blocks (four 64-entry FIFOs, 3,767 placed logic cells in all) against the 2,500 LUTs estimated.
+   The FIFO depth carries a factor of two over the bound on waiting events, while the densest
+   stream the testbench could build kept at most 5 waiting.
 3. **Bridge input timing rests on assumed figures with little margin.** RXF# and TXE# are captured on
    the falling usb edge in their I/O cells and retimed on the rising edge, and the D inputs pass
    through a DELAYG at its largest setting (127 taps, about 3.2 ns at an assumed 25 ps a tap). On

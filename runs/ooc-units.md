@@ -74,3 +74,16 @@ to the enable of its receive shift register. An earlier version without the CS# 
 data half-period gave 165.92 MHz. The ring's three DP16KD carry the old-data bypass of the FPGA
 `vio_sram_dp`, about 170 of the flip-flops. The ASIC divided clock is not timed here.
 
+## Trace capture
+
+Trace capture was timed on its own with `make ooc UNIT=trace_capture FREQUENCY=67`, seed 1, before
+it was merged. Logic cells are the placed TRELLIS_COMB cells, LUT RAM included.
+
+| FIFO per engine | achieved MHz | logic cells | Yosys LUT4 | DPR16X4 | FF | EBR | multipliers |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| 32 entries | 92.02 | 2,294 | | 144 | 756 | 16 | 0 |
+| 64 entries | 94.19 | 3,767 | 1,787 (and 87 CCU2C) | 288 | 768 | 16 | 0 |
+
+The FIFOs were first 32 entries deep. The bound on events waiting in all four FIFOs together, worked
+out in the specification's "Capture never stalls an engine", came to about 32 entries, which left no
+margin, so the depth was doubled. That doubled the LUT RAM and left the timing as it was.
