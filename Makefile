@@ -28,7 +28,7 @@ NEXTPNR        := nextpnr-ecp5
 DEVICE         := --85k --package CABGA554 --speed 7
 
 # Unit testbenches, each run by its own make -C tb/<area> test
-UNIT_TESTS := video store sdram builder engine host imu trace
+UNIT_TESTS := video store sdram builder engine host imu imu_math trace
 
 # Checks that CI runs. Every area appends its own targets here.
 CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check model-test \

@@ -558,7 +558,7 @@ code    name            meaning
 2       lost_diverged   rho grew for diverge_limit iterations in a row
 3       lost_residual   final rho above resid_threshold
 4       store_error     a tile read ended with an error (SDRAM controller reset)
-5       no_prediction   no gyro prediction for this frame (IMU gap beyond 128 ms)
+5       no_prediction   no gyro prediction for this slot and frame (see "Gyro integration and projection")
 ======  ==============  =====================================================================
 
 When several apply in the same step, store_error wins over lost_border, which wins over
@@ -596,10 +596,12 @@ Everything the host writes that tracking reads goes first to a staging set. A wr
 register makes the staging set the committed set and increments the 8-bit generation number. At
 each publish a camera latches the committed set, and the frame header carries the generation it
 used. The committed set holds, per camera: the valid mask, the prediction mode, the prediction
-table, conv_threshold, resid_threshold and diverge_limit, and the builder's det_log2_threshold and
-eig_threshold. The builder uses the thresholds latched by the pass of the frame it builds from.
-After a reset every staging and committed field is zero. A resid_threshold of zero loses every
-feature with a nonzero residual, so the host stages every parameter before its first COMMIT.
+table, conv_threshold, resid_threshold and diverge_limit, the builder's det_log2_threshold and
+eig_threshold, and the gyro settings of "Gyro integration and projection". The builder uses the
+thresholds latched by the pass of the frame it builds from. After a reset every staging and
+committed field is zero except FOCAL_X and FOCAL_Y, which are 1024 as in the model. A
+resid_threshold of zero loses every feature with a nonzero residual, so the host stages every
+parameter before its first COMMIT.
 
 Tracking control keeps its prediction tables in one macro of four 256-entry banks. Bank 0 is the
 staging table, and the committed and latched tables are two of banks 1 to 3. A commit copies the
@@ -752,6 +754,13 @@ at publish like the thresholds.
      - 14 unsigned
      - principal point, level 0, in 1/16 pixel
 
+The centre registers keep the low 14 bits of a write, as every register keeps the bits of its
+field. Focal lengths are stored as written, and a camera whose latched FOCAL_X or FOCAL_Y is below
+1024, or whose ratio lies outside 1/2 to 2, has no prediction for that frame, so every live slot
+reports ``no_prediction``. The check is made on the set latched at the publish, so one COMMIT with
+valid intrinsics makes the next frame normal again. Inside this range every intermediate fits the
+widths given below, which is why the range exists.
+
 The assumed sensor at a 50 MHz core clock needs GYRO_SCALE = pi / (180 * 16.4 * 50e6) * 2^51,
 rounded to 47,928.
 
@@ -759,9 +768,10 @@ Integration
 ~~~~~~~~~~~
 
 The interval runs from T0, the trigger of the camera's last published frame, to T1, the trigger of
-the frame being published. A dropped or overrun frame is not published, so after one the interval
-spans two or more frame periods. The first publish after a reset has no T0 and reports every live
-slot ``no_prediction``.
+the frame being published. Tracking control sets T0 at every publish of an unflagged frame,
+whatever the prediction mode, so switching to gyro mode needs no extra frame. A dropped or overrun
+frame is not published, so after one the interval spans two or more frame periods. The first
+publish after a reset has no T0 and reports every live slot ``no_prediction``.
 
 A sample stands for the rate from its own stamp to the next stamp. The sample before T0 therefore
 gets the partial weight from T0 to the next stamp, and the last sample before T1 the weight up to
@@ -827,12 +837,15 @@ Each live slot's position (x, y) is then mapped as
 
 .. code-block:: text
 
-   u = x - 16 * CENTRE_X          v = y - 16 * CENTRE_Y          19 bits signed, 1/256 px
+   u = x - 16 * CENTRE_X          v = y - 16 * CENTRE_Y          21 bits signed, 1/256 px
    X = G00 * u + G01 * v + (G02 << 4)                            2^-24 px, 39 bits signed
    Y = G10 * u + G11 * v + (G12 << 4)
    Z = G20 * u + G21 * v + (G22 << 24)                           2^-40, 47 bits signed
 
-and a slot with Z < 2^38 (a depth below 1/4) has no prediction.
+and a slot with Z < 2^38 (a depth below 1/4) has no prediction. A stored position may be anywhere
+in the 20-bit format (a store error leaves a clamped prediction in the slot), so u and v need 21
+bits. X and Y stay within 39 bits and Z within 47 bits over that whole range, given the clamp on
+theta and the range of the intrinsics.
 
 Projection reciprocal
 ~~~~~~~~~~~~~~~~~~~~~
@@ -848,13 +861,14 @@ s * (e + e2)):
    n  = bitlen(Z)                                      39 to 46
    m  = Z >> (n - 18)                                  [2^17, 2^18)
    i  = (m >> 11) - 64
-   s  = (floor(2^36 / (2^17 + 2^11 * i + 2^10)) + 1) >> 1     18 bits unsigned
-   e  = (2^35 - m * s) >> 11                           18 bits signed
-   e2 = (e * e) >> 24                                  11 bits unsigned
-   q  = s + ((s * (e + e2) + 2^23) >> 24)              18 bits unsigned
+   s  = (floor(2^36 / (2^17 + 2^11 * i + 2^10)) + 1) >> 1     131,586 to 260,112
+   e  = (2^35 - m * s) >> 11                           -129,937 to 130,048
+   e2 = (e * e) >> 24                                  0 to 1,008
+   q  = s + ((s * (e + e2) + 2^23) >> 24)              131,073 to 262,144
 
-Over all 2^17 mantissas q is floor(2^35 / m) or the next integer. For example, m = 2^17 gives
-s = 260,112 and q = 262,144 exactly.
+The ranges are those over all 2^17 mantissas, so e and e + e2 fit 18 bits signed and q needs 19
+bits unsigned. Over all mantissas q is floor(2^35 / m) or the next integer. For example, m = 2^17
+gives s = 260,112 and q = 262,144 exactly.
 
 The numerators are rounded to 1/256 pixel before the two quotient products, and the result is
 clamped to the 20-bit signed prediction format:
@@ -866,15 +880,94 @@ clamped to the 20-bit signed prediction format:
    p_x = clamp(16 * CENTRE_X + P, -2^19, 2^19 - 1)
 
 and the same for y. A prediction outside the image is lost by the border test of the level-3 start
-position. Per feature this takes six products for X, Y and Z (the two of Z with a 27-bit operand),
-three for the reciprocal and two for the quotient. The per-frame terms use the same multipliers
-before the first slot.
+position.
 
 Against the exact homography of the same theta, the fixed-point mapping is within 0.03 px over a
 752x480 image for rotations up to 0.06 rad (3.4 degrees in one interval, or 200 deg/s at 60
 frames/s). Most of that is the second-order form. For example, theta_y = 10,486 (0.0100 rad) at
 fx = fy = 400 px maps the principal point (375.5, 239.5) to x = 95,105/256 = 371.504 px, where
 the exact value is 371.500 px.
+
+Predictor
+~~~~~~~~~
+
+``imu_predictor`` serves both cameras. It forms one camera's per-frame terms at a time in
+``imu_frame_terms`` and keeps a term set (G, the centre and a no-prediction flag) per camera. The
+slot positions of both cameras share the pipeline ``imu_projection``. Every product is made on a
+signed 18x18 multiplier with registered operands and product (``imu_multiplier``), and a wider
+product is split into 17-bit unsigned chunks with a signed top chunk, whose partial products are
+shifted by 17 or 34 bits and summed. Eleven multipliers serve the whole unit, three for the
+per-frame terms and eight for the pipeline.
+
+A publish in gyro mode pulses ``frame_start`` with T0, T1 and the latched settings, which tracking
+control holds until the camera's next publish. The camera's ``frame_ready`` and ``request_ready``
+fall at once and rise when its terms are in place. Camera 0 goes first when both wait. A second
+publish of a camera during its own job makes the job run again with the new inputs.
+
+The per-frame job reads the ring from entry ``ring_write_index - ring_count``, one entry per cycle,
+and the entry's stamp relative to T0 is registered before the pair of the previous and the current
+sample is weighed. The span check decides only whether the pair's three products (one per axis,
+w[16:0] times the rate less bias, plus the rate shifted by 17 when w = 2^17) enter the sums. The
+walk stops at the first sample after T1 or at the end of the entries and then runs a fixed program
+on the three multipliers, where each lane's accumulator starts from the rounding constant of its
+result, so every result is a bit field of the accumulator.
+
+==========  ===================================================  =======  ======
+step        products, one per lane and cycle                     cycles   lanes
+==========  ===================================================  =======  ======
+phi         S[i] in three chunks times GYRO_SCALE                3        3
+theta       phi[i] in two chunks times IMU_ROTATION[r][i]        6        3
+h           theta_i in two chunks times theta_j in two chunks    8        3
+r_xy, r_yx  a_y or a_x in two chunks times FOCAL_X or FOCAL_Y     2        2
+G           G01, G10, G20 in two chunks, G02, G12, G21           4        3
+==========  ===================================================  =======  ======
+
+The job takes ``ring_write_index`` and ``ring_count`` when it starts, up to 607 cycles after the
+publish. A sample written after that is stamped after T1 and does not count. A sample written
+between the publish and the start of a job on a full ring replaces the oldest entry, which changes
+the result only when that entry is the one that covers T0, that is when the 256 samples of the ring
+span less than the interval (an IMU faster than 2 kHz at 128 ms). The model must be given the ring
+as the job found it.
+
+The restoring dividers for a_x and a_y take 41 cycles from the start of the job and run during the
+walk. R is formed from theta and h by adders. With N entries in the ring a camera's terms are ready
+N + 48 cycles after its ``frame_start``, 304 cycles at N = 256. A job that finds no T0, an interval
+beyond 6,400,000 or intrinsics out of range finishes in four cycles without reading the ring.
+
+The projection pipeline takes a position every second cycle, from either camera, and answers 23
+cycles after the request is taken. Positions enter only on even cycles, so two positions in the
+pipeline are always an even number of stages apart, and a multiplier whose two users are an odd
+number of stages apart is never asked twice in one cycle. u and v are split as 8 * (u >> 3) + (u &
+7): the 18-bit upper part goes to a multiplier and the 3-bit lower part is added in as shifted
+copies of G.
+
+=========  =========================================================  ==========
+stage      work                                                       multiplier
+=========  =========================================================  ==========
+0, 1       position taken, u and v                                    0 to 3: X and Y products
+2          upper and lower parts of u and v                           0 to 3: Z products, G20 and G21 in two chunks
+3 to 5     X, Y and Z summed, X' and Y' rounded                       none
+6          Z tested against 2^38, leading one among bits 38 to 45     none
+7          m, seed s from the 64-entry table, m * s                   4
+9          e                                                          none
+10         e * e                                                      5
+12         e + e2                                                     none
+13         s * (e + e2)                                               5
+15         q                                                          none
+16, 17     X' * q, then Y' * q, each in two chunks                    6 and 7
+18 to 21   P rounded by 2^(n - 24), centre added, clamp               none
+=========  =========================================================  ==========
+
+With m = 2^17 + m' and s = 2^17 + s' the product m * s is 2^34 + 2^17 (m' + s') + m' s', so one
+17 x 17 product suffices. In the same way s (e + e2) is 2^17 (e + e2) + s' (e + e2), and X' q is
+2^17 X' plus X' times q - 2^17, except that q = 2^18 gives 2^18 X'. The seed table is computed
+at elaboration by the formula above, so it cannot drift from the model's ``reciprocal_seed``. The
+reciprocal's error is that of the formula, q is floor(2^35 / m) or the next integer, and every
+output equals the model's bit for bit.
+
+The whole unit out of context, at 67 MHz on the LFE5U-85F speed grade 7 (``make ooc
+UNIT=imu_predictor``), reaches 91.2 MHz and takes 6,477 TRELLIS_COMB cells, 4,654 flip-flops, no EBR and
+11 multipliers, against the requirements' 12 for the IMU front end, integration and projection.
 
 Result order
 ------------
@@ -1735,6 +1828,44 @@ at most one turn in three. Both are well inside the 4.57 ms of tile reads.
 The pyramid builder's queue rides out 10 µs of store stall during readout. A template build takes
 about 10 µs of computation plus four window reads, at most 601 cycles without the reads.
 
+Projection time
+~~~~~~~~~~~~~~~
+
+The budget gives projection 0.05 ms, or 2,500 cycles at 50 MHz, after the publish. Both cameras
+publish within microseconds of each other, and the terms of one camera are formed at a time, so
+the second camera waits for the first. The predictor's own times at the worst case of 256 ring
+entries are:
+
+===================================================  ====================  ====================
+step                                                 192 features          208 features
+===================================================  ====================  ====================
+terms of the first camera after its publish          304 cycles, 6.1 µs    304 cycles, 6.1 µs
+terms of the second camera after the first publish   607 cycles, 12.1 µs   607 cycles, 12.1 µs
+one position, request to answer                      23 cycles             23 cycles
+pipeline time for both cameras' positions            768 cycles, 15.4 µs   832 cycles, 16.6 µs
+===================================================  ====================  ====================
+
+An engine asks for a position when it dispatches a feature into a free context, and tracking
+control passes one request of the camera at a time. A request costs 26 cycles from the engine's
+request to the answer: one cycle in tracking control, up to one cycle for the pipeline's next
+entry slot (two when the other camera takes it), 23 in the pipeline and one for tracking control's
+registered answer. A camera whose engines asked for every feature back to back would need 192 x 26
+= 4,992 cycles, or 5,408 at 208 features, which is more than the line. That never happens, because
+each feature then needs four tile reads. A tile takes the store about 103 cycles (288 bytes at 140
+MB/s), and the 1,536 tiles of a frame pair take 4.57 ms, so a camera dispatches a feature about
+every 1,200 cycles on average, and its request channel is busy about 2% of the time.
+
+The projection therefore holds a pass up only at its start. The first context of the second camera
+sends its first tile request at most 607 + 26 = 633 cycles (12.7 µs) after the publish, and its
+eighth context at most 607 + 8 x 26 = 815 cycles after, while the store is still serving the
+first 16 tiles of both cameras, which take about 1,650 cycles. From then on a context's prediction
+is answered long before the store could serve its tile, so the delay that projection adds to a pass
+is at most 633 cycles plus one 26-cycle request for the last feature, 13.2 µs against the 50 µs of
+the line, at 192 and at 208 features alike. The engine's testbench confirms that the request
+latency does not slow a pass: its full-load pass at 752x480 with tiles 100 to 200 cycles late takes
+70,088 cycles with predictions answered in 1 to 7 cycles, 69,960 with 26 cycles and 70,057 with 52
+(two engines taking turns), with the same 3,840 iterations each time.
+
 Resources
 ~~~~~~~~~
 
@@ -1846,6 +1977,13 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - 3
      - 0
      - 4,500 / 4 / 12 with the predictor
+   * - IMU predictor
+     - 1
+     - 6,115
+     - 0
+     - 0
+     - 11
+     - 4,500 / 4 / 12 with the front end
    * - trace capture (out of context)
      - 1
      - 1,961
@@ -1863,8 +2001,10 @@ The whole-design figures below come from the design without it.
 Placed by nextpnr, the whole design takes 54,325 TRELLIS_COMB cells (65.0%, logic, carry and LUT
 RAM together), 32,093 flip-flops (38.4%), 125 EBRs (60.1%) and 102 multipliers (65.4%). With the
 estimates for the IMU front end and trace capture it will need about 61,300 LUTs (73%), 145 EBRs
-(70%) and 114 multipliers (73%). The LUT figure is well above the requirements' estimate but fits
-the device. The engines account for most of the excess. Of an engine's logic LUTs the lanes take
+(70%) and 114 multipliers (73%). The predictor, synthesized on its own, takes 6,115 LUTs and 11
+multipliers, so the IMU line will exceed its 4,500-LUT estimate once the front end is added, while
+it stays one multiplier under its estimate. The LUT figure
+is well above the requirements' estimate but fits the device. The engines account for most of the excess. Of an engine's logic LUTs the lanes take
 about 1,250, the update about 1,230 and the tile buffer's read port about 390. The old-data bypass
 that the FPGA ``vio_sram_dp`` adds to the four engine memories takes about 330 LUTs and 600
 flip-flops, and the context registers, manager and slot state take the remaining 2,200 or so. The
@@ -1882,11 +2022,3 @@ engine takes 32 EBRs. The whole design then takes 54,887 TRELLIS_COMB cells (65.
 (77.4%), or about 61,900 LUTs (74%) and 181 EBRs (87%) with the IMU front end and trace capture.
 The multiplier count does not change.
 
-Later work
-----------
-
-The gyro integration and projection (the IMU predictor) and trace capture are not built yet. The
-predictor reads the IMU front end's ring through its read port, which ``vio_core`` leaves idle for
-now. The arithmetic of the integration and projection is fixed under "Gyro integration and
-projection", and the model computes gyro-mode predictions from the samples and triggers it is
-given.

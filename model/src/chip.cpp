@@ -42,12 +42,13 @@ void Chip::stage_params(int camera, const TrackParams &params) {
   staging_.at(camera).params = params;
 }
 
+// The centre registers hold 14 bits. Focal lengths outside their range are kept, and the frames
+// that use them have no prediction.
 void Chip::stage_gyro(int camera, const GyroParams &params) {
-  if (params.focal_x < 1024 || params.focal_y < 1024 || params.centre_x >= 16384 ||
-      params.centre_y >= 16384 || params.focal_x > 2 * params.focal_y ||
-      params.focal_y > 2 * params.focal_x)
-    throw std::invalid_argument("intrinsics outside the specification's range");
-  staging_.at(camera).gyro = params;
+  GyroParams &staged = staging_.at(camera).gyro;
+  staged = params;
+  staged.centre_x = params.centre_x & 0x3fff;
+  staged.centre_y = params.centre_y & 0x3fff;
 }
 
 void Chip::imu_sample(const ImuSample &sample) {
@@ -107,7 +108,7 @@ FrameOutput Chip::process_frame(int camera, const FrameInput &input) {
     out.projected = true;
     out.projections.assign(camera_slots(), Projection{});
     GyroIntegration integration;
-    if (has_tracked_[camera])
+    if (has_tracked_[camera] && gyro_params_in_range(set.gyro))
       integration = integrate_samples(imu_ring_, tracked_trigger_[camera], input.timestamp, set.gyro);
     out.gyro = gyro_frame(integration, set.gyro);
     for (int slot = 0; slot < camera_slots(); ++slot)

@@ -41,6 +41,11 @@ int64_t newton_reciprocal(int64_t mantissa) {
   return seed + ((seed * (error + square) + (1 << 23)) >> 24);
 }
 
+bool gyro_params_in_range(const GyroParams &params) {
+  return params.focal_x >= 1024 && params.focal_y >= 1024 && params.focal_x <= 2 * params.focal_y &&
+         params.focal_y <= 2 * params.focal_x;
+}
+
 GyroIntegration integrate_samples(const std::deque<ImuSample> &ring, uint32_t from, uint32_t to,
                                   const GyroParams &params) {
   GyroIntegration out;

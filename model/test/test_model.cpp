@@ -681,42 +681,55 @@ bool test_gyro_projection(bool bad) {
   return failures_in_test == 0;
 }
 
-// gyro mode in the chip: a dropped frame extends the interval, a long gap loses the slot
-bool test_gyro_chip(bool bad) {
-  vio::Chip chip(288, 320, 96);
-  vio::Image16 raw(288, 320);
-  for (int y = 0; y < 320; ++y)
-    for (int x = 0; x < 288; ++x)
-      raw.at(x, y) = uint16_t(4 * std::lround(vio::texture_value(x, y)));
-  vio::TrackParams params;
-  params.prediction_mode = vio::PredictionMode::gyro;
-  params.conv_threshold = 8;
-  params.resid_threshold = 262143;
+// One camera in gyro mode at rest, a sample every millisecond, frame 1 published at 100,000 and
+// slot 0 built on it
+struct GyroChip {
+  vio::Chip chip{288, 320, 96};
+  vio::Image16 raw{288, 320};
   vio::GyroParams gyro = projection_params();
-  gyro.centre_x = 143 * 16;
-  gyro.centre_y = 159 * 16;
-  chip.stage_params(0, params);
-  chip.stage_gyro(0, gyro);
-  chip.stage_valid(0, 0, true);
-  chip.commit();
-
-  // one sample per millisecond, at rest
+  vio::FrameInput frame;
+  vio::BuildCommand build;
   uint32_t stamp = 0;
-  auto samples_until = [&](uint32_t end) {
+
+  GyroChip() {
+    for (int y = 0; y < 320; ++y)
+      for (int x = 0; x < 288; ++x)
+        raw.at(x, y) = uint16_t(4 * std::lround(vio::texture_value(x, y)));
+    vio::TrackParams params;
+    params.prediction_mode = vio::PredictionMode::gyro;
+    params.conv_threshold = 8;
+    params.resid_threshold = 262143;
+    gyro.centre_x = 143 * 16;
+    gyro.centre_y = 159 * 16;
+    chip.stage_params(0, params);
+    chip.stage_gyro(0, gyro);
+    chip.stage_valid(0, 0, true);
+    chip.commit();
+
+    samples_until(120000);
+    frame.raw = &raw;
+    frame.number = 1;
+    frame.timestamp = 100000;
+    chip.process_frame(0, frame);
+    build.x0 = 140 * 256 + 30;
+    build.y0 = 150 * 256 + 100;
+    build.frame = 1;
+    chip.build(build);
+  }
+
+  void samples_until(uint32_t end) {
     for (; stamp <= end; stamp += 50000)
       chip.imu_sample(vio::ImuSample{stamp, {0, 0, 0}});
-  };
-  samples_until(120000);
-  vio::FrameInput frame;
-  frame.raw = &raw;
-  frame.number = 1;
-  frame.timestamp = 100000;
-  chip.process_frame(0, frame);
-  vio::BuildCommand build;
-  build.x0 = 140 * 256 + 30;
-  build.y0 = 150 * 256 + 100;
-  build.frame = 1;
-  chip.build(build);
+  }
+};
+
+// gyro mode in the chip: a dropped frame extends the interval, a long gap loses the slot
+bool test_gyro_chip(bool bad) {
+  GyroChip run;
+  vio::Chip &chip = run.chip;
+  vio::FrameInput &frame = run.frame;
+  const vio::BuildCommand &build = run.build;
+  auto samples_until = [&](uint32_t end) { run.samples_until(end); };
 
   // frame 2 dropped, frame 3 integrates from frame 1
   vio::FrameInput dropped;
@@ -740,6 +753,69 @@ bool test_gyro_chip(bool bad) {
   samples_until(frame.timestamp + 100000);
   output = chip.process_frame(0, frame);
   EXPECT_EQ(int(output.features.at(0).result.status), int(vio::Status::no_prediction));
+  return failures_in_test == 0;
+}
+
+// intrinsics outside their range give no prediction for the frames that latch them
+bool test_gyro_out_of_range(bool bad) {
+  GyroChip run;
+  vio::Chip &chip = run.chip;
+  vio::FrameInput &frame = run.frame;
+  vio::BuildCommand &build = run.build;
+  const vio::GyroParams &gyro = run.gyro;
+
+  // frames 16.7 ms apart, each latching the set staged before it
+  auto publish = [&]() {
+    frame.number++;
+    frame.timestamp += 833333;
+    run.samples_until(frame.timestamp + 100000);
+    return chip.process_frame(0, frame);
+  };
+
+  // A lost slot is built again on a frame of its own, since it is live in the frame that lost it.
+  auto next_frame = [&](const vio::GyroParams &set) {
+    if (!chip.slot(0, 0).ready) {
+      publish();
+      build.frame = frame.number;
+      chip.build(build);
+    }
+    chip.stage_gyro(0, set);
+    chip.commit();
+    return publish();
+  };
+  auto status = [](const vio::FrameOutput &output) {
+    return int(output.features.at(0).result.status);
+  };
+  const int tracked = int(vio::Status::tracked);
+  const int missing = int(vio::Status::no_prediction);
+
+  vio::GyroParams low = gyro;
+  low.focal_x = bad ? 1024 : 1023;
+  low.focal_y = 1024;
+  EXPECT_EQ(status(next_frame(low)), missing);
+
+  vio::GyroParams ratio = gyro;
+  ratio.focal_y = 1500;
+  ratio.focal_x = 3001;
+  EXPECT_EQ(status(next_frame(ratio)), missing);
+  ratio.focal_x = 1500;
+  ratio.focal_y = 3001;
+  EXPECT_EQ(status(next_frame(ratio)), missing);
+
+  // the limits themselves are in range, and T0 moved on at every frame
+  ratio.focal_y = 3000;
+  vio::FrameOutput output = next_frame(ratio);
+  EXPECT_EQ(status(output), tracked);
+  EXPECT_EQ(output.gyro.integration.from, frame.timestamp - 833333);
+
+  // a centre beyond 14 bits keeps its low 14 bits, as the register does
+  vio::GyroParams wide = gyro;
+  wide.centre_x = 0x4000 + 143 * 16;
+  wide.centre_y = 0xc000 + 159 * 16;
+  output = next_frame(wide);
+  EXPECT_EQ(chip.committed(0, chip.generation()).gyro.centre_x, 143 * 16);
+  EXPECT_EQ(chip.committed(0, chip.generation()).gyro.centre_y, 159 * 16);
+  EXPECT_EQ(status(output), tracked);
   return failures_in_test == 0;
 }
 
@@ -975,6 +1051,7 @@ int main(int argc, char **argv) {
       {"gyro gaps", test_gyro_gap},
       {"gyro projection", test_gyro_projection},
       {"gyro mode in the chip", test_gyro_chip},
+      {"gyro intrinsics out of range", test_gyro_out_of_range},
       {"gyro across a dropped frame", test_gyro_dropped_frame},
       {"gyro after a store error", test_gyro_store_error},
       {"script replay", test_script_replay},

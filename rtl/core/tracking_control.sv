@@ -58,15 +58,24 @@ module tracking_control
   input  logic [1:0]         prediction_request_valid,
   output logic [1:0]         prediction_request_ready,
   input  logic [7:0]         prediction_request_slot [2],
+  input  logic signed [19:0] prediction_request_x [2],
+  input  logic signed [19:0] prediction_request_y [2],
   output logic [1:0]         prediction_response_valid,
   output logic               prediction_response_missing,
   output logic signed [19:0] prediction_response_x,
   output logic signed [19:0] prediction_response_y,
 
-  // gyro predictions from the IMU front end
+  // gyro predictions from the IMU predictor
+  output logic               gyro_frame_start,
+  output logic               gyro_frame_has_origin,
+  output logic [31:0]        gyro_frame_from,
+  output logic [31:0]        gyro_frame_to,
+  output gyro_params_t       gyro_frame_params,
   output logic               gyro_request_valid,
   input  logic               gyro_request_ready,
   output logic [7:0]         gyro_request_slot,
+  output logic signed [19:0] gyro_request_x,
+  output logic signed [19:0] gyro_request_y,
   input  logic               gyro_response_valid,
   input  logic               gyro_response_missing,
   input  logic signed [19:0] gyro_response_x,
@@ -96,6 +105,11 @@ module tracking_control
   localparam logic [11:0] REGISTER_PASS_CYCLES     = 12'h008;
   localparam logic [11:0] REGISTER_DROPPED_COUNT   = 12'h009;
   localparam logic [11:0] REGISTER_VALID           = 12'h010;
+  localparam logic [11:0] REGISTER_GYRO_FIRST      = 12'h020;
+  localparam logic [11:0] REGISTER_GYRO_LAST       = 12'h030;
+
+  // gyro settings after reset, the model's defaults
+  localparam gyro_params_t GYRO_RESET = {48'd0, 144'd0, 16'd0, 16'd1024, 16'd1024, 28'd0};
 
   typedef struct packed {
     logic [1:0]  prediction_mode;
@@ -115,6 +129,9 @@ module tracking_control
   logic [7:0]              committed_generation;
   logic [7:0]              latched_generation;
   logic [7:0]              header_generation;
+  logic [15:0]             gyro_register [17];
+  gyro_params_t            staged_gyro;
+  gyro_params_t            committed_gyro;
 
   // The prediction memory holds four banks of 256 entries. Bank 0 is the staging table, and the
   // committed and latched tables live in banks 1 to 3 by pointer.
@@ -169,6 +186,7 @@ module tracking_control
       copy_bank            <= 2'd1;
       committed_bank       <= 2'd1;
       committed            <= '0;
+      committed_gyro       <= GYRO_RESET;
       committed_valid      <= '0;
       committed_generation <= '0;
     end else begin
@@ -193,6 +211,7 @@ module tracking_control
           copy_busy       <= 1'b0;
           committed_bank  <= copy_bank;
           committed       <= staged;
+          committed_gyro  <= staged_gyro;
           committed_valid <= staged_valid;
         end
       end
@@ -228,6 +247,8 @@ module tracking_control
   logic        flagged;
   logic [15:0] dropped_count;
   logic        clear_overflow;
+  logic        has_origin;
+  logic [31:0] origin;
 
   assign flagged = frame_dropped || frame_overrun;
 
@@ -261,10 +282,18 @@ module tracking_control
       pass_cycles        <= '0;
       last_pass_cycles   <= '0;
       dropped_count      <= '0;
+      has_origin            <= 1'b0;
+      origin                <= '0;
+      gyro_frame_start      <= 1'b0;
+      gyro_frame_has_origin <= 1'b0;
+      gyro_frame_from       <= '0;
+      gyro_frame_to         <= '0;
+      gyro_frame_params     <= GYRO_RESET;
     end else begin
-      pass_start   <= 1'b0;
-      pass_go      <= 1'b0;
-      pass_release <= 1'b0;
+      pass_start       <= 1'b0;
+      pass_go          <= 1'b0;
+      pass_release     <= 1'b0;
+      gyro_frame_start <= 1'b0;
 
       // one publish waits while a pass or a copy is in progress
       if (publish_valid) begin
@@ -309,6 +338,15 @@ module tracking_control
               pass_valid_mask[1] <= committed_valid[CAMERA_SLOTS-1:SLOTS];
               pass_start         <= 1'b1;
               pass_state         <= PASS_COUNT;
+
+              // T0 moves on at every published frame, whatever the prediction mode
+              gyro_frame_start      <= committed.prediction_mode == 2'd2;
+              gyro_frame_has_origin <= has_origin;
+              gyro_frame_from       <= origin;
+              gyro_frame_to         <= pending_tag.timestamp;
+              gyro_frame_params     <= committed_gyro;
+              has_origin            <= 1'b1;
+              origin                <= pending_tag.timestamp;
             end
           end
 
@@ -379,9 +417,11 @@ module tracking_control
     PREDICT_WAIT
   } predict_state_e;
 
-  predict_state_e predict_state;
-  logic           predict_engine;
-  logic [7:0]     predict_slot;
+  predict_state_e     predict_state;
+  logic               predict_engine;
+  logic [7:0]         predict_slot;
+  logic signed [19:0] predict_x;
+  logic signed [19:0] predict_y;
   logic           accept;
 
   assign accept = predict_state == PREDICT_IDLE && |prediction_request_valid;
@@ -399,12 +439,16 @@ module tracking_control
 
   assign gyro_request_valid = predict_state == PREDICT_GYRO;
   assign gyro_request_slot  = predict_slot;
+  assign gyro_request_x     = predict_x;
+  assign gyro_request_y     = predict_y;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       predict_state               <= PREDICT_IDLE;
       predict_engine              <= 1'b0;
       predict_slot                <= '0;
+      predict_x                   <= '0;
+      predict_y                   <= '0;
       prediction_response_valid   <= '0;
       prediction_response_missing <= 1'b0;
       prediction_response_x       <= '0;
@@ -418,6 +462,10 @@ module tracking_control
             predict_engine <= !prediction_request_valid[0];
             predict_slot   <= prediction_request_valid[0] ? prediction_request_slot[0] :
                                                             prediction_request_slot[1];
+            predict_x      <= prediction_request_valid[0] ? prediction_request_x[0] :
+                                                            prediction_request_x[1];
+            predict_y      <= prediction_request_valid[0] ? prediction_request_y[0] :
+                                                            prediction_request_y[1];
             if (latched.prediction_mode == 2'd2)
               predict_state <= PREDICT_GYRO;
             else
@@ -466,6 +514,9 @@ module tracking_control
   logic        table_y;
   logic [4:0]  mask_word;
   logic [31:0] mask_read;
+  logic        gyro_access;
+  logic [4:0]  gyro_index;
+  logic [31:0] gyro_read;
 
   assign table_access = bus_address[11:10] == 2'b01;
   assign clear_overflow = bus_state == BUS_IDLE && bus_select && bus_write &&
@@ -473,6 +524,23 @@ module tracking_control
   assign table_slot   = bus_address[8:1];
   assign table_y      = bus_address[0];
   assign mask_word    = 5'(bus_address[3:0]);
+  assign gyro_access  = bus_address >= REGISTER_GYRO_FIRST && bus_address <= REGISTER_GYRO_LAST;
+  assign gyro_index   = 5'(bus_address - REGISTER_GYRO_FIRST);
+
+  // GYRO_BIAS x, y, z, IMU_ROTATION by rows, GYRO_SCALE, FOCAL_X, FOCAL_Y, CENTRE_X, CENTRE_Y
+  assign staged_gyro = {gyro_register[2], gyro_register[1], gyro_register[0],
+                        gyro_register[11], gyro_register[10], gyro_register[9],
+                        gyro_register[8], gyro_register[7], gyro_register[6],
+                        gyro_register[5], gyro_register[4], gyro_register[3],
+                        gyro_register[12], gyro_register[13], gyro_register[14],
+                        gyro_register[15][13:0], gyro_register[16][13:0]};
+
+  always_comb begin
+    if (gyro_index < 5'd12)
+      gyro_read = {{16{gyro_register[gyro_index][15]}}, gyro_register[gyro_index]};
+    else
+      gyro_read = {16'd0, gyro_register[gyro_index]};
+  end
 
   always_comb begin
     mask_read = '0;
@@ -520,6 +588,8 @@ module tracking_control
       bus_read_data <= '0;
       held_x        <= '0;
       staged        <= '0;
+      for (int index = 0; index < 17; index++)
+        gyro_register[index] <= (index == 13 || index == 14) ? 16'd1024 : 16'd0;
       staged_valid  <= '0;
     end else begin
       bus_ready <= 1'b0;
@@ -554,8 +624,11 @@ module tracking_control
                 REGISTER_PASS_CYCLES:     bus_read_data <= last_pass_cycles;
                 REGISTER_DROPPED_COUNT:   bus_read_data <= 32'(dropped_count);
                 default:
-                  bus_read_data <= (bus_address[11:4] == REGISTER_VALID[11:4] &&
-                                    32'(mask_word) < MASK_WORDS) ? mask_read : 32'd0;
+                  if (gyro_access)
+                    bus_read_data <= gyro_read;
+                  else
+                    bus_read_data <= (bus_address[11:4] == REGISTER_VALID[11:4] &&
+                                      32'(mask_word) < MASK_WORDS) ? mask_read : 32'd0;
               endcase
             end else if (!copy_busy) begin
               // staging writes wait for a commit copy to finish
@@ -570,7 +643,10 @@ module tracking_control
                 REGISTER_DET_LOG2:        staged.det_log2_threshold <= bus_write_data[5:0];
                 REGISTER_EIG_THRESHOLD:   staged.eig_threshold      <= bus_write_data[15:0];
                 default:
-                  if (bus_address[11:4] == REGISTER_VALID[11:4])
+                  if (gyro_access)
+                    gyro_register[gyro_index] <= gyro_index >= 5'd15 ? {2'b00, bus_write_data[13:0]} :
+                                                                       bus_write_data[15:0];
+                  else if (bus_address[11:4] == REGISTER_VALID[11:4])
                     for (int index = 0; index < 32; index++)
                       if (32'(mask_word) * 32 + index < CAMERA_SLOTS)
                         staged_valid[32'(mask_word) * 32 + index] <= bus_write_data[index];

@@ -35,6 +35,8 @@ module tracking_engine
   output logic               prediction_request_valid,
   input  logic               prediction_request_ready,
   output logic [7:0]         prediction_request_slot,
+  output logic signed [19:0] prediction_request_x,
+  output logic signed [19:0] prediction_request_y,
   input  logic               prediction_response_valid,
   input  logic               prediction_response_missing,
   input  logic signed [19:0] prediction_response_x,
@@ -677,6 +679,9 @@ module tracking_engine
 
   assign prediction_request_valid = manager_state == MANAGER_PREDICT && clock_enable;
   assign prediction_request_slot  = FIRST_SLOT + 8'(manager_slot);
+  // the stored position, which the context holds from MANAGER_DISPATCH_POSITION until level setup
+  assign prediction_request_x     = context_q_x[manager_context];
+  assign prediction_request_y     = context_q_y[manager_context];
 
   assign position_read_enable = manager_state == MANAGER_DISPATCH_READ;
   assign inverse_read_enable  = sum_valid || manager_state == MANAGER_LEVEL_READ;

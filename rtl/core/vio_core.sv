@@ -390,17 +390,15 @@ module vio_core
   // Geometry in use by a pass or a template build
   assign geometry_busy = (|pass_open) | (|builder_clock_request);
 
-  // IMU front end
-  //
-  // The ring's read port waits for the predictor, so it is idle here.
+  // IMU front end, its ring read by the predictor
   logic        imu_record_valid;
   logic        imu_record_ready;
   record_t     imu_record;
-  /* verilator lint_off UNUSEDSIGNAL */
   imu_sample_t ring_read_data;
   logic [7:0]  ring_write_index;
   logic [8:0]  ring_count;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        ring_read_enable;
+  logic [7:0]  ring_read_address;
 
   imu_front_end imu (
     .clock             (clock),
@@ -422,8 +420,8 @@ module vio_core
     .imu_record_valid  (imu_record_valid),
     .imu_record_ready  (imu_record_ready),
     .imu_record        (imu_record),
-    .ring_read_enable  (1'b0),
-    .ring_read_address (8'd0),
+    .ring_read_enable  (ring_read_enable),
+    .ring_read_address (ring_read_address),
     .ring_read_data    (ring_read_data),
     .ring_write_index  (ring_write_index),
     .ring_count        (ring_count)
@@ -528,6 +526,8 @@ module vio_core
   logic [ENGINES-1:0]        prediction_request_valid;
   logic [ENGINES-1:0]        prediction_request_ready;
   logic [7:0]                prediction_request_slot [ENGINES];
+  logic signed [19:0]        prediction_request_x [ENGINES];
+  logic signed [19:0]        prediction_request_y [ENGINES];
   logic [ENGINES-1:0]        prediction_response_valid;
 
   logic [1:0]                pass_start;
@@ -542,10 +542,23 @@ module vio_core
   logic [1:0]                prediction_response_missing;
   logic signed [19:0]        prediction_response_x [2];
   logic signed [19:0]        prediction_response_y [2];
-  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]                gyro_frame_start;
+  logic [1:0]                gyro_frame_has_origin;
+  logic [31:0]               gyro_frame_from [2];
+  logic [31:0]               gyro_frame_to [2];
+  gyro_params_t              gyro_frame_params [2];
   logic [1:0]                gyro_request_valid;
+  logic [1:0]                gyro_request_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]                gyro_request_slot [2];
+  logic [1:0]                gyro_frame_ready;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [19:0]        gyro_request_x [2];
+  logic signed [19:0]        gyro_request_y [2];
+  logic [1:0]                gyro_response_valid;
+  logic                      gyro_response_missing;
+  logic signed [19:0]        gyro_response_x;
+  logic signed [19:0]        gyro_response_y;
   logic [7:0]                slot_live_query [2];
   logic [1:0]                slot_live;
   logic [5:0]                pass_det_log2_threshold [2];
@@ -568,12 +581,40 @@ module vio_core
   logic [19:0]               slot_ready_x [2];
   logic [19:0]               slot_ready_y [2];
 
+  // Gyro prediction of both cameras
+
+  imu_predictor predictor (
+    .clock            (clock),
+    .reset_n          (reset_n),
+    .ring_read_enable (ring_read_enable),
+    .ring_read_address(ring_read_address),
+    .ring_read_data   (ring_read_data),
+    .ring_write_index (ring_write_index),
+    .ring_count       (ring_count),
+    .frame_start      (gyro_frame_start),
+    .frame_has_origin (gyro_frame_has_origin),
+    .frame_from       (gyro_frame_from),
+    .frame_to         (gyro_frame_to),
+    .frame_params     (gyro_frame_params),
+    .frame_ready      (gyro_frame_ready),
+    .request_valid    (gyro_request_valid),
+    .request_ready    (gyro_request_ready),
+    .request_x        (gyro_request_x),
+    .request_y        (gyro_request_y),
+    .response_valid   (gyro_response_valid),
+    .response_missing (gyro_response_missing),
+    .response_x       (gyro_response_x),
+    .response_y       (gyro_response_y)
+  );
+
   for (genvar camera = 0; camera < 2; camera++) begin : tracking
     logic [SLOTS-1:0] valid_mask [2];
     logic [7:0]       count [2];
     logic [7:0]       rank_base [2];
     logic [SLOTS-1:0] live [2];
     logic [7:0]       request_slot [2];
+    logic signed [19:0] request_x [2];
+    logic signed [19:0] request_y [2];
 
     for (genvar half = 0; half < 2; half++) begin : halves
       assign pass_valid_mask[2*camera + half] = valid_mask[half];
@@ -581,6 +622,8 @@ module vio_core
       assign count[half]        = pass_count[2*camera + half];
       assign live[half]         = slot_live_engine[2*camera + half];
       assign request_slot[half] = prediction_request_slot[2*camera + half];
+      assign request_x[half]    = prediction_request_x[2*camera + half];
+      assign request_y[half]    = prediction_request_y[2*camera + half];
     end
 
     tracking_control #(
@@ -625,17 +668,26 @@ module vio_core
       .prediction_request_valid    (prediction_request_valid[2*camera +: 2]),
       .prediction_request_ready    (prediction_request_ready[2*camera +: 2]),
       .prediction_request_slot     (request_slot),
+      .prediction_request_x        (request_x),
+      .prediction_request_y        (request_y),
       .prediction_response_valid   (prediction_response_valid[2*camera +: 2]),
       .prediction_response_missing (prediction_response_missing[camera]),
       .prediction_response_x       (prediction_response_x[camera]),
       .prediction_response_y       (prediction_response_y[camera]),
+      .gyro_frame_start            (gyro_frame_start[camera]),
+      .gyro_frame_has_origin       (gyro_frame_has_origin[camera]),
+      .gyro_frame_from             (gyro_frame_from[camera]),
+      .gyro_frame_to               (gyro_frame_to[camera]),
+      .gyro_frame_params           (gyro_frame_params[camera]),
       .gyro_request_valid          (gyro_request_valid[camera]),
-      .gyro_request_ready          (1'b1),
+      .gyro_request_ready          (gyro_request_ready[camera]),
       .gyro_request_slot           (gyro_request_slot[camera]),
-      .gyro_response_valid         (1'b1),
-      .gyro_response_missing       (1'b1),
-      .gyro_response_x             (20'sd0),
-      .gyro_response_y             (20'sd0),
+      .gyro_request_x              (gyro_request_x[camera]),
+      .gyro_request_y              (gyro_request_y[camera]),
+      .gyro_response_valid         (gyro_response_valid[camera]),
+      .gyro_response_missing       (gyro_response_missing),
+      .gyro_response_x             (gyro_response_x),
+      .gyro_response_y             (gyro_response_y),
       .slot_live_query             (slot_live_query[camera]),
       .slot_live                   (slot_live[camera]),
       .builder_det_log2_threshold  (pass_det_log2_threshold[camera]),
@@ -787,6 +839,8 @@ module vio_core
       .prediction_request_valid    (prediction_request_valid[engine]),
       .prediction_request_ready    (prediction_request_ready[engine]),
       .prediction_request_slot     (prediction_request_slot[engine]),
+      .prediction_request_x        (prediction_request_x[engine]),
+      .prediction_request_y        (prediction_request_y[engine]),
       .prediction_response_valid   (prediction_response_valid[engine]),
       .prediction_response_missing (prediction_response_missing[CAMERA]),
       .prediction_response_x       (prediction_response_x[CAMERA]),

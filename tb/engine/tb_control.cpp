@@ -26,7 +26,21 @@ struct Staged {
   std::vector<bool> valid = std::vector<bool>(camera_slots, false);
   std::vector<int> x = std::vector<int>(camera_slots, 0);
   std::vector<int> y = std::vector<int>(camera_slots, 0);
+  // gyro settings in register order from 0x020: bias x, y, z, rotation by rows, scale, focal x,
+  // focal y, centre x, centre y
+  std::vector<int> gyro = {0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1024, 1024, 0, 0};
 };
+
+constexpr int gyro_registers = 17;
+
+// value a gyro register holds after a write, as its read returns it
+int gyro_held(int index, uint32_t data) {
+  if (index < 12)
+    return int16_t(data);
+  if (index < 15)
+    return int(data & 0xffff);
+  return int(data & 0x3fff);
+}
 
 class Bench {
  public:
@@ -66,6 +80,36 @@ class Bench {
   int reserve_count_ = -1;
   int predictions_answered_ = 0;
   int pass_eig_ = -1;
+
+  // gyro outputs at the last frame start, and the interval the unit should report
+  int gyro_starts_ = 0;
+  uint32_t gyro_from_ = 0;
+  uint32_t gyro_to_ = 0;
+  bool gyro_has_origin_ = false;
+  std::vector<int> gyro_params_;
+  bool origin_valid_ = false;
+  uint32_t origin_ = 0;
+
+  // fields of gyro_frame_params in register order
+  std::vector<int> gyro_outputs() {
+    std::vector<int> out(gyro_registers, 0);
+    auto bits = [&](int lsb, int width) {
+      uint32_t value = 0;
+      for (int bit = 0; bit < width; ++bit)
+        value |= ((dut_->gyro_frame_params[(lsb + bit) / 32] >> ((lsb + bit) % 32)) & 1u) << bit;
+      return value;
+    };
+    out[16] = int(bits(0, 14));
+    out[15] = int(bits(14, 14));
+    out[14] = int(bits(28, 16));
+    out[13] = int(bits(44, 16));
+    out[12] = int(bits(60, 16));
+    for (int index = 0; index < 9; ++index)
+      out[size_t(3 + index)] = int16_t(bits(76 + 16 * index, 16));
+    for (int axis = 0; axis < 3; ++axis)
+      out[size_t(axis)] = int16_t(bits(220 + 16 * axis, 16));
+    return out;
+  }
 
   void check(bool condition, const std::string &text) {
     ++checks_;
@@ -124,6 +168,13 @@ class Bench {
     }
     if (dut_->pass_release)
       released_ = true;
+    if (dut_->gyro_frame_start) {
+      ++gyro_starts_;
+      gyro_from_ = dut_->gyro_frame_from;
+      gyro_to_ = dut_->gyro_frame_to;
+      gyro_has_origin_ = dut_->gyro_frame_has_origin;
+      gyro_params_ = gyro_outputs();
+    }
 
     dut_->clock = 1;
     dut_->eval();
@@ -193,7 +244,17 @@ void Bench::stage_everything() {
     write(0x401 + 2 * slot, uint32_t(staged_.y[size_t(slot)]));
   }
 
+  // gyro settings, signed ones over their whole range and every field beyond its width
+  for (int index = 0; index < gyro_registers; ++index) {
+    uint32_t data = random_();
+    staged_.gyro[size_t(index)] = gyro_held(index, data);
+    write(0x020 + index, data);
+  }
+
   // read back
+  for (int index = 0; index < gyro_registers; ++index)
+    check(int32_t(read(0x020 + index)) == staged_.gyro[size_t(index)] + (planted_ && index == 13),
+          "gyro register " + std::to_string(index) + " read back");
   check(int(read(0x002)) == staged_.conv, "conv_threshold read back");
   check(int(read(0x003)) == staged_.resid, "resid_threshold read back");
   for (int slot = 0; slot < camera_slots; slot += 7) {
@@ -240,6 +301,11 @@ void Bench::predictions(int count) {
     int slot = engine * slots + int(random_() % slots);
     dut_->prediction_request_valid = 1 << engine;
     dut_->prediction_request_slot[engine] = slot;
+    const int request_x = int(random_() % (1 << 20)), request_y = int(random_() % (1 << 20));
+    dut_->prediction_request_x[engine] = uint32_t(request_x);
+    dut_->prediction_request_y[engine] = uint32_t(request_y);
+    dut_->prediction_request_x[1 - engine] = uint32_t(random_() % (1 << 20));
+    dut_->prediction_request_y[1 - engine] = uint32_t(random_() % (1 << 20));
     int guard = 0;
     for (;;) {
       dut_->clock = 0;
@@ -261,6 +327,8 @@ void Bench::predictions(int count) {
         dut_->eval();
         if (dut_->gyro_request_valid && dut_->gyro_request_ready) {
           check(int(dut_->gyro_request_slot) == slot, "gyro request slot");
+          check(int(dut_->gyro_request_x) == request_x && int(dut_->gyro_request_y) == request_y,
+                "gyro request position of the asking engine");
           tick();
           dut_->gyro_response_valid = 1;
           dut_->gyro_response_missing = missing;
@@ -295,6 +363,7 @@ void Bench::predictions(int count) {
 }
 
 void Bench::run_pass(int number, uint32_t timestamp, bool flagged) {
+  const int starts_before = gyro_starts_;
   started_ = false;
   released_ = false;
   reserved_ = false;
@@ -340,12 +409,36 @@ void Bench::run_pass(int number, uint32_t timestamp, bool flagged) {
               committed_.valid[size_t(slot + slots)];
     }
     check(mask, "valid masks of both engines");
+
+    // gyro frame start in gyro mode, with T0 from the last published frame
+    const bool gyro = committed_.mode == 2;
+    check(gyro_starts_ - starts_before == (gyro ? 1 : 0), "gyro frame start only in gyro mode");
+    if (gyro) {
+      check(gyro_has_origin_ == origin_valid_, "gyro frame has T0");
+      if (origin_valid_)
+        check(gyro_from_ == origin_, "gyro frame T0");
+      check(gyro_to_ == timestamp, "gyro frame T1");
+      check(gyro_params_ == committed_.gyro, "gyro settings latched at publish");
+    }
+    origin_valid_ = true;
+    origin_ = timestamp;
   } else {
+    check(gyro_starts_ == starts_before, "no gyro frame start for a flagged frame");
     check(int(dut_->builder_eig_threshold) == pass_eig_, "builder keeps the set of the last pass");
   }
 }
 
 int Bench::run() {
+  // gyro settings after reset
+  check(read(0x02d) == 1024 && read(0x02e) == 1024 && read(0x020) == 0, "gyro settings after reset");
+
+  // the first publish after reset has no T0
+  write(0x001, 2);
+  staged_.mode = 2;
+  commit(true);
+  publish(9, 1000, false, false, 1);
+  run_pass(9, 1000, false);
+
   stage_everything();
   commit(true);
   publish(10, 0x1234567u, false, false, 0);
@@ -378,12 +471,22 @@ int Bench::run() {
   publish(13, 99, true, false, 1);
   run_pass(13, 99, true);
 
-  // gyro mode
+  // gyro mode, T0 from frame 12 across the flagged frame 13, then new settings each frame
   write(0x001, 2);
   staged_.mode = 2;
   commit(true);
   publish(14, 5, false, false, 0);
   run_pass(14, 5, false);
+  stage_everything();
+  write(0x001, 2);
+  staged_.mode = 2;
+  commit(true);
+  publish(15, 0xfffffff0u, false, false, 1);
+  run_pass(15, 0xfffffff0u, false);
+  publish(16, 0x20, true, false, 0);
+  run_pass(16, 0x20, true);
+  publish(17, 0x40, false, false, 0);
+  run_pass(17, 0x40, false);
 
   // liveness answers for the builder
   dut_->slot_live_engine[0][0] = 0x5;

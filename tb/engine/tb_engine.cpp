@@ -36,6 +36,7 @@ struct Options {
   int tile_latency = 60;
   int minimum_occupancy = 0;
   int reset_frame = 0;
+  int gyro_latency = -1;       // full load in gyro mode, predictions this many cycles after the request
 };
 
 // smooth texture from random sinusoids, level-0 coordinates in pixels
@@ -144,6 +145,7 @@ class Bench {
   uint64_t prediction_due_ = 0;
   int prediction_slot_ = 0;
   std::vector<vio::Point> pass_predictions_;
+  std::vector<vio::Point> pass_positions_;      // stored slot positions at publish
   bool pass_no_prediction_ = false;
   uint64_t iterations_ = 0;
   uint64_t first_request_ = 0;
@@ -484,8 +486,14 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
         if (prediction_pending_)
           fail("second prediction request outstanding");
         prediction_pending_ = true;
-        prediction_due_ = cycle_ + 1 + std::uniform_int_distribution<int>(0, 6)(random_);
+        prediction_due_ = cycle_ + 1 + (options_.gyro_latency >= 0
+                                            ? options_.gyro_latency
+                                            : std::uniform_int_distribution<int>(0, 6)(random_));
         prediction_slot_ = dut_->prediction_request_slot;
+        const vio::Point &stored = pass_positions_[size_t(prediction_slot_)];
+        if (dut_->prediction_request_x != (uint32_t(stored.x) & 0xfffff) ||
+            dut_->prediction_request_y != (uint32_t(stored.y) & 0xfffff))
+          fail("prediction request position of slot " + std::to_string(prediction_slot_));
       }
       if (dut_->record_valid && dut_->record_ready) {
         uint32_t words[3] = {dut_->record[0], dut_->record[1], dut_->record[2]};
@@ -645,7 +653,7 @@ int Bench::run() {
     // modes and thresholds by frame
     vio::TrackParams params;
     vio::FrameInput input;
-    int mode = options_.full_load ? 1 : (frame - 1) % 3;
+    int mode = options_.full_load ? (options_.gyro_latency >= 0 ? 2 : 1) : (frame - 1) % 3;
     params.prediction_mode = vio::PredictionMode(mode);
     params.conv_threshold = options_.full_load ? 0 : uint32_t(frame % 2 ? 8 : 24);
     params.resid_threshold = frame == 4 ? 700 : 200000;
@@ -708,6 +716,9 @@ int Bench::run() {
       }
     }
 
+    pass_positions_.assign(size_t(2 * slots_), vio::Point{});
+    for (int slot = 0; slot < 2 * slots_; ++slot)
+      pass_positions_[size_t(slot)] = chip_.slot(camera, slot).position;
     vio::FrameOutput expected = chip_.process_frame(camera, input);
     bool reset_here = epoch == 0 && frame == options_.reset_frame;
     pass(input, expected, !options_.full_load, reset_here);
@@ -748,6 +759,8 @@ int main(int argc, char **argv) {
       value(options.reset_frame);
     else if (argument == "--minimum-occupancy")
       value(options.minimum_occupancy);
+    else if (argument == "--gyro-latency")
+      value(options.gyro_latency);
     else if (argument == "--full-load")
       options.full_load = true;
     else if (argument == "--planted")

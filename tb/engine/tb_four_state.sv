@@ -123,6 +123,8 @@ module tb_four_state;
   logic signed [19:0] prediction_response_y;
   logic               gyro_request_valid;
   logic [7:0]         gyro_request_slot;
+  logic               gyro_frame_start;
+  logic signed [19:0] request_positions [2];
   logic               builder_slot_live;
   logic [5:0]         builder_det_log2_threshold;
   logic [15:0]        builder_eig_threshold;
@@ -136,6 +138,8 @@ module tb_four_state;
   assign live_sets[1] = '0;
   assign request_slots[0] = 8'd0;
   assign request_slots[1] = 8'd0;
+  assign request_positions[0] = 20'sd0;
+  assign request_positions[1] = 20'sd0;
 
   tracking_control #(
     .SLOTS (SLOTS),
@@ -179,12 +183,21 @@ module tb_four_state;
     .prediction_request_valid   (2'b00),
     .prediction_request_ready   (prediction_request_ready),
     .prediction_request_slot    (request_slots),
+    .prediction_request_x       (request_positions),
+    .prediction_request_y       (request_positions),
     .prediction_response_valid  (prediction_response_valid),
     .prediction_response_missing(prediction_response_missing),
     .prediction_response_x      (prediction_response_x),
     .prediction_response_y      (prediction_response_y),
+    .gyro_frame_start           (gyro_frame_start),
+    .gyro_frame_has_origin      (),
+    .gyro_frame_from            (),
+    .gyro_frame_to              (),
+    .gyro_frame_params          (),
     .gyro_request_valid         (gyro_request_valid),
     .gyro_request_ready         (1'b1),
+    .gyro_request_x             (),
+    .gyro_request_y             (),
     .gyro_request_slot          (gyro_request_slot),
     .gyro_response_valid        (1'b0),
     .gyro_response_missing      (1'b0),
@@ -196,12 +209,13 @@ module tb_four_state;
     .builder_eig_threshold      (builder_eig_threshold)
   );
 
-  logic [15:0] controls;
+  logic [16:0] controls;
 
   assign controls = {pass_count_valid, pass_done, ^slot_live, prediction_request_valid,
                      tile_request_valid, record_valid, trace_valid, bus_ready, pass_release,
                      reserve_valid, control_pass_start, control_pass_go, gyro_request_valid,
-                     ^prediction_request_ready, ^prediction_response_valid, builder_slot_live};
+                     ^prediction_request_ready, ^prediction_response_valid, builder_slot_live,
+                     gyro_frame_start};
 
   int unknown = 0;
 

@@ -69,6 +69,9 @@ struct Projection {
 int64_t reciprocal_seed(int index);
 int64_t newton_reciprocal(int64_t mantissa);
 
+// focal lengths of at least 1024 whose ratio lies within 1/2 .. 2
+bool gyro_params_in_range(const GyroParams &params);
+
 GyroIntegration integrate_samples(const std::deque<ImuSample> &ring, uint32_t from, uint32_t to,
                                   const GyroParams &params);
 GyroFrame gyro_frame(const GyroIntegration &integration, const GyroParams &params);

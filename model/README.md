@@ -35,8 +35,10 @@ then replays what the testbench did, in the order the RTL saw it:
 - `write_fpn(camera, column, offset)` for the FPN table.
 - `stage_valid`, `stage_prediction` and `stage_params` write the staging set, and `commit()` makes
   it the committed set with the next generation. Every committed set is kept by generation.
-- `stage_gyro(camera, params)` writes the gyro registers of the staging set, and
-  `imu_sample(sample)` puts a sample into the 256-sample ring, in the order the RTL wrote it.
+- `stage_gyro(camera, params)` writes the gyro registers of the staging set, keeping 14 bits of
+  each centre as the registers do, and `imu_sample(sample)` puts a sample into the 256-sample ring,
+  in the order the RTL wrote it. A frame whose latched focal lengths are outside their range
+  (`gyro_params_in_range`) has no gyro prediction.
 - `process_frame(camera, input)` publishes one frame and runs its pass. The input holds the raw
   10-bit image, frame number, trigger timestamp, dropped and overrun flags, the generation the RTL
   latched (so the order of a COMMIT and a publish is taken from the RTL), whether the queue
