@@ -1717,7 +1717,8 @@ clock.
        SPI master on the divided clock, whose registers raise CS# and SCLK and lower MOSI at
        once, so a transfer in progress is abandoned. ``ring_count`` and ``ring_write_index`` are 0
        from the first cycle of the request, so the predictor sees no samples, and ring reads are
-       not performed until the unit is out of reset. A record not yet taken by the queue is
+       not performed until the unit is out of reset. A predictor walk that sees the count drop
+       to 0 ends at once, and its camera's frame has no prediction. A record not yet taken by the queue is
        withdrawn, and the queue keeps every IMU record it already holds. The configuration table,
        CONTROL, BURST_ADDRESS and the half-periods keep their values. When the master is out of
        reset the table is written again from entry 0 and sampling resumes. The interrupt

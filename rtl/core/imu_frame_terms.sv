@@ -581,7 +581,8 @@ module imu_frame_terms
             read_index <= read_index + 9'd1;
           if (walking && read_index == read_count)
             walking <= 1'b0;
-          if (walk_failed)
+          // An IMU reset empties the ring, and a walk it cuts short has no prediction
+          if (walk_failed || ring_count == 9'd0)
             job_state <= JOB_FINISH;
           else if (walk_ok)
             job_state <= JOB_PROGRAM;

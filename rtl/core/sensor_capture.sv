@@ -141,6 +141,16 @@ module sensor_capture
   logic [17:0] host_read_data;
   logic        table_write_refused;
 
+  // The enable comes from global control across the device, so it is registered here
+  // first, and the channel sees an enable change one cycle later.
+  logic enable;
+
+  always_ff @(posedge clock or negedge channel_reset_n)
+    if (!channel_reset_n)
+      enable <= 1'b0;
+    else
+      enable <= camera_enable;
+
   // The crossing empties on both sides at once when the pixel side is reset, so the
   // pipeline is told to end the frame in progress instead of waiting for TIMEOUT.
   capture_pipeline pipeline (
@@ -152,7 +162,7 @@ module sensor_capture
     .beat                (core_beat),
     .width               (width),
     .height              (height),
-    .enable              (camera_enable),
+    .enable              (enable),
     .timeout             (timeout),
     .trigger_tag         (trigger_tag),
     .pixel_valid         (pixel_valid),
@@ -314,7 +324,7 @@ module sensor_capture
       REGISTER_STATUS:
         register_data = {19'd0, i2c_busy, 1'b0, flat_error, flat_state, 1'b0,
                          abort_cause, table_write_refused, channel_resetting,
-                         camera_enable, in_frame};
+                         enable, in_frame};
       REGISTER_TIMEOUT:    register_data = {16'd0, timeout};
       REGISTER_FRAMES:     register_data = {frames_aborted, frames_done};
       REGISTER_FLAT:       register_data = {21'd0, flat_error, flat_state, 4'd0, flat_rows_log2};

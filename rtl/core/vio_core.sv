@@ -463,6 +463,20 @@ module vio_core
   logic [1:0]                  reply_reserve_ready;
   logic [1:0]                  reply_valid;
   record_t [1:0]               reply;
+  logic [1:0]                  builder_reply_valid;
+  record_t [1:0]               builder_reply;
+
+  // The builders sit far from the queue, so each reply is registered on its way. The queue
+  // grants a builder no new reservation until it has written the reply, so the extra cycle
+  // cannot let a reply overtake anything.
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      reply_valid <= '0;
+    else
+      reply_valid <= builder_reply_valid;
+
+  always_ff @(posedge clock)
+    reply <= builder_reply;
 
   result_queue #(
     .ENGINES (ENGINES)
@@ -752,8 +766,8 @@ module vio_core
       .eig_threshold         (eig_threshold),
       .reply_reserve_valid   (reply_reserve_valid[camera]),
       .reply_reserve_ready   (reply_reserve_ready[camera]),
-      .reply_valid           (reply_valid[camera]),
-      .reply                 (reply[camera]),
+      .reply_valid           (builder_reply_valid[camera]),
+      .reply                 (builder_reply[camera]),
       .hold_request          (hold_request[camera]),
       .hold_frame            (hold_frame[camera]),
       .hold_grant            (hold_grant[camera]),
