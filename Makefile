@@ -33,11 +33,11 @@ UNIT_TESTS := video store sdram builder engine host imu imu_math trace
 # Checks that CI runs. Every area appends its own targets here.
 CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check model-test \
              $(addsuffix -test,$(UNIT_TESTS)) synth pack-check io-check constraint-mutants \
-             top-test planted-faults
+             synth-104 top-test planted-faults
 
 .PHONY: all ci tools lint lint-fpga lint-asic cell-inference cell-test cell-mutants \
         pins pin-check synth utilization pnr pnr-seeds pack-check io-check constraint-mutants ooc clean \
-        model-test top-test planted-faults model $(addsuffix -test,$(UNIT_TESTS))
+        model-test top-test planted-faults model synth-104 $(addsuffix -test,$(UNIT_TESTS))
 
 all: lint synth
 
@@ -52,7 +52,7 @@ CI_CHECK_TIMEOUT ?= 3600
 CI_SUMMARY       := ^([0-9]+ passed|[A-Za-z][A-Za-z0-9 _.()/-]*: .*(passed|failed|caught|mismatch|agree))
 
 # The longest checks start first
-CI_LONGEST := synth top-test planted-faults sdram-test engine-test
+CI_LONGEST := synth synth-104 top-test planted-faults sdram-test engine-test
 CI_ORDER    = $(filter $(CI_CHECKS),$(CI_LONGEST)) $(filter-out $(CI_LONGEST),$(CI_CHECKS))
 
 ci:
@@ -217,6 +217,10 @@ synth: $(BUILD)/synth/vio_top.json
 utilization: $(BUILD)/synth/vio_top.json
 	python3 flow/unit_utilization.py $<
 
+# The 104-slot build synthesized and packed in a folder of its own
+synth-104:
+	$(MAKE) --no-print-directory synth pack-check TOP_PARAMETERS=SLOTS=104 BUILD=$(BUILD)/slots104
+
 PNR_CLOCKS := core_clock sdram_clock_internal usb_clock camera0_pixel_clock camera1_pixel_clock
 
 pnr: $(BUILD)/synth/vio_top.json
@@ -298,7 +302,7 @@ ooc:
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/cells $(BUILD)/pins $(BUILD)/synth $(BUILD)/pnr \
-	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(CI_LOGS)
+	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(BUILD)/slots104 $(CI_LOGS)
 
 # Release checks, outside CI
 #

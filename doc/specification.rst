@@ -1708,7 +1708,7 @@ clock.
        abandons the record in progress, sends a zero byte first, and skips feature records until
        the next header or results-dropped marker, so every feature record the host receives
        afterwards follows its header. A register read waiting in the bus master is sent
-       after the reset, but a read record already being serialized is lost. The register bus,
+       after the reset, but the read records already taken by the serializer are lost. The register bus,
        global control and the result queue are not reset, and the queue keeps every entry that had
        not entered the serializer.
    * - IMU front end

@@ -36,7 +36,7 @@ VERILATOR_FLAGS := --cc --exe --build --top-module vio_top -GSLOTS=$(SLOTS) --pi
 
 CI_TIMEOUT ?= 900
 
-.PHONY: all build model ci fullsize fullsize-208 fullrun coverage smoke clean
+.PHONY: all build model ci plant-build plant-store-error fullsize fullsize-208 fullrun coverage smoke clean
 
 all: build
 
@@ -59,9 +59,43 @@ build: $(BUILD)/obj/Vvio_top
 smoke: build
 	timeout $(CI_TIMEOUT) $(BUILD)/obj/Vvio_top --repository $(ROOT) --test smoke
 
-# Every test of the set in its own process, JOBS at a time, ending with the summary line
-ci: build
+# Every test of the set in its own process, JOBS at a time, ending with the summary line, then
+# the planted RTL faults
+ci: build plant-build
 	timeout $(CI_TIMEOUT) $(BUILD)/obj/Vvio_top --repository $(ROOT) --ci --jobs $(JOBS) --log $(BUILD)/ci
+	$(MAKE) plant-store-error
+
+# Planted RTL fault: engine contexts of local slot 7 end level 1 with store_error on a clean
+# tile. The patched engine is found ahead of rtl/core, in a model of its own, and the tracking
+# test must report those records as differing from the model.
+PLANT_BUILD := $(BUILD)/plant_store_error
+PLANT_FROM  := if (tile_row.error || context_tile_error[tile_row.tag[1:0]]) begin
+PLANT_TO    := if (tile_row.error || context_tile_error[tile_row.tag[1:0]] || (context_slot[tile_row.tag[1:0]] == 7 \&\& context_level[tile_row.tag[1:0]] == 1)) begin
+
+$(PLANT_BUILD)/obj/Vvio_top: $(RTL_DEPENDENCIES) $(TESTBENCH) $(HEADERS) $(HERE)/harness.vlt | model
+	@mkdir -p $(PLANT_BUILD)/rtl $(PLANT_BUILD)/obj
+	sed 's/$(subst [,\[,$(subst ],\],$(PLANT_FROM)))/$(PLANT_TO)/' $(ROOT)/rtl/core/tracking_engine.sv \
+	  > $(PLANT_BUILD)/rtl/tracking_engine.sv
+	grep -q "context_slot\[tile_row.tag\[1:0\]\] == 7" $(PLANT_BUILD)/rtl/tracking_engine.sv \
+	  || { echo "planted_store_error: the engine line to patch is gone"; exit 1; }
+	$(VERILATOR) $(subst -y $(HERE)/ecp5,-y $(HERE)/ecp5 -y $(PLANT_BUILD)/rtl,$(VERILATOR_FLAGS)) --threads $(THREADS) \
+	  --Mdir $(PLANT_BUILD)/obj $(RTL) $(TESTBENCH) > $(PLANT_BUILD)/build.log 2>&1 \
+	  || { tail -40 $(PLANT_BUILD)/build.log; exit 1; }
+
+plant-build: $(PLANT_BUILD)/obj/Vvio_top
+
+plant-store-error: plant-build
+	@if timeout $(CI_TIMEOUT) $(PLANT_BUILD)/obj/Vvio_top --repository $(ROOT) --test tracking \
+	     > $(PLANT_BUILD)/tracking.log 2>&1; then \
+	  echo "planted_store_error: failed, the tracking test passes on an engine with spurious store errors"; \
+	  exit 1; \
+	fi
+	@caught=$$(grep -c 'status rtl 4 model 0' $(PLANT_BUILD)/tracking.log || true); \
+	if [ "$$caught" -eq 0 ]; then \
+	  echo "planted_store_error: failed, the tracking test fails for another reason"; \
+	  grep FAIL $(PLANT_BUILD)/tracking.log | head -5; exit 1; \
+	fi; \
+	echo "planted_store_error: passed, caught in $$caught records reported as store_error against the model's tracked"
 
 fullsize: build
 	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test fullsize --log $(BUILD)/fullsize --figures $(BUILD)/fullsize.txt

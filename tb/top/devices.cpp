@@ -156,6 +156,8 @@ bool SensorModel::start_readout_now() {
   line_count_ = next_line_count > 0 ? next_line_count : height;
   next_long_line = -1;
   next_line_count = 0;
+  if (!frames.empty())
+    frames.back().malformed = long_line_ >= 0 || line_count_ != height;
   return true;
 }
 

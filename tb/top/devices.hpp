@@ -59,6 +59,7 @@ struct SensorFrame {
   double last_pixel_us = 0;
   bool complete = false;       // every pixel sent
   bool abandoned = false;      // pixel clock stopped inside it
+  bool malformed = false;      // sent with a fault armed: a long line or a wrong line count
 };
 
 // Global-shutter sensor in snapshot mode. EXPOSURE rising starts an exposure,

@@ -21,6 +21,11 @@ constexpr double kUsbHz = 60e6;
 constexpr double kPixelHz = 27e6;
 constexpr double kReferenceHz = 25e6;
 
+#ifndef VIO_SLOTS
+#define VIO_SLOTS 96
+#endif
+constexpr int slots_per_engine = VIO_SLOTS;
+
 }  // namespace
 
 Harness::Harness(const HarnessOptions &harness_options)
@@ -357,6 +362,9 @@ void Harness::core_rising() {
     on_usb_reset();
   usb_reset_seen_ = usb_reset;
 
+  watch_resets();
+  watch_tiles();
+
   if (record_store_events) {
     for (int camera = 0; camera < 2; camera++) {
       auto event = [&](StoreEventKind kind) {
@@ -379,6 +387,136 @@ void Harness::core_rising() {
 
   if (on_core_edge)
     on_core_edge();
+}
+
+void Harness::watch_resets() {
+  const bool active[6] = {!core_reset_n(),
+                          !sdram_reset_n() || macro_reset_active(),
+                          !camera_core_reset_n(0),
+                          !camera_core_reset_n(1),
+                          !capture_front_reset_n(0),
+                          !capture_front_reset_n(1)};
+  const ResetKind kinds[6] = {ResetKind::core, ResetKind::sdram, ResetKind::camera_core,
+                              ResetKind::camera_core, ResetKind::pixel, ResetKind::pixel};
+  const int cameras[6] = {-1, -1, 0, 1, 0, 1};
+  for (int index = 0; index < 6; index++) {
+    if (active[index] && open_reset_[index] < 0) {
+      open_reset_[index] = int(reset_windows.size());
+      reset_windows.push_back({kinds[index], cameras[index], now_us(), 1e30});
+    } else if (!active[index] && open_reset_[index] >= 0) {
+      reset_windows[size_t(open_reset_[index])].end_us = now_us();
+      open_reset_[index] = -1;
+    }
+  }
+  if ((active[1] || active[0]) && !plant_unseen_controller_reset) {
+    last_controller_reset_cycle_ = core_cycle_;
+    controller_reset_seen_ = true;
+  }
+}
+
+bool Harness::read_reply_waiting(uint16_t &address) const {
+  address = uint16_t(CORE_NET(host__DOT__reply_address));
+  return CORE_NET(host__DOT__reply_valid) && !CORE_NET(host__DOT__reply_ready);
+}
+
+bool Harness::reset_overlaps(int camera, double start_us, double end_us) const {
+  for (const ResetWindow &window : reset_windows)
+    if ((window.camera < 0 || window.camera == camera) && window.start_us <= end_us && window.end_us >= start_us)
+      return true;
+  return false;
+}
+
+// The store's tile ports, sampled after the edge, so a handshake seen here completes at the
+// next edge and the engine context named by the tag still holds its slot then.
+void Harness::watch_tiles() {
+  const uint8_t request_valid = CORE_NET(tile_request_valid);
+  const uint8_t request_ready = CORE_NET(tile_request_ready);
+  const uint8_t row_valid = CORE_NET(tile_row_valid);
+
+  // a core reset abandons every read and hold
+  if (!core_reset_n()) {
+    for (auto &port : open_tiles_)
+      for (OpenTile &open : port)
+        open.open = false;
+    for (auto &camera_holds : holds)
+      if (!camera_holds.empty() && camera_holds.back().release_us < 0)
+        camera_holds.back().release_us = now_us();
+    return;
+  }
+
+  for (int camera = 0; camera < 2; camera++) {
+    if (!((CORE_NET(publish_valid) >> camera) & 1))
+      continue;
+    bool flagged = ((CORE_NET(publish_dropped) | CORE_NET(publish_overrun)) >> camera) & 1;
+    uint32_t frame = uint32_t(CORE_NET(publish_tag)[size_t(camera)] >> 32) & 0xffff;
+    publishes.push_back({camera, frame, flagged, now_us()});
+    if (!flagged)
+      latest_publish_[camera] = frame;
+  }
+  for (int camera = 0; camera < 2; camera++) {
+    if ((CORE_NET(hold_grant) >> camera) & 1)
+      holds[camera].push_back({now_us(), -1, false, false});
+    if (((CORE_NET(hold_release) >> camera) & 1) && !holds[camera].empty())
+      holds[camera].back().release_us = now_us();
+  }
+
+  if (CORE_NET(host__DOT__reply_valid) && CORE_NET(host__DOT__reply_ready))
+    read_handovers.push_back({uint16_t(CORE_NET(host__DOT__reply_address)), now_us()});
+
+  for (int port = 0; port < 6; port++) {
+    if ((request_valid >> port) & (request_ready >> port) & 1) {
+      uint32_t request = CORE_NET(tile_request)[size_t(port)];
+      int tag = int(request & 15);
+      int camera = int(request >> 31);
+      TileRead read;
+      read.port = port;
+      read.level = int((request >> 28) & 3);
+      read.frame = latest_publish_[camera];
+      read.accepted_cycle = core_cycle_;
+      if (port < 4) {
+        uint8_t local = 0;
+        switch (port) {
+        case 0: local = CORE_NET(engines__BRA__0__KET____DOT__engine_unit__DOT__context_slot)[size_t(tag & 3)]; break;
+        case 1: local = CORE_NET(engines__BRA__1__KET____DOT__engine_unit__DOT__context_slot)[size_t(tag & 3)]; break;
+        case 2: local = CORE_NET(engines__BRA__2__KET____DOT__engine_unit__DOT__context_slot)[size_t(tag & 3)]; break;
+        default: local = CORE_NET(engines__BRA__3__KET____DOT__engine_unit__DOT__context_slot)[size_t(tag & 3)]; break;
+        }
+        read.slot = (port & 1) * slots_per_engine + local;
+      }
+      OpenTile &open = open_tiles_[port][tag];
+      if (open.open)
+        fail(format("tile port %d accepts a read with tag %d while the last one with that tag is unanswered",
+                    port, tag));
+      open.open = true;
+      open.read = read;
+      tile_reads++;
+    }
+    if (!((row_valid >> port) & 1))
+      continue;
+    const auto &row = CORE_NET(tile_row)[size_t(port)];
+    uint32_t top_word = row[4];
+    bool error = top_word & 1, last = (top_word >> 1) & 1;
+    int tag = int((top_word >> 6) & 15);
+    OpenTile &open = open_tiles_[port][tag];
+    if (!open.open) {
+      fail(format("tile port %d delivers a row with tag %d that no read asked for", port, tag));
+      continue;
+    }
+    if (error && !open.read.error) {
+      open.read.error = true;
+      if (!controller_reset_seen_ || last_controller_reset_cycle_ < open.read.accepted_cycle)
+        fail(format("tile port %d delivers a row with an error for a read accepted at core cycle %llu, with no "
+                    "controller reset since",
+                    port, (unsigned long long)open.read.accepted_cycle));
+      if (port >= 4 && !holds[port - 4].empty() && holds[port - 4].back().release_us < 0)
+        holds[port - 4].back().error = true;
+    }
+    if (last) {
+      if (open.read.error)
+        tile_errors.push_back(open.read);
+      open.open = false;
+    }
+  }
 }
 
 void Harness::drive_serial_lines() {

@@ -154,6 +154,54 @@ public:
   bool record_store_events = false;
   std::vector<StoreEvent> store_events;
 
+  // Tile reads at the store's ports (engines 0 to 3, then the builders of cameras 0 and 1), each
+  // with the slot of the engine context that asked and the frame in its pass, for the
+  // store-error expectations. A row with an error must follow a controller reset that began
+  // after the read was accepted.
+  struct TileRead {
+    int port = 0;
+    int slot = -1;
+    int level = 0;
+    uint32_t frame = 0;
+    uint64_t accepted_cycle = 0;
+    bool error = false;
+  };
+  std::vector<TileRead> tile_errors;          // reads that ended with an error row
+  bool plant_unseen_controller_reset = false; // the tile checks miss every controller reset
+  uint64_t tile_reads = 0;
+
+  // register read data taken by the record serializer, by address and time
+  std::vector<std::pair<uint16_t, double>> read_handovers;
+  bool read_reply_waiting(uint16_t &address) const;   // read data the serializer has not taken yet
+
+  // unflagged and flagged publishes, and builder holds with any read error inside them
+  struct Publish {
+    int camera = 0;
+    uint32_t frame = 0;
+    bool flagged = false;
+    double time_us = 0;
+  };
+  std::vector<Publish> publishes;
+  struct Hold {
+    double grant_us = 0;
+    double release_us = -1;
+    bool error = false;
+    bool taken = false;
+  };
+  std::vector<Hold> holds[2];
+
+  // Reset windows of the domains that can damage a frame, in core time. A window still open
+  // ends at infinity.
+  enum class ResetKind { core, sdram, camera_core, pixel };
+  struct ResetWindow {
+    ResetKind kind = ResetKind::core;
+    int camera = -1;
+    double start_us = 0;
+    double end_us = 1e30;
+  };
+  std::vector<ResetWindow> reset_windows;
+  bool reset_overlaps(int camera, double start_us, double end_us) const;
+
   // figures
   double ppm(Clock clock) const;
   uint64_t evaluations() const { return evaluations_; }
@@ -172,6 +220,8 @@ private:
   void usb_after_edge();
   void pixel_after_edge(int camera);
   void drive_serial_lines();
+  void watch_resets();
+  void watch_tiles();
 
   double now_ps_ = 0;
   uint64_t core_cycle_ = 0;
@@ -211,4 +261,14 @@ private:
   bool refused_in_pulse_ = false;
   size_t exposure_checked_ = 0;
   std::mt19937 random_;
+
+  int open_reset_[6] = {-1, -1, -1, -1, -1, -1};
+  uint64_t last_controller_reset_cycle_ = 0;
+  bool controller_reset_seen_ = false;
+  struct OpenTile {
+    bool open = false;
+    TileRead read;
+  };
+  OpenTile open_tiles_[6][16];
+  uint32_t latest_publish_[2] = {0, 0};
 };

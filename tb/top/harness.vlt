@@ -16,9 +16,19 @@ public_flat_rd -module "vio_core" -var "publish_dropped"
 public_flat_rd -module "vio_core" -var "publish_overrun"
 public_flat_rd -module "vio_core" -var "hold_grant"
 public_flat_rd -module "vio_core" -var "hold_release"
-// Reset boundaries of the store's tile ports, the host byte crossing and the open passes
+// Tile reads at the store and the slot of each engine context, for the store-error expectations
 public_flat_rd -module "vio_core" -var "tile_request_valid"
 public_flat_rd -module "vio_core" -var "tile_request_ready"
+public_flat_rd -module "vio_core" -var "tile_request"
+public_flat_rd -module "vio_core" -var "tile_row_valid"
+public_flat_rd -module "vio_core" -var "tile_row"
+public_flat_rd -module "vio_core" -var "publish_tag"
+public_flat_rd -module "tracking_engine" -var "context_slot"
+// Register read data handed to the record serializer
+public_flat_rd -module "host_interface" -var "reply_valid"
+public_flat_rd -module "host_interface" -var "reply_ready"
+public_flat_rd -module "host_interface" -var "reply_address"
+// Reset boundaries of the host byte crossing and the open passes
 public_flat_rd -module "vio_core" -var "pass_open"
 public_flat_rd -module "host_interface" -var "receive_valid"
 public_flat_rd -module "host_interface" -var "receive_ready"

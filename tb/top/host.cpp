@@ -133,6 +133,10 @@ void Host::fail(const std::string &message) {
 // Bridge traffic
 
 void Host::write(uint16_t address, const std::vector<uint32_t> &words) {
+  if (address <= registers::camera_enable && address + words.size() > registers::camera_enable)
+    enable_writes_.push_back({harness.now_us(), words[registers::camera_enable - address]});
+  for (size_t index = 0; index < words.size(); index++)
+    note_write(uint16_t(address + index), words[index]);
   for (size_t first = 0; first < words.size(); first += 256) {
     size_t count = std::min<size_t>(256, words.size() - first);
     std::vector<uint32_t> part(words.begin() + long(first), words.begin() + long(first + count));
@@ -144,7 +148,7 @@ void Host::write(uint16_t address, const std::vector<uint32_t> &words) {
 void Host::read(uint16_t address, std::function<void(uint32_t)> done) {
   std::vector<uint8_t> bytes = host::read_packet(address, 1);
   harness.bridge.to_device.insert(harness.bridge.to_device.end(), bytes.begin(), bytes.end());
-  reads_.push_back({address, std::move(done)});
+  reads_.push_back({address, std::move(done), read_check(address)});
 }
 
 bool Host::read_now(uint16_t address, uint32_t &value, double timeout_us) {
@@ -270,23 +274,25 @@ void Host::take_record(const vio::Record &record) {
   if (type == 6) {
     uint16_t address = uint16_t(record.get(19, 4));
     uint32_t data = uint32_t(record.get(51, 20));
+    if (plant_read_value) {
+      plant_read_value = false;
+      data ^= 1;
+    }
 
-    // Answers to reads sent before a bridge reset come in order ahead of the reset. After
-    // it only a read that was waiting in the bus master is answered, as the first read.
+    // Answers to reads sent before a bridge reset come in order. Those the serializer had
+    // taken are lost, and those still waiting for the bus master are answered after the reset,
+    // ahead of every read sent after it. A doubtful read of the same address as the next new
+    // read counts as the new one.
     if (!doubtful_reads_.empty()) {
-      auto found = std::find(doubtful_reads_.begin(), doubtful_reads_.end(), address);
-      bool after = doubtful_until_record_;
-      bool ambiguous = after && !reads_.empty() && reads_.front().address == address;
-      if (after)
-        doubtful_until_record_ = false;
+      auto found = std::find_if(doubtful_reads_.begin(), doubtful_reads_.end(),
+                                [&](const Read &read) { return read.address == address; });
+      bool ambiguous = !reads_.empty() && reads_.front().address == address && doubtful_until_record_;
       if (found != doubtful_reads_.end() && !ambiguous) {
+        check_read(address, data, found->check);
         doubtful_reads_.erase(doubtful_reads_.begin(), found + 1);
-        if (after)
-          doubtful_reads_.clear();
         return;
       }
-      if (after)
-        doubtful_reads_.clear();
+      doubtful_reads_.clear();
     }
     if (reads_.empty()) {
       fail("register read data without a read: " + record.hex());
@@ -299,6 +305,8 @@ void Host::take_record(const vio::Record &record) {
       std::snprintf(text, sizeof text, "read of 0x%04x answered for 0x%04x", front.address, address);
       fail(text);
     }
+    else
+      check_read(address, data, front.check);
     if (front.done)
       front.done(data);
     return;
@@ -376,6 +384,7 @@ void Host::take_record(const vio::Record &record) {
     open->last_stream_index = stream.size() - 1;
   } else {
     replies_[camera].push_back(record);
+    reply_arrival_us_[camera].push_back(harness.now_us());
   }
   advance_camera(camera);
 }
@@ -393,8 +402,10 @@ void Host::process_replies(int camera) {
     if (!stale && !reached)
       break;
     vio::Record taken = reply;
+    double arrival_us = reply_arrival_us_[camera].front();
     replies.pop_front();
-    process_reply(taken);
+    reply_arrival_us_[camera].pop_front();
+    process_reply(taken, arrival_us);
   }
 }
 
@@ -419,6 +430,7 @@ void Host::advance_camera(int camera) {
 }
 
 void Host::compare(const std::string &what, const vio::Record &rtl, const vio::Record &model) {
+  records_compared++;
   if (rtl == model)
     return;
   record_mismatches++;
@@ -480,25 +492,28 @@ void Host::process_frame(ReceivedFrame &frame) {
   input.raw = image;
   input.number = frame.number;
   input.timestamp = frame.timestamp;
-  input.dropped = frame.dropped;
-  input.overrun = frame.overrun;
   input.generation = int(frame.generation);
 
-  // the RTL's store errors, at the first level that never iterated
-  for (size_t index = 1; index < frame.records.size(); index++) {
-    const vio::Record &record = frame.records[index];
-    if (record.get(65, 63) != 4)
-      continue;
-    vio::StoreErrorInjection injection;
-    injection.slot = int(record.get(11, 4));
-    injection.level = 0;
-    for (int level = 3; level >= 0; level--)
-      if (record.get(50 + 4 * level, 47 + 4 * level) == 0) {
-        injection.level = level;
-        break;
-      }
-    input.store_errors.push_back(injection);
+  // Header flags from the sensor's record of the frame and the resets around it. Where a reset
+  // or a disable overlaps the frame, whether it is lost depends on timing, and the chip's flags
+  // are taken if they are among those allowed.
+  FlagExpectation flags = expected_flags(camera, frame.number);
+  bool allowed = frame.dropped && frame.overrun ? false
+                 : frame.dropped                ? flags.may_dropped
+                 : frame.overrun                ? flags.may_overrun
+                                                : flags.may_clean;
+  if (allowed) {
+    input.dropped = frame.dropped;
+    input.overrun = frame.overrun;
+    flag_choices += (flags.may_clean + flags.may_dropped + flags.may_overrun) > 1;
+  } else {
+    input.dropped = !flags.may_clean;
+    fail(format("camera %d frame %u header shows dropped %d and overrun %d, but the frame was %s", camera,
+                frame.number, frame.dropped, frame.overrun, flags.reason.c_str()));
   }
+
+  // store errors from the tile reads of this frame's pass that ended with an error
+  input.store_errors = take_store_errors(camera, frame.number);
 
   try {
     frame.model = chip.process_frame(camera, input);
@@ -611,9 +626,10 @@ void Host::process_marker(ReceivedFrame &frame) {
     const auto &rises = harness.exposure_rises[camera];
     if (timestamp_offset_known_ && trigger < rises.size())
       input.timestamp = uint32_t(int64_t(rises[trigger].core_cycle) - timestamp_offset_);
-    input.dropped = !sent->complete;
+    input.dropped = !sent->complete || sent->malformed;
     input.generation = int(generation);
     input.reservation_failed = true;
+    input.store_errors = take_store_errors(camera, number);
     try {
       frame.covered.push_back(chip.process_frame(camera, input));
     } catch (const std::exception &error) {
@@ -635,7 +651,7 @@ void Host::process_marker(ReceivedFrame &frame) {
   frame.mismatches = int(record_mismatches) - before;
 }
 
-void Host::process_reply(const vio::Record &record) {
+void Host::process_reply(const vio::Record &record, double arrival_us) {
   int camera = int(record.get(3, 3));
   int slot = int(record.get(11, 4));
   uint32_t frame = uint32_t(record.get(27, 12));
@@ -668,9 +684,22 @@ void Host::process_reply(const vio::Record &record) {
   command.x0 = request.x;
   command.y0 = request.y;
   command.frame = request.frame;
-  command.outcome = status == 3   ? vio::BuildOutcome::frame_stale
-                    : status == 5 ? vio::BuildOutcome::store_error
-                                  : vio::BuildOutcome::accepted;
+  // The hold is refused when the frame named is not the camera's latest published one. A
+  // publish between the GO and the reply races the hold, and only then is the chip's answer taken.
+  // A read error inside the build's hold gives store_error.
+  bool stale = false;
+  switch (expected_stale(camera, frame, request.issued_us, arrival_us)) {
+  case StaleExpectation::always: stale = true; break;
+  case StaleExpectation::never: stale = false; break;
+  case StaleExpectation::either:
+    stale = status == 3;
+    stale_choices++;
+    break;
+  }
+  bool read_error = !stale && take_build_error(camera, request.issued_us, arrival_us);
+  command.outcome = stale        ? vio::BuildOutcome::frame_stale
+                    : read_error ? vio::BuildOutcome::store_error
+                                 : vio::BuildOutcome::accepted;
   BuildResult result;
   result.request = request;
   result.record = record;
@@ -699,6 +728,102 @@ void Host::process_reply(const vio::Record &record) {
     on_build(builds.back());
 }
 
+Host::FlagExpectation Host::expected_flags(int camera, uint32_t number) {
+  FlagExpectation expectation;
+  uint32_t trigger = 0;
+  const SensorFrame *sent = nullptr;
+  if (!frame_of_number(camera, number, trigger, sent)) {
+    expectation = {false, true, true, "never sent by its sensor"};
+    return expectation;
+  }
+
+  // from its EXPOSURE rise to the end of its flush
+  double start_us = sent->first_pixel_us - 100;
+  const auto &rises = harness.exposure_rises[camera];
+  if (trigger < rises.size())
+    start_us = rises[trigger].time_ps * 1e-6;
+  double end_us = (sent->complete ? sent->last_pixel_us : harness.now_us()) + 100;
+
+  // a frame that starts while the SDRAM controller initializes after a core reset is lost
+  bool disturbed = harness.reset_overlaps(camera, start_us - 120, end_us);
+  // the camera is off from reset until its first enable, and the bridge adds its delay
+  double off_since = 0;
+  for (const auto &write : enable_writes_) {
+    bool on = (write.second >> camera) & 1;
+    if (!on && off_since < 0) {
+      off_since = write.first;
+    } else if (on && off_since >= 0) {
+      disturbed = disturbed || (off_since <= end_us && write.first + 100 >= start_us);
+      off_since = -1;
+    }
+  }
+  disturbed = disturbed || (off_since >= 0 && off_since <= end_us);
+
+  // a frame that starts within the flush of the one before is an overrun
+  bool close = false;
+  for (const SensorFrame &other : harness.sensor[camera].frames)
+    if (other.trigger + 1 == trigger && other.last_pixel_us > 0 && sent->first_pixel_us - other.last_pixel_us < 30)
+      close = true;
+
+  bool broken = !sent->complete || sent->abandoned || sent->malformed;
+  expectation.may_clean = !broken;
+  expectation.may_dropped = broken || disturbed;
+  expectation.may_overrun = close || disturbed;
+  expectation.reason = broken && sent->malformed ? "sent malformed by its sensor"
+                       : broken                  ? "cut short by its sensor"
+                       : disturbed               ? "near a reset or a disable, which allows either flag but not both"
+                                                 : "sent whole with no reset or disable near it";
+  return expectation;
+}
+
+std::vector<vio::StoreErrorInjection> Host::take_store_errors(int camera, uint32_t number) {
+  std::vector<vio::StoreErrorInjection> injections;
+  auto &errors = harness.tile_errors;
+  for (size_t index = 0; index < errors.size();) {
+    const Harness::TileRead &read = errors[index];
+    if (read.port < 4 && read.port / 2 == camera && read.frame == (number & 0xffff)) {
+      injections.push_back({read.slot, read.level});
+      store_errors_expected++;
+      errors.erase(errors.begin() + long(index));
+    } else {
+      index++;
+    }
+  }
+  return injections;
+}
+
+Host::StaleExpectation Host::expected_stale(int camera, uint32_t frame, double issued_us, double arrival_us) {
+  // the latest publish of the frame before the reply, and the next unflagged one after it
+  double published_us = -1, next_us = 1e30;
+  for (const Harness::Publish &publish : harness.publishes) {
+    if (publish.camera != camera || publish.flagged || publish.time_us > arrival_us)
+      continue;
+    if (publish.frame == (frame & 0xffff)) {
+      published_us = publish.time_us;
+      next_us = 1e30;
+    } else if (published_us >= 0 && next_us > 1e29) {
+      next_us = publish.time_us;
+    }
+  }
+  if (published_us < 0 || next_us <= issued_us)
+    return StaleExpectation::always;
+  if (published_us <= issued_us && next_us > arrival_us)
+    return StaleExpectation::never;
+  return StaleExpectation::either;
+}
+
+bool Host::take_build_error(int camera, double issued_us, double arrival_us) {
+  for (Harness::Hold &hold : harness.holds[camera]) {
+    if (hold.taken || hold.grant_us < issued_us)
+      continue;
+    if (hold.grant_us > arrival_us)
+      break;
+    hold.taken = true;
+    return hold.error;
+  }
+  return false;
+}
+
 void Host::bridge_reset() {
   bridge_resets++;
   restart_marks_.push_back(pin_bytes_ + harness.bridge.taken.size());
@@ -711,8 +836,9 @@ void Host::bridge_reset() {
 // reads sent so far may or may not be answered
 void Host::forget_reads() {
   for (const Read &read : reads_)
-    doubtful_reads_.push_back(read.address);
+    doubtful_reads_.push_back(read);
   reads_.clear();
+  doubtful_until_record_ = false;
   status_read_pending_ = false;
 }
 
@@ -946,8 +1072,352 @@ void Host::stage_prediction(int camera, int slot, int64_t x, int64_t y) {
 }
 
 void Host::commit() {
+  last_commit_us_ = harness.now_us();
   commits_.push_back({harness.now_us(), (chip.commit() + (plant_generation ? 1 : 0)) & 255});
   write(registers::commit, {1});
+}
+
+// Register expectations
+
+void Host::note_write(uint16_t address, uint32_t value) {
+  const unsigned window = address >> 12, offset = address & 0xfff;
+  if (address == registers::width || address == registers::height) {
+    unsigned limit = address == registers::width ? 1008 : 512;
+    if (value % 16 == 0 && value >= 16 && value <= limit)
+      written_[address] = value;
+    return;
+  }
+  if ((window == 5 || window == 6) && offset >= 0x400 && offset < 0x400 + 4 * unsigned(setup.slots_per_engine)) {
+    if (offset % 2 == 0) {
+      prediction_x_[address] = value;
+    } else {
+      written_[uint16_t(address - 1)] = prediction_x_.count(uint16_t(address - 1)) ? prediction_x_[uint16_t(address - 1)] : 0;
+      written_[address] = value;
+    }
+    return;
+  }
+  if (address == 0x7007 && (value & 1))
+    counter_epoch_++;
+  // an IMU reset clears its counters, and a trace reset every trace register
+  if (address == 0x000c && (value & 0x90)) {
+    counter_epoch_++;
+    if (value & 0x80)
+      for (auto entry = written_.begin(); entry != written_.end();)
+        entry = (entry->first >> 12) == 0x9 ? written_.erase(entry) : std::next(entry);
+  }
+  written_[address] = value;
+}
+
+namespace {
+
+std::string expect_value(uint32_t data, uint32_t expected) {
+  return data == expected ? "" : format("reads 0x%x, expected 0x%x", data, expected);
+}
+
+std::string expect_mask(uint32_t data, uint32_t mask) {
+  return (data & ~mask) == 0 ? "" : format("reads 0x%x, with bits outside 0x%x", data, mask);
+}
+
+uint32_t sign_extend(uint32_t value, int bits) {
+  uint32_t sign = 1u << (bits - 1);
+  value &= (sign << 1) - 1;
+  return (value ^ sign) - sign;
+}
+
+}  // namespace
+
+Host::ReadCheck Host::read_check(uint16_t address) {
+  // a core reset returns every register to its reset value
+  size_t core_resets = 0;
+  for (const Harness::ResetWindow &window : harness.reset_windows)
+    core_resets += window.kind == Harness::ResetKind::core;
+  if (core_resets != core_resets_seen_) {
+    core_resets_seen_ = core_resets;
+    if (core_resets > 1) {
+      written_.clear();
+      prediction_x_.clear();
+      counters_.clear();
+      have_timebase_ = false;
+    }
+  }
+
+  const unsigned window = address >> 12, offset = address & 0xfff;
+  auto stored = [&](uint32_t reset, uint32_t mask) -> ReadCheck {
+    auto found = written_.find(address);
+    uint32_t expected = (found == written_.end() ? reset : found->second) & mask;
+    return [expected](uint32_t data) { return expect_value(data, expected); };
+  };
+  auto masked = [](uint32_t mask) -> ReadCheck { return [mask](uint32_t data) { return expect_mask(data, mask); }; };
+  auto zero = [](uint32_t data) { return expect_value(data, 0); };
+  // a counter never goes back between two reads of one clear epoch
+  auto counter = [this, address](uint32_t mask, bool halves) -> ReadCheck {
+    int epoch = counter_epoch_;
+    return [this, address, mask, halves, epoch](uint32_t data) -> std::string {
+      std::string text = expect_mask(data, mask);
+      auto found = counters_.find(address);
+      if (text.empty() && found != counters_.end() && found->second.first == epoch) {
+        uint32_t before = found->second.second;
+        bool back = halves ? ((data & 0xffff) < (before & 0xffff) || (data >> 16) < (before >> 16)) : data < before;
+        if (back)
+          text = format("reads 0x%x after 0x%x, a counter going back", data, before);
+      }
+      counters_[address] = {epoch, data};
+      return text;
+    };
+  };
+
+  switch (window) {
+  case 0x0: {
+    const uint64_t issued = harness.core_cycle();
+    const size_t rises = harness.exposure_rises[0].size();
+    switch (offset) {
+    case 0x000: return stored(0x5356494f, ~0u);
+    case 0x001: return stored(0x00010000, ~0u);
+    case 0x002: return stored(752, ~0u);
+    case 0x003: return stored(480, ~0u);
+    case 0x004: return stored(0, 3);
+    case 0x005: return stored(833333, ~0u);
+    case 0x006: return stored(500, 0xffff);
+    case 0x007: return zero;
+    case 0x008:
+    case 0x009:
+      // the latest trigger when the read was sent, or one that came while it was on its way
+      return [this, offset, rises](uint32_t data) -> std::string {
+        const auto &all = harness.exposure_rises[0];
+        if (all.empty())
+          return expect_value(data, 0);
+        for (size_t index = rises ? rises - 1 : 0; index < all.size(); index++) {
+          if (offset == 0x008 && data == (index & 0xffff))
+            return "";
+          if (offset == 0x009 && (!timestamp_offset_known_
+                                  || data == uint32_t(int64_t(all[index].core_cycle) - timestamp_offset_)))
+            return "";
+        }
+        return format("reads %u, no trigger from %zu to %zu matches", data, rises ? rises - 1 : 0, all.size() - 1);
+      };
+    case 0x00A:
+      return [this, issued](uint32_t data) -> std::string {
+        std::string text;
+        if (have_timebase_ && data <= last_timebase_)
+          text = format("reads %u after %u", data, last_timebase_);
+        else if (timestamp_offset_known_) {
+          uint64_t cycle = uint64_t(int64_t(data) + timestamp_offset_);
+          if (cycle < issued || cycle > harness.core_cycle())
+            text = format("reads %u, outside core cycles %llu to %llu of the read", data,
+                          (unsigned long long)(issued - uint64_t(timestamp_offset_)),
+                          (unsigned long long)(harness.core_cycle() - uint64_t(timestamp_offset_)));
+        } else if (data > harness.core_cycle()) {
+          text = format("reads %u, more than the %llu core cycles since power-up", data,
+                        (unsigned long long)harness.core_cycle());
+        }
+        have_timebase_ = true;
+        last_timebase_ = data;
+        return text;
+      };
+    case 0x00B:
+      return [expected = uint32_t(chip.generation()) & 0xff](uint32_t data) { return expect_value(data, expected); };
+    case 0x00C: return masked(0xff);
+    case 0x00D: return masked(0xff3b);
+    case 0x00E: return stored(0x100, 0x10f);
+    default: return zero;
+    }
+  }
+  case 0x1:
+  case 0x2: {
+    const int camera = int(window) - 1;
+    if (offset >= 0x400 && offset < 0x800) {
+      auto found = written_.find(address);
+      if (found != written_.end())
+        return [expected = sign_extend(found->second, 11)](uint32_t data) { return expect_value(data, expected); };
+      return [](uint32_t data) { return expect_value(data, sign_extend(data, 11)); };
+    }
+    if (offset >= 0x800 && offset < 0xc00)
+      return masked(0x3ffff);
+    switch (offset) {
+    case 0x000: return masked(0x17ff);
+    case 0x001: return stored(4096, 0xffff);
+    case 0x002:
+      return [this, camera, check = counter(~0u, true)](uint32_t data) -> std::string {
+        uint32_t started = 0, whole = 0;
+        for (const SensorFrame &frame : harness.sensor[camera].frames) {
+          started += frame.first_pixel_edge != 0;
+          whole += frame.complete && !frame.malformed;
+        }
+        if ((data & 0xffff) > whole || (data & 0xffff) + (data >> 16) > started)
+          return format("reads %u whole and %u aborted, its sensor sent %u whole of %u", data & 0xffff, data >> 16,
+                        whole, started);
+        return check(data);
+      };
+    case 0x003: {
+      auto found = written_.find(address);
+      uint32_t k = found == written_.end() ? 0 : std::min<uint32_t>(found->second & 15, 8);
+      return [k](uint32_t data) -> std::string {
+        std::string text = expect_mask(data, 0x70f);
+        return text.empty() && (data & 15) != k ? format("reads k %u, expected %u", data & 15, k) : text;
+      };
+    }
+    case 0x004: return masked(0xfff);
+    case 0x005: return masked(0x7ff);
+    default: return zero;
+    }
+  }
+  case 0x3:
+    if (offset >= 0x100 && offset < 0x140)
+      return [](uint32_t) { return std::string(); };
+    switch (offset) {
+    case 0x000:
+      return [](uint32_t data) -> std::string {
+        std::string text = expect_mask(data, 0x30fffff);
+        for (int buffer = 0; buffer < 2 && text.empty(); buffer++)
+          for (int camera = 0; camera < 2 && text.empty(); camera++) {
+            uint32_t state = (data >> (10 * camera + 3 * buffer)) & 7;
+            if (state > 5)
+              text = format("reads 0x%x, buffer state %u", data, state);
+          }
+        return text;
+      };
+    case 0x001: return stored(0, 0xfffffff);
+    case 0x002: return masked(7);
+    case 0x004:
+    case 0x005:
+    case 0x006:
+    case 0x007:
+    case 0x008: return counter(~0u, true);
+    default: return zero;
+    }
+  case 0x4:
+    switch (offset) {
+    case 0x000: return stored(0, 0xff);
+    case 0x001:
+    case 0x002: return stored(0, 0xfffff);
+    case 0x003: return stored(0, 0xffff);
+    case 0x005: return masked(0x3f);
+    default: return zero;
+    }
+  case 0x5:
+  case 0x6: {
+    const int slots = 2 * setup.slots_per_engine;
+    if (offset >= 0x400 && offset < 0x400 + 2 * unsigned(slots)) {
+      auto found = written_.find(address);
+      return [expected = found == written_.end() ? 0u : sign_extend(found->second, 20)](uint32_t data) {
+        return expect_value(data, expected);
+      };
+    }
+    if (offset >= 0x010 && offset < 0x010 + unsigned(slots + 31) / 32) {
+      unsigned bits = std::min(32u, unsigned(slots) - 32 * (offset - 0x010));
+      return stored(0, bits == 32 ? ~0u : (1u << bits) - 1);
+    }
+    switch (offset) {
+    case 0x000: {
+      // the committed generation is the host's, or the one before while the copy runs
+      uint32_t generation = uint32_t(chip.generation()) & 0xff;
+      bool copying = last_commit_us_ >= 0 && harness.now_us() - last_commit_us_ < 50;
+      return [generation, copying](uint32_t data) -> std::string {
+        std::string text = expect_mask(data, 0xffff07);
+        uint32_t committed = (data >> 16) & 0xff;
+        if (text.empty() && committed != generation && !(copying && committed == ((generation - 1) & 0xff)))
+          text = format("reads committed generation %u, the host committed %u", committed, generation);
+        return text;
+      };
+    }
+    case 0x001: return stored(0, 3);
+    case 0x002: return stored(0, 0xffff);
+    case 0x003: return stored(0, 0x3ffff);
+    case 0x004: return stored(0, 0xf);
+    case 0x005: return stored(0, 0x3f);
+    case 0x006: return stored(0, 0xffff);
+    case 0x007:
+      return [slots](uint32_t data) {
+        return data <= uint32_t(slots) ? std::string() : format("reads %u, more than %d slots", data, slots);
+      };
+    case 0x008:
+      return [this](uint32_t data) {
+        return data <= harness.core_cycle() ? std::string()
+                                            : format("reads %u, more than the core cycles since power-up", data);
+      };
+    case 0x009: return counter(0xffff, false);
+    default: break;
+    }
+    // gyro settings, signed fields sign-extended
+    if (offset >= 0x020 && offset <= 0x02b) {
+      auto found = written_.find(address);
+      return [expected = found == written_.end() ? 0u : sign_extend(found->second, 16)](uint32_t data) {
+        return expect_value(data, expected);
+      };
+    }
+    switch (offset) {
+    case 0x02c: return stored(0, 0xffff);
+    case 0x02d:
+    case 0x02e: return stored(1024, 0xffff);
+    case 0x02f:
+    case 0x030: return stored(0, 0x3fff);
+    default: return zero;
+    }
+  }
+  case 0x7:
+    switch (offset) {
+    case 0x000: return masked(0x3ff0001);
+    case 0x001: return masked(0x7ff);
+    case 0x002:
+    case 0x003:
+    case 0x004:
+    case 0x005:
+    case 0x006: return counter(0xffff, false);
+    default: return zero;
+    }
+  case 0x8:
+    if (offset >= 0x010 && offset < 0x020)
+      return masked(0xff7f);
+    switch (offset) {
+    case 0x000: return masked(0x1ffff1f);
+    case 0x001: return masked(3);
+    case 0x002: return masked(0x1f);
+    case 0x003: return stored(0x43, 0x7f);
+    case 0x004:
+    case 0x005: return masked(0xff);
+    case 0x006:
+    case 0x007: return counter(~0u, false);
+    case 0x008:
+    case 0x009: return counter(0xffff, false);
+    case 0x00a:
+    case 0x00b: return masked(~0u);
+    case 0x00c: return masked(0xffff);
+    default: return zero;
+    }
+  case 0x9:
+    switch (offset) {
+    case 0x000: return zero;
+    case 0x001: return masked(0xf);
+    case 0x002: return stored(0, 0x10f);
+    case 0x003: return stored(0, 0x37f);
+    case 0x004: return stored(0, 7);
+    case 0x005:
+    case 0x006: return stored(0, 0xf);
+    case 0x007: return stored(0, 0xfff);
+    case 0x008:
+    case 0x009:
+    case 0x00b:
+    case 0x00c:
+    case 0x010: return masked(0xfff);
+    case 0x00a: return masked(0x1fff);
+    case 0x00d: return masked(0xffff);
+    case 0x011:
+    case 0x012: return masked(~0u);
+    case 0x013: return masked(0xff);
+    default: return zero;
+    }
+  default:
+    return zero;
+  }
+}
+
+void Host::check_read(uint16_t address, uint32_t data, const ReadCheck &check) {
+  reads_checked++;
+  std::string text = check ? check(data) : std::string("has no expectation");
+  if (text.empty())
+    return;
+  read_mismatches++;
+  fail(format("register 0x%04x %s", address, text.c_str()));
 }
 
 // Sensor I2C
@@ -1165,6 +1635,26 @@ void Host::finish(bool expect_all_frames) {
     }
     if (!near)
       fail("IMU sample stamped " + std::to_string(stamp) + " lies more than 20 us after every interrupt");
+  }
+
+  // every read error went to the pass or the build it belongs to
+  for (const Harness::TileRead &read : harness.tile_errors)
+    if (expect_all_frames && read.port < 4)
+      fail(format("engine %d slot %d level %d tile read ended with an error in the pass of frame %u, which the "
+                  "host never received", read.port, read.slot, read.level, read.frame));
+  for (int camera = 0; camera < 2; camera++)
+    for (const Harness::Hold &hold : harness.holds[camera])
+      if (hold.error && !hold.taken)
+        fail(format("camera %d build held at %.3f us read with an error but has no reply", camera, hold.grant_us));
+
+  // the build expectations rest on the publishes, so each must name a frame its sensor sent whole
+  for (const Harness::Publish &publish : harness.publishes) {
+    uint32_t trigger = 0;
+    const SensorFrame *sent = nullptr;
+    if (!publish.flagged && (!frame_of_number(publish.camera, publish.frame, trigger, sent) || !sent->complete
+                             || sent->malformed))
+      fail(format("camera %d publishes frame %u, which its sensor did not send whole", publish.camera,
+                  publish.frame));
   }
 
   if (!reads_.empty())

@@ -112,6 +112,8 @@ public:
   // register traffic, in bus order
   void write(uint16_t address, const std::vector<uint32_t> &words);
   void read(uint16_t address, std::function<void(uint32_t)> done);
+  // a write the host sent in hand-made packet bytes, for the register expectations
+  void note_packet_write(uint16_t address, uint32_t value) { note_write(address, value); }
   bool idle() const { return reads_.empty() && builds_waiting() == 0; }
   size_t reads_outstanding() const { return reads_.size(); }
   // run until every read is answered and every queued build has its reply
@@ -147,7 +149,13 @@ public:
   std::vector<vio::Record> imu_records;
   size_t imu_records_planted = 0;       // added by a test, not sent by the chip
   uint64_t records_received = 0;
+  uint64_t records_compared = 0;        // records compared with the model
   uint64_t record_mismatches = 0;
+  uint64_t flag_choices = 0;            // header flags the testbench could not decide, RTL's taken
+  uint64_t stale_choices = 0;           // build holds racing a publish, RTL's outcome taken
+  uint64_t store_errors_expected = 0;   // store-error injections derived from the tile reads
+  uint64_t reads_checked = 0;           // register read answers checked against the expected value
+  uint64_t read_mismatches = 0;
   std::vector<std::string> failures;
   void fail(const std::string &message);
 
@@ -189,6 +197,7 @@ public:
   bool plant_byte_swap = false;      // two bytes of one feature record swapped on arrival
   int plant_swap_after = 150;        // feature records before the swapped one
   bool byte_swap_done = false;
+  bool plant_read_value = false;     // the next register read answer arrives with bit 0 flipped
 
   // a record as if it had arrived from the bridge, for planted faults
   void receive_record(const vio::Record &record) { take_record(record); }
@@ -228,17 +237,47 @@ private:
   void update_slots(int camera, const vio::FrameOutput &output);
   bool frame_of_number(int camera, uint32_t number, uint32_t &trigger, const SensorFrame *&sent);
   void check_generation(const std::string &where, int camera, uint32_t trigger, uint32_t generation);
-  void process_reply(const vio::Record &record);
+  void process_reply(const vio::Record &record, double arrival_us);
+
+  // expectations the testbench derives from its own models rather than from the records
+  struct FlagExpectation {
+    bool may_clean = true;
+    bool may_dropped = false;
+    bool may_overrun = false;
+    std::string reason;
+  };
+  FlagExpectation expected_flags(int camera, uint32_t number);
+  std::vector<vio::StoreErrorInjection> take_store_errors(int camera, uint32_t number);
+  enum class StaleExpectation { never, always, either };
+  StaleExpectation expected_stale(int camera, uint32_t frame, double issued_us, double arrival_us);
+  bool take_build_error(int camera, double issued_us, double arrival_us);
+  std::vector<std::pair<double, uint32_t>> enable_writes_;   // time each CAMERA_ENABLE write left the host
   void compare(const std::string &what, const vio::Record &rtl, const vio::Record &model);
   void issue_builds();
+
+  // What a register read may return, fixed when the read is sent: the value last written or
+  // the reset value, or bounds for status, counters and times. An empty answer is a pass.
+  using ReadCheck = std::function<std::string(uint32_t)>;
+  ReadCheck read_check(uint16_t address);
+  void note_write(uint16_t address, uint32_t value);
+  void check_read(uint16_t address, uint32_t data, const ReadCheck &check);
+  std::map<uint16_t, uint32_t> written_;
+  std::map<uint16_t, uint32_t> prediction_x_;          // X words waiting for their Y write
+  std::map<uint16_t, std::pair<int, uint32_t>> counters_;   // last answer of a counter, by clear epoch
+  int counter_epoch_ = 0;
+  size_t core_resets_seen_ = 0;
+  double last_commit_us_ = -1;
+  uint32_t last_timebase_ = 0;
+  bool have_timebase_ = false;
 
   struct Read {
     uint16_t address;
     std::function<void(uint32_t)> done;
+    ReadCheck check;
   };
   std::deque<Read> reads_;
   // reads sent before a bridge reset, which may or may not be answered
-  std::deque<uint16_t> doubtful_reads_;
+  std::deque<Read> doubtful_reads_;
   bool doubtful_until_record_ = false;
 
   // COBS frames of the device stream, at the pins and at the host
@@ -258,6 +297,7 @@ private:
   };
   std::deque<Event> events_[2];
   std::deque<vio::Record> replies_[2];
+  std::deque<double> reply_arrival_us_[2];
 
   std::deque<BuildRequest> build_queue_[2];
   std::deque<BuildRequest> build_issued_[2];

@@ -284,9 +284,19 @@ public:
     const char *names[] = {"ok", "low_texture", "low_eigenvalue", "frame_stale", "slot_live", "store_error", "?", "?"};
     for (const auto &entry : by_status)
       builds += format(" %s %d", names[entry.first & 7], entry.second);
-    outcome.figures.push_back(format("frames: camera 0 %zu, camera 1 %zu; %llu records, %llu mismatches; %s",
-                                     frames(0), frames(1), (unsigned long long)host->records_received,
-                                     (unsigned long long)host->record_mismatches, builds.c_str()));
+    outcome.figures.push_back(format("frames: camera 0 %zu, camera 1 %zu; %llu records compared with the model, %llu "
+                                     "mismatches; %llu register reads checked, %llu wrong; %s",
+                                     frames(0), frames(1), (unsigned long long)host->records_compared,
+                                     (unsigned long long)host->record_mismatches,
+                                     (unsigned long long)host->reads_checked,
+                                     (unsigned long long)host->read_mismatches, builds.c_str()));
+    if (host->store_errors_expected + host->flag_choices + host->stale_choices > 0)
+      outcome.figures.push_back(format("expectations: %llu store errors from tile reads ended by a controller reset; "
+                                       "chip's choice taken for %llu header flags and %llu build holds racing a "
+                                       "publish",
+                                       (unsigned long long)host->store_errors_expected,
+                                       (unsigned long long)host->flag_choices,
+                                       (unsigned long long)host->stale_choices));
     if (host->bridge_resets > 1) {
       int short_frames = 0, lost_headers = 0;
       for (int camera = 0; camera < 2; camera++)
@@ -1533,6 +1543,123 @@ TestOutcome bridge_reset_packet_run(const TestArguments &arguments, const char *
   return run.finish();
 }
 
+// A bridge reset loses the register read records that the serializer had taken and not
+// finished at the pins, and no other. The stalled FT232H takes three bytes of the first of five
+// reads. The bridge, the byte crossing and the serializer fill with the rest of it and the next
+// two, and the fourth waits in the bus master when the stopped usb clock resets the bridge. It
+// must be answered after the reset, ahead of everything else. The plant delivers the answer of
+// the first cut read after the reset, as a serializer that finished its record would.
+TestOutcome bridge_reset_read_run(const TestArguments &arguments, const char *name, bool plant) {
+  Plan plan;
+  plan.frame_period = 0;
+  Run run(plan, arguments, name);
+  run.refill = false;
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  run.power_up();
+  host.write(registers::exposure_length, {777});
+  host.settle(200);
+  harness.run_until([&] { return harness.bridge.to_device.empty() && harness.bridge.buffered() == 0; }, 200);
+
+  host.set_stall(true);
+  const size_t capacity = harness.bridge.config.transmit_capacity;
+  harness.bridge.config.transmit_capacity = harness.bridge.buffered() + 3;
+  const std::vector<uint16_t> addresses = {0x0001, registers::identity, registers::width, registers::height,
+                                           registers::exposure_length};
+  const size_t stream_before = host.stream.size(), handovers_before = harness.read_handovers.size();
+  const size_t pins_before = host.record_pin_time_us.size();
+  for (uint16_t address : addresses)
+    host.read(address, nullptr);
+  harness.run_for_us(5);
+
+  // the usb clock stops long enough for the detector to reset the bridge
+  double reset_us = 0;
+  bool waiting = false;
+  uint16_t waiting_address = 0;
+  run.when([&] { return !harness.usb_reset_n(); }, [&] {
+    reset_us = harness.now_us();
+    waiting = harness.read_reply_waiting(waiting_address);
+  });
+  harness.stop_usb_clock();
+  harness.run_until([&] { return reset_us > 0; }, 50);
+  harness.start_usb_clock();
+  harness.run_until([&] { return harness.usb_reset_n(); }, 50);
+  harness.run_for_us(2);
+  harness.bridge.config.transmit_capacity = capacity;
+  host.set_stall(false);
+  harness.run_for_us(20);
+  if (plant) {
+    vio::Record cut;
+    cut.set(2, 0, 6);
+    cut.set(19, 4, 0x0001);
+    cut.set(51, 20, 0x00010000);
+    host.receive_record(cut);
+  }
+  if (reset_us == 0) {
+    harness.fail("the stopped usb clock did not reset the bridge");
+    return run.finish();
+  }
+
+  // reads taken by the serializer before the reset and those whose frame reached the FT232H
+  size_t handed = 0, whole = 0;
+  for (size_t index = handovers_before; index < harness.read_handovers.size(); index++)
+    handed += harness.read_handovers[index].second < reset_us;
+  for (size_t index = pins_before; index < host.record_pin_time_us.size(); index++)
+    whole += host.record_pin_time_us[index] < reset_us;
+  whole = std::min(whole, handed);
+  std::vector<uint16_t> answered;
+  for (size_t index = stream_before; index < host.stream.size(); index++)
+    if (host.stream[index].get(2, 0) == 6)
+      answered.push_back(uint16_t(host.stream[index].get(19, 4)));
+  std::string seen;
+  for (uint16_t address : answered)
+    seen += format(" 0x%04x", address);
+  run.outcome.figures.push_back(format("bridge reset: %zu of %zu reads taken by the serializer, %zu of them whole at "
+                                       "the FT232H, 0x%04x %s in the bus master; answered%s",
+                                       handed, addresses.size(), whole, waiting_address,
+                                       waiting ? "waiting" : "not waiting", seen.empty() ? " none" : seen.c_str()));
+  if (whole >= handed || !waiting || handed >= addresses.size() || waiting_address != addresses[handed])
+    harness.fail(format("the bridge reset found %zu reads taken, %zu whole and %s, so it cut no read or left none "
+                        "waiting in the bus master",
+                        handed, whole, waiting ? "one waiting" : "none waiting"));
+
+  // The whole ones come first, then the waiting one. A read behind it may have lost its request
+  // in the reset, but is answered in order if at all, and no cut read is ever answered.
+  std::vector<uint16_t> required(addresses.begin(), addresses.begin() + long(whole));
+  if (waiting)
+    required.push_back(waiting_address);
+  bool order = answered.size() >= required.size() && std::equal(required.begin(), required.end(), answered.begin());
+  size_t next = handed + 1;
+  for (size_t index = required.size(); order && index < answered.size(); index++) {
+    while (next < addresses.size() && addresses[next] != answered[index])
+      next++;
+    order = next < addresses.size();
+    next++;
+  }
+  if (!order)
+    harness.fail("reads answered around the bridge reset:" + seen);
+
+  // the lost reads repeated, and the register written before the reset
+  for (size_t index = whole; index < handed; index++) {
+    uint32_t value = 0;
+    host.read_now(addresses[index], value);
+  }
+  uint32_t exposure = 0;
+  if (host.read_now(registers::exposure_length, exposure) && exposure != 777)
+    harness.fail(format("EXPOSURE_LENGTH written before the bridge reset reads %u", exposure));
+  host.write(registers::error_flags, {0x8});
+  return run.finish();
+}
+
+TestOutcome test_bridge_reset_read(const TestArguments &arguments) {
+  return bridge_reset_read_run(arguments, "bridge_reset_read", false);
+}
+
+TestOutcome test_planted_cut_read(const TestArguments &arguments) {
+  return expect_failure(bridge_reset_read_run(arguments, "planted_cut_read", true),
+                        "reads answered around the bridge reset", "answer of a read cut by the bridge reset", false);
+}
+
 TestOutcome test_bridge_reset_packet(const TestArguments &arguments) {
   return bridge_reset_packet_run(arguments, "bridge_reset_packet", false);
 }
@@ -2246,6 +2373,7 @@ TestOutcome registers_run(const TestArguments &arguments, bool plant) {
   std::vector<uint8_t> short_frame = host::write_content(0x000E, {0x005, 0x100});
   short_frame.resize(short_frame.size() - 2);
   send(short_frame);
+  host.note_packet_write(0x000E, 0x005);
   expect(0x000E, 0x005, "LED after a frame that ends inside its second word");
   expect(registers::error_flags, 0x22, "ERROR_FLAGS after a frame that ends early");
   host.write(registers::error_flags, {0x2});
@@ -2253,6 +2381,7 @@ TestOutcome registers_run(const TestArguments &arguments, bool plant) {
   std::vector<uint8_t> long_frame = host::write_content(0x000E, {0x100});
   long_frame.insert(long_frame.end(), {0x11, 0x22, 0x33});
   send(long_frame);
+  host.note_packet_write(0x000E, 0x100);
   expect(0x000E, 0x100, "LED after a frame that runs past its count");
   expect(registers::error_flags, 0x22, "ERROR_FLAGS after a frame that runs past its count");
   host.write(registers::error_flags, {0x2});
@@ -2433,6 +2562,56 @@ TestOutcome test_planted_record(const TestArguments &arguments) {
   seed_and_track(run, 3);
   run.stop_triggers();
   return expect_failure(run.finish(), "record 1: x rtl", "one model record bit flipped");
+}
+
+// Each expectation that the testbench derives for itself, misled once: camera 0's frame 2 noted
+// as sent malformed although it was whole, camera 1's publishes forgotten after its first frame
+// so that the builds naming that frame look stale, one register read answer with bit 0 flipped,
+// and an SDRAM controller reset in the pass of frame 3 hidden from the tile checks.
+TestOutcome test_planted_expectations(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "planted_expectations");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  run.power_up();
+  host.plant_read_value = true;
+  uint32_t version = 0;
+  host.read_now(0x0001, version);
+  run.configure();
+  run.when([&] { return harness.sensor[0].frames.size() > 2 && harness.sensor[0].frames[2].complete; },
+           [&] { harness.sensor[0].frames[2].malformed = true; });
+  bool forgotten = false;
+  run.after_frame = [&](const ReceivedFrame &frame) {
+    if (forgotten || frame.camera != 1)
+      return;
+    forgotten = true;
+    auto &publishes = harness.publishes;
+    publishes.erase(std::remove_if(publishes.begin(), publishes.end(),
+                                   [](const Harness::Publish &publish) { return publish.camera == 1; }),
+                    publishes.end());
+  };
+  harness.plant_unseen_controller_reset = true;
+  run.when([&] { return harness.sensor[0].frames.size() > 3 && harness.sensor[0].frames[3].complete; },
+           [&] { run.at(harness.now_us() + 300, [&] { host.write(registers::reset, {0x4}); }); });
+  seed_and_track(run, 3);
+  run.stop_triggers();
+  TestOutcome outcome = run.finish();
+
+  const struct {
+    const char *needle;
+    const char *what;
+  } plants[] = {{"but the frame was sent malformed", "whole frame noted as malformed"},
+                {"status rtl 0 model 3", "publishes forgotten"},
+                {"register 0x0001 reads 0x10001", "register read answer with a flipped bit"},
+                {"with no controller reset since", "controller reset hidden from the tile checks"}};
+  TestOutcome result;
+  for (const auto &plant : plants) {
+    TestOutcome caught = expect_failure(outcome, plant.needle, plant.what, false);
+    result.figures.push_back(caught.figures.front());
+    result.failures.insert(result.failures.end(), caught.failures.begin(), caught.failures.end());
+  }
+  result.passed = result.failures.empty();
+  return result;
 }
 
 TestOutcome test_planted_header(const TestArguments &arguments) {
@@ -2676,7 +2855,10 @@ const std::vector<TestCase> &test_cases() {
       {"sdram_reset", true, test_sdram_reset},
       {"store_error_prediction", true, test_store_error_prediction},
       {"bridge_reset_packet", true, test_bridge_reset_packet},
+      {"bridge_reset_read", true, test_bridge_reset_read},
+      {"planted_cut_read", true, test_planted_cut_read},
       {"planted_header", true, test_planted_header},
+      {"planted_expectations", true, test_planted_expectations},
       {"pixel_stop", true, test_pixel_stop},
       {"bridge_single_edge", true, test_bridge_single_edge},
       {"planted_byte_swap", true, test_planted_byte_swap},

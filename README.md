@@ -40,7 +40,7 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 
 | target | what it does | where |
 |---|---|---|
-| `make ci` | lint, unit testbenches, model tests, top-level testbench, synthesis and pack check, planted faults | CI |
+| `make ci` | lint, unit testbenches, model tests, top-level testbench, synthesis and pack check of the 96-slot and 104-slot builds, planted faults | CI |
 | `make model` | the Murphi models | outside CI |
 | `make pnr SEED=n`, `make pnr-seeds` | place and route of the whole design | outside CI |
 | `make ooc UNIT=m FREQUENCY=f` | one unit out of context | outside CI |
@@ -67,15 +67,15 @@ names its run record in `runs/`.
 
 | requirement | figure | record |
 |---|---|---|
-| every record equal to the bit-exact model, top-level testbench | 26 CI tests, the full-size frame pair and the 300-frame run, 0 mismatches | `runs/host-link.md`, `runs/fullrun.md` |
+| every record equal to the bit-exact model, top-level testbench | 29 CI tests with a planted engine fault, the full-size frame pair and the 300-frame run, 0 mismatches, every register read answer checked in CI | `runs/host-link.md`, `runs/fullrun.md` |
 | tracked positions on the bridge pins within 8 ms of the last pixel, every feature at the cap | 3.727 ms (camera 0), 3.654 ms (camera 1) for the frame pair at 752x480 and 192 features per camera, worst 3.741 ms over 300 frames, 4.139 ms for a frame pair at 208 features | `runs/host-link.md`, `runs/fullrun.md`, `runs/fullsize-208.md` |
-| full-length RTL run, 300 frames on both cameras at worst-case load with a pixel clock stopped | 301 frames per camera, at least 180 of 192 features in every tracked frame with 90% of them at the cap, 145,902 records, 0 mismatches, camera 1's frame 150 dropped by its stopped clock, 74 min | `runs/fullrun.md` |
+| full-length RTL run, 300 frames on both cameras at worst-case load with a pixel clock stopped | 301 frames per camera, at least 180 of 192 features in every tracked frame with 90% of them at the cap, 118,201 records compared with the model, 0 mismatches, camera 1's frame 150 dropped by its stopped clock, 74 min | `runs/fullrun.md` |
 | 90% of features within 0.1 px of ground truth (model, 300 frames, both cameras) | 98.00%, 97.99% with every feature at the cap, 97.97% with the fixed-point gyro prediction | `runs/model-accuracy.md` |
 | frame-buffer, store-pipeline and bridge protocols model-checked | no error, each under 30 s | `runs/murphi-models.md` |
 | bytes reach the host in order whatever TXE# does, the link resynchronizes after a reset anywhere on the path, every dropped frame is reported | tb/host 21 checks, tb/top `bridge_single_edge`, `bridge_reset_packet`, `host_stall_both` | `runs/host-link.md` |
 | 101 pins with pin, bank and I/O standard, bank voltages legal | pin check and nextpnr configuration pass | `runs/top-skeleton.md` |
 | whole design synthesized and packed for LFE5U-85F CABGA554 | CI | |
-| 96 slots per engine, 104 builds | lint, synthesis and pack check at both sizes | |
+| 96 slots per engine, 104 builds | synthesis and pack check of both sizes in CI, lint at 96 | |
 | every clock met, hold included, on the committed seed and on at least one other | all four seeds, all five clocks, no hold violation reported | `runs/pnr-host-link.md` |
 | every clock crossing listed, synchronized and bounded in the routed delays | 101 nets, worst synchronizer path 1.90 ns | `runs/pnr-host-link.md` |
 | testbench line coverage of 90% | 92% (1,382 of 1,498 lines) | `runs/coverage.md` |
@@ -189,8 +189,15 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 15. **A results-dropped marker spanning a COMMIT** gives only the generations of its first and last
     frames, so a host cannot tell which set the frames between them used. The top-level testbench
     stops with a message when that happens over three or more frames, and no test produces it.
-16. **A register read record lost at a bridge reset** is specified but no test loses one in the
-    serializer.
+16. **Some outcomes are taken from the chip where timing decides them.** The top-level testbench
+    derives store errors, header flags and stale builds from its own view (tile reads ended by a
+    controller reset, the sensor's frames, resets and disables, the store's publishes), but where a
+    race decides, it accepts the chip's answer among those the specification allows. A tile read in
+    flight at a controller reset may end clean or with an error, a frame within 100 µs of a reset or
+    a CAMERA_ENABLE write may be clean, dropped or overrun, and a build whose GO and reply straddle a
+    publish may be ok or stale. No test shows that the store flags a tile whose rows were never
+    fetched, and a frame must be dropped, not merely may be, only when its sensor sent it short or
+    malformed. The 300-frame run predates the register read checks.
 17. **The top-level testbench's smoke test does not run on the netlist from the repository.** The
     netlist keeps none of the internal reset and store names that the harness probes, so
     `make netlist-smoke` runs a pin-level bench instead. The harness's smoke test passed on the

@@ -25,3 +25,14 @@ the design, because the IMU inputs are not registered while the IMU front end is
 I/O cell comparison requires equal counts of TRELLIS_IO and EHXPLLL and at least as many IOLOGIC,
 SIOLOGIC and DCCA in the shell. Forcing synthesis to fail made the dependent checks report "not
 run", and a three-second time-out killed a check and marked it "timed out".
+
+## The 104-slot build in CI
+
+`make ci` now also synthesizes and packs the 104-slot build (`synth-104`, in `build/slots104`), side
+by side with the 96-slot synthesis. With both synthesis folders removed and four checks at a time
+(`make ci CI_JOBS=4 JOBS=4`) on a shared machine, the run took 601 s and passed 20 checks.
+`synth-104` took 551 s, against 514 s for `synth` and 20 s for its pack check, so it now sets the
+wall time, about 20 s above the 96-slot path, and adds one core's worth of synthesis to the load.
+In the same run `top-test` took 376 s, of which about 90 s build the second model with the planted
+engine fault.
+

@@ -30,9 +30,14 @@ frames: camera 0 301, camera 1 301; 145902 records, 0 mismatches; 4785 builds: o
 passed
 ```
 
+The count of 145,902 in the summary line is every record the host received. It includes 27,701
+register read answers, which the testbench of that commit did not compare, so the records compared with the
+model are the 56,820 and 56,596 of the two cameras and the 4,785 build replies. Likewise the
+first run's 36,407 includes its register reads.
+
 | figure | first run | second run | target |
 |---|---|---|---|
-| records compared with the model | 36,407, no mismatch | 145,902, no mismatch | every record equal |
+| records compared with the model | not separated from the register reads | 118,201, no mismatch | every record equal |
 | fewest features in a tracked frame | not measured | 180 of 192 | worst-case load |
 | worst latency, last pixel to last record | 3.741 ms | 3.741 ms | 8 ms |
 | mean latency | 0.85 ms | 3.48 and 3.53 ms | |
