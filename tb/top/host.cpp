@@ -573,13 +573,24 @@ void Host::check_generation(const std::string &where, int camera, uint32_t trigg
 }
 
 bool Host::frame_of_number(int camera, uint32_t number, uint32_t &trigger, const SensorFrame *&sent) {
-  const std::vector<SensorFrame> &frames_sent = harness.sensor[camera].frames;
+  // records ahead of a core reset's mark belong to the frames before the reset
+  const std::vector<SensorFrame> &frames_sent =
+      device_marks_.empty() && !earlier_epoch_ ? harness.sensor[camera].frames : harness.earlier_frames[camera];
   for (auto entry = frames_sent.rbegin(); entry != frames_sent.rend(); ++entry)
     if ((entry->trigger & 0xffff) == number && entry->first_pixel_edge != 0) {
       trigger = entry->trigger;
       sent = &*entry;
       return true;
     }
+  // A frame cut by a core reset can still be ending when the stream restarts after it, so the
+  // frames before the reset are searched too. A test with a core reset therefore cannot tell a
+  // header of a frame that was never sent from one of a frame before the reset.
+  if (&frames_sent == &harness.sensor[camera].frames && !harness.earlier_frames[camera].empty()) {
+    earlier_epoch_ = true;
+    bool found = frame_of_number(camera, number, trigger, sent);
+    earlier_epoch_ = false;
+    return found;
+  }
   return false;
 }
 
@@ -844,6 +855,10 @@ void Host::forget_reads() {
 
 void Host::device_reset() {
   device_resets++;
+  written_.clear();
+  prediction_x_.clear();
+  counters_.clear();
+  have_timebase_ = false;
   device_marks_.push_back(pin_bytes_ + harness.bridge.taken.size());
   harness.bridge.to_device.clear();
   harness.bridge.to_device.push_back(0);
@@ -854,13 +869,40 @@ void Host::device_reset() {
   }
 }
 
+// Every IMU stamp lies within 20 us (1000 core cycles) after an interrupt of the model IMU. A core
+// reset restarts the timebase, so the records before it are judged before the host relearns it.
+void Host::check_imu_stamps() {
+  if (!imu_records.empty() && !timestamp_offset_known_)
+    fail("IMU records but no frame header to relate the timebase to the testbench's cycles");
+  const std::vector<uint64_t> &interrupts = harness.imu.interrupt_cycles;
+  for (const vio::Record &record : imu_records) {
+    if (!timestamp_offset_known_)
+      break;
+    uint32_t stamp = uint32_t(record.get(23, 4));
+    bool near = false;
+    for (uint64_t cycle : interrupts) {
+      uint32_t expected = uint32_t(int64_t(cycle) - timestamp_offset_ + 1) & 0xfffff;
+      uint32_t late = (stamp - expected) & 0xfffff;
+      if (late <= 1000) {
+        near = true;
+        break;
+      }
+    }
+    if (!near)
+      fail("IMU sample stamped " + std::to_string(stamp) + " lies more than 20 us after every interrupt");
+  }
+}
+
 // Frames still open end short and go through the old model. Everything the host knew of the
 // device then starts again.
 void Host::restart_device() {
   device_restart_pending_ = false;
   device_restarts++;
-  for (int camera = 0; camera < 2; camera++) {
+  earlier_epoch_ = true;
+  for (int camera = 0; camera < 2; camera++)
     end_open_frames(camera);
+  earlier_epoch_ = false;
+  for (int camera = 0; camera < 2; camera++) {
     events_[camera].clear();
     replies_[camera].clear();
     build_queue_[camera].clear();
@@ -879,6 +921,9 @@ void Host::restart_device() {
   doubtful_until_record_ = false;
   status_read_pending_ = false;
   commits_.clear();
+  check_imu_stamps();
+  imu_records.clear();
+  imu_records_planted = 0;
   timestamp_offset_known_ = false;
   chip = vio::Chip(setup.width, setup.height, setup.slots_per_engine);
 }
@@ -1082,8 +1127,11 @@ void Host::commit() {
 void Host::note_write(uint16_t address, uint32_t value) {
   const unsigned window = address >> 12, offset = address & 0xfff;
   if (address == registers::width || address == registers::height) {
+    // refused while a camera is enabled or a pass is open
     unsigned limit = address == registers::width ? 1008 : 512;
-    if (value % 16 == 0 && value >= 16 && value <= limit)
+    auto enable = written_.find(registers::camera_enable);
+    bool locked = (enable != written_.end() && (enable->second & 3)) || harness.pass_open();
+    if (value % 16 == 0 && value >= 16 && value <= limit && !locked)
       written_[address] = value;
     return;
   }
@@ -1616,26 +1664,7 @@ void Host::finish(bool expect_all_frames) {
   if (stream_restarts != bridge_resets || expect_zero_ || !restart_marks_.empty())
     fail(format("%d bridge resets, the device stream restarted %d times with a zero byte", bridge_resets,
                 stream_restarts));
-  // every IMU stamp within 20 us (1000 core cycles) after an interrupt of the model IMU
-  if (!imu_records.empty() && !timestamp_offset_known_)
-    fail("IMU records but no frame header to relate the timebase to the testbench's cycles");
-  const std::vector<uint64_t> &interrupts = harness.imu.interrupt_cycles;
-  for (const vio::Record &record : imu_records) {
-    if (!timestamp_offset_known_)
-      break;
-    uint32_t stamp = uint32_t(record.get(23, 4));
-    bool near = false;
-    for (uint64_t cycle : interrupts) {
-      uint32_t expected = uint32_t(int64_t(cycle) - timestamp_offset_ + 1) & 0xfffff;
-      uint32_t late = (stamp - expected) & 0xfffff;
-      if (late <= 1000) {
-        near = true;
-        break;
-      }
-    }
-    if (!near)
-      fail("IMU sample stamped " + std::to_string(stamp) + " lies more than 20 us after every interrupt");
-  }
+  check_imu_stamps();
 
   // every read error went to the pass or the build it belongs to
   for (const Harness::TileRead &read : harness.tile_errors)
@@ -1651,11 +1680,16 @@ void Host::finish(bool expect_all_frames) {
   for (const Harness::Publish &publish : harness.publishes) {
     uint32_t trigger = 0;
     const SensorFrame *sent = nullptr;
+    earlier_epoch_ = false;
+    for (const Harness::ResetWindow &window : harness.reset_windows)
+      if (window.kind == Harness::ResetKind::core && window.start_us > publish.time_us)
+        earlier_epoch_ = true;
     if (!publish.flagged && (!frame_of_number(publish.camera, publish.frame, trigger, sent) || !sent->complete
                              || sent->malformed))
       fail(format("camera %d publishes frame %u, which its sensor did not send whole", publish.camera,
                   publish.frame));
   }
+  earlier_epoch_ = false;
 
   if (!reads_.empty())
     fail(std::to_string(reads_.size()) + " register reads never answered");

@@ -225,6 +225,7 @@ private:
   void poll();
   void end_frame(bool at_reset);
   void restart_stream();
+  void check_imu_stamps();
   void restart_device();
   void end_open_frames(int camera);
   void forget_reads();
@@ -287,6 +288,7 @@ private:
   uint64_t received_bytes_ = 0;
   std::deque<uint64_t> restart_marks_;   // bytes taken before each bridge reset
   std::deque<uint64_t> device_marks_;    // bytes taken before each core reset
+  bool earlier_epoch_ = false;          // judging records or publishes from before a core reset
   bool device_restart_pending_ = false;
   bool expect_zero_ = false;
   int feature_records_ = 0;
