@@ -33,11 +33,11 @@ UNIT_TESTS := video store sdram builder engine host imu imu_math trace
 # Checks that CI runs. Every area appends its own targets here.
 CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check model-test \
              $(addsuffix -test,$(UNIT_TESTS)) synth pack-check io-check constraint-mutants \
-             synth-104 top-test planted-faults
+             synth-104 crossing-check top-test planted-faults
 
 .PHONY: all ci tools lint lint-fpga lint-asic cell-inference cell-test cell-mutants \
-        pins pin-check synth utilization pnr pnr-seeds pack-check io-check constraint-mutants ooc clean \
-        model-test top-test planted-faults model synth-104 $(addsuffix -test,$(UNIT_TESTS))
+        pins pin-check synth utilization pnr pnr-seeds pack-check io-check constraint-mutants crossing-check \
+        ooc clean model-test top-test planted-faults model synth-104 $(addsuffix -test,$(UNIT_TESTS))
 
 all: lint synth
 
@@ -221,18 +221,30 @@ utilization: $(BUILD)/synth/vio_top.json
 synth-104:
 	$(MAKE) --no-print-directory synth pack-check TOP_PARAMETERS=SLOTS=104 BUILD=$(BUILD)/slots104
 
+# Clock crossings, checked on a flattened generic netlist that takes seconds
+$(BUILD)/crossings/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
+	@mkdir -p $(BUILD)/crossings
+	$(YOSYS) -q -l $(BUILD)/crossings/yosys.log -p "read_slang $(FPGA_SEARCH) --top vio_top \
+	  $(addprefix -G ,$(TOP_PARAMETERS)) $(PACKAGE) rtl/fpga/vio_top.sv; hierarchy -top vio_top; \
+	  proc; flatten; opt_clean; write_json $@"
+
+crossing-check: $(BUILD)/crossings/vio_top.json
+	python3 flow/crossings.py --netlist $<
+	python3 flow/crossing_mutants.py --build $(BUILD)/crossings/mutants --search "$(FPGA_SEARCH)"
+
 PNR_CLOCKS := core_clock sdram_clock_internal usb_clock camera0_pixel_clock camera1_pixel_clock
 
-pnr: $(BUILD)/synth/vio_top.json
+pnr: $(BUILD)/synth/vio_top.json $(BUILD)/crossings/vio_top.json
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --placer static --seed $(SEED) \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
-	  --placed-svg $(BUILD)/pnr/seed$(SEED)/placed.svg \
+	  --placed-svg $(BUILD)/pnr/seed$(SEED)/placed.svg --write $(BUILD)/pnr/seed$(SEED)/routed.json \
 	  --textcfg $(BUILD)/pnr/seed$(SEED)/vio_top.config -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/vio_top.config $(BUILD)/pnr/seed$(SEED)/vio_top.bit
 	python3 flow/placement_png.py $(BUILD)/pnr/seed$(SEED)/placed.svg \
-	  $(BUILD)/pnr/seed$(SEED)/placement.png
-	python3 flow/crossings.py $(BUILD)/pnr/seed$(SEED)/report.json
+	  $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+	python3 flow/crossings.py --netlist $(BUILD)/crossings/vio_top.json \
+	  --report $(BUILD)/pnr/seed$(SEED)/report.json
 	python3 flow/report.py $(BUILD)/pnr/seed$(SEED)/report.json $(addprefix --clock ,$(PNR_CLOCKS))
 
 # Seeds side by side, since nextpnr places and routes on one thread
@@ -268,10 +280,12 @@ $(BUILD)/pin_shell/vio_pin_shell.json: flow/vio_pin_shell.sv $(FPGA_SOURCES) $(E
 
 $(BUILD)/pin_shell/report.json: $(BUILD)/pin_shell/vio_pin_shell.json flow/vio.lpf
 	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --placer static --no-route \
-	  --textcfg $(BUILD)/pin_shell/vio_pin_shell.config --report $@ -l $(BUILD)/pin_shell/nextpnr.log
+	  --textcfg $(BUILD)/pin_shell/vio_pin_shell.config --write $(BUILD)/pin_shell/placed.json \
+	  --report $@ -l $(BUILD)/pin_shell/nextpnr.log
 
+# Every pin of the placed shell on its site and with its I/O standard, as the pin plan has them
 io-check: $(BUILD)/pin_shell/report.json
-	python3 tools/pinplan.py --check-top flow/vio_pin_shell.sv
+	python3 tools/pinplan.py --check-top flow/vio_pin_shell.sv --check-placed $(BUILD)/pin_shell/placed.json
 	python3 flow/report.py --utilization-only $<
 
 # Planted faults in copies of the constraints. nextpnr must reject each.
@@ -282,10 +296,12 @@ constraint-mutants: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/vio_pin_shell
 
 # Planted faults of tests/cases/mutants.tsv, each in a copy of the tree
 planted-faults:
-	python3 tools/mutate.py run --workdir $(abspath $(BUILD))/mutants
+	python3 tools/mutate.py run --jobs 2 --workdir $(abspath $(BUILD))/mutants
 
 # One unit out of context, every clock timed at FREQUENCY (MHz), with optional
-# parameter overrides such as PARAMETERS="BITS=32 DEPTH_LOG2=4"
+# parameter overrides such as PARAMETERS="BITS=32 DEPTH_LOG2=4". A unit with
+# crossings needs INSTANCE, the path of one of its copies in vio_top (core.host),
+# to find its synchronizers in the specification's list.
 UNIT_SOURCE = $(firstword $(wildcard rtl/core/$(UNIT).sv rtl/fpga/$(UNIT).sv))
 
 ooc:
@@ -298,11 +314,11 @@ ooc:
 	  --freq $(FREQUENCY) --seed $(SEED) --report $(BUILD)/ooc/$(UNIT)/report.json \
 	  --detailed-timing-report -l $(BUILD)/ooc/$(UNIT)/nextpnr.log
 	python3 flow/report.py $(BUILD)/ooc/$(UNIT)/report.json
-	python3 flow/crossings.py $(BUILD)/ooc/$(UNIT)/report.json
+	python3 flow/crossings.py --report $(BUILD)/ooc/$(UNIT)/report.json $(if $(INSTANCE),--scope $(INSTANCE))
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/cells $(BUILD)/pins $(BUILD)/synth $(BUILD)/pnr \
-	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(BUILD)/slots104 $(CI_LOGS)
+	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(BUILD)/slots104 $(BUILD)/crossings $(CI_LOGS)
 
 # Release checks, outside CI
 #

@@ -173,57 +173,191 @@ Clock crossings
 ~~~~~~~~~~~~~~~
 
 Data crosses between domains only in ``vio_async_fifo`` instances, and single bits only through
-``vio_sync_cell`` or ``vio_reset_sync``.
+``vio_sync_cell`` or ``vio_reset_sync``. The table below lists every such instance of the FPGA top
+level by its path, and ``flow/crossings.py`` reads it from here, so it must keep its columns.
+Domains are named by their clocks (core, sdram, usb, pixel 0 and pixel 1), and pin stands for an
+asynchronous input pin. A row whose path holds ``[c]`` stands for both cameras.
 
-.. list-table::
+.. list-table:: Crossing instances
    :header-rows: 1
-   :widths: 36 22 42
+   :widths: 34 14 7 7 14 24
 
-   * - signal
-     - from, to
+   * - instance
      - cell
-   * - pixel and control beats of camera c
-     - pixel c to core
-     - ``vio_async_fifo``, 13 bits, 16 words
-   * - bytes from the host
-     - usb to core
-     - ``vio_async_fifo``, 8 bits, 16 words
-   * - bytes to the host
-     - core to usb
-     - ``vio_async_fifo``, 8 bits, 16 words
-   * - bridge state, usb reset, usb heartbeat
-     - usb to core
+     - from
+     - to
+     - size
+     - signal
+   * - ``core.video[c].capture.crossing``
+     - ``vio_async_fifo``
+     - pixel c
+     - core
+     - 13 bits, 16 words
+     - pixel and control beats of camera c
+   * - ``core.host.receive_fifo``
+     - ``vio_async_fifo``
+     - usb
+     - core
+     - 8 bits, 16 words
+     - bytes from the host
+   * - ``core.host.transmit_fifo``
+     - ``vio_async_fifo``
+     - core
+     - usb
+     - 8 bits, 16 words
+     - bytes to the host
+   * - ``pyramid.command_fifo``
+     - ``vio_async_fifo``
+     - core
+     - sdram
+     - 36 bits, 32 words
+     - macro requests and write beats
+   * - ``pyramid.response_fifo``
+     - ``vio_async_fifo``
+     - sdram
+     - core
+     - 41 bits, 16 words
+     - macro responses
+   * - ``core.host.bridge_state_sync``
      - ``vio_sync_cell``
-   * - macro requests and write beats
-     - core to sdram
-     - ``vio_async_fifo``, 36 bits, 32 words
-   * - macro responses
-     - sdram to core
-     - ``vio_async_fifo``, 41 bits, 16 words
-   * - controller initialized
-     - sdram to core
+     - usb
+     - core
+     - 1 bit
+     - bridge out of reset
+   * - ``core.control.heartbeat_sync``
      - ``vio_sync_cell``
-   * - I2C clock and data pins
-     - pin to core
+     - usb
+     - core
+     - 1 bit
+     - usb heartbeat
+   * - ``pyramid.initialized_sync``
      - ``vio_sync_cell``
-   * - I2C master out of reset
-     - I2C to core
+     - sdram
+     - core
+     - 1 bit
+     - controller initialized
+   * - ``core.video[c].capture.i2c_line_sync``
      - ``vio_sync_cell``
-   * - IMU interrupt pin
-     - pin to core
+     - pin
+     - core
+     - 2 bits
+     - I2C clock and data pins of camera c
+   * - ``core.video[c].capture.i2c_state_sync``
      - ``vio_sync_cell``
-   * - SPI master out of reset
-     - divided SPI to core
+     - core
+     - core
+     - 1 bit
+     - I2C master of camera c out of reset (divided clock in the ASIC)
+   * - ``core.imu.interrupt_sync``
      - ``vio_sync_cell``
-   * - reset requests
-     - core to each domain
-     - ``vio_reset_sync`` of the target domain
+     - pin
+     - core
+     - 1 bit
+     - IMU data-ready interrupt
+   * - ``core.imu.alive_sync``
+     - ``vio_sync_cell``
+     - core
+     - core
+     - 1 bit
+     - SPI master out of reset (divided clock in the ASIC)
+   * - ``core_reset_sync``
+     - ``vio_reset_sync``
+     - pin
+     - core
+     -
+     - board reset
+   * - ``sdram_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - sdram
+     -
+     - board reset, sdram reset request
+   * - ``usb_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - usb
+     -
+     - reset button, usb reset request
+   * - ``camera_reset[c].pixel_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - pixel c
+     -
+     - reset button, camera c reset request
+   * - ``core.video[c].capture.core_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - core
+     -
+     - channel reset, core side
+   * - ``core.video[c].capture.pixel_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - pixel c
+     -
+     - channel reset, pixel side
+   * - ``core.video[c].capture.i2c_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - core
+     -
+     - channel reset, I2C master
+   * - ``core.imu.unit_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - core
+     -
+     - IMU reset request, core side
+   * - ``core.imu.spi_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - core
+     -
+     - IMU reset request, SPI master
+   * - ``core.trace_unit.capture_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - core
+     -
+     - trace reset request
+   * - ``pyramid.controller_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - sdram
+     -
+     - controller reset
+   * - ``pyramid.power_reset_sync``
+     - ``vio_reset_sync``
+     - core
+     - sdram
+     -
+     - core reset, power-up sequence
 
-A reset request feeds an asynchronous reset input, so it comes straight from a core flip-flop with
-no logic in between. ``flow/crossings.py`` lists every net of the routed design whose driver and
-endpoint lie in different domains. The run fails unless each ends at the first flop of a
-synchronizer or at an asynchronous reset input, and unless a synchronizer input is routed within
-half the period of the faster clock.
+A FIFO row stands for the five synchronizers inside the FIFO: the write and read pointers, each
+one bit wider than the address and Gray-coded, the read side's running flag, and one reset
+synchronizer per side. A multi-bit synchronizer is only safe on a Gray-coded pointer, where one bit
+changes per write, or on pins whose bits are independent (the I2C lines). A reset request feeds an
+asynchronous reset input, so it comes straight from a core flip-flop, combined at most with the
+board reset.
+
+``flow/crossings.py`` checks the list on a flattened netlist of vio_top (``make crossing-check``,
+a generic Yosys netlist that takes seconds). It traces every flip-flop, memory port and I/O
+register back through the logic to its start points, and fails on any of these:
+
+- a synchronizer or reset synchronizer in the netlist but not in the list, or the other way round
+- a synchronizer whose width or clock differs from its row, or whose input comes from another
+  domain than the row's, or through logic
+- a multi-bit synchronizer that does not sample the FIFO's Gray-coded pointer register bit for bit
+- an asynchronous reset from another domain on any flip-flop outside a listed reset synchronizer
+- any other end point with a start point in another domain, except the storage of a listed FIFO
+  and pins into I/O input registers
+
+On a routed design (``make pnr``) the same script also reads nextpnr's report and fails unless
+every crossing net ends in a listed synchronizer's first flop or a listed reset synchronizer, and
+unless a synchronizer input is routed within half the period of the faster clock. CI plants three
+faults in copies of the RTL, and the check must name each one: a FIFO pointer synchronizer fed
+from the binary pointer, a core-side flop of the host interface reset by the usb reset, and the
+bridge state taken into the core without its synchronizer.
 
 Unit interfaces
 ~~~~~~~~~~~~~~~

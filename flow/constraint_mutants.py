@@ -31,6 +31,13 @@ def swapped_banks(text):
 
 MUTANTS = [wrong_standard, missing_pin, swapped_banks]
 
+# The error each fault must produce, in nextpnr's words. Any other failure is not a catch.
+EXPECTED = {
+    wrong_standard: r"'camera0_exposure\$tr_io': incompatible IO voltages 1V8 and 3V3 on bank \d",
+    missing_pin: r"IO 'led\[2\]' is unconstrained in LPF",
+    swapped_banks: r"incompatible IO voltages (1V8 and 3V3|3V3 and 1V8) on bank \d",
+}
+
 # Packing alone sees a missing LOCATE but no bank voltage, so only that fault
 # also goes to the whole design.
 PACKING_MUTANTS = [missing_pin]
@@ -76,13 +83,15 @@ def main():
         returncode = process.wait(timeout=900)
         log = build / f"{name}.log"
         errors = [line for line in open(log) if line.startswith("ERROR")] if log.exists() else []
-        if returncode != 0 and errors:
+        named = [line for line in errors if re.search(EXPECTED[mutant], line)]
+        if returncode > 0 and named:
             caught += 1
             # nextpnr ends its last message with the error count, on the same line
-            message = re.sub(r"\d+ warnings?, \d+ errors?$", "", errors[0].strip())
+            message = re.sub(r"\d+ warnings?, \d+ errors?$", "", named[0].strip())
             print(f"{mutant.__name__} ({mutant.__doc__}), {design}: caught, {message}")
         else:
-            print(f"{mutant.__name__} ({mutant.__doc__}), {design}: NOT caught, see {log}")
+            print(f"{mutant.__name__} ({mutant.__doc__}), {design}: NOT caught (exit {returncode}), "
+                  f"see {log}")
 
     print(f"constraint mutants: {caught} of {len(runs)} caught")
     return 0 if caught == len(runs) else 1

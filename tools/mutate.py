@@ -2,17 +2,30 @@
 """Planted-fault check: draws faulty lines into a table and runs each against its check."""
 
 import argparse
+import concurrent.futures
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(REPO, "tests", "cases", "mutants.tsv")
-COLUMNS = ["id", "file", "line", "operator", "original", "mutated", "check"]
+COLUMNS = ["id", "file", "line", "operator", "original", "mutated", "check", "expected"]
+
+# A fault counts as caught only when its check fails and prints the expected text (a
+# regular expression). An expected text that begins with this word marks a fault shown
+# to be equivalent, which stays listed and is not run.
+EQUIVALENT = "equivalent"
+
+# Failures that are not the check naming the fault
+BUILD_ERROR = re.compile(r"^%Error|^%Warning|error: |undefined reference|collect2: error|"
+                         r"^make(\[\d+\])?: \*\*\*.*\.(o|a|so)\]", re.MULTILINE)
+CRASH = re.compile(r"Segmentation fault|Aborted|core dumped|killed by signal|terminate called|"
+                   r"^exception: ", re.MULTILINE)
 
 # fault operators, in the order they are tried on a line
 OPERATORS = ["relational", "logical", "constant", "arithmetic", "condition", "bit", "delete"]
@@ -42,9 +55,12 @@ def mutate_logical(line):
     return None
 
 
+DECLARATION = re.compile(r"\s*(localparam|parameter|input|output|inout|logic|wire|reg|typedef)\b")
+
+
 def mutate_constant(line):
     code = code_part(line)
-    if re.match(r"\s*(localparam|parameter|input|output|logic|wire|reg|typedef)\b", code):
+    if DECLARATION.match(code):
         return None
     match = re.search(r"(\d+)'([dh])([0-9a-fA-F_]+)", code)
     if match:
@@ -87,7 +103,10 @@ def mutate_bit(line):
 
 
 def mutate_delete(line):
-    return "" if line.strip() and not line.strip().startswith(("#", "//")) else None
+    # A deleted declaration never builds
+    if not line.strip() or line.strip().startswith(("#", "//")) or DECLARATION.match(line):
+        return None
+    return ""
 
 
 MUTATORS = {
@@ -158,7 +177,8 @@ def draw(args):
     next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
     for path, number, name, text, mutated in generator.sample(candidates, args.count):
         rows.append({"id": f"M{next_id}", "file": path, "line": str(number), "operator": name,
-                     "original": escape(text), "mutated": escape(mutated), "check": args.check})
+                     "original": escape(text), "mutated": escape(mutated), "check": args.check,
+                     "expected": args.expect})
         print(f"M{next_id} {path}:{number} {name}")
         next_id += 1
     write_table(rows)
@@ -177,49 +197,81 @@ def copy_tree(destination):
             shutil.copy2(source, target)
 
 
+def plant(row, args):
+    """Plant one fault in its own copy of the tree and run its check: (verdict, text)"""
+    workdir = os.path.join(args.workdir, row["id"])
+    copy_tree(workdir)
+    path = os.path.join(workdir, row["file"])
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    index = int(row["line"]) - 1
+    if index >= len(lines) or lines[index] != unescape(row["original"]):
+        shutil.rmtree(workdir)
+        return "broken", f"line {row['file']}:{row['line']} no longer matches the table"
+    lines[index] = unescape(row["mutated"])
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+    started = time.time()
+    environment = dict(os.environ, BUILD=os.path.join(workdir, "build"))
+    log_path = os.path.join(args.workdir, row["id"] + ".log")
+    # The check runs in its own process group, so a time-out ends everything it started
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(row["check"], shell=True, cwd=workdir, env=environment,
+                                   stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            code = process.wait(timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            code = None
+    seconds = time.time() - started
+    with open(log_path, errors="replace") as log:
+        text = log.read()
+    if not args.keep:
+        shutil.rmtree(workdir)
+
+    where = f"{row['file']}:{row['line']} {row['operator']}"
+    expected = re.search(row["expected"], text, re.MULTILINE)
+    if code is None:
+        return "missed", f"{where}: '{row['check']}' timed out after {args.timeout} s, see {log_path}"
+    if BUILD_ERROR.search(text) and not expected:
+        return "broken", f"{where}: the fault does not build, see {log_path}"
+    if code < 0 or code >= 128 or CRASH.search(text):
+        return "missed", f"{where}: '{row['check']}' crashed (exit {code}), see {log_path}"
+    if code == 0:
+        return "missed", f"{where}: passes '{row['check']}' ({seconds:.0f} s)"
+    if not expected:
+        return "missed", (f"{where}: '{row['check']}' failed (exit {code}) without naming the "
+                          f"fault, see {log_path}")
+    return "caught", f"by '{row['check']}' ({seconds:.0f} s), {expected.group(0).strip()}"
+
+
 def run(args):
     rows = read_table()
     if not rows:
         sys.exit("mutate: the fault table is empty")
     selected = [row for row in rows if not args.ids or row["id"] in args.ids.split(",")]
-    killed, survived, broken = 0, 0, 0
-    for row in selected:
-        workdir = os.path.join(args.workdir, row["id"])
-        copy_tree(workdir)
-        path = os.path.join(workdir, row["file"])
-        with open(path) as handle:
-            lines = handle.read().split("\n")
-        index = int(row["line"]) - 1
-        if index >= len(lines) or lines[index] != unescape(row["original"]):
-            print(f"{row['id']} BROKEN: line {row['file']}:{row['line']} no longer matches the table")
-            broken += 1
-            continue
-        lines[index] = unescape(row["mutated"])
-        with open(path, "w") as handle:
-            handle.write("\n".join(lines))
-        started = time.time()
-        environment = dict(os.environ, BUILD=os.path.join(workdir, "build"))
-        log_path = os.path.join(args.workdir, row["id"] + ".log")
-        with open(log_path, "w") as log:
-            result = subprocess.run(row["check"], shell=True, cwd=workdir, env=environment,
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-        seconds = time.time() - started
-        with open(log_path) as log:
-            unbuilt = re.search(r"^%(Error|Warning)", log.read(), re.MULTILINE)
-        if unbuilt:
-            broken += 1
-            print(f"{row['id']} BROKEN: the fault does not build, see {log_path}")
-        elif result.returncode != 0:
-            killed += 1
-            print(f"{row['id']} caught by '{row['check']}' ({seconds:.0f} s)")
-        else:
-            survived += 1
-            print(f"{row['id']} NOT CAUGHT: {row['file']}:{row['line']} {row['operator']} "
-                  f"passes '{row['check']}' ({seconds:.0f} s)")
-        if not args.keep:
-            shutil.rmtree(workdir)
-    print(f"planted faults: {killed} caught, {survived} not caught, {broken} broken")
-    return 0 if survived == 0 and broken == 0 and killed >= 3 else 1
+    missing = [row["id"] for row in selected if not row["expected"].strip()]
+    if missing:
+        sys.exit(f"mutate: no expected failure text for {', '.join(missing)}")
+    equivalent = [row for row in selected if row["expected"].startswith(EQUIVALENT)]
+    for row in equivalent:
+        print(f"{row['id']} listed as equivalent, not run: {row['expected']}")
+    selected = [row for row in selected if row not in equivalent]
+
+    os.makedirs(args.workdir, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        verdicts = list(pool.map(lambda row: plant(row, args), selected))
+
+    counts = {"caught": 0, "missed": 0, "broken": 0}
+    labels = {"caught": "caught", "missed": "NOT CAUGHT", "broken": "BROKEN"}
+    for row, (verdict, text) in zip(selected, verdicts):
+        counts[verdict] += 1
+        print(f"{row['id']} {labels[verdict]}: {text}")
+    print(f"planted faults: {counts['caught']} caught, {counts['missed']} not caught, "
+          f"{counts['broken']} broken, {len(equivalent)} equivalent")
+    return 0 if counts["missed"] == 0 and counts["broken"] == 0 and counts["caught"] >= 3 else 1
 
 
 def main():
@@ -229,6 +281,8 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--check", required=True, help="command that must fail on the fault")
+    drawing.add_argument("--expect", required=True,
+                         help="regular expression the check's output must match when it fails")
     drawing.add_argument("--operators", help="comma-separated subset of " + ",".join(OPERATORS))
     drawing.add_argument("files", nargs="+", help="paths relative to the repository")
     running = commands.add_parser("run", help="plant every fault and run its check")
@@ -236,6 +290,7 @@ def main():
     running.add_argument("--workdir", default=os.path.join(REPO, "build", "mutants"))
     running.add_argument("--timeout", type=int, default=900)
     running.add_argument("--keep", action="store_true")
+    running.add_argument("--jobs", type=int, default=1, help="faults run side by side")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)

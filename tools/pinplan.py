@@ -170,15 +170,55 @@ def top_ports(path):
     return ports
 
 
+def placed_problems(plan, pins, path):
+    """Site and I/O standard of every I/O cell of a placed design against the pin plan"""
+    try:
+        design = json.load(open(path))
+    except (OSError, json.JSONDecodeError) as error:
+        return [f"{path}: {error}"], 0
+    tops = [module for module in design.get("modules", {}).values()
+            if str(module.get("attributes", {}).get("top", "0")).strip("0")]
+    if len(tops) != 1:
+        return [f"{path}: no single top module"], 0
+    port_of_pin = {entry["pin"]: port for port, entry in plan.items()}
+    problems = []
+    seen = set()
+    for name, cell in tops[0]["cells"].items():
+        if cell["type"] != "TRELLIS_IO":
+            continue
+        attributes = cell.get("attributes", {})
+        pin = attributes.get("LOC")
+        port = port_of_pin.get(pin)
+        if port is None:
+            problems.append(f"I/O cell {name} is on {pin}, which the pin plan does not use")
+            continue
+        seen.add(port)
+        entry = plan[port]
+        site = pins[pin]
+        bel = f"X{site['col']}/Y{site['row']}/PIO{site['pio']}"
+        if attributes.get("NEXTPNR_BEL") != bel:
+            problems.append(f"{port}: placed at {attributes.get('NEXTPNR_BEL')}, pin {pin} is {bel}")
+        standard = attributes.get("IO_TYPE")
+        if standard != entry["standard"]:
+            shown = standard or "not set, so nextpnr's default LVCMOS33"
+            problems.append(f"{port}: I/O standard {shown}, the pin plan has {entry['standard']} "
+                            f"for bank {entry['bank']}")
+    problems += [f"{port}: no I/O cell on pin {plan[port]['pin']}" for port in plan
+                 if port not in seen]
+    return problems, len(seen)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", default=DATABASE)
     parser.add_argument("--lpf")
     parser.add_argument("--table")
     parser.add_argument("--check-top")
+    parser.add_argument("--check-placed", help="nextpnr --write of a placed design")
     arguments = parser.parse_args()
 
-    plan = assign(load_pins(arguments.database))
+    pins = load_pins(arguments.database)
+    plan = assign(pins)
     if len(plan) != 101:
         sys.exit(f"pin plan has {len(plan)} ports, expected 101")
 
@@ -196,6 +236,15 @@ def main():
         for problem in problems:
             print(problem)
         print(f"pin plan against {arguments.check_top}: {len(ports)} ports, "
+              f"{len(problems)} mismatches")
+        if problems:
+            return 1
+
+    if arguments.check_placed:
+        problems, checked = placed_problems(plan, pins, arguments.check_placed)
+        for problem in problems:
+            print(problem)
+        print(f"pin plan against {arguments.check_placed}: {checked} I/O cells, "
               f"{len(problems)} mismatches")
         if problems:
             return 1

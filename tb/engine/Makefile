@@ -17,6 +17,15 @@ VERILATOR_FLAGS := --cc --exe --build -j 8 \
 
 .PHONY: test lint update run planted full-load control four-state ooc clean
 
+# A plant counts only when its run fails with exit 1 and prints the failure it plants:
+# $(call caught,name,seconds,command,expected line)
+caught = timeout $(2) $(3) > $(BUILD)/plant-$(1).log 2>&1 && status=0 || status=$$?; \
+  if [ $$status -eq 1 ] && grep -qE '$(4)' $(BUILD)/plant-$(1).log; then \
+    echo "plant $(1): caught, $$(grep -m1 -E '$(4)' $(BUILD)/plant-$(1).log)"; \
+  else \
+    echo "plant $(1): not caught (exit $$status), see $(BUILD)/plant-$(1).log"; exit 1; \
+  fi
+
 test: lint update run planted full-load control four-state
 
 lint:
@@ -47,7 +56,7 @@ run: $(BUILD)/slots96/Vtracking_engine $(BUILD)/slots104/Vtracking_engine
 
 # the planted threshold must be caught
 planted: $(BUILD)/slots96/Vtracking_engine
-	! timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 1 --frames 2 --planted
+	@$(call caught,threshold,600,$(BUILD)/slots96/Vtracking_engine --seed 1 --frames 2 --planted,^FAIL cycle [0-9]+: rank [0-9]+$$)
 
 # every feature at the cap, for lane occupancy. With tiles at once the template path alone
 # limits the lanes, then tiles take 100 to 200 cycles.
@@ -65,7 +74,7 @@ $(BUILD)/update/Vengine_update: $(UPDATE_SOURCES) $(CURDIR)/tb_update.cpp
 # the update stage alone over the full input ranges, then with a planted threshold
 update: $(BUILD)/update/Vengine_update
 	timeout 300 $(BUILD)/update/Vengine_update
-	! timeout 300 $(BUILD)/update/Vengine_update --planted
+	@$(call caught,update-threshold,300,$(BUILD)/update/Vengine_update --planted,^FAIL case [0-9]+: b )
 
 $(BUILD)/control/Vtracking_control: $(CONTROL_SOURCES) $(CONTROL_TESTBENCH)
 	@mkdir -p $(dir $@)
@@ -75,7 +84,7 @@ $(BUILD)/control/Vtracking_control: $(CONTROL_SOURCES) $(CONTROL_TESTBENCH)
 # registers, commit copy, publish latching and pass handshakes, then a planted expectation
 control: $(BUILD)/control/Vtracking_control
 	timeout 300 $(BUILD)/control/Vtracking_control
-	! timeout 300 $(BUILD)/control/Vtracking_control --planted
+	@$(call caught,control,300,$(BUILD)/control/Vtracking_control --planted,^FAIL cycle [0-9]+: host prediction of slot [0-9]+ from the committed table)
 
 # no unknown control output after reset (Icarus), then the planted run without a reset
 four-state:
@@ -85,7 +94,13 @@ four-state:
 	  $(RTL)/core/engine_update.sv $(RTL)/core/tracking_engine.sv $(RTL)/core/tracking_control.sv \
 	  $(CURDIR)/tb_four_state.sv
 	timeout 120 vvp -n $(BUILD)/four_state/tb.vvp | grep -q "TEST PASSED"
-	! timeout 120 vvp -n $(BUILD)/four_state/tb.vvp +planted | grep -q "TEST PASSED"
+	@timeout 120 vvp -n $(BUILD)/four_state/tb.vvp +planted > $(BUILD)/plant-four-state.log 2>&1; \
+	  if grep -qE '^FAIL: control outputs unknown in [0-9]+ cycles after reset' $(BUILD)/plant-four-state.log \
+	     && grep -q '^TEST FAILED' $(BUILD)/plant-four-state.log; then \
+	    echo "plant four-state: caught, $$(grep -m1 '^FAIL' $(BUILD)/plant-four-state.log)"; \
+	  else \
+	    echo "plant four-state: not caught, see $(BUILD)/plant-four-state.log"; exit 1; \
+	  fi
 
 # out of context at 67 MHz, outside CI (several minutes each)
 OOC_SEED ?= 1

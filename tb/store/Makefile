@@ -30,15 +30,22 @@ lint:
 	yosys -q -p "read_slang $(CORE)/vio_pkg.sv $(REPOSITORY)/rtl/fpga/vio_sram_dp.sv \
 		$(CORE)/store_frame_control.sv $(CORE)/pyramid_store.sv; hierarchy -check -top pyramid_store"
 
-# Every planted fault must be caught
+# Every planted fault must be reported by the failure it plants. A crash or any other
+# failure does not count.
 plants: $(BUILD)/asic/Vstore_harness
 	@for plant in $(PLANTS); do \
-		case $$plant in pixel) test=drop;; overrun) test=overrun;; error) test=split_reset;; esac; \
-		if $(BUILD)/asic/Vstore_harness --geometry 288x320 --seed $(SEED) --plant $$plant --test $$test \
-			> $(BUILD)/plant-$$plant.log 2>&1; then \
-			echo "plant $$plant: not caught"; exit 1; \
+		case $$plant in \
+			pixel) test=drop; expected='tile pixel wrong';; \
+			overrun) test=overrun; expected='publish sequence got 1 2 3o 4';; \
+			error) test=split_reset; expected='tile row ended with an error';; \
+			*) echo "plant $$plant: no expected failure"; exit 1;; \
+		esac; \
+		$(BUILD)/asic/Vstore_harness --geometry 288x320 --seed $(SEED) --plant $$plant --test $$test \
+			> $(BUILD)/plant-$$plant.log 2>&1 && status=0 || status=$$?; \
+		if [ $$status -eq 1 ] && grep -q "^cycle [0-9]*: $$expected" $(BUILD)/plant-$$plant.log; then \
+			echo "plant $$plant: caught, $$(grep -m1 "^cycle [0-9]*: $$expected" $(BUILD)/plant-$$plant.log)"; \
 		else \
-			echo "plant $$plant: caught ($$(grep -c '^cycle' $(BUILD)/plant-$$plant.log) messages)"; \
+			echo "plant $$plant: not caught (exit $$status), see $(BUILD)/plant-$$plant.log"; exit 1; \
 		fi; \
 	done
 

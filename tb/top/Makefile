@@ -36,7 +36,7 @@ VERILATOR_FLAGS := --cc --exe --build --top-module vio_top -GSLOTS=$(SLOTS) --pi
 
 CI_TIMEOUT ?= 900
 
-.PHONY: all build model ci plant-build plant-store-error fullsize fullsize-208 fullrun coverage smoke clean
+.PHONY: all build model ci plant-build plant-store-error fullsize fullsize-208 fullrun coverage smoke run-test clean
 
 all: build
 
@@ -58,6 +58,11 @@ build: $(BUILD)/obj/Vvio_top
 
 smoke: build
 	timeout $(CI_TIMEOUT) $(BUILD)/obj/Vvio_top --repository $(ROOT) --test smoke
+
+# one named test, as in make -C tb/top run-test TEST=tracking
+run-test: build
+	@test -n "$(TEST)" || { echo "usage: make -C tb/top run-test TEST=<name>"; exit 1; }
+	timeout $(CI_TIMEOUT) $(BUILD)/obj/Vvio_top --repository $(ROOT) --test $(TEST)
 
 # Every test of the set in its own process, JOBS at a time, ending with the summary line, then
 # the planted RTL faults

@@ -57,13 +57,14 @@ test: all
 	$(BUILD)/capture/Vcapture_pair
 	$(MAKE) plant
 
+# Each plant counts only when the run fails with exit 1 and names the pixel it changes
 plant: all $(BUILD)/capture_i2c_gate/Vcapture_pair
-	! $(BUILD)/pyramid/Vpyramid_builder --plant > $(BUILD)/pyramid_plant.log
-	grep -q "^FAIL" $(BUILD)/pyramid_plant.log
-	! $(BUILD)/capture/Vcapture_pair --plant > $(BUILD)/capture_plant.log
-	grep -q "^FAIL" $(BUILD)/capture_plant.log
-	! $(BUILD)/capture_i2c_gate/Vcapture_pair > $(BUILD)/capture_i2c_gate.log
-	grep -q "^FAIL I2C command taken while its master is in reset" $(BUILD)/capture_i2c_gate.log
+	$(BUILD)/pyramid/Vpyramid_builder --plant > $(BUILD)/pyramid_plant.log 2>&1 && status=0 || status=$$?; \
+	  test $$status -eq 1 && grep -qE '^FAIL .*: level 2 row 5 x 3 got [0-9]+ want [0-9]+' $(BUILD)/pyramid_plant.log
+	$(BUILD)/capture/Vcapture_pair --plant > $(BUILD)/capture_plant.log 2>&1 && status=0 || status=$$?; \
+	  test $$status -eq 1 && grep -qE '^FAIL .*: pixel \(17, 33\) raw ' $(BUILD)/capture_plant.log
+	$(BUILD)/capture_i2c_gate/Vcapture_pair > $(BUILD)/capture_i2c_gate.log 2>&1 && status=0 || status=$$?; \
+	  test $$status -eq 1 && grep -q "^FAIL I2C command taken while its master is in reset" $(BUILD)/capture_i2c_gate.log
 
 clean:
 	rm -rf $(BUILD)/pyramid $(BUILD)/capture $(BUILD)/capture_i2c_gate
