@@ -37,10 +37,13 @@ so, and the README lists it as open.
      - serious
      - Each camera integrates from the trigger of its last tracked frame, with a 256-sample ring
        and slots lost after a 128 ms gap.
-     - ``tb/top`` ``pixel_stop``, in hold mode only. The model's "gyro across a dropped frame"
-       test (83.8 px of image motion, all 40 features within 0.5 px, 29 with a one-period
-       interval) covers the arithmetic. The RTL is not tested, because the IMU predictor is not
-       built. The front end's 256-entry ring is tested in ``tb/imu`` ``ring_wrap``.
+     - ``tb/top`` ``gyro_pixel_stop`` (camera 0's pixel clock stopped in frame N under fast
+       rotation, frame N+1 integrated from N-1's trigger with the samples that reached the chip
+       through the IMU pins, its features surviving, against a hold-mode copy of the model),
+       ``imu_gap`` (an IMU silent for 135 ms and a camera without triggers for 135 ms, every slot
+       of the frames concerned reporting ``no_prediction``), ``pixel_stop`` in hold mode, and the
+       model's "gyro across a dropped frame" test for the arithmetic. The front end's 256-entry
+       ring is tested in ``tb/imu`` ``ring_wrap``.
    * - DR-3
      - A template build for a free slot arrives 0.3 ms into the pass. Whether the slot is tracked
        depends on SDRAM arbitration, so the model cannot follow it.
@@ -73,11 +76,15 @@ so, and the README lists it as open.
      - serious
      - The testbench checks both EXPOSURE edges in one core cycle and every IMU stamp within
        20 µs of its interrupt.
-     - ``tb/top`` EXPOSURE check in every run, seen to fail on ``planted_exposure``, and the IMU
-       stamp check, seen to fail on ``planted_imu`` (a sample 40 µs after its interrupt), which now
-       judges the front end's records in every top-level run. ``tb/imu`` checks every stamp against
-       its interrupt edge within 2 to 3 core cycles, with both cell sets, and fails on the planted
-       ``stamp_at_end`` (the stamp taken when the burst ends, 758 cycles late).
+     - ``tb/top`` in every run: the EXPOSURE check, seen to fail on ``planted_exposure``, and the
+       IMU stamp check, which pairs every IMU record with the testbench's own record of its
+       interrupt time and checks its rates against the sample the IMU model sent, seen to fail on
+       ``planted_imu`` (the INT pin 40 µs late at one interrupt, 2 µs late at another).
+       ``imu_stamps`` runs it with the IMU's oscillator 420 ppm slow and 0.4 µs of jitter, and
+       ``imu_model`` checks the IMU model against a testbench SPI master. ``tb/imu`` checks
+       every stamp against its interrupt edge within 2 to 3 core cycles, with both cell sets, and
+       fails on the planted ``stamp_at_end`` (the stamp taken when the burst ends, 758 cycles
+       late).
    * - DR-7
      - DQ captured on a shifted clock while its output register runs on ``sdram``. An ECP5 I/O
        cell has one clock, so packing fails on all 16 DQ pins.
@@ -125,7 +132,11 @@ so, and the README lists it as open.
      - moderate
      - The update is dropped, since it is the difference of successive positions, and a
        level-start event records the starting position. That leaves 66 bits.
-     - Not yet tested. Trace capture is not built.
+     - ``tb/top`` ``trace_diverging`` (under fast rotation in hold mode the first iteration whose
+       error has grown twice triggers capture, that feature is then lost as diverged, and the whole
+       ring read back through window 0x9 is compared entry by entry with the model's trace of each
+       feature, every update rebuilt from two successive points, seen to fail on a point moved by
+       1/256 pixel) and the trigger of the same kind in ``make -C tb/top fullrun``.
 
 Second review
 -------------
@@ -185,7 +196,9 @@ held for the plan as first written, and the design now handles all five.
      - serious
      - A store error makes the slot's prediction for the frame its position, so every slot of a
        camera refers to the same frame after each pass. The model follows the same rule.
-     - ``tb/top`` ``store_error_prediction`` (a model that keeps the old position disagrees with
+     - ``tb/top`` ``gyro_store_error`` (store errors in frame E under fast rotation, frame E+1 in
+       gyro mode projecting each such slot from its stored prediction and integrating from E's
+       trigger), ``store_error_prediction`` (a model that keeps the old position disagrees with
        the chip), ``tb/engine`` with store errors in gyro mode followed by hold mode, and the
        model's "gyro after a store error".
    * - DR-17

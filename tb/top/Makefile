@@ -111,9 +111,11 @@ fullsize-208:
 	$(ROOT)/build/tbtop104/obj/Vvio_top --repository $(ROOT) --test fullsize208 --log $(ROOT)/build/tbtop104/fullsize \
 	  --figures $(ROOT)/build/tbtop104/fullsize.txt
 
-# 300 frames per camera at worst-case load, about 1.5 hours
+# 300 frames per camera at worst-case load in gyro mode, about 1.5 hours; FULLRUN_FRAMES shortens it
+FULLRUN_FRAMES ?= 300
 fullrun: build
-	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test fullrun --log $(BUILD)/fullrun --figures $(BUILD)/fullrun.txt
+	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test fullrun --set frames=$(FULLRUN_FRAMES) --log $(BUILD)/fullrun \
+	  --figures $(BUILD)/fullrun.txt
 
 coverage: $(BUILD)/coverage/Vvio_top
 	rm -f $(BUILD)/coverage/*.dat.part

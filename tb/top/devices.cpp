@@ -1,6 +1,8 @@
 #include "devices.hpp"
 
 #include <algorithm>
+#include <cmath>
+#include <cstdio>
 
 // I2C slave
 
@@ -229,58 +231,264 @@ void SensorModel::rising_edge(bool exposure, bool reset_bar, bool standby) {
 
 // IMU
 
-uint8_t ImuModel::register_value(uint8_t address) const {
-  if (address == 0x75)
-    return 0x98;
-  if (address < 0x43 || address > 0x48 || samples.empty())
-    return 0;
-  const auto &sample = samples[(sample_ == 0 ? 0 : sample_ - 1) % samples.size()];
-  int16_t value = sample[(address - 0x43) / 2];
-  return uint8_t(((address - 0x43) & 1) ? (value & 0xff) : ((uint16_t(value) >> 8) & 0xff));
+namespace {
+constexpr uint8_t kWhoAmI = 0x75;
+constexpr uint8_t kPowerManagement1 = 0x6b;
+constexpr uint8_t kIntStatus = 0x3a;
+constexpr uint8_t kFirstSensor = 0x3b;
+constexpr uint8_t kFirstGyro = 0x43;
+constexpr uint8_t kLastSensor = 0x48;
+
+std::string format_register(uint8_t address, uint8_t value) {
+  char text[40];
+  std::snprintf(text, sizeof text, "register 0x%02x = 0x%02x", address, value);
+  return text;
+}
+}  // namespace
+
+ImuModel::ImuModel() : random_(12345) {
+  registers[kPowerManagement1] = 0x01;
+  registers[kWhoAmI] = 0x70;
+  next_event_ps_ = first_event_ps;
 }
 
-void ImuModel::core_edge(uint64_t cycle, bool serial_clock, bool serial_out, bool chip_select_n) {
-  if (cycle >= first_interrupt) {
-    uint64_t offset = (cycle - first_interrupt) % period_cycles;
-    bool level = offset < pulse_cycles;
-    if (level && !interrupt_) {
-      interrupt_cycles.push_back(cycle);
-      sample_++;
-    }
-    interrupt_ = level;
+const std::vector<ImuModel::Requirement> &ImuModel::required_setup() {
+  static const std::vector<Requirement> setup = {
+      {0x19, 0xff, 0x00, 0x00, "SMPLRT_DIV 0"},
+      {0x1a, 0x07, 0x01, 0x06, "CONFIG DLPF_CFG 1 to 6 (1 kHz internal rate)"},
+      {0x1b, 0x1b, 0x18, 0x18, "GYRO_CONFIG FS_SEL 3 (+-2000 deg/s), FCHOICE_B 0"},
+      {0x37, 0xe0, 0x00, 0x00, "INT_PIN_CFG active high, push-pull, 50 us pulse"},
+      {0x38, 0x01, 0x01, 0x01, "INT_ENABLE RAW_RDY_EN"},
+      {0x6a, 0x10, 0x10, 0x10, "USER_CTRL I2C_IF_DIS"},
+      {0x6b, 0x47, 0x01, 0x05, "PWR_MGMT_1 awake with CLKSEL 1 to 5"},
+      {0x6c, 0x07, 0x00, 0x00, "PWR_MGMT_2 gyro axes enabled"},
+  };
+  return setup;
+}
+
+std::vector<std::string> ImuModel::setup_errors() const {
+  std::vector<std::string> out;
+  for (const Requirement &requirement : required_setup()) {
+    auto found = registers.find(requirement.address);
+    uint8_t value = uint8_t((found == registers.end() ? 0 : found->second) & requirement.mask);
+    if (value < requirement.low || value > requirement.high)
+      out.push_back(format_register(requirement.address, value) + " does not give " + requirement.name);
+  }
+  return out;
+}
+
+bool ImuModel::configured() const { return setup_errors().empty(); }
+
+void ImuModel::fail(double now_ps, const std::string &message) {
+  char text[48];
+  std::snprintf(text, sizeof text, "IMU at %.3f us: ", now_ps * 1e-6);
+  if (errors.size() < 50)
+    errors.push_back(text + message);
+}
+
+void ImuModel::anchor(double now_ps, double scene_seconds, double sample_rate_hz) {
+  double event_seconds = scene_seconds + (next_event_ps_ - now_ps) * 1e-12;
+  int64_t wanted = std::llround(event_seconds * sample_rate_hz);
+  sample_offset_ = wanted - int64_t(events);
+  anchored_ = true;
+}
+
+void ImuModel::data_ready(double time_ps, uint64_t core_cycle) {
+  // the next sample in order, or the one the anchor names
+  int64_t index = int64_t(events) + (anchored_ ? sample_offset_ : 0);
+  if (events > 0 && index <= int64_t(last_sample_))
+    index = int64_t(last_sample_) + 1;
+  events++;
+  last_sample_ = size_t(std::max<int64_t>(index, 0));
+  if (last_sample_ < samples.size()) {
+    gyro_ = samples[last_sample_];
+  } else {
+    if (!samples.empty() && last_sample_ == samples.size())
+      fail(time_ps, "ran out of scene gyro samples");
+    gyro_ = {0, 0, 0};
+  }
+  data_ready_flag_ = true;
+
+  bool stopped = false;
+  for (const auto &stop : stops_)
+    stopped = stopped || (time_ps >= stop.first && time_ps < stop.second);
+  if (stopped)
+    suppressed++;
+  if (configured() && !stopped) {
+    ImuInterrupt raised;
+    raised.time_ps = time_ps;
+    raised.core_cycle = core_cycle;
+    raised.sample = last_sample_;
+    raised.rates = gyro_;
+    auto planted = planted_delays_.find(interrupts.size());
+    if (planted != planted_delays_.end())
+      raised.pin_delay_ps = planted->second;
+    interrupts.push_back(raised);
+    pin_rises_.push_back(time_ps + raised.pin_delay_ps);
   }
 
+  std::uniform_real_distribution<double> jitter(-jitter_ps, jitter_ps);
+  next_event_ps_ += period_ps * (1.0 + ppm * 1e-6) + jitter(random_);
+}
+
+void ImuModel::write_register(uint8_t address, uint8_t value) {
+  writes[address]++;
+  if ((address >= kIntStatus && address <= kLastSensor) || address == kWhoAmI) {
+    fail(transfer_.start_ps, format_register(address, value) + " written, a read-only register");
+    return;
+  }
+  if (address == kPowerManagement1 && (value & 0x80)) {
+    registers.clear();
+    registers[kPowerManagement1] = 0x01;
+    registers[kWhoAmI] = 0x70;
+  } else {
+    registers[address] = value;
+  }
+  bool now = configured();
+  if (now && !was_configured_)
+    configurations++;
+  was_configured_ = now;
+}
+
+uint8_t ImuModel::read_register(uint8_t address) {
+  if (address == kIntStatus) {
+    uint8_t status = data_ready_flag_ ? 1 : 0;
+    data_ready_flag_ = false;
+    return status;
+  }
+  if (address >= kFirstSensor && address <= kLastSensor)
+    return shadow_[address - kFirstSensor];
+  auto found = registers.find(address);
+  return found == registers.end() ? 0 : found->second;
+}
+
+void ImuModel::end_transfer(double now_ps) {
+  transfer_.end_ps = now_ps;
+  transfer_.cut = bit_ != 0;
+  if (transfer_.cut)
+    cut_transfers++;
+
+  // clock limits of the transfer's kind, judged on whole transfers only
+  bool any_clock = transfer_.shortest_period_ps > 0;
+  size_t last = transfer_.address + (transfer_.data.empty() ? 0 : transfer_.data.size() - 1);
+  bool fast = transfer_.read && fast_register(transfer_.address) && fast_register(uint8_t(std::min<size_t>(last, 0x7f)));
+  if (!transfer_.cut && any_clock) {
+    double phase = fast ? fast_phase_ps : slow_phase_ps;
+    double period = fast ? fast_period_ps : slow_period_ps;
+    char text[200];
+    if (transfer_.shortest_low_ps < phase || transfer_.shortest_high_ps < phase
+        || transfer_.shortest_period_ps < period) {
+      std::snprintf(text, sizeof text,
+                    "%s of 0x%02x with SCLK low %.0f ns, high %.0f ns, period %.0f ns (limits %.0f, %.0f ns)",
+                    transfer_.read ? "read" : "write", transfer_.address, transfer_.shortest_low_ps * 1e-3,
+                    transfer_.shortest_high_ps * 1e-3, transfer_.shortest_period_ps * 1e-3, phase * 1e-3,
+                    period * 1e-3);
+      fail(now_ps, text);
+    }
+    if (!fast && now_ps - last_rise_ps_ < chip_select_hold_ps) {
+      std::snprintf(text, sizeof text, "CS# rose %.0f ns after the last SCLK rise of a 1 MHz transfer", (now_ps - last_rise_ps_) * 1e-3);
+      fail(now_ps, text);
+    }
+  }
+  if (!transfer_.cut && byte_ < 2 && any_clock)
+    fail(now_ps, "transfer of fewer than two bytes");
+  transfers.push_back(transfer_);
+}
+
+void ImuModel::core_edge(double now_ps, double core_period_ps, uint64_t next_core_cycle, bool serial_clock,
+                         bool serial_out, bool chip_select_n) {
+  // data-ready events up to the next core edge, and the INT level that edge samples
+  double horizon = now_ps + core_period_ps;
+  while (next_event_ps_ <= horizon)
+    data_ready(next_event_ps_, next_core_cycle);
+  while (!pin_rises_.empty() && pin_rises_.front() <= horizon) {
+    pin_high_until_ = pin_rises_.front() + pulse_ps;
+    pin_rises_.pop_front();
+  }
+  interrupt_ = horizon < pin_high_until_;
+  if (horizon - input_setup_ps >= miso_valid_ps_)
+    miso_ = next_miso_;
+
+  // chip select
   if (chip_select_n) {
-    if (!last_select_n_)
-      transfers++;
+    if (!last_select_n_) {
+      if (!serial_clock && bit_ == 0)
+        fail(now_ps, "CS# rose with SCLK low, not SPI mode 3");
+      end_transfer(now_ps);
+    }
     bit_ = 0;
     byte_ = 0;
     miso_ = false;
+    next_miso_ = false;
     last_select_n_ = true;
     last_clock_ = serial_clock;
+    last_mosi_ = serial_out;
     return;
   }
   if (last_select_n_) {
+    if (!serial_clock)
+      fail(now_ps, "CS# fell with SCLK low, not SPI mode 3");
     last_select_n_ = false;
+    transfer_ = ImuTransfer();
+    transfer_.start_ps = now_ps;
     bit_ = 0;
     byte_ = 0;
     shift_out_ = 0;
+    last_clock_change_ps_ = now_ps;
+    last_rise_ps_ = -1;
+    last_clock_ = serial_clock;
+    last_mosi_ = serial_out;
+    return;
   }
 
-  // mode 3, sampled on the rising edge and shifted out on the falling edge
+  // SCLK phases; the high phase before the first fall is CS# setup, not a clock phase
+  if (serial_clock != last_clock_) {
+    double phase = now_ps - last_clock_change_ps_;
+    auto shortest = [](double &kept, double value) { kept = kept == 0 ? value : std::min(kept, value); };
+    if (serial_clock)
+      shortest(transfer_.shortest_low_ps, phase);
+    else if (byte_ > 0 || bit_ > 0)
+      shortest(transfer_.shortest_high_ps, phase);
+    last_clock_change_ps_ = now_ps;
+  }
+
+  // mode 3: sampled on the rising edge, shifted out on the falling edge
   if (serial_clock && !last_clock_) {
+    if (serial_out != last_mosi_)
+      fail(now_ps, "MOSI changed at the SCLK rise that samples it");
+    if (last_rise_ps_ >= 0) {
+      double period = now_ps - last_rise_ps_;
+      transfer_.shortest_period_ps = transfer_.shortest_period_ps == 0 ? period : std::min(transfer_.shortest_period_ps, period);
+    }
+    last_rise_ps_ = now_ps;
     shift_in_ = uint8_t((shift_in_ << 1) | (serial_out ? 1 : 0));
     if (++bit_ == 8) {
+      bit_ = 0;
       if (byte_ == 0) {
-        read_ = shift_in_ & 0x80;
-        register_ = shift_in_ & 0x7f;
+        transfer_.read = shift_in_ & 0x80;
+        transfer_.address = shift_in_ & 0x7f;
+        if (transfer_.read) {
+          // a burst read sees one consistent set of sensor registers
+          shadow_.fill(0);
+          for (int axis = 0; axis < 3; axis++) {
+            shadow_[size_t(kFirstGyro - kFirstSensor + 2 * axis)] = uint8_t(uint16_t(gyro_[size_t(axis)]) >> 8);
+            shadow_[size_t(kFirstGyro - kFirstSensor + 2 * axis + 1)] = uint8_t(gyro_[size_t(axis)] & 0xff);
+          }
+          shift_out_ = read_register(transfer_.address);
+        }
+      } else if (transfer_.read) {
+        transfer_.data.push_back(shift_out_);
+        shift_out_ = read_register(uint8_t((transfer_.address + byte_) & 0x7f));
+      } else {
+        transfer_.data.push_back(shift_in_);
+        write_register(uint8_t((transfer_.address + byte_ - 1) & 0x7f), shift_in_);
       }
       byte_++;
-      bit_ = 0;
-      shift_out_ = read_ ? register_value(uint8_t(register_ + byte_ - 1)) : 0;
     }
   } else if (!serial_clock && last_clock_) {
-    miso_ = (shift_out_ >> (7 - bit_)) & 1;
+    next_miso_ = byte_ > 0 && transfer_.read && ((shift_out_ >> (7 - bit_)) & 1);
+    miso_valid_ps_ = now_ps + pad_delay_ps + data_valid_ps;
   }
   last_clock_ = serial_clock;
+  last_mosi_ = serial_out;
 }

@@ -20,6 +20,7 @@ namespace {
 constexpr double kUsbHz = 60e6;
 constexpr double kPixelHz = 27e6;
 constexpr double kReferenceHz = 25e6;
+constexpr double kCorePeriodPs = 20000;
 
 #ifndef VIO_SLOTS
 #define VIO_SLOTS 96
@@ -152,6 +153,10 @@ unsigned Harness::pass_open() const { return CORE_NET(pass_open); }
 bool Harness::host_byte_taken() const {
   return CORE_NET(host__DOT__receive_valid) && CORE_NET(host__DOT__receive_ready);
 }
+
+bool Harness::imu_ready() const { return CORE_NET(imu__DOT__ready); }
+bool Harness::imu_bus_select() const { return CORE_NET(imu__DOT__bus_select); }
+bool Harness::imu_bus_ready() const { return CORE_NET(imu__DOT__bus_ready); }
 
 bool Harness::macro_reset_active() const { return TOP_NET(macro_reset_active); }
 bool Harness::macro_request_valid() const { return TOP_NET(macro_request_valid); }
@@ -381,7 +386,25 @@ void Harness::core_rising() {
     }
   }
 
-  imu.core_edge(core_cycle_, top->imu_serial_clock, top->imu_serial_out, top->imu_chip_select_n);
+  // a core reset resets the IMU front end as well
+  bool imu_reset = CORE_NET(imu_reset_request) || !core_reset_n();
+  if (imu_reset && (imu_resets.empty() || imu_resets.back().end_cycle != 0))
+    imu_resets.push_back({core_cycle_, 0, now_ps_});
+  else if (!imu_reset && !imu_resets.empty() && imu_resets.back().end_cycle == 0)
+    imu_resets.back().end_cycle = core_cycle_;
+  // A job reads ring_count when it starts and gives up its prediction if the count drops to
+  // zero during its walk, which is state 1 of the frame terms.
+  if (!predictor_jobs.empty() && predictor_jobs.back().walk_end == 0
+      && core_cycle_ > predictor_jobs.back().cycle + 1 && CORE_NET(predictor__DOT__frame_terms__DOT__job_state) != 1)
+    predictor_jobs.back().walk_end = core_cycle_;
+  if (CORE_NET(predictor__DOT__job_start)) {
+    int camera = CORE_NET(predictor__DOT__next_camera) & 1;
+    predictor_jobs.push_back({core_cycle_, camera, uint32_t(CORE_NET(gyro_frame_to)[camera]), 0,
+                              unsigned(CORE_NET(imu__DOT__ring_count))});
+  }
+
+  imu.core_edge(now_ps_, kCorePeriodPs, core_cycle_ + 1, top->imu_serial_clock, top->imu_serial_out,
+                top->imu_chip_select_n);
   top->imu_interrupt = imu.interrupt();
   top->imu_serial_in = imu.serial_in();
 
@@ -737,6 +760,16 @@ void Harness::finish_checks() {
   for (int camera = 0; camera < 2; camera++)
     for (const std::string &error : i2c[camera].errors)
       fail("I2C slave " + std::to_string(camera) + ": " + error);
+
+  // the front end sets the IMU up after every reset, within the first millisecond
+  for (const std::string &error : imu.errors)
+    fail(error);
+  if (now_us() > 2000 && imu.configurations == 0) {
+    std::string missing;
+    for (const std::string &error : imu.setup_errors())
+      missing += (missing.empty() ? "" : "; ") + error;
+    fail("the IMU was never set up: " + missing);
+  }
 }
 
 void Harness::write_coverage(const std::string &path) {

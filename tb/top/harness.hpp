@@ -124,6 +124,25 @@ public:
   // a host byte taken from the usb-to-core crossing in this cycle
   bool host_byte_taken() const;
 
+  // IMU reset requests and the predictor's frame jobs, as the core saw them
+  struct ImuReset {
+    uint64_t start_cycle = 0;           // first cycle of the request
+    uint64_t end_cycle = 0;             // first cycle without it, 0 while it lasts
+    double start_ps = 0;
+  };
+  std::vector<ImuReset> imu_resets;
+  struct PredictorJob {
+    uint64_t cycle = 0;                 // the cycle the job takes the ring
+    int camera = 0;
+    uint32_t frame_to = 0;              // trigger timestamp of the frame
+    uint64_t walk_end = 0;              // first cycle after its ring walk, 0 while it lasts
+    unsigned ring_count = 0;            // entries the job found
+  };
+  std::vector<PredictorJob> predictor_jobs;
+  bool imu_ready() const;
+  bool imu_bus_select() const;
+  bool imu_bus_ready() const;
+
   // checks at the pins
   struct ExposureEdge {
     uint64_t core_cycle = 0;

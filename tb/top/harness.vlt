@@ -32,3 +32,13 @@ public_flat_rd -module "host_interface" -var "reply_address"
 public_flat_rd -module "vio_core" -var "pass_open"
 public_flat_rd -module "host_interface" -var "receive_valid"
 public_flat_rd -module "host_interface" -var "receive_ready"
+// IMU reset, predictor jobs and the IMU window's handshake
+public_flat_rd -module "vio_core" -var "imu_reset_request"
+public_flat_rd -module "vio_core" -var "gyro_frame_to"
+public_flat_rd -module "imu_predictor" -var "job_start"
+public_flat_rd -module "imu_predictor" -var "next_camera"
+public_flat_rd -module "imu_front_end" -var "ready"
+public_flat_rd -module "imu_front_end" -var "bus_select"
+public_flat_rd -module "imu_front_end" -var "bus_ready"
+public_flat_rd -module "imu_frame_terms" -var "job_state"
+public_flat_rd -module "imu_front_end" -var "ring_count"

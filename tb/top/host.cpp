@@ -313,6 +313,9 @@ void Host::take_record(const vio::Record &record) {
   }
   if (type == 5) {
     imu_records.push_back(record);
+    imu_waiting_.push_back(record);
+    if (timestamp_offset_known_)
+      pair_imu_records();
     return;
   }
   if (type < 1 || type > 4) {
@@ -472,6 +475,12 @@ void Host::process_frame(ReceivedFrame &frame) {
            + std::to_string(offset - timestamp_offset_)
            + " cycles off the EXPOSURE edge that other frames keep");
     }
+  }
+
+  if (timestamp_offset_known_) {
+    pair_imu_records();
+    if (!frame.header_lost)
+      feed_imu(frame.timestamp, camera);
   }
 
   if (int(frame.generation) > chip.generation()) {
@@ -635,8 +644,11 @@ void Host::process_marker(ReceivedFrame &frame) {
     input.raw = raw(camera, trigger);
     input.number = number;
     const auto &rises = harness.exposure_rises[camera];
-    if (timestamp_offset_known_ && trigger < rises.size())
+    if (timestamp_offset_known_ && trigger < rises.size()) {
       input.timestamp = uint32_t(int64_t(rises[trigger].core_cycle) - timestamp_offset_);
+      pair_imu_records();
+      feed_imu(input.timestamp, camera);
+    }
     input.dropped = !sent->complete || sent->malformed;
     input.generation = int(generation);
     input.reservation_failed = true;
@@ -869,30 +881,6 @@ void Host::device_reset() {
   }
 }
 
-// Every IMU stamp lies within 20 us (1000 core cycles) after an interrupt of the model IMU. A core
-// reset restarts the timebase, so the records before it are judged before the host relearns it.
-void Host::check_imu_stamps() {
-  if (!imu_records.empty() && !timestamp_offset_known_)
-    fail("IMU records but no frame header to relate the timebase to the testbench's cycles");
-  const std::vector<uint64_t> &interrupts = harness.imu.interrupt_cycles;
-  for (const vio::Record &record : imu_records) {
-    if (!timestamp_offset_known_)
-      break;
-    uint32_t stamp = uint32_t(record.get(23, 4));
-    bool near = false;
-    for (uint64_t cycle : interrupts) {
-      uint32_t expected = uint32_t(int64_t(cycle) - timestamp_offset_ + 1) & 0xfffff;
-      uint32_t late = (stamp - expected) & 0xfffff;
-      if (late <= 1000) {
-        near = true;
-        break;
-      }
-    }
-    if (!near)
-      fail("IMU sample stamped " + std::to_string(stamp) + " lies more than 20 us after every interrupt");
-  }
-}
-
 // Frames still open end short and go through the old model. Everything the host knew of the
 // device then starts again.
 void Host::restart_device() {
@@ -921,11 +909,15 @@ void Host::restart_device() {
   doubtful_until_record_ = false;
   status_read_pending_ = false;
   commits_.clear();
-  check_imu_stamps();
-  imu_records.clear();
-  imu_records_planted = 0;
   timestamp_offset_known_ = false;
   chip = vio::Chip(setup.width, setup.height, setup.slots_per_engine);
+
+  // IMU records start again with the new timebase and an empty ring
+  imu_waiting_.clear();
+  imu_next_interrupt_ = harness.imu.interrupts.size();
+  imu_fed_ = imu_pairs.size();
+  imu_resets_applied_ = harness.imu_resets.size();
+  imu_missing.clear();
 }
 
 // The device abandons the record in progress and skips feature records up to the next header
@@ -1114,6 +1106,154 @@ void Host::stage_prediction(int camera, int slot, int64_t x, int64_t y) {
   chip.stage_prediction(camera, slot, x, y);
   write(registers::tracking(camera, uint16_t(registers::prediction_table + 2 * slot)),
         {uint32_t(x) & 0xfffff, uint32_t(y) & 0xfffff});
+}
+
+// Signed fields go out sign-extended, as the registers read them back.
+std::vector<uint32_t> gyro_words(const vio::GyroParams &params) {
+  std::vector<uint32_t> words;
+  for (int16_t bias : params.bias)
+    words.push_back(uint32_t(int32_t(bias)));
+  for (const auto &row : params.rotation)
+    for (int16_t entry : row)
+      words.push_back(uint32_t(int32_t(entry)));
+  for (uint16_t value : {params.scale, params.focal_x, params.focal_y, params.centre_x, params.centre_y})
+    words.push_back(value);
+  return words;
+}
+
+void Host::stage_gyro(int camera, const vio::GyroParams &params) {
+  chip.stage_gyro(camera, params);
+  write(registers::tracking(camera, registers::gyro_bias), gyro_words(params));
+}
+
+// IMU samples
+
+namespace {
+int64_t sign_extend20(uint32_t value) {
+  value &= 0xfffff;
+  return (value & 0x80000) ? int64_t(value) - 0x100000 : int64_t(value);
+}
+}  // namespace
+
+// Each record is paired with the next interrupt of the IMU model whose time on the chip's
+// timebase lies within half a sample period of its 20-bit stamp. That gives the record's full
+// stamp. Interrupts passed over lost their record, and unless an IMU reset explains it, the
+// sample still went to the ring, so the model gets it with the stamp latency of its neighbours.
+void Host::pair_imu_records() {
+  const std::vector<ImuInterrupt> &interrupts = harness.imu.interrupts;
+  auto timebase = [&](size_t index) { return uint32_t(int64_t(interrupts[index].core_cycle) - timestamp_offset_); };
+  while (!imu_waiting_.empty()) {
+    vio::Record record = imu_waiting_.front();
+    imu_waiting_.pop_front();
+    uint32_t stamp = uint32_t(record.get(23, 4));
+    std::array<int16_t, 3> rates = {int16_t(record.get(39, 24)), int16_t(record.get(55, 40)),
+                                    int16_t(record.get(71, 56))};
+    size_t found = interrupts.size();
+    int64_t latency = 0;
+    for (size_t index = imu_next_interrupt_; index < interrupts.size() && index < imu_next_interrupt_ + 40; index++) {
+      latency = sign_extend20(stamp - timebase(index));
+      if (std::llabs(latency) < 25000) {
+        found = index;
+        break;
+      }
+    }
+    if (found == interrupts.size()) {
+      fail(format("IMU sample stamped 0x%05x (rates %d %d %d) matches no interrupt of the IMU model", stamp,
+                  rates[0], rates[1], rates[2]));
+      continue;
+    }
+
+    for (size_t index = imu_next_interrupt_; index < found; index++) {
+      if (imu_record_excused(interrupts[index]))
+        continue;
+      imu_missing.push_back(index);
+      int64_t typical = imu_pairs.empty() ? latency : imu_pairs.back().latency;
+      imu_pairs.push_back({index, uint32_t(timebase(index) + typical), typical, true});
+    }
+    imu_next_interrupt_ = found + 1;
+    imu_pairs.push_back({found, uint32_t(timebase(found) + latency), latency, false});
+
+    const ImuInterrupt &sent = interrupts[found];
+    if (latency < -1000 || latency > 1000)
+      fail(format("IMU sample stamped 0x%05x is %.2f us from its interrupt at %.3f us, beyond 20 us", stamp,
+                  latency / 50.0, sent.time_ps * 1e-6));
+    if (rates != sent.rates)
+      fail(format("IMU sample stamped 0x%05x carries rates %d %d %d, the IMU sent %d %d %d at its interrupt", stamp,
+                  rates[0], rates[1], rates[2], sent.rates[0], sent.rates[1], sent.rates[2]));
+    if (imu_pairs.size() == 1 || latency < imu_latency_min)
+      imu_latency_min = latency;
+    if (imu_pairs.size() == 1 || latency > imu_latency_max)
+      imu_latency_max = latency;
+  }
+}
+
+size_t Host::imu_records_since_reset() const {
+  uint64_t since = harness.imu_resets.empty() ? 0 : harness.imu_resets.back().start_cycle;
+  size_t count = 0;
+  for (const ImuPair &pair : imu_pairs)
+    count += !pair.inferred && harness.imu.interrupts[pair.interrupt].core_cycle > since;
+  return count;
+}
+
+size_t Host::imu_missing_since_reset() const {
+  uint64_t since = harness.imu_resets.empty() ? 0 : harness.imu_resets.back().start_cycle;
+  size_t count = 0;
+  for (size_t index : imu_missing)
+    count += harness.imu.interrupts[index].core_cycle > since;
+  return count;
+}
+
+bool Host::imu_record_excused(const ImuInterrupt &raised) const {
+  for (const Harness::ImuReset &reset : harness.imu_resets) {
+    if (raised.time_ps < reset.start_ps - 50e6)
+      continue;
+    double rerun_end = reset.start_ps + 2e9;
+    for (const ImuTransfer &transfer : harness.imu.transfers)
+      if (transfer.start_ps > reset.start_ps && !transfer.read && !transfer.cut && transfer.address == 0x38) {
+        rerun_end = transfer.end_ps;
+        break;
+      }
+    if (raised.time_ps <= rerun_end)
+      return true;
+  }
+  return false;
+}
+
+// The model's ring gets the samples that the chip's ring held when the frame's job walked it:
+// everything stamped up to the frame's trigger, since later samples do not change the sums, and
+// written after the last IMU reset that began before the walk ended.
+void Host::feed_imu(uint32_t frame_timestamp, int camera) {
+  const std::vector<ImuInterrupt> &interrupts = harness.imu.interrupts;
+  const std::vector<Harness::ImuReset> &resets = harness.imu_resets;
+  uint64_t walk_end = 0;
+  for (auto job = harness.predictor_jobs.rbegin(); job != harness.predictor_jobs.rend(); ++job)
+    if (job->camera == camera && job->frame_to == frame_timestamp) {
+      walk_end = job->walk_end ? job->walk_end : UINT64_MAX;
+      break;
+    }
+  auto apply_resets = [&](uint64_t before) {
+    for (; imu_resets_applied_ < resets.size() && resets[imu_resets_applied_].start_cycle < before; imu_resets_applied_++)
+      chip.imu_reset();
+  };
+
+  for (; imu_fed_ < imu_pairs.size(); imu_fed_++) {
+    const ImuPair &pair = imu_pairs[imu_fed_];
+    if (int32_t(pair.stamp - frame_timestamp) > 0)
+      break;
+    const ImuInterrupt &sent = interrupts[pair.interrupt];
+    apply_resets(sent.core_cycle + 1);
+    vio::ImuSample sample;
+    sample.timestamp = pair.stamp;
+    sample.rate = sent.rates;
+    try {
+      chip.imu_sample(sample);
+      imu_samples_fed++;
+    } catch (const std::exception &error) {
+      fail(std::string("model rejected IMU sample: ") + error.what());
+    }
+  }
+  if (walk_end != 0)
+    apply_resets(walk_end);
 }
 
 void Host::commit() {
@@ -1664,8 +1804,6 @@ void Host::finish(bool expect_all_frames) {
   if (stream_restarts != bridge_resets || expect_zero_ || !restart_marks_.empty())
     fail(format("%d bridge resets, the device stream restarted %d times with a zero byte", bridge_resets,
                 stream_restarts));
-  check_imu_stamps();
-
   // every read error went to the pass or the build it belongs to
   for (const Harness::TileRead &read : harness.tile_errors)
     if (expect_all_frames && read.port < 4)
@@ -1690,6 +1828,10 @@ void Host::finish(bool expect_all_frames) {
                   publish.frame));
   }
   earlier_epoch_ = false;
+  // every IMU record paired with an interrupt
+  if (!imu_waiting_.empty())
+    fail(format("%zu IMU records but no frame header to relate the timebase to the testbench's cycles",
+                imu_waiting_.size()));
 
   if (!reads_.empty())
     fail(std::to_string(reads_.size()) + " register reads never answered");

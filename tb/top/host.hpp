@@ -43,6 +43,7 @@ constexpr uint16_t build_status = 0x4005;
 
 inline uint16_t tracking(int camera, uint16_t offset) { return uint16_t(0x5000 + 0x1000 * camera + offset); }
 constexpr uint16_t prediction_mode = 0x001;
+constexpr uint16_t gyro_bias = 0x020;         // bias x, y, z, rotation, scale, focal and centre follow
 constexpr uint16_t valid_mask = 0x010;
 constexpr uint16_t prediction_table = 0x400;
 
@@ -128,6 +129,7 @@ public:
   void stage_valid(int camera, int slot, bool valid);
   void stage_valid_range(int camera, int first, int count, bool valid);
   void stage_prediction(int camera, int slot, int64_t x, int64_t y);
+  void stage_gyro(int camera, const vio::GyroParams &params);
   void commit();
 
   // template builds, issued one at a time per camera after polling BUILD_STATUS
@@ -147,7 +149,24 @@ public:
   std::vector<ReceivedFrame> frames[2];
   std::vector<BuildResult> builds;
   std::vector<vio::Record> imu_records;
-  size_t imu_records_planted = 0;       // added by a test, not sent by the chip
+
+  // IMU records paired with the IMU model's interrupts, in order
+  struct ImuPair {
+    size_t interrupt = 0;               // index into harness.imu.interrupts
+    uint32_t stamp = 0;                 // the record's 20 bits extended to 32
+    int64_t latency = 0;                // stamp minus the interrupt's cycle on the timebase
+    bool inferred = false;              // record lost, stamp inferred from the others
+  };
+  std::vector<ImuPair> imu_pairs;
+  std::vector<size_t> imu_missing;      // interrupts without a record, excused ones left out
+  // an interrupt whose record an IMU reset may have cut, up to the end of the set-up rerun
+  bool imu_record_excused(const ImuInterrupt &raised) const;
+  int64_t imu_latency_min = 0, imu_latency_max = 0;
+  // Records received and interrupts without a record since the last IMU or core reset, which
+  // clears the front end's counters. The queue keeps records of samples from before it.
+  size_t imu_records_since_reset() const;
+  size_t imu_missing_since_reset() const;
+  uint64_t imu_samples_fed = 0;
   uint64_t records_received = 0;
   uint64_t records_compared = 0;        // records compared with the model
   uint64_t record_mismatches = 0;
@@ -225,7 +244,6 @@ private:
   void poll();
   void end_frame(bool at_reset);
   void restart_stream();
-  void check_imu_stamps();
   void restart_device();
   void end_open_frames(int camera);
   void forget_reads();
@@ -255,6 +273,8 @@ private:
   std::vector<std::pair<double, uint32_t>> enable_writes_;   // time each CAMERA_ENABLE write left the host
   void compare(const std::string &what, const vio::Record &rtl, const vio::Record &model);
   void issue_builds();
+  void pair_imu_records();
+  void feed_imu(uint32_t frame_timestamp, int camera);
 
   // What a register read may return, fixed when the read is sent: the value last written or
   // the reset value, or bounds for status, counters and times. An empty answer is a pass.
@@ -306,6 +326,10 @@ private:
   bool status_read_pending_ = false;
 
   std::map<uint32_t, vio::Image16> images_[2];
+  std::deque<vio::Record> imu_waiting_;   // records before the timebase relation is known
+  size_t imu_next_interrupt_ = 0;
+  size_t imu_fed_ = 0;
+  size_t imu_resets_applied_ = 0;
   bool timestamp_offset_known_ = false;
   int64_t timestamp_offset_ = 0;
   vio::TrackParams staged_params_[2];
@@ -318,6 +342,9 @@ private:
 };
 
 std::string record_difference(const vio::Record &rtl, const vio::Record &model);
+
+// gyro settings as the 17 words from GYRO_BIAS on
+std::vector<uint32_t> gyro_words(const vio::GyroParams &params);
 
 // Each frame the sensor started must reach the host once, in a header or inside a marker,
 // and the headers and markers of a camera must name increasing frames.

@@ -13,6 +13,8 @@
 
 #include "Vvio_top.h"
 #include "host.hpp"
+#include "vio/scenario.hpp"
+#include "vio/trace.hpp"
 
 #ifndef VIO_SLOTS
 #define VIO_SLOTS 96
@@ -34,6 +36,12 @@ struct Plan {
   uint32_t exposure_length = 500;
   int conv_threshold = -1;           // the scene's unless set
   HarnessOptions harness;
+
+  // Gyro prediction mode. The scene then runs at the trigger rate, so that the IMU's samples
+  // and the rendered frames share one time axis.
+  bool gyro = false;
+  double scene_seconds = 2.0;        // of gyro samples
+  std::function<void(vio::SceneConfig &)> adjust_scene;
 };
 
 // Feature records of a set of frames and how many converged at each level, which means
@@ -75,13 +83,20 @@ public:
     scene_config.width = plan.width;
     scene_config.height = plan.height;
     scene_config.slots_per_engine = plan.slots;
+    if (plan.gyro && plan.frame_period > 0)
+      scene_config.frame_rate = scene_config.core_clock / plan.frame_period;
+    scene_config.frames = std::max(scene_config.frames, int(plan.scene_seconds * scene_config.frame_rate) + 2);
+    if (plan.adjust_scene)
+      plan.adjust_scene(scene_config);
     HostSetup setup;
     setup.width = plan.width;
     setup.height = plan.height;
     setup.slots_per_engine = plan.slots;
     host.reset(new Host(*harness, scene_config, setup));
+    for (const vio::GyroSample &sample : host->scene.gyro())
+      harness->imu.samples.push_back(sample.raw);
 
-    params.prediction_mode = vio::PredictionMode::hold;
+    params.prediction_mode = plan.gyro ? vio::PredictionMode::gyro : vio::PredictionMode::hold;
     params.conv_threshold = uint32_t(plan.conv_threshold >= 0 ? plan.conv_threshold
                                                              : scene_config.conv_threshold);
     params.resid_threshold = uint32_t(scene_config.resid_threshold);
@@ -134,6 +149,8 @@ public:
     host->write_fpn_tables();
     for (int camera = 0; camera < 2; camera++) {
       host->stage_params(camera, params);
+      if (plan.gyro)
+        host->stage_gyro(camera, vio::gyro_params(scene_config, camera));
       for (int slot : used_slots)
         host->chip.stage_valid(camera, slot, true);
       host->stage_valid_range(camera, 0, 0, true);
@@ -227,12 +244,18 @@ public:
     if (expect_all_frames && host->read_now(registers::queue_imu_dropped, imu_dropped)
         && host->read_now(registers::imu_records_skipped, imu_skipped)
         && host->read_now(registers::imu_samples, imu_samples)) {
-      size_t received = host->imu_records.size() - host->imu_records_planted;
+      size_t received = host->imu_records_since_reset();
       int64_t unaccounted = int64_t(imu_samples) - int64_t(received) - imu_dropped - imu_skipped;
       if (unaccounted < -1 || unaccounted > 2)
         harness->fail(format("IMU front end wrote %u samples, the host received %zu, the queue dropped %u and "
                              "%u were skipped",
                              imu_samples, received, imu_dropped, imu_skipped));
+
+      // interrupts of the IMU model without a record, against the records that went missing
+      int64_t missing = int64_t(host->imu_missing_since_reset());
+      if (missing > int64_t(imu_dropped) + imu_skipped || missing + 2 < int64_t(imu_dropped) + imu_skipped)
+        harness->fail(format("%lld interrupts of the IMU model have no record, the queue dropped %u and %u were "
+                             "skipped", (long long)missing, imu_dropped, imu_skipped));
     }
     for (int camera = 0; camera < 2 && expect_all_frames; camera++) {
       bool any = false;
@@ -309,6 +332,13 @@ public:
                                        host->bridge_resets - 1, (unsigned long long)host->empty_frames - 1,
                                        (unsigned long long)host->frames_discarded, short_frames, lost_headers));
     }
+    const ImuModel &imu = harness->imu;
+    outcome.figures.push_back(format("IMU: %zu interrupts, %zu records, %zu lost, stamps %.2f to %.2f us after "
+                                     "the interrupt, %llu samples to the model, %llu set-ups, %llu transfers cut",
+                                     imu.interrupts.size(), host->imu_records.size(), host->imu_missing.size(),
+                                     host->imu_latency_min / 50.0, host->imu_latency_max / 50.0,
+                                     (unsigned long long)host->imu_samples_fed, (unsigned long long)imu.configurations,
+                                     (unsigned long long)imu.cut_transfers));
     outcome.figures.push_back(format("%.2f ms simulated, %llu core cycles in %.1f s (%.0f core cycles/s)",
                                      harness->now_us() / 1000, (unsigned long long)harness->core_cycle(),
                                      wall, harness->core_cycle() / std::max(wall, 1e-3)));
@@ -369,6 +399,12 @@ private:
   }
 
   void core_edge() {
+    // From the first trigger on, the IMU sends the samples of the scene time its frames show.
+    if (!harness->imu.anchored() && !harness->exposure_rises[0].empty()) {
+      double rise_ps = harness->exposure_rises[0].front().time_ps;
+      double scene_seconds = host->scene.frame_time(0) + (harness->now_ps() - rise_ps) * 1e-12;
+      harness->imu.anchor(harness->now_ps(), scene_seconds, scene_config.gyro_rate);
+    }
     while (!timed_.empty() && timed_.begin()->first <= harness->now_us()) {
       auto action = std::move(timed_.begin()->second);
       timed_.erase(timed_.begin());
@@ -1060,6 +1096,22 @@ ResetBeforeReadout reset_before_readout(Run &run, int camera, uint32_t request) 
   return result;
 }
 
+// SDRAM controller resets every 100 us from 250 us after camera 0's last pixel of the frame,
+// each ending the tile reads in flight
+void reset_store_in_pass(Run &run, const TestArguments &arguments, uint32_t frame, int &written) {
+  Harness &harness = *run.harness;
+  run.when([&harness, frame] {
+    const SensorFrame *sent = sensor_frame(harness, 0, frame);
+    return sent && sent->complete;
+  }, [&run, &harness, &arguments, &written] {
+    for (int reset = 0; reset < 4; reset++)
+      run.at(harness.now_us() + arguments.setting("tracking_reset_us", 250) + 100 * reset, [&run, &written] {
+        run.host->write(registers::reset, {0x4});
+        written++;
+      });
+  });
+}
+
 // Host predictions a few pixels off every slot's position, and an SDRAM controller reset in
 // the pass of frame E, so some features end with store_error. Frame E+1 runs in hold mode and
 // starts each such slot from its prediction for E. A copy of the model that keeps the position
@@ -1090,19 +1142,8 @@ TestOutcome test_store_error_prediction(const TestArguments &arguments) {
   const int host_generation = host.chip.generation();
   const uint32_t error_frame = (host.frames[0].back().number + 1) & 0xffff;
 
-  // SDRAM controller resets every 100 us from 250 us after camera 0's last pixel of E, each
-  // ending the tile reads in flight
   int resets_written = 0;
-  run.when([&] {
-    const SensorFrame *sent = sensor_frame(harness, 0, error_frame);
-    return sent && sent->complete;
-  }, [&] {
-    for (int reset = 0; reset < 4; reset++)
-      run.at(harness.now_us() + arguments.setting("tracking_reset_us", 250) + 100 * reset, [&] {
-        host.write(registers::reset, {0x4});
-        resets_written++;
-      });
-  });
+  reset_store_in_pass(run, arguments, error_frame, resets_written);
 
   // positions before E, a model copy after it, and the old rule's records of E+1
   std::array<std::vector<vio::Point>, 2> previous, before_error;
@@ -2087,6 +2128,24 @@ TestOutcome test_drifting_clocks(const TestArguments &arguments) {
   return run.finish();
 }
 
+// The camera's pixel clock stops for 300 us half-way through the readout of its sensor frame at
+// index, so the sensor drops that frame and starts again at the next trigger. The frame's
+// trigger is noted when its readout starts.
+void stop_pixel_clock_in_frame(Run &run, int camera, size_t index, uint32_t &trigger, bool &stopped) {
+  Harness &harness = *run.harness;
+  double readout_us = run.plan.height * (run.plan.width + 94) / 27.0;
+  run.when([&harness, camera, index] {
+    return harness.sensor[camera].frames.size() > index && harness.sensor[camera].in_frame();
+  }, [&run, &harness, camera, index, readout_us, &trigger, &stopped] {
+    trigger = harness.sensor[camera].frames[index].trigger;
+    stopped = true;
+    run.at(harness.now_us() + readout_us / 2, [&run, &harness, camera] {
+      harness.stop_pixel_clock(camera);
+      run.at(harness.now_us() + 300, [&harness, camera] { harness.start_pixel_clock(camera, true); });
+    });
+  });
+}
+
 TestOutcome test_pixel_stop(const TestArguments &arguments) {
   Plan plan;
   Run run(plan, arguments, "pixel_stop");
@@ -2095,19 +2154,9 @@ TestOutcome test_pixel_stop(const TestArguments &arguments) {
   seed_and_track(run, 1);
   Harness &harness = *run.harness;
 
-  // camera 0's pixel clock stops half-way through a frame for 300 us; the sensor
-  // drops that frame and starts again at the next trigger
-  size_t index = harness.sensor[0].frames.size();
   uint32_t stopped_trigger = 0;
-  double readout_us = plan.height * (plan.width + 94) / 27.0;
-  run.when([&] { return harness.sensor[0].frames.size() > index && harness.sensor[0].in_frame(); },
-           [&] {
-             stopped_trigger = harness.sensor[0].frames[index].trigger;
-             run.at(harness.now_us() + readout_us / 2, [&] {
-               harness.stop_pixel_clock(0);
-               run.at(harness.now_us() + 300, [&] { harness.start_pixel_clock(0, true); });
-             });
-           });
+  bool stopping = false;
+  stop_pixel_clock_in_frame(run, 0, harness.sensor[0].frames.size(), stopped_trigger, stopping);
   run.run_frames(3, 3, 40);
   run.stop_triggers();
 
@@ -2137,6 +2186,713 @@ TestOutcome test_pixel_stop(const TestArguments &arguments) {
   return run.finish(true, 0x0100);
 }
 
+
+// Rotation fast enough that a frame's image motion is tens of pixels at the CI window's
+// 400-pixel focal length
+void fast_rotation(vio::SceneConfig &scene) {
+  scene.rotation_amplitude = {6.0, 5.0, 1.0};
+  scene.rotation_frequency = {12.0, 11.0, 3.0};
+}
+
+// Mean distance in pixels between the slots' positions and their gyro predictions in a frame
+double prediction_motion(const vio::FrameOutput &output, const vio::GyroParams &params, int &count) {
+  double total = 0;
+  count = 0;
+  for (const vio::Projection &projection : output.projections) {
+    if (!projection.valid)
+      continue;
+    double dx = (projection.x - projection.u - 16.0 * params.centre_x) / 256.0;
+    double dy = (projection.y - projection.v - 16.0 * params.centre_y) / 256.0;
+    total += std::hypot(dx, dy);
+    count++;
+  }
+  return count ? total / count : 0.0;
+}
+
+int tracked_records(const ReceivedFrame &frame) {
+  int tracked = 0;
+  for (size_t record = 1; record < frame.records.size(); record++)
+    tracked += frame.records[record].get(65, 63) == 0;
+  return tracked;
+}
+
+// The scene point under every slot's build position, so that a tracked position can be held
+// against where that point lies in a later frame
+class GroundTruth {
+public:
+  explicit GroundTruth(Host &host) : host_(host) {
+    host.on_build = [this](const BuildResult &build) {
+      if (build.status != 0)
+        return;
+      int camera = build.request.camera;
+      double time = host_.scene.frame_time(int(build.request.frame));
+      points_[{camera, build.request.slot}] =
+          host_.scene.back_project(camera, time, build.request.x / 256.0, build.request.y / 256.0);
+    };
+  }
+
+  // distance in pixels from the truth in that frame, negative without one
+  double error(int camera, uint32_t frame, int slot, int64_t x, int64_t y) const {
+    auto found = points_.find({camera, slot});
+    double truth_x = 0, truth_y = 0;
+    if (found == points_.end()
+        || !host_.scene.project(camera, host_.scene.frame_time(int(frame)), found->second, truth_x, truth_y))
+      return -1;
+    return std::hypot(x / 256.0 - truth_x, y / 256.0 - truth_y);
+  }
+
+private:
+  Host &host_;
+  std::map<std::pair<int, int>, vio::Vector3> points_;
+};
+
+// DR-2 in gyro mode. Camera 0's pixel clock stops half-way through frame N under fast rotation.
+// Frame N+1 integrates the gyro from N-1's trigger, across the lost frame, and its features
+// survive. A copy of the model that tracks N+1 in hold mode shows what the prediction saved.
+TestOutcome test_gyro_pixel_stop(const TestArguments &arguments) {
+  Plan plan;
+  plan.gyro = true;
+  plan.adjust_scene = fast_rotation;
+  Run run(plan, arguments, "gyro_pixel_stop");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  GroundTruth truth(host);
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 2);
+
+  uint32_t stopped_trigger = 0;
+  bool stopping = false;
+  stop_pixel_clock_in_frame(run, 0, harness.sensor[0].frames.size(), stopped_trigger, stopping);
+
+  // the model as it stands before N+1, for the hold-mode comparison
+  std::unique_ptr<vio::Chip> before_next;
+  run.after_frame = [&](const ReceivedFrame &frame) {
+    if (frame.camera == 0 && frame.number == (stopped_trigger & 0xffff) && stopped_trigger != 0)
+      before_next.reset(new vio::Chip(host.chip));
+  };
+  run.run_frames(3, 3, 40);
+  run.stop_triggers();
+
+  const ReceivedFrame *previous = received(host, 0, stopped_trigger - 1);
+  const ReceivedFrame *stopped = received(host, 0, stopped_trigger);
+  const ReceivedFrame *next = received(host, 0, stopped_trigger + 1);
+  if (!stopped || !stopped->dropped || stopped->count != 0)
+    harness.fail(format("camera 0 frame %u with the stopped clock is %s", stopped_trigger,
+                        stopped ? "not flagged dropped" : "missing"));
+  if (!previous || !next || next->dropped || next->count == 0) {
+    harness.fail(format("camera 0 does not resume with a tracked frame %u", stopped_trigger + 1));
+  } else {
+    const vio::GyroIntegration &integration = next->model.gyro.integration;
+    if (!next->model.projected || !integration.valid || integration.from != previous->timestamp
+        || integration.to != next->timestamp)
+      harness.fail(format("frame %u integrates from %u to %u (valid %d), not from frame %u's trigger %u to %u",
+                          next->number, integration.from, integration.to, integration.valid, previous->number,
+                          previous->timestamp, next->timestamp));
+    const vio::GyroParams params = vio::gyro_params(run.scene_config, 0);
+    int predicted = 0;
+    double motion = prediction_motion(next->model, params, predicted);
+    // tracked within a pixel of the ground truth, by the chip and by a hold-mode model
+    auto close = [&](const vio::FrameOutput &output) {
+      int count = 0;
+      for (const vio::FeatureOutput &feature : output.features) {
+        double error = truth.error(0, next->number, feature.slot, feature.result.x, feature.result.y);
+        count += feature.result.status == vio::Status::tracked && error >= 0 && error < 1.0;
+      }
+      return count;
+    };
+    int tracked = close(next->model);
+
+    int hold_tracked = -1;
+    if (before_next) {
+      vio::CameraSet set = host.chip.committed(0, int(next->generation));
+      set.params.prediction_mode = vio::PredictionMode::hold;
+      before_next->staging(0) = set;
+      vio::FrameInput input;
+      input.raw = host.raw(0, stopped_trigger + 1);
+      input.number = next->number;
+      input.timestamp = next->timestamp;
+      input.generation = before_next->commit();
+      hold_tracked = close(before_next->process_frame(0, input));
+    }
+    run.outcome.figures.push_back(format("camera 0 frame %u dropped; frame %u integrates %.2f ms across the gap, "
+                                         "predicts %d slots %.1f px from their positions on average; %d of %u "
+                                         "features tracked within 1 px of the ground truth (%d in hold mode)",
+                                         stopped_trigger, next->number,
+                                         uint32_t(integration.to - integration.from) / 50e3, predicted, motion,
+                                         tracked, next->count, hold_tracked));
+    if (tracked < int(next->count * 7 / 10))
+      harness.fail(format("only %d of %u features survive the dropped frame within 1 px", tracked, next->count));
+    if (hold_tracked >= tracked)
+      harness.fail("hold mode keeps as many features as the gyro prediction, so the gap is not exercised");
+    if (motion < 20)
+      harness.fail(format("image motion across the gap is only %.1f px, too little to judge", motion));
+  }
+  expect_whole_frames(run, 0, {stopped_trigger & 0xffff});
+  expect_whole_frames(run, 1, {});
+  return run.finish(true, 0x0100);
+}
+
+// DR-6 from the pins. The IMU's oscillator runs 420 ppm slow with 0.4 us of cycle-to-cycle
+// jitter, so its interrupts drift through every phase of the core clock. Every stamp must lie
+// within 20 us of the interrupt time the testbench recorded, and both sensors must see
+// EXPOSURE rise in one core cycle.
+TestOutcome test_imu_stamps(const TestArguments &arguments) {
+  Plan plan;
+  plan.gyro = true;
+  Run run(plan, arguments, "imu_stamps");
+  Harness &harness = *run.harness;
+  harness.imu.ppm = -420;
+  harness.imu.jitter_ps = 400e3;
+  run.power_up();
+  run.configure();
+
+  // gyro settings read back as staged, signed fields sign-extended
+  for (int camera = 0; camera < 2; camera++) {
+    std::vector<uint32_t> expected = gyro_words(vio::gyro_params(run.scene_config, camera));
+    for (size_t offset = 0; offset < expected.size(); offset++) {
+      uint32_t value = 0;
+      uint16_t address = registers::tracking(camera, uint16_t(registers::gyro_bias + offset));
+      if (run.host->read_now(address, value) && value != expected[offset])
+        harness.fail(format("camera %d gyro register 0x%04x reads 0x%08x, 0x%08x was written", camera, address, value,
+                            expected[offset]));
+    }
+  }
+  seed_and_track(run, 4);
+  run.stop_triggers();
+
+  size_t paired = 0;
+  for (const Host::ImuPair &pair : run.host->imu_pairs)
+    paired += !pair.inferred;
+  const auto &interrupts = harness.imu.interrupts;
+  double span_us = interrupts.empty() ? 0 : (interrupts.back().time_ps - interrupts.front().time_ps) * 1e-6;
+  run.outcome.figures.push_back(format("%zu interrupts over %.1f us (%.1f us apart on average), %zu stamps paired "
+                                       "with them, %.2f to %.2f us late; %zu and %zu EXPOSURE rises",
+                                       interrupts.size(), span_us,
+                                       interrupts.size() > 1 ? span_us / double(interrupts.size() - 1) : 0.0, paired,
+                                       run.host->imu_latency_min / 50.0, run.host->imu_latency_max / 50.0,
+                                       harness.exposure_rises[0].size(), harness.exposure_rises[1].size()));
+  if (paired < 25)
+    harness.fail(format("only %zu IMU stamps checked", paired));
+  if (harness.exposure_rises[0].size() < 5)
+    harness.fail("too few EXPOSURE rises checked");
+  return run.finish();
+}
+
+// DR-16 in gyro mode. SDRAM controller resets in the pass of frame E end some features with
+// store_error. Frame E+1 projects each of them from its stored prediction for E, which the
+// model must show as the input of its projection, and integrates from E's trigger like
+// every other slot.
+TestOutcome test_gyro_store_error(const TestArguments &arguments) {
+  Plan plan;
+  plan.gyro = true;
+  plan.adjust_scene = fast_rotation;
+  Run run(plan, arguments, "gyro_store_error");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  host.settle(20000);
+  const uint32_t error_frame = (host.frames[0].back().number + 1) & 0xffff;
+
+  int resets_written = 0;
+  reset_store_in_pass(run, arguments, error_frame, resets_written);
+  run.run_frames(3, 3, 40);
+  run.stop_triggers();
+
+  int errors = 0, followed = 0, moved = 0;
+  for (int camera = 0; camera < 2; camera++) {
+    const ReceivedFrame *before = received(host, camera, error_frame - 1);
+    const ReceivedFrame *error = received(host, camera, error_frame);
+    const ReceivedFrame *next = received(host, camera, error_frame + 1);
+    if (!before || !error || !next || !error->model.projected || !next->model.projected) {
+      harness.fail(format("camera %d frames %u to %u missing or not projected", camera, error_frame - 1, error_frame + 1));
+      continue;
+    }
+    if (next->model.gyro.integration.from != error->timestamp)
+      harness.fail(format("camera %d frame %u integrates from %u, not from frame %u's trigger %u", camera,
+                          next->number, next->model.gyro.integration.from, error_frame, error->timestamp));
+    const vio::GyroParams params = vio::gyro_params(run.scene_config, camera);
+    std::map<int, std::pair<int64_t, int64_t>> position_before;
+    for (const vio::FeatureOutput &feature : before->model.features)
+      position_before[feature.slot] = {feature.result.x, feature.result.y};
+    for (size_t index = 1; index < error->records.size(); index++) {
+      if (error->records[index].get(65, 63) != 4)
+        continue;
+      errors++;
+      int slot = int(error->records[index].get(11, 4));
+      const vio::Projection &stored = error->model.projections[size_t(slot)];
+      const vio::Projection &projected = next->model.projections[size_t(slot)];
+      int64_t from_x = projected.u + 16 * int64_t(params.centre_x), from_y = projected.v + 16 * int64_t(params.centre_y);
+      if (projected.valid && from_x == stored.x && from_y == stored.y)
+        followed++;
+      else
+        harness.fail(format("camera %d slot %d: frame %u projects from (%lld, %lld), its stored prediction is (%lld, %lld)",
+                            camera, slot, next->number, (long long)from_x, (long long)from_y, (long long)stored.x,
+                            (long long)stored.y));
+      auto old = position_before[slot];
+      moved += std::hypot(double(stored.x - old.first), double(stored.y - old.second)) > 256;
+    }
+  }
+  run.outcome.figures.push_back(format("frame %u: %d store_error records; frame %u projects %d of them from the stored "
+                                       "prediction, %d of which lie more than 1 px from the position before %u",
+                                       error_frame, errors, error_frame + 1, followed, moved, error_frame));
+  if (resets_written != 4)
+    harness.fail("the SDRAM controller resets were not all written");
+  if (errors == 0)
+    harness.fail(format("the resets in the pass of frame %u ended no feature with store_error", error_frame));
+  else if (moved == 0)
+    harness.fail("no stored prediction differs from the old position, so the rule is not exercised");
+  return run.finish();
+}
+
+// Gaps longer than the specification's 128 ms. First the IMU raises no interrupt for 135 ms
+// while both cameras run at a slow trigger rate: every frame whose interval lies in the gap
+// reports no_prediction for all its slots, and tracking resumes once samples come again. Then
+// the triggers stop for 135 ms while the IMU runs, so the next interval is too long and its
+// slots report no_prediction as well.
+TestOutcome test_imu_gap(const TestArguments &arguments) {
+  Plan plan;
+  plan.gyro = true;
+  plan.features = 32;
+  Run run(plan, arguments, "imu_gap");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  const double gap_ms = arguments.setting("gap_ms", 135);
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+
+  // IMU gap, triggers every 25 ms
+  const uint32_t slow_period = 1250000;
+  host.write(registers::frame_period, {slow_period});
+  double stop_start_us = harness.now_us() + 500;
+  harness.imu.stop_interrupts(stop_start_us * 1e6, gap_ms * 1e9);
+  harness.run_until([&] { return harness.now_us() > stop_start_us + gap_ms * 1000 + 10; }, gap_ms * 1000 + 1000);
+  run.run_frames(3, 2, 80);
+  host.write(registers::frame_period, {plan.frame_period});
+  run.run_frames(3, 2, 40);
+
+  // camera gap
+  host.write(registers::frame_period, {0});
+  double camera_stop_us = harness.now_us();
+  harness.run_until([&] { return harness.now_us() > camera_stop_us + gap_ms * 1000; }, gap_ms * 1000 + 10);
+  host.write(registers::frame_period, {plan.frame_period});
+  run.run_frames(3, 3, 40);
+  run.stop_triggers();
+
+  // frames whose interval reaches into the IMU gap, and the first after the camera gap
+  int in_gap = 0, long_interval = 0, resumed = 0;
+  for (int camera = 0; camera < 2; camera++)
+    for (const ReceivedFrame &frame : host.frames[camera]) {
+      if (frame.dropped || frame.count == 0 || !frame.model.projected)
+        continue;
+      const vio::GyroIntegration &integration = frame.model.gyro.integration;
+      uint32_t interval = integration.to - integration.from;
+      int missing = 0;
+      for (size_t index = 1; index < frame.records.size(); index++)
+        missing += frame.records[index].get(65, 63) == 5;
+      bool gap = interval > vio::imu_interval_limit || !integration.valid;
+      if (interval > vio::imu_interval_limit)
+        long_interval++;
+      else if (!integration.valid)
+        in_gap++;
+      else if (missing == 0 && tracked_records(frame) > 0)
+        resumed++;
+      if (gap && missing != int(frame.count))
+        harness.fail(format("camera %d frame %u spans a gap but reports no_prediction for %d of %u slots", camera,
+                            frame.number, missing, frame.count));
+      if (!gap && missing != 0)
+        harness.fail(format("camera %d frame %u has samples but reports no_prediction for %d slots", camera,
+                            frame.number, missing));
+    }
+  run.outcome.figures.push_back(format("%d frames with no sample in their interval, %d with an interval beyond 128 ms, "
+                                       "%d predicted frames after them; %llu interrupts suppressed",
+                                       in_gap, long_interval, resumed, (unsigned long long)harness.imu.suppressed));
+  if (in_gap < 2 || long_interval < 2 || resumed < 4)
+    harness.fail("the gaps did not give frames of every kind on both cameras");
+  return run.finish();
+}
+
+// IMU reset alone (RESET bit 4), each time with the access that must wait for its end.
+// First the reset cuts a gyro burst, with a read of SAMPLES and of a table entry sent right
+// behind it. The reads wait through the reset and are answered in the first cycle the unit is
+// ready. Then a reset cuts a write of the set-up rerun that follows. Last, resets are timed
+// against camera 0's predictor jobs, so that a job takes the ring in the first cycle after a
+// reset ends and finds it empty. Every frame is compared with the model, whose ring is emptied
+// at each reset that began before a job's walk ended.
+TestOutcome test_imu_reset(const TestArguments &arguments) {
+  Plan plan;
+  plan.gyro = true;
+  Run run(plan, arguments, "imu_reset");
+  Harness &harness = *run.harness;
+  harness.record_store_events = true;
+  Host &host = *run.host;
+  ImuModel &imu = harness.imu;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 2);
+  host.settle(20000);
+
+  // waiting accesses against the unit's ready, by core cycle
+  uint64_t watch_from = 0, ready_cycle = 0, answer_cycle = 0;
+  bool was_ready = true;
+  harness.on_core_edge = [&, edge = harness.on_core_edge] {
+    bool ready = harness.imu_ready();
+    if (watch_from && ready && !was_ready && !ready_cycle)
+      ready_cycle = harness.core_cycle();
+    if (watch_from && ready_cycle && !answer_cycle && harness.imu_bus_select() && harness.imu_bus_ready())
+      answer_cycle = harness.core_cycle();
+    was_ready = ready;
+    edge();
+  };
+
+  // reset in a burst: the transfer that follows an interrupt
+  size_t cut_before = imu.cut_transfers;
+  uint64_t write_cycle = 0;
+  uint32_t samples = 1, entry = 0;
+  size_t interrupts = imu.interrupts.size();
+  run.when([&] { return imu.interrupts.size() > interrupts && imu.selected(); }, [&] {
+    write_cycle = harness.core_cycle();
+    watch_from = write_cycle;
+    host.write(registers::reset, {0x10});
+    host.read(0x8006, [&](uint32_t value) { samples = value; });
+    host.read(0x8014, [&](uint32_t value) { entry = value; });
+  });
+  harness.run_until([&] { return answer_cycle != 0 && host.idle(); }, 3000);
+  bool burst_cut = imu.cut_transfers > cut_before && !imu.transfers.empty() && imu.transfers.back().cut;
+  uint64_t latency = harness.imu_resets.empty() ? 0 : harness.imu_resets.back().start_cycle - write_cycle;
+  const Harness::ImuReset &first_reset = harness.imu_resets.back();
+  run.outcome.figures.push_back(format("reset in a burst: request %llu cycles after the write, %llu cycles long, unit "
+                                       "ready %llu cycles after it ended, the waiting read taken in its first ready cycle "
+                                       "and answered %lld cycles after it; SAMPLES %u, CONFIG_TABLE[4] 0x%04x",
+                                       (unsigned long long)latency,
+                                       (unsigned long long)(first_reset.end_cycle - first_reset.start_cycle),
+                                       (unsigned long long)(ready_cycle - first_reset.end_cycle),
+                                       (long long)answer_cycle - (long long)ready_cycle, samples, entry));
+  if (!burst_cut)
+    harness.fail("the IMU reset cut no burst");
+  if (answer_cycle != ready_cycle + 1 || ready_cycle == 0)
+    harness.fail("the read waiting through the IMU reset was not taken in the first cycle the unit was ready");
+  if (ready_cycle > first_reset.end_cycle + 10)
+    harness.fail("the IMU window was not ready within 10 cycles of the reset's end");
+  if (samples != 0 || entry != 0x181b)
+    harness.fail(format("after the reset SAMPLES reads %u and CONFIG_TABLE[4] 0x%04x, expected 0 and 0x181b", samples, entry));
+
+  // reset in a write of the set-up rerun
+  cut_before = imu.cut_transfers;
+  size_t transfers = imu.transfers.size();
+  run.when([&] { return imu.transfers.size() > transfers && imu.selected(); }, [&] {
+    run.at(harness.now_us() + 4, [&] { host.write(registers::reset, {0x10}); });
+  });
+  harness.run_until([&] { return imu.cut_transfers > cut_before; }, 2000);
+  bool write_cut = imu.cut_transfers > cut_before && !imu.transfers.back().read;
+  run.outcome.figures.push_back(format("reset in a set-up write: %s", write_cut ? "cut" : "missed"));
+  if (!write_cut)
+    harness.fail("the IMU reset cut no set-up write");
+  run.run_frames(3, 2, 20);
+
+  // Resets timed against the predictor's jobs. Triggers come every FRAME_PERIOD cycles, and a
+  // frame's first job follows its trigger by a delay that drifts with the pixel clocks, so each
+  // attempt aims at the delay extrapolated from the two frames before, and both cameras' jobs
+  // count.
+  std::vector<int64_t> delays;
+  std::vector<long long> offsets;
+  int hits = 0, attempts = 0;
+  uint32_t hit_frame = 0;
+  int hit_camera = -1;
+  const int attempt_limit = int(arguments.setting("job_attempts", 14));
+  for (int frame = 0; frame < attempt_limit + 2 && hits == 0; frame++) {
+    size_t rises = harness.exposure_rises[0].size(), jobs = harness.predictor_jobs.size();
+    harness.run_until([&] { return harness.exposure_rises[0].size() > rises; }, 10000);
+    uint64_t trigger_cycle = harness.exposure_rises[0].back().core_cycle;
+    size_t resets = harness.imu_resets.size();
+    if (delays.size() >= 2) {
+      int64_t expected = 2 * delays.back() - delays[delays.size() - 2];
+      uint64_t target = trigger_cycle + uint64_t(expected) - latency - 64;
+      harness.run_until([&] { return harness.core_cycle() >= target; }, 10000);
+      host.write(registers::reset, {0x10});
+      attempts++;
+    }
+    harness.run_until([&] { return harness.predictor_jobs.size() >= jobs + 2; }, 10000);
+    if (harness.predictor_jobs.size() < jobs + 2)
+      break;
+    delays.push_back(int64_t(harness.predictor_jobs[jobs].cycle - trigger_cycle));
+    if (harness.imu_resets.size() <= resets)
+      continue;
+    harness.run_until([&] { return harness.imu_resets[resets].end_cycle != 0; }, 100);
+    for (size_t index = jobs; index < jobs + 2; index++) {
+      const Harness::PredictorJob &job = harness.predictor_jobs[index];
+      long long offset = (long long)job.cycle - (long long)harness.imu_resets[resets].end_cycle;
+      offsets.push_back(offset);
+      if (offset == 0) {
+        hits++;
+        hit_camera = job.camera;
+        hit_frame = harness.sensor[job.camera].frames.back().trigger;
+      }
+    }
+  }
+  run.run_frames(3, 2, 20);
+  std::string text = format("%d resets aimed at predictor jobs, jobs against the reset's end (cycles):", attempts);
+  for (long long offset : offsets)
+    text += format(" %+lld", offset);
+  run.outcome.figures.push_back(text);
+  if (hits == 0) {
+    harness.fail("no predictor job took the ring in the first cycle after an IMU reset");
+  } else {
+    const ReceivedFrame *frame = received(host, hit_camera, hit_frame);
+    int missing = 0;
+    for (size_t index = 1; frame && index < frame->records.size(); index++)
+      missing += frame->records[index].get(65, 63) == 5;
+    run.outcome.figures.push_back(format("camera %d frame %u took the ring in the first cycle after the reset: %d of "
+                                         "%u slots no_prediction", hit_camera, hit_frame, missing,
+                                         frame ? frame->count : 0));
+    if (!frame || missing != int(frame->count))
+      harness.fail(format("camera %d frame %u found the ring emptied but predicted some slots", hit_camera, hit_frame));
+  }
+  run.stop_triggers();
+  return run.finish();
+}
+
+// Trace capture, window 0x9
+namespace trace_registers {
+constexpr uint16_t control = 0x9000;
+constexpr uint16_t status = 0x9001;
+constexpr uint16_t trigger_enable = 0x9002;
+constexpr uint16_t trigger_growth = 0x9006;
+constexpr uint16_t pre_depth = 0x9007;
+constexpr uint16_t trigger_index = 0x9009;
+constexpr uint16_t entry_count = 0x900A;
+constexpr uint16_t pre_count = 0x900B;
+constexpr uint16_t first_index = 0x900C;
+constexpr uint16_t lost = 0x900D;
+constexpr uint16_t read_index = 0x9010;
+constexpr uint16_t data0 = 0x9011;
+}  // namespace trace_registers
+
+struct TraceCapture {
+  uint32_t entry_count = 0, first_index = 0, trigger_index = 0, pre_count = 0, lost = 0;
+  std::vector<vio::TraceEntry> entries;          // in time order
+  uint32_t first_frame[2] = {0, 0};              // first frame of each camera after ARM
+};
+
+// A trigger on the first iteration whose growth count reaches growth, with every entry since ARM
+// kept before it up to the ring's size. The model traces from here on.
+void arm_trace(Run &run, uint32_t growth, TraceCapture &capture) {
+  Host &host = *run.host;
+  host.chip.set_tracing(true);
+  for (int camera = 0; camera < 2; camera++)
+    capture.first_frame[camera] = host.frames[camera].empty() ? 0 : (host.frames[camera].back().number + 1) & 0xffff;
+  host.write(trace_registers::trigger_enable, {0x8});
+  host.write(trace_registers::trigger_growth, {growth});
+  host.write(trace_registers::pre_depth, {vio::trace_depth - 1});
+  host.write(trace_registers::control, {1});
+}
+
+// The ring once capture has stopped, read through READ_INDEX and DATA0 to DATA2
+bool read_trace(Run &run, TraceCapture &capture) {
+  Host &host = *run.host;
+  uint32_t status = 1;
+  if (!host.read_now(trace_registers::status, status) || (status & 1))
+    return false;
+  host.read_now(trace_registers::entry_count, capture.entry_count);
+  host.read_now(trace_registers::first_index, capture.first_index);
+  host.read_now(trace_registers::trigger_index, capture.trigger_index);
+  host.read_now(trace_registers::pre_count, capture.pre_count);
+  host.read_now(trace_registers::lost, capture.lost);
+  host.write(trace_registers::read_index, {capture.first_index});
+  capture.entries.assign(capture.entry_count, vio::TraceEntry());
+  std::vector<std::array<uint32_t, 3>> words(capture.entry_count);
+  for (uint32_t index = 0; index < capture.entry_count; index++)
+    for (uint16_t word = 0; word < 3; word++)
+      host.read(uint16_t(trace_registers::data0 + word), [&words, index, word](uint32_t value) { words[index][word] = value; });
+  host.settle(200000);
+  for (uint32_t index = 0; index < capture.entry_count; index++)
+    capture.entries[index] = vio::TraceEntry::from_words(words[index].data());
+  return true;
+}
+
+// Every captured entry of a slot must continue the model's trace of that slot over the frames
+// since ARM, and every update rebuilt from two successive points of a level must equal the
+// model's update of that iteration. The trigger entry is the first iteration that reached the
+// growth count.
+std::vector<std::string> compare_trace(const TraceCapture &capture, const Host &host, uint32_t growth,
+                                       std::vector<std::string> &figures) {
+  std::vector<std::string> failures;
+  const int slots = host.chip.slots_per_engine();
+
+  // the model's entries of every engine slot, each iteration with the model's update
+  struct ModelEntry {
+    vio::TraceEntry entry;
+    const vio::Iteration *iteration = nullptr;
+    uint32_t frame = 0;
+    const vio::FeatureOutput *feature = nullptr;
+  };
+  std::map<std::pair<int, int>, std::vector<ModelEntry>> model;
+  for (int camera = 0; camera < 2; camera++)
+    for (const ReceivedFrame &frame : host.frames[camera]) {
+      if (((frame.number - capture.first_frame[camera]) & 0xffff) >= 0x8000)
+        continue;
+      for (const vio::FeatureOutput &feature : frame.model.features) {
+        int engine = 2 * camera + feature.slot / slots, slot = feature.slot % slots;
+        std::vector<vio::TraceEntry> entries = vio::trace_entries(engine, slot, feature.trace);
+        size_t next_iteration = 0;
+        for (size_t index = 0; index < entries.size(); index++) {
+          ModelEntry entry{entries[index], nullptr, frame.number, &feature};
+          if (feature.trace[index].kind == vio::TraceKind::iteration && next_iteration < feature.result.trace.size())
+            entry.iteration = &feature.result.trace[next_iteration++];
+          model[{engine, slot}].push_back(entry);
+        }
+      }
+    }
+
+  // the captured entries of every engine slot, in capture order
+  std::map<std::pair<int, int>, std::vector<size_t>> captured;
+  for (size_t index = 0; index < capture.entries.size(); index++) {
+    vio::TraceFields fields = vio::unpack_trace_entry(capture.entries[index]);
+    captured[{fields.engine, fields.slot}].push_back(index);
+  }
+
+  int slots_matched = 0, at_start = 0, updates = 0, inexact = 0;
+  const vio::FeatureOutput *trigger_feature = nullptr;
+  for (const auto &slot : captured) {
+    const std::vector<ModelEntry> &expected = model[slot.first];
+    const std::vector<size_t> &indices = slot.second;
+    size_t offset = expected.size();
+    for (size_t start = 0; start + indices.size() <= expected.size() && offset == expected.size(); start++) {
+      bool same = true;
+      for (size_t index = 0; index < indices.size() && same; index++)
+        same = capture.entries[indices[index]] == expected[start + index].entry;
+      if (same)
+        offset = start;
+    }
+    if (offset == expected.size()) {
+      size_t first = 0;
+      while (first < indices.size() && first < expected.size() && capture.entries[indices[first]] == expected[first].entry)
+        first++;
+      failures.push_back(format("engine %d slot %d: %zu captured entries follow no part of the model's %zu, first "
+                                "difference at its entry %zu (ring %s, model %s)",
+                                slot.first.first, slot.first.second, indices.size(), expected.size(), first,
+                                first < indices.size() ? capture.entries[indices[first]].hex().c_str() : "-",
+                                first < expected.size() ? expected[first].entry.hex().c_str() : "-"));
+      continue;
+    }
+    slots_matched++;
+    at_start += offset == 0;
+    for (size_t index = 0; index < indices.size(); index++)
+      if (indices[index] == capture.pre_count)
+        trigger_feature = expected[offset + index].feature;
+
+    // updates rebuilt as (previous point - point) >> level within a level
+    std::vector<vio::TraceFields> fields;
+    for (size_t index : indices)
+      fields.push_back(vio::unpack_trace_entry(capture.entries[index]));
+    for (size_t index = 1; index < fields.size(); index++) {
+      const vio::TraceFields &before = fields[index - 1], &after = fields[index];
+      if (after.kind != vio::TraceKind::iteration || before.kind == vio::TraceKind::finish || before.level != after.level)
+        continue;
+      std::vector<vio::RebuiltUpdate> rebuilt = vio::rebuild_updates({before, after});
+      const vio::Iteration *iteration = expected[offset + index].iteration;
+      if (rebuilt.size() != 1 || !iteration) {
+        failures.push_back(format("engine %d slot %d: no model iteration for captured entry %zu", slot.first.first,
+                                  slot.first.second, indices[index]));
+        continue;
+      }
+      if (!rebuilt[0].exact) {
+        inexact++;
+        continue;
+      }
+      updates++;
+      if (rebuilt[0].d_x != iteration->d_x || rebuilt[0].d_y != iteration->d_y)
+        failures.push_back(format("engine %d slot %d frame %u level %d iteration %d: update rebuilt from the trace "
+                                  "(%lld, %lld), the model's (%lld, %lld)",
+                                  slot.first.first, slot.first.second, expected[offset + index].frame, after.level,
+                                  after.iteration, (long long)rebuilt[0].d_x, (long long)rebuilt[0].d_y,
+                                  (long long)iteration->d_x, (long long)iteration->d_y));
+    }
+  }
+
+  // the trigger entry
+  std::string trigger = "none";
+  if (capture.pre_count >= capture.entries.size()) {
+    failures.push_back(format("PRE_COUNT %u lies beyond the %zu entries", capture.pre_count, capture.entries.size()));
+  } else {
+    vio::TraceFields fields = vio::unpack_trace_entry(capture.entries[capture.pre_count]);
+    const char *statuses[] = {"tracked", "lost_border", "lost_diverged", "lost_residual", "store_error", "no_prediction"};
+    trigger = format("engine %d slot %d level %d iteration %d growth %d, the feature ends %s", fields.engine, fields.slot,
+                     fields.level, fields.iteration, fields.info,
+                     trigger_feature ? statuses[int(trigger_feature->result.status) % 6] : "unknown");
+    if (fields.kind != vio::TraceKind::iteration || uint32_t(fields.info) < growth)
+      failures.push_back("the trigger entry is no iteration with the growth count, it is " + trigger);
+    for (uint32_t index = 0; index < capture.pre_count; index++) {
+      vio::TraceFields earlier = vio::unpack_trace_entry(capture.entries[index]);
+      if (earlier.kind == vio::TraceKind::iteration && uint32_t(earlier.info) >= growth) {
+        failures.push_back(format("entry %u reached the growth count before the trigger entry %u", index,
+                                  capture.pre_count));
+        break;
+      }
+    }
+  }
+  if (capture.lost != 0)
+    failures.push_back(format("LOST reads %u", capture.lost));
+  if (capture.trigger_index != ((capture.first_index + capture.pre_count) & (vio::trace_depth - 1)))
+    failures.push_back(format("TRIGGER_INDEX %u, FIRST_INDEX %u and PRE_COUNT %u disagree", capture.trigger_index,
+                              capture.first_index, capture.pre_count));
+  figures.push_back(format("trace: %u entries, trigger at %u (%s), %d engine slots matched the model (%d from their "
+                           "first event after ARM), %d updates rebuilt and equal, %d next to a clamped point",
+                           capture.entry_count, capture.pre_count, trigger.c_str(), slots_matched, at_start, updates,
+                           inexact));
+  if (updates == 0)
+    failures.push_back("no update rebuilt from the trace");
+  return failures;
+}
+
+// DR-12. A trace trigger on a diverging feature: under fast rotation in hold mode the first
+// iteration whose error has grown twice triggers capture, the ring is read back through window
+// 0x9 and every entry is compared with the model's trace of its feature, each update rebuilt
+// from two successive points. A copy of the ring with one point moved by 1/256 pixel must fail
+// the same comparison.
+TestOutcome test_trace_diverging(const TestArguments &arguments) {
+  Plan plan;
+  plan.adjust_scene = fast_rotation;
+  Run run(plan, arguments, "trace_diverging");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  const uint32_t growth = uint32_t(arguments.setting("growth", 2));
+  run.params.diverge_limit = growth + 1;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+
+  TraceCapture capture;
+  arm_trace(run, growth, capture);
+  bool stopped = false;
+  for (int frame = 0; frame < 8 && !stopped; frame++) {
+    run.run_frames(3, 1, 20);
+    uint32_t status = 1;
+    stopped = host.read_now(trace_registers::status, status) && !(status & 1);
+  }
+  run.refill = false;
+  run.stop_triggers();
+  if (!stopped || !read_trace(run, capture)) {
+    harness.fail("trace capture never triggered and filled");
+    return run.finish();
+  }
+  for (const std::string &failure : compare_trace(capture, host, growth, run.outcome.figures))
+    harness.fail(failure);
+
+  TraceCapture planted = capture;
+  for (vio::TraceEntry &entry : planted.entries)
+    if (vio::unpack_trace_entry(entry).kind == vio::TraceKind::iteration) {
+      entry.set(21, 21, entry.get(21, 21) ^ 1);
+      break;
+    }
+  std::vector<std::string> ignored;
+  if (compare_trace(planted, host, growth, ignored).empty())
+    harness.fail("a point moved by 1/256 pixel in the ring passes the comparison");
+  return run.finish();
+}
 
 // Camera 0 sends a frame with a line one pixel long, one with a line too few, one with a
 // line too many, and is disabled in the middle of a fourth. Each frame is dropped with its
@@ -2439,29 +3195,21 @@ TestOutcome test_planted_generation(const TestArguments &arguments) {
   return expect_failure(run.finish(), "older than generation", "COMMIT noted one generation ahead");
 }
 
-// IMU records with a stamp 2 us and 40 us after an interrupt; only the second is reported
+// The IMU's INT pin rises 2 us late at its fourth interrupt and 40 us late at its seventh, while
+// the testbench keeps the true times. Only the second is reported.
 TestOutcome test_planted_imu(const TestArguments &arguments) {
   Plan plan;
   Run run(plan, arguments, "planted_imu");
   run.refill = false;
+  run.harness->imu.delay_interrupt(3, 2e6);
+  run.harness->imu.delay_interrupt(6, 40e6);
   run.power_up();
   run.configure();
   run.run_frames(3, 1, 20);
   run.stop_triggers();
-  const auto &interrupts = run.harness->imu.interrupt_cycles;
-  if (interrupts.size() < 3)
+  if (run.harness->imu.interrupts.size() < 8)
     run.harness->fail("the IMU model raised too few interrupts");
-  else
-    for (int late_cycles : {100, 2000}) {
-      const ReceivedFrame &frame = run.host->frames[0].front();
-      int64_t offset = int64_t(run.harness->exposure_rises[0][frame.number].core_cycle) - int64_t(frame.timestamp);
-      vio::Record record;
-      record.set(2, 0, 5);
-      record.set(23, 4, uint64_t(int64_t(interrupts[1]) - offset + 1 + late_cycles) & 0xfffff);
-      run.host->receive_record(record);
-      run.host->imu_records_planted++;
-    }
-  return expect_failure(run.finish(), "IMU sample", "IMU stamp 40 us after its interrupt");
+  return expect_failure(run.finish(), "beyond 20 us", "IMU interrupt pin 40 us late");
 }
 
 // TXE# rises for single edges during tracking traffic. The bridge keeps one byte in flight,
@@ -2641,10 +3389,168 @@ TestOutcome test_planted_convergence(const TestArguments &) {
   return expect_failure(outcome, "level 2", "every feature at the level-2 cap");
 }
 
-// Full-length run: 300 frames per camera at 752x480 with every feature at the iteration cap and
-// lost slots rebuilt, and camera 1's pixel clock stopped for 300 us half-way through its frame
-// at the middle of the run. Every record is compared with the model, and the latency from each
-// tracked frame's last pixel to its last record at the pins is measured.
+// An SPI master in the testbench drives the IMU model alone: the part's set-up at 1 MHz, then a
+// burst read of the gyro registers at 4.2 MHz after each interrupt, MISO sampled at the rising
+// edge. Five faults must each be reported: a set-up write at 2.5 MHz, a transfer in mode 0, a
+// sensor read at 25 MHz, a burst at 12.5 MHz that samples MISO before its 100 ns valid time, and
+// a set-up that leaves the I2C interface on, which must also keep INT low.
+class SpiMaster {
+public:
+  explicit SpiMaster(ImuModel &model) : imu(model) {}
+  ImuModel &imu;
+  double now_ps = 0;
+  uint64_t cycle = 0;
+  bool clock = true, data = false, select_n = true;
+
+  void edge() {
+    imu.core_edge(now_ps, 20000, cycle + 1, clock, data, select_n);
+    now_ps += 20000;
+    cycle++;
+  }
+  void idle(int cycles) {
+    for (int index = 0; index < cycles; index++)
+      edge();
+  }
+  std::vector<uint8_t> transfer(const std::vector<uint8_t> &bytes, int half_cycles, bool mode0 = false) {
+    std::vector<uint8_t> received;
+    clock = !mode0;
+    idle(2);
+    select_n = false;
+    idle(2);
+    for (uint8_t byte : bytes) {
+      uint8_t in = 0;
+      for (int bit = 7; bit >= 0; bit--) {
+        clock = false;
+        data = (byte >> bit) & 1;
+        idle(half_cycles);
+        in = uint8_t((in << 1) | (imu.serial_in() ? 1 : 0));
+        clock = true;
+        idle(half_cycles);
+      }
+      received.push_back(in);
+    }
+    idle(30);
+    if (mode0)
+      clock = false;
+    select_n = true;
+    idle(4);
+    clock = true;
+    idle(2);
+    return received;
+  }
+  void setup(bool interface_off = true) {
+    const uint8_t writes[][2] = {{0x6a, uint8_t(interface_off ? 0x10 : 0x00)}, {0x1a, 0x01}, {0x1b, 0x18}, {0x38, 0x01}};
+    for (const auto &write : writes)
+      transfer({write[0], write[1]}, 25);
+  }
+};
+
+TestOutcome test_imu_model(const TestArguments &) {
+  TestOutcome outcome;
+  auto fail = [&](const std::string &message) { outcome.failures.push_back(message); };
+
+  // normal operation
+  ImuModel imu;
+  for (int index = 0; index < 100; index++)
+    imu.samples.push_back({int16_t(100 * index - 3000), int16_t(-7 * index), int16_t(index * index)});
+  imu.stop_interrupts(6.5e9, 3e9);
+  SpiMaster master(imu);
+  master.idle(100);
+  master.setup();
+  int reads = 0, wrong = 0;
+  bool level = false;
+  while (master.now_ps < 12e9) {
+    master.edge();
+    if (imu.interrupt() && !level) {
+      std::vector<uint8_t> bytes = master.transfer({0x43 | 0x80, 0, 0, 0, 0, 0, 0}, 6);
+      const auto &rates = imu.interrupts.back().rates;
+      for (int axis = 0; axis < 3; axis++)
+        wrong += int16_t((bytes[size_t(1 + 2 * axis)] << 8) | bytes[size_t(2 + 2 * axis)]) != rates[size_t(axis)];
+      reads++;
+    }
+    level = imu.interrupt();
+  }
+  std::vector<uint8_t> identity = master.transfer({0x75 | 0x80, 0}, 25);
+  double first = imu.interrupts.front().time_ps, last = imu.interrupts.back().time_ps;
+  double shortest = 1e12, longest = 0;
+  for (size_t index = 1; index < imu.interrupts.size(); index++) {
+    double period = imu.interrupts[index].time_ps - imu.interrupts[index - 1].time_ps;
+    if (period < 2e9) {
+      shortest = std::min(shortest, period);
+      longest = std::max(longest, period);
+    }
+  }
+  outcome.figures.push_back(format("%zu interrupts in %.3f ms, periods %.3f to %.3f us, %llu suppressed by the stop, "
+                                   "%d burst reads, %d wrong axes, WHO_AM_I 0x%02x",
+                                   imu.interrupts.size(), (last - first) * 1e-9, shortest * 1e-6, longest * 1e-6,
+                                   (unsigned long long)imu.suppressed, reads, wrong, identity[1]));
+  for (const std::string &error : imu.errors)
+    fail(error);
+  if (imu.configurations != 1 || reads < 8 || wrong != 0 || identity[1] != 0x70)
+    fail("the IMU model does not answer a correct master");
+  if (imu.suppressed < 2 || imu.suppressed > 4)
+    fail(format("%llu interrupts suppressed by a 3 ms stop", (unsigned long long)imu.suppressed));
+  for (const ImuInterrupt &raised : imu.interrupts)
+    if (raised.time_ps >= 6.5e9 && raised.time_ps < 9.5e9)
+      fail("interrupt inside the stop");
+
+  // planted faults
+  struct Plant {
+    const char *name;
+    const char *needle;
+    std::function<void(SpiMaster &)> drive;
+  };
+  const std::vector<Plant> plants = {
+      {"set-up write at 2.5 MHz", "write of 0x6a", [](SpiMaster &spi) { spi.transfer({0x6a, 0x10}, 10); }},
+      {"read in SPI mode 0", "mode 3", [](SpiMaster &spi) { spi.transfer({0xf5, 0}, 25, true); }},
+      {"sensor read at 25 MHz", "read of 0x43", [](SpiMaster &spi) { spi.transfer({0xc3, 0, 0}, 1); }},
+      {"I2C interface left on", "never", [](SpiMaster &spi) { spi.setup(false); spi.idle(200000); }},
+      {"burst sampled 40 ns after SCLK falls", "wrong rates", [](SpiMaster &spi) {
+         spi.imu.samples.assign(10, {0x1234, -0x1234, 0x0f0f});
+         spi.setup();
+         while (spi.imu.interrupts.empty())
+           spi.edge();
+         std::vector<uint8_t> bytes = spi.transfer({0x43 | 0x80, 0, 0, 0, 0, 0, 0}, 2);
+         const auto &rates = spi.imu.interrupts.back().rates;
+         for (int axis = 0; axis < 3; axis++)
+           if (int16_t((bytes[size_t(1 + 2 * axis)] << 8) | bytes[size_t(2 + 2 * axis)]) != rates[size_t(axis)]) {
+             spi.imu.errors.push_back("burst read returned wrong rates");
+             break;
+           }
+       }},
+  };
+  for (const Plant &plant : plants) {
+    ImuModel planted;
+    SpiMaster spi(planted);
+    spi.idle(100);
+    plant.drive(spi);
+    std::vector<std::string> reports = planted.errors;
+    if (planted.configurations == 0 && std::string(plant.needle) == "never") {
+      if (!planted.interrupts.empty())
+        reports.push_back("INT raised without the set-up");
+      else
+        reports.push_back("never set up: " + planted.setup_errors().front());
+    }
+    bool caught = false;
+    for (const std::string &report : reports)
+      caught = caught || report.find(plant.needle) != std::string::npos;
+    outcome.figures.push_back(format("%s: %s%s", plant.name, caught ? "caught" : "NOT caught",
+                                     reports.empty() ? "" : (", " + reports.front()).c_str()));
+    if (!caught)
+      fail(std::string("planted fault not caught: ") + plant.name);
+  }
+  outcome.passed = outcome.failures.empty();
+  return outcome;
+}
+
+// Full-length run: 300 measured frames per camera at 752x480 in gyro mode, the IMU's samples
+// reaching the chip through its pins, every feature at the iteration cap and lost slots rebuilt.
+// Camera 1's pixel clock stops for 300 us half-way through its frame at the middle of the run.
+// Every record is compared with the model, and every tracked frame's latency from its last
+// pixel to its last record at the pins is measured. The tracked positions are also held
+// against the scene's ground truth. A third of the way in, trace capture is armed on the first
+// iteration whose error has grown three times, and its ring is read back at the end and compared
+// with the model.
 TestOutcome test_fullrun(const TestArguments &arguments) {
   Plan plan;
   plan.scene_file = "tests/cases/accuracy_752x480.scene";
@@ -2654,48 +3560,95 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
   plan.frame_period = 833333;
   plan.conv_threshold = 0;
   plan.spacing = 20;
+  plan.gyro = true;
   const size_t frames = size_t(arguments.setting("frames", 300));
+  const double latency_limit_us = arguments.setting("latency_ms", 8) * 1000;
+  const double cap_share = arguments.setting("cap_share", 0.9);
+  plan.scene_seconds = (frames + 10) / 60.0 + 1;
   Run run(plan, arguments, "fullrun");
   Harness &harness = *run.harness;
+  Host &host = *run.host;
+
+  // The model keeps engine traces from ARM until both cameras have passed the frame in which
+  // capture was seen stopped.
+  const uint32_t growth = uint32_t(arguments.setting("growth", 3));
+  const size_t arm_frame = std::max<size_t>(1, frames / 3);
+  TraceCapture capture;
+  bool armed = false, capture_stopped = false, status_pending = false;
+  size_t trace_until = 0;
+  run.when([&] { return host.frames[0].size() >= arm_frame && host.frames[1].size() >= arm_frame; }, [&] {
+    arm_trace(run, growth, capture);
+    armed = true;
+  });
+
+  GroundTruth truth(host);
+  int truth_tracked = 0, truth_close = 0;
+  double truth_error_sum = 0;
+  run.after_frame = [&](const ReceivedFrame &frame) {
+    if (armed && !capture_stopped && !status_pending && frame.camera == 0) {
+      status_pending = true;
+      host.read(trace_registers::status, [&](uint32_t status) {
+        status_pending = false;
+        if (!(status & 1)) {
+          capture_stopped = true;
+          trace_until = host.frames[0].size();
+        }
+      });
+    }
+    if (trace_until && host.frames[0].size() >= trace_until && host.frames[1].size() >= trace_until) {
+      host.chip.set_tracing(false);
+      trace_until = 0;
+    }
+    if (frame.dropped || frame.overrun || frame.results_dropped || frame.header_lost)
+      return;
+    for (const vio::FeatureOutput &feature : frame.model.features) {
+      double error = truth.error(frame.camera, frame.number, feature.slot, feature.result.x, feature.result.y);
+      if (feature.result.status != vio::Status::tracked || error < 0)
+        continue;
+      truth_tracked++;
+      truth_close += error <= 0.1;
+      truth_error_sum += error;
+    }
+  };
+
   run.power_up();
   run.configure();
 
-  size_t stop_index = frames / 2;
   uint32_t stopped_trigger = 0;
   bool stopped = false;
-  double readout_us = plan.height * (plan.width + 94) / 27.0;
-  run.when([&] { return harness.sensor[1].frames.size() > stop_index && harness.sensor[1].in_frame(); },
-           [&] {
-             stopped_trigger = harness.sensor[1].frames[stop_index].trigger;
-             stopped = true;
-             run.at(harness.now_us() + readout_us / 2, [&] {
-               harness.stop_pixel_clock(1);
-               run.at(harness.now_us() + 300, [&] { harness.start_pixel_clock(1, true); });
-             });
-           });
+  stop_pixel_clock_in_frame(run, 1, frames / 2, stopped_trigger, stopped);
 
+  // the seeding frame and the stopped one are not measured
   auto wall_start = std::chrono::steady_clock::now();
-  run.run_frames(3, frames, double(frames) * plan.frame_period / 50e3 + 100);
+  run.run_frames(3, frames + 2, double(frames + 2) * plan.frame_period / 50e3 + 100);
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
   run.stop_triggers();
 
-  // latency of every tracked frame, worst case per camera
+  if (!capture_stopped || !read_trace(run, capture))
+    harness.fail("trace capture armed in the run never triggered and filled");
+  else
+    for (const std::string &failure : compare_trace(capture, host, growth, run.outcome.figures))
+      harness.fail(failure);
+
+  // latency, feature count and cap of every tracked frame
   for (int camera = 0; camera < 2; camera++) {
     double worst_us = 0, total_us = 0;
     uint32_t worst_frame = 0;
-    int measured = 0, capped_frames = 0;
+    size_t measured = 0, records = 0;
     uint32_t fewest = 0xffffffffu;
-    size_t records = 0;
-    for (const ReceivedFrame &frame : run.host->frames[camera]) {
+    for (const ReceivedFrame &frame : host.frames[camera]) {
       records += frame.records.size();
       if (frame.dropped || frame.overrun || frame.results_dropped || frame.count == 0)
         continue;
+      if (frame.records.size() != frame.count + 1 || frame.truncated)
+        harness.fail(format("camera %d frame %u claims %u features and carries %zu records", camera, frame.number,
+                            frame.count, frame.records.size() - 1));
       const SensorFrame *sent = sensor_frame(harness, camera, frame.number);
-      if (!sent || frame.last_stream_index >= run.host->record_pin_time_us.size()) {
+      if (!sent || frame.last_stream_index >= host.record_pin_time_us.size()) {
         harness.fail(format("camera %d frame %u: no pin time for the last record", camera, frame.number));
         continue;
       }
-      double latency_us = run.host->record_pin_time_us[frame.last_stream_index] - sent->last_pixel_us;
+      double latency_us = host.record_pin_time_us[frame.last_stream_index] - sent->last_pixel_us;
       if (latency_us > worst_us) {
         worst_us = latency_us;
         worst_frame = frame.number;
@@ -2710,28 +3663,39 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
           all = all && frame.records[index].get(50 + 4 * level, 47 + 4 * level) == 10;
         capped += all;
       }
-      capped_frames += capped * 10 >= int(frame.count) * 9;
-      if (latency_us > 8000)
-        harness.fail(format("camera %d frame %u latency %.3f ms above 8 ms", camera, frame.number,
-                            latency_us / 1000));
+      if (capped < cap_share * frame.count)
+        harness.fail(format("camera %d frame %u has %d of %u features at the cap on every level, below %.0f%%", camera,
+                            frame.number, capped, frame.count, 100 * cap_share));
+      if (latency_us > latency_limit_us)
+        harness.fail(format("camera %d frame %u latency %.3f ms above %.1f ms", camera, frame.number,
+                            latency_us / 1000, latency_limit_us / 1000));
     }
     run.outcome.figures.push_back(format(
-        "camera %d: %zu frames, %zu records, %d tracked frames measured, fewest features %u, %d with 90%% of "
-        "features at the cap, latency mean %.3f ms, worst %.3f ms (frame %u)",
-        camera, run.host->frames[camera].size(), records, measured, measured ? fewest : 0, capped_frames,
-        measured ? total_us / measured / 1000 : 0.0, worst_us / 1000, worst_frame));
+        "camera %d: %zu frames, %zu records, %zu tracked frames measured, fewest features %u, latency mean %.3f ms, "
+        "worst %.3f ms (frame %u)",
+        camera, host.frames[camera].size(), records, measured, measured ? fewest : 0,
+        measured ? total_us / double(measured) / 1000 : 0.0, worst_us / 1000, worst_frame));
+    if (measured < frames)
+      harness.fail(format("camera %d: %zu tracked frames measured, fewer than %zu", camera, measured, frames));
   }
+  run.outcome.figures.push_back(format("%d tracked features against the scene's ground truth: %.2f%% within 0.1 px, "
+                                       "mean error %.3f px",
+                                       truth_tracked, truth_tracked ? 100.0 * truth_close / truth_tracked : 0.0,
+                                       truth_tracked ? truth_error_sum / truth_tracked : 0.0));
 
   if (!stopped) {
     harness.fail("camera 1's pixel clock was never stopped");
   } else {
-    const ReceivedFrame *lost = received(*run.host, 1, stopped_trigger);
-    const ReceivedFrame *next = received(*run.host, 1, stopped_trigger + 1);
+    const ReceivedFrame *lost = received(host, 1, stopped_trigger);
+    const ReceivedFrame *next = received(host, 1, stopped_trigger + 1);
     if (!lost || !lost->dropped)
       harness.fail(format("camera 1 frame %u with the stopped clock is not flagged dropped", stopped_trigger));
     if (!next || next->dropped || next->count == 0)
       harness.fail(format("camera 1 does not resume with frame %u", stopped_trigger + 1));
-    run.outcome.figures.push_back(format("camera 1 frame %u dropped by the stopped pixel clock", stopped_trigger));
+    else
+      run.outcome.figures.push_back(format("camera 1 frame %u dropped by the stopped pixel clock, frame %u tracks %d "
+                                           "of %u features with the gyro integrated across the gap",
+                                           stopped_trigger, next->number, tracked_records(*next), next->count));
   }
   run.outcome.figures.push_back(format("%.0f s of simulation, %llu core cycles", wall,
                                        (unsigned long long)harness.core_cycle()));
@@ -2841,6 +3805,7 @@ TestOutcome test_fullsize208(const TestArguments &arguments) { return fullsize(a
 const std::vector<TestCase> &test_cases() {
   // longest first, so the CI set finishes soon after its slowest test
   static const std::vector<TestCase> cases = {
+      {"imu_gap", true, test_imu_gap},
       {"domain_resets", true, test_domain_resets},
       {"core_reset", true, test_core_reset},
       {"pixel_reset", true, test_pixel_reset},
@@ -2850,6 +3815,11 @@ const std::vector<TestCase> &test_cases() {
       {"sensor_faults", true, test_sensor_faults},
       {"random_writes", true, test_random_writes},
       {"build_straddle", true, test_build_straddle},
+      {"gyro_pixel_stop", true, test_gyro_pixel_stop},
+      {"trace_diverging", true, test_trace_diverging},
+      {"imu_reset", true, test_imu_reset},
+      {"imu_stamps", true, test_imu_stamps},
+      {"gyro_store_error", true, test_gyro_store_error},
       {"tracking", true, test_tracking},
       {"bridge_backpressure", true, test_bridge_backpressure},
       {"sdram_reset", true, test_sdram_reset},
@@ -2873,6 +3843,8 @@ const std::vector<TestCase> &test_cases() {
       {"registers", true, test_registers},
       {"planted_registers", true, test_planted_registers},
       {"planted_convergence", true, test_planted_convergence},
+      {"imu_model", true, test_imu_model},
+
       {"fullsize", false, test_fullsize},
       {"fullsize208", false, test_fullsize208},
       {"fullrun", false, test_fullrun},

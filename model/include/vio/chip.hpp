@@ -119,6 +119,7 @@ class Chip {
 
   // IMU sample into the ring, in the order the RTL wrote it
   void imu_sample(const ImuSample &sample);
+  void imu_reset() { imu_ring_.clear(); }
   const std::deque<ImuSample> &imu_ring() const { return imu_ring_; }
 
   // publish and pass of one frame
