@@ -191,13 +191,14 @@ cell-mutants:
 
 # Pins
 pins:
-	python3 tools/pinplan.py --lpf flow/vio.lpf --table $(BUILD)/pins.md
+	python3 tools/pinplan.py --lpf flow/vio.lpf --table $(BUILD)/pins.rst
 
 pin-check:
 	@mkdir -p $(BUILD)/pins
-	python3 tools/pinplan.py --lpf $(BUILD)/pins/vio.lpf --table $(BUILD)/pins/pins.md
+	python3 tools/pinplan.py --lpf $(BUILD)/pins/vio.lpf --table $(BUILD)/pins/pins.rst
+	python3 tools/pinplan.py --check-top rtl/fpga/vio_top.sv --check-lpf flow/vio.lpf \
+	  --check-document doc/interface.rst
 	diff -u flow/vio.lpf $(BUILD)/pins/vio.lpf
-	python3 tools/pinplan.py --check-top rtl/fpga/vio_top.sv
 
 # Synthesis and place and route of the whole design
 # TOP_PARAMETERS=SLOTS=104 gives the 208-feature build, in a BUILD folder of its own
@@ -234,7 +235,7 @@ crossing-check: $(BUILD)/crossings/vio_top.json
 
 PNR_CLOCKS := core_clock sdram_clock_internal usb_clock camera0_pixel_clock camera1_pixel_clock
 
-pnr: $(BUILD)/synth/vio_top.json $(BUILD)/crossings/vio_top.json
+pnr: $(BUILD)/synth/vio_top.json $(BUILD)/crossings/vio_top.json $(BUILD)/pin_shell/report.json
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
 	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --placer static --seed $(SEED) \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
@@ -246,14 +247,16 @@ pnr: $(BUILD)/synth/vio_top.json $(BUILD)/crossings/vio_top.json
 	python3 flow/crossings.py --netlist $(BUILD)/crossings/vio_top.json \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json
 	python3 flow/report.py $(BUILD)/pnr/seed$(SEED)/report.json $(addprefix --clock ,$(PNR_CLOCKS))
+	python3 flow/io_budget.py --routed $(BUILD)/pnr/seed$(SEED)/report.json \
+	  --placed $(BUILD)/pin_shell/placed.json --lpf flow/vio.lpf
 
 # Seeds side by side, since nextpnr places and routes on one thread
 SEEDS ?= 1 2 3 4
 
-pnr-seeds: $(BUILD)/synth/vio_top.json
+pnr-seeds: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/report.json
 	$(MAKE) --no-print-directory -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
 
-pnr-seed-%: $(BUILD)/synth/vio_top.json
+pnr-seed-%: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/report.json
 	@mkdir -p $(BUILD)/pnr
 	$(MAKE) --no-print-directory pnr SEED=$* > $(BUILD)/pnr/seed$*.out 2>&1 \
 	  && echo "seed $*: passed" || { echo "seed $*: failed, see $(BUILD)/pnr/seed$*.out"; exit 1; }
@@ -285,14 +288,17 @@ $(BUILD)/pin_shell/report.json: $(BUILD)/pin_shell/vio_pin_shell.json flow/vio.l
 
 # Every pin of the placed shell on its site and with its I/O standard, as the pin plan has them
 io-check: $(BUILD)/pin_shell/report.json
-	python3 tools/pinplan.py --check-top flow/vio_pin_shell.sv --check-placed $(BUILD)/pin_shell/placed.json
+	python3 tools/pinplan.py --check-top flow/vio_pin_shell.sv \
+	  --check-placed $(BUILD)/pin_shell/placed.json
 	python3 flow/report.py --utilization-only $<
+	python3 flow/io_budget.py --document doc/interface.rst --placed $(BUILD)/pin_shell/placed.json \
+	  --lpf flow/vio.lpf
 
 # Planted faults in copies of the constraints. nextpnr must reject each.
 constraint-mutants: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/vio_pin_shell.json
 	@mkdir -p $(BUILD)/pin_shell/mutants
 	python3 flow/constraint_mutants.py --shell $(BUILD)/pin_shell/vio_pin_shell.json \
-	  --design $< --lpf flow/vio.lpf --build $(BUILD)/pin_shell/mutants
+	  --design $< --lpf flow/vio.lpf --document doc/interface.rst --build $(BUILD)/pin_shell/mutants
 
 # Planted faults of tests/cases/mutants.tsv, each in a copy of the tree
 planted-faults:

@@ -212,3 +212,143 @@ held for the plan as first written, and the design now handles all five.
        next header.
      - ``tb/top`` ``host_stall_both`` and ``tb/host`` ``queue_stall``, ``queue_markers`` and
        ``queue_marker_race``.
+
+Third review
+------------
+
+The design as built was read again, without running anything, for the mistakes that design and
+verification engineers make: checks that cannot fail, expectations taken from the design under test,
+per-domain resets, I/O budgets and claims that the run records do not support. Each case below held
+for the design as read, and each row names the test or check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - The top-level testbench turns every record with ``store_error`` into a store-error input
+       of the model, takes a build's ``frame_stale`` from the reply and copies the header's dropped
+       and overrun bits. An engine that reports ``store_error`` on a healthy feature, or a builder
+       that refuses every build as stale, gives 0 mismatches.
+     - serious
+     - Store errors come from tile reads that a controller reset ended with an error row, header
+       flags from the sensor model's own frames, resets and disables, and stale builds from the
+       publishes against each GO and reply. The chip's answer is taken only in the races that the
+       specification leaves to timing, and the testbench counts them.
+     - ``make -C tb/top ci`` builds a copy of the engine that reports ``store_error`` for one
+       slot and level on a clean tile and fails unless ``tracking`` then reports the mismatch.
+       ``planted_expectations`` misleads each derived expectation once.
+   * - DR-19
+     - The 300-frame run fell to about 54 features per frame and still passed, because the fewest
+       features and the frames at the cap were printed but not checked.
+     - serious
+     - The run fails on any mismatch, when fewer than the requested frames per camera are measured,
+       when a header's count differs from its records, when a frame has fewer than 90% of its
+       features at the cap, and when the latency exceeds 8 ms.
+     - ``make -C tb/top fullrun``, seen to fail with a lowered latency limit and a raised cap share.
+   * - DR-20
+     - The README counted register read answers among the records compared with the model, and no
+       read answer was compared with anything. It claimed CI synthesis of the 104-slot build, which
+       CI did not run.
+     - moderate
+     - Only compared records are counted. Every read answer is checked against what the host
+       wrote, the register's reset value or its bounds. CI synthesizes and packs the 104-slot
+       build.
+     - ``tb/top`` ``registers`` and ``planted_expectations`` (a read answer with a flipped bit),
+       ``make ci`` ``synth-104``.
+   * - DR-21
+     - Every planted fault of the top-level testbench corrupts the testbench side. The planted-fault
+       runner and the store bench count any failing exit as a catch, a crash or link error
+       included, and the constraint fault is caught by a plain diff of the LPF.
+     - serious
+     - Each row of the fault table names the failure its fault must produce, and a crash, a
+       time-out or another message is not a catch. RTL faults are checked by the top-level
+       testbench, and the constraint fault by comparing every placed I/O cell with the pin plan.
+     - ``make planted-faults``, ``make constraint-mutants`` and each unit testbench's plants, as
+       ``runs/planted-faults.md`` records.
+   * - DR-22
+     - The core domain is never reset after power-up in the top-level tests, the SDRAM first-cycle
+       check passes with zero offers, the frame after a channel reset may be dropped, and no pixel
+       domain can be reset alone.
+     - serious
+     - A core reset and a PLL lock loss in mid-pass have a specified outcome for the host. The
+       SDRAM reset is timed so that a tile request waits at its end. RESET bits 5 and 6 reset one
+       pixel domain, and capture aborts the frame in progress at once (cause 7). The frame after a
+       channel reset must be built whole.
+     - ``tb/top`` ``core_reset``, ``pixel_reset``, ``sdram_reset`` (fails on zero offers in the
+       first cycle) and ``domain_resets``, ``tb/video`` pixel reset step.
+   * - DR-23
+     - The SDRAM clock pin is left at the default slew, while its budget assumes the clock-to-pad
+       of the command pins, and read setup has 0.98 ns left.
+     - serious
+     - The SDRAM clock pin switches at fast slew like the commands, which gives 0.98 ns of read
+       setup, and the LPF states the slew of every driven pin.
+     - ``make pin-check`` and ``make io-check``, which compare every pin's slew with the plan and
+       recompute the budgets from the placed pin shell, and the constraint fault
+       ``slow_sdram_clock``.
+   * - DR-24
+     - The pixel inputs are captured on the rising pixel clock with no budget, the structure that
+       needed a falling-edge capture at the bridge, and the LPF constrains 27 MHz where the
+       interface allows 36 MHz.
+     - moderate
+     - A budget at 36 MHz for a sensor that launches on the falling PIXCLK edge keeps the rising
+       capture edge (9.0 ns setup, 6.0 ns hold on assumed figures), and the LPF constrains both
+       pixel clocks at 36 MHz.
+     - ``make io-check`` and the constraint fault ``slow_pixel_clock``.
+   * - DR-25
+     - The bridge budget leaves 0.67 ns of output setup at the FT232H with the outputs at the
+       default slew, and 0.2 ns of input hold on 127 DELAYG taps that nextpnr does not time. A
+       late WR# retires a byte that the FT232H never took.
+     - serious
+     - RD#, WR#, OE#, SIWU# and D switch at fast slew (1.67 ns of output setup), and D is sampled
+       on the falling edge in its own I/O cell and retimed, like RXF# and TXE# (3.2 ns setup,
+       5.3 ns hold). The DELAYG is gone, and the routed half-cycle nets are checked.
+     - ``make io-check``, the constraint fault ``slow_bridge_write``, ``make pnr`` and the bridge
+       tests of ``tb/host`` and ``tb/top``.
+   * - DR-26
+     - The crossing check recognises a synchronizer by a flop name and accepts any cross-domain
+       endpoint on a reset pin, so an 8-bit synchronizer on a binary counter, or a core flop reset
+       directly by the usb reset, passes.
+     - serious
+     - The check runs on a flattened netlist against the specification's crossing list by
+       instance, with widths, Gray-coded sources for multi-bit synchronizers and reset endpoints
+       only on reset synchronizers.
+     - ``make crossing-check`` with three planted crossings, all caught, and the routed check in
+       ``make pnr``.
+   * - DR-27
+     - With the ASIC's divided clock the I2C reset synchronizer releases up to about 250 core cycles
+       after the channel reset, but the register window waits only two cycles, so a command can
+       reach a master still in reset.
+     - serious
+     - The master's out-of-reset flag is synchronized back into the core and gates the window.
+       The IMU front end's SPI master follows the same rule for its window, ring port and records.
+     - ``tb/video`` with the ASIC cells (a planted two-cycle gate fails by name) and ``tb/imu``
+       ``reset`` on both cell sets (a planted ungated window fails by name).
+   * - DR-28
+     - WIDTH or HEIGHT written while a camera is enabled or a pass is open leaves the outcome
+       undefined. The loss of a register read record at a bridge reset is specified but untested,
+       and the specification says one record where up to three are lost.
+     - moderate
+     - Geometry writes are refused with the geometry flag while a camera is enabled, a pass is open
+       or a build runs. The interface document states that every read the serializer holds is lost.
+     - ``tb/top`` ``geometry_lock``, ``tb/host`` global control checks, ``tb/top``
+       ``bridge_reset_read`` (seen to fail on ``planted_cut_read``).
+   * - DR-29
+     - The placement picture shows no units, so the floorplan cannot be read against the block RAM
+       and multiplier columns.
+     - minor
+     - The picture colours each tile by the unit that holds most of it, with a legend.
+     - ``make pnr`` placement picture, ``runs/`` records.
+   * - DR-30
+     - An IMU reset during a predictor's ring walk leaves the walk reading a ring that no longer
+       answers, and intrinsics outside their range have no defined outcome.
+     - moderate
+     - A walk that sees the ring count drop to zero ends without a prediction. Intrinsics outside
+       the specification's range give ``no_prediction`` for the frame, in the RTL and the model.
+     - ``tb/top`` ``imu_reset``, ``tb/imu_math`` out-of-range cases and the model's "gyro
+       intrinsics out of range".

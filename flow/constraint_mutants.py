@@ -29,7 +29,31 @@ def swapped_banks(text):
     return text.replace('"camera1_exposure" SITE "SWAP"', f'"camera1_exposure" SITE "{sdram}"')
 
 
-MUTANTS = [wrong_standard, missing_pin, swapped_banks]
+def slow_sdram_clock(text):
+    """The SDRAM clock pin at slow slew, the commands at fast"""
+    return text.replace('IOBUF PORT "sdram_clock" IO_TYPE=LVCMOS33 SLEWRATE=FAST',
+                        'IOBUF PORT "sdram_clock" IO_TYPE=LVCMOS33 SLEWRATE=SLOW', 1)
+
+
+def slow_bridge_write(text):
+    """The bridge WR# pin at slow slew"""
+    return text.replace('IOBUF PORT "usb_write_n" IO_TYPE=LVCMOS33 SLEWRATE=FAST',
+                        'IOBUF PORT "usb_write_n" IO_TYPE=LVCMOS33 SLEWRATE=SLOW', 1)
+
+
+def slow_pixel_clock(text):
+    """Camera 1's pixel clock constrained below the specification's highest"""
+    return text.replace('FREQUENCY PORT "camera1_pixel_clock" 36 MHZ;',
+                        'FREQUENCY PORT "camera1_pixel_clock" 27 MHZ;', 1)
+
+
+MUTANTS = [wrong_standard, missing_pin, swapped_banks, slow_sdram_clock, slow_bridge_write,
+           slow_pixel_clock]
+
+# nextpnr accepts these, so the pin plan check and the I/O budget must reject
+# them. The pin plan does not hold clock frequencies.
+BUDGET_MUTANTS = [slow_sdram_clock, slow_bridge_write, slow_pixel_clock]
+PLAN_MUTANTS = [slow_sdram_clock, slow_bridge_write]
 
 # The error each fault must produce, in nextpnr's words. Any other failure is not a catch.
 EXPECTED = {
@@ -48,6 +72,7 @@ def main():
     parser.add_argument("--shell", required=True, help="pin shell netlist, placed for each fault")
     parser.add_argument("--design", required=True, help="whole design netlist, packed only")
     parser.add_argument("--lpf", required=True)
+    parser.add_argument("--document", required=True, help="interface document with the I/O figures")
     parser.add_argument("--build", required=True)
     arguments = parser.parse_args()
     build = pathlib.Path(arguments.build)
@@ -66,7 +91,8 @@ def main():
         name = f"{mutant.__name__}_shell"
         runs.append((mutant, "pin shell placed", name,
                      ["--json", arguments.shell, "--lpf", str(lpf), "--placer", "static",
-                      "--no-route", "--textcfg", str(build / f"{name}.config")]))
+                      "--no-route", "--textcfg", str(build / f"{name}.config"),
+                      "--write", str(build / f"{name}.json")]))
         if mutant in PACKING_MUTANTS:
             name = f"{mutant.__name__}_design"
             runs.append((mutant, "whole design packed", name,
@@ -82,6 +108,29 @@ def main():
     for (mutant, design, name, _), process in zip(runs, processes):
         returncode = process.wait(timeout=900)
         log = build / f"{name}.log"
+        if mutant in BUDGET_MUTANTS:
+            if returncode != 0:
+                print(f"{mutant.__name__} ({mutant.__doc__}), {design}: nextpnr failed, see {log}")
+                continue
+            lpf = str(build / f"{mutant.__name__}.lpf")
+            checks = [("io budget", ["flow/io_budget.py", "--document", arguments.document,
+                                     "--placed", str(build / f"{name}.json"), "--lpf", lpf])]
+            if mutant in PLAN_MUTANTS:
+                checks.append(("pin plan", ["tools/pinplan.py", "--check-lpf", lpf]))
+            verdicts = []
+            for check, command in checks:
+                result = subprocess.run([sys.executable, *command], capture_output=True, text=True)
+                lines = [line for line in result.stdout.splitlines()
+                         if "MISSED" in line or "SLEWRATE" in line or line.startswith("io budget: c")]
+                verdicts.append((check, result.returncode != 0, lines[0] if lines else ""))
+            if all(failed for _, failed, _ in verdicts):
+                caught += 1
+                found = "; ".join(f"{check}: {line}" for check, _, line in verdicts)
+                print(f"{mutant.__name__} ({mutant.__doc__}), {design}: caught, {found}")
+            else:
+                missed = ", ".join(check for check, failed, _ in verdicts if not failed)
+                print(f"{mutant.__name__} ({mutant.__doc__}), {design}: NOT caught by {missed}")
+            continue
         errors = [line for line in open(log) if line.startswith("ERROR")] if log.exists() else []
         named = [line for line in errors if re.search(EXPECTED[mutant], line)]
         if returncode > 0 and named:

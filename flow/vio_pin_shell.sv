@@ -201,7 +201,7 @@ module vio_pin_shell #(
     .pad     ({usb_read_n, usb_write_n, usb_output_enable_n, usb_send_immediate_n})
   );
 
-  vio_io_inout #(.BITS(8), .INPUT_DELAY(127)) usb_data_pads (
+  vio_io_inout #(.BITS(8), .INPUT_FALLING_EDGE(1'b1)) usb_data_pads (
     .clock   (usb_clock),
     .reset_n (usb_reset_n),
     .d       ({8{usb_toggle}}),

@@ -26,8 +26,8 @@ RESERVED_PINS = {"W24", "N22", "N5", "H1"}
 CLOCKS_MHZ = {
     "reference_clock": 25,
     "usb_clock": 60,
-    "camera0_pixel_clock": 27,
-    "camera1_pixel_clock": 27,
+    "camera0_pixel_clock": 36,
+    "camera1_pixel_clock": 36,
 }
 
 
@@ -70,9 +70,11 @@ BANKS = {
 
 SIDE = {7: "left", 6: "left", 3: "right", 2: "right", 4: "bottom"}
 
-# Extra IOBUF settings: open drain with pull-ups, fast edges on the SDRAM bus
+# Extra IOBUF settings: open drain with pull-ups. Every driven pin of the SDRAM
+# and the bridge switches at fast slew, the SDRAM clock included, because both
+# interface budgets take one clock-to-pad figure for all of their outputs.
 PULL_UP = re.compile(r"^camera\d_serial_(clock|data)$|^reset_button_n$")
-FAST = re.compile(r"^sdram_(?!clock$)")
+FAST = re.compile(r"^(sdram|usb)_")
 
 
 def load_pins(path):
@@ -118,8 +120,10 @@ def assign(pins):
             pin = pins[name]
             if pin["bank"] != bank or side_of(pin) != SIDE[bank]:
                 sys.exit(f"{port}: pin {name} is in bank {pin['bank']} on the {side_of(pin)}")
+            slew = "-" if direction == "input" else "FAST" if FAST.search(port) else "SLOW"
             plan[port] = {"pin": name, "bank": bank, "direction": direction,
-                          "standard": BANK_STANDARD[bank], "function": pin["function"]}
+                          "standard": BANK_STANDARD[bank], "slew": slew,
+                          "pull_up": bool(PULL_UP.search(port)), "function": pin["function"]}
     return plan
 
 
@@ -137,21 +141,118 @@ def write_lpf(plan, path):
             if entry["bank"] != bank:
                 continue
             settings = [f"IO_TYPE={entry['standard']}"]
-            if PULL_UP.search(port):
+            if entry["pull_up"]:
                 settings.append("PULLMODE=UP")
-            if FAST.search(port) and entry["direction"] != "input":
-                settings.append("SLEWRATE=FAST")
+            if entry["slew"] != "-":
+                settings.append(f"SLEWRATE={entry['slew']}")
             lines.append(f'LOCATE COMP "{port}" SITE "{entry["pin"]}";')
             lines.append(f'IOBUF PORT "{port}" {" ".join(settings)};')
     open(path, "w").write("\n".join(lines) + "\n")
 
 
-def write_table(plan, path):
-    lines = ["| port | pin | bank | standard | direction |", "|---|---|---|---|---|"]
+TABLE_COLUMNS = [("port", 21), ("pin", 4), ("bank", 4), ("standard", 8), ("direction", 9),
+                 ("slew", 4)]
+
+
+def table_lines(plan):
+    rule = "  ".join("=" * width for _, width in TABLE_COLUMNS)
+    def row(values):
+        return "  ".join(f"{value:<{width}}" for value, (_, width) in zip(values, TABLE_COLUMNS)).rstrip()
+    lines = [rule, row([name for name, _ in TABLE_COLUMNS]), rule]
     for port, entry in plan.items():
-        lines.append(f"| {port} | {entry['pin']} | {entry['bank']} | {entry['standard']} "
-                     f"| {entry['direction']} |")
-    open(path, "w").write("\n".join(lines) + "\n")
+        lines.append(row([port, entry["pin"], str(entry["bank"]), entry["standard"],
+                          entry["direction"], entry["slew"]]))
+    return lines + [rule]
+
+
+def write_table(plan, path):
+    open(path, "w").write("\n".join(table_lines(plan)) + "\n")
+
+
+def check_document(plan, path):
+    """The pin table of the interface document against the plan."""
+    expected = table_lines(plan)
+    lines = [line.rstrip() for line in open(path).read().splitlines()]
+    header = expected[1]
+    starts = [index for index, line in enumerate(lines) if line == header]
+    if len(starts) != 1:
+        return [f"{path}: {len(starts)} pin tables with the header '{header}', expected 1"]
+    found = lines[starts[0] - 1:starts[0] - 1 + len(expected)]
+    problems = []
+    for have, want in zip(found, expected):
+        if have != want:
+            problems.append(f"{path}: '{have}' where the plan gives '{want}'")
+    if len(found) < len(expected):
+        problems.append(f"{path}: pin table ends early")
+    return problems
+
+
+def lpf_settings(path):
+    """Site and IOBUF settings of every port in an LPF."""
+    ports = {}
+    for line in open(path).read().splitlines():
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        match = re.fullmatch(r'LOCATE COMP "([^"]+)" SITE "(\w+)";', line)
+        if match:
+            ports.setdefault(match.group(1), {})["SITE"] = match.group(2)
+            continue
+        match = re.fullmatch(r'IOBUF PORT "([^"]+)"((?:\s+\w+=\w+)*)\s*;', line)
+        if match:
+            settings = ports.setdefault(match.group(1), {})
+            for setting in match.group(2).split():
+                key, value = setting.split("=")
+                settings[key] = value
+            continue
+        if re.fullmatch(r'(BLOCK RESETPATHS|FREQUENCY PORT "[^"]+" [0-9.]+ MHZ);', line):
+            continue
+        sys.exit(f"{path}: unparsed line '{line}'")
+    return ports
+
+
+def compare_settings(plan, ports, source):
+    """Pin, standard, pull-up and slew of every port against the plan. A
+    driven pin without a slew setting has the device default, SLOW."""
+    problems = []
+    for port, entry in plan.items():
+        if port not in ports:
+            problems.append(f"{port}: not in {source}")
+            continue
+        found = {"PULLMODE": "NONE", **ports[port]}
+        if entry["slew"] != "-":
+            found.setdefault("SLEWRATE", "SLOW")
+        wanted = {"SITE": entry["pin"], "IO_TYPE": entry["standard"],
+                  "PULLMODE": "UP" if entry["pull_up"] else "NONE",
+                  "SLEWRATE": None if entry["slew"] == "-" else entry["slew"]}
+        for key, value in wanted.items():
+            if found.get(key) != value:
+                problems.append(f"{port}: {key}={found.get(key)} in {source}, {value} in the plan")
+    problems += [f"{port}: in {source}, not in the plan" for port in ports if port not in plan]
+    return problems
+
+
+def placed_settings(plan, path):
+    """IOBUF settings of every pad in a netlist written by nextpnr, by port."""
+    try:
+        modules = json.load(open(path))["modules"]
+    except (OSError, KeyError, json.JSONDecodeError) as error:
+        sys.exit(f"{path}: no netlist, {error}")
+    port_at = {entry["pin"]: port for port, entry in plan.items()}
+    ports = {}
+    for module in modules.values():
+        for name, cell in module.get("cells", {}).items():
+            if cell.get("type") != "TRELLIS_IO":
+                continue
+            attributes = cell.get("attributes", {})
+            site = attributes.get("LOC")
+            port = port_at.get(site, f"{name} at {site}")
+            ports[port] = {key: str(attributes[key]) for key in ("IO_TYPE", "SLEWRATE", "PULLMODE")
+                           if key in attributes}
+            ports[port]["SITE"] = site
+    if not ports:
+        sys.exit(f"{path}: no TRELLIS_IO cell")
+    return ports
 
 
 def top_ports(path):
@@ -170,51 +271,15 @@ def top_ports(path):
     return ports
 
 
-def placed_problems(plan, pins, path):
-    """Site and I/O standard of every I/O cell of a placed design against the pin plan"""
-    try:
-        design = json.load(open(path))
-    except (OSError, json.JSONDecodeError) as error:
-        return [f"{path}: {error}"], 0
-    tops = [module for module in design.get("modules", {}).values()
-            if str(module.get("attributes", {}).get("top", "0")).strip("0")]
-    if len(tops) != 1:
-        return [f"{path}: no single top module"], 0
-    port_of_pin = {entry["pin"]: port for port, entry in plan.items()}
-    problems = []
-    seen = set()
-    for name, cell in tops[0]["cells"].items():
-        if cell["type"] != "TRELLIS_IO":
-            continue
-        attributes = cell.get("attributes", {})
-        pin = attributes.get("LOC")
-        port = port_of_pin.get(pin)
-        if port is None:
-            problems.append(f"I/O cell {name} is on {pin}, which the pin plan does not use")
-            continue
-        seen.add(port)
-        entry = plan[port]
-        site = pins[pin]
-        bel = f"X{site['col']}/Y{site['row']}/PIO{site['pio']}"
-        if attributes.get("NEXTPNR_BEL") != bel:
-            problems.append(f"{port}: placed at {attributes.get('NEXTPNR_BEL')}, pin {pin} is {bel}")
-        standard = attributes.get("IO_TYPE")
-        if standard != entry["standard"]:
-            shown = standard or "not set, so nextpnr's default LVCMOS33"
-            problems.append(f"{port}: I/O standard {shown}, the pin plan has {entry['standard']} "
-                            f"for bank {entry['bank']}")
-    problems += [f"{port}: no I/O cell on pin {plan[port]['pin']}" for port in plan
-                 if port not in seen]
-    return problems, len(seen)
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", default=DATABASE)
     parser.add_argument("--lpf")
     parser.add_argument("--table")
     parser.add_argument("--check-top")
-    parser.add_argument("--check-placed", help="nextpnr --write of a placed design")
+    parser.add_argument("--check-document", help="interface document with the pin table")
+    parser.add_argument("--check-lpf", help="constraint file")
+    parser.add_argument("--check-placed", help="netlist written by nextpnr")
     arguments = parser.parse_args()
 
     pins = load_pins(arguments.database)
@@ -240,15 +305,20 @@ def main():
         if problems:
             return 1
 
-    if arguments.check_placed:
-        problems, checked = placed_problems(plan, pins, arguments.check_placed)
+    checks = [(arguments.check_document, check_document),
+              (arguments.check_lpf, lambda plan, path: compare_settings(plan, lpf_settings(path), path)),
+              (arguments.check_placed,
+               lambda plan, path: compare_settings(plan, placed_settings(plan, path), path))]
+    failed = False
+    for path, check in checks:
+        if not path:
+            continue
+        problems = check(plan, path)
         for problem in problems:
             print(problem)
-        print(f"pin plan against {arguments.check_placed}: {checked} I/O cells, "
-              f"{len(problems)} mismatches")
-        if problems:
-            return 1
-    return 0
+        print(f"pin plan against {path}: {len(plan)} ports, {len(problems)} mismatches")
+        failed |= bool(problems)
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -242,8 +242,9 @@ module vio_top #(
 
   // Cameras
   //
-  // Pixel inputs are registered on their own pixel clock. EXPOSURE of both
-  // cameras comes from the single exposure register through two output
+  // Pixel inputs are registered on the rising edge of their own pixel clock,
+  // half a period after the sensor changes them on the falling edge. EXPOSURE
+  // of both cameras comes from the single exposure register through two output
   // registers on core, so both sensors see the trigger on the same edge. A
   // sensor stays in reset (RESET_BAR low) until its channel is enabled.
   logic [1:0][9:0] camera_data_pin;
@@ -347,9 +348,8 @@ module vio_top #(
   // All bridge pins are registered on usb, so the bridge logic sees a flag one
   // edge after the pin and its strobes reach the pins one edge after it sets them.
   // The FT232H can change its outputs 1.0 ns after CLKOUT, before our register
-  // clock arrives, so RXF# and TXE# are sampled on the falling edge and retimed,
-  // and D, whose cell has to run on the rising edge, takes 127 delay taps
-  // (about 3.2 ns).
+  // clock arrives, so RXF#, TXE# and D are sampled on the falling edge and
+  // retimed on the rising edge.
   vio_io_input #(.BITS(2), .FALLING_EDGE(1'b1)) usb_flag_input (
     .clock (usb_clock),
     .pad   ({usb_receive_full_n, usb_transmit_empty_n}),
@@ -363,7 +363,7 @@ module vio_top #(
     .pad     ({usb_read_n, usb_write_n, usb_output_enable_n, usb_send_immediate_n})
   );
 
-  vio_io_inout #(.BITS(8), .INPUT_DELAY(127)) usb_data_pads (
+  vio_io_inout #(.BITS(8), .INPUT_FALLING_EDGE(1'b1)) usb_data_pads (
     .clock   (usb_clock),
     .reset_n (usb_reset_n),
     .d       (usb_write_data),

@@ -66,7 +66,7 @@ DEVICE      := --85k --package CABGA554 --speed 7
 TIMING      := $(BUILD)/timing
 ECP5_MODELS := $(sort $(wildcard $(ROOT)/flow/ecp5/*.sv))
 BLACKBOXES  := $(foreach model,$(ECP5_MODELS),--blackboxed-module $(basename $(notdir $(model))))
-MACRO_RTL   := $(addprefix $(ROOT)/rtl/fpga/,vio_io_clock_output.sv vio_io_output.sv vio_io_inout.sv \
+MACRO_RTL   := $(addprefix $(ROOT)/rtl/fpga/,vio_io_clock_output.sv vio_io_output.sv vio_io_inout.sv vio_io_falling_input.sv \
                  vio_reset_sync.sv vio_sync_cell.sv vio_sram_2clock.sv sdram_phy.sv \
                  sdram_controller.sv pyramid_macro.sv) $(ROOT)/rtl/core/vio_async_fifo.sv
 TIMING_SEEDS ?= 1 2 3

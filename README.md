@@ -56,9 +56,11 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 
 The place-and-route figures below come from commit b4f8ba0, and so do the host link, Murphi and
 frame-pair figures. The 208-feature figures come from b2879ff, whose RTL is that of b4f8ba0, the
-coverage figure from 6e23914 and the 300-frame run from 0850e92. One RTL change came after the
-place-and-route runs: the bridge's two-byte transmit buffer has a reset now (16 flip-flops), which
-CI and the four-state run passed but which has not been placed and routed. The model accuracy
+coverage figure from 6e23914 and the 300-frame run from 0850e92. Two changes came after the
+place-and-route runs: the bridge's two-byte transmit buffer has a reset now (16 flip-flops), and
+the bridge D inputs are sampled on the falling edge in place of a 127-tap input delay, with the
+SDRAM clock and the bridge outputs at fast slew and the pixel clocks constrained at 36 MHz. The
+model accuracy
 figures come from c10e9b6 (the fixed-point gyro row from the commit that adds it) and the
 out-of-context figures from c383fe3, with the changed units timed again at b4f8ba0. Each figure
 names its run record in `runs/`.
@@ -140,14 +142,17 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    blocks (four 64-entry FIFOs, 3,767 placed logic cells in all) against the 2,500 LUTs estimated.
    The FIFO depth carries a factor of two over the bound on waiting events, while the densest
    stream the testbench could build kept at most 5 waiting.
-3. **Bridge input timing rests on assumed figures with little margin.** RXF# and TXE# are captured on
-   the falling usb edge in their I/O cells and retimed on the rising edge, and the D inputs pass
-   through a DELAYG at its largest setting (127 taps, about 3.2 ns at an assumed 25 ps a tap). On
-   the assumed FT232H figures that leaves 0.2 ns of hold on D. A larger delay needs another
-   mechanism. The whole design now places and routes with these cells and meets the usb clock on all
-   four seeds, but nextpnr does not time the I/O delay, and the testbench models no pin delays.
-4. **Assumed I/O figures.** The SDRAM budget (phase 202.5 degrees) and the bridge budget use assumed
-   ECP5 I/O register and board figures, marked as such in the interface document.
+3. **Bridge output setup rests on an assumed clock-to-pad figure.** RXF#, TXE# and D are sampled on
+   the falling usb edge in their I/O cells and retimed on the rising edge, which leaves 3.2 ns of
+   setup and 5.3 ns of hold on the assumed figures. RD#, WR#, OE#, SIWU# and D switch at fast slew
+   and arrive at the FT232H with 1.67 ns of setup. That stays above 1.0 ns only while the ECP5
+   clock-to-pad delay at fast slew is below 4.17 ns. A larger data-sheet figure needs a PLL on the
+   usb clock with a leading phase. nextpnr does not time the pins, and the testbench models no pin
+   delays.
+4. **Assumed I/O figures.** The SDRAM budget (phase 202.5 degrees), the bridge budget and the sensor
+   budget (an MT9V034-class sensor launching on the falling PIXCLK edge) use assumed part, ECP5 I/O
+   and board figures, marked as such in the interface document. `make io-check` recomputes them
+   from the placed pin shell, but not from data sheets.
 5. **No hold slack figure.** nextpnr 0.11.1 reported no hold or min-time violation on any of the four
    seeds, and its source logs one as an error unless allow-fail is set. It prints no hold slack,
    though, and no planted hold violation was tried to show that its ECP5 data give nonzero hold

@@ -18,6 +18,15 @@ compares every I/O cell's site and I/O standard with the pin plan:
 M4 caught: by 'make io-check' (8 s), camera1_data[8]: I/O standard LVCMOS33, the pin plan has LVCMOS18
 ```
 
+The I/O check was then widened to compare pin, standard, pull-up and slew of every port of the
+LPF, the interface document's pin table and the placed pin shell with the plan, and its message for
+the same mismatch changed wording. M4's expected text follows the new wording, and the fault is
+caught as before:
+
+```
+camera1_data[8]: IO_TYPE=LVCMOS33 in build/pin_shell/placed.json, LVCMOS18 in the plan
+```
+
 Three faults were drawn for the top-level testbench from `engine_lanes.sv` and `engine_update.sv`
 (seed 6), checked by the `tracking` test and expected to show as a record that differs from the
 model. M8 was shown equivalent: the extra template read it issues at phase 2 returns its data at
