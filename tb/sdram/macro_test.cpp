@@ -37,6 +37,11 @@ struct Outstanding {
     Request request;
     std::vector<int32_t> expected;
     unsigned entries = 0;
+    // when the macro took it, and the SDRAM's counts for its bank and row from a later cycle on
+    uint64_t taken_cycle = 0;
+    uint64_t counted_cycle = 0;
+    SdramModel::BankCounts bank_before;
+    uint64_t row_before = 0;
 };
 
 struct Beat {
@@ -83,6 +88,8 @@ private:
     void fail(const std::string &message);
     void run_cycles(uint64_t cycles);
     void drain();
+    void count_from_now(Outstanding &entry) const;
+    std::string describe_stall(const Outstanding &entry) const;
     bool writes_in_flight() const;
     bool reads_in_flight() const;
 
@@ -230,6 +237,8 @@ bool Bench::accept(const Request &request)
 {
     Outstanding entry;
     entry.request = request;
+    entry.taken_cycle = core_cycle_;
+    count_from_now(entry);
     requests_++;
     if (request.refused) {
         refusals_++;
@@ -532,14 +541,66 @@ void Bench::run_cycles(uint64_t cycles)
         step();
 }
 
+void Bench::count_from_now(Outstanding &entry) const
+{
+    unsigned bank = (entry.request.address >> 9) & 3;
+    entry.counted_cycle = core_cycle_;
+    entry.bank_before = model_.bank_counts(bank);
+    entry.row_before = model_.row_activates(bank, entry.request.address >> 11);
+}
+
 void Bench::drain()
 {
     traffic_ = false;
+    for (Outstanding &entry : outstanding_)
+        count_from_now(entry);
     uint64_t limit = core_cycle_ + 20000;
     while ((offering_ || !outstanding_.empty() || !beats_.empty()) && core_cycle_ < limit)
         step();
-    if (offering_ || !outstanding_.empty())
-        fail("requests still outstanding after draining");
+    if (!offering_ && outstanding_.empty())
+        return;
+
+    // The oldest requests are named with what their banks did while the drain waited
+    size_t named = 0;
+    for (const Outstanding &entry : outstanding_)
+        if (named++ < 4)
+            fail(describe_stall(entry));
+    if (outstanding_.size() > 4)
+        fail(std::to_string(outstanding_.size() - 4) + " more requests outstanding after draining");
+    if (offering_)
+        fail("request tag " + std::to_string(offer_.tag) + " not taken after draining");
+}
+
+std::string Bench::describe_stall(const Outstanding &entry) const
+{
+    const Request &request = entry.request;
+    unsigned bank = (request.address >> 9) & 3;
+    unsigned row = request.address >> 11;
+    char text[320];
+    int length = std::snprintf(text, sizeof text,
+                               "%s tag %u bank %u row %u column %u length %u outstanding for %llu core "
+                               "cycles",
+                               request.refused ? "refused request" : request.write ? "write" : "read",
+                               request.tag, bank, row, request.address & 0x1ff, request.length,
+                               static_cast<unsigned long long>(core_cycle_ - entry.taken_cycle));
+    if (!request.write && !request.refused)
+        length += std::snprintf(text + length, sizeof text - length, ", %u of %u entries answered",
+                                entry.entries, (request.length + 1) / 2);
+    if (!kAsic) {
+        const SdramModel::BankCounts &now = model_.bank_counts(bank);
+        uint64_t own = model_.row_activates(bank, row) - entry.row_before;
+        uint64_t all = now.activates - entry.bank_before.activates;
+        uint64_t columns = now.columns - entry.bank_before.columns;
+        std::string access = columns ? std::to_string(columns) + " READ or WRITE commands"
+                                     : std::string("no READ or WRITE");
+        std::snprintf(text + length, sizeof text - length,
+                      ": in the last %llu core cycles its row was activated %llu times and other rows "
+                      "%llu times, with %s on the bank",
+                      static_cast<unsigned long long>(core_cycle_ - entry.counted_cycle),
+                      static_cast<unsigned long long>(own), static_cast<unsigned long long>(all - own),
+                      access.c_str());
+    }
+    return text;
 }
 
 int Bench::run()

@@ -12,7 +12,7 @@ here=$root/tb/sdram
 plants=(
   "ras|s/T_RAS\s*=\s*5,/T_RAS = 3,/|^SDRAM model: .*tRAS violated"
   "refresh-cycle|s/T_RFC\s*=\s*7,/T_RFC = 4,/|^SDRAM model: .*command within tRFC of REFRESH"
-  "lookahead-bank|s/next.bank != current.bank/1'b1/|^SDRAM model: .*already has row"
+  "lookahead-bank|s/next.bank != current.bank/1'b1/|^FAIL at core cycle [0-9]+: (read|write) tag [0-9]+ bank [0-3] row [0-9]+ .*: in the last [0-9]+ core cycles its row was activated [1-9][0-9]{2,} times and other rows [0-9]+ times, with no READ or WRITE on the bank"
   "latency|s/READ_LATENCY\s*=\s*4,/READ_LATENCY = 3,/|^FAIL at core cycle [0-9]+: read tag [0-9]+ address 0x[0-9a-f]+: 0x[0-9a-f]+, expected"
   "refresh|s/REFRESH_INTERVAL\s*=\s*760,/REFRESH_INTERVAL = 1900,/|^SDRAM model: .*(refresh rate below 8192|not refreshed within 64 ms)"
   "turnaround|s/TURNAROUND\s*=\s*4,/TURNAROUND = 2,/|^SDRAM model: .*FPGA drives DQ while read data"

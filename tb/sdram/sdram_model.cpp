@@ -71,6 +71,12 @@ void SdramModel::check_refresh_rate()
     }
 }
 
+uint64_t SdramModel::row_activates(unsigned bank, unsigned row) const
+{
+    auto found = row_activates_.find(((bank & 3) << 13) | (row & 0x1fff));
+    return found == row_activates_.end() ? 0 : found->second;
+}
+
 bool SdramModel::read_bus(uint64_t edge, uint16_t &value) const
 {
     for (const Pending &pending : read_data_) {
@@ -142,6 +148,8 @@ void SdramModel::clock(const SdramPins &pins)
     switch (code) {
     case kActive:
         counts_.activates++;
+        bank_counts_[bank].activates++;
+        row_activates_[(bank << 13) | row]++;
         if (!ready)
             error(name, "before initialization (mode register and two refreshes)");
         if (bank_active_[bank])
@@ -166,6 +174,7 @@ void SdramModel::clock(const SdramPins &pins)
             counts_.writes++;
         else
             counts_.reads++;
+        bank_counts_[bank].columns++;
         if (!bank_active_[bank]) {
             error(name, "bank " + std::to_string(bank) + " has no open row");
             break;

@@ -4,6 +4,7 @@
 #include <cstdint>
 #include <deque>
 #include <string>
+#include <unordered_map>
 #include <vector>
 
 struct SdramPins {
@@ -66,6 +67,13 @@ public:
     };
     const Counts &counts() const { return counts_; }
 
+    // Commands per bank and ACTIVEs per row since power-up, for naming a stalled request
+    struct BankCounts {
+        uint64_t activates = 0, columns = 0;
+    };
+    const BankCounts &bank_counts(unsigned bank) const { return bank_counts_[bank & 3]; }
+    uint64_t row_activates(unsigned bank, unsigned row) const;
+
 private:
     void error(const char *command, const std::string &message);
     bool since(int64_t last, int cycles) const;
@@ -76,6 +84,8 @@ private:
     std::vector<uint64_t> row_refreshed_;
     std::vector<std::string> errors_;
     Counts counts_;
+    BankCounts bank_counts_[4];
+    std::unordered_map<uint32_t, uint64_t> row_activates_;
 
     uint64_t cycle_ = 0;
     bool bank_active_[4] = {false, false, false, false};

@@ -60,8 +60,31 @@ module store_harness
   output logic [31:0]         bus_read_data,
 
   output logic                macro_reset_active,
-  output logic                macro_ready_for_use
+  output logic                macro_ready_for_use,
+
+  // store state, for naming the stage of a stalled request
+  output logic                probe_sequence_busy,
+  output logic [2:0]          probe_sequence_port,
+  output logic [3:0]          probe_sequence_tag,
+  output logic [3:0]          probe_sequence_row,
+  output logic                probe_allocate,
+  output logic [3:0]          probe_allocate_slot,
+  output logic [15:0]         probe_slot_used,
+  output logic [15:0]         probe_slot_fetched,
+  output logic                probe_format_start,
+  output logic [3:0]          probe_format_slot
 );
+
+  assign probe_sequence_busy = store.sequence_state != store.SEQUENCE_IDLE;
+  assign probe_sequence_port = store.tile_port;
+  assign probe_sequence_tag  = store.tile.tag;
+  assign probe_sequence_row  = store.tile_row_index;
+  assign probe_allocate      = store.allocate_now;
+  assign probe_allocate_slot = store.allocate_pointer;
+  assign probe_slot_used     = store.slot_used;
+  assign probe_slot_fetched  = store.slot_done_first & store.slot_done_second;
+  assign probe_format_start  = store.format_start;
+  assign probe_format_slot   = store.head_pointer;
 
   segment_t      segment [2];
   frame_tag_t    frame_tag [2];

@@ -311,7 +311,29 @@ class Bench {
       tick();
     }
     fail("time-out waiting for", what);
+    report_stalls();
     return false;
+  }
+
+  // Names every request and hold that has not completed, and the store stage its next row is in
+  void report_stalls() {
+    for (int port = 0; port < 6; port++) {
+      if (!flight_[port].empty()) {
+        const TileRequest& request = flight_[port].front();
+        fail("tile request stalled", describe_request(port, request) + ": " + row_stage(port, request));
+      } else if (!ports_[port].empty()) {
+        fail("tile request stalled",
+             describe_request(port, ports_[port].front()) + ": not accepted, " + sequencer_state());
+      }
+    }
+    for (int camera = 0; camera < 2; camera++) {
+      std::string hold = "camera " + std::to_string(camera) + " frame " + std::to_string(hold_frame_number[camera]);
+      if (hold_state[camera] == HoldState::Requesting)
+        fail("hold stalled", hold + ": neither granted nor denied");
+      else if (hold_state[camera] == HoldState::Reading)
+        fail("hold stalled",
+             hold + ": granted, its corner tiles on port " + std::to_string(4 + camera) + " not all read");
+    }
   }
 
   void run(uint64_t cycles) {
@@ -319,6 +341,95 @@ class Bench {
   }
 
  private:
+  // Row slots as the store fills them, from its allocation and formatter signals
+  struct SlotRecord {
+    int port = -1;
+    int tag = 0;
+    int row = 0;
+    uint64_t allocated = 0;
+    uint64_t fetched = 0;
+    uint64_t formatted = 0;
+    int reads = 0;
+  };
+
+  void track_slots() {
+    int allocated = top_->probe_allocate ? int(top_->probe_allocate_slot) : -1;
+    for (int slot = 0; slot < 16; slot++) {
+      SlotRecord& record = slots_[slot];
+      if (slot != allocated && record.fetched == 0 && ((top_->probe_slot_fetched >> slot) & 1))
+        record.fetched = cycle_;
+    }
+    if (allocated >= 0) {
+      SlotRecord& record = slots_[allocated];
+      record = SlotRecord();
+      record.port = int(top_->probe_sequence_port);
+      record.tag = int(top_->probe_sequence_tag);
+      record.row = int(top_->probe_sequence_row);
+      record.allocated = cycle_;
+    }
+    if (top_->probe_format_start) {
+      SlotRecord& record = slots_[top_->probe_format_slot];
+      if (record.reads++ == 0) record.formatted = cycle_;
+    }
+  }
+
+  static std::string describe_request(int port, const TileRequest& request) {
+    return "port " + std::to_string(port) + " tag " + std::to_string(request.tag) + " camera " +
+           std::to_string(request.camera) + " level " + std::to_string(request.level) + " x " +
+           std::to_string(request.x) + " y " + std::to_string(request.y) + (request.window ? " window" : "");
+  }
+
+  int slots_in_use() const {
+    int count = 0;
+    for (int slot = 0; slot < 16; slot++) count += (top_->probe_slot_used >> slot) & 1;
+    return count;
+  }
+
+  std::string sequencer_state() const {
+    char text[160];
+    if (!top_->macro_ready_for_use)
+      std::snprintf(text, sizeof text, "the controller is not ready");
+    else if (top_->probe_sequence_busy)
+      std::snprintf(text, sizeof text, "the sequencer is on port %d tag %d row %d with %d of 16 row slots in use",
+                    int(top_->probe_sequence_port), int(top_->probe_sequence_tag), int(top_->probe_sequence_row),
+                    slots_in_use());
+    else
+      std::snprintf(text, sizeof text, "the sequencer is idle with %d of 16 row slots in use", slots_in_use());
+    return text;
+  }
+
+  // The stage of the request's next row: the oldest row slot holding it, else the sequencer
+  std::string row_stage(int port, const TileRequest& request) const {
+    char text[240];
+    int rows = request.window ? 10 : 16;
+    int found = -1;
+    for (int slot = 0; slot < 16; slot++) {
+      const SlotRecord& record = slots_[slot];
+      if (((top_->probe_slot_used >> slot) & 1) && record.port == port && record.tag == request.tag &&
+          record.row == request.next_row && (found < 0 || record.allocated < slots_[found].allocated))
+        found = slot;
+    }
+    if (found >= 0) {
+      const SlotRecord& record = slots_[found];
+      if (record.reads > 0)
+        std::snprintf(text, sizeof text,
+                      "row %d of %d fetched into row slot %d at cycle %llu and read %d times by the row formatter "
+                      "since cycle %llu, never delivered",
+                      request.next_row, rows, found, (unsigned long long)record.fetched, record.reads,
+                      (unsigned long long)record.formatted);
+      else if (record.fetched)
+        std::snprintf(text, sizeof text,
+                      "row %d of %d fetched into row slot %d at cycle %llu, waiting for the row formatter",
+                      request.next_row, rows, found, (unsigned long long)record.fetched);
+      else
+        std::snprintf(text, sizeof text, "row %d of %d in row slot %d since cycle %llu, waiting for macro read data",
+                      request.next_row, rows, found, (unsigned long long)record.allocated);
+      return text;
+    }
+    std::snprintf(text, sizeof text, "row %d of %d not fetched, ", request.next_row, rows);
+    return text + sequencer_state();
+  }
+
   void drive() {
     top_->reset_n = core_reset_left_ == 0;
     top_->memory_reset_n = !(cycle_ >= memory_reset_from && cycle_ < memory_reset_until);
@@ -443,6 +554,7 @@ class Bench {
       reset_fall_count++;
     }
     macro_reset_seen_ = top_->macro_reset_active;
+    track_slots();
 
     for (int port = 0; port < 6; port++)
       if (get(top_->tile_row_valid, port, 1)) take_row(port);
@@ -588,6 +700,7 @@ class Bench {
   uint32_t bus_result_ = 0;
   bool macro_reset_seen_ = false;
   int core_reset_left_ = 0;
+  SlotRecord slots_[16];
 };
 
 // Tests

@@ -369,6 +369,7 @@ void Harness::core_rising() {
 
   watch_resets();
   watch_tiles();
+  watch_passes();
 
   if (record_store_events) {
     for (int camera = 0; camera < 2; camera++) {
@@ -513,6 +514,8 @@ void Harness::watch_tiles() {
       open.open = true;
       open.read = read;
       tile_reads++;
+      if (port < 4)
+        engine_pass_[port].reads++;
     }
     if (!((row_valid >> port) & 1))
       continue;
@@ -534,12 +537,116 @@ void Harness::watch_tiles() {
       if (port >= 4 && !holds[port - 4].empty() && holds[port - 4].back().release_us < 0)
         holds[port - 4].back().error = true;
     }
+    open.read.rows++;
     if (last) {
       if (open.read.error)
         tile_errors.push_back(open.read);
       open.open = false;
+      if (port < 4)
+        engine_pass_[port].answered++;
     }
   }
+}
+
+// Engine pass ports, sampled after the edge like the tile ports. A lane turn is counted in its
+// first enabled cycle, and a lane sum in the one enabled cycle it is valid.
+void Harness::watch_passes() {
+  if (!core_reset_n()) {
+    for (EnginePass &pass : engine_pass_)
+      pass = EnginePass();
+    return;
+  }
+
+  const uint8_t start = CORE_NET(pass_start);
+  const uint8_t done = CORE_NET(pass_done);
+  const uint8_t count_valid = CORE_NET(pass_count_valid);
+  const uint8_t enable = CORE_NET(engine_clock_enable);
+  const uint8_t record_taken = CORE_NET(engine_record_valid) & CORE_NET(engine_record_ready);
+  const uint8_t trace = CORE_NET(trace_valid);
+  const uint8_t trace_marks = CORE_NET(trace_level_start) | CORE_NET(trace_finish);
+  const uint8_t trace_finish = CORE_NET(trace_finish);
+  bool turn[4], sum[4];
+  turn[0] = CORE_NET(engines__BRA__0__KET____DOT__engine_unit__DOT__phase) == 0
+            && CORE_NET(engines__BRA__0__KET____DOT__engine_unit__DOT__turn_valid);
+  turn[1] = CORE_NET(engines__BRA__1__KET____DOT__engine_unit__DOT__phase) == 0
+            && CORE_NET(engines__BRA__1__KET____DOT__engine_unit__DOT__turn_valid);
+  turn[2] = CORE_NET(engines__BRA__2__KET____DOT__engine_unit__DOT__phase) == 0
+            && CORE_NET(engines__BRA__2__KET____DOT__engine_unit__DOT__turn_valid);
+  turn[3] = CORE_NET(engines__BRA__3__KET____DOT__engine_unit__DOT__phase) == 0
+            && CORE_NET(engines__BRA__3__KET____DOT__engine_unit__DOT__turn_valid);
+  sum[0] = CORE_NET(engines__BRA__0__KET____DOT__engine_unit__DOT__sum_valid);
+  sum[1] = CORE_NET(engines__BRA__1__KET____DOT__engine_unit__DOT__sum_valid);
+  sum[2] = CORE_NET(engines__BRA__2__KET____DOT__engine_unit__DOT__sum_valid);
+  sum[3] = CORE_NET(engines__BRA__3__KET____DOT__engine_unit__DOT__sum_valid);
+
+  for (int engine = 0; engine < 4; engine++) {
+    EnginePass &pass = engine_pass_[engine];
+    int camera = engine / 2;
+    if ((start >> camera) & 1) {
+      pass = EnginePass();
+      pass.started = true;
+      pass.start_us = now_us();
+      pass.frame = latest_publish_[camera];
+    }
+    if (!pass.started)
+      continue;
+    if ((count_valid >> engine) & 1)
+      pass.live = CORE_NET(pass_count)[size_t(engine)];
+    if ((done >> engine) & 1)
+      pass.done = true;
+    if ((enable >> engine) & 1) {
+      pass.turns += turn[engine];
+      pass.sums += sum[engine];
+    }
+    pass.records += (record_taken >> engine) & 1;
+    if ((trace >> engine) & 1) {
+      pass.iterations += !((trace_marks >> engine) & 1);
+      pass.finishes += (trace_finish >> engine) & 1;
+    }
+  }
+}
+
+std::vector<std::string> Harness::open_passes() const {
+  std::vector<std::string> lines;
+  const unsigned open = pass_open();
+  for (int camera = 0; camera < 2; camera++) {
+    if (!((open >> camera) & 1))
+      continue;
+    bool running = false;
+    for (int engine = 2 * camera; engine < 2 * camera + 2; engine++) {
+      const EnginePass &pass = engine_pass_[engine];
+      if (!pass.started || pass.done)
+        continue;
+      running = true;
+      std::string waiting;
+      int outstanding = 0;
+      for (int tag = 0; tag < 16; tag++) {
+        const OpenTile &tile = open_tiles_[engine][tag];
+        if (!tile.open)
+          continue;
+        outstanding++;
+        waiting += format(" (context %d slot %d level %d, %d rows)", tag & 3, tile.read.slot, tile.read.level,
+                          tile.read.rows);
+      }
+      std::string reads = outstanding ? format("%d outstanding%s", outstanding, waiting.c_str())
+                                      : std::string("none outstanding");
+      lines.push_back(format("camera %d frame %u pass open for %.1f us: engine %d of %d live slots has %llu tile "
+                             "reads answered and %s, %llu lane turns and %llu lane sums, %llu iterations and %llu "
+                             "features finished at its trace port, %llu records",
+                             camera, pass.frame, now_us() - pass.start_us, engine, pass.live,
+                             (unsigned long long)pass.answered, reads.c_str(), (unsigned long long)pass.turns,
+                             (unsigned long long)pass.sums, (unsigned long long)pass.iterations,
+                             (unsigned long long)pass.finishes, (unsigned long long)pass.records));
+    }
+    if (!running) {
+      const EnginePass &first = engine_pass_[2 * camera];
+      lines.push_back(first.started
+                          ? format("camera %d frame %u pass open for %.1f us after both engines finished", camera,
+                                   first.frame, now_us() - first.start_us)
+                          : format("camera %d pass open with no pass start since the last core reset", camera));
+    }
+  }
+  return lines;
 }
 
 void Harness::drive_serial_lines() {

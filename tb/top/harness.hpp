@@ -184,10 +184,15 @@ public:
     uint32_t frame = 0;
     uint64_t accepted_cycle = 0;
     bool error = false;
+    int rows = 0;
   };
   std::vector<TileRead> tile_errors;          // reads that ended with an error row
   bool plant_unseen_controller_reset = false; // the tile checks miss every controller reset
   uint64_t tile_reads = 0;
+
+  // One line for every engine whose pass is open and not done, with what its ports did in the
+  // pass, and one for a camera whose pass is open with neither engine running
+  std::vector<std::string> open_passes() const;
 
   // register read data taken by the record serializer, by address and time
   std::vector<std::pair<uint16_t, double>> read_handovers;
@@ -241,6 +246,7 @@ private:
   void drive_serial_lines();
   void watch_resets();
   void watch_tiles();
+  void watch_passes();
 
   double now_ps_ = 0;
   uint64_t core_cycle_ = 0;
@@ -290,4 +296,16 @@ private:
   };
   OpenTile open_tiles_[6][16];
   uint32_t latest_publish_[2] = {0, 0};
+
+  // each engine's pass at its ports and at the ports of its lanes
+  struct EnginePass {
+    bool started = false;
+    bool done = false;
+    double start_us = 0;
+    uint32_t frame = 0;
+    int live = -1;
+    uint64_t reads = 0, answered = 0, turns = 0, sums = 0;
+    uint64_t iterations = 0, finishes = 0, records = 0;
+  };
+  EnginePass engine_pass_[4];
 };

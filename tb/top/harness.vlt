@@ -42,3 +42,17 @@ public_flat_rd -module "imu_front_end" -var "bus_select"
 public_flat_rd -module "imu_front_end" -var "bus_ready"
 public_flat_rd -module "imu_frame_terms" -var "job_state"
 public_flat_rd -module "imu_front_end" -var "ring_count"
+// Engine pass ports and lane turns and sums, for naming a pass that never ends
+public_flat_rd -module "vio_core" -var "pass_start"
+public_flat_rd -module "vio_core" -var "pass_done"
+public_flat_rd -module "vio_core" -var "pass_count_valid"
+public_flat_rd -module "vio_core" -var "pass_count"
+public_flat_rd -module "vio_core" -var "engine_clock_enable"
+public_flat_rd -module "vio_core" -var "engine_record_valid"
+public_flat_rd -module "vio_core" -var "engine_record_ready"
+public_flat_rd -module "vio_core" -var "trace_valid"
+public_flat_rd -module "vio_core" -var "trace_level_start"
+public_flat_rd -module "vio_core" -var "trace_finish"
+public_flat_rd -module "tracking_engine" -var "phase"
+public_flat_rd -module "tracking_engine" -var "turn_valid"
+public_flat_rd -module "tracking_engine" -var "sum_valid"

@@ -177,9 +177,12 @@ public:
           return true;
         },
         timeout_ms * 1000);
-    if (!done)
+    if (!done) {
       harness->fail(format("frames did not arrive: camera 0 has %zu of %zu, camera 1 %zu of %zu",
                            frames(0), target[0], frames(1), target[1]));
+      for (const std::string &line : harness->open_passes())
+        harness->fail(line);
+    }
     return done;
   }
 

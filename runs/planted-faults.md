@@ -33,18 +33,111 @@ model. M8 was shown equivalent: the extra template read it issues at phase 2 ret
 phase 3, which the row window never loads. It stays listed, and M9 was drawn in its place (seed 10)
 after a first M9 deleted a declaration and did not build.
 
-| row | fault | check | old runner | now |
-|---|---|---|---|---|
-| M2 | builder reply bit 50 set | `tb/builder` | caught | caught, reply differs from the model |
-| M3 | store format state leaves on the wrong condition | `tb/store` | caught | not caught, the bench times out waiting for holds |
-| M4 | IO_TYPE of camera1_data[8] deleted | `make io-check` | caught by the LPF diff | caught, I/O standard against the pin plan |
-| M5 | determinant test inverted | `tb/builder` | caught | caught, reply differs from the model |
-| M6 | engine lane tag stage deleted | `tb/top tracking` | | not caught, no frame arrives |
-| M7 | update magnitude register deleted | `tb/top tracking` | | caught, record x differs |
-| M8 | template read enable at phase 2 | `tb/top tracking` | | equivalent |
-| M9 | update sum register deleted | `tb/top tracking` | | caught, record x differs |
+| row | fault | check | old runner | strict rule | with the stall reports |
+|---|---|---|---|---|---|
+| M2 | builder reply bit 50 set | `tb/builder` | caught | caught, reply differs from the model | caught |
+| M3 | store format state leaves on the wrong condition | `tb/store` | caught | not caught, time-out waiting for holds | caught, row read by the formatter and never delivered |
+| M4 | IO_TYPE of camera1_data[8] deleted | `make io-check` | caught by the LPF diff | caught, I/O standard against the pin plan | caught |
+| M5 | determinant test inverted | `tb/builder` | caught | caught, reply differs from the model | caught |
+| M6 | engine lane tag stage deleted | `tb/top tracking` | | not caught, no frame arrives | caught, pass open with no lane sums |
+| M7 | update magnitude register deleted | `tb/top tracking` | | caught, record x differs | caught |
+| M8 | template read enable at phase 2 | `tb/top tracking` | | equivalent | equivalent |
+| M9 | update sum register deleted | `tb/top tracking` | | caught, record x differs | caught |
 
-The SDRAM plant `lookahead-bank` is not caught either: the controller stalls and the macro test
-reports requests still outstanding after draining, not the bank conflict that was expected. M3, M6
-and `lookahead-bank` are faults that stop a pipeline, and the benches report only a time-out, so
-the planted-fault check and the SDRAM testbench fail in CI until a bench names the stalled unit.
+## Stalls named by the benches
+
+Under the strict rule M3, M6 and the SDRAM plant `lookahead-bank` were not caught, so the
+planted-fault check and the SDRAM testbench failed in CI. Each of these faults stops a pipeline
+before any wrong data leaves it, and the benches reported only a time-out. The texts first written
+for them named wrong data and could not appear. Each bench now names a stall by the unit that holds
+it, and the expected texts were rewritten from what each fault changes in the RTL. No row was
+removed or replaced, and no other check was changed.
+
+### M3, the store's row formatter
+
+The fault inverts `if (free_now)` in the formatter's read state of `pyramid_store`. The formatter
+then drops back to idle after the first entry of every row longer than one entry, before `free_now`
+marks the row's last entry and frees its slot. The row never leaves the store, so no pixel, row
+order, last flag or tag can be wrong. Its slot stays in use while the head pointer moves on, and
+once all sixteen slots hold such rows the sequencer cannot fetch and every port stops. The old text
+(`tile pixel wrong`, `row out of order`, `row last flag wrong` or `row tag wrong`) never appeared,
+and the bench timed out waiting for the builders' holds.
+
+The store harness now brings out the sequencer's port, tag and row, the slot allocations, the slots
+whose fetch is complete and the formatter's starts. The bench keeps a record per row slot, and at
+every time-out it names each request and hold that has not completed, with the stage of the
+request's next row: not accepted, not fetched (with the sequencer's position and the slots in use),
+waiting for macro data, waiting for the formatter, or read by the formatter and never delivered.
+The fault now shows as:
+
+```
+cycle 172045: time-out waiting for holds
+cycle 172045: tile request stalled port 3 tag 14 camera 1 level 2 x -6 y 97: row 0 of 16 fetched into row slot 0 at cycle 72277 and read 3115 times by the row formatter since cycle 72278, never delivered
+cycle 172045: tile request stalled port 4 tag 10 camera 0 level 0 x -4 y -4 window: row 0 of 10 not fetched, the sequencer is on port 4 tag 10 row 0 with 16 of 16 row slots in use
+```
+
+### M6, the engine's lanes
+
+The fault deletes `tag_b <= tag_a` in `engine_lanes`. The tag pipeline then holds its reset value
+from its second stage on, so the lanes never raise `sum_valid`. Each engine fills its four contexts
+with tiles, gives each context one turn and waits for sums that never come. The pass of the first
+tracked frame never ends and no record leaves, so a record that differs from the model, the old
+text, could not appear. The test reported only that frames did not arrive.
+
+The top-level harness now follows every engine's pass at its ports: the live-slot count, tile reads
+answered and outstanding (with context, slot, level and rows delivered), the lanes' turns and sums,
+iterations and finished features at the trace port, and the records taken. When frames stop
+arriving, every scenario that waits for frames reports each engine whose pass is open, or a camera
+whose pass is open with both engines finished. In a passing tracking run every finished pass had as
+many lane sums as turns and as many records as live slots, 195 to 231 turns per engine pass. The
+fault now shows as:
+
+```
+FAIL 58156.544 us: frames did not arrive: camera 0 has 1 of 6, camera 1 1 of 6
+FAIL 58156.544 us: camera 0 frame 1 pass open for 42402.2 us: engine 0 of 24 live slots has 4 tile reads answered and none outstanding, 4 lane turns and 0 lane sums, 0 iterations and 0 features finished at its trace port, 0 records
+```
+
+### lookahead-bank, the SDRAM controller
+
+The plant replaces `next.bank != current.bank` with `1'b1`, so the controller looks ahead to the
+next request even when it is in the bank of the request being served. The look-ahead precharges
+the current row and opens the next request's row. The current request then precharges the bank to
+open its own row, but the look-ahead goes first and opens the next row again. No command breaks a
+timing rule and no ACTIVE meets an open bank, so the model's `already has row` error, the old text,
+never appeared. With seed 1 the part saw 98,915 ACTIVEs against 303 READs, and the macro test said
+only that requests were still outstanding after draining.
+
+The SDRAM model now counts ACTIVEs per bank and per row and column commands per bank. A drain that
+ends with requests outstanding names the four oldest with their bank, row and entries answered, and
+what their bank did during the drain. The next request's row, opened thousands of times without a
+column command, names the fault:
+
+```
+FAIL at core cycle 279810: read tag 12 bank 3 row 3988 column 245 length 14 outstanding for 29985 core cycles, 3 of 7 entries answered: in the last 20000 core cycles its row was activated 0 times and other rows 5661 times, with no READ or WRITE on the bank
+FAIL at core cycle 279810: write tag 13 bank 3 row 4985 column 335 length 16 outstanding for 29981 core cycles: in the last 20000 core cycles its row was activated 5661 times and other rows 0 times, with no READ or WRITE on the bank
+```
+
+Seeds 2 and 3 give the same picture in banks 2 and 0.
+
+### Expected texts
+
+| plant | expected before | expected now | run |
+|---|---|---|---|
+| M3 | `^cycle \d+: tile (pixel wrong\|row out of order\|row last flag wrong\|row tag wrong)` | `^cycle \d+: tile request stalled port \d tag \d+ .*: row \d+ of \d+ fetched into row slot \d+ at cycle \d+ and read \d+ times by the row formatter since cycle \d+, never delivered` | caught, 103 s |
+| M6 | `FAIL [\d.]+ us: camera \d frame \d+( record \d+: \w+ rtl \d+ model \d+\|: \d+ records, the model has \d+)` | `FAIL [\d.]+ us: camera \d frame \d+ pass open for [\d.]+ us: engine \d of \d+ live slots has [1-9]\d* tile reads answered and none outstanding, [1-9]\d* lane turns and 0 lane sums` | caught, 139 s |
+| lookahead-bank | `^SDRAM model: .*already has row` | `^FAIL at core cycle [0-9]+: (read\|write) tag [0-9]+ bank [0-3] row [0-9]+ .*: in the last [0-9]+ core cycles its row was activated [1-9][0-9]{2,} times and other rows [0-9]+ times, with no READ or WRITE on the bank` | caught |
+
+From `python3 tools/mutate.py run --jobs 2` as the `planted-faults` target runs it, and from
+`make -C tb/sdram test`:
+
+```
+M3 caught: by 'make -C tb/store test' (103 s), cycle 172045: tile request stalled port 3 tag 14 camera 1 level 2 x -6 y 97: row 0 of 16 fetched into row slot 0 at cycle 72277 and read 3115 times by the row formatter since cycle 72278, never delivered
+M6 caught: by 'make -C tb/top run-test TEST=tracking JOBS=4' (139 s), FAIL 58156.544 us: camera 0 frame 1 pass open for 42402.2 us: engine 0 of 24 live slots has 4 tile reads answered and none outstanding, 4 lane turns and 0 lane sums
+planted faults: 7 caught, 0 not caught, 0 broken, 1 equivalent
+planted lookahead-bank: caught, FAIL at core cycle 279810: write tag 13 bank 3 row 4985 column 335 length 16 outstanding for 29981 core cycles: in the last 20000 core cycles its row was activated 5661 times and other rows 0 times, with no READ or WRITE on the bank
+```
+
+The stall reports read the store's slot and formatter state and the lanes' turn and sum ports,
+which are inside the units under test, so a change of those names in the RTL breaks the bench
+build. A stall is still found only by a time-out of the waiting test, so a stalled store bench
+runs to the end of its waits (about 100 s under M3).
