@@ -1769,6 +1769,20 @@ with tiles at once and only the quickest features (0.44 events per cycle in all)
 every cycle that no FIFO drops an event. The largest backlog it sees is 5 entries. LOST still counts
 any event dropped at a full FIFO.
 
+The depth is set by this bound and not by the memory. Each FIFO holds its entries, without the
+engine field, in a 64 x 70 ``vio_sram_dp`` macro, which takes two EBRs because 70 bits need two
+36-bit ports. Those two EBRs would hold 512 entries, but a deeper FIFO adds only margin to a bound
+that 64 entries already meet twice over, and it widens every pointer. The trigger match of each
+entry is kept beside it in a 64 x 1 ``vio_regfile``, because the block RAM's output arrives too late
+in the cycle for the trigger logic behind it.
+
+The macro reads synchronously, and the arbiter is built around that. It pops an entry in one cycle,
+the macro delivers it at the next edge, and the ring writes it in the following cycle together with
+its match flag, so the block RAM adds no cycle over an asynchronous read. A push and a pop address
+the same word only when the FIFO is empty, when nothing is popped, or full, when nothing is pushed.
+No pop therefore reads the word written in its own cycle, and the FPGA macro's old-data rule never
+decides an entry.
+
 Clock and reset
 ~~~~~~~~~~~~~~~
 
@@ -2121,23 +2135,26 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - 4,500 / 4 / 12 with the front end
    * - trace capture (out of context)
      - 1
-     - 1,961
-     - 288
+     - 1,439
      - 16
+     - 24
      - 0
      - 2,500 / 16 / 0
 
 The IMU front end's row comes from the unit synthesized alone (``make ooc``), since the whole
 design has not been counted with it yet. Its ring takes three EBRs because 80 bits need three 36-bit
 ports, and the table, the latest sample, the waiting record and the counters take most of its 913
-flip-flops. Trace capture's LUT RAM is its four 64-entry FIFOs. Out of context it meets 67 MHz at 94.2 MHz.
+flip-flops. Trace capture's four FIFOs take two EBRs each, so it uses eight EBRs more than its
+estimate and about 2,100 fewer placed logic cells than with the FIFOs in LUT RAM. Its LUT RAM holds
+only their match flags. Out of context it meets 67 MHz at 90.1 MHz.
 The whole-design figures below come from the design without it.
 
 Placed by nextpnr, the whole design takes 54,325 TRELLIS_COMB cells (65.0%, logic, carry and LUT
 RAM together), 32,093 flip-flops (38.4%), 125 EBRs (60.1%) and 102 multipliers (65.4%). With the
-estimates for the IMU front end and trace capture it will need about 61,300 LUTs (73%), 145 EBRs
-(70%) and 114 multipliers (73%). The predictor, synthesized on its own, takes 6,115 LUTs and 11
-multipliers, so the IMU line will exceed its 4,500-LUT estimate once the front end is added, while
+estimates for the IMU front end and trace capture, and trace capture's 24 EBRs in place of its
+estimate, it will need about 61,300 LUTs (73%), 153 EBRs (74%) and 114 multipliers (73%). The
+predictor, synthesized on its own, takes 6,115 LUTs and 11 multipliers,
+so the IMU line will exceed its 4,500-LUT estimate once the front end is added, while
 it stays one multiplier under its estimate. The LUT figure
 is well above the requirements' estimate but fits the device. The engines account for most of the excess. Of an engine's logic LUTs the lanes take
 about 1,250, the update about 1,230 and the tile buffer's read port about 390. The old-data bypass
@@ -2154,6 +2171,6 @@ table, one 1024 x 40 macro, takes three EBRs per camera. Capture uses a third EB
 
 At 104 slots the template RAM needs 4,160 rows and a third bank of nine EBRs per engine, so an
 engine takes 32 EBRs. The whole design then takes 54,887 TRELLIS_COMB cells (65.6%) and 161 EBRs
-(77.4%), or about 61,900 LUTs (74%) and 181 EBRs (87%) with the IMU front end and trace capture.
+(77.4%), or about 61,900 LUTs (74%) and 189 EBRs (91%) with the IMU front end and trace capture.
 The multiplier count does not change.
 

@@ -11,10 +11,12 @@ CASES = [
     ("vio_sram_dp", {"WORDS": 1024, "BITS": 16}, {"DP16KD": 1}, ["TRELLIS_DPR16X4"]),
     ("vio_sram_dp", {"WORDS": 2048, "BITS": 72}, {"DP16KD": 8}, ["TRELLIS_DPR16X4"]),
     ("vio_sram_dp", {"WORDS": 512, "BITS": 72}, {"DP16KD": 2}, ["TRELLIS_DPR16X4"]),
+    ("vio_sram_dp", {"WORDS": 64, "BITS": 70}, {"DP16KD": 2}, ["TRELLIS_DPR16X4"]),
     ("vio_sram_2clock", {"WORDS": 512, "BITS": 72}, {"DP16KD": 2}, ["TRELLIS_DPR16X4"]),
     ("vio_sram_2clock", {"WORDS": 1024, "BITS": 18}, {"DP16KD": 1}, ["TRELLIS_DPR16X4"]),
     ("vio_regfile", {"WORDS": 16, "BITS": 80}, {"TRELLIS_DPR16X4": 40}, ["DP16KD"]),
     ("vio_regfile", {"WORDS": 32, "BITS": 8}, {"TRELLIS_DPR16X4": 8}, ["DP16KD"]),
+    ("vio_regfile", {"WORDS": 64, "BITS": 1}, {"TRELLIS_DPR16X4": 8}, ["DP16KD"]),
 ]
 
 

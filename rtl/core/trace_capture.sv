@@ -1,7 +1,7 @@
 // Trace capture, register window 0x9.
 // Every level start, iteration and finish that the four engines report while capture is armed
-// goes through a small FIFO per engine and a round-robin arbiter into a 4096-entry ring, one
-// entry per cycle, so no engine is ever stalled. Each event is compared with the trigger
+// goes through a small block-RAM FIFO per engine and a round-robin arbiter into a 4096-entry
+// ring, one entry per cycle, so no engine is ever stalled. Each event is compared with the trigger
 // registers as it enters its FIFO, and the first matching entry written (or a forced trigger)
 // fixes the trigger index. Capture then keeps up to PRE_DEPTH older entries and fills the rest
 // of the ring before it stops. The host reads entries through an index and three data words.
@@ -44,7 +44,7 @@ module trace_capture
   localparam int DEPTH        = 4096;
   localparam int INDEX_BITS   = 12;
   localparam int FIFO_BITS    = $clog2(FIFO_WORDS);
-  localparam int PAYLOAD_BITS = 71;
+  localparam int PAYLOAD_BITS = 70;
 
   localparam logic [11:0] ADDRESS_CONTROL           = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS            = 12'h001;
@@ -185,12 +185,14 @@ module trace_capture
     end
 
   // Per-engine FIFOs
-  // Each payload is the entry without its engine field, with the trigger match on top.
+  // Each payload is the entry without its engine field. The trigger match of each entry is kept
+  // beside it in LUT RAM, because the trigger logic cannot wait for the slow block-RAM output.
   logic [3:0]                    fifo_push;
   logic [3:0]                    fifo_pop;
   logic [3:0]                    fifo_full;
   logic [3:0]                    fifo_empty;
   logic [3:0]                    fifo_dropped;
+  logic [3:0]                    fifo_match;
   logic [PAYLOAD_BITS-1:0]       fifo_data_in  [ENGINES];
   logic [PAYLOAD_BITS-1:0]       fifo_data_out [ENGINES];
   logic                          flush;
@@ -232,23 +234,38 @@ module trace_capture
                    (match_all ? (conditions & enable_conditions) == enable_conditions
                               : |(conditions & enable_conditions));
 
-    assign fifo_data_in[engine] = {match, residual, event_y[engine], event_x[engine], info,
+    assign fifo_data_in[engine] = {residual, event_y[engine], event_x[engine], info,
                                    event_iteration[engine], event_level[engine], slot, kind};
     assign fifo_full[engine]    = count == (FIFO_BITS + 1)'(FIFO_WORDS);
     assign fifo_empty[engine]   = count == '0;
     assign fifo_push[engine]    = event_valid[engine] && !flush && !fifo_full[engine];
     assign fifo_dropped[engine] = event_valid[engine] && !flush && fifo_full[engine];
 
-    vio_regfile #(
+    // A push and a pop address the same word only when the FIFO is empty or full, and then one
+    // of them is refused, so no read ever needs the word written in its own cycle.
+    vio_sram_dp #(
       .WORDS (FIFO_WORDS),
       .BITS  (PAYLOAD_BITS)
     ) fifo (
+      .clock         (clock),
+      .write_enable  (clock_enable && fifo_push[engine]),
+      .write_address (tail),
+      .write_data    (fifo_data_in[engine]),
+      .read_enable   (clock_enable && fifo_pop[engine]),
+      .read_address  (head),
+      .read_data     (fifo_data_out[engine])
+    );
+
+    vio_regfile #(
+      .WORDS (FIFO_WORDS),
+      .BITS  (1)
+    ) match_flags (
       .clock          (clock),
       .write_enable   (clock_enable && fifo_push[engine]),
       .write_address  (tail),
-      .write_data     (fifo_data_in[engine]),
+      .write_data     (match),
       .read_address_a (head),
-      .read_data_a    (fifo_data_out[engine]),
+      .read_data_a    (fifo_match[engine]),
       .read_address_b (head),
       /* verilator lint_off PINCONNECTEMPTY */
       .read_data_b    ()
@@ -312,13 +329,14 @@ module trace_capture
         last_engine <= chosen;
     end
 
+  // The popped word leaves its FIFO's macro in the next cycle, when the ring writes it.
   always_ff @(posedge clock)
     if (clock_enable) begin
-      write_engine  <= chosen;
-      write_payload <= fifo_data_out[chosen];
+      write_engine <= chosen;
+      write_match  <= fifo_match[chosen];
     end
 
-  assign write_match = write_payload[PAYLOAD_BITS-1];
+  assign write_payload = fifo_data_out[write_engine];
   assign write_entry = {write_payload[69:2], write_engine, write_payload[1:0]};
 
   // Ring pointers and trigger

@@ -19,7 +19,7 @@ VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall -Wno-UNUSEDPARAM --x-assign uni
 CELLS := asic fpga
 
 # Planted faults in copies of the unit, each with the check that must name it
-PLANTS := arbiter_skip trigger_index reset_wait pre_depth
+PLANTS := arbiter_skip trigger_index reset_wait pre_depth read_latency same_cycle_read
 PLANT_arbiter_skip   := s/for (int step = ENGINES; step >= 1; step--)/for (int step = ENGINES; step >= 2; step--)/
 CHECK_arbiter_skip   := trigger on engine and slot
 PLANT_trigger_index  := s/trigger_index <= write_index;/trigger_index <= write_index + 1'b1;/
@@ -28,6 +28,10 @@ PLANT_reset_wait     := s/(~resetting | (~bus_write \& bus_address == ADDRESS_ST
 CHECK_reset_wait     := reset alone in mid-capture
 PLANT_pre_depth      := s/? entry_count : {1'b0, pre_depth};/? entry_count : {1'b0, pre_depth} - 1'b1;/
 CHECK_pre_depth      := trigger on iteration count
+PLANT_read_latency   := s/assign write_payload = fifo_data_out\[write_engine\];/assign write_payload = fifo_data_out[chosen];/
+CHECK_read_latency   := trigger on engine and slot
+PLANT_same_cycle_read := s/assign fifo_empty\[engine\]   = count == '0;/assign fifo_empty[engine]   = count == '0 \&\& !fifo_push[engine];/
+CHECK_same_cycle_read := trigger on engine and slot
 
 .PHONY: all test lint run plants clean
 
@@ -80,6 +84,8 @@ plants: $(foreach plant,$(PLANTS),$(BUILD)/plant-$(plant)/Vtrace_harness)
 			trigger_index) check="$(CHECK_trigger_index)";; \
 			reset_wait) check="$(CHECK_reset_wait)";; \
 			pre_depth) check="$(CHECK_pre_depth)";; \
+			read_latency) check="$(CHECK_read_latency)";; \
+			same_cycle_read) check="$(CHECK_same_cycle_read)";; \
 		esac; \
 		if [ $$status -eq 1 ] && grep -qxF "FAIL $$check" $(BUILD)/plant-$$plant/run.log; then \
 			echo "plant $$plant: caught by '$$check'"; \

@@ -84,7 +84,7 @@ names its run record in `runs/`.
 | no unknown control output after reset (Icarus four-state run) | 23,184 clock edges over 30 µs, planted unknown caught | `runs/release-checks.md` |
 | smoke test on the synthesized netlist | pin-level bench passes at 87efa54, planted lost byte caught | `runs/release-checks.md` |
 | 208 features per camera at the same clocks and latency | frame pair 4.139 ms, 0 mismatches; seed 1 of the 104-slot build meets every clock (core 59.56 MHz, 161 block RAMs) | `runs/fullsize-208.md`, `runs/pnr-208.md` |
-| every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, IMU front end 167.8 MHz at 67, trace capture 94.2 MHz at 67, all others met | `runs/ooc-units.md` |
+| every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, IMU front end 167.8 MHz at 67, trace capture 90.1 MHz at 67 (89.1 at seed 2, see known issues), all others met | `runs/ooc-units.md` |
 
 Place and route of the whole design (`runs/pnr-host-link.md`), routed Fmax in MHz, with every clock
 constrained and no allow-fail or allow-unconstrained option:
@@ -138,8 +138,10 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    every trace event with the model, and by the trace testbench, which captures model traces and
    rebuilds every update from the entries. No top-level or full-length run yet triggers on a
    diverging feature and compares its trace with the model, and the whole design has not been placed
-   and routed with trace capture in it. Its out-of-context figures are 1,961 LUTs and 288 LUT RAM
-   blocks (four 64-entry FIFOs, 3,767 placed logic cells in all) against the 2,500 LUTs estimated.
+   and routed with trace capture in it. Its out-of-context figures are 1,439 LUTs, 16 LUT RAM
+   blocks and 24 EBRs (four 64-entry FIFOs in block RAM, 1,613 placed logic cells in all) against
+   the 2,500 LUTs and 16 EBRs estimated. Its Fmax of 90.1 MHz at seed 1 and 89.1 MHz at seed 2
+   sits on the line of a third above 67 MHz, limited by the ring's readout into `bus_read_data`.
    The FIFO depth carries a factor of two over the bound on waiting events, while the densest
    stream the testbench could build kept at most 5 waiting.
 3. **Bridge output setup rests on an assumed clock-to-pad figure.** RXF#, TXE# and D are sampled on

@@ -83,7 +83,34 @@ it was merged. Logic cells are the placed TRELLIS_COMB cells, LUT RAM included.
 |---|---:|---:|---:|---:|---:|---:|---:|
 | 32 entries | 92.02 | 2,294 | | 144 | 756 | 16 | 0 |
 | 64 entries | 94.19 | 3,767 | 1,787 (and 87 CCU2C) | 288 | 768 | 16 | 0 |
+| 64 entries in block RAM | 90.06 | 1,613 | 1,265 (and 87 CCU2C) | 16 | 1,290 | 24 | 0 |
 
 The FIFOs were first 32 entries deep. The bound on events waiting in all four FIFOs together, worked
 out in the specification's "Capture never stalls an engine", came to about 32 entries, which left no
 margin, so the depth was doubled. That doubled the LUT RAM and left the timing as it was.
+
+The whole design then filled 82% of the logic cells and its routing was congested, so the FIFOs
+were moved into `vio_sram_dp` macros of 64 x 70, two DP16KD each. The match flags stayed in a 64 x 1
+`vio_regfile` per engine. With the match bit in block RAM as well, the path from the FIFO's DP16KD
+output (5.05 ns clock to output) through the engine select and the trigger decision to the capture
+state limited the unit to 85.67 MHz:
+
+```
+Info:   clk-to-q  5.05  5.05 Source engines[0].fifo.memory.0.1.DOB16
+...
+Info: Max frequency for clock 'clock': 85.67 MHz (PASS at 67.00 MHz)
+```
+
+With the flags in LUT RAM the longest path is the ring's own readout, from its DP16KD through the
+old-data bypass and the register select to `bus_read_data`, as before the change:
+
+```
+Info:   clk-to-q  5.05  5.05 Source buffer.memory.0.8.DOB7
+Info: Max frequency for clock 'clock': 90.06 MHz (PASS at 67.00 MHz)
+```
+
+The placed logic cells fall by 2,154. The flip-flops rise by 522 because Yosys emulates the macro's
+old-data rule on each FIFO by delaying its write one cycle and bypassing it, about 148 flip-flops
+and 75 LUTs per macro. The FIFOs never read a word in the cycle it is written, so that logic is
+never needed, but the macro gives no way to leave it out. Seed 2 gives 89.11 MHz on the same ring
+readout path, just under a third above 67 MHz (89.33 MHz), so the margin rests on the seed.
