@@ -119,7 +119,8 @@ fullrun: build
 
 coverage: $(BUILD)/coverage/Vvio_top
 	rm -f $(BUILD)/coverage/*.dat.part
-	timeout 3600 $(BUILD)/coverage/Vvio_top --repository $(ROOT) --ci --jobs $(JOBS) --log $(BUILD)/coverage \
+	timeout 5400 $(BUILD)/coverage/Vvio_top --repository $(ROOT) --ci --jobs $(JOBS) --log $(BUILD)/coverage \
+	  --set test_timeout=3600 \
 	  --coverage $(BUILD)/coverage
 	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/*.dat.part
 	verilator_coverage --annotate $(BUILD)/coverage/annotated $(BUILD)/coverage/merged.dat | tail -2

@@ -53,3 +53,33 @@ The run uses prediction mode hold, since the IMU front end is not built, and 96 
 engine. The trace trigger on a diverging feature that the requirements name for the full-length
 runs is not part of it, because trace capture is not built. The testbench end waited 3 ms after the
 last readout in this build, which was enough at 192 features; it waits 8 ms since b2879ff.
+
+## Gyro-mode run with a trace trigger
+
+The run now predicts every frame in gyro mode from samples that reach the chip through the IMU pins.
+The testbench IMU sends the scene's gyro samples, with bias and noise, on its own 1 kHz oscillator,
+and the chip stamps, integrates and projects them. A trace trigger on a feature whose error has
+grown three times is armed a third of the way in, and the 4,096 captured entries are compared with
+the model's iterations. The run fails on any mismatch, fewer than 300 measured frames per camera,
+a header count that differs from its records, a frame with fewer than 90% of its features at the
+cap, or a latency above 8 ms.
+
+Commit c2f90a1, 4,740 s on one core with place and route, coverage and CI runs sharing the machine:
+
+```
+trace: 4096 entries, trigger at 33 (engine 2 slot 1 level 3 iteration 4 growth 3, the feature ends tracked), 102 engine slots matched the model (102 from their first event after ARM), 3630 updates rebuilt and equal, 0 next to a clamped point
+camera 0: 303 frames, 57181 records, 302 tracked frames measured, fewest features 177, latency mean 3.477 ms, worst 3.725 ms (frame 133)
+camera 1: 303 frames, 56966 records, 301 tracked frames measured, fewest features 179, latency mean 3.522 ms, worst 3.753 ms (frame 1)
+111301 tracked features against the scene's ground truth: 30.13% within 0.1 px, mean error 1.572 px
+camera 1 frame 150 dropped by the stopped pixel clock, frame 151 tracks 184 of 189 features with the gyro integrated across the gap
+frames: camera 0 303, camera 1 303; 119006 records compared with the model, 0 mismatches; 40473 register reads checked, 0 wrong; 4859 builds: ok 2619 slot_live 2240
+IMU: 5078 interrupts, 5078 records, 0 lost, stamps 0.04 to 0.04 us after the interrupt, 5049 samples to the model, 1 set-ups, 0 transfers cut
+fullrun: passed (4740.0 s)
+```
+
+The share within 0.1 px of the scene's ground truth is 30.13%, far below the model's 98.0%,
+because this host rebuilds a slot only when it is lost. The model's accuracy run also rebuilds a
+tracked slot whose template has worn by 0.2 px, and without such rebuilds the model gives a
+similar share (known issue "Rebuilding a tracked slot costs a frame"). The traced feature's error
+grew three times and it then converged, so the trigger caught a diverging iteration run, not a
+feature lost as diverged; the top-level test `trace_diverging` covers a feature that is lost.

@@ -128,3 +128,17 @@ the border would go if the engine left replicated pixels out of its sums, as the
 or started a feature below level 3 when its coarse window leaves the image. Neither is in the specification, and both
 are listed for the design. The run took about three minutes on 14 threads. It was not repeated
 with other seeds or with the 104-slot configuration.
+
+## Rerun at a48b4fe
+
+The model gained the trace hooks, the IMU reset and the rule for intrinsics out of range after
+c10e9b6, so `make -C model accuracy` was run again at a48b4fe (451 s on 3 threads). Every row gives
+the same counts as above: 98.00% converging, 97.99% capped, 97.97% with the fixed-point gyro
+projection (0 no_prediction) and 28.91% without retemplating.
+
+```
+converging (conv_threshold 8): 93338 tracked, 91468 within 0.1 px (98.00%), median 0.0328 px, p90 0.0688 px, worst 29.282 px, lost 153/0/0, met
+capped (conv_threshold 0): 93301 tracked, 91422 within 0.1 px (97.99%), median 0.0329 px, p90 0.0690 px, worst 29.965 px, lost 150/0/0, met
+gyro prediction (conv_threshold 8): 93333 tracked, 91440 within 0.1 px (97.97%), median 0.0328 px, p90 0.0689 px, worst 29.824 px, lost 148/0/0, met
+  fixed-point gyro projection: 0 no_prediction, prediction error median 0.0450 px, p99 0.1411 px, worst 24.916 px
+```

@@ -114,3 +114,17 @@ old-data rule on each FIFO by delaying its write one cycle and bypassing it, abo
 and 75 LUTs per macro. The FIFOs never read a word in the cycle it is written, so that logic is
 never needed, but the macro gives no way to leave it out. Seed 2 gives 89.11 MHz on the same ring
 readout path, just under a third above 67 MHz (89.33 MHz), so the margin rests on the seed.
+
+## IMU predictor
+
+The gyro integration and projection was timed on its own with `make ooc UNIT=imu_predictor
+FREQUENCY=67`, seed 1, with the RTL of c4e6a45, before its ring port was connected.
+
+| unit | clock | target MHz | achieved MHz | seeds | logic cells | FF | EBR | multipliers |
+|---|---|---:|---:|---|---:|---:|---:|---:|
+| IMU predictor | core | 67 | 91.15 | 1 | 6,477 (4,069 LUT4, 1,023 CCU2C) | 4,654 | 0 | 11 |
+
+The longest path is the ring walk's pair stage, which compares two successive stamps against the
+interval. The three multipliers of the per-frame terms and the eight of the projection pipeline
+stay one under the requirements' estimate of 12 for the IMU unit, while its logic, about 7,700
+cells with the front end, is well above the 4,500 LUTs estimated.
