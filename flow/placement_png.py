@@ -30,6 +30,7 @@ UNITS = [
     (r"^core\.(queue|record_slices\[\d\])\.", "result queue"),
     (r"^core\.(host|control|builder_registers)\.", "host group"),
     (r"^core\.imu\w*\.", "IMU front end"),
+    (r"^core\.predictor\.", "IMU predictor"),
     (r"^core\.trace\w*\.", "trace capture"),
     (r"^pyramid\.", "SDRAM controller"),
 ]
@@ -48,6 +49,7 @@ COLOURS = {
     "result queue": (227, 119, 194),
     "host group": (127, 127, 127),
     "IMU front end": (0, 0, 128),
+    "IMU predictor": (0, 128, 128),
     "trace capture": (128, 0, 64),
     "SDRAM controller": (0, 0, 0),
     OTHER: (90, 90, 160),

@@ -65,3 +65,17 @@ testbench changed to derive its reset nets from the pins, since the netlist keep
 internal names it probes: 18.77 ms simulated in 882 s, two whole frames per camera and 418 records,
 every one equal to the model. That change is not in the repository, so `make netlist-smoke` runs the
 pin-level bench only.
+
+## With every unit
+
+`make four-state` was run again at a48b4fe, with the IMU front end, the IMU predictor and trace
+capture in the design. The IMU pins are now driven by the unit, and every output pin stayed known:
+
+```
+PASS no unknown pin value at 23184 clock edges from 5.2 to 35.0 us
+no pin unknown from power-up to 5.2 us
+23184 clock edges checked, 23 bridge bytes written, 0 SDRAM writes
+four-state: passed
+four-state run: 21 s
+planted unknown exposure register: caught
+```

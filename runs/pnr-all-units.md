@@ -1,0 +1,85 @@
+# Place and route with every unit
+
+The IMU front end, the IMU predictor and trace capture joined the design in this round, so the
+whole device was placed and routed again with every unit in it. The flow is `make pnr-seeds`
+(`nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static`, every clock constrained, no
+allow-fail or allow-unconstrained option), here run by hand with the same options so that placers
+and routers could be compared on one netlist.
+
+## Utilization against the estimates
+
+`make utilization` attributes every mapped cell of the synthesized netlist to a unit by its
+instance name (a LUT4 counts one, a CCU2C and a 16x4 LUT RAM two each, as nextpnr packs them). At
+commit a48b4fe:
+
+| unit | copies | LUTs | estimate | FFs | RAMs | estimate | multipliers | estimate |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| host register bus, bridge, result queue | 1 | 1,922 | 1,500 | 1,902 | 4 | 2 | 0 | 0 |
+| sensor capture, FPN, I2C | 2 | 1,735 | 2,400 | 1,009 | 6 | 4 | 0 | 0 |
+| pyramid builder | 2 | 5,771 | 5,000 | 4,936 | 8 | 8 | 0 | 0 |
+| pyramid store and SDRAM controller | 1 | 4,727 | 3,500 | 3,737 | 9 | 8 | 0 | 0 |
+| template and inverse-Hessian builder | 2 | 3,748 | 4,000 | 1,927 | 0 | 4 | 6 | 6 |
+| tracking engine | 4 | 30,655 | 24,000 | 18,613 | 92 | 92 | 96 | 96 |
+| IMU front end, integration, projection | 1 | 7,206 | 4,500 | 6,124 | 3 | 4 | 11 | 12 |
+| trace capture | 1 | 1,499 | 2,500 | 1,281 | 24 | 16 | 0 | 0 |
+| tracking control, global control and top level | 1 | 2,005 | 0 | 3,519 | 6 | 0 | 0 | 0 |
+| total | | 59,268 | 47,400 | 43,048 | 152 | 138 | 113 | 114 |
+
+The engines, the IMU unit and the store carry most of the excess over the requirements' 47,400
+LUTs. The IMU unit's 11 multipliers stay one under its estimate, and trace capture takes 24 block
+RAMs against 16 since its FIFOs moved into block RAM (below). Placed by nextpnr the design takes
+66,656 of 83,640 logic cells (79%), 152 of 208 block RAMs and 113 of 156 multipliers.
+
+## First attempt: the design did not route
+
+At commit 2a1cf21, with the IMU units and trace capture just added, the design took 68,787 logic
+cells (82%), 144 block RAMs and 113 multipliers. The static placer's estimates were 46.39 MHz
+(seed 1) and 40.68 MHz (seed 2) for the core clock, no worse than the 46.69 MHz from which seed 1
+of b4f8ba0 had routed at 59.08 MHz. The router then stalled on congestion:
+
+| run | arcs | after | arcs left | state |
+|---|---:|---:|---:|---|
+| b4f8ba0 seed 1, router1 (for comparison) | 249,101 | 1,968 s | 0 | routed |
+| 2a1cf21 seed 1, router1 | 312,317 | 6,559 s | 76,918 | no progress over the last 550 s, stopped |
+| 2a1cf21 seed 2, router1 | 312,317 | 2,740 s | 242,663 | stopped |
+| 2a1cf21 seed 1, router2, 2 threads | | 17 iterations | 10,537 wires overused | flat for four iterations, stopped |
+| 2a1cf21 seed 2, router2, 2 threads | | 12 iterations | 18,838 wires overused | stopped |
+
+The analytical placer (`--placer heap`) was tried on the next netlist and left 822,000 units of
+wire length against 585,000 for the static placer on the same seed, so it was stopped before
+routing.
+
+Trace capture's four 64-entry FIFOs were the largest piece of logic that block RAM could take
+over: 288 LUT RAM blocks and about 2,900 placed cells of the unit's 3,767. They moved into block RAM
+at a48b4fe (`runs/ooc-units.md`), which took the design from 82% to 79% of the logic cells.
+
+## Second attempt
+
+At commit a48b4fe the design took 66,656 logic cells (79%). Seeds 1 to 4 were placed by the static
+placer, seed 3 once more with router2 and seeds 1, 2 and 4 once more with router2 after router1
+had stalled. The placer's core-clock estimates and the routers' progress:
+
+| seed | placer estimate, core | router | progress | state |
+|---|---:|---|---|---|
+| 1 | 42.79 MHz | router1 | 228,916 of 301,310 arcs left after 714 s, batches slowed to 110 s per 1,000 arcs | stopped |
+| 2 | 47.48 MHz | router1 | 269,804 of 301,464 arcs left after 839 s, batches 132 s per 1,000 arcs | stopped |
+| 3 | 49.55 MHz | router2, 2 threads | overused wires 93,269, 21,054, 10,646, 9,686 and 13,175 at iterations 1, 5, 10, 15 and 20 | no convergence |
+@R2MORE@
+
+The other clocks are far from their limits at placement (sdram above 120 MHz, usb above 86 MHz and
+both pixel clocks above 169 MHz, now constrained at 36 MHz). The core clock is the one at risk,
+and no seed routes, so no seed of the design with every unit meets every clock, and no routed
+crossing delay or hold figure exists for it. The last routed figures, from b4f8ba0 without the IMU
+units and trace capture, were 59.08 to 63.14 MHz for the core clock on four seeds
+(`runs/pnr-host-link.md`).
+
+Three well-founded attempts have missed the target: router1 and router2 on the netlist at 82%, the
+analytical placer, and trace capture's FIFOs moved into block RAM with both routers on four seeds.
+The limit is congestion. The design fills 79% of the logic cells, 73% of the block RAMs and 72% of
+the multipliers, and its routing demand grew by a fifth (249,101 arcs at b4f8ba0, 301,310 now).
+The engines' old-data bypass (about 1,300 LUTs and 2,400 flip-flops), a projection pipeline
+narrower than eight multipliers and a floorplan that keeps the IMU units away from the engines'
+block RAM and multiplier columns are the next steps, none of them tried here.
+
+`runs/pnr-all-units-seed3.png` is the placement of seed 3 (`--no-route`), coloured by unit.
+
