@@ -36,3 +36,19 @@ wall time, about 20 s above the 96-slot path, and adds one core's worth of synth
 In the same run `top-test` took 376 s, of which about 90 s build the second model with the planted
 engine fault.
 
+
+## With every unit
+
+A fresh clone of 261335c run as CI runs it (`env -i HOME=$(mktemp -d) PATH=/usr/bin:/bin CI=true
+bash .ci/run`) passed 24 checks in 876 s, with a coverage run, a 300-frame run, a netlist synthesis
+and four place-and-route runs sharing the machine (load average about 27 on 15 cores). The two
+syntheses set the wall time (821 s and 876 s), the top-level set took 530 s and the planted faults
+323 s.
+
+```
+=== top-test: passed, 530 s
+=== planted-faults: passed, 323 s
+=== synth-104: passed, 876 s
+ci wall time: 876 s
+ci: 24 passed, 0 failed
+```

@@ -25,3 +25,27 @@ exit when a bridge reset meets a register access in progress (the host unit test
 an engine tile row that ends a level by the border test, and the default branches of state
 machines. Unit testbenches reach several of them but are not merged into this figure. Branch and
 toggle coverage are given as measured and have no target.
+
+## With every unit
+
+At a48b4fe, with the IMU front end, the IMU predictor and trace capture and 39 CI tests,
+`make -C tb/top coverage JOBS=6` ran every test under coverage (2,050 s for the longest, `imu_gap`,
+which simulates 367 ms; the per-test limit under instrumentation is now an hour). Every test passed.
+
+```
+39 passed, 0 failed
+Total coverage (6423/7173) 89.00%
+line: Total coverage (1864/2016) 92.00%
+branch: Total coverage (2299/2519) 91.00%
+toggle: Total coverage (2345/2682) 87.00%
+```
+
+| figure | 6e23914 | a48b4fe | target |
+|---|---|---|---|
+| line coverage of the RTL | 92% (1,382 of 1,498) | 92% (1,864 of 2,016) | 90% |
+| branch | 89% | 91% | |
+| toggle | 81% | 87% | |
+
+The 518 new lines are the IMU units and trace capture, reached by the gyro-mode tests,
+`imu_reset`, `imu_gap` and `trace_diverging`, and the per-domain reset paths reached by
+`core_reset` and `pixel_reset`. The unit testbenches are not merged into this figure.

@@ -71,3 +71,15 @@ issued) and no geometry. The second camera is left out, since the cameras share 
 arbiter. The pipeline model has no template-builder hold and no host port, and it delivers a
 complete head slot in one cycle where the RTL reads it out over five or six. The hold answer's
 delay in the cycle of a publish is covered by the testbench (`publish_collision`), not by a model.
+
+## Rerun at 261335c
+
+`make model` at 261335c, after the IMU units, trace capture and the I/O changes (none of which touch
+the modelled protocols), found no error in any model:
+
+```
+frame_buffer: 746201 states, 3557391 rules fired in 1s.
+store_pipeline: 2097102 states, 13611822 rules fired in 12s.
+bridge_replay: 300 states, 1856 rules fired in 0s.
+bridge_replay_6: 160 states, 976 rules fired in 0s.
+```

@@ -81,5 +81,18 @@ The engines' old-data bypass (about 1,300 LUTs and 2,400 flip-flops), a projecti
 narrower than eight multipliers and a floorplan that keeps the IMU units away from the engines'
 block RAM and multiplier columns are the next steps, none of them tried here.
 
-`runs/pnr-all-units-seed3.png` is the placement of seed 3 (`--no-route`), coloured by unit.
+`runs/pnr-all-units-seed3.png` is the placement of seed 3 (`--no-route`), coloured by unit. Free
+logic sites are scattered single tiles, and engines 0 and 1 are interleaved over the upper half of
+the device rather than kept apart, so their template and tile traffic crosses in the same routing
+channels. The IMU predictor sits in the middle right between the engines and the store, the
+result queue and trace capture in the centre, where every engine's records and trace events
+converge. The placement-only run gives these estimates:
+
+```
+Info: Max frequency for clock              '$glbnet$sdram_clock_internal': 125.85 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock           '$glbnet$usb_clock$TRELLIS_IO_IN': 114.50 MHz (PASS at 60.00 MHz)
+Info: Max frequency for clock '$glbnet$camera1_pixel_clock$TRELLIS_IO_IN': 144.57 MHz (PASS at 36.00 MHz)
+Info: Max frequency for clock '$glbnet$camera0_pixel_clock$TRELLIS_IO_IN': 175.13 MHz (PASS at 36.00 MHz)
+Info: Max frequency for clock                        '$glbnet$core_clock': 49.55 MHz (FAIL at 50.00 MHz)
+```
 
