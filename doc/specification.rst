@@ -2141,23 +2141,19 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - 0
      - 2,500 / 16 / 0
 
-The IMU front end's row comes from the unit synthesized alone (``make ooc``), since the whole
-design has not been counted with it yet. Its ring takes three EBRs because 80 bits need three 36-bit
+The IMU rows come from the units synthesized alone (``make ooc``). Its ring takes three EBRs because 80 bits need three 36-bit
 ports, and the table, the latest sample, the waiting record and the counters take most of its 913
 flip-flops. Trace capture's four FIFOs take two EBRs each, so it uses eight EBRs more than its
 estimate and about 2,100 fewer placed logic cells than with the FIFOs in LUT RAM. Its LUT RAM holds
 only their match flags. Out of context it meets 67 MHz at 90.1 MHz.
-The whole-design figures below come from the design without it.
 
-Placed by nextpnr, the whole design takes 54,325 TRELLIS_COMB cells (65.0%, logic, carry and LUT
-RAM together), 32,093 flip-flops (38.4%), 125 EBRs (60.1%) and 102 multipliers (65.4%). With the
-estimates for the IMU front end and trace capture, and trace capture's 24 EBRs in place of its
-estimate, it will need about 61,300 LUTs (73%), 153 EBRs (74%) and 114 multipliers (73%). The
-predictor, synthesized on its own, takes 6,115 LUTs and 11 multipliers,
-so the IMU line will exceed its 4,500-LUT estimate once the front end is added, while
-it stays one multiplier under its estimate. The LUT figure
-is well above the requirements' estimate but fits the device. The engines account for most of the excess. Of an engine's logic LUTs the lanes take
-about 1,250, the update about 1,230 and the tile buffer's read port about 390. The old-data bypass
+Placed by nextpnr, the whole design with every unit takes 66,656 TRELLIS_COMB cells (79.7%,
+logic, carry and LUT RAM together), 152 EBRs (73.1%) and 113 multipliers (72.4%). By unit,
+``make utilization`` attributes 59,268 LUT equivalents against the requirements' 47,400, and the
+IMU front end and predictor together take about 7,200, well over their 4,500, while staying one
+multiplier under their 12. The LUT figure is well above the requirements' estimate and fills the
+device so far that its routing does not converge, as the known issues record. The engines account for
+most of the excess. Of an engine's logic LUTs the lanes take about 1,250, the update about 1,230 and the tile buffer's read port about 390. The old-data bypass
 that the FPGA ``vio_sram_dp`` adds to the four engine memories takes about 330 LUTs and 600
 flip-flops, and the context registers, manager and slot state take the remaining 2,200 or so. The
 store exceeds its estimate by the formatter's per-pixel edge replication and its per-slot state.

@@ -79,3 +79,22 @@ four-state: passed
 four-state run: 21 s
 planted unknown exposure register: caught
 ```
+
+`make netlist-smoke` was run again at a48b4fe, with every unit in the netlist (model built in
+1,833 s on a loaded machine), and passed, its planted lost byte caught:
+
+```
+PASS SDRAM controller ready for use by 109.0 us
+PASS IDENTITY and VERSION
+PASS WIDTH and HEIGHT written and read back
+PASS EXPOSURE_LENGTH written and read back
+PASS camera 0 offset table written and read back
+PASS camera 1 offset table written and read back
+PASS TIMEBASE advanced by 1041 over 1040 core cycles
+PASS ERROR_FLAGS clear
+netlist smoke: passed
+planted lost bridge byte: caught
+```
+
+The pin-level bench does not exercise the IMU port or trace capture, so the netlist of those units
+is synthesized but not simulated.
