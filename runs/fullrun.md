@@ -83,3 +83,29 @@ tracked slot whose template has worn by 0.2 px, and without such rebuilds the mo
 similar share (known issue "Rebuilding a tracked slot costs a frame"). The traced feature's error
 grew three times and it then converged, so the trigger caught a diverging iteration run, not a
 feature lost as diverged; the top-level test `trace_diverging` covers a feature that is lost.
+
+The run was repeated at a48b4fe, after trace capture's FIFOs moved into block RAM, and gave the same
+records, latencies and trace, in 4,980 s:
+
+```
+trace: 4096 entries, trigger at 33 (engine 2 slot 1 level 3 iteration 4 growth 3, the feature ends tracked), 102 engine slots matched the model (102 from their first event after ARM), 3630 updates rebuilt and equal, 0 next to a clamped point
+camera 0: 303 frames, 57181 records, 302 tracked frames measured, fewest features 177, latency mean 3.477 ms, worst 3.725 ms (frame 133)
+camera 1: 303 frames, 56966 records, 301 tracked frames measured, fewest features 179, latency mean 3.522 ms, worst 3.753 ms (frame 1)
+111301 tracked features against the scene's ground truth: 30.13% within 0.1 px, mean error 1.572 px
+camera 1 frame 150 dropped by the stopped pixel clock, frame 151 tracks 184 of 189 features with the gyro integrated across the gap
+frames: camera 0 303, camera 1 303; 119006 records compared with the model, 0 mismatches; 40473 register reads checked, 0 wrong; 4859 builds: ok 2619 slot_live 2240
+IMU: 5078 interrupts, 5078 records, 0 lost, stamps 0.04 to 0.04 us after the interrupt, 5049 samples to the model, 1 set-ups, 0 transfers cut
+fullrun: passed (4980.5 s)
+```
+
+| figure | 0850e92 (host mode) | a48b4fe (gyro mode) | target |
+|---|---|---|---|
+| records compared with the model | 118,201, no mismatch | 119,006, no mismatch | every record equal |
+| frames measured per camera | 300 and 299 | 302 and 301 | 300 |
+| fewest features in a tracked frame | 180 of 192 | 177 of 192 | worst-case load |
+| worst latency, last pixel to last record | 3.741 ms | 3.753 ms | 8 ms |
+| IMU stamps after their interrupt | | 0.04 µs | 20 µs |
+| run time | 74 min | 83 min | |
+
+The stricter checks make the run fail when a frame has fewer than 90% of its features at the cap,
+so every measured frame held that load. The first frame after the reconfiguration is not measured.

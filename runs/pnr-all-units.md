@@ -55,16 +55,16 @@ at a48b4fe (`runs/ooc-units.md`), which took the design from 82% to 79% of the l
 
 ## Second attempt
 
-At commit a48b4fe the design took 66,656 logic cells (79%). Seeds 1 to 4 were placed by the static
-placer, seed 3 once more with router2 and seeds 1, 2 and 4 once more with router2 after router1
-had stalled. The placer's core-clock estimates and the routers' progress:
+At commit a48b4fe the design took 66,656 logic cells (79%). Seeds 1 and 2 were placed and routed
+with router1 and seed 3 with router2. Runs of seeds 3 and 4 with router1 and of seeds 1, 2 and 4
+with router2 were stopped in placement, once the first three had shown how routing went. The placer's core-clock estimates and the routers' progress:
 
 | seed | placer estimate, core | router | progress | state |
 |---|---:|---|---|---|
 | 1 | 42.79 MHz | router1 | 228,916 of 301,310 arcs left after 714 s, batches slowed to 110 s per 1,000 arcs | stopped |
 | 2 | 47.48 MHz | router1 | 269,804 of 301,464 arcs left after 839 s, batches 132 s per 1,000 arcs | stopped |
 | 3 | 49.55 MHz | router2, 2 threads | overused wires 93,269, 21,054, 10,646, 9,686 and 13,175 at iterations 1, 5, 10, 15 and 20 | no convergence |
-@R2MORE@
+| 1, 2, 4 | | router2, 2 threads | placed again for router2 after router1 stalled, stopped in placement once seed 3 showed the plateau | stopped |
 
 The other clocks are far from their limits at placement (sdram above 120 MHz, usb above 86 MHz and
 both pixel clocks above 169 MHz, now constrained at 36 MHz). The core clock is the one at risk,
@@ -73,8 +73,14 @@ crossing delay or hold figure exists for it. The last routed figures, from b4f8b
 units and trace capture, were 59.08 to 63.14 MHz for the core clock on four seeds
 (`runs/pnr-host-link.md`).
 
+A last router2 run of seed 3 wrote its congestion map (`--router2-heatmap`). After nine
+iterations (11,578 overused wires) the central ninth of the device holds 28% of the overuse and
+the band of thirds through it 61%, while no other ninth holds more than 11%. That is where the
+engines' record and trace buses, the result queue, trace capture and the IMU predictor meet in the
+placement below.
+
 Three well-founded attempts have missed the target: router1 and router2 on the netlist at 82%, the
-analytical placer, and trace capture's FIFOs moved into block RAM with both routers on four seeds.
+analytical placer, and trace capture's FIFOs moved into block RAM with both routers on three seeds.
 The limit is congestion. The design fills 79% of the logic cells, 73% of the block RAMs and 72% of
 the multipliers, and its routing demand grew by a fifth (249,101 arcs at b4f8ba0, 301,310 now).
 The engines' old-data bypass (about 1,300 LUTs and 2,400 flip-flops), a projection pipeline
