@@ -192,7 +192,7 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 14. **208 features per camera are not shown with every unit.** At b2879ff, before the IMU
     units and trace capture, the 104-slot build's frame pair reached the pins in 4.139 ms with every
     record equal to the model and seed 1 met every clock, while seed 2 did not finish routing. With
-    every unit the 104-slot build needs about 189 of 208 block RAMs, and CI synthesizes and packs it
+    every unit the 104-slot build takes 188 of 208 block RAMs (CI synthesis at 261335c), and CI packs it
     but it has not been placed and routed or run.
 15. **A results-dropped marker spanning a COMMIT** gives only the generations of its first and last
     frames, so a host cannot tell which set the frames between them used. The top-level testbench
