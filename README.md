@@ -133,8 +133,8 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    where the engines' record and trace buses, the result queue, trace capture and the IMU
    predictor meet. Three attempts missed: both routers on the
    82% netlist, the analytical placer, and trace capture's FIFOs moved into block RAM (82% to 79%)
-   with both routers on three seeds. The best figure is the placer's core-clock estimate of 49.55 MHz
-   (seed 3), and the last routed figures (59.08 to 63.14 MHz for the core clock on four seeds) are
+   with both routers on three seeds. The best figure is the placer's core-clock estimate of
+   49.55 MHz (seed 3), and the last routed figures (59.08 to 63.14 MHz for the core clock on four seeds) are
    from b4f8ba0, before these units. The routed crossing bound and the hold check have therefore
    not run on the current design, and the two paths that limited b4f8ba0 (capture's enable, the
    builders' replies) were registered without a routed run to show the gain. The engines'
@@ -192,8 +192,8 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 14. **208 features per camera are not shown with every unit.** At b2879ff, before the IMU
     units and trace capture, the 104-slot build's frame pair reached the pins in 4.139 ms with every
     record equal to the model and seed 1 met every clock, while seed 2 did not finish routing. With
-    every unit the 104-slot build takes 188 of 208 block RAMs (CI synthesis at 261335c), and CI packs it
-    but it has not been placed and routed or run.
+    every unit the 104-slot build takes 188 of 208 block RAMs (CI synthesis at 261335c), and CI
+    packs it, but it has not been placed and routed or run.
 15. **A results-dropped marker spanning a COMMIT** gives only the generations of its first and last
     frames, so a host cannot tell which set the frames between them used. The top-level testbench
     stops with a message when that happens over three or more frames, and no test produces it.
