@@ -97,8 +97,8 @@ routed Fmax in MHz:
 | 3 | 62.03 | 123.58 | 141.86 | 173.49 | 190.99 |
 | 4 | 61.29 | 115.27 | 138.45 | 172.74 | 169.52 |
 
-A fresh clone of 261335c with an empty HOME passed CI's 24 checks in 876 s, with coverage, a
-300-frame run and place and route sharing the machine (`runs/ci-time.md`).
+A fresh clone of e3a2116 with an empty HOME passed CI's 24 checks in 569 s (876 s at 261335c with
+coverage, a 300-frame run and place and route sharing the machine, `runs/ci-time.md`).
 
 ### Built
 

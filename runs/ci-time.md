@@ -52,3 +52,15 @@ syntheses set the wall time (821 s and 876 s), the top-level set took 530 s and 
 ci wall time: 876 s
 ci: 24 passed, 0 failed
 ```
+
+The same check at e3a2116, the last code-bearing commit of this round, with the machine quieter
+(no place and route running), passed 24 checks in 569 s:
+
+```
+=== synth: passed, 529 s
+=== synth-104: passed, 569 s
+=== top-test: passed, 367 s
+=== planted-faults: passed, 329 s
+ci wall time: 569 s
+ci: 24 passed, 0 failed
+```
