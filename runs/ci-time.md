@@ -53,7 +53,7 @@ ci wall time: 876 s
 ci: 24 passed, 0 failed
 ```
 
-The same check at e3a2116, whose files differ from this record's commit only in the two records, with the machine quieter
+The same check at e3a2116, which differs from the commit that adds this paragraph only in documents, with the machine quieter
 (no place and route running), passed 24 checks in 569 s:
 
 ```
