@@ -33,11 +33,11 @@ UNIT_TESTS := video store sdram builder engine host imu imu_math trace
 # Checks that CI runs. Every area appends its own targets here.
 CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check model-test \
              $(addsuffix -test,$(UNIT_TESTS)) synth pack-check io-check constraint-mutants \
-             synth-104 crossing-check top-test planted-faults
+             synth-104 crossing-check asic-synth top-test planted-faults
 
 .PHONY: all ci tools lint lint-fpga lint-asic cell-inference cell-test cell-mutants \
         pins pin-check synth utilization pnr pnr-seeds pack-check io-check constraint-mutants crossing-check \
-        ooc clean model-test top-test planted-faults model synth-104 $(addsuffix -test,$(UNIT_TESTS))
+        ooc asic-synth clean model-test top-test planted-faults model synth-104 $(addsuffix -test,$(UNIT_TESTS))
 
 all: lint synth
 
@@ -52,7 +52,7 @@ CI_CHECK_TIMEOUT ?= 3600
 CI_SUMMARY       := ^([0-9]+ passed|[A-Za-z][A-Za-z0-9 _.()/-]*: .*(passed|failed|caught|mismatch|agree))
 
 # The longest checks start first
-CI_LONGEST := synth synth-104 top-test planted-faults sdram-test engine-test
+CI_LONGEST := synth synth-104 asic-synth top-test planted-faults sdram-test engine-test
 CI_ORDER    = $(filter $(CI_CHECKS),$(CI_LONGEST)) $(filter-out $(CI_LONGEST),$(CI_CHECKS))
 
 ci:
@@ -191,13 +191,13 @@ cell-mutants:
 
 # Pins
 pins:
-	python3 tools/pinplan.py --lpf flow/vio.lpf --table $(BUILD)/pins.rst
+	python3 tools/pinplan.py --lpf flow/vio.lpf --table $(BUILD)/pins.rst --board doc/handoff/pins.rst
 
 pin-check:
 	@mkdir -p $(BUILD)/pins
 	python3 tools/pinplan.py --lpf $(BUILD)/pins/vio.lpf --table $(BUILD)/pins/pins.rst
 	python3 tools/pinplan.py --check-top rtl/fpga/vio_top.sv --check-lpf flow/vio.lpf \
-	  --check-document doc/interface.rst
+	  --check-document doc/interface.rst --check-board doc/handoff/pins.rst
 	diff -u flow/vio.lpf $(BUILD)/pins/vio.lpf
 
 # Synthesis and place and route of the whole design
@@ -221,6 +221,34 @@ utilization: $(BUILD)/synth/vio_top.json
 # The 104-slot build synthesized and packed in a folder of its own
 synth-104:
 	$(MAKE) --no-print-directory synth pack-check TOP_PARAMETERS=SLOTS=104 BUILD=$(BUILD)/slots104
+
+# The ASIC top in Yosys's generic gates, with the memory macros, the pyramid
+# macro, the clock gates and the synchronizer cells left as black boxes. ABC is
+# left out, since it takes over ten minutes on the template builder alone. The
+# clock constraints are checked against the clock cells, and each planted fault
+# in a copy of them must be found.
+ASIC_SEARCH := -y rtl/asic -y rtl/core -Y .sv
+ASIC_CELLS  := vio_sram_dp\$$* vio_sram_2clock\$$* vio_regfile\$$* pyramid_macro\$$* \
+               vio_clock_gate\$$* vio_sync_cell\$$*
+ASIC_CHECK   = python3 flow/asic_check.py --elaborated $(BUILD)/asic/elaborated.json
+
+asic-synth:
+	@mkdir -p $(BUILD)/asic
+	$(YOSYS) -q -l $(BUILD)/asic/yosys.log -p "read_slang -Werror --keep-hierarchy $(ASIC_SEARCH) \
+	  --top vio_asic_top $(PACKAGE) rtl/asic/vio_asic_top.sv; hierarchy -check -top vio_asic_top; \
+	  write_json $(BUILD)/asic/elaborated.json; blackbox $(ASIC_CELLS); \
+	  synth -top vio_asic_top -noabc; check -assert; tee -q -o $(BUILD)/asic/utilization.txt stat"
+	awk '/design hierarchy/ { found = 1 } found && $$2 == "vio_asic_top" { print "ASIC top: " $$1 " generic cells"; exit }' \
+	  $(BUILD)/asic/utilization.txt | grep .
+	$(ASIC_CHECK) --constraints flow/asic/vio_asic_top.sdc --check-macros doc/handoff/macros.rst
+	sed 's/-divide_by 125/-divide_by 124/' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/divide.sdc
+	sed '/-name engine3_clock/,+1d' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/gate.sdc
+	for planted in divide gate; do \
+	  if $(ASIC_CHECK) --constraints $(BUILD)/asic/$$planted.sdc > $(BUILD)/asic/$$planted.log; then \
+	    echo "planted $$planted constraint: not caught"; exit 1; \
+	  fi; \
+	  echo "planted $$planted constraint: caught, $$(grep -m 1 -v '^constraints' $(BUILD)/asic/$$planted.log)"; \
+	done
 
 # Clock crossings, checked on a flattened generic netlist that takes seconds
 $(BUILD)/crossings/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
