@@ -352,3 +352,44 @@ for the design as read, and each row names the test or check that now covers it.
        the specification's range give ``no_prediction`` for the frame, in the RTL and the model.
      - ``tb/top`` ``imu_reset``, ``tb/imu_math`` out-of-range cases and the model's "gyro
        intrinsics out of range".
+
+Review of the closure change
+----------------------------
+
+The change that takes logic out of the whole design was reviewed against the requirements and the
+changed plan. The rows below are the findings on the memories, whose FPGA wrapper may now map to
+bare block RAM, which leaves a read of the word written in the same cycle undefined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-C1
+     - The lanes read the template port on every even phase, valid turn or not, so an idle context
+       keeps reading the rows of the last slot it held. Engine 1 tracks slots 96 and 97, context 2
+       still names lost slot 100, both busy contexts wait on tiles, and the host rebuilds slot 100,
+       which is allowed because it is not live. Builder writes and lane reads then meet on the
+       same words.
+     - serious
+     - A template row is read only for a valid turn or a chosen next turn, so every read names a
+       slot live in the pass, which the builder never writes. The banks map to bare block RAM.
+     - ``tb/engine`` run with ``--rebuild-idle`` (after a pass that tracks one slot, every other
+       slot, among them those the idle contexts name, is rewritten at every phase of the turn and
+       then tracked against the model), seen to fail on the plant ``template-read``, the earlier
+       read schedule, which the banks' collision check stops. The check runs in every engine and
+       top-level test.
+   * - DR-C2
+     - The host reads trace entries while capture runs. A READ_INDEX write that names the entry
+       being written, or the DATA2 pre-read of the next entry as the writer laps the reader,
+       returns undefined data once the ring drops its emulation.
+     - moderate
+     - Such an access is held for one cycle and loads the new entry, as the interface document's
+       "Trace capture, window 0x9" states.
+     - ``tb/trace`` "readout while armed on the entry being written" (both accesses, the first
+       checked to answer one cycle late), seen to fail on the plant ``ring_hold``, which the
+       ring's collision check stops.

@@ -1780,8 +1780,8 @@ The macro reads synchronously, and the arbiter is built around that. It pops an 
 the macro delivers it at the next edge, and the ring writes it in the following cycle together with
 its match flag, so the block RAM adds no cycle over an asynchronous read. A push and a pop address
 the same word only when the FIFO is empty, when nothing is popped, or full, when nothing is pushed.
-No pop therefore reads the word written in its own cycle, and the FPGA macro's old-data rule never
-decides an entry.
+No pop therefore reads the word written in its own cycle, so the FIFO macros go without the FPGA
+wrapper's old-data emulation (see "Memory macros").
 
 Clock and reset
 ~~~~~~~~~~~~~~~
@@ -1920,6 +1920,121 @@ waits, a ring read is ignored and no record is offered. An access issued in the 
 the request ends is answered within 10 cycles at SPI_DIVIDE = 2 (7 with the FPGA cells and 9 with
 the ASIC cells in the unit testbench). The first host byte after a bridge reset is read within a few usb cycles of its
 end.
+
+
+Memory macros
+-------------
+
+Every single-clock memory with a write port and a registered read port is a ``vio_sram_dp``
+macro. Read data appear after the edge that ends the read cycle and stay until the next read. The
+ASIC macro returns the old word when a read names the word written in the same cycle. The FPGA
+block RAM (DP16KD) leaves that read undefined, so the FPGA wrapper has two forms, chosen per
+instance by the parameter ``OLD_DATA``:
+
+- ``OLD_DATA = 1`` (the default) keeps the old-data rule. Yosys delays the write by one cycle and
+  bypasses it to the read port, which costs about 157 flip-flops and 88 LUTs on a 2048 x 72
+  memory.
+- ``OLD_DATA = 0`` maps to the bare block RAM. The instance then claims that its two ports never
+  name the same word in one cycle.
+
+Both wrappers check that claim in simulation. A cycle in which an ``OLD_DATA = 0`` instance has
+``read_enable`` and ``write_enable`` on the same address ends the simulation with ``$fatal`` and
+the message "read and write of word N in one cycle", in Verilator and in Icarus, so every unit and
+top-level test checks every claim. The check is left out of synthesis. ``make cell-inference``
+checks that an ``OLD_DATA = 0`` instance maps to block RAM alone.
+
+The table gives the rule of every instance. The two-clock macros of the asynchronous FIFOs need
+none, because their read side never reaches a word that the write side has not finished, and the
+register files (``vio_regfile``) read asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 26 8 32
+
+   * - memory
+     - words x bits
+     - ports
+     - OLD_DATA
+     - rule
+   * - engine templates, ``template_bank[b].bank_memory`` (two banks, three at 104 slots)
+     - 2048 x 80
+     - builder writes rows, the lanes read rows of a valid turn or a chosen next turn
+     - 0
+     - Reads name only slots live in the pass and the builder writes only slots that are not, so
+       they never meet on a word.
+   * - engine inverses, ``inverse_memory``
+     - 384 x 78 (416 at 104 slots)
+     - builder writes, the update reads at each turn's sum and the manager at a level start
+     - 0
+     - as the templates
+   * - engine slot positions, ``position_memory``
+     - 96 x 40 (104)
+     - builder and manager write-back write, the manager reads at dispatch
+     - 0
+     - The builder writes only slots that are not live, and the manager reads and writes back in
+       different states.
+   * - prediction tables, ``tracking_control.prediction_memory``
+     - 1024 x 40
+     - host writes bank 0 and the commit copy writes the free bank, the engines read the latched
+       bank and the copy and the host read bank 0
+     - 0
+     - Host writes wait while a copy runs, and the copy writes a bank that is neither committed
+       nor latched.
+   * - result queue, ``entries``
+     - 512 x 72
+     - records written at their entries, the reader reads in order
+     - 0
+     - An entry is written once per lap and read only after its written flag shows the write, at
+       least one cycle later.
+   * - pyramid line buffers, ``line_buffer`` (three per builder)
+     - 1024, 512, 256 x 32
+     - a column is written one cycle after its read, the read takes the next column
+     - 0
+     - Two successive columns differ whenever a row holds two or more pixels, which the geometry
+       rule guarantees at every level.
+   * - column offsets, ``offset_table``
+     - 1024 x 11
+     - host writes, pixels and host reads read
+     - 0
+     - Writes are taken only while the channel is disabled and no frame is in progress, when no
+       pixel reads, and the host has one access at a time.
+   * - flat-field sums, ``flat_sums``
+     - 1024 x 18
+     - each pixel's sum written one cycle after its read, the next pixel and host reads read
+     - 1
+     - A host read in a cycle without a pixel can name the column written in that cycle and
+       returns the sum before that pixel.
+   * - store row slots, ``even_words`` and ``odd_words``
+     - 128 x 16
+     - macro responses write slots waiting for data, the formatter reads complete slots
+     - 0
+     - A slot is read only once all its data have arrived and is freed after its last read.
+   * - store host rows, ``host_rows``
+     - 16 x 128
+     - rows of the host's tile read written, every window access reads
+     - 1
+     - A pixel read while the host read is still running can name the row being written and
+       returns the row before it.
+   * - trace FIFOs, ``engines[e].fifo``
+     - 64 x 70
+     - push at the tail, pop at the head
+     - 0
+     - Head and tail name one word only when the FIFO is empty, with no pop, or full, with no push.
+   * - trace ring, ``buffer``
+     - 4096 x 72
+     - capture writes, READ_INDEX writes and DATA2 reads read
+     - 0
+     - A host read that names the entry written in its cycle waits one cycle, as the interface
+       document's "Trace capture, window 0x9" states.
+   * - IMU ring, ``ring``
+     - 256 x 80
+     - samples written, the predictor's walk reads
+     - 1
+     - A read of the entry being overwritten returns the old sample, as "IMU front end" states.
+
+For example, a host that rebuilds slot 100 while engine 1 tracks slots 96 and 97 writes the rows of
+slot 100 while context 2 may still name it from an earlier pass. That context takes no turn, so the
+lanes never read slot 100, and the bank needs no bypass.
 
 
 Budgets
@@ -2154,9 +2269,16 @@ IMU front end and predictor together take about 7,200, well over their 4,500, wh
 multiplier under their 12. The LUT figure is well above the requirements' estimate and fills the
 device so far that its routing does not converge, as the known issues record. The engines account for
 most of the excess. Of an engine's logic LUTs the lanes take about 1,250, the update about 1,230 and the tile buffer's read port about 390. The old-data bypass
-that the FPGA ``vio_sram_dp`` adds to the four engine memories takes about 330 LUTs and 600
+that the FPGA ``vio_sram_dp`` then added to the four engine memories took about 330 LUTs and 600
 flip-flops, and the context registers, manager and slot state take the remaining 2,200 or so. The
 store exceeds its estimate by the formatter's per-pixel edge replication and its per-slot state.
+
+These figures still carry the FPGA wrapper's old-data emulation on every memory. With the
+instances of "Memory macros" on bare block RAM, ``make utilization`` gives 57,306 LUT equivalents
+and 39,743 flip-flops for the whole design, against 59,268 and 43,048 before. Out of context an
+engine drops from 8,765 to 8,465 logic cells and from 4,671 to 4,160 flip-flops, and trace capture
+from 1,613 to 1,394 cells and from 1,290 to 540 flip-flops (run record
+``runs/old-data-emulation.md``).
 
 The engine's 23 EBRs follow from its memories. The templates take 3,840 rows of 80 bits (96 slots,
 four levels, ten rows), two banks of 2048 rows of nine 2K x 9 blocks, or 18 EBRs. The inverses (384

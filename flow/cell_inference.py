@@ -12,6 +12,11 @@ CASES = [
     ("vio_sram_dp", {"WORDS": 2048, "BITS": 72}, {"DP16KD": 8}, ["TRELLIS_DPR16X4"]),
     ("vio_sram_dp", {"WORDS": 512, "BITS": 72}, {"DP16KD": 2}, ["TRELLIS_DPR16X4"]),
     ("vio_sram_dp", {"WORDS": 64, "BITS": 70}, {"DP16KD": 2}, ["TRELLIS_DPR16X4"]),
+    # without the old-data rule nothing but block RAM is left
+    ("vio_sram_dp", {"OLD_DATA": 0, "WORDS": 2048, "BITS": 80}, {"DP16KD": 9},
+     ["TRELLIS_DPR16X4", "TRELLIS_FF", "LUT4", "CCU2C"]),
+    ("vio_sram_dp", {"OLD_DATA": 0, "WORDS": 64, "BITS": 70}, {"DP16KD": 2},
+     ["TRELLIS_DPR16X4", "TRELLIS_FF", "LUT4", "CCU2C"]),
     ("vio_sram_2clock", {"WORDS": 512, "BITS": 72}, {"DP16KD": 2}, ["TRELLIS_DPR16X4"]),
     ("vio_sram_2clock", {"WORDS": 1024, "BITS": 18}, {"DP16KD": 1}, ["TRELLIS_DPR16X4"]),
     ("vio_regfile", {"WORDS": 16, "BITS": 80}, {"TRELLIS_DPR16X4": 40}, ["DP16KD"]),
@@ -49,7 +54,7 @@ def main():
         wrong += [f"{primitive} {counts[primitive]} (expected none)"
                   for primitive in absent if counts.get(primitive, 0)]
         summary = ", ".join(f"{primitive} {number}" for primitive, number in sorted(counts.items()))
-        print(f"{name:34} {'ok' if not wrong else 'WRONG'}  {summary}")
+        print(f"{name:40} {'ok' if not wrong else 'WRONG'}  {summary}")
         for line in wrong:
             print(f"    {line}")
         failures += bool(wrong)

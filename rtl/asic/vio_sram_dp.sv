@@ -1,7 +1,8 @@
 // Behavioural model of the single-clock two-port SRAM macro
 module vio_sram_dp #(
-  parameter int WORDS = 1024,
-  parameter int BITS  = 16
+  parameter int WORDS    = 1024,
+  parameter int BITS     = 16,
+  parameter bit OLD_DATA = 1
 ) (
   input  logic                     clock,
   input  logic                     write_enable,
@@ -12,7 +13,7 @@ module vio_sram_dp #(
   output logic [BITS-1:0]          read_data
 );
 
-  logic [BITS-1:0] memory [WORDS];
+  (* old_data = OLD_DATA *) logic [BITS-1:0] memory [WORDS];
 
   // A read of the address being written returns the old word, as the macro does.
   always_ff @(posedge clock) begin
@@ -21,5 +22,13 @@ module vio_sram_dp #(
     if (read_enable)
       read_data <= memory[read_address];
   end
+
+`ifndef SYNTHESIS
+  // An instance without OLD_DATA claims that its ports never meet on a word, because the FPGA
+  // macro of the same instance gives no defined data then.
+  always @(posedge clock)
+    if (!OLD_DATA && write_enable && read_enable && write_address == read_address)
+      $fatal(1, "read and write of word %0d in one cycle", read_address);
+`endif
 
 endmodule

@@ -261,8 +261,9 @@ module capture_pipeline
   assign offset_read  = frame_pixel | (host_read_issue & ~host_flat);
 
   vio_sram_dp #(
-    .WORDS (1024),
-    .BITS  (11)
+    .WORDS    (1024),
+    .BITS     (11),
+    .OLD_DATA (0)
   ) offset_table (
     .clock         (clock),
     .write_enable  (offset_write),
@@ -274,6 +275,8 @@ module capture_pipeline
   );
 
   // Flat-field sums, read-modify-write one cycle apart
+  // A host read in a cycle without a pixel can name the column whose sum is written in that
+  // cycle, so this macro keeps the old-data rule.
   logic        sum_write;
   logic [9:0]  sum_write_address;
   logic [17:0] sum_write_data;
@@ -283,8 +286,9 @@ module capture_pipeline
   assign sum_read = flat_pixel | (host_read_issue & host_flat);
 
   vio_sram_dp #(
-    .WORDS (1024),
-    .BITS  (18)
+    .WORDS    (1024),
+    .BITS     (18),
+    .OLD_DATA (1)
   ) flat_sums (
     .clock         (clock),
     .write_enable  (sum_write),

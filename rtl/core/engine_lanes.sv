@@ -20,6 +20,7 @@ module engine_lanes #(
   input  logic [7:0]  turn_fraction_y,
   input  logic [TEMPLATE_ADDRESS_BITS-1:0] turn_template_base,
 
+  input  logic        next_valid,
   input  logic [1:0]  next_context,
   input  logic [2:0]  next_offset_x,
   input  logic [2:0]  next_offset_y,
@@ -104,9 +105,11 @@ module engine_lanes #(
   logic [3:0] template_row;
   logic       template_enable;
 
-  // addresses for the upcoming cycle, registered like the tile row address
+  // Addresses for the upcoming cycle, registered like the tile row address. Rows are read only
+  // for a valid turn or a chosen next turn, because an idle context still names the slot it held
+  // last, which the builder may be rewriting in the same cycle.
   always_comb begin
-    template_enable = 1'b1;
+    template_enable = turn_valid;
     template_base = turn_template_base;
     template_row = {1'b0, upcoming_step} + 4'd1;
 
@@ -115,14 +118,16 @@ module engine_lanes #(
       4'd1: template_row = 4'd2;
       4'd2, 4'd3: template_enable = 1'b0;
       4'd13: begin
+        template_enable = next_valid;
         template_base = next_template_base;
         template_row = 4'd0;
       end
       4'd15: begin
+        template_enable = next_valid;
         template_base = next_template_base;
         template_row = 4'd1;
       end
-      default: template_enable = !upcoming[0];
+      default: template_enable = turn_valid && !upcoming[0];
     endcase
   end
 

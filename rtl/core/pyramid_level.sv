@@ -87,11 +87,14 @@ module pyramid_level #(
     end
 
   // Line buffer
+  // A column is written in the cycle after its read, while the read moves on to the next column,
+  // so the two ports never name one word as long as a row holds two or more pixels.
   logic [31:0] history;
 
   vio_sram_dp #(
-    .WORDS (WORDS),
-    .BITS  (32)
+    .WORDS    (WORDS),
+    .BITS     (32),
+    .OLD_DATA (0)
   ) line_buffer (
     .clock         (clock),
     .write_enable  (valid_b),

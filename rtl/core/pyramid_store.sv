@@ -443,7 +443,9 @@ module pyramid_store
   assign free_now     = format_state == FORMAT_READ && format_entry == format_entries - 3'd1;
   assign free_slot    = format_slot;
 
-  vio_sram_dp #(.WORDS(SLOTS * 8), .BITS(16)) even_words (
+  // The formatter reads a slot only once all its data have arrived and frees it after the last
+  // read, so no response writes a word that the formatter reads.
+  vio_sram_dp #(.WORDS(SLOTS * 8), .BITS(16), .OLD_DATA(0)) even_words (
     .clock         (clock),
     .write_enable  (even_write),
     .write_address (even_write_address),
@@ -453,7 +455,7 @@ module pyramid_store
     .read_data     (even_read_data)
   );
 
-  vio_sram_dp #(.WORDS(SLOTS * 8), .BITS(16)) odd_words (
+  vio_sram_dp #(.WORDS(SLOTS * 8), .BITS(16), .OLD_DATA(0)) odd_words (
     .clock         (clock),
     .write_enable  (odd_write),
     .write_address (odd_write_address),
@@ -771,7 +773,8 @@ module pyramid_store
     host_request.window = 1'b0;
   end
 
-  vio_sram_dp #(.WORDS(16), .BITS(128)) host_rows (
+  // A pixel read while a host read is in progress can meet the write of its row.
+  vio_sram_dp #(.WORDS(16), .BITS(128), .OLD_DATA(1)) host_rows (
     .clock         (clock),
     .write_enable  (host_row_write),
     .write_address (row_out.row),

@@ -409,7 +409,9 @@ module result_queue #(
     end
 
   // Records
-  vio_sram_dp #(.WORDS(ENTRIES), .BITS(72)) entries (
+  // An entry is written once per lap and read only after its flag shows the write, so the reader
+  // never meets the write of its own word.
+  vio_sram_dp #(.WORDS(ENTRIES), .BITS(72), .OLD_DATA(0)) entries (
     .clock         (clock),
     .write_enable  (store_enable),
     .write_address (store_pointer[8:0]),

@@ -244,8 +244,9 @@ module trace_capture
     // A push and a pop address the same word only when the FIFO is empty or full, and then one
     // of them is refused, so no read ever needs the word written in its own cycle.
     vio_sram_dp #(
-      .WORDS (FIFO_WORDS),
-      .BITS  (PAYLOAD_BITS)
+      .WORDS    (FIFO_WORDS),
+      .BITS     (PAYLOAD_BITS),
+      .OLD_DATA (0)
     ) fifo (
       .clock         (clock),
       .write_enable  (clock_enable && fifo_push[engine]),
@@ -419,24 +420,35 @@ module trace_capture
   // Trace buffer
   logic                  read_enable;
   logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] read_address;
   trace_entry_t          read_entry;
+  logic                  ring_read;
+  logic                  ring_read_held;
   logic                  index_write;
   logic                  advance;
 
-  assign index_write = write_access && bus_address == ADDRESS_READ_INDEX;
-  assign advance     = access && !bus_write && bus_address == ADDRESS_DATA2;
+  // A READ_INDEX write or DATA2 read that would read the entry written in this cycle waits one
+  // cycle and then reads the new entry, because the ring gives no defined data for that read.
+  assign ring_read      = access && (bus_write ? bus_address == ADDRESS_READ_INDEX
+                                               : bus_address == ADDRESS_DATA2);
+  assign read_address   = bus_write ? bus_write_data[11:0] : read_index + 1'b1;
+  assign ring_read_held = ring_read && write_valid && armed && read_address == write_index;
+
+  assign index_write = ring_read && bus_write && !ring_read_held;
+  assign advance     = ring_read && !bus_write && !ring_read_held;
   assign read_enable = index_write || advance;
 
   vio_sram_dp #(
-    .WORDS (DEPTH),
-    .BITS  ($bits(trace_entry_t))
+    .WORDS    (DEPTH),
+    .BITS     ($bits(trace_entry_t)),
+    .OLD_DATA (0)
   ) buffer (
     .clock         (clock),
     .write_enable  (clock_enable && write_now),
     .write_address (write_index),
     .write_data    (write_entry),
     .read_enable   (clock_enable && read_enable),
-    .read_address  (index_write ? bus_write_data[11:0] : read_index + 1'b1),
+    .read_address  (read_address),
     .read_data     (read_entry)
   );
 
@@ -487,7 +499,7 @@ module trace_capture
       bus_read_data <= '0;
       bus_error     <= 1'b0;
     end else if (clock_enable) begin
-      bus_ready     <= access;
+      bus_ready     <= access & ~ring_read_held;
       bus_error     <= access & ~register_known;
       bus_read_data <= (access && !bus_write) ? register_data : '0;
     end

@@ -153,9 +153,12 @@ module tracking_control
   logic [9:0]  memory_read_address;
   logic [39:0] memory_read_data;
 
+  // Host writes go to bank 0 outside a copy and the copy writes the free bank, so no write meets
+  // a read of the engines' latched bank, the copy's read or a host read.
   vio_sram_dp #(
-    .WORDS(1024),
-    .BITS (40)
+    .WORDS   (1024),
+    .BITS    (40),
+    .OLD_DATA(0)
   ) prediction_memory (
     .clock        (clock),
     .write_enable (memory_write_enable),

@@ -331,6 +331,9 @@ module tracking_engine
   assign pass_done        = done_pulse && clock_enable;
 
   // template memory
+  // Every memory of the engine is read only for slots live in the pass, and the builder writes
+  // only slots that are not, so a read never meets a builder write of its word. The manager reads
+  // and writes back positions in different states.
   logic                             template_read_enable;
   logic [TEMPLATE_ADDRESS_BITS-1:0] template_read_address;
   logic [79:0]                      template_read_data;
@@ -349,8 +352,9 @@ module tracking_engine
     localparam int FIRST_BIT = bank_number * 80;
 
     vio_sram_dp #(
-      .WORDS(BANK_WORDS),
-      .BITS (80)
+      .WORDS   (BANK_WORDS),
+      .BITS    (80),
+      .OLD_DATA(0)
     ) bank_memory (
       .clock        (clock),
       .write_enable (clock_enable && template_write_ours &&
@@ -383,8 +387,9 @@ module tracking_engine
   logic [77:0]                     inverse_read_bits;
 
   vio_sram_dp #(
-    .WORDS(INVERSE_WORDS),
-    .BITS ($bits(inverse_t))
+    .WORDS   (INVERSE_WORDS),
+    .BITS    ($bits(inverse_t)),
+    .OLD_DATA(0)
   ) inverse_memory (
     .clock        (clock),
     .write_enable (clock_enable && inverse_write_valid && owns_slot(inverse_write_slot)),
@@ -413,8 +418,9 @@ module tracking_engine
   assign builder_position_write = builder_slot_write && slot_ready_set;
 
   vio_sram_dp #(
-    .WORDS(SLOTS),
-    .BITS (40)
+    .WORDS   (SLOTS),
+    .BITS    (40),
+    .OLD_DATA(0)
   ) position_memory (
     .clock        (clock),
     .write_enable (clock_enable && position_write_enable),
@@ -513,6 +519,7 @@ module tracking_engine
     .turn_fraction_x       (context_q_x[turn_context][7:0]),
     .turn_fraction_y       (context_q_y[turn_context][7:0]),
     .turn_template_base    (context_template_base[turn_context]),
+    .next_valid            (next_valid),
     .next_context          (next_context),
     .next_offset_x         (context_offset_x[next_context]),
     .next_offset_y         (context_offset_y[next_context]),

@@ -53,10 +53,25 @@ run: $(BUILD)/slots96/Vtracking_engine $(BUILD)/slots104/Vtracking_engine
 	timeout 600 $(BUILD)/slots104/Vtracking_engine --seed 3 --width 752 --height 480 --frames 6
 	timeout 600 $(BUILD)/slots104/Vtracking_engine --seed 5 --frames 6 --disable 25
 	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 6 --frames 4 --reset-frame 2
+	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 7 --frames 3 --disable 10 --rebuild-idle
 
-# the planted threshold must be caught
-planted: $(BUILD)/slots96/Vtracking_engine
+# The lanes with the template read schedule from before reads were tied to a valid turn, so an
+# idle context reads the rows of its last slot while the builder rewrites them.
+LANES_PLANT := s/template_enable = turn_valid;/template_enable = 1'b1;/; s/template_enable = next_valid;/template_enable = 1'b1;/; s/turn_valid \&\& !upcoming\[0\]/!upcoming[0]/
+LANES_SOURCES := $(filter-out $(RTL)/core/engine_lanes.sv,$(RTL_SOURCES))
+
+$(BUILD)/plant_lanes/Vtracking_engine: $(RTL_SOURCES) $(MODEL_SOURCES) $(TESTBENCH)
+	@mkdir -p $(dir $@)
+	sed "$(LANES_PLANT)" $(RTL)/core/engine_lanes.sv > $(dir $@)engine_lanes.sv
+	! grep -q "template_enable = .*_valid" $(dir $@)engine_lanes.sv
+	verilator $(VERILATOR_FLAGS) --top-module tracking_engine -GSLOTS=96 -GENGINE=0 \
+	  -CFLAGS "-DSLOTS=96 -DENGINE=0" --Mdir $(dir $@) \
+	  $(LANES_SOURCES) $(dir $@)engine_lanes.sv $(TESTBENCH) $(MODEL_SOURCES) -o Vtracking_engine
+
+# the planted threshold and template read schedule must be caught
+planted: $(BUILD)/slots96/Vtracking_engine $(BUILD)/plant_lanes/Vtracking_engine
 	@$(call caught,threshold,600,$(BUILD)/slots96/Vtracking_engine --seed 1 --frames 2 --planted,^FAIL cycle [0-9]+: rank [0-9]+$$)
+	@$(call caught,template-read,600,$(BUILD)/plant_lanes/Vtracking_engine --seed 7 --frames 3 --disable 10 --rebuild-idle,template_bank\[[0-9]\]\.bank_memory: read and write of word [0-9]+ in one cycle)
 
 # every feature at the cap, for lane occupancy. With tiles at once the template path alone
 # limits the lanes, then tiles take 100 to 200 cycles.
@@ -126,4 +141,4 @@ ooc:
 	grep -h "Max frequency" $(OOC)/nextpnr.log $(BUILD)/control_ooc/nextpnr.log | tail -n 3
 
 clean:
-	rm -rf $(BUILD)/slots96 $(BUILD)/slots104 $(BUILD)/control $(BUILD)/update
+	rm -rf $(BUILD)/slots96 $(BUILD)/slots104 $(BUILD)/control $(BUILD)/update $(BUILD)/plant_lanes

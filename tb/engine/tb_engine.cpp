@@ -36,6 +36,7 @@ struct Options {
   int tile_latency = 60;
   int minimum_occupancy = 0;
   int reset_frame = 0;
+  bool rebuild_idle = false;   // frame 2 tracks one slot, then every other slot is rebuilt
   int gyro_latency = -1;       // full load in gyro mode, predictions this many cycles after the request
 };
 
@@ -188,6 +189,7 @@ class Bench {
             bool reset_during = false);
   void compare_trace(const vio::FeatureOutput &feature);
   void reset_midway();
+  void rebuild_left_out(int live_slot, int features);
   void store_cycle();
   void prediction_cycle();
 };
@@ -326,6 +328,48 @@ void Bench::reset_midway() {
   idle_inputs();
   if (!tile_jobs_.empty())
     fail("old tile rows not drained");
+}
+
+// A rebuild after a pass of every built slot that the pass left out, among them the slots that
+// the idle contexts still name. The builder may write them while the engine's clock runs, so the
+// rows are written in sixteen rounds, each starting one cycle later in the 16-cycle turn, and
+// every row meets every phase of the lanes' template reads.
+void Bench::rebuild_left_out(int live_slot, int features) {
+  std::vector<std::pair<int, vio::BuildOutput>> builds;
+  int enabled_cycles = 0;
+  int rejected = 0;
+  for (int slot = first_slot; slot < first_slot + features; ++slot) {
+    if (slot == live_slot)
+      continue;
+    vio::BuildCommand command;
+    command.camera = camera;
+    command.slot = slot;
+    command.x0 = truth_[size_t(slot)].x;
+    command.y0 = truth_[size_t(slot)].y;
+    command.frame = frame_number_;
+    builds.push_back({slot, chip_.build(command)});
+    bool ok = builds.back().second.status == vio::BuildStatus::ok;
+    enabled_cycles += ok ? 45 : 1;
+    rejected += !ok;
+  }
+  int padding = (17 - enabled_cycles % 16) % 16;
+
+  for (int round = 0; round < 16; ++round) {
+    for (const auto &entry : builds) {
+      int slot = entry.first;
+      if (entry.second.status == vio::BuildStatus::ok)
+        write_template(slot, entry.second.feature_template, truth_[size_t(slot)].x, truth_[size_t(slot)].y);
+      else
+        clear_slot(slot);
+    }
+    for (int i = 0; i < padding; ++i) {
+      builder_cycle();
+      idle_inputs();
+      tick();
+    }
+  }
+  std::printf("frame %u: %zu slots left out of the pass rebuilt in 16 rounds, %d rejected\n", frame_number_,
+              builds.size(), rejected);
 }
 
 // Every trace event of the feature's slot against the model's, with points clamped as the port
@@ -608,6 +652,7 @@ int Bench::run() {
   truth_.assign(size_t(2 * slots_), vio::Point{});
   std::vector<vio::Point> built(size_t(2 * slots_));
   int rejected = 0;
+  int first_built = -1;
   for (int slot = first_slot; slot < first_slot + features; ++slot) {
     double x, y;
     if ((slot - first_slot) % 4 == 0) {
@@ -629,9 +674,11 @@ int Bench::run() {
     vio::BuildOutput build = chip_.build(command);
     built[size_t(slot)] = vio::Point{command.x0, command.y0};
     truth_[size_t(slot)] = built[size_t(slot)];
-    if (build.status == vio::BuildStatus::ok)
+    if (build.status == vio::BuildStatus::ok) {
       write_template(slot, build.feature_template, command.x0, command.y0);
-    else {
+      if (first_built < 0)
+        first_built = slot;
+    } else {
       clear_slot(slot);
       ++rejected;
     }
@@ -666,6 +713,8 @@ int Bench::run() {
     for (int slot = 0; slot < 2 * slots_; ++slot) {
       bool valid = slot >= first_slot && slot < first_slot + features &&
                    (options_.full_load || unit(random_) < 0.92);
+      if (options_.rebuild_idle && frame == 2)
+        valid = slot == first_built;
       chip_.stage_valid(camera, slot, valid);
       // predictions near the truth, a few far off
       double noise = slot % 13 == 0 ? 40.0 : 3.0;
@@ -722,6 +771,8 @@ int Bench::run() {
     vio::FrameOutput expected = chip_.process_frame(camera, input);
     bool reset_here = epoch == 0 && frame == options_.reset_frame;
     pass(input, expected, !options_.full_load, reset_here);
+    if (options_.rebuild_idle && frame == 2 && !failures_)
+      rebuild_left_out(first_built, features);
     if (failures_ || reset_here)
       break;
   }
@@ -761,6 +812,8 @@ int main(int argc, char **argv) {
       value(options.minimum_occupancy);
     else if (argument == "--gyro-latency")
       value(options.gyro_latency);
+    else if (argument == "--rebuild-idle")
+      options.rebuild_idle = true;
     else if (argument == "--full-load")
       options.full_load = true;
     else if (argument == "--planted")

@@ -36,7 +36,7 @@ VERILATOR_FLAGS := --cc --exe --build --top-module vio_top -GSLOTS=$(SLOTS) --pi
 
 CI_TIMEOUT ?= 900
 
-.PHONY: all build model ci plant-build plant-store-error fullsize fullsize-208 fullrun coverage smoke run-test clean
+.PHONY: all build model ci plant-build plant-store-error collision-build plant-collision fullsize fullsize-208 fullrun coverage smoke run-test clean
 
 all: build
 
@@ -66,9 +66,10 @@ run-test: build
 
 # Every test of the set in its own process, JOBS at a time, ending with the summary line, then
 # the planted RTL faults
-ci: build plant-build
+ci: build plant-build collision-build
 	timeout $(CI_TIMEOUT) $(BUILD)/obj/Vvio_top --repository $(ROOT) --ci --jobs $(JOBS) --log $(BUILD)/ci
 	$(MAKE) plant-store-error
+	$(MAKE) plant-collision
 
 # Planted RTL fault: engine contexts of local slot 7 end level 1 with store_error on a clean
 # tile. The patched engine is found ahead of rtl/core, in a model of its own, and the tracking
@@ -101,6 +102,34 @@ plant-store-error: plant-build
 	  grep FAIL $(PLANT_BUILD)/tracking.log | head -5; exit 1; \
 	fi; \
 	echo "planted_store_error: passed, caught in $$caught records reported as store_error against the model's tracked"
+
+# Planted RTL fault: a pyramid line buffer written at the column it reads, so its ports meet on a
+# word in the first frame. The memory's read-write check must end the smoke test as failed.
+COLLISION_BUILD := $(BUILD)/plant_collision
+COLLISION_FROM  := .write_address (column_b),
+COLLISION_TO    := .write_address (column[ADDRESS_BITS-1:0]),
+
+$(COLLISION_BUILD)/obj/Vvio_top: $(RTL_DEPENDENCIES) $(TESTBENCH) $(HEADERS) $(HERE)/harness.vlt | model
+	@mkdir -p $(COLLISION_BUILD)/rtl $(COLLISION_BUILD)/obj
+	sed 's/$(COLLISION_FROM)/$(subst [,\[,$(subst ],\],$(COLLISION_TO)))/' $(ROOT)/rtl/core/pyramid_level.sv \
+	  > $(COLLISION_BUILD)/rtl/pyramid_level.sv
+	grep -qF "$(COLLISION_TO)" $(COLLISION_BUILD)/rtl/pyramid_level.sv \
+	  || { echo "planted_collision: the line buffer line to patch is gone"; exit 1; }
+	$(VERILATOR) $(subst -y $(HERE)/ecp5,-y $(HERE)/ecp5 -y $(COLLISION_BUILD)/rtl,$(VERILATOR_FLAGS)) --threads $(THREADS) \
+	  --Mdir $(COLLISION_BUILD)/obj $(RTL) $(TESTBENCH) > $(COLLISION_BUILD)/build.log 2>&1 \
+	  || { tail -40 $(COLLISION_BUILD)/build.log; exit 1; }
+
+collision-build: $(COLLISION_BUILD)/obj/Vvio_top
+
+plant-collision: collision-build
+	@if timeout $(CI_TIMEOUT) $(COLLISION_BUILD)/obj/Vvio_top --repository $(ROOT) --test smoke \
+	     > $(COLLISION_BUILD)/smoke.log 2>&1; then \
+	  echo "planted_collision: failed, the smoke test passes with a line buffer whose ports meet"; exit 1; \
+	fi
+	@grep -qE 'Assertion failed in TOP\.vio_top\.core\.video\[[01]\]\.builder\.reduce[0-9]\.line_buffer: read and write of word [0-9]+ in one cycle' \
+	  $(COLLISION_BUILD)/smoke.log || { echo "planted_collision: failed, the smoke test fails for another reason"; \
+	  tail -5 $(COLLISION_BUILD)/smoke.log; exit 1; }
+	@echo "planted_collision: passed, the smoke test ended by $$(grep -m1 -o 'TOP\.vio_top[^:]*' $(COLLISION_BUILD)/smoke.log)"
 
 fullsize: build
 	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test fullsize --log $(BUILD)/fullsize --figures $(BUILD)/fullsize.txt

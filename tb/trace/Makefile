@@ -19,7 +19,8 @@ VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall -Wno-UNUSEDPARAM --x-assign uni
 CELLS := asic fpga
 
 # Planted faults in copies of the unit, each with the check that must name it
-PLANTS := arbiter_skip trigger_index reset_wait pre_depth read_latency same_cycle_read
+# A check named "collision" and a memory instance is met by that memory's read-write assertion.
+PLANTS := arbiter_skip trigger_index reset_wait pre_depth read_latency same_cycle_read ring_hold
 PLANT_arbiter_skip   := s/for (int step = ENGINES; step >= 1; step--)/for (int step = ENGINES; step >= 2; step--)/
 CHECK_arbiter_skip   := trigger on engine and slot
 PLANT_trigger_index  := s/trigger_index <= write_index;/trigger_index <= write_index + 1'b1;/
@@ -31,7 +32,9 @@ CHECK_pre_depth      := trigger on iteration count
 PLANT_read_latency   := s/assign write_payload = fifo_data_out\[write_engine\];/assign write_payload = fifo_data_out[chosen];/
 CHECK_read_latency   := trigger on engine and slot
 PLANT_same_cycle_read := s/assign fifo_empty\[engine\]   = count == '0;/assign fifo_empty[engine]   = count == '0 \&\& !fifo_push[engine];/
-CHECK_same_cycle_read := trigger on engine and slot
+CHECK_same_cycle_read := collision engines\[[0-3]\]\.fifo
+PLANT_ring_hold      := s/assign ring_read_held = ring_read /assign ring_read_held = 1'b0 \&\& ring_read /
+CHECK_ring_hold      := collision buffer
 
 .PHONY: all test lint run plants clean
 
@@ -86,8 +89,13 @@ plants: $(foreach plant,$(PLANTS),$(BUILD)/plant-$(plant)/Vtrace_harness)
 			pre_depth) check="$(CHECK_pre_depth)";; \
 			read_latency) check="$(CHECK_read_latency)";; \
 			same_cycle_read) check="$(CHECK_same_cycle_read)";; \
+			ring_hold) check="$(CHECK_ring_hold)";; \
 		esac; \
-		if [ $$status -eq 1 ] && grep -qxF "FAIL $$check" $(BUILD)/plant-$$plant/run.log; then \
+		case $$check in \
+			collision\ *) pattern="Assertion failed in TOP\.trace_harness\.unit\.$${check#collision }: read and write of word [0-9]+ in one cycle";; \
+			*) pattern="^FAIL $$check\$$";; \
+		esac; \
+		if [ $$status -eq 1 ] && grep -qE "$$pattern" $(BUILD)/plant-$$plant/run.log; then \
 			echo "plant $$plant: caught by '$$check'"; \
 		else \
 			echo "plant $$plant: not caught by '$$check' (exit $$status)"; exit 1; \

@@ -29,7 +29,9 @@ module trace_harness
   output logic             gate_enable,
   output logic             unit_in_reset,
   output logic [3:0][6:0]  fifo_count,
-  output logic [3:0]       fifo_dropped
+  output logic [3:0]       fifo_dropped,
+  output logic [11:0]      ring_write_index,
+  output logic             ring_write_pending
 );
 
   logic trace_clock;
@@ -81,5 +83,7 @@ module trace_harness
   assign fifo_count[1] = unit.engines[1].count;
   assign fifo_count[2] = unit.engines[2].count;
   assign fifo_count[3] = unit.engines[3].count;
+  assign ring_write_index   = unit.write_index;
+  assign ring_write_pending = unit.write_valid & unit.armed;
 
 endmodule

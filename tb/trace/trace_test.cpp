@@ -542,6 +542,7 @@ class Bench {
   void test_lost_count();
   void test_trigger(const std::string &name, uint32_t enables, int before, int pre_depth);
   void test_force_and_rearm();
+  void test_readout_while_armed();
   void test_model_features();
   void test_reset_alone();
 };
@@ -859,6 +860,64 @@ void Bench::test_force_and_rearm() {
   std::printf("%s %s\n", test_failures_ ? "FAIL" : "PASS", test_.c_str());
 }
 
+// Reads while capture writes an entry every cycle: a READ_INDEX write and a DATA2 read, each in
+// the cycle in which the entry it reads is written. Each waits one cycle and returns the new entry.
+void Bench::test_readout_while_armed() {
+  test_ = "readout while armed on the entry being written";
+  test_failures_ = 0;
+  start_stimulus();
+  write(address_trigger_enable, 0);
+  write(address_control, control_arm);
+  for (int i = 0; i < 300; ++i)
+    injected_[0].push_back({0, filler(0, uint32_t(70000 + i))});
+  run_cycles(20);
+
+  auto entry_at = [this](uint32_t index) {
+    uint32_t words[3];
+    for (int word = 0; word < 3; ++word)
+      words[word] = read(address_data0 + word);
+    vio::TraceEntry entry = vio::TraceEntry::from_words(words);
+    if (index >= emitted_[0].size())
+      fail("entry " + std::to_string(index) + " was never sent");
+    else if (!(entry == emitted_[0][index]))
+      fail("entry " + std::to_string(index) + " read while it was written is not the new entry");
+  };
+
+  // READ_INDEX names the entry written in the cycle of the write
+  uint32_t target = top_->ring_write_index;
+  expect(top_->ring_write_pending, "capture writes an entry in the cycle of the READ_INDEX write");
+  top_->bus_select = 1;
+  top_->bus_write = 1;
+  top_->bus_address = address_read_index;
+  top_->bus_write_data = target;
+  tick();
+  expect(!top_->bus_ready, "READ_INDEX write on the entry being written is held");
+  tick();
+  expect(top_->bus_ready, "READ_INDEX write answered one cycle late");
+  top_->bus_select = 0;
+  tick();
+  entry_at(target);
+
+  // the DATA2 read whose pre-read of the next entry meets the writer
+  uint32_t ahead = (uint32_t(top_->ring_write_index) + 40) & (depth - 1);
+  write(address_read_index, ahead);
+  read(address_data0);
+  read(address_data0 + 1);
+  int waited = 0;
+  while (!(top_->ring_write_index == ((ahead + 1) & (depth - 1)) && top_->ring_write_pending) && waited++ < 200)
+    tick();
+  expect(waited < 200, "capture reaches the entry after READ_INDEX");
+  read(address_data0 + 2);
+  entry_at(ahead + 1);
+
+  while (!stimulus_done())
+    tick();
+  run_cycles(20);
+  write(address_control, control_stop);
+  expect_equal(read(address_entry_count), 300, "every event captured");
+  std::printf("%s %s\n", test_failures_ ? "FAIL" : "PASS", test_.c_str());
+}
+
 // Model features on all four engines, triggered by a diverging feature, with every update
 // rebuilt from the captured entries against the model's
 void Bench::test_model_features() {
@@ -1056,6 +1115,7 @@ int Bench::run() {
   test_trigger("trigger on growth", enable_growth, 20, 0);
   test_trigger("trigger on slot and growth together", enable_all | enable_slot | enable_growth, 2000, 2000);
   test_force_and_rearm();
+  test_readout_while_armed();
   test_model_features();
   test_reset_alone();
   std::printf("%d failures, %llu cycles\n", failures_, (unsigned long long)cycle_);

@@ -185,10 +185,13 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 12. **A frame header can wait behind the other camera's records.** Results leave in queue order, so a
     header reached the host about 0.7 ms after the last pixel in CI. A host cannot time builds from
     headers and must use TRIGGER_NUMBER.
-13. **FPGA block RAM wrapper.** `vio_sram_dp` keeps old-data read-during-write behaviour, which
-    costs about 157 flip-flops and 88 LUTs on a 2048x72 memory. An attempt to leave it out where no
-    unit needs it stopped in simulation: the engines' template banks read words that the builder
-    writes in the same cycle, and whether that data is ever used was not proven.
+13. **Three memories keep the FPGA wrapper's old-data emulation.** `vio_sram_dp` maps an instance
+    with `OLD_DATA = 0` to bare block RAM, and every simulation checks that its ports never meet on
+    a word. The flat-field sums, the store's host rows and the IMU ring keep the emulation, because
+    a host read or the predictor's walk can meet a write there. Synthesized alone, their emulation
+    takes 528 flip-flops and 288 LUTs, 262 and 133 of them on the host rows. The saving on the
+    other memories, 1,962 LUT equivalents and 3,305 flip-flops by `make utilization`
+    (`runs/old-data-emulation.md`), has not been placed and routed.
 14. **208 features per camera are not shown with every unit.** At b2879ff, before the IMU
     units and trace capture, the 104-slot build's frame pair reached the pins in 4.139 ms with every
     record equal to the model and seed 1 met every clock, while seed 2 did not finish routing. With
