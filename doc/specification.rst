@@ -69,6 +69,10 @@ other clocks.
      - ``imu_front_end``, ``imu_spi_master``
      - 1
      - core, divided SPI clock
+   * - IMU predictor (gyro integration, homography, projection)
+     - ``imu_predictor``, ``imu_frame_terms``, ``imu_projection``, ``imu_multiplier``
+     - 1
+     - core
    * - trace capture
      - ``trace_capture``
      - 1
@@ -406,6 +410,11 @@ timebase.
      - ``imu_sample_t`` ring entries read with one cycle of latency, ``ring_write_index`` (the
        next entry to be written) and ``ring_count`` (0 to 256, 0 during an IMU reset). A type-5
        ``record_t`` on ``imu_record_valid``, held until ``imu_record_ready``
+   * - tracking control to the predictor
+     - ``gyro_frame_start`` per camera at a publish in gyro mode, and the latched set (origin flag,
+       T0, T1, ``gyro_params_t``) of the camera that ``frame_select`` names, camera 1's passing
+       through camera 0's tracking control. One ``gyro_request_valid`` per camera at a time, taken
+       on ``gyro_request_ready`` and answered by one ``gyro_response_valid``
 
 Notation
 --------
@@ -1026,17 +1035,21 @@ Predictor
 ~~~~~~~~~
 
 ``imu_predictor`` serves both cameras. It forms one camera's per-frame terms at a time in
-``imu_frame_terms`` and keeps a term set (G, the centre and a no-prediction flag) per camera. The
-slot positions of both cameras share the pipeline ``imu_projection``. Every product is made on a
-signed 18x18 multiplier with registered operands and product (``imu_multiplier``), and a wider
-product is split into 17-bit unsigned chunks with a signed top chunk, whose partial products are
-shifted by 17 or 34 bits and summed. Eleven multipliers serve the whole unit, three for the
-per-frame terms and eight for the pipeline.
+``imu_frame_terms`` and loads them into that camera's words of a small register file in
+``imu_projection``, which projects the slot positions of both cameras one at a time. Every product
+is made on a signed 18x18 multiplier with registered operands and product (``imu_multiplier``),
+and a wider product is split into 17-bit unsigned chunks with a signed top chunk, whose partial
+products are shifted by 17 or 34 bits and summed. Four multipliers serve the whole unit, three for
+the per-frame terms and one for the projection.
 
 A publish in gyro mode pulses ``frame_start`` with T0, T1 and the latched settings, which tracking
-control holds until the camera's next publish. The camera's ``frame_ready`` and ``request_ready``
-fall at once and rise when its terms are in place. Camera 0 goes first when both wait. A second
-publish of a camera during its own job makes the job run again with the new inputs.
+control holds until the camera's next publish. The predictor reads one camera's set at a time and
+names that camera on ``frame_select``: the camera of the job in progress, or the camera whose job
+starts next. Camera 1's tracking control hands its set to camera 0's, which passes it on in place
+of its own while ``frame_select`` names camera 1, so a single set crosses the device to the
+predictor. The camera's ``frame_ready`` and ``request_ready`` fall at once and rise when its terms
+are loaded. Camera 0 goes first when both wait. A second publish of a camera during its own job
+makes the job run again with the new inputs.
 
 The per-frame job reads the ring from entry ``ring_write_index - ring_count``, one entry per cycle,
 and the entry's stamp relative to T0 is registered before the pair of the previous and the current
@@ -1056,52 +1069,84 @@ r_xy, r_yx  a_y or a_x in two chunks times FOCAL_X or FOCAL_Y     2        2
 G           G01, G10, G20 in two chunks, G02, G12, G21           4        3
 ==========  ===================================================  =======  ======
 
-The job takes ``ring_write_index`` and ``ring_count`` when it starts, up to 607 cycles after the
-publish. A sample written after that is stamped after T1 and does not count. A sample written
-between the publish and the start of a job on a full ring replaces the oldest entry, which changes
-the result only when that entry is the one that covers T0, that is when the 256 samples of the ring
-span less than the interval (an IMU faster than 2 kHz at 128 ms). The model must be given the ring
-as the job found it.
+The job takes ``ring_write_index`` and ``ring_count`` when it starts, up to 321 cycles after the
+publish (one job of the other camera at N = 256, below). A sample written after that is stamped
+after T1 and does not count. A sample written between the publish and the start of a job on a full
+ring replaces the oldest entry, which changes the result only when that entry is the one that
+covers T0, that is when the 256 samples of the ring span less than the interval (an IMU faster than
+2 kHz at 128 ms). The model must be given the ring as the job found it.
 
 The restoring dividers for a_x and a_y take 41 cycles from the start of the job and run during the
-walk. R is formed from theta and h by adders. With N entries in the ring a camera's terms are ready
-N + 48 cycles after its ``frame_start``, 304 cycles at N = 256. A job that finds no T0, an interval
-beyond 6,400,000 or intrinsics out of range finishes in four cycles without reading the ring.
+walk. R is formed from theta and h by adders. With N entries in the ring a camera's terms are
+formed N + 48 cycles after its ``frame_start`` and loaded in the next 16, so ``frame_ready`` rises
+after N + 64 cycles, 320 at N = 256. The job holds the frame terms and ``frame_select`` until the
+load ends. A job that finds no T0, an interval beyond 6,400,000 or intrinsics out of range finishes
+in four cycles without reading the ring, and its load follows.
 
-The projection pipeline takes a position every second cycle, from either camera, and answers 23
-cycles after the request is taken. Positions enter only on even cycles, so two positions in the
-pipeline are always an even number of stages apart, and a multiplier whose two users are an odd
-number of stages apart is never asked twice in one cycle. u and v are split as 8 * (u >> 3) + (u &
-7): the 18-bit upper part goes to a multiplier and the 3-bit lower part is added in as shifted
-copies of G.
+Projection
+~~~~~~~~~~
 
-=========  =========================================================  ==========
-stage      work                                                       multiplier
-=========  =========================================================  ==========
-0, 1       position taken, u and v                                    0 to 3: X and Y products
-2          upper and lower parts of u and v                           0 to 3: Z products, G20 and G21 in two chunks
-3 to 5     X, Y and Z summed, X' and Y' rounded                       none
-6          Z tested against 2^38, leading one among bits 38 to 45     none
-7          m, seed s from the 64-entry table, m * s                   4
-9          e                                                          none
-10         e * e                                                      5
-12         e + e2                                                     none
-13         s * (e + e2)                                               5
-15         q                                                          none
-16, 17     X' * q, then Y' * q, each in two chunks                    6 and 7
-18 to 21   P rounded by 2^(n - 24), centre added, clamp               none
-=========  =========================================================  ==========
+The projection takes one position at a time and answers 51 cycles after taking it. When both
+cameras wait, they take turns. Its datapath is one multiplier, one 48-bit accumulator and a
+register file of 32 words of 18 bits (a ``vio_regfile`` macro, LUT RAM on the FPGA), 16 words
+per camera. The words hold the camera's terms in the form the multiplier takes them:
 
-With m = 2^17 + m' and s = 2^17 + s' the product m * s is 2^34 + 2^17 (m' + s') + m' s', so one
-17 x 17 product suffices. In the same way s (e + e2) is 2^17 (e + e2) + s' (e + e2), and X' q is
-2^17 X' plus X' times q - 2^17, except that q = 2^18 gives 2^18 X'. The seed table is computed
-at elaboration by the formula above, so it cannot drift from the model's ``reciprocal_seed``. The
-reciprocal's error is that of the formula, q is floor(2^35 / m) or the next integer, and every
-output equals the model's bit for bit.
+=============================  ===============================================
+words                          content
+=============================  ===============================================
+G00, G01, G10, G11, G22        as formed, 18 bits signed
+G02, G12, G20, G21             bits 16:0 unsigned, and the rest signed
+CENTRE_X, CENTRE_Y             14 bits unsigned
+=============================  ===============================================
+
+The load writes one word per cycle, 15 in all. u and v are formed from the centre words in the
+first two steps, and a fixed program then issues one product per cycle. In the table, (17) marks a
+product shifted by 17 bits on top of the shifts of its chunks. A product enters the
+accumulator two cycles after its operands, so a result is in the accumulator from the third cycle
+after the last product of its step, and it stays there until the first product of the next step
+arrives. Each step starts the accumulator from the rounding constant of its result, so every result
+is a bit field of the accumulator.
+
+=======  ===============================================================  =======================  ====
+steps    products, one per cycle (shift)                                  result                   read
+=======  ===============================================================  =======================  ====
+0, 1     none, u and v from the centre words
+2-10     G20, G21 in two words times u, v in two chunks, G22 x 128 (17)   Z                        13
+11-16    G00, G01 times u, v in two chunks, G02 in two words x 16         X', bits 38:16           19
+17-22    the same for Y                                                   Y', bits 38:16           25
+23-25    m' s', m' x 1 (17), s' x 1 (17)                                  -e, bits 28:11           28
+28, 29   (-e) (-e), (-e) x (-128) (17)                                    e + e2, bits 41:24       32
+32-34    s' (e + e2), (e + e2) x 1 (17), s' x 128 (17)                    q, bits 42:24            37
+37-41    X' in two chunks times q - 2^18, X' in two chunks x 2 (17),      p_x, shifted by n - 23   44
+         CENTRE_X x 2^(n - 36) (17)
+42-46    the same for Y'                                                  p_y                      49
+=======  ===============================================================  =======================  ====
+
+Here m = 2^17 + m' and s = 2^17 + s', with m' and s' below 2^17. At step 13, Z is tested against
+2^38, and the leading one among bits 38 to 45 gives n and the 17 bits below it m'. The seed s comes
+from the 64-entry table, which is computed at elaboration by the formula above, so it cannot drift
+from the model's ``reciprocal_seed``. The accumulator holds these sums:
+
+- X + 2^15 and Y + 2^15, whose bits 38:16 are X' and Y'.
+- 2^35 - m s is 2^34 - m' s' - 2^17 (m' + s'), so the accumulator holds its negation plus 2047,
+  whose bits 28:11 are -e exactly. That field is the operand of the next step.
+- (-e)^2 is e^2, and (-e) x (-128) at 2^17 adds 2^24 e, so bits 41:24 are e + e2.
+- 2^24 s + s (e + e2) + 2^23 is 2^41 + 2^23 + 2^24 s' + 2^17 (e + e2) + s' (e + e2), so bits
+  42:24 are q. q - 2^18 lies between -131,071 and 0 and is bits 41:24, an 18-bit signed
+  operand, and X' q is 2^18 X' + X' (q - 2^18).
+- The quotient step starts from 2^(n - 24) and adds CENTRE_X x 2^(n - 19), an integer multiple
+  of 2^(n - 23), so the accumulator shifted right by n - 23 is 16 CENTRE_X + P. It is clamped to
+  the 20-bit prediction format, and a slot whose Z was below 2^38 answers ``no_prediction``.
+
+Every intermediate is an exact integer, so the reciprocal's error is that of the formula, q is
+floor(2^35 / m) or the next integer, and every output equals the model's bit for bit. The
+multiplier is idle for two cycles after each of the error, e + e2 and q steps, and a new position
+can be taken in the cycle the answer leaves.
 
 The whole unit out of context, at 67 MHz on the LFE5U-85F speed grade 7 (``make ooc
-UNIT=imu_predictor``), reaches 91.2 MHz and takes 6,477 TRELLIS_COMB cells, 4,654 flip-flops, no EBR and
-11 multipliers, against the requirements' 12 for the IMU front end, integration and projection.
+UNIT=imu_predictor``), reaches 92.6 MHz with seed 1 and 90.6 MHz with seed 2, on the ring walk's
+pair stage, and takes 4,420 TRELLIS_COMB cells, 2,160 flip-flops, no EBR and 4 multipliers, against
+the requirements' 12 for the IMU front end, integration and projection.
 
 Result order
 ------------
@@ -2095,40 +2140,60 @@ about 10 µs of computation plus four window reads, at most 601 cycles without t
 Projection time
 ~~~~~~~~~~~~~~~
 
-The budget gives projection 0.05 ms, or 2,500 cycles at 50 MHz, after the publish. Both cameras
-publish within microseconds of each other, and the terms of one camera are formed at a time, so
-the second camera waits for the first. The predictor's own times at the worst case of 256 ring
-entries are:
+The budget gives projection 0.05 ms, or 2,500 cycles at 50 MHz, after the publish. An engine asks
+for a position when it dispatches a feature into a free context, and tracking control passes one
+request of its camera at a time to the predictor, whose projection takes one position at a time.
+Both cameras publish within microseconds of each other, and one camera's terms are formed at a
+time, so the second camera's requests wait for the first camera's job. The predictor's own times,
+at the worst case of 256 ring entries, are:
 
-===================================================  ====================  ====================
-step                                                 192 features          208 features
-===================================================  ====================  ====================
-terms of the first camera after its publish          304 cycles, 6.1 µs    304 cycles, 6.1 µs
-terms of the second camera after the first publish   607 cycles, 12.1 µs   607 cycles, 12.1 µs
-one position, request to answer                      23 cycles             23 cycles
-pipeline time for both cameras' positions            768 cycles, 15.4 µs   832 cycles, 16.6 µs
-===================================================  ====================  ====================
+=====================================================  ======  ======
+step                                                   cycles  µs
+=====================================================  ======  ======
+terms of the first camera after its publish             320     6.4
+terms of the second camera after the first publish      639     12.8
+one position, taken to answered                        51      1.0
+one request from the engine, the projection idle       53      1.1
+one request behind a position of the other camera      104     2.1
+=====================================================  ======  ======
 
-An engine asks for a position when it dispatches a feature into a free context, and tracking
-control passes one request of the camera at a time. A request costs 26 cycles from the engine's
-request to the answer: one cycle in tracking control, up to one cycle for the pipeline's next
-entry slot (two when the other camera takes it), 23 in the pipeline and one for tracking control's
-registered answer. A camera whose engines asked for every feature back to back would need 192 x 26
-= 4,992 cycles, or 5,408 at 208 features, which is more than the line. That never happens, because
-each feature then needs four tile reads. A tile takes the store about 103 cycles (288 bytes at 140
-MB/s), and the 1,536 tiles of a frame pair take 4.57 ms, so a camera dispatches a feature about
-every 1,200 cycles on average, and its request channel is busy about 2% of the time.
+A request from the engine takes one cycle in tracking control before it reaches the predictor,
+51 in the projection and one for tracking control's registered answer. The cameras take turns when
+both wait, so a request waits for at most one position of the other camera.
 
-The projection therefore holds a pass up only at its start. The first context of the second camera
-sends its first tile request at most 607 + 26 = 633 cycles (12.7 µs) after the publish, and its
-eighth context at most 607 + 8 x 26 = 815 cycles after, while the store is still serving the
-first 16 tiles of both cameras, which take about 1,650 cycles. From then on a context's prediction
-is answered long before the store could serve its tile, so the delay that projection adds to a pass
-is at most 633 cycles plus one 26-cycle request for the last feature, 13.2 µs against the 50 µs of
-the line, at 192 and at 208 features alike. The engine's testbench confirms that the request
-latency does not slow a pass: its full-load pass at 752x480 with tiles 100 to 200 cycles late takes
-70,088 cycles with predictions answered in 1 to 7 cycles, 69,960 with 26 cycles and 70,057 with 52
-(two engines taking turns), with the same 3,840 iterations each time.
+Only the start of a pass waits on the projection. There every engine asks for its four contexts in
+turn, eight requests per camera (the first wave), whatever the number of slots. The second camera's
+terms are ready at most 639 cycles after the first publish. Each camera has two engines, so one
+of them asks again as soon as the other is answered, and each of the eight requests then takes at
+most 104 cycles. The first wave is therefore answered at most 639 + 8 x 104 = 1,471 cycles
+(29.4 µs) after the first publish, and the first camera's earlier. That is within the 2,500 cycles
+of the budget, at 192 and at 208 features alike.
+
+The top-level testbench measures this in gyro mode at 752x480 with every slot live and every
+feature at the cap (``make -C tb/top projection-time``). It runs 20 frames per camera, so the IMU
+ring is full in the last six, and times each pass in core cycles from the store's publish:
+
+=============================================================  =================  =================
+figure, worst over 19 passes per camera, cycles                192 features       208 features
+=============================================================  =================  =================
+first request from an engine after the publish                 106                114
+terms ready after the publish                                  600                593
+last answer of the first wave after the publish                1,156 (23.1 µs)    1,139 (22.8 µs)
+request to answer in the first wave, with the wait for terms   660                645
+request to answer after the first wave                         100                93
+=============================================================  =================  =================
+
+The first wave ends within half of the budget in every pass, and every one of the 7,825 records
+at 192 features and 8,471 at 208 equals the model's.
+
+Once the pass runs, a context asks again only when it takes a new feature. A tile takes the store
+about 103 cycles (288 bytes at 140 MB/s), and each feature needs four, so a camera dispatches a
+feature about every 1,200 cycles, and its request channel is busy about 5% of the time. A
+prediction is then answered long before the store could serve the feature's first tile. The
+engine's testbench confirms that the answer time does not hold up a pass: its full-load pass at
+752x480 with tiles 100 to 200 cycles late takes 70,088 cycles with predictions answered in 1 to 7
+cycles, 69,256 with 53 cycles, 71,496 with 104 and 74,633 with 208, with the same 3,840 iterations,
+all well inside the 4.57 ms of tile reads.
 
 Resources
 ~~~~~~~~~
@@ -2173,7 +2238,7 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      -
    * - tracking control
      - 2
-     - 900
+     - 968
      - 0
      - 3
      - 0
@@ -2243,10 +2308,10 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - 4,500 / 4 / 12 with the predictor
    * - IMU predictor
      - 1
-     - 6,115
+     - 4,138
+     - 10
      - 0
-     - 0
-     - 11
+     - 4
      - 4,500 / 4 / 12 with the front end
    * - trace capture (out of context)
      - 1
@@ -2256,17 +2321,21 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - 0
      - 2,500 / 16 / 0
 
-The IMU rows come from the units synthesized alone (``make ooc``). Its ring takes three EBRs because 80 bits need three 36-bit
-ports, and the table, the latest sample, the waiting record and the counters take most of its 913
-flip-flops. Trace capture's four FIFOs take two EBRs each, so it uses eight EBRs more than its
+The IMU rows come from the units synthesized alone (``make ooc``), and tracking control's figure
+is the mean of its two copies, which together hold the 333-bit mux of the set on its way to the
+predictor. The predictor's LUT RAM is the projection's register file. The front end's ring takes
+three EBRs because 80 bits need three 36-bit ports, and the table, the latest sample, the waiting
+record and the counters take most of its 913 flip-flops. Trace capture's four FIFOs take two EBRs each, so it uses eight EBRs more than its
 estimate and about 2,100 fewer placed logic cells than with the FIFOs in LUT RAM. Its LUT RAM holds
 only their match flags. Out of context it meets 67 MHz at 90.1 MHz.
 
 Placed by nextpnr, the whole design with every unit takes 66,656 TRELLIS_COMB cells (79.7%,
 logic, carry and LUT RAM together), 152 EBRs (73.1%) and 113 multipliers (72.4%). By unit,
-``make utilization`` attributes 59,268 LUT equivalents against the requirements' 47,400, and the
-IMU front end and predictor together take about 7,200, well over their 4,500, while staying one
-multiplier under their 12. The LUT figure is well above the requirements' estimate and fills the
+``make utilization`` attributes 59,268 LUT equivalents against the requirements' 47,400. These
+figures predate the sequenced projection, which takes 1,572 LUT equivalents, 2,494 flip-flops and 7
+multipliers out of the synthesized design (57,696 LUT equivalents, 40,554 flip-flops, 106
+multipliers). The IMU front end and predictor now take about 5,450, over their 4,500, with 4 of
+their 12 multipliers. The LUT figure is well above the requirements' estimate and fills the
 device so far that its routing does not converge, as the known issues record. The engines account for
 most of the excess. Of an engine's logic LUTs the lanes take about 1,250, the update about 1,230 and the tile buffer's read port about 390. The old-data bypass
 that the FPGA ``vio_sram_dp`` then added to the four engine memories took about 330 LUTs and 600

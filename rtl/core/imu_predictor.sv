@@ -1,11 +1,11 @@
 // Gyro prediction of both cameras
 //
 // A publish in gyro mode asks for the camera's per-frame terms. One camera's terms are formed at a
-// time from the IMU ring, camera 0 first when both wait, and copied into that camera's term set.
-// The camera's slot requests are held off until then and pass through the shared projection
-// pipeline, which answers each in 23 cycles. A camera without T0, with an interval or a sample gap
-// beyond the specification's limits, or with intrinsics outside their range answers every request
-// with no prediction.
+// time from the IMU ring, camera 0 first when both wait, and loaded into that camera's words of the
+// projection's register file. The camera's slot requests are held off until then and share the
+// sequenced projection, one position at a time, the cameras taking turns when both wait. A camera
+// without T0, with an interval or a sample gap beyond the specification's limits, or with
+// intrinsics outside their range answers every request with no prediction.
 module imu_predictor
   import vio_pkg::*;
 (
@@ -19,12 +19,14 @@ module imu_predictor
   input  logic [7:0]         ring_write_index,
   input  logic [8:0]         ring_count,
 
-  // per camera, at each publish that starts a pass in gyro mode
+  // per camera, at each publish that starts a pass in gyro mode, and the latched set of the
+  // camera that frame_select names
   input  logic [1:0]         frame_start,
-  input  logic [1:0]         frame_has_origin,
-  input  logic [31:0]        frame_from [2],
-  input  logic [31:0]        frame_to [2],
-  input  gyro_params_t       frame_params [2],
+  output logic               frame_select,
+  input  logic               frame_has_origin,
+  input  logic [31:0]        frame_from,
+  input  logic [31:0]        frame_to,
+  input  gyro_params_t       frame_params,
   output logic [1:0]         frame_ready,
 
   // per-slot projection
@@ -46,28 +48,39 @@ module imu_predictor
   logic       next_camera;
   logic       terms_done;
   logic       terms_valid;
+  logic       load_done;
+  logic       job_valid;
+  logic [1:0] camera_missing;
 
-  assign next_camera = !pending[0];
-  assign job_start   = !job_busy && |pending;
+  assign next_camera  = !pending[0];
+  assign job_start    = !job_busy && |pending;
+  assign frame_select = job_busy ? job_camera : next_camera;
 
+  // The job stays busy while its terms are loaded, so the frame terms and the selected set hold.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      pending     <= '0;
-      job_busy    <= 1'b0;
-      job_camera  <= 1'b0;
-      frame_ready <= '0;
+      pending        <= '0;
+      job_busy       <= 1'b0;
+      job_camera     <= 1'b0;
+      job_valid      <= 1'b0;
+      frame_ready    <= '0;
+      camera_missing <= 2'b11;
     end else begin
       if (job_start) begin
         job_busy   <= 1'b1;
         job_camera <= next_camera;
       end
       if (terms_done)
-        job_busy <= 1'b0;
+        job_valid <= terms_valid;
+      if (load_done) begin
+        job_busy                   <= 1'b0;
+        camera_missing[job_camera] <= !job_valid;
+      end
 
       for (int camera = 0; camera < 2; camera++) begin
         if (job_start && next_camera == camera[0])
           pending[camera] <= 1'b0;
-        if (terms_done && job_camera == camera[0] && !pending[camera])
+        if (load_done && job_camera == camera[0] && !pending[camera])
           frame_ready[camera] <= 1'b1;
         // a publish during the camera's own job runs the job again
         if (frame_start[camera]) begin
@@ -86,10 +99,10 @@ module imu_predictor
     .clock            (clock),
     .reset_n          (reset_n),
     .start            (job_start),
-    .has_origin       (frame_has_origin[next_camera]),
-    .from             (frame_from[next_camera]),
-    .to               (frame_to[next_camera]),
-    .params           (frame_params[next_camera]),
+    .has_origin       (frame_has_origin),
+    .from             (frame_from),
+    .to               (frame_to),
+    .params           (frame_params),
     .done             (terms_done),
     .valid            (terms_valid),
     .ring_read_enable (ring_read_enable),
@@ -108,76 +121,51 @@ module imu_predictor
     .g21              (terms_g21)
   );
 
-  // term set of each camera
-  logic signed [17:0] g00 [2], g01 [2], g10 [2], g11 [2], g22 [2];
-  logic signed [33:0] g02 [2], g12 [2];
-  logic signed [26:0] g20 [2], g21 [2];
-  logic [13:0]        centre_x [2];
-  logic [13:0]        centre_y [2];
-  logic [1:0]         camera_missing;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      camera_missing <= 2'b11;
-      for (int camera = 0; camera < 2; camera++) begin
-        g00[camera]      <= '0;
-        g01[camera]      <= '0;
-        g10[camera]      <= '0;
-        g11[camera]      <= '0;
-        g22[camera]      <= '0;
-        g02[camera]      <= '0;
-        g12[camera]      <= '0;
-        g20[camera]      <= '0;
-        g21[camera]      <= '0;
-        centre_x[camera] <= '0;
-        centre_y[camera] <= '0;
-      end
-    end else if (terms_done) begin
-      camera_missing[job_camera] <= !terms_valid;
-      g00[job_camera]      <= terms_g00;
-      g01[job_camera]      <= terms_g01;
-      g10[job_camera]      <= terms_g10;
-      g11[job_camera]      <= terms_g11;
-      g22[job_camera]      <= terms_g22;
-      g02[job_camera]      <= terms_g02;
-      g12[job_camera]      <= terms_g12;
-      g20[job_camera]      <= terms_g20;
-      g21[job_camera]      <= terms_g21;
-      centre_x[job_camera] <= frame_params[job_camera].centre_x;
-      centre_y[job_camera] <= frame_params[job_camera].centre_y;
-    end
-  end
-
-  // requests, camera 0 first when both arrive in one issue slot
-  logic issue_slot;
+  // requests, one position at a time, the cameras taking turns when both wait
+  logic issue_ready;
   logic issue_camera;
+  logic last_camera;
   logic response_common_valid;
   logic response_camera;
 
-  assign request_ready[0] = frame_ready[0] && issue_slot;
-  assign request_ready[1] = frame_ready[1] && issue_slot && !(request_valid[0] && frame_ready[0]);
-  assign issue_camera     = !(request_valid[0] && request_ready[0]);
+  always_comb begin
+    issue_camera = last_camera ? !(request_valid[0] && frame_ready[0]) :
+                                 request_valid[1] && frame_ready[1];
+    request_ready = '0;
+    if (issue_ready && frame_ready[issue_camera])
+      request_ready[issue_camera] = 1'b1;
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      last_camera <= 1'b1;
+    else if (|(request_valid & request_ready))
+      last_camera <= issue_camera;
+  end
 
   imu_projection projection (
     .clock        (clock),
     .reset_n      (reset_n),
-    .issue_slot   (issue_slot),
+    .load_start   (terms_done),
+    .load_camera  (job_camera),
+    .g00          (terms_g00),
+    .g01          (terms_g01),
+    .g10          (terms_g10),
+    .g11          (terms_g11),
+    .g22          (terms_g22),
+    .g02          (terms_g02),
+    .g12          (terms_g12),
+    .g20          (terms_g20),
+    .g21          (terms_g21),
+    .centre_x     (frame_params.centre_x),
+    .centre_y     (frame_params.centre_y),
+    .load_done    (load_done),
+    .issue_ready  (issue_ready),
     .issue_valid  (|(request_valid & request_ready)),
     .issue_camera (issue_camera),
     .issue_missing(camera_missing[issue_camera]),
     .issue_x      (request_x[issue_camera]),
     .issue_y      (request_y[issue_camera]),
-    .g00          (g00),
-    .g01          (g01),
-    .g10          (g10),
-    .g11          (g11),
-    .g22          (g22),
-    .g02          (g02),
-    .g12          (g12),
-    .g20          (g20),
-    .g21          (g21),
-    .centre_x     (centre_x),
-    .centre_y     (centre_y),
     .out_valid    (response_common_valid),
     .out_camera   (response_camera),
     .out_missing  (response_missing),

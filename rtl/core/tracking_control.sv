@@ -65,8 +65,14 @@ module tracking_control
   output logic signed [19:0] prediction_response_x,
   output logic signed [19:0] prediction_response_y,
 
-  // gyro predictions from the IMU predictor
+  // Gyro predictions from the IMU predictor. The latched sets form a chain towards the predictor,
+  // and camera 0 passes on camera 1's set while the predictor selects it.
   output logic               gyro_frame_start,
+  input  logic               gyro_frame_select,
+  input  logic               gyro_upstream_has_origin,
+  input  logic [31:0]        gyro_upstream_from,
+  input  logic [31:0]        gyro_upstream_to,
+  input  gyro_params_t       gyro_upstream_params,
   output logic               gyro_frame_has_origin,
   output logic [31:0]        gyro_frame_from,
   output logic [31:0]        gyro_frame_to,
@@ -252,6 +258,10 @@ module tracking_control
   logic        clear_overflow;
   logic        has_origin;
   logic [31:0] origin;
+  logic         latched_has_origin;
+  logic [31:0]  latched_from;
+  logic [31:0]  latched_to;
+  gyro_params_t latched_gyro;
 
   assign flagged = frame_dropped || frame_overrun;
 
@@ -288,10 +298,10 @@ module tracking_control
       has_origin            <= 1'b0;
       origin                <= '0;
       gyro_frame_start      <= 1'b0;
-      gyro_frame_has_origin <= 1'b0;
-      gyro_frame_from       <= '0;
-      gyro_frame_to         <= '0;
-      gyro_frame_params     <= GYRO_RESET;
+      latched_has_origin    <= 1'b0;
+      latched_from          <= '0;
+      latched_to            <= '0;
+      latched_gyro          <= GYRO_RESET;
     end else begin
       pass_start       <= 1'b0;
       pass_go          <= 1'b0;
@@ -344,10 +354,10 @@ module tracking_control
 
               // T0 moves on at every published frame, whatever the prediction mode
               gyro_frame_start      <= committed.prediction_mode == 2'd2;
-              gyro_frame_has_origin <= has_origin;
-              gyro_frame_from       <= origin;
-              gyro_frame_to         <= pending_tag.timestamp;
-              gyro_frame_params     <= committed_gyro;
+              latched_has_origin    <= has_origin;
+              latched_from          <= origin;
+              latched_to            <= pending_tag.timestamp;
+              latched_gyro          <= committed_gyro;
               has_origin            <= 1'b1;
               origin                <= pending_tag.timestamp;
             end
@@ -392,6 +402,15 @@ module tracking_control
       endcase
     end
   end
+
+  // the set on its way to the predictor
+  logic pass_upstream;
+
+  assign pass_upstream         = CAMERA == 0 && gyro_frame_select;
+  assign gyro_frame_has_origin = pass_upstream ? gyro_upstream_has_origin : latched_has_origin;
+  assign gyro_frame_from       = pass_upstream ? gyro_upstream_from : latched_from;
+  assign gyro_frame_to         = pass_upstream ? gyro_upstream_to : latched_to;
+  assign gyro_frame_params     = pass_upstream ? gyro_upstream_params : latched_gyro;
 
   // From the publish until its release
   assign pass_open = publish_pending | (pass_state != PASS_IDLE);

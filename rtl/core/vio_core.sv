@@ -557,10 +557,15 @@ module vio_core
   logic signed [19:0]        prediction_response_x [2];
   logic signed [19:0]        prediction_response_y [2];
   logic [1:0]                gyro_frame_start;
+  logic                      gyro_frame_select;
   logic [1:0]                gyro_frame_has_origin;
   logic [31:0]               gyro_frame_from [2];
   logic [31:0]               gyro_frame_to [2];
   gyro_params_t              gyro_frame_params [2];
+  logic [1:0]                gyro_upstream_has_origin;
+  logic [31:0]               gyro_upstream_from [2];
+  logic [31:0]               gyro_upstream_to [2];
+  gyro_params_t              gyro_upstream_params [2];
   logic [1:0]                gyro_request_valid;
   logic [1:0]                gyro_request_ready;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -596,6 +601,16 @@ module vio_core
   logic [19:0]               slot_ready_y [2];
 
   // Gyro prediction of both cameras
+  //
+  // Camera 1's latched set reaches the predictor through camera 0's tracking control, so the
+  // sets of index 0 are those of the camera that the predictor selects.
+  assign gyro_upstream_has_origin = {1'b0, gyro_frame_has_origin[1]};
+  assign gyro_upstream_from[0]    = gyro_frame_from[1];
+  assign gyro_upstream_to[0]      = gyro_frame_to[1];
+  assign gyro_upstream_params[0]  = gyro_frame_params[1];
+  assign gyro_upstream_from[1]    = '0;
+  assign gyro_upstream_to[1]      = '0;
+  assign gyro_upstream_params[1]  = '0;
 
   imu_predictor predictor (
     .clock            (clock),
@@ -606,10 +621,11 @@ module vio_core
     .ring_write_index (ring_write_index),
     .ring_count       (ring_count),
     .frame_start      (gyro_frame_start),
-    .frame_has_origin (gyro_frame_has_origin),
-    .frame_from       (gyro_frame_from),
-    .frame_to         (gyro_frame_to),
-    .frame_params     (gyro_frame_params),
+    .frame_select     (gyro_frame_select),
+    .frame_has_origin (gyro_frame_has_origin[0]),
+    .frame_from       (gyro_frame_from[0]),
+    .frame_to         (gyro_frame_to[0]),
+    .frame_params     (gyro_frame_params[0]),
     .frame_ready      (gyro_frame_ready),
     .request_valid    (gyro_request_valid),
     .request_ready    (gyro_request_ready),
@@ -689,6 +705,11 @@ module vio_core
       .prediction_response_x       (prediction_response_x[camera]),
       .prediction_response_y       (prediction_response_y[camera]),
       .gyro_frame_start            (gyro_frame_start[camera]),
+      .gyro_frame_select           (gyro_frame_select),
+      .gyro_upstream_has_origin    (gyro_upstream_has_origin[camera]),
+      .gyro_upstream_from          (gyro_upstream_from[camera]),
+      .gyro_upstream_to            (gyro_upstream_to[camera]),
+      .gyro_upstream_params        (gyro_upstream_params[camera]),
       .gyro_frame_has_origin       (gyro_frame_has_origin[camera]),
       .gyro_frame_from             (gyro_frame_from[camera]),
       .gyro_frame_to               (gyro_frame_to[camera]),

@@ -147,6 +147,13 @@ class Bench {
     dut_->pass_count[1] = engine_count_[1];
     dut_->reserve_ready = (random_() % 3) == 0;
     dut_->reserve_dropped = 0;
+    // camera 1 heads the chain to the predictor and never passes on what reaches it
+    dut_->gyro_frame_select = random_() & 1;
+    dut_->gyro_upstream_has_origin = random_() & 1;
+    dut_->gyro_upstream_from = uint32_t(random_());
+    dut_->gyro_upstream_to = uint32_t(random_());
+    for (int word = 0; word < 9; ++word)
+      dut_->gyro_upstream_params[word] = uint32_t(random_()) & (word == 8 ? 0xfffu : ~0u);
     dut_->eval();
 
     if (dut_->pass_start) {

@@ -1,4 +1,5 @@
 // imu_predictor against the model's integrate_samples, gyro_frame and project, bit for bit
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <cstdio>
@@ -17,7 +18,7 @@
 
 namespace {
 
-constexpr int response_cycles = 23;
+constexpr int response_cycles = 51;
 
 int64_t sign_extend(uint64_t value, int bits) {
   const uint64_t mask = bits == 64 ? ~uint64_t(0) : (uint64_t(1) << bits) - 1;
@@ -134,6 +135,7 @@ class Bench {
     dut_->clock = 1;
     dut_->eval();
     ++edges_;
+    drive_frame();
     if (read) {
       const vio::ImuSample &sample = ring_[address];
       dut_->ring_read_data[0] = sample.timestamp;
@@ -150,16 +152,32 @@ class Bench {
     return age >= count_;
   }
 
+  // Each camera's latched set, of which the predictor sees the one that frame_select names, as
+  // tracking control's chain gives it
+  std::array<std::array<uint32_t, 9>, 2> frame_words_{};
+  std::array<uint32_t, 2> frame_from_{};
+  std::array<uint32_t, 2> frame_to_{};
+  std::array<bool, 2> frame_origin_{};
+
+  void drive_frame() {
+    const int camera = dut_->frame_select & 1;
+    for (int index = 0; index < 9; ++index)
+      dut_->frame_params[index] = frame_words_[size_t(camera)][size_t(index)];
+    dut_->frame_from = frame_from_[size_t(camera)];
+    dut_->frame_to = frame_to_[size_t(camera)];
+    dut_->frame_has_origin = frame_origin_[size_t(camera)];
+    dut_->eval();
+  }
+
   void set_params(int camera, const vio::GyroParams &params, uint32_t from, uint32_t to,
                   bool has_origin) {
-    auto &word = dut_->frame_params[camera];
-    for (int index = 0; index < 9; ++index)
-      word[index] = 0;
+    auto &word = frame_words_[size_t(camera)];
+    word.fill(0);
     int bit = 0;
     auto put = [&](uint32_t value, int bits) {
       for (int index = 0; index < bits; ++index, ++bit)
         if ((value >> index) & 1)
-          word[bit / 32] |= 1u << (bit % 32);
+          word[size_t(bit / 32)] |= 1u << (bit % 32);
     };
     put(params.centre_y, 14);
     put(params.centre_x, 14);
@@ -171,12 +189,10 @@ class Bench {
         put(uint16_t(params.rotation[row][column]), 16);
     for (int axis = 0; axis < 3; ++axis)
       put(uint16_t(params.bias[axis]), 16);
-    dut_->frame_from[camera] = from;
-    dut_->frame_to[camera] = to;
-    if (has_origin)
-      dut_->frame_has_origin |= 1 << camera;
-    else
-      dut_->frame_has_origin &= ~(1 << camera);
+    frame_from_[size_t(camera)] = from;
+    frame_to_[size_t(camera)] = to;
+    frame_origin_[size_t(camera)] = has_origin;
+    drive_frame();
   }
 
   void mismatch(const char *name, int camera, long long got, long long expected) {
@@ -244,32 +260,91 @@ class Bench {
         terms_seen_[camera] = true;
       }
     }
-    for (Pending &feature : in_flight_) {
-      const uint64_t stage = edges_ - feature.accept_edge;
-      const bool frame_valid = expected_[feature.camera].valid;
-      if (!frame_valid)
-        continue;
-      auto *p = root_;
-      if (stage == 1) {
-        compare("u", feature.camera, sign_extend(p->imu_predictor__DOT__projection__DOT__u, 21), feature.model.u);
-        compare("v", feature.camera, sign_extend(p->imu_predictor__DOT__projection__DOT__v, 21), feature.model.v);
-      } else if (stage == 5) {
-        compare("X", feature.camera, sign_extend(p->imu_predictor__DOT__projection__DOT__numerator_x, 39),
-                feature.model.numerator_x);
-        compare("Y", feature.camera, sign_extend(p->imu_predictor__DOT__projection__DOT__numerator_y, 39),
-                feature.model.numerator_y);
-      } else if (stage == 6) {
-        compare("Z", feature.camera, sign_extend(p->imu_predictor__DOT__projection__DOT__denominator, 47),
-                feature.model.denominator);
-      } else if (stage == 7 && feature.model.valid) {
-        compare("length", feature.camera, 39 + p->imu_predictor__DOT__projection__DOT__length_at[0],
-                feature.model.length);
-        compare("mantissa", feature.camera,
-                (1 << 17) | p->imu_predictor__DOT__projection__DOT__mantissa, feature.model.mantissa);
-      } else if (stage == 16 && feature.model.valid) {
-        compare("reciprocal", feature.camera, p->imu_predictor__DOT__projection__DOT__reciprocal,
-                feature.model.reciprocal);
-      }
+    if (root_->imu_predictor__DOT__projection__DOT__busy && !in_flight_.empty())
+      check_step(in_flight_.front(), root_->imu_predictor__DOT__projection__DOT__step);
+
+    // never an answer without a request, after a reset least of all
+    for (int camera = 0; camera < 2; ++camera)
+      if ((dut_->response_valid >> camera) & 1 &&
+          std::none_of(in_flight_.begin(), in_flight_.end(),
+                       [&](const Pending &feature) { return feature.camera == camera; }))
+        mismatch("response without request", camera, 1, 0);
+  }
+
+  // Registers and accumulator of the sequenced projection in the cycle of its step. The
+  // accumulator holds each sum with the rounding constant of its result.
+  void check_step(const Pending &feature, int step) {
+    const Expected &expected = expected_[feature.camera];
+    if (!expected.valid)
+      return;
+    auto *p = root_;
+    const vio::Projection &model = feature.model;
+    const int camera = feature.camera;
+    const int64_t accumulator = sign_extend(p->imu_predictor__DOT__projection__DOT__accumulator, 48);
+    const int64_t x_rounded = (model.numerator_x + (1 << 15)) >> 16;
+    const int64_t y_rounded = (model.numerator_y + (1 << 15)) >> 16;
+    switch (step) {
+      case 2:
+        compare("u", camera, sign_extend(p->imu_predictor__DOT__projection__DOT__u, 21), model.u);
+        compare("v", camera, sign_extend(p->imu_predictor__DOT__projection__DOT__v, 21), model.v);
+        return;
+      case 13:
+        compare("Z", camera, accumulator, model.denominator);
+        return;
+      case 19:
+        compare("X", camera, accumulator, model.numerator_x + (1 << 15));
+        return;
+      case 20:
+        compare("X'", camera, sign_extend(p->imu_predictor__DOT__projection__DOT__numerator_x, 23), x_rounded);
+        return;
+      case 25:
+        compare("Y", camera, accumulator, model.numerator_y + (1 << 15));
+        return;
+      case 26:
+        compare("Y'", camera, sign_extend(p->imu_predictor__DOT__projection__DOT__numerator_y, 23), y_rounded);
+        return;
+      default:
+        break;
+    }
+    if (!model.valid)
+      return;
+
+    // the reciprocal's steps, with the model's seed and Newton-Raphson formulas
+    const int64_t seed = vio::reciprocal_seed(int((model.mantissa >> 11) & 63));
+    const int64_t error = ((int64_t(1) << 35) - model.mantissa * seed) >> 11;
+    const int64_t step_value = error + ((error * error) >> 24);
+    const int shift = model.length - 23;
+    auto quotient_sum = [&](int64_t rounded, uint32_t centre) {
+      return rounded * model.reciprocal + (int64_t(1) << (shift - 1)) + (16 * int64_t(centre) << shift);
+    };
+    switch (step) {
+      case 14:
+        compare("length", camera, 39 + p->imu_predictor__DOT__projection__DOT__length, model.length);
+        compare("mantissa", camera, (1 << 17) | p->imu_predictor__DOT__projection__DOT__mantissa, model.mantissa);
+        compare("seed", camera, (1 << 17) | p->imu_predictor__DOT__projection__DOT__seed, seed);
+        break;
+      case 28:
+        compare("m s", camera, accumulator, model.mantissa * seed - (int64_t(1) << 35) + 2047);
+        compare("e", camera, -sign_extend(uint64_t(accumulator) >> 11, 18), error);
+        break;
+      case 32:
+        compare("e + e2", camera, sign_extend(uint64_t(accumulator) >> 24, 18), step_value);
+        break;
+      case 37:
+        compare("reciprocal", camera, (accumulator >> 24) & 0x7ffff, model.reciprocal);
+        break;
+      case 38:
+        compare("q - 2^18", camera, sign_extend(p->imu_predictor__DOT__projection__DOT__reciprocal, 18),
+                model.reciprocal - (1 << 18));
+        break;
+      case 44:
+        compare("P x", camera, accumulator, quotient_sum(x_rounded, expected.params.centre_x));
+        break;
+      case 49:
+        compare("P y", camera, accumulator, quotient_sum(y_rounded, expected.params.centre_y));
+        break;
+      default:
+        break;
     }
   }
 

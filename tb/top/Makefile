@@ -36,7 +36,8 @@ VERILATOR_FLAGS := --cc --exe --build --top-module vio_top -GSLOTS=$(SLOTS) --pi
 
 CI_TIMEOUT ?= 900
 
-.PHONY: all build model ci plant-build plant-store-error collision-build plant-collision fullsize fullsize-208 fullrun coverage smoke run-test clean
+.PHONY: all build model ci plant-build plant-store-error collision-build plant-collision fullsize \
+        fullsize-208 projection-time fullrun coverage smoke run-test clean
 
 all: build
 
@@ -139,6 +140,15 @@ fullsize-208:
 	$(MAKE) SLOTS=104 build
 	$(ROOT)/build/tbtop104/obj/Vvio_top --repository $(ROOT) --test fullsize208 --log $(ROOT)/build/tbtop104/fullsize \
 	  --figures $(ROOT)/build/tbtop104/fullsize.txt
+
+# The pass-start wait on the projection at 192 and 208 features per camera in gyro mode, with the
+# IMU ring full in the last frames, about ten minutes per build
+projection-time: build
+	$(MAKE) SLOTS=104 build
+	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test projection_time --log $(BUILD)/projection_time \
+	  --figures $(BUILD)/projection_time.txt
+	$(ROOT)/build/tbtop104/obj/Vvio_top --repository $(ROOT) --test projection_time208 \
+	  --log $(ROOT)/build/tbtop104/projection_time --figures $(ROOT)/build/tbtop104/projection_time.txt
 
 # 300 frames per camera at worst-case load in gyro mode, about 1.5 hours; FULLRUN_FRAMES shortens it
 FULLRUN_FRAMES ?= 300

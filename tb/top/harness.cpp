@@ -370,6 +370,8 @@ void Harness::core_rising() {
   watch_resets();
   watch_tiles();
   watch_passes();
+  if (record_predictions)
+    watch_predictions();
 
   if (record_store_events) {
     for (int camera = 0; camera < 2; camera++) {
@@ -546,6 +548,33 @@ void Harness::watch_tiles() {
         engine_pass_[port].answered++;
     }
   }
+}
+
+// Prediction requests at the engines' ports and the predictor's terms, sampled after the edge
+void Harness::watch_predictions() {
+  if (!core_reset_n()) {
+    for (bool &waiting : prediction_waiting_)
+      waiting = false;
+    frame_ready_last_ = 0;
+    return;
+  }
+  const unsigned valid = CORE_NET(prediction_request_valid);
+  const unsigned answered = CORE_NET(prediction_response_valid);
+  for (int engine = 0; engine < 4; engine++) {
+    if (((valid >> engine) & 1) && !prediction_waiting_[engine]) {
+      prediction_waiting_[engine] = true;
+      prediction_start_[engine] = core_cycle_;
+    }
+    if (((answered >> engine) & 1) && prediction_waiting_[engine]) {
+      prediction_waiting_[engine] = false;
+      prediction_answers.push_back({engine, prediction_start_[engine], core_cycle_});
+    }
+  }
+  const unsigned ready = CORE_NET(predictor__DOT__frame_ready);
+  for (int camera = 0; camera < 2; camera++)
+    if (((ready >> camera) & 1) && !((frame_ready_last_ >> camera) & 1))
+      terms_ready[camera].push_back(core_cycle_);
+  frame_ready_last_ = ready;
 }
 
 // Engine pass ports, sampled after the edge like the tile ports. A lane turn is counted in its

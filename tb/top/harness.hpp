@@ -139,6 +139,16 @@ public:
     unsigned ring_count = 0;            // entries the job found
   };
   std::vector<PredictorJob> predictor_jobs;
+  // Each engine's prediction requests from their first cycle to the answer, and the cycles at
+  // which a camera's terms became ready in the predictor, recorded when asked for
+  struct PredictionAnswer {
+    int engine = 0;
+    uint64_t request_cycle = 0;
+    uint64_t answer_cycle = 0;
+  };
+  bool record_predictions = false;
+  std::vector<PredictionAnswer> prediction_answers;
+  std::vector<uint64_t> terms_ready[2];
   bool imu_ready() const;
   bool imu_bus_select() const;
   bool imu_bus_ready() const;
@@ -247,6 +257,7 @@ private:
   void watch_resets();
   void watch_tiles();
   void watch_passes();
+  void watch_predictions();
 
   double now_ps_ = 0;
   uint64_t core_cycle_ = 0;
@@ -308,4 +319,7 @@ private:
     uint64_t iterations = 0, finishes = 0, records = 0;
   };
   EnginePass engine_pass_[4];
+  bool prediction_waiting_[4] = {false, false, false, false};
+  uint64_t prediction_start_[4] = {0, 0, 0, 0};
+  unsigned frame_ready_last_ = 0;
 };

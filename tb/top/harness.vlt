@@ -37,6 +37,10 @@ public_flat_rd -module "vio_core" -var "imu_reset_request"
 public_flat_rd -module "vio_core" -var "gyro_frame_to"
 public_flat_rd -module "imu_predictor" -var "job_start"
 public_flat_rd -module "imu_predictor" -var "next_camera"
+public_flat_rd -module "imu_predictor" -var "frame_ready"
+// Prediction requests and answers at the engines, for the projection time
+public_flat_rd -module "vio_core" -var "prediction_request_valid"
+public_flat_rd -module "vio_core" -var "prediction_response_valid"
 public_flat_rd -module "imu_front_end" -var "ready"
 public_flat_rd -module "imu_front_end" -var "bus_select"
 public_flat_rd -module "imu_front_end" -var "bus_ready"

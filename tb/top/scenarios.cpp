@@ -2597,9 +2597,10 @@ TestOutcome test_imu_reset(const TestArguments &arguments) {
   run.run_frames(3, 2, 20);
 
   // Resets timed against the predictor's jobs. Triggers come every FRAME_PERIOD cycles, and a
-  // frame's first job follows its trigger by a delay that drifts with the pixel clocks, so each
-  // attempt aims at the delay extrapolated from the two frames before, and both cameras' jobs
-  // count.
+  // frame's first job follows its trigger by a delay that moves by a cycle or a few from one frame
+  // to the next as the pixel clocks drift, so the attempts aim at the delay of the frame before
+  // and one cycle either side in turn, and both cameras' jobs count. A linear extrapolation from
+  // two frames would double that movement.
   std::vector<int64_t> delays;
   std::vector<long long> offsets;
   int hits = 0, attempts = 0;
@@ -2612,7 +2613,8 @@ TestOutcome test_imu_reset(const TestArguments &arguments) {
     uint64_t trigger_cycle = harness.exposure_rises[0].back().core_cycle;
     size_t resets = harness.imu_resets.size();
     if (delays.size() >= 2) {
-      int64_t expected = 2 * delays.back() - delays[delays.size() - 2];
+      const int64_t sweep[3] = {0, 1, -1};
+      int64_t expected = delays.back() + sweep[attempts % 3];
       uint64_t target = trigger_cycle + uint64_t(expected) - latency - 64;
       harness.run_until([&] { return harness.core_cycle() >= target; }, 10000);
       host.write(registers::reset, {0x10});
@@ -3800,10 +3802,146 @@ TestOutcome fullsize(const TestArguments &arguments, int slots, const char *name
   return outcome;
 }
 
+// Projection time at full size in gyro mode: every slot of both cameras live at 752x480 with every
+// feature at the cap, for enough frames that the IMU ring is full (256 samples) in the last ones.
+// For each camera's pass it measures, in core cycles from the store's publish, when the
+// predictor's terms were ready and when the last answer of the first wave (the first prediction
+// of each of the four contexts of both engines) arrived, and the worst time from an engine's
+// request to its answer. The first-wave wait must stay within the budget's 2,500 cycles
+// (0.05 ms). Every record is compared with the model as in every test.
+TestOutcome projection_time(const TestArguments &arguments, int slots, const char *name) {
+  Plan plan;
+  plan.scene_file = "tests/cases/accuracy_752x480.scene";
+  plan.width = 752;
+  plan.height = 480;
+  plan.slots = slots;
+  plan.features = 2 * slots;
+  plan.frame_period = 833333;
+  plan.conv_threshold = 0;
+  plan.spacing = 20;
+  plan.gyro = true;
+  const size_t frames = size_t(arguments.setting("frames", 18));
+  const double wait_limit = arguments.setting("wait_limit", 2500);
+  plan.scene_seconds = double(frames + 10) / 60.0 + 1;
+  Run run(plan, arguments, name);
+  Harness &harness = *run.harness;
+  if (slots != VIO_SLOTS) {
+    harness.fail(format("%s needs the top level built with SLOTS=%d, this one has %d", name, slots, VIO_SLOTS));
+    return run.finish();
+  }
+  harness.record_store_events = true;
+  harness.record_predictions = true;
+  run.power_up();
+  run.configure();
+  auto wall_start = std::chrono::steady_clock::now();
+  run.run_frames(3, frames + 1, double(frames + 1) * plan.frame_period / 50e3 + 100);
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+  run.stop_triggers();
+
+  // publishes of each camera in order
+  std::vector<uint64_t> publishes[2];
+  for (const Harness::StoreEvent &event : harness.store_events)
+    if (event.kind == Harness::StoreEventKind::publish)
+      publishes[event.camera].push_back(event.core_cycle);
+
+  uint64_t worst_wait = 0, worst_latency = 0, worst_running = 0, full_ring_wait = 0;
+  int passes = 0, full_ring_passes = 0;
+  for (int camera = 0; camera < 2; camera++) {
+    for (size_t index = 0; index < publishes[camera].size(); index++) {
+      const uint64_t publish = publishes[camera][index];
+      const uint64_t next = index + 1 < publishes[camera].size() ? publishes[camera][index + 1] : UINT64_MAX;
+      int first_wave[2] = {0, 0};
+      uint64_t wave_end = 0, latency = 0, running = 0, first_request = UINT64_MAX;
+      int answers = 0;
+      for (const Harness::PredictionAnswer &answer : harness.prediction_answers) {
+        if (answer.engine / 2 != camera || answer.request_cycle < publish || answer.request_cycle >= next)
+          continue;
+        answers++;
+        first_request = std::min(first_request, answer.request_cycle - publish);
+        const uint64_t cycles = answer.answer_cycle - answer.request_cycle;
+        latency = std::max(latency, cycles);
+        int &count = first_wave[answer.engine % 2];
+        if (count < 4) {
+          count++;
+          wave_end = std::max(wave_end, answer.answer_cycle - publish);
+        } else {
+          running = std::max(running, cycles);
+        }
+      }
+      if (answers == 0)
+        continue;
+      uint64_t terms = 0;
+      for (uint64_t ready : harness.terms_ready[camera])
+        if (ready >= publish && ready < next) {
+          terms = ready - publish;
+          break;
+        }
+      unsigned ring = 0;
+      for (const Harness::PredictorJob &job : harness.predictor_jobs)
+        if (job.camera == camera && job.cycle >= publish && job.cycle < next) {
+          ring = job.ring_count;
+          break;
+        }
+      passes++;
+      worst_wait = std::max(worst_wait, wave_end);
+      worst_latency = std::max(worst_latency, latency);
+      worst_running = std::max(worst_running, running);
+      if (ring == 256) {
+        full_ring_passes++;
+        full_ring_wait = std::max(full_ring_wait, wave_end);
+      }
+      run.outcome.figures.push_back(format("camera %d pass %zu: ring %u entries, terms ready %llu, first request %llu, "
+                                           "first wave of %d answered %llu cycles after the publish; %d requests, "
+                                           "worst %llu cycles from request to answer, %llu after the first wave",
+                                           camera, index, ring, (unsigned long long)terms,
+                                           (unsigned long long)first_request, first_wave[0] + first_wave[1],
+                                           (unsigned long long)wave_end, answers, (unsigned long long)latency,
+                                           (unsigned long long)running));
+      if (first_wave[0] + first_wave[1] < 8)
+        harness.fail(format("camera %d pass %zu has a first wave of %d answers, not 8", camera, index,
+                            first_wave[0] + first_wave[1]));
+      if (double(wave_end) > wait_limit)
+        harness.fail(format("camera %d pass %zu: first wave answered %llu cycles after the publish, above %.0f",
+                            camera, index, (unsigned long long)wave_end, wait_limit));
+    }
+  }
+  if (passes < 2 * int(frames) - 2)
+    harness.fail(format("%d passes with predictions measured, fewer than %zu", passes, 2 * frames - 2));
+  if (full_ring_passes == 0)
+    harness.fail("no pass found the IMU ring full");
+  run.outcome.figures.push_back(format("%d passes: first wave answered at most %llu cycles (%.1f us) after the publish, "
+                                       "%llu (%.1f us) with the ring full; worst request to answer %llu cycles, %llu "
+                                       "after the first wave",
+                                       passes, (unsigned long long)worst_wait, double(worst_wait) / 50.0,
+                                       (unsigned long long)full_ring_wait, double(full_ring_wait) / 50.0,
+                                       (unsigned long long)worst_latency, (unsigned long long)worst_running));
+  run.outcome.figures.push_back(format("%.0f s of simulation, %llu core cycles", wall,
+                                       (unsigned long long)harness.core_cycle()));
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+
+  TestOutcome outcome = run.finish();
+  if (!arguments.figures_path.empty()) {
+    std::ofstream figures(arguments.figures_path);
+    for (auto &line : outcome.figures)
+      figures << line << "\n";
+    for (auto &line : outcome.failures)
+      figures << "FAIL " << line << "\n";
+    figures << (outcome.passed ? "passed" : "failed") << "\n";
+  }
+  return outcome;
+}
+
 }  // namespace
 
 TestOutcome test_fullsize(const TestArguments &arguments) { return fullsize(arguments, 96, "fullsize"); }
 TestOutcome test_fullsize208(const TestArguments &arguments) { return fullsize(arguments, 104, "fullsize208"); }
+TestOutcome test_projection_time(const TestArguments &arguments) {
+  return projection_time(arguments, 96, "projection_time");
+}
+TestOutcome test_projection_time208(const TestArguments &arguments) {
+  return projection_time(arguments, 104, "projection_time208");
+}
 
 const std::vector<TestCase> &test_cases() {
   // longest first, so the CI set finishes soon after its slowest test
@@ -3850,6 +3988,8 @@ const std::vector<TestCase> &test_cases() {
 
       {"fullsize", false, test_fullsize},
       {"fullsize208", false, test_fullsize208},
+      {"projection_time", false, test_projection_time},
+      {"projection_time208", false, test_projection_time208},
       {"fullrun", false, test_fullrun},
   };
   return cases;
