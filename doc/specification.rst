@@ -34,7 +34,7 @@ other clocks.
      - 1
      - usb, core
    * - result queue
-     - ``result_queue``
+     - ``result_queue``, ``record_receiver`` (one per engine)
      - 1
      - core
    * - sensor capture, column FPN correction, I2C master
@@ -62,7 +62,8 @@ other clocks.
      - 2
      - core
    * - tracking engine
-     - ``tracking_engine``, ``engine_lanes``, ``engine_update``
+     - ``tracking_engine``, ``engine_lanes``, ``engine_update``, ``vio_beat_sender`` (trace and
+       record buffers)
      - 4
      - gated core
    * - IMU front end (SPI master, interrupt stamp, ring)
@@ -159,8 +160,8 @@ of ``core_clock``, so the ports between such a unit and its core neighbours need
        held until every output pulse has ended
    * - tracking engine
      - ``vio_clock_gate``
-     - from ``pass_start`` until the cycle after ``pass_done``, and while the camera's builder
-       requests its clock
+     - from ``pass_start`` until the cycle after ``pass_done``, while the camera's builder
+       requests its clock, and while its link buffers hold anything (``link_busy``)
    * - SPI master (IMU front end)
      - ``vio_clock_divider``, DIVIDE = 2
      - a tick every 40 ns. The transfer command stays stable from the command toggle until the
@@ -404,8 +405,12 @@ timebase.
        slot numbers. Each engine takes the slots it owns. ``slot_live_query`` to tracking control
        is answered in the next cycle
    * - engines and tracking control to the result queue
-     - ranked ``record_t`` per engine, and at publish a reservation with the header and the
-       record count, answered by ``reserve_dropped`` in the cycle of the transfer
+     - per engine a record link of four 19-bit beats, whose receiver beside the queue offers a
+       ranked ``record_t`` (see "Result order"), and at publish a reservation with the header and
+       the record count, answered by ``reserve_dropped`` in the cycle of the transfer
+   * - engines to trace capture
+     - per engine a trace link of four 18-bit beats and a dropped bit, and ``trace_enable`` to
+       all engines (see "Capture never stalls an engine")
    * - IMU front end to the predictor and the result queue
      - ``imu_sample_t`` ring entries read with one cycle of latency, ``ring_write_index`` (the
        next entry to be written) and ``ring_count`` (0 to 256, 0 during an IMU reset). A type-5
@@ -1206,6 +1211,50 @@ refused, because a builder has at most one reply outstanding. A frame pair takes
 features per camera and 418 at 208, so the queue holds a complete frame pair and the engines do not
 stall while the host reads at the bridge's normal rate.
 
+Record links
+~~~~~~~~~~~~
+
+Each engine sends its records to the queue over a narrow link, as its trace events go to capture.
+A record leaves the engine without its constant fields, as the 73-bit ``record_payload_t`` (rank,
+tile exits, status, iteration counts, point and the engine's own slot), in four beats of 19 bits,
+least significant first, with a valid bit and a first-beat bit. A ``record_receiver`` beside the
+queue assembles the beats, adds the type, camera and camera-wide slot, and offers the ``record_t``
+with its rank to the queue from a holding register. The link needs 21 wires forward and 2 back
+where the engine's record port had 83.
+
+The engine sends a record only while fewer than two of its records are at the receiver, one being
+assembled and one held. It knows how many the queue has taken from the receiver's 2-bit taken
+count, so no beat ever meets a full receiver and the link has no ready signal. Records wait at the
+engine in a buffer of three (``RECORD_BUFFER_WORDS``), which the manager fills in
+``MANAGER_RECORD``. A pass ends only once the queue has taken every record of the engine, so a
+camera's next reservation still comes after both engines have handed over every record.
+
+The buffer is sized so that the manager never waits for it. The manager spends four cycles on a
+finish (idle, record prepare, record, write-back), and every finish needs a dispatch of at least
+five cycles, apart from the four features already in the contexts. An engine therefore finishes at
+most
+
+.. code-block:: text
+
+   F(W) = min(ceil(W/4), (W + 24)/9)
+
+features in W cycles, a burst of four at one per four cycles and then one per nine. The queue
+grants records round robin, so a held record waits at most three cycles behind the other engines,
+plus one cycle for each marker, reservation, build-reply reservation or reply granted meanwhile.
+Each camera has at most one marker and one reservation per frame and each builder one reply
+reservation and one reply per build, so no record waits more than 11 cycles. With the records that
+F allows, three buffered records keep the manager from waiting when every record waits 8 cycles at
+the receiver, or when one waits 17 and the rest 3. The record link testbench drives F with both and
+with the late record at each place in the opening burst. With a buffer of two the same stream makes
+the manager wait (plant ``record-buffer``), and a simulation of the same timing shows the wait
+already when one record waits 11 cycles.
+
+With every feature at the cap, which is the worst case for the latency, a finish follows a level-0
+iteration, at most one per 16-cycle turn and in practice one every few hundred cycles, so the link
+is nearly idle. The engine testbench's passes, at the cap and in the ordinary mixes, never hold
+more than one record in the buffer. The host's reading rate plays no part, because records go into
+entries reserved at publish and never wait for the host.
+
 For example, the host stops reading for 40 ms while the queue holds frame pair N, 386 of its 510
 general entries. Both frames N+1 are published a few cycles apart and neither reservation fits, so
 each camera's marker for N+1 is written at once into the free entries, and so is each one for N+2.
@@ -1702,9 +1751,9 @@ update.
 Events
 ~~~~~~
 
-Each engine reports at most one event per cycle on its trace port, in its own order. A level start
-and a finish come from the manager and an iteration from the update stage, and when both fall in
-one cycle the manager event follows one cycle later. That cycle is always free, because results
+Each engine reports at most one event per cycle into its trace buffer, in its own order. A level
+start and a finish come from the manager and an iteration from the update stage, and when both fall
+in one cycle the manager event follows one cycle later. That cycle is always free, because results
 come one per 16-cycle turn and manager events at least three cycles apart.
 
 .. list-table::
@@ -1770,16 +1819,19 @@ once.
 Capture and readout
 ~~~~~~~~~~~~~~~~~~~
 
-An ARM write clears the ring's state and captures the events reported from the next cycle on. The
-entries of one engine keep its order, and the entries of different engines are written in the
-order that a round-robin arbiter takes them from their FIFOs, so events of one cycle can land in
-any order. Before the trigger the ring wraps, and ENTRY_COUNT stops at 4096.
+An ARM write clears the ring's state and captures the events that the engines report from the
+second cycle after it on. The engines keep events in their buffers only while ``trace_enable`` is
+high, and it is low in the cycle after every ARM, so no event from before a rearm reaches the ring.
+The entries of one engine keep its order, and the entries of different engines are written in the
+order that a round-robin arbiter takes them from their holding registers, so events of one cycle
+can land in any order. Before the trigger the ring wraps, and ENTRY_COUNT stops at 4096.
 
 The trigger entry is the first entry written after ARM whose event matched. For a forced trigger it
 is the next entry written after the FORCE, whatever its event. At the trigger, capture keeps the
 last P = min(PRE_DEPTH, entries written so far) entries before it (PRE_COUNT) and then writes until
 the ring holds 4096 entries, that is the trigger entry and 4095 - P more, and stops with FULL set. A
-STOP write ends capture earlier, and events still waiting in the FIFOs are then dropped. The
+STOP write ends capture earlier, and events still waiting in the engines' buffers are then dropped,
+as they are when capture stops with the ring full. The
 entries in time order are
 
 .. code-block:: text
@@ -1795,38 +1847,97 @@ DATA2 read moves to the next entry, so a whole ring takes one write and 12,288 r
 Capture never stalls an engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring takes one entry per cycle, and every engine has its own 64-entry FIFO in front of the
-arbiter. In any window of W cycles an engine reports at most:
+The engines sit far from capture, so each one keeps its events in a buffer of its own and sends
+them over a narrow link. The buffer is a ``vio_beat_sender`` of nine entries in LUT RAM inside the
+engine. An event travels as the 70-bit entry without its engine field (``trace_payload_t`` in
+``vio_pkg``), cut into four beats of 18 bits that leave in four consecutive cycles, least
+significant first, so a link carries one event every four cycles. Its wires are the beat, a valid
+bit and a first-beat bit, 20 in all where the engine's port used to have 77, and one more for a
+dropped event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - signal
+     - bits
+     - meaning
+   * - ``trace_enable``
+     - 1
+     - from capture to all engines, high while capture is armed, low in the cycle after every ARM.
+       While it is low an engine discards its buffer and reports nothing into it
+   * - ``trace_beat_valid``
+     - 1
+     - a beat is on ``trace_beat_data`` in this cycle
+   * - ``trace_beat_first``
+     - 1
+     - the beat is bits 17:0 of an event, and the next three beats carry bits 35:18, 53:36 and
+       69:54
+   * - ``trace_beat_data``
+     - 18
+     - the beat
+   * - ``trace_dropped``
+     - 1
+     - an event met a full buffer one cycle earlier and was dropped
+
+Capture keeps the first three beats of each engine until the fourth completes the event, compares
+the event with the trigger registers and puts it in that engine's holding register. A round-robin
+arbiter writes one held event into the ring per cycle. Four links bring at most one event per cycle
+together, and a held event waits at most three cycles behind the other engines' events, while its
+engine's next event needs four beats to complete, so no held event is ever overwritten. Capture
+therefore drops nothing itself, and only an engine's buffer can overflow.
+
+An engine reports into its buffer, in any window of W cycles, at most
 
 * W/16 + 1 iterations, since results leave at one phase of the 16-cycle turn,
-* W/16 + 4 level starts, since each start reads a 16-row tile whose rows arrive one per cycle on
-  the engine's port and a context starts its next level only after its tile is in,
-* finishes that the manager must find time for. A dispatch takes 6 manager cycles (5 when it is
-  answered ``no_prediction``), a later level start 5 and a finish 4, and every finish belongs to a
-  dispatch, apart from the four features already in the contexts.
+* W/3 + 1 level starts and finishes, since the manager passes through at least three states between
+  two of them (level setup, tile request and idle before a record prepare, more in every other
+  order), and a manager event held behind an iteration moves by one cycle.
 
-Filling the manager with these gives at most 11W/48 + 9 events an engine (0.229 per cycle), and
-0.917W + 36 for the four engines. Manager events are also at least three cycles apart, which bounds
-four engines by 1.39W + 12 over short windows. The entries waiting in all four FIFOs together,
-the largest difference between events and written entries over any window, are therefore at most
-32, half of one FIFO. The testbench drives four engines with a stream that follows their timing,
-with tiles at once and only the quickest features (0.44 events per cycle in all), and asserts in
-every cycle that no FIFO drops an event. The largest backlog it sees is 5 entries. LOST still counts
-any event dropped at a full FIFO.
+That is 19W/48 + 2 events, the figure that the architecture's review gives for short windows. Over
+long windows the manager's time is the tighter limit:
 
-The depth is set by this bound and not by the memory. Each FIFO holds its entries, without the
-engine field, in a 64 x 70 ``vio_sram_dp`` macro, which takes two EBRs because 70 bits need two
-36-bit ports. Those two EBRs would hold 512 entries, but a deeper FIFO adds only margin to a bound
-that 64 entries already meet twice over, and it widens every pointer. The trigger match of each
-entry is kept beside it in a 64 x 1 ``vio_regfile``, because the block RAM's output arrives too late
-in the cycle for the trigger logic behind it.
+* at most W/16 + 4 level starts, since each start reads a 16-row tile whose rows arrive one per
+  cycle on the engine's port, and a context starts its next level only after its tile is in,
+* a dispatch takes 6 manager cycles (5 when it is answered ``no_prediction``), a later level start
+  5 and a finish 4, and every finish belongs to a dispatch, apart from the four features already in
+  the contexts.
 
-The macro reads synchronously, and the arbiter is built around that. It pops an entry in one cycle,
-the macro delivers it at the next edge, and the ring writes it in the following cycle together with
-its match flag, so the block RAM adds no cycle over an asynchronous read. A push and a pop address
-the same word only when the FIFO is empty, when nothing is popped, or full, when nothing is pushed.
-No pop therefore reads the word written in its own cycle, so the FIFO macros go without the FPGA
-wrapper's old-data emulation (see "Memory macros").
+The most events per manager cycle come from a dispatch with its level start and its finish, two
+events in 10 cycles, as long as the tiles allow one every 16 cycles. Features answered
+``no_prediction``, one event in 9 cycles, fill the remaining 6W/16 cycles. With the iterations that
+gives W/16 + W/8 + W/24 = 11W/48 events plus at most 9, or 0.229 per cycle. Both figures hold at
+once, the first being the smaller below W = 42 and the second above, so the buffer is sized for
+
+.. code-block:: text
+
+   E(W) = min(19W/48 + 2, 11W/48 + 9)
+
+Before the links this section sized central FIFOs with 11W/48 + 9 alone and with 1.39W + 12 for
+the four engines together, and the second no longer sizes anything, since the engines no longer
+share a buffer. Taken alone, 11W/48 + 9 asks for nine entries as well (nine events in the first
+cycle), while 19W/48 + 2 alone grows faster than a link drains and bounds nothing. The two are
+therefore kept together, and the architecture's figure decides every window up to 42 cycles.
+
+An event holds its entry from the cycle after it is reported until its fourth beat is loaded, and a
+busy buffer frees one entry every four cycles, so after W cycles of a busy period at most
+floor(E(W)) - floor((W - 1)/4) entries are held. That is 8 at W = 42 (18 events, 10 sent) and 9 at
+W = 44 (19 events, 10 sent) and at W = 48 (20 events, 11 sent), and never more, since E grows by
+11/48 per cycle beyond W = 42 and the link drains 12/48. ``TRACE_BUFFER_WORDS`` is therefore 9. A
+push that meets a full buffer in the cycle of a pop is taken, since the pop frees the entry.
+
+The trace testbench drives the four links with the earliest event times that E(W) allows, 467
+events an engine in 2,000 cycles with 18 in the first 42, and asserts in every cycle that no engine
+buffer drops an event. The largest backlog it sees is 9 entries, and a copy with 8 entries loses
+events and fails (plant ``buffer_depth``). Its stream that follows the engines' own timing with only
+the quickest features, 0.44 events per cycle for the four, reaches 2 entries, and the engine
+testbench, with the RTL engine and its own timing, reaches 3. The top-level testbench checks every
+engine's dropped signal in every test. LOST counts every event that an engine drops at a full
+buffer while capture is armed and every held event that is overwritten, so neither can pass
+unseen.
+
+An engine's buffer may still hold events when its pass ends, so its clock runs until the link is
+idle (``link_busy``), at most 36 cycles after the last event.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
@@ -1835,9 +1946,10 @@ Trace capture runs on the core clock through a ``vio_clock_gate``, enabled while
 its own reset and during every access to its window.
 
 RESET bit 7 of global control resets trace capture alone. It clears every register of window 0x9,
-the FIFOs and the capture state, so capture stops, ENTRY_COUNT reads 0 and the trigger and depth
-registers return to zero. The ring keeps its contents but holds no valid entry. The engines are not
-touched, and their events during the reset are neither captured nor counted. While the reset lasts,
+the receivers, the holding registers and the capture state, so capture stops, ENTRY_COUNT reads 0
+and the trigger and depth registers return to zero. ``trace_enable`` falls with it, so the engines
+discard their trace buffers. The ring keeps its contents but holds no valid entry. The engines'
+tracking is not touched, and their events during the reset are neither captured nor counted. While the reset lasts,
 STATUS reads as 8 (resetting) and every other access waits, and an access held through it is
 answered in the first cycle after the reset ends.
 
@@ -1918,8 +2030,9 @@ clock.
        synchronizer runs on, so an INT level that was already high is not taken as a new edge.
    * - trace
      - button, PLL not locked, RESET bit 7
-     - Clears trace capture's registers, FIFOs and capture state, as "Trace capture" describes.
-       The engines and the register bus are not touched.
+     - Clears trace capture's registers, receivers and capture state, as "Trace capture"
+       describes, and the engines discard their trace buffers. Tracking and the register bus are
+       not touched.
 
 No port accepts a transfer while the logic behind it is in reset. A FIFO shows not-ready and
 not-valid on both sides while either side is in reset, and it is emptied before either side accepts
@@ -2217,8 +2330,8 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - estimate LUT / EBR / multipliers
    * - tracking engine
      - 4
-     - 7,100
-     - 145
+     - 7,485
+     - 192
      - 23
      - 24
      - 6,000 / 23 / 24
@@ -2278,9 +2391,9 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - 2
      - 0
      - 1,500 / 2 / 0 with the queue and global control
-   * - result queue
+   * - result queue with its four record receivers
      - 1
-     - 1,305
+     - 1,510
      - 16
      - 2
      - 0
@@ -2313,11 +2426,11 @@ LUT RAM blocks are DPR16X4 cells (16 x 4 bits each).
      - 0
      - 4
      - 4,500 / 4 / 12 with the front end
-   * - trace capture (out of context)
+   * - trace capture
      - 1
-     - 1,439
+     - 950
+     - 0
      - 16
-     - 24
      - 0
      - 2,500 / 16 / 0
 
@@ -2325,17 +2438,16 @@ The IMU rows come from the units synthesized alone (``make ooc``), and tracking 
 is the mean of its two copies, which together hold the 333-bit mux of the set on its way to the
 predictor. The predictor's LUT RAM is the projection's register file. The front end's ring takes
 three EBRs because 80 bits need three 36-bit ports, and the table, the latest sample, the waiting
-record and the counters take most of its 913 flip-flops. Trace capture's four FIFOs take two EBRs each, so it uses eight EBRs more than its
-estimate and about 2,100 fewer placed logic cells than with the FIFOs in LUT RAM. Its LUT RAM holds
-only their match flags. Out of context it meets 67 MHz at 90.1 MHz.
+record and the counters take most of its 913 flip-flops. Trace capture keeps no FIFO, since each
+engine buffers its own events, so its 16 EBRs are the ring alone, and out of context it meets
+67 MHz at 91.8 MHz (91.6 MHz on a second seed). Each engine gains 37 LUT RAM blocks for its trace
+buffer (nine events) and record buffer (three records), about 450 placed cells together out of
+context.
 
-Placed by nextpnr, the whole design with every unit takes 66,656 TRELLIS_COMB cells (79.7%,
-logic, carry and LUT RAM together), 152 EBRs (73.1%) and 113 multipliers (72.4%). By unit,
-``make utilization`` attributes 59,268 LUT equivalents against the requirements' 47,400. These
-figures predate the sequenced projection, which takes 1,572 LUT equivalents, 2,494 flip-flops and 7
-multipliers out of the synthesized design (57,696 LUT equivalents, 40,554 flip-flops, 106
-multipliers). The IMU front end and predictor now take about 5,450, over their 4,500, with 4 of
-their 12 multipliers. The LUT figure is well above the requirements' estimate and fills the
+Before the changes of this section were made, the whole design with every unit took 66,656
+TRELLIS_COMB cells (79.7%, logic, carry and LUT RAM together), 152 EBRs (73.1%) and 113
+multipliers (72.4%), and ``make utilization`` attributed 59,268 LUT equivalents against the
+requirements' 47,400. The LUT figure is well above the requirements' estimate and fills the
 device so far that its routing does not converge, as the known issues record. The engines account for
 most of the excess. Of an engine's logic LUTs the lanes take about 1,250, the update about 1,230 and the tile buffer's read port about 390. The old-data bypass
 that the FPGA ``vio_sram_dp`` then added to the four engine memories took about 330 LUTs and 600

@@ -27,7 +27,7 @@ UNITS = [
     (r"^core\.video\[\d\]\.builder\.", "pyramid builders"),
     (r"^core\.video\[\d\]\.", "capture"),
     (r"^core\.(store|tile_slices\[\d\])\.", "pyramid store"),
-    (r"^core\.(queue|record_slices\[\d\])\.", "result queue"),
+    (r"^core\.(queue|record_receivers\[\d\])\.", "result queue"),
     (r"^core\.(host|control|builder_registers)\.", "host group"),
     (r"^core\.imu\w*\.", "IMU front end"),
     (r"^core\.predictor\.", "IMU predictor"),

@@ -10,7 +10,7 @@ import sys
 # unit, copies, estimated LUTs, RAMs and multipliers per copy, and the cell-name prefixes
 UNITS = [
     ("host register bus, bridge, result queue", 1, 1500, 2, 0,
-     [r"core\.host\b", r"core\.queue\b", r"core\.record_slices\[", r"usb_"]),
+     [r"core\.host\b", r"core\.queue\b", r"core\.record_receivers\[", r"usb_"]),
     ("sensor capture, FPN, I2C", 2, 1200, 2, 0,
      [r"core\.video\[\d\]\.capture\b", r"camera\d_", r"camera_pins\[", r"camera_reset\["]),
     ("pyramid builder", 2, 2500, 4, 0, [r"core\.video\[\d\]\.builder\b"]),

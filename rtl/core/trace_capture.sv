@@ -1,50 +1,41 @@
 // Trace capture, register window 0x9.
 // Every level start, iteration and finish that the four engines report while capture is armed
-// goes through a small block-RAM FIFO per engine and a round-robin arbiter into a 4096-entry
-// ring, one entry per cycle, so no engine is ever stalled. Each event is compared with the trigger
-// registers as it enters its FIFO, and the first matching entry written (or a forced trigger)
-// fixes the trigger index. Capture then keeps up to PRE_DEPTH older entries and fills the rest
-// of the ring before it stops. The host reads entries through an index and three data words.
+// arrives as four beats on its engine's link and waits in that engine's holding register until
+// a round-robin arbiter writes it into a 4096-entry ring, one entry per cycle, so no engine is
+// ever stalled. Each event is compared with the trigger registers as it completes, and the first
+// matching entry written (or a forced trigger) fixes the trigger index. Capture then keeps up to
+// PRE_DEPTH older entries and fills the rest of the ring before it stops. The host reads entries
+// through an index and three data words.
 module trace_capture
   import vio_pkg::*;
-#(
-  parameter int SLOTS      = 96,
-  parameter int FIFO_WORDS = 64
-) (
-  input  logic             clock,
-  input  logic             clock_enable,
-  input  logic             reset_n,
-  input  logic             reset_request,
-  output logic             clock_request,
+(
+  input  logic                            clock,
+  input  logic                            clock_enable,
+  input  logic                            reset_n,
+  input  logic                            reset_request,
+  output logic                            clock_request,
 
-  input  logic             bus_select,
-  input  logic             bus_write,
-  input  logic [11:0]      bus_address,
+  input  logic                            bus_select,
+  input  logic                            bus_write,
+  input  logic [11:0]                     bus_address,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]      bus_write_data,
+  input  logic [31:0]                     bus_write_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic             bus_ready,
-  output logic [31:0]      bus_read_data,
-  output logic             bus_error,
+  output logic                            bus_ready,
+  output logic [31:0]                     bus_read_data,
+  output logic                            bus_error,
 
-  input  logic [3:0]       trace_valid,
-  input  logic [3:0]       trace_level_start,
-  input  logic [3:0]       trace_finish,
-  input  logic [3:0][7:0]  trace_slot,
-  input  logic [3:0][1:0]  trace_level,
-  input  logic [3:0][3:0]  trace_iteration,
-  input  logic [3:0][17:0] trace_x,
-  input  logic [3:0][16:0] trace_y,
-  input  logic [3:0][17:0] trace_rho,
-  input  logic [3:0][3:0]  trace_growth,
-  input  logic [3:0][2:0]  trace_status
+  output logic                            trace_enable,
+  input  logic [3:0]                      trace_beat_valid,
+  input  logic [3:0]                      trace_beat_first,
+  input  logic [3:0][TRACE_BEAT_BITS-1:0] trace_beat_data,
+  input  logic [3:0]                      trace_dropped
 );
 
   localparam int ENGINES      = 4;
   localparam int DEPTH        = 4096;
   localparam int INDEX_BITS   = 12;
-  localparam int FIFO_BITS    = $clog2(FIFO_WORDS);
-  localparam int PAYLOAD_BITS = 70;
+  localparam int STAGED_BITS  = 3 * TRACE_BEAT_BITS;
 
   localparam logic [11:0] ADDRESS_CONTROL           = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS            = 12'h001;
@@ -65,7 +56,6 @@ module trace_capture
   localparam logic [11:0] ADDRESS_DATA1             = 12'h012;
   localparam logic [11:0] ADDRESS_DATA2             = 12'h013;
 
-  localparam logic [1:0] KIND_LEVEL_START = 2'd0;
   localparam logic [1:0] KIND_ITERATION   = 2'd1;
   localparam logic [1:0] KIND_FINISH      = 2'd2;
 
@@ -151,145 +141,92 @@ module trace_capture
 
   assign clock_request = armed | resetting;
 
-  // Input registers
-  logic [3:0]       event_valid;
-  logic [3:0]       event_level_start;
-  logic [3:0]       event_finish;
-  logic [3:0][7:0]  event_slot;
-  logic [3:0][1:0]  event_level;
-  logic [3:0][3:0]  event_iteration;
-  logic [3:0][17:0] event_x;
-  logic [3:0][16:0] event_y;
-  logic [3:0][17:0] event_rho;
-  logic [3:0][3:0]  event_growth;
-  logic [3:0][2:0]  event_status;
+  // Engine links
+  //
+  // A receiver keeps the first three beats of an event until the fourth completes it. The
+  // complete event then waits in its holding register, which the arbiter empties within three
+  // cycles, before the engine's next event can complete four beats later. A beat sequence cut
+  // short by a flush is overwritten by the next first beat.
+  logic                   accepting;
+  logic [3:0]             held_valid;
+  logic [3:0]             held_match;
+  trace_payload_t         held_payload [ENGINES];
+  logic [3:0]             taken;
+  logic [3:0]             overrun;
 
-  always_ff @(posedge clock or negedge capture_reset_n)
-    if (!capture_reset_n)
-      event_valid <= '0;
-    else if (clock_enable)
-      event_valid <= trace_valid & {ENGINES{armed & ~arm & ~stop}};
-
-  always_ff @(posedge clock)
-    if (clock_enable) begin
-      event_level_start <= trace_level_start;
-      event_finish      <= trace_finish;
-      event_slot        <= trace_slot;
-      event_level       <= trace_level;
-      event_iteration   <= trace_iteration;
-      event_x           <= trace_x;
-      event_y           <= trace_y;
-      event_rho         <= trace_rho;
-      event_growth      <= trace_growth;
-      event_status      <= trace_status;
-    end
-
-  // Per-engine FIFOs
-  // Each payload is the entry without its engine field. The trigger match of each entry is kept
-  // beside it in LUT RAM, because the trigger logic cannot wait for the slow block-RAM output.
-  logic [3:0]                    fifo_push;
-  logic [3:0]                    fifo_pop;
-  logic [3:0]                    fifo_full;
-  logic [3:0]                    fifo_empty;
-  logic [3:0]                    fifo_dropped;
-  logic [3:0]                    fifo_match;
-  logic [PAYLOAD_BITS-1:0]       fifo_data_in  [ENGINES];
-  logic [PAYLOAD_BITS-1:0]       fifo_data_out [ENGINES];
-  logic                          flush;
-
-  assign flush = arm | stop | ~armed;
+  assign accepting = armed & ~arm & ~stop;
 
   for (genvar engine = 0; engine < ENGINES; engine++) begin : engines
-    localparam logic [7:0] FIRST_SLOT = 8'((engine % 2) * SLOTS);
+    logic [1:0]             beat_index;
+    logic                   assembling;
+    logic [STAGED_BITS-1:0] staged;
+    logic                   complete;
+    trace_payload_t         payload;
+    logic                   slot_match;
+    logic                   status_match;
+    logic                   iteration_match;
+    logic                   growth_match;
+    logic [3:0]             conditions;
+    logic                   match;
+    logic                   holding;
+    logic                   holding_match;
+    trace_payload_t         holding_payload;
 
-    logic [1:0]  kind;
-    logic [6:0]  slot;
-    logic [3:0]  info;
-    logic [15:0] residual;
-    logic        slot_match;
-    logic        status_match;
-    logic        iteration_match;
-    logic        growth_match;
-    logic [3:0]  conditions;
-    logic        match;
+    assign held_valid[engine]   = holding;
+    assign held_match[engine]   = holding_match;
+    assign held_payload[engine] = holding_payload;
 
-    logic [FIFO_BITS-1:0] head;
-    logic [FIFO_BITS-1:0] tail;
-    logic [FIFO_BITS:0]   count;
-
-    assign kind = event_level_start[engine] ? KIND_LEVEL_START :
-                  event_finish[engine]      ? KIND_FINISH : KIND_ITERATION;
-    assign slot = 7'(event_slot[engine] - FIRST_SLOT);
-    assign info = (kind == KIND_ITERATION) ? event_growth[engine] :
-                  (kind == KIND_FINISH)    ? {1'b0, event_status[engine]} : 4'd0;
-    assign residual = (|event_rho[engine][17:16]) ? 16'hFFFF : event_rho[engine][15:0];
+    assign complete = accepting && trace_beat_valid[engine] && !trace_beat_first[engine] &&
+                      assembling && beat_index == 2'd3;
+    assign payload  = trace_payload_t'({trace_beat_data[engine], staged});
 
     // trigger conditions
-    assign slot_match      = trigger_engine == 2'(engine) && trigger_slot == slot;
-    assign status_match    = kind == KIND_FINISH && trigger_status == event_status[engine];
-    assign iteration_match = kind == KIND_ITERATION && trigger_iteration == event_iteration[engine];
-    assign growth_match    = kind == KIND_ITERATION && event_growth[engine] >= trigger_growth;
+    assign slot_match      = trigger_engine == 2'(engine) && trigger_slot == payload.slot;
+    assign status_match    = payload.kind == KIND_FINISH && trigger_status == payload.info[2:0];
+    assign iteration_match = payload.kind == KIND_ITERATION && trigger_iteration == payload.iteration;
+    assign growth_match    = payload.kind == KIND_ITERATION && payload.info >= trigger_growth;
     assign conditions      = {growth_match, iteration_match, status_match, slot_match};
     assign match = (enable_conditions != 4'd0) &&
                    (match_all ? (conditions & enable_conditions) == enable_conditions
                               : |(conditions & enable_conditions));
 
-    assign fifo_data_in[engine] = {residual, event_y[engine], event_x[engine], info,
-                                   event_iteration[engine], event_level[engine], slot, kind};
-    assign fifo_full[engine]    = count == (FIFO_BITS + 1)'(FIFO_WORDS);
-    assign fifo_empty[engine]   = count == '0;
-    assign fifo_push[engine]    = event_valid[engine] && !flush && !fifo_full[engine];
-    assign fifo_dropped[engine] = event_valid[engine] && !flush && fifo_full[engine];
-
-    // A push and a pop address the same word only when the FIFO is empty or full, and then one
-    // of them is refused, so no read ever needs the word written in its own cycle.
-    vio_sram_dp #(
-      .WORDS    (FIFO_WORDS),
-      .BITS     (PAYLOAD_BITS),
-      .OLD_DATA (0)
-    ) fifo (
-      .clock         (clock),
-      .write_enable  (clock_enable && fifo_push[engine]),
-      .write_address (tail),
-      .write_data    (fifo_data_in[engine]),
-      .read_enable   (clock_enable && fifo_pop[engine]),
-      .read_address  (head),
-      .read_data     (fifo_data_out[engine])
-    );
-
-    vio_regfile #(
-      .WORDS (FIFO_WORDS),
-      .BITS  (1)
-    ) match_flags (
-      .clock          (clock),
-      .write_enable   (clock_enable && fifo_push[engine]),
-      .write_address  (tail),
-      .write_data     (match),
-      .read_address_a (head),
-      .read_data_a    (fifo_match[engine]),
-      .read_address_b (head),
-      /* verilator lint_off PINCONNECTEMPTY */
-      .read_data_b    ()
-      /* verilator lint_on PINCONNECTEMPTY */
-    );
+    assign overrun[engine] = complete && held_valid[engine] && !taken[engine];
 
     always_ff @(posedge clock or negedge capture_reset_n)
       if (!capture_reset_n) begin
-        head  <= '0;
-        tail  <= '0;
-        count <= '0;
+        beat_index <= '0;
+        assembling <= 1'b0;
+        holding    <= 1'b0;
       end else if (clock_enable) begin
-        if (flush) begin
-          head  <= '0;
-          tail  <= '0;
-          count <= '0;
+        if (!accepting) begin
+          assembling <= 1'b0;
+          holding    <= 1'b0;
         end else begin
-          if (fifo_push[engine])
-            tail <= tail + 1'b1;
-          if (fifo_pop[engine])
-            head <= head + 1'b1;
-          count <= count + (FIFO_BITS + 1)'(fifo_push[engine]) - (FIFO_BITS + 1)'(fifo_pop[engine]);
+          if (trace_beat_valid[engine]) begin
+            if (trace_beat_first[engine]) begin
+              assembling <= 1'b1;
+              beat_index <= 2'd1;
+            end else if (assembling) begin
+              assembling <= beat_index != 2'd3;
+              beat_index <= beat_index + 2'd1;
+            end
+          end
+          if (complete)
+            holding <= 1'b1;
+          else if (taken[engine])
+            holding <= 1'b0;
         end
+      end
+
+    // Beats shift in from the top, so three beats after a first one it sits at the bottom.
+    always_ff @(posedge clock)
+      if (clock_enable && trace_beat_valid[engine])
+        staged <= {trace_beat_data[engine], staged[STAGED_BITS-1:TRACE_BEAT_BITS]};
+
+    always_ff @(posedge clock)
+      if (clock_enable && complete) begin
+        holding_payload <= payload;
+        holding_match   <= match;
       end
   end
 
@@ -302,43 +239,31 @@ module trace_capture
     chosen      = last_engine;
     any_waiting = 1'b0;
     for (int step = ENGINES; step >= 1; step--)
-      if (!fifo_empty[2'(last_engine + 2'(step))]) begin
+      if (held_valid[2'(last_engine + 2'(step))]) begin
         chosen      = 2'(last_engine + 2'(step));
         any_waiting = 1'b1;
       end
   end
 
   always_comb begin
-    fifo_pop = '0;
-    if (any_waiting && !flush)
-      fifo_pop[chosen] = 1'b1;
+    taken = '0;
+    if (any_waiting && accepting)
+      taken[chosen] = 1'b1;
   end
 
-  logic                    write_valid;
-  logic [1:0]              write_engine;
-  logic [PAYLOAD_BITS-1:0] write_payload;
-  logic                    write_match;
-  trace_entry_t            write_entry;
-
   always_ff @(posedge clock or negedge capture_reset_n)
-    if (!capture_reset_n) begin
-      write_valid <= 1'b0;
+    if (!capture_reset_n)
       last_engine <= '0;
-    end else if (clock_enable) begin
-      write_valid <= any_waiting && !flush;
-      if (any_waiting)
-        last_engine <= chosen;
-    end
+    else if (clock_enable && any_waiting)
+      last_engine <= chosen;
 
-  // The popped word leaves its FIFO's macro in the next cycle, when the ring writes it.
-  always_ff @(posedge clock)
-    if (clock_enable) begin
-      write_engine <= chosen;
-      write_match  <= fifo_match[chosen];
-    end
+  trace_payload_t write_payload;
+  logic           write_match;
+  trace_entry_t   write_entry;
 
-  assign write_payload = fifo_data_out[write_engine];
-  assign write_entry = {write_payload[69:2], write_engine, write_payload[1:0]};
+  assign write_payload = held_payload[chosen];
+  assign write_match   = held_match[chosen];
+  assign write_entry   = {write_payload[$bits(trace_payload_t)-1:2], chosen, write_payload.kind};
 
   // Ring pointers and trigger
   logic                  write_now;
@@ -346,7 +271,7 @@ module trace_capture
   logic [INDEX_BITS:0]   kept;
   logic [INDEX_BITS:0]   next_count;
 
-  assign write_now   = write_valid && armed && !arm && !stop;
+  assign write_now   = any_waiting && accepting;
   assign trigger_now = armed && !triggered && !arm && !stop &&
                        (force_trigger || (write_now && write_match));
   assign kept        = (entry_count < {1'b0, pre_depth}) ? entry_count : {1'b0, pre_depth};
@@ -359,6 +284,8 @@ module trace_capture
       next_count = entry_count + 1'b1;
   end
 
+  // The engines buffer events only while trace_enable is high and drop their buffers when it
+  // falls. It falls for one cycle at every ARM, so no event from before a rearm is captured.
   always_ff @(posedge clock or negedge capture_reset_n)
     if (!capture_reset_n) begin
       armed         <= 1'b0;
@@ -368,6 +295,7 @@ module trace_capture
       trigger_index <= '0;
       entry_count   <= '0;
       pre_count     <= '0;
+      trace_enable  <= 1'b0;
     end else if (clock_enable) begin
       if (arm) begin
         armed         <= 1'b1;
@@ -377,10 +305,13 @@ module trace_capture
         trigger_index <= '0;
         entry_count   <= '0;
         pre_count     <= '0;
+        trace_enable  <= 1'b0;
       end else if (stop) begin
-        armed <= 1'b0;
+        armed        <= 1'b0;
+        trace_enable <= 1'b0;
       end else begin
-        entry_count <= next_count;
+        trace_enable <= armed;
+        entry_count  <= next_count;
         if (write_now)
           write_index <= write_index + 1'b1;
         if (trigger_now) begin
@@ -389,20 +320,24 @@ module trace_capture
           pre_count     <= INDEX_BITS'(kept);
         end
         if ((triggered || trigger_now) && next_count == (INDEX_BITS + 1)'(DEPTH)) begin
-          armed <= 1'b0;
-          full  <= 1'b1;
+          armed        <= 1'b0;
+          full         <= 1'b1;
+          trace_enable <= 1'b0;
         end
       end
     end
 
   // Lost events, saturating
-  logic [2:0]  dropped_now;
+  // An engine drops an event only at a full buffer, and a holding register is overwritten only
+  // if the arbiter broke its bound. Both count, though neither happens within the
+  // specification's rate.
+  logic [3:0]  dropped_now;
   logic [16:0] lost_sum;
 
   always_comb begin
     dropped_now = '0;
     for (int engine = 0; engine < ENGINES; engine++)
-      dropped_now = dropped_now + 3'(fifo_dropped[engine]);
+      dropped_now = dropped_now + 4'(trace_dropped[engine] && accepting) + 4'(overrun[engine]);
   end
 
   assign lost_sum = {1'b0, lost} + 17'(dropped_now);

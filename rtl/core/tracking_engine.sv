@@ -65,25 +65,21 @@ module tracking_engine
   input  logic [19:0]  slot_ready_x,
   input  logic [19:0]  slot_ready_y,
 
-  // records
-  output logic         record_valid,
-  input  logic         record_ready,
-  output logic         record_camera,
-  output logic [7:0]   record_rank,
-  output record_t      record,
+  // record link
+  output logic                        record_beat_valid,
+  output logic                        record_beat_first,
+  output logic [RECORD_BEAT_BITS-1:0] record_beat_data,
+  input  logic [1:0]                  record_taken_count,
 
-  // iteration trace
-  output logic         trace_valid,
-  output logic         trace_level_start,
-  output logic [7:0]   trace_slot,
-  output logic [1:0]   trace_level,
-  output logic [3:0]   trace_iteration,
-  output logic [17:0]  trace_x,
-  output logic [16:0]  trace_y,
-  output logic [17:0]  trace_rho,
-  output logic [3:0]   trace_growth,
-  output logic         trace_finish,
-  output logic [2:0]   trace_status
+  // trace link
+  input  logic                        trace_enable,
+  output logic                        trace_beat_valid,
+  output logic                        trace_beat_first,
+  output logic [TRACE_BEAT_BITS-1:0]  trace_beat_data,
+  output logic                        trace_dropped,
+
+  // the link buffers still hold something
+  output logic                        link_busy
 );
 
   localparam int  CONTEXTS       = 4;
@@ -248,6 +244,7 @@ module tracking_engine
   manager_state_e   manager_state;
   logic [1:0]       manager_context;
   logic [1:0]       manager_level;
+  logic             record_busy;
 
   assign scan_live = scan_index < INDEX_BITS'(SLOTS) && live[SLOT_BITS'(scan_index)];
 
@@ -314,7 +311,7 @@ module tracking_engine
           end
 
           if (!candidate_valid && scan_index == INDEX_BITS'(SLOTS) && &context_is_idle &&
-              manager_state == MANAGER_IDLE) begin
+              manager_state == MANAGER_IDLE && !record_busy) begin
             done_pulse <= 1'b1;
             pass_state <= PASS_IDLE;
           end
@@ -672,17 +669,38 @@ module tracking_engine
   assign record_y = clamp_y(finish_point_y);
   assign finish_status = context_status[manager_context];
 
-  assign record_valid  = manager_state == MANAGER_RECORD && clock_enable;
-  assign record_camera = CAMERA;
+  // Records
+  //
+  // A finishing context keeps its fields until the write-back, so the record is taken from them
+  // while the manager waits in MANAGER_RECORD.
+  logic            record_push;
+  logic            record_full;
+  record_payload_t record_payload;
 
-  always_ff @(posedge clock) begin
-    if (clock_enable && manager_state == MANAGER_RECORD_PREPARE) begin
-      record_rank <= context_rank[manager_context];
-      record <= {2'b00, context_exits[manager_context], finish_status,
-                 context_counts[manager_context], record_y, record_x,
-                 FIRST_SLOT + 8'(context_slot[manager_context]), CAMERA, RECORD_FEATURE};
-    end
-  end
+  assign record_push = manager_state == MANAGER_RECORD;
+  assign record_payload = {context_rank[manager_context], context_exits[manager_context], finish_status,
+                           context_counts[manager_context], record_y, record_x,
+                           7'(context_slot[manager_context])};
+
+  vio_beat_sender #(
+    .BITS      ($bits(record_payload_t)),
+    .BEAT_BITS (RECORD_BEAT_BITS),
+    .WORDS     (RECORD_BUFFER_WORDS),
+    .CREDITS   (RECORD_CREDITS)
+  ) record_sender (
+    .clock        (clock),
+    .clock_enable (clock_enable),
+    .reset_n      (reset_n),
+    .flush        (1'b0),
+    .push         (record_push),
+    .push_data    (record_payload),
+    .full         (record_full),
+    .beat_valid   (record_beat_valid),
+    .beat_first   (record_beat_first),
+    .beat_data    (record_beat_data),
+    .taken_count  (record_taken_count),
+    .busy         (record_busy)
+  );
 
   assign prediction_request_valid = manager_state == MANAGER_PREDICT && clock_enable;
   assign prediction_request_slot  = FIRST_SLOT + 8'(manager_slot);
@@ -792,7 +810,7 @@ module tracking_engine
           manager_state <= MANAGER_RECORD;
 
         MANAGER_RECORD:
-          if (record_ready)
+          if (!record_full)
             manager_state <= MANAGER_WRITEBACK;
 
         MANAGER_WRITEBACK:
@@ -944,84 +962,101 @@ module tracking_engine
     end
   end
 
-  // trace events
-  // A feature's iterations, level starts and finish leave as one event per cycle. An iteration
-  // and a manager event can meet in one cycle, so the manager event is held for one cycle, which
-  // is always free of both kinds, because results come one per 16-cycle turn and manager events
-  // (level setup, record prepare) at least three cycles apart.
-  typedef struct packed {
-    logic        level_start;
-    logic        finish;
-    logic [7:0]  slot;
-    logic [1:0]  level;
-    logic [3:0]  iteration;
-    logic [17:0] x;
-    logic [16:0] y;
-    logic [17:0] rho;
-    logic [3:0]  growth;
-    logic [2:0]  status;
-  } trace_event_t;
+  // Trace events
+  //
+  // A feature's iterations, level starts and finish enter the trace buffer one per cycle. An
+  // iteration and a manager event can meet in one cycle, so the manager event is held for one
+  // cycle, which is always free of both kinds, because results come one per 16-cycle turn and
+  // manager events (level setup, record prepare) at least three cycles apart.
+  logic           manager_event;
+  logic [3:0]     finish_iterations;
+  trace_payload_t result_trace;
+  trace_payload_t manager_trace;
+  trace_payload_t held_trace;
+  logic           held_valid;
+  logic           trace_push;
+  trace_payload_t trace_payload;
+  logic           trace_full;
+  logic           trace_busy;
+  logic           dropped_pulse;
 
-  logic         manager_event;
-  logic [3:0]   finish_iterations;
-  trace_event_t result_trace;
-  trace_event_t manager_trace;
-  trace_event_t held_trace;
-  logic         held_valid;
-  logic         trace_pulse;
+  function automatic logic [15:0] saturated(input logic [17:0] rho);
+    return (|rho[17:16]) ? 16'hFFFF : rho[15:0];
+  endfunction
 
   assign manager_event = manager_state == MANAGER_LEVEL_SETUP ||
                          manager_state == MANAGER_RECORD_PREPARE;
   assign finish_iterations = context_counts[manager_context][{context_level[manager_context], 2'b00} +: 4];
 
   always_comb begin
-    result_trace             = '0;
-    result_trace.slot        = FIRST_SLOT + 8'(context_slot[result_context]);
-    result_trace.level       = context_level[result_context];
-    result_trace.iteration   = result_iteration;
-    result_trace.x           = clamp_x(result_point_x);
-    result_trace.y           = clamp_y(result_point_y);
-    result_trace.rho         = result_rho;
-    result_trace.growth      = result_growth;
+    result_trace           = '0;
+    result_trace.kind      = 2'd1;
+    result_trace.slot      = 7'(context_slot[result_context]);
+    result_trace.level     = context_level[result_context];
+    result_trace.iteration = result_iteration;
+    result_trace.info      = result_growth;
+    result_trace.x         = clamp_x(result_point_x);
+    result_trace.y         = clamp_y(result_point_y);
+    result_trace.residual  = saturated(result_rho);
 
-    manager_trace            = '0;
-    manager_trace.slot       = FIRST_SLOT + 8'(manager_slot);
+    manager_trace          = '0;
+    manager_trace.slot     = 7'(manager_slot);
     if (manager_state == MANAGER_RECORD_PREPARE) begin
-      manager_trace.finish    = 1'b1;
+      manager_trace.kind      = 2'd2;
       manager_trace.level     = context_level[manager_context];
       manager_trace.iteration = finish_iterations;
+      manager_trace.info      = {1'b0, finish_status};
       manager_trace.x         = record_x;
       manager_trace.y         = record_y;
-      manager_trace.rho       = (finish_iterations == 4'd0) ? 18'd0 : context_rho[manager_context];
-      manager_trace.status    = finish_status;
+      manager_trace.residual  = (finish_iterations == 4'd0) ? 16'd0 : saturated(context_rho[manager_context]);
     end else begin
-      manager_trace.level_start = 1'b1;
-      manager_trace.level       = manager_level;
-      manager_trace.x           = clamp_x(setup_point_x);
-      manager_trace.y           = clamp_y(setup_point_y);
+      manager_trace.level = manager_level;
+      manager_trace.x     = clamp_x(setup_point_x);
+      manager_trace.y     = clamp_y(setup_point_y);
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      trace_pulse <= 1'b0;
-      held_valid  <= 1'b0;
+      held_valid    <= 1'b0;
+      dropped_pulse <= 1'b0;
     end else if (clock_enable) begin
-      trace_pulse <= result_valid || manager_event || held_valid;
-      held_valid  <= result_valid && manager_event;
+      held_valid    <= result_valid && manager_event;
+      dropped_pulse <= trace_enable && trace_push && trace_full;
     end
   end
-
-  assign trace_valid = trace_pulse && clock_enable;
 
   always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      if (result_valid && manager_event)
-        held_trace <= manager_trace;
-      {trace_level_start, trace_finish, trace_slot, trace_level, trace_iteration, trace_x, trace_y,
-       trace_rho, trace_growth, trace_status} <= result_valid ? result_trace :
-                                                 held_valid   ? held_trace : manager_trace;
-    end
+    if (clock_enable && result_valid && manager_event)
+      held_trace <= manager_trace;
   end
+
+  assign trace_push    = result_valid || manager_event || held_valid;
+  assign trace_payload = result_valid ? result_trace : held_valid ? held_trace : manager_trace;
+  assign trace_dropped = dropped_pulse && clock_enable;
+
+  // The buffer holds events only while capture is armed, and its depth covers the burst bound
+  // of the events at the link's rate of one event per four cycles.
+  vio_beat_sender #(
+    .BITS      ($bits(trace_payload_t)),
+    .BEAT_BITS (TRACE_BEAT_BITS),
+    .WORDS     (TRACE_BUFFER_WORDS),
+    .CREDITS   (0)
+  ) trace_sender (
+    .clock        (clock),
+    .clock_enable (clock_enable),
+    .reset_n      (reset_n),
+    .flush        (!trace_enable),
+    .push         (trace_push),
+    .push_data    (trace_payload),
+    .full         (trace_full),
+    .beat_valid   (trace_beat_valid),
+    .beat_first   (trace_beat_first),
+    .beat_data    (trace_beat_data),
+    .taken_count  (2'd0),
+    .busy         (trace_busy)
+  );
+
+  assign link_busy = record_busy || trace_busy;
 
 endmodule

@@ -428,30 +428,33 @@ module vio_core
   );
 
   // Result queue
-  logic [ENGINES-1:0]          record_valid;
-  logic [ENGINES-1:0]          record_ready;
-  logic [ENGINES-1:0]          record_camera;
-  logic [ENGINES-1:0][7:0]     record_rank;
-  record_t [ENGINES-1:0]       record;
-  logic [ENGINES-1:0]          engine_record_valid;
-  logic [ENGINES-1:0]          engine_record_ready;
-  logic [ENGINES-1:0]          engine_record_camera;
-  logic [ENGINES-1:0][7:0]     engine_record_rank;
-  record_t [ENGINES-1:0]       engine_record;
+  logic [ENGINES-1:0]                        record_valid;
+  logic [ENGINES-1:0]                        record_ready;
+  logic [ENGINES-1:0]                        record_camera;
+  logic [ENGINES-1:0][7:0]                   record_rank;
+  record_t [ENGINES-1:0]                     record;
+  logic [ENGINES-1:0]                        record_beat_valid;
+  logic [ENGINES-1:0]                        record_beat_first;
+  logic [ENGINES-1:0][RECORD_BEAT_BITS-1:0]  record_beat_data;
+  logic [ENGINES-1:0][1:0]                   record_taken_count;
 
-  // Record slices, for the same reason as the tile request slices
-  for (genvar engine = 0; engine < ENGINES; engine++) begin : record_slices
-    vio_register_slice #(
-      .BITS (1 + 8 + $bits(record_t))
-    ) slice (
-      .clock     (clock),
-      .reset_n   (reset_n),
-      .in_valid  (engine_record_valid[engine]),
-      .in_ready  (engine_record_ready[engine]),
-      .in_data   ({engine_record_camera[engine], engine_record_rank[engine], engine_record[engine]}),
-      .out_valid (record_valid[engine]),
-      .out_ready (record_ready[engine]),
-      .out_data  ({record_camera[engine], record_rank[engine], record[engine]})
+  // Each engine's records cross the device as beats and are assembled beside the queue.
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : record_receivers
+    record_receiver #(
+      .SLOTS  (SLOTS),
+      .ENGINE (engine)
+    ) receiver (
+      .clock         (clock),
+      .reset_n       (reset_n),
+      .beat_valid    (record_beat_valid[engine]),
+      .beat_first    (record_beat_first[engine]),
+      .beat_data     (record_beat_data[engine]),
+      .taken_count   (record_taken_count[engine]),
+      .record_valid  (record_valid[engine]),
+      .record_ready  (record_ready[engine]),
+      .record_camera (record_camera[engine]),
+      .record_rank   (record_rank[engine]),
+      .record        (record[engine])
     );
   end
   logic [1:0]                  reserve_valid;
@@ -519,18 +522,13 @@ module vio_core
                          pixel_frame_abort};
 
   // Tracking control, template builders and engines of each camera
-  logic [ENGINES-1:0]        engine_clock;
-  logic [ENGINES-1:0]        trace_valid;
-  logic [ENGINES-1:0]        trace_level_start;
-  logic [ENGINES-1:0]        trace_finish;
-  logic [ENGINES-1:0][7:0]   trace_slot;
-  logic [ENGINES-1:0][1:0]   trace_level;
-  logic [ENGINES-1:0][3:0]   trace_iteration;
-  logic [ENGINES-1:0][17:0]  trace_x;
-  logic [ENGINES-1:0][16:0]  trace_y;
-  logic [ENGINES-1:0][17:0]  trace_rho;
-  logic [ENGINES-1:0][3:0]   trace_growth;
-  logic [ENGINES-1:0][2:0]   trace_status;
+  logic [ENGINES-1:0]                        engine_clock;
+  logic [ENGINES-1:0]                        engine_link_busy;
+  logic                                      trace_enable;
+  logic [ENGINES-1:0]                        trace_beat_valid;
+  logic [ENGINES-1:0]                        trace_beat_first;
+  logic [ENGINES-1:0][TRACE_BEAT_BITS-1:0]   trace_beat_data;
+  logic [ENGINES-1:0]                        trace_dropped;
   logic [ENGINES-1:0]        engine_clock_enable;
   logic [ENGINES-1:0]        engine_clock_request;
   logic [ENGINES-1:0]        pass_count_valid;
@@ -825,9 +823,9 @@ module vio_core
 
     // Clock request
     //
-    // The engine has no request output of its own. Its clock runs from pass_start until the cycle
-    // after its pass_done, so the pulse is cleared before the clock stops, and while the
-    // camera's builder runs, so every template, inverse and ready-bit write is seen.
+    // The engine's clock runs from pass_start until the cycle after its pass_done, so the pulse
+    // is cleared before the clock stops, while the camera's builder runs, so every template,
+    // inverse and ready-bit write is seen, and until its link buffers have drained.
     logic pass_active;
 
     always_ff @(posedge clock or negedge reset_n)
@@ -839,7 +837,7 @@ module vio_core
         pass_active <= 1'b0;
 
     assign engine_clock_request[engine] = pass_start[CAMERA] | pass_active |
-                                          builder_clock_request[CAMERA];
+                                          builder_clock_request[CAMERA] | engine_link_busy[engine];
 
     vio_clock_gate engine_gate (
       .clock_in    (clock),
@@ -899,22 +897,16 @@ module vio_core
       .slot_ready_slot             (slot_ready_slot[CAMERA]),
       .slot_ready_x                (slot_ready_x[CAMERA]),
       .slot_ready_y                (slot_ready_y[CAMERA]),
-      .record_valid                (engine_record_valid[engine]),
-      .record_ready                (engine_record_ready[engine]),
-      .record_camera               (engine_record_camera[engine]),
-      .record_rank                 (engine_record_rank[engine]),
-      .record                      (engine_record[engine]),
-      .trace_valid                 (trace_valid[engine]),
-      .trace_level_start           (trace_level_start[engine]),
-      .trace_slot                  (trace_slot[engine]),
-      .trace_level                 (trace_level[engine]),
-      .trace_iteration             (trace_iteration[engine]),
-      .trace_x                     (trace_x[engine]),
-      .trace_y                     (trace_y[engine]),
-      .trace_rho                   (trace_rho[engine]),
-      .trace_growth                (trace_growth[engine]),
-      .trace_finish                (trace_finish[engine]),
-      .trace_status                (trace_status[engine])
+      .record_beat_valid           (record_beat_valid[engine]),
+      .record_beat_first           (record_beat_first[engine]),
+      .record_beat_data            (record_beat_data[engine]),
+      .record_taken_count          (record_taken_count[engine]),
+      .trace_enable                (trace_enable),
+      .trace_beat_valid            (trace_beat_valid[engine]),
+      .trace_beat_first            (trace_beat_first[engine]),
+      .trace_beat_data             (trace_beat_data[engine]),
+      .trace_dropped               (trace_dropped[engine]),
+      .link_busy                   (engine_link_busy[engine])
     );
   end
 
@@ -933,9 +925,7 @@ module vio_core
     .enable_out  (trace_clock_enable)
   );
 
-  trace_capture #(
-    .SLOTS (SLOTS)
-  ) trace_unit (
+  trace_capture trace_unit (
     .clock             (trace_clock),
     .clock_enable      (trace_clock_enable),
     .reset_n           (reset_n),
@@ -948,17 +938,11 @@ module vio_core
     .bus_ready         (bus_ready[WINDOW_TRACE]),
     .bus_read_data     (bus_read_data[WINDOW_TRACE]),
     .bus_error         (bus_error[WINDOW_TRACE]),
-    .trace_valid       (trace_valid),
-    .trace_level_start (trace_level_start),
-    .trace_finish      (trace_finish),
-    .trace_slot        (trace_slot),
-    .trace_level       (trace_level),
-    .trace_iteration   (trace_iteration),
-    .trace_x           (trace_x),
-    .trace_y           (trace_y),
-    .trace_rho         (trace_rho),
-    .trace_growth      (trace_growth),
-    .trace_status      (trace_status)
+    .trace_enable      (trace_enable),
+    .trace_beat_valid  (trace_beat_valid),
+    .trace_beat_first  (trace_beat_first),
+    .trace_beat_data   (trace_beat_data),
+    .trace_dropped     (trace_dropped)
   );
 
 endmodule

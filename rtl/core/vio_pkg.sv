@@ -118,4 +118,34 @@ package vio_pkg;
   // trace buffer entry
   typedef logic [71:0] trace_entry_t;
 
+  // Engine links. An engine's trace events and records cross the device as narrow beats, so
+  // both wait in buffers at the engine, sized in the specification's "Capture never stalls an
+  // engine" and "Result order".
+  typedef struct packed {
+    logic [15:0] residual;
+    logic [16:0] y;
+    logic [17:0] x;
+    logic [3:0]  info;
+    logic [3:0]  iteration;
+    logic [1:0]  level;
+    logic [6:0]  slot;           // the engine's own slot
+    logic [1:0]  kind;
+  } trace_payload_t;
+
+  typedef struct packed {
+    logic [7:0]  rank;
+    logic [3:0]  exits;
+    logic [2:0]  status;
+    logic [15:0] counts;
+    logic [16:0] y;
+    logic [17:0] x;
+    logic [6:0]  slot;           // the engine's own slot
+  } record_payload_t;
+
+  localparam int TRACE_BEAT_BITS     = 18;
+  localparam int TRACE_BUFFER_WORDS  = 9;
+  localparam int RECORD_BEAT_BITS    = 19;
+  localparam int RECORD_BUFFER_WORDS = 3;
+  localparam int RECORD_CREDITS      = 2;
+
 endpackage

@@ -5,7 +5,8 @@ RTL := $(REPOSITORY)/rtl
 MODEL := $(REPOSITORY)/model
 
 RTL_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_sram_dp.sv $(RTL)/asic/vio_regfile.sv \
-  $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv $(RTL)/core/tracking_engine.sv
+  $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv $(RTL)/core/vio_beat_sender.sv \
+  $(RTL)/core/tracking_engine.sv
 MODEL_SOURCES := $(addprefix $(MODEL)/src/,image.cpp template.cpp track.cpp record.cpp chip.cpp gyro.cpp)
 TESTBENCH := $(CURDIR)/tb_engine.cpp
 CONTROL_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_sram_dp.sv $(RTL)/core/tracking_control.sv
@@ -15,7 +16,7 @@ VERILATOR_FLAGS := --cc --exe --build -j 8 \
   -CFLAGS "-std=c++17 -O2 -I$(MODEL)/include" \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
 
-.PHONY: test lint update run planted full-load control four-state ooc clean
+.PHONY: test lint update run planted full-load control record-link four-state ooc clean
 
 # A plant counts only when its run fails with exit 1 and prints the failure it plants:
 # $(call caught,name,seconds,command,expected line)
@@ -26,7 +27,7 @@ caught = timeout $(2) $(3) > $(BUILD)/plant-$(1).log 2>&1 && status=0 || status=
     echo "plant $(1): not caught (exit $$status), see $(BUILD)/plant-$(1).log"; exit 1; \
   fi
 
-test: lint update run planted full-load control four-state
+test: lint update run planted full-load control record-link four-state
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tracking_engine $(RTL_SOURCES)
@@ -40,11 +41,11 @@ lint:
 $(BUILD)/slots96/Vtracking_engine: ENGINE := 0
 $(BUILD)/slots104/Vtracking_engine: ENGINE := 3
 
-$(BUILD)/slots%/Vtracking_engine: $(RTL_SOURCES) $(MODEL_SOURCES) $(TESTBENCH)
+$(BUILD)/slots%/Vtracking_engine: $(RTL_SOURCES) $(MODEL_SOURCES) $(TESTBENCH) $(CURDIR)/engine.vlt
 	@mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --top-module tracking_engine -GSLOTS=$* -GENGINE=$(ENGINE) \
 	  -CFLAGS "-DSLOTS=$* -DENGINE=$(ENGINE)" --Mdir $(dir $@) \
-	  $(RTL_SOURCES) $(TESTBENCH) $(MODEL_SOURCES) -o Vtracking_engine
+	  $(CURDIR)/engine.vlt $(RTL_SOURCES) $(TESTBENCH) $(MODEL_SOURCES) -o Vtracking_engine
 
 # 288x320 with random clock-enable gaps and slow tiles, then 752x480 at 104 slots
 run: $(BUILD)/slots96/Vtracking_engine $(BUILD)/slots104/Vtracking_engine
@@ -101,12 +102,34 @@ control: $(BUILD)/control/Vtracking_control
 	timeout 300 $(BUILD)/control/Vtracking_control
 	@$(call caught,control,300,$(BUILD)/control/Vtracking_control --planted,^FAIL cycle [0-9]+: host prediction of slot [0-9]+ from the committed table)
 
+LINK_SOURCES := $(RTL)/asic/vio_regfile.sv $(RTL)/core/vio_beat_sender.sv $(RTL)/core/record_receiver.sv \
+  $(CURDIR)/record_link.sv
+
+$(BUILD)/link/Vrecord_link: $(RTL)/core/vio_pkg.sv $(LINK_SOURCES) $(CURDIR)/tb_record_link.cpp
+	@mkdir -p $(dir $@)
+	verilator $(VERILATOR_FLAGS) -Wall -Wno-UNUSEDPARAM --top-module record_link --Mdir $(dir $@) \
+	  $(RTL)/core/vio_pkg.sv $(LINK_SOURCES) $(CURDIR)/tb_record_link.cpp -o Vrecord_link
+
+# the record buffer one entry smaller, from a copy of the package
+$(BUILD)/link-planted/Vrecord_link: $(RTL)/core/vio_pkg.sv $(LINK_SOURCES) $(CURDIR)/tb_record_link.cpp
+	@mkdir -p $(dir $@)
+	sed 's/RECORD_BUFFER_WORDS = 3;/RECORD_BUFFER_WORDS = 2;/' $(RTL)/core/vio_pkg.sv > $(dir $@)vio_pkg.sv
+	! cmp -s $(RTL)/core/vio_pkg.sv $(dir $@)vio_pkg.sv
+	verilator $(VERILATOR_FLAGS) -Wall -Wno-UNUSEDPARAM --top-module record_link --Mdir $(dir $@) \
+	  $(dir $@)vio_pkg.sv $(LINK_SOURCES) $(CURDIR)/tb_record_link.cpp -o Vrecord_link
+
+# the record buffer at the record bound with the queue's worst waits, then one entry smaller
+record-link: $(BUILD)/link/Vrecord_link $(BUILD)/link-planted/Vrecord_link
+	timeout 120 $(BUILD)/link/Vrecord_link
+	@$(call caught,record-buffer,120,$(BUILD)/link-planted/Vrecord_link,^FAIL the manager waits for room in the record buffer)
+
 # no unknown control output after reset (Icarus), then the planted run without a reset
 four-state:
 	@mkdir -p $(BUILD)/four_state
 	iverilog -g2012 -o $(BUILD)/four_state/tb.vvp -s tb_four_state $(RTL)/core/vio_pkg.sv \
 	  $(RTL)/asic/vio_sram_dp.sv $(RTL)/asic/vio_regfile.sv $(RTL)/core/engine_lanes.sv \
-	  $(RTL)/core/engine_update.sv $(RTL)/core/tracking_engine.sv $(RTL)/core/tracking_control.sv \
+	  $(RTL)/core/engine_update.sv $(RTL)/core/vio_beat_sender.sv $(RTL)/core/tracking_engine.sv \
+	  $(RTL)/core/tracking_control.sv \
 	  $(CURDIR)/tb_four_state.sv
 	timeout 120 vvp -n $(BUILD)/four_state/tb.vvp | grep -q "TEST PASSED"
 	@timeout 120 vvp -n $(BUILD)/four_state/tb.vvp +planted > $(BUILD)/plant-four-state.log 2>&1; \
@@ -127,8 +150,8 @@ FPGA_CELLS := $(RTL)/fpga/vio_sram_dp.sv $(RTL)/fpga/vio_regfile.sv
 ooc:
 	@mkdir -p $(OOC) $(BUILD)/control_ooc
 	yosys -q -l $(OOC)/yosys.log -p "read_slang $(RTL)/core/vio_pkg.sv $(FPGA_CELLS) \
-	  $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv $(RTL)/core/tracking_engine.sv \
-	  --top tracking_engine -G SLOTS=$(OOC_SLOTS) -G ENGINE=$(OOC_ENGINE); \
+	  $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv $(RTL)/core/vio_beat_sender.sv \
+	  $(RTL)/core/tracking_engine.sv --top tracking_engine -G SLOTS=$(OOC_SLOTS) -G ENGINE=$(OOC_ENGINE); \
 	  synth_ecp5 -nowidelut -top tracking_engine -json $(OOC)/engine.json; tee -q -o $(OOC)/stat.txt stat"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(OOC)/engine.json --out-of-context \
 	  --freq 67 --seed $(OOC_SEED) --report $(OOC)/report.json -l $(OOC)/nextpnr.log
@@ -141,4 +164,5 @@ ooc:
 	grep -h "Max frequency" $(OOC)/nextpnr.log $(BUILD)/control_ooc/nextpnr.log | tail -n 3
 
 clean:
-	rm -rf $(BUILD)/slots96 $(BUILD)/slots104 $(BUILD)/control $(BUILD)/update $(BUILD)/plant_lanes
+	rm -rf $(BUILD)/slots96 $(BUILD)/slots104 $(BUILD)/control $(BUILD)/update $(BUILD)/plant_lanes \
+	  $(BUILD)/link $(BUILD)/link-planted

@@ -1,4 +1,5 @@
 // Tracking engine testbench against the bit-exact model
+#include <algorithm>
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
@@ -13,6 +14,7 @@
 #include <vector>
 
 #include "Vtracking_engine.h"
+#include "Vtracking_engine___024root.h"
 #include "verilated.h"
 #include "vio/chip.hpp"
 
@@ -38,6 +40,7 @@ struct Options {
   int reset_frame = 0;
   bool rebuild_idle = false;   // frame 2 tracks one slot, then every other slot is rebuilt
   int gyro_latency = -1;       // full load in gyro mode, predictions this many cycles after the request
+  int record_delay = 3;        // most cycles a record waits in the queue's holding register
 };
 
 // smooth texture from random sinusoids, level-0 coordinates in pixels
@@ -91,6 +94,21 @@ void set_field(uint32_t *words, int lsb, int bits, uint64_t value) {
   }
 }
 
+uint64_t get_field(const uint32_t *words, int lsb, int bits) {
+  uint64_t value = 0;
+  for (int i = 0; i < bits; ++i)
+    value |= uint64_t((words[(lsb + i) / 32] >> ((lsb + i) % 32)) & 1) << i;
+  return value;
+}
+
+// a record assembled at the queue's end of the link
+struct LinkRecord {
+  vio::Record record;
+  int rank = 0;
+  int delay = 0;
+  uint64_t due = 0;
+};
+
 struct TileJob {
   int context = 0;
   int level = 0;
@@ -104,12 +122,14 @@ struct TileJob {
 class Bench {
  public:
   Bench(const Options &options)
-      : options_(options), random_(options.seed), chip_(options.width, options.height, slots_),
+      : options_(options), random_(options.seed), link_random_(options.seed + 1000), chip_(options.width, options.height, slots_),
         texture_(random_) {
     dut_ = std::make_unique<Vtracking_engine>();
     dut_->reset_n = 0;
     dut_->clock = 0;
     dut_->clock_enable = 1;
+    dut_->trace_enable = 1;
+    dut_->record_taken_count = 0;
     dut_->width = options.width;
     dut_->height = options.height;
     for (int i = 0; i < 4; ++i)
@@ -125,6 +145,7 @@ class Bench {
 
   Options options_;
   std::mt19937 random_;
+  std::mt19937 link_random_;
   vio::Chip chip_;
   Texture texture_;
   std::unique_ptr<Vtracking_engine> dut_;
@@ -152,6 +173,18 @@ class Bench {
   uint64_t first_request_ = 0;
   uint64_t last_record_ = 0;
   int junk_writes_ = 0;
+
+  // the far ends of the record and trace links
+  uint32_t trace_words_[3] = {0, 0, 0};
+  int trace_beat_ = -1;
+  uint32_t record_words_[3] = {0, 0, 0};
+  int record_beat_ = -1;
+  std::deque<LinkRecord> receiver_;
+  uint32_t taken_count_ = 0;
+  bool queue_free_ = true;
+  uint64_t blocked_cycles_ = 0;
+  int trace_peak_ = 0;
+  int record_peak_ = 0;
 
   bool enabled() const { return dut_->clock_enable; }
 
@@ -192,7 +225,117 @@ class Bench {
   void rebuild_left_out(int live_slot, int features);
   void store_cycle();
   void prediction_cycle();
+  void link_cycle();
+  bool drain_links();
 };
+
+// The receivers beside trace capture and the result queue, sampled before the edge. A record
+// waits up to record_delay cycles for the queue and then for a cycle in which the queue is free
+// of other work, and its taken count reaches the engine a cycle after the take, as from the
+// receiver's register. Every event must arrive whole and none may be dropped, and the manager
+// must never wait for room in the record buffer.
+void Bench::link_cycle() {
+  auto &root = *dut_->rootp;
+  trace_peak_ = std::max(trace_peak_, int(root.tracking_engine__DOT__trace_sender__DOT__count));
+  record_peak_ = std::max(record_peak_, int(root.tracking_engine__DOT__record_sender__DOT__count));
+  if (enabled() && root.tracking_engine__DOT__record_push && root.tracking_engine__DOT__record_full) {
+    ++blocked_cycles_;
+    fail("the manager waits for room in the record buffer");
+  }
+  if (dut_->trace_dropped)
+    fail("trace event dropped at the engine's buffer");
+
+  if (dut_->trace_beat_valid) {
+    if (dut_->trace_beat_first)
+      trace_beat_ = 0;
+    if (trace_beat_ < 0) {
+      fail("trace beat without a first beat");
+    } else {
+      set_field(trace_words_, 18 * trace_beat_, 18, dut_->trace_beat_data);
+      if (++trace_beat_ == 4) {
+        trace_beat_ = -1;
+        vio::TraceEvent event;
+        int kind = int(get_field(trace_words_, 0, 2));
+        int slot = first_slot + int(get_field(trace_words_, 2, 7));
+        event.kind = kind == 0 ? vio::TraceKind::level_start
+                     : kind == 2 ? vio::TraceKind::finish
+                                 : vio::TraceKind::iteration;
+        if (kind == 3)
+          fail("trace event of kind 3");
+        event.level = int(get_field(trace_words_, 9, 2));
+        event.iteration = int(get_field(trace_words_, 11, 4));
+        int info = int(get_field(trace_words_, 15, 4));
+        event.growth = kind == 1 ? info : 0;
+        event.status = vio::Status(kind == 2 ? info : 0);
+        event.x = int64_t(get_field(trace_words_, 19, 18));
+        event.y = int64_t(get_field(trace_words_, 37, 17));
+        event.rho = int64_t(get_field(trace_words_, 54, 16));
+        traces_[slot].push_back(event);
+        iterations_ += event.kind == vio::TraceKind::iteration;
+      }
+    }
+  }
+
+  if (dut_->record_beat_valid) {
+    if (dut_->record_beat_first)
+      record_beat_ = 0;
+    if (record_beat_ < 0) {
+      fail("record beat without a first beat");
+    } else {
+      set_field(record_words_, 19 * record_beat_, 19, dut_->record_beat_data);
+      if (++record_beat_ == 4) {
+        record_beat_ = -1;
+        if (receiver_.size() >= 2)
+          fail("record sent while the receiver holds two");
+        uint32_t words[3] = {0, 0, 0};
+        set_field(words, 0, 3, 2);
+        set_field(words, 3, 1, camera);
+        set_field(words, 4, 8, uint64_t(first_slot) + get_field(record_words_, 0, 7));
+        set_field(words, 12, 58, get_field(record_words_, 7, 58));
+        LinkRecord record;
+        record.record = vio::Record::from_words(words);
+        record.rank = int(get_field(record_words_, 65, 8));
+        record.delay = std::uniform_int_distribution<int>(0, options_.record_delay)(link_random_);
+        record.due = cycle_ + 2 + uint64_t(record.delay);
+        receiver_.push_back(record);
+      }
+    }
+  }
+
+  // the holding register takes the next record a cycle after the previous one leaves
+  if (!receiver_.empty() && cycle_ >= receiver_.front().due && queue_free_) {
+    const LinkRecord &record = receiver_.front();
+    if (records_.count(record.rank))
+      fail("rank " + std::to_string(record.rank) + " sent twice");
+    records_[record.rank] = record.record;
+    last_record_ = cycle_;
+    ++taken_count_;
+    receiver_.pop_front();
+    if (!receiver_.empty())
+      receiver_.front().due = std::max(receiver_.front().due, cycle_ + 1 + uint64_t(receiver_.front().delay));
+  }
+}
+
+// After pass_done the trace buffer may still hold events, and the engine keeps its clock
+// running through link_busy until they have left.
+bool Bench::drain_links() {
+  for (int wait = 0; wait < 200; ++wait) {
+    if (!dut_->link_busy && receiver_.empty())
+      return true;
+    dut_->clock_enable = 1;
+    idle_inputs();
+    queue_free_ = true;
+    dut_->clock = 0;
+    dut_->eval();
+    link_cycle();
+    dut_->clock = 1;
+    dut_->eval();
+    dut_->record_taken_count = taken_count_ & 3;
+    ++cycle_;
+  }
+  fail("the link buffers did not drain");
+  return false;
+}
 
 void Bench::builder_cycle() {
   do {
@@ -316,10 +459,9 @@ void Bench::reset_midway() {
   for (int i = 0; i < 2000; ++i) {
     idle_inputs();
     store_cycle();
-    dut_->record_ready = 1;
     dut_->clock = 0;
     dut_->eval();
-    if (dut_->record_valid || dut_->tile_request_valid || dut_->pass_done)
+    if (dut_->record_beat_valid || dut_->trace_beat_valid || dut_->tile_request_valid || dut_->pass_done)
       fail("engine active after a reset without a pass");
     dut_->clock = 1;
     dut_->eval();
@@ -328,6 +470,11 @@ void Bench::reset_midway() {
   idle_inputs();
   if (!tile_jobs_.empty())
     fail("old tile rows not drained");
+  receiver_.clear();
+  trace_beat_ = -1;
+  record_beat_ = -1;
+  taken_count_ = 0;
+  dut_->record_taken_count = 0;
 }
 
 // A rebuild after a pass of every built slot that the pass left out, among them the slots that
@@ -372,8 +519,8 @@ void Bench::rebuild_left_out(int live_slot, int features) {
               builds.size(), rejected);
 }
 
-// Every trace event of the feature's slot against the model's, with points clamped as the port
-// clamps them and the fields that the event kind leaves zero
+// Every trace event of the feature's slot against the model's, with points clamped and the
+// residual saturated as the link carries them, and the fields that the event kind leaves zero
 void Bench::compare_trace(const vio::FeatureOutput &feature) {
   const vio::FeatureTrace &got = traces_[feature.slot];
   const vio::FeatureTrace &want = feature.trace;
@@ -387,7 +534,7 @@ void Bench::compare_trace(const vio::FeatureOutput &feature) {
     bool finish = b.kind == vio::TraceKind::finish;
     bool same = a.kind == b.kind && a.level == b.level && a.iteration == b.iteration &&
                 a.x == vio::clamp(b.x, 0, (1 << 18) - 1) && a.y == vio::clamp(b.y, 0, (1 << 17) - 1) &&
-                a.rho == b.rho && a.growth == (iteration ? b.growth : 0) &&
+                a.rho == std::min<int64_t>(b.rho, 65535) && a.growth == (iteration ? b.growth : 0) &&
                 a.status == (finish ? b.status : vio::Status::tracked);
     ++trace_events_;
     if (!same) {
@@ -480,7 +627,7 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
     idle_inputs();
     store_cycle();
     prediction_cycle();
-    dut_->record_ready = std::uniform_int_distribution<int>(0, 9)(random_) < 7;
+    queue_free_ = std::uniform_int_distribution<int>(0, 9)(random_) < 7;
 
     // builder writes to slots outside the pass, colliding with write-backs
     if (junk && enabled() && std::uniform_int_distribution<int>(0, 40)(random_) == 0) {
@@ -539,42 +686,20 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
             dut_->prediction_request_y != (uint32_t(stored.y) & 0xfffff))
           fail("prediction request position of slot " + std::to_string(prediction_slot_));
       }
-      if (dut_->record_valid && dut_->record_ready) {
-        uint32_t words[3] = {dut_->record[0], dut_->record[1], dut_->record[2]};
-        int rank = dut_->record_rank;
-        if (records_.count(rank))
-          fail("rank " + std::to_string(rank) + " sent twice");
-        records_[rank] = vio::Record::from_words(words);
-        if (dut_->record_camera != camera)
-          fail("record camera");
-        last_record_ = cycle_;
-      }
-      if (dut_->trace_valid) {
-        vio::TraceEvent event;
-        event.kind = dut_->trace_level_start ? vio::TraceKind::level_start
-                     : dut_->trace_finish    ? vio::TraceKind::finish
-                                             : vio::TraceKind::iteration;
-        if (dut_->trace_level_start && dut_->trace_finish)
-          fail("trace event both a level start and a finish");
-        event.level = dut_->trace_level;
-        event.iteration = dut_->trace_iteration;
-        event.x = dut_->trace_x;
-        event.y = dut_->trace_y;
-        event.rho = dut_->trace_rho;
-        event.growth = dut_->trace_growth;
-        event.status = vio::Status(dut_->trace_status);
-        traces_[dut_->trace_slot].push_back(event);
-        iterations_ += event.kind == vio::TraceKind::iteration;
-      }
       if (dut_->pass_done)
         done = true;
     }
+    link_cycle();
 
     dut_->clock = 1;
     dut_->eval();
+    dut_->record_taken_count = taken_count_ & 3;
     ++cycle_;
   }
   idle_inputs();
+  drain_links();
+  if (!receiver_.empty())
+    fail("records left at the queue's end after pass_done");
 
   // compare
   size_t count = expected.features.size();
@@ -618,6 +743,8 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
               (unsigned long long)(cycle_ - start), occupancy);
   if (occupancy < options_.minimum_occupancy)
     fail("lane occupancy below " + std::to_string(options_.minimum_occupancy) + "%");
+  std::printf("frame %u: link buffers at most %d trace events and %d records, manager waited %llu cycles for "
+              "the record buffer\n", frame_number_, trace_peak_, record_peak_, (unsigned long long)blocked_cycles_);
 }
 
 int Bench::run() {
@@ -814,6 +941,8 @@ int main(int argc, char **argv) {
       value(options.gyro_latency);
     else if (argument == "--rebuild-idle")
       options.rebuild_idle = true;
+    else if (argument == "--record-delay")
+      value(options.record_delay);
     else if (argument == "--full-load")
       options.full_load = true;
     else if (argument == "--planted")

@@ -18,21 +18,14 @@ module tb_four_state;
   logic [7:0]       prediction_request_slot;
   logic             tile_request_valid;
   tile_request_t    tile_request;
-  logic             record_valid;
-  logic             record_camera;
-  logic [7:0]       record_rank;
-  record_t          record;
-  logic             trace_valid;
-  logic             trace_level_start;
-  logic [7:0]       trace_slot;
-  logic [1:0]       trace_level;
-  logic [3:0]       trace_iteration;
-  logic [17:0]      trace_x;
-  logic [16:0]      trace_y;
-  logic [17:0]      trace_rho;
-  logic [3:0]       trace_growth;
-  logic             trace_finish;
-  logic [2:0]       trace_status;
+  logic                        record_valid;
+  logic                        record_first;
+  logic [RECORD_BEAT_BITS-1:0] record_data;
+  logic                        trace_valid;
+  logic                        trace_first;
+  logic [TRACE_BEAT_BITS-1:0]  trace_data;
+  logic                        trace_dropped;
+  logic                        link_busy;
 
   tracking_engine #(
     .SLOTS (SLOTS),
@@ -82,22 +75,16 @@ module tb_four_state;
     .slot_ready_slot            (8'd0),
     .slot_ready_x               (20'd0),
     .slot_ready_y               (20'd0),
-    .record_valid               (record_valid),
-    .record_ready               (1'b1),
-    .record_camera              (record_camera),
-    .record_rank                (record_rank),
-    .record                     (record),
-    .trace_valid                (trace_valid),
-    .trace_level_start          (trace_level_start),
-    .trace_slot                 (trace_slot),
-    .trace_level                (trace_level),
-    .trace_iteration            (trace_iteration),
-    .trace_x                    (trace_x),
-    .trace_y                    (trace_y),
-    .trace_rho                  (trace_rho),
-    .trace_growth               (trace_growth),
-    .trace_finish               (trace_finish),
-    .trace_status               (trace_status)
+    .record_beat_valid          (record_valid),
+    .record_beat_first          (record_first),
+    .record_beat_data           (record_data),
+    .record_taken_count         (2'd0),
+    .trace_enable               (1'b1),
+    .trace_beat_valid           (trace_valid),
+    .trace_beat_first           (trace_first),
+    .trace_beat_data            (trace_data),
+    .trace_dropped              (trace_dropped),
+    .link_busy                  (link_busy)
   );
 
   // tracking control
@@ -214,10 +201,11 @@ module tb_four_state;
     .builder_eig_threshold      (builder_eig_threshold)
   );
 
-  logic [16:0] controls;
+  logic [20:0] controls;
 
   assign controls = {pass_count_valid, pass_done, ^slot_live, prediction_request_valid,
-                     tile_request_valid, record_valid, trace_valid, bus_ready, pass_release,
+                     tile_request_valid, record_valid, record_first, trace_valid, trace_first,
+                     trace_dropped, link_busy, bus_ready, pass_release,
                      reserve_valid, control_pass_start, control_pass_go, gyro_request_valid,
                      ^prediction_request_ready, ^prediction_response_valid, builder_slot_live,
                      gyro_frame_start};

@@ -590,10 +590,23 @@ void Harness::watch_passes() {
   const uint8_t done = CORE_NET(pass_done);
   const uint8_t count_valid = CORE_NET(pass_count_valid);
   const uint8_t enable = CORE_NET(engine_clock_enable);
-  const uint8_t record_taken = CORE_NET(engine_record_valid) & CORE_NET(engine_record_ready);
-  const uint8_t trace = CORE_NET(trace_valid);
-  const uint8_t trace_marks = CORE_NET(trace_level_start) | CORE_NET(trace_finish);
-  const uint8_t trace_finish = CORE_NET(trace_finish);
+  const uint8_t record_taken = CORE_NET(record_valid) & CORE_NET(record_ready);
+  // trace events as each engine reports them, before its link buffer, by kind
+  bool trace[4];
+  unsigned trace_kind[4];
+  trace[0] = CORE_NET(engines__BRA__0__KET____DOT__engine_unit__DOT__trace_push) && ((enable >> 0) & 1);
+  trace[1] = CORE_NET(engines__BRA__1__KET____DOT__engine_unit__DOT__trace_push) && ((enable >> 1) & 1);
+  trace[2] = CORE_NET(engines__BRA__2__KET____DOT__engine_unit__DOT__trace_push) && ((enable >> 2) & 1);
+  trace[3] = CORE_NET(engines__BRA__3__KET____DOT__engine_unit__DOT__trace_push) && ((enable >> 3) & 1);
+  trace_kind[0] = CORE_NET(engines__BRA__0__KET____DOT__engine_unit__DOT__trace_payload)[0] & 3;
+  trace_kind[1] = CORE_NET(engines__BRA__1__KET____DOT__engine_unit__DOT__trace_payload)[0] & 3;
+  trace_kind[2] = CORE_NET(engines__BRA__2__KET____DOT__engine_unit__DOT__trace_payload)[0] & 3;
+  trace_kind[3] = CORE_NET(engines__BRA__3__KET____DOT__engine_unit__DOT__trace_payload)[0] & 3;
+  if (CORE_NET(engines__BRA__0__KET____DOT__engine_unit__DOT__trace_dropped) ||
+      CORE_NET(engines__BRA__1__KET____DOT__engine_unit__DOT__trace_dropped) ||
+      CORE_NET(engines__BRA__2__KET____DOT__engine_unit__DOT__trace_dropped) ||
+      CORE_NET(engines__BRA__3__KET____DOT__engine_unit__DOT__trace_dropped))
+    fail("an engine dropped a trace event at its link buffer");
   bool turn[4], sum[4];
   turn[0] = CORE_NET(engines__BRA__0__KET____DOT__engine_unit__DOT__phase) == 0
             && CORE_NET(engines__BRA__0__KET____DOT__engine_unit__DOT__turn_valid);
@@ -628,9 +641,9 @@ void Harness::watch_passes() {
       pass.sums += sum[engine];
     }
     pass.records += (record_taken >> engine) & 1;
-    if ((trace >> engine) & 1) {
-      pass.iterations += !((trace_marks >> engine) & 1);
-      pass.finishes += (trace_finish >> engine) & 1;
+    if (trace[engine]) {
+      pass.iterations += trace_kind[engine] == 1;
+      pass.finishes += trace_kind[engine] == 2;
     }
   }
 }

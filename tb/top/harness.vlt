@@ -52,11 +52,11 @@ public_flat_rd -module "vio_core" -var "pass_done"
 public_flat_rd -module "vio_core" -var "pass_count_valid"
 public_flat_rd -module "vio_core" -var "pass_count"
 public_flat_rd -module "vio_core" -var "engine_clock_enable"
-public_flat_rd -module "vio_core" -var "engine_record_valid"
-public_flat_rd -module "vio_core" -var "engine_record_ready"
-public_flat_rd -module "vio_core" -var "trace_valid"
-public_flat_rd -module "vio_core" -var "trace_level_start"
-public_flat_rd -module "vio_core" -var "trace_finish"
+public_flat_rd -module "vio_core" -var "record_valid"
+public_flat_rd -module "vio_core" -var "record_ready"
+public_flat_rd -module "tracking_engine" -var "trace_push"
+public_flat_rd -module "tracking_engine" -var "trace_payload"
+public_flat_rd -module "tracking_engine" -var "trace_dropped"
 public_flat_rd -module "tracking_engine" -var "phase"
 public_flat_rd -module "tracking_engine" -var "turn_valid"
 public_flat_rd -module "tracking_engine" -var "sum_valid"

@@ -5,7 +5,7 @@ VERILATOR ?= verilator
 SEED ?= 1
 
 CORE := $(REPOSITORY)/rtl/core
-SOURCES := $(CORE)/vio_pkg.sv $(CORE)/trace_capture.sv trace_harness.sv
+SOURCES := $(CORE)/vio_pkg.sv $(CORE)/vio_beat_sender.sv $(CORE)/trace_capture.sv trace_harness.sv
 CELL_NAMES := vio_clock_gate vio_regfile vio_sram_dp vio_reset_sync
 MODEL_SOURCES := $(addprefix $(REPOSITORY)/model/src/,image.cpp template.cpp track.cpp record.cpp trace.cpp)
 MODEL_LIBRARY := $(BUILD)/model/libtracemodel.a
@@ -18,9 +18,10 @@ VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall -Wno-UNUSEDPARAM --x-assign uni
 
 CELLS := asic fpga
 
-# Planted faults in copies of the unit, each with the check that must name it
-# A check named "collision" and a memory instance is met by that memory's read-write assertion.
-PLANTS := arbiter_skip trigger_index reset_wait pre_depth read_latency same_cycle_read ring_hold
+# Planted faults in copies of the unit, each with the check that must name it. A plant edits
+# trace_capture.sv unless PLANT_FILE_<name> names another file of rtl/core. A check named
+# "collision" and a memory instance is met by that memory's read-write assertion.
+PLANTS := arbiter_skip trigger_index reset_wait pre_depth early_complete taken_wins buffer_depth ring_hold
 PLANT_arbiter_skip   := s/for (int step = ENGINES; step >= 1; step--)/for (int step = ENGINES; step >= 2; step--)/
 CHECK_arbiter_skip   := trigger on engine and slot
 PLANT_trigger_index  := s/trigger_index <= write_index;/trigger_index <= write_index + 1'b1;/
@@ -29,12 +30,17 @@ PLANT_reset_wait     := s/(~resetting | (~bus_write \& bus_address == ADDRESS_ST
 CHECK_reset_wait     := reset alone in mid-capture
 PLANT_pre_depth      := s/? entry_count : {1'b0, pre_depth};/? entry_count : {1'b0, pre_depth} - 1'b1;/
 CHECK_pre_depth      := trigger on iteration count
-PLANT_read_latency   := s/assign write_payload = fifo_data_out\[write_engine\];/assign write_payload = fifo_data_out[chosen];/
-CHECK_read_latency   := trigger on engine and slot
-PLANT_same_cycle_read := s/assign fifo_empty\[engine\]   = count == '0;/assign fifo_empty[engine]   = count == '0 \&\& !fifo_push[engine];/
-CHECK_same_cycle_read := collision engines\[[0-3]\]\.fifo
+PLANT_early_complete := s/assembling \&\& beat_index == 2'd3;/assembling \&\& beat_index == 2'd2;/
+CHECK_early_complete := trigger on engine and slot
+PLANT_taken_wins     := s/if (complete)$$/if (complete \&\& !taken[engine])/
+CHECK_taken_wins     := worst burst at the event bound
+PLANT_buffer_depth   := s/TRACE_BUFFER_WORDS  = 9;/TRACE_BUFFER_WORDS  = 8;/
+PLANT_FILE_buffer_depth := vio_pkg.sv
+CHECK_buffer_depth   := worst burst at the event bound
 PLANT_ring_hold      := s/assign ring_read_held = ring_read /assign ring_read_held = 1'b0 \&\& ring_read /
 CHECK_ring_hold      := collision buffer
+
+plant_file = $(or $(PLANT_FILE_$(1)),trace_capture.sv)
 
 .PHONY: all test lint run plants clean
 
@@ -71,36 +77,30 @@ run: all
 # Each planted copy must fail, and the check named for it must be among the failures
 $(BUILD)/plant-%/Vtrace_harness: $(SOURCES) $(TESTBENCH) $(MODEL_LIBRARY)
 	@mkdir -p $(BUILD)/plant-$*
-	sed "$(PLANT_$*)" $(CORE)/trace_capture.sv > $(BUILD)/plant-$*/trace_capture.sv
-	! cmp -s $(CORE)/trace_capture.sv $(BUILD)/plant-$*/trace_capture.sv
+	cp $(SOURCES) $(BUILD)/plant-$*/
+	sed "$(PLANT_$*)" $(CORE)/$(call plant_file,$*) > $(BUILD)/plant-$*/$(call plant_file,$*)
+	! cmp -s $(CORE)/$(call plant_file,$*) $(BUILD)/plant-$*/$(call plant_file,$*)
 	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/plant-$* \
-		$(foreach cell,$(CELL_NAMES),$(REPOSITORY)/rtl/asic/$(cell).sv) $(CORE)/vio_pkg.sv \
-		$(BUILD)/plant-$*/trace_capture.sv trace_harness.sv $(abspath $(TESTBENCH)) \
+		$(foreach cell,$(CELL_NAMES),$(REPOSITORY)/rtl/asic/$(cell).sv) \
+		$(addprefix $(BUILD)/plant-$*/,$(notdir $(SOURCES))) $(abspath $(TESTBENCH)) \
 		$(MODEL_LIBRARY) > $(BUILD)/plant-$*.log
 
+# $(call run_plant,name,check)
+run_plant = timeout 120 $(BUILD)/plant-$(1)/Vtrace_harness --seed $(SEED) > $(BUILD)/plant-$(1)/run.log 2>&1; \
+	status=$$?; \
+	check="$(2)"; \
+	case $$check in \
+		collision\ *) pattern="Assertion failed in TOP\.trace_harness\.unit\.$${check\#collision }: read and write of word [0-9]+ in one cycle";; \
+		*) pattern="^FAIL $$check\$$";; \
+	esac; \
+	if [ $$status -eq 1 ] && grep -qE "$$pattern" $(BUILD)/plant-$(1)/run.log; then \
+		echo "plant $(1): caught by '$(2)'"; \
+	else \
+		echo "plant $(1): not caught by '$(2)' (exit $$status)"; exit 1; \
+	fi
+
 plants: $(foreach plant,$(PLANTS),$(BUILD)/plant-$(plant)/Vtrace_harness)
-	@for plant in $(PLANTS); do \
-		timeout 120 $(BUILD)/plant-$$plant/Vtrace_harness --seed $(SEED) \
-			> $(BUILD)/plant-$$plant/run.log 2>&1 && status=0 || status=$$?; \
-		case $$plant in \
-			arbiter_skip) check="$(CHECK_arbiter_skip)";; \
-			trigger_index) check="$(CHECK_trigger_index)";; \
-			reset_wait) check="$(CHECK_reset_wait)";; \
-			pre_depth) check="$(CHECK_pre_depth)";; \
-			read_latency) check="$(CHECK_read_latency)";; \
-			same_cycle_read) check="$(CHECK_same_cycle_read)";; \
-			ring_hold) check="$(CHECK_ring_hold)";; \
-		esac; \
-		case $$check in \
-			collision\ *) pattern="Assertion failed in TOP\.trace_harness\.unit\.$${check#collision }: read and write of word [0-9]+ in one cycle";; \
-			*) pattern="^FAIL $$check\$$";; \
-		esac; \
-		if [ $$status -eq 1 ] && grep -qE "$$pattern" $(BUILD)/plant-$$plant/run.log; then \
-			echo "plant $$plant: caught by '$$check'"; \
-		else \
-			echo "plant $$plant: not caught by '$$check' (exit $$status)"; exit 1; \
-		fi; \
-	done
+	@$(foreach plant,$(PLANTS),$(call run_plant,$(plant),$(CHECK_$(plant)));)
 
 test: lint run plants
 

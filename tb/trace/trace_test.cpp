@@ -24,7 +24,6 @@ namespace {
 constexpr int engines = 4;
 constexpr int slots = 96;
 constexpr int depth = vio::trace_depth;
-constexpr int fifo_words = 64;
 
 // window 0x9
 constexpr int address_control = 0x000;
@@ -404,7 +403,7 @@ class Bench {
   }
 
   // One core cycle. Engines put their events on the ports, then the lost-event assertion looks
-  // at the FIFOs before the edge.
+  // at the engines' buffers before the edge.
   void tick() {
     clear_ports();
     for (int engine = 0; engine < engines; ++engine) {
@@ -427,7 +426,7 @@ class Bench {
     if (top_->fifo_dropped) {
       drops_seen_ += __builtin_popcount(top_->fifo_dropped);
       if (!allow_loss_)
-        fail("an engine event was lost at a full FIFO");
+        fail("an engine event was lost at a full buffer");
     }
     int total = 0;
     for (int engine = 0; engine < engines; ++engine) {
@@ -539,6 +538,7 @@ class Bench {
   // tests
   void test_registers();
   void test_max_rate();
+  void test_worst_burst();
   void test_lost_count();
   void test_trigger(const std::string &name, uint32_t enables, int before, int pre_depth);
   void test_force_and_rearm();
@@ -656,10 +656,55 @@ void Bench::test_max_rate() {
   for (int engine = 0; engine < engines; ++engine)
     last_found |= !emitted_[engine].empty() && emitted_[engine].back() == captured.back();
   expect(last_found, "newest entry is an engine's last event");
-  std::printf("    %llu events in %llu cycles (%.3f per cycle), peak FIFO %d of %d, peak of all four %d\n",
+  std::printf("    %llu events in %llu cycles (%.3f per cycle), peak buffer %d, peak of all four %d\n",
               (unsigned long long)events, (unsigned long long)span, double(events) / double(span),
-              peak_engine_, fifo_words, peak_total_);
+              peak_engine_, peak_total_);
   models_.clear();
+}
+
+// The earliest event times that the specification's burst bound allows: no window of W cycles
+// holds more than min(19W/48 + 2, 11W/48 + 9) events. For a buffer drained at a steady rate this
+// stream gives the largest backlog of any stream within the bound.
+std::vector<uint64_t> bound_times(uint64_t span) {
+  std::vector<uint64_t> times;
+  for (uint64_t cycle = 0; cycle < span; ++cycle) {
+    bool allowed = true;
+    for (size_t first = 0; first <= times.size() && allowed; ++first) {
+      uint64_t window = cycle - (first < times.size() ? times[first] : cycle) + 1;
+      uint64_t events = times.size() - first + 1;
+      allowed = 48 * events <= std::min(19 * window + 96, 11 * window + 432);
+    }
+    if (allowed)
+      times.push_back(cycle);
+  }
+  return times;
+}
+
+// Four engines at the burst bound together, every event kept
+void Bench::test_worst_burst() {
+  start_stimulus();
+  peak_engine_ = 0;
+  const std::vector<uint64_t> times = bound_times(2000);
+  write(address_trigger_enable, 0);
+  write(address_control, control_arm);
+  for (int engine = 0; engine < engines; ++engine) {
+    uint64_t previous = 0;
+    for (size_t index = 0; index < times.size(); ++index) {
+      int wait = int(index == 0 ? times[0] : times[index] - previous - 1);
+      injected_[engine].push_back({wait, filler(engine, uint32_t(60000 + 1000 * engine + index))});
+      previous = times[index];
+    }
+  }
+  while (!stimulus_done())
+    tick();
+  run_cycles(100);
+  write(address_control, control_stop);
+  expect_equal(read(address_lost), 0, "LOST");
+  expect_equal(read(address_entry_count), uint32_t(engines * times.size()), "ENTRY_COUNT");
+  check_runs(read_capture(), true);
+  std::printf("    %zu events an engine in %llu cycles, %d in the first 42, peak buffer %d\n", times.size(),
+              (unsigned long long)(times.back() + 1),
+              int(std::count_if(times.begin(), times.end(), [](uint64_t t) { return t < 42; })), peak_engine_);
 }
 
 // Four engines at one event every cycle, above any engine's rate, must lose events and count them
@@ -673,7 +718,7 @@ void Bench::test_lost_count() {
       injected_[engine].push_back({0, filler(engine, i + 1000 * uint32_t(engine))});
   while (!stimulus_done())
     tick();
-  // four full FIFOs drain in 256 cycles
+  // four full buffers drain in 36 cycles
   run_cycles(400);
   uint32_t lost = read(address_lost);
   uint32_t count = read(address_entry_count);
@@ -750,7 +795,7 @@ void Bench::test_trigger(const std::string &name, uint32_t enables, int before, 
 
   // fillers one engine after the other, four cycles apart on each
   for (int i = 0; i < before; ++i)
-    injected_[i % 3].push_back({i < 3 ? i : 2, filler(i % 3, uint32_t(5000 + i))});
+    injected_[i % 3].push_back({i < 3 ? i : 3, filler(i % 3, uint32_t(5000 + i))});
   while (!stimulus_done())
     tick();
   for (auto &entry : misses)
@@ -814,8 +859,8 @@ void Bench::test_force_and_rearm() {
     injected_[i % 4].push_back({0, filler(i % 4, uint32_t(200 + i))});
   while (!stimulus_done())
     tick();
-  // the FIFOs drain at one entry per cycle before the force
-  run_cycles(40);
+  // the buffers drain at one event per four cycles before the force
+  run_cycles(60);
   write(address_control, control_force);
   expect_equal(read(address_status) & (status_armed | status_triggered), status_armed | status_triggered,
                "forced trigger");
@@ -825,7 +870,7 @@ void Bench::test_force_and_rearm() {
     injected_[i % 4].push_back({0, filler(i % 4, uint32_t(300 + i))});
   while (!stimulus_done())
     tick();
-  run_cycles(40);
+  run_cycles(60);
   write(address_control, control_stop);
   expect_equal(read(address_status) & 7, status_triggered, "STOP keeps the trigger");
   expect_equal(read(address_entry_count), 35, "ENTRY_COUNT after STOP");
@@ -1034,7 +1079,7 @@ void Bench::test_reset_alone() {
   int pending = 0;
   for (int engine = 0; engine < engines; ++engine)
     pending += int((top_->fifo_count >> (7 * engine)) & 127);
-  expect(pending > 0, "FIFOs hold events when the reset comes");
+  expect(pending > 0, "buffers hold events when the reset comes");
 
   // a 64-cycle request, as global control gives it
   top_->reset_request = 1;
@@ -1108,6 +1153,7 @@ int Bench::run() {
   };
   section("registers", [this] { test_registers(); });
   section("four engines at the highest rate, no event lost", [this] { test_max_rate(); });
+  section("worst burst at the event bound", [this] { test_worst_burst(); });
   section("lost events counted", [this] { test_lost_count(); });
   test_trigger("trigger on engine and slot", enable_slot, 700, 300);
   test_trigger("trigger on finish status", enable_status, 40, 100);
