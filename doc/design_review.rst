@@ -357,8 +357,8 @@ Review of the closure change
 ----------------------------
 
 The change that takes logic out of the whole design was reviewed against the requirements and the
-changed plan. The rows below are the findings on the memories, whose FPGA wrapper may now map to
-bare block RAM, which leaves a read of the word written in the same cycle undefined.
+changed plan. Two rows are findings on the memories, whose FPGA wrapper may now map to bare block RAM,
+which leaves a read of the word written in the same cycle undefined.
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +393,15 @@ bare block RAM, which leaves a read of the word written in the same cycle undefi
      - ``tb/trace`` "readout while armed on the entry being written" (both accesses, the first
        checked to answer one cycle late), seen to fail on the plant ``ring_hold``, which the
        ring's collision check stops.
+   * - DR-C5
+     - Trace events average at most 0.229 per cycle per engine, but over a short window an engine
+       can report 19W/48 + 2 events. Sent one every four cycles, 18.6 events against 10.5 sent at
+       W = 42 would stall the engine or overflow a two-entry skid buffer, and LOST would not see
+       the loss.
+     - moderate
+     - Each engine buffers its own events, nine of them, sized from min(19W/48 + 2, 11W/48 + 9)
+       as the specification's "Capture never stalls an engine" derives it. A drop at the engine's
+       buffer counts in LOST, and every simulation checks the engines' drop signals.
+     - ``tb/trace`` worst burst at the event bound (18 events in the first 42 cycles, peak
+       backlog 9 of 9), seen to fail on the plant ``buffer_depth`` with eight entries; the engine
+       bench's trace buffer check and the top-level drop check in every test.
