@@ -352,6 +352,40 @@ for the design as read, and each row names the test or check that now covers it.
        the specification's range give ``no_prediction`` for the frame, in the RTL and the model.
      - ``tb/top`` ``imu_reset``, ``tb/imu_math`` out-of-range cases and the model's "gyro
        intrinsics out of range".
+   * - DR-35
+     - A channel or pixel-clock reset takes camera 0's frame N before its first pixel has left
+       capture's core side: FRAME_VALID rises during the reset, or the first pixel sits in the
+       front end, the crossing FIFO or the pipeline's first two stages. Nothing reaches the
+       builder, so no header or marker names N and the host sees a gap in the frame numbers.
+     - moderate
+     - The front end reports every FRAME_VALID fall and, on leaving reset, whether FRAME_VALID is
+       high. The channel keeps outside its reset whether the current frame's start beat reached
+       the pipeline, and announces a frame cut before that with ``frame_start`` and
+       ``frame_abort``, so the store announces it as dropped.
+     - ``tb/top`` ``cut_before_first_pixel`` (a pixel-clock and a channel reset in each of the five
+       windows, read from the channel as the reset begins, seen to fail on the design before the
+       fix with no header for any of the ten frames), ``tb/video`` lead steps (a reset in the
+       FRAME_VALID lead and a first pixel lost at the FIFO after a channel reset, seen to fail
+       before the fix).
+   * - DR-36
+     - The top-level testbench accepts clean, dropped or overrun for any frame that a core,
+       controller, channel or pixel-clock reset comes within about 100 µs of, so a frame dropped
+       by a reset that cannot touch it passes. After a core reset it looks a frame number up among
+       the frames before the reset, so a header of a frame never sent passes, and a dropped header
+       of an unsent frame is always accepted. No test shows that rows not yet fetched at a
+       controller reset leave with an error.
+     - moderate
+     - Header flags follow the specification's reset table. A channel or pixel-clock reset drops
+       a frame from its FRAME_VALID rise to its end at the core side, a controller reset from its
+       start at the store to its last write issued. Timing decides only within 0.2 µs before and
+       2 µs after the first span and 3 µs before and 20 µs after the second. A core reset decides
+       no flag, lookups stay in one epoch and a header of an unsent frame fails. Rows that the
+       store had not issued when a controller reset began must carry an error.
+     - ``tb/top`` ``reset_windows`` (four resets just outside those spans, frames whole),
+       ``planted_reset_windows`` (their headers flagged dropped, each reported by name),
+       ``planted_reset_lookup`` (a dropped header after a core reset naming a frame from before
+       it), ``unfetched_rows`` and ``planted_unfetched_rows`` (those rows seen without their error
+       bit).
 
 Review of the closure change
 ----------------------------

@@ -384,7 +384,8 @@ timebase.
    * - capture to builder
      - one ``pixel_beat_t`` per ``pixel_valid``, no back-pressure. ``frame_start`` comes with the
        first pixel and the tag of the latest trigger, and ``frame_abort`` pulses after the last
-       delivered pixel of a dropped frame
+       delivered pixel of a dropped frame. A frame cut before its first pixel is announced by
+       ``frame_start`` without a pixel and ``frame_abort`` in the next cycle
    * - builder to store
      - ``segment_t`` on ``segment_valid``/``segment_ready``. ``frame_start`` and its tag come
        before the first segment, and ``frame_end`` after the last segment of all four levels.
@@ -466,6 +467,17 @@ were lost at the FIFO, a new frame starts inside it, its camera is disabled insi
 arrives for ``TIMEOUT`` core cycles. The channel then waits for the next rise of FRAME_VALID. A
 stopped pixel clock therefore drops only its own frame, and the other channel shares no logic with
 this one. The abort causes are listed with the STATUS register in the interface document.
+
+A channel or pixel-clock reset can also take a frame before its first pixel has left the core
+side, and then nothing reaches the builder to be aborted. The front end therefore reports the
+sensor's frames as well as its pixels. Every fall of FRAME_VALID becomes a frame-end beat, and on
+the first pixel clock after its reset the front end sends a frame end if FRAME_VALID is low and a
+cut if it is high, because the tracker waits for the next rise and will never capture that
+frame. Pixels that the FIFO could not take also count as a cut outside a frame. The channel keeps,
+outside its own reset, whether the start beat of the sensor's current frame has reached the
+pipeline. A cut while it has not is announced with ``frame_start`` and the tag of the latest
+trigger, and ``frame_abort`` in the next cycle, so the store announces that frame as dropped like
+one cut later. It counts as aborted in FRAMES, and STATUS keeps the previous abort cause.
 
 Column FPN correction
 ---------------------
@@ -1984,27 +1996,31 @@ clock.
      - Stretched to at least 16 core cycles and asserted together in the pixel side, the
        core-side pipeline and the I2C master of channel c. Registers, the offset table and the
        sums keep their contents. The flat-field state returns to idle and an I2C transfer stops
-       with both lines released. A frame in progress ends with ``frame_abort``, so the builder
-       forwards the abort and the store announces the frame as dropped. The other channel is not
-       touched.
+       with both lines released. The store announces as dropped every frame whose FRAME_VALID
+       rose before the pixel side left reset and whose end had not reached the core side when
+       the reset began. A frame already given to the builder ends with ``frame_abort``, and one
+       cut before that is announced by the channel, as "Sensor capture" describes. A frame whose
+       FRAME_VALID rises later is whole. The other channel is not touched.
    * - pixel c
      - button, RESET bit c, RESET bit 5 + c
      - RESET bit c resets this domain together with the channel. RESET bit 5 + c resets it alone
        for 64 core cycles. The tracker and the FIFO's write side are cleared, and the joint reset
        empties the FIFO on both sides before either accepts a beat again. The core side of the
        channel keeps its registers, tables, flat-field state and I2C master, and its pipeline
-       aborts the frame in progress in the first cycle of the request (cause 7), so the store
-       announces that frame as dropped. A frame whose first pixel has not yet reached the core
-       side is lost without an announcement, and the host sees a gap in that camera's frame
-       numbers. The tracker takes FRAME_VALID as high out of reset, so it waits for the next rise
-       instead of starting a frame on the remaining lines. The other channel is not touched.
+       aborts the frame in progress in the first cycle of the request (cause 7). The frames
+       dropped and announced are those of a channel reset. The tracker takes FRAME_VALID as high
+       out of reset, so it waits for the next rise instead of starting a frame on the remaining
+       lines. The other channel is not touched.
    * - sdram
      - button, PLL not locked, RESET bit 2
      - Empties both macro FIFOs and raises ``macro_reset_active``. The store issues nothing, drops
        its request and write-data registers, ends every outstanding read with an error and
-       damages the frame being written. Tracking sees ``store_error`` on the features whose tiles
-       failed, and the next frame starts in a clean buffer. The controller reinitializes without
-       the power-up wait, within 14 core cycles of the request's end.
+       damages the frame being written. Rows of a tile that were not yet fetched leave with an
+       error too. A frame is announced as dropped when the reset or the initialization after it
+       overlaps the time from its start at the store to its last write issued at the pins, and
+       is whole otherwise. Tracking sees ``store_error`` on the features whose tiles failed, and
+       the next frame starts in a clean buffer. The controller reinitializes without the
+       power-up wait, within 14 core cycles of the request's end.
    * - usb
      - button, RESET bit 3, the usb clock detector
      - Resets the bridge and empties both byte crossings. The packet decoder abandons a frame in
@@ -2063,11 +2079,14 @@ starts in the first 100 µs. A pyramid builder builds whole a frame that starts 
 after its reset. A frame whose FRAME_VALID rises in the first pixel clock after a channel reset or a
 pixel reset ends is captured and built whole, provided its first LINE_VALID follows FRAME_VALID by at
 least four pixel clocks, because the FIFO's write side is ready within eight pixel clocks of the
-release and the first pixel is written into it four pixel clocks after its LINE_VALID. A capture
-register access held during a channel reset is answered in the first cycle after it ends. An access
-to I2C_COMMAND or I2C_STATUS also waits for the I2C master, which leaves reset on its own divided
-clock up to three divided periods (375 core cycles at DIVIDE = 125) after the channel, and it is
-answered in the first cycle after the master's out-of-reset flag reaches the core. The first host
+release and the first pixel is written into it four pixel clocks after its LINE_VALID. With a
+shorter lead the first pixel can reach the FIFO before it is ready, and the frame is then announced
+as dropped. A frame whose FRAME_VALID is already high in that first pixel clock is announced as
+dropped. A capture register access held during a channel reset is answered in the first cycle after
+it ends. An access to I2C_COMMAND or I2C_STATUS also waits for the I2C master, which leaves reset on
+its own divided clock up to three divided periods (375 core cycles at DIVIDE = 125) after the
+channel, and it is answered in the first cycle after the master's out-of-reset flag reaches the
+core. The first host
 byte waiting in the bridge reaches the packet decoder within 16 core cycles of the end of a core
 reset. The builder's register block keeps ``bus_ready`` low during its reset and in
 the first cycle after it.

@@ -1,7 +1,8 @@
 // Pixel-clock front end of one camera channel. It follows FRAME_VALID and LINE_VALID
 // and writes every active pixel into the crossing FIFO, one pixel late so that the
-// last pixel of a line can carry its end-of-line mark. The fall of FRAME_VALID and any
-// pixel the FIFO could not take are sent as control beats behind the pixels.
+// last pixel of a line can carry its end-of-line mark. Every fall of FRAME_VALID, any
+// pixel the FIFO could not take and a frame found in progress on leaving reset are sent
+// as control beats behind the pixels.
 module capture_front (
   input  logic        pixel_clock,
   input  logic        reset_n,
@@ -16,8 +17,10 @@ module capture_front (
 );
 
   // Beat layout: control, start of frame, end of line, data.
-  // A control beat has data bit 0 for frame end and bit 1 for lost pixels.
+  // A control beat has data bit 0 for frame end, bit 1 for lost pixels and bit 2 for a
+  // frame cut by the reset.
 
+  logic       started;
   logic       frame_valid_last;
   logic       line_valid_last;
   logic       in_frame;
@@ -29,6 +32,7 @@ module capture_front (
 
   logic       end_pending;
   logic       lost_pending;
+  logic       cut_pending;
 
   logic       active;
   logic       line_end;
@@ -43,20 +47,23 @@ module capture_front (
   // Beat selection
   //
   // A held pixel goes out when the next pixel or the line end arrives. When no
-  // pixel is due, a pending control beat takes the slot.
+  // pixel is due, a pending control beat takes the slot. Control beats wait for the
+  // FIFO, which is not ready for a few edges after a reset, because the core side
+  // must see every frame end and every cut.
   logic        pixel_due;
   logic        send_control;
   logic [12:0] next_beat;
 
   assign pixel_due    = held_valid & (active | line_end | frame_end);
-  assign send_control = ~pixel_due & ~held_valid & (end_pending | lost_pending);
+  assign send_control = ~pixel_due & ~held_valid & beat_ready &
+                        (end_pending | lost_pending | cut_pending);
 
   always_comb begin
     next_beat = '0;
     if (pixel_due)
       next_beat = {1'b0, held_start, ~active, held_data};
     else if (send_control)
-      next_beat = {1'b1, 2'b00, 8'd0, lost_pending, end_pending};
+      next_beat = {1'b1, 2'b00, 7'd0, cut_pending, lost_pending, end_pending};
   end
 
   // A beat the FIFO refuses is lost, which the core side learns from the next
@@ -66,9 +73,12 @@ module capture_front (
   assign lost_now = beat_valid & ~beat_ready;
 
   // FRAME_VALID counts as high out of reset, so a reset released in mid-frame
-  // waits for the next rise instead of starting a frame on the remaining lines.
+  // waits for the next rise instead of starting a frame on the remaining lines. The
+  // first edge after the reset therefore sends a frame end when FRAME_VALID is low,
+  // and a cut when it is high, since that frame can no longer be captured.
   always_ff @(posedge pixel_clock or negedge reset_n)
     if (!reset_n) begin
+      started          <= 1'b0;
       frame_valid_last <= 1'b1;
       line_valid_last  <= 1'b0;
       in_frame         <= 1'b0;
@@ -78,9 +88,11 @@ module capture_front (
       held_data        <= '0;
       end_pending      <= 1'b0;
       lost_pending     <= 1'b0;
+      cut_pending      <= 1'b0;
       beat_valid       <= 1'b0;
       beat             <= '0;
     end else begin
+      started          <= 1'b1;
       frame_valid_last <= sensor_frame_valid;
       line_valid_last  <= sensor_line_valid;
 
@@ -105,7 +117,7 @@ module capture_front (
       end
 
       // Control beats
-      if (frame_end & in_frame)
+      if (frame_end)
         end_pending <= 1'b1;
       else if (send_control & end_pending)
         end_pending <= 1'b0;
@@ -114,6 +126,11 @@ module capture_front (
         lost_pending <= 1'b1;
       else if (send_control & lost_pending)
         lost_pending <= 1'b0;
+
+      if (~started & sensor_frame_valid)
+        cut_pending <= 1'b1;
+      else if (send_control & cut_pending)
+        cut_pending <= 1'b0;
 
       // FIFO write register
       beat_valid <= pixel_due | send_control;

@@ -4,7 +4,9 @@
 // The last pixel of a frame is held back until the sensor's frame end arrives, so a
 // frame with extra or missing lines, lost pixels or a stopped pixel clock ends in
 // frame_abort instead of a frame end. A flush, given while the pixel-clock side is reset,
-// aborts the frame in progress at once.
+// aborts the frame in progress at once. The sensor's frame starts, ends and cuts are also
+// reported in step with the output, for the channel to announce frames lost before their
+// first pixel.
 module capture_pipeline
   import vio_pkg::*;
 (
@@ -31,6 +33,10 @@ module capture_pipeline
   output logic               in_frame,
   output logic               frame_done,
   output logic [2:0]         abort_cause,
+
+  output logic               sensor_start,
+  output logic               sensor_end,
+  output logic               sensor_cut,
 
   input  logic               flat_arm,
   input  logic [3:0]         flat_rows_log2,
@@ -325,6 +331,17 @@ module capture_pipeline
         table_write_refused <= enable | in_frame;
     end
 
+  // Sensor frame marks. A start beat taken outside a flush counts as reached, whether or
+  // not the frame starts. A cut or lost-pixel beat outside a frame means that the frame
+  // under way at the sensor lost its start.
+  logic sensor_start_now;
+  logic sensor_end_now;
+  logic sensor_cut_now;
+
+  assign sensor_start_now = beat_pixel & beat_start & ~flush;
+  assign sensor_end_now   = beat_control & beat_word[0];
+  assign sensor_cut_now   = beat_control & (beat_word[2] | beat_word[1]) & ~in_frame & ~flush;
+
   // Stage 1
   logic [1:0] item1;
   logic [9:0] raw1;
@@ -334,6 +351,7 @@ module capture_pipeline
   logic       flat1;
   logic       flat_first1;
   logic [9:0] column1;
+  logic [2:0] marks1;
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
@@ -345,6 +363,7 @@ module capture_pipeline
       flat1       <= 1'b0;
       flat_first1 <= 1'b0;
       column1     <= '0;
+      marks1      <= '0;
     end else begin
       item1       <= abort_now ? (in_frame ? ITEM_ABORT : ITEM_NONE) :
                      end_now   ? ITEM_END   :
@@ -356,6 +375,7 @@ module capture_pipeline
       flat1       <= flat_pixel;
       flat_first1 <= flat_first_row;
       column1     <= pixel_column;
+      marks1      <= {sensor_cut_now, sensor_end_now, sensor_start_now};
     end
 
   assign sum_write         = flat1;
@@ -389,11 +409,13 @@ module capture_pipeline
       held_valid  <= 1'b0;
       held_data   <= '0;
       held_start  <= 1'b0;
+      {sensor_cut, sensor_end, sensor_start} <= '0;
     end else begin
       pixel_valid <= 1'b0;
       frame_start <= 1'b0;
       frame_abort <= 1'b0;
       frame_done  <= 1'b0;
+      {sensor_cut, sensor_end, sensor_start} <= marks1;
 
       unique case (item1)
         ITEM_PIXEL: begin

@@ -4,6 +4,8 @@
 // holds the flat-field sums, the sensor's I2C master and the register window, and a
 // channel reset request resets its pixel-clock side, pipeline and I2C master only. A
 // pixel reset request resets the pixel-clock side alone, and the pipeline aborts its frame.
+// A frame that either reset cuts before its first pixel has left the pipeline is announced
+// here as a start and an abort.
 module sensor_capture
   import vio_pkg::*;
 #(
@@ -123,7 +125,12 @@ module sensor_capture
   );
 
   // Core-side pipeline
+  logic        pipeline_start;
+  frame_tag_t  pipeline_tag;
   logic        pipeline_abort;
+  logic        sensor_start;
+  logic        sensor_end;
+  logic        sensor_cut;
   logic [15:0] timeout;
   logic        in_frame;
   logic        frame_done;
@@ -167,12 +174,15 @@ module sensor_capture
     .trigger_tag         (trigger_tag),
     .pixel_valid         (pixel_valid),
     .pixel               (pixel),
-    .frame_start         (frame_start),
-    .frame_tag           (frame_tag),
+    .frame_start         (pipeline_start),
+    .frame_tag           (pipeline_tag),
     .frame_abort         (pipeline_abort),
     .in_frame            (in_frame),
     .frame_done          (frame_done),
     .abort_cause         (abort_cause),
+    .sensor_start        (sensor_start),
+    .sensor_end          (sensor_end),
+    .sensor_cut          (sensor_cut),
     .flat_arm            (flat_arm),
     .flat_rows_log2      (flat_rows_log2),
     .flat_state          (flat_state),
@@ -200,11 +210,43 @@ module sensor_capture
       reset_abort <= frame_open & channel_hold;
       if (channel_hold | pipeline_abort | (pixel_valid & pixel.end_of_frame))
         frame_open <= 1'b0;
-      else if (frame_start)
+      else if (pipeline_start)
         frame_open <= 1'b1;
     end
 
-  assign frame_abort = pipeline_abort | reset_abort;
+  // Frames cut before their first pixel
+  //
+  // The sensor's frame counts as reached once its start beat has been taken outside a
+  // flush, and no longer once its FRAME_VALID fall arrives, which a cut beat can carry as
+  // well. A cut reported while the frame under way has not been reached means that a
+  // reset took its start, and the builder has nothing to abort. The frame is then
+  // announced with the latest trigger's tag, like a frame whose first pixel starts it.
+  // This state sits outside the channel reset, which is what cuts such frames.
+  logic       frame_reached;
+  logic       cut_start;
+  logic       cut_abort;
+  frame_tag_t cut_tag;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n) begin
+      frame_reached <= 1'b0;
+      cut_start     <= 1'b0;
+      cut_abort     <= 1'b0;
+      cut_tag       <= '0;
+    end else begin
+      cut_start <= sensor_cut & ~frame_reached & enable;
+      cut_abort <= cut_start;
+      if (sensor_cut)
+        cut_tag <= trigger_tag;
+      if (sensor_end)
+        frame_reached <= 1'b0;
+      else if (sensor_start | sensor_cut)
+        frame_reached <= 1'b1;
+    end
+
+  assign frame_start = pipeline_start | cut_start;
+  assign frame_tag   = cut_start ? cut_tag : pipeline_tag;
+  assign frame_abort = pipeline_abort | reset_abort | cut_abort;
 
   // I2C master on the divided clock
   //

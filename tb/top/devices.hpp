@@ -54,6 +54,7 @@ private:
 
 struct SensorFrame {
   uint32_t trigger = 0;        // index of the EXPOSURE rise, counted from power-up
+  double frame_valid_us = 0;   // FRAME_VALID first seen high after a pixel-clock edge
   uint64_t first_pixel_edge = 0;
   uint64_t last_pixel_edge = 0;
   double first_pixel_us = 0;   // when the pixel left the sensor

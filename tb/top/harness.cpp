@@ -147,6 +147,21 @@ bool Harness::capture_front_reset_n(int camera) const {
   return capture->pixel_channel_reset_n;
 }
 
+Harness::CaptureProbe Harness::capture_probe(int camera) const {
+  auto *capture = camera ? top->rootp->__PVT__vio_top__DOT__core__DOT__video__BRA__1__KET____DOT__capture
+                         : top->rootp->__PVT__vio_top__DOT__core__DOT__video__BRA__0__KET____DOT__capture;
+  // beat bit 12 marks a control beat and bit 11 the start of frame
+  auto start_beat = [](uint32_t beat) { return (beat & 0x1800) == 0x0800; };
+  CaptureProbe probe;
+  probe.front_in_frame = capture->front__DOT__in_frame;
+  probe.front_write = capture->front__DOT__beat_valid && start_beat(capture->front__DOT__beat);
+  probe.front = probe.front_write || (capture->front__DOT__held_valid && capture->front__DOT__held_start);
+  probe.pipeline = (capture->pipeline__DOT__beat_taken && start_beat(capture->pipeline__DOT__beat_word))
+                   || (capture->pipeline__DOT__item1 == 1 && capture->pipeline__DOT__start1);
+  probe.frame_start = capture->frame_start;
+  return probe;
+}
+
 unsigned Harness::tile_request_valid() const { return CORE_NET(tile_request_valid); }
 unsigned Harness::tile_request_ready() const { return CORE_NET(tile_request_ready); }
 unsigned Harness::pass_open() const { return CORE_NET(pass_open); }
@@ -319,6 +334,8 @@ void Harness::step() {
       model.rising_edge(sampled_exposure[camera], sampled_reset_bar[camera], sampled_standby[camera]);
       if (!model.frames.empty()) {
         SensorFrame &frame = model.frames.back();
+        if (model.frame_valid() && frame.frame_valid_us == 0)
+          frame.frame_valid_us = now_us();
         if (frame.first_pixel_edge == model.edges() && frame.first_pixel_us == 0)
           frame.first_pixel_us = now_us();
         if (frame.last_pixel_edge == model.edges() && frame.last_pixel_us == 0)
@@ -445,13 +462,6 @@ bool Harness::read_reply_waiting(uint16_t &address) const {
   return CORE_NET(host__DOT__reply_valid) && !CORE_NET(host__DOT__reply_ready);
 }
 
-bool Harness::reset_overlaps(int camera, double start_us, double end_us) const {
-  for (const ResetWindow &window : reset_windows)
-    if ((window.camera < 0 || window.camera == camera) && window.start_us <= end_us && window.end_us >= start_us)
-      return true;
-  return false;
-}
-
 // The store's tile ports, sampled after the edge, so a handshake seen here completes at the
 // next edge and the engine context named by the tag still holds its slot then.
 void Harness::watch_tiles() {
@@ -486,6 +496,17 @@ void Harness::watch_tiles() {
       holds[camera].back().release_us = now_us();
   }
 
+  // The rows of the tile being issued from its next row on were never fetched when a controller
+  // reset begins, because the store issues nothing while the macro is in reset.
+  bool macro_reset = macro_reset_active();
+  if (macro_reset && !macro_reset_seen_ && CORE_NET(store__DOT__sequence_state) != 0) {
+    int port = int(CORE_NET(store__DOT__tile_port));
+    int tag = int(CORE_NET(store__DOT__tile) & 15);
+    if (port < 6 && open_tiles_[port][tag].open)
+      open_tiles_[port][tag].unfetched_from = int(CORE_NET(store__DOT__tile_row_index));
+  }
+  macro_reset_seen_ = macro_reset;
+
   if (CORE_NET(host__DOT__reply_valid) && CORE_NET(host__DOT__reply_ready))
     read_handovers.push_back({uint16_t(CORE_NET(host__DOT__reply_address)), now_us()});
 
@@ -515,6 +536,7 @@ void Harness::watch_tiles() {
                     port, tag));
       open.open = true;
       open.read = read;
+      open.unfetched_from = 16;
       tile_reads++;
       if (port < 4)
         engine_pass_[port].reads++;
@@ -529,6 +551,14 @@ void Harness::watch_tiles() {
     if (!open.open) {
       fail(format("tile port %d delivers a row with tag %d that no read asked for", port, tag));
       continue;
+    }
+    if (open.read.rows >= open.unfetched_from) {
+      if (plant_unfetched_clean)
+        error = false;
+      unfetched_rows++;
+      if (!error)
+        fail(format("tile port %d tag %d row %d was not fetched when the controller reset began, but is "
+                    "delivered without an error", port, tag, open.read.rows));
     }
     if (error && !open.read.error) {
       open.read.error = true;

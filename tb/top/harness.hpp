@@ -113,6 +113,16 @@ public:
   bool camera_core_reset_n(int camera) const;
   bool capture_front_reset_n(int camera) const;   // the reset of the capture's pixel-clock side
 
+  // Where the start-of-frame pixel of a camera is in its capture channel, after the latest edge
+  struct CaptureProbe {
+    bool front_in_frame = false;      // the front end has seen FRAME_VALID rise
+    bool front = false;               // in the front end's one-pixel hold or FIFO write register
+    bool front_write = false;         // in the FIFO write register, written at the next edge
+    bool pipeline = false;            // in the core side's beat register or first stage
+    bool frame_start = false;         // frame_start to the pyramid builder in this cycle
+  };
+  CaptureProbe capture_probe(int camera) const;
+
   // pyramid macro port, in the cycle after the latest core edge
   bool macro_reset_active() const;
   bool macro_request_valid() const;
@@ -197,6 +207,10 @@ public:
     int rows = 0;
   };
   std::vector<TileRead> tile_errors;          // reads that ended with an error row
+  // Rows that the store had not yet issued to the macro when a controller reset began, so they
+  // must leave with an error, and how many were delivered so
+  uint64_t unfetched_rows = 0;
+  bool plant_unfetched_clean = false;         // such rows are seen without their error bit
   bool plant_unseen_controller_reset = false; // the tile checks miss every controller reset
   uint64_t tile_reads = 0;
 
@@ -234,7 +248,6 @@ public:
     double end_us = 1e30;
   };
   std::vector<ResetWindow> reset_windows;
-  bool reset_overlaps(int camera, double start_us, double end_us) const;
 
   // figures
   double ppm(Clock clock) const;
@@ -304,7 +317,9 @@ private:
   struct OpenTile {
     bool open = false;
     TileRead read;
+    int unfetched_from = 16;            // first row not issued when a controller reset began
   };
+  bool macro_reset_seen_ = false;
   OpenTile open_tiles_[6][16];
   uint32_t latest_publish_[2] = {0, 0};
 

@@ -7,6 +7,17 @@ public_flat_rd -module "vio_top" -var "pixel_reset_n"
 public_flat_rd -module "vio_top" -var "camera_core_reset_n"
 lint_off -rule UNUSEDPARAM -file "*/vio_pkg.sv"
 public_flat_rd -module "sensor_capture" -var "pixel_channel_reset_n"
+// Where a frame's first pixel is in a capture channel
+public_flat_rd -module "sensor_capture" -var "frame_start"
+public_flat_rd -module "capture_front" -var "in_frame"
+public_flat_rd -module "capture_front" -var "held_valid"
+public_flat_rd -module "capture_front" -var "held_start"
+public_flat_rd -module "capture_front" -var "beat_valid"
+public_flat_rd -module "capture_front" -var "beat"
+public_flat_rd -module "capture_pipeline" -var "beat_taken"
+public_flat_rd -module "capture_pipeline" -var "beat_word"
+public_flat_rd -module "capture_pipeline" -var "item1"
+public_flat_rd -module "capture_pipeline" -var "start1"
 public_flat_rd -module "vio_top" -var "macro_reset_active"
 public_flat_rd -module "vio_top" -var "macro_request_valid"
 public_flat_rd -module "vio_top" -var "macro_request_ready"
@@ -24,6 +35,11 @@ public_flat_rd -module "vio_core" -var "tile_row_valid"
 public_flat_rd -module "vio_core" -var "tile_row"
 public_flat_rd -module "vio_core" -var "publish_tag"
 public_flat_rd -module "tracking_engine" -var "context_slot"
+// The tile the store is issuing when a controller reset begins
+public_flat_rd -module "pyramid_store" -var "sequence_state"
+public_flat_rd -module "pyramid_store" -var "tile"
+public_flat_rd -module "pyramid_store" -var "tile_port"
+public_flat_rd -module "pyramid_store" -var "tile_row_index"
 // Register read data handed to the record serializer
 public_flat_rd -module "host_interface" -var "reply_valid"
 public_flat_rd -module "host_interface" -var "reply_ready"

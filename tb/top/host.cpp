@@ -266,7 +266,11 @@ void Host::end_frame(bool at_reset) {
   take_record(vio::Record::from_words(words));
 }
 
-void Host::take_record(const vio::Record &record) {
+void Host::take_record(const vio::Record &arrived) {
+  vio::Record record = arrived;
+  for (const auto &planted : plant_dropped_headers)
+    if (record.get(2, 0) == 1 && int(record.get(3, 3)) == planted.first && record.get(19, 4) == planted.second)
+      record.set(60, 60, 1);
   records_received++;
   stream.push_back(record);
   unsigned type = unsigned(record.get(2, 0));
@@ -582,23 +586,26 @@ void Host::check_generation(const std::string &where, int camera, uint32_t trigg
 }
 
 bool Host::frame_of_number(int camera, uint32_t number, uint32_t &trigger, const SensorFrame *&sent) {
-  // records ahead of a core reset's mark belong to the frames before the reset
-  const std::vector<SensorFrame> &frames_sent =
-      device_marks_.empty() && !earlier_epoch_ ? harness.sensor[camera].frames : harness.earlier_frames[camera];
-  for (auto entry = frames_sent.rbegin(); entry != frames_sent.rend(); ++entry)
-    if ((entry->trigger & 0xffff) == number && entry->first_pixel_edge != 0) {
-      trigger = entry->trigger;
-      sent = &*entry;
+  // Records ahead of a core reset's mark, and the frames still open when the stream restarts
+  // after it, belong to the frames before the reset. Trigger numbers start again at 0 after every
+  // core reset, so only the frames of that one epoch are searched.
+  int back = earlier_epochs_ > 0 ? earlier_epochs_ : int(device_marks_.size()) + (device_restart_pending_ ? 1 : 0);
+  const std::vector<SensorFrame> &frames_sent = back ? harness.earlier_frames[camera] : harness.sensor[camera].frames;
+  size_t first = 0, end = frames_sent.size();
+  if (back) {
+    const std::vector<size_t> &ends = epoch_ends_[camera];
+    if (size_t(back) > ends.size())
+      return false;
+    end = std::min(end, ends[ends.size() - size_t(back)]);
+    first = size_t(back) < ends.size() ? ends[ends.size() - size_t(back) - 1] : 0;
+  }
+  for (size_t index = end; index-- > first;) {
+    const SensorFrame &entry = frames_sent[index];
+    if ((entry.trigger & 0xffff) == number && (entry.first_pixel_edge != 0 || entry.frame_valid_us > 0)) {
+      trigger = entry.trigger;
+      sent = &entry;
       return true;
     }
-  // A frame cut by a core reset can still be ending when the stream restarts after it, so the
-  // frames before the reset are searched too. A test with a core reset therefore cannot tell a
-  // header of a frame that was never sent from one of a frame before the reset.
-  if (&frames_sent == &harness.sensor[camera].frames && !harness.earlier_frames[camera].empty()) {
-    earlier_epoch_ = true;
-    bool found = frame_of_number(camera, number, trigger, sent);
-    earlier_epoch_ = false;
-    return found;
   }
   return false;
 }
@@ -756,31 +763,68 @@ Host::FlagExpectation Host::expected_flags(int camera, uint32_t number) {
   uint32_t trigger = 0;
   const SensorFrame *sent = nullptr;
   if (!frame_of_number(camera, number, trigger, sent)) {
-    expectation = {false, true, true, "never sent by its sensor"};
+    expectation = {false, false, false, "never sent by its sensor"};
     return expectation;
   }
 
-  // from its EXPOSURE rise to the end of its flush
-  double start_us = sent->first_pixel_us - 100;
+  // The resets that the specification's reset table lets damage a frame, each with the span in
+  // which it drops the frame and a margin on either side in which timing decides. A channel or
+  // pixel-clock reset of this camera drops it from its FRAME_VALID rise until its end has reached
+  // the core side. A controller reset drops it from its start at the store until its last write
+  // has been issued, a few microseconds after its first and last pixels. A core reset leaves no
+  // header of the frames it cuts and restarts the frame numbers, so it decides no flag here, and
+  // the frames that start while the controller initializes after it fall in the sdram window.
+  double valid_us = sent->frame_valid_us > 0 ? sent->frame_valid_us : sent->first_pixel_us;
+  double first_us = sent->first_pixel_us > 0 ? sent->first_pixel_us : valid_us;
+  double last_us = sent->complete ? sent->last_pixel_us : harness.now_us();
+  bool drops = false, near = false;
+  std::string which;
+  for (const Harness::ResetWindow &window : harness.reset_windows) {
+    double from = 0, to = 0, before = 0, after = 0;
+    if ((window.kind == Harness::ResetKind::camera_core || window.kind == Harness::ResetKind::pixel)
+        && window.camera == camera) {
+      from = valid_us;
+      to = last_us;
+      before = 0.2;
+      after = 2;
+    } else if (window.kind == Harness::ResetKind::sdram) {
+      from = first_us + 2;
+      to = last_us;
+      before = 3;
+      after = 20;
+    } else {
+      continue;
+    }
+    const char *name = window.kind == Harness::ResetKind::sdram ? "a controller reset"
+                       : window.kind == Harness::ResetKind::pixel ? "a pixel-clock reset"
+                                                                 : "a channel reset";
+    if (window.start_us <= to && window.end_us >= from) {
+      drops = true;
+      which = format("damaged by %s from %.3f to %.3f us", name, window.start_us, window.end_us);
+    } else if (window.start_us <= to + after && window.end_us >= from - before && !drops) {
+      near = true;
+      which = format("at the edge of %s from %.3f to %.3f us", name, window.start_us, window.end_us);
+    }
+  }
+
+  // the camera is off from reset until its first enable, and the bridge adds its delay
+  double start_us = first_us - 100;
   const auto &rises = harness.exposure_rises[camera];
   if (trigger < rises.size())
     start_us = rises[trigger].time_ps * 1e-6;
-  double end_us = (sent->complete ? sent->last_pixel_us : harness.now_us()) + 100;
-
-  // a frame that starts while the SDRAM controller initializes after a core reset is lost
-  bool disturbed = harness.reset_overlaps(camera, start_us - 120, end_us);
-  // the camera is off from reset until its first enable, and the bridge adds its delay
+  double end_us = last_us + 100;
+  bool disabled = false;
   double off_since = 0;
   for (const auto &write : enable_writes_) {
     bool on = (write.second >> camera) & 1;
     if (!on && off_since < 0) {
       off_since = write.first;
     } else if (on && off_since >= 0) {
-      disturbed = disturbed || (off_since <= end_us && write.first + 100 >= start_us);
+      disabled = disabled || (off_since <= end_us && write.first + 100 >= start_us);
       off_since = -1;
     }
   }
-  disturbed = disturbed || (off_since >= 0 && off_since <= end_us);
+  disabled = disabled || (off_since >= 0 && off_since <= end_us);
 
   // a frame that starts within the flush of the one before is an overrun
   bool close = false;
@@ -789,13 +833,15 @@ Host::FlagExpectation Host::expected_flags(int camera, uint32_t number) {
       close = true;
 
   bool broken = !sent->complete || sent->abandoned || sent->malformed;
-  expectation.may_clean = !broken;
-  expectation.may_dropped = broken || disturbed;
-  expectation.may_overrun = close || disturbed;
+  expectation.may_clean = !broken && !drops;
+  expectation.may_dropped = broken || drops || near || disabled;
+  expectation.may_overrun = close || disabled;
   expectation.reason = broken && sent->malformed ? "sent malformed by its sensor"
                        : broken                  ? "cut short by its sensor"
-                       : disturbed               ? "near a reset or a disable, which allows either flag but not both"
-                                                 : "sent whole with no reset or disable near it";
+                       : drops                   ? which
+                       : disabled                ? "near a disable, which allows either flag but not both"
+                       : near                    ? which + ", which allows clean or dropped"
+                                                 : "sent whole, with no reset or disable that could damage it";
   return expectation;
 }
 
@@ -872,6 +918,8 @@ void Host::device_reset() {
   counters_.clear();
   have_timebase_ = false;
   device_marks_.push_back(pin_bytes_ + harness.bridge.taken.size());
+  for (int camera = 0; camera < 2; camera++)
+    epoch_ends_[camera].push_back(harness.earlier_frames[camera].size());
   harness.bridge.to_device.clear();
   harness.bridge.to_device.push_back(0);
   forget_reads();
@@ -886,10 +934,10 @@ void Host::device_reset() {
 void Host::restart_device() {
   device_restart_pending_ = false;
   device_restarts++;
-  earlier_epoch_ = true;
+  earlier_epochs_ = 1 + int(device_marks_.size());
   for (int camera = 0; camera < 2; camera++)
     end_open_frames(camera);
-  earlier_epoch_ = false;
+  earlier_epochs_ = 0;
   for (int camera = 0; camera < 2; camera++) {
     events_[camera].clear();
     replies_[camera].clear();
@@ -1818,16 +1866,16 @@ void Host::finish(bool expect_all_frames) {
   for (const Harness::Publish &publish : harness.publishes) {
     uint32_t trigger = 0;
     const SensorFrame *sent = nullptr;
-    earlier_epoch_ = false;
+    earlier_epochs_ = 0;
     for (const Harness::ResetWindow &window : harness.reset_windows)
       if (window.kind == Harness::ResetKind::core && window.start_us > publish.time_us)
-        earlier_epoch_ = true;
+        earlier_epochs_++;
     if (!publish.flagged && (!frame_of_number(publish.camera, publish.frame, trigger, sent) || !sent->complete
                              || sent->malformed))
       fail(format("camera %d publishes frame %u, which its sensor did not send whole", publish.camera,
                   publish.frame));
   }
-  earlier_epoch_ = false;
+  earlier_epochs_ = 0;
   // every IMU record paired with an interrupt
   if (!imu_waiting_.empty())
     fail(format("%zu IMU records but no frame header to relate the timebase to the testbench's cycles",

@@ -217,6 +217,8 @@ public:
   int plant_swap_after = 150;        // feature records before the swapped one
   bool byte_swap_done = false;
   bool plant_read_value = false;     // the next register read answer arrives with bit 0 flipped
+  // headers of these frames, by camera and number, arrive with the dropped flag set
+  std::vector<std::pair<int, uint32_t>> plant_dropped_headers;
 
   // a record as if it had arrived from the bridge, for planted faults
   void receive_record(const vio::Record &record) { take_record(record); }
@@ -308,7 +310,8 @@ private:
   uint64_t received_bytes_ = 0;
   std::deque<uint64_t> restart_marks_;   // bytes taken before each bridge reset
   std::deque<uint64_t> device_marks_;    // bytes taken before each core reset
-  bool earlier_epoch_ = false;          // judging records or publishes from before a core reset
+  int earlier_epochs_ = 0;              // judging records or publishes from this many core resets back
+  std::vector<size_t> epoch_ends_[2];   // the sensor's earlier frames at each core reset
   bool device_restart_pending_ = false;
   bool expect_zero_ = false;
   int feature_records_ = 0;

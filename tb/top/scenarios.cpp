@@ -1924,6 +1924,447 @@ TestOutcome test_pixel_reset(const TestArguments &arguments) {
   return run.finish(true, 0x0300);
 }
 
+// Channel and pixel-clock resets that cut a frame before its first pixel reaches the pyramid
+// builder, in each window that the first pixel passes through on its way there:
+//   exposure       FRAME_VALID rises while the capture's pixel side is held in reset
+//   frame lead     the front end has seen FRAME_VALID rise, the first LINE_VALID is still to come
+//   front end      the first pixel is in the front end's one-pixel hold or its FIFO write register
+//   crossing FIFO  the first pixel is written into the crossing FIFO, not yet in the core side
+//   core pipeline  the first pixel is in the core side's beat register or first stage
+// The sensor's pixel clock is stopped to hold a frame at its window while the RESET write
+// travels. The write's last two bytes are held back in the bridge model and released on a usb
+// edge, and the core cycles from that release to the reset are measured on every attempt. The last two
+// windows pass in a few core cycles, so there the clock starts again a chosen number of cycles
+// before the reset is due. The window hit is read from the channel as the reset begins, and each
+// frame must reach the host once, flagged dropped.
+enum CutWindow { cut_exposure, cut_lead, cut_front, cut_fifo, cut_pipeline, cut_builder };
+const char *const cut_window_names[] = {"exposure", "frame lead", "front end", "crossing FIFO", "core pipeline",
+                                        "builder"};
+
+struct CutAttempt {
+  int camera = 0;
+  bool channel = false;
+  int target = cut_exposure;
+  int lead = 0;                         // core cycles from the clock's restart to the reset, aimed
+  uint32_t trigger = 0;
+  int window = -1;
+  int latency = -1;                     // core cycles from the last bytes' release to the reset
+};
+
+// The next trigger of the cameras in the mask, each held in its exposure by its stopped clock
+bool hold_exposures(Run &run, unsigned mask) {
+  Harness &harness = *run.harness;
+  run.host->settle(20000);
+  harness.run_until([&] { return harness.bridge.to_device.empty(); }, 1000);
+  harness.run_for_us(5);
+  size_t index[2] = {harness.sensor[0].frames.size(), harness.sensor[1].frames.size()};
+  unsigned held = 0;
+  harness.on_pixel_edge = [&](int camera) {
+    SensorModel &sensor = harness.sensor[camera];
+    if (((mask >> camera) & 1) && sensor.frames.size() > index[camera] && sensor.exposing()) {
+      harness.stop_pixel_clock(camera);
+      held |= 1u << camera;
+    }
+  };
+  bool done = harness.run_until([&] { return held == mask; }, 2 * run.plan.frame_period / 50.0);
+  harness.on_pixel_edge = nullptr;
+  if (!done)
+    harness.fail(format("cameras 0x%x: no exposure to hold", mask & ~held));
+  return done;
+}
+
+void cut_frame(Run &run, CutAttempt &attempt, const std::vector<int> &latencies) {
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  const int camera = attempt.camera;
+  SensorModel &sensor = harness.sensor[camera];
+  const char *kind = attempt.channel ? "channel" : "pixel-clock";
+  attempt.window = -1;
+  attempt.latency = -1;
+  attempt.trigger = sensor.frames.back().trigger;
+
+  // hold the frame at its window
+  std::function<bool(const Harness::CaptureProbe &)> hold;
+  if (attempt.target == cut_lead)
+    hold = [](const Harness::CaptureProbe &probe) { return probe.front_in_frame; };
+  else if (attempt.target == cut_front)
+    hold = [](const Harness::CaptureProbe &probe) { return probe.front; };
+  else if (attempt.target != cut_exposure)
+    hold = [](const Harness::CaptureProbe &probe) { return probe.front_write; };
+  if (hold) {
+    sensor.start_readout_now();
+    harness.refresh_sensor_pins(camera);
+    bool held = false;
+    harness.on_pixel_edge = [&](int which) {
+      if (which == camera && !held && hold(harness.capture_probe(camera))) {
+        held = true;
+        harness.stop_pixel_clock(camera);
+      }
+    };
+    harness.start_pixel_clock(camera, false);
+    harness.run_until([&] { return held; }, 20);
+    harness.on_pixel_edge = nullptr;
+    if (!held) {
+      harness.fail(format("camera %d frame %u never reached the %s window", camera, attempt.trigger,
+                          cut_window_names[attempt.target]));
+      harness.start_pixel_clock(camera, false);
+      return;
+    }
+  }
+
+  // The channel as the last edge before the reset left it. The pixel side and the FIFO are
+  // cleared at once when the request rises, and the core side's stages one cycle later.
+  uint32_t request = attempt.channel ? 1u << camera : 1u << (5 + camera);
+  const size_t packet_bytes = host::write_packet(registers::reset, {request}).size();
+  Harness::CaptureProbe before;
+  bool valid_before = sensor.frame_valid(), front_seen = false, started = false, in_reset = false;
+  uint64_t reset_cycle = 0, restart_cycle = 0;
+  uint64_t release_cycle = 0;
+  int bytes_taken = 0;
+  auto observe = [&](bool core_edge) {
+    Harness::CaptureProbe now = harness.capture_probe(camera);
+    bool reset = !harness.capture_front_reset_n(camera);
+    if (core_edge) {
+      // a frame_start after the reset's first cycles is the cut frame's announcement
+      if (!in_reset || harness.core_cycle() <= reset_cycle + 2)
+        started = started || now.frame_start;
+      bytes_taken += harness.host_byte_taken();
+      if (restart_cycle && harness.core_cycle() >= restart_cycle && !harness.pixel_clock_running(camera) && !in_reset)
+        harness.start_pixel_clock(camera, false);
+      // every held clock runs again once the request has ended
+      if (in_reset && harness.core_cycle() >= reset_cycle + 80 && !harness.pixel_clock_running(camera))
+        harness.start_pixel_clock(camera, false);
+    }
+    if (reset && !in_reset) {
+      in_reset = true;
+      reset_cycle = harness.core_cycle();
+      attempt.window = now.pipeline                     ? cut_pipeline
+                       : front_seen && !before.front   ? cut_fifo
+                       : before.front                  ? cut_front
+                       : valid_before                  ? cut_lead
+                                                       : cut_exposure;
+      if (release_cycle)
+        attempt.latency = int(reset_cycle - release_cycle);
+      // FRAME_VALID rises while the pixel side is held
+      if (attempt.target == cut_exposure) {
+        sensor.start_readout_now();
+        harness.refresh_sensor_pins(camera);
+      }
+    }
+    if (!in_reset) {
+      before = now;
+      valid_before = sensor.frame_valid();
+      front_seen = front_seen || now.front;
+    }
+  };
+  std::function<void()> core_hook = harness.on_core_edge;
+  harness.on_core_edge = [&] {
+    core_hook();
+    observe(true);
+  };
+  harness.on_pixel_edge = [&](int which) {
+    if (which == camera)
+      observe(false);
+  };
+  // The decoder completes the word at the last code byte, ahead of the delimiter, so both wait.
+  host.write(registers::reset, {request});
+  std::deque<uint8_t> &to_device = harness.bridge.to_device;
+  std::vector<uint8_t> held_bytes(to_device.end() - 2, to_device.end());
+  to_device.resize(to_device.size() - 2);
+  bool done = harness.run_until([&] { return bytes_taken + 2 == int(packet_bytes); }, 50);
+  harness.run_for_us(1);
+
+  // the held bytes go to the bridge model right after a usb edge
+  std::function<void()> usb_hook = harness.on_usb_edge;
+  harness.on_usb_edge = [&] {
+    usb_hook();
+    if (release_cycle)
+      return;
+    release_cycle = harness.core_cycle();
+    to_device.insert(to_device.end(), held_bytes.begin(), held_bytes.end());
+    if (attempt.target >= cut_fifo && !latencies.empty()) {
+      std::vector<int> sorted = latencies;
+      std::sort(sorted.begin(), sorted.end());
+      restart_cycle = release_cycle + uint64_t(std::max(1, sorted[sorted.size() / 2] - attempt.lead));
+    }
+  };
+  done = done && harness.run_until([&] { return in_reset && harness.core_cycle() > reset_cycle + 200; }, 100);
+  harness.on_usb_edge = usb_hook;
+  harness.on_core_edge = core_hook;
+  harness.on_pixel_edge = nullptr;
+  harness.start_pixel_clock(camera, false);
+  if (!done) {
+    harness.fail(format("camera %d: the %s reset aimed at the %s window never began", camera, kind,
+                        cut_window_names[attempt.target]));
+    return;
+  }
+  if (started)
+    attempt.window = cut_builder;
+}
+
+TestOutcome test_cut_before_first_pixel(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "cut_before_first_pixel");
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  // no builds, so that only the RESET writes cross from the host
+  run.refill = false;
+
+  std::vector<CutAttempt> attempts;
+  std::vector<int> latencies;
+  std::set<uint32_t> cut[2];
+  bool hit[2][cut_builder + 1] = {};
+  // Both resets of a window cut the same trigger's frames, the pixel-clock reset on one camera
+  // and the channel reset on the other. An attempt that misses its window is made again on the
+  // next trigger with the clock started a cycle earlier or later.
+  for (int target = cut_exposure; target <= cut_pipeline; target++) {
+    CutAttempt pair[2];
+    bool met[2] = {false, false};
+    for (int channel = 0; channel < 2; channel++) {
+      pair[channel].camera = (target + channel) % 2;
+      pair[channel].channel = channel != 0;
+      pair[channel].target = target;
+      pair[channel].lead = target == cut_fifo ? 4 : 7;
+    }
+    for (int tries = 0; tries < (target >= cut_fifo ? 8 : 1) && !(met[0] && met[1]); tries++) {
+      unsigned mask = 0;
+      for (int channel = 0; channel < 2; channel++)
+        mask |= met[channel] ? 0 : 1u << pair[channel].camera;
+      if (!hold_exposures(run, mask))
+        break;
+      for (int channel = 0; channel < 2; channel++) {
+        if (met[channel])
+          continue;
+        CutAttempt &attempt = pair[channel];
+        cut_frame(run, attempt, latencies);
+        attempts.push_back(attempt);
+        if (attempt.latency >= 0)
+          latencies.push_back(attempt.latency);
+        if (attempt.window >= 0) {
+          cut[attempt.camera].insert(attempt.trigger & 0xffff);
+          hit[channel][attempt.window] = true;
+        }
+        met[channel] = attempt.window == target || attempt.window < 0;
+        if (!met[channel])
+          attempt.lead += attempt.window > target ? -1 : 1;
+      }
+    }
+  }
+
+  // a whole frame pair last, for the counters of the last pass
+  run.run_frames(3, 1, 30);
+  run.stop_triggers();
+  for (const CutAttempt &attempt : attempts) {
+    const char *kind = attempt.channel ? "channel" : "pixel-clock";
+    const ReceivedFrame *frame = received(host, attempt.camera, attempt.trigger);
+    std::string window = attempt.window >= 0 ? cut_window_names[attempt.window] : "no";
+    run.outcome.figures.push_back(format("camera %d frame %u: %s reset aimed at the %s window%s hit the %s window, "
+                                         "%d core cycles after the last bytes' release; header %s",
+                                         attempt.camera, attempt.trigger, kind, cut_window_names[attempt.target],
+                                         attempt.target >= cut_fifo ? format(" (clock %d cycles ahead)", attempt.lead).c_str() : "",
+                                         window.c_str(), attempt.latency,
+                                         frame ? (frame->dropped ? "dropped" : "not flagged") : "missing"));
+    if (!frame)
+      harness.fail(format("camera %d frame %u, cut by a %s reset in the %s window, has no header", attempt.camera,
+                          attempt.trigger, kind, window.c_str()));
+    else if (!frame->dropped)
+      harness.fail(format("camera %d frame %u, cut by a %s reset in the %s window, is not flagged dropped",
+                          attempt.camera, attempt.trigger, kind, window.c_str()));
+  }
+  for (int channel = 0; channel < 2; channel++)
+    for (int window = cut_exposure; window <= cut_pipeline; window++)
+      if (!hit[channel][window])
+        harness.fail(format("no %s reset met a frame in the %s window", channel ? "channel" : "pixel-clock",
+                            cut_window_names[window]));
+  expect_whole_frames(run, 0, cut[0]);
+  expect_whole_frames(run, 1, cut[1]);
+  // capture aborts of both cameras
+  return run.finish(true, 0x0300);
+}
+
+// Resets just outside the spans in which the specification's reset table lets them damage a
+// frame, each of which must leave its frame whole. In one frame pair, a pixel-clock reset of
+// camera 1 starts about 3 us after its last pixel and a controller reset about 45 us after camera
+// 0's, when every write of the frame has been issued. In the next, a controller reset ends about
+// 50 us before camera 1's first pixel, and a pixel-clock reset of camera 0 ends 2 us before its
+// FRAME_VALID rises. The planted run receives the headers of those frames flagged dropped, and
+// each must be reported by name.
+struct WindowCase {
+  int camera = 0;
+  uint32_t trigger = 0;
+  Harness::ResetKind kind = Harness::ResetKind::sdram;
+  std::string what;
+  size_t first_window = 0;              // the harness's reset windows from this case on
+};
+
+TestOutcome reset_windows_run(const TestArguments &arguments, const char *name, bool plant,
+                              std::vector<WindowCase> &cases) {
+  Plan plan;
+  Run run(plan, arguments, name);
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  double period_us = plan.frame_period / 50.0;
+
+  // both cameras' next frames, noted as soon as their sensors take the trigger
+  auto next_frames = [&](const std::vector<WindowCase> &pair) {
+    size_t index[2] = {harness.sensor[0].frames.size(), harness.sensor[1].frames.size()};
+    if (!harness.run_until([&] { return harness.sensor[0].frames.size() > index[0]
+                                        && harness.sensor[1].frames.size() > index[1]; }, 2 * period_us)) {
+      harness.fail("no frame pair for the resets outside the windows");
+      return false;
+    }
+    for (WindowCase entry : pair) {
+      entry.trigger = harness.sensor[entry.camera].frames[index[entry.camera]].trigger;
+      entry.first_window = harness.reset_windows.size();
+      cases.push_back(entry);
+      if (plant)
+        host.plant_dropped_headers.push_back({entry.camera, entry.trigger & 0xffff});
+    }
+    return true;
+  };
+  auto last_pixel = [&](int camera, uint32_t trigger) {
+    harness.run_until([&] {
+      const SensorFrame *sent = sensor_frame(harness, camera, trigger);
+      return sent && sent->complete;
+    }, 2 * period_us);
+    const SensorFrame *sent = sensor_frame(harness, camera, trigger);
+    return sent && sent->complete ? sent->last_pixel_us : harness.now_us();
+  };
+
+  // after the last pixels
+  if (next_frames({{1, 0, Harness::ResetKind::pixel, "a pixel-clock reset 3 us after its last pixel"},
+                   {0, 0, Harness::ResetKind::sdram, "a controller reset 45 us after its last pixel"}})) {
+    uint32_t trigger = cases.back().trigger;
+    double last_us = last_pixel(1, trigger);
+    harness.run_until([&] { return harness.now_us() >= last_us + 2.6; }, 100);
+    host.write(registers::reset, {1u << 6});
+    last_us = last_pixel(0, trigger);
+    harness.run_until([&] { return harness.now_us() >= last_us + 45; }, 100);
+    host.write(registers::reset, {0x4});
+  }
+
+  // Before the first pixels. The controller reset comes about 35 us before the trigger, and the
+  // sensor's 600-clock exposure follows it. Camera 0's exposure is long enough for the write.
+  harness.run_until([&] { return harness.exposure_rises[0].back().time_ps * 1e-6 + period_us - 35 <= harness.now_us(); },
+                    2 * period_us);
+  size_t windows = harness.reset_windows.size();
+  host.write(registers::reset, {0x4});
+  harness.sensor[0].exposure_delay = 5000;
+  if (next_frames({{1, 0, Harness::ResetKind::sdram, "a controller reset that ends 50 us before its first pixel"},
+                   {0, 0, Harness::ResetKind::pixel, "a pixel-clock reset that ends 2 us before its FRAME_VALID rise"}})) {
+    harness.sensor[0].exposure_delay = 600;
+    cases[cases.size() - 2].first_window = windows;
+    host.write(registers::reset, {1u << 5});
+    bool released = harness.run_until([&] { return !harness.capture_front_reset_n(0); }, 100)
+                    && harness.run_until([&] { return harness.capture_front_reset_n(0); }, 100);
+    harness.run_for_us(2);
+    if (!released || !harness.sensor[0].start_readout_now())
+      harness.fail("camera 0: the pixel-clock reset did not end inside the exposure");
+    harness.refresh_sensor_pins(0);
+  }
+  harness.sensor[0].exposure_delay = 600;
+  run.run_frames(3, 2, 40);
+  run.stop_triggers();
+
+  for (const WindowCase &entry : cases) {
+    const ReceivedFrame *frame = received(host, entry.camera, entry.trigger);
+    const SensorFrame *sent = sensor_frame(harness, entry.camera, entry.trigger);
+    std::string where = "no reset seen";
+    for (size_t index = entry.first_window; index < harness.reset_windows.size() && sent; index++) {
+      const Harness::ResetWindow &window = harness.reset_windows[index];
+      if (window.kind != entry.kind || (window.camera >= 0 && window.camera != entry.camera))
+        continue;
+      where = format("reset from %.2f to %.2f us after FRAME_VALID rose, %.2f to %.2f us after the last pixel",
+                     window.start_us - sent->frame_valid_us, window.end_us - sent->frame_valid_us,
+                     window.start_us - sent->last_pixel_us, window.end_us - sent->last_pixel_us);
+      break;
+    }
+    run.outcome.figures.push_back(format("camera %d frame %u, %s: %s; header %s", entry.camera, entry.trigger,
+                                         entry.what.c_str(), where.c_str(),
+                                         frame ? (frame->dropped ? "dropped" : "whole") : "missing"));
+    if (!frame)
+      harness.fail(format("camera %d frame %u, with %s, has no header", entry.camera, entry.trigger,
+                          entry.what.c_str()));
+  }
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+  return run.finish();
+}
+
+TestOutcome test_reset_windows(const TestArguments &arguments) {
+  std::vector<WindowCase> cases;
+  return reset_windows_run(arguments, "reset_windows", false, cases);
+}
+
+// Each frame of the run above arrives flagged dropped, outside every span that allows it
+TestOutcome test_planted_reset_windows(const TestArguments &arguments) {
+  std::vector<WindowCase> cases;
+  TestOutcome outcome = reset_windows_run(arguments, "planted_reset_windows", true, cases);
+  TestOutcome result;
+  for (const WindowCase &entry : cases) {
+    std::string needle = format("camera %d frame %u header shows dropped 1 and overrun 0, but the frame was sent whole",
+                                entry.camera, entry.trigger);
+    TestOutcome caught = expect_failure(outcome, needle, ("dropped flag with " + entry.what).c_str(), false);
+    result.figures.push_back(caught.figures.front());
+    result.failures.insert(result.failures.end(), caught.failures.begin(), caught.failures.end());
+  }
+  if (cases.size() != 4)
+    result.failures.push_back(format("%zu of the 4 planted frames were run", cases.size()));
+  result.passed = result.failures.empty();
+  return result;
+}
+
+// A controller reset in each tracking pass until one meets the tile that the store is issuing
+// with rows still to fetch. Those rows must leave with an error, and the features waiting on
+// them finish with store_error as the model has them. The planted run sees those rows without
+// their error bit.
+TestOutcome unfetched_rows_run(const TestArguments &arguments, const char *name, bool plant) {
+  Plan plan;
+  Run run(plan, arguments, name);
+  run.harness->plant_unfetched_clean = plant;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  Harness &harness = *run.harness;
+  int resets = 0;
+  for (int attempt = 0; attempt < 6 && harness.unfetched_rows == 0; attempt++) {
+    size_t index = harness.sensor[0].frames.size();
+    if (!harness.run_until([&] { return harness.sensor[0].frames.size() > index && harness.sensor[0].frames[index].complete; },
+                           2 * plan.frame_period / 50.0)
+        || !harness.run_until([&] { return harness.pass_open() != 0; }, 500))
+      break;
+    // a little later in each pass
+    harness.run_for_us(40 + 30 * attempt);
+    run.host->write(registers::reset, {0x4});
+    resets++;
+    harness.run_for_us(50);
+  }
+  run.run_frames(3, 1, 30);
+  run.stop_triggers();
+  run.outcome.figures.push_back(format("%d controller resets in tracking passes; %llu rows the store had not yet "
+                                       "fetched when a reset began, each checked for its error",
+                                       resets, (unsigned long long)harness.unfetched_rows));
+  if (harness.unfetched_rows == 0)
+    harness.fail(format("none of %d controller resets met a tile with rows still to fetch", resets));
+  return run.finish();
+}
+
+TestOutcome test_unfetched_rows(const TestArguments &arguments) {
+  return unfetched_rows_run(arguments, "unfetched_rows", false);
+}
+
+TestOutcome test_planted_unfetched_rows(const TestArguments &arguments) {
+  return expect_failure(unfetched_rows_run(arguments, "planted_unfetched_rows", true),
+                        "was not fetched when the controller reset began, but is delivered without an error",
+                        "unfetched rows seen without their error", false);
+}
+
 // A core reset from the reset button and one from a PLL lock loss, each in the middle of a
 // tracking pass. The host then sees the rest of the record in progress, a zero byte and a device
 // at its reset values. A packet sent without a zero byte in front is discarded, the read behind
@@ -2002,6 +2443,15 @@ TestOutcome test_core_reset(const TestArguments &arguments) {
     if (!harness.run_until([&] { return answered && host.device_restarts > restarts; }, 200))
       harness.fail(format("%s: the read waiting at the reset was not answered, or the device stream did not restart",
                           cause.name));
+    // planted: a dropped header of the frame whose pass the reset cut, a number that only the
+    // frames before the reset reached
+    if (arguments.setting("planted_lookup", 0) != 0) {
+      vio::Record header;
+      header.set(2, 0, 1);
+      header.set(19, 4, tracked_trigger & 0xffff);
+      header.set(60, 60, 1);
+      host.receive_record(header);
+    }
     if (first_byte > 16)
       harness.fail(format("%s: first host byte taken %llu core cycles after the reset", cause.name,
                           (unsigned long long)first_byte));
@@ -2055,6 +2505,15 @@ TestOutcome test_core_reset(const TestArguments &arguments) {
   expect_whole_frames(run, 0, {});
   expect_whole_frames(run, 1, {});
   return run.finish();
+}
+
+// After the button's core reset, a dropped header naming a frame sent only before the reset
+TestOutcome test_planted_reset_lookup(const TestArguments &arguments) {
+  TestArguments planted = arguments;
+  planted.settings["causes"] = 1;
+  planted.settings["planted_lookup"] = 1;
+  return expect_failure(test_core_reset(planted), "header shows dropped 1 and overrun 0, but the frame was never sent",
+                        "header of a frame from before the core reset", false);
 }
 
 // WIDTH and HEIGHT writes are refused and flagged while a camera is enabled or a pass is open
@@ -3949,7 +4408,13 @@ const std::vector<TestCase> &test_cases() {
       {"imu_gap", true, test_imu_gap},
       {"domain_resets", true, test_domain_resets},
       {"core_reset", true, test_core_reset},
+      {"planted_reset_lookup", true, test_planted_reset_lookup},
       {"pixel_reset", true, test_pixel_reset},
+      {"cut_before_first_pixel", true, test_cut_before_first_pixel},
+      {"reset_windows", true, test_reset_windows},
+      {"planted_reset_windows", true, test_planted_reset_windows},
+      {"unfetched_rows", true, test_unfetched_rows},
+      {"planted_unfetched_rows", true, test_planted_unfetched_rows},
       {"geometry_lock", true, test_geometry_lock},
       {"host_stall", true, test_host_stall},
       {"host_stall_both", true, test_host_stall_both},

@@ -59,6 +59,7 @@ struct SensorFrame {
   long pixel_reset_at = -1;   // pixel clocks into the frame, pixel-domain reset at its input
   long pixel_request_at = -1; // pixel clocks into the frame, RESET bit 5 request of 64 cycles
   long disable_at = -1;       // pixel clocks into the frame, camera disabled
+  int lead = 6;               // pixel clocks of FRAME_VALID before the first LINE_VALID
 };
 
 // Sensor timing: FRAME_VALID leads the first line and trails the last one
@@ -73,6 +74,10 @@ class Sensor {
   void step() {
     if (!active_) {
       frame_valid = line_valid = 0;
+      if (hold) {
+        blank_ = 0;
+        return;
+      }
       if (blank_ > 0) {
         --blank_;
         return;
@@ -86,7 +91,7 @@ class Sensor {
       frame_clock_ = 0;
     }
     ++frame_clock_;
-    const int front = 6, back = 4, line_blank = 94;
+    const int front = current_.lead, back = 4, line_blank = 94;
     long line_length = current_.columns + line_blank;
     long total = front + current_.lines * line_length + back;
     long t = position_++;
@@ -122,6 +127,7 @@ class Sensor {
 
   int frame_valid = 0, line_valid = 0, data = 0;
   bool frame_ended = false;
+  bool hold = false;          // the next frame waits
   long vertical_blank = 3000;
 
  private:
@@ -327,6 +333,16 @@ class Bench {
     top_.eval();
     if (!rising) {
       Sensor &sensor = sensors_[c];
+      // a held frame starts right after the edge that releases the channel's pixel side
+      if (sensor.hold) {
+        auto &root = *top_.rootp;
+        auto *capture = c ? root.__PVT__capture_pair__DOT__channel__BRA__1__KET____DOT__capture
+                          : root.__PVT__capture_pair__DOT__channel__BRA__0__KET____DOT__capture;
+        if (!capture->pixel_channel_reset_n)
+          hold_reset_seen_[c] = true;
+        else if (hold_reset_seen_[c] && ++hold_edges_[c] == 2)
+          sensor.hold = hold_reset_seen_[c] = false;
+      }
       sensor.step();
       set_bit(top_.sensor_frame_valid, c, sensor.frame_valid);
       set_bit(top_.sensor_line_valid, c, sensor.line_valid);
@@ -509,6 +525,8 @@ class Bench {
   bool reset_pending_[2] = {false, false};
   bool reset_seen_[2] = {false, false};
   int pixel_reset_release_[2] = {0, 0};
+  bool hold_reset_seen_[2] = {false, false};
+  int hold_edges_[2] = {0, 0};
   int pixel_request_cycles_[2] = {0, 0};
   int stop_events_ = 0;
   long cycle_ = 0;
@@ -631,6 +649,7 @@ int main(int argc, char **argv) {
     bool complete;
     int cause;           // abort cause, 0 for none or reset
     int flat_log2 = -1;  // arm the flat field before the frame
+    bool cut = false;    // cut before its first pixel, announced as an empty aborted frame
   };
   std::vector<Step> steps;
   auto plain = [&](int low = 0, int high = 1023) {
@@ -691,6 +710,26 @@ int main(int argc, char **argv) {
     steps.push_back({"camera disabled", frame, false, 6});
   }
   steps.push_back({"after camera disabled", plain(), true, 0});
+  {
+    SensorFrame frame = plain();
+    frame.reset_at = 2;
+    steps.push_back({"channel reset in the lead", frame, false, 0, -1, true});
+  }
+  steps.push_back({"after lead channel reset", plain(), true, 0});
+  {
+    SensorFrame frame = plain();
+    frame.pixel_request_at = 2;
+    steps.push_back({"pixel reset in the lead", frame, false, 0, -1, true});
+  }
+  steps.push_back({"after lead pixel reset", plain(), true, 0});
+  {
+    // FRAME_VALID and LINE_VALID rise together in the first pixel clock after a channel
+    // reset, before the FIFO is ready, so the first pixel is lost
+    SensorFrame frame = plain();
+    frame.lead = 0;
+    steps.push_back({"no lead after a channel reset", frame, false, 0, -1, true});
+  }
+  steps.push_back({"after the short lead", plain(), true, 0});
 
   // Channel 1 frames are queued one at a time so its tags change in its blanking
   auto feed_channel1 = [&]() {
@@ -737,6 +776,10 @@ int main(int argc, char **argv) {
     uint64_t tag = next_tag(0);
     size_t before = bench.delivered_[0].size();
     bench.sensors_[0].frame_ended = false;
+    if (step.frame.lead == 0) {
+      bench.sensors_[0].hold = true;
+      bench.reset_pending_[0] = true;
+    }
     bench.sensors_[0].queue(step.frame);
     bench.run_until(
         [&] {
@@ -749,7 +792,12 @@ int main(int argc, char **argv) {
     bench.top_.camera_enable |= 1;
 
     const std::vector<Delivered> &got = bench.delivered_[0];
-    if (step.complete) {
+    if (step.cut) {
+      if (got.size() != before + 1 || !got.back().aborted || !got.back().pixels.empty())
+        fail(step.name + ": frame not announced as an empty aborted frame");
+      else if (got.back().tag != tag)
+        fail(step.name + ": announced with another trigger's tag");
+    } else if (step.complete) {
       if (got.size() != before + 1)
         fail(step.name + ": " + std::to_string(got.size() - before) + " frames delivered, want 1");
       else
@@ -783,7 +831,7 @@ int main(int argc, char **argv) {
       ++flat_checked;
     }
 
-    if (step.frame.reset_at >= 0) {
+    if (step.frame.reset_at >= 0 && reset_access != 3) {
       expect(reset_access == 2 && first_value == offsets[0][5],
              "table read right after the channel reset");
       expect(release_cycle > 0 && wait_done_cycle > release_cycle &&

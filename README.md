@@ -180,8 +180,11 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     the top level the store takes a waiting tile request in that cycle (`sdram_reset`), but its own
     request register is cleared during the reset, so it offers nothing to the macro before the
     second cycle.
-11. **A frame cut by a pixel or channel reset before its first pixel reaches the core** is lost
-    without an announcement, so the host sees a gap in that camera's frame numbers. No test covers it.
+11. **Frame numbers can still skip without a header or marker.** A frame whose start the pyramid
+    builder could not queue, a flagged announcement that a newer one replaced in the store, and a
+    frame whose start pixel comes inside the previous frame or fails capture's geometry checks
+    leave a gap in that camera's frame numbers. The builder's overrun flag and the store's replaced
+    count record the first two. No test covers these cases.
 12. **A frame header can wait behind the other camera's records.** Results leave in queue order, so a
     header reached the host about 0.7 ms after the last pixel in CI. A host cannot time builds from
     headers and must use TRIGGER_NUMBER.
@@ -201,14 +204,15 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     frames, so a host cannot tell which set the frames between them used. The top-level testbench
     stops with a message when that happens over three or more frames, and no test produces it.
 16. **Some outcomes are taken from the chip where timing decides them.** The top-level testbench
-    derives store errors, header flags and stale builds from its own view, but where a race
-    decides, it accepts the chip's answer among those the specification allows: a tile read in
-    flight at a controller reset may end clean or with an error, a frame within 100 µs of a reset
-    or a CAMERA_ENABLE write may be clean, dropped or overrun, and a build whose GO and reply
-    straddle a publish may be ok or stale. No test shows that the store flags a tile whose rows
-    were never fetched. After a core reset the testbench also looks up a frame number among the
-    frames before the reset when the frames after it lack it, so in a test with a core reset a
-    header of a frame never sent could pass as one from before the reset.
+    derives store errors, header flags and stale builds from its own view, and takes the chip's
+    answer only among those the specification allows where a race decides: a tile row fetched
+    before a controller reset may end clean or with an error (rows not yet fetched must carry
+    one), a frame may be clean or dropped within 0.2 µs before or 2 µs after the span in which a
+    channel or pixel-clock reset drops it and within 3 µs before or 20 µs after that of a
+    controller reset, a frame near a CAMERA_ENABLE write may be clean, dropped or overrun, and a
+    build whose GO and reply straddle a publish may be ok or stale. The 20 µs from a frame's last
+    pixel to its last write issued is argued from the store's priorities and queue depths, not
+    measured.
 17. **The top-level testbench's smoke test does not run on the netlist from the repository.** The
     netlist keeps none of the internal names that the harness probes, so `make netlist-smoke` runs
     a pin-level bench instead, which does not reach the IMU port or trace capture. The four-state
