@@ -367,7 +367,7 @@ module trace_capture
   assign ring_read      = access && (bus_write ? bus_address == ADDRESS_READ_INDEX
                                                : bus_address == ADDRESS_DATA2);
   assign read_address   = bus_write ? bus_write_data[11:0] : read_index + 1'b1;
-  assign ring_read_held = ring_read && write_valid && armed && read_address == write_index;
+  assign ring_read_held = ring_read && write_now && read_address == write_index;
 
   assign index_write = ring_read && bus_write && !ring_read_held;
   assign advance     = ring_read && !bus_write && !ring_read_held;

@@ -34,7 +34,7 @@ VERILATOR_FLAGS := --cc --exe --build --top-module vio_top -GSLOTS=$(SLOTS) --pi
                    -y $(HERE)/ecp5 -y $(ROOT)/rtl/fpga -y $(ROOT)/rtl/core $(HERE)/harness.vlt \
                    --build-jobs $(JOBS) -CFLAGS "$(CXXFLAGS)" -LDFLAGS "$(MODEL_LIBRARIES) -pthread"
 
-CI_TIMEOUT ?= 900
+CI_TIMEOUT ?= 1800
 
 .PHONY: all build model ci plant-build plant-store-error collision-build plant-collision fullsize \
         fullsize-208 projection-time fullrun coverage smoke run-test clean

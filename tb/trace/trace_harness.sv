@@ -130,7 +130,7 @@ module trace_harness
   // probes
   assign unit_in_reset = unit.resetting;
   assign ring_write_index   = unit.write_index;
-  assign ring_write_pending = unit.write_valid & unit.armed;
+  assign ring_write_pending = unit.write_now;
   assign link_enabled       = trace_enable;
 
 endmodule
