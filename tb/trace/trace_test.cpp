@@ -905,7 +905,7 @@ void Bench::test_force_and_rearm() {
   std::printf("%s %s\n", test_failures_ ? "FAIL" : "PASS", test_.c_str());
 }
 
-// Reads while capture writes an entry every cycle: a READ_INDEX write and a DATA2 read, each in
+// Reads while capture writes one engine's events: a READ_INDEX write and a DATA2 read, each in
 // the cycle in which the entry it reads is written. Each waits one cycle and returns the new entry.
 void Bench::test_readout_while_armed() {
   test_ = "readout while armed on the entry being written";
@@ -914,7 +914,7 @@ void Bench::test_readout_while_armed() {
   write(address_trigger_enable, 0);
   write(address_control, control_arm);
   for (int i = 0; i < 300; ++i)
-    injected_[0].push_back({0, filler(0, uint32_t(70000 + i))});
+    injected_[0].push_back({i == 0 ? 0 : 3, filler(0, uint32_t(70000 + i))});
   run_cycles(20);
 
   auto entry_at = [this](uint32_t index) {
@@ -928,7 +928,11 @@ void Bench::test_readout_while_armed() {
       fail("entry " + std::to_string(index) + " read while it was written is not the new entry");
   };
 
-  // READ_INDEX names the entry written in the cycle of the write
+  // READ_INDEX names the entry written in the cycle of the write. One engine's link delivers an
+  // entry every fourth cycle, so the write waits for such a cycle.
+  int before = 0;
+  while (!top_->ring_write_pending && before++ < 8)
+    tick();
   uint32_t target = top_->ring_write_index;
   expect(top_->ring_write_pending, "capture writes an entry in the cycle of the READ_INDEX write");
   top_->bus_select = 1;
