@@ -387,6 +387,67 @@ for the design as read, and each row names the test or check that now covers it.
        it), ``unfetched_rows`` and ``planted_unfetched_rows`` (those rows seen without their error
        bit).
 
+Review of the IMU path
+----------------------
+
+The IMU front end, the predictor's ring walk and the testbench's stamp check were read again
+without running anything. Each case below was then shown by a test on the design as it stood,
+and the row names the test that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-31
+     - A sample is written to the full IMU ring in the cycle a predictor job starts. The job took
+       ``ring_write_index`` and ``ring_count`` as they stood before the write, so its first read
+       returned the new sample, stamped after T1. The walk found no sample before T0, and every
+       live slot of the camera reported ``no_prediction``.
+     - serious
+     - The front end shows the write on ``ring_write``, and the job adds it to the pointers it
+       takes, so it walks the ring as it stands at the end of its start cycle. A write in a later
+       cycle lands on an entry the walk has read or does not read.
+     - ``tb/imu_math`` (a write in the job's start cycle and in each of the three cycles after
+       it, on partly filled and full rings, bit for bit against the model, and the planted
+       ``stale_pointers`` caught) and ``tb/top`` ``gyro_ring_write`` (the same eight cases at
+       the IMU pins, every frame compared with the model). On the design as it stood both
+       reported a full-ring frame without prediction that the model predicted.
+   * - DR-32
+     - The top-level stamp check accepted a stamp up to 1,000 cycles from its interrupt, so a
+       stamp taken when the burst ends (about 14 µs late) or one taken before its interrupt
+       passed, and ``planted_imu`` showed a stamp 2 µs late passing.
+     - serious
+     - Every stamp must be t + 2 or t + 3, with t taken from the core edge at which the
+       testbench drove INT high, and the requirement's 20 µs stays the outer limit.
+     - ``tb/top`` in every run, ``planted_imu`` (the 2 µs late stamp caught by the inner bound,
+       the 40 µs late one by the outer) and ``planted_stamp_at_end`` (every stamp read as the
+       cycle in which its burst ended, caught by the inner bound).
+   * - DR-33
+     - An INT edge in the cycle in which the pending sample is written was accepted, stamped and
+       started a second burst, because the pending flag cleared a cycle before the ring write,
+       while the specification counts that edge as an overrun.
+     - moderate
+     - An edge in the write cycle is an overrun, as the specification states. The edge in the
+       next cycle is accepted.
+     - ``tb/imu`` ``overrun_at_write`` (edges a cycle before, in and after the write cycle, with
+       both cell sets, and the planted ``late_window`` caught).
+   * - DR-37
+     - ``imu_reset`` aimed its IMU resets at predictor jobs by extrapolating their delay after
+       the trigger, which with both cameras on moves by tens of cycles from frame to frame, so
+       another seed could miss the first-cycle case. The IMU model drew the same jitter in every
+       test.
+     - moderate
+     - The IMU model is seeded from each test's seed. With camera 1 off, camera 0's jobs follow
+       the frame's last pixel by a delay that varies by a cycle or two, and the test forecasts
+       each job from the sensor's remaining pixel edges. Each run fails when none of its attempts
+       lands a reset's end in the job's first cycle.
+     - ``tb/top`` ``imu_reset``, ``imu_reset_2`` and ``imu_reset_3`` in CI, on three seeds.
+
 Review of the closure change
 ----------------------------
 

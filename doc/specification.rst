@@ -413,9 +413,10 @@ timebase.
      - per engine a trace link of four 18-bit beats and a dropped bit, and ``trace_enable`` to
        all engines (see "Capture never stalls an engine")
    * - IMU front end to the predictor and the result queue
-     - ``imu_sample_t`` ring entries read with one cycle of latency, ``ring_write_index`` (the
-       next entry to be written) and ``ring_count`` (0 to 256, 0 during an IMU reset). A type-5
-       ``record_t`` on ``imu_record_valid``, held until ``imu_record_ready``
+     - ``imu_sample_t`` ring entries read with one cycle of latency, ``ring_write`` (an entry is
+       written in this cycle), ``ring_write_index`` (the next entry to be written) and
+       ``ring_count`` (0 to 256, 0 during an IMU reset), both updated at the end of the write
+       cycle. A type-5 ``record_t`` on ``imu_record_valid``, held until ``imu_record_ready``
    * - tracking control to the predictor
      - ``gyro_frame_start`` per camera at a publish in gyro mode, and the latched set (origin flag,
        T0, T1, ``gyro_params_t``) of the camera that ``frame_select`` names, camera 1's passing
@@ -853,23 +854,26 @@ synchronizer's first flop sees INT high at the edge that ends the cycle whose ti
 stamp is t + 2, or t + 3 when that flop resolves a cycle late. The burst starts a few cycles
 later, and the sample enters the ring and is offered to the result queue 1 µs after CS# rises,
 about 15.1 µs after the edge at the default SCLK. Stamps are therefore within 60 ns of the pin and
-never depend on the transfer.
+never depend on the transfer. The top-level testbench checks every stamp against t + 2 and t + 3,
+with t found from the first core edge that samples the INT level it drives, and against the
+requirement's 20 µs as the outer limit.
 
 An edge is accepted when the table has been written, CONTROL.ENABLE is set and no rerun is
 pending. An edge that comes while an accepted one still waits for its sample (from the accepted
 edge up to and including the cycle its sample is written) is an overrun. It is counted in
-OVERRUNS and gets no burst and no stamp, and the sample in flight keeps its own stamp. At 1 kHz
-the part cannot overrun a 15 µs burst, so the counter shows a glitching INT line. Edges during
-configuration or with ENABLE clear are counted in INTERRUPTS only.
+OVERRUNS and gets no burst and no stamp, and the sample in flight keeps its own stamp. An edge in
+the cycle after the ring write is accepted. At 1 kHz the part cannot overrun a 15 µs burst, so the
+counter shows a glitching INT line. Edges during configuration or with ENABLE clear are counted in
+INTERRUPTS only.
 
 Each sample is written to entry ``ring_write_index`` of the 256 x 80-bit ring (a ``vio_sram_dp``
-macro), and ``ring_write_index`` and ``ring_count`` (saturating at 256) move in the cycle of the
-write. A read of entry ``ring_write_index - 1`` issued in the next cycle returns the new sample, and
-a read of the entry being overwritten returns the old one. The same sample becomes a type-5 record
-held on ``imu_record_valid`` until the queue takes it. The queue grants IMU records after every
-other request and drops them when no general entry is free, so a record can wait behind engine
-records. A sample written while the previous record still waits gets no record and is counted in
-RECORDS_SKIPPED. It is still in the ring.
+macro) in a cycle with ``ring_write`` high, and ``ring_write_index`` and ``ring_count`` (saturating
+at 256) take their new values at the end of that cycle. A read of entry ``ring_write_index - 1``
+issued in the next cycle returns the new sample, and a read of the entry being overwritten returns
+the old one. The same sample becomes a type-5 record held on ``imu_record_valid`` until the queue
+takes it. The queue grants IMU records after every other request and drops them when no general
+entry is free, so a record can wait behind engine records. A sample written while the previous
+record still waits gets no record and is counted in RECORDS_SKIPPED. It is still in the ring.
 
 Gyro integration and projection
 -------------------------------
@@ -1086,12 +1090,16 @@ r_xy, r_yx  a_y or a_x in two chunks times FOCAL_X or FOCAL_Y     2        2
 G           G01, G10, G20 in two chunks, G02, G12, G21           4        3
 ==========  ===================================================  =======  ======
 
-The job takes ``ring_write_index`` and ``ring_count`` when it starts, up to 321 cycles after the
-publish (one job of the other camera at N = 256, below). A sample written after that is stamped
-after T1 and does not count. A sample written between the publish and the start of a job on a full
-ring replaces the oldest entry, which changes the result only when that entry is the one that
-covers T0, that is when the 256 samples of the ring span less than the interval (an IMU faster than
-2 kHz at 128 ms). The model must be given the ring as the job found it.
+The job takes the ring as it stands at the end of its start cycle, up to 321 cycles after the
+publish (one job of the other camera at N = 256, below). The pointers do not yet show a write in that cycle, so the job adds it when ``ring_write``
+is high. Without that, a sample written in the start cycle of a job on a full ring would already
+sit in the entry the walk reads first, the walk would find no sample before T0, and every live slot
+of the camera would report ``no_prediction``. A sample written after the start cycle goes to an
+entry that the walk has read or does not read, and it is stamped after T1 anyway. A sample written
+between the publish and the start of a job on a full ring replaces the oldest entry, which changes
+the result only when that entry is the one that covers T0, that is when the 256 samples of the ring
+span less than the interval (an IMU faster than 2 kHz at 128 ms). The model must be given the ring
+as the job found it.
 
 The restoring dividers for a_x and a_y take 41 cycles from the start of the job and run during the
 walk. R is formed from theta and h by adders. With N entries in the ring a camera's terms are

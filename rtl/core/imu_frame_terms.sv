@@ -24,6 +24,7 @@ module imu_frame_terms
   output logic                ring_read_enable,
   output logic [7:0]          ring_read_address,
   input  imu_sample_t         ring_read_data,
+  input  logic                ring_write,
   input  logic [7:0]          ring_write_index,
   input  logic [8:0]          ring_count,
 
@@ -146,12 +147,22 @@ module imu_frame_terms
   end
 
   // ring walk, read side
+  //
+  // The job takes the ring as it stands at the end of its start cycle. The front end moves its
+  // pointers only at the end of a write cycle, so the job adds a write in its start cycle to
+  // both. On a full ring the walk then starts one entry later, past the entry that the new
+  // sample has already replaced when the first read is issued.
   logic [8:0] read_count;
   logic [8:0] read_index;
   logic [7:0] first_address;
   logic       walking;
   logic       read_valid;
   logic       read_end;
+  logic [8:0] count_after_write;
+  logic [7:0] index_after_write;
+
+  assign count_after_write = ring_count + 9'(ring_write && ring_count != 9'd256);
+  assign index_after_write = ring_write_index + 8'(ring_write);
 
   assign ring_read_enable  = job_state == JOB_WALK && walking && read_index < read_count;
   assign ring_read_address = first_address + read_index[7:0];
@@ -563,9 +574,9 @@ module imu_frame_terms
               for (int column = 0; column < 3; column++)
                 rotation[axis][column] <= params.rotation[axis][column];
             end
-            read_count    <= ring_count;
+            read_count    <= count_after_write;
             read_index    <= '0;
-            first_address <= ring_write_index - ring_count[7:0];
+            first_address <= index_after_write - count_after_write[7:0];
             walking       <= 1'b1;
             valid         <= 1'b0;
             step          <= '0;

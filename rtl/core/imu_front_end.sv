@@ -40,6 +40,7 @@ module imu_front_end
   input  logic         ring_read_enable,
   input  logic [7:0]   ring_read_address,
   output imu_sample_t  ring_read_data,
+  output logic         ring_write,
   output logic [7:0]   ring_write_index,
   output logic [8:0]   ring_count
 );
@@ -313,11 +314,13 @@ module imu_front_end
       if (rerun_request)
         rerun_pending <= 1'b1;
 
-      // Interrupt edges, counted only once the master is out of reset
+      // Interrupt edges, counted only once the master is out of reset. The pending flag
+      // clears a cycle before the ring write, so an edge in the write cycle is caught by
+      // sample_write and counts as an overrun of the sample being written.
       if (ready && interrupt_rise) begin
         interrupts <= interrupts + 32'd1;
         if (sampling) begin
-          if (burst_pending) begin
+          if (burst_pending || sample_write) begin
             if (overruns != 16'hFFFF)
               overruns <= overruns + 16'd1;
           end else begin
@@ -410,6 +413,8 @@ module imu_front_end
         end
       end
     end
+
+  assign ring_write = sample_write;
 
   vio_sram_dp #(
     .WORDS (256),

@@ -16,6 +16,7 @@ module imu_predictor
   output logic               ring_read_enable,
   output logic [7:0]         ring_read_address,
   input  imu_sample_t        ring_read_data,
+  input  logic               ring_write,
   input  logic [7:0]         ring_write_index,
   input  logic [8:0]         ring_count,
 
@@ -108,6 +109,7 @@ module imu_predictor
     .ring_read_enable (ring_read_enable),
     .ring_read_address(ring_read_address),
     .ring_read_data   (ring_read_data),
+    .ring_write       (ring_write),
     .ring_write_index (ring_write_index),
     .ring_count       (ring_count),
     .g00              (terms_g00),

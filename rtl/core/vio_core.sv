@@ -395,6 +395,7 @@ module vio_core
   logic        imu_record_ready;
   record_t     imu_record;
   imu_sample_t ring_read_data;
+  logic        ring_write;
   logic [7:0]  ring_write_index;
   logic [8:0]  ring_count;
   logic        ring_read_enable;
@@ -423,6 +424,7 @@ module vio_core
     .ring_read_enable  (ring_read_enable),
     .ring_read_address (ring_read_address),
     .ring_read_data    (ring_read_data),
+    .ring_write        (ring_write),
     .ring_write_index  (ring_write_index),
     .ring_count        (ring_count)
   );
@@ -616,6 +618,7 @@ module vio_core
     .ring_read_enable (ring_read_enable),
     .ring_read_address(ring_read_address),
     .ring_read_data   (ring_read_data),
+    .ring_write       (ring_write),
     .ring_write_index (ring_write_index),
     .ring_count       (ring_count),
     .frame_start      (gyro_frame_start),

@@ -30,7 +30,8 @@ test: all
 # with the named check.
 #   stamp_at_end   the stamp is taken when the burst ends, not at the interrupt edge
 #   ungated_window the register window answers while the SPI master is still in reset
-PLANTS := stamp_at_end ungated_window
+#   late_window    an edge in the cycle the pending sample is written starts a second burst
+PLANTS := stamp_at_end ungated_window late_window
 
 .PHONY: $(PLANTS:%=plant-%)
 
@@ -46,8 +47,14 @@ $(BUILD)/plant/ungated_window/imu_front_end.sv: $(REPOSITORY)/rtl/core/imu_front
 	sed -e 's/(ready | (bus_address == ADDRESS_STATUS))/(unit_reset_n | (bus_address == ADDRESS_STATUS))/' $< > $@
 	! cmp -s $< $@
 
+$(BUILD)/plant/late_window/imu_front_end.sv: $(REPOSITORY)/rtl/core/imu_front_end.sv
+	@mkdir -p $(@D)
+	sed -e 's/if (burst_pending || sample_write) begin/if (burst_pending) begin/' $< > $@
+	! cmp -s $< $@
+
 CHECK_stamp_at_end   := stamp
 CHECK_ungated_window := answered while the SPI master is in reset
+CHECK_late_window    := edge in the write cycle: OVERRUNS 0
 
 $(BUILD)/plant/%/obj/Vimu_front_end: $(BUILD)/plant/%/imu_front_end.sv imu_test.cpp $(PACKAGE) \
                                      $(REPOSITORY)/rtl/core/imu_spi_master.sv

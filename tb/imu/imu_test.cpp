@@ -287,6 +287,8 @@ class Bench {
 
   ImuPart part;
   std::vector<uint64_t> interrupt_cycles;  // first cycle with INT high, sampled at its end
+  std::vector<uint64_t> edge_cycles;       // cycles in which the unit sees an INT rise
+  std::vector<uint64_t> write_cycles;      // cycles in which a sample is written to the ring
   std::vector<Sample> records;
   uint64_t cycle = 0;
 
@@ -345,6 +347,10 @@ class Bench {
       fail("access to " + hex(access_address_) + " answered while the SPI master is in reset");
     if (top_->ring_count > 256)
       fail("ring_count above 256");
+    if (top_->rootp->imu_front_end__DOT__interrupt_rise)
+      edge_cycles.push_back(cycle);
+    if (top_->rootp->imu_front_end__DOT__sample_write)
+      write_cycles.push_back(cycle);
 
     // values taken at the edge
     bool sclk = top_->spi_clock_pin, mosi = top_->spi_data_out, select_n = top_->spi_chip_select_n;
@@ -729,6 +735,67 @@ void test_overrun(uint32_t seed) {
   part_errors(bench);
 }
 
+// An edge seen in the cycle the pending sample is written is still an overrun, and one seen in
+// the next cycle starts a burst. A first run finds the cycles of the edge and the write, and
+// identical runs then place a second edge a cycle before, in and after that write.
+void test_overrun_at_write(uint32_t seed) {
+  uint64_t first_at = 0, edge_delay = 0, write_cycle = 0;
+  {
+    Bench bench(seed);
+    bench.pulse = 400;
+    if (!wait_configured(bench, default_table.size())) {
+      fail("configuration did not finish");
+      return;
+    }
+    first_at = bench.cycle + 300;
+    bench.schedule_interrupt(first_at, {1, 2, 3});
+    bench.run_until([&] { return !bench.write_cycles.empty(); }, 2000);
+    if (bench.edge_cycles.size() != 1 || bench.write_cycles.size() != 1) {
+      fail("no edge or no ring write for the first interrupt");
+      return;
+    }
+    edge_delay = bench.edge_cycles[0] - first_at;
+    write_cycle = bench.write_cycles[0];
+  }
+
+  for (int offset = -1; offset <= 1; offset++) {
+    const std::string where = offset < 0    ? "the cycle before the write"
+                              : offset == 0 ? "the write cycle"
+                                            : "the cycle after the write";
+    Bench bench(seed);
+    bench.pulse = 400;
+    if (!wait_configured(bench, default_table.size())) {
+      fail("configuration did not finish");
+      return;
+    }
+    bench.schedule_interrupt(first_at, {1, 2, 3});
+    const uint64_t second_at = write_cycle + uint64_t(int64_t(offset)) - edge_delay;
+    bench.schedule_interrupt(second_at, {4, 5, 6});
+    bench.run(second_at + 2000 - bench.cycle);
+    if (bench.edge_cycles.size() != 2 || bench.write_cycles.empty() || bench.write_cycles[0] != write_cycle ||
+        bench.edge_cycles[1] != uint64_t(int64_t(write_cycle) + offset)) {
+      fail("second edge not seen in " + where);
+      continue;
+    }
+
+    const bool overrun = offset <= 0;
+    std::vector<const Transfer *> bursts = bursts_from(bench, default_table.size());
+    std::vector<uint64_t> edges = {first_at};
+    if (!overrun)
+      edges.push_back(second_at);
+    expect(bursts.size() == edges.size(), "edge in " + where + ": " + std::to_string(bursts.size()) +
+                                              " bursts, expected " + std::to_string(edges.size()));
+    expect(bench.read(register_overruns) == (overrun ? 1u : 0u),
+           "edge in " + where + ": OVERRUNS " + std::to_string(bench.read(register_overruns)) + ", expected " +
+               (overrun ? "1" : "0"));
+    expect(bench.read(register_interrupts) == 2, "edge in " + where + ": INTERRUPTS");
+    expect(bench.read(register_samples) == edges.size(), "edge in " + where + ": SAMPLES");
+    if (bursts.size() == edges.size())
+      check_samples(bench, bursts, edges, 0, "edge in " + where);
+    part_errors(bench);
+  }
+}
+
 // A stalled queue: the first record waits, later ones are skipped and counted
 void test_record_stall(uint32_t seed) {
   Bench bench(seed);
@@ -985,6 +1052,7 @@ int main(int argc, char **argv) {
       {"configuration_and_bursts", test_configuration_and_bursts},
       {"ring_wrap", test_ring_wrap},
       {"overrun", test_overrun},
+      {"overrun_at_write", test_overrun_at_write},
       {"record_stall", test_record_stall},
       {"registers", test_registers},
       {"reset", test_reset},

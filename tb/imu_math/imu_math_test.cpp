@@ -69,6 +69,7 @@ struct Coverage {
   int both_cameras = 0;
   int restarted = 0;
   int resets = 0;
+  std::array<std::array<int, 4>, 2> ring_write{};   // valid frames by partial or full ring and write cycle
   std::array<int, 64> seed_interval{};
   std::array<int, 8> length{};
 };
@@ -99,7 +100,7 @@ class Bench {
   int latency_min() const { return latency_min_; }
   int latency_max() const { return latency_max_; }
 
-  void run_case(int number);
+  void run_case(int number, int write_offset = -1, bool full = false);
 
  private:
   // ring
@@ -107,6 +108,16 @@ class Bench {
   int write_index_ = 0;
   int count_ = 0;
   std::deque<vio::ImuSample> model_ring_;
+
+  // One sample written while a job runs, in the job's start cycle or up to three cycles later,
+  // the way the front end writes it: the pointers move at the edge, and a read of the entry
+  // being written returns the old entry.
+  int write_offset_ = -1;
+  bool write_full_ = false;
+  bool write_done_ = false;
+  bool job_seen_ = false;
+  uint64_t job_edge_ = 0;
+  vio::ImuSample write_sample_;
 
   void set_ring(const std::vector<vio::ImuSample> &samples) {
     count_ = int(std::min<size_t>(samples.size(), 256));
@@ -132,6 +143,13 @@ class Bench {
     const int address = dut_->ring_read_address;
     if (read && outside_ring(address))
       ++stale_reads_;
+    if (write_offset_ >= 0 && !job_seen_ && root_->imu_predictor__DOT__job_start) {
+      job_seen_ = true;
+      job_edge_ = edges_;
+    }
+    const bool write = write_offset_ >= 0 && !write_done_ && job_seen_ && edges_ == job_edge_ + uint64_t(write_offset_);
+    dut_->ring_write = write;
+    dut_->eval();
     dut_->clock = 1;
     dut_->eval();
     ++edges_;
@@ -142,6 +160,15 @@ class Bench {
       dut_->ring_read_data[1] = uint32_t(uint16_t(sample.rate[0])) | uint32_t(uint16_t(sample.rate[1])) << 16;
       dut_->ring_read_data[2] = uint16_t(sample.rate[2]);
     }
+    if (write) {
+      ring_[write_index_] = write_sample_;
+      write_index_ = (write_index_ + 1) % 256;
+      count_ = std::min(count_ + 1, 256);
+      dut_->ring_write_index = uint8_t(write_index_);
+      dut_->ring_count = uint16_t(count_);
+      write_done_ = true;
+    }
+    dut_->ring_write = 0;
     dut_->eval();
     observe();
   }
@@ -197,9 +224,13 @@ class Bench {
 
   void mismatch(const char *name, int camera, long long got, long long expected) {
     ++failures_;
-    if (failures_ <= 20)
-      std::printf("mismatch %s: case %d camera %d got %lld expected %lld\n", name, case_number_, camera,
-                  got, expected);
+    if (failures_ > 20)
+      return;
+    std::printf("mismatch %s: case %d camera %d got %lld expected %lld", name, case_number_, camera, got, expected);
+    if (write_offset_ >= 0)
+      std::printf(" with a ring write %d cycles into the job, %s ring", write_offset_,
+                  write_full_ ? "full" : "partly filled");
+    std::printf("\n");
   }
 
   void compare(const char *name, int camera, long long got, long long expected) {
@@ -370,7 +401,7 @@ class Bench {
   }
 
   vio::GyroParams random_params(bool out_of_range);
-  std::vector<vio::ImuSample> random_samples(int kind, uint32_t &from, uint32_t &to);
+  std::vector<vio::ImuSample> random_samples(int kind, uint32_t &from, uint32_t &to, int count = 0);
   std::vector<std::array<int64_t, 2>> positions(int camera);
   void expect(int camera, const vio::GyroParams &params, uint32_t from, uint32_t to, bool has_origin);
   void project(const std::vector<std::array<int64_t, 2>> (&lists)[2], int cameras);
@@ -446,12 +477,13 @@ vio::GyroParams Bench::random_params(bool out_of_range) {
 }
 
 // A ring of samples and an interval [from, to], by case kind
-std::vector<vio::ImuSample> Bench::random_samples(int kind, uint32_t &from, uint32_t &to) {
+std::vector<vio::ImuSample> Bench::random_samples(int kind, uint32_t &from, uint32_t &to, int count) {
   std::vector<vio::ImuSample> samples;
   const bool wrap = random_() % 4 == 0;
   uint32_t stamp = wrap ? uint32_t(-int64_t(uniform(0, 8000000))) : uint32_t(random_());
   int period = int(uniform(45000, 55000));
-  int count = int(uniform(1, 256));
+  if (count == 0)
+    count = int(uniform(1, 256));
   if (kind == 1) {            // every entry of a full ring inside the interval
     period = int(uniform(20000, 24900));
     count = 256;
@@ -671,9 +703,9 @@ void Bench::project(const std::vector<std::array<int64_t, 2>> (&lists)[2], int c
   in_flight_.clear();
 }
 
-void Bench::run_case(int number) {
+void Bench::run_case(int number, int write_offset, bool full) {
   case_number_ = number;
-  const int kind = int(random_() % 8);
+  const int kind = write_offset >= 0 ? 0 : int(random_() % 8);
   uint32_t from = 0, to = 0;
   std::vector<vio::ImuSample> samples;
   if (kind == 6) {
@@ -681,12 +713,30 @@ void Bench::run_case(int number) {
     from = uint32_t(random_());
     to = from + 800000;
   } else {
-    samples = random_samples(kind == 7 ? 0 : kind, from, to);
+    const int count = write_offset < 0 ? 0 : full ? 256 : int(uniform(2, 255));
+    samples = random_samples(kind == 7 ? 0 : kind, from, to, count);
   }
   set_ring(samples);
 
+  // A write in the job's start cycle counts for the job, a later one does not. On a full ring
+  // that write replaces the oldest entry.
+  write_offset_ = write_offset;
+  write_full_ = full;
+  write_done_ = false;
+  job_seen_ = false;
+  if (write_offset >= 0) {
+    write_sample_.timestamp = samples.back().timestamp + uint32_t(uniform(45000, 55000));
+    for (int axis = 0; axis < 3; ++axis)
+      write_sample_.rate[axis] = int16_t(uniform(-3000, 3000));
+    if (write_offset == 0) {
+      model_ring_.push_back(write_sample_);
+      if (model_ring_.size() > 256)
+        model_ring_.pop_front();
+    }
+  }
+
   // one or both cameras, each with its own settings and interval
-  const int cameras = random_() % 3 == 0 ? 3 : 1 << (random_() % 2);
+  const int cameras = write_offset >= 0 ? 1 : random_() % 3 == 0 ? 3 : 1 << (random_() % 2);
   const int stagger = cameras == 3 ? int(random_() % 3 == 0 ? 0 : uniform(1, 40)) : 0;
   std::array<uint32_t, 2> origin{from, from}, target{to, to};
   std::array<bool, 2> has_origin{true, true};
@@ -694,8 +744,8 @@ void Bench::run_case(int number) {
   for (int camera = 0; camera < 2; ++camera) {
     if (!((cameras >> camera) & 1))
       continue;
-    params[size_t(camera)] = random_params(random_() % 16 == 0);
-    has_origin[size_t(camera)] = random_() % 16 != 0;
+    params[size_t(camera)] = random_params(write_offset < 0 && random_() % 16 == 0);
+    has_origin[size_t(camera)] = write_offset >= 0 || random_() % 16 != 0;
     if (camera == 1 && cameras == 3 && random_() % 2)
       origin[1] = from - uint32_t(uniform(0, 900000));
     set_params(camera, params[size_t(camera)], origin[size_t(camera)], target[size_t(camera)],
@@ -712,6 +762,8 @@ void Bench::run_case(int number) {
     else if (kind == 6) ++coverage_.empty_ring;
     else if (kind == 3 && !expected.valid) ++coverage_.missing_start;
     else if (kind == 2 && !expected.valid) ++coverage_.span_fail;
+    if (expected.valid && write_offset >= 0)
+      ++coverage_.ring_write[full ? 1 : 0][size_t(write_offset)];
     if (expected.valid) {
       ++coverage_.valid_frames;
       if (interval == vio::imu_interval_limit) ++coverage_.interval_at_limit;
@@ -727,8 +779,8 @@ void Bench::run_case(int number) {
     ++coverage_.both_cameras;
 
   // publishes
-  reset_after_ = random_() % 24 == 0 ? int(uniform(0, 30)) : -1;
-  const bool reset_in_job = reset_after_ < 0 && random_() % 24 == 0;
+  reset_after_ = write_offset < 0 && random_() % 24 == 0 ? int(uniform(0, 30)) : -1;
+  const bool reset_in_job = write_offset < 0 && reset_after_ < 0 && random_() % 24 == 0;
   terms_seen_ = {false, false};
   std::array<uint64_t, 2> started{0, 0}, ready{0, 0};
   for (int cycle = 0; cycle <= stagger; ++cycle) {
@@ -749,7 +801,7 @@ void Bench::run_case(int number) {
   }
   // a second publish of a camera during its own job, with new settings
   bool restarted = false;
-  if (cameras != 3 && random_() % 10 == 0) {
+  if (write_offset < 0 && cameras != 3 && random_() % 10 == 0) {
     restarted = true;
     const int camera = cameras == 1 ? 0 : 1;
     for (int cycle = int(uniform(0, 200)); cycle > 0; --cycle)
@@ -785,6 +837,8 @@ void Bench::run_case(int number) {
       mismatch("frame_ready", camera, 0, 1);
       return;
     }
+    if (write_offset >= 0 && !write_done_)
+      mismatch("ring write during the job", camera, 0, 1);
     const uint64_t cycles = ready[size_t(camera)] - started[size_t(camera)];
     const bool second = cameras == 3 && camera == 1;
     if (expected_[size_t(camera)].valid && !restarted) {
@@ -823,6 +877,14 @@ int main(int argc, char **argv) {
   for (int number = 0; number < frames; ++number)
     bench.run_case(number);
 
+  // a sample written in the job's start cycle and in each of the three cycles after it, on a
+  // partly filled ring and on a full one
+  int number = frames;
+  for (int repeat = 0; repeat < 6; ++repeat)
+    for (int full = 0; full < 2; ++full)
+      for (int offset = 0; offset < 4; ++offset)
+        bench.run_case(number++, offset, full != 0);
+
   const Coverage &coverage = bench.coverage();
   int unseen_intervals = 0;
   for (int count : coverage.seed_interval)
@@ -839,6 +901,11 @@ int main(int argc, char **argv) {
               coverage.full_ring, coverage.both_cameras);
   std::printf("second publish during the camera's own job %d, resets in the middle %d\n",
               coverage.restarted, coverage.resets);
+  std::printf("valid frames with a ring write in the start cycle and 1, 2, 3 cycles after it: partly filled ring "
+              "%d %d %d %d, full ring %d %d %d %d\n",
+              coverage.ring_write[0][0], coverage.ring_write[0][1], coverage.ring_write[0][2],
+              coverage.ring_write[0][3], coverage.ring_write[1][0], coverage.ring_write[1][1],
+              coverage.ring_write[1][2], coverage.ring_write[1][3]);
   std::printf("theta axes clamped %d, free %d; responses %d, Z below 2^38 %d, within 2^32 below %d "
               "and above %d, clamped outputs %d, seed intervals unseen %d, lengths unseen %d\n",
               coverage.theta_clamped, coverage.theta_free, bench.responses(), coverage.z_small,
@@ -863,6 +930,11 @@ int main(int argc, char **argv) {
            coverage.resets > 0,
        "frame cases");
   need(coverage.theta_clamped > 0 && coverage.theta_free > 0, "theta");
+  bool every_write = true;
+  for (const auto &fill : coverage.ring_write)
+    for (int count : fill)
+      every_write = every_write && count > 0;
+  need(every_write, "valid frame for every ring write cycle on both rings");
   need(coverage.z_small > 0 && coverage.z_near_below > 0 && coverage.z_near_above > 0, "Z near 2^38");
   need(unseen_intervals == 0 && unseen_lengths == 0, "seed intervals and lengths");
   need(bench.latency_min() == response_cycles && bench.latency_max() == response_cycles, "response latency");

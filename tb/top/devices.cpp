@@ -246,7 +246,7 @@ std::string format_register(uint8_t address, uint8_t value) {
 }
 }  // namespace
 
-ImuModel::ImuModel() : random_(12345) {
+ImuModel::ImuModel(uint64_t seed) : random_(seed) {
   registers[kPowerManagement1] = 0x01;
   registers[kWhoAmI] = 0x70;
   next_event_ps_ = first_event_ps;
@@ -362,8 +362,9 @@ uint8_t ImuModel::read_register(uint8_t address) {
   return found == registers.end() ? 0 : found->second;
 }
 
-void ImuModel::end_transfer(double now_ps) {
+void ImuModel::end_transfer(double now_ps, uint64_t core_cycle) {
   transfer_.end_ps = now_ps;
+  transfer_.end_cycle = core_cycle;
   transfer_.cut = bit_ != 0;
   if (transfer_.cut)
     cut_transfers++;
@@ -414,7 +415,7 @@ void ImuModel::core_edge(double now_ps, double core_period_ps, uint64_t next_cor
     if (!last_select_n_) {
       if (!serial_clock && bit_ == 0)
         fail(now_ps, "CS# rose with SCLK low, not SPI mode 3");
-      end_transfer(now_ps);
+      end_transfer(now_ps, next_core_cycle - 1);
     }
     bit_ = 0;
     byte_ = 0;

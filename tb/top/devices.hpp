@@ -136,6 +136,7 @@ struct ImuInterrupt {
 struct ImuTransfer {
   double start_ps = 0;
   double end_ps = 0;
+  uint64_t end_cycle = 0;                  // core edge that raised CS#
   bool read = false;
   uint8_t address = 0;
   std::vector<uint8_t> data;               // bytes after the address byte
@@ -147,7 +148,8 @@ struct ImuTransfer {
 
 class ImuModel {
 public:
-  ImuModel();
+  // the seed draws the jitter of the data-ready events
+  explicit ImuModel(uint64_t seed);
 
   // data-ready oscillator (assumed part figures)
   double period_ps = 1e9;                  // 1 kHz
@@ -178,6 +180,9 @@ public:
   void stop_interrupts(double start_ps, double duration_ps) { stops_.push_back({start_ps, start_ps + duration_ps}); }
   // planted fault: the pin of interrupt index rises late, its recorded time unchanged
   void delay_interrupt(size_t index, double delay_ps) { planted_delays_[index] = delay_ps; }
+  // the next data-ready event at a chosen time, the later ones a period apart from it
+  void move_next_event(double time_ps) { next_event_ps_ = time_ps; }
+  double next_event_ps() const { return next_event_ps_; }
 
   // pins after every rising core edge; the interrupt level is the one the next core edge samples
   void core_edge(double now_ps, double core_period_ps, uint64_t next_core_cycle, bool serial_clock,
@@ -212,7 +217,7 @@ private:
   void data_ready(double time_ps, uint64_t core_cycle);
   void write_register(uint8_t address, uint8_t value);
   uint8_t read_register(uint8_t address);
-  void end_transfer(double now_ps);
+  void end_transfer(double now_ps, uint64_t core_cycle);
   void fail(double now_ps, const std::string &message);
   bool fast_register(uint8_t address) const { return address >= 0x3a && address <= 0x48; }
 

@@ -37,6 +37,7 @@ Harness::Harness(const HarnessOptions &harness_options)
       sensor{SensorModel(0, harness_options.width, harness_options.height),
              SensorModel(1, harness_options.width, harness_options.height)},
       i2c{I2cSlave(0x48), I2cSlave(0x48)},
+      imu(harness_options.seed * 11 + 5),
       reference_(kReferenceHz, harness_options.seed * 11 + 1),
       usb_oscillator_(kUsbHz, harness_options.seed * 11 + 2),
       pixel_oscillator_{DriftingOscillator(kPixelHz, harness_options.seed * 11 + 3),
@@ -417,6 +418,8 @@ void Harness::core_rising() {
   if (!predictor_jobs.empty() && predictor_jobs.back().walk_end == 0
       && core_cycle_ > predictor_jobs.back().cycle + 1 && CORE_NET(predictor__DOT__frame_terms__DOT__job_state) != 1)
     predictor_jobs.back().walk_end = core_cycle_;
+  if (CORE_NET(ring_write))
+    imu_ring_writes.push_back(core_cycle_);
   if (CORE_NET(predictor__DOT__job_start)) {
     int camera = CORE_NET(predictor__DOT__next_camera) & 1;
     predictor_jobs.push_back({core_cycle_, camera, uint32_t(CORE_NET(gyro_frame_to)[camera]), 0,

@@ -146,7 +146,7 @@ public:
     int camera = 0;
     uint32_t frame_to = 0;              // trigger timestamp of the frame
     uint64_t walk_end = 0;              // first cycle after its ring walk, 0 while it lasts
-    unsigned ring_count = 0;            // entries the job found
+    unsigned ring_count = 0;            // ring_count in its start cycle, before a write in it
   };
   std::vector<PredictorJob> predictor_jobs;
   // Each engine's prediction requests from their first cycle to the answer, and the cycles at
@@ -159,6 +159,7 @@ public:
   bool record_predictions = false;
   std::vector<PredictionAnswer> prediction_answers;
   std::vector<uint64_t> terms_ready[2];
+  std::vector<uint64_t> imu_ring_writes;  // cycles in which a sample is written to the ring
   bool imu_ready() const;
   bool imu_bus_select() const;
   bool imu_bus_ready() const;

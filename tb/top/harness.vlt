@@ -62,6 +62,7 @@ public_flat_rd -module "imu_front_end" -var "bus_select"
 public_flat_rd -module "imu_front_end" -var "bus_ready"
 public_flat_rd -module "imu_frame_terms" -var "job_state"
 public_flat_rd -module "imu_front_end" -var "ring_count"
+public_flat_rd -module "vio_core" -var "ring_write"
 // Engine pass ports and lane turns and sums, for naming a pass that never ends
 public_flat_rd -module "vio_core" -var "pass_start"
 public_flat_rd -module "vio_core" -var "pass_done"

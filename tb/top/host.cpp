@@ -1198,9 +1198,10 @@ void Host::pair_imu_records() {
                                     int16_t(record.get(71, 56))};
     size_t found = interrupts.size();
     int64_t latency = 0;
+    const int64_t window = int64_t(harness.imu.period_ps / 2 / 20000);
     for (size_t index = imu_next_interrupt_; index < interrupts.size() && index < imu_next_interrupt_ + 40; index++) {
       latency = sign_extend20(stamp - timebase(index));
-      if (std::llabs(latency) < 25000) {
+      if (std::llabs(latency) < window) {
         found = index;
         break;
       }
@@ -1219,12 +1220,26 @@ void Host::pair_imu_records() {
       imu_pairs.push_back({index, uint32_t(timebase(index) + typical), typical, true});
     }
     imu_next_interrupt_ = found + 1;
+    const ImuInterrupt &sent = interrupts[found];
+    if (plant_stamp_at_end) {
+      for (const ImuTransfer &transfer : harness.imu.transfers)
+        if (transfer.read && transfer.start_ps > sent.time_ps) {
+          latency = int64_t(transfer.end_cycle) - int64_t(sent.core_cycle);
+          stamp = uint32_t(timebase(found) + latency) & 0xfffff;
+          break;
+        }
+    }
     imu_pairs.push_back({found, uint32_t(timebase(found) + latency), latency, false});
 
-    const ImuInterrupt &sent = interrupts[found];
+    // The requirement's 20 us is the outer limit. Inside it the specification gives the stamp as
+    // t + 2, or t + 3 when the synchronizer's first flop resolves late, where the edge that first
+    // samples INT high ends the cycle whose timebase is t. That edge is the interrupt's core cycle.
     if (latency < -1000 || latency > 1000)
       fail(format("IMU sample stamped 0x%05x is %.2f us from its interrupt at %.3f us, beyond 20 us", stamp,
                   latency / 50.0, sent.time_ps * 1e-6));
+    else if (latency < 2 || latency > 3)
+      fail(format("IMU sample stamped 0x%05x is t%+lld for its interrupt at %.3f us, outside the specification's "
+                  "t + 2 to t + 3", stamp, (long long)latency, sent.time_ps * 1e-6));
     if (rates != sent.rates)
       fail(format("IMU sample stamped 0x%05x carries rates %d %d %d, the IMU sent %d %d %d at its interrupt", stamp,
                   rates[0], rates[1], rates[2], sent.rates[0], sent.rates[1], sent.rates[2]));

@@ -219,6 +219,7 @@ public:
   bool plant_read_value = false;     // the next register read answer arrives with bit 0 flipped
   // headers of these frames, by camera and number, arrive with the dropped flag set
   std::vector<std::pair<int, uint32_t>> plant_dropped_headers;
+  bool plant_stamp_at_end = false;   // every IMU stamp read as the cycle its burst ended
 
   // a record as if it had arrived from the bridge, for planted faults
   void receive_record(const vio::Record &record) { take_record(record); }

@@ -336,10 +336,11 @@ public:
                                        (unsigned long long)host->frames_discarded, short_frames, lost_headers));
     }
     const ImuModel &imu = harness->imu;
-    outcome.figures.push_back(format("IMU: %zu interrupts, %zu records, %zu lost, stamps %.2f to %.2f us after "
-                                     "the interrupt, %llu samples to the model, %llu set-ups, %llu transfers cut",
+    outcome.figures.push_back(format("IMU: %zu interrupts, %zu records, %zu lost, stamps t%+lld to t%+lld for the "
+                                     "edge that sampled the interrupt, %llu samples to the model, %llu set-ups, %llu "
+                                     "transfers cut",
                                      imu.interrupts.size(), host->imu_records.size(), host->imu_missing.size(),
-                                     host->imu_latency_min / 50.0, host->imu_latency_max / 50.0,
+                                     (long long)host->imu_latency_min, (long long)host->imu_latency_max,
                                      (unsigned long long)host->imu_samples_fed, (unsigned long long)imu.configurations,
                                      (unsigned long long)imu.cut_transfers));
     outcome.figures.push_back(format("%.2f ms simulated, %llu core cycles in %.1f s (%.0f core cycles/s)",
@@ -2829,10 +2830,10 @@ TestOutcome test_imu_stamps(const TestArguments &arguments) {
   const auto &interrupts = harness.imu.interrupts;
   double span_us = interrupts.empty() ? 0 : (interrupts.back().time_ps - interrupts.front().time_ps) * 1e-6;
   run.outcome.figures.push_back(format("%zu interrupts over %.1f us (%.1f us apart on average), %zu stamps paired "
-                                       "with them, %.2f to %.2f us late; %zu and %zu EXPOSURE rises",
+                                       "with them, t%+lld to t%+lld; %zu and %zu EXPOSURE rises",
                                        interrupts.size(), span_us,
                                        interrupts.size() > 1 ? span_us / double(interrupts.size() - 1) : 0.0, paired,
-                                       run.host->imu_latency_min / 50.0, run.host->imu_latency_max / 50.0,
+                                       (long long)run.host->imu_latency_min, (long long)run.host->imu_latency_max,
                                        harness.exposure_rises[0].size(), harness.exposure_rises[1].size()));
   if (paired < 25)
     harness.fail(format("only %zu IMU stamps checked", paired));
@@ -2977,17 +2978,138 @@ TestOutcome test_imu_gap(const TestArguments &arguments) {
   return run.finish();
 }
 
+// Camera 0's predictor jobs, forecast with camera 1 switched off. A job then starts within a few
+// cycles of a steady delay after its frame's last pixel, while its delay after the trigger moves
+// by several cycles a frame with the pixel clock. With both cameras on, the two frames' last
+// writes meet in the store and the first job varies by about 25 cycles. The forecast counts the
+// sensor's remaining pixel edges at the measured pixel period, turns the last pixel's time into
+// a core cycle at the measured core period, and adds the delay that the jobs so far showed most
+// often.
+class JobForecast {
+public:
+  explicit JobForecast(Harness &harness) : harness_(harness), jobs_seen_(harness.predictor_jobs.size()) {
+    harness_.on_pixel_edge = [this, edge = harness_.on_pixel_edge](int camera) {
+      if (camera == 0) {
+        pixel_times_.push_back({harness_.now_ps(), harness_.sensor[0].edges()});
+        if (pixel_times_.size() > 4096)
+          pixel_times_.pop_front();
+      }
+      if (edge)
+        edge(camera);
+    };
+    harness_.on_core_edge = [this, edge = harness_.on_core_edge] {
+      core_edge();
+      edge();
+    };
+  }
+
+  // the cycle in which the next job of camera 0 takes the ring, at the usual delay, 0 while not
+  // known
+  uint64_t next_job() const {
+    if (delays_.empty())
+      return 0;
+    uint64_t last_pixel = pixel_seen_ ? last_pixel_ : last_pixel_forecast();
+    return last_pixel ? uint64_t(int64_t(last_pixel) + usual_delay()) : 0;
+  }
+
+  // how often each delay after the last pixel came, and the most frequent one
+  const std::map<int64_t, int> &delays() const { return delays_; }
+  int64_t usual_delay() const {
+    return std::max_element(delays_.begin(), delays_.end(),
+                            [](const auto &a, const auto &b) { return a.second < b.second; })->first;
+  }
+
+  // the latest core edge, time and cycle, and the measured core period
+  std::pair<double, uint64_t> last_core_edge() const { return core_times_.back(); }
+  double core_period_ps() const {
+    const auto &first = core_times_.front(), &last = core_times_.back();
+    return (last.first - first.first) / double(last.second - first.second);
+  }
+
+  std::string text() const {
+    std::string delays;
+    for (const auto &entry : delays_)
+      delays += format(" %lld (%d)", (long long)entry.first, entry.second);
+    return format("jobs after the last pixel (cycles, times):%s; last pixel forecast %d times, %d in the right "
+                  "cycle", delays.c_str(), forecasts_, exact_);
+  }
+
+private:
+  // the core cycle whose edge first sees the frame's last pixel, 0 outside a readout
+  uint64_t last_pixel_forecast() const {
+    const SensorModel &sensor = harness_.sensor[0];
+    if (!sensor.in_frame() || sensor.frames.empty() || sensor.frames.back().first_pixel_edge == 0
+        || pixel_times_.size() < 1000 || core_times_.size() < 1000)
+      return 0;
+    const uint64_t last_edge = sensor.frames.back().first_pixel_edge
+                               + uint64_t(sensor.height - 1) * uint64_t(sensor.width + sensor.line_blanking)
+                               + uint64_t(sensor.width - 1);
+    const auto &pixel_first = pixel_times_.front(), &pixel_last = pixel_times_.back();
+    double pixel_period = (pixel_last.first - pixel_first.first) / double(pixel_last.second - pixel_first.second);
+    double time = pixel_last.first + double(int64_t(last_edge) - int64_t(pixel_last.second)) * pixel_period;
+    double ahead = std::ceil((time - core_times_.back().first) / core_period_ps());
+    return uint64_t(int64_t(core_times_.back().second) + int64_t(ahead));
+  }
+
+  void core_edge() {
+    core_times_.push_back({harness_.now_ps(), harness_.core_cycle()});
+    if (core_times_.size() > 8192)
+      core_times_.pop_front();
+
+    // the last pixel as the core sees it, against the forecast made a few lines before
+    const SensorModel &sensor = harness_.sensor[0];
+    if (sensor.frames.empty())
+      return;
+    const SensorFrame &frame = sensor.frames.back();
+    if (!frame.complete && sensor.in_frame()) {
+      uint64_t forecast = last_pixel_forecast();
+      if (forecast && forecast < harness_.core_cycle() + 3000)
+        forecast_ = forecast;
+    }
+    if (frame.complete && frame.trigger + 1 != frames_done_) {
+      frames_done_ = frame.trigger + 1;
+      last_pixel_ = harness_.core_cycle();
+      pixel_seen_ = true;
+      if (forecast_) {
+        forecasts_++;
+        exact_ += forecast_ == last_pixel_;
+        forecast_ = 0;
+      }
+    }
+
+    for (; jobs_seen_ < harness_.predictor_jobs.size(); jobs_seen_++) {
+      const Harness::PredictorJob &job = harness_.predictor_jobs[jobs_seen_];
+      if (job.camera == 0 && pixel_seen_) {
+        delays_[int64_t(job.cycle) - int64_t(last_pixel_)]++;
+        pixel_seen_ = false;
+      }
+    }
+  }
+
+  Harness &harness_;
+  size_t jobs_seen_ = 0;
+  std::deque<std::pair<double, uint64_t>> pixel_times_;   // camera 0's rising edges, time and count
+  std::deque<std::pair<double, uint64_t>> core_times_;
+  uint32_t frames_done_ = 0;
+  uint64_t last_pixel_ = 0;
+  bool pixel_seen_ = false;                               // a last pixel without its job yet
+  std::map<int64_t, int> delays_;
+  uint64_t forecast_ = 0;
+  int forecasts_ = 0, exact_ = 0;
+};
+
 // IMU reset alone (RESET bit 4), each time with the access that must wait for its end.
 // First the reset cuts a gyro burst, with a read of SAMPLES and of a table entry sent right
 // behind it. The reads wait through the reset and are answered in the first cycle the unit is
 // ready. Then a reset cuts a write of the set-up rerun that follows. Last, resets are timed
 // against camera 0's predictor jobs, so that a job takes the ring in the first cycle after a
-// reset ends and finds it empty. Every frame is compared with the model, whose ring is emptied
-// at each reset that began before a job's walk ended.
-TestOutcome test_imu_reset(const TestArguments &arguments) {
+// reset ends and finds it empty, and the test fails when none of its attempts lands there.
+// Every frame is compared with the model, whose ring is emptied at each reset that began before
+// a job's walk ended. CI runs the test on three seeds.
+TestOutcome imu_reset_run(const TestArguments &arguments, const char *name) {
   Plan plan;
   plan.gyro = true;
-  Run run(plan, arguments, "imu_reset");
+  Run run(plan, arguments, name);
   Harness &harness = *run.harness;
   harness.record_store_events = true;
   Host &host = *run.host;
@@ -3025,7 +3147,7 @@ TestOutcome test_imu_reset(const TestArguments &arguments) {
   harness.run_until([&] { return answer_cycle != 0 && host.idle(); }, 3000);
   bool burst_cut = imu.cut_transfers > cut_before && !imu.transfers.empty() && imu.transfers.back().cut;
   uint64_t latency = harness.imu_resets.empty() ? 0 : harness.imu_resets.back().start_cycle - write_cycle;
-  const Harness::ImuReset &first_reset = harness.imu_resets.back();
+  const Harness::ImuReset first_reset = harness.imu_resets.back();
   run.outcome.figures.push_back(format("reset in a burst: request %llu cycles after the write, %llu cycles long, unit "
                                        "ready %llu cycles after it ended, the waiting read taken in its first ready cycle "
                                        "and answered %lld cycles after it; SAMPLES %u, CONFIG_TABLE[4] 0x%04x",
@@ -3055,67 +3177,252 @@ TestOutcome test_imu_reset(const TestArguments &arguments) {
     harness.fail("the IMU reset cut no set-up write");
   run.run_frames(3, 2, 20);
 
-  // Resets timed against the predictor's jobs. Triggers come every FRAME_PERIOD cycles, and a
-  // frame's first job follows its trigger by a delay that moves by a cycle or a few from one frame
-  // to the next as the pixel clocks drift, so the attempts aim at the delay of the frame before
-  // and one cycle either side in turn, and both cameras' jobs count. A linear extrapolation from
-  // two frames would double that movement.
-  std::vector<int64_t> delays;
-  std::vector<long long> offsets;
+  // Resets timed against camera 0's jobs, with camera 1 off so that the forecast holds. Each
+  // attempt writes RESET so that the request, which follows the write by the latency seen last
+  // and lasts as long as the first one, ends in the cycle the forecast gives for the next job.
+  host.write(registers::camera_enable, {1});
+  JobForecast forecast(harness);
+  run.run_frames(1, 3, 40);
+  const uint64_t length = first_reset.end_cycle - first_reset.start_cycle;
+  std::vector<std::string> attempts_text;
   int hits = 0, attempts = 0;
-  uint32_t hit_frame = 0;
-  int hit_camera = -1;
+  uint32_t hit_timestamp = 0;
   const int attempt_limit = int(arguments.setting("job_attempts", 14));
-  for (int frame = 0; frame < attempt_limit + 2 && hits == 0; frame++) {
-    size_t rises = harness.exposure_rises[0].size(), jobs = harness.predictor_jobs.size();
-    harness.run_until([&] { return harness.exposure_rises[0].size() > rises; }, 10000);
-    uint64_t trigger_cycle = harness.exposure_rises[0].back().core_cycle;
-    size_t resets = harness.imu_resets.size();
-    if (delays.size() >= 2) {
-      const int64_t sweep[3] = {0, 1, -1};
-      int64_t expected = delays.back() + sweep[attempts % 3];
-      uint64_t target = trigger_cycle + uint64_t(expected) - latency - 64;
-      harness.run_until([&] { return harness.core_cycle() >= target; }, 10000);
-      host.write(registers::reset, {0x10});
-      attempts++;
-    }
-    harness.run_until([&] { return harness.predictor_jobs.size() >= jobs + 2; }, 10000);
-    if (harness.predictor_jobs.size() < jobs + 2)
+  const uint64_t aim_shift = uint64_t(arguments.setting("aim_shift", 0));
+  while (attempts < attempt_limit && hits == 0) {
+    size_t jobs = harness.predictor_jobs.size(), resets = harness.imu_resets.size();
+    uint64_t aimed = 0, written = 0;
+    run.when([&] {
+               uint64_t job = forecast.next_job();
+               return job && harness.core_cycle() + latency + length >= job + aim_shift;
+             },
+             [&] {
+               aimed = forecast.next_job();
+               written = harness.core_cycle();
+               host.write(registers::reset, {0x10});
+             });
+    attempts++;
+    bool ended = harness.run_until(
+        [&] {
+          return harness.predictor_jobs.size() > jobs && harness.imu_resets.size() > resets
+                 && harness.imu_resets[resets].end_cycle != 0;
+        },
+        10000);
+    if (!ended || !written) {
+      harness.fail("no predictor job or no IMU reset in an attempt");
       break;
-    delays.push_back(int64_t(harness.predictor_jobs[jobs].cycle - trigger_cycle));
-    if (harness.imu_resets.size() <= resets)
-      continue;
-    harness.run_until([&] { return harness.imu_resets[resets].end_cycle != 0; }, 100);
-    for (size_t index = jobs; index < jobs + 2; index++) {
-      const Harness::PredictorJob &job = harness.predictor_jobs[index];
-      long long offset = (long long)job.cycle - (long long)harness.imu_resets[resets].end_cycle;
-      offsets.push_back(offset);
-      if (offset == 0) {
-        hits++;
-        hit_camera = job.camera;
-        hit_frame = harness.sensor[job.camera].frames.back().trigger;
-      }
     }
+    const Harness::ImuReset &reset = harness.imu_resets[resets];
+    const Harness::PredictorJob &job = harness.predictor_jobs[jobs];
+    long long offset = (long long)job.cycle - (long long)reset.end_cycle;
+    attempts_text.push_back(format("%+lld (forecast %+lld, request %llu after the write)", offset,
+                                   (long long)job.cycle - (long long)aimed,
+                                   (unsigned long long)(reset.start_cycle - written)));
+    latency = reset.start_cycle - written;
+    if (offset == 0 && job.camera == 0) {
+      hits++;
+      hit_timestamp = job.frame_to;
+    }
+
+    // A reset near a job loses every slot of that frame, and the slots rebuilt on it are live
+    // from the frame after next, which the next attempt aims at.
+    run.run_frames(1, 2, 20);
   }
-  run.run_frames(3, 2, 20);
-  std::string text = format("%d resets aimed at predictor jobs, jobs against the reset's end (cycles):", attempts);
-  for (long long offset : offsets)
-    text += format(" %+lld", offset);
+  run.run_frames(1, 2, 20);
+  std::string text = format("%d resets aimed at camera 0's jobs, each job against the reset's end (cycles):", attempts);
+  for (const std::string &attempt : attempts_text)
+    text += " " + attempt;
   run.outcome.figures.push_back(text);
+  run.outcome.figures.push_back(forecast.text());
   if (hits == 0) {
     harness.fail("no predictor job took the ring in the first cycle after an IMU reset");
   } else {
-    const ReceivedFrame *frame = received(host, hit_camera, hit_frame);
+    const ReceivedFrame *frame = nullptr;
+    for (const ReceivedFrame &candidate : host.frames[0])
+      if (candidate.timestamp == hit_timestamp)
+        frame = &candidate;
     int missing = 0;
     for (size_t index = 1; frame && index < frame->records.size(); index++)
       missing += frame->records[index].get(65, 63) == 5;
-    run.outcome.figures.push_back(format("camera %d frame %u took the ring in the first cycle after the reset: %d of "
-                                         "%u slots no_prediction", hit_camera, hit_frame, missing,
-                                         frame ? frame->count : 0));
-    if (!frame || missing != int(frame->count))
-      harness.fail(format("camera %d frame %u found the ring emptied but predicted some slots", hit_camera, hit_frame));
+    uint32_t number = frame ? frame->number : 0;
+    run.outcome.figures.push_back(format("camera 0 frame %u took the ring in the first cycle after the reset: %d of "
+                                         "%u slots no_prediction", number, missing, frame ? frame->count : 0));
+    if (!frame || frame->count == 0 || missing != int(frame->count))
+      harness.fail(format("camera 0 frame %u found the ring emptied but predicted some slots, or had none", number));
   }
   run.stop_triggers();
+  return run.finish();
+}
+
+TestOutcome test_imu_reset(const TestArguments &arguments) { return imu_reset_run(arguments, "imu_reset"); }
+
+TestOutcome test_imu_reset_2(const TestArguments &arguments) {
+  TestArguments other = arguments;
+  other.seed = arguments.seed + 1;
+  return imu_reset_run(other, "imu_reset_2");
+}
+
+TestOutcome test_imu_reset_3(const TestArguments &arguments) {
+  TestArguments other = arguments;
+  other.seed = arguments.seed + 2;
+  return imu_reset_run(other, "imu_reset_3");
+}
+
+// A sample written to the ring in the cycle a predictor job takes it, or in one of the three
+// cycles after, on a partly filled ring and on a full one. Camera 1 is off so that camera 0's
+// jobs can be forecast, the window is 288 x 160 at a 3 ms frame period, and the IMU runs at
+// 8 kHz with a 5 us INT pulse, so the ring fills in about eleven frames. Each frame moves one
+// data-ready event so that its sample is written at the cycle of the next job that is most
+// likely to land on a case still open, given the delays seen so far. Once the ring is full and
+// its cases have landed, an IMU reset empties it for the partly filled cases still open. A case
+// counts when the model predicted the frame, and every frame is compared with the model.
+TestOutcome test_gyro_ring_write(const TestArguments &arguments) {
+  constexpr double rate = 8000;
+  Plan plan;
+  plan.gyro = true;
+  plan.height = 160;
+  plan.frame_period = 150000;
+  plan.adjust_scene = [](vio::SceneConfig &scene) { scene.gyro_rate = rate; };
+  Run run(plan, arguments, "gyro_ring_write");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  ImuModel &imu = harness.imu;
+  imu.period_ps = 1e12 / rate;
+  imu.pulse_ps = 5e6;
+  run.power_up();
+  run.configure(1);
+  JobForecast forecast(harness);
+  const std::vector<uint64_t> &writes = harness.imu_ring_writes;
+
+  // cycles from an interrupt's core edge to its ring write, by the parity of that edge, since
+  // the SPI master runs on every second cycle
+  std::map<int, int64_t> write_latency;
+  size_t interrupts_seen = 0;
+  auto learn_latency = [&] {
+    for (; interrupts_seen < imu.interrupts.size(); interrupts_seen++) {
+      uint64_t raised = imu.interrupts[interrupts_seen].core_cycle;
+      auto written = std::upper_bound(writes.begin(), writes.end(), raised);
+      if (written == writes.end() || *written > raised + 2000) {
+        if (harness.core_cycle() > raised + 2000)
+          continue;
+        break;
+      }
+      write_latency[int(raised & 1)] = int64_t(*written - raised);
+    }
+  };
+  auto ring_count = [&] {
+    if (!harness.imu_resets.empty() && harness.imu_resets.back().end_cycle == 0)
+      return size_t(0);
+    uint64_t since = harness.imu_resets.empty() ? 0 : harness.imu_resets.back().start_cycle;
+    return std::min<size_t>(size_t(writes.end() - std::upper_bound(writes.begin(), writes.end(), since)), 256);
+  };
+
+  // landings, counted from each frame's records
+  std::array<std::array<int, 4>, 2> landed{};
+  std::vector<std::string> landings;
+  run.after_frame = [&](const ReceivedFrame &frame) {
+    if (frame.camera != 0 || frame.dropped || frame.overrun || frame.results_dropped)
+      return;
+    const Harness::PredictorJob *job = nullptr;
+    for (const Harness::PredictorJob &candidate : harness.predictor_jobs)
+      if (candidate.camera == 0 && candidate.frame_to == frame.timestamp)
+        job = &candidate;
+    if (!job)
+      return;
+    auto written = std::lower_bound(writes.begin(), writes.end(), job->cycle);
+    if (written == writes.end() || *written > job->cycle + 3)
+      return;
+    bool predicted = false;
+    for (const vio::Projection &projection : frame.model.projections)
+      predicted = predicted || projection.valid;
+    bool full = job->ring_count == 256;
+    int offset = int(*written - job->cycle);
+    if (predicted)
+      landed[full][size_t(offset)]++;
+    landings.push_back(format("frame %u %s +%d%s", frame.number, full ? "full" : "part", offset,
+                              predicted ? "" : " (no prediction)"));
+  };
+  auto open_cases = [&](bool full) {
+    int open = 0;
+    for (int offset = 0; offset < 4; offset++)
+      open += !landed[full][size_t(offset)];
+    return open;
+  };
+
+  // The interrupt that writes the ring at a given cycle, 0 when no interrupt can, since the
+  // SPI master runs on every second cycle.
+  auto interrupt_for = [&](uint64_t write) -> uint64_t {
+    for (const auto &entry : write_latency) {
+      uint64_t raised = write - uint64_t(entry.second);
+      if (int(raised & 1) == entry.first)
+        return raised;
+    }
+    return 0;
+  };
+
+  // A write aimed at cycle k of a job forecast at the usual delay lands at k + usual - d for
+  // a job that comes d cycles after its last pixel.
+  auto best_offset = [&](bool full, uint64_t job) {
+    int best = -1, best_count = -1;
+    for (int offset = 0; offset < 4; offset++) {
+      if (!interrupt_for(job + uint64_t(offset)))
+        continue;
+      int count = 0;
+      for (const auto &entry : forecast.delays()) {
+        int64_t landing = offset + forecast.usual_delay() - entry.first;
+        if (landing >= 0 && landing < 4 && !landed[full][size_t(landing)])
+          count += entry.second;
+      }
+      if (count > best_count) {
+        best = offset;
+        best_count = count;
+      }
+    }
+    return best;
+  };
+
+  run.run_frames(1, 2, 40);
+  const int frame_limit = int(arguments.setting("frames", 80));
+  int frames = 0, aims = 0, resets = 0;
+  for (; frames < frame_limit && (open_cases(false) || open_cases(true)); frames++) {
+    learn_latency();
+    bool full = ring_count() == 256;
+    if (full && !open_cases(true)) {
+      host.write(registers::reset, {0x10});
+      resets++;
+    }
+    uint64_t job = 0;
+    if (open_cases(full) && !forecast.delays().empty() && !write_latency.empty()
+        && harness.run_until([&] { return (job = forecast.next_job()) != 0 && job <= harness.core_cycle() + 3200; },
+                             10000)) {
+      int offset = best_offset(full, job);
+      if (offset >= 0) {
+        uint64_t raised = interrupt_for(job + uint64_t(offset));
+        auto edge = forecast.last_core_edge();
+        double period = forecast.core_period_ps();
+        imu.move_next_event(edge.first + (double(raised) - double(edge.second) - 0.5) * period);
+        aims++;
+      }
+    }
+    run.run_frames(1, 1, 20);
+  }
+  run.run_frames(1, 2, 20);
+  run.stop_triggers();
+
+  std::string text = format("%d frames, %d events moved, %d IMU resets; writes into camera 0's jobs by cycle, partly "
+                            "filled ring %d %d %d %d, full ring %d %d %d %d; frames with a write in the job's first four "
+                            "cycles:",
+                            frames, aims, resets, landed[0][0], landed[0][1], landed[0][2], landed[0][3], landed[1][0],
+                            landed[1][1], landed[1][2], landed[1][3]);
+  for (const std::string &landing : landings)
+    text += " " + landing;
+  run.outcome.figures.push_back(text);
+  run.outcome.figures.push_back(forecast.text());
+  for (int full = 0; full < 2; full++)
+    for (int offset = 0; offset < 4; offset++)
+      if (!landed[size_t(full)][size_t(offset)])
+        harness.fail(format("no predicted frame had a ring write %d cycles into its job on a %s ring", offset,
+                            full ? "full" : "partly filled"));
   return run.finish();
 }
 
@@ -3660,7 +3967,8 @@ TestOutcome test_planted_generation(const TestArguments &arguments) {
 }
 
 // The IMU's INT pin rises 2 us late at its fourth interrupt and 40 us late at its seventh, while
-// the testbench keeps the true times. Only the second is reported.
+// the testbench keeps the true times. The first stamp breaks the specification's bound, the
+// second the requirement's 20 us.
 TestOutcome test_planted_imu(const TestArguments &arguments) {
   Plan plan;
   Run run(plan, arguments, "planted_imu");
@@ -3673,7 +3981,35 @@ TestOutcome test_planted_imu(const TestArguments &arguments) {
   run.stop_triggers();
   if (run.harness->imu.interrupts.size() < 8)
     run.harness->fail("the IMU model raised too few interrupts");
-  return expect_failure(run.finish(), "beyond 20 us", "IMU interrupt pin 40 us late");
+  TestOutcome outcome = run.finish();
+  TestOutcome inner = expect_failure(outcome, "outside the specification's t + 2 to t + 3", "IMU interrupt pin 2 us late",
+                                     false);
+  TestOutcome outer = expect_failure(outcome, "beyond 20 us", "IMU interrupt pin 40 us late", false);
+  TestOutcome result;
+  result.figures = inner.figures;
+  result.figures.insert(result.figures.end(), outer.figures.begin(), outer.figures.end());
+  result.failures = inner.failures;
+  result.failures.insert(result.failures.end(), outer.failures.begin(), outer.failures.end());
+  if (outcome.failures.size() != 2)
+    result.failures.push_back(format("%zu reports, expected the two planted ones", outcome.failures.size()));
+  result.passed = result.failures.empty();
+  return result;
+}
+
+// Every IMU stamp read as the cycle in which its burst ended, about 14 us after the interrupt.
+// The requirement's 20 us passes such a stamp, the specification's t + 2 to t + 3 does not.
+TestOutcome test_planted_stamp_at_end(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "planted_stamp_at_end");
+  run.refill = false;
+  run.host->plant_stamp_at_end = true;
+  run.power_up();
+  run.configure();
+  run.run_frames(3, 1, 20);
+  run.stop_triggers();
+  if (run.host->imu_pairs.size() < 8)
+    run.harness->fail("too few IMU records to judge");
+  return expect_failure(run.finish(), "outside the specification's t + 2 to t + 3", "IMU stamps taken when the burst ends");
 }
 
 // TXE# rises for single edges during tracking traffic. The bridge keeps one byte in flight,
@@ -3909,12 +4245,12 @@ public:
   }
 };
 
-TestOutcome test_imu_model(const TestArguments &) {
+TestOutcome test_imu_model(const TestArguments &arguments) {
   TestOutcome outcome;
   auto fail = [&](const std::string &message) { outcome.failures.push_back(message); };
 
   // normal operation
-  ImuModel imu;
+  ImuModel imu(arguments.seed * 11 + 5);
   for (int index = 0; index < 100; index++)
     imu.samples.push_back({int16_t(100 * index - 3000), int16_t(-7 * index), int16_t(index * index)});
   imu.stop_interrupts(6.5e9, 3e9);
@@ -3984,7 +4320,7 @@ TestOutcome test_imu_model(const TestArguments &) {
        }},
   };
   for (const Plant &plant : plants) {
-    ImuModel planted;
+    ImuModel planted(arguments.seed * 11 + 5);
     SpiMaster spi(planted);
     spi.idle(100);
     plant.drive(spi);
@@ -4424,6 +4760,9 @@ const std::vector<TestCase> &test_cases() {
       {"gyro_pixel_stop", true, test_gyro_pixel_stop},
       {"trace_diverging", true, test_trace_diverging},
       {"imu_reset", true, test_imu_reset},
+      {"imu_reset_2", true, test_imu_reset_2},
+      {"imu_reset_3", true, test_imu_reset_3},
+      {"gyro_ring_write", true, test_gyro_ring_write},
       {"imu_stamps", true, test_imu_stamps},
       {"gyro_store_error", true, test_gyro_store_error},
       {"tracking", true, test_tracking},
@@ -4446,6 +4785,7 @@ const std::vector<TestCase> &test_cases() {
       {"smoke", true, test_smoke},
       {"planted_exposure", true, test_planted_exposure},
       {"planted_imu", true, test_planted_imu},
+      {"planted_stamp_at_end", true, test_planted_stamp_at_end},
       {"registers", true, test_registers},
       {"planted_registers", true, test_planted_registers},
       {"planted_convergence", true, test_planted_convergence},
