@@ -448,6 +448,43 @@ and the row names the test that now covers it.
        lands a reset's end in the job's first cycle.
      - ``tb/top`` ``imu_reset``, ``imu_reset_2`` and ``imu_reset_3`` in CI, on three seeds.
 
+Rebuilding a tracked slot
+-------------------------
+
+The 300-frame RTL run was read against the model's accuracy run, and the case below changed the
+build rule. The row names its tests as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-34
+     - The host refreshes the worn template of slot 40 on frame N while the slot is tracked in N's
+       pass. The build is refused as ``slot_live``, so the host must leave the slot out of the
+       valid mask for N and loses its record. The model's accuracy run sent 17% fewer records that
+       way, and the 300-frame RTL run, which rebuilt only lost slots, placed 30.1% of its features
+       within 0.1 px against the model's 98.0%.
+     - serious
+     - A build of a slot that is live in the held frame's pass waits until the slot's record has
+       left its engine, which clears the slot's live bit at its write-back, and then writes the
+       slot, with the new template tracked from N+1. No live bit rises while a frame is held, so the
+       outcome does not depend on timing, and the model applies every build on N after its pass of
+       N. ``slot_live`` is no longer returned.
+     - ``tb/top`` ``rebuild_tracked`` (the model's rebuild policy after every frame's records, two
+       builds per engine at each publish that wait for their slots' records, a slot lost and a slot
+       freed while their builds wait, every record compared with the model, seen to fail on
+       ``planted_rebuild``, whose mirror refuses those builds), the harness check in every top-level
+       test that no builder writes while its slot is live (seen to fail once on a builder that does
+       not wait), ``tb/builder`` (records leaving at random times in a hold, plant
+       ``live_answer``), ``tb/engine`` (live bits from the pass start to each write-back, plant
+       ``live``), the model's "chip rules" and ``make -C tb/top fullrun`` with the model's rebuild
+       policy (97.82% of tracked features within 0.1 px).
+
 Review of the closure change
 ----------------------------
 

@@ -404,7 +404,8 @@ timebase.
    * - builder to engines
      - template rows, inverses and ``slot_ready_set`` or ``slot_ready_clear`` with camera-wide
        slot numbers. Each engine takes the slots it owns. ``slot_live_query`` to tracking control
-       is answered in the next cycle
+       is answered in the next cycle with the slot's live bit, which its engine sets at the pass
+       start and clears at the slot's write-back
    * - engines and tracking control to the result queue
      - per engine a record link of four 19-bit beats, whose receiver beside the queue offers a
        ranked ``record_t`` (see "Result order"), and at publish a reservation with the header and
@@ -795,28 +796,76 @@ Template builds
 A build names camera, slot, level-0 position and frame N. Each camera keeps one pending command
 behind the build in progress. The builder first reserves a reply entry in the result queue, which
 always succeeds after a wait, and then asks the store to hold frame N. The hold is denied
-(``frame_stale``) unless N is the latest published frame of the camera. The build is then rejected
-(``slot_live``) when the slot is tracked in N's pass. Otherwise it reads the four windows, writes
-every template row and inverse to the camera's engines, sets or clears ``ready``, sends its reply
-and releases the frame. A read error stops the build at that level with ``store_error`` and clears
-``ready``.
+(``frame_stale``) unless N is the latest published frame of the camera. When the slot is still live
+in N's pass, the builder then waits until it is not. It reads the four windows, writes every
+template row and inverse to the camera's engines, sets or clears ``ready``, writes the build
+position as the slot's position when it sets ``ready``, sends its reply and releases the frame. A
+read error stops the build at that level with ``store_error`` and clears ``ready``.
 
 While a build holds frame N the store does not publish N+1, and once N+1 is published builds naming
 N are stale. A build that is granted N shortly before N+1 is complete therefore ends before the
 publish of N+1, which waits for it, and the slot is live from N+1 as for any other build on N.
 Once N+1 is complete and N's pass is over, the publish goes ahead of any new hold request, so it
 waits for at most the one build in progress, about 10 µs plus its four window reads. The command
-waiting behind that build then asks for its hold after the publish and is refused as stale. A flagged announcement does not publish a frame, so builds on N are still accepted
-after a dropped or overrun N+1. The only outcome that depends on timing is therefore the hold
-itself, which the reply reports and which the model takes as an input.
+waiting behind that build then asks for its hold after the publish and is refused as stale. A
+flagged announcement does not publish a frame, so builds on N are still accepted after a dropped or
+overrun N+1. The only outcome that depends on timing is therefore the hold itself, which the reply
+reports and which the model takes as an input.
 
-The slot_live rule costs a rebuilt slot one frame. The model's accuracy runs on the 300-frame
-752x480 scene show that the host must rebuild templates under rotation, because a translational 8x8
-template misfits by a tenth of a pixel after a few degrees. With a 0.2 px rebuild threshold the
-model then places 98.0% of the features within 0.1 pixel of the truth, but it sends 17% fewer
-records than without rebuilds, because every rebuilt slot misses one frame. Near the image edges
-the level-3 window and tile hold replicated edge pixels that do not move with the scene, and the
-same run shows 27 false locks of 9 to 29 px, all within 64 px of a border.
+Rebuilding a tracked slot
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is live in the pass of frame N from the pass start until its engine has handed its record
+to the result queue and written back its ``ready`` bit and position. The engine clears the slot's
+live bit in that write-back cycle, and tracking control answers the builder's query one cycle
+later. A builder holding N waits while the answer for its slot is live. No live bit rises while N
+is held, because the pass of N+1 starts only after N+1 is published. So a build on N always writes
+the slot after the engine's last read and write of it in N's pass, and the new template is used
+from N+1 on, whatever the order in which the GO, the hold grant and the record arrive. The model
+applies a build on N after its whole pass of N, which gives the same outcome record for record.
+
+For example, the host sees frame N's header and sends a rebuild of slot 150 at once. The build is
+granted N while engine 1 is still tracking slot 150 with its old template, so it waits. The engine
+sends the slot's record of N, written from the old template, and clears the live bit. The builder
+then fetches the windows of N, and from N+1 on slot 150 is tracked from the build position with the
+new template. Had the GO come after the record, the build would have run at once with the same
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - slot not tracked in N's pass (``valid`` clear in the set latched for N, or ``ready`` clear)
+     - built at once
+   * - build granted before the slot's record of N has left its engine
+     - waits for the record, which uses the old template. The new template is tracked from N+1
+   * - build granted after the slot's record of N
+     - built at once, with the same outcome as when it waits
+   * - slot lost in N's pass
+     - the engine clears ``ready`` at its write-back, and a build with status ok sets it again, so
+       the slot is tracked from N+1 from the build position. A rejected build leaves it clear
+   * - slot ends N's pass with ``store_error``
+     - the build position replaces the prediction that the store error left in the slot
+   * - slot freed by a COMMIT while its build waits
+     - the build is written. The slot is tracked again from the first frame whose latched set has
+       its ``valid`` bit, as the generation in the header shows
+   * - build naming N after N+1 is published
+     - ``frame_stale``, and nothing is written
+
+A build that waits holds N at most until the end of N's pass, which has to end before N+1 can be
+published anyway, so the wait delays no publish. The engine's write-back follows the record's
+handshake by one cycle, or by two when a builder writes the camera's ready bits in that cycle.
+
+The model's accuracy runs on the 300-frame 752x480 scene show that the host must rebuild templates
+under rotation, because a translational 8x8 template misfits by a tenth of a pixel after a few
+degrees. The host loop rebuilds a tracked feature on frame N, once its record of N is in, at its
+tracked position, when the rotation extrapolated to the trigger of N+1 would move the template's
+corners by more than 0.2 px beyond a translation. The model then places 97.9% of its 112,629
+records within 0.1 pixel of the truth and loses no frame to a rebuild. Near the image edges the
+level-3 window and tile hold replicated edge pixels that do not move with the scene, and the same
+run shows 40 false locks of 2.8 to 27.2 px, all within 64 px of a border.
 
 IMU front end
 -------------
@@ -1487,7 +1536,7 @@ buffer that the publish frees. Frame numbers are compared with the latest publis
 flagged announcement does not end a hold on the frame before it. The core keeps a builder's hold
 request from the store from an unflagged publish until that frame's ``pass_start``, so tracking
 control has started the pass of frame N by the time a hold on N is granted, and the builder's
-thresholds and slot_live answer belong to N's pass. The store keeps no state for a request it has
+thresholds and live answer belong to N's pass. The store keeps no state for a request it has
 not answered, so holding the request back is safe.
 
 A controller reset ends every outstanding read with an error. Every row slot still waiting for data

@@ -213,8 +213,6 @@ BuildOutput Chip::build(const BuildCommand &command) {
                (command.frame & 0xffff) != latest_frame_[camera];
   if (stale) {
     out.status = BuildStatus::frame_stale;
-  } else if (live_[camera][command.slot]) {
-    out.status = BuildStatus::slot_live;
   } else if (command.outcome == BuildOutcome::store_error) {
     out.status = BuildStatus::store_error;
     state.ready = false;

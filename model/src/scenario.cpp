@@ -403,15 +403,24 @@ void HostLoop::command(const std::string &line) {
     *options_.script << line << '\n';
 }
 
-double HostLoop::distortion(int camera, const Feature &feature, double time) const {
-  double build_time = scene_.frame_time(feature.build_frame);
+double template_wear(const Scene &scene, int camera, int build_frame, double x, double y,
+                     const Matrix3 &rotation) {
+  const SceneConfig &config = scene.config();
+  const double centre_x = (config.width - 1) / 2.0, centre_y = (config.height - 1) / 2.0;
+  Matrix3 relative =
+      multiply(transpose(rotation), scene.camera_rotation(camera, scene.frame_time(build_frame)));
+  auto turn = [&](double from_x, double from_y, double &out_x, double &out_y) {
+    Vector3 moved = multiply(relative, Vector3{(from_x - centre_x) / config.focal,
+                                               (from_y - centre_y) / config.focal, 1.0});
+    out_x = config.focal * moved[0] / moved[2] + centre_x;
+    out_y = config.focal * moved[1] / moved[2] + centre_y;
+  };
+
   double jacobian[2][2];
   for (int axis = 0; axis < 2; ++axis) {
     double plus_x, plus_y, minus_x, minus_y;
-    scene_.rotate_pixel(camera, build_time, time, feature.build_x + (axis == 0),
-                        feature.build_y + (axis == 1), plus_x, plus_y);
-    scene_.rotate_pixel(camera, build_time, time, feature.build_x - (axis == 0),
-                        feature.build_y - (axis == 1), minus_x, minus_y);
+    turn(x + (axis == 0), y + (axis == 1), plus_x, plus_y);
+    turn(x - (axis == 0), y - (axis == 1), minus_x, minus_y);
     jacobian[0][axis] = (plus_x - minus_x) / 2;
     jacobian[1][axis] = (plus_y - minus_y) / 2;
   }
@@ -419,6 +428,23 @@ double HostLoop::distortion(int camera, const Feature &feature, double time) con
   // largest corner shift of the 8x8 patch beyond a translation
   return 4 * std::max(std::fabs(jacobian[0][0] - 1) + std::fabs(jacobian[0][1]),
                       std::fabs(jacobian[1][0]) + std::fabs(jacobian[1][1] - 1));
+}
+
+Matrix3 next_rotation(const Scene &scene, int camera, int frame) {
+  Matrix3 now = scene.camera_rotation(camera, scene.frame_time(frame));
+  Matrix3 before = scene.camera_rotation(camera, scene.frame_time(frame - 1));
+  return multiply(now, multiply(transpose(before), now));
+}
+
+bool rebuild_due(const Scene &scene, int camera, int build_frame, double build_x, double build_y,
+                 int frame, double limit) {
+  return limit > 0 && template_wear(scene, camera, build_frame, build_x, build_y,
+                                    next_rotation(scene, camera, frame)) > limit;
+}
+
+double HostLoop::distortion(int camera, const Feature &feature, double time) const {
+  return template_wear(scene_, camera, feature.build_frame, feature.build_x, feature.build_y,
+                       scene_.camera_rotation(camera, time));
 }
 
 void HostLoop::collect(int camera) {
@@ -489,16 +515,6 @@ void HostLoop::step(int frame, const std::array<const Image16 *, 2> &raw) {
           (feature.predicted_x < 8 || feature.predicted_y < 8 ||
            feature.predicted_x > config.width - 9 || feature.predicted_y > config.height - 9))
         feature.active = false;
-
-      // template distortion since the build, from the rotation alone
-      if (feature.active && retemplate_distortion_ > 0) {
-        double corner = distortion(camera, feature, time);
-        if (corner > retemplate_distortion_) {
-          rotate(last.x / 256.0, last.y / 256.0, feature.estimate_x, feature.estimate_y);
-          feature.retemplate = true;
-          feature.active = false;
-        }
-      }
 
       if (feature.active && !options_.gyro_prediction) {
         int64_t x = std::llround(feature.predicted_x * 256);
@@ -586,8 +602,18 @@ void HostLoop::step(int frame, const std::array<const Image16 *, 2> &raw) {
       observation.build_x = feature.build_x;
       observation.build_y = feature.build_y;
       observations_.push_back(observation);
-      if (result.result.status != Status::tracked)
+      if (result.result.status != Status::tracked) {
         feature.active = false;
+        continue;
+      }
+
+      // worn templates, rebuilt on this frame once their record is in
+      if (feature.active && rebuild_due(scene_, camera, feature.build_frame, feature.build_x,
+                                        feature.build_y, frame, retemplate_distortion_)) {
+        feature.retemplate = true;
+        feature.rebuild_x = observation.x;
+        feature.rebuild_y = observation.y;
+      }
     }
   }
 
@@ -642,18 +668,20 @@ void HostLoop::seed_features(int camera, int frame) {
   const Image8 &image = chip_.corrected(camera);
   std::vector<float> score = corner_score(image);
 
-  // worn templates first, at the host's own estimate
+  // Worn templates first. One within the border margin keeps its template, and a rejected
+  // rebuild frees its slot.
   for (int slot = 0; slot < chip_.camera_slots(); ++slot) {
     Feature &feature = features_[camera][slot];
     if (!feature.retemplate)
       continue;
     feature.retemplate = false;
-    ++retemplates_;
-    double x = feature.estimate_x, y = feature.estimate_y;
+    double x = feature.rebuild_x, y = feature.rebuild_y;
     if (x < config.border_margin || y < config.border_margin ||
         x > config.width - 1 - config.border_margin || y > config.height - 1 - config.border_margin)
       continue;
-    build(camera, slot, frame, x, y, score[size_t(std::lround(y)) * image.width + std::lround(x)]);
+    ++retemplates_;
+    if (!build(camera, slot, frame, x, y, score[size_t(std::lround(y)) * image.width + std::lround(x)]))
+      feature.active = false;
   }
   free_slots.erase(std::remove_if(free_slots.begin(), free_slots.end(),
                                   [&](int slot) { return features_[camera][slot].active; }),

@@ -451,11 +451,16 @@ bool test_chip_rules(bool bad) {
     EXPECT_EQ(second.features[1].result.x, 100 * 256);
   }
 
-  // live slot and stale frame
+  // A slot tracked in frame 8 is rebuilt on frame 8 after its record and tracked from the new
+  // position in frame 9. A build naming frame 7 is stale.
   build = vio::BuildCommand{};
   build.slot = 5;
+  build.x0 = 160 * 256;
+  build.y0 = 200 * 256;
   build.frame = 8;
-  EXPECT_EQ(int(chip.build(build).status), int(vio::BuildStatus::slot_live));
+  EXPECT_EQ(int(chip.build(build).status), int(vio::BuildStatus::ok));
+  EXPECT_EQ(chip.slot(0, 5).position.x, 160 * 256);
+  EXPECT_EQ(chip.slot(0, 5).build_frame, 8u);
   build.frame = 7;
   EXPECT_EQ(int(chip.build(build).status), int(vio::BuildStatus::frame_stale));
 
@@ -479,6 +484,8 @@ bool test_chip_rules(bool bad) {
   EXPECT_EQ(marker.get(59, 52), 0);
   EXPECT_EQ(marker.get(71, 60), 4);
   EXPECT_EQ(int(fourth.records[1].type()), int(vio::RecordType::header));
+  if (fourth.features.size() == 2)
+    EXPECT_EQ(fourth.features[0].result.x, 160 * 256);
   EXPECT_EQ(chip.marker_pending(0), false);
   EXPECT_EQ(chip.stream(0).size(), 13u);
   return failures_in_test == 0;

@@ -1,11 +1,11 @@
 // Template and inverse-Hessian builder of one camera
 //
 // A host command names a slot, a level-0 position and a frame. The builder reserves a reply entry,
-// holds the frame in the store and checks that the slot is not live, then fetches a 10x10 window
-// per level, coarsest first, and passes its rows on to the engines as template rows. Three shared
-// multipliers accumulate the Hessian from the 64 interior gradients and later form the
-// determinant and the inverse. Every normalizing shift runs one bit per cycle on the registers
-// themselves, which keeps barrel shifters and bit-length encoders out of the datapath.
+// holds the frame in the store and waits until the slot is no longer live in that frame's pass,
+// then fetches a 10x10 window per level, coarsest first, and passes its rows on to the engines.
+// Three shared multipliers accumulate the Hessian from the 64 interior gradients and later form
+// the determinant and the inverse. Every normalizing shift runs one bit per cycle on the
+// registers themselves, which keeps barrel shifters and bit-length encoders out of the datapath.
 module template_builder
   import vio_pkg::*;
 #(
@@ -297,14 +297,11 @@ module template_builder
 
         STATE_QUERY: state <= STATE_QUERY_ANSWER;
 
+        // A slot tracked in the held frame's pass stays live until its record has left the
+        // engine, and no live bit rises while the frame is held, so the wait always ends.
         STATE_QUERY_ANSWER: begin
           level <= 2'd3;
-          if (slot_live) begin
-            status <= BUILD_SLOT_LIVE;
-            state  <= STATE_REPLY;
-          end else begin
-            state <= STATE_SETUP;
-          end
+          if (!slot_live) state <= STATE_SETUP;
         end
 
         STATE_SETUP: begin

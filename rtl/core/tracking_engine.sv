@@ -172,8 +172,12 @@ module tracking_engine
   endfunction
 
   // slot state
+  // A slot is live from the pass start until its write-back, so a build held behind its
+  // record may refresh it from then on.
   logic [SLOTS-1:0] slot_ready;
   logic [SLOTS-1:0] live;
+  logic             writeback_now;
+  logic [SLOT_BITS-1:0] manager_slot;
 
   assign slot_live = live;
 
@@ -319,6 +323,9 @@ module tracking_engine
 
         default: pass_state <= PASS_IDLE;
       endcase
+
+      if (writeback_now)
+        live[manager_slot] <= 1'b0;
     end
   end
 
@@ -407,9 +414,7 @@ module tracking_engine
   logic [39:0]          position_read_data;
   logic                 builder_position_write;
   logic                 builder_slot_write;
-  logic                 writeback_now;
   logic                 manager_position_write;
-  logic [SLOT_BITS-1:0] manager_slot;
 
   assign builder_slot_write     = (slot_ready_set || slot_ready_clear) && owns_slot(slot_ready_slot);
   assign builder_position_write = builder_slot_write && slot_ready_set;
@@ -715,8 +720,8 @@ module tracking_engine
       INVERSE_ADDRESS_BITS'({manager_slot, manager_level});
 
   // The builder's ready and position writes have no back-pressure, so the engine's write-back
-  // waits for a cycle without them. Both never name the same slot, since the builder writes only
-  // slots that are not live.
+  // waits for a cycle without them. Both never name the same slot, since the builder writes a
+  // slot only after its write-back has ended its live bit.
   assign writeback_now = manager_state == MANAGER_WRITEBACK && !builder_slot_write;
   assign manager_position_write = writeback_now &&
                                   (finish_status == STATUS_TRACKED || finish_status == STATUS_STORE_ERROR);

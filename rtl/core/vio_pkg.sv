@@ -33,7 +33,6 @@ package vio_pkg;
     BUILD_LOW_TEXTURE    = 3'd1,
     BUILD_LOW_EIGENVALUE = 3'd2,
     BUILD_FRAME_STALE    = 3'd3,
-    BUILD_SLOT_LIVE      = 3'd4,
     BUILD_STORE_ERROR    = 3'd5
   } build_status_e;
 

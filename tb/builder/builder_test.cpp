@@ -138,7 +138,8 @@ struct Build {
   bool reserved = false;
   bool decided = false;
   bool granted = false;
-  bool live = false;
+  bool live = false;             // slot live at the grant, so the build waits for its record
+  uint64_t wait_cycles = 0;      // grant to the record leaving
   bool store_error = false;
   int buffer = 0;
   vio::BuilderThresholds thresholds;
@@ -174,6 +175,7 @@ struct Camera {
 
   // tracking control and queue
   bool live[camera_slots] = {};
+  uint64_t leave_cycle = 0;      // the held slot's record leaves its engine
   int query_slot = -1;
   int reserved = 0;
   int reserve_ready = 0;
@@ -192,6 +194,8 @@ struct Statistics {
   uint64_t own_cycles_max = 0;
   uint64_t own_cycles_sum = 0;
   int status[6] = {};
+  int waited = 0;
+  uint64_t longest_wait = 0;
   int failing_level[4] = {};
   int near_side[4] = {};       // computed builds within 64 pixels of left, right, top, bottom
   int near_corner[4] = {};     // top left, top right, bottom left, bottom right
@@ -565,6 +569,7 @@ class Bench {
       build->decided = build->granted = true;
       build->grant_cycle = cycle_;
       build->live = camera.live[build->command.slot];
+      camera.leave_cycle = cycle_ + (random_() % 4 == 0 ? 0 : random_() % 1500);
       build->buffer = camera.latest_buffer;
       build->thresholds.det_log2 = camera.det_threshold;
       build->thresholds.eigenvalue = camera.eig_threshold;
@@ -595,10 +600,19 @@ class Bench {
         std::swap(camera.pyramid[0], camera.pyramid[1]);
     }
 
-    // live slots change only between passes
+    // Live bits rise only at a pass start, between holds. While a frame is held, the held
+    // slot's record leaves its engine at a random time and ends its live bit.
     if (!camera.held && random_() % 300 == 0)
       for (bool &live : camera.live)
         live = random_() % 6 == 0;
+    bool held_live = camera.held && build && camera.live[build->command.slot];
+    if (held_live && (request_valid || template_valid || inverse_valid || ready_set || ready_clear))
+      fail("camera %d: slot %d read or written while its record of the pass is still in the engine",
+           index, build->command.slot);
+    if (held_live && cycle_ >= camera.leave_cycle) {
+      camera.live[build->command.slot] = false;
+      build->wait_cycles = cycle_ - build->grant_cycle;
+    }
 
     // the slot presented to tracking control while the frame is held
     if (camera.held && camera.query_slot != build->command.slot)
@@ -678,8 +692,12 @@ class Bench {
     if (hold_release) {
       if (!camera.held || !build->replied)
         fail("camera %d: release before the reply", index);
-      if (build->granted && !build->live && !build->store_error) {
-        uint64_t own = cycle_ - build->grant_cycle - build->store_cycles;
+      if (build->granted && build->live) {
+        ++stats_.waited;
+        stats_.longest_wait = std::max(stats_.longest_wait, build->wait_cycles);
+      }
+      if (build->granted && !build->store_error) {
+        uint64_t own = cycle_ - build->grant_cycle - build->wait_cycles - build->store_cycles;
         stats_.own_cycles_min = std::min(stats_.own_cycles_min, own);
         stats_.own_cycles_max = std::max(stats_.own_cycles_max, own);
         stats_.own_cycles_sum += own;
@@ -748,8 +766,6 @@ class Bench {
     bool computed = false;
     if (!build.granted) {
       status = vio::BuildStatus::frame_stale;
-    } else if (build.live) {
-      status = vio::BuildStatus::slot_live;
     } else if (build.store_error) {
       status = vio::BuildStatus::store_error;
     } else {
@@ -884,15 +900,17 @@ int main(int argc, char **argv) {
     bench.run(builds);
     const Statistics &stats = bench.statistics();
     std::printf("%dx%d: %d builds in %llu cycles, ok %d, low_texture %d, low_eigenvalue %d, "
-                "frame_stale %d, slot_live %d, store_error %d, rejected at level 3/2/1/0: "
+                "frame_stale %d, store_error %d, rejected at level 3/2/1/0: "
                 "%d/%d/%d/%d, mean %llu cycles per build, %d errors\n"
-                "  grant to release without store time: %llu to %llu cycles, mean %llu\n",
+                "  %d builds waited for their slot's record, longest %llu cycles\n"
+                "  grant to release without store time and wait: %llu to %llu cycles, mean %llu\n",
                 size[0], size[1], stats.builds, (unsigned long long)bench.cycles(),
                 stats.status[0], stats.status[1], stats.status[2], stats.status[3],
-                stats.status[4], stats.status[5], stats.failing_level[3],
+                stats.status[5], stats.failing_level[3],
                 stats.failing_level[2], stats.failing_level[1], stats.failing_level[0],
                 (unsigned long long)(bench.build_cycles() / std::max(1, stats.builds)),
-                stats.errors, (unsigned long long)stats.own_cycles_min,
+                stats.errors, stats.waited, (unsigned long long)stats.longest_wait,
+                (unsigned long long)stats.own_cycles_min,
                 (unsigned long long)stats.own_cycles_max,
                 (unsigned long long)(stats.own_cycles_sum / std::max(1, stats.timed)));
     std::printf("  computed near left/right/top/bottom: %d/%d/%d/%d, near corners: %d/%d/%d/%d\n",

@@ -69,10 +69,11 @@ $(BUILD)/plant_lanes/Vtracking_engine: $(RTL_SOURCES) $(MODEL_SOURCES) $(TESTBEN
 	  -CFLAGS "-DSLOTS=96 -DENGINE=0" --Mdir $(dir $@) \
 	  $(LANES_SOURCES) $(dir $@)engine_lanes.sv $(TESTBENCH) $(MODEL_SOURCES) -o Vtracking_engine
 
-# the planted threshold and template read schedule must be caught
+# the planted threshold, template read schedule and live set must be caught
 planted: $(BUILD)/slots96/Vtracking_engine $(BUILD)/plant_lanes/Vtracking_engine
 	@$(call caught,threshold,600,$(BUILD)/slots96/Vtracking_engine --seed 1 --frames 2 --planted,^FAIL cycle [0-9]+: rank [0-9]+$$)
 	@$(call caught,template-read,600,$(BUILD)/plant_lanes/Vtracking_engine --seed 7 --frames 3 --disable 10 --rebuild-idle,template_bank\[[0-9]\]\.bank_memory: read and write of word [0-9]+ in one cycle)
+	@$(call caught,live,600,$(BUILD)/slots96/Vtracking_engine --seed 1 --frames 2 --planted-live,^FAIL cycle [0-9]+: slot [0-9]+ live but not tracked in this pass$$)
 
 # every feature at the cap, for lane occupancy. With tiles at once the template path alone
 # limits the lanes, then tiles take 100 to 200 cycles.

@@ -3,3 +3,4 @@
 public_flat_rd -module "tracking_engine" -var "record_push"
 public_flat_rd -module "tracking_engine" -var "record_full"
 public_flat_rd -module "vio_beat_sender" -var "count"
+public_flat_rd -module "tracking_engine" -var "manager_slot"

@@ -34,6 +34,7 @@ struct Options {
   int seed = 1;
   bool full_load = false;
   bool planted = false;
+  bool planted_live = false;   // one tracked slot missing from the expected live set
   int disable_percent = 0;
   int tile_latency = 60;
   int minimum_occupancy = 0;
@@ -613,6 +614,14 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
   int junk_slot = first_slot + slots_ - 1;
   int foreign_slot = (first_slot + slots_ + 40) % (2 * slots_);
   uint64_t reset_at = start + 3000;
+
+  // A slot stays live from the pass start until its record has been taken and written back.
+  std::vector<bool> pass_live(size_t(slots_), false), recorded(size_t(slots_), false);
+  for (const vio::FeatureOutput &feature : expected.features)
+    pass_live[size_t(feature.slot - first_slot)] = true;
+  if (options_.planted_live && !expected.features.empty())
+    pass_live[size_t(expected.features.back().slot - first_slot)] = false;
+  auto live_bit = [&](int slot) { return (dut_->slot_live[slot / 32] >> (slot % 32)) & 1; };
   while (!done) {
     if (reset_during && cycle_ >= reset_at) {
       reset_midway();
@@ -686,6 +695,19 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
             dut_->prediction_request_y != (uint32_t(stored.y) & 0xfffff))
           fail("prediction request position of slot " + std::to_string(prediction_slot_));
       }
+      for (int slot = 0; slot < slots_; ++slot) {
+        bool live = live_bit(slot);
+        if (live && !pass_live[size_t(slot)])
+          fail("slot " + std::to_string(first_slot + slot) + " live but not tracked in this pass");
+        else if (!live && pass_live[size_t(slot)] && !recorded[size_t(slot)])
+          fail("slot " + std::to_string(first_slot + slot) + " no longer live before its record");
+      }
+      if (enabled() && dut_->rootp->tracking_engine__DOT__record_push &&
+          !dut_->rootp->tracking_engine__DOT__record_full) {
+        int slot = int(dut_->rootp->tracking_engine__DOT__manager_slot);
+        if (slot < slots_)
+          recorded[size_t(slot)] = true;
+      }
       if (dut_->pass_done)
         done = true;
     }
@@ -700,6 +722,9 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
   drain_links();
   if (!receiver_.empty())
     fail("records left at the queue's end after pass_done");
+  for (int slot = 0; slot < slots_; ++slot)
+    if (live_bit(slot))
+      fail("slot " + std::to_string(first_slot + slot) + " still live after the pass");
 
   // compare
   size_t count = expected.features.size();
@@ -947,6 +972,8 @@ int main(int argc, char **argv) {
       options.full_load = true;
     else if (argument == "--planted")
       options.planted = true;
+    else if (argument == "--planted-live")
+      options.planted_live = true;
   }
   Bench bench(options);
   int result = bench.run();

@@ -492,11 +492,19 @@ void Harness::watch_tiles() {
     if (!flagged)
       latest_publish_[camera] = frame;
   }
+  // A builder waits while its held slot is live, and writes nothing to the engines then.
   for (int camera = 0; camera < 2; camera++) {
     if ((CORE_NET(hold_grant) >> camera) & 1)
-      holds[camera].push_back({now_us(), -1, false, false});
+      holds[camera].push_back({now_us(), -1, false, false, 0});
     if (((CORE_NET(hold_release) >> camera) & 1) && !holds[camera].empty())
       holds[camera].back().release_us = now_us();
+    if (!((CORE_NET(slot_live) >> camera) & 1) || holds[camera].empty() || holds[camera].back().release_us >= 0)
+      continue;
+    holds[camera].back().live_cycles++;
+    if (CORE_NET(template_write_valid)[size_t(camera)] || CORE_NET(inverse_write_valid)[size_t(camera)]
+        || CORE_NET(slot_ready_set)[size_t(camera)] || CORE_NET(slot_ready_clear)[size_t(camera)])
+      fail(format("camera %d builder writes slot %u while it is live in the pass", camera,
+                  unsigned(CORE_NET(slot_live_query)[size_t(camera)])));
   }
 
   // The rows of the tile being issued from its next row on were never fetched when a controller

@@ -236,6 +236,7 @@ public:
     double release_us = -1;
     bool error = false;
     bool taken = false;
+    uint64_t live_cycles = 0;           // the held slot still live, so the build waits
   };
   std::vector<Hold> holds[2];
 

@@ -27,6 +27,13 @@ public_flat_rd -module "vio_core" -var "publish_dropped"
 public_flat_rd -module "vio_core" -var "publish_overrun"
 public_flat_rd -module "vio_core" -var "hold_grant"
 public_flat_rd -module "vio_core" -var "hold_release"
+// Builder writes against the live answer for its held slot
+public_flat_rd -module "vio_core" -var "slot_live"
+public_flat_rd -module "vio_core" -var "slot_live_query"
+public_flat_rd -module "vio_core" -var "template_write_valid"
+public_flat_rd -module "vio_core" -var "inverse_write_valid"
+public_flat_rd -module "vio_core" -var "slot_ready_set"
+public_flat_rd -module "vio_core" -var "slot_ready_clear"
 // Tile reads at the store and the slot of each engine context, for the store-error expectations
 public_flat_rd -module "vio_core" -var "tile_request_valid"
 public_flat_rd -module "vio_core" -var "tile_request_ready"

@@ -94,6 +94,7 @@ Host::Host(Harness &bench, const vio::SceneConfig &scene_config, const HostSetup
   for (int camera = 0; camera < 2; camera++) {
     slot_state[camera].assign(2 * setup.slots_per_engine, SlotState::free);
     slot_position[camera].assign(2 * setup.slots_per_engine, {0, 0});
+    slot_build[camera].assign(2 * setup.slots_per_engine, SlotBuild());
     harness.sensor[camera].image_source = [this](int which, uint32_t trigger) {
       return raw(which, trigger);
     };
@@ -735,7 +736,13 @@ void Host::process_reply(const vio::Record &record, double arrival_us) {
   result.record = record;
   result.status = status;
   try {
-    result.model = chip.build(command);
+    if (plant_slot_live && command.outcome == vio::BuildOutcome::accepted && chip.has_frame(camera)
+        && (command.frame & 0xffff) == chip.latest_frame(camera) && chip.live_in_last_pass(camera, command.slot)) {
+      result.model.status = vio::BuildStatus(4);
+      result.model.record = vio::build_record(camera, command.slot, command.frame & 0xffff, 4, 0, 0, 0);
+    } else {
+      result.model = chip.build(command);
+    }
   } catch (const std::exception &error) {
     fail(std::string("model rejected build: ") + error.what());
     return;
@@ -748,9 +755,8 @@ void Host::process_reply(const vio::Record &record, double arrival_us) {
   if (result.model.status == vio::BuildStatus::ok) {
     state = SlotState::live;
     slot_position[camera][size_t(request.slot)] = {request.x, request.y};
+    slot_build[camera][size_t(request.slot)] = {request.frame, request.x, request.y};
   } else {
-    // A slot lost in the named frame's pass was still live in it, so slot_live leaves it free
-    // for a build on a later frame.
     state = SlotState::free;
   }
   builds.push_back(result);
@@ -948,6 +954,7 @@ void Host::restart_device() {
     frames[camera].clear();
     slot_state[camera].assign(slot_state[camera].size(), SlotState::free);
     slot_position[camera].assign(slot_position[camera].size(), {0, 0});
+    slot_build[camera].assign(slot_build[camera].size(), SlotBuild());
     images_[camera].clear();
     staged_params_[camera] = vio::TrackParams();
     resync_[camera] = false;

@@ -220,6 +220,7 @@ public:
   // headers of these frames, by camera and number, arrive with the dropped flag set
   std::vector<std::pair<int, uint32_t>> plant_dropped_headers;
   bool plant_stamp_at_end = false;   // every IMU stamp read as the cycle its burst ended
+  bool plant_slot_live = false;      // the mirror refuses builds of a slot tracked in the named frame
 
   // a record as if it had arrived from the bridge, for planted faults
   void receive_record(const vio::Record &record) { take_record(record); }
@@ -235,10 +236,16 @@ public:
                                                          int spacing);
   std::vector<std::pair<int64_t, int64_t>> pick_border_features(int camera, int count, int band);
 
-  // slots the host believes tracked or being built
+  // slots the host believes tracked or being built, and the frame and position of each template
   enum class SlotState { free, building, live };
   std::vector<SlotState> slot_state[2];
   std::vector<std::pair<int64_t, int64_t>> slot_position[2];
+  struct SlotBuild {
+    uint32_t frame = 0;
+    int64_t x = 0;
+    int64_t y = 0;
+  };
+  std::vector<SlotBuild> slot_build[2];
 
   // checks run at the end
   void finish(bool expect_all_frames);

@@ -35,6 +35,7 @@ struct Plan {
   uint32_t frame_period = 280000;    // core cycles, 5.6 ms
   uint32_t exposure_length = 500;
   int conv_threshold = -1;           // the scene's unless set
+  double rebuild_wear = 0;           // rebuild worn templates beyond this many pixels, -1 the scene's, 0 never
   HarnessOptions harness;
 
   // Gyro prediction mode. The scene then runs at the trigger rate, so that the IMU's samples
@@ -88,6 +89,8 @@ public:
     scene_config.frames = std::max(scene_config.frames, int(plan.scene_seconds * scene_config.frame_rate) + 2);
     if (plan.adjust_scene)
       plan.adjust_scene(scene_config);
+    if (plan.rebuild_wear < 0)
+      plan.rebuild_wear = scene_config.retemplate_distortion;
     HostSetup setup;
     setup.width = plan.width;
     setup.height = plan.height;
@@ -123,6 +126,7 @@ public:
   std::vector<int> used_slots;
   TestOutcome outcome;
   bool refill = true;
+  int rebuilds = 0;                  // worn templates rebuilt
   std::function<void(const ReceivedFrame &)> after_frame;
   std::chrono::steady_clock::time_point start_wall;
 
@@ -307,7 +311,7 @@ public:
     for (const BuildResult &build : host->builds)
       by_status[build.status]++;
     std::string builds = format("%zu builds:", host->builds.size());
-    const char *names[] = {"ok", "low_texture", "low_eigenvalue", "frame_stale", "slot_live", "store_error", "?", "?"};
+    const char *names[] = {"ok", "low_texture", "low_eigenvalue", "frame_stale", "?", "store_error", "?", "?"};
     for (const auto &entry : by_status)
       builds += format(" %s %d", names[entry.first & 7], entry.second);
     outcome.figures.push_back(format("frames: camera 0 %zu, camera 1 %zu; %llu records compared with the model, %llu "
@@ -387,6 +391,35 @@ public:
     }
   }
 
+  // The model's host loop policy (vio::rebuild_due): once a frame's records are in, every tracked
+  // slot whose template would wear beyond the limit by the next frame is rebuilt on this frame at
+  // its tracked position, unless that lies within the margin.
+  void rebuild_worn(const ReceivedFrame &frame) {
+    const int camera = frame.camera;
+    const int offset = host->setup.scene_frame_offset;
+    for (const vio::FeatureOutput &feature : frame.model.features) {
+      size_t slot = size_t(feature.slot);
+      if (feature.result.status != vio::Status::tracked || host->slot_state[camera][slot] != Host::SlotState::live)
+        continue;
+      const Host::SlotBuild &built = host->slot_build[camera][slot];
+      if (!vio::rebuild_due(host->scene, camera, int(built.frame) + offset, built.x / 256.0, built.y / 256.0,
+                            int(frame.number) + offset, plan.rebuild_wear))
+        continue;
+      int64_t low = int64_t(plan.margin) * 256;
+      if (feature.result.x < low || feature.result.y < low || feature.result.x > int64_t(plan.width - 1) * 256 - low
+          || feature.result.y > int64_t(plan.height - 1) * 256 - low)
+        continue;
+      BuildRequest request;
+      request.camera = camera;
+      request.slot = feature.slot;
+      request.x = feature.result.x;
+      request.y = feature.result.y;
+      request.frame = frame.number;
+      host->request_build(request);
+      rebuilds++;
+    }
+  }
+
 private:
   std::multimap<double, std::function<void()>> timed_;
   struct Watch {
@@ -396,7 +429,10 @@ private:
   std::vector<Watch> watches_;
 
   void frame_done(const ReceivedFrame &frame) {
-    if (refill && !frame.dropped && !frame.overrun && !frame.header_lost && !frame.results_dropped)
+    bool clean = !frame.dropped && !frame.overrun && !frame.header_lost && !frame.results_dropped;
+    if (clean && plan.rebuild_wear > 0)
+      rebuild_worn(frame);
+    if (refill && clean)
       refill_slots(frame);
     if (after_frame)
       after_frame(frame);
@@ -728,6 +764,155 @@ TestOutcome test_host_stall_both(const TestArguments &arguments) {
   }
   // failed reservations set error flag bits 14 and 15
   return run.finish(true, 0xc000);
+}
+
+// DR-34. Tracked slots are rebuilt between passes without losing a frame. The host follows the
+// model's rebuild policy at a wear limit low enough for a short run, so worn templates are rebuilt
+// once their records are in. At every clean publish, seen at the store, it also rebuilds the last
+// two live slots of each engine at once, so those builds reach the chip while the slots are still
+// in the pass and wait for their records. On camera 0 one such slot is lost in the pass it waits on (its host
+// prediction lies outside the image), and another is freed while its build waits and made valid
+// again a frame later. Every record and reply is compared with the model.
+TestOutcome rebuild_tracked(const TestArguments &arguments, bool planted) {
+  Plan plan;
+  plan.rebuild_wear = arguments.setting("rebuild_wear", 0.1);
+  Run run(plan, arguments, planted ? "planted_rebuild" : "rebuild_tracked");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  host.plant_slot_live = planted;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+
+  const int slots = plan.slots;
+  const int per_engine = plan.features / 2;
+  const int lost_slot = per_engine - 1;
+  const int freed_slot = slots + per_engine - 1;
+  int publish_builds = 0, camera0_publishes = 0;
+  uint32_t lost_frame = 0, freed_frame = 0;
+
+  // the last two live slots of each engine, rebuilt where they were last tracked
+  auto rebuild_at_publish = [&](int camera, uint32_t frame) {
+    for (int engine = 0; engine < 2; engine++) {
+      int taken = 0;
+      for (int index = per_engine - 1; index >= 0 && taken < 2; index--) {
+        int slot = engine * slots + index;
+        if (host.slot_state[camera][size_t(slot)] != Host::SlotState::live)
+          continue;
+        BuildRequest request;
+        request.camera = camera;
+        request.slot = slot;
+        request.x = host.slot_position[camera][size_t(slot)].first;
+        request.y = host.slot_position[camera][size_t(slot)].second;
+        request.frame = frame;
+        host.request_build(request);
+        publish_builds++;
+        taken++;
+      }
+    }
+  };
+
+  // Camera 0's publishes after the seeding: the third stages host predictions with the lost slot
+  // outside the image, the fourth goes back to hold mode and frees a slot, the fifth restores it.
+  auto on_publish = [&](const Harness::Publish &publish) {
+    if (publish.flagged)
+      return;
+    rebuild_at_publish(publish.camera, publish.frame);
+    if (publish.camera != 0)
+      return;
+    camera0_publishes++;
+    if (camera0_publishes == 3) {
+      vio::TrackParams params = run.params;
+      params.prediction_mode = vio::PredictionMode::host;
+      for (int slot : run.used_slots) {
+        auto position = host.slot_position[0][size_t(slot)];
+        if (slot == lost_slot)
+          position = {-64 * 256, -64 * 256};
+        host.stage_prediction(0, slot, position.first, position.second);
+      }
+      host.stage_params(0, params);
+      host.commit();
+      lost_frame = publish.frame + 1;
+    } else if (camera0_publishes == 4) {
+      host.stage_params(0, run.params);
+      host.stage_valid(0, freed_slot, false);
+      host.commit();
+      freed_frame = publish.frame;
+    } else if (camera0_publishes == 5) {
+      host.stage_valid(0, freed_slot, true);
+      host.commit();
+    }
+  };
+  size_t publishes_seen = harness.publishes.size();
+  std::function<void()> watch_publishes = [&] {
+    run.when([&] { return harness.publishes.size() > publishes_seen; }, [&] {
+      while (publishes_seen < harness.publishes.size())
+        on_publish(harness.publishes[publishes_seen++]);
+      watch_publishes();
+    });
+  };
+  watch_publishes();
+
+  run.run_frames(3, 7, 7 * plan.frame_period / 50e3 + 20);
+  run.stop_triggers();
+  expect_whole_frames(run, 0, {});
+  expect_whole_frames(run, 1, {});
+
+  // builds that found their slot live and waited for its record
+  int waited[2] = {0, 0};
+  for (int camera = 0; camera < 2; camera++)
+    for (const Harness::Hold &hold : harness.holds[camera])
+      waited[camera] += hold.live_cycles > 0;
+
+  auto status_in = [&](int camera, uint32_t number, int slot) -> int {
+    const ReceivedFrame *frame = received(host, camera, number);
+    if (!frame)
+      return -2;
+    for (const vio::FeatureOutput &feature : frame->model.features)
+      if (feature.slot == slot)
+        return int(feature.result.status);
+    return -1;
+  };
+  auto built_ok = [&](int camera, int slot, uint32_t frame) {
+    for (const BuildResult &build : host.builds)
+      if (build.request.camera == camera && build.request.slot == slot && build.request.frame == frame)
+        return build.status == 0;
+    return false;
+  };
+  run.outcome.figures.push_back(format("%d worn templates rebuilt after their records, %d builds issued at a publish, "
+                                       "builds that waited for their slot's record: camera 0 %d, camera 1 %d",
+                                       run.rebuilds, publish_builds, waited[0], waited[1]));
+  if (run.rebuilds < 4)
+    harness.fail(format("only %d worn templates rebuilt", run.rebuilds));
+  if (waited[0] == 0 || waited[1] == 0)
+    harness.fail("no build waited for its slot's record on one of the cameras");
+  if (!(status_in(0, lost_frame, lost_slot) == int(vio::Status::lost_border) && built_ok(0, lost_slot, lost_frame)
+        && status_in(0, lost_frame + 1, lost_slot) == int(vio::Status::tracked)))
+    harness.fail(format("camera 0 slot %d is not lost in frame %u, rebuilt on it and tracked in the next (%d, %d)",
+                        lost_slot, lost_frame, status_in(0, lost_frame, lost_slot),
+                        status_in(0, lost_frame + 1, lost_slot)));
+  else
+    run.outcome.figures.push_back(format("camera 0 slot %d lost in frame %u while its build waited, tracked in frame %u",
+                                         lost_slot, lost_frame, lost_frame + 1));
+  if (!(built_ok(0, freed_slot, freed_frame) && status_in(0, freed_frame + 1, freed_slot) == -1
+        && status_in(0, freed_frame + 2, freed_slot) == int(vio::Status::tracked)))
+    harness.fail(format("camera 0 slot %d is not rebuilt on frame %u, left out of %u and tracked in %u (%d, %d)",
+                        freed_slot, freed_frame, freed_frame + 1, freed_frame + 2,
+                        status_in(0, freed_frame + 1, freed_slot), status_in(0, freed_frame + 2, freed_slot)));
+  else
+    run.outcome.figures.push_back(format("camera 0 slot %d freed while its build on frame %u waited, tracked again in "
+                                         "frame %u",
+                                         freed_slot, freed_frame, freed_frame + 2));
+  return run.finish();
+}
+
+TestOutcome test_rebuild_tracked(const TestArguments &arguments) { return rebuild_tracked(arguments, false); }
+
+// The model mirror refuses every build of a slot tracked in the frame it names, so the rebuilds
+// of rebuild_tracked must differ from it.
+TestOutcome test_planted_rebuild(const TestArguments &arguments) {
+  return expect_failure(rebuild_tracked(arguments, true), "status rtl 0 model 4",
+                        "builds of tracked slots refused by the mirror", false);
 }
 
 TestOutcome test_random_writes(const TestArguments &arguments) {
@@ -4344,7 +4529,8 @@ TestOutcome test_imu_model(const TestArguments &arguments) {
 }
 
 // Full-length run: 300 measured frames per camera at 752x480 in gyro mode, the IMU's samples
-// reaching the chip through its pins, every feature at the iteration cap and lost slots rebuilt.
+// reaching the chip through its pins, every feature at the iteration cap, lost slots rebuilt and
+// worn templates rebuilt as the model's accuracy run does.
 // Camera 1's pixel clock stops for 300 us half-way through its frame at the middle of the run.
 // Every record is compared with the model, and every tracked frame's latency from its last
 // pixel to its last record at the pins is measured. The tracked positions are also held
@@ -4361,6 +4547,7 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
   plan.conv_threshold = 0;
   plan.spacing = 20;
   plan.gyro = true;
+  plan.rebuild_wear = arguments.setting("rebuild_wear", -1);
   const size_t frames = size_t(arguments.setting("frames", 300));
   const double latency_limit_us = arguments.setting("latency_ms", 8) * 1000;
   const double cap_share = arguments.setting("cap_share", 0.9);
@@ -4479,9 +4666,10 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
       harness.fail(format("camera %d: %zu tracked frames measured, fewer than %zu", camera, measured, frames));
   }
   run.outcome.figures.push_back(format("%d tracked features against the scene's ground truth: %.2f%% within 0.1 px, "
-                                       "mean error %.3f px",
+                                       "mean error %.3f px; %d worn templates rebuilt at %.2f px",
                                        truth_tracked, truth_tracked ? 100.0 * truth_close / truth_tracked : 0.0,
-                                       truth_tracked ? truth_error_sum / truth_tracked : 0.0));
+                                       truth_tracked ? truth_error_sum / truth_tracked : 0.0, run.rebuilds,
+                                       run.plan.rebuild_wear));
 
   if (!stopped) {
     harness.fail("camera 1's pixel clock was never stopped");
@@ -4756,6 +4944,8 @@ const std::vector<TestCase> &test_cases() {
       {"host_stall_both", true, test_host_stall_both},
       {"sensor_faults", true, test_sensor_faults},
       {"random_writes", true, test_random_writes},
+      {"rebuild_tracked", true, test_rebuild_tracked},
+      {"planted_rebuild", true, test_planted_rebuild},
       {"build_straddle", true, test_build_straddle},
       {"gyro_pixel_stop", true, test_gyro_pixel_stop},
       {"trace_diverging", true, test_trace_diverging},

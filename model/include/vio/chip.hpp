@@ -73,7 +73,7 @@ struct FrameOutput {
 };
 
 enum class BuildOutcome : uint8_t {
-  accepted = 0,        // the model decides ok, low_texture, low_eigenvalue or slot_live
+  accepted = 0,        // the model decides ok, low_texture or low_eigenvalue
   frame_stale = 1,     // hold denied
   store_error = 2,     // a window read ended with an error
 };
@@ -128,7 +128,8 @@ class Chip {
   // keep every feature's engine trace in the frame output
   void set_tracing(bool on) { tracing_ = on; }
 
-  // build reply goes to the camera's stream
+  // Build reply goes to the camera's stream. A build takes effect after the pass of the frame it
+  // names, as the chip writes a slot only once its record of that pass has left the engine.
   BuildOutput build(const BuildCommand &command);
 
   // record streams

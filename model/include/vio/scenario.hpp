@@ -30,6 +30,20 @@ Image16 read_pgm(const std::string &path);
 // the host's gyro registers for a scene
 GyroParams gyro_params(const SceneConfig &config, int camera);
 
+// Largest corner shift in pixels, beyond a translation, of an 8x8 template cut at (x, y) on
+// build_frame once the camera has turned to `rotation` (camera to world)
+double template_wear(const Scene &scene, int camera, int build_frame, double x, double y,
+                     const Matrix3 &rotation);
+
+// the camera's rotation at the frame after `frame`, at the rate of the interval before it
+Matrix3 next_rotation(const Scene &scene, int camera, int frame);
+
+// Rebuild policy of the host loops. Once a feature's record of `frame` is in, it is rebuilt on
+// that frame at its tracked position when its template would wear beyond `limit` by the next
+// frame, so no template is used beyond the limit and no frame is lost to the rebuild.
+bool rebuild_due(const Scene &scene, int camera, int build_frame, double build_x, double build_y,
+                 int frame, double limit);
+
 // runs a script against a chip, frames relative to directory
 class ScriptRunner {
  public:
@@ -108,9 +122,9 @@ class HostLoop {
     double build_y = 0;
     double predicted_x = 0;
     double predicted_y = 0;
-    bool retemplate = false;         // rebuild on this frame at the host's estimate
-    double estimate_x = 0;
-    double estimate_y = 0;
+    bool retemplate = false;         // rebuild on this frame at its tracked position
+    double rebuild_x = 0;
+    double rebuild_y = 0;
   };
 
   const Scene &scene_;

@@ -13,7 +13,6 @@ enum class BuildStatus : uint8_t {
   low_texture = 1,
   low_eigenvalue = 2,
   frame_stale = 3,
-  slot_live = 4,
   store_error = 5,
 };
 

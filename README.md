@@ -57,19 +57,19 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 ## Status
 
 Every figure below names its run record in `runs/`. The RTL of commit a48b4fe is the tree that the
-place-and-route, coverage, four-state, netlist and 300-frame figures come from. The 300-frame run was also
-made at c2f90a1, whose RTL differs only in trace capture's FIFOs. The model accuracy figures come
-from a48b4fe, the out-of-context figures from the commits that `runs/ooc-units.md` names, and the
-Murphi figures from 261335c.
+place-and-route, coverage, four-state and netlist figures come from. The 300-frame and model
+accuracy figures come from the change that lets a build wait for its slot's record, made on e3fa75d,
+whose RTL differs from a48b4fe only in that rule. The out-of-context figures come from the commits
+that `runs/ooc-units.md` names, and the Murphi figures from 261335c.
 
 ### Met
 
 | requirement | figure | record |
 |---|---|---|
-| every record equal to the bit-exact model, top-level testbench | 39 CI tests, among them an RTL fault and four misled expectations that must fail, and the 300-frame run in gyro mode, 0 mismatches, every register read answer checked | `runs/fullrun.md`, `runs/planted-faults.md` |
-| tracked positions on the bridge pins within 8 ms of the last pixel, every feature at the cap | worst 3.753 ms over 300 frames per camera at 752x480 in gyro mode, 192 features per camera | `runs/fullrun.md` |
-| full-length RTL run: 300 frames on both cameras at worst-case load, gyro samples through the IMU pins, a pixel clock stopped mid-frame, a trace trigger on a diverging feature | 303 frames per camera in 83 min, at least 177 of 192 features and 90% of them at the cap in every measured frame, 119,006 records compared with the model, 0 mismatches, gyro prediction from 5,078 samples through the IMU pins, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 184 of 189 features across the gap, 4,096 trace entries equal to the model; 30.1% of tracked features within 0.1 px of ground truth (known issue 8) | `runs/fullrun.md` |
-| 90% of features within 0.1 px of ground truth (model, 300 frames, both cameras) | 98.00%, 97.99% with every feature at the cap, 97.97% with the fixed-point gyro prediction | `runs/model-accuracy.md` |
+| every record equal to the bit-exact model, top-level testbench | 41 CI tests, among them an RTL fault, four misled expectations and a mirror that refuses rebuilds of tracked slots, all of which must fail, and the 300-frame run in gyro mode, 0 mismatches, every register read answer checked | `runs/fullrun.md`, `runs/planted-faults.md` |
+| tracked positions on the bridge pins within 8 ms of the last pixel, every feature at the cap | worst 3.781 ms over 300 frames per camera at 752x480 in gyro mode, 192 features per camera | `runs/fullrun.md` |
+| full-length RTL run: 300 frames on both cameras at worst-case load, gyro samples through the IMU pins, a pixel clock stopped mid-frame, a trace trigger on a diverging feature | 303 frames per camera in 103 min, 192 features and 90% of them at the cap in every measured frame, 145,441 records and build replies compared with the model, 0 mismatches, gyro prediction from 5,078 samples through the IMU pins, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 186 of 192 features across the gap, 4,096 trace entries equal to the model, 26,455 worn templates rebuilt between passes as the model's accuracy run does; 97.82% of tracked features within 0.1 px of ground truth | `runs/fullrun.md` |
+| 90% of features within 0.1 px of ground truth (model, 300 frames, both cameras) | 97.90%, 97.88% with every feature at the cap, 97.82% with the fixed-point gyro prediction, worn templates rebuilt between passes without losing a frame | `runs/model-accuracy.md` |
 | both cameras triggered in the same core cycle, IMU stamps within 20 µs | every top-level run times both EXPOSURE pins and every IMU interrupt on the testbench's own clock: stamps 0.04 µs after their interrupt over 5,078 samples, `planted_exposure` and `planted_imu` caught | `runs/fullrun.md` |
 | frame-buffer, store-pipeline and bridge protocols model-checked | no error, each under 30 s | `runs/murphi-models.md` |
 | every reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each camera channel, each pixel domain, IMU and trace resets at the top level or in their unit testbenches | `doc/design_review.rst` |
@@ -77,7 +77,7 @@ Murphi figures from 261335c.
 | each external interface budgeted, its assumed figures marked | SDRAM 0.93 ns least slack, bridge 1.67 ns, sensor 6.0 ns, recomputed by `make io-check` from the placed pin shell | `doc/interface.rst` |
 | whole design synthesized and packed, 96 and 104 slots | CI (`synth`, `synth-104`) | |
 | every clock crossing listed and synchronized | `make crossing-check` in CI checks the netlist against the specification's list by instance, with widths and Gray-coded sources, three planted crossings caught | `runs/planted-faults.md` |
-| planted faults caught by name | 7 caught, 1 shown equivalent, 7 constraint faults, 3 crossing faults, and each unit testbench's plants | `runs/planted-faults.md` |
+| planted faults caught by name | 8 caught, 1 shown equivalent, 7 constraint faults, 3 crossing faults, and each unit testbench's plants | `runs/planted-faults.md` |
 | testbench line coverage of 90% | 92% (1,864 of 2,016 lines) over the 39 CI tests, branch 91%, toggle 87% | `runs/coverage.md` |
 | no unknown control output after reset (Icarus four-state run) | 23,184 clock edges over 30 µs with every unit in, planted unknown caught | `runs/release-checks.md` |
 | smoke test on the synthesized netlist | pin-level bench passes with every unit in the netlist, planted lost byte caught | `runs/release-checks.md` |
@@ -169,13 +169,13 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    full-load pass (1.40 ms against the 1.23 ms of full occupancy), because two contexts can wait for
    tiles at once. The loop is 48 cycles deep against the architecture's estimate of about 31. The pass
    is still far inside the tile-read window.
-8. **Rebuilding a tracked slot costs a frame, and the RTL full run does not rebuild worn
-   templates.** A build is rejected for a slot that is live in the named frame's pass, so a host
-   that rebuilds worn templates must drop the slot from the valid mask for one frame. The model's
-   98% within 0.1 px depends on such rebuilds (28.9% without them). The 300-frame RTL run rebuilds
-   only lost slots, so 30.1% of its tracked features lie within 0.1 px of ground truth.
-9. **False locks near the border.** In the 300-frame accuracy run, 27 of 93,338 records locked 9 to
-   29 px off, all within 64 px of a border, where the level-3 window is filled by edge replication.
+8. **The rebuild policy rests on the scene's rotation.** The hosts of the model's accuracy run and
+   of the 300-frame RTL run decide a rebuild from the scene's true rotation, extrapolated over one
+   frame interval, and not from the gyro samples they receive, so a host that works from its own
+   gyro integration is not shown. A worn feature within 12 px of a border keeps its template.
+9. **False locks near the border.** In the 300-frame accuracy run, 40 of 112,629 records locked 2.8
+   to 27.2 px off, all within 64 px of a border, where the level-3 window is filled by edge
+   replication.
 10. **SDRAM macro port in the first cycle after its reset** is shown by the macro testbench only. At
     the top level the store takes a waiting tile request in that cycle (`sdram_reset`), but its own
     request register is cleared during the reset, so it offers nothing to the macro before the
@@ -229,9 +229,12 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     takes each sample's stamp from its record, as the architecture intends, and the testbench checks
     it against its own interrupt time. A record the queue drops is fed to the model with the stamp
     latency of its neighbours, and the order of an IMU reset against a predictor's ring walk comes
-    from probes inside the RTL. `imu_reset` aims its resets at predictor jobs by extrapolating their
-    delay, so another seed may miss the first-cycle case, and the IMU model's jitter sequence is the
-    same in every test.
+    from probes inside the RTL. `imu_reset` aims its resets at predictor jobs from their delay after
+    the trigger, which jitters by several cycles from frame to frame, so it hits the first cycle only
+    by chance within 30 attempts. When builds began to wait for their slots' records, the
+    extrapolation from the last two frames missed all of 40 attempts (by -34 to +21 cycles), and the
+    aim now takes the last delay plus the mean drift, which hit at the sixth. Another seed may still
+    miss, and the IMU model's jitter sequence is the same in every test.
 21. **Projection time is argued, not measured at the top level.** The predictor answers one
     request per camera at a time, 26 cycles each, so 192 features back to back would take 100 µs
     against the architecture's 0.05 ms line. The specification's "Projection time" shows that the

@@ -46,8 +46,9 @@ then replays what the testbench did, in the order the RTL saw it:
   every live slot from the ring and the triggers, and `FrameOutput` carries the per-frame terms
   (`gyro`) and each slot's `Projection`. A caller that sets `gyro_prediction` or `no_prediction` in
   the input gets those instead, as before.
-- `build(command)` runs a build on the latest complete frame. The caller says whether the hold was
-  denied (`frame_stale`) or a window read failed (`store_error`), and the model decides the rest.
+- `build(command)` runs a build on the latest complete frame, after that frame's pass. The caller
+  says whether the hold was denied (`frame_stale`) or a window read failed (`store_error`), and the
+  model decides the rest.
 
 Each camera's records collect in `stream(camera)` in queue order (header, features in slot order,
 build replies where the builds happened). `corrected`, `pyramid` and `slot(camera, s)` expose the
@@ -98,6 +99,8 @@ The host loop calibrates the FPN table from the model's flat-field sums, predict
 from each feature's position in the previous frame moved by the true rotation (or, with
 `gyro_prediction`, sets gyro mode, writes the gyro registers and feeds every sample up to 8 ms past
 each trigger), builds new features
-on the strongest free corners, and rebuilds a feature at its own estimate once the rotation since
-the build would move the template's corners by more than `retemplate_distortion` pixels. A rebuilt
-slot misses the frame of its rebuild, because a slot live in a pass cannot be built on that frame.
+on the strongest free corners, and rebuilds a tracked feature on the frame of its record, at its
+tracked position, once the rotation extrapolated to the next trigger would move the template's
+corners by more than `retemplate_distortion` pixels (`rebuild_due` in `vio/scenario.hpp`, which the
+top-level testbench's host also calls). No frame is lost to a rebuild, because the chip writes a
+build only after the slot's record of the frame it names has left the engine.

@@ -109,3 +109,44 @@ fullrun: passed (4980.5 s)
 
 The stricter checks make the run fail when a frame has fewer than 90% of its features at the cap,
 so every measured frame held that load. The first frame after the reconfiguration is not measured.
+
+## Worn templates rebuilt between passes
+
+The runs above rebuilt a slot only when it was lost, so 30.13% of their tracked features lay within
+0.1 px of ground truth. A build of a slot tracked in the named frame's pass now waits until the
+slot's record has left its engine, so the host can refresh a template without losing a frame. The
+run's host now follows the model's accuracy policy (`vio::rebuild_due`): once a frame's records are
+in, every tracked slot whose template would wear beyond 0.2 px by the next trigger is rebuilt on
+that frame at its tracked position, unless it lies within 12 px of a border. Lost slots are rebuilt
+on the frame of their loss, where the chip used to refuse that build.
+
+The working tree of that change, based on e3fa75d, 6,161 s on one core with other CI runs
+sharing the machine:
+
+```
+trace: 4096 entries, trigger at 52 (engine 2 slot 2 level 3 iteration 4 growth 3, the feature ends tracked), 96 engine slots matched the model (96 from their first event after ARM), 3639 updates rebuilt and equal, 0 next to a clamped point
+camera 0: 303 frames, 58287 records, 302 tracked frames measured, fewest features 192, latency mean 3.570 ms, worst 3.777 ms (frame 11)
+camera 1: 303 frames, 58095 records, 301 tracked frames measured, fewest features 192, latency mean 3.623 ms, worst 3.781 ms (frame 9)
+113556 tracked features against the scene's ground truth: 97.82% within 0.1 px, mean error 0.046 px; 26455 worn templates rebuilt at 0.20 px
+camera 1 frame 150 dropped by the stopped pixel clock, frame 151 tracks 186 of 192 features with the gyro integrated across the gap
+frames: camera 0 303, camera 1 303; 145441 records compared with the model, 0 mismatches; 299389 register reads checked, 0 wrong; 29059 builds: ok 29059
+IMU: 5078 interrupts, 5078 records, 0 lost, stamps 0.04 to 0.04 us after the interrupt, 5049 samples to the model, 1 set-ups, 0 transfers cut
+fullrun: passed (6161.0 s)
+```
+
+| figure | a48b4fe | now | target |
+|---|---|---|---|
+| tracked features within 0.1 px of ground truth | 30.13% of 111,301 | 97.82% of 113,556 | 90% (the model's 97.88% capped, 97.82% in gyro mode) |
+| records compared with the model | 119,006, no mismatch | 145,441, no mismatch | every record equal |
+| fewest features in a measured frame | 177 of 192 | 192 of 192 | worst-case load |
+| worst latency, last pixel to last record | 3.753 ms | 3.781 ms | 8 ms |
+| builds | 4,859 (2,240 `slot_live`) | 29,059, all ok | |
+| run time | 83 min | 103 min | |
+
+Every measured frame held 192 features with at least 90% of them at the cap, so the load checks
+passed as before. The mean latency rose from 3.48 and 3.52 ms to 3.57 and 3.62 ms, since every
+frame now carries all 192 features and the builders read about 100 windows per frame pair. The model
+figures come from `make -C model accuracy` on the same tree (`runs/model-accuracy.md`), whose scene
+is the same but whose host seeds features, predicts and picks corners in its own way, so the two
+shares are not expected to agree to the record. The 299,389 register reads are mostly the host's
+BUILD_STATUS polls ahead of each GO.

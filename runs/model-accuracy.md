@@ -142,3 +142,40 @@ capped (conv_threshold 0): 93301 tracked, 91422 within 0.1 px (97.99%), median 0
 gyro prediction (conv_threshold 8): 93333 tracked, 91440 within 0.1 px (97.97%), median 0.0328 px, p90 0.0689 px, worst 29.824 px, lost 148/0/0, met
   fixed-point gyro projection: 0 no_prediction, prediction error median 0.0450 px, p99 0.1411 px, worst 24.916 px
 ```
+
+## Rebuilds between passes
+
+The rule that a slot tracked in a pass could not be built on that frame cost every rebuild one
+frame, 17% of the slot-frames above. The builder now waits until the slot's record of the named
+frame has left its engine, so the host loop keeps a worn feature in the valid mask, receives its
+record and rebuilds it on the same frame at its tracked position. The decision moved one frame
+earlier to keep the same bound on wear: a feature is rebuilt once the rotation, extrapolated to the
+next trigger at the rate of the last interval, would move its template's corners by more than
+0.2 px. A worn feature within the 12 px border margin now keeps its template, where it used to be
+dropped.
+
+`make -C model accuracy` on the working tree of that change, based on e3fa75d (410 s on 3 threads):
+
+```
+converging (conv_threshold 8): 112629 tracked, 110266 within 0.1 px (97.90%), median 0.0327 px, p90 0.0694 px, worst 27.190 px, lost 206/0/0, met
+capped (conv_threshold 0): 112629 tracked, 110243 within 0.1 px (97.88%), median 0.0328 px, p90 0.0695 px, worst 27.205 px, lost 210/0/0, met
+gyro prediction (conv_threshold 8): 112629 tracked, 110179 within 0.1 px (97.82%), median 0.0329 px, p90 0.0699 px, worst 29.937 px, lost 205/0/0, met
+  fixed-point gyro projection: 0 no_prediction, prediction error median 0.0457 px, p99 0.1435 px, worst 24.867 px
+no retemplating (conv_threshold 8): 112518 tracked, 32656 within 0.1 px (29.02%), median 0.1837 px, p90 0.5544 px, worst 60.353 px, lost 401/0/3, MISSED
+```
+
+| run | records, a48b4fe | within 0.1 px, a48b4fe | records, now | within 0.1 px, now |
+|---|---|---|---|---|
+| converging | 93,338 | 98.00% | 112,629 | 97.90% |
+| capped | 93,301 | 97.99% | 112,629 | 97.88% |
+| gyro prediction, fixed point | 93,333 | 97.97% | 112,629 | 97.82% |
+| no retemplating | 112,146 | 28.91% | 112,518 | 29.02% |
+
+The runs now send 97.8% of the 115,200 slot-frames as records, against 81% before, and the share
+within 0.1 px stays above 97.8%. The misses of the converging run are 2,237 from template
+distortion (1,792 before), 85 from noise and interpolation, one patch across the border and 40 false
+locks of 2.8 to 27.2 px, all within 64 px of a border (27 before). We did not separate how many of
+the extra false locks come from worn features kept inside the border margin and how many from the
+21% more records. The double-precision reference places 97.89% within 0.1 px and 97.92% without
+the replicated pixels, and the model differs from it by 0.0016 px at the median. The run without
+rebuilds changes slightly because a lost slot is now rebuilt on the frame of its loss.

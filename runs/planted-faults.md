@@ -141,3 +141,40 @@ The stall reports read the store's slot and formatter state and the lanes' turn 
 which are inside the units under test, so a change of those names in the RTL breaks the bench
 build. A stall is still found only by a time-out of the waiting test, so a stalled store bench
 runs to the end of its waits (about 100 s under M3).
+
+## M10, the rebuild test
+
+Draw `python3 tools/mutate.py draw --seed 34 --count 1 --check "make -C tb/top run-test
+TEST=rebuild_tracked JOBS=3"` over `template_builder.sv` and `tracking_engine.sv` gave M10, which
+deletes the engine's `.sum_valid (sum_valid)` connection to its lanes. The same change moved M2's
+line from 736 to 733. The first expected text named a stalled pass only with lane turns and no lane
+sums, but Verilator leaves the unconnected port at a random value, here high, so the lanes report
+sums and no turns, and the run missed:
+
+```
+M10 NOT CAUGHT: rtl/core/tracking_engine.sv:530 delete: 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' failed (exit 2) without naming the fault
+```
+
+The expected text now names the open pass without the counts, and the rerun catches it:
+
+```
+M10 caught: by 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' (253 s), FAIL 35756.474 us: camera 0 frame 0 pass open for 25602.5 us: engine 1 of 0 live slots
+planted faults: 1 caught, 0 not caught, 0 broken, 0 equivalent
+```
+
+A fault aimed at the new rule was also run once by hand, outside the table: a builder that goes on
+without waiting for its slot's record. `rebuild_tracked` fails with 200 reports of the harness check
+and with records that differ from the model:
+
+```
+FAIL 21356.501 us: camera 0 builder writes slot 23 while it is live in the pass
+FAIL 22077.900 us: camera 0 frame 2 record 23: x rtl 63336 model 62257, y rtl 38113 model 37711, ...
+rebuild_tracked: failed (62.0 s)
+```
+
+The whole table then ran in `make ci` (with CI_JOBS=2, JOBS=2) on the same tree:
+
+```
+M10 caught: by 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' (222 s), FAIL 35756.474 us: camera 0 frame 0 pass open for 25602.5 us: engine 1 of 0 live slots
+planted faults: 8 caught, 0 not caught, 0 broken, 1 equivalent
+```
