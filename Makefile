@@ -183,8 +183,17 @@ cell-test:
 	done
 	diff $(BUILD)/cells/clock_asic.txt $(BUILD)/cells/clock_fpga.txt
 	@echo "clock cells: ASIC and FPGA load edges agree over $$(grep -c edge $(BUILD)/cells/clock_asic.txt) events"
+	for set in asic fpga; do \
+	  $(VERILATOR) --cc --exe --build -O2 -Wall --top-module multiplier_cells \
+	    -CFLAGS "-std=c++17 -O2" -MAKEFLAGS -s --Mdir $(BUILD)/cells/multiplier_$$set \
+	    rtl/$$set/vio_multiplier.sv $$([ $$set = fpga ] && echo flow/ecp5/MULT18X18D.sv) \
+	    tb/cells/multiplier_cells.sv tb/cells/multiplier_test.cpp > $(BUILD)/cells/multiplier_build_$$set.log; \
+	  echo "multiplier cells $$set:"; \
+	  $(BUILD)/cells/multiplier_$$set/Vmultiplier_cells; \
+	done
 
-# Planted faults in copies of the FIFO. Each must make the cell test fail.
+# Planted faults in copies of the FIFO and the FPGA multiplier cell. Each must make its cell
+# test fail.
 cell-mutants:
 	@mkdir -p $(BUILD)/cells/mutants
 	python3 flow/cell_mutants.py --build $(BUILD)/cells/mutants
@@ -346,9 +355,11 @@ ooc:
 	  synth_ecp5 -nowidelut -top $(UNIT) -json $(BUILD)/ooc/$(UNIT)/$(UNIT).json"
 	$(NEXTPNR) -q $(DEVICE) --json $(BUILD)/ooc/$(UNIT)/$(UNIT).json --out-of-context \
 	  --freq $(FREQUENCY) --seed $(SEED) --report $(BUILD)/ooc/$(UNIT)/report.json \
-	  --detailed-timing-report -l $(BUILD)/ooc/$(UNIT)/nextpnr.log
+	  --detailed-timing-report --sdf $(BUILD)/ooc/$(UNIT)/routed.sdf -l $(BUILD)/ooc/$(UNIT)/nextpnr.log
 	python3 flow/report.py $(BUILD)/ooc/$(UNIT)/report.json
 	python3 flow/crossings.py --report $(BUILD)/ooc/$(UNIT)/report.json $(if $(INSTANCE),--scope $(INSTANCE))
+	python3 flow/multiplier_paths.py $(BUILD)/ooc/$(UNIT)/routed.sdf --netlist \
+	  $(BUILD)/ooc/$(UNIT)/$(UNIT).json --top $(UNIT) --frequency $(FREQUENCY)
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/cells $(BUILD)/pins $(BUILD)/synth $(BUILD)/pnr \

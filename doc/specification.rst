@@ -174,6 +174,98 @@ The engine's clock must also run while its camera's builder runs, because the bu
 templates, inverses and ready bits straight into the engine. ``test_enable`` is tied low in the
 core.
 
+Multiplier cells
+~~~~~~~~~~~~~~~~
+
+Every multiplication in the core whose operands come from registers goes through
+``vio_multiplier``, a cell with a register on each operand and an optional register on the
+product, each with its own enable. A cell takes the place of exactly the registers it replaces, so
+every product arrives in the same cycle as before. The ASIC cell is a behavioural model of the
+multiplier macro. The FPGA cell is one MULT18X18D whose own input registers hold the operands and
+whose output register holds the product, so none of them sits in the fabric.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 20 26
+
+   * - site
+     - cells
+     - operand bits
+     - product register
+     - operand enables
+   * - engine lanes, horizontal interpolation
+     - 2 per lane
+     - 9 x 9
+     - no, the sum with the left pixel is registered
+     - ``clock_enable``
+   * - engine lanes, vertical interpolation
+     - 1 per lane
+     - 9 x 17
+     - no, the sum is registered
+     - ``clock_enable``
+   * - engine lanes, gradient times error
+     - 2 per lane
+     - 9 x 13
+     - yes
+     - ``clock_enable``
+   * - engine update, 2x2 product
+     - 4
+     - 18 x 18
+     - yes
+     - the inverse with the turn's read, the reduced mismatch every cycle
+   * - template builder
+     - 3
+     - 18 x 18
+     - no, the product register shifts in place
+     - in the two operand states and while gradients issue
+   * - IMU frame terms and projection
+     - one per ``imu_multiplier``
+     - 18 x 18
+     - yes
+     - always
+
+Every operand in the core is signed. ``A_SIGNED`` and ``B_SIGNED`` take an operand as unsigned,
+and a product always has exactly the operand widths added.
+
+On the FPGA every register of the block is clocked by CLK0, operand A is enabled by CE0, operand B
+by CE1 and the product by CE2, and the resets are tied low. nextpnr times a MULT18X18D from one of
+four settings of the ECP5 timing data: no registers, input registers, output register, or all
+registers, the last taken with the pipeline register in use. It chooses the setting from the input
+and output registers alone and ignores the pipeline register, so a block with only a pipeline
+register is timed as combinational, and one with input and pipeline registers as if the pipeline
+register were not there. The cell therefore uses the input registers alone or together with the
+output register. Out-of-context runs of one block between fabric registers give these figures at
+grade 7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - registers in the block
+     - timed as
+     - figures
+   * - none (Yosys's own mapping)
+     - no registers
+     - A to P 3.50 ns
+   * - input (cells without product register)
+     - input registers
+     - setup at A 0.06 ns, CLK0 to P 3.45 ns through the array
+   * - output
+     - output register
+     - setup at A 3.06 ns, through the array
+   * - input and output (cells with product register)
+     - all registers
+     - setup at A 0.06 ns, CLK0 to P 0.66 ns
+
+With input and output registers, the path from the operand registers through the array to the
+product register lies inside the block, and nextpnr does not time it. The block's own figures bound
+it. The input-register clock-to-P delay covers the operand register and the array, and the
+output-register setup covers the array and the product register's setup, so their sum of 6.51 ns
+exceeds the inner path. That is a third of the 20 ns core period and under half of the 14.9 ns of
+the 67 MHz out-of-context runs. The bound holds only as far as the ECP5 timing data does.
+``make ooc`` lists the worst routed paths into and out of the registers of every block from
+nextpnr's SDF, and fails when a block has a register that nextpnr does not time.
+
 Clock crossings
 ~~~~~~~~~~~~~~~
 
@@ -521,18 +613,25 @@ The builder takes one level-0 pixel per core cycle, 1.85 times the sensor's 27 M
 its three reduction steps keeps the last four input rows in one macro word per column (1024, 512
 and 256 words of 32 bits) and makes output row j of level l+1 while input row 2j+2 streams in. The
 last output row is made while the last input row arrives, which then stands in for the missing
-rows below. Each level's pixels are packed into 32-pixel row segments, one block row wide, and a
-partial block at the right edge is padded with the last pixel.
+rows below. Each level's pixels are packed into 32-pixel row segments, one block row wide. The
+level's packer writes every pixel once, into one of two segment buffers of four 64-bit words in a
+register file with a byte lane per column mod 8, and keeps the segment's block, row, last column
+and last pixel beside it. A partial block at the right edge is padded with the last pixel as the
+segment is read out.
 
 Segments and the frame marks leave through one 16-entry queue in stream order, so the store sees
 ``frame_start`` before the first segment and ``frame_end`` after the last one even while it stalls.
-One entry is kept for an abort mark, and the other 15 ride out about 500 core cycles (10 µs) of
-store stall at the sensor's pixel rate. When a level finishes a segment that the queue cannot take
-before that level's next pixel, the frame is overrun. Its remaining pixels are dropped and it ends
-in ``frame_abort`` after the segments already queued, or without any mark if not even its start
-was queued. A ``frame_start`` that arrives while the previous frame is still open aborts the
-previous frame, unless that frame finishes in the same cycle. The last level-3 segment is queued
-about 24 cycles after the last level-0 pixel when the store is ready.
+A segment is copied from its packer's older buffer into the queue one word per cycle, four cycles
+in all, and level 0 goes first when several levels wait. Marks wait for a copy to end. One entry is
+kept for an abort mark, and the other 15 ride out about 500 core cycles (10 µs) of store stall at
+the sensor's pixel rate. When a level's pixel arrives while the buffer it writes still holds a
+segment that the queue has not taken, the frame is overrun, so a level may finish one more segment
+before the queue takes the one before. Its remaining pixels are dropped and it ends in
+``frame_abort`` after the segments already queued, or without any mark if not even its start was
+queued. A ``frame_start`` that arrives while the previous frame is still open aborts the previous
+frame, unless that frame finishes in the same cycle. With the store ready, a frame start 24 or more
+cycles after the last level-0 pixel leaves the frame whole, as the builder testbench's gap sweep
+measures on a 64x48 frame.
 
 Level coordinates
 -----------------
@@ -2519,6 +2618,12 @@ engine buffers its own events, so its 16 EBRs are the ring alone, and out of con
 67 MHz at 91.8 MHz (91.6 MHz on a second seed). Each engine gains 37 LUT RAM blocks for its trace
 buffer (nine events) and record buffer (three records), about 450 placed cells together out of
 context.
+
+The rows of the pyramid builder, the engine, the template builder and the IMU units predate the
+LUT RAM packers and the multiplier cells, and the run record "Multiplier registers in the
+MULT18X18D, and packers in LUT RAM" gives their figures since. The packers took the builders from
+4,936 to 3,033 flip-flops and the multiplier cells took 3,615 flip-flops out of the fabric, while
+the builders' LUT RAM grew from 138 to 322 DPR16X4 cells.
 
 Before the changes of this section were made, the whole design with every unit took 66,656
 TRELLIS_COMB cells (79.7%, logic, carry and LUT RAM together), 152 EBRs (73.1%) and 113

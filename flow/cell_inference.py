@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Synthesize the FPGA memory cells alone and check which ECP5 primitives they map to."""
+"""Synthesize the FPGA memory and multiplier cells alone and check which ECP5 primitives they
+map to."""
 import argparse
 import json
 import pathlib
@@ -22,14 +23,24 @@ CASES = [
     ("vio_regfile", {"WORDS": 16, "BITS": 80}, {"TRELLIS_DPR16X4": 40}, ["DP16KD"]),
     ("vio_regfile", {"WORDS": 32, "BITS": 8}, {"TRELLIS_DPR16X4": 8}, ["DP16KD"]),
     ("vio_regfile", {"WORDS": 64, "BITS": 1}, {"TRELLIS_DPR16X4": 8}, ["DP16KD"]),
+    # every register of the multiplier cell stays in its MULT18X18D
+    ("vio_multiplier", {"A_BITS": 9, "B_BITS": 13}, {"MULT18X18D": 1},
+     ["TRELLIS_FF", "LUT4", "CCU2C"]),
+    ("vio_multiplier", {"A_BITS": 18, "B_BITS": 17, "A_SIGNED": 0, "PRODUCT_REGISTER": 0},
+     {"MULT18X18D": 1}, ["TRELLIS_FF", "LUT4", "CCU2C"]),
 ]
+
+# Primitives that a cell instantiates are read as black boxes from their models
+PRIMITIVES = {"vio_multiplier": ["MULT18X18D"]}
 
 
 def primitive_counts(module, parameters, build):
     name = module + "_" + "_".join(f"{key}{value}" for key, value in parameters.items())
     netlist = build / f"{name}.json"
     overrides = " ".join(f"-G {key}={value}" for key, value in parameters.items())
-    script = (f"read_slang rtl/fpga/{module}.sv --top {module} {overrides}; "
+    models = " ".join(f"--blackboxed-module {primitive} flow/ecp5/{primitive}.sv"
+                      for primitive in PRIMITIVES.get(module, []))
+    script = (f"read_slang {models} rtl/fpga/{module}.sv --top {module} {overrides}; "
               f"synth_ecp5 -nowidelut -top {module} -json {netlist}")
     with open(build / f"{name}.log", "w") as log:
         subprocess.run(["yosys", "-q", "-p", script], stdout=log, stderr=subprocess.STDOUT,

@@ -200,17 +200,15 @@ module engine_lanes #(
   end
 
   // fractions follow their pixels
-  logic [7:0] fraction_x_b;
+  // The multiplier cells register their operands, so the x fraction enters them in stage b
+  // and the y fraction in stage d.
   logic [7:0] fraction_y_b;
   logic [7:0] fraction_y_c;
-  logic [7:0] fraction_y_d;
 
   always_ff @(posedge clock) begin
     if (clock_enable) begin
-      fraction_x_b <= turn_fraction_x;
       fraction_y_b <= turn_fraction_y;
       fraction_y_c <= fraction_y_b;
-      fraction_y_d <= fraction_y_c;
     end
   end
 
@@ -225,8 +223,8 @@ module engine_lanes #(
     logic [3:0] column;
     logic [7:0] p00, p01, p10, p11;
     logic [7:0] p00_b, p10_b;
-    logic signed [8:0] difference_top_b;
-    logic signed [8:0] difference_bottom_b;
+    logic signed [8:0] difference_top;
+    logic signed [8:0] difference_bottom;
 
     assign column = {1'b0, phase[0], 2'(lane)};
     assign p00 = tile_top[{column, 3'b000} +: 8];
@@ -234,12 +232,13 @@ module engine_lanes #(
     assign p10 = tile_bottom[{column, 3'b000} +: 8];
     assign p11 = tile_bottom[{column + 4'd1, 3'b000} +: 8];
 
+    assign difference_top    = $signed({1'b0, p01}) - $signed({1'b0, p00});
+    assign difference_bottom = $signed({1'b0, p11}) - $signed({1'b0, p10});
+
     always_ff @(posedge clock) begin
       if (clock_enable) begin
         p00_b <= p00;
         p10_b <= p10;
-        difference_top_b    <= $signed({1'b0, p01}) - $signed({1'b0, p00});
-        difference_bottom_b <= $signed({1'b0, p11}) - $signed({1'b0, p10});
       end
     end
 
@@ -253,8 +252,34 @@ module engine_lanes #(
     logic [15:0] horizontal_top_c;
     logic [15:0] horizontal_bottom_c;
 
-    assign weighted_top    = $signed({1'b0, fraction_x_b}) * difference_top_b;
-    assign weighted_bottom = $signed({1'b0, fraction_x_b}) * difference_bottom_b;
+    vio_multiplier #(
+      .A_BITS           (9),
+      .B_BITS           (9),
+      .PRODUCT_REGISTER (1'b0)
+    ) horizontal_top (
+      .clock          (clock),
+      .a_enable       (clock_enable),
+      .a              ({1'b0, turn_fraction_x}),
+      .b_enable       (clock_enable),
+      .b              (difference_top),
+      .product_enable (1'b0),
+      .product        (weighted_top)
+    );
+
+    vio_multiplier #(
+      .A_BITS           (9),
+      .B_BITS           (9),
+      .PRODUCT_REGISTER (1'b0)
+    ) horizontal_bottom (
+      .clock          (clock),
+      .a_enable       (clock_enable),
+      .a              ({1'b0, turn_fraction_x}),
+      .b_enable       (clock_enable),
+      .b              (difference_bottom),
+      .product_enable (1'b0),
+      .product        (weighted_bottom)
+    );
+
     assign sum_top    = $signed({3'b000, p00_b, 8'h00}) + 19'(weighted_top);
     assign sum_bottom = $signed({3'b000, p10_b, 8'h00}) + 19'(weighted_bottom);
 
@@ -267,14 +292,14 @@ module engine_lanes #(
 
     // vertical difference
     logic [15:0] horizontal_top_d;
-    logic signed [16:0] vertical_difference_d;
+    logic signed [16:0] vertical_difference;
+
+    assign vertical_difference = $signed({1'b0, horizontal_bottom_c}) -
+                                 $signed({1'b0, horizontal_top_c});
 
     always_ff @(posedge clock) begin
-      if (clock_enable) begin
-        horizontal_top_d      <= horizontal_top_c;
-        vertical_difference_d <= $signed({1'b0, horizontal_bottom_c}) -
-                                 $signed({1'b0, horizontal_top_c});
-      end
+      if (clock_enable)
+        horizontal_top_d <= horizontal_top_c;
     end
 
     // vertical interpolation
@@ -284,7 +309,20 @@ module engine_lanes #(
     /* verilator lint_on UNUSEDSIGNAL */
     logic [23:0] warped_e;
 
-    assign weighted_vertical = $signed({1'b0, fraction_y_d}) * vertical_difference_d;
+    vio_multiplier #(
+      .A_BITS           (9),
+      .B_BITS           (17),
+      .PRODUCT_REGISTER (1'b0)
+    ) vertical (
+      .clock          (clock),
+      .a_enable       (clock_enable),
+      .a              ({1'b0, fraction_y_c}),
+      .b_enable       (clock_enable),
+      .b              (vertical_difference),
+      .product_enable (1'b0),
+      .product        (weighted_vertical)
+    );
+
     assign warped_sum = $signed({2'b00, horizontal_top_d, 8'h00}) + weighted_vertical;
 
     always_ff @(posedge clock) begin
@@ -300,10 +338,9 @@ module engine_lanes #(
     logic [24:0] rounded;
     /* verilator lint_on UNUSEDSIGNAL */
     logic signed [13:0] error;
-    logic signed [12:0] error_f;
     logic [12:0] magnitude_f;
-    logic signed [8:0] gradient_x_f;
-    logic signed [8:0] gradient_y_f;
+    logic signed [8:0] gradient_x;
+    logic signed [8:0] gradient_y;
 
     assign template_column = {1'b0, phase[0], 2'(lane)} + 4'd1;
     assign template_pixel = template_middle[{template_column, 3'b000} +: 8];
@@ -314,23 +351,45 @@ module engine_lanes #(
 
     assign rounded = {1'b0, warped_e} + 25'd2048;
     assign error = $signed({2'b00, rounded[23:12]}) - $signed({2'b00, template_pixel, 4'h0});
+    assign gradient_x = $signed({1'b0, right}) - $signed({1'b0, left});
+    assign gradient_y = $signed({1'b0, below}) - $signed({1'b0, above});
 
     always_ff @(posedge clock) begin
-      if (clock_enable) begin
-        error_f      <= error[12:0];
-        magnitude_f  <= error[13] ? 13'(-error) : error[12:0];
-        gradient_x_f <= $signed({1'b0, right}) - $signed({1'b0, left});
-        gradient_y_f <= $signed({1'b0, below}) - $signed({1'b0, above});
-      end
+      if (clock_enable)
+        magnitude_f <= error[13] ? 13'(-error) : error[12:0];
     end
 
     // gradient products
+    // The gradients and the error are registered in the multiplier cells in stage f.
+    vio_multiplier #(
+      .A_BITS (9),
+      .B_BITS (13)
+    ) gradient_x_product (
+      .clock          (clock),
+      .a_enable       (clock_enable),
+      .a              (gradient_x),
+      .b_enable       (clock_enable),
+      .b              (error[12:0]),
+      .product_enable (clock_enable),
+      .product        (product_x[lane])
+    );
+
+    vio_multiplier #(
+      .A_BITS (9),
+      .B_BITS (13)
+    ) gradient_y_product (
+      .clock          (clock),
+      .a_enable       (clock_enable),
+      .a              (gradient_y),
+      .b_enable       (clock_enable),
+      .b              (error[12:0]),
+      .product_enable (clock_enable),
+      .product        (product_y[lane])
+    );
+
     always_ff @(posedge clock) begin
-      if (clock_enable) begin
-        product_x[lane] <= gradient_x_f * error_f;
-        product_y[lane] <= gradient_y_f * error_f;
+      if (clock_enable)
         magnitude[lane] <= magnitude_f;
-      end
     end
 
   end

@@ -103,7 +103,9 @@ module engine_update
   logic signed [27:0] bx_2;
   logic signed [27:0] by_2;
   logic [3:0]  shift_b_2;
-  inverse_t    inverse_2;
+  logic [5:0]  k0_2;
+  logic signed [8:0] r_x_2;
+  logic signed [8:0] r_y_2;
   logic [17:0] rho_2;
 
   assign length = bit_length28(magnitude_x_1 | magnitude_y_1);
@@ -115,31 +117,28 @@ module engine_update
       by_2      <= by_1;
       shift_b_2 <= (length > 5'd17) ? 4'(length - 5'd17) : 4'd0;
       // Only the read made for this turn, since the manager may use the port from the next cycle.
-      if (valid[1])
-        inverse_2 <= inverse;
+      if (valid[1]) begin
+        k0_2  <= inverse.k0;
+        r_x_2 <= inverse.r_x;
+        r_y_2 <= inverse.r_y;
+      end
       rho_2     <= rho_1;
     end
   end
 
-  // inverse fields for the later stages
-  logic signed [17:0] inverse_pipe_m_xx;
-  logic signed [17:0] inverse_pipe_m_xy;
-  logic signed [17:0] inverse_pipe_m_yy;
+  // rounding offsets for the later stages
   logic signed [8:0]  inverse_pipe_r_x;
   logic signed [8:0]  inverse_pipe_r_y;
   logic signed [8:0]  offset_r_x [3:8];
   logic signed [8:0]  offset_r_y [3:8];
 
-  assign inverse_pipe_m_xx = inverse_2.m_xx;
-  assign inverse_pipe_m_xy = inverse_2.m_xy;
-  assign inverse_pipe_m_yy = inverse_2.m_yy;
   assign inverse_pipe_r_x  = offset_r_x[8];
   assign inverse_pipe_r_y  = offset_r_y[8];
 
   always_ff @(posedge clock) begin
     if (clock_enable) begin
-      offset_r_x[3] <= inverse_2.r_x;
-      offset_r_y[3] <= inverse_2.r_y;
+      offset_r_x[3] <= r_x_2;
+      offset_r_y[3] <= r_y_2;
       for (int stage = 4; stage <= 8; stage++) begin
         offset_r_x[stage] <= offset_r_x[stage-1];
         offset_r_y[stage] <= offset_r_y[stage-1];
@@ -150,8 +149,6 @@ module engine_update
   // reduced mismatch
   // s = k + 11 runs from 0 up, and every s from 48 gives a zero update.
   logic [1:0]  context_3;
-  logic signed [17:0] reduced_x_3;
-  logic signed [17:0] reduced_y_3;
   logic [5:0]  shift_3;
   logic [17:0] rho_3;
   logic [6:0]  shift_sum;
@@ -162,19 +159,19 @@ module engine_update
 
   assign shifted_x = bx_2 >>> shift_b_2;
   assign shifted_y = by_2 >>> shift_b_2;
-  assign shift_sum = {1'b0, inverse_2.k0} + 7'd11 - {3'b000, shift_b_2};
+  assign shift_sum = {1'b0, k0_2} + 7'd11 - {3'b000, shift_b_2};
 
   always_ff @(posedge clock) begin
     if (clock_enable) begin
-      context_3   <= context_2;
-      reduced_x_3 <= shifted_x[17:0];
-      reduced_y_3 <= shifted_y[17:0];
-      shift_3     <= (shift_sum > 7'd48) ? 6'd48 : shift_sum[5:0];
-      rho_3       <= rho_2;
+      context_3 <= context_2;
+      shift_3   <= (shift_sum > 7'd48) ? 6'd48 : shift_sum[5:0];
+      rho_3     <= rho_2;
     end
   end
 
   // 2x2 products
+  // The multiplier cells hold the operands. The inverse is taken with the turn's read, like
+  // the fields above, and the reduced mismatch in stage 3, so the products arrive in stage 4.
   logic [1:0]  context_4;
   logic signed [35:0] product_xx_4;
   logic signed [35:0] product_xy_4;
@@ -183,15 +180,38 @@ module engine_update
   logic [5:0]  shift_4;
   logic [17:0] rho_4;
 
+  logic [17:0] matrix_operand [4];
+  logic [17:0] vector_operand [4];
+  logic [35:0] product_4 [4];
+
+  assign matrix_operand = '{inverse.m_xx, inverse.m_xy, inverse.m_xy, inverse.m_yy};
+  assign vector_operand = '{shifted_x[17:0], shifted_y[17:0], shifted_x[17:0], shifted_y[17:0]};
+
+  for (genvar index = 0; index < 4; index++) begin : products
+    vio_multiplier #(
+      .A_BITS (18),
+      .B_BITS (18)
+    ) multiplier (
+      .clock          (clock),
+      .a_enable       (clock_enable & valid[1]),
+      .a              (matrix_operand[index]),
+      .b_enable       (clock_enable),
+      .b              (vector_operand[index]),
+      .product_enable (clock_enable),
+      .product        (product_4[index])
+    );
+  end
+
+  assign product_xx_4 = product_4[0];
+  assign product_xy_4 = product_4[1];
+  assign product_yx_4 = product_4[2];
+  assign product_yy_4 = product_4[3];
+
   always_ff @(posedge clock) begin
     if (clock_enable) begin
-      context_4    <= context_3;
-      product_xx_4 <= inverse_pipe_m_xx * reduced_x_3;
-      product_xy_4 <= inverse_pipe_m_xy * reduced_y_3;
-      product_yx_4 <= inverse_pipe_m_xy * reduced_x_3;
-      product_yy_4 <= inverse_pipe_m_yy * reduced_y_3;
-      shift_4      <= shift_3;
-      rho_4        <= rho_3;
+      context_4 <= context_3;
+      shift_4   <= shift_3;
+      rho_4     <= rho_3;
     end
   end
 

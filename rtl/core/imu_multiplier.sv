@@ -1,5 +1,5 @@
 // Signed 18x18 multiplier with registered operands and product, two cycles from operands to
-// product. Each copy is one MULT18X18D on the FPGA, with its registers in the fabric.
+// product. Each copy is one multiplier cell, whose registers sit in the MULT18X18D on the FPGA.
 module imu_multiplier (
   input  logic               clock,
   input  logic signed [17:0] a,
@@ -7,13 +7,17 @@ module imu_multiplier (
   output logic signed [35:0] product
 );
 
-  logic signed [17:0] a_q;
-  logic signed [17:0] b_q;
-
-  always_ff @(posedge clock) begin
-    a_q     <= a;
-    b_q     <= b;
-    product <= a_q * b_q;
-  end
+  vio_multiplier #(
+    .A_BITS (18),
+    .B_BITS (18)
+  ) multiplier (
+    .clock          (clock),
+    .a_enable       (1'b1),
+    .a              (a),
+    .b_enable       (1'b1),
+    .b              (b),
+    .product_enable (1'b1),
+    .product        (product)
+  );
 
 endmodule

@@ -482,41 +482,41 @@ module template_builder
 
   // The eigenvalue bound needs eig_threshold * (a + c) with a + c up to 18 bits unsigned, one
   // more than a signed 18-bit operand holds. We multiply by (a + c) / 2 and add the odd part later.
-  always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      case (state)
-        STATE_DETERMINANT_OPERANDS: begin
-          operand_a[0] <= {1'b0, hessian_xx[16:0]};
-          operand_b[0] <= {1'b0, hessian_yy[16:0]};
-          operand_a[1] <= hessian_xy[17:0];
-          operand_b[1] <= hessian_xy[17:0];
-          operand_a[2] <= {2'b00, eig_limit};
-          operand_b[2] <= {1'b0, trace[17:1]};
-          sum_odd      <= trace[0];
-        end
+  logic               operand_load;
+  logic signed [35:0] cell_product [3];
+  always_comb begin
+    operand_load = 1'b1;
+    case (state)
+      STATE_DETERMINANT_OPERANDS: begin
+        operand_a = '{{1'b0, hessian_xx[16:0]}, hessian_xy[17:0], {2'b00, eig_limit}};
+        operand_b = '{{1'b0, hessian_yy[16:0]}, hessian_xy[17:0], {1'b0, trace[17:1]}};
+      end
+      // d > 0 keeps b above -2^17, so -b fits the operand
+      STATE_INVERSE_OPERANDS: begin
+        operand_a = '{{1'b0, hessian_yy[16:0]}, {1'b0, hessian_xx[16:0]}, -hessian_xy[17:0]};
+        operand_b = '{3{{1'b0, reciprocal}}};
+      end
+      default: begin
+        operand_load = pixel_valid;
+        operand_a    = '{gradient_x_wide, gradient_y_wide, gradient_x_wide};
+        operand_b    = '{gradient_x_wide, gradient_y_wide, gradient_y_wide};
+      end
+    endcase
+  end
 
-        // d > 0 keeps b above -2^17, so -b fits the operand
-        STATE_INVERSE_OPERANDS: begin
-          operand_a[0] <= {1'b0, hessian_yy[16:0]};
-          operand_b[0] <= {1'b0, reciprocal};
-          operand_a[1] <= {1'b0, hessian_xx[16:0]};
-          operand_b[1] <= {1'b0, reciprocal};
-          operand_a[2] <= -hessian_xy[17:0];
-          operand_b[2] <= {1'b0, reciprocal};
-        end
+  always_ff @(posedge clock)
+    if (clock_enable && state == STATE_DETERMINANT_OPERANDS) sum_odd <= trace[0];
 
-        default: begin
-          if (pixel_valid) begin
-            operand_a[0] <= gradient_x_wide;
-            operand_b[0] <= gradient_x_wide;
-            operand_a[1] <= gradient_y_wide;
-            operand_b[1] <= gradient_y_wide;
-            operand_a[2] <= gradient_x_wide;
-            operand_b[2] <= gradient_y_wide;
-          end
-        end
-      endcase
-    end
+  for (genvar index = 0; index < 3; index++) begin : operand_cells
+    vio_multiplier #(.PRODUCT_REGISTER (1'b0)) multiplier (
+      .clock          (clock),
+      .a_enable       (clock_enable & operand_load),
+      .a              (operand_a[index]),
+      .b_enable       (clock_enable & operand_load),
+      .b              (operand_b[index]),
+      .product_enable (1'b0),
+      .product        (cell_product[index])
+    );
   end
 
   // Products, shifted in place to the inverse mantissas
@@ -526,7 +526,7 @@ module template_builder
         if (state == STATE_INVERSE_SHIFT) begin
           if (magnitude_wide) product[index] <= product[index] >>> 1;
         end else if (state != STATE_MAGNITUDE && state != STATE_INVERSE) begin
-          product[index] <= operand_a[index] * operand_b[index];
+          product[index] <= cell_product[index];
         end
       end
     end

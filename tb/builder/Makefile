@@ -18,21 +18,28 @@ PLANTS := wrong_buffer pixel live_answer reference_k0
 
 all: $(foreach cells,$(CELLS),$(BUILD)/$(cells)/Vbuilder_harness)
 
-# Gated clocks come from the latch cell in the ASIC build
-$(BUILD)/%/Vbuilder_harness: $(SOURCES) $(TESTBENCH) $(MODEL_SOURCES) \
-		$(REPOSITORY)/rtl/%/vio_clock_gate.sv $(REPOSITORY)/rtl/%/vio_regfile.sv
+# Gated clocks come from the latch cell in the ASIC build, and the FPGA multiplier cell runs on
+# the project's MULT18X18D model
+MULTIPLIER_MODEL := $(REPOSITORY)/flow/ecp5/MULT18X18D.sv
+
+$(BUILD)/%/Vbuilder_harness: $(SOURCES) $(TESTBENCH) $(MODEL_SOURCES) $(MULTIPLIER_MODEL) \
+		$(REPOSITORY)/rtl/%/vio_clock_gate.sv $(REPOSITORY)/rtl/%/vio_regfile.sv \
+		$(REPOSITORY)/rtl/%/vio_multiplier.sv
 	@mkdir -p $(BUILD)/$*
 	$(VERILATOR) --cc --exe --build -j 4 -Wall -Wno-UNUSEDPARAM --x-assign unique \
 		--x-initial unique --top-module builder_harness -Mdir $(BUILD)/$* \
 		-CFLAGS "-std=c++17 -O2 -I$(REPOSITORY)/model/include" \
 		$(REPOSITORY)/rtl/$*/vio_clock_gate.sv $(REPOSITORY)/rtl/$*/vio_regfile.sv \
+		$(REPOSITORY)/rtl/$*/vio_multiplier.sv $(MULTIPLIER_MODEL) \
 		$(SOURCES) $(abspath $(TESTBENCH)) $(MODEL_SOURCES)
 
 lint:
 	$(VERILATOR) --lint-only -Wall $(CORE)/vio_pkg.sv $(REPOSITORY)/rtl/asic/vio_regfile.sv \
-		$(CORE)/template_builder.sv --top-module template_builder -Wno-UNUSEDPARAM
+		$(REPOSITORY)/rtl/asic/vio_multiplier.sv $(CORE)/template_builder.sv \
+		--top-module template_builder -Wno-UNUSEDPARAM
 	$(VERILATOR) --lint-only -Wall $(CORE)/builder_registers.sv --top-module builder_registers
 	yosys -q -p "read_slang -Werror $(CORE)/vio_pkg.sv $(REPOSITORY)/rtl/fpga/vio_regfile.sv \
+		$(REPOSITORY)/rtl/fpga/vio_multiplier.sv --blackboxed-module MULT18X18D $(MULTIPLIER_MODEL) \
 		$(CORE)/template_builder.sv $(CORE)/builder_registers.sv; \
 		hierarchy -check -top template_builder"
 
@@ -63,6 +70,7 @@ coverage: $(SOURCES) $(TESTBENCH) $(MODEL_SOURCES)
 		--top-module builder_harness -Mdir $(BUILD)/coverage \
 		-CFLAGS "-std=c++17 -O2 -I$(REPOSITORY)/model/include" \
 		$(REPOSITORY)/rtl/fpga/vio_clock_gate.sv $(REPOSITORY)/rtl/fpga/vio_regfile.sv \
+		$(REPOSITORY)/rtl/fpga/vio_multiplier.sv $(MULTIPLIER_MODEL) \
 		$(SOURCES) $(abspath $(TESTBENCH)) $(MODEL_SOURCES) > $(BUILD)/coverage/build.log
 	cd $(BUILD)/coverage && rm -rf coverage.dat annotated && \
 		./Vbuilder_harness --seed $(SEED) --builds $(BUILDS) && \

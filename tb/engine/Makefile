@@ -5,8 +5,8 @@ RTL := $(REPOSITORY)/rtl
 MODEL := $(REPOSITORY)/model
 
 RTL_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_sram_dp.sv $(RTL)/asic/vio_regfile.sv \
-  $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv $(RTL)/core/vio_beat_sender.sv \
-  $(RTL)/core/tracking_engine.sv
+  $(RTL)/asic/vio_multiplier.sv $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv \
+  $(RTL)/core/vio_beat_sender.sv $(RTL)/core/tracking_engine.sv
 MODEL_SOURCES := $(addprefix $(MODEL)/src/,image.cpp template.cpp track.cpp record.cpp chip.cpp gyro.cpp)
 TESTBENCH := $(CURDIR)/tb_engine.cpp
 CONTROL_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_sram_dp.sv $(RTL)/core/tracking_control.sv
@@ -81,7 +81,7 @@ full-load: $(BUILD)/slots96/Vtracking_engine
 	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 4 --width 752 --height 480 --frames 1 --full-load --latency 0 --minimum-occupancy 98
 	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 4 --width 752 --height 480 --frames 2 --full-load --latency 100
 
-UPDATE_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/core/engine_update.sv
+UPDATE_SOURCES := $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_multiplier.sv $(RTL)/core/engine_update.sv
 
 $(BUILD)/update/Vengine_update: $(UPDATE_SOURCES) $(CURDIR)/tb_update.cpp
 	@mkdir -p $(dir $@)
@@ -128,8 +128,9 @@ record-link: $(BUILD)/link/Vrecord_link $(BUILD)/link-planted/Vrecord_link
 four-state:
 	@mkdir -p $(BUILD)/four_state
 	iverilog -g2012 -o $(BUILD)/four_state/tb.vvp -s tb_four_state $(RTL)/core/vio_pkg.sv \
-	  $(RTL)/asic/vio_sram_dp.sv $(RTL)/asic/vio_regfile.sv $(RTL)/core/engine_lanes.sv \
-	  $(RTL)/core/engine_update.sv $(RTL)/core/vio_beat_sender.sv $(RTL)/core/tracking_engine.sv \
+	  $(RTL)/asic/vio_sram_dp.sv $(RTL)/asic/vio_regfile.sv $(RTL)/asic/vio_multiplier.sv \
+	  $(RTL)/core/engine_lanes.sv $(RTL)/core/engine_update.sv $(RTL)/core/vio_beat_sender.sv \
+	  $(RTL)/core/tracking_engine.sv \
 	  $(RTL)/core/tracking_control.sv \
 	  $(CURDIR)/tb_four_state.sv
 	timeout 120 vvp -n $(BUILD)/four_state/tb.vvp | grep -q "TEST PASSED"
@@ -146,7 +147,8 @@ OOC_SEED ?= 1
 OOC_SLOTS ?= 96
 OOC_ENGINE ?= 0
 OOC := $(BUILD)/ooc_$(OOC_SLOTS)_$(OOC_ENGINE)_$(OOC_SEED)
-FPGA_CELLS := $(RTL)/fpga/vio_sram_dp.sv $(RTL)/fpga/vio_regfile.sv
+FPGA_CELLS := $(RTL)/fpga/vio_sram_dp.sv $(RTL)/fpga/vio_regfile.sv $(RTL)/fpga/vio_multiplier.sv \
+  --blackboxed-module MULT18X18D $(REPOSITORY)/flow/ecp5/MULT18X18D.sv
 
 ooc:
 	@mkdir -p $(OOC) $(BUILD)/control_ooc

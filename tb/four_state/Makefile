@@ -38,10 +38,11 @@ cd $(1) && $(YOSYS) -q -l $(2:.v=.log) -p "read_slang -y rtl/fpga -y rtl/core -y
 endef
 
 # The PLL and flip-flop models of tb/top/ecp5 compare string parameters, which aborts
-# Icarus, so those two come from here and the rest from there.
+# Icarus, so those two come from here and the rest from there. The multiplier block has only
+# the flow's model.
 BENCH  := $(HERE)/four_state_bench.sv $(HERE)/EHXPLLL.sv $(HERE)/TRELLIS_FF.sv
-MODELS := -y $(ROOT)/tb/top/ecp5 -Y .sv
-MODEL_FILES := $(wildcard $(ROOT)/tb/top/ecp5/*.sv)
+MODELS := -y $(ROOT)/tb/top/ecp5 -y $(ROOT)/flow/ecp5 -Y .sv
+MODEL_FILES := $(wildcard $(ROOT)/tb/top/ecp5/*.sv) $(ROOT)/flow/ecp5/MULT18X18D.sv
 
 $(BUILD)/vio_top.v: $(SOURCES)
 	@mkdir -p $(BUILD)

@@ -4,7 +4,8 @@ BUILD := $(REPOSITORY)/build/imu_math
 CORE := $(REPOSITORY)/rtl/core
 MODEL := $(REPOSITORY)/model
 
-RTL_SOURCES := $(CORE)/vio_pkg.sv $(REPOSITORY)/rtl/asic/vio_regfile.sv $(CORE)/imu_multiplier.sv \
+RTL_SOURCES := $(CORE)/vio_pkg.sv $(REPOSITORY)/rtl/asic/vio_regfile.sv $(REPOSITORY)/rtl/asic/vio_multiplier.sv \
+  $(CORE)/imu_multiplier.sv \
   $(CORE)/imu_frame_terms.sv $(CORE)/imu_projection.sv $(CORE)/imu_predictor.sv
 MODEL_SOURCES := $(addprefix $(MODEL)/src/,image.cpp gyro.cpp)
 TESTBENCH := $(CURDIR)/imu_math_test.cpp

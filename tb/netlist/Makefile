@@ -38,12 +38,12 @@ netlist: $(BUILD)/vio_top.v
 #
 # LUT4, CCU2C, TRELLIS_FF and TRELLIS_DPR16X4 come from the installed library. Its
 # TRELLIS_IO compares T with Z, which Verilator rejects at the pins, so ours is read first
-# and the installed one is dropped as a duplicate. The library has DP16KD as a black box and
-# no MULT18X18D, so both are modelled here. The PLL and DDR output cells are those of the
-# top-level testbench, whose PLL outputs are driven from C++.
+# and the installed one is dropped as a duplicate. The library has DP16KD as a black box, so
+# it is modelled here, and MULT18X18D, which it lacks, is the flow's model. The PLL and DDR
+# output cells are those of the top-level testbench, whose PLL outputs are driven from C++.
 CELL_LIBRARY := $(shell $(YOSYS)-config --datdir)/ecp5
 CELLS := $(HERE)/TRELLIS_IO.sv $(CELL_LIBRARY)/common_sim.vh $(CELL_LIBRARY)/ccu2c_sim.vh \
-         $(HERE)/DP16KD.sv $(HERE)/MULT18X18D.sv $(ROOT)/tb/top/ecp5/EHXPLLL.sv \
+         $(HERE)/DP16KD.sv $(ROOT)/flow/ecp5/MULT18X18D.sv $(ROOT)/tb/top/ecp5/EHXPLLL.sv \
          $(ROOT)/tb/top/ecp5/ODDRX1F.sv
 
 TESTBENCH := $(HERE)/netlist_smoke.cpp $(ROOT)/tb/sdram/sdram_model.cpp

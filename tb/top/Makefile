@@ -19,7 +19,8 @@ THREADS   ?= 1
 MODEL_LIBRARIES := $(ROOT)/build/model/libvioscene.a $(ROOT)/build/model/libviomodel.a
 
 RTL := $(ROOT)/rtl/core/vio_pkg.sv $(ROOT)/rtl/fpga/vio_top.sv
-RTL_DEPENDENCIES := $(wildcard $(ROOT)/rtl/core/*.sv $(ROOT)/rtl/fpga/*.sv $(HERE)/ecp5/*.sv)
+RTL_DEPENDENCIES := $(wildcard $(ROOT)/rtl/core/*.sv $(ROOT)/rtl/fpga/*.sv $(HERE)/ecp5/*.sv) \
+                    $(ROOT)/flow/ecp5/MULT18X18D.sv
 TESTBENCH := $(HERE)/main.cpp $(HERE)/harness.cpp $(HERE)/devices.cpp $(HERE)/host.cpp \
              $(HERE)/scenarios.cpp $(ROOT)/tb/sdram/sdram_model.cpp
 HEADERS := $(wildcard $(HERE)/*.hpp) $(ROOT)/tb/sdram/sdram_model.h $(ROOT)/tb/host/ft232h_model.hpp \
@@ -28,10 +29,11 @@ HEADERS := $(wildcard $(HERE)/*.hpp) $(ROOT)/tb/sdram/sdram_model.h $(ROOT)/tb/h
 CXXFLAGS := -std=c++17 -O2 -DVIO_SLOTS=$(SLOTS) -I$(HERE) -I$(ROOT)/tb/sdram -I$(ROOT)/tb/host -I$(ROOT)/model/include
 
 # The ECP5 primitives come from ecp5/ here, ahead of everything else, so the PLL's
-# outputs are the testbench's clocks.
+# outputs are the testbench's clocks. The multiplier block has only the flow's model.
 VERILATOR_FLAGS := --cc --exe --build --top-module vio_top -GSLOTS=$(SLOTS) --pins-inout-enables -Wno-fatal \
                    -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-                   -y $(HERE)/ecp5 -y $(ROOT)/rtl/fpga -y $(ROOT)/rtl/core $(HERE)/harness.vlt \
+                   -y $(HERE)/ecp5 -y $(ROOT)/rtl/fpga -y $(ROOT)/rtl/core -y $(ROOT)/flow/ecp5 \
+                   $(HERE)/harness.vlt \
                    --build-jobs $(JOBS) -CFLAGS "$(CXXFLAGS)" -LDFLAGS "$(MODEL_LIBRARIES) -pthread"
 
 CI_TIMEOUT ?= 1800

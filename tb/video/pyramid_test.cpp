@@ -254,7 +254,7 @@ int main(int argc, char **argv) {
   struct Geometry {
     int width, height;
   };
-  const Geometry geometries[] = {{288, 320}, {752, 480}};
+  const Geometry geometries[] = {{288, 320}, {752, 480}, {16, 128}, {1008, 128}};
 
   for (const Geometry &geometry : geometries) {
     char label[40];
