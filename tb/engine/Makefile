@@ -61,13 +61,14 @@ run: $(BUILD)/slots96/Vtracking_engine $(BUILD)/slots104/Vtracking_engine
 LANES_PLANT := s/template_enable = turn_valid;/template_enable = 1'b1;/; s/template_enable = next_valid;/template_enable = 1'b1;/; s/turn_valid \&\& !upcoming\[0\]/!upcoming[0]/
 LANES_SOURCES := $(filter-out $(RTL)/core/engine_lanes.sv,$(RTL_SOURCES))
 
-$(BUILD)/plant_lanes/Vtracking_engine: $(RTL_SOURCES) $(MODEL_SOURCES) $(TESTBENCH)
+$(BUILD)/plant_lanes/Vtracking_engine: $(RTL_SOURCES) $(MODEL_SOURCES) $(TESTBENCH) $(CURDIR)/engine.vlt
 	@mkdir -p $(dir $@)
 	sed "$(LANES_PLANT)" $(RTL)/core/engine_lanes.sv > $(dir $@)engine_lanes.sv
 	! grep -q "template_enable = .*_valid" $(dir $@)engine_lanes.sv
 	verilator $(VERILATOR_FLAGS) --top-module tracking_engine -GSLOTS=96 -GENGINE=0 \
 	  -CFLAGS "-DSLOTS=96 -DENGINE=0" --Mdir $(dir $@) \
-	  $(LANES_SOURCES) $(dir $@)engine_lanes.sv $(TESTBENCH) $(MODEL_SOURCES) -o Vtracking_engine
+	  $(CURDIR)/engine.vlt $(LANES_SOURCES) $(dir $@)engine_lanes.sv $(TESTBENCH) $(MODEL_SOURCES) \
+	  -o Vtracking_engine
 
 # the planted threshold, template read schedule and live set must be caught
 planted: $(BUILD)/slots96/Vtracking_engine $(BUILD)/plant_lanes/Vtracking_engine
