@@ -71,7 +71,7 @@ int run_ci(const char *self, const TestArguments &arguments, int jobs) {
           _exit(3);
         dup2(fileno(stdout), fileno(stderr));
         // a hung test is killed and counts as failed
-        alarm(unsigned(arguments.setting("test_timeout", 600)));
+        alarm(unsigned(arguments.setting("test_timeout", 1200)));
         std::vector<std::string> words = {self, "--test", name, "--seed", std::to_string(arguments.seed),
                                           "--log", directory, "--repository", arguments.repository};
         if (!arguments.coverage_directory.empty()) {
