@@ -7,8 +7,10 @@ MAKEFLAGS   += --no-print-directory
 HERE     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT     := $(abspath $(HERE)/../..)
 
-# A BUILD given to the root makefile is relative to the root, so this one is fixed
-override BUILD := $(ROOT)/build/four-state
+# Slots per engine, 96 or 104 (the 208-feature build, in a folder of its own). A BUILD given to
+# the root makefile is relative to the root, so this one is fixed.
+SLOTS ?= 96
+override BUILD := $(ROOT)/build/four-state$(if $(filter-out 96,$(SLOTS)),-$(SLOTS))
 
 YOSYS    := yosys
 IVERILOG := iverilog
@@ -33,7 +35,7 @@ SOURCES    := $(wildcard $(ROOT)/rtl/core/*.sv $(ROOT)/rtl/fpga/*.sv) $(ECP5_CEL
 # $(call convert,tree,netlist)
 define convert
 cd $(1) && $(YOSYS) -q -l $(2:.v=.log) -p "read_slang -y rtl/fpga -y rtl/core -y $(ROOT)/flow/ecp5 \
-  -Y .sv $(BLACKBOXES) --top vio_top rtl/core/vio_pkg.sv rtl/fpga/vio_top.sv; \
+  -Y .sv $(BLACKBOXES) --top vio_top -G SLOTS=$(SLOTS) rtl/core/vio_pkg.sv rtl/fpga/vio_top.sv; \
   hierarchy -check -top vio_top; proc; bwmuxmap; opt_clean -purge; write_verilog -noattr $(2)"
 endef
 

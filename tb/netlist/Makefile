@@ -7,12 +7,14 @@ MAKEFLAGS   += --no-print-directory
 HERE      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT      := $(abspath $(HERE)/../..)
 
-# A BUILD given to the root makefile is relative to the root, so this one is fixed
-override BUILD := $(ROOT)/build/netlist
+# Slots per engine, 96 or 104 (the 208-feature build, in a folder of its own). A BUILD given to
+# the root makefile is relative to the root, so this one is fixed.
+SLOTS ?= 96
+override BUILD := $(ROOT)/build/netlist$(if $(filter-out 96,$(SLOTS)),-$(SLOTS))
 
 YOSYS     := yosys
 VERILATOR := verilator
-JOBS      ?= 4
+JOBS      ?= 3
 TIMEOUT   ?= 3600
 
 .DELETE_ON_ERROR:
@@ -28,7 +30,8 @@ SOURCES    := $(wildcard $(ROOT)/rtl/core/*.sv $(ROOT)/rtl/fpga/*.sv) $(ECP5_CEL
 $(BUILD)/vio_top.v: $(SOURCES)
 	@mkdir -p $(BUILD)
 	cd $(ROOT) && $(YOSYS) -q -l $(BUILD)/yosys.log -p "read_slang -y rtl/fpga -y rtl/core \
-	  -y flow/ecp5 -Y .sv $(BLACKBOXES) --top vio_top rtl/core/vio_pkg.sv rtl/fpga/vio_top.sv; \
+	  -y flow/ecp5 -Y .sv $(BLACKBOXES) --top vio_top -G SLOTS=$(SLOTS) rtl/core/vio_pkg.sv \
+	  rtl/fpga/vio_top.sv; \
 	  synth_ecp5 -nowidelut -top vio_top; tee -q -o $(BUILD)/utilization.txt stat; \
 	  write_verilog -noattr $@"
 
@@ -46,10 +49,17 @@ CELLS := $(HERE)/TRELLIS_IO.sv $(CELL_LIBRARY)/common_sim.vh $(CELL_LIBRARY)/ccu
          $(HERE)/DP16KD.sv $(ROOT)/flow/ecp5/MULT18X18D.sv $(ROOT)/tb/top/ecp5/EHXPLLL.sv \
          $(ROOT)/tb/top/ecp5/ODDRX1F.sv
 
-TESTBENCH := $(HERE)/netlist_smoke.cpp $(ROOT)/tb/sdram/sdram_model.cpp
+# The IMU and sensor models are the top-level testbench's, and the bit-exact model gives the
+# expected build replies, feature records and trace entries.
+MODEL_SOURCES := $(addprefix $(ROOT)/model/src/,image.cpp template.cpp track.cpp record.cpp gyro.cpp \
+                   chip.cpp trace.cpp)
+TESTBENCH := $(HERE)/netlist_smoke.cpp $(ROOT)/tb/sdram/sdram_model.cpp $(ROOT)/tb/top/devices.cpp \
+             $(MODEL_SOURCES)
 HEADERS   := $(ROOT)/tb/sdram/sdram_model.h $(ROOT)/tb/host/ft232h_model.hpp \
-             $(ROOT)/tb/host/host_packets.hpp
-CXXFLAGS  := -std=c++17 -O2 -I$(ROOT)/tb/sdram -I$(ROOT)/tb/host
+             $(ROOT)/tb/host/host_packets.hpp $(ROOT)/tb/top/devices.hpp \
+             $(wildcard $(ROOT)/model/include/vio/*.hpp)
+CXXFLAGS  := -std=c++17 -O2 -DVIO_SLOTS=$(SLOTS) -I$(ROOT)/tb/sdram -I$(ROOT)/tb/host -I$(ROOT)/tb/top \
+             -I$(ROOT)/model/include
 
 # The netlist has false combinational loops through LUTs, which Verilator settles by
 # iteration, and its cells carry specify blocks, which it ignores.
@@ -66,19 +76,27 @@ $(BUILD)/obj/Vvio_top: $(BUILD)/vio_top.v $(CELLS) $(TESTBENCH) $(HEADERS)
 
 build: $(BUILD)/obj/Vvio_top
 
-# The smoke test must pass, and fail once a byte is lost at the bridge
+# The smoke test must pass, and each planted fault must fail it on the check that names the fault
+PLANTS := lost-byte imu-miso trace-readout
+
 run: $(BUILD)/obj/Vvio_top
+	@printf '%s\n' smoke $(PLANTS) | xargs -P $(JOBS) -I {} bash -c \
+	  'option=$$( [ {} = smoke ] || echo --plant-{} ); \
+	   timeout $(TIMEOUT) $< $$option > $(BUILD)/{}.log 2>&1 || true'
 	@status=0; \
-	timeout $(TIMEOUT) $< > $(BUILD)/run.log 2>&1 || true; \
-	cat $(BUILD)/run.log; \
-	grep -q '^netlist smoke: passed' $(BUILD)/run.log || status=1; \
-	timeout $(TIMEOUT) $< --plant-lost-byte > $(BUILD)/planted.log 2>&1 || true; \
-	if grep -q '^netlist smoke with a byte lost at the bridge: failed' $(BUILD)/planted.log; then \
-	  echo "planted lost bridge byte: caught"; \
-	else \
-	  echo "planted lost bridge byte: missed, see $(BUILD)/planted.log"; \
-	  status=1; \
-	fi; \
+	cat $(BUILD)/smoke.log; \
+	grep -q '^netlist smoke: passed' $(BUILD)/smoke.log || status=1; \
+	caught() { \
+	  if grep -q "^netlist smoke $$2: failed" $(BUILD)/$$1.log && grep -q "^FAIL .*$$3" $(BUILD)/$$1.log; then \
+	    echo "planted $$1: caught"; \
+	  else \
+	    echo "planted $$1: missed, see $(BUILD)/$$1.log"; \
+	    status=1; \
+	  fi; \
+	}; \
+	caught lost-byte "with a byte lost at the bridge" "did not decode to a record"; \
+	caught imu-miso "with IMU MISO inverted" "IMU sample [0-9]*: the part sent"; \
+	caught trace-readout "with the trace read one entry late" "trace engine [0-3] slot"; \
 	exit $$status
 
 clean:

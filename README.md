@@ -51,8 +51,8 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 | `make -C tb/top fullrun` | 300 frames per camera at 752x480 at the iteration cap in gyro mode, with a pixel clock stop and a trace trigger | outside CI |
 | `make -C tb/top fullsize-208` | the frame pair at 208 features per camera, on a 104-slot build | outside CI |
 | `make -C tb/top coverage` | the CI tests of the top-level testbench with line, branch and toggle coverage | outside CI |
-| `make four-state` | Icarus four-state run of vio_top after reset, with a planted unknown | outside CI |
-| `make netlist-smoke` | pin-level smoke test of the synthesized netlist in Verilator, with a planted lost byte | outside CI |
+| `make four-state [SLOTS=104]` | Icarus four-state run of vio_top after reset, with a planted unknown | outside CI |
+| `make netlist-smoke [SLOTS=104]` | pin-level smoke test of the synthesized netlist in Verilator against the model, with three planted faults | outside CI |
 
 ## Status
 
@@ -213,10 +213,12 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     build whose GO and reply straddle a publish may be ok or stale. The 20 µs from a frame's last
     pixel to its last write issued is argued from the store's priorities and queue depths, not
     measured.
-17. **The top-level testbench's smoke test does not run on the netlist from the repository.** The
-    netlist keeps none of the internal names that the harness probes, so `make netlist-smoke` runs
-    a pin-level bench instead, which does not reach the IMU port or trace capture. The four-state
-    run and the netlist smoke test cover the 96-slot build only.
+17. **The netlist smoke test is a pin-level bench of its own.** The netlist keeps none of the
+    internal names that the top-level harness probes, so `make netlist-smoke` runs a bench at the
+    pins instead of the top-level testbench. It compares every build reply, header, feature record
+    and trace entry with the model and checks the IMU records against its IMU model, but it tracks
+    only one 128x128 frame pair of eight features in hold mode, with no reset, no bridge
+    back-pressure, no gyro prediction and a trace trigger by FORCE alone.
 18. **Bridge writes at 30 MB/s.** With one byte in flight the bridge moves one byte every two edges,
     half of what the FT232H can take. A frame pair's records leave in 0.14 ms, inside the 0.3 ms
     budget.

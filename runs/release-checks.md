@@ -98,3 +98,70 @@ planted lost bridge byte: caught
 
 The pin-level bench does not exercise the IMU port or trace capture, so the netlist of those units
 is synthesized but not simulated.
+
+## IMU port and trace capture in the netlist bench
+
+The pin-level bench now drives every interface of the netlist, not only the register bus. Both
+cameras get the top-level testbench's sensor model with 128x128 frames of the model's test texture,
+and the IMU port gets its IMU model with 1 kHz data-ready events, both compiled from the top-level
+testbench's own source. The bit-exact model is linked in, so every build reply, frame header,
+feature record and trace entry is compared with it bit for bit.
+
+After power-up the bench reads the trace registers at reset, checks which bits the trigger
+registers keep, waits for the IMU front end to write its configuration table and clears ENABLE. It
+writes the geometry, both column offset tables and the tracking settings, triggers frame 0 and
+builds eight templates on it, two on each engine. It commits the valid masks and arms trace
+capture with ARM and FORCE in one write. The first interrupt must be counted with no sample, and
+ENABLE is then set. Frame 1 is the texture moved by (1.3, -0.7) px and is tracked in hold mode.
+Capture is stopped after its records, its state is read, and the ring is read through READ_INDEX
+and DATA0 to DATA2. The entries of each engine slot, in ring order, must equal the model's trace of
+that feature. The next three interrupts must give three type-5 records with the values the IMU
+model sent, stamped 49,900 to 50,100 cycles apart. The trigger stamps of the two frames map the
+chip's timebase onto the bench's core cycles, and every IMU stamp must lie within 20 µs after its
+interrupt pin.
+
+The first run on the netlist of 3ec0cc1 failed on the bench itself: it expected STATUS 0x1 after
+the ARM and FORCE write, but trace capture sets the triggered bit at the write, with TRIGGER_INDEX
+already 0, and not when the first entry arrives. The interface document fixes the trigger entry
+but not when the bit rises, so the bench now expects STATUS 0x3 with nothing captured. The run
+after that fix, on the same netlist:
+
+```
+PASS trace after STOP: STATUS 0x2, WRITE_INDEX 114, TRIGGER_INDEX 0, ENTRY_COUNT 114, PRE_COUNT 0, FIRST_INDEX 0, LOST 0
+PASS trace: 114 entries read through READ_INDEX and DATA0 to DATA2, 8 engine slots equal to the model in order
+PASS 3 IMU records with the part's values, stamped 2 to 2 core cycles after the interrupt pin
+PASS IMU registers: STATUS 0x30303, SAMPLES 3, INTERRUPTS 4, OVERRUNS 0, RECORDS_SKIPPED 0, LATEST 0x31247 0xd8b71678 0x2d60
+96 slots per engine, 4052.5 us simulated, 202527 core cycles in 206.4 s (981 core cycles/s)
+netlist smoke: passed
+planted lost-byte: caught
+planted imu-miso: caught
+planted trace-readout: caught
+```
+
+| figure | before | now |
+|---|---|---|
+| simulated | 140 µs, 6,918 core cycles | 4,052 µs, 202,527 core cycles |
+| units with traffic | bridge, global control, capture tables, SDRAM controller | every unit |
+| compared with the model | nothing | 8 build replies, 4 headers, 8 feature records, 114 trace entries |
+| planted faults | 1 | 3 |
+
+Each planted fault runs the whole bench and must fail it on the check that names the fault.
+
+| plant | fault | failure that names it |
+|---|---|---|
+| `lost-byte` | the FT232H model loses the first byte of the first answer | `1 device frames did not decode to a record` |
+| `imu-miso` | MISO inverted between the IMU model and the pin | `IMU sample 0: the part sent (5206, -9543, 21518), the record abf12546eba918b8e5 holds (-5207, 9542, -21519)` |
+| `trace-readout` | the readout starts at FIRST_INDEX + 1 | `trace engine 0 slot 0: 15 entries, the model has 14` |
+
+Synthesis and the Verilator build took 48 minutes on a loaded machine, of which Verilator took
+39, and a change to the bench alone rebuilds in 90 s. The four runs take 9 minutes, three at a
+time.
+
+With SLOTS=104 both release checks build the 208-feature top level in folders of their own. On
+3ec0cc1 `make netlist-smoke SLOTS=104` passed with every record and all 114 trace entries equal to
+the model, and caught all three plants (built in 44 minutes, 813 core cycles/s).
+`make four-state SLOTS=104` passed with 23,184 clock edges checked and its planted unknown caught,
+as did `make four-state` at 96 slots on the same commit.
+
+The bench covers one tracked frame in hold mode with eight features. It has no reset, no bridge
+back-pressure, no gyro prediction and no trace trigger from a register comparator.
