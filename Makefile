@@ -33,10 +33,11 @@ UNIT_TESTS := video store sdram builder engine host imu imu_math trace
 # Checks that CI runs. Every area appends its own targets here.
 CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check model-test \
              $(addsuffix -test,$(UNIT_TESTS)) synth pack-check io-check constraint-mutants \
-             synth-104 crossing-check asic-synth top-test planted-faults
+             synth-104 floorplan-fit crossing-check asic-synth top-test planted-faults
 
 .PHONY: all ci tools lint lint-fpga lint-asic cell-inference cell-test cell-mutants \
         pins pin-check synth utilization pnr pnr-seeds pack-check io-check constraint-mutants crossing-check \
+        floorplan-fit hold-plants \
         ooc asic-synth clean model-test top-test planted-faults model synth-104 $(addsuffix -test,$(UNIT_TESTS))
 
 all: lint synth
@@ -86,6 +87,7 @@ ci-checks: $(CI_GOALS)
 ci-video-test ci-top-test: | ci-model-test
 ci-pack-check: ci-synth ci-io-check
 ci-constraint-mutants: ci-synth ci-io-check
+ci-floorplan-fit: ci-synth ci-synth-104
 
 # A check runs its own steps one at a time, as it does alone, since the
 # testbench makefiles are only tried serially. A timed-out check is killed with
@@ -259,6 +261,13 @@ asic-synth:
 	  echo "planted $$planted constraint: caught, $$(grep -m 1 -v '^constraints' $(BUILD)/asic/$$planted.log)"; \
 	done
 
+# The floorplan's sites against the block RAMs and multipliers of both builds, with three
+# planted tables that it must reject
+floorplan-fit: $(BUILD)/synth/vio_top.json
+	$(MAKE) --no-print-directory $(BUILD)/slots104/synth/vio_top.json TOP_PARAMETERS=SLOTS=104 \
+	  BUILD=$(BUILD)/slots104
+	python3 flow/floorplan.py fit --plant --table flow/floorplan.tsv $< $(BUILD)/slots104/synth/vio_top.json
+
 # Clock crossings, checked on a flattened generic netlist that takes seconds
 $(BUILD)/crossings/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
 	@mkdir -p $(BUILD)/crossings
@@ -272,20 +281,36 @@ crossing-check: $(BUILD)/crossings/vio_top.json
 
 PNR_CLOCKS := core_clock sdram_clock_internal usb_clock camera0_pixel_clock camera1_pixel_clock
 
-pnr: $(BUILD)/synth/vio_top.json $(BUILD)/crossings/vio_top.json $(BUILD)/pin_shell/report.json
+# The floorplan is set by nextpnr's pre-place script and checked on the placed design.
+# FLOORPLAN= places without it, for comparison.
+FLOORPLAN ?= flow/floorplan.tsv
+ROUTER    ?= router2
+THREADS   ?= 2
+
+pnr: $(BUILD)/synth/vio_top.json $(BUILD)/crossings/vio_top.json $(BUILD)/pin_shell/report.json \
+     flow/floorplan.py $(FLOORPLAN)
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --placer static --seed $(SEED) \
-	  --report $(BUILD)/pnr/seed$(SEED)/report.json --detailed-timing-report \
-	  --placed-svg $(BUILD)/pnr/seed$(SEED)/placed.svg --write $(BUILD)/pnr/seed$(SEED)/routed.json \
-	  --textcfg $(BUILD)/pnr/seed$(SEED)/vio_top.config -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+	FLOORPLAN_TABLE=$(FLOORPLAN) $(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf \
+	  $(if $(FLOORPLAN),--pre-place flow/floorplan.py) --placer static --router $(ROUTER) \
+	  --threads $(THREADS) --seed $(SEED) --report $(BUILD)/pnr/seed$(SEED)/report.json \
+	  --detailed-timing-report --placed-svg $(BUILD)/pnr/seed$(SEED)/placed.svg \
+	  --write $(BUILD)/pnr/seed$(SEED)/routed.json --textcfg $(BUILD)/pnr/seed$(SEED)/vio_top.config \
+	  -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+	$(if $(FLOORPLAN),python3 flow/floorplan.py check --plant --table $(FLOORPLAN) \
+	  --placed $(BUILD)/pnr/seed$(SEED)/routed.json)
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/vio_top.config $(BUILD)/pnr/seed$(SEED)/vio_top.bit
-	python3 flow/placement_png.py $(BUILD)/pnr/seed$(SEED)/placed.svg \
-	  $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/pnr/seed$(SEED)/placement.png
+	python3 flow/placement_png.py $(if $(FLOORPLAN),--floorplan $(FLOORPLAN)) \
+	  $(BUILD)/pnr/seed$(SEED)/placed.svg $(BUILD)/pnr/seed$(SEED)/routed.json \
+	  $(BUILD)/pnr/seed$(SEED)/placement.png
 	python3 flow/crossings.py --netlist $(BUILD)/crossings/vio_top.json \
 	  --report $(BUILD)/pnr/seed$(SEED)/report.json
 	python3 flow/report.py $(BUILD)/pnr/seed$(SEED)/report.json $(addprefix --clock ,$(PNR_CLOCKS))
 	python3 flow/io_budget.py --routed $(BUILD)/pnr/seed$(SEED)/report.json \
 	  --placed $(BUILD)/pin_shell/placed.json --lpf flow/vio.lpf
+
+# nextpnr's hold analysis on planted designs, each against the outcome recorded for it
+hold-plants:
+	python3 flow/hold_plants.py --build $(BUILD)/hold_plants
 
 # Seeds side by side, since nextpnr places and routes on one thread
 SEEDS ?= 1 2 3 4

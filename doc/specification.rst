@@ -2654,3 +2654,91 @@ engine takes 32 EBRs. The whole design then takes 54,887 TRELLIS_COMB cells (65.
 (77.4%), or about 61,900 LUTs (74%) and 189 EBRs (91%) with the IMU front end and trace capture.
 The multiplier count does not change.
 
+
+
+
+Floorplan
+---------
+
+The LFE5U-85F keeps its multipliers and block RAMs in full-width rows, so the floorplan is drawn
+by rows. nextpnr and the Trellis database number the device in columns X0 to X126 and rows Y0 to
+Y95, and the logic tiles fill X2 to X124 and Y2 to Y93 apart from the seven rows of hard sites.
+Each of those rows holds 52 sites in 13 groups of four, numbered G1 to G13 from the left. Group g
+starts at column 4 + 9(g - 1), two columns further right from G8 on, where the centre clock spine
+lies. The rows and columns were read from the device database (``tilegrid.json`` of the
+LFE5U-85F) and from nextpnr's own site list, and the pre-place script checks every group against
+nextpnr's sites before it sets a region.
+
+=====  ===========  ======================================  ==================================
+row    sites        columns of a group starting at c         holds
+=====  ===========  ======================================  ==================================
+R10    multipliers  c, c + 1, c + 4, c + 5                   the IMU predictor
+R22    block RAMs   c, c + 2, c + 4, c + 6                   camera 0, trace capture, host
+R34    multipliers  as R10                                   engines 0 and 1, template builder 0
+R46    block RAMs   as R22                                   camera 0
+R58    multipliers  as R10                                   engines 2 and 3, template builder 1
+R70    block RAMs   as R22                                   camera 1
+R82    block RAMs   as R22                                   camera 1, store, SDRAM, IMU
+=====  ===========  ======================================  ==================================
+
+Camera 0's units lie in the upper half of the device and camera 1's in the lower half. The two
+engines of a camera sit side by side on their multiplier row, the even engine in G1 to G6 and the
+odd one in G7 to G12, and the camera's template builder takes G13. Each engine keeps its block
+RAMs in the block RAM rows above and below its multipliers, in the same half of the row where it
+can. The host interface and result queue take the right end of R22, next to the bridge pins of
+bank 2 (rows 20 to 44 of the right edge), and the SDRAM controller the right end of R82, next to
+bank 3. The predictor's multipliers are in the middle of R10.
+
+``flow/floorplan.tsv`` holds the floorplan as a table of units. Each unit names its cells by
+instance prefix and its block RAM and multiplier sites by row and groups. The pre-place script
+constrains every block RAM and multiplier to its unit's sites, and the placer then draws each
+unit's logic to them. Logic cells carry no region, because nextpnr's static placer spreads them
+without regard to regions, and its legalizer had not placed this design's constrained logic after
+50 minutes.
+
+======================  ===========================  ==========================
+unit                    block RAM sites              multiplier sites
+======================  ===========================  ==========================
+engine 0                R22 G3-G4, R46 G1-G6         R34 G1-G6
+engine 1                R22 G11-G12, R46 G7-G12      R34 G7-G12
+engine 2                R70 G1-G6, R82 G2-G3         R58 G1-G6
+engine 3                R70 G7-G12, R82 G6-G7        R58 G7-G12
+template builder 0                                   R34 G13
+template builder 1                                   R58 G13
+tracking control 0      R22 G2
+tracking control 1      R70 G13
+IMU predictor                                        R10 G3-G10
+trace capture           R22 G5-G10
+host and result queue   R22 G13
+capture 0               R22 G1
+capture 1               R82 G1
+pyramid builder 0       R82 G4
+pyramid builder 1       R82 G5
+pyramid store           R82 G9-G10
+SDRAM controller        R82 G13
+IMU front end           R82 G12
+======================  ===========================  ==========================
+
+The sites are sized for the 104-slot build, in which an engine takes 32 block RAMs, exactly its
+eight groups (23 of them at 96 slots). The block RAM rows are used as follows:
+
+==================  =================  ==============  ==============
+rows                holds              96 slots        104 slots
+==================  =================  ==============  ==============
+R22, R46            camera 0           80 of 104       98 of 104
+R70, R82            camera 1           72 of 104       90 of 104
+all                                    152 of 208      188 of 208
+==================  =================  ==============  ==============
+
+Camera 0's rows keep six sites free at 104 slots. Moving the engines' tile buffers from LUT RAM
+into block RAM would take four more per engine (sixteen in all, 204 of 208), which these rows
+cannot hold.
+
+Each constrained cell carries the attribute ``FLOORPLAN_REGION`` with its unit's name into the
+placed design. Two checks guard the floorplan. ``make floorplan-fit`` in CI compares every unit's
+sites with its block RAM and multiplier counts in the 96-slot and 104-slot netlists, and requires
+every block RAM and multiplier to belong to a unit and no site to belong to two. ``make pnr``
+checks that every cell carrying ``FLOORPLAN_REGION`` lies on one of its unit's sites. Each check
+must also reject planted tables: a block RAM group taken from an engine, a multiplier group given
+to two units and an engine left out for the first, the table mirrored left to right for the
+second.

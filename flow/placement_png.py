@@ -2,6 +2,7 @@
 """Render a placed design as a PNG, every used site coloured by the unit that owns it."""
 import argparse
 import json
+import os
 import re
 import struct
 import sys
@@ -172,7 +173,17 @@ def main():
     parser.add_argument("placed", help="nextpnr --write of the same run")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=960, help="width of the device picture")
+    parser.add_argument("--floorplan", help="table of flow/floorplan.py, whose sites are outlined")
     arguments = parser.parse_args()
+
+    regions = []
+    if arguments.floorplan:
+        sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+        import floorplan
+        try:
+            regions = floorplan.read_table(arguments.floorplan)
+        except floorplan.FloorplanError as error:
+            sys.exit(f"{arguments.floorplan}: {error}")
 
     text = open(arguments.svg, "rb").read()
     view = VIEWBOX.search(text)
@@ -215,7 +226,7 @@ def main():
     kind_of_row = {tile[1]: entry[1] for tile, entry in hard_tiles.items() if entry}
 
     labels = list(COLOURS) + ["block RAM site, free", "multiplier site, free", "logic site, free",
-                              "block site, kind unknown"]
+                              "block site, kind unknown", "unit sites framed, free ones pale"]
     legend_width = 40 + 12 * max(len(label) for label in labels)
     canvas = Canvas(arguments.width + legend_width, max(device_height, 24 * len(labels) + 32))
 
@@ -234,10 +245,19 @@ def main():
         else:
             block(tile, SITE)
     # Block RAM and multiplier sites get a dark frame, so their rows stand out
+    # A free site that the floorplan gives to a unit takes a pale shade of the unit's colour
+    assigned = {}
+    for unit in regions:
+        for sites in unit.sites.values():
+            for site in sites:
+                assigned[site] = tuple((channel + 2 * 255) // 3
+                                       for channel in COLOURS[unit_of(unit.prefixes[0] + ".")])
     for tile, entry in hard_tiles.items():
         if entry:
             block(tile, COLOURS[entry[0]], frame=(40, 40, 40))
             shown[entry[0]] += 1
+        elif tile in assigned:
+            block(tile, assigned[tile], frame=(40, 40, 40))
         else:
             block(tile, HARD_SITE_COLOURS[kind_of_row.get(tile[1])], frame=(40, 40, 40))
             shown[kind_of_row.get(tile[1])] += 1
@@ -249,6 +269,24 @@ def main():
     for counts in logic.values():
         shown.update(counts)
 
+    # Each unit's share of a row of hard sites, framed in black
+    def outline(left_tile, top_tile, right_tile, bottom_tile):
+        left, top = round(left_tile * TILE * scale) - 1, round(top_tile * TILE * scale) - 1
+        right, bottom = round(right_tile * TILE * scale) + 1, round(bottom_tile * TILE * scale) + 1
+        for edge in ((left, top, right, top + 1), (left, bottom - 1, right, bottom),
+                     (left, top, left + 1, bottom), (right - 1, top, right, bottom)):
+            canvas.fill(*edge, (0, 0, 0))
+
+    for unit in regions:
+        for sites in unit.sites.values():
+            for row in sorted({y for _, y in sites}):
+                columns = sorted(x for x, y in sites if y == row)
+                start = columns[0]
+                for previous, column in zip(columns, columns[1:] + [None]):
+                    if column is None or column - previous > 4:
+                        outline(start, row, previous + 1, row + 1)
+                        start = column
+
     # Legend
     left = arguments.width + 16
     top = 16
@@ -258,6 +296,8 @@ def main():
                 ("logic site, free", SITE)]
     if shown[None]:
         entries.append(("block site, kind unknown", HARD_SITE_COLOURS[None]))
+    if regions:
+        entries.append(("unit sites framed, free ones pale", (0, 0, 0)))
     for label, colour in entries:
         canvas.fill(left, top, left + 14, top + 14, colour)
         canvas.text(left + 22, top, label)

@@ -162,9 +162,17 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    must leave at its default) and the IMU port (an MPU-6500-class part) use assumed part, ECP5 I/O
    and board figures, marked as such in the interface document. `make io-check` recomputes the
    budgets from the placed pin shell, not from data sheets.
-6. **No hold slack figure.** nextpnr reports hold only when it is violated and prints no hold
-   slack, and no planted hold violation was tried to show that its ECP5 data give nonzero hold
-   requirements.
+6. **No hold slack figure, and nextpnr's hold check is partial.** nextpnr prints hold only when it
+   is violated, then stops with an error, and its report carries no hold figure. `make
+   hold-plants` shows on planted designs that its ECP5 data hold a requirement (0.27 ns at a
+   slice's M input) and that it catches skew on a clock routed in the fabric (23 violations,
+   worst -0.52 ns). It models no skew on a global clock, which every clock of `vio_top` uses, and
+   it relates no two PLL outputs, so no hold check runs between `core_clock` and `sdram_clock`.
+   Between two clocks that it does relate, through a LUT chain, it applies the clock-to-clock
+   delay with the wrong sign: a capture clock 3.33 ns late, a real violation, passes, and a launch
+   clock 3.33 ns late is reported 2.62 ns short. The least data arrival at a register that the
+   report gives (0.74 ns on the global-clock plant) bounds the hold margin only under that
+   zero-skew model.
 7. **Lane occupancy.** With tile reads arriving after 100 to 200 cycles the lanes are busy 87.7% of a
    full-load pass (1.40 ms against the 1.23 ms of full occupancy), because two contexts can wait for
    tiles at once. The loop is 48 cycles deep against the architecture's estimate of about 31. The pass
