@@ -281,18 +281,20 @@ crossing-check: $(BUILD)/crossings/vio_top.json
 
 PNR_CLOCKS := core_clock sdram_clock_internal usb_clock camera0_pixel_clock camera1_pixel_clock
 
-# The floorplan is set by nextpnr's pre-place script and checked on the placed design.
-# FLOORPLAN= places without it, for comparison.
-FLOORPLAN ?= flow/floorplan.tsv
-ROUTER    ?= router2
-THREADS   ?= 2
+# The flow places without the floorplan and routes with router1, as the committed seed 3
+# was routed (make pnr SEED=3). FLOORPLAN=flow/floorplan.tsv sets the block RAM and
+# multiplier sites with nextpnr's pre-place script and checks them on the placed design,
+# and THREADS=n gives nextpnr threads.
+FLOORPLAN ?=
+ROUTER    ?= router1
+THREADS   ?=
 
 pnr: $(BUILD)/synth/vio_top.json $(BUILD)/crossings/vio_top.json $(BUILD)/pin_shell/report.json \
      flow/floorplan.py $(FLOORPLAN)
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
 	FLOORPLAN_TABLE=$(FLOORPLAN) $(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf \
 	  $(if $(FLOORPLAN),--pre-place flow/floorplan.py) --placer static --router $(ROUTER) \
-	  --threads $(THREADS) --seed $(SEED) --report $(BUILD)/pnr/seed$(SEED)/report.json \
+	  $(if $(THREADS),--threads $(THREADS)) --seed $(SEED) --report $(BUILD)/pnr/seed$(SEED)/report.json \
 	  --detailed-timing-report --placed-svg $(BUILD)/pnr/seed$(SEED)/placed.svg \
 	  --write $(BUILD)/pnr/seed$(SEED)/routed.json --textcfg $(BUILD)/pnr/seed$(SEED)/vio_top.config \
 	  -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log

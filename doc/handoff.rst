@@ -1,0 +1,195 @@
+Feature matcher hand-off
+========================
+
+This document gives the board team and the ASIC team what they need from the feature matcher
+beyond its RTL: where every signal leaves the package, which clocks and resets exist and what each
+reset does, how the prototype is floorplanned, the timing budgets of the external interfaces, and
+the memory macros, clock cells and clock constraints of the ASIC top. The register map, packets
+and timing of every port are in the interface document, and the reasons behind the figures are in
+the specification.
+
+Pins and banks
+--------------
+
+The prototype is an LFE5U-85F in the CABGA554 package. The two 1.8 V sensor ports sit in banks 7
+and 6 on the left, the SDRAM and its 25 MHz reference in bank 3 on the right, the USB FIFO bridge
+in bank 2 on the right, and the IMU, the reset button and the LEDs in bank 4 at the bottom. Banks
+0, 1 and 8 are unused, and bank 8 keeps the configuration flash. Every clock input is on a
+dedicated clock pin (PCLKT or the PLL input), and the complement pins of those clock inputs, the
+voltage references and the unused PLL inputs are left free.
+
+The tables below are generated from the pin plan by ``tools/pinplan.py``, and ``make pin-check``
+fails when they differ from it. The same plan writes ``flow/vio.lpf``.
+
+.. include:: handoff/pins.rst
+
+The serial clock and data lines of both sensors and the reset button have the FPGA's pull-ups
+enabled. The board still needs its own I2C pull-ups, since the internal ones are too weak for
+400 pF of bus capacitance. Every SDRAM and bridge output switches at fast slew, because both
+interface budgets take the fast-slew clock-to-pad figure.
+
+Clocks and resets
+-----------------
+
+Every domain has its own reset, asserted asynchronously and released after two edges of its own
+clock by a ``vio_reset_sync``. Each can be reset alone, from a bit of global control's RESET
+register or by the clock detector, and the specification's reset table gives the full effect of
+each on its peers. No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 18 36
+
+   * - domain
+     - clock source
+     - frequency
+     - reset
+     - a reset of this domain alone
+   * - core
+     - PLL CLKOP from the 25 MHz reference on W25
+     - 50 MHz
+     - button, PLL lock loss
+     - Clears every core unit and the far side of every FIFO. The store drops every buffer, the
+       queue loses its records, templates are lost, and the host must set the chip up again.
+   * - sdram
+     - PLL CLKOS
+     - 100 MHz
+     - button, PLL lock loss, RESET bit 2
+     - Empties both macro FIFOs and ends every outstanding tile read with an error, so the
+       features concerned report ``store_error`` and the frame being written is announced as
+       dropped. The controller precharges every bank and loads the mode register again.
+   * - sdram shift
+     - PLL CLKOS2, 202.5 degrees after CLKOS
+     - 100 MHz
+     - none, drives only the SDRAM clock pin
+     -
+   * - usb
+     - bridge CLKOUT on N21
+     - 60 MHz
+     - button, RESET bit 3, usb clock detector
+     - Resets the bridge and empties both byte crossings. The host stream restarts with a zero
+       byte, and read answers already taken by the serializer are lost.
+   * - pixel 0, pixel 1
+     - sensor PIXCLK on N6 and H2
+     - 27 MHz (36 MHz at most)
+     - button, RESET bit c or 5 + c
+     - Clears that channel's frame tracker and the write side of its FIFO. A frame in progress is
+       announced as dropped, and the other channel is not touched.
+   * - camera core side
+     - core clock
+     - 50 MHz
+     - RESET bit c (with its pixel domain)
+     - Resets channel c's pipeline and I2C master. Offset tables and registers keep their
+       contents.
+   * - IMU front end
+     - core clock, SPI on a divided clock
+     - 50 MHz, 25 MHz
+     - RESET bit 4
+     - Abandons a transfer in progress, empties the sample ring and rewrites the IMU's
+       configuration. A camera whose prediction needs the lost samples has no prediction for
+       that frame.
+   * - trace capture
+     - gated core clock
+     - 50 MHz
+     - RESET bit 7
+     - Clears the trace buffer and its triggers. The engines are not touched.
+
+On the ASIC the slow interfaces run on divided clocks and idle units on gated clocks:
+
+=====================  ==========================  ================================================
+clock                  cell                        runs
+=====================  ==========================  ================================================
+SPI (IMU front end)    ``vio_clock_divider``, /2   always, the master acts on every divided edge
+I2C (each camera)      ``vio_clock_divider``, /125 always, a tick every 2.5 µs
+template builder c     ``vio_clock_gate``          while a build command is pending or running
+tracking engine e      ``vio_clock_gate``          from the pass start to its end, and while its
+                                                   camera's builder runs
+trace capture          ``vio_clock_gate``          while armed, in reset, or accessed by the host
+=====================  ==========================  ================================================
+
+On the FPGA the same cells become enables of the core clock, so only the clocks of the first table
+exist there.
+
+Floorplan
+---------
+
+FLOORPLAN_PLACEHOLDER
+
+Interface budgets
+-----------------
+
+Each external interface has a timing budget in the interface document, with the figures taken
+from part data sheets marked as assumed. ``make io-check`` recomputes them from the placed pin
+shell and the clock constraints, and ``make pnr`` recomputes the bridge's falling-edge inputs from
+the routed design.
+
+The least slack of each check, as ``make io-check`` gives it from the pin plan and the placed pin
+shell. A sensor or bridge check fails below 1.0 ns, an SDRAM check below zero.
+
+=====================================================  =========  =================================
+check                                                  slack      assumed part
+=====================================================  =========  =================================
+SDRAM command setup and hold (phase 202.5 degrees)     1.73 ns,   MT48LC16M16A2-75 class, CL 2
+                                                       1.18 ns
+SDRAM read setup and hold                              0.98 ns,
+                                                       0.93 ns
+bridge outputs, setup and hold                         1.67 ns,   FT232H synchronous FIFO
+                                                       6.00 ns
+bridge RXF#, TXE# and D on the falling edge            3.19 ns,
+                                                       5.34 ns
+sensor D, LINE_VALID, FRAME_VALID at 36 MHz            9.00 ns,   MT9V034 class, launching on the
+                                                       6.00 ns    falling PIXCLK edge
+IMU MISO at four ticks per SCLK half-period            see the    MPU-6500 class
+                                                       interface
+                                                       document
+=====================================================  =========  =================================
+
+The board must route the SDRAM clock, commands and data with matched lengths, because the SDRAM
+budget has no term for board skew. The bridge's output setup rests on the assumed fast-slew
+clock-to-pad delay of the ECP5. If the data sheet gives more than 4.17 ns, the usb clock needs a
+PLL with a leading phase.
+
+ASIC memory macros
+------------------
+
+The core uses four kinds of macro. A two-port SRAM (``vio_sram_dp``) has one write port and one
+synchronous read port on one clock. A two-clock SRAM (``vio_sram_2clock``) carries the data of each
+asynchronous FIFO. A register file (``vio_regfile``) has one write port and two asynchronous read
+ports. The pyramid macro is the frame store, which the prototype maps onto SDRAM. The list below
+is generated from the elaborated ASIC top by ``flow/asic_check.py``, and ``make asic-synth`` fails
+when it differs.
+
+.. include:: handoff/macros.rst
+
+An instance whose ports never meet on one word says so, and its simulation model stops any test
+in which they do. The FPGA wrapper maps such an instance to bare block RAM. The others return the
+old word on a collision, as the ASIC macro does, and the FPGA wrapper emulates that: the flat-field
+sums, the store's host rows and the IMU ring, whose walk reads the entry the next sample
+overwrites. The specification's "Memory macros" gives the reason for each.
+
+Clock cells and constraints
+---------------------------
+
+The ASIC top instantiates these library cells, each with a behavioural model in ``rtl/asic``:
+
+=====================  =============================================================================
+cell                   function
+=====================  =============================================================================
+``vio_clock_gate``     latch-based integrated clock gate with a test enable, tied low in the core
+``vio_clock_divider``  divided clock from a counter, rising every DIVIDE input cycles
+``vio_sync_cell``      two-flop synchronizer, one per crossing bit or Gray-coded pointer
+``vio_reset_sync``     asynchronous assertion, release after two edges of the domain's clock
+=====================  =============================================================================
+
+The clock constraints of the ASIC top are in ``flow/asic/vio_asic_top.sdc``. The four primary
+clocks are the core, usb and pixel clock inputs, the pixel clocks constrained at 36 MHz. The
+outputs of the three dividers and the seven clock gates are generated clocks of the core clock.
+Paths between the asynchronous groups are bounded by the faster clock's period rather than cut, so
+the bits of a Gray-coded pointer cannot arrive a cycle apart.
+
+``make asic-synth``, which CI runs, elaborates the ASIC top, keeps the macros, the clock gates and
+the synchronizer cells as black boxes, synthesizes the rest into Yosys's generic gates, and checks
+the netlist for undriven and multiply driven nets. It then compares the constraints with the clock
+cells of the elaborated design, instance by instance and divider ratio by ratio, and fails on any
+clock cell without its generated clock. A copy with a wrong divider ratio and a copy without one
+engine's gated clock must both fail.

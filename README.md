@@ -40,86 +40,27 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 
 | target | what it does | where |
 |---|---|---|
-| `make ci` | lint, unit testbenches, model tests, top-level testbench, synthesis and pack check of the 96-slot and 104-slot builds, pin, I/O and crossing checks, planted faults | CI |
+| `make ci` | lint, unit testbenches, model tests, top-level testbench, synthesis and pack check of the 96-slot and 104-slot builds, the floorplan against both, the ASIC top in generic gates with its clock constraints, pin, I/O and crossing checks, planted faults | CI |
 | `make -C tb/top run-test TEST=name` | one test of the top-level testbench | outside CI |
 | `make model` | the Murphi models | outside CI |
-| `make pnr SEED=n`, `make pnr-seeds` | place and route of the whole design, with the routed crossing check, the I/O budget and a placement picture coloured by unit | outside CI |
+| `make pnr SEED=3`, `make pnr-seeds` | place and route of the whole design, with the routed crossing check, the I/O budget and a placement picture coloured by unit; `FLOORPLAN=flow/floorplan.tsv` adds the floorplan | outside CI |
+| `make hold-plants` | nextpnr's hold analysis on four planted designs | outside CI |
 | `make utilization` | resource use per unit against the requirements' estimates | outside CI |
 | `make ooc UNIT=m FREQUENCY=f [INSTANCE=path]` | one unit out of context (INSTANCE when the unit has crossings) | outside CI |
 | `make -C model accuracy` | 300-frame accuracy run of the model | outside CI |
-| `make -C tb/top fullsize` | frame pair at 752x480, 192 features per camera at the iteration cap | outside CI |
-| `make -C tb/top fullrun` | 300 frames per camera at 752x480 at the iteration cap in gyro mode, with a pixel clock stop and a trace trigger | outside CI |
-| `make -C tb/top fullsize-208` | the frame pair at 208 features per camera, on a 104-slot build | outside CI |
+| `make -C tb/top fullsize`, `fullsize-208` | frame pair at 752x480, 192 features per camera (208 on a 104-slot build) at the iteration cap | outside CI |
+| `make -C tb/top projection-time` | pass-start wait of the predictor at 752x480 in gyro mode, 192 and 208 features | outside CI |
+| `make -C tb/top fullrun` | 300 frames per camera at 752x480 at the iteration cap in gyro mode, with worn templates rebuilt, a pixel clock stop and a trace trigger | outside CI |
 | `make -C tb/top coverage` | the CI tests of the top-level testbench with line, branch and toggle coverage | outside CI |
 | `make four-state [SLOTS=104]` | Icarus four-state run of vio_top after reset, with a planted unknown | outside CI |
-| `make netlist-smoke [SLOTS=104]` | pin-level smoke test of the synthesized netlist in Verilator against the model, with three planted faults | outside CI |
+| `make netlist-smoke [SLOTS=104]` | pin-level bench of the synthesized netlist: builds, tracking, IMU records and trace readout against the model, with three plants | outside CI |
 
-## Status
+The hand-off for the board and ASIC teams (pins and banks, clocks and resets, floorplan, interface
+budgets, memory macros, clock cells and constraints) is `doc/handoff.rst`.
 
-Every figure below names its run record in `runs/`. The RTL of commit a48b4fe is the tree that the
-place-and-route, coverage, four-state and netlist figures come from. The 300-frame and model
-accuracy figures come from the change that lets a build wait for its slot's record, made on e3fa75d,
-whose RTL differs from a48b4fe only in that rule. The out-of-context figures come from the commits
-that `runs/ooc-units.md` names, and the Murphi figures from 261335c.
+## Release 1.0
 
-### Met
-
-| requirement | figure | record |
-|---|---|---|
-| every record equal to the bit-exact model, top-level testbench | 41 CI tests, among them an RTL fault, four misled expectations and a mirror that refuses rebuilds of tracked slots, all of which must fail, and the 300-frame run in gyro mode, 0 mismatches, every register read answer checked | `runs/fullrun.md`, `runs/planted-faults.md` |
-| tracked positions on the bridge pins within 8 ms of the last pixel, every feature at the cap | worst 3.781 ms over 300 frames per camera at 752x480 in gyro mode, 192 features per camera | `runs/fullrun.md` |
-| full-length RTL run: 300 frames on both cameras at worst-case load, gyro samples through the IMU pins, a pixel clock stopped mid-frame, a trace trigger on a diverging feature | 303 frames per camera in 103 min, 192 features and 90% of them at the cap in every measured frame, 145,441 records and build replies compared with the model, 0 mismatches, gyro prediction from 5,078 samples through the IMU pins, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 186 of 192 features across the gap, 4,096 trace entries equal to the model, 26,455 worn templates rebuilt between passes as the model's accuracy run does; 97.82% of tracked features within 0.1 px of ground truth | `runs/fullrun.md` |
-| 90% of features within 0.1 px of ground truth (model, 300 frames, both cameras) | 97.90%, 97.88% with every feature at the cap, 97.82% with the fixed-point gyro prediction, worn templates rebuilt between passes without losing a frame | `runs/model-accuracy.md` |
-| both cameras triggered in the same core cycle, IMU stamps within 20 µs | every top-level run times both EXPOSURE pins and every IMU interrupt on the testbench's own clock: stamps 0.04 µs after their interrupt over 5,078 samples, `planted_exposure` and `planted_imu` caught | `runs/fullrun.md` |
-| frame-buffer, store-pipeline and bridge protocols model-checked | no error, each under 30 s | `runs/murphi-models.md` |
-| every reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each camera channel, each pixel domain, IMU and trace resets at the top level or in their unit testbenches | `doc/design_review.rst` |
-| every port with its pin, bank, I/O standard and slew, bank voltages legal | `make pin-check` and `make io-check` against the pin plan and the placed pin shell | `runs/planted-faults.md` |
-| each external interface budgeted, its assumed figures marked | SDRAM 0.93 ns least slack, bridge 1.67 ns, sensor 6.0 ns, recomputed by `make io-check` from the placed pin shell | `doc/interface.rst` |
-| whole design synthesized and packed, 96 and 104 slots | CI (`synth`, `synth-104`) | |
-| every clock crossing listed and synchronized | `make crossing-check` in CI checks the netlist against the specification's list by instance, with widths and Gray-coded sources, three planted crossings caught | `runs/planted-faults.md` |
-| planted faults caught by name | 8 caught, 1 shown equivalent, 7 constraint faults, 3 crossing faults, and each unit testbench's plants | `runs/planted-faults.md` |
-| testbench line coverage of 90% | 92% (1,864 of 2,016 lines) over the 39 CI tests, branch 91%, toggle 87% | `runs/coverage.md` |
-| no unknown control output after reset (Icarus four-state run) | 23,184 clock edges over 30 µs with every unit in, planted unknown caught | `runs/release-checks.md` |
-| smoke test on the synthesized netlist | pin-level bench passes with every unit in the netlist, planted lost byte caught | `runs/release-checks.md` |
-| every unit a third faster than its clock out of context | engine 91.8 MHz at 67, SDRAM controller 140.1 MHz at 133, bridge 222 MHz at 80, result queue 79.1 MHz at 67, IMU front end 167.8 MHz at 67, IMU predictor 91.2 MHz at 67, trace capture 90.1 MHz at 67, all others met | `runs/ooc-units.md` |
-
-Place and route of the design with every unit (`runs/pnr-all-units.md`, a48b4fe) did not finish:
-the design fills 66,656 of 83,640 logic cells (79%), 152 of 208 block RAMs and 113 of 156
-multipliers, and neither of nextpnr's routers converged on any of the seeds tried. The static
-placer's core-clock estimates were 42.79, 47.48 and 49.55 MHz for seeds 1 to 3. The last routed
-figures are those of b4f8ba0, before the IMU units and trace capture (`runs/pnr-host-link.md`),
-routed Fmax in MHz:
-
-| seed | core (50) | sdram (100) | usb (60) | pix0 (27) | pix1 (27) |
-|---|---|---|---|---|---|
-| 1 (committed) | 59.08 | 122.73 | 136.65 | 153.89 | 184.74 |
-| 2 | 63.14 | 123.47 | 144.51 | 175.65 | 190.15 |
-| 3 | 62.03 | 123.58 | 141.86 | 173.49 | 190.99 |
-| 4 | 61.29 | 115.27 | 138.45 | 172.74 | 169.52 |
-
-A fresh clone of e3a2116 with an empty HOME passed CI's 24 checks in 569 s (876 s at 261335c with
-coverage, a 300-frame run and place and route sharing the machine, `runs/ci-time.md`).
-
-### Built
-
-Every unit of the requirements is built at full size: capture with column FPN correction,
-flat-field accumulator and sensor I2C (x2), pyramid builder (x2), pyramid store with the
-frame-buffer protocol and the SDRAM controller at 100 MHz, template and inverse-Hessian builder
-(x2), tracking engine with four bilinear lanes and four contexts (x4), tracking control (x2),
-result queue with per-frame reservation and per-camera results-dropped markers, USB FIFO bridge
-with one byte in flight and COBS framing both ways, host register bus and global control, the IMU
-front end (SPI master on a divided clock, interrupt stamped at its edge, 256-entry ring, sensor
-configuration table), the IMU predictor (gyro integration with partial end weights, homography,
-pipelined projection with its seeded reciprocal) and trace capture with register triggers and a
-pre-trigger depth. Predictions come from the host (modes hold and host) or from the gyro (mode
-gyro).
-
-### Open
-
-The whole design with every unit does not route, so no seed meets every clock, and the routed
-crossing bound and the hold check have not run on it (known issue 1). They last passed at b4f8ba0,
-before the IMU units and trace capture (101 crossing nets, worst synchronizer path 1.90 ns). The
-208-feature budget has not been placed, routed or run with every unit (known issue 14).
+RELEASE_PLACEHOLDER
 
 ## Known issues
 

@@ -102,3 +102,63 @@ Info: Max frequency for clock '$glbnet$camera0_pixel_clock$TRELLIS_IO_IN': 175.1
 Info: Max frequency for clock                        '$glbnet$core_clock': 49.55 MHz (FAIL at 50.00 MHz)
 ```
 
+
+## Third attempt: logic taken out at its cause, routed
+
+The congestion map put the overuse where the engines' record and trace buses, the result queue,
+trace capture and the predictor met, so this attempt changed the logic rather than the tools. Six
+changes went in, each under the CI tests and bit-exact with the model (their own records give the
+before-and-after figures): old-data read-during-write only on the three memories that need it
+(`runs/old-data-emulation.md`), the per-feature projection as one sequenced multiplier
+(`runs/projection-sequencer.md`), narrow links with engine-side buffers for trace events and records
+(`runs/engine-links.md`), and the pyramid packers in LUT RAM with the multipliers' operand and
+product registers moved into the MULT18X18D (`runs/multiplier-cells-and-packers.md`).
+
+The RTL of c85a03f was synthesized once and placed and routed on four seeds side by side with the
+flow of `make pnr-seeds` at that commit (static placer, router1, no floorplan, every clock
+constrained, no allow-fail or allow-unconstrained option).
+
+| figure | a48b4fe | c85a03f |
+|---|---:|---:|
+| LUT equivalents by `make utilization` | 59,268 | 55,732 |
+| flip-flops | 43,048 | 32,083 |
+| TRELLIS_COMB cells placed | 66,656 (79.7%) | 64,098 (76.6%) |
+| block RAMs | 152 | 144 |
+| multipliers | 113 | 106 |
+| wire length after placement, seed 1 | 585,000 | 496,600 |
+
+| seed | placer estimate, core | routing | core (50) | sdram (100) | usb (60) | pix0 (36) | pix1 (36) |
+|---|---:|---|---:|---:|---:|---:|---:|
+| 1 | 47.47 MHz | 549 arcs left after 3,390 s, batches of 1,000 arc routings taking 16 to 150 s | | | | | |
+| 2 | 40.66 MHz | 262,882 arcs left after 1,900 s at 191 s per batch, stopped | | | | | |
+| 3 (committed) | 41.30 MHz | routed in 3,280 s | 56.33 | 119.66 | 151.10 | 183.12 | 165.78 |
+| 4 | 41.70 MHz | 145,404 arcs left after 1,650 s at 661 s per batch, stopped | | | | | |
+
+Seed 3 meets every clock. Its routed crossing check found the 101 crossing nets of the
+specification's list with no problem, the longest synchronizer path 1.56 ns (core to sdram, bound
+5.00 ns), and the bridge's ten falling-edge input registers keep 6.67 to 7.17 ns against their
+1.0 ns margin. nextpnr reported no hold violation; what that shows is limited, as known issue 6
+says. ecppack wrote the bitstream.
+
+```
+| core_clock | 50.00 | 56.33 | +12.7% |
+| sdram_clock_internal | 100.00 | 119.66 | +19.7% |
+| usb_clock | 60.00 | 151.10 | +151.8% |
+crossings: 101 routed crossing nets
+crossings: 0 problems
+io budget: 10 of 10 checks met
+```
+
+The worst core path (17.75 ns) runs from camera 1's template builder's reply valid into the result
+queue's write enable, across the device from the builder beside its engines to the queue. It is the
+path that the builder reply register of a48b4fe was meant to shorten, and a second register stage
+at the queue is the next step. The sdram clock's worst path (8.36 ns) stays inside the controller's
+row-hit logic.
+
+Only one seed routed, so the target of every clock on the committed seed and one other is not met.
+Seeds 2 and 4 stalled in router1's congestion phase and were stopped to free their cores. The
+floorplan of `flow/floorplan.tsv` (block RAM and multiplier sites by rows,
+`runs/pnr-floorplan.md`) was placed on seeds 2 and 4 of the same netlist as well; those runs had
+not finished when this record was written.
+
+![seed 3, routed](pnr-all-units-routed-seed3.png)
