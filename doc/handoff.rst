@@ -113,7 +113,24 @@ exist there.
 Floorplan
 ---------
 
-FLOORPLAN_PLACEHOLDER
+The LFE5U-85F has its multipliers in three full-width rows (R10, R34, R58) and its block RAMs in
+four (R22, R46, R70, R82), so the floorplan is drawn by rows. Camera 0's engines share multiplier
+row R34 and keep their memories in R22 and R46, camera 1's share R58 with their memories in R70 and
+R82, the predictor's multipliers sit in R10, the host interface and result queue at the right end of
+R22 beside the bridge pins, and the store and SDRAM controller at the right end of R82 beside the
+SDRAM pins. ``flow/floorplan.tsv`` holds the floorplan as a table of units and their block RAM and
+multiplier groups, sized so that the 104-slot build fits, and the specification's "Floorplan"
+section gives every unit's sites and the checks that guard them.
+
+The floorplan binds only block RAMs and multipliers. nextpnr's static placer does not keep logic
+inside regions, and its legalizer did not finish the constrained logic of this design. The routed
+release build (seed 3) was placed without the floorplan, because on the earlier, fuller design the
+floorplan left more routing overuse than the placer's own layout (``runs/pnr-floorplan.md``). The
+picture below is that routed placement, coloured by unit. It follows the same rows closely:
+camera 0's engines in the upper half, camera 1's in the lower, the predictor along the top right,
+and the store and SDRAM controller at the lower right.
+
+.. image:: ../runs/pnr-all-units-routed-seed3.png
 
 Interface budgets
 -----------------

@@ -167,11 +167,12 @@ The unit testbenches of the engine (with the update stage alone, full load and t
 run), the template builder (both cell sets), the IMU predictor and the pyramid builder passed with
 their plants. Two planted faults were drawn for the new RTL and checked by the builder testbench.
 The first draws, seed 31 in the packer and seed 33 in the builder, deleted the port list's closing
-line and an `end` and did not build, so they were drawn again (seeds 32 and 34):
+line and an `end` and did not build, so they were drawn again (seeds 32 and 34). They were drawn
+as M10 and M11 and joined the table as M12 and M13:
 
 ```
-M10 caught: by 'make -C tb/video test' (67 s), FAIL 288x320 frame 0:
-M11 caught: by 'make -C tb/video test' (57 s), FAIL 288x320 frame 0:
+M12 caught: by 'make -C tb/video test' (67 s), FAIL 288x320 frame 0:
+M13 caught: by 'make -C tb/video test' (57 s), FAIL 288x320 frame 0:
 ```
 
 The top-level testbench's CI set passed 38 of 39 tests on the first run, with a per-test limit of

@@ -142,23 +142,26 @@ which are inside the units under test, so a change of those names in the RTL bre
 build. A stall is still found only by a time-out of the waiting test, so a stalled store bench
 runs to the end of its waits (about 100 s under M3).
 
-## M10, the rebuild test
+## M11, the rebuild test
+
+This fault was drawn as M10 on its own branch and renumbered M11 when it joined the table, where
+M10 had already been taken by the projection's fault.
 
 Draw `python3 tools/mutate.py draw --seed 34 --count 1 --check "make -C tb/top run-test
-TEST=rebuild_tracked JOBS=3"` over `template_builder.sv` and `tracking_engine.sv` gave M10, which
+TEST=rebuild_tracked JOBS=3"` over `template_builder.sv` and `tracking_engine.sv` gave this fault, which
 deletes the engine's `.sum_valid (sum_valid)` connection to its lanes. The same change moved M2's
 line from 736 to 733. The first expected text named a stalled pass only with lane turns and no lane
 sums, but Verilator leaves the unconnected port at a random value, here high, so the lanes report
 sums and no turns, and the run missed:
 
 ```
-M10 NOT CAUGHT: rtl/core/tracking_engine.sv:530 delete: 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' failed (exit 2) without naming the fault
+M11 NOT CAUGHT: rtl/core/tracking_engine.sv:530 delete: 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' failed (exit 2) without naming the fault
 ```
 
 The expected text now names the open pass without the counts, and the rerun catches it:
 
 ```
-M10 caught: by 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' (253 s), FAIL 35756.474 us: camera 0 frame 0 pass open for 25602.5 us: engine 1 of 0 live slots
+M11 caught: by 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' (253 s), FAIL 35756.474 us: camera 0 frame 0 pass open for 25602.5 us: engine 1 of 0 live slots
 planted faults: 1 caught, 0 not caught, 0 broken, 0 equivalent
 ```
 
@@ -175,6 +178,6 @@ rebuild_tracked: failed (62.0 s)
 The whole table then ran in `make ci` (with CI_JOBS=2, JOBS=2) on the same tree:
 
 ```
-M10 caught: by 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' (222 s), FAIL 35756.474 us: camera 0 frame 0 pass open for 25602.5 us: engine 1 of 0 live slots
+M11 caught: by 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' (222 s), FAIL 35756.474 us: camera 0 frame 0 pass open for 25602.5 us: engine 1 of 0 live slots
 planted faults: 8 caught, 0 not caught, 0 broken, 1 equivalent
 ```
