@@ -972,6 +972,7 @@ void Host::restart_device() {
   imu_next_interrupt_ = harness.imu.interrupts.size();
   imu_fed_ = imu_pairs.size();
   imu_resets_applied_ = harness.imu_resets.size();
+  imu_erased_before_ = harness.imu_resets.empty() ? 0 : harness.imu_resets.back().start_cycle;
   imu_missing.clear();
 }
 
@@ -1291,7 +1292,9 @@ bool Host::imu_record_excused(const ImuInterrupt &raised) const {
 
 // The model's ring gets the samples that the chip's ring held when the frame's job walked it:
 // everything stamped up to the frame's trigger, since later samples do not change the sums, and
-// written after the last IMU reset that began before the walk ended.
+// written after the last IMU reset that began before the walk ended. A reset applied at the end
+// of an earlier walk has also erased the samples written between that frame's trigger and the
+// reset, so those are never fed, although the host holds their records.
 void Host::feed_imu(uint32_t frame_timestamp, int camera) {
   const std::vector<ImuInterrupt> &interrupts = harness.imu.interrupts;
   const std::vector<Harness::ImuReset> &resets = harness.imu_resets;
@@ -1302,8 +1305,11 @@ void Host::feed_imu(uint32_t frame_timestamp, int camera) {
       break;
     }
   auto apply_resets = [&](uint64_t before) {
-    for (; imu_resets_applied_ < resets.size() && resets[imu_resets_applied_].start_cycle < before; imu_resets_applied_++)
+    for (; imu_resets_applied_ < resets.size() && resets[imu_resets_applied_].start_cycle < before;
+         imu_resets_applied_++) {
       chip.imu_reset();
+      imu_erased_before_ = resets[imu_resets_applied_].start_cycle;
+    }
   };
 
   for (; imu_fed_ < imu_pairs.size(); imu_fed_++) {
@@ -1312,6 +1318,8 @@ void Host::feed_imu(uint32_t frame_timestamp, int camera) {
       break;
     const ImuInterrupt &sent = interrupts[pair.interrupt];
     apply_resets(sent.core_cycle + 1);
+    if (sent.core_cycle < imu_erased_before_ && !plant_erased_samples)
+      continue;
     vio::ImuSample sample;
     sample.timestamp = pair.stamp;
     sample.rate = sent.rates;

@@ -221,6 +221,7 @@ public:
   std::vector<std::pair<int, uint32_t>> plant_dropped_headers;
   bool plant_stamp_at_end = false;   // every IMU stamp read as the cycle its burst ended
   bool plant_slot_live = false;      // the mirror refuses builds of a slot tracked in the named frame
+  bool plant_erased_samples = false; // samples that an IMU reset erased still fed to the model
 
   // a record as if it had arrived from the bridge, for planted faults
   void receive_record(const vio::Record &record) { take_record(record); }
@@ -341,6 +342,7 @@ private:
   size_t imu_next_interrupt_ = 0;
   size_t imu_fed_ = 0;
   size_t imu_resets_applied_ = 0;
+  uint64_t imu_erased_before_ = 0;        // start of the last IMU reset applied to the model's ring
   bool timestamp_offset_known_ = false;
   int64_t timestamp_offset_ = 0;
   vio::TrackParams staged_params_[2];

@@ -3288,16 +3288,19 @@ private:
 // behind it. The reads wait through the reset and are answered in the first cycle the unit is
 // ready. Then a reset cuts a write of the set-up rerun that follows. Last, resets are timed
 // against camera 0's predictor jobs, so that a job takes the ring in the first cycle after a
-// reset ends and finds it empty, and the test fails when none of its attempts lands there.
-// Every frame is compared with the model, whose ring is emptied at each reset that began before
-// a job's walk ended. CI runs the test on three seeds.
-TestOutcome imu_reset_run(const TestArguments &arguments, const char *name) {
+// reset ends and finds it empty, and the test fails when none of its attempts lands there. The
+// IMU then stays quiet until just after the next trigger, and the frames that integrate from
+// before the first new sample must have no prediction either. Every frame is compared with the model, whose
+// ring is emptied at each reset that began before a job's walk ended. CI runs the test on three
+// seeds.
+TestOutcome imu_reset_run(const TestArguments &arguments, const char *name, bool plant = false) {
   Plan plan;
   plan.gyro = true;
   Run run(plan, arguments, name);
   Harness &harness = *run.harness;
   harness.record_store_events = true;
   Host &host = *run.host;
+  host.plant_erased_samples = plant;
   ImuModel &imu = harness.imu;
   run.power_up();
   run.configure();
@@ -3372,6 +3375,7 @@ TestOutcome imu_reset_run(const TestArguments &arguments, const char *name) {
   std::vector<std::string> attempts_text;
   int hits = 0, attempts = 0;
   uint32_t hit_timestamp = 0;
+  Harness::ImuReset hit_reset;
   const int attempt_limit = int(arguments.setting("job_attempts", 14));
   const uint64_t aim_shift = uint64_t(arguments.setting("aim_shift", 0));
   while (attempts < attempt_limit && hits == 0) {
@@ -3407,13 +3411,22 @@ TestOutcome imu_reset_run(const TestArguments &arguments, const char *name) {
     if (offset == 0 && job.camera == 0) {
       hits++;
       hit_timestamp = job.frame_to;
+      hit_reset = reset;
+
+      // The IMU stays quiet until 50 us after the next trigger, so the frame after next
+      // integrates from before the first new sample while the host holds records stamped after
+      // this frame's trigger. The gap stays within the span limit, so only the erased samples
+      // could cover that frame's T0.
+      double next_trigger_ps = harness.exposure_rises[0].back().time_ps
+                               + double(plan.frame_period) * forecast.core_period_ps();
+      imu.move_next_event(next_trigger_ps + 50e6);
     }
 
     // A reset near a job loses every slot of that frame, and the slots rebuilt on it are live
     // from the frame after next, which the next attempt aims at.
     run.run_frames(1, 2, 20);
   }
-  run.run_frames(1, 2, 20);
+  run.run_frames(1, hits ? 4 : 2, 30);
   std::string text = format("%d resets aimed at camera 0's jobs, each job against the reset's end (cycles):", attempts);
   for (const std::string &attempt : attempts_text)
     text += " " + attempt;
@@ -3434,6 +3447,50 @@ TestOutcome imu_reset_run(const TestArguments &arguments, const char *name) {
                                          "%u slots no_prediction", number, missing, frame ? frame->count : 0));
     if (!frame || frame->count == 0 || missing != int(frame->count))
       harness.fail(format("camera 0 frame %u found the ring emptied but predicted some slots, or had none", number));
+
+    // The later frames whose T0 is older than the first sample written after the reset find no
+    // start sample either, although the host holds records stamped between T0 and the reset.
+    uint32_t first_stamp = 0;
+    bool sampled = false;
+    for (const Host::ImuPair &pair : host.imu_pairs)
+      if (!pair.inferred && harness.imu.interrupts[pair.interrupt].core_cycle > hit_reset.start_cycle) {
+        first_stamp = pair.stamp;
+        sampled = true;
+        break;
+      }
+    uint32_t origin = hit_timestamp;
+    int early_frames = 0, early_records = 0;
+    std::string predicted = "none";
+    bool after = false;
+    for (const ReceivedFrame &candidate : host.frames[0]) {
+      if (candidate.timestamp == hit_timestamp) {
+        after = true;
+        continue;
+      }
+      if (!after || candidate.dropped || candidate.overrun)
+        continue;
+      if (candidate.results_dropped)
+        break;
+      int without = 0;
+      for (size_t index = 1; index < candidate.records.size(); index++)
+        without += candidate.records[index].get(65, 63) == 5;
+      if (!sampled || int32_t(origin - first_stamp) < 0) {
+        early_frames++;
+        early_records += int(candidate.count);
+        if (without != int(candidate.count))
+          harness.fail(format("camera 0 frame %u integrates from before the first sample written after the IMU "
+                              "reset, but %d of its %u slots have a prediction",
+                              candidate.number, int(candidate.count) - without, candidate.count));
+      } else if (predicted == "none" && candidate.count > 0) {
+        predicted = format("frame %u, %d of %u slots no_prediction", candidate.number, without, candidate.count);
+      }
+      origin = candidate.timestamp;
+    }
+    run.outcome.figures.push_back(format("first sample after the reset stamped %+lld cycles from the trigger of frame "
+                                         "%u; %d later frames with T0 before it (%d slots, all no_prediction); first "
+                                         "frame with T0 after it and live slots: %s",
+                                         sampled ? (long long)int32_t(first_stamp - hit_timestamp) : 0LL, number,
+                                         early_frames, early_records, predicted.c_str()));
   }
   run.stop_triggers();
   return run.finish();
@@ -3451,6 +3508,14 @@ TestOutcome test_imu_reset_3(const TestArguments &arguments) {
   TestArguments other = arguments;
   other.seed = arguments.seed + 2;
   return imu_reset_run(other, "imu_reset_3");
+}
+
+// The model's ring misled once: the samples stamped between the trigger of the reset's frame and
+// the reset, which the reset erased from the chip's ring, are fed to the model afterwards. The
+// frame after next then has a start sample in the model but not in the chip.
+TestOutcome test_planted_erased_samples(const TestArguments &arguments) {
+  return expect_failure(imu_reset_run(arguments, "planted_erased_samples", true), "status rtl 5 model 0",
+                        "erased IMU samples fed to the model", false);
 }
 
 // A sample written to the ring in the cycle a predictor job takes it, or in one of the three
@@ -4952,6 +5017,7 @@ const std::vector<TestCase> &test_cases() {
       {"imu_reset", true, test_imu_reset},
       {"imu_reset_2", true, test_imu_reset_2},
       {"imu_reset_3", true, test_imu_reset_3},
+      {"planted_erased_samples", true, test_planted_erased_samples},
       {"gyro_ring_write", true, test_gyro_ring_write},
       {"imu_stamps", true, test_imu_stamps},
       {"gyro_store_error", true, test_gyro_store_error},

@@ -129,7 +129,7 @@ constrained, no allow-fail or allow-unconstrained option).
 
 | seed | placer estimate, core | routing | core (50) | sdram (100) | usb (60) | pix0 (36) | pix1 (36) |
 |---|---:|---|---:|---:|---:|---:|---:|
-| 1 | 47.47 MHz | 549 arcs left after 3,390 s, batches of 1,000 arc routings taking 16 to 150 s | | | | | |
+| 1 | 47.47 MHz | 543 arcs left after 3,650 s, no progress over the last 1,000 s, stopped | | | | | |
 | 2 | 40.66 MHz | 262,882 arcs left after 1,900 s at 191 s per batch, stopped | | | | | |
 | 3 (committed) | 41.30 MHz | routed in 3,280 s | 56.33 | 119.66 | 151.10 | 183.12 | 165.78 |
 | 4 | 41.70 MHz | 145,404 arcs left after 1,650 s at 661 s per batch, stopped | | | | | |
@@ -156,9 +156,17 @@ at the queue is the next step. The sdram clock's worst path (8.36 ns) stays insi
 row-hit logic.
 
 Only one seed routed, so the target of every clock on the committed seed and one other is not met.
-Seeds 2 and 4 stalled in router1's congestion phase and were stopped to free their cores. The
-floorplan of `flow/floorplan.tsv` (block RAM and multiplier sites by rows,
-`runs/pnr-floorplan.md`) was placed on seeds 2 and 4 of the same netlist as well; those runs had
-not finished when this record was written.
+Seeds 2 and 4 stalled in router1's congestion phase, and seed 1 stopped converging with 543 arcs
+left, so all three were stopped. The floorplan of `flow/floorplan.tsv` (block RAM and multiplier
+sites by rows, `runs/pnr-floorplan.md`) was placed on seeds 2 and 4 of the same netlist as well.
+After 35 minutes the static placer still had 37 to 39% of the block RAMs overlapping on their
+constrained sites and had not legalized, so those runs were stopped before routing.
+
+| attempt | cause attacked | result |
+|---|---|---|
+| first (2a1cf21) | none, both routers and the analytical placer | no seed routed |
+| second (a48b4fe) | trace capture's FIFOs into block RAM | no seed routed |
+| floorplan (before these changes) | placement, block RAM and multiplier sites by rows | more overuse than without it |
+| third (c85a03f) | logic and buses that the function does not need | seed 3 meets every clock, seeds 1, 2 and 4 do not route |
 
 ![seed 3, routed](pnr-all-units-routed-seed3.png)
