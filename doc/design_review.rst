@@ -490,7 +490,8 @@ Review of the closure change
 
 The change that takes logic out of the whole design was reviewed against the requirements and the
 changed plan. Two rows are findings on the memories, whose FPGA wrapper may now map to bare block RAM,
-which leaves a read of the word written in the same cycle undefined.
+which leaves a read of the word written in the same cycle undefined, two on the fill and the
+floorplan, and one on the trace buffer's burst bound.
 
 .. list-table::
    :header-rows: 1
@@ -525,6 +526,26 @@ which leaves a read of the word written in the same cycle undefined.
      - ``tb/trace`` "readout while armed on the entry being written" (both accesses, the first
        checked to answer one cycle late), seen to fail on the plant ``ring_hold``, which the
        ring's collision check stops.
+   * - DR-C3
+     - The whole design places 66,656 cells, and two thirds of the device is 55,760. The named
+       savings take out about 3,500 to 5,500 cells, which leaves 73 to 75% of the device, a fill
+       not yet routed here.
+     - serious
+     - The changes were measured, not estimated, and the design was routed at the fill they
+       reached. The specification's "Cell budget" holds each unit to its share of that fill.
+     - ``runs/pnr-all-units.md``: 64,098 placed cells (76.6%), seed 3 routed and meets every
+       clock, seeds 1, 2 and 4 do not route, so the fill is at the edge of what routes;
+       ``make utilization`` against the budget.
+   * - DR-C4
+     - An engine's 24 multipliers take six of a row's 13 groups, and at 104 slots its 32 block RAMs
+       do not fit beside it in one half row, so a floorplan by columns cannot be drawn.
+     - moderate
+     - The floorplan is drawn by rows, each camera's engines side by side on one multiplier row
+       with their memories in the block RAM rows above and below.
+     - ``flow/floorplan.tsv``, ``make floorplan-fit`` in CI against the 96-slot and 104-slot
+       netlists with three planted tables, the floorplan check on every floorplanned placement,
+       ``runs/pnr-floorplan.md``; the floorplan left more overuse than the placer's own layout and
+       is not used by the release flow.
    * - DR-C5
      - Trace events average at most 0.229 per cycle per engine, but over a short window an engine
        can report 19W/48 + 2 events. Sent one every four cycles, 18.6 events against 10.5 sent at

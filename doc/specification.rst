@@ -2742,3 +2742,31 @@ checks that every cell carrying ``FLOORPLAN_REGION`` lies on one of its unit's s
 must also reject planted tables: a block RAM group taken from an engine, a multiplier group given
 to two units and an engine left out for the first, the table mirrored left to right for the
 second.
+
+Cell budget
+~~~~~~~~~~~
+
+The design with every unit routed at 64,098 placed logic cells (76.6% of the LFE5U-85F) on one
+seed of four, and at 79.7% on none, so the fill it is routed at is the budget. Each unit's share is
+its ``make utilization`` figure in LUT equivalents at that fill, rounded up, and a change that takes
+a unit over its share must take the cells back elsewhere or show a routed run at the new fill.
+Placed cells run about 15% above LUT equivalents, because nextpnr packs carry and LUT RAM cells into
+whole slices.
+
+============================================  ======  ===============  ==========  ==============
+unit                                          copies  LUT equivalents  budget      requirements'
+                                                      (c85a03f)                    estimate
+============================================  ======  ===============  ==========  ==============
+tracking engine                               4       29,988           30,000      24,000
+IMU front end, integration and projection     1       5,595            5,600       4,500
+pyramid store and SDRAM controller            1       4,802            4,900       3,500
+pyramid builder                               2       4,701            4,800       5,000
+template and inverse-Hessian builder          2       4,100            4,200       4,000
+host interface, result queue, record links    1       3,181            3,200       1,500
+sensor capture, FPN correction, I2C           2       1,542            1,600       2,400
+tracking control, global control, top level   1       960              1,000       0
+trace capture                                 1       863              900         2,500
+total                                                 55,732           56,200      47,400
+============================================  ======  ===============  ==========  ==============
+
+The budget's 56,200 LUT equivalents come to about 64,600 placed cells, 77.3% of the device.

@@ -60,37 +60,60 @@ budgets, memory macros, clock cells and constraints) is `doc/handoff.rst`.
 
 ## Release 1.0
 
-RELEASE_PLACEHOLDER
+Release 1.0 is the commit named at the end of this section. Its figures come from the runs named
+below, each at the commit it gives. The RTL of c85a03f is the tree that was placed and routed and
+measured for coverage, and the release commit's RTL is the same; the commits after it changed the
+testbench, the flow and the documents.
+
+| target of the requirements | figure | commit | record |
+|---|---|---|---|
+| every position, iteration count and status flag equal to the bit-exact model | 52 top-level CI tests with 0 mismatches, among them planted RTL faults and misled expectations that must fail; the 300-frame run, 145,441 records compared, 0 mismatches | the commit named at the end of this section, efa3e41 (its RTL change, run before it landed) | `runs/fullrun.md`, `runs/planted-faults.md` |
+| 192 features per camera on two cameras, every feature at the iteration cap, on the bridge pins within 8 ms of the last pixel | worst 3.781 ms over 300 frames per camera at 752x480 in gyro mode | efa3e41 (its RTL change, run before it landed) | `runs/fullrun.md` |
+| full-length RTL runs: 300 frames on both cameras at worst-case load, a pixel clock stopped mid-frame, a trace trigger on a diverging feature | 303 frames per camera, 192 features and at least 90% of them at the cap in every measured frame, gyro samples through the IMU pins, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 186 of 192 features across the gap, 4,096 trace entries equal to the model, worn templates rebuilt between passes, 97.82% of tracked features within 0.1 px of ground truth | efa3e41 (its RTL change, run before it landed) | `runs/fullrun.md` |
+| the model places 90% of features within 0.1 px of ground truth, misses listed | 97.90%, 97.88% with every feature at the cap, 97.82% with the fixed-point gyro prediction; misses in the record | efa3e41 (model) | `runs/model-accuracy.md` |
+| core 50 MHz, SDRAM 100 MHz, bridge 60 MHz on the LFE5U-85F, every clock met on the committed seed and one other | seed 3 meets every clock: core 56.33, sdram 119.66, usb 151.10, pixel clocks 183.12 and 165.78 MHz; no second seed routed (known issue 1) | c85a03f | `runs/pnr-all-units.md` |
+| hold | nextpnr reports no hold violation on seed 3; its hold analysis is partial (known issue 6) | c85a03f | `runs/pnr-floorplan.md` |
+| every clock crossing listed, synchronized and bounded in the routed delays | 101 routed crossing nets against the specification's list, longest synchronizer path 1.56 ns; `make crossing-check` in CI with three planted crossings | c85a03f | `runs/pnr-all-units.md` |
+| every port with its pin and I/O standard, sensors at 1.8 V on the left, SDRAM and bridge at 3.3 V on the right, about 100 of 259 I/O | 101 pins, `make pin-check` and `make io-check` in CI, generated board tables | the commit named at the end of this section | `doc/handoff.rst` |
+| each external interface budgeted, assumed figures marked | SDRAM 0.93 ns least slack, bridge 1.67 ns, sensor 6.0 ns; bridge falling-edge inputs 6.67 ns in the routed design | c85a03f | `doc/interface.rst` |
+| both cameras triggered in the same core cycle, IMU stamps on the core timebase to 20 µs | every top-level test times both EXPOSURE pins and every IMU stamp, which must lie at t+2 to t+3 from the edge that samples INT; `planted_exposure`, `planted_imu`, `planted_stamp_at_end` caught | the commit named at the end of this section | `doc/design_review.rst` |
+| a stopped pixel clock drops only that camera's frame | `gyro_pixel_stop` in CI and the 300-frame run's stopped clock | the commit named at the end of this section | `runs/fullrun.md` |
+| each reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each channel, each pixel domain, IMU and trace resets in the top-level or unit testbenches | the commit named at the end of this section | `doc/design_review.rst` |
+| testbench line coverage of 90% | COVERAGE_PENDING | ef6eebd | `runs/coverage.md` |
+| smoke test on the synthesized netlist | the pin-level bench passes with builds, one tracked frame pair, IMU records and the trace readout equal to the model, at 96 and 104 slots, three plants caught (known issue 25) | 3ec0cc1 | `runs/release-checks.md` |
+| no unknown control output after reset (Icarus four-state run) | no unknown pin value at 23,184 clock edges over 30 µs, planted unknown caught | 7fd3653 | `runs/release-checks.md` |
+| the bitstream packs | ecppack wrote the bitstream of seed 3; CI packs both builds | c85a03f | `runs/pnr-all-units.md` |
+| planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent), 7 constraint faults, 3 crossing faults, 2 ASIC constraint faults, floorplan tables and each unit testbench's plants | the commit named at the end of this section | `runs/planted-faults.md` |
+| protocols model-checked | frame buffer, store pipeline and bridge replay in Murphi, no error | 261335c | `runs/murphi-models.md` |
+| the ASIC top builds | `make asic-synth` in CI: 300,770 generic cells with the macros and clock cells as black boxes, constraints checked against every clock cell | the commit named at the end of this section | `doc/handoff.rst` |
+| CI at about twenty minutes | CI_PENDING | the release commit | `runs/ci-time.md` |
+| about 47,400 LUTs, 138 RAMs, 114 multipliers (estimates) | 55,732 LUT equivalents, 144 block RAMs, 106 multipliers; 64,098 placed logic cells (76.6%) | c85a03f | `runs/pnr-all-units.md` |
+| 208 features per camera at the same clocks and latency | not shown with every unit (known issue 14) | | `runs/fullsize-208.md` |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and known weakness is listed here.
 
-1. **The whole design with every unit does not route, so no seed meets every clock.** With the IMU
-   front end, the IMU predictor and trace capture the design fills 79% of the logic cells, and
-   nextpnr's routers stall on congestion on every seed tried: router1 slowed to over 100 s per
-   1,000 arcs with three quarters of its 301,310 arcs left, and router2 stayed between 9,700 and
-   13,200 overused wires from its tenth iteration on, most of them in the centre of the device
-   where the engines' record and trace buses, the result queue, trace capture and the IMU
-   predictor meet. Three attempts missed: both routers on the
-   82% netlist, the analytical placer, and trace capture's FIFOs moved into block RAM (82% to 79%)
-   with both routers on three seeds. The best figure is the placer's core-clock estimate of
-   49.55 MHz (seed 3), and the last routed figures (59.08 to 63.14 MHz for the core clock on four seeds) are
-   from b4f8ba0, before these units. The routed crossing bound and the hold check have therefore
-   not run on the current design, and the two paths that limited b4f8ba0 (capture's enable, the
-   builders' replies) were registered without a routed run to show the gain. The engines'
-   old-data bypass, a narrower projection pipeline and a floorplan are the next steps.
-2. **LUT estimates exceeded.** The whole design takes 59,268 LUT equivalents by `make utilization`
-   (66,656 placed logic cells, 79% of the LFE5U-85F) against the requirements' 47,400. Per unit:
-   engines 30,655 against 24,000, the IMU unit 7,206 against 4,500 (the predictor's 39- to 47-bit
-   sums and its eight-multiplier projection pipeline), the store 4,727 against 3,500 and the host
-   group 1,922 against 1,500. Block RAMs are 152 against 138, of which trace capture takes 24
-   against 16 since its FIFOs moved out of LUT RAM. The figures are estimates, and the design was
-   neither padded nor cut to meet them.
-3. **Trace capture's margin out of context rests on the seed.** It reaches 90.1 MHz at seed 1 and
-   89.1 MHz at seed 2 against 89.3 MHz, a third above 67 MHz. The limit is the ring's readout
-   through the old-data bypass into the register bus. Each FIFO macro also carries about 148
-   flip-flops of old-data emulation that the FIFOs never need.
+1. **Only one seed of the whole design routes, so every clock is met on the committed seed alone.**
+   With the logic taken out at its cause the design fills 76.6% of the logic cells, and seed 3
+   routes and meets every clock (core 56.33 MHz, sdram 119.66, usb 151.10, pixel clocks 183.12 and
+   165.78 MHz) with the routed crossing check and the I/O budget met. Seeds 1, 2 and 4 of the same
+   netlist did not route: router1 stalled on congestion on seeds 2 and 4 and stopped converging with
+   543 arcs left on seed 1. The requirement of a second seed that meets every clock is therefore
+   not met. The worst core path (17.75 ns) runs from camera 1's template builder's reply into the
+   result queue's write enable, across the device, and a second register stage at the queue is the
+   next step; the floorplan by rows, placed on the same netlist, did not legalize its block RAMs in
+   35 minutes (`runs/pnr-all-units.md`).
+2. **LUT estimates exceeded.** The whole design takes 55,732 LUT equivalents by `make utilization`
+   (64,098 placed logic cells, 76.6% of the LFE5U-85F) against the requirements' 47,400, 144 block
+   RAMs against 138 and 106 multipliers against 114 (c85a03f). Per unit: engines 29,988 against
+   24,000, the IMU unit 5,595 against 4,500, the store 4,802 against 3,500 and the host group with
+   the record receivers 3,181 against 1,500. The figures are estimates, and the design was neither
+   padded nor cut to meet them.
+3. **Inner path of a fully registered multiplier cell.** nextpnr times a MULT18X18D's input and
+   output registers but not the path between them when both are used. The specification bounds it
+   from the timing data at 6.51 ns against the 20 ns core period, and nextpnr ignores the block's
+   pipeline register altogether, so the cell does not use it.
 4. **Bridge output setup rests on an assumed clock-to-pad figure.** RXF#, TXE# and D are sampled on
    the falling usb edge in their I/O cells and retimed on the rising edge, which leaves 3.2 ns of
    setup and 5.3 ns of hold on the assumed figures. RD#, WR#, OE#, SIWU# and D switch at fast slew
@@ -141,14 +164,14 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     with `OLD_DATA = 0` to bare block RAM, and every simulation checks that its ports never meet on
     a word. The flat-field sums, the store's host rows and the IMU ring keep the emulation, because
     a host read or the predictor's walk can meet a write there. Synthesized alone, their emulation
-    takes 528 flip-flops and 288 LUTs, 262 and 133 of them on the host rows. The saving on the
-    other memories, 1,962 LUT equivalents and 3,305 flip-flops by `make utilization`
-    (`runs/old-data-emulation.md`), has not been placed and routed.
+    takes 528 flip-flops and 288 LUTs, 262 and 133 of them on the host rows, which a limit on pixel
+    reads during a host read would free.
 14. **208 features per camera are not shown with every unit.** At b2879ff, before the IMU
     units and trace capture, the 104-slot build's frame pair reached the pins in 4.139 ms with every
-    record equal to the model and seed 1 met every clock, while seed 2 did not finish routing. With
-    every unit the 104-slot build takes 188 of 208 block RAMs (CI synthesis at 261335c), and CI
-    packs it, but it has not been placed and routed or run.
+    record equal to the model and seed 1 met every clock. With every unit CI synthesizes and packs
+    the 104-slot build and `make floorplan-fit` places its block RAMs in the floorplan's rows, but it
+    has not been placed and routed or run at full length. The pass-start wait of the predictor at
+    208 features was measured (1,139 cycles, `runs/projection-sequencer.md`).
 15. **A results-dropped marker spanning a COMMIT** gives only the generations of its first and last
     frames, so a host cannot tell which set the frames between them used. The top-level testbench
     stops with a message when that happens over three or more frames, and no test produces it.
@@ -179,19 +202,14 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 20. **Gyro-mode comparison rests on the stamps the chip reports and on probes for order.** The model
     takes each sample's stamp from its record, as the architecture intends, and the testbench checks
     it against its own interrupt time. A record the queue drops is fed to the model with the stamp
-    latency of its neighbours, and the order of an IMU reset against a predictor's ring walk comes
-    from probes inside the RTL. `imu_reset` aims its resets at predictor jobs from their delay after
-    the trigger, which jitters by several cycles from frame to frame, so it hits the first cycle only
-    by chance within 30 attempts. When builds began to wait for their slots' records, the
-    extrapolation from the last two frames missed all of 40 attempts (by -34 to +21 cycles), and the
-    aim now takes the last delay plus the mean drift, which hit at the sixth. Another seed may still
-    miss, and the IMU model's jitter sequence is the same in every test.
-21. **Projection time is argued, not measured at the top level.** The predictor answers one
-    request per camera at a time, 26 cycles each, so 192 features back to back would take 100 µs
-    against the architecture's 0.05 ms line. The specification's "Projection time" shows that the
-    engines' own pace hides this except at the start of a pass (13.2 µs at most), which was
-    measured on one engine only. A predictor job reads the ring when it starts, up to 607 cycles
-    after the publish, so a ring refilled faster than 2 kHz could lose the sample that covers T0.
+    latency of its neighbours, and the order of an IMU reset or a ring write against a predictor's
+    ring walk comes from probes inside the RTL. `imu_reset` and `gyro_ring_write` aim at camera 0's
+    jobs with camera 1 off, forecasting each job from its last pixel, and a job still varies by a
+    few cycles, so a landing takes several frames.
+21. **Frame gap of the pyramid builder.** With the packers in LUT RAM a frame must start at least 24
+    core cycles after the previous frame's last pixel, against 21 before. That held at the seven
+    geometries swept, and the sensor's assumed blanking gives more, but a sensor with a shorter
+    vertical blank is not shown.
 22. **The full run's trace trigger catches a diverging iteration run, not a lost feature.** Its
     scene has no divergence limit, so the traced feature's error grew three times and it then
     converged. `trace_diverging` covers a feature lost as diverged.
@@ -202,3 +220,15 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     unit from signals inside it, and only when a waiting test times out, so renaming those signals
     breaks the benches. The planted-fault runner accepts any failing exit below 128 from a check
     that names its fault.
+25. **Release checks not repeated on the release commit.** The netlist smoke test, with the IMU
+    pins and trace readout, passed on the RTL of 3ec0cc1 only; its run on the release tree takes
+    about 50 minutes to build and was not finished. `make pnr SEED=3` from a clean checkout was not
+    run; the routed figures come from the netlist of c85a03f, whose RTL is the release's.
+26. **Top-level CI set under load.** With three jobs on a machine loaded by other runs the CI set of
+    the top-level testbench took up to 21 minutes, so its limit is 1,800 s and each test's 1,200 s.
+27. **Stamp checks in simulation.** The synchronizer never resolves late in simulation, so only the
+    t+2 stamp is seen and t+3 is not exercised. `gyro_ring_write` covers a ring write against a
+    predictor job of camera 0 alone; the second camera's case is covered by `tb/imu_math` only.
+28. **Record and trace link bounds are argued.** That trace capture's holding register is never
+    overwritten and that a record waits at most 11 cycles at the queue are derived in the
+    specification and exercised by the tests at their bounds, not proven.
