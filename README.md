@@ -85,7 +85,7 @@ testbench, the flow and the documents.
 | the bitstream packs | ecppack wrote the bitstream of seed 3; CI packs both builds | c85a03f | `runs/pnr-all-units.md` |
 | planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent), 7 constraint faults, 3 crossing faults, 2 ASIC constraint faults, floorplan tables and each unit testbench's plants | the commit named at the end of this section | `runs/planted-faults.md` |
 | protocols model-checked | frame buffer, store pipeline and bridge replay in Murphi, no error | 261335c | `runs/murphi-models.md` |
-| the ASIC top builds | `make asic-synth` in CI: 300,770 generic cells with the macros and clock cells as black boxes, constraints checked against every clock cell | the commit named at the end of this section | `doc/handoff.rst` |
+| the ASIC top builds | `make asic-synth` in CI: 282,616 generic cells with the macros and clock cells as black boxes, constraints checked against every clock cell | the commit named at the end of this section | `doc/handoff.rst` |
 | CI at about twenty minutes | CI_PENDING | the release commit | `runs/ci-time.md` |
 | about 47,400 LUTs, 138 RAMs, 114 multipliers (estimates) | 55,732 LUT equivalents, 144 block RAMs, 106 multipliers; 64,098 placed logic cells (76.6%) | c85a03f | `runs/pnr-all-units.md` |
 | 208 features per camera at the same clocks and latency | not shown with every unit (known issue 14) | | `runs/fullsize-208.md` |
