@@ -79,7 +79,7 @@ testbench, the flow and the documents.
 | both cameras triggered in the same core cycle, IMU stamps on the core timebase to 20 µs | every top-level test times both EXPOSURE pins and every IMU stamp, which must lie at t+2 to t+3 from the edge that samples INT; `planted_exposure`, `planted_imu`, `planted_stamp_at_end` caught | the commit named at the end of this section | `doc/design_review.rst` |
 | a stopped pixel clock drops only that camera's frame | `gyro_pixel_stop` in CI and the 300-frame run's stopped clock | the commit named at the end of this section | `runs/fullrun.md` |
 | each reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each channel, each pixel domain, IMU and trace resets in the top-level or unit testbenches | the commit named at the end of this section | `doc/design_review.rst` |
-| testbench line coverage of 90% | COVERAGE_PENDING | ef6eebd | `runs/coverage.md` |
+| testbench line coverage of 90% | 92% (1,864 of 2,016 lines) over the 39 CI tests of a48b4fe; the run over the 52 tests of the release RTL (ef6eebd) had not finished when the release was landed (known issue 25) | a48b4fe | `runs/coverage.md` |
 | smoke test on the synthesized netlist | the pin-level bench passes with builds, one tracked frame pair, IMU records and the trace readout equal to the model, at 96 and 104 slots, three plants caught (known issue 25) | 3ec0cc1 | `runs/release-checks.md` |
 | no unknown control output after reset (Icarus four-state run) | no unknown pin value at 23,184 clock edges over 30 µs, planted unknown caught | 7fd3653 | `runs/release-checks.md` |
 | the bitstream packs | ecppack wrote the bitstream of seed 3; CI packs both builds | c85a03f | `runs/pnr-all-units.md` |
@@ -222,7 +222,10 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     that names its fault.
 25. **Release checks not repeated on the release commit.** The netlist smoke test, with the IMU
     pins and trace readout, passed on the RTL of 3ec0cc1 only; its run on the release tree takes
-    about 50 minutes to build and was not finished. `make pnr SEED=3` from a clean checkout was not
+    about 50 minutes to build and was not finished. The coverage run over the 52 CI tests of the
+    release RTL and its 300-frame run were started on c85a03f and ef6eebd and had not finished
+    when the release was landed, so the coverage figure is that of a48b4fe and the 300-frame
+    figures are those of the build-rule change's own tree. `make pnr SEED=3` from a clean checkout was not
     run; the routed figures come from the netlist of c85a03f, whose RTL is the release's.
 26. **Top-level CI set under load.** With three jobs on a machine loaded by other runs the CI set of
     the top-level testbench took up to 21 minutes, so its limit is 1,800 s and each test's 1,200 s.

@@ -181,3 +181,18 @@ The whole table then ran in `make ci` (with CI_JOBS=2, JOBS=2) on the same tree:
 M11 caught: by 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' (222 s), FAIL 35756.474 us: camera 0 frame 0 pass open for 25602.5 us: engine 1 of 0 live slots
 planted faults: 8 caught, 0 not caught, 0 broken, 1 equivalent
 ```
+
+## M11 on the integrated tree
+
+In the fresh-clone CI of c6936c8, with the old-data emulation gone from the engines' memories, M11
+(the lanes' `sum_valid` connection deleted) stopped `rebuild_tracked` at the inverse memory's
+collision check before any record was compared:
+
+```
+%Fatal: vio_sram_dp.sv:32: Assertion failed in TOP.vio_top.core.engines[1].engine_unit.inverse_memory: read and write of word 56 in one cycle
+M11 BROKEN: rtl/core/tracking_engine.sv:534 delete: the fault does not build
+```
+
+The fault builds. The runner took the assertion's `%Error` line for a build error because the
+expected text did not name the check that caught it. The expected text now also accepts that
+collision check in an engine memory, which is the check that names the fault here.
