@@ -1,12 +1,11 @@
 Feature matcher hand-off
 ========================
 
-This document gives the board team and the ASIC team what they need from the feature matcher
-beyond its RTL: where every signal leaves the package, which clocks and resets exist and what each
-reset does, how the prototype is floorplanned, the timing budgets of the external interfaces, and
-the memory macros, clock cells and clock constraints of the ASIC top. The register map, packets
-and timing of every port are in the interface document, and the reasons behind the figures are in
-the specification.
+The feature matcher is built as ASIC RTL with SRAM macros, clock-gate cells and divided clocks, and
+it is prototyped on an LFE5U-85F, where only the wrappers change. The board team gets the pins,
+banks, clocks, resets and interface budgets of the prototype, and the ASIC team the memory macros,
+clock cells and clock constraints of the ASIC top. Registers, packets and port timing are given in
+the interface document, and the reasons behind the figures in the specification.
 
 Pins and banks
 --------------
