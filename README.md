@@ -62,14 +62,14 @@ budgets, memory macros, clock cells and constraints) is `doc/handoff.rst`.
 
 Release 1.0 is the commit named at the end of this section. Its figures come from the runs named
 below, each at the commit it gives. The RTL of c85a03f is the tree that was placed and routed and
-measured for coverage, and the release commit's RTL is the same; the commits after it changed the
+run for 300 frames, and the release commit's RTL is the same; the commits after it changed the
 testbench, the flow and the documents.
 
 | target of the requirements | figure | commit | record |
 |---|---|---|---|
-| every position, iteration count and status flag equal to the bit-exact model | 52 top-level CI tests with 0 mismatches, among them planted RTL faults and misled expectations that must fail; the 300-frame run, 145,441 records compared, 0 mismatches | the commit named at the end of this section, efa3e41 (its RTL change, run before it landed) | `runs/fullrun.md`, `runs/planted-faults.md` |
-| 192 features per camera on two cameras, every feature at the iteration cap, on the bridge pins within 8 ms of the last pixel | worst 3.781 ms over 300 frames per camera at 752x480 in gyro mode | efa3e41 (its RTL change, run before it landed) | `runs/fullrun.md` |
-| full-length RTL runs: 300 frames on both cameras at worst-case load, a pixel clock stopped mid-frame, a trace trigger on a diverging feature | 303 frames per camera, 192 features and at least 90% of them at the cap in every measured frame, gyro samples through the IMU pins, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 186 of 192 features across the gap, 4,096 trace entries equal to the model, worn templates rebuilt between passes, 97.82% of tracked features within 0.1 px of ground truth | efa3e41 (its RTL change, run before it landed) | `runs/fullrun.md` |
+| every position, iteration count and status flag equal to the bit-exact model | 52 top-level CI tests with 0 mismatches, among them planted RTL faults and misled expectations that must fail; the 300-frame run, 145,441 records compared, 0 mismatches | the commit named at the end of this section, c85a03f | `runs/fullrun.md`, `runs/planted-faults.md` |
+| 192 features per camera on two cameras, every feature at the iteration cap, on the bridge pins within 8 ms of the last pixel | worst 3.781 ms over 300 frames per camera at 752x480 in gyro mode | c85a03f | `runs/fullrun.md` |
+| full-length RTL runs: 300 frames on both cameras at worst-case load, a pixel clock stopped mid-frame, a trace trigger on a diverging feature | 303 frames per camera, 192 features and at least 90% of them at the cap in every measured frame, gyro samples through the IMU pins, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 186 of 192 features across the gap, 4,096 trace entries equal to the model, worn templates rebuilt between passes, 97.82% of tracked features within 0.1 px of ground truth | c85a03f | `runs/fullrun.md` |
 | the model places 90% of features within 0.1 px of ground truth, misses listed | 97.90%, 97.88% with every feature at the cap, 97.82% with the fixed-point gyro prediction; misses in the record | efa3e41 (model) | `runs/model-accuracy.md` |
 | core 50 MHz, SDRAM 100 MHz, bridge 60 MHz on the LFE5U-85F, every clock met on the committed seed and one other | seed 3 meets every clock: core 56.33, sdram 119.66, usb 151.10, pixel clocks 183.12 and 165.78 MHz; no second seed routed (known issue 1) | c85a03f | `runs/pnr-all-units.md` |
 | hold | nextpnr reports no hold violation on seed 3; its hold analysis is partial (known issue 6) | c85a03f | `runs/pnr-floorplan.md` |
@@ -223,9 +223,8 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 25. **Release checks not repeated on the release commit.** The netlist smoke test, with the IMU
     pins and trace readout, passed on the RTL of 3ec0cc1 only; its run on the release tree takes
     about 50 minutes to build and was not finished. The coverage run over the 52 CI tests of the
-    release RTL and its 300-frame run were started on c85a03f and ef6eebd and had not finished
-    when the release was landed, so the coverage figure is that of a48b4fe and the 300-frame
-    figures are those of the build-rule change's own tree. `make pnr SEED=3` from a clean checkout was not
+    release RTL was started on ef6eebd and had not finished when the release was landed, so the
+    coverage figure is that of a48b4fe. `make pnr SEED=3` from a clean checkout was not
     run; the routed figures come from the netlist of c85a03f, whose RTL is the release's.
 26. **Top-level CI set under load.** With three jobs on a machine loaded by other runs the CI set of
     the top-level testbench took up to 21 minutes, so its limit is 1,800 s and each test's 1,200 s.

@@ -150,3 +150,25 @@ figures come from `make -C model accuracy` on the same tree (`runs/model-accurac
 is the same but whose host seeds features, predicts and picks corners in its own way, so the two
 shares are not expected to agree to the record. The 299,389 register reads are mostly the host's
 BUILD_STATUS polls ahead of each GO.
+
+## The release RTL
+
+The same run on the RTL of c85a03f, with the old-data emulation dropped, the sequenced projection,
+the engine links, the LUT RAM packers, the multiplier cells and the review fixes all in, 7,970 s on
+one core beside other runs:
+
+```
+camera 0: 303 frames, 58287 records, 302 tracked frames measured, fewest features 192, latency mean 3.570 ms, worst 3.775 ms (frame 11)
+camera 1: 303 frames, 58095 records, 301 tracked frames measured, fewest features 192, latency mean 3.623 ms, worst 3.781 ms (frame 9)
+113556 tracked features against the scene's ground truth: 97.82% within 0.1 px, mean error 0.046 px; 26455 worn templates rebuilt at 0.20 px
+camera 1 frame 150 dropped by the stopped pixel clock, frame 151 tracks 186 of 192 features with the gyro integrated across the gap
+frames: camera 0 303, camera 1 303; 145441 records compared with the model, 0 mismatches; 299308 register reads checked, 0 wrong; 29059 builds: ok 29059
+IMU: 5078 interrupts, 5078 records, 0 lost, stamps t+2 to t+2 for the edge that sampled the interrupt, 5049 samples to the model, 1 set-ups, 0 transfers cut
+fullrun: passed (7969.8 s)
+```
+
+Every record, latency and accuracy figure equals that of the build-rule change's own tree, as it
+must when each change is bit-exact with the model and the timing of records is unchanged to the
+microsecond. The trace trigger came at entry 48 instead of 52, and 81 fewer register reads were
+checked, because the engines' trace links and the IMU stamp check move events and polls by a few
+cycles.
