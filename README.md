@@ -60,33 +60,34 @@ budgets, memory macros, clock cells and constraints) is `doc/handoff.rst`.
 
 ## Release 1.0
 
-Release 1.0 is the commit named at the end of this section. Its figures come from the runs named
+Release 1.0 is commit 3318844. Its figures come from the runs named
 below, each at the commit it gives. The RTL of c85a03f is the tree that was placed and routed and
-run for 300 frames, and the release commit's RTL is the same; the commits after it changed the
-testbench, the flow and the documents.
+run for 300 frames, and the release commit's RTL is the same; the commits between them changed the
+testbench, the flow and the documents, and the commits after 3318844 add records and documents
+only.
 
 | target of the requirements | figure | commit | record |
 |---|---|---|---|
-| every position, iteration count and status flag equal to the bit-exact model | 52 top-level CI tests with 0 mismatches, among them planted RTL faults and misled expectations that must fail; the 300-frame run, 145,441 records compared, 0 mismatches | the commit named at the end of this section, c85a03f | `runs/fullrun.md`, `runs/planted-faults.md` |
+| every position, iteration count and status flag equal to the bit-exact model | 52 top-level CI tests with 0 mismatches in the fresh-clone CI, among them planted RTL faults and misled expectations that must fail; the 300-frame run, 145,441 records compared, 0 mismatches | 3318844, c85a03f | `runs/fullrun.md`, `runs/planted-faults.md` |
 | 192 features per camera on two cameras, every feature at the iteration cap, on the bridge pins within 8 ms of the last pixel | worst 3.781 ms over 300 frames per camera at 752x480 in gyro mode | c85a03f | `runs/fullrun.md` |
 | full-length RTL runs: 300 frames on both cameras at worst-case load, a pixel clock stopped mid-frame, a trace trigger on a diverging feature | 303 frames per camera, 192 features and at least 90% of them at the cap in every measured frame, gyro samples through the IMU pins, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 186 of 192 features across the gap, 4,096 trace entries equal to the model, worn templates rebuilt between passes, 97.82% of tracked features within 0.1 px of ground truth | c85a03f | `runs/fullrun.md` |
 | the model places 90% of features within 0.1 px of ground truth, misses listed | 97.90%, 97.88% with every feature at the cap, 97.82% with the fixed-point gyro prediction; misses in the record | efa3e41 (model) | `runs/model-accuracy.md` |
 | core 50 MHz, SDRAM 100 MHz, bridge 60 MHz on the LFE5U-85F, every clock met on the committed seed and one other | seed 3 meets every clock: core 56.33, sdram 119.66, usb 151.10, pixel clocks 183.12 and 165.78 MHz; no second seed routed (known issue 1) | c85a03f | `runs/pnr-all-units.md` |
 | hold | nextpnr reports no hold violation on seed 3; its hold analysis is partial (known issue 6) | c85a03f | `runs/pnr-floorplan.md` |
 | every clock crossing listed, synchronized and bounded in the routed delays | 101 routed crossing nets against the specification's list, longest synchronizer path 1.56 ns; `make crossing-check` in CI with three planted crossings | c85a03f | `runs/pnr-all-units.md` |
-| every port with its pin and I/O standard, sensors at 1.8 V on the left, SDRAM and bridge at 3.3 V on the right, about 100 of 259 I/O | 101 pins, `make pin-check` and `make io-check` in CI, generated board tables | the commit named at the end of this section | `doc/handoff.rst` |
+| every port with its pin and I/O standard, sensors at 1.8 V on the left, SDRAM and bridge at 3.3 V on the right, about 100 of 259 I/O | 101 pins, `make pin-check` and `make io-check` in CI, generated board tables | 3318844 | `doc/handoff.rst` |
 | each external interface budgeted, assumed figures marked | SDRAM 0.93 ns least slack, bridge 1.67 ns, sensor 6.0 ns; bridge falling-edge inputs 6.67 ns in the routed design | c85a03f | `doc/interface.rst` |
-| both cameras triggered in the same core cycle, IMU stamps on the core timebase to 20 µs | every top-level test times both EXPOSURE pins and every IMU stamp, which must lie at t+2 to t+3 from the edge that samples INT; `planted_exposure`, `planted_imu`, `planted_stamp_at_end` caught | the commit named at the end of this section | `doc/design_review.rst` |
-| a stopped pixel clock drops only that camera's frame | `gyro_pixel_stop` in CI and the 300-frame run's stopped clock | the commit named at the end of this section | `runs/fullrun.md` |
-| each reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each channel, each pixel domain, IMU and trace resets in the top-level or unit testbenches | the commit named at the end of this section | `doc/design_review.rst` |
+| both cameras triggered in the same core cycle, IMU stamps on the core timebase to 20 µs | every top-level test times both EXPOSURE pins and every IMU stamp, which must lie at t+2 to t+3 from the edge that samples INT; `planted_exposure`, `planted_imu`, `planted_stamp_at_end` caught | 3318844 | `doc/design_review.rst` |
+| a stopped pixel clock drops only that camera's frame | `gyro_pixel_stop` in CI and the 300-frame run's stopped clock | 3318844 | `runs/fullrun.md` |
+| each reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each channel, each pixel domain, IMU and trace resets in the top-level or unit testbenches | 3318844 | `doc/design_review.rst` |
 | testbench line coverage of 90% | 92% (1,864 of 2,016 lines) over the 39 CI tests of a48b4fe; the run over the 52 tests of the release RTL (ef6eebd) had not finished when the release was landed (known issue 25) | a48b4fe | `runs/coverage.md` |
 | smoke test on the synthesized netlist | the pin-level bench passes with builds, one tracked frame pair, IMU records and the trace readout equal to the model, at 96 and 104 slots, three plants caught (known issue 25) | 3ec0cc1 | `runs/release-checks.md` |
 | no unknown control output after reset (Icarus four-state run) | no unknown pin value at 23,184 clock edges over 30 µs, planted unknown caught | 7fd3653 | `runs/release-checks.md` |
 | the bitstream packs | ecppack wrote the bitstream of seed 3; CI packs both builds | c85a03f | `runs/pnr-all-units.md` |
-| planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent), 7 constraint faults, 3 crossing faults, 2 ASIC constraint faults, floorplan tables and each unit testbench's plants | the commit named at the end of this section | `runs/planted-faults.md` |
+| planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent), 7 constraint faults, 3 crossing faults, 2 ASIC constraint faults, floorplan tables and each unit testbench's plants | 3318844 | `runs/planted-faults.md` |
 | protocols model-checked | frame buffer, store pipeline and bridge replay in Murphi, no error | 261335c | `runs/murphi-models.md` |
-| the ASIC top builds | `make asic-synth` in CI: 282,616 generic cells with the macros and clock cells as black boxes, constraints checked against every clock cell | the commit named at the end of this section | `doc/handoff.rst` |
-| CI at about twenty minutes | CI_PENDING | the release commit | `runs/ci-time.md` |
+| the ASIC top builds | `make asic-synth` in CI: 282,616 generic cells with the macros and clock cells as black boxes, constraints checked against every clock cell | 3318844 | `doc/handoff.rst` |
+| CI at about twenty minutes | a fresh clone with an empty HOME passed 26 checks in 1,051 s | 3318844 | `runs/ci-time.md` |
 | about 47,400 LUTs, 138 RAMs, 114 multipliers (estimates) | 55,732 LUT equivalents, 144 block RAMs, 106 multipliers; 64,098 placed logic cells (76.6%) | c85a03f | `runs/pnr-all-units.md` |
 | 208 features per camera at the same clocks and latency | not shown with every unit (known issue 14) | | `runs/fullsize-208.md` |
 

@@ -64,3 +64,19 @@ The same check at e3a2116, which differs from the commit that adds this paragrap
 ci wall time: 569 s
 ci: 24 passed, 0 failed
 ```
+
+## Release 1.0
+
+A fresh clone of 3318844 with an empty HOME (`env -i HOME=$(mktemp -d) PATH=/usr/bin:/bin CI=true
+bash .ci/run`) passed all 26 checks in 1,051 s, with a coverage run and other simulations sharing
+the machine. The two new checks are `asic-synth` (352 s) and `floorplan-fit` (5 s, after both
+syntheses), and synthesis (801 s) and the 104-slot synthesis (852 s) set the wall time.
+
+```
+planted faults: 11 caught, 0 not caught, 0 broken, 1 equivalent
+ci wall time: 1051 s
+ci: 26 passed, 0 failed
+```
+
+The first fresh clone, of c6936c8, failed only in `planted-faults`, where M11 was counted as not
+building (`runs/planted-faults.md`); 3318844 changes that row's expected text alone.
