@@ -18,7 +18,7 @@ PROGRAMS := $(BUILD)/vio_model $(BUILD)/vio_scene $(BUILD)/vio_accuracy $(BUILD)
 ACCURACY_CASE ?= $(REPOSITORY)/tests/cases/accuracy_752x480.scene
 ACCURACY_THREADS ?= 8
 
-.PHONY: all test scenario accuracy clean
+.PHONY: all test scenario accuracy accuracy-208 clean
 
 all: $(LIBRARY) $(SCENE_LIBRARY) $(PROGRAMS)
 
@@ -77,6 +77,11 @@ scenario: $(BUILD)/vio_scene $(BUILD)/vio_model
 accuracy: $(BUILD)/vio_accuracy
 	$(BUILD)/vio_accuracy --case $(ACCURACY_CASE) --threads $(ACCURACY_THREADS) \
 	  --output $(BUILD)/accuracy --record $(BUILD)/accuracy/summary.md
+
+# the same runs at 208 features per camera, with the scene's divergence limit
+accuracy-208: $(BUILD)/vio_accuracy
+	$(BUILD)/vio_accuracy --case $(REPOSITORY)/tests/cases/accuracy_752x480_208.scene --threads $(ACCURACY_THREADS) \
+	  --output $(BUILD)/accuracy208 --record $(BUILD)/accuracy208/summary.md
 
 clean:
 	rm -rf $(BUILD)

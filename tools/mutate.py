@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import random
 import re
@@ -184,6 +185,30 @@ def draw(args):
     write_table(rows)
 
 
+def place(args):
+    """Append one row for a named line and operator, where a drawn fault must be planted again
+    without depending on the simulator"""
+    rows = read_table()
+    if (args.file, str(args.line)) in {(row["file"], row["line"]) for row in rows}:
+        sys.exit(f"mutate: {args.file}:{args.line} already has a row")
+    if args.operator not in MUTATORS:
+        sys.exit(f"mutate: unknown operator {args.operator}")
+    with open(os.path.join(REPO, args.file)) as handle:
+        lines = handle.read().split("\n")
+    if not 1 <= args.line <= len(lines):
+        sys.exit(f"mutate: {args.file} has no line {args.line}")
+    text = lines[args.line - 1]
+    mutated = MUTATORS[args.operator](text)
+    if mutated is None or mutated == text:
+        sys.exit(f"mutate: {args.operator} does not apply to {args.file}:{args.line}")
+    next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
+    rows.append({"id": f"M{next_id}", "file": args.file, "line": str(args.line), "operator": args.operator,
+                 "original": escape(text), "mutated": escape(mutated), "check": args.check,
+                 "expected": args.expect})
+    print(f"M{next_id} {args.file}:{args.line} {args.operator}")
+    write_table(rows)
+
+
 def copy_tree(destination):
     if os.path.exists(destination):
         shutil.rmtree(destination)
@@ -205,6 +230,11 @@ def plant(row, args):
     with open(path) as handle:
         lines = handle.read().split("\n")
     index = int(row["line"]) - 1
+    log_path = os.path.join(args.workdir, row["id"] + ".log")
+    result_path = os.path.join(args.workdir, row["id"] + ".json")
+    for stale in (log_path, result_path):
+        if os.path.exists(stale):
+            os.remove(stale)
     if index >= len(lines) or lines[index] != unescape(row["original"]):
         shutil.rmtree(workdir)
         return "broken", f"line {row['file']}:{row['line']} no longer matches the table"
@@ -214,7 +244,6 @@ def plant(row, args):
 
     started = time.time()
     environment = dict(os.environ, BUILD=os.path.join(workdir, "build"))
-    log_path = os.path.join(args.workdir, row["id"] + ".log")
     # The check runs in its own process group, so a time-out ends everything it started
     with open(log_path, "w") as log:
         process = subprocess.Popen(row["check"], shell=True, cwd=workdir, env=environment,
@@ -226,15 +255,22 @@ def plant(row, args):
             process.wait()
             code = None
     seconds = time.time() - started
-    with open(log_path, errors="replace") as log:
-        text = log.read()
+    with open(result_path, "w") as handle:
+        json.dump({"code": code, "seconds": seconds, "timeout": args.timeout, "mutated": row["mutated"],
+                   "check": row["check"]}, handle)
     if not args.keep:
         shutil.rmtree(workdir)
+    return judge(row, log_path, code, seconds, args.timeout)
 
+
+def judge(row, log_path, code, seconds, timeout):
+    """The verdict on one planted fault from its check's exit and log: (verdict, text)"""
+    with open(log_path, errors="replace") as log:
+        text = log.read()
     where = f"{row['file']}:{row['line']} {row['operator']}"
     expected = re.search(row["expected"], text, re.MULTILINE)
     if code is None:
-        return "missed", f"{where}: '{row['check']}' timed out after {args.timeout} s, see {log_path}"
+        return "missed", f"{where}: '{row['check']}' timed out after {timeout} s, see {log_path}"
     if BUILD_ERROR.search(text) and not expected:
         return "broken", f"{where}: the fault does not build, see {log_path}"
     if code < 0 or code >= 128 or CRASH.search(text):
@@ -247,31 +283,84 @@ def plant(row, args):
     return "caught", f"by '{row['check']}' ({seconds:.0f} s), {expected.group(0).strip()}"
 
 
-def run(args):
+LABELS = {"caught": "caught", "missed": "NOT CAUGHT", "broken": "BROKEN", "not run": "NOT RUN"}
+
+
+def tree_name():
+    head = subprocess.run(["git", "-C", REPO, "rev-parse", "--short", "HEAD"], capture_output=True,
+                          text=True).stdout.strip() or "an unknown commit"
+    changes = subprocess.run(["git", "-C", REPO, "status", "--porcelain", "--untracked-files=no"],
+                             capture_output=True, text=True).stdout.strip()
+    return head + (" with local changes" if changes else "")
+
+
+def report(rows, verdicts, equivalent, path=None):
+    """Print one verdict line per row in table order and the summary; 0 when every fault is caught"""
+    counts = {name: 0 for name in LABELS}
+    lines = [f"planted faults on {tree_name()}"]
+    for row in rows:
+        if row in equivalent:
+            lines.append(f"{row['id']} listed as equivalent, not run: {row['expected']}")
+            continue
+        verdict, text = verdicts[row["id"]]
+        counts[verdict] += 1
+        lines.append(f"{row['id']} {LABELS[verdict]}: {text}")
+    lines.append(f"planted faults: {counts['caught']} caught, {counts['missed']} not caught, "
+                 f"{counts['broken']} broken, {counts['not run']} not run, {len(equivalent)} equivalent")
+    for line in lines:
+        print(line)
+    if path:
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+    failed = counts["missed"] + counts["broken"] + counts["not run"]
+    return 0 if failed == 0 and counts["caught"] >= 3 else 1
+
+
+def select(args):
     rows = read_table()
     if not rows:
         sys.exit("mutate: the fault table is empty")
-    selected = [row for row in rows if not args.ids or row["id"] in args.ids.split(",")]
+    wanted = args.ids.split(",") if args.ids else None
+    unknown = [name for name in wanted or [] if name not in {row["id"] for row in rows}]
+    if unknown:
+        sys.exit(f"mutate: no row {', '.join(unknown)} in the fault table")
+    selected = [row for row in rows if not wanted or row["id"] in wanted]
     missing = [row["id"] for row in selected if not row["expected"].strip()]
     if missing:
         sys.exit(f"mutate: no expected failure text for {', '.join(missing)}")
     equivalent = [row for row in selected if row["expected"].startswith(EQUIVALENT)]
-    for row in equivalent:
-        print(f"{row['id']} listed as equivalent, not run: {row['expected']}")
-    selected = [row for row in selected if row not in equivalent]
+    return selected, equivalent
 
+
+def run(args):
+    selected, equivalent = select(args)
+    planted = [row for row in selected if row not in equivalent]
     os.makedirs(args.workdir, exist_ok=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        verdicts = list(pool.map(lambda row: plant(row, args), selected))
+        results = list(pool.map(lambda row: plant(row, args), planted))
+    verdicts = {row["id"]: result for row, result in zip(planted, results)}
+    return report(selected, verdicts, equivalent, args.verdicts)
 
-    counts = {"caught": 0, "missed": 0, "broken": 0}
-    labels = {"caught": "caught", "missed": "NOT CAUGHT", "broken": "BROKEN"}
-    for row, (verdict, text) in zip(selected, verdicts):
-        counts[verdict] += 1
-        print(f"{row['id']} {labels[verdict]}: {text}")
-    print(f"planted faults: {counts['caught']} caught, {counts['missed']} not caught, "
-          f"{counts['broken']} broken, {len(equivalent)} equivalent")
-    return 0 if counts["missed"] == 0 and counts["broken"] == 0 and counts["caught"] >= 3 else 1
+
+def verdicts(args):
+    """Judge the logs of an earlier run again, with the table's current expected texts"""
+    selected, equivalent = select(args)
+    results = {}
+    for row in selected:
+        if row in equivalent:
+            continue
+        log_path = os.path.join(args.workdir, row["id"] + ".log")
+        result_path = os.path.join(args.workdir, row["id"] + ".json")
+        if not os.path.exists(result_path) or not os.path.exists(log_path):
+            results[row["id"]] = ("not run", f"no log of its check in {args.workdir}")
+            continue
+        with open(result_path) as handle:
+            result = json.load(handle)
+        if result.get("mutated") != row["mutated"] or result.get("check") != row["check"]:
+            results[row["id"]] = ("not run", f"the log in {args.workdir} is of another fault or check")
+            continue
+        results[row["id"]] = judge(row, log_path, result["code"], result["seconds"], result["timeout"])
+    return report(selected, results, equivalent, args.verdicts)
 
 
 def main():
@@ -285,16 +374,33 @@ def main():
                          help="regular expression the check's output must match when it fails")
     drawing.add_argument("--operators", help="comma-separated subset of " + ",".join(OPERATORS))
     drawing.add_argument("files", nargs="+", help="paths relative to the repository")
+    placing = commands.add_parser("place", help="append a row for a named line and operator")
+    placing.add_argument("--file", required=True, help="path relative to the repository")
+    placing.add_argument("--line", type=int, required=True)
+    placing.add_argument("--operator", required=True, help="one of " + ",".join(OPERATORS))
+    placing.add_argument("--check", required=True, help="command that must fail on the fault")
+    placing.add_argument("--expect", required=True,
+                         help="regular expression the check's output must match when it fails")
     running = commands.add_parser("run", help="plant every fault and run its check")
     running.add_argument("--ids", help="comma-separated row ids")
     running.add_argument("--workdir", default=os.path.join(REPO, "build", "mutants"))
     running.add_argument("--timeout", type=int, default=900)
     running.add_argument("--keep", action="store_true")
     running.add_argument("--jobs", type=int, default=1, help="faults run side by side")
+    running.add_argument("--verdicts", help="also write the verdict lines to this file")
+    judging = commands.add_parser("verdicts", help="verdict lines of every row from the logs of the last run")
+    judging.add_argument("--ids", help="comma-separated row ids")
+    judging.add_argument("--workdir", default=os.path.join(REPO, "build", "mutants"))
+    judging.add_argument("--verdicts", help="also write the verdict lines to this file")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
         return 0
+    if args.command == "place":
+        place(args)
+        return 0
+    if args.command == "verdicts":
+        return verdicts(args)
     return run(args)
 
 

@@ -39,7 +39,7 @@ VERILATOR_FLAGS := --cc --exe --build --top-module vio_top -GSLOTS=$(SLOTS) --pi
 CI_TIMEOUT ?= 1800
 
 .PHONY: all build model ci plant-build plant-store-error collision-build plant-collision fullsize \
-        fullsize-208 projection-time fullrun coverage smoke run-test clean
+        fullsize-208 projection-time fullrun fullrun-208 coverage smoke run-test clean
 
 all: build
 
@@ -152,11 +152,17 @@ projection-time: build
 	$(ROOT)/build/tbtop104/obj/Vvio_top --repository $(ROOT) --test projection_time208 \
 	  --log $(ROOT)/build/tbtop104/projection_time --figures $(ROOT)/build/tbtop104/projection_time.txt
 
-# 300 frames per camera at worst-case load in gyro mode, about 1.5 hours; FULLRUN_FRAMES shortens it
+# 300 frames per camera at worst-case load in gyro mode, two to three hours, at 192 features per
+# camera or at 208 with SLOTS=104, whose scene sets a divergence limit. FULLRUN_FRAMES=4 runs the
+# same in a few minutes.
+FULLRUN_TEST   := $(if $(filter 104,$(SLOTS)),fullrun208,fullrun)
 FULLRUN_FRAMES ?= 300
 fullrun: build
-	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test fullrun --set frames=$(FULLRUN_FRAMES) --log $(BUILD)/fullrun \
-	  --figures $(BUILD)/fullrun.txt
+	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test $(FULLRUN_TEST) --set frames=$(FULLRUN_FRAMES) \
+	  --log $(BUILD)/$(FULLRUN_TEST) --figures $(BUILD)/$(FULLRUN_TEST).txt
+
+fullrun-208:
+	$(MAKE) SLOTS=104 fullrun
 
 coverage: $(BUILD)/coverage/Vvio_top
 	rm -f $(BUILD)/coverage/*.dat.part

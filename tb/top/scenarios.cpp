@@ -3734,12 +3734,20 @@ bool read_trace(Run &run, TraceCapture &capture) {
   return true;
 }
 
+// the feature whose iteration triggered capture
+struct TraceTrigger {
+  int camera = -1;
+  int slot = -1;
+  uint32_t frame = 0;
+  vio::Status status = vio::Status::tracked;
+};
+
 // Every captured entry of a slot must continue the model's trace of that slot over the frames
 // since ARM, and every update rebuilt from two successive points of a level must equal the
 // model's update of that iteration. The trigger entry is the first iteration that reached the
 // growth count.
 std::vector<std::string> compare_trace(const TraceCapture &capture, const Host &host, uint32_t growth,
-                                       std::vector<std::string> &figures) {
+                                       std::vector<std::string> &figures, TraceTrigger *triggered = nullptr) {
   std::vector<std::string> failures;
   const int slots = host.chip.slots_per_engine();
 
@@ -3802,8 +3810,12 @@ std::vector<std::string> compare_trace(const TraceCapture &capture, const Host &
     slots_matched++;
     at_start += offset == 0;
     for (size_t index = 0; index < indices.size(); index++)
-      if (indices[index] == capture.pre_count)
+      if (indices[index] == capture.pre_count) {
         trigger_feature = expected[offset + index].feature;
+        if (triggered)
+          *triggered = {slot.first.first / 2, trigger_feature->slot, expected[offset + index].frame,
+                        trigger_feature->result.status};
+      }
 
     // updates rebuilt as (previous point - point) >> level within a level
     std::vector<vio::TraceFields> fields;
@@ -4593,6 +4605,18 @@ TestOutcome test_imu_model(const TestArguments &arguments) {
   return outcome;
 }
 
+// Figures and failures of a full-size test as it prints them, so that the file can be pasted whole
+void write_figures(const TestArguments &arguments, const char *name, const TestOutcome &outcome, double seconds) {
+  if (arguments.figures_path.empty())
+    return;
+  std::ofstream figures(arguments.figures_path);
+  for (auto &line : outcome.figures)
+    figures << line << "\n";
+  for (auto &line : outcome.failures)
+    figures << "FAIL " << line << "\n";
+  figures << name << ": " << (outcome.passed ? "passed" : "failed") << format(" (%.1f s)", seconds) << "\n";
+}
+
 // Full-length run: 300 measured frames per camera at 752x480 in gyro mode, the IMU's samples
 // reaching the chip through its pins, every feature at the iteration cap, lost slots rebuilt and
 // worn templates rebuilt as the model's accuracy run does.
@@ -4600,14 +4624,23 @@ TestOutcome test_imu_model(const TestArguments &arguments) {
 // Every record is compared with the model, and every tracked frame's latency from its last
 // pixel to its last record at the pins is measured. The tracked positions are also held
 // against the scene's ground truth. A third of the way in, trace capture is armed on the first
-// iteration whose error has grown three times, and its ring is read back at the end and compared
-// with the model.
-TestOutcome test_fullrun(const TestArguments &arguments) {
+// iteration whose error has grown as often as the scene's divergence limit (three times without
+// one), and its ring is read back at the end and compared with the model. With a limit, that
+// iteration is the one at which the engine gives its feature up, so the traced feature must be
+// reported lost as diverged.
+//
+// Every measured frame must carry all planned features, at least cap_share of them at the cap on
+// every level. The frame after the stopped clock must also track resume_share of them, because
+// its prediction spans two frame periods. plant_features=N builds only N slots per camera and
+// keeps the plan, to see the load check fail.
+TestOutcome fullrun(const TestArguments &arguments, int slots, const char *name, const char *scene_file) {
   Plan plan;
-  plan.scene_file = "tests/cases/accuracy_752x480.scene";
+  plan.scene_file = scene_file;
   plan.width = 752;
   plan.height = 480;
-  plan.features = 192;
+  plan.slots = slots;
+  const int planned = 2 * slots;
+  plan.features = int(arguments.setting("plant_features", planned));
   plan.frame_period = 833333;
   plan.conv_threshold = 0;
   plan.spacing = 20;
@@ -4616,14 +4649,20 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
   const size_t frames = size_t(arguments.setting("frames", 300));
   const double latency_limit_us = arguments.setting("latency_ms", 8) * 1000;
   const double cap_share = arguments.setting("cap_share", 0.9);
+  const double resume_share = arguments.setting("resume_share", 0.9);
   plan.scene_seconds = (frames + 10) / 60.0 + 1;
-  Run run(plan, arguments, "fullrun");
+  Run run(plan, arguments, name);
   Harness &harness = *run.harness;
   Host &host = *run.host;
+  if (slots != VIO_SLOTS) {
+    harness.fail(format("%s needs the top level built with SLOTS=%d, this one has %d", name, slots, VIO_SLOTS));
+    return run.finish();
+  }
 
   // The model keeps engine traces from ARM until both cameras have passed the frame in which
   // capture was seen stopped.
-  const uint32_t growth = uint32_t(arguments.setting("growth", 3));
+  const uint32_t diverge_limit = run.params.diverge_limit;
+  const uint32_t growth = uint32_t(arguments.setting("growth", diverge_limit ? diverge_limit : 3));
   const size_t arm_frame = std::max<size_t>(1, frames / 3);
   TraceCapture capture;
   bool armed = false, capture_stopped = false, status_pending = false;
@@ -4670,27 +4709,50 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
   bool stopped = false;
   stop_pixel_clock_in_frame(run, 1, frames / 2, stopped_trigger, stopped);
 
-  // the seeding frame and the stopped one are not measured
   auto wall_start = std::chrono::steady_clock::now();
   run.run_frames(3, frames + 2, double(frames + 2) * plan.frame_period / 50e3 + 100);
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
   run.stop_triggers();
 
-  if (!capture_stopped || !read_trace(run, capture))
+  // trace against the model, and the traced feature's fate
+  TraceTrigger traced;
+  if (!capture_stopped || !read_trace(run, capture)) {
+    run.outcome.figures.push_back(format("trace: armed after frame %zu on growth %u, %s", arm_frame, growth,
+                                         armed ? "never triggered and filled" : "never armed"));
     harness.fail("trace capture armed in the run never triggered and filled");
-  else
-    for (const std::string &failure : compare_trace(capture, host, growth, run.outcome.figures))
+  } else {
+    for (const std::string &failure : compare_trace(capture, host, growth, run.outcome.figures, &traced))
       harness.fail(failure);
+  }
+  if (diverge_limit != 0 && capture_stopped) {
+    const ReceivedFrame *frame = traced.slot >= 0 ? received(host, traced.camera, traced.frame) : nullptr;
+    int reported = -1;
+    for (size_t index = 1; frame && index < frame->records.size(); index++)
+      if (frame->records[index].get(2, 0) == 2 && int(frame->records[index].get(11, 4)) == traced.slot)
+        reported = int(frame->records[index].get(65, 63));
+    if (reported < 0)
+      harness.fail("no record of the traced feature");
+    else
+      run.outcome.figures.push_back(format("traced feature: camera %d slot %d frame %u, status %d from the chip, %d "
+                                           "from the model, divergence limit %u",
+                                           traced.camera, traced.slot, traced.frame, reported, int(traced.status),
+                                           diverge_limit));
+    if (reported >= 0 && (reported != int(vio::Status::lost_diverged) || traced.status != vio::Status::lost_diverged))
+      harness.fail(format("the traced feature, camera %d slot %d frame %u, is not reported lost as diverged",
+                          traced.camera, traced.slot, traced.frame));
+  }
 
-  // latency, feature count and cap of every tracked frame
+  // feature count, cap and latency of every measured frame, which is every frame but each camera's
+  // seeding frame and the stopped one
   for (int camera = 0; camera < 2; camera++) {
     double worst_us = 0, total_us = 0;
-    uint32_t worst_frame = 0;
+    uint32_t worst_frame = 0, fewest = 0xffffffffu, fewest_frame = 0, fewest_capped_frame = 0;
+    int fewest_capped = -1;
     size_t measured = 0, records = 0;
-    uint32_t fewest = 0xffffffffu;
-    for (const ReceivedFrame &frame : host.frames[camera]) {
+    for (size_t position = 0; position < host.frames[camera].size(); position++) {
+      const ReceivedFrame &frame = host.frames[camera][position];
       records += frame.records.size();
-      if (frame.dropped || frame.overrun || frame.results_dropped || frame.count == 0)
+      if (position == 0 || frame.dropped || frame.overrun || frame.results_dropped)
         continue;
       if (frame.records.size() != frame.count + 1 || frame.truncated)
         harness.fail(format("camera %d frame %u claims %u features and carries %zu records", camera, frame.number,
@@ -4707,7 +4769,6 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
       }
       total_us += latency_us;
       measured++;
-      fewest = std::min(fewest, frame.count);
       int capped = 0;
       for (size_t index = 1; index < frame.records.size(); index++) {
         bool all = true;
@@ -4715,18 +4776,34 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
           all = all && frame.records[index].get(50 + 4 * level, 47 + 4 * level) == 10;
         capped += all;
       }
-      if (capped < cap_share * frame.count)
-        harness.fail(format("camera %d frame %u has %d of %u features at the cap on every level, below %.0f%%", camera,
-                            frame.number, capped, frame.count, 100 * cap_share));
+      if (frame.count < fewest) {
+        fewest = frame.count;
+        fewest_frame = frame.number;
+      }
+      if (fewest_capped < 0 || capped < fewest_capped) {
+        fewest_capped = capped;
+        fewest_capped_frame = frame.number;
+      }
+      if (frame.count < uint32_t(planned))
+        harness.fail(format("camera %d frame %u carries %u features, the plan has %d", camera, frame.number,
+                            frame.count, planned));
+      if (capped < cap_share * planned)
+        harness.fail(format("camera %d frame %u has %d of %d planned features at the cap on every level, below %.0f%%",
+                            camera, frame.number, capped, planned, 100 * cap_share));
       if (latency_us > latency_limit_us)
         harness.fail(format("camera %d frame %u latency %.3f ms above %.1f ms", camera, frame.number,
                             latency_us / 1000, latency_limit_us / 1000));
     }
-    run.outcome.figures.push_back(format(
-        "camera %d: %zu frames, %zu records, %zu tracked frames measured, fewest features %u, latency mean %.3f ms, "
-        "worst %.3f ms (frame %u)",
-        camera, host.frames[camera].size(), records, measured, measured ? fewest : 0,
-        measured ? total_us / double(measured) / 1000 : 0.0, worst_us / 1000, worst_frame));
+    if (measured == 0) {
+      run.outcome.figures.push_back(format("camera %d: %zu frames, %zu records, no frame measured", camera,
+                                           host.frames[camera].size(), records));
+    } else {
+      run.outcome.figures.push_back(format(
+          "camera %d: %zu frames, %zu records, %zu tracked frames measured, fewest features %u of %d (frame %u), "
+          "fewest at the cap on every level %d (frame %u), latency mean %.3f ms, worst %.3f ms (frame %u)",
+          camera, host.frames[camera].size(), records, measured, fewest, planned, fewest_frame, fewest_capped,
+          fewest_capped_frame, total_us / double(measured) / 1000, worst_us / 1000, worst_frame));
+    }
     if (measured < frames)
       harness.fail(format("camera %d: %zu tracked frames measured, fewer than %zu", camera, measured, frames));
   }
@@ -4743,12 +4820,17 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
     const ReceivedFrame *next = received(host, 1, stopped_trigger + 1);
     if (!lost || !lost->dropped)
       harness.fail(format("camera 1 frame %u with the stopped clock is not flagged dropped", stopped_trigger));
-    if (!next || next->dropped || next->count == 0)
+    if (!next || next->dropped || next->count == 0) {
       harness.fail(format("camera 1 does not resume with frame %u", stopped_trigger + 1));
-    else
+    } else {
+      const int tracked = tracked_records(*next);
       run.outcome.figures.push_back(format("camera 1 frame %u dropped by the stopped pixel clock, frame %u tracks %d "
                                            "of %u features with the gyro integrated across the gap",
-                                           stopped_trigger, next->number, tracked_records(*next), next->count));
+                                           stopped_trigger, next->number, tracked, next->count));
+      if (tracked < resume_share * planned)
+        harness.fail(format("camera 1 frame %u after the stopped clock tracks %d of %d planned features, below %.0f%%",
+                            next->number, tracked, planned, 100 * resume_share));
+    }
   }
   run.outcome.figures.push_back(format("%.0f s of simulation, %llu core cycles", wall,
                                        (unsigned long long)harness.core_cycle()));
@@ -4756,14 +4838,8 @@ TestOutcome test_fullrun(const TestArguments &arguments) {
   expect_whole_frames(run, 1, {stopped_trigger & 0xffff});
 
   TestOutcome outcome = run.finish(true, 0x0200);
-  if (!arguments.figures_path.empty()) {
-    std::ofstream figures(arguments.figures_path);
-    for (auto &line : outcome.figures)
-      figures << line << "\n";
-    for (auto &line : outcome.failures)
-      figures << "FAIL " << line << "\n";
-    figures << (outcome.passed ? "passed" : "failed") << "\n";
-  }
+  write_figures(arguments, name, outcome,
+                std::chrono::duration<double>(std::chrono::steady_clock::now() - run.start_wall).count());
   return outcome;
 }
 
@@ -4839,14 +4915,8 @@ TestOutcome fullsize(const TestArguments &arguments, int slots, const char *name
   for (auto &line : lines)
     run.outcome.figures.push_back(line);
   TestOutcome outcome = run.finish();
-  if (!arguments.figures_path.empty()) {
-    std::ofstream figures(arguments.figures_path);
-    for (auto &line : outcome.figures)
-      figures << line << "\n";
-    for (auto &line : outcome.failures)
-      figures << "FAIL " << line << "\n";
-    figures << (outcome.passed ? "passed" : "failed") << "\n";
-  }
+  write_figures(arguments, name, outcome,
+                std::chrono::duration<double>(std::chrono::steady_clock::now() - run.start_wall).count());
   return outcome;
 }
 
@@ -4982,6 +5052,12 @@ TestOutcome projection_time(const TestArguments &arguments, int slots, const cha
 
 }  // namespace
 
+TestOutcome test_fullrun(const TestArguments &arguments) {
+  return fullrun(arguments, 96, "fullrun", "tests/cases/accuracy_752x480.scene");
+}
+TestOutcome test_fullrun208(const TestArguments &arguments) {
+  return fullrun(arguments, 104, "fullrun208", "tests/cases/accuracy_752x480_208.scene");
+}
 TestOutcome test_fullsize(const TestArguments &arguments) { return fullsize(arguments, 96, "fullsize"); }
 TestOutcome test_fullsize208(const TestArguments &arguments) { return fullsize(arguments, 104, "fullsize208"); }
 TestOutcome test_projection_time(const TestArguments &arguments) {
@@ -5052,6 +5128,7 @@ const std::vector<TestCase> &test_cases() {
       {"projection_time", false, test_projection_time},
       {"projection_time208", false, test_projection_time208},
       {"fullrun", false, test_fullrun},
+      {"fullrun208", false, test_fullrun208},
   };
   return cases;
 }

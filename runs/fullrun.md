@@ -172,3 +172,91 @@ must when each change is bit-exact with the model and the timing of records is u
 microsecond. The trace trigger came at entry 48 instead of 52, and 81 fewer register reads were
 checked, because the engines' trace links and the IMU stamp check move events and polls by a few
 cycles.
+
+## Load check and the 208-feature run
+
+The load check of the runs above compared the features at the cap with the features each frame
+carried, and the fewest features per frame was printed but never judged. A run that carried 54
+features per frame, as the first run did, would therefore have passed. The check now holds every
+measured frame (every frame but each camera's seeding frame and the stopped one) against the
+planned features per camera. It fails when a frame carries fewer, or when fewer than 90% of the
+planned features run to the cap on every level. The frame after the stopped pixel clock is also
+held to its own bound. Its prediction spans two frame periods, so it must track at least 90% of
+the planned features (`resume_share`). A frame with no features after the seeding frame now fails
+instead of being skipped. The figures name the fewest features and the fewest capped features of
+each camera with their frames, and the figures file holds every line that the test prints,
+including the trace lines and the verdict, so it can be pasted whole.
+
+`make -C tb/top fullrun SLOTS=104` (or `make -C tb/top fullrun-208`) runs the test `fullrun208` on
+the 104-slot build with 208 features per camera. Its scene,
+`tests/cases/accuracy_752x480_208.scene`, is the accuracy scene with 208 features and a divergence
+limit of 6, and the trace trigger's growth count is set to the same limit. The iteration that
+triggers capture is then the one at which the engine gives its feature up, so the traced feature
+must be reported lost as diverged by the chip and by the model. The 192-feature test `fullrun` keeps
+its scene without a limit and its trigger at a growth of 3. In the model's capped accuracy run at
+208 features the limit ends 1,116 of 124,800 slot-frames as diverged (`runs/model-accuracy-208.md`).
+
+A short run of four frames at 104 slots, on the working tree based on a8a92c7
+(`make -C tb/top fullrun SLOTS=104 FULLRUN_FRAMES=4`, 123 s), gives its figures file:
+
+```
+trace: 4096 entries, trigger at 2274 (engine 3 slot 14 level 3 iteration 7 growth 6, the feature ends lost_diverged), 97 engine slots matched the model (97 from their first event after ARM), 3637 updates rebuilt and equal, 0 next to a clamped point
+traced feature: camera 1 slot 118 frame 1, status 2 from the chip, 2 from the model, divergence limit 6
+camera 0: 7 frames, 1255 records, 6 tracked frames measured, fewest features 208 of 208 (frame 1), fewest at the cap on every level 201 (frame 4), latency mean 3.522 ms, worst 4.171 ms (frame 1)
+camera 1: 7 frames, 1047 records, 5 tracked frames measured, fewest features 208 of 208 (frame 1), fewest at the cap on every level 203 (frame 3), latency mean 3.811 ms, worst 4.084 ms (frame 1)
+2254 tracked features against the scene's ground truth: 97.96% within 0.1 px, mean error 0.037 px; 600 worn templates rebuilt at 0.20 px
+camera 1 frame 2 dropped by the stopped pixel clock, frame 3 tracks 203 of 208 features with the gyro integrated across the gap
+99 s of simulation, 7280677 core cycles
+capture frames whole/aborted: camera 0 7/0 of 7 started camera 1 6/1 of 7 started
+frames: camera 0 7, camera 1 7; 3352 records compared with the model, 0 mismatches; 24752 register reads checked, 0 wrong; 1050 builds: ok 1050
+IMU: 145 interrupts, 145 records, 0 lost, stamps t+2 to t+2 for the edge that sampled the interrupt, 116 samples to the model, 1 set-ups, 0 transfers cut
+145.63 ms simulated, 7281377 core cycles in 122.8 s (59307 core cycles/s)
+fullrun208: passed (122.8 s)
+```
+
+The load check was seen to fail on a planted input. `--set plant_features=200` builds only 200 of
+the 208 slots per camera while the plan stays at 208, and a two-frame run fails on every measured
+frame, although at least 193 features of each frame ran to the cap:
+
+```
+camera 0: 5 frames, 805 records, 4 tracked frames measured, fewest features 200 of 208 (frame 1), fewest at the cap on every level 193 (frame 4), latency mean 3.099 ms, worst 3.937 ms (frame 3)
+FAIL 112280.924 us: camera 0 frame 1 carries 200 features, the plan has 208
+...
+FAIL 112280.924 us: camera 1 frame 4 carries 200 features, the plan has 208
+fullrun208: failed (97.0 s)
+```
+
+The traced-feature check was seen to fail as well. With `--set growth=3` the trigger stays at a
+growth of 3 while the scene's limit is 6, and the two-frame run traces a feature that ends tracked:
+
+```
+trace: 4096 entries, trigger at 381 (engine 0 slot 5 level 3 iteration 4 growth 3, the feature ends tracked), 96 engine slots matched the model (96 from their first event after ARM), 3638 updates rebuilt and equal, 0 next to a clamped point
+traced feature: camera 0 slot 5 frame 1, status 0 from the chip, 0 from the model, divergence limit 6
+FAIL 112280.924 us: the traced feature, camera 0 slot 5 frame 1, is not reported lost as diverged
+fullrun208: failed (83.3 s)
+```
+
+The 192-feature test passes the stricter checks in a four-frame run on the 96-slot build
+(`make -C tb/top fullrun FULLRUN_FRAMES=4`, 143 s):
+
+```
+camera 0: 7 frames, 1159 records, 6 tracked frames measured, fewest features 192 of 192 (frame 1), fewest at the cap on every level 187 (frame 4), latency mean 3.132 ms, worst 3.682 ms (frame 1)
+camera 1: 7 frames, 967 records, 5 tracked frames measured, fewest features 192 of 192 (frame 1), fewest at the cap on every level 186 (frame 4), latency mean 3.519 ms, worst 3.760 ms (frame 1)
+frames: camera 0 7, camera 1 7; 3097 records compared with the model, 0 mismatches; 23891 register reads checked, 0 wrong; 971 builds: ok 971
+fullrun: passed (142.9 s)
+```
+
+| check | before | now |
+|---|---|---|
+| features per measured frame | printed only | at least the planned 192 or 208 |
+| features at the cap on every level | 90% of the features carried | 90% of the planned features, fewest printed |
+| frame after the stopped clock | as any other frame | also 90% of the planned features tracked |
+| frame with no features | skipped | fails |
+| trace trigger at 208 features | | growth 6 with divergence limit 6, traced feature reported lost as diverged |
+| figures file | figures and failures | every printed line with the verdict |
+
+Neither 300-frame run was made with these checks. The one at 208 features is
+`make -C tb/top fullrun SLOTS=104`, and from the short run's 59,000 core cycles per second it
+should take two to three hours on one core. The short runs show every record equal to the model
+over four frames only, and the frame after the stopped clock there is the third frame of the run,
+not frame 151.

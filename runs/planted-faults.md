@@ -196,3 +196,112 @@ M11 BROKEN: rtl/core/tracking_engine.sv:534 delete: the fault does not build
 The fault builds. The runner took the assertion's `%Error` line for a build error because the
 expected text did not name the check that caught it. The expected text now also accepts that
 collision check in an engine memory, which is the check that names the fault here.
+
+## Narrow texts for M10 to M13
+
+The expected texts of four rows accepted almost any failure of their checks. M12 and M13 expected
+`^FAIL (\d+x\d+|gap sweep)[^:]*: `, which is the start of every failure line of the pyramid bench,
+so each row was caught by the other's failure as well. M10 also accepted `coverage hole: response
+latency`, a coverage goal that a run missed, not a check. M11's text was widened twice after the
+fault had been run, each time to accept what the run had printed. We ran each of the four faults
+on the working tree based on a8a92c7 and narrowed its text to the mismatch that the fault causes.
+No row was removed or renumbered.
+
+**M10** sets the projection sequencer's `busy` after reset. The sequencer then runs its program
+once with no request behind it and raises its output, so the bench reports an answer without a
+request after every reset:
+
+```
+mismatch response without request: case 0 camera 0 got 1 expected 0
+mismatch response without request: case 2 camera 1 got 1 expected 0
+```
+
+**M12** marks the last line of a frame on every line but the last. The packer ends the frame
+after its first rows, and the first frame arrives with 181 of its 4,000 segments:
+
+```
+FAIL 288x320 frame 0: 181 segments, want 4000
+FAIL 288x320 frame 1: 181 segments, want 4000
+FAIL 288x320 frame 2: frame abort missing
+```
+
+**M13** moves the output queue's tail on every cycle without a header write. The queue then
+pops entries that were never written, 27,236 events against 1,830 at 288x320, and the first frame's
+tagged start never comes out:
+
+```
+FAIL 288x320 frame 0: frame start with its tag missing
+FAIL 288x320 frame 1: frame start with its tag missing
+```
+
+**M11** deletes the engine's `.sum_valid (sum_valid)` connection to its lanes. The engine's
+`sum_valid` is then driven by nothing, and Verilator fills it with a constant drawn from the
+harness's random seed, one per engine. We say plainly that M11's text was widened after its run,
+twice. The text written before the first run named a stalled pass with lane turns and no lane
+sums. The fill was high in that run, so the pass reported sums and no turns, and the row missed.
+The text was then widened to any open pass. On the integrated tree the run stopped at the inverse
+memory's collision check instead, which the runner took for a build error, and the text was widened
+again, to a collision in any memory of any engine. Both changes made the row pass on output that
+had already been seen, so neither showed that the check names the fault. The fault itself is
+fill-dependent. With the fill high, the update takes a sum on every cycle and reads the inverse
+Hessian memory on every cycle, and the builder's write of a rebuilt slot meets that read. With the
+fill low, the engine never sees a sum and its pass stalls. Seeds 1, 2 and 4 of `rebuild_tracked`
+stop at the collision in engines 1, 2 and 0. Seed 3 fills engines 0 and 1 high and engines 2 and 3
+low, and reports open passes and missing frames without a collision:
+
+```
+seed 1: [0] %Fatal: vio_sram_dp.sv:32: Assertion failed in TOP.vio_top.core.engines[1].engine_unit.inverse_memory: read and write of word 56 in one cycle
+seed 3: FAIL 35756.568 us: camera 1 frame 1 pass open for 20002.4 us: engine 2 of 24 live slots has 4 tile reads answered and none outstanding, 4 lane turns and 0 lane sums, 0 iterations and 0 features finished at its trace port, 0 records
+```
+
+The text now names the inverse memory's collision alone, which is what a high fill causes, and
+the check's own seed (1) is caught by it. The verdict still rests on the fill, so a change of the
+seed, of the harness's reset order or of Verilator can turn it into a miss. To plant the same fault
+without the fill we placed M14, a deletion of the lanes' only `sum_valid` assignment
+(`engine_lanes.sv` line 441), with the open-pass text of the low fill written before its run. It
+did not build, because the deletion leaves an `else if` without a statement, so it left the table.
+No other operator of the list gives a constant `sum_valid` on a line that builds. M6, whose tag
+pipeline never raises `sum_valid`, is the deterministic form of the low fill.
+
+| row | expected before | expected now | run |
+|---|---|---|---|
+| M10 | `^(mismatch [^:]+: case [0-9]+ camera [0-9] got -?[0-9]+ expected -?[0-9]+\|coverage hole: response latency)$` | `^mismatch response without request: case \d+ camera \d got 1 expected 0$` | caught, 11 s |
+| M11 | record, count, build or open-pass mismatches, or `Assertion failed in TOP\.vio_top\.core\.engines\[\d\]\.engine_unit\.\w+: read and write of word \d+ in one cycle` | `^\[\d+\] %Fatal: vio_sram_dp\.sv:\d+: Assertion failed in TOP\.vio_top\.core\.engines\[\d\]\.engine_unit\.inverse_memory: read and write of word \d+ in one cycle$` | caught, 71 s, fill-dependent |
+| M12 | `^FAIL (\d+x\d+\|gap sweep)[^:]*: ` | `^FAIL 288x320 frame 0: \d+ segments, want 4000$` | caught, 24 s |
+| M13 | `^FAIL (\d+x\d+\|gap sweep)[^:]*: ` | `^FAIL 288x320 frame 0: frame start with its tag missing$` | caught, 26 s |
+| M14 | | open pass with lane turns and no lane sums | does not build, left the table |
+
+Each new text was also judged against the logs of the other three faults. The old texts of M12
+and M13 each accepted the other fault's log. None of the new texts accepts another fault's log.
+
+From `python3 tools/mutate.py run --ids M10,M11,M12,M13,M14 --jobs 2`:
+
+```
+planted faults on a8a92c7 with local changes
+M10 caught: by 'make -C tb/imu_math run' (11 s), mismatch response without request: case 0 camera 0 got 1 expected 0
+M11 caught: by 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' (71 s), [0] %Fatal: vio_sram_dp.sv:32: Assertion failed in TOP.vio_top.core.engines[1].engine_unit.inverse_memory: read and write of word 56 in one cycle
+M12 caught: by 'make -C tb/video test' (24 s), FAIL 288x320 frame 0: 181 segments, want 4000
+M13 caught: by 'make -C tb/video test' (26 s), FAIL 288x320 frame 0: frame start with its tag missing
+M14 BROKEN: rtl/core/engine_lanes.sv:441 delete: the fault does not build, see build/mutants/M14.log
+planted faults: 4 caught, 0 not caught, 1 broken, 0 not run, 0 equivalent
+```
+
+The other rows were not run on this tree.
+
+### Verdict lines
+
+`tools/mutate.py run` prints one verdict line per row in table order, equivalent rows included,
+headed by the commit of the tree, and `--verdicts FILE` also writes them to a file. Each planted
+fault keeps its log and a small result file (exit code, time, the fault and the check) in the work
+folder. `tools/mutate.py verdicts` judges those logs again with the table's current texts and prints
+the same lines without running anything. A row without a log of its own fault and check is
+`NOT RUN`, which fails like a miss. After the whole table has run, for example in `make ci`, the
+lines to paste come from
+
+```
+python3 tools/mutate.py verdicts --workdir build/mutants
+```
+
+`tools/mutate.py place` adds a row for a named line and operator, for a fault that has to be
+planted again on a chosen line. It applies the same operators as a draw and refuses a line that
+already has a row.
