@@ -558,3 +558,49 @@ floorplan, and one on the trace buffer's burst bound.
      - ``tb/trace`` worst burst at the event bound (18 events in the first 42 cycles, peak
        backlog 9 of 9), seen to fail on the plant ``buffer_depth`` with eight entries; the engine
        bench's trace buffer check and the top-level drop check in every test.
+
+Review after release 1.0
+------------------------
+
+The routed release and the register map were read again for faults that its runs had left
+standing. Each case below was shown on the release RTL, and the row names the test that covers the
+fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-R1
+     - The worst core path of the routed release (seed 3, 17.75 ns against 20 ns) starts at a
+       state register of camera 1's template builder and ends in the result queue's write
+       enable, across the device. The builder's reserve-state decode fed the queue's grant and
+       write enable directly, and the queue's ``reply_reserve_ready`` went back into the builder's
+       next state in the same cycle.
+     - moderate
+     - The handshake is registered at both ends, with a request register at the queue input and
+       a grant register at the builder. The builder sees its grant two cycles after it asks, the
+       queue ignores the request left in its register while the reply is outstanding, and a reply
+       reaches the queue at least five cycles after its entry is reserved, so it is never dropped
+       or reordered. The timing and the meeting of both builders with a frame reservation are in
+       the specification's "Build-reply reservation".
+     - ``tb/top`` ``reservation_meet`` (not in this tree yet), ``tb/builder`` grant timing checks
+       with the plant ``grant`` (the reserve state left on the unregistered grant), ``tb/host``
+       early-grant check with the plant ``reserve`` (the queue granting on the unregistered
+       request). The design has not been placed and routed again since the change.
+   * - DR-R2
+     - Camera 0's tracking control raises a publish overflow in the cycle in which a host write
+       of 0x4 to its STATUS clears bit 2. The clear won and the overflow was lost, while
+       ERROR_FLAGS kept a set that met its clear, so two write-one-to-clear registers disagreed.
+       A STATUS write held by a commit copy also cleared the bit in every cycle of its wait.
+     - low
+     - Every write-one-to-clear bit is set-wins, and a clear acts only in the cycle in which its
+       write is taken, as the interface document's "Host clears against hardware sets" lists. A
+       result-queue counter counts an event that meets a CLEAR.
+     - ``tb/top`` ``clear_meets_set`` (not in this tree yet), ``tb/engine`` control (an overflow
+       in the cycle of the clear must stay set), seen to fail on the release RTL and on the plant
+       ``control-clear``.

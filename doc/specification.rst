@@ -498,6 +498,11 @@ timebase.
        slot numbers. Each engine takes the slots it owns. ``slot_live_query`` to tracking control
        is answered in the next cycle with the slot's live bit, which its engine sets at the pass
        start and clears at the slot's write-back
+   * - template builder to the result queue
+     - ``reply_reserve_valid`` held in the reserve state and taken into the queue's request
+       register, ``reply_reserve_ready`` for one cycle per grant and taken into the builder's grant
+       register, and the reply on a one-cycle ``reply_valid``, registered once on its way (see
+       "Build-reply reservation")
    * - engines and tracking control to the result queue
      - per engine a record link of four 19-bit beats, whose receiver beside the queue offers a
        ranked ``record_t`` (see "Result order"), and at publish a reservation with the header and
@@ -1378,6 +1383,52 @@ The records of a dropped frame are accepted and discarded. A build-reply reserva
 refused, because a builder has at most one reply outstanding. A frame pair takes 386 entries at 192
 features per camera and 418 at 208, so the queue holds a complete frame pair and the engines do not
 stall while the host reads at the bridge's normal rate.
+
+Build-reply reservation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The template builders sit across the device from the result queue, so their reservation handshake
+is registered at both ends and neither side answers the other from its own decode. A builder
+raises ``reply_reserve_valid`` in every cycle of its reserve state. The queue takes it into a
+request register and arbitrates on that register. Its answer ``reply_reserve_ready`` is high for
+exactly the cycle of the grant, in which the entry is allocated, and the builder takes it into a
+grant register and leaves the reserve state on that register. The reply record is registered once
+on its way to the queue as well.
+
+Counting from the first cycle t in which a builder requests, with no other operation granted
+meanwhile:
+
+=====  =========================================  ==============================================
+cycle  builder                                    result queue
+=====  =========================================  ==============================================
+t      reserve state, ``reply_reserve_valid``
+t+1    still requesting                           request register set, grant, entry allocated
+t+2    grant register set, still requesting       request register set, ignored
+t+3    hold request to the store                  request register set, ignored
+t+4                                               request register clear
+=====  =========================================  ==============================================
+
+The builder therefore sees its grant two cycles after its request and asks for its hold in the
+third. The queue never grants a builder whose reply has an entry but has not been written, so the
+request that stays in its register for two cycles after the grant is ignored. Every cycle in which
+the queue grants a higher-priority operation instead delays the grant, the grant register and the
+hold request by one cycle each. A build takes about 10 µs, so the two cycles that the registers
+add to a build are of no account, and no new wait arises.
+
+The store answers a hold request one cycle later at the earliest, and the builder's reply state
+follows the answer, so a reply reaches the queue's input no earlier than five cycles after its
+grant. A reply therefore always has its reserved entry. One that arrived without it would count
+in RECORD_ERRORS of the queue, and the queue would drop it, which makes it a design fault.
+
+When requests meet, the priority order above decides. A frame reservation goes ahead of both
+builders, and builder 0 ahead of builder 1, one grant per cycle. For example, camera 0's
+reservation is offered in cycle c while both builders' request registers are set. Camera 0's
+header and records are reserved in c, builder 0's entry in c+1 and builder 1's in c+2, and the
+builders see their grants in c+2 and c+3. The reply entries follow camera 0's records in the ring,
+so the host receives the two replies after that frame's last record, builder 0's first. A
+pending marker with a general entry free goes ahead of all of these. A builder's request is also
+held while its previous reply is still unwritten, or while neither a general entry nor its kept
+entry is free.
 
 Record links
 ~~~~~~~~~~~~

@@ -113,6 +113,19 @@ module result_queue #(
   logic [7:0]  marker_flagged [2];
   logic [11:0] marker_records [2];
 
+  // Build-reply requests
+  //
+  // The builders sit across the device, so their requests are registered here before they reach
+  // the grant. A request stays in the register for two cycles after its grant, until the builder
+  // has seen the grant, and the outstanding reply keeps it from being granted again.
+  logic [1:0] reply_request;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      reply_request <= '0;
+    else
+      reply_request <= reply_reserve_valid;
+
   // Arbitration, one operation per cycle
   //
   // A marker needs a general entry, so while one is free it goes ahead of its camera's
@@ -148,10 +161,10 @@ module result_queue #(
       end else if (reserve_valid[1]) begin
         grant       = GRANT_RESERVE;
         grant_index = 1'b1;
-      end else if (reply_reserve_valid[0] && !reply_outstanding[0]
+      end else if (reply_request[0] && !reply_outstanding[0]
                    && (general_available || !reply_kept_in_use[0])) begin
         grant = GRANT_REPLY_RESERVE;
-      end else if (reply_reserve_valid[1] && !reply_outstanding[1]
+      end else if (reply_request[1] && !reply_outstanding[1]
                    && (general_available || !reply_kept_in_use[1])) begin
         grant       = GRANT_REPLY_RESERVE;
         grant_index = 1'b1;
@@ -529,22 +542,16 @@ module result_queue #(
         endcase
       end
 
-      if (clear) begin
-        high_water        <= '0;
-        frames_dropped    <= '0;
-        markers_written   <= '0;
-        imus_dropped      <= '0;
-        records_discarded <= '0;
-        record_errors     <= '0;
-      end else begin
-        if (used > high_water)
-          high_water <= used;
-        frames_dropped    <= saturating_increment(frames_dropped, join_marker);
-        markers_written   <= saturating_increment(markers_written, grant == GRANT_MARKER);
-        imus_dropped      <= saturating_increment(imus_dropped, imu_dropped);
-        records_discarded <= saturating_increment(records_discarded, record_discarded);
-        record_errors     <= saturating_increment(record_errors, record_error | reply_error);
-      end
+      // An event in the cycle of a clear is counted after it
+      if (clear || used > high_water)
+        high_water <= used;
+      frames_dropped    <= saturating_increment(clear ? '0 : frames_dropped, join_marker);
+      markers_written   <= saturating_increment(clear ? '0 : markers_written,
+                                                grant == GRANT_MARKER);
+      imus_dropped      <= saturating_increment(clear ? '0 : imus_dropped, imu_dropped);
+      records_discarded <= saturating_increment(clear ? '0 : records_discarded, record_discarded);
+      record_errors     <= saturating_increment(clear ? '0 : record_errors,
+                                                record_error | reply_error);
     end
 
 endmodule

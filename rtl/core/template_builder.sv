@@ -258,6 +258,17 @@ module template_builder
   assign division_done        = divide_count == 5'd0;
   assign level_rejected       = texture_fail || det_fail || eig_fail;
 
+  // Reply reservation
+  //
+  // The queue sits across the device, so its grant is registered here before the state machine
+  // sees it. The request stays up until then, and the queue ignores it once granted.
+  logic reply_reserved;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)          reply_reserved <= 1'b0;
+    else if (clock_enable) reply_reserved <= reply_reserve_ready;
+  end
+
   // Sequence
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -282,7 +293,7 @@ module template_builder
         end
 
         STATE_RESERVE: begin
-          if (reply_reserve_ready) state <= STATE_HOLD;
+          if (reply_reserved) state <= STATE_HOLD;
         end
 
         STATE_HOLD: begin

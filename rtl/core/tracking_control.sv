@@ -308,6 +308,10 @@ module tracking_control
       pass_release     <= 1'b0;
       gyro_frame_start <= 1'b0;
 
+      // A clear goes before the set, so an overflow in the cycle of the clear stays
+      if (clear_overflow)
+        publish_overflow <= 1'b0;
+
       // one publish waits while a pass or a copy is in progress
       if (publish_valid) begin
         if (publish_pending)
@@ -321,9 +325,6 @@ module tracking_control
 
       if (pass_state != PASS_IDLE)
         pass_cycles <= pass_cycles + 32'd1;
-
-      if (clear_overflow)
-        publish_overflow <= 1'b0;
 
       case (pass_state)
         PASS_IDLE:
@@ -541,7 +542,7 @@ module tracking_control
   logic [31:0] gyro_read;
 
   assign table_access = bus_address[11:10] == 2'b01;
-  assign clear_overflow = bus_state == BUS_IDLE && bus_select && bus_write &&
+  assign clear_overflow = bus_state == BUS_IDLE && bus_select && bus_write && !copy_busy &&
                           bus_address == REGISTER_STATUS && bus_write_data[2];
   assign table_slot   = bus_address[8:1];
   assign table_y      = bus_address[0];

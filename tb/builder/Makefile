@@ -14,7 +14,7 @@ TESTBENCH := builder_test.cpp
 CELLS := asic fpga
 PLANTS := wrong_buffer pixel live_answer reference_k0
 
-.PHONY: all test lint plants coverage clean
+.PHONY: all test lint plants planted-grant coverage clean
 
 all: $(foreach cells,$(CELLS),$(BUILD)/$(cells)/Vbuilder_harness)
 
@@ -62,6 +62,30 @@ test: all lint
 			+verilator+rand+reset+2 +verilator+seed+$(SEED) || exit 1; \
 	done
 	@$(MAKE) --no-print-directory plants
+	@$(MAKE) --no-print-directory planted-grant
+
+# A builder copy that leaves the reserve state on the queue's grant itself, unregistered
+PLANTED := $(BUILD)/planted-grant
+
+planted-grant:
+	@mkdir -p $(PLANTED)
+	sed 's/if (reply_reserved) state <= STATE_HOLD;/if (reply_reserve_ready || reply_reserved) state <= STATE_HOLD;/' \
+		$(CORE)/template_builder.sv > $(PLANTED)/template_builder.sv
+	@if cmp -s $(PLANTED)/template_builder.sv $(CORE)/template_builder.sv; then \
+		echo "plant grant: edit did not apply"; exit 1; fi
+	$(VERILATOR) --cc --exe --build -j 3 -Wall -Wno-UNUSEDPARAM --top-module builder_harness \
+		-Mdir $(PLANTED)/obj -CFLAGS "-std=c++17 -O2 -I$(REPOSITORY)/model/include" \
+		$(REPOSITORY)/rtl/asic/vio_clock_gate.sv $(REPOSITORY)/rtl/asic/vio_regfile.sv \
+		$(REPOSITORY)/rtl/asic/vio_multiplier.sv $(CORE)/vio_pkg.sv $(CORE)/builder_registers.sv \
+		$(PLANTED)/template_builder.sv builder_harness.sv $(abspath $(TESTBENCH)) \
+		$(MODEL_SOURCES) > $(PLANTED)/build.log 2>&1
+	@$(PLANTED)/obj/Vbuilder_harness --seed $(SEED) --builds 20 > $(PLANTED)/run.log 2>&1 \
+		&& status=0 || status=$$?; \
+	if [ $$status -eq 1 ] && grep -q 'before a registered grant' $(PLANTED)/run.log; then \
+		echo "plant grant: caught, $$(grep -c 'before a registered grant' $(PLANTED)/run.log) reports"; \
+	else \
+		echo "plant grant: not caught (exit $$status)"; exit 1; \
+	fi
 
 # Line and branch coverage of both modules, FPGA cells so that clock_enable goes low
 coverage: $(SOURCES) $(TESTBENCH) $(MODEL_SOURCES)
@@ -77,4 +101,4 @@ coverage: $(SOURCES) $(TESTBENCH) $(MODEL_SOURCES)
 		verilator_coverage --annotate-min 1 --annotate annotated coverage.dat
 
 clean:
-	rm -rf $(BUILD)/asic $(BUILD)/fpga $(BUILD)/coverage $(BUILD)/plant-*.log
+	rm -rf $(BUILD)/asic $(BUILD)/fpga $(BUILD)/coverage $(BUILD)/plant-*.log $(PLANTED)

@@ -136,6 +136,7 @@ struct LevelCapture {
 struct Build {
   Command command;
   bool reserved = false;
+  uint64_t reserve_cycle = 0;    // the queue's grant
   bool decided = false;
   bool granted = false;
   bool live = false;             // slot live at the grant, so the build waits for its record
@@ -177,8 +178,8 @@ struct Camera {
   bool live[camera_slots] = {};
   uint64_t leave_cycle = 0;      // the held slot's record leaves its engine
   int query_slot = -1;
-  int reserved = 0;
-  int reserve_ready = 0;
+  bool reserve_registered = false;  // the queue's copy of the request
+  bool reply_outstanding = false;
   int det_threshold = 0;
   int eig_threshold = 0;
 
@@ -250,7 +251,8 @@ class Bench {
       camera.hold_answer_grant = camera.hold_answer_deny = false;
       camera.rows.clear();
       camera.query_slot = -1;
-      camera.reserved = 0;
+      camera.reserve_registered = false;
+      camera.reply_outstanding = false;
       camera.builds.clear();
       camera.outstanding = 0;
     }
@@ -448,8 +450,10 @@ class Bench {
       put(top_->det_log2_threshold, 6 * index, 6, camera.det_threshold);
       put(top_->eig_threshold, 16 * index, 16, camera.eig_threshold);
 
-      // queue reservation
-      put(top_->reply_reserve_ready, index, 1, random_() % 4 == 0);
+      // queue reservation, granted from the queue's registered copy of the request and never
+      // again while the reply is outstanding
+      put(top_->reply_reserve_ready, index, 1,
+          camera.reserve_registered && !camera.reply_outstanding && random_() % 4 == 0);
 
       // hold answer
       put(top_->hold_grant, index, 1, camera.hold_answer_grant);
@@ -546,17 +550,28 @@ class Bench {
     bool denied_now = camera.hold_answer_deny && hold_request;
     camera.hold_answer_grant = camera.hold_answer_deny = false;
 
-    // reservation
-    if (reserve_valid && reserve_ready) {
+    // reservation, registered at both ends
+    camera.reserve_registered = reserve_valid;
+    if (reserve_ready) {
+      if (!reserve_valid)
+        fail("camera %d: reservation request withdrawn before its grant", index);
       if (build->reserved)
         fail("camera %d: second reservation", index);
       build->reserved = true;
+      build->reserve_cycle = cycle_;
+      camera.reply_outstanding = true;
+    } else if (reserve_valid && build->reserved && cycle_ > build->reserve_cycle + 1) {
+      fail("camera %d: reservation still requested %llu cycles after its grant", index,
+           (unsigned long long)(cycle_ - build->reserve_cycle));
     }
 
     // hold
     if (hold_request) {
       if (!build->reserved)
         fail("camera %d: hold requested before the reply was reserved", index);
+      if (cycle_ < build->reserve_cycle + 2)
+        fail("camera %d: hold requested %llu cycle after the grant, before a registered grant",
+             index, (unsigned long long)(cycle_ - build->reserve_cycle));
       if (take(top_->hold_frame, 16 * index, 16) != (build->command.frame & 0xffff))
         fail("camera %d: hold names the wrong frame", index);
     }
@@ -677,9 +692,10 @@ class Bench {
     }
 
     if (reply_valid) {
-      if (!build->reserved || build->replied)
+      if (!build->reserved || build->replied || !camera.reply_outstanding)
         fail("camera %d: reply without its reservation", index);
       build->replied = true;
+      camera.reply_outstanding = false;
       vio::Record record;
       for (int word = 0; word < 3; ++word)
         record.set(std::min(71, 32 * word + 31), 32 * word,

@@ -99,10 +99,22 @@ $(BUILD)/control/Vtracking_control: $(CONTROL_SOURCES) $(CONTROL_TESTBENCH)
 	verilator $(VERILATOR_FLAGS) --top-module tracking_control -GSLOTS=96 -GCAMERA=1 --Mdir $(dir $@) \
 	  $(CONTROL_SOURCES) $(CONTROL_TESTBENCH) -o Vtracking_control
 
-# registers, commit copy, publish latching and pass handshakes, then a planted expectation
-control: $(BUILD)/control/Vtracking_control
+# a copy in which the STATUS clear wins over a publish overflow in its cycle
+$(BUILD)/control-planted/Vtracking_control: $(CONTROL_SOURCES) $(CONTROL_TESTBENCH)
+	@mkdir -p $(dir $@)
+	sed "s/publish_overflow <= 1'b1;/publish_overflow <= !clear_overflow;/" \
+	  $(RTL)/core/tracking_control.sv > $(dir $@)tracking_control.sv
+	! cmp -s $(RTL)/core/tracking_control.sv $(dir $@)tracking_control.sv
+	verilator $(VERILATOR_FLAGS) --top-module tracking_control -GSLOTS=96 -GCAMERA=1 --Mdir $(dir $@) \
+	  $(RTL)/core/vio_pkg.sv $(RTL)/asic/vio_sram_dp.sv $(dir $@)tracking_control.sv \
+	  $(CONTROL_TESTBENCH) -o Vtracking_control
+
+# registers, commit copy, publish latching and pass handshakes, then a planted expectation and a
+# clear that wins over a set
+control: $(BUILD)/control/Vtracking_control $(BUILD)/control-planted/Vtracking_control
 	timeout 300 $(BUILD)/control/Vtracking_control
 	@$(call caught,control,300,$(BUILD)/control/Vtracking_control --planted,^FAIL cycle [0-9]+: host prediction of slot [0-9]+ from the committed table)
+	@$(call caught,control-clear,300,$(BUILD)/control-planted/Vtracking_control,^FAIL cycle [0-9]+: publish overflow kept against a clear in its cycle)
 
 LINK_SOURCES := $(RTL)/asic/vio_regfile.sv $(RTL)/core/vio_beat_sender.sv $(RTL)/core/record_receiver.sv \
   $(CURDIR)/record_link.sv

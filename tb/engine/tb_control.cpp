@@ -73,6 +73,7 @@ class Bench {
   int done_delay_[2] = {-1, -1};
   int rank_base_[2] = {-1, -1};
   bool started_ = false;
+  bool stall_engines_ = false;   // engines never report, so the pass stays open
   bool released_ = false;
   bool reserved_ = false;
   uint64_t header_low_ = 0;
@@ -156,7 +157,7 @@ class Bench {
       dut_->gyro_upstream_params[word] = uint32_t(random_()) & (word == 8 ? 0xfffu : ~0u);
     dut_->eval();
 
-    if (dut_->pass_start) {
+    if (dut_->pass_start && !stall_engines_) {
       started_ = true;
       count_delay_[0] = 3 + int(random_() % 100);
       count_delay_[1] = 3 + int(random_() % 100);
@@ -223,6 +224,7 @@ class Bench {
   void publish(int number, uint32_t timestamp, bool dropped, bool overrun, int buffer);
   void run_pass(int number, uint32_t timestamp, bool flagged);
   void predictions(int count);
+  void overflow_against_clear();
 };
 
 void Bench::stage_everything() {
@@ -435,6 +437,38 @@ void Bench::run_pass(int number, uint32_t timestamp, bool flagged) {
   }
 }
 
+// A publish overflow raised in the cycle of a STATUS clear stays set
+void Bench::overflow_against_clear() {
+  stall_engines_ = true;
+  publish(18, 0x100, false, false, 1);
+  for (int i = 0; i < 4; ++i)
+    tick();
+  publish(19, 0x200, false, false, 0);
+  check(!(read(0x000) & 4), "no overflow with one publish waiting");
+  publish(20, 0x300, false, false, 1);
+  check(read(0x000) & 4, "overflow from a second waiting publish");
+  write(0x000, 0x4);
+  check(!(read(0x000) & 4), "overflow cleared");
+
+  dut_->publish_valid = 1;
+  dut_->publish_buffer = 0;
+  dut_->publish_tag = (uint64_t(21) << 32) | 0x400;
+  dut_->bus_select = 1;
+  dut_->bus_write = 1;
+  dut_->bus_address = 0x000;
+  dut_->bus_write_data = 0x4;
+  tick();
+  dut_->publish_valid = 0;
+  dut_->clock = 0;
+  dut_->eval();
+  check(dut_->bus_ready, "STATUS write taken in the cycle of its select");
+  dut_->bus_select = 0;
+  tick();
+  check(read(0x000) & 4, "publish overflow kept against a clear in its cycle");
+  write(0x000, 0x4);
+  check(!(read(0x000) & 4), "overflow cleared after the meeting");
+}
+
 int Bench::run() {
   // gyro settings after reset
   check(read(0x02d) == 1024 && read(0x02e) == 1024 && read(0x020) == 0, "gyro settings after reset");
@@ -506,6 +540,9 @@ int Bench::run() {
     bool expected = slot == 0 || slot == 2 || slot == slots + 95;
     check(bool(dut_->slot_live) == expected, "slot_live of slot " + std::to_string(slot));
   }
+
+  // leaves a pass open, so it comes last
+  overflow_against_clear();
 
   std::printf("%d checks, %d predictions, %d failures\n", checks_, predictions_answered_, failures_);
   return failures_ ? 1 : 0;

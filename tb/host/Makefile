@@ -25,10 +25,30 @@ UNITS := host_interface global_control result_queue
 MODEL := $(ROOT)/model
 MODEL_SOURCES := $(MODEL)/src/record.cpp $(MODEL)/src/image.cpp
 
-.PHONY: test lint four-state clean
+.PHONY: test lint planted-reserve four-state clean
 
-test: lint $(BUILD)/Vhost_tb_top
+test: lint $(BUILD)/Vhost_tb_top planted-reserve
 	timeout 1500 $(BUILD)/Vhost_tb_top
+
+# A queue copy that grants a build-reply reservation on the builder's request itself, not on its
+# registered copy. The keep-out test must report the early grant.
+PLANTED := $(BUILD)/planted-reserve
+PLANTED_RTL := $(patsubst $(RTL_ROOT)/core/result_queue.sv,$(PLANTED)/result_queue.sv,$(RTL))
+
+planted-reserve: $(RTL) host_tb_top.sv host_tb.cpp ft232h_model.hpp host_packets.hpp $(MODEL_SOURCES)
+	mkdir -p $(PLANTED)
+	sed 's/reply_request\[\([01]\)\] && !reply_outstanding/reply_reserve_valid[\1] \&\& !reply_outstanding/' \
+	  $(RTL_ROOT)/core/result_queue.sv > $(PLANTED)/result_queue.sv
+	! cmp -s $(RTL_ROOT)/core/result_queue.sv $(PLANTED)/result_queue.sv
+	verilator --cc --exe --build -j 3 -Wno-fatal --top-module host_tb_top \
+	  -CFLAGS "-std=c++17 -O2 -I$(MODEL)/include" -Mdir $(PLANTED)/obj -o Vhost_tb_top \
+	  $(PLANTED_RTL) host_tb_top.sv host_tb.cpp $(MODEL_SOURCES) > $(PLANTED)/build.log 2>&1
+	timeout 300 $(PLANTED)/obj/Vhost_tb_top queue_keepout > $(PLANTED)/run.log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL queue_keepout: reply reservation granted in the first cycle' $(PLANTED)/run.log; then \
+	  echo "plant reserve: caught, $$(grep -m1 '^FAIL' $(PLANTED)/run.log)"; \
+	else \
+	  echo "plant reserve: not caught (exit $$status), see $(PLANTED)/run.log"; exit 1; \
+	fi
 
 lint:
 	for unit in $(UNITS); do \

@@ -186,6 +186,7 @@ public:
   uint64_t core_cycles = 0;
   uint64_t usb_cycles = 0;
   uint64_t space_errors = 0;
+  uint64_t early_reply_grants = 0;  // granted before the queue's request register saw the request
   bool usb_clock_running = true;
 
   void run_cycles(uint64_t count) {
@@ -342,6 +343,7 @@ private:
   bool remote_busy_ = false;
   int remote_wait_ = 0;
   bool last_exposure_high_ = false;
+  bool reply_requested_[2] = {false, false};
 
   void step() {
     bool core_first = !usb_clock_running || next_core_ <= next_usb_;
@@ -438,6 +440,10 @@ private:
           job.ranks[e].erase(job.ranks[e].begin());
       }
       if (job.reserved && job.ranks[0].empty() && job.ranks[1].empty()) frame_next[c]++;
+    }
+    for (int b = 0; b < 2; b++) {
+      if (((top->reply_reserve_ready >> b) & 1) && !reply_requested_[b]) early_reply_grants++;
+      reply_requested_[b] = (top->reply_reserve_valid >> b) & 1;
     }
     for (int b = 0; b < 2; b++) {
       if (reply_next[b] >= replies[b].size()) continue;
@@ -742,6 +748,11 @@ bool compare_bytes(const std::vector<uint8_t> &expected, const std::vector<uint8
 bool protocol_clean(const Bench &bench, std::string &why) {
   if (bench.space_errors) {
     why = "queue space count disagrees with its pointers in " + std::to_string(bench.space_errors) + " cycles";
+    return false;
+  }
+  if (bench.early_reply_grants) {
+    why = "reply reservation granted in the first cycle of its request (" +
+          std::to_string(bench.early_reply_grants) + " grants)";
     return false;
   }
   if (bench.ftdi.contention || bench.ftdi.undriven_write || bench.ftdi.read_without_oe ||
