@@ -16,7 +16,8 @@ VERILATOR_FLAGS := --cc --exe --build -j 8 \
   -CFLAGS "-std=c++17 -O2 -I$(MODEL)/include" \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
 
-.PHONY: test lint update run planted full-load control record-link four-state ooc clean
+.PHONY: test lint update run held-tiles planted full-load control record-link four-state clear-meets-set \
+        ooc clean
 
 # A plant counts only when its run fails with exit 1 and prints the failure it plants:
 # $(call caught,name,seconds,command,expected line)
@@ -27,7 +28,7 @@ caught = timeout $(2) $(3) > $(BUILD)/plant-$(1).log 2>&1 && status=0 || status=
     echo "plant $(1): not caught (exit $$status), see $(BUILD)/plant-$(1).log"; exit 1; \
   fi
 
-test: lint update run planted full-load control record-link four-state
+test: lint update run held-tiles planted full-load control record-link four-state clear-meets-set
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module tracking_engine $(RTL_SOURCES)
@@ -55,6 +56,12 @@ run: $(BUILD)/slots96/Vtracking_engine $(BUILD)/slots104/Vtracking_engine
 	timeout 600 $(BUILD)/slots104/Vtracking_engine --seed 5 --frames 6 --disable 25
 	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 6 --frames 4 --reset-frame 2
 	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 7 --frames 3 --disable 10 --rebuild-idle
+
+# Tiles held back per context for up to 6,000 cycles and served as they fall due, so that tile rows
+# are written while the turns idle. The run reports how often that happened and fails if never.
+held-tiles: $(BUILD)/slots96/Vtracking_engine $(BUILD)/slots104/Vtracking_engine
+	timeout 600 $(BUILD)/slots96/Vtracking_engine --seed 8 --frames 4 --hold-tiles
+	timeout 600 $(BUILD)/slots104/Vtracking_engine --seed 9 --frames 3 --disable 15 --hold-tiles
 
 # The lanes with the template read schedule from before reads were tied to a valid turn, so an
 # idle context reads the rows of its last slot while the builder rewrites them.
@@ -94,10 +101,10 @@ update: $(BUILD)/update/Vengine_update
 	timeout 300 $(BUILD)/update/Vengine_update
 	@$(call caught,update-threshold,300,$(BUILD)/update/Vengine_update --planted,^FAIL case [0-9]+: b )
 
-$(BUILD)/control/Vtracking_control: $(CONTROL_SOURCES) $(CONTROL_TESTBENCH)
+$(BUILD)/control/Vtracking_control: $(CONTROL_SOURCES) $(CONTROL_TESTBENCH) $(CURDIR)/control.vlt
 	@mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --top-module tracking_control -GSLOTS=96 -GCAMERA=1 --Mdir $(dir $@) \
-	  $(CONTROL_SOURCES) $(CONTROL_TESTBENCH) -o Vtracking_control
+	  $(CURDIR)/control.vlt $(CONTROL_SOURCES) $(CONTROL_TESTBENCH) -o Vtracking_control
 
 # a copy in which the STATUS clear wins over a publish overflow in its cycle
 $(BUILD)/control-planted/Vtracking_control: $(CONTROL_SOURCES) $(CONTROL_TESTBENCH)
@@ -123,6 +130,10 @@ $(BUILD)/link/Vrecord_link: $(RTL)/core/vio_pkg.sv $(LINK_SOURCES) $(CURDIR)/tb_
 	@mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) -Wall -Wno-UNUSEDPARAM --top-module record_link --Mdir $(dir $@) \
 	  $(RTL)/core/vio_pkg.sv $(LINK_SOURCES) $(CURDIR)/tb_record_link.cpp -o Vrecord_link
+
+# the host's clear of the publish overflow in the cycle a second publish sets it
+clear-meets-set: $(BUILD)/control/Vtracking_control
+	timeout 300 $(BUILD)/control/Vtracking_control --clear-meets-set
 
 # the record buffer one entry smaller, from a copy of the package
 $(BUILD)/link-planted/Vrecord_link: $(RTL)/core/vio_pkg.sv $(LINK_SOURCES) $(CURDIR)/tb_record_link.cpp

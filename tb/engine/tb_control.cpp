@@ -8,6 +8,7 @@
 #include <vector>
 
 #include "Vtracking_control.h"
+#include "Vtracking_control___024root.h"
 #include "verilated.h"
 
 namespace {
@@ -225,6 +226,9 @@ class Bench {
   void run_pass(int number, uint32_t timestamp, bool flagged);
   void predictions(int count);
   void overflow_against_clear();
+
+ public:
+  int clear_meets_set();
 };
 
 void Bench::stage_everything() {
@@ -548,12 +552,51 @@ int Bench::run() {
   return failures_ ? 1 : 0;
 }
 
+// A second publish of frame 20 in the cycle after the first raises the publish overflow, and the
+// host's clear of STATUS bit 2 is taken in that same cycle. The flag is set-wins, so it must read
+// set afterwards, and the repeated frame is passed twice.
+int Bench::clear_meets_set() {
+  commit(true);
+  publish(20, 300, false, false, 1);
+  dut_->publish_valid = 1;
+  dut_->bus_select = 1;
+  dut_->bus_write = 1;
+  dut_->bus_address = 0x000;
+  dut_->bus_write_data = 4;
+  dut_->clock = 0;
+  dut_->eval();
+  check(dut_->rootp->tracking_control__DOT__clear_overflow && dut_->rootp->tracking_control__DOT__publish_pending,
+        "the clear and the second publish meet in one cycle");
+  tick();
+  dut_->publish_valid = 0;
+  dut_->bus_select = 0;
+
+  // both passes of the frame, with the fake engines answering
+  int passes = 0;
+  for (int guard = 0; guard < 10000 && passes < 2; ++guard) {
+    released_ = false;
+    tick();
+    passes += released_;
+  }
+  check(passes == 2, "the repeated frame passed twice (" + std::to_string(passes) + ")");
+  check((read(0x000) & 4) != 0, "STATUS bit 2 set after a publish overflow in the cycle of the host's clear");
+  write(0x000, 4);
+  check((read(0x000) & 4) == 0, "STATUS bit 2 clear after a clear alone");
+  std::printf("%d checks, %d failures\n", checks_, failures_);
+  return failures_ ? 1 : 0;
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
   Verilated::commandArgs(argc, argv);
   bool planted = argc > 1 && std::string(argv[1]) == "--planted";
   Bench bench(planted);
+  if (argc > 1 && std::string(argv[1]) == "--clear-meets-set") {
+    int result = bench.clear_meets_set();
+    std::printf("%s\n", result ? "TEST FAILED" : "TEST PASSED");
+    return result;
+  }
   int result = bench.run();
   std::printf("%s\n", result ? "TEST FAILED" : "TEST PASSED");
   return result;

@@ -42,6 +42,7 @@ struct Options {
   bool rebuild_idle = false;   // frame 2 tracks one slot, then every other slot is rebuilt
   int gyro_latency = -1;       // full load in gyro mode, predictions this many cycles after the request
   int record_delay = 3;        // most cycles a record waits in the queue's holding register
+  bool hold_tiles = false;     // tiles held back per context and served in the order they fall due
 };
 
 // smooth texture from random sinusoids, level-0 coordinates in pixels
@@ -187,6 +188,13 @@ class Bench {
   int trace_peak_ = 0;
   int record_peak_ = 0;
 
+  // tile writes against idle turns, over the whole run
+  uint64_t idle_writes_ = 0;          // a tile row written while the lanes have no valid turn
+  uint64_t idle_context_writes_ = 0;  // ... into the context that the idle turn names
+  uint64_t word_meets_ = 0;           // ... into the word the lanes read in that cycle
+  uint64_t tile_writes_ = 0;
+  int pending_write_word_ = -1;
+
   bool enabled() const { return dut_->clock_enable; }
 
   void tick() {
@@ -225,6 +233,8 @@ class Bench {
   void reset_midway();
   void rebuild_left_out(int live_slot, int features);
   void store_cycle();
+  int held_latency(int context);
+  void watch_tile_writes(bool after_edge);
   void prediction_cycle();
   void link_cycle();
   bool drain_links();
@@ -406,6 +416,16 @@ void Bench::store_cycle() {
   dut_->tile_request_ready = std::uniform_int_distribution<int>(0, 3)(random_) != 0;
   if (tile_jobs_.empty() || !enabled())
     return;
+
+  // A held-back tile lets later ones pass it, so the other contexts run while it waits. Rows of
+  // one tile stay together.
+  if (options_.hold_tiles && tile_jobs_.front().row == 0 && cycle_ < tile_jobs_.front().due) {
+    auto due = std::min_element(tile_jobs_.begin(), tile_jobs_.end(),
+                                [](const TileJob &a, const TileJob &b) { return a.due < b.due; });
+    TileJob chosen = *due;
+    tile_jobs_.erase(due);
+    tile_jobs_.push_front(chosen);
+  }
   TileJob &job = tile_jobs_.front();
   if (cycle_ < job.due || std::uniform_int_distribution<int>(0, 4)(random_) == 0)
     return;
@@ -424,6 +444,40 @@ void Bench::store_cycle() {
   dut_->tile_row_valid = 1;
   if (++job.row == 16)
     tile_jobs_.pop_front();
+}
+
+// Each context has its own latency band, rotated every frame, from about a turn to several
+// thousand cycles.
+int Bench::held_latency(int context) {
+  static const int bands[4] = {20, 250, 900, 3000};
+  int band = bands[(context + int(frame_number_)) % 4];
+  return band + std::uniform_int_distribution<int>(0, band)(random_);
+}
+
+// Before the edge, note a tile row write and the turn it meets. After the edge the lanes hold
+// the word they read in the cycle of the write, which a block RAM without old data would see
+// collide.
+void Bench::watch_tile_writes(bool after_edge) {
+  auto &root = *dut_->rootp;
+  if (after_edge) {
+    if (pending_write_word_ >= 0 && int(root.tracking_engine__DOT__tile_read_address) == pending_write_word_)
+      ++word_meets_;
+    pending_write_word_ = -1;
+    return;
+  }
+  if (!enabled() || !dut_->tile_row_valid)
+    return;
+  ++tile_writes_;
+  int context = int((dut_->tile_row[4] >> 6) & 3);
+  int row = int((dut_->tile_row[4] >> 2) & 15);
+  if (root.tracking_engine__DOT__turn_valid)
+    return;
+  ++idle_writes_;
+  if (!root.tracking_engine__DOT__next_valid &&
+      (context == int(root.tracking_engine__DOT__next_context) ||
+       context == int(root.tracking_engine__DOT__turn_context)))
+    ++idle_context_writes_;
+  pending_write_word_ = context * 16 + row;
 }
 
 void Bench::prediction_cycle() {
@@ -678,6 +732,8 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
         job.error = error_tiles_.count(key) != 0;
         job.due = cycle_ + uint64_t(options_.tile_latency) +
                   std::uniform_int_distribution<int>(0, options_.tile_latency)(random_);
+        if (options_.hold_tiles)
+          job.due = cycle_ + uint64_t(held_latency(job.context));
         tile_jobs_.push_back(job);
         if (!first_request_)
           first_request_ = cycle_;
@@ -712,11 +768,13 @@ void Bench::pass(const vio::FrameInput &input, const vio::FrameOutput &expected,
         done = true;
     }
     link_cycle();
+    watch_tile_writes(false);
 
     dut_->clock = 1;
     dut_->eval();
     dut_->record_taken_count = taken_count_ & 3;
     ++cycle_;
+    watch_tile_writes(true);
   }
   idle_inputs();
   drain_links();
@@ -930,6 +988,14 @@ int Bench::run() {
   }
   }
 
+  if (options_.hold_tiles) {
+    std::printf("tile rows written: %llu, %llu while no turn was valid, %llu of them into the context the idle "
+                "turn named, %llu into the word the lanes read in that cycle\n",
+                (unsigned long long)tile_writes_, (unsigned long long)idle_writes_,
+                (unsigned long long)idle_context_writes_, (unsigned long long)word_meets_);
+    if (idle_writes_ == 0)
+      fail("no tile row was written during an idle turn, the held tiles did not reach the case");
+  }
   std::printf("%d records and %llu trace events compared, %d junk builder writes, %d failures\n",
               checked_, (unsigned long long)trace_events_, junk_writes_, failures_);
   return failures_ ? 1 : 0;
@@ -968,6 +1034,8 @@ int main(int argc, char **argv) {
       options.rebuild_idle = true;
     else if (argument == "--record-delay")
       value(options.record_delay);
+    else if (argument == "--hold-tiles")
+      options.hold_tiles = true;
     else if (argument == "--full-load")
       options.full_load = true;
     else if (argument == "--planted")

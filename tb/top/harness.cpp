@@ -174,6 +174,33 @@ bool Harness::imu_ready() const { return CORE_NET(imu__DOT__ready); }
 bool Harness::imu_bus_select() const { return CORE_NET(imu__DOT__bus_select); }
 bool Harness::imu_bus_ready() const { return CORE_NET(imu__DOT__bus_ready); }
 
+unsigned Harness::frame_reserve_requests() const { return CORE_NET(reserve_valid) & 3; }
+unsigned Harness::reply_reserve_requests() const { return CORE_NET(reply_reserve_valid) & 3; }
+
+#define TRACKING_NET(camera, name)                                                          \
+  ((camera) ? CORE_NET(tracking__BRA__1__KET____DOT__control__DOT__##name)                 \
+            : CORE_NET(tracking__BRA__0__KET____DOT__control__DOT__##name))
+
+bool Harness::publish_pending(int camera) const { return TRACKING_NET(camera, publish_pending); }
+bool Harness::publish_overflow(int camera) const { return TRACKING_NET(camera, publish_overflow); }
+bool Harness::overflow_clear(int camera) const { return TRACKING_NET(camera, clear_overflow); }
+bool Harness::commit_copy_busy(int camera) const { return TRACKING_NET(camera, copy_busy); }
+
+bool Harness::status_clear_offered(int camera) const {
+  return ((CORE_NET(bus_select) >> (5 + camera)) & 1) && CORE_NET(bus_write) && (CORE_NET(bus_address) & 0xfff) == 0
+         && (CORE_NET(bus_write_data) & 4);
+}
+
+void Harness::repeat_publish(int camera) { CORE_NET(publish_valid) |= uint8_t(1u << camera); }
+
+uint32_t Harness::error_set() const { return CORE_NET(control__DOT__error_set); }
+uint32_t Harness::error_flags() const { return CORE_NET(control__DOT__error_flags); }
+
+bool Harness::error_flags_written(uint32_t &data) const {
+  data = CORE_NET(control__DOT__bus_write_data);
+  return CORE_NET(control__DOT__write_access) && (CORE_NET(control__DOT__bus_address) & 0xfff) == 0x00D;
+}
+
 bool Harness::macro_reset_active() const { return TOP_NET(macro_reset_active); }
 bool Harness::macro_request_valid() const { return TOP_NET(macro_request_valid); }
 bool Harness::macro_request_ready() const { return TOP_NET(macro_request_ready); }

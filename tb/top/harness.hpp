@@ -164,6 +164,23 @@ public:
   bool imu_bus_select() const;
   bool imu_bus_ready() const;
 
+  // Result-queue reservations and the write-one-to-clear flags, in the cycle after the latest
+  // core edge
+  unsigned frame_reserve_requests() const;      // bit per camera
+  unsigned reply_reserve_requests() const;      // bit per builder
+  bool publish_pending(int camera) const;
+  bool publish_overflow(int camera) const;
+  bool overflow_clear(int camera) const;        // tracking control clears STATUS bit 2 in this cycle
+  bool status_clear_offered(int camera) const;  // a host write of STATUS bit 2 at the window, taken or held
+  bool commit_copy_busy(int camera) const;
+  // The store's last publish of a camera seen again by tracking control in this cycle, as from
+  // a store that publishes twice. The publish-overflow flag marks exactly that fault, and no
+  // correct store can raise it.
+  void repeat_publish(int camera);
+  uint32_t error_set() const;                   // global control's set events in this cycle
+  uint32_t error_flags() const;
+  bool error_flags_written(uint32_t &data) const;   // a host write of ERROR_FLAGS in this cycle
+
   // checks at the pins
   struct ExposureEdge {
     uint64_t core_cycle = 0;

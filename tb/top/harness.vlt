@@ -84,3 +84,20 @@ public_flat_rd -module "tracking_engine" -var "trace_dropped"
 public_flat_rd -module "tracking_engine" -var "phase"
 public_flat_rd -module "tracking_engine" -var "turn_valid"
 public_flat_rd -module "tracking_engine" -var "sum_valid"
+// Reservations at the result queue and the write-one-to-clear flags against their set events
+public_flat_rd -module "vio_core" -var "reserve_valid"
+public_flat_rd -module "vio_core" -var "reply_reserve_valid"
+public_flat_rw -module "vio_core" -var "publish_valid"
+public_flat_rd -module "tracking_control" -var "publish_pending"
+public_flat_rd -module "tracking_control" -var "publish_overflow"
+public_flat_rd -module "tracking_control" -var "clear_overflow"
+public_flat_rd -module "tracking_control" -var "copy_busy"
+public_flat_rd -module "global_control" -var "write_access"
+public_flat_rd -module "global_control" -var "bus_address"
+public_flat_rd -module "global_control" -var "bus_write_data"
+public_flat_rd -module "global_control" -var "error_set"
+public_flat_rd -module "global_control" -var "error_flags"
+public_flat_rd -module "vio_core" -var "bus_select"
+public_flat_rd -module "vio_core" -var "bus_write"
+public_flat_rd -module "vio_core" -var "bus_address"
+public_flat_rd -module "vio_core" -var "bus_write_data"

@@ -5067,9 +5067,392 @@ TestOutcome test_projection_time208(const TestArguments &arguments) {
   return projection_time(arguments, 104, "projection_time208");
 }
 
+// The template builders' reply reservations against the frame reservations at the result queue.
+// While the host stalls, the queue fills and stale builds of both cameras are sent until both
+// builders wait in their reservation, held by a kept entry the host has not read. Every publish
+// then brings a frame reservation into the same cycle. Afterwards, with the host reading again,
+// one stale build per builder and frame is timed so that its reservation request rises from 3
+// cycles before to 3 cycles after a frame reservation. Every reply and record must reach the host
+// and equal the model.
+TestOutcome test_reservation_meet(const TestArguments &arguments) {
+  Plan plan;
+  plan.features = 96;
+  // Clocks at their nominal rates and a trigger period of 147 SDRAM refresh intervals, a whole
+  // number of pixel and usb cycles, so that every frame repeats the last one's timing to the
+  // cycle and a GO can be aimed at the next frame reservation.
+  plan.harness.drift_start_ppm = 0;
+  plan.harness.drift_step_ppm = 0;
+  plan.frame_period = 147 * 1900;
+  Run run(plan, arguments, "reservation_meet");
+  Harness &harness = *run.harness;
+  harness.record_store_events = true;
+  Host &host = *run.host;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  run.refill = false;
+  host.settle(20000);
+
+  // request probes
+  uint64_t meets = 0, both_waiting = 0, waiting[2] = {0, 0};
+  unsigned last_frame = 0, last_reply = 0;
+  std::vector<uint64_t> frame_reservations, camera_reservations[2];
+  std::vector<uint64_t> reply_rises[2];
+  harness.on_core_edge = [&, hook = harness.on_core_edge] {
+    unsigned frame = harness.frame_reserve_requests(), reply = harness.reply_reserve_requests();
+    if (frame && reply == 3)
+      meets++;
+    for (int builder = 0; builder < 2; builder++)
+      waiting[builder] = (reply >> builder) & 1 ? waiting[builder] + 1 : 0;
+    both_waiting += reply == 3;
+    if (frame & ~last_frame)
+      frame_reservations.push_back(harness.core_cycle());
+    for (int camera = 0; camera < 2; camera++)
+      if ((frame >> camera) & ~(last_frame >> camera) & 1)
+        camera_reservations[camera].push_back(harness.core_cycle());
+    for (int builder = 0; builder < 2; builder++)
+      if ((reply >> builder) & ~(last_reply >> builder) & 1)
+        reply_rises[builder].push_back(harness.core_cycle());
+    last_frame = frame;
+    last_reply = reply;
+    hook();
+  };
+
+  std::vector<int> spare;
+  for (int engine = 0; engine < 2; engine++)
+    for (int index = plan.features / 2; index < plan.slots; index++)
+      spare.push_back(engine * plan.slots + index);
+  size_t next_spare[2] = {0, 0};
+  int sent[2] = {0, 0};
+  // Slots are reused once their replies are in, which the sweep waits for.
+  auto stale_build = [&](int camera) {
+    BuildRequest request;
+    request.camera = camera;
+    request.slot = spare[next_spare[camera]++ % spare.size()];
+    request.x = 100 * 256;
+    request.y = 100 * 256;
+    request.frame = 0;
+    host.send_build(request);
+    sent[camera]++;
+  };
+
+  // stall until both builders wait, then through two more publishes
+  const double period_us = plan.frame_period / 50.0;
+  host.set_stall(true);
+  harness.run_for_us(arguments.setting("fill_periods", 4) * period_us);
+  bool holding = false;
+  // A builder that waits already has its command, and a second GO would be refused.
+  for (int round = 0; round < int(spare.size()) && !holding; round++) {
+    for (int camera = 0; camera < 2; camera++)
+      if (!waiting[camera])
+        stale_build(camera);
+    holding = harness.run_until([&] { return waiting[0] > 200 && waiting[1] > 200; }, 20);
+  }
+  if (!holding)
+    harness.fail("the builders never waited together for a reply entry");
+  uint64_t meets_before = meets;
+  size_t reservations_before = frame_reservations.size();
+  harness.run_for_us(2 * period_us);
+  run.outcome.figures.push_back(format("host stall: %d and %d stale builds sent, both builders waited %llu cycles, "
+                                       "%zu frame reservations in that time, %llu cycles with both reply "
+                                       "reservations and a frame reservation requested",
+                                       sent[0], sent[1], (unsigned long long)both_waiting,
+                                       frame_reservations.size() - reservations_before,
+                                       (unsigned long long)(meets - meets_before)));
+  if (meets == meets_before)
+    harness.fail("no frame reservation met both builders' reply reservations in one cycle");
+  host.set_stall(false);
+  run.run_frames(3, 2, 40);
+  host.settle(20000);
+
+  // Offsets of a builder's request from the nearest frame reservation. A frame reservation
+  // follows its publish at the store by a fixed number of cycles, so builder c's GO is sent on
+  // camera c's publish, with that lead and the GO's delay to the request measured before. The
+  // builders take turns by frame, because a GO that queues behind the other's packet lands late.
+  const int sweep_frames = int(arguments.setting("sweep_frames", 40));
+  std::set<int> covered[2];
+  std::string measured[2];
+  int64_t go_delay[2] = {41, 41}, publish_lead[2] = {100, 100};
+  int target[2] = {-3, -3};
+  bool aiming[2] = {false, false};
+  uint64_t sent_at[2] = {0, 0}, published_at[2] = {0, 0};
+  bool clear_path[2] = {false, false};
+  size_t store_events_seen = harness.store_events.size();
+  harness.on_core_edge = [&, hook = harness.on_core_edge] {
+    for (; store_events_seen < harness.store_events.size(); store_events_seen++) {
+      const Harness::StoreEvent &event = harness.store_events[store_events_seen];
+      int camera = event.camera;
+      if (event.kind != Harness::StoreEventKind::publish || !aiming[camera])
+        continue;
+      aiming[camera] = false;
+      published_at[camera] = event.core_cycle;
+      int64_t when = int64_t(event.core_cycle) + publish_lead[camera] + target[camera] - go_delay[camera];
+      run.when([&harness, when] { return int64_t(harness.core_cycle()) >= when; },
+               [&, camera] {
+                 sent_at[camera] = harness.core_cycle();
+                 clear_path[camera] = harness.bridge.to_device.empty();
+                 stale_build(camera);
+               });
+    }
+    hook();
+  };
+  auto nearest_offset = [&](uint64_t rise) {
+    int64_t best = 1 << 30;
+    for (uint64_t reservation : frame_reservations)
+      if (std::llabs(int64_t(rise) - int64_t(reservation)) < std::llabs(best))
+        best = int64_t(rise) - int64_t(reservation);
+    return best;
+  };
+  int sweeps = 0;
+  for (; sweeps < sweep_frames && (covered[0].size() < 7 || covered[1].size() < 7); sweeps++) {
+    size_t rises_before[2] = {reply_rises[0].size(), reply_rises[1].size()};
+    size_t reservations_seen[2] = {camera_reservations[0].size(), camera_reservations[1].size()};
+    for (int camera = 0; camera < 2; camera++) {
+      sent_at[camera] = published_at[camera] = 0;
+      int turn = covered[0].size() == 7 ? 1 : covered[1].size() == 7 ? 0 : sweeps % 2;
+      if (camera != turn)
+        continue;
+      while (covered[camera].count(target[camera]) && target[camera] < 3)
+        target[camera]++;
+      aiming[camera] = true;
+    }
+    run.run_frames(3, 1, period_us / 1000 + 20);
+    host.settle(20000);
+    for (int camera = 0; camera < 2; camera++) {
+      aiming[camera] = false;
+      if (published_at[camera] && camera_reservations[camera].size() > reservations_seen[camera])
+        publish_lead[camera] = int64_t(camera_reservations[camera][reservations_seen[camera]] - published_at[camera]);
+      if (!sent_at[camera] || reply_rises[camera].size() == rises_before[camera])
+        continue;
+      uint64_t rise = reply_rises[camera][rises_before[camera]];
+      int64_t offset = nearest_offset(rise);
+      if (clear_path[camera])
+        go_delay[camera] = int64_t(rise) - int64_t(sent_at[camera]);
+      measured[camera] += format(" %+lld", (long long)offset);
+      if (offset >= -3 && offset <= 3)
+        covered[camera].insert(int(offset));
+    }
+  }
+  run.stop_triggers();
+  for (int camera = 0; camera < 2; camera++) {
+    std::string line = format("builder %d: reply reservation at offsets", camera);
+    for (int offset : covered[camera])
+      line += format(" %+d", offset);
+    run.outcome.figures.push_back(line + format(" cycles from a frame reservation in %d frames, measured", sweeps) +
+                                  measured[camera]);
+    if (covered[camera].size() < 7)
+      harness.fail(format("builder %d: only %zu of the offsets -3..+3 from a frame reservation reached", camera,
+                          covered[camera].size()));
+  }
+  run.outcome.figures.push_back(format("%llu cycles in all with both reply reservations and a frame reservation "
+                                       "requested", (unsigned long long)meets));
+
+  // every stale build answered
+  int answered[2] = {0, 0};
+  for (const BuildResult &build : host.builds)
+    if (build.request.unpolled) {
+      answered[build.request.camera]++;
+      if (build.status != 3)
+        harness.fail(format("camera %d build on frame 0 replies status %d", build.request.camera, build.status));
+    }
+  for (int camera = 0; camera < 2; camera++)
+    if (answered[camera] != sent[camera])
+      harness.fail(format("camera %d: %d stale builds sent, %d replies", camera, sent[camera], answered[camera]));
+  // failed reservations set error flag bits 14 and 15
+  return run.finish(true, 0xc000);
+}
+
+// Write-one-to-clear flags are set-wins. A host clear of tracking control's publish overflow
+// (STATUS bit 2) meets an overflow, and a clear of ERROR_FLAGS bit 5 lands in the cycle of a
+// refused trigger. Both flags must read back set.
+//
+// A correct store never publishes twice before the release, so the overflow comes from the
+// testbench, which shows camera 0's tracking control the store's publish once more. It does so
+// while a real publish waits for a commit copy, so the repeat names the same frame and the pass
+// runs once. The host's STATUS write waits at the window during the copy too. It must clear the
+// flag in exactly one cycle, and the flag must read set afterwards unless that cycle came after
+// the overflow. The tracking control testbench lands the clear in the cycle of the overflow
+// without a copy.
+TestOutcome test_clear_meets_set(const TestArguments &arguments) {
+  Plan plan;
+  Run run(plan, arguments, "clear_meets_set");
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  harness.record_store_events = true;
+  run.power_up();
+  run.configure();
+  seed_and_track(run, 1);
+  host.settle(20000);
+
+  // Overflow probes. The repeat comes in the first cycle of the copy in which the publish waits
+  // and, with the clear, the host's write waits at the window too. Every cycle in which tracking
+  // control applies that one write's clear is counted.
+  bool armed = false, with_clear = false, repeated = false, checked = false, survived = false;
+  bool clear_at_repeat = false;
+  uint64_t repeat_cycle = 0, commit_cycle = 0, clears_before = 0, clears_after = 0;
+  bool copy_before = false;
+  harness.on_core_edge = [&, hook = harness.on_core_edge] {
+    if (repeated && !checked) {
+      checked = true;
+      survived = harness.publish_overflow(0);
+    }
+    bool copy = harness.commit_copy_busy(0);
+    if (copy && !copy_before && !commit_cycle)
+      commit_cycle = harness.core_cycle();
+    copy_before = copy;
+    bool clear = harness.overflow_clear(0);
+    if (armed && !repeated && harness.publish_pending(0) && copy && harness.status_clear_offered(0) == with_clear) {
+      harness.repeat_publish(0);
+      repeated = true;
+      repeat_cycle = harness.core_cycle();
+      clear_at_repeat = clear;
+    } else if (armed && clear) {
+      (repeated ? clears_after : clears_before)++;
+    }
+    hook();
+  };
+
+  // A COMMIT a few hundred cycles ahead of camera 0's next publish, with or without the clear
+  // right behind it
+  auto last_publish = [&]() -> uint64_t {
+    for (auto event = harness.store_events.rbegin(); event != harness.store_events.rend(); ++event)
+      if (event->camera == 0 && event->kind == Harness::StoreEventKind::publish)
+        return event->core_cycle;
+    return 0;
+  };
+  double commit_delay = 60;
+  auto overflow_run = [&](bool clear, const char *what) {
+    with_clear = clear;
+    repeated = checked = survived = clear_at_repeat = false;
+    int attempts = 0;
+    for (; attempts < 6 && !repeated; attempts++) {
+      uint64_t publish = last_publish();
+      if (!publish) {
+        harness.fail("no publish of camera 0 seen at the store");
+        return;
+      }
+      int64_t when = int64_t(publish + plan.frame_period) - 150 - int64_t(commit_delay);
+      uint64_t called = 0;
+      commit_cycle = clears_before = clears_after = 0;
+      armed = true;
+      run.when([&harness, when] { return int64_t(harness.core_cycle()) >= when; },
+               [&, clear] {
+                 called = harness.core_cycle();
+                 host.commit();
+                 if (clear)
+                   host.write(registers::tracking(0, 0x000), {4});
+               });
+      run.run_frames(1, 1, plan.frame_period / 50000.0 + 20);
+      armed = false;
+      if (called && commit_cycle > called)
+        commit_delay = double(commit_cycle - called);
+    }
+    host.settle(20000);
+    if (!repeated) {
+      harness.fail(format("%s: no publish waited for a commit copy%s in %d frames", what,
+                          clear ? " while the STATUS clear waited at the window" : "", attempts));
+      return;
+    }
+    uint64_t clears = clears_before + clears_after + clear_at_repeat;
+    run.outcome.figures.push_back(format("%s: publish overflow of camera 0 in cycle %llu, %llu cycles after the commit "
+                                         "copy began, attempt %d; the clear applied in %llu cycles before it, %s it "
+                                         "and %llu after; the flag %s in the next cycle",
+                                         what, (unsigned long long)repeat_cycle,
+                                         (unsigned long long)(repeat_cycle - commit_cycle), attempts,
+                                         (unsigned long long)clears_before, clear_at_repeat ? "in" : "not in",
+                                         (unsigned long long)clears_after, survived ? "set" : "clear"));
+    uint32_t status = 0;
+    if (clear && clears != 1)
+      harness.fail(format("%s: one host write cleared STATUS bit 2 in %llu cycles while it waited for the commit copy",
+                          what, (unsigned long long)clears));
+    if (!survived && (!clear || clear_at_repeat))
+      harness.fail(format("%s: STATUS bit 2 of camera 0 clear in the cycle after a publish overflow", what));
+    bool cleared_later = clear && clears_after > 0 && !clear_at_repeat;
+    if (host.read_now(registers::tracking(0, 0x000), status) && !(status & 4) && !cleared_later)
+      harness.fail(format("%s: camera 0 STATUS reads 0x%06x after the overflow, bit 2 clear", what, status));
+    host.write(registers::tracking(0, 0x000), {4});
+    if (host.read_now(registers::tracking(0, 0x000), status) && (status & 4))
+      harness.fail(format("%s: camera 0 STATUS reads 0x%06x after a clear of bit 2 alone", what, status));
+  };
+  overflow_run(false, "overflow alone");
+  overflow_run(true, "overflow with the host's clear");
+  run.stop_triggers();
+
+  // Refused triggers set ERROR_FLAGS bit 5 once every period while the long EXPOSURE pulse lasts.
+  // Each clear is aimed at the next refusal from the write's delay so far, until one lands in it.
+  host.write(registers::camera_enable, {0});
+  host.settle(20000);
+  std::vector<uint64_t> refusals, landings;
+  bool met = false, kept = false, checking = false;
+  harness.on_core_edge = [&, hook = harness.on_core_edge] {
+    if (checking) {
+      checking = false;
+      kept = harness.error_flags() & 0x20;
+    }
+    bool refusal = harness.error_set() & 0x20;
+    uint32_t data = 0;
+    bool write = harness.error_flags_written(data);
+    if (refusal)
+      refusals.push_back(harness.core_cycle());
+    if (write)
+      landings.push_back(harness.core_cycle());
+    if (refusal && write && (data & 0x20) && !met) {
+      met = true;
+      checking = true;
+    }
+    hook();
+  };
+  const uint32_t trigger_period = 4001;
+  host.write(registers::exposure_length, {60000});
+  host.write(registers::frame_period, {trigger_period});
+  harness.run_until([&] { return refusals.size() >= 2; }, 1000);
+  double write_delay = 40;
+  std::set<int64_t> offsets;
+  int aims = 0;
+  for (; aims < 80 && !met && !refusals.empty(); aims++) {
+    uint64_t next = refusals.back() + trigger_period;
+    int64_t when = int64_t(next) - int64_t(write_delay);
+    if (when <= int64_t(harness.core_cycle()))
+      when += trigger_period, next += trigger_period;
+    uint64_t called = 0;
+    size_t landed = landings.size();
+    run.when([&harness, when] { return int64_t(harness.core_cycle()) >= when; },
+             [&] {
+               called = harness.core_cycle();
+               host.write(registers::error_flags, {0x20});
+             });
+    harness.run_until([&] { return landings.size() > landed && harness.core_cycle() > next + 4; }, 200);
+    if (landings.size() == landed || !called)
+      continue;
+    int64_t offset = int64_t(landings[landed]) - int64_t(next);
+    offsets.insert(offset);
+    write_delay += double(offset);
+  }
+  host.write(registers::frame_period, {0});
+  harness.run_for_us(1400);
+  std::string line = "ERROR_FLAGS clears landed at";
+  for (int64_t offset : offsets)
+    line += format(" %+lld", (long long)offset);
+  run.outcome.figures.push_back(line + format(" cycles from a refused trigger, %d aims", aims));
+  if (!met) {
+    harness.fail(format("no ERROR_FLAGS clear landed in the cycle of a refused trigger in %d aims", aims));
+  } else {
+    if (!kept)
+      harness.fail("ERROR_FLAGS bit 5 cleared by the host write in the cycle of a refused trigger");
+    uint32_t flags = 0;
+    if (host.read_now(registers::error_flags, flags) && !(flags & 0x20))
+      harness.fail(format("ERROR_FLAGS reads 0x%04x after the refused trigger, bit 5 clear", flags));
+    host.write(registers::error_flags, {0x20});
+    if (host.read_now(registers::error_flags, flags) && (flags & 0x20))
+      harness.fail(format("ERROR_FLAGS reads 0x%04x after a clear of bit 5", flags));
+  }
+  return run.finish();
+}
+
 const std::vector<TestCase> &test_cases() {
   // longest first, so the CI set finishes soon after its slowest test
   static const std::vector<TestCase> cases = {
+      {"reservation_meet", true, test_reservation_meet},
       {"imu_gap", true, test_imu_gap},
       {"domain_resets", true, test_domain_resets},
       {"core_reset", true, test_core_reset},
@@ -5114,6 +5497,7 @@ const std::vector<TestCase> &test_cases() {
       {"planted_record", true, test_planted_record},
       {"planted_generation", true, test_planted_generation},
       {"planted_misframe", true, test_planted_misframe},
+      {"clear_meets_set", true, test_clear_meets_set},
       {"smoke", true, test_smoke},
       {"planted_exposure", true, test_planted_exposure},
       {"planted_imu", true, test_planted_imu},
