@@ -2341,11 +2341,19 @@ register files (``vio_regfile``) read asynchronously.
      - OLD_DATA
      - rule
    * - engine templates, ``template_bank[b].bank_memory`` (two banks, three at 104 slots)
-     - 2048 x 80
+     - 2048 x 80, the third bank 64 x 80
      - builder writes rows, the lanes read rows of a valid turn or a chosen next turn
      - 0
      - Reads name only slots live in the pass and the builder writes only slots that are not, so
        they never meet on a word.
+   * - engine tile buffer, ``tile_buffer``
+     - 64 x 128
+     - the store writes the rows of a context waiting for its tile, the lanes read rows of a valid
+       turn or a chosen next turn
+     - 0
+     - A context takes a turn only after the last row of its tile, and asks for its next tile only
+       after its turns on this one have ended, so a read never names a word that the store is
+       writing.
    * - engine inverses, ``inverse_memory``
      - 384 x 78 (416 at 104 slots)
      - builder writes, the update reads at each turn's sum and the manager at a level start
@@ -2418,7 +2426,10 @@ register files (``vio_regfile``) read asynchronously.
 
 For example, a host that rebuilds slot 100 while engine 1 tracks slots 96 and 97 writes the rows of
 slot 100 while context 2 may still name it from an earlier pass. That context takes no turn, so the
-lanes never read slot 100, and the bank needs no bypass.
+lanes never read slot 100, and the bank needs no bypass. The tile buffer follows the same rule.
+While the busy contexts wait for the store, a turn goes idle and may still name context 1, whose
+tile (words 16 to 31) the store is writing. The lanes read no tile row in that turn, because the
+turn is not valid.
 
 
 Budgets
@@ -2693,17 +2704,21 @@ engine drops from 8,765 to 8,465 logic cells and from 4,671 to 4,160 flip-flops,
 from 1,613 to 1,394 cells and from 1,290 to 540 flip-flops (run record
 ``runs/old-data-emulation.md``).
 
-The engine's 23 EBRs follow from its memories. The templates take 3,840 rows of 80 bits (96 slots,
-four levels, ten rows), two banks of 2048 rows of nine 2K x 9 blocks, or 18 EBRs. The inverses (384
-words of 78 bits) take three blocks and the slot positions (96 words of 40 bits) two. The tile
-buffer (16 rows of 16 pixels for each of four contexts) is LUT RAM. Tracking control's prediction
-table, one 1024 x 40 macro, takes three EBRs per camera. Capture uses a third EBR because its
-16-word pixel FIFO maps to block RAM, and so do the host interface's two byte crossings.
+An engine's 27 EBRs (30 at 104 slots) follow from its memories. The templates take 3,840 rows of
+80 bits (96 slots, four levels, ten rows), two banks of 2048 rows of nine 2K x 9 blocks, or 18
+EBRs. The inverses (384 words of 78 bits) take three blocks and the slot positions (96 words of 40
+bits) two. The tile buffer (16 rows of 16 pixels for each of four contexts, 64 words of 128 bits)
+takes four 512 x 36 blocks. Tracking control's prediction table, one 1024 x 40 macro, takes three
+EBRs per camera. Capture uses a third EBR because its 16-word pixel FIFO maps to block RAM, and so
+do the host interface's two byte crossings. The engine row of the table above predates the tile
+buffer's move to block RAM, which took 128 DPR16X4 cells out of every engine and added four EBRs.
 
-At 104 slots the template RAM needs 4,160 rows and a third bank of nine EBRs per engine, so an
-engine takes 32 EBRs. The whole design then takes 54,887 TRELLIS_COMB cells (65.6%) and 161 EBRs
-(77.4%), or about 61,900 LUTs (74%) and 189 EBRs (91%) with the IMU front end and trace capture.
-The multiplier count does not change.
+At 104 slots the templates need 4,160 rows. The third bank holds only the last 64 of them, so it is
+cut to 64 words and takes three 512 x 36 blocks instead of nine 2K x 9. An engine then takes 30
+EBRs, 21 of them for the templates, and the inverses grow to 416 words on the same three blocks.
+The whole design takes 160 EBRs at 96 slots and 172 at 104, of the device's 208 (``make synth``
+and ``make synth-104``, run record ``runs/engine-memories.md``). The multiplier count does not
+change.
 
 
 
@@ -2770,20 +2785,21 @@ SDRAM controller        R82 G13
 IMU front end           R82 G12
 ======================  ===========================  ==========================
 
-The sites are sized for the 104-slot build, in which an engine takes 32 block RAMs, exactly its
-eight groups (23 of them at 96 slots). The block RAM rows are used as follows:
+The sites are sized for the 104-slot build, in which an engine takes 30 block RAMs of the 32
+sites in its eight groups (27 of them at 96 slots). The block RAM rows are used as follows, by
+``make floorplan-fit`` on the synthesized netlists of both builds:
 
 ==================  =================  ==============  ==============
 rows                holds              96 slots        104 slots
 ==================  =================  ==============  ==============
-R22, R46            camera 0           80 of 104       98 of 104
-R70, R82            camera 1           72 of 104       90 of 104
-all                                    152 of 208      188 of 208
+R22, R46            camera 0           80 of 104       86 of 104
+R70, R82            camera 1           80 of 104       86 of 104
+all                                    160 of 208      172 of 208
 ==================  =================  ==============  ==============
 
-Camera 0's rows keep six sites free at 104 slots. Moving the engines' tile buffers from LUT RAM
-into block RAM would take four more per engine (sixteen in all, 204 of 208), which these rows
-cannot hold.
+The four blocks of each engine's tile buffer are paid for at 104 slots by the last template bank,
+which takes three blocks where a full bank takes nine. Each camera's rows keep 18 sites free at
+104 slots. Of them, the four of R46 G13 and the eight of R82 G8 and G11 belong to no unit.
 
 Each constrained cell carries the attribute ``FLOORPLAN_REGION`` with its unit's name into the
 placed design. Two checks guard the floorplan. ``make floorplan-fit`` in CI compares every unit's

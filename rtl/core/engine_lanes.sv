@@ -26,6 +26,7 @@ module engine_lanes #(
   input  logic [2:0]  next_offset_y,
   input  logic [TEMPLATE_ADDRESS_BITS-1:0] next_template_base,
 
+  output logic         tile_read_enable,
   output logic [5:0]   tile_read_address,
   input  logic [127:0] tile_read_data,
 
@@ -44,8 +45,9 @@ module engine_lanes #(
 
   // tile row schedule
   // Odd cycles 1..13 bring rows 2..8 of the turn, cycles 12 and 14 the first two rows of the
-  // next turn into a staging pair. The row address is registered a cycle ahead, because the LUT
-  // RAM read and the column select fill the cycle that uses it.
+  // next turn into a staging pair. The address of the upcoming cycle goes to the tile buffer
+  // unregistered, since its block RAM registers it and returns the row in the cycle that uses
+  // it. A register here would land every row a cycle late.
   logic [3:0]  upcoming;
   logic [2:0]  upcoming_step;
   logic [2:0]  window_offset;
@@ -58,16 +60,21 @@ module engine_lanes #(
   assign upcoming = phase + 4'd1;
   assign upcoming_step = upcoming[3:1];
 
-  always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      if (upcoming[0]) begin
-        tile_read_address <= {turn_context, 4'({1'b0, turn_offset_y} + {1'b0, upcoming_step} + 4'd2)};
-        window_offset     <= turn_offset_x;
-      end else begin
-        tile_read_address <= {next_context, 4'({1'b0, next_offset_y} + {3'b000, upcoming[1]})};
-        window_offset     <= next_offset_x;
-      end
+  // Rows are read only for a valid turn or a chosen next turn. An idle turn still names a
+  // context, whose tile the store may be writing in the same cycle.
+  always_comb begin
+    if (upcoming[0]) begin
+      tile_read_enable  = turn_valid && upcoming != 4'd15;
+      tile_read_address = {turn_context, 4'({1'b0, turn_offset_y} + {1'b0, upcoming_step} + 4'd2)};
+    end else begin
+      tile_read_enable  = next_valid && upcoming[3:2] == 2'b11;
+      tile_read_address = {next_context, 4'({1'b0, next_offset_y} + {3'b000, upcoming[1]})};
     end
+  end
+
+  always_ff @(posedge clock) begin
+    if (clock_enable)
+      window_offset <= upcoming[0] ? turn_offset_x : next_offset_x;
   end
 
   assign tile_window_row = tile_read_data[{1'b0, window_offset, 3'b000} +: 72];

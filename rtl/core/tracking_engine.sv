@@ -89,6 +89,7 @@ module tracking_engine
   localparam int  TEMPLATE_ADDRESS_BITS = $clog2(TEMPLATE_WORDS);
   localparam int  BANK_WORDS     = 2048;
   localparam int  BANKS          = (TEMPLATE_WORDS + BANK_WORDS - 1) / BANK_WORDS;
+  localparam int  LAST_BANK_WORDS = 1 << $clog2(TEMPLATE_WORDS - (BANKS - 1) * BANK_WORDS);
   localparam int  INVERSE_WORDS  = SLOTS * LEVELS;
   localparam int  INVERSE_ADDRESS_BITS = $clog2(INVERSE_WORDS);
   localparam logic       CAMERA     = 1'(ENGINE / 2);
@@ -352,22 +353,26 @@ module tracking_engine
   assign template_write_address = template_address(local_slot(template_write_slot),
                                                    template_write_level, template_write_row);
 
+  // The last bank is cut to the power of two that holds its rows, so at 104 slots its 64 rows
+  // take three 512 x 36 blocks rather than nine 2K x 9.
   for (genvar bank_number = 0; bank_number < BANKS; bank_number++) begin : template_bank
     localparam int FIRST_BIT = bank_number * 80;
+    localparam int WORDS     = (bank_number == BANKS - 1) ? LAST_BANK_WORDS : BANK_WORDS;
+    localparam int ADDRESS_BITS = $clog2(WORDS);
 
     vio_sram_dp #(
-      .WORDS   (BANK_WORDS),
+      .WORDS   (WORDS),
       .BITS    (80),
       .OLD_DATA(0)
     ) bank_memory (
       .clock        (clock),
       .write_enable (clock_enable && template_write_ours &&
                      32'(template_write_address) / BANK_WORDS == bank_number),
-      .write_address(11'(template_write_address)),
+      .write_address(ADDRESS_BITS'(template_write_address)),
       .write_data   (template_write_pixels),
       .read_enable  (clock_enable && template_read_enable &&
                      32'(template_read_address) / BANK_WORDS == bank_number),
-      .read_address (11'(template_read_address)),
+      .read_address (ADDRESS_BITS'(template_read_address)),
       .read_data    (bank_read_data[FIRST_BIT +: 80])
     );
   end
@@ -434,23 +439,24 @@ module tracking_engine
   );
 
   // tile buffers, 16 rows per context
+  // The lanes read a context's rows only for a valid or chosen next turn, which needs the whole
+  // tile, so a read never meets the store's write of its word.
+  logic         tile_read_enable;
   logic [5:0]   tile_read_address;
   logic [127:0] tile_read_data;
 
-  vio_regfile #(
-    .WORDS(CONTEXTS * 16),
-    .BITS (128)
+  vio_sram_dp #(
+    .WORDS   (CONTEXTS * 16),
+    .BITS    (128),
+    .OLD_DATA(0)
   ) tile_buffer (
-    .clock         (clock),
-    .write_enable  (clock_enable && tile_row_valid),
-    .write_address ({tile_row.tag[1:0], tile_row.row}),
-    .write_data    (tile_row.pixels),
-    .read_address_a(tile_read_address),
-    .read_data_a   (tile_read_data),
-    .read_address_b(6'd0),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .read_data_b   ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .clock        (clock),
+    .write_enable (clock_enable && tile_row_valid),
+    .write_address({tile_row.tag[1:0], tile_row.row}),
+    .write_data   (tile_row.pixels),
+    .read_enable  (clock_enable && tile_read_enable),
+    .read_address (tile_read_address),
+    .read_data    (tile_read_data)
   );
 
   // turn schedule
@@ -526,6 +532,7 @@ module tracking_engine
     .next_offset_x         (context_offset_x[next_context]),
     .next_offset_y         (context_offset_y[next_context]),
     .next_template_base    (context_template_base[next_context]),
+    .tile_read_enable      (tile_read_enable),
     .tile_read_address     (tile_read_address),
     .tile_read_data        (tile_read_data),
     .template_read_enable  (template_read_enable),

@@ -77,10 +77,25 @@ $(BUILD)/plant_lanes/Vtracking_engine: $(RTL_SOURCES) $(MODEL_SOURCES) $(TESTBEN
 	  $(CURDIR)/engine.vlt $(LANES_SOURCES) $(dir $@)engine_lanes.sv $(TESTBENCH) $(MODEL_SOURCES) \
 	  -o Vtracking_engine
 
-# the planted threshold, template read schedule and live set must be caught
-planted: $(BUILD)/slots96/Vtracking_engine $(BUILD)/plant_lanes/Vtracking_engine
+# The lanes with a tile row read in every cycle of the schedule, valid turn or not, so an idle
+# turn reads rows of a context whose tile the store is writing.
+TILE_PLANT := s/tile_read_enable  = turn_valid \&\& /tile_read_enable  = /; s/tile_read_enable  = next_valid \&\& /tile_read_enable  = /
+
+$(BUILD)/plant_tile/Vtracking_engine: $(RTL_SOURCES) $(MODEL_SOURCES) $(TESTBENCH) $(CURDIR)/engine.vlt
+	@mkdir -p $(dir $@)
+	sed "$(TILE_PLANT)" $(RTL)/core/engine_lanes.sv > $(dir $@)engine_lanes.sv
+	! grep -q "tile_read_enable  = .*_valid" $(dir $@)engine_lanes.sv
+	verilator $(VERILATOR_FLAGS) --top-module tracking_engine -GSLOTS=96 -GENGINE=0 \
+	  -CFLAGS "-DSLOTS=96 -DENGINE=0" --Mdir $(dir $@) \
+	  $(CURDIR)/engine.vlt $(LANES_SOURCES) $(dir $@)engine_lanes.sv $(TESTBENCH) $(MODEL_SOURCES) \
+	  -o Vtracking_engine
+
+# the planted threshold, template and tile read schedules and live set must be caught
+planted: $(BUILD)/slots96/Vtracking_engine $(BUILD)/plant_lanes/Vtracking_engine \
+         $(BUILD)/plant_tile/Vtracking_engine
 	@$(call caught,threshold,600,$(BUILD)/slots96/Vtracking_engine --seed 1 --frames 2 --planted,^FAIL cycle [0-9]+: rank [0-9]+$$)
 	@$(call caught,template-read,600,$(BUILD)/plant_lanes/Vtracking_engine --seed 7 --frames 3 --disable 10 --rebuild-idle,template_bank\[[0-9]\]\.bank_memory: read and write of word [0-9]+ in one cycle)
+	@$(call caught,tile-read,600,$(BUILD)/plant_tile/Vtracking_engine --seed 2 --frames 2 --latency 200,tile_buffer: read and write of word [0-9]+ in one cycle)
 	@$(call caught,live,600,$(BUILD)/slots96/Vtracking_engine --seed 1 --frames 2 --planted-live,^FAIL cycle [0-9]+: slot [0-9]+ live but not tracked in this pass$$)
 
 # every feature at the cap, for lane occupancy. With tiles at once the template path alone
@@ -192,4 +207,4 @@ ooc:
 
 clean:
 	rm -rf $(BUILD)/slots96 $(BUILD)/slots104 $(BUILD)/control $(BUILD)/update $(BUILD)/plant_lanes \
-	  $(BUILD)/link $(BUILD)/link-planted
+	  $(BUILD)/plant_tile $(BUILD)/link $(BUILD)/link-planted
