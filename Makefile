@@ -225,9 +225,27 @@ $(BUILD)/synth/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
 
 synth: $(BUILD)/synth/vio_top.json
 
-# Resource use per unit against the requirements' estimates, by cell name
-utilization: $(BUILD)/synth/vio_top.json
-	python3 flow/unit_utilization.py $<
+# Resource use per unit against the requirements' estimates, by cell name, on the 104-slot build.
+# The engine's parts come from the engine synthesized alone with its hierarchy kept, since the
+# flattened netlist names a cell after the net it drives and so loses the submodule boundaries.
+# The flattened whole design given as the engine netlist must be rejected.
+ENGINE_HIERARCHY := $(BUILD)/engine_hierarchy/tracking_engine.json
+
+$(ENGINE_HIERARCHY): $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
+	@mkdir -p $(dir $@)
+	$(YOSYS) -q -l $(dir $@)yosys.log -p "read_slang --keep-hierarchy $(FPGA_SEARCH) \
+	  --top tracking_engine -G SLOTS=104 $(PACKAGE) rtl/core/tracking_engine.sv; \
+	  synth_ecp5 -nowidelut -noflatten -top tracking_engine -json $@"
+
+utilization: $(ENGINE_HIERARCHY)
+	$(MAKE) --no-print-directory $(BUILD)/slots104/synth/vio_top.json TOP_PARAMETERS=SLOTS=104 \
+	  BUILD=$(BUILD)/slots104
+	python3 flow/unit_utilization.py $(BUILD)/slots104/synth/vio_top.json --engine $(ENGINE_HIERARCHY)
+	@if python3 flow/unit_utilization.py $(BUILD)/slots104/synth/vio_top.json \
+	     --engine $(BUILD)/slots104/synth/vio_top.json > $(dir $(ENGINE_HIERARCHY))planted.log 2>&1; then \
+	  echo "planted flattened engine netlist: not rejected"; exit 1; \
+	fi; \
+	echo "planted flattened engine netlist: rejected, $$(tail -n 1 $(dir $(ENGINE_HIERARCHY))planted.log)"
 
 # The 104-slot build synthesized and packed in a folder of its own
 synth-104:
@@ -390,7 +408,8 @@ ooc:
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/cells $(BUILD)/pins $(BUILD)/synth $(BUILD)/pnr \
-	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(BUILD)/slots104 $(BUILD)/crossings $(CI_LOGS)
+	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(BUILD)/slots104 $(BUILD)/crossings \
+	  $(BUILD)/engine_hierarchy $(CI_LOGS)
 
 # Release checks, outside CI
 #

@@ -2,7 +2,7 @@
 // The mismatch vector of a turn is reduced to 18 bits, multiplied by the block-floating-point
 // inverse Hessian, shifted with rounding and clamped. The new position is then tested for the
 // border, divergence, convergence, the cap and the tile window, in that order, and the outcome is
-// written back to the context ten cycles after the sums arrive.
+// written back to the context twelve cycles after the sums arrive.
 module engine_update
   import vio_pkg::*;
 (
@@ -65,127 +65,101 @@ module engine_update
   endfunction
 
   // valid bits
-  logic [9:1] valid;
+  logic [11:1] valid;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       valid        <= '0;
       result_valid <= 1'b0;
     end else if (clock_enable) begin
-      valid        <= {valid[8:1], sum_valid};
-      result_valid <= valid[9];
+      valid        <= {valid[10:1], sum_valid};
+      result_valid <= valid[11];
+    end
+  end
+
+  // turn fields
+  // Sums come at most once per 16-cycle turn, so the fields that only pass through are held
+  // from the sums to the result rather than piped.
+  logic [1:0]  turn_context;
+  logic [17:0] turn_rho;
+
+  always_ff @(posedge clock) begin
+    if (clock_enable && sum_valid) begin
+      turn_context <= sum_context;
+      turn_rho     <= sum_rho;
     end
   end
 
   // mismatch magnitudes
-  logic [1:0]  context_1;
   logic signed [27:0] bx_1;
   logic signed [27:0] by_1;
   logic [27:0] magnitude_x_1;
   logic [27:0] magnitude_y_1;
-  logic [17:0] rho_1;
 
   always_ff @(posedge clock) begin
     if (clock_enable) begin
-      context_1     <= sum_context;
       bx_1          <= sum_bx;
       by_1          <= sum_by;
       magnitude_x_1 <= sum_bx[27] ? 28'(-sum_bx) : sum_bx;
       magnitude_y_1 <= sum_by[27] ? 28'(-sum_by) : sum_by;
-      rho_1         <= sum_rho;
     end
   end
 
   // reduction shift and inverse
-  // bitlen of the larger magnitude equals bitlen of the OR of both.
+  // bitlen of the larger magnitude equals bitlen of the OR of both. Only the inverse read made
+  // for this turn is taken, since the manager may use the port from the next cycle.
   logic [4:0]  length;
-  logic [1:0]  context_2;
   logic signed [27:0] bx_2;
   logic signed [27:0] by_2;
   logic [3:0]  shift_b_2;
   logic [5:0]  k0_2;
   logic signed [8:0] r_x_2;
   logic signed [8:0] r_y_2;
-  logic [17:0] rho_2;
 
   assign length = bit_length28(magnitude_x_1 | magnitude_y_1);
 
   always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      context_2 <= context_1;
+    if (clock_enable && valid[1]) begin
       bx_2      <= bx_1;
       by_2      <= by_1;
       shift_b_2 <= (length > 5'd17) ? 4'(length - 5'd17) : 4'd0;
-      // Only the read made for this turn, since the manager may use the port from the next cycle.
-      if (valid[1]) begin
-        k0_2  <= inverse.k0;
-        r_x_2 <= inverse.r_x;
-        r_y_2 <= inverse.r_y;
-      end
-      rho_2     <= rho_1;
-    end
-  end
-
-  // rounding offsets for the later stages
-  logic signed [8:0]  inverse_pipe_r_x;
-  logic signed [8:0]  inverse_pipe_r_y;
-  logic signed [8:0]  offset_r_x [3:8];
-  logic signed [8:0]  offset_r_y [3:8];
-
-  assign inverse_pipe_r_x  = offset_r_x[8];
-  assign inverse_pipe_r_y  = offset_r_y[8];
-
-  always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      offset_r_x[3] <= r_x_2;
-      offset_r_y[3] <= r_y_2;
-      for (int stage = 4; stage <= 8; stage++) begin
-        offset_r_x[stage] <= offset_r_x[stage-1];
-        offset_r_y[stage] <= offset_r_y[stage-1];
-      end
+      k0_2      <= inverse.k0;
+      r_x_2     <= inverse.r_x;
+      r_y_2     <= inverse.r_y;
     end
   end
 
   // reduced mismatch
-  // s = k + 11 runs from 0 up, and every s from 48 gives a zero update.
-  logic [1:0]  context_3;
-  logic [5:0]  shift_3;
-  logic [17:0] rho_3;
+  // One shifter reduces x in stage 2 and y a cycle later. s = k + 11 runs from 0 up, and every s
+  // from 48 gives a zero update.
+  logic [5:0]  shift;
   logic [6:0]  shift_sum;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [27:0] shifted_x;
-  logic signed [27:0] shifted_y;
+  logic signed [27:0] shifted;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign shifted_x = bx_2 >>> shift_b_2;
-  assign shifted_y = by_2 >>> shift_b_2;
+  assign shifted   = (valid[3] ? by_2 : bx_2) >>> shift_b_2;
   assign shift_sum = {1'b0, k0_2} + 7'd11 - {3'b000, shift_b_2};
 
   always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      context_3 <= context_2;
-      shift_3   <= (shift_sum > 7'd48) ? 6'd48 : shift_sum[5:0];
-      rho_3     <= rho_2;
-    end
+    if (clock_enable && valid[2])
+      shift <= (shift_sum > 7'd48) ? 6'd48 : shift_sum[5:0];
   end
 
   // 2x2 products
-  // The multiplier cells hold the operands. The inverse is taken with the turn's read, like
-  // the fields above, and the reduced mismatch in stage 3, so the products arrive in stage 4.
-  logic [1:0]  context_4;
-  logic signed [35:0] product_xx_4;
-  logic signed [35:0] product_xy_4;
-  logic signed [35:0] product_yx_4;
-  logic signed [35:0] product_yy_4;
-  logic [5:0]  shift_4;
-  logic [17:0] rho_4;
+  // The multiplier cells hold the operands, the inverse from the turn's read and each reduced
+  // component from its own cycle, so the products are complete in stage 5.
+  logic signed [35:0] product_xx_5;
+  logic signed [35:0] product_xy_5;
+  logic signed [35:0] product_yx_5;
+  logic signed [35:0] product_yy_5;
 
   logic [17:0] matrix_operand [4];
-  logic [17:0] vector_operand [4];
-  logic [35:0] product_4 [4];
+  logic        vector_enable [4];
+  logic [35:0] product_5 [4];
 
   assign matrix_operand = '{inverse.m_xx, inverse.m_xy, inverse.m_xy, inverse.m_yy};
-  assign vector_operand = '{shifted_x[17:0], shifted_y[17:0], shifted_x[17:0], shifted_y[17:0]};
+  assign vector_enable  = '{valid[2], valid[3], valid[2], valid[3]};
 
   for (genvar index = 0; index < 4; index++) begin : products
     vio_multiplier #(
@@ -195,192 +169,179 @@ module engine_update
       .clock          (clock),
       .a_enable       (clock_enable & valid[1]),
       .a              (matrix_operand[index]),
-      .b_enable       (clock_enable),
-      .b              (vector_operand[index]),
+      .b_enable       (clock_enable & vector_enable[index]),
+      .b              (shifted[17:0]),
       .product_enable (clock_enable),
-      .product        (product_4[index])
+      .product        (product_5[index])
     );
   end
 
-  assign product_xx_4 = product_4[0];
-  assign product_xy_4 = product_4[1];
-  assign product_yx_4 = product_4[2];
-  assign product_yy_4 = product_4[3];
-
-  always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      context_4 <= context_3;
-      shift_4   <= shift_3;
-      rho_4     <= rho_3;
-    end
-  end
+  assign product_xx_5 = product_5[0];
+  assign product_xy_5 = product_5[1];
+  assign product_yx_5 = product_5[2];
+  assign product_yy_5 = product_5[3];
 
   // update vector
-  logic [1:0]  context_5;
-  logic signed [36:0] update_x_5;
-  logic signed [36:0] update_y_5;
-  logic [5:0]  shift_5;
-  logic [17:0] rho_5;
+  // Held from the valid turn so that the y component can follow x one cycle later through the
+  // shared rounding, shift and clamp stages.
+  logic signed [36:0] update_x_6;
+  logic signed [36:0] update_y_6;
 
   always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      context_5  <= context_4;
-      update_x_5 <= 37'(product_xx_4) + 37'(product_xy_4);
-      update_y_5 <= 37'(product_yx_4) + 37'(product_yy_4);
-      shift_5    <= shift_4;
-      rho_5      <= rho_4;
+    if (clock_enable && valid[5]) begin
+      update_x_6 <= 37'(product_xx_5) + 37'(product_xy_5);
+      update_y_6 <= 37'(product_yx_5) + 37'(product_yy_5);
     end
   end
+
+  // components in turn
+  // From stage 6 on the x component passes in the cycle of its valid bit and y one cycle behind
+  // it, so every stage below is built once. The turn rate leaves the extra cycles free.
+  logic y_rounding;
+  logic y_position;
+  logic y_tests;
+
+  assign y_rounding = valid[7];
+  assign y_position = valid[10];
+  assign y_tests    = valid[11];
 
   // rounding half
   // D = (u + 2^(k-1)) >> k for k > 0 and u << -k otherwise equals ((u << 12) + 2^s) >> (s+1)
   // with s = k + 11 for every k from -11 up, so one right shift serves both cases. The half is
   // added above bit 12 or placed below it, since the low 12 bits of u << 12 are zero.
-  logic [1:0]  context_6;
-  logic signed [37:0] upper_x_6;
-  logic signed [37:0] upper_y_6;
-  logic [11:1] lower_6;
-  logic [5:0]  shift_6;
-  logic [17:0] rho_6;
+  logic signed [37:0] upper_7;
+  logic [11:1] lower;
   logic signed [37:0] half_upper;
 
-  assign half_upper = (shift_5 >= 6'd12) ? (38'sd1 <<< (shift_5 - 6'd12)) : 38'sd0;
+  assign half_upper = (shift >= 6'd12) ? (38'sd1 <<< (shift - 6'd12)) : 38'sd0;
+  assign lower      = (shift < 6'd12) ? 11'(12'd1 << shift >> 1) : 11'd0;
 
   always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      context_6 <= context_5;
-      upper_x_6 <= 38'(update_x_5) + half_upper;
-      upper_y_6 <= 38'(update_y_5) + half_upper;
-      lower_6   <= (shift_5 < 6'd12) ? 11'(12'd1 << shift_5 >> 1) : 11'd0;
-      shift_6   <= shift_5;
-      rho_6     <= rho_5;
-    end
+    if (clock_enable)
+      upper_7 <= 38'(y_rounding ? update_y_6 : update_x_6) + half_upper;
   end
 
   // result bits and overflow
   // The result saturates when bits s+16 and up of the sum are not all copies of its sign. Bit 0
   // of the sum never reaches the result and is not kept.
-  logic [1:0]  context_7;
-  logic signed [15:0] result_bits_x_7;
-  logic signed [15:0] result_bits_y_7;
-  logic        overflow_x_7;
-  logic        overflow_y_7;
-  logic        negative_x_7;
-  logic        negative_y_7;
-  logic [17:0] rho_7;
+  logic signed [15:0] result_bits_8;
+  logic        overflow_8;
+  logic        negative_8;
   logic [32:0] above;
-  logic signed [49:1] sum_x;
-  logic signed [49:1] sum_y;
+  logic signed [49:1] sum;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [48:0] shifted_x_7;
-  logic signed [48:0] shifted_y_7;
+  logic signed [48:0] shifted_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign sum_x = {upper_x_6, lower_6};
-  assign sum_y = {upper_y_6, lower_6};
-  assign shifted_x_7 = sum_x >>> shift_6;
-  assign shifted_y_7 = sum_y >>> shift_6;
+  assign sum = {upper_7, lower};
+  assign shifted_sum = sum >>> shift;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 33; bit_index++)
-      above[bit_index] = 6'(bit_index) >= shift_6;
+      above[bit_index] = 6'(bit_index) >= shift;
   end
 
   always_ff @(posedge clock) begin
     if (clock_enable) begin
-      context_7       <= context_6;
-      result_bits_x_7 <= shifted_x_7[15:0];
-      result_bits_y_7 <= shifted_y_7[15:0];
-      overflow_x_7    <= |((sum_x[48:16] ^ {33{sum_x[49]}}) & above);
-      overflow_y_7    <= |((sum_y[48:16] ^ {33{sum_y[49]}}) & above);
-      negative_x_7    <= sum_x[49];
-      negative_y_7    <= sum_y[49];
-      rho_7           <= rho_6;
+      result_bits_8 <= shifted_sum[15:0];
+      overflow_8    <= |((sum[48:16] ^ {33{sum[49]}}) & above);
+      negative_8    <= sum[49];
     end
   end
 
   // clamp
-  logic [1:0]  context_8;
-  logic signed [15:0] delta_x_8;
-  logic signed [15:0] delta_y_8;
-  logic [17:0] rho_8;
+  logic signed [15:0] delta_9;
 
   always_ff @(posedge clock) begin
-    if (clock_enable) begin
-      context_8 <= context_7;
-      delta_x_8 <= !overflow_x_7 ? result_bits_x_7 : negative_x_7 ? -16'sh8000 : 16'sh7fff;
-      delta_y_8 <= !overflow_y_7 ? result_bits_y_7 : negative_y_7 ? -16'sh8000 : 16'sh7fff;
-      rho_8     <= rho_7;
-    end
+    if (clock_enable)
+      delta_9 <= !overflow_8 ? result_bits_8 : negative_8 ? -16'sh8000 : 16'sh7fff;
   end
 
   // new position and level point
-  logic [1:0]  context_9;
-  logic signed [19:0] next_x_9;
-  logic signed [19:0] next_y_9;
-  logic signed [20:0] level_point_x_9;
-  logic signed [20:0] level_point_y_9;
-  logic [15:0] abs_delta_x_9;
-  logic [15:0] abs_delta_y_9;
-  logic [17:0] rho_9;
+  // r_x_2 and r_y_2 hold the turn's rounding offsets until the next turn's inverse arrives.
+  logic signed [19:0] check_q;
+  logic signed [8:0]  check_r;
+  logic signed [19:0] next_10;
+  logic signed [20:0] level_point_10;
+  logic [15:0] abs_delta_10;
 
-  assign check_context = context_8;
+  assign check_context = turn_context;
+  assign check_q = y_position ? check_q_y : check_q_x;
+  assign check_r = y_position ? r_y_2 : r_x_2;
 
   always_ff @(posedge clock) begin
     if (clock_enable) begin
-      context_9       <= context_8;
-      next_x_9        <= check_q_x - 20'(delta_x_8);
-      next_y_9        <= check_q_y - 20'(delta_y_8);
-      level_point_x_9 <= 21'(check_q_x) + 21'(inverse_pipe_r_x) - 21'(delta_x_8);
-      level_point_y_9 <= 21'(check_q_y) + 21'(inverse_pipe_r_y) - 21'(delta_y_8);
-      abs_delta_x_9   <= delta_x_8[15] ? 16'(-delta_x_8) : delta_x_8;
-      abs_delta_y_9   <= delta_y_8[15] ? 16'(-delta_y_8) : delta_y_8;
-      rho_9           <= rho_8;
+      next_10        <= check_q - 20'(delta_9);
+      level_point_10 <= 21'(check_q) + 21'(check_r) - 21'(delta_9);
+      abs_delta_10   <= delta_9[15] ? 16'(-delta_9) : delta_9;
     end
   end
 
-  // level tests
-  // The context stays busy until this stage, so its registers are read directly.
-  logic signed [23:0] point_x;
-  logic signed [23:0] point_y;
+  // level tests of one component
+  // The context stays busy until the result, so its registers are read directly.
+  logic signed [23:0] point;
+  logic [9:0]  extent;
+  logic        outside;
+  logic        converging;
+  logic signed [11:0] check_tile;
+  logic signed [11:0] tile_offset;
+  logic        in_window;
+
+  assign point      = 24'(level_point_10) <<< check_level;
+  assign extent     = y_tests ? height : width;
+  assign outside    = point < 24'sd0 || point > $signed({6'd0, extent - 10'd1, 8'h00});
+  assign converging = abs_delta_10 < conv_threshold;
+
+  assign check_tile  = y_tests ? 12'(check_tile_y) : check_tile_x;
+  assign tile_offset = next_10[19:8] - check_tile;
+  assign in_window   = tile_offset >= 12'sd4 && tile_offset <= 12'sd11;
+
+  // x component, held for the y cycle
+  logic signed [19:0] x_next;
+  logic [23:0] x_point;
+  logic        x_outside;
+  logic        x_converging;
+  logic        x_in_window;
+  logic [2:0]  x_offset;
+
+  always_ff @(posedge clock) begin
+    if (clock_enable && !y_tests) begin
+      x_next       <= next_10;
+      x_point      <= point;
+      x_outside    <= outside;
+      x_converging <= converging;
+      x_in_window  <= in_window;
+      x_offset     <= 3'(tile_offset - 12'sd4);
+    end
+  end
+
+  // outcome
   logic        border;
   logic [3:0]  iteration;
   logic [3:0]  growth;
   logic        diverged;
   logic        converged;
-  logic signed [11:0] inside_x;
-  logic signed [11:0] inside_y;
   logic        within_tile;
 
-  assign point_x = 24'(level_point_x_9) <<< check_level;
-  assign point_y = 24'(level_point_y_9) <<< check_level;
-
-  assign border = point_x < 24'sd0 || point_y < 24'sd0 ||
-                  point_x > $signed({6'd0, width - 10'd1, 8'h00}) ||
-                  point_y > $signed({6'd0, height - 10'd1, 8'h00});
-
+  assign border = x_outside || outside;
   assign iteration = check_iteration + 4'd1;
-  assign growth = (check_iteration != 4'd0 && rho_9 > check_previous_rho) ? check_growth + 4'd1 : 4'd0;
+  assign growth = (check_iteration != 4'd0 && turn_rho > check_previous_rho) ? check_growth + 4'd1 : 4'd0;
   assign diverged = diverge_limit != 4'd0 && growth >= diverge_limit;
-  assign converged = abs_delta_x_9 < conv_threshold && abs_delta_y_9 < conv_threshold;
-
-  assign inside_x = next_x_9[19:8] - check_tile_x;
-  assign inside_y = next_y_9[19:8] - 12'(check_tile_y);
-  assign within_tile = inside_x >= 12'sd4 && inside_x <= 12'sd11 && inside_y >= 12'sd4 &&
-                       inside_y <= 12'sd11;
+  assign converged = x_converging && converging;
+  assign within_tile = x_in_window && in_window;
 
   always_ff @(posedge clock) begin
     if (clock_enable) begin
-      result_context   <= context_9;
-      result_q_x       <= next_x_9;
-      result_q_y       <= next_y_9;
+      result_context   <= turn_context;
+      result_q_x       <= x_next;
+      result_q_y       <= next_10;
       result_iteration <= iteration;
       result_growth    <= growth;
-      result_rho       <= rho_9;
-      result_offset_x  <= 3'(inside_x - 12'sd4);
-      result_offset_y  <= 3'(inside_y - 12'sd4);
-      result_point_x   <= point_x;
-      result_point_y   <= point_y;
+      result_rho       <= turn_rho;
+      result_offset_x  <= x_offset;
+      result_offset_y  <= 3'(tile_offset - 12'sd4);
+      result_point_x   <= x_point;
+      result_point_y   <= point;
 
       if (border)
         result_outcome <= OUTCOME_BORDER;

@@ -179,8 +179,14 @@ module tracking_engine
   logic [SLOTS-1:0] live;
   logic             writeback_now;
   logic [SLOT_BITS-1:0] manager_slot;
+  logic             builder_slot_write;
+  logic [SLOTS-1:0] slot_select;
 
   assign slot_live = live;
+
+  // The builder's ready writes and the manager's write-back never share a cycle, so one decoder
+  // serves the ready and live bits of both.
+  assign slot_select = SLOTS'(1) << (builder_slot_write ? local_slot(slot_ready_slot) : manager_slot);
 
   // context registers
   context_state_e             context_state [CONTEXTS];
@@ -325,8 +331,9 @@ module tracking_engine
         default: pass_state <= PASS_IDLE;
       endcase
 
-      if (writeback_now)
-        live[manager_slot] <= 1'b0;
+      for (int slot = 0; slot < SLOTS; slot++)
+        if (writeback_now && slot_select[slot])
+          live[slot] <= 1'b0;
     end
   end
 
@@ -418,7 +425,6 @@ module tracking_engine
   logic [39:0]          position_write_data;
   logic [39:0]          position_read_data;
   logic                 builder_position_write;
-  logic                 builder_slot_write;
   logic                 manager_position_write;
 
   assign builder_slot_write     = (slot_ready_set || slot_ready_clear) && owns_slot(slot_ready_slot);
@@ -506,6 +512,24 @@ module tracking_engine
     end
   end
 
+  // The fields of the turn's context are taken with the turn from the next-turn reads, since a
+  // context chosen for a turn keeps them until its result.
+  logic [2:0]                       turn_offset_x;
+  logic [2:0]                       turn_offset_y;
+  logic [7:0]                       turn_fraction_x;
+  logic [7:0]                       turn_fraction_y;
+  logic [TEMPLATE_ADDRESS_BITS-1:0] turn_template_base;
+
+  always_ff @(posedge clock) begin
+    if (clock_enable && phase == 4'd15) begin
+      turn_offset_x      <= context_offset_x[next_context];
+      turn_offset_y      <= context_offset_y[next_context];
+      turn_fraction_x    <= context_q_x[next_context][7:0];
+      turn_fraction_y    <= context_q_y[next_context][7:0];
+      turn_template_base <= context_template_base[next_context];
+    end
+  end
+
   // lanes
   logic               sum_valid;
   logic [1:0]         sum_context;
@@ -522,11 +546,11 @@ module tracking_engine
     .phase                 (phase),
     .turn_valid            (turn_valid),
     .turn_context          (turn_context),
-    .turn_offset_x         (context_offset_x[turn_context]),
-    .turn_offset_y         (context_offset_y[turn_context]),
-    .turn_fraction_x       (context_q_x[turn_context][7:0]),
-    .turn_fraction_y       (context_q_y[turn_context][7:0]),
-    .turn_template_base    (context_template_base[turn_context]),
+    .turn_offset_x         (turn_offset_x),
+    .turn_offset_y         (turn_offset_y),
+    .turn_fraction_x       (turn_fraction_x),
+    .turn_fraction_y       (turn_fraction_y),
+    .turn_template_base    (turn_template_base),
     .next_valid            (next_valid),
     .next_context          (next_context),
     .next_offset_x         (context_offset_x[next_context]),
@@ -963,15 +987,18 @@ module tracking_engine
   end
 
   // ready bits
+  logic ready_write;
+  logic ready_value;
+
+  assign ready_write = builder_slot_write ||
+                       (writeback_now && finish_status != STATUS_TRACKED && finish_status != STATUS_STORE_ERROR);
+  assign ready_value = builder_slot_write && slot_ready_set;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n)
       slot_ready <= '0;
-    else if (clock_enable) begin
-      if (builder_slot_write)
-        slot_ready[local_slot(slot_ready_slot)] <= slot_ready_set;
-      else if (writeback_now && finish_status != STATUS_TRACKED && finish_status != STATUS_STORE_ERROR)
-        slot_ready[manager_slot] <= 1'b0;
-    end
+    else if (clock_enable && ready_write)
+      slot_ready <= ready_value ? slot_ready | slot_select : slot_ready & ~slot_select;
   end
 
   // Trace events
@@ -987,10 +1014,22 @@ module tracking_engine
   trace_payload_t held_trace;
   logic           held_valid;
   logic           trace_push;
+  trace_payload_t trace_fields;
   trace_payload_t trace_payload;
   logic           trace_full;
   logic           trace_busy;
   logic           dropped_pulse;
+
+  // Points and residuals are chosen before they are clamped, so one clamp serves every event.
+  logic signed [23:0] manager_point_x;
+  logic signed [23:0] manager_point_y;
+  logic [17:0]        manager_rho;
+  logic signed [23:0] held_point_x;
+  logic signed [23:0] held_point_y;
+  logic [17:0]        held_rho;
+  logic signed [23:0] trace_point_x;
+  logic signed [23:0] trace_point_y;
+  logic [17:0]        trace_rho;
 
   function automatic logic [15:0] saturated(input logic [17:0] rho);
     return (|rho[17:16]) ? 16'hFFFF : rho[15:0];
@@ -1007,9 +1046,6 @@ module tracking_engine
     result_trace.level     = context_level[result_context];
     result_trace.iteration = result_iteration;
     result_trace.info      = result_growth;
-    result_trace.x         = clamp_x(result_point_x);
-    result_trace.y         = clamp_y(result_point_y);
-    result_trace.residual  = saturated(result_rho);
 
     manager_trace          = '0;
     manager_trace.slot     = 7'(manager_slot);
@@ -1018,13 +1054,14 @@ module tracking_engine
       manager_trace.level     = context_level[manager_context];
       manager_trace.iteration = finish_iterations;
       manager_trace.info      = {1'b0, finish_status};
-      manager_trace.x         = record_x;
-      manager_trace.y         = record_y;
-      manager_trace.residual  = (finish_iterations == 4'd0) ? 16'd0 : saturated(context_rho[manager_context]);
+      manager_point_x         = finish_point_x;
+      manager_point_y         = finish_point_y;
+      manager_rho             = (finish_iterations == 4'd0) ? 18'd0 : context_rho[manager_context];
     end else begin
       manager_trace.level = manager_level;
-      manager_trace.x     = clamp_x(setup_point_x);
-      manager_trace.y     = clamp_y(setup_point_y);
+      manager_point_x     = setup_point_x;
+      manager_point_y     = setup_point_y;
+      manager_rho         = '0;
     end
   end
 
@@ -1039,12 +1076,27 @@ module tracking_engine
   end
 
   always_ff @(posedge clock) begin
-    if (clock_enable && result_valid && manager_event)
-      held_trace <= manager_trace;
+    if (clock_enable && result_valid && manager_event) begin
+      held_trace   <= manager_trace;
+      held_point_x <= manager_point_x;
+      held_point_y <= manager_point_y;
+      held_rho     <= manager_rho;
+    end
   end
 
   assign trace_push    = result_valid || manager_event || held_valid;
-  assign trace_payload = result_valid ? result_trace : held_valid ? held_trace : manager_trace;
+  assign trace_fields  = result_valid ? result_trace : held_valid ? held_trace : manager_trace;
+  assign trace_point_x = result_valid ? result_point_x : held_valid ? held_point_x : manager_point_x;
+  assign trace_point_y = result_valid ? result_point_y : held_valid ? held_point_y : manager_point_y;
+  assign trace_rho     = result_valid ? result_rho : held_valid ? held_rho : manager_rho;
+
+  always_comb begin
+    trace_payload          = trace_fields;
+    trace_payload.x        = clamp_x(trace_point_x);
+    trace_payload.y        = clamp_y(trace_point_y);
+    trace_payload.residual = saturated(trace_rho);
+  end
+
   assign trace_dropped = dropped_pulse && clock_enable;
 
   // The buffer holds events only while capture is armed, and its depth covers the burst bound
