@@ -33,12 +33,12 @@ UNIT_TESTS := video store sdram builder engine host imu imu_math trace
 # Checks that CI runs. Every area appends its own targets here.
 CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check model-test \
              $(addsuffix -test,$(UNIT_TESTS)) synth pack-check io-check constraint-mutants \
-             synth-104 floorplan-fit crossing-check asic-synth top-test planted-faults
+             synth-96 floorplan-fit crossing-check asic-synth top-test planted-faults
 
 .PHONY: all ci tools lint lint-fpga lint-asic cell-inference cell-test cell-mutants \
         pins pin-check synth utilization pnr pnr-seeds pack-check io-check constraint-mutants crossing-check \
         floorplan-fit hold-plants \
-        ooc asic-synth clean model-test top-test planted-faults model synth-104 $(addsuffix -test,$(UNIT_TESTS))
+        ooc asic-synth clean model-test top-test planted-faults model synth-96 $(addsuffix -test,$(UNIT_TESTS))
 
 all: lint synth
 
@@ -53,7 +53,7 @@ CI_CHECK_TIMEOUT ?= 3600
 CI_SUMMARY       := ^([0-9]+ passed|[A-Za-z][A-Za-z0-9 _.()/-]*: .*(passed|failed|caught|mismatch|agree))
 
 # The longest checks start first
-CI_LONGEST := synth synth-104 asic-synth top-test planted-faults sdram-test engine-test
+CI_LONGEST := synth synth-96 asic-synth top-test planted-faults sdram-test engine-test
 CI_ORDER    = $(filter $(CI_CHECKS),$(CI_LONGEST)) $(filter-out $(CI_LONGEST),$(CI_CHECKS))
 
 ci:
@@ -87,7 +87,7 @@ ci-checks: $(CI_GOALS)
 ci-video-test ci-top-test: | ci-model-test
 ci-pack-check: ci-synth ci-io-check
 ci-constraint-mutants: ci-synth ci-io-check
-ci-floorplan-fit: ci-synth ci-synth-104
+ci-floorplan-fit: ci-synth ci-synth-96
 
 # A check runs its own steps one at a time, as it does alone, since the
 # testbench makefiles are only tried serially. A timed-out check is killed with
@@ -212,11 +212,15 @@ pin-check:
 	diff -u flow/vio.lpf $(BUILD)/pins/vio.lpf
 
 # Synthesis and place and route of the whole design
-# TOP_PARAMETERS=SLOTS=104 gives the 208-feature build, in a BUILD folder of its own
-TOP_PARAMETERS ?=
+#
+# The product build has 104 slots per engine (208 features per camera).
+# TOP_PARAMETERS=SLOTS=96 gives the 192-feature build, in a BUILD folder of its own.
+TOP_PARAMETERS ?= SLOTS=104
 
 $(BUILD)/synth/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
 	@mkdir -p $(BUILD)/synth
+	@echo "$(TOP_PARAMETERS)" > $(BUILD)/synth/parameters.txt
+	@echo "synthesis of vio_top with $(TOP_PARAMETERS)"
 	$(YOSYS) -q -l $(BUILD)/synth/yosys.log -p "read_slang $(FPGA_SEARCH) --top vio_top \
 	  $(addprefix -G ,$(TOP_PARAMETERS)) $(PACKAGE) rtl/fpga/vio_top.sv; \
 	  synth_ecp5 -nowidelut -top vio_top -json $@; \
@@ -225,7 +229,7 @@ $(BUILD)/synth/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
 
 synth: $(BUILD)/synth/vio_top.json
 
-# Resource use per unit against the requirements' estimates, by cell name, on the 104-slot build.
+# Resource use per unit against the requirements' estimates, by cell name, on the default build.
 # The engine's parts come from the engine synthesized alone with its hierarchy kept, since the
 # flattened netlist names a cell after the net it drives and so loses the submodule boundaries.
 # The flattened whole design given as the engine netlist must be rejected.
@@ -237,19 +241,16 @@ $(ENGINE_HIERARCHY): $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
 	  --top tracking_engine -G SLOTS=104 $(PACKAGE) rtl/core/tracking_engine.sv; \
 	  synth_ecp5 -nowidelut -noflatten -top tracking_engine -json $@"
 
-utilization: $(ENGINE_HIERARCHY)
-	$(MAKE) --no-print-directory $(BUILD)/slots104/synth/vio_top.json TOP_PARAMETERS=SLOTS=104 \
-	  BUILD=$(BUILD)/slots104
-	python3 flow/unit_utilization.py $(BUILD)/slots104/synth/vio_top.json --engine $(ENGINE_HIERARCHY)
-	@if python3 flow/unit_utilization.py $(BUILD)/slots104/synth/vio_top.json \
-	     --engine $(BUILD)/slots104/synth/vio_top.json > $(dir $(ENGINE_HIERARCHY))planted.log 2>&1; then \
+utilization: $(BUILD)/synth/vio_top.json $(ENGINE_HIERARCHY)
+	python3 flow/unit_utilization.py $< --engine $(ENGINE_HIERARCHY)
+	@if python3 flow/unit_utilization.py $< --engine $< > $(dir $(ENGINE_HIERARCHY))planted.log 2>&1; then \
 	  echo "planted flattened engine netlist: not rejected"; exit 1; \
 	fi; \
 	echo "planted flattened engine netlist: rejected, $$(tail -n 1 $(dir $(ENGINE_HIERARCHY))planted.log)"
 
-# The 104-slot build synthesized and packed in a folder of its own
-synth-104:
-	$(MAKE) --no-print-directory synth pack-check TOP_PARAMETERS=SLOTS=104 BUILD=$(BUILD)/slots104
+# The 96-slot build synthesized and packed in a folder of its own
+synth-96:
+	$(MAKE) --no-print-directory synth pack-check TOP_PARAMETERS=SLOTS=96 BUILD=$(BUILD)/slots96
 
 # The ASIC top in Yosys's generic gates, with the memory macros, the pyramid
 # macro, the clock gates and the synchronizer cells left as black boxes. ABC is
@@ -279,12 +280,12 @@ asic-synth:
 	  echo "planted $$planted constraint: caught, $$(grep -m 1 -v '^constraints' $(BUILD)/asic/$$planted.log)"; \
 	done
 
-# The floorplan's sites against the block RAMs and multipliers of both builds, with three
-# planted tables that it must reject
+# The floorplan's sites against the block RAMs and multipliers of both builds (104 slots, then
+# 96), with three planted tables that it must reject
 floorplan-fit: $(BUILD)/synth/vio_top.json
-	$(MAKE) --no-print-directory $(BUILD)/slots104/synth/vio_top.json TOP_PARAMETERS=SLOTS=104 \
-	  BUILD=$(BUILD)/slots104
-	python3 flow/floorplan.py fit --plant --table flow/floorplan.tsv $< $(BUILD)/slots104/synth/vio_top.json
+	$(MAKE) --no-print-directory $(BUILD)/slots96/synth/vio_top.json TOP_PARAMETERS=SLOTS=96 \
+	  BUILD=$(BUILD)/slots96
+	python3 flow/floorplan.py fit --plant --table flow/floorplan.tsv $< $(BUILD)/slots96/synth/vio_top.json
 
 # Clock crossings, checked on a flattened generic netlist that takes seconds
 $(BUILD)/crossings/vio_top.json: $(CORE_SOURCES) $(FPGA_SOURCES) $(ECP5_MODELS)
@@ -310,6 +311,7 @@ THREADS   ?=
 pnr: $(BUILD)/synth/vio_top.json $(BUILD)/crossings/vio_top.json $(BUILD)/pin_shell/report.json \
      flow/floorplan.py $(FLOORPLAN)
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
+	@echo "place and route of vio_top with $$(cat $(BUILD)/synth/parameters.txt)"
 	FLOORPLAN_TABLE=$(FLOORPLAN) $(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf \
 	  $(if $(FLOORPLAN),--pre-place flow/floorplan.py) --placer static --router $(ROUTER) \
 	  $(if $(THREADS),--threads $(THREADS)) --seed $(SEED) --report $(BUILD)/pnr/seed$(SEED)/report.json \
@@ -350,6 +352,7 @@ pnr-seed-%: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/report.json
 # and places in seconds.
 pack-check: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/report.json
 	@mkdir -p $(BUILD)/pack
+	@echo "pack of vio_top with $$(cat $(BUILD)/synth/parameters.txt)"
 	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --pack-only \
 	  --report $(BUILD)/pack/report.json -l $(BUILD)/pack/nextpnr.log
 	python3 flow/report.py --utilization-only $(BUILD)/pack/report.json
@@ -408,7 +411,7 @@ ooc:
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/cells $(BUILD)/pins $(BUILD)/synth $(BUILD)/pnr \
-	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(BUILD)/slots104 $(BUILD)/crossings \
+	  $(BUILD)/pack $(BUILD)/pin_shell $(BUILD)/ooc $(BUILD)/mutants $(BUILD)/slots96 $(BUILD)/crossings \
 	  $(BUILD)/engine_hierarchy $(CI_LOGS)
 
 # Release checks, outside CI

@@ -260,7 +260,7 @@ for the design as read, and each row names the test or check that now covers it.
        wrote, the register's reset value or its bounds. CI synthesizes and packs the 104-slot
        build.
      - ``tb/top`` ``registers`` and ``planted_expectations`` (a read answer with a flipped bit),
-       ``make ci`` ``synth-104``.
+       ``make ci`` ``synth``, which builds 104 slots, and ``synth-96``.
    * - DR-21
      - Every planted fault of the top-level testbench corrupts the testbench side. The planted-fault
        runner and the store bench count any failing exit as a catch, a crash or link error

@@ -2,7 +2,9 @@ Feature matcher hand-off
 ========================
 
 The feature matcher is built as ASIC RTL with SRAM macros, clock-gate cells and divided clocks, and
-it is prototyped on an LFE5U-85F, where only the wrappers change. The board team gets the pins,
+it is prototyped on an LFE5U-85F, where only the wrappers change. The product build tracks 208
+features per camera with 104 slots per engine, and the parameter ``SLOTS`` of ``vio_top`` and
+``vio_asic_top`` gives the 96-slot build of 192 features. The board team gets the pins,
 banks, clocks, resets and interface budgets of the prototype, and the ASIC team the memory macros,
 clock cells and clock constraints of the ASIC top. Registers, packets and port timing are given in
 the interface document, and the reasons behind the figures in the specification.
@@ -124,7 +126,8 @@ section gives every unit's sites and the checks that guard them.
 The floorplan binds only block RAMs and multipliers. nextpnr's static placer does not keep logic
 inside regions, and its legalizer did not finish the constrained logic of this design. The routed
 release build (seed 3) was placed without the floorplan, because on the earlier, fuller design the
-floorplan left more routing overuse than the placer's own layout (``runs/pnr-floorplan.md``). The
+floorplan left more routing overuse than the placer's own layout (``runs/pnr-floorplan.md``). That
+build has 96 slots per engine, and the 104-slot build has not been placed with every unit. The
 picture below is that routed placement, coloured by unit. It follows the same rows closely:
 camera 0's engines in the upper half, camera 1's in the lower, the predictor along the top right,
 and the store and SDRAM controller at the lower right.
@@ -172,16 +175,17 @@ The core uses four kinds of macro. A two-port SRAM (``vio_sram_dp``) has one wri
 synchronous read port on one clock. A two-clock SRAM (``vio_sram_2clock``) carries the data of each
 asynchronous FIFO. A register file (``vio_regfile``) has one write port and two asynchronous read
 ports. The pyramid macro is the frame store, which the prototype maps onto SDRAM. The list below
-is generated from the elaborated ASIC top by ``flow/asic_check.py``, and ``make asic-synth`` fails
-when it differs.
+is generated from the elaborated ASIC top of the 104-slot build by ``flow/asic_check.py``, and
+``make asic-synth`` fails when it differs. The 96-slot build has two template banks per engine
+instead of three, 384 x 78 inverses and 96 x 40 slot positions.
 
 .. include:: handoff/macros.rst
 
-An instance whose ports never meet on one word says so, and its simulation model stops any test
-in which they do. The FPGA wrapper maps such an instance to bare block RAM. The others return the
-old word on a collision, as the ASIC macro does, and the FPGA wrapper emulates that: the flat-field
-sums, the store's host rows and the IMU ring, whose walk reads the entry the next sample
-overwrites. The specification's "Memory macros" gives the reason for each.
+An instance whose ports never meet on one word says so, and its simulation model stops any test in
+which they do. The FPGA wrapper maps such an instance to bare block RAM. The others return the old
+word on a collision, as the ASIC macro does, and the FPGA wrapper emulates that: the flat-field sums
+and the IMU ring, whose walk reads the entry the next sample overwrites. The specification's "Memory
+macros" gives the reason for each.
 
 Clock cells and constraints
 ---------------------------

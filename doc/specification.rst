@@ -2,11 +2,13 @@ Feature matcher specification
 =============================
 
 The feature matcher takes two 752x480 global-shutter sensors at 60 frames/s, corrects their column
-fixed-pattern noise, builds a four-level pyramid per frame in SDRAM, and aligns up to 192 features
-per camera (208 in the later budget) by inverse-compositional Lucas-Kanade. This document fixes the
-arithmetic, the formats, the protocols and the budgets that the RTL and the bit-exact model share.
-Where it gives a width or a rounding rule, the model and the RTL follow it exactly. The ports,
-registers and records seen by the host are in the feature matcher interface document.
+fixed-pattern noise, builds a four-level pyramid per frame in SDRAM, and aligns up to 208 features
+per camera by inverse-compositional Lucas-Kanade. That is the product build of 104 slots per engine.
+The parameter ``SLOTS`` of ``vio_top`` and ``vio_asic_top`` also gives the 96-slot build of 192
+features per camera. This document fixes the arithmetic, the formats, the protocols and the budgets
+that the RTL and the bit-exact model share. Where it gives a width or a rounding rule, the model and
+the RTL follow it exactly. The ports, registers and records seen by the host are in the feature
+matcher interface document.
 
 Units and clocks
 ----------------
@@ -849,7 +851,7 @@ iteration count of zero.
 Slots, predictions and host writes
 ----------------------------------
 
-Slot s of camera c (s = 0 to 2*SLOTS-1, SLOTS = 96 or 104 per engine) belongs to engine
+Slot s of camera c (s = 0 to 2*SLOTS-1, SLOTS = 104 per engine, or 96) belongs to engine
 2c + s / SLOTS as its local slot s mod SLOTS. A slot is tracked in the pass of frame F when its
 committed ``valid`` bit, latched at F's publish, is set and its template is ``ready``. A template
 built on frame N sets ``ready`` when the build finishes with status ok, so the slot is tracked from
@@ -872,7 +874,7 @@ parameter before its first COMMIT.
 Tracking control keeps its prediction tables in one macro of four 256-entry banks. Bank 0 is the
 staging table, and the committed and latched tables are two of banks 1 to 3. A commit copies the
 staging table into the bank that is neither committed nor latched, two cycles per slot, which is
-384 cycles (7.7 µs) at 96 slots per engine and 416 cycles at 104. The bank, the scalars
+416 cycles (8.3 µs) at 104 slots per engine and 384 cycles at 96. The bank, the scalars
 and the valid bits become the committed set together at the end of the copy. Host writes to the
 window wait while the copy runs, so nothing written after the commit leaks into it. A publish also
 waits for the copy, so the set it latches always belongs to the generation it reports. A second
@@ -2340,7 +2342,7 @@ register files (``vio_regfile``) read asynchronously.
      - ports
      - OLD_DATA
      - rule
-   * - engine templates, ``template_bank[b].bank_memory`` (two banks, three at 104 slots)
+   * - engine templates, ``template_bank[b].bank_memory`` (three banks, two at 96 slots)
      - 2048 x 80, the third bank 64 x 80
      - builder writes rows, the lanes read rows of a valid turn or a chosen next turn
      - 0
@@ -2355,12 +2357,12 @@ register files (``vio_regfile``) read asynchronously.
        after its turns on this one have ended, so a read never names a word that the store is
        writing.
    * - engine inverses, ``inverse_memory``
-     - 384 x 78 (416 at 104 slots)
+     - 416 x 78 (384 at 96 slots)
      - builder writes, the update reads at each turn's sum and the manager at a level start
      - 0
      - as the templates
    * - engine slot positions, ``position_memory``
-     - 96 x 40 (104)
+     - 104 x 40 (96)
      - builder and manager write-back write, the manager reads at dispatch
      - 0
      - The builder writes only slots that are not live, and the manager reads and writes back in
@@ -2403,10 +2405,11 @@ register files (``vio_regfile``) read asynchronously.
      - A slot is read only once all its data have arrived and is freed after its last read.
    * - store host rows, ``host_rows``
      - 16 x 128
-     - rows of the host's tile read written, every window access reads
-     - 1
-     - A pixel read while the host read is still running can name the row being written and
-       returns the row before it.
+     - rows of the host's window read written, host reads of the pixel words (0x100 to 0x13F) read
+     - 0
+     - A pixel read that names the row written in its cycle waits one cycle and returns the new
+       row, as the interface document's "Pyramid store, window 0x3" states. Other registers of
+       the window do not read the memory.
    * - trace FIFOs, ``engines[e].fifo``
      - 64 x 70
      - push at the tail, pop at the head
@@ -2424,9 +2427,9 @@ register files (``vio_regfile``) read asynchronously.
      - 1
      - A read of the entry being overwritten returns the old sample, as "IMU front end" states.
 
-For example, a host that rebuilds slot 100 while engine 1 tracks slots 96 and 97 writes the rows of
-slot 100 while context 2 may still name it from an earlier pass. That context takes no turn, so the
-lanes never read slot 100, and the bank needs no bypass. The tile buffer follows the same rule.
+For example, a host that rebuilds slot 108 while engine 1 tracks slots 104 and 105 writes the rows
+of slot 108 while context 2 may still name it from an earlier pass. That context takes no turn, so
+the lanes never read slot 108, and the bank needs no bypass. The tile buffer follows the same rule.
 While the busy contexts wait for the store, a turn goes idle and may still name context 1, whose
 tile (words 16 to 31) the store is writing. The lanes read no tile row in that turn, because the
 turn is not valid.
@@ -2472,17 +2475,17 @@ controller rates, 175 MB/s for tile rows and 163 MB/s for segment writes at the 
 MB/s. The store's formatter delivers a 16-pixel row every 6.5 cycles, or 1,536 tiles in 3.2 ms,
 inside the tile-read time.
 
-Compute is not the limit. A turn of 16 cycles is one iteration of one context on the four lanes,
-and an engine whose 96 features all hit the cap on all four levels needs 96 x 4 x 10 x 16 = 61,440
-cycles, or 1.23 ms (66,560 cycles or 1.33 ms at 104 slots). The loop of one context (address, tile
+Compute is not the limit. A turn of 16 cycles is one iteration of one context on the four lanes, and
+an engine whose 104 features all hit the cap on all four levels needs 104 x 4 x 10 x 16 = 66,560
+cycles, or 1.33 ms (61,440 cycles or 1.23 ms at 96 slots). The loop of one context (address, tile
 read, bilinear, error, products, lane sum, accumulation, 2x2 update, tests) is 48 cycles, three
 turns, so three ready contexts keep the lanes full and the fourth covers a tile fetch. Each turn
 reads ten template rows at one row per cycle, and the next context's first rows are read during the
-current turn, so the template port never idles the lanes. The engine's testbench measures a
-full-load pass of 61,976 cycles (lane occupancy 99.2%) with tiles delivered at once, and of 70,088
-cycles (87.7%, 1.40 ms) with tiles arriving 100 to 200 cycles after the request. Two contexts then
-sometimes wait for tiles together, and the other two cannot fill every turn because a context takes
-at most one turn in three. Both are well inside the 4.57 ms of tile reads.
+current turn, so the template port never idles the lanes. The engine's testbench measures, at 96
+slots, a full-load pass of 61,976 cycles (lane occupancy 99.2%) with tiles delivered at once, and of
+70,088 cycles (87.7%, 1.40 ms) with tiles arriving 100 to 200 cycles after the request. Two contexts
+then sometimes wait for tiles together, and the other two cannot fill every turn because a context
+takes at most one turn in three. Both are well inside the 4.57 ms of tile reads.
 
 The pyramid builder's queue rides out 10 µs of store stall during readout. A template build takes
 about 10 µs of computation plus four window reads, at most 601 cycles without the reads.
@@ -2704,21 +2707,17 @@ engine drops from 8,765 to 8,465 logic cells and from 4,671 to 4,160 flip-flops,
 from 1,613 to 1,394 cells and from 1,290 to 540 flip-flops (run record
 ``runs/old-data-emulation.md``).
 
-An engine's 27 EBRs (30 at 104 slots) follow from its memories. The templates take 3,840 rows of
-80 bits (96 slots, four levels, ten rows), two banks of 2048 rows of nine 2K x 9 blocks, or 18
-EBRs. The inverses (384 words of 78 bits) take three blocks and the slot positions (96 words of 40
-bits) two. The tile buffer (16 rows of 16 pixels for each of four contexts, 64 words of 128 bits)
-takes four 512 x 36 blocks. Tracking control's prediction table, one 1024 x 40 macro, takes three
-EBRs per camera. Capture uses a third EBR because its 16-word pixel FIFO maps to block RAM, and so
-do the host interface's two byte crossings. The engine row of the table above predates the tile
-buffer's move to block RAM, which took 128 DPR16X4 cells out of every engine and added four EBRs.
-
-At 104 slots the templates need 4,160 rows. The third bank holds only the last 64 of them, so it is
-cut to 64 words and takes three 512 x 36 blocks instead of nine 2K x 9. An engine then takes 30
-EBRs, 21 of them for the templates, and the inverses grow to 416 words on the same three blocks.
-The whole design takes 160 EBRs at 96 slots and 172 at 104, of the device's 208 (``make synth``
-and ``make synth-104``, run record ``runs/engine-memories.md``). The multiplier count does not
-change.
+An engine's 30 EBRs at 104 slots (27 at 96) follow from its memories. The templates take 4,160
+rows of 80 bits (104 slots, four levels, ten rows). Two banks of 2048 rows take nine 2K x 9 blocks
+each, and the third bank holds only the last 64 rows, so it is cut to 64 words and takes three
+512 x 36 blocks, 21 EBRs in all. At 96 slots the 3,840 rows fit in the two full banks, 18 EBRs. The
+inverses (416 words of 78 bits, 384 at 96 slots) take three blocks and the slot positions (104
+words of 40 bits) two. The tile buffer (16 rows of 16 pixels for each of four contexts, 64 words of
+128 bits) takes four 512 x 36 blocks. Tracking control's prediction table, one 1024 x 40 macro,
+takes three EBRs per camera. Capture uses a third EBR because its 16-word pixel FIFO maps to block
+RAM, and so do the host interface's two byte crossings. The whole design takes 172 EBRs at 104
+slots and 160 at 96, of the device's 208 (``make synth`` and ``make synth-96``, run record
+``runs/engine-memories.md``). The multiplier count does not change.
 
 
 

@@ -1,6 +1,6 @@
 // ASIC view of the feature matcher: the core, the behavioural pyramid macro and the domain resets
 module vio_asic_top #(
-  parameter int SLOTS = 96
+  parameter int SLOTS = 104
 ) (
   input  logic            core_clock,
   input  logic            reset_button_n,

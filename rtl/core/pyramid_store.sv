@@ -754,14 +754,21 @@ module pyramid_store
   logic [127:0]  host_read_data;
   logic [1:0]    host_word;
   logic          bus_access;
+  logic          pixel_address;
+  logic          pixel_read_held;
   logic [31:0]   register_data;
   logic          data_select;
   logic [15:0]   error_rows;
   logic [15:0]   controller_resets;
   logic          reset_seen;
 
-  assign bus_access     = bus_select && !bus_ready;
-  assign host_row_write = row_valid[HOST_PORT];
+  // A pixel access that names the row written in this cycle is held one cycle and then returns
+  // the new row. Block RAM leaves that read undefined, and the wait keeps the row memory bare.
+  assign pixel_address   = bus_address[11:8] == 4'h1 && bus_address[7:6] == 2'b00;
+  assign host_row_write  = row_valid[HOST_PORT];
+  assign pixel_read_held = bus_select && !bus_ready && pixel_address && host_row_write &&
+                           row_out.row == bus_address[5:2];
+  assign bus_access      = bus_select && !bus_ready && !pixel_read_held;
 
   always_comb begin
     host_request        = '0;
@@ -773,13 +780,12 @@ module pyramid_store
     host_request.window = 1'b0;
   end
 
-  // A pixel read while a host read is in progress can meet the write of its row.
-  vio_sram_dp #(.WORDS(16), .BITS(128), .OLD_DATA(1)) host_rows (
+  vio_sram_dp #(.WORDS(16), .BITS(128), .OLD_DATA(0)) host_rows (
     .clock         (clock),
     .write_enable  (host_row_write),
     .write_address (row_out.row),
     .write_data    (row_out.pixels),
-    .read_enable   (bus_access),
+    .read_enable   (bus_access && pixel_address),
     .read_address  (bus_address[5:2]),
     .read_data     (host_read_data)
   );
@@ -815,7 +821,7 @@ module pyramid_store
       reset_seen         <= 1'b0;
     end else begin
       bus_ready   <= bus_access;
-      data_select <= bus_address[11:8] == 4'h1 && bus_address[7:6] == 2'b00;
+      data_select <= pixel_address;
       host_word   <= bus_address[1:0];
 
       if (bus_access && bus_write && bus_address == 12'h001 && !host_busy) begin

@@ -6,7 +6,7 @@
 module vio_core
   import vio_pkg::*;
 #(
-  parameter int SLOTS = 96
+  parameter int SLOTS = 104
 ) (
   input  logic             clock,
   input  logic             reset_n,

@@ -5,7 +5,7 @@
 module vio_top #(
   // The SDRAM interface budget wants 202.5 degrees, and the PLL rounds 202 to it.
   parameter int SDRAM_SHIFT_DEGREES = 202,
-  parameter int SLOTS               = 96
+  parameter int SLOTS               = 104
 ) (
   // board clock and reset
   input  logic        reference_clock,

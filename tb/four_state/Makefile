@@ -7,10 +7,10 @@ MAKEFLAGS   += --no-print-directory
 HERE     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT     := $(abspath $(HERE)/../..)
 
-# Slots per engine, 96 or 104 (the 208-feature build, in a folder of its own). A BUILD given to
+# Slots per engine, 104 (the product build) or 96, each in a folder of its own. A BUILD given to
 # the root makefile is relative to the root, so this one is fixed.
-SLOTS ?= 96
-override BUILD := $(ROOT)/build/four-state$(if $(filter-out 96,$(SLOTS)),-$(SLOTS))
+SLOTS ?= 104
+override BUILD := $(ROOT)/build/four-state-$(SLOTS)
 
 YOSYS    := yosys
 IVERILOG := iverilog
@@ -75,6 +75,7 @@ $(PLANTED)/bench.vvp: $(PLANTED)/vio_top.v $(BENCH) $(MODEL_FILES)
 
 # Both runs, each with a time limit. A run that does not end in its summary line fails.
 run: $(BUILD)/bench.vvp $(PLANTED)/bench.vvp
+	@echo "four-state run of vio_top with SLOTS=$(SLOTS)"
 	@status=0; \
 	started=$$(date +%s); \
 	timeout $(TIMEOUT) $(VVP) -n $(BUILD)/bench.vvp > $(BUILD)/run.log 2>&1 || true; \

@@ -7,10 +7,10 @@ MAKEFLAGS   += --no-print-directory
 HERE      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT      := $(abspath $(HERE)/../..)
 
-# Slots per engine, 96 or 104 (the 208-feature build, in a folder of its own). A BUILD given to
+# Slots per engine, 104 (the product build) or 96, each in a folder of its own. A BUILD given to
 # the root makefile is relative to the root, so this one is fixed.
-SLOTS ?= 96
-override BUILD := $(ROOT)/build/netlist$(if $(filter-out 96,$(SLOTS)),-$(SLOTS))
+SLOTS ?= 104
+override BUILD := $(ROOT)/build/netlist-$(SLOTS)
 
 YOSYS     := yosys
 VERILATOR := verilator
@@ -80,6 +80,7 @@ build: $(BUILD)/obj/Vvio_top
 PLANTS := lost-byte imu-miso trace-readout
 
 run: $(BUILD)/obj/Vvio_top
+	@echo "netlist smoke test of vio_top with SLOTS=$(SLOTS)"
 	@printf '%s\n' smoke $(PLANTS) | xargs -P $(JOBS) -I {} bash -c \
 	  'option=$$( [ {} = smoke ] || echo --plant-{} ); \
 	   timeout $(TIMEOUT) $< $$option > $(BUILD)/{}.log 2>&1 || true'

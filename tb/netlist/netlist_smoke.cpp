@@ -30,7 +30,7 @@
 #define PLL_NET(name) top->rootp->vio_top__DOT__pll__02epll__DOT__##name
 
 #ifndef VIO_SLOTS
-#define VIO_SLOTS 96
+#define VIO_SLOTS 104
 #endif
 
 namespace {

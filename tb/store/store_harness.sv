@@ -72,7 +72,11 @@ module store_harness
   output logic [15:0]         probe_slot_used,
   output logic [15:0]         probe_slot_fetched,
   output logic                probe_format_start,
-  output logic [3:0]          probe_format_slot
+  output logic [3:0]          probe_format_slot,
+
+  // host row writes, for timing pixel reads against them
+  output logic                probe_host_row_write,
+  output logic [3:0]          probe_host_row
 );
 
   assign probe_sequence_busy = store.sequence_state != store.SEQUENCE_IDLE;
@@ -85,6 +89,8 @@ module store_harness
   assign probe_slot_fetched  = store.slot_done_first & store.slot_done_second;
   assign probe_format_start  = store.format_start;
   assign probe_format_slot   = store.head_pointer;
+  assign probe_host_row_write = store.host_rows.write_enable;
+  assign probe_host_row       = store.host_rows.write_address;
 
   segment_t      segment [2];
   frame_tag_t    frame_tag [2];

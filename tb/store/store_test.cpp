@@ -288,9 +288,14 @@ class Bench {
     bus_address_ = address;
     bus_data_ = data;
     bus_done_ = false;
+    bus_met_ = false;
     run_until([&] { return bus_done_; }, 100, "bus access");
     return bus_result_;
   }
+
+  // Whether the last access was pending at an edge that wrote the host row it names
+  bool last_access_met() const { return bus_met_; }
+  int host_row_meetings = 0;
 
   // One core cycle
 
@@ -511,6 +516,13 @@ class Bench {
     top_->bus_write = bus_write_;
     top_->bus_address = bus_address_;
     top_->bus_write_data = bus_data_;
+
+    // pixel read pending at the write of its row
+    if (bus_select_ && !top_->bus_ready && (bus_address_ & 0xFC0) == 0x100 && top_->probe_host_row_write &&
+        int(top_->probe_host_row) == ((bus_address_ >> 2) & 15)) {
+      host_row_meetings++;
+      bus_met_ = true;
+    }
   }
 
   void handshake() {
@@ -697,6 +709,7 @@ class Bench {
   int bus_address_ = 0;
   uint32_t bus_data_ = 0;
   bool bus_done_ = false;
+  bool bus_met_ = false;
   uint32_t bus_result_ = 0;
   bool macro_reset_seen_ = false;
   int core_reset_left_ = 0;
@@ -1106,6 +1119,62 @@ int test_host_read() {
   return bench.failures();
 }
 
+// Pixel reads of the row that a window read is writing. Each row is read until it shows the new
+// window, so some reads are pending at the write of their row. Such a read must wait for the write
+// and return the new row, and every other read returns the old row or the new one.
+int test_host_collision() {
+  Bench bench(width, height, seed + 12);
+  bench.pass_tiles = 0;
+  bench.queue_frame(0, 3);
+  wait_quiet(bench);
+  int buffer = bench.publishes[0][0].buffer;
+  const int windows[][3] = {{0, 21, 40}, {1, 70, 13}, {0, 150, 201}, {2, 9, 30}, {0, 301, 99}, {1, 5, 120}};
+  std::vector<uint32_t> old_words;
+  for (auto& window : windows) {
+    int level = window[0];
+    int x = window[1];
+    int y = window[2];
+    int w = bench.level_width(level);
+    int h = bench.level_height(level);
+    std::vector<uint32_t> words(64, 0);
+    for (int row = 0; row < 16; row++)
+      for (int i = 0; i < 16; i++)
+        words[4 * row + i / 4] |= uint32_t(pixel_value(0, 3, level, clamp(x + i, 0, w - 1), clamp(y + row, 0, h - 1)))
+                                  << (8 * (i % 4));
+
+    uint32_t value = (uint32_t(x) & 0xFFF) | ((uint32_t(y) & 0x7FF) << 12) | (uint32_t(level) << 24) |
+                     (uint32_t(buffer) << 26);
+    bench.bus(true, 0x001, value);
+    for (int row = 0; row < 16; row++) {
+      int index = 4 * row + row % 4;
+      std::string where = "row " + std::to_string(row) + " level " + std::to_string(level);
+      bool written = false;
+      for (int read = 0; read < 400 && !written; read++) {
+        uint32_t got = bench.bus(false, 0x100 + index);
+        written = got == words[index];
+        if (!written && bench.last_access_met())
+          bench.fail("pixel read that met its row's write returned the old row", where);
+        else if (!written && !old_words.empty() && got != old_words[index])
+          bench.fail("pixel read during a window read is neither the old row nor the new", where);
+      }
+      if (!written) bench.fail("host row never written", where);
+    }
+
+    uint32_t status = 0;
+    for (int poll = 0; poll < 200 && !(status & 2); poll++) status = bench.bus(false, 0x002);
+    expect(bench, (status & 7) == 2, "host read done without error");
+    for (int index = 0; index < 64; index++)
+      if (bench.bus(false, 0x100 + index) != words[index]) {
+        bench.fail("host pixel wrong", "word " + std::to_string(index) + " level " + std::to_string(level));
+        break;
+      }
+    old_words = words;
+  }
+  std::printf("  %d pixel reads met the write of their row\n", bench.host_row_meetings);
+  expect(bench, bench.host_row_meetings > 0, "a pixel read meets the write of its row");
+  return bench.failures();
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -1140,6 +1209,7 @@ int main(int argc, char** argv) {
       {"publish_collision", test_publish_collision},
       {"tile_rate", test_tile_rate},
       {"host_read", test_host_read},
+      {"host_collision", test_host_collision},
   };
 
   int passed = 0;

@@ -6,9 +6,10 @@ MAKEFLAGS   += --no-print-directory
 
 HERE      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT      := $(abspath $(HERE)/../..)
-# SLOTS=104 builds the 208-feature top level in a folder of its own
-SLOTS     ?= 96
-BUILD     := $(ROOT)/build/tbtop$(if $(filter 96,$(SLOTS)),,$(SLOTS))
+# Slots per engine: 104 is the product build (208 features per camera), SLOTS=96 gives the
+# 192-feature build. Each has a build folder of its own.
+SLOTS     ?= 104
+BUILD     := $(ROOT)/build/tbtop$(SLOTS)
 VERILATOR := verilator
 JOBS      ?= 8
 
@@ -39,7 +40,7 @@ VERILATOR_FLAGS := --cc --exe --build --top-module vio_top -GSLOTS=$(SLOTS) --pi
 CI_TIMEOUT ?= 1800
 
 .PHONY: all build model ci plant-build plant-store-error collision-build plant-collision fullsize \
-        fullsize-208 projection-time fullrun fullrun-208 coverage smoke run-test clean
+        fullsize-208 fullsize-192 projection-time fullrun fullrun-208 fullrun-192 coverage smoke run-test clean
 
 all: build
 
@@ -48,6 +49,7 @@ model:
 
 $(BUILD)/obj/Vvio_top: $(RTL_DEPENDENCIES) $(TESTBENCH) $(HEADERS) $(HERE)/harness.vlt | model
 	@mkdir -p $(BUILD)/obj
+	@echo "top-level testbench of vio_top with SLOTS=$(SLOTS) in $(BUILD)"
 	$(VERILATOR) $(VERILATOR_FLAGS) --threads $(THREADS) --Mdir $(BUILD)/obj $(RTL) $(TESTBENCH) \
 	  > $(BUILD)/build.log 2>&1 || { tail -40 $(BUILD)/build.log; exit 1; }
 
@@ -70,6 +72,7 @@ run-test: build
 # Every test of the set in its own process, JOBS at a time, ending with the summary line, then
 # the planted RTL faults
 ci: build plant-build collision-build
+	@echo "CI set on vio_top with SLOTS=$(SLOTS)"
 	timeout $(CI_TIMEOUT) $(BUILD)/obj/Vvio_top --repository $(ROOT) --ci --jobs $(JOBS) --log $(BUILD)/ci
 	$(MAKE) plant-store-error
 	$(MAKE) plant-collision
@@ -134,37 +137,48 @@ plant-collision: collision-build
 	  tail -5 $(COLLISION_BUILD)/smoke.log; exit 1; }
 	@echo "planted_collision: passed, the smoke test ended by $$(grep -m1 -o 'TOP\.vio_top[^:]*' $(COLLISION_BUILD)/smoke.log)"
 
-fullsize: build
-	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test fullsize --log $(BUILD)/fullsize --figures $(BUILD)/fullsize.txt
+# A frame pair at 752x480 with every slot live, 2 x SLOTS features per camera: 208 on the default
+# build, 192 with SLOTS=96. fullsize-208 and fullsize-192 name the build.
+FULLSIZE_TEST := $(if $(filter 96,$(SLOTS)),fullsize,fullsize208)
 
-# the same frame pair at 208 features per camera, on the 104-slot build
+fullsize: build
+	@echo "fullsize: test $(FULLSIZE_TEST) on vio_top with SLOTS=$(SLOTS)"
+	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test $(FULLSIZE_TEST) --log $(BUILD)/fullsize \
+	  --figures $(BUILD)/fullsize.txt
+
 fullsize-208:
-	$(MAKE) SLOTS=104 build
-	$(ROOT)/build/tbtop104/obj/Vvio_top --repository $(ROOT) --test fullsize208 --log $(ROOT)/build/tbtop104/fullsize \
-	  --figures $(ROOT)/build/tbtop104/fullsize.txt
+	$(MAKE) SLOTS=104 fullsize
+
+fullsize-192:
+	$(MAKE) SLOTS=96 fullsize
 
 # The pass-start wait on the projection at 192 and 208 features per camera in gyro mode, with the
 # IMU ring full in the last frames, about ten minutes per build
-projection-time: build
+projection-time:
+	$(MAKE) SLOTS=96 build
 	$(MAKE) SLOTS=104 build
-	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test projection_time --log $(BUILD)/projection_time \
-	  --figures $(BUILD)/projection_time.txt
+	$(ROOT)/build/tbtop96/obj/Vvio_top --repository $(ROOT) --test projection_time \
+	  --log $(ROOT)/build/tbtop96/projection_time --figures $(ROOT)/build/tbtop96/projection_time.txt
 	$(ROOT)/build/tbtop104/obj/Vvio_top --repository $(ROOT) --test projection_time208 \
 	  --log $(ROOT)/build/tbtop104/projection_time --figures $(ROOT)/build/tbtop104/projection_time.txt
 
-# 300 frames per camera at worst-case load in gyro mode, two to three hours, at 192 features per
-# camera or at 208 with SLOTS=104, whose scene sets a divergence limit. FULLRUN_FRAMES=4 runs the
-# same in a few minutes.
-FULLRUN_TEST   := $(if $(filter 104,$(SLOTS)),fullrun208,fullrun)
+# 300 frames per camera at worst-case load (2 x SLOTS features) in gyro mode, two to three hours.
+# The 208-feature scene sets a divergence limit. FULLRUN_FRAMES=4 runs the same in a few minutes.
+FULLRUN_TEST   := $(if $(filter 96,$(SLOTS)),fullrun,fullrun208)
 FULLRUN_FRAMES ?= 300
 fullrun: build
+	@echo "fullrun: test $(FULLRUN_TEST), $(FULLRUN_FRAMES) frames on vio_top with SLOTS=$(SLOTS)"
 	$(BUILD)/obj/Vvio_top --repository $(ROOT) --test $(FULLRUN_TEST) --set frames=$(FULLRUN_FRAMES) \
 	  --log $(BUILD)/$(FULLRUN_TEST) --figures $(BUILD)/$(FULLRUN_TEST).txt
 
 fullrun-208:
 	$(MAKE) SLOTS=104 fullrun
 
+fullrun-192:
+	$(MAKE) SLOTS=96 fullrun
+
 coverage: $(BUILD)/coverage/Vvio_top
+	@echo "coverage of the CI set on vio_top with SLOTS=$(SLOTS)"
 	rm -f $(BUILD)/coverage/*.dat.part
 	timeout 5400 $(BUILD)/coverage/Vvio_top --repository $(ROOT) --ci --jobs $(JOBS) --log $(BUILD)/coverage \
 	  --set test_timeout=3600 \

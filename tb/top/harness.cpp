@@ -23,7 +23,7 @@ constexpr double kReferenceHz = 25e6;
 constexpr double kCorePeriodPs = 20000;
 
 #ifndef VIO_SLOTS
-#define VIO_SLOTS 96
+#define VIO_SLOTS 104
 #endif
 constexpr int slots_per_engine = VIO_SLOTS;
 

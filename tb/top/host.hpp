@@ -97,7 +97,7 @@ struct BuildResult {
 struct HostSetup {
   int width = 288;
   int height = 320;
-  int slots_per_engine = 96;
+  int slots_per_engine = 104;
   int scene_frame_offset = 0;           // scene frame rendered for trigger 0
 };
 

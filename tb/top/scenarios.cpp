@@ -17,7 +17,7 @@
 #include "vio/trace.hpp"
 
 #ifndef VIO_SLOTS
-#define VIO_SLOTS 96
+#define VIO_SLOTS 104
 #endif
 
 namespace {
@@ -27,7 +27,7 @@ struct Plan {
   std::string scene_file = "tests/cases/ci_288x320.scene";
   int width = 288;
   int height = 320;
-  int slots = 96;
+  int slots = VIO_SLOTS;
   int features = 48;                 // per camera, half on each engine
   int margin = 12;
   int spacing = 16;
@@ -4055,7 +4055,11 @@ TestOutcome registers_run(const TestArguments &arguments, bool plant) {
   expect(registers::tracking(1, 0x003), params.resid_threshold, "RESID_THRESHOLD");
   expect(registers::tracking(1, 0x005), uint32_t(params.builder.det_log2), "DET_LOG2_THRESHOLD");
   expect(registers::tracking(1, 0x006), uint32_t(params.builder.eigenvalue), "EIG_THRESHOLD");
-  expect(registers::tracking(0, registers::valid_mask + 3), 0x00ffffff, "VALID[3] of camera 0");
+  uint32_t valid_word = 0;
+  for (int slot : run.used_slots)
+    if (slot / 32 == 3)
+      valid_word |= 1u << (slot % 32);
+  expect(registers::tracking(0, registers::valid_mask + 3), valid_word, "VALID[3] of camera 0");
   host.stage_prediction(1, 7, -12345, 54321);
   expect(registers::tracking(1, uint16_t(registers::prediction_table + 14)), uint32_t(-12345), "PREDICTION_X[7]");
   expect(registers::tracking(1, uint16_t(registers::prediction_table + 15)), 54321, "PREDICTION_Y[7]");

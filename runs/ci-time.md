@@ -80,3 +80,27 @@ ci: 26 passed, 0 failed
 
 The first fresh clone, of c6936c8, failed only in `planted-faults`, where M11 was counted as not
 building (`runs/planted-faults.md`); 3318844 changes that row's expected text alone.
+
+## 104 slots as the default build
+
+With 104 slots the default of `vio_top`, `vio_core` and `vio_asic_top`, `synth` and `pack-check`
+build the 208-feature design and `synth-96` synthesizes and packs the 96-slot build in
+`build/slots96`. The top-level set runs on the 104-slot model in `build/tbtop104`. On the tree of
+a8a92c7 with that change, three checks at a time and three top-level tests at a time (`make ci
+CI_JOBS=3 JOBS=3`), with both synthesis folders and the ASIC and crossing folders removed but the
+testbench models already built, and other simulations sharing the machine:
+
+```
+=== synth: passed, 357 s
+=== synth-96: passed, 359 s
+=== asic-synth: passed, 111 s
+=== top-test: passed, 607 s
+=== planted-faults: passed, 235 s
+ci wall time: 1005 s
+ci: 26 passed, 0 failed
+```
+
+The top-level set started only after the syntheses and most unit checks, so it set the wall time.
+An earlier run of the same change, which also built the top-level models, took 1,619 s and failed
+`top-test` on `registers` and `planted_registers`, because the expected VALID[3] assumed 96 slots
+per engine. The expectation is now taken from the slots the test uses.
