@@ -118,7 +118,7 @@ ci-%:
 	echo "$*: $$status, $$(( $$(date +%s) - started )) s"
 
 tools:
-	@for tool in $(VERILATOR) $(YOSYS) $(NEXTPNR) ecppack g++ python3 iverilog vvp git timeout; do \
+	@for tool in $(VERILATOR) $(YOSYS) $(NEXTPNR) ecppack sta g++ python3 iverilog vvp git timeout; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@$(YOSYS) -p "help read_slang" > /dev/null || { echo "yosys has no read_slang"; exit 1; }
@@ -267,18 +267,43 @@ asic-synth:
 	$(YOSYS) -q -l $(BUILD)/asic/yosys.log -p "read_slang -Werror --keep-hierarchy $(ASIC_SEARCH) \
 	  --top vio_asic_top $(PACKAGE) rtl/asic/vio_asic_top.sv; hierarchy -check -top vio_asic_top; \
 	  write_json $(BUILD)/asic/elaborated.json; blackbox $(ASIC_CELLS); \
-	  synth -top vio_asic_top -noabc; check -assert; tee -q -o $(BUILD)/asic/utilization.txt stat"
+	  synth -top vio_asic_top -noabc; check -assert; tee -q -o $(BUILD)/asic/utilization.txt stat; \
+	  write_verilog -noattr -noexpr $(BUILD)/asic/vio_asic_top.v"
 	awk '/design hierarchy/ { found = 1 } found && $$2 == "vio_asic_top" { print "ASIC top: " $$1 " generic cells"; exit }' \
 	  $(BUILD)/asic/utilization.txt | grep .
 	$(ASIC_CHECK) --constraints flow/asic/vio_asic_top.sdc --check-macros doc/handoff/macros.rst
 	sed 's/-divide_by 125/-divide_by 124/' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/divide.sdc
 	sed '/-name engine3_clock/,+1d' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/gate.sdc
-	for planted in divide gate; do \
+	sed '$$a set_max_delay -datapath_only 16.667 -from [get_clocks $$core_group] -to [get_clocks usb_clock]' \
+	  flow/asic/vio_asic_top.sdc > $(BUILD)/asic/vendor.sdc
+	sed 's/ -allow_paths//' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/cut.sdc
+	for planted in divide gate vendor cut; do \
 	  if $(ASIC_CHECK) --constraints $(BUILD)/asic/$$planted.sdc > $(BUILD)/asic/$$planted.log; then \
 	    echo "planted $$planted constraint: not caught"; exit 1; \
 	  fi; \
 	  echo "planted $$planted constraint: caught, $$(grep -m 1 -v '^constraints' $(BUILD)/asic/$$planted.log)"; \
 	done
+	python3 flow/asic/generic_liberty.py --elaborated $(BUILD)/asic/elaborated.json \
+	  --netlist $(BUILD)/asic/vio_asic_top.v --output $(BUILD)/asic/vio_generic.lib
+	$(call STA_READ,flow/asic/vio_asic_top.sdc,sta)
+	! grep -E '^(Warning|Error)' $(BUILD)/asic/sta.log
+	grep -E '\(MET\)$$' $(BUILD)/asic/sta.log
+	test $$(grep -cE '\(MET\)$$' $(BUILD)/asic/sta.log) -eq 6
+	grep '^constraints read' $(BUILD)/asic/sta.log
+	sed 's/ camera1_pixel_clock}/}/; s/ -group camera1_pixel_clock//; /camera1_pixel_clock/d' \
+	  flow/asic/vio_asic_top.sdc > $(BUILD)/asic/unclocked.sdc
+	sed 's#spi_divider/clock_out#spi_divider/clock_output#' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/pin.sdc
+	for planted in vendor unclocked pin; do \
+	  $(call STA_READ,$(BUILD)/asic/$$planted.sdc,sta_$$planted) || true; \
+	  found=$$(grep -m 1 -E '^(Warning|Error)' $(BUILD)/asic/sta_$$planted.log) \
+	    || { echo "planted $$planted constraint: not caught by OpenSTA"; exit 1; }; \
+	  echo "planted $$planted constraint: caught by OpenSTA, $$found"; \
+	done
+
+# OpenSTA reads the constraints against the generic netlist, with a Liberty of its cell
+# types. A warning or an error fails the check, and so does a run that stops early.
+STA_READ = LIBERTY=$(BUILD)/asic/vio_generic.lib NETLIST=$(BUILD)/asic/vio_asic_top.v CONSTRAINTS=$(1) \
+  timeout 900 sta -no_init -no_splash -exit flow/asic/read_constraints.tcl > $(BUILD)/asic/$(2).log 2>&1
 
 # The floorplan's sites against the block RAMs and multipliers of both builds (104 slots, then
 # 96), with three planted tables that it must reject
@@ -300,50 +325,86 @@ crossing-check: $(BUILD)/crossings/vio_top.json
 
 PNR_CLOCKS := core_clock sdram_clock_internal usb_clock camera0_pixel_clock camera1_pixel_clock
 
-# The flow places without the floorplan and routes with router1, as the committed seed 3
-# was routed (make pnr SEED=3). FLOORPLAN=flow/floorplan.tsv sets the block RAM and
-# multiplier sites with nextpnr's pre-place script and checks them on the placed design,
-# and THREADS=n gives nextpnr threads.
+# The committed seed, whose routed figures the release quotes. nextpnr is stopped and
+# the target fails at PNR_TIME_LIMIT. Seed 3 of the release netlist took 55 minutes to
+# route after its placement, and seeds that stall in the router run on for hours.
+PNR_SEED       ?= 3
+PNR_TIME_LIMIT ?= 150m
+
+# The flow places without the floorplan and routes with router1, as the committed seed
+# was routed. FLOORPLAN=flow/floorplan.tsv sets the block RAM and multiplier sites with
+# nextpnr's pre-place script and checks them on the placed design, and THREADS=n gives
+# nextpnr threads.
 FLOORPLAN ?=
 ROUTER    ?= router1
 THREADS   ?=
 
+PNR := $(BUILD)/pnr/seed$(PNR_SEED)
+
+# SEED is the seed of the out-of-context runs, which make pnr would ignore
+ifneq ($(filter pnr pnr-seeds,$(MAKECMDGOALS)),)
+ifeq ($(origin SEED),command line)
+$(error make pnr takes PNR_SEED, not SEED)
+endif
+endif
+
 pnr: $(BUILD)/synth/vio_top.json $(BUILD)/crossings/vio_top.json $(BUILD)/pin_shell/report.json \
      flow/floorplan.py $(FLOORPLAN)
-	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	@echo "place and route of vio_top with $$(cat $(BUILD)/synth/parameters.txt)"
-	FLOORPLAN_TABLE=$(FLOORPLAN) $(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf \
-	  $(if $(FLOORPLAN),--pre-place flow/floorplan.py) --placer static --router $(ROUTER) \
-	  $(if $(THREADS),--threads $(THREADS)) --seed $(SEED) --report $(BUILD)/pnr/seed$(SEED)/report.json \
-	  --detailed-timing-report --placed-svg $(BUILD)/pnr/seed$(SEED)/placed.svg \
-	  --write $(BUILD)/pnr/seed$(SEED)/routed.json --textcfg $(BUILD)/pnr/seed$(SEED)/vio_top.config \
-	  -l $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+	rm -rf $(PNR)
+	@mkdir -p $(PNR)
+	@parameters=$$(cat $(BUILD)/synth/parameters.txt); echo "place and route of vio_top with $$parameters"
+	FLOORPLAN_TABLE=$(FLOORPLAN) timeout $(PNR_TIME_LIMIT) $(NEXTPNR) -q $(DEVICE) --json $< \
+	  --lpf flow/vio.lpf $(if $(FLOORPLAN),--pre-place flow/floorplan.py) --placer static \
+	  --router $(ROUTER) $(if $(THREADS),--threads $(THREADS)) --seed $(PNR_SEED) \
+	  --report $(PNR)/report.json --detailed-timing-report --placed-svg $(PNR)/placed.svg \
+	  --write $(PNR)/routed.json --textcfg $(PNR)/vio_top.config -l $(PNR)/nextpnr.log \
+	  || { status=$$?; [ $$status -ne 124 ] || echo "pnr: seed $(PNR_SEED) stopped at $(PNR_TIME_LIMIT)"; \
+	       exit $$status; }
+	python3 flow/seed_table.py --critical-paths $(PNR)/nextpnr.log > $(PNR)/critical_paths.txt
 	$(if $(FLOORPLAN),python3 flow/floorplan.py check --plant --table $(FLOORPLAN) \
-	  --placed $(BUILD)/pnr/seed$(SEED)/routed.json)
-	ecppack --compress $(BUILD)/pnr/seed$(SEED)/vio_top.config $(BUILD)/pnr/seed$(SEED)/vio_top.bit
+	  --placed $(PNR)/routed.json)
+	ecppack --compress $(PNR)/vio_top.config $(PNR)/vio_top.bit
 	python3 flow/placement_png.py $(if $(FLOORPLAN),--floorplan $(FLOORPLAN)) \
-	  $(BUILD)/pnr/seed$(SEED)/placed.svg $(BUILD)/pnr/seed$(SEED)/routed.json \
-	  $(BUILD)/pnr/seed$(SEED)/placement.png
-	python3 flow/crossings.py --netlist $(BUILD)/crossings/vio_top.json \
-	  --report $(BUILD)/pnr/seed$(SEED)/report.json
-	python3 flow/report.py $(BUILD)/pnr/seed$(SEED)/report.json $(addprefix --clock ,$(PNR_CLOCKS))
-	python3 flow/io_budget.py --routed $(BUILD)/pnr/seed$(SEED)/report.json \
+	  $(PNR)/placed.svg $(PNR)/routed.json $(PNR)/placement.png
+	python3 flow/crossings.py --netlist $(BUILD)/crossings/vio_top.json --report $(PNR)/report.json
+	python3 flow/report.py $(PNR)/report.json --specification doc/specification.rst \
+	  $(addprefix --clock ,$(PNR_CLOCKS))
+	python3 flow/io_budget.py --routed $(PNR)/report.json \
 	  --placed $(BUILD)/pin_shell/placed.json --lpf flow/vio.lpf
 
 # nextpnr's hold analysis on planted designs, each against the outcome recorded for it
 hold-plants:
 	python3 flow/hold_plants.py --build $(BUILD)/hold_plants
 
-# Seeds side by side, since nextpnr places and routes on one thread
+# Seeds side by side, since nextpnr places and routes on one thread. The release needs
+# every clock met on at least two of them, the committed seed among them.
 SEEDS ?= 1 2 3 4
+SEED_TABLE = python3 flow/seed_table.py --specification doc/specification.rst \
+               $(addprefix --clock ,$(PNR_CLOCKS)) --committed $(PNR_SEED) \
+               $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 
 pnr-seeds: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/report.json
-	$(MAKE) --no-print-directory -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS))
+	$(MAKE) --no-print-directory -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS)) \
+	  || echo "pnr-seeds: not every seed passed its routed checks"
+	$(SEED_TABLE) --need 2
 
 pnr-seed-%: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/report.json
 	@mkdir -p $(BUILD)/pnr
-	$(MAKE) --no-print-directory pnr SEED=$* > $(BUILD)/pnr/seed$*.out 2>&1 \
+	$(MAKE) --no-print-directory pnr PNR_SEED=$* > $(BUILD)/pnr/seed$*.out 2>&1 \
 	  && echo "seed $*: passed" || { echo "seed $*: failed, see $(BUILD)/pnr/seed$*.out"; exit 1; }
+
+# Fmax and worst path of every clock on every seed, from the reports in the build folder
+pnr-table:
+	$(SEED_TABLE)
+
+# The routed checks of make pnr and the seed table on planted reports, each of which
+# they must reject, built from the specification's lists and the placed pin shell
+flow-checks: $(BUILD)/pin_shell/report.json
+	python3 flow/flow_plants.py --placed $(BUILD)/pin_shell/placed.json --build $(BUILD)/flow_plants
+
+.PHONY: pnr-table flow-checks
+CI_CHECKS += flow-checks
+ci-flow-checks: ci-io-check
 
 # The whole design is packed for the device with the project's pins. Placing it
 # takes over ten minutes, and nextpnr checks bank voltages only when it writes the
@@ -352,7 +413,7 @@ pnr-seed-%: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/report.json
 # and places in seconds.
 pack-check: $(BUILD)/synth/vio_top.json $(BUILD)/pin_shell/report.json
 	@mkdir -p $(BUILD)/pack
-	@echo "pack of vio_top with $$(cat $(BUILD)/synth/parameters.txt)"
+	@parameters=$$(cat $(BUILD)/synth/parameters.txt); echo "pack of vio_top with $$parameters"
 	$(NEXTPNR) -q $(DEVICE) --json $< --lpf flow/vio.lpf --pack-only \
 	  --report $(BUILD)/pack/report.json -l $(BUILD)/pack/nextpnr.log
 	python3 flow/report.py --utilization-only $(BUILD)/pack/report.json
@@ -405,7 +466,8 @@ ooc:
 	  --freq $(FREQUENCY) --seed $(SEED) --report $(BUILD)/ooc/$(UNIT)/report.json \
 	  --detailed-timing-report --sdf $(BUILD)/ooc/$(UNIT)/routed.sdf -l $(BUILD)/ooc/$(UNIT)/nextpnr.log
 	python3 flow/report.py $(BUILD)/ooc/$(UNIT)/report.json
-	python3 flow/crossings.py --report $(BUILD)/ooc/$(UNIT)/report.json $(if $(INSTANCE),--scope $(INSTANCE))
+	python3 flow/crossings.py --report $(BUILD)/ooc/$(UNIT)/report.json \
+	  $(if $(INSTANCE),--scope $(INSTANCE),--no-crossings)
 	python3 flow/multiplier_paths.py $(BUILD)/ooc/$(UNIT)/routed.sdf --netlist \
 	  $(BUILD)/ooc/$(UNIT)/$(UNIT).json --top $(UNIT) --frequency $(FREQUENCY)
 

@@ -201,15 +201,41 @@ cell                   function
 ``vio_reset_sync``     asynchronous assertion, release after two edges of the domain's clock
 =====================  =============================================================================
 
-The clock constraints of the ASIC top are in ``flow/asic/vio_asic_top.sdc``. The four primary
-clocks are the core, usb and pixel clock inputs, the pixel clocks constrained at 36 MHz. The
-outputs of the three dividers and the seven clock gates are generated clocks of the core clock.
-Paths between the asynchronous groups are bounded by the faster clock's period rather than cut, so
-the bits of a Gray-coded pointer cannot arrive a cycle apart.
+The clock constraints of the ASIC top are in ``flow/asic/vio_asic_top.sdc`` and use only
+standard SDC. The four primary clocks are the core, usb and pixel clock inputs, the pixel clocks
+constrained at 36 MHz. The outputs of the three dividers and the seven clock gates are generated
+clocks of the core clock.
+
+The core clock with its generated clocks, the usb clock and each pixel clock form four
+asynchronous clock groups. Only Gray-coded FIFO pointers, two-flop synchronizers and reset
+synchronizers cross between them, and we bound those paths rather than cut them, so the bits of a
+pointer cannot arrive a cycle apart. The groups are therefore declared with ``-allow_paths``, and
+each crossing direction gets ``set_max_delay -ignore_clock_latency`` at the faster clock's period,
+as the table below gives it. Hold is cut between the groups. Note that without ``-allow_paths`` the groups would cut every crossing path, and OpenSTA
+then reports the bounded paths as unconstrained.
+
+=====================  ================  ===============
+crossing               bound             clock latency
+=====================  ================  ===============
+core and usb           16.667 ns         ignored
+core and pixel 0       20.000 ns         ignored
+core and pixel 1       20.000 ns         ignored
+=====================  ================  ===============
 
 ``make asic-synth``, which CI runs, elaborates the ASIC top, keeps the macros, the clock gates and
 the synchronizer cells as black boxes, synthesizes the rest into Yosys's generic gates, and checks
-the netlist for undriven and multiply driven nets. It then compares the constraints with the clock
-cells of the elaborated design, instance by instance and divider ratio by ratio, and fails on any
-clock cell without its generated clock. A copy with a wrong divider ratio and a copy without one
-engine's gated clock must both fail.
+the netlist for undriven and multiply driven nets. It then reads every command of the constraints
+and fails on a command or option outside the short list that the file needs. It compares the
+constraints with the clock cells of the elaborated design, instance by instance and divider ratio
+by ratio, fails on any clock cell without its generated clock, and checks that every clock is in
+one group and that each crossing direction has its bound. Four planted copies must fail: a wrong
+divider ratio, one engine's gated clock missing, the groups without ``-allow_paths``, and an added
+``set_max_delay -datapath_only`` line, an option of an FPGA vendor's format that an ASIC timer
+rejects.
+
+OpenSTA then reads the netlist and the constraints. The netlist's cell types come from a Liberty
+that ``flow/asic/generic_liberty.py`` writes at run time for the generic gates and the black-box
+cells, with nominal delays, so the run shows that every command, clock and object is accepted and
+every register is clocked, but gives no timing figure. Any warning or error fails the check. Three
+planted copies must fail here: the ``-datapath_only`` line, camera 1's pixel clock removed (its
+registers are then unclocked), and a generated clock on a pin that does not exist.

@@ -466,7 +466,7 @@ def clock_of(event):
     return re.sub(r"\$TRELLIS_IO_IN$", "", re.sub(r"^\$glbnet\$", "", match.group(2)))
 
 
-def check_report(path, synchronizers, resets, bound_fraction):
+def check_report(path, synchronizers, resets, bound_fraction, scoped=False, required=True):
     try:
         report = json.load(open(path))
     except (OSError, json.JSONDecodeError) as error:
@@ -479,6 +479,7 @@ def check_report(path, synchronizers, resets, bound_fraction):
 
     pairs = {}
     problems = []
+    reached = defaultdict(set)
     for net in report["detailed_net_timings"]:
         source = clock_of(net.get("event"))
         for endpoint in net["endpoints"]:
@@ -495,6 +496,9 @@ def check_report(path, synchronizers, resets, bound_fraction):
                                 "not a listed reset synchronizer")
             elif any(cell.startswith(instance + ".first") for instance in synchronizers):
                 kind = "synchronizer"
+                instance = next(instance for instance in synchronizers
+                                if cell.startswith(instance + ".first"))
+                reached[instance].add((cell, source, destination))
             else:
                 kind = "unsynchronized"
                 problems.append(f"{net['net']} ({source} -> {destination}) reaches "
@@ -507,6 +511,26 @@ def check_report(path, synchronizers, resets, bound_fraction):
             entry = pairs.setdefault((source, destination, kind), [0, 0.0, bound])
             entry[0] += 1
             entry[1] = max(entry[1], delay)
+
+    # Every listed synchronizer between two clocks must be found, bit by bit
+    wanted = {instance: expected for instance, expected in synchronizers.items()
+              if required and expected["source"] not in ("pin", expected["destination"])}
+    for instance, expected in sorted(wanted.items()):
+        found = reached.get(instance, set())
+        cells = {cell for cell, _, _ in found}
+        if not cells:
+            problems.append(f"listed synchronizer {instance} has no routed crossing net")
+            continue
+        if len(cells) != expected["bits"]:
+            problems.append(f"listed synchronizer {instance} has {len(cells)} routed crossing "
+                            f"bits, the specification's list has {expected['bits']}")
+        clocks = {(source, destination) for _, source, destination in found}
+        if not scoped and clocks != {(expected["source"], expected["destination"])}:
+            seen = ", ".join(f"{source} -> {destination}" for source, destination in sorted(clocks))
+            problems.append(f"listed synchronizer {instance} crosses {seen}, the specification's "
+                            f"list has {expected['source']} -> {expected['destination']}")
+    if wanted and not pairs:
+        problems.append(f"{path}: no routed crossing net")
 
     print("| from | to | kind | routed nets | worst routed delay ns | bound ns |")
     print("|---|---|---|---:|---:|---:|")
@@ -523,6 +547,9 @@ def main():
     parser.add_argument("--specification", default=SPECIFICATION)
     parser.add_argument("--top", help="top module of the netlist")
     parser.add_argument("--scope", help="instance path of a unit checked out of context")
+    parser.add_argument("--no-crossings", action="store_true",
+                        help="a unit out of context without crossings, so none of the list is "
+                        "required in the report")
     parser.add_argument("--bound-fraction", type=float, default=0.5,
                         help="allowed routed delay as a fraction of the faster clock's period")
     arguments = parser.parse_args()
@@ -544,7 +571,8 @@ def main():
                   f"synchronizers and {len(fifos)} FIFOs listed, netlist checked")
         if arguments.report:
             nets, found = check_report(arguments.report, synchronizers, resets,
-                                       arguments.bound_fraction)
+                                       arguments.bound_fraction, bool(arguments.scope),
+                                       not arguments.no_crossings)
             problems += found
             print(f"crossings: {nets} routed crossing nets")
     except CheckError as error:

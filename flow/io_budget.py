@@ -12,6 +12,13 @@ import pinplan  # noqa: E402
 # Margin that every bridge and sensor check must keep beyond the figures
 MARGIN = 1.0
 
+# SDRAM 4, bridge 6, sensors 4
+DOCUMENT_CHECKS = 14
+
+# Bridge inputs, sampled on the falling usb edge in their I/O cells
+BRIDGE_FLAGS = r"usb_(receive_full_n|transmit_empty_n)"
+BRIDGE_DATA = r"usb_data\[\d+\]"
+
 
 class BudgetError(Exception):
     pass
@@ -172,8 +179,7 @@ def bridge_checks(ports, figures):
                    period - (clock + pad[1] + slow[1] + trace) - setup, MARGIN))
     checks.append(("bridge output hold", clock + pad[0] + slow[0] + trace - hold, MARGIN))
 
-    for name, pattern in (("RXF#, TXE#", r"usb_(receive_full_n|transmit_empty_n)"),
-                          ("D", r"usb_data\[\d+\]")):
+    for name, pattern in (("RXF#, TXE#", BRIDGE_FLAGS), ("D", BRIDGE_DATA)):
         entries = group(ports, pattern)
         delay, _ = input_delay(entries, figures)
         edge = period if capture_edge(entries) == "rising" else period / 2
@@ -264,7 +270,23 @@ def half_cycle_checks(routed, cells, frequencies):
     return checks
 
 
-def print_checks(checks):
+def falling_ports(path):
+    """Ports of the placed shell sampled on the falling edge, which must be the bridge inputs."""
+    ports, _ = pin_cells(path)
+    falling = {port for port, entry in ports.items() if entry["capture"] == "falling"}
+    bridge = set(group(ports, BRIDGE_FLAGS)) | set(group(ports, BRIDGE_DATA))
+    if falling != bridge:
+        raise BudgetError(f"{path}: {len(falling)} falling-edge input registers, expected the "
+                          f"{len(bridge)} bridge inputs (missing {sorted(bridge - falling)}, "
+                          f"extra {sorted(falling - bridge)})")
+    return falling
+
+
+def print_checks(checks, expected=None):
+    if not checks or (expected is not None and len(checks) != expected):
+        print(f"io budget: {len(checks)} checks, expected {expected or 'at least one'}")
+        print("io budget: failed")
+        return 1
     print("| check | slack (ns) | needed (ns) | result |")
     print("|---|---:|---:|---|")
     failures = 0
@@ -287,13 +309,14 @@ def main():
 
     if arguments.routed:
         try:
+            expected = len(falling_ports(arguments.placed))
             checks = half_cycle_checks(arguments.routed, falling_inputs(arguments.placed),
                                        lpf_frequencies(arguments.lpf))
         except BudgetError as error:
             print(f"io budget: {error}")
             print("io budget: failed")
             return 1
-        return print_checks(checks)
+        return print_checks(checks, expected)
 
     if not arguments.document:
         parser.error("--document is needed unless --routed is given")
@@ -311,7 +334,7 @@ def main():
         return 1
 
     print(f"SDRAM clock phase {phase:.3f} ns, pixel clock period {pixel_period:.2f} ns")
-    return print_checks(checks)
+    return print_checks(checks, DOCUMENT_CHECKS)
 
 
 if __name__ == "__main__":

@@ -34,15 +34,26 @@ create_generated_clock -name trace_clock -source [get_ports core_clock] -divide_
 
 # Crossings
 #
-# Only Gray-coded FIFO pointers and two-flop synchronizers cross between these
-# groups. Their data paths are bounded by the faster clock's period instead of
-# being cut, so a pointer bit can never arrive a cycle behind its neighbours.
+# The core group, usb and the two pixel clocks are asynchronous. Only Gray-coded
+# FIFO pointers, two-flop synchronizers and reset synchronizers cross between
+# them. The groups keep their paths (-allow_paths), and every such path is
+# bounded by the faster clock's period without clock latency, so a pointer bit
+# can never arrive a cycle behind its neighbours. Without -allow_paths the groups
+# would cut these paths and the bounds would never be timed.
 set core_group {core_clock imu_spi_clock camera0_i2c_clock camera1_i2c_clock builder0_clock
   builder1_clock engine0_clock engine1_clock engine2_clock engine3_clock trace_clock}
+set other_groups {usb_clock camera0_pixel_clock camera1_pixel_clock}
 
-set_max_delay -datapath_only 16.667 -from [get_clocks $core_group] -to [get_clocks usb_clock]
-set_max_delay -datapath_only 16.667 -from [get_clocks usb_clock] -to [get_clocks $core_group]
-set_max_delay -datapath_only 20.000 -from [get_clocks camera0_pixel_clock] -to [get_clocks $core_group]
-set_max_delay -datapath_only 20.000 -from [get_clocks $core_group] -to [get_clocks camera0_pixel_clock]
-set_max_delay -datapath_only 20.000 -from [get_clocks camera1_pixel_clock] -to [get_clocks $core_group]
-set_max_delay -datapath_only 20.000 -from [get_clocks $core_group] -to [get_clocks camera1_pixel_clock]
+set_clock_groups -name asynchronous_inputs -asynchronous -allow_paths -group $core_group \
+  -group usb_clock -group camera0_pixel_clock -group camera1_pixel_clock
+
+set_max_delay 16.667 -ignore_clock_latency -from [get_clocks $core_group] -to [get_clocks usb_clock]
+set_max_delay 16.667 -ignore_clock_latency -from [get_clocks usb_clock] -to [get_clocks $core_group]
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks camera0_pixel_clock] -to [get_clocks $core_group]
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks $core_group] -to [get_clocks camera0_pixel_clock]
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks camera1_pixel_clock] -to [get_clocks $core_group]
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks $core_group] -to [get_clocks camera1_pixel_clock]
+
+# No hold relation between asynchronous clocks
+set_false_path -hold -from [get_clocks $core_group] -to [get_clocks $other_groups]
+set_false_path -hold -from [get_clocks $other_groups] -to [get_clocks $core_group]
