@@ -3749,7 +3749,10 @@ struct TraceTrigger {
 std::vector<std::string> compare_trace(const TraceCapture &capture, const Host &host, uint32_t growth,
                                        std::vector<std::string> &figures, TraceTrigger *triggered = nullptr) {
   std::vector<std::string> failures;
-  const int slots = host.chip.slots_per_engine();
+
+  // Entries name the engine's own slot under the build's split, which a plan with fewer slots
+  // per engine than the build does not share.
+  const int slots = VIO_SLOTS;
 
   // the model's entries of every engine slot, each iteration with the model's update
   struct ModelEntry {
@@ -3783,7 +3786,7 @@ std::vector<std::string> compare_trace(const TraceCapture &capture, const Host &
     captured[{fields.engine, fields.slot}].push_back(index);
   }
 
-  int slots_matched = 0, at_start = 0, updates = 0, inexact = 0;
+  int slots_matched = 0, at_start = 0, updates = 0, inexact = 0, highest_slot = -1;
   const vio::FeatureOutput *trigger_feature = nullptr;
   for (const auto &slot : captured) {
     const std::vector<ModelEntry> &expected = model[slot.first];
@@ -3809,6 +3812,7 @@ std::vector<std::string> compare_trace(const TraceCapture &capture, const Host &
     }
     slots_matched++;
     at_start += offset == 0;
+    highest_slot = std::max(highest_slot, slot.first.second);
     for (size_t index = 0; index < indices.size(); index++)
       if (indices[index] == capture.pre_count) {
         trigger_feature = expected[offset + index].feature;
@@ -3873,9 +3877,10 @@ std::vector<std::string> compare_trace(const TraceCapture &capture, const Host &
     failures.push_back(format("TRIGGER_INDEX %u, FIRST_INDEX %u and PRE_COUNT %u disagree", capture.trigger_index,
                               capture.first_index, capture.pre_count));
   figures.push_back(format("trace: %u entries, trigger at %u (%s), %d engine slots matched the model (%d from their "
-                           "first event after ARM), %d updates rebuilt and equal, %d next to a clamped point",
-                           capture.entry_count, capture.pre_count, trigger.c_str(), slots_matched, at_start, updates,
-                           inexact));
+                           "first event after ARM, highest engine slot %d of %d), %d updates rebuilt and equal, %d next "
+                           "to a clamped point",
+                           capture.entry_count, capture.pre_count, trigger.c_str(), slots_matched, at_start,
+                           highest_slot, slots, updates, inexact));
   if (updates == 0)
     failures.push_back("no update rebuilt from the trace");
   return failures;

@@ -1,6 +1,8 @@
 # Trace capture testbench, once with the ASIC cells and once with the FPGA cells
 REPOSITORY := $(abspath ../..)
-BUILD := $(REPOSITORY)/build/trace
+# SLOTS=104 numbers the ports' camera-wide slots as the 208-feature build does
+SLOTS ?= 96
+BUILD := $(REPOSITORY)/build/trace$(if $(filter 96,$(SLOTS)),,$(SLOTS))
 VERILATOR ?= verilator
 SEED ?= 1
 
@@ -13,7 +15,7 @@ TESTBENCH := trace_test.cpp
 # The bench runs in under a second, so its C++ is compiled without optimization to keep the six
 # builds short.
 VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall -Wno-UNUSEDPARAM --x-assign unique --x-initial unique \
-	--top-module trace_harness -CFLAGS "-std=c++17 -O0 -I$(REPOSITORY)/model/include" \
+	--top-module trace_harness -GSLOTS=$(SLOTS) -CFLAGS "-std=c++17 -O0 -DVIO_SLOTS=$(SLOTS) -I$(REPOSITORY)/model/include" \
 	-MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 CELLS := asic fpga

@@ -2,7 +2,9 @@
 // them, and probes for the testbench
 module trace_harness
   import vio_pkg::*;
-(
+#(
+  parameter int SLOTS = 96
+) (
   input  logic             clock,
   input  logic             reset_n,
   input  logic             reset_request,
@@ -50,7 +52,7 @@ module trace_harness
 
   // Engine ends of the links, each packing its port's events as the engine does
   for (genvar engine = 0; engine < 4; engine++) begin : senders
-    localparam logic [7:0] FIRST_SLOT = 8'((engine % 2) * 96);
+    localparam logic [7:0] FIRST_SLOT = 8'((engine % 2) * SLOTS);
 
     trace_payload_t payload;
     logic           full;

@@ -19,10 +19,14 @@
 #include "vio/trace.hpp"
 #include "vio/track.hpp"
 
+#ifndef VIO_SLOTS
+#define VIO_SLOTS 96
+#endif
+
 namespace {
 
 constexpr int engines = 4;
-constexpr int slots = 96;
+constexpr int slots = VIO_SLOTS;
 constexpr int depth = vio::trace_depth;
 
 // window 0x9
