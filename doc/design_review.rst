@@ -559,12 +559,13 @@ floorplan, and one on the trace buffer's burst bound.
        backlog 9 of 9), seen to fail on the plant ``buffer_depth`` with eight entries; the engine
        bench's trace buffer check and the top-level drop check in every test.
 
-Review after release 1.0
-------------------------
+Review of the 208-feature product build
+---------------------------------------
 
-The routed release and the register map were read again for faults that its runs had left
-standing. Each case below was shown on the release RTL, and the row names the test that covers the
-fix.
+The change that makes 104 slots the product build (the last template bank in 512 x 36 blocks, the
+tile buffers in block RAM, a 72% fill and the reservation handshake registered at both ends) was
+reviewed against the requirements, the changed plan and the landed RTL. The reservation handshake
+was worked through case by case (DR-P5).
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +576,49 @@ fix.
      - severity
      - fix
      - covered by
-   * - DR-R1
+   * - DR-P1
+     - The lanes issue a tile address every cycle, valid turn or not. While an engine waits on the
+       store, an idle turn selects context 1, whose words 16 to 31 the store is writing, and reads
+       its words 20 to 29, about one same-cycle read and write of a word per tile. LUT RAM
+       tolerated it, a bare block RAM returns undefined data.
+     - serious
+     - The tile buffer is read only for a valid turn or a chosen next turn, as the template banks
+       are, and both name only contexts whose tile is complete. The buffer keeps no old-data
+       emulation, and the specification's memory table states the rule.
+     - The wrapper's collision check in every engine and top-level test; ``tb/engine``
+       ``held-tiles`` (each context's tile held back for 20 to 6,000 cycles while other contexts
+       run, at 96 and 104 slots, every record against the model, failing if no tile row is
+       written during an idle turn), seen to fail on the plant ``tile-read``, which reads a row in
+       every cycle and which the collision check stops.
+   * - DR-P2
+     - The turn schedule is fixed to the phase. The tile address was registered at phase 13 and
+       the row taken into the staging register at phase 14, so a register after the block RAM
+       lands every row at phase 15, a cycle late.
+     - moderate
+     - The lanes give the block RAM the next cycle's address unregistered, and the block RAM's own
+       address register takes the place of the old one, so the row arrives at its old phase.
+     - ``tb/engine`` against the model, whose full-load passes keep their cycle counts; a copy with
+       the address registered in front of the block RAM failed against the model in its first
+       frame (run by hand, ``runs/engine-memories.md``); the engine out of context at 104 slots
+       (``runs/engine-memories.md``, ``runs/engine-logic.md``).
+   * - DR-P3
+     - From 64,098 cells at 96 slots (76.6%), 104 slots add about 633 and the tile buffers take
+       out about 3,000, which leaves 73.8% against 60,220 cells at 72%.
+     - moderate
+     - The engine was counted by part before anything was cut (``make utilization`` prints the
+       engine's parts against their share of its estimate). The update shares one datapath
+       between x and y, and four smaller changes follow from the count.
+     - ``runs/engine-logic.md``; FILL_RESULT
+   * - DR-P4
+     - The plan gave two block RAMs for the inverse Hessians and one for slot state, while the RTL
+       has three (416 x 78 bits) and two (104 x 40 bits).
+     - low
+     - The specification, the macro table and the floorplan table carry 27 block RAMs per engine
+       at 96 slots and 30 at 104 (21 template, 3 inverse Hessian, 2 slot position, 4 tile
+       buffer), 160 and 172 for the design.
+     - ``make synth`` and ``make synth-96`` (172 and 160 DP16KD), ``make floorplan-fit`` in CI
+       against both netlists, ``make asic-synth`` comparing the macro table.
+   * - DR-P5
      - The worst core path of the routed release (seed 3, 17.75 ns against 20 ns) starts at a
        state register of camera 1's template builder and ends in the result queue's write
        enable, across the device. The builder's reserve-state decode fed the queue's grant and
@@ -588,11 +631,75 @@ fix.
        reaches the queue at least five cycles after its entry is reserved, so it is never dropped
        or reordered. The timing and the meeting of both builders with a frame reservation are in
        the specification's "Build-reply reservation".
-     - ``tb/top`` ``reservation_meet`` (not in this tree yet), ``tb/builder`` grant timing checks
+     - ``tb/top`` ``reservation_meet`` (both builders and a frame reservation request in one cycle while the host stalls, and each builder's request swept from -3 to +3 cycles around a frame reservation, every record and build reply against the model), ``tb/builder`` grant timing checks
        with the plant ``grant`` (the reserve state left on the unregistered grant), ``tb/host``
        early-grant check with the plant ``reserve`` (the queue granting on the unregistered
-       request). The design has not been placed and routed again since the change.
+       request).
+
+Review after release 1.0
+------------------------
+
+Release 1.0 was read again as a sign-off would read it. Each case below was shown on the release
+tree, and the row names the check that now fails without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-R1
+     - ``make pnr`` ran seed 1 by default, which did not route the release netlist, while the
+       release seed was 3, and ``make pnr-seeds`` passed whatever the seeds gave.
+     - low
+     - ``make pnr`` runs ``PNR_SEED``, the committed seed, under a 150-minute limit that fails the
+       target. ``make pnr-seeds`` prints every clock's routed Fmax and worst path per seed and
+       fails unless two seeds, the committed one among them, meet every clock.
+     - ``make flow-checks`` in CI (four seed-table cases), the four-seed run in
+       ``runs/pnr-104-slots.md``.
    * - DR-R2
+     - ``flow/report.py`` checked each clock against the constraint in the report, never against
+       the specification's, so an edited PLL divider passed. ``flow/crossings.py --report``
+       passed with no routed crossing net, and ``flow/io_budget.py --routed`` passed "0 of 0
+       checks met".
+     - moderate
+     - The report check reads the specification's clock table and fails on a differing or missing
+       constraint. The crossing check requires every listed synchronizer with its bit count and
+       clocks, and the I/O budget requires its stated checks.
+     - ``make flow-checks`` in CI: eight planted reports, each rejected (the same plants applied
+       by hand to the routed report of release 1.0, which the old scripts passed).
+   * - DR-R3
+     - The ASIC constraints bounded the crossings with ``set_max_delay -datapath_only``, an
+       option of an FPGA vendor's format, and declared no asynchronous clock groups. An ASIC
+       timer rejects the line or times core against usb as related clocks.
+     - moderate
+     - Standard SDC: asynchronous clock groups with ``-allow_paths`` and ``set_max_delay
+       -ignore_clock_latency`` on the crossings. ``flow/asic_check.py`` parses every line and fails
+       on an unknown command or option, and OpenSTA reads the constraints against the ASIC
+       netlist.
+     - ``make asic-synth`` in CI: the old line planted fails both the parser and OpenSTA, with
+       two more OpenSTA plants (an unclocked register, a missing pin).
+   * - DR-R4
+     - The expected texts of planted faults M12 and M13 matched any failure of the pyramid bench,
+       M10 also accepted a coverage hole, and M11's text had been widened twice after its runs.
+     - moderate
+     - Each text names only the mismatch its fault causes. ``runs/planted-faults.md`` states that
+       M11's text was widened after its run and why, and that M11's outcome still depends on the
+       simulator's fill.
+     - The planted-fault table rerun on the final tree with each row's verdict line in
+       ``runs/planted-faults.md``.
+   * - DR-R5
+     - The full run's load check compared the capped count with the features each frame carried,
+       so a run at 54 features per frame passed.
+     - moderate
+     - Every measured frame must carry the planned features with 90% of them at the cap, the frame
+       after the stopped clock must track 90% of them, and the fewest counts are printed.
+     - ``fullrun208`` with ``plant_features=200`` and with ``growth=3`` each fail by name
+       (``runs/fullrun.md``); the 300-frame run at 208 features.
+   * - DR-R6
      - Camera 0's tracking control raises a publish overflow in the cycle in which a host write
        of 0x4 to its STATUS clears bit 2. The clear won and the overflow was lost, while
        ERROR_FLAGS kept a set that met its clear, so two write-one-to-clear registers disagreed.
@@ -601,6 +708,6 @@ fix.
      - Every write-one-to-clear bit is set-wins, and a clear acts only in the cycle in which its
        write is taken, as the interface document's "Host clears against hardware sets" lists. A
        result-queue counter counts an event that meets a CLEAR.
-     - ``tb/top`` ``clear_meets_set`` (not in this tree yet), ``tb/engine`` control (an overflow
+     - ``tb/top`` ``clear_meets_set`` (a STATUS clear on a publish overflow and an ERROR_FLAGS clear on an error set, both read back set), ``tb/engine`` control (an overflow
        in the cycle of the clear must stay set), seen to fail on the release RTL and on the plant
        ``control-clear``.

@@ -34,7 +34,7 @@ ENGINE_ESTIMATE = 6000
 ENGINE_INSTANCES = [
     ("lanes", "lanes"),
     ("update", "update"),
-    ("tile buffer (LUT RAM)", "tile_buffer"),
+    ("tile buffer", "tile_buffer"),
     ("template banks", "template_bank"),
     ("inverse Hessian memory", "inverse_memory"),
     ("slot position memory", "position_memory"),
