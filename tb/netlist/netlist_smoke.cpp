@@ -45,6 +45,7 @@ constexpr double kReleasePs = 5e6;
 constexpr int kSlots = VIO_SLOTS;
 constexpr int kWidth = 128;
 constexpr int kHeight = 128;
+constexpr uint64_t kImuSeed = 12345;
 
 enum class Plant { none, lost_byte, imu_miso, trace_readout };
 
@@ -72,7 +73,8 @@ vio::Record model_record(const host::Record &record) {
 class Bench {
 public:
   explicit Bench(Plant plant)
-      : sensor{SensorModel(0, kWidth, kHeight), SensorModel(1, kWidth, kHeight)}, plant_(plant) {
+      : sensor{SensorModel(0, kWidth, kHeight), SensorModel(1, kWidth, kHeight)}, imu(kImuSeed),
+        plant_(plant) {
     top.reset(new Vvio_top(context.get()));
 
     // pins at power-up, I2C and IMU lines idle

@@ -177,10 +177,13 @@ fullrun-208:
 fullrun-192:
 	$(MAKE) SLOTS=96 fullrun
 
+# An instrumented test runs about six times slower, so the set needs about ten jobs to end
+# within the limit
+COVERAGE_TIMEOUT ?= 5400
 coverage: $(BUILD)/coverage/Vvio_top
 	@echo "coverage of the CI set on vio_top with SLOTS=$(SLOTS)"
 	rm -f $(BUILD)/coverage/*.dat.part
-	timeout 5400 $(BUILD)/coverage/Vvio_top --repository $(ROOT) --ci --jobs $(JOBS) --log $(BUILD)/coverage \
+	timeout $(COVERAGE_TIMEOUT) $(BUILD)/coverage/Vvio_top --repository $(ROOT) --ci --jobs $(JOBS) --log $(BUILD)/coverage \
 	  --set test_timeout=3600 \
 	  --coverage $(BUILD)/coverage
 	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/*.dat.part
