@@ -116,8 +116,9 @@ so, and the README lists it as open.
      - moderate
      - Budget redone (5.1 ms at 192 features, 5.6 ms at 208). Two SDRAM words per read-data entry.
      - ``make -C tb/top fullsize`` (3.68 ms from last pixel to last record at 192 features per
-       camera, one frame pair), ``tb/sdram`` throughput (175 MB/s of tile rows) and ``tb/store``
-       ``tile_rate``. The 208-feature latency is not yet measured.
+       camera, one frame pair), ``make -C tb/top fullsize-208`` (3.03 and 3.12 ms at 208 features
+       on f569847), the 300-frame run at 208 features (worst 4.196 ms, ``runs/fullrun.md``),
+       ``tb/sdram`` throughput (175 MB/s of tile rows) and ``tb/store`` ``tile_rate``.
    * - DR-11
      - A 16-cycle turn needs ten template rows. At one row every two cycles the compute takes
        1.54 ms rather than 1.23 ms.
@@ -631,7 +632,9 @@ was worked through case by case (DR-P5).
        reaches the queue at least five cycles after its entry is reserved, so it is never dropped
        or reordered. The timing and the meeting of both builders with a frame reservation are in
        the specification's "Build-reply reservation".
-     - ``tb/top`` ``reservation_meet`` (both builders and a frame reservation request in one cycle while the host stalls, and each builder's request swept from -3 to +3 cycles around a frame reservation, every record and build reply against the model), ``tb/builder`` grant timing checks
+     - ``tb/top`` ``reservation_meet`` (both builders and a frame reservation request in one
+       cycle while the host stalls, and each builder's request swept from -3 to +3 cycles around a
+       frame reservation, every record and build reply against the model), ``tb/builder`` grant timing checks
        with the plant ``grant`` (the reserve state left on the unregistered grant), ``tb/host``
        early-grant check with the plant ``reserve`` (the queue granting on the unregistered
        request).
@@ -708,6 +711,18 @@ tree, and the row names the check that now fails without the fix.
      - Every write-one-to-clear bit is set-wins, and a clear acts only in the cycle in which its
        write is taken, as the interface document's "Host clears against hardware sets" lists. A
        result-queue counter counts an event that meets a CLEAR.
-     - ``tb/top`` ``clear_meets_set`` (a STATUS clear on a publish overflow and an ERROR_FLAGS clear on an error set, both read back set), ``tb/engine`` control (an overflow
+     - ``tb/top`` ``clear_meets_set`` (a STATUS clear on a publish overflow and an ERROR_FLAGS
+       clear on an error set, both read back set), ``tb/engine`` control (an overflow
        in the cycle of the clear must stay set), seen to fail on the release RTL and on the plant
        ``control-clear``.
+   * - DR-R7
+     - Records that did not match: the README's hold row cited the floorplan record, which has no
+       seed 3 result, the per-unit figures of known issue 2 stood in the specification but in no
+       run record, the design review's DR-10 still called the 208-feature latency unmeasured, and
+       the specification's cell budget summed to 77.3% of the logic cells, above the one fill that
+       had routed.
+     - low
+     - Each figure of the README names the record that holds it, the per-unit figures are in the
+       place-and-route record of the 104-slot build with the run that made them, DR-10 names the
+       208-feature runs, and the cell budget is set from the four-seed run of the 104-slot build.
+     - Read against the records at release 1.1; no automatic check.

@@ -2469,7 +2469,10 @@ bridge writes one byte every two edges, so the 386 records of a frame pair leave
 0.15 ms), inside the 0.3 ms allowed for them, and a full queue of 512 records in 0.19 ms. The top-level testbench measures, at 752x480
 with 192 features per camera on all slots and conv_threshold 0, 3.68 ms from camera 0's last pixel
 to its last record at the bridge pins and 3.64 ms for camera 1, in one frame pair. Nearly every
-feature ran to the cap on every level. The case of 208 features has not been run yet. The measured
+feature ran to the cap on every level. With 208 features per camera on the 104-slot build the same
+frame pair took 3.03 ms and 3.12 ms on f569847 (``make -C tb/top fullsize-208``), because the tile
+buffers in block RAM and the registered reservation moved the pass's timing, and the 300-frame run
+at 208 features gives the worst latency over a long run (``runs/fullrun.md``). The measured
 controller rates, 175 MB/s for tile rows and 163 MB/s for segment writes at the pins, are above the
 140 MB/s assumed. Each read-data entry holds two SDRAM words, so the core side can take the full 200
 MB/s. The store's formatter delivers a 16-pixel row every 6.5 cycles, or 1,536 tiles in 3.2 ms,
@@ -2524,20 +2527,21 @@ of the budget, at 192 and at 208 features alike.
 
 The top-level testbench measures this in gyro mode at 752x480 with every slot live and every
 feature at the cap (``make -C tb/top projection-time``). It runs 20 frames per camera, so the IMU
-ring is full in the last six, and times each pass in core cycles from the store's publish:
+ring is full in the last six, and times each pass in core cycles from the store's publish (run on
+f569847):
 
 =============================================================  =================  =================
 figure, worst over 19 passes per camera, cycles                192 features       208 features
 =============================================================  =================  =================
 first request from an engine after the publish                 106                114
 terms ready after the publish                                  600                593
-last answer of the first wave after the publish                1,156 (23.1 µs)    1,139 (22.8 µs)
+last answer of the first wave after the publish                1,156 (23.1 µs)    1,126 (22.5 µs)
 request to answer in the first wave, with the wait for terms   660                645
-request to answer after the first wave                         100                93
+request to answer after the first wave                         197                197
 =============================================================  =================  =================
 
-The first wave ends within half of the budget in every pass, and every one of the 7,825 records
-at 192 features and 8,471 at 208 equals the model's.
+The first wave ends within half of the budget in every pass, and every one of the 7,830 records
+at 192 features and 8,475 at 208 equals the model's.
 
 Once the pass runs, a context asks again only when it takes a new feature. A tile takes the store
 about 103 cycles (288 bytes at 140 MB/s), and each feature needs four, so a camera dispatches a
@@ -2719,6 +2723,13 @@ RAM, and so do the host interface's two byte crossings. The whole design takes 1
 slots and 160 at 96, of the device's 208 (``make synth`` and ``make synth-96``, run record
 ``runs/engine-memories.md``). The multiplier count does not change.
 
+On the 104-slot product build of af4effd, with the tile buffers in block RAM, the engine's shared
+update and the store's host rows on bare block RAM, ``make utilization`` gives 51,373 LUT
+equivalents, 30,649 flip-flops, 172 EBRs and 106 multipliers for the whole design, and the engine
+alone with its hierarchy kept 6,665 LUT equivalents against its 6,000 (run records
+``runs/engine-memories.md``, ``runs/engine-logic.md`` and ``runs/store-host-rows.md``). The placed
+figures of the routed runs are in "Cell budget".
+
 
 
 
@@ -2812,27 +2823,31 @@ second.
 Cell budget
 ~~~~~~~~~~~
 
-The design with every unit routed at 64,098 placed logic cells (76.6% of the LFE5U-85F) on one
-seed of four, and at 79.7% on none, so the fill it is routed at is the budget. Each unit's share is
-its ``make utilization`` figure in LUT equivalents at that fill, rounded up, and a change that takes
-a unit over its share must take the cells back elsewhere or show a routed run at the new fill.
-Placed cells run about 15% above LUT equivalents, because nextpnr packs carry and LUT RAM cells into
-whole slices.
+The 104-slot design with every unit places at 57,603 logic cells (68.9% of the LFE5U-85F) and was
+routed on four seeds side by side from a clean checkout of af4effd, so the fill it is routed at is
+the budget (run record ``runs/pnr-104-slots.md``). Each unit's share is its ``make utilization``
+figure in LUT equivalents on the same tree, rounded up, and a change that takes a unit over its
+share must take the cells back elsewhere or show a routed run at the new fill. Placed cells run
+about 12% above LUT equivalents, because nextpnr packs carry and LUT RAM cells into whole slices.
+The script gives a cell of the flattened netlist to the unit whose net it drives, so a unit's row
+can move by several hundred LUTs between runs without a change to its RTL, and only the total is
+firm.
 
 ============================================  ======  ===============  ==========  ==============
 unit                                          copies  LUT equivalents  budget      requirements'
-                                                      (c85a03f)                    estimate
+                                                      (af4effd)                    estimate
 ============================================  ======  ===============  ==========  ==============
-tracking engine                               4       29,988           30,000      24,000
-IMU front end, integration and projection     1       5,595            5,600       4,500
-pyramid store and SDRAM controller            1       4,802            4,900       3,500
-pyramid builder                               2       4,701            4,800       5,000
-template and inverse-Hessian builder          2       4,100            4,200       4,000
-host interface, result queue, record links    1       3,181            3,200       1,500
-sensor capture, FPN correction, I2C           2       1,542            1,600       2,400
-tracking control, global control, top level   1       960              1,000       0
-trace capture                                 1       863              900         2,500
-total                                                 55,732           56,200      47,400
+tracking engine                               4       25,274           25,300      24,000
+IMU front end, integration and projection     1       6,094            6,100       4,500
+pyramid builder                               2       4,751            4,800       5,000
+template and inverse-Hessian builder          2       4,665            4,700       4,000
+pyramid store and SDRAM controller            1       4,215            4,300       3,500
+tracking control, global control, top level   1       1,985            2,000       0
+host interface, result queue, record links    1       1,937            2,000       1,500
+sensor capture, FPN correction, I2C           2       1,567            1,600       2,400
+trace capture                                 1       885              900         2,500
+total                                                 51,373           51,700      47,400
 ============================================  ======  ===============  ==========  ==============
 
-The budget's 56,200 LUT equivalents come to about 64,600 placed cells, 77.3% of the device.
+The budget's 51,700 LUT equivalents come to about 58,000 placed cells, 69.3% of the device. The
+96-slot build is synthesized and packed in CI and was not placed on this tree.

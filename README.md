@@ -2,8 +2,9 @@
 
 The feature matcher of a visual-inertial odometry chip. Two 752x480 global-shutter sensors at 60
 frames/s are corrected for column fixed-pattern noise and reduced to a four-level pyramid in SDR
-SDRAM. Every frame, up to 192 features per camera are aligned by inverse-compositional
-Lucas-Kanade on stored 8x8 patches and reported through a USB FIFO bridge. The RTL is written for
+SDRAM. Every frame, up to 208 features per camera (104 slots per engine, the product build; 192 on
+the 96-slot build) are aligned by inverse-compositional Lucas-Kanade on stored 8x8 patches and
+reported through a USB FIFO bridge. The RTL is written for
 an ASIC (SRAM macros, clock-gate cells, divided clocks) and prototyped on an LFE5U-85F, speed
 grade 7, CABGA554, with the open flow (Yosys, nextpnr-ecp5, ecppack, Verilator, Icarus).
 
@@ -40,56 +41,56 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 
 | target | what it does | where |
 |---|---|---|
-| `make ci` | lint, unit testbenches, model tests, top-level testbench, synthesis and pack check of the 96-slot and 104-slot builds, the floorplan against both, the ASIC top in generic gates with its clock constraints, pin, I/O and crossing checks, planted faults | CI |
+| `make ci` | lint, unit testbenches, model tests, the top-level testbench on the 104-slot build, synthesis and pack check of the 104-slot and 96-slot builds, the floorplan against both, the ASIC top in generic gates with its clock constraints read by OpenSTA, pin, I/O and crossing checks, the routed-report checks on planted reports, planted faults | CI |
 | `make -C tb/top run-test TEST=name` | one test of the top-level testbench | outside CI |
 | `make model` | the Murphi models | outside CI |
-| `make pnr SEED=3`, `make pnr-seeds` | place and route of the whole design, with the routed crossing check, the I/O budget and a placement picture coloured by unit; `FLOORPLAN=flow/floorplan.tsv` adds the floorplan | outside CI |
+| `make pnr`, `make pnr-seeds`, `make pnr-table` | place and route of the whole design on the committed seed (`PNR_SEED=n` for another), with the routed crossing check, the I/O budget, each clock's worst paths and a placement picture coloured by unit; `pnr-seeds` runs four seeds side by side and fails unless two meet every clock; `FLOORPLAN=flow/floorplan.tsv` adds the floorplan | outside CI |
 | `make hold-plants` | nextpnr's hold analysis on four planted designs | outside CI |
-| `make utilization` | resource use per unit against the requirements' estimates | outside CI |
+| `make utilization` | resource use per unit against the requirements' estimates, and the engine by part | outside CI |
 | `make ooc UNIT=m FREQUENCY=f [INSTANCE=path]` | one unit out of context (INSTANCE when the unit has crossings) | outside CI |
-| `make -C model accuracy` | 300-frame accuracy run of the model | outside CI |
-| `make -C tb/top fullsize`, `fullsize-208` | frame pair at 752x480, 192 features per camera (208 on a 104-slot build) at the iteration cap | outside CI |
+| `make -C model accuracy`, `accuracy-208` | 300-frame accuracy run of the model at 192 and 208 features per camera | outside CI |
+| `make -C tb/top fullsize` (`fullsize-208`, `fullsize-192`) | frame pair at 752x480 with every slot at the iteration cap, on the build that SLOTS names (104 by default) | outside CI |
 | `make -C tb/top projection-time` | pass-start wait of the predictor at 752x480 in gyro mode, 192 and 208 features | outside CI |
-| `make -C tb/top fullrun` | 300 frames per camera at 752x480 at the iteration cap in gyro mode, with worn templates rebuilt, a pixel clock stop and a trace trigger | outside CI |
+| `make -C tb/top fullrun` (`fullrun-208`, `fullrun-192`) | 300 frames per camera at 752x480 at the iteration cap in gyro mode, with worn templates rebuilt, a pixel clock stop and a trace trigger | outside CI |
 | `make -C tb/top coverage` | the CI tests of the top-level testbench with line, branch and toggle coverage | outside CI |
-| `make four-state [SLOTS=104]` | Icarus four-state run of vio_top after reset, with a planted unknown | outside CI |
-| `make netlist-smoke [SLOTS=104]` | pin-level bench of the synthesized netlist: builds, tracking, IMU records and trace readout against the model, with three plants | outside CI |
+| `make four-state [SLOTS=96]` | Icarus four-state run of vio_top after reset, with a planted unknown | outside CI |
+| `make netlist-smoke [SLOTS=96]` | pin-level bench of the synthesized netlist: builds, tracking, IMU records and trace readout against the model, with three plants | outside CI |
 
 The hand-off for the board and ASIC teams (pins and banks, clocks and resets, floorplan, interface
 budgets, memory macros, clock cells and constraints) is `doc/handoff.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3318844. Its figures come from the runs named
-below, each at the commit it gives. The RTL of c85a03f is the tree that was placed and routed and
-run for 300 frames, and the release commit's RTL is the same; the commits between them changed the
-testbench, the flow and the documents, and the commits after 3318844 add records and documents
-only.
+Release 1.1 is the 104-slot product build, 208 features per camera, with every unit. Its commit is
+RELEASE_COMMIT. Its RTL is that of af4effd, which was placed and routed from a clean clone; the
+commits after it change the testbench, the flow's reports and the documents. Each figure below
+names the commit of the run that made it and the record that holds it. Release 1.0 (3318844, 96
+slots) is described in the records it names.
 
 | target of the requirements | figure | commit | record |
 |---|---|---|---|
-| every position, iteration count and status flag equal to the bit-exact model | 52 top-level CI tests with 0 mismatches in the fresh-clone CI, among them planted RTL faults and misled expectations that must fail; the 300-frame run, 145,441 records compared, 0 mismatches | 3318844, c85a03f | `runs/fullrun.md`, `runs/planted-faults.md` |
-| 192 features per camera on two cameras, every feature at the iteration cap, on the bridge pins within 8 ms of the last pixel | worst 3.781 ms over 300 frames per camera at 752x480 in gyro mode | c85a03f | `runs/fullrun.md` |
-| full-length RTL runs: 300 frames on both cameras at worst-case load, a pixel clock stopped mid-frame, a trace trigger on a diverging feature | 303 frames per camera, 192 features and at least 90% of them at the cap in every measured frame, gyro samples through the IMU pins, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 186 of 192 features across the gap, 4,096 trace entries equal to the model, worn templates rebuilt between passes, 97.82% of tracked features within 0.1 px of ground truth | c85a03f | `runs/fullrun.md` |
-| the model places 90% of features within 0.1 px of ground truth, misses listed | 97.90%, 97.88% with every feature at the cap, 97.82% with the fixed-point gyro prediction; misses in the record | efa3e41 (model) | `runs/model-accuracy.md` |
-| core 50 MHz, SDRAM 100 MHz, bridge 60 MHz on the LFE5U-85F, every clock met on the committed seed and one other | seed 3 meets every clock: core 56.33, sdram 119.66, usb 151.10, pixel clocks 183.12 and 165.78 MHz; no second seed routed (known issue 1) | c85a03f | `runs/pnr-all-units.md` |
-| hold | nextpnr reports no hold violation on seed 3; its hold analysis is partial (known issue 6) | c85a03f | `runs/pnr-floorplan.md` |
-| every clock crossing listed, synchronized and bounded in the routed delays | 101 routed crossing nets against the specification's list, longest synchronizer path 1.56 ns; `make crossing-check` in CI with three planted crossings | c85a03f | `runs/pnr-all-units.md` |
-| every port with its pin and I/O standard, sensors at 1.8 V on the left, SDRAM and bridge at 3.3 V on the right, about 100 of 259 I/O | 101 pins, `make pin-check` and `make io-check` in CI, generated board tables | 3318844 | `doc/handoff.rst` |
-| each external interface budgeted, assumed figures marked | SDRAM 0.93 ns least slack, bridge 1.67 ns, sensor 6.0 ns; bridge falling-edge inputs 6.67 ns in the routed design | c85a03f | `doc/interface.rst` |
-| both cameras triggered in the same core cycle, IMU stamps on the core timebase to 20 µs | every top-level test times both EXPOSURE pins and every IMU stamp, which must lie at t+2 to t+3 from the edge that samples INT; `planted_exposure`, `planted_imu`, `planted_stamp_at_end` caught | 3318844 | `doc/design_review.rst` |
-| a stopped pixel clock drops only that camera's frame | `gyro_pixel_stop` in CI and the 300-frame run's stopped clock | 3318844 | `runs/fullrun.md` |
-| each reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each channel, each pixel domain, IMU and trace resets in the top-level or unit testbenches | 3318844 | `doc/design_review.rst` |
-| testbench line coverage of 90% | 92% (1,864 of 2,016 lines) over the 39 CI tests of a48b4fe; the run over the 52 tests of the release RTL (ef6eebd) had not finished when the release was landed (known issue 25) | a48b4fe | `runs/coverage.md` |
-| smoke test on the synthesized netlist | the pin-level bench passes with builds, one tracked frame pair, IMU records and the trace readout equal to the model, at 96 and 104 slots, three plants caught (known issue 25) | 3ec0cc1 | `runs/release-checks.md` |
-| no unknown control output after reset (Icarus four-state run) | no unknown pin value at 23,184 clock edges over 30 µs, planted unknown caught | 7fd3653 | `runs/release-checks.md` |
-| the bitstream packs | ecppack wrote the bitstream of seed 3; CI packs both builds | c85a03f | `runs/pnr-all-units.md` |
-| planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent), 7 constraint faults, 3 crossing faults, 2 ASIC constraint faults, floorplan tables and each unit testbench's plants | 3318844 | `runs/planted-faults.md` |
+| every position, iteration count and status flag equal to the bit-exact model | 54 top-level CI tests on the 104-slot build with 0 mismatches, among them planted RTL faults and misled expectations that must fail; the 300-frame run at 208 features, 157,712 records compared, 0 mismatches | af4effd, f569847 | `runs/fullrun.md`, `runs/planted-faults.md` |
+| 208 features per camera on two cameras, every feature at the iteration cap, on the bridge pins within 8 ms of the last pixel | worst 4.196 ms over 300 frames per camera at 752x480 in gyro mode; the frame pair 3.03 and 3.12 ms | f569847 | `runs/fullrun.md`, `runs/fullsize-208.md` |
+| full-length RTL runs: 300 frames on both cameras at worst-case load, a pixel clock stopped mid-frame, a trace trigger | 303 frames per camera, 208 of 208 features in every measured frame and at least 188 of them at the cap on every level, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 200 of 208 across the gap, the trace trigger on a feature that chip and model report lost as diverged, 4,096 trace entries equal to the model, 97.98% of tracked features within 0.1 px of ground truth | f569847 | `runs/fullrun.md` |
+| the model places 90% of features within 0.1 px of ground truth, misses listed | at 208 features 97.81%, 97.77% with every feature at the cap, 97.84% with the fixed-point gyro prediction; misses in the record | 8cc9679 (model) | `runs/model-accuracy-208.md` |
+| core 50 MHz, SDRAM 100 MHz, bridge 60 MHz on the LFE5U-85F, every clock met on the committed seed and one other | PNR_FIGURES | af4effd | `runs/pnr-104-slots.md` |
+| hold | nextpnr printed no hold violation on the routed seeds, which it would report as an error; its hold analysis is partial, as its section of the floorplan record shows on planted designs (known issue 6) | af4effd | `runs/pnr-104-slots.md`, `runs/pnr-floorplan.md` ("Hold") |
+| every clock crossing listed, synchronized and bounded in the routed delays | 101 routed crossing nets against the specification's list on every routed seed, no problem; `make crossing-check` in CI with three planted crossings, and the routed check fails on a missing synchronizer or no crossing net | af4effd | `runs/pnr-104-slots.md` |
+| every port with its pin and I/O standard, sensors at 1.8 V on the left, SDRAM and bridge at 3.3 V on the right, about 100 of 259 I/O | 101 pins, `make pin-check` and `make io-check` in CI, generated board tables | af4effd | `doc/handoff.rst` |
+| each external interface budgeted, assumed figures marked | SDRAM 0.93 ns least slack, bridge 1.67 ns, sensor 6.0 ns; bridge falling-edge inputs at least 6.04 ns in the routed design, 10 of 10 checks | af4effd | `doc/interface.rst`, `runs/pnr-104-slots.md` |
+| both cameras triggered in the same core cycle, IMU stamps on the core timebase to 20 µs | every top-level test times both EXPOSURE pins and every IMU stamp, which must lie at t+2 to t+3 from the edge that samples INT; `planted_exposure`, `planted_imu`, `planted_stamp_at_end` caught | af4effd | `doc/design_review.rst` |
+| a stopped pixel clock drops only that camera's frame | `gyro_pixel_stop` in CI and the 300-frame run's stopped clock | f569847 | `runs/fullrun.md` |
+| each reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each channel, each pixel domain, IMU and trace resets in the top-level or unit testbenches | af4effd | `doc/design_review.rst` |
+| testbench line coverage of 90% | COVERAGE_FIGURE | f569847 | `runs/coverage.md` |
+| smoke test on the synthesized netlist | the pin-level bench passes at 104 slots with builds, one tracked frame pair, IMU records and the trace readout equal to the model, three plants caught | f569847 | `runs/release-checks.md` |
+| no unknown control output after reset (Icarus four-state run) | no unknown pin value at 23,184 clock edges over 30 µs at 104 slots, planted unknown caught | f569847 | `runs/release-checks.md` |
+| the bitstream packs | ecppack wrote the bitstream of every routed seed; CI packs both builds | af4effd | `runs/pnr-104-slots.md` |
+| planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent) with each row's verdict line, 7 constraint faults, 3 crossing faults, 8 planted routed reports, ASIC constraint faults (4 to the parser, 3 to OpenSTA), floorplan tables and each unit testbench's plants | 10fa1ec | `runs/planted-faults.md` |
 | protocols model-checked | frame buffer, store pipeline and bridge replay in Murphi, no error | 261335c | `runs/murphi-models.md` |
-| the ASIC top builds | `make asic-synth` in CI: 282,616 generic cells with the macros and clock cells as black boxes, constraints checked against every clock cell | 3318844 | `doc/handoff.rst` |
-| CI at about twenty minutes | a fresh clone with an empty HOME passed 26 checks in 1,051 s | 3318844 | `runs/ci-time.md` |
-| about 47,400 LUTs, 138 RAMs, 114 multipliers (estimates) | 55,732 LUT equivalents, 144 block RAMs, 106 multipliers; 64,098 placed logic cells (76.6%) | c85a03f | `runs/pnr-all-units.md` |
-| 208 features per camera at the same clocks and latency | not shown with every unit (known issue 14) | | `runs/fullsize-208.md` |
+| the ASIC top builds | `make asic-synth` in CI: the 104-slot ASIC top in generic gates with the macros and clock cells as black boxes, constraints in standard SDC checked against every clock cell and read by OpenSTA | af4effd | `doc/handoff.rst` |
+| CI at about twenty minutes | CI_FIGURE | RELEASE_COMMIT | `runs/ci-time.md` |
+| about 47,400 LUTs, 138 RAMs, 114 multipliers (estimates) | 51,373 LUT equivalents, 172 block RAMs, 106 multipliers; 57,603 placed logic cells (68.9%) | af4effd | `runs/pnr-104-slots.md` |
+| 208 features per camera at the same clocks and latency | the product build: the rows above are of 208 features per camera | af4effd, f569847 | `runs/fullrun.md` |
 
 ## Known issues
 
@@ -105,12 +106,14 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    result queue's write enable, across the device, and a second register stage at the queue is the
    next step; the floorplan by rows, placed on the same netlist, did not legalize its block RAMs in
    35 minutes (`runs/pnr-all-units.md`).
-2. **LUT estimates exceeded.** The whole design takes 55,732 LUT equivalents by `make utilization`
-   (64,098 placed logic cells, 76.6% of the LFE5U-85F) against the requirements' 47,400, 144 block
-   RAMs against 138 and 106 multipliers against 114 (c85a03f). Per unit: engines 29,988 against
-   24,000, the IMU unit 5,595 against 4,500, the store 4,802 against 3,500 and the host group with
-   the record receivers 3,181 against 1,500. The figures are estimates, and the design was neither
-   padded nor cut to meet them.
+2. **LUT estimates exceeded.** The whole design takes 51,373 LUT equivalents by `make utilization`
+   (57,603 placed logic cells, 68.9% of the LFE5U-85F) against the requirements' 47,400, and 172
+   block RAMs against 138; it uses 106 multipliers against 114 (af4effd). Per unit: engines 25,274
+   against 24,000 (an engine alone with its hierarchy 6,665 against 6,000), the IMU unit 6,094
+   against 4,500, the store 4,215 against 3,500, the template builders 4,665 against 4,000 and the
+   host group 1,937 against 1,500 (`runs/pnr-104-slots.md`). The figures are estimates, and the
+   design was neither padded nor cut to meet them. The block RAM count is the tile buffers' move
+   out of LUT RAM, made to take logic cells out of the engines.
 3. **Inner path of a fully registered multiplier cell.** nextpnr times a MULT18X18D's input and
    output registers but not the path between them when both are used. The specification bounds it
    from the timing data at 6.51 ns against the 20 ns core period, and nextpnr ignores the block's
@@ -138,10 +141,11 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
    clock 3.33 ns late is reported 2.62 ns short. The least data arrival at a register that the
    report gives (0.74 ns on the global-clock plant) bounds the hold margin only under that
    zero-skew model.
-7. **Lane occupancy.** With tile reads arriving after 100 to 200 cycles the lanes are busy 87.7% of a
-   full-load pass (1.40 ms against the 1.23 ms of full occupancy), because two contexts can wait for
-   tiles at once. The loop is 48 cycles deep against the architecture's estimate of about 31. The pass
-   is still far inside the tile-read window.
+7. **Lane occupancy.** With tile reads arriving after 100 to 200 cycles the lanes are busy 87.0% of a
+   full-load pass (70,659 cycles, 1.41 ms, in the engine bench), because two contexts can wait for
+   tiles at once, and the shared x and y update reaches the manager two cycles later at each level
+   end. The loop is 48 cycles deep against the architecture's estimate of about 31. The pass is
+   still far inside the tile-read window (`runs/engine-logic.md`).
 8. **The rebuild policy rests on the scene's rotation.** The hosts of the model's accuracy run and
    of the 300-frame RTL run decide a rebuild from the scene's true rotation, extrapolated over one
    frame interval, and not from the gyro samples they receive, so a host that works from its own
@@ -161,18 +165,17 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
 12. **A frame header can wait behind the other camera's records.** Results leave in queue order, so a
     header reached the host about 0.7 ms after the last pixel in CI. A host cannot time builds from
     headers and must use TRIGGER_NUMBER.
-13. **Three memories keep the FPGA wrapper's old-data emulation.** `vio_sram_dp` maps an instance
+13. **Two memories keep the FPGA wrapper's old-data emulation.** `vio_sram_dp` maps an instance
     with `OLD_DATA = 0` to bare block RAM, and every simulation checks that its ports never meet on
-    a word. The flat-field sums, the store's host rows and the IMU ring keep the emulation, because
-    a host read or the predictor's walk can meet a write there. Synthesized alone, their emulation
-    takes 528 flip-flops and 288 LUTs, 262 and 133 of them on the host rows, which a limit on pixel
-    reads during a host read would free.
-14. **208 features per camera are not shown with every unit.** At b2879ff, before the IMU
-    units and trace capture, the 104-slot build's frame pair reached the pins in 4.139 ms with every
-    record equal to the model and seed 1 met every clock. With every unit CI synthesizes and packs
-    the 104-slot build and `make floorplan-fit` places its block RAMs in the floorplan's rows, but it
-    has not been placed and routed or run at full length. The pass-start wait of the predictor at
-    208 features was measured (1,139 cycles, `runs/projection-sequencer.md`).
+    a word. The flat-field sums and the IMU ring keep the emulation, because a host read or the
+    predictor's walk can meet a write there. Their emulation takes about 266 flip-flops and 155
+    LUTs, taken as the difference of earlier measurements and not measured again. The store's host
+    rows are freed: a window read of the row being written is held one cycle
+    (`runs/store-host-rows.md`), and pixel reads made during a window read may return a mix of the
+    old and new rows, as the interface document states.
+14. **The 96-slot build is not placed or run at full length on this tree.** CI synthesizes and
+    packs it, and `make floorplan-fit` places its block RAMs in the floorplan's rows, but its last
+    routed and 300-frame runs are those of release 1.0 (c85a03f).
 15. **A results-dropped marker spanning a COMMIT** gives only the generations of its first and last
     frames, so a host cannot tell which set the frames between them used. The top-level testbench
     stops with a message when that happens over three or more frames, and no test produces it.
@@ -211,9 +214,10 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     core cycles after the previous frame's last pixel, against 21 before. That held at the seven
     geometries swept, and the sensor's assumed blanking gives more, but a sensor with a shorter
     vertical blank is not shown.
-22. **The full run's trace trigger catches a diverging iteration run, not a lost feature.** Its
-    scene has no divergence limit, so the traced feature's error grew three times and it then
-    converged. `trace_diverging` covers a feature lost as diverged.
+22. **The 192-feature full run traces a diverging iteration run, not a lost feature.** The
+    208-feature run's scene has a divergence limit of 6 and its trigger catches a feature that the
+    chip and the model report lost as diverged. `fullrun` on the 96-slot build keeps its scene
+    without a limit and its trigger at a growth of 3.
 23. **Crossing check limits.** `make crossing-check` takes a multi-bit synchronizer's Gray coding
     from the pointer register it samples rather than proving it, and accepts logic on a reset
     request into a reset synchronizer without showing that the path cannot glitch.
@@ -221,12 +225,12 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     unit from signals inside it, and only when a waiting test times out, so renaming those signals
     breaks the benches. The planted-fault runner accepts any failing exit below 128 from a check
     that names its fault.
-25. **Release checks not repeated on the release commit.** The netlist smoke test, with the IMU
-    pins and trace readout, passed on the RTL of 3ec0cc1 only; its run on the release tree takes
-    about 50 minutes to build and was not finished. The coverage run over the 52 CI tests of the
-    release RTL was started on ef6eebd and had not finished when the release was landed, so the
-    coverage figure is that of a48b4fe. `make pnr SEED=3` from a clean checkout was not
-    run; the routed figures come from the netlist of c85a03f, whose RTL is the release's.
+25. **Release checks on the release RTL, not on the release commit.** The routed runs are of
+    af4effd from a clean clone; the 300-frame run, the frame pair, the four-state run, the netlist
+    smoke test and the coverage run are of f569847 and the planted-fault table of 10fa1ec, each
+    with the RTL of af4effd. The commits between them and the release change the testbench, the
+    flow's reports and the documents. The netlist smoke test ran with a bench fix (its IMU part's
+    seed) on the netlist synthesized before the fix.
 26. **Top-level CI set under load.** With three jobs on a machine loaded by other runs the CI set of
     the top-level testbench took up to 21 minutes, so its limit is 1,800 s and each test's 1,200 s.
 27. **Stamp checks in simulation.** The synchronizer never resolves late in simulation, so only the
@@ -234,4 +238,34 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     predictor job of camera 0 alone; the second camera's case is covered by `tb/imu_math` only.
 28. **Record and trace link bounds are argued.** That trace capture's holding register is never
     overwritten and that a record waits at most 11 cycles at the queue are derived in the
-    specification and exercised by the tests at their bounds, not proven.
+    specification and exercised by the tests at their bounds, not proven. The 11-cycle bound counts
+    one marker per camera, but a camera can take three queue operations in a row (marker, failed
+    reservation, new marker) while a general entry is free, which would give 13; this was found by
+    reading the arbitration and is not checked.
+29. **Planted fault M11 depends on the simulator's fill.** Deleting `.sum_valid` leaves an input
+    undriven, and the collision that its narrowed text names appears at the check's seed 1 and at
+    seed 4 but not at seed 3. A deterministic version of the fault did not build, so the row stays
+    as drawn (`runs/planted-faults.md`).
+30. **Meetings shown at the top level only in part.** `reservation_meet` gets both builders and a
+    frame reservation to request in one cycle only while the host stalls and the queue is full,
+    and sweeps each builder's request against a frame reservation rather than all three at once,
+    relying on nominal clocks and measured delays. `clear_meets_set` raises the publish overflow by
+    showing tracking control the store's last publish again, since a correct store never publishes
+    twice, so the exact same-cycle meeting of a STATUS clear and an overflow is shown by the
+    `tb/engine` control bench alone.
+31. **Tile writes are not gated by the context's state.** The tile buffer's no-collision rule rests
+    on the store answering each tile request with exactly its rows. A stray row for a context in a
+    turn would stop a simulation at the collision check but is not prevented in hardware. The
+    engine bench's `held-tiles` run serves held tiles out of order, which the store never does.
+32. **The ASIC constraint checks time nothing.** OpenSTA reads the constraints against the generic
+    netlist with a generated Liberty of nominal delays, so it shows that every command, object and
+    clock is accepted, every register is clocked and the crossing bounds apply, not that they are
+    met. The asynchronous groups use `-allow_paths`, an SDC 2.1 option that an older timer would
+    reject. `flow/asic_check.py` knows a fixed command list, so a new kind of constraint fails
+    until it is added.
+33. **Routed-report checks in CI run on generated reports.** `make flow-checks` builds its planted
+    reports from the specification's lists and the placed pin shell, because CI has no routed
+    design; the same plants were applied to a real routed report by hand once. The routed bit count
+    of a synchronizer relies on nextpnr's cell names.
+34. **Builds take two more cycles.** With the reservation registered at both ends a build waits
+    two cycles longer before its hold request.

@@ -260,3 +260,47 @@ Neither 300-frame run was made with these checks. The one at 208 features is
 should take two to three hours on one core. The short runs show every record equal to the model
 over four frames only, and the frame after the stopped clock there is the third frame of the run,
 not frame 151.
+
+## 300 frames at 208 features per camera
+
+`make -C tb/top fullrun` on f569847, the 104-slot build with every unit and 208 features per
+camera, in gyro mode with every feature at the cap, camera 1's pixel clock stopped in frame 150
+and the trace trigger at the scene's divergence limit. It passed in 4,735 s with this figures
+file, pasted whole:
+
+```
+trace: 4096 entries, trigger at 1476 (engine 3 slot 9 level 3 iteration 7 growth 6, the feature ends lost_diverged), 102 engine slots matched the model (102 from their first event after ARM), 3631 updates rebuilt and equal, 0 next to a clamped point
+traced feature: camera 1 slot 113 frame 100, status 2 from the chip, 2 from the model, divergence limit 6
+camera 0: 303 frames, 63119 records, 302 tracked frames measured, fewest features 208 of 208 (frame 1), fewest at the cap on every level 192 (frame 162), latency mean 3.991 ms, worst 4.196 ms (frame 132)
+camera 1: 303 frames, 62911 records, 301 tracked frames measured, fewest features 208 of 208 (frame 1), fewest at the cap on every level 188 (frame 82), latency mean 3.971 ms, worst 4.170 ms (frame 202)
+122359 tracked features against the scene's ground truth: 97.98% within 0.1 px, mean error 0.039 px; 28201 worn templates rebuilt at 0.20 px
+camera 1 frame 150 dropped by the stopped pixel clock, frame 151 tracks 200 of 208 features with the gyro integrated across the gap
+4705 s of simulation, 253947158 core cycles
+capture frames whole/aborted: camera 0 303/0 of 303 started camera 1 302/1 of 303 started
+frames: camera 0 303, camera 1 303; 157712 records compared with the model, 0 mismatches; 325525 register reads checked, 0 wrong; 31682 builds: ok 31682
+IMU: 5077 interrupts, 5077 records, 0 lost, stamps t+2 to t+2 for the edge that sampled the interrupt, 5049 samples to the model, 1 set-ups, 0 transfers cut
+5078.89 ms simulated, 253947857 core cycles in 4734.6 s (53637 core cycles/s)
+fullrun208: passed (4734.6 s)
+```
+
+| figure | 192 features (c85a03f) | 208 features (f569847) | target |
+|---|---|---|---|
+| records compared with the model | 145,441, no mismatch | 157,712, no mismatch | every record equal |
+| worst latency, last pixel to last record at the pins | 3.781 ms | 4.196 ms | 8 ms |
+| fewest features per measured frame | 192 of 192 | 208 of 208 | the planned count |
+| fewest features at the cap on every level | | 188 (90.4%) | 90% of the planned count |
+| tracked features within 0.1 px of ground truth | 97.82% | 97.98% | 90% |
+| frame after the stopped clock | 186 of 192 tracked | 200 of 208 tracked | 90% of the planned count |
+| traced feature | ends tracked (no limit) | lost as diverged in chip and model | a lost feature |
+
+The traced feature is camera 1's slot 113 in frame 100, whose error grew six times in a row at
+level 3. Chip and model both report it with status 2, and the ring's 4,096 entries match the
+model's trace for all 102 engine slots they hold. The model's own accuracy run at 208 features
+gives 97.77% at the cap and 97.84% with the fixed-point gyro prediction
+(`runs/model-accuracy-208.md`); the RTL run's 97.98% is over its own scene and rebuild schedule.
+
+The same test was also run on the release 1.0 RTL (a8a92c7) with this testbench at 104 slots,
+before the changes of the 104-slot build, and passed with the same counts (157,712 records, no
+mismatch, the same traced feature) and a worst latency of 4.196 ms, 4.167 ms for camera 1; the two
+runs' records were not compared with each other. The 300-frame run at 192 features was not repeated with the
+stricter load check.

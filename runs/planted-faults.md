@@ -305,3 +305,30 @@ python3 tools/mutate.py verdicts --workdir build/mutants
 `tools/mutate.py place` adds a row for a named line and operator, for a fault that has to be
 planted again on a chosen line. It applies the same operators as a draw and refuses a line that
 already has a row.
+
+## The table on the 104-slot release candidate
+
+The whole table was run on 10fa1ec, whose RTL is that of af4effd, the tree placed and routed for
+the 104-slot build (`python3 tools/mutate.py run --jobs 2 --verdicts build/verdicts.txt`). The
+rows whose lines had moved (M6, M7, M8, M9, M11) were renumbered to the same text before the run.
+Every row's verdict line:
+
+```
+planted faults on 10fa1ec
+M2 caught: by 'make -C tb/builder test' (22 s), camera 0 slot 77: reply 0000e6f89b900644d4, expected 0000e2f89b900644d4
+M3 caught: by 'make -C tb/store test' (79 s), cycle 172045: tile request stalled port 3 tag 14 camera 1 level 2 x -6 y 97: row 0 of 16 fetched into row slot 0 at cycle 72277 and read 3115 times by the row formatter since cycle 72278, never delivered
+M4 caught: by 'make io-check' (7 s), camera1_data[8]: IO_TYPE=LVCMOS33 in build/pin_shell/placed.json, LVCMOS18 in the plan
+M5 caught: by 'make -C tb/builder test' (21 s), camera 0 slot 77: reply 0000000001900644d4, expected 0000e2f89b900644d4
+M6 caught: by 'make -C tb/top run-test TEST=tracking JOBS=4' (124 s), FAIL 58156.761 us: camera 0 frame 1 pass open for 42402.3 us: engine 0 of 24 live slots has 4 tile reads answered and none outstanding, 4 lane turns and 0 lane sums
+M7 caught: by 'make -C tb/top run-test TEST=tracking JOBS=4' (101 s), FAIL 16450.384 us: camera 1 frame 1 record 1: x rtl 67756 model 67755
+M8 listed as equivalent, not run: equivalent: the extra template read issued for phase 2 returns its data at phase 3, which the row window never loads, since phase 3 takes the staged rows instead
+M9 caught: by 'make -C tb/top run-test TEST=tracking JOBS=4' (96 s), FAIL 16413.101 us: camera 1 frame 1 record 1: x rtl 55950 model 67755
+M10 caught: by 'make -C tb/imu_math run' (8 s), mismatch response without request: case 0 camera 0 got 1 expected 0
+M11 caught: by 'make -C tb/top run-test TEST=rebuild_tracked JOBS=3' (70 s), [0] %Fatal: vio_sram_dp.sv:32: Assertion failed in TOP.vio_top.core.engines[1].engine_unit.inverse_memory: read and write of word 56 in one cycle
+M12 caught: by 'make -C tb/video test' (27 s), FAIL 288x320 frame 0: 181 segments, want 4000
+M13 caught: by 'make -C tb/video test' (24 s), FAIL 288x320 frame 0: frame start with its tag missing
+planted faults: 11 caught, 0 not caught, 0 broken, 0 not run, 1 equivalent
+```
+
+M11 was caught at the check's seed 1 by the collision named in its narrowed text. Its outcome
+still depends on the simulator's fill, as described above, and stays in the known issues.

@@ -165,3 +165,40 @@ as did `make four-state` at 96 slots on the same commit.
 
 The bench covers one tracked frame in hold mode with eight features. It has no reset, no bridge
 back-pressure, no gyro prediction and no trace trigger from a register comparator.
+
+## The 104-slot product build
+
+Both checks now default to the 104-slot build and were run on f569847, whose RTL is the 104-slot
+release candidate's (tile buffers in block RAM, the shared update, the registered reservation,
+set-wins clears, the store's host rows on bare block RAM).
+
+`make four-state` passed with its plant caught:
+
+```
+PASS EXPOSURE pulse of 10.000 us on both cameras
+PASS no unknown pin value at 23184 clock edges from 5.2 to 35.0 us
+no pin unknown from power-up to 5.2 us
+23184 clock edges checked, 23 bridge bytes written, 0 SDRAM writes
+four-state: passed
+planted unknown exposure register: caught
+```
+
+The first `make netlist-smoke` of the tree did not compile. The bench builds the top-level
+testbench's IMU part, which has taken a seed since the IMU reset test was made to land on several
+seeds, and the bench had not been built since. It now gives the part the seed of its old default.
+The netlist was not synthesized again for that change, and the run then passed with its three
+plants caught (Verilator model of the netlist built in 625 s):
+
+```
+PASS frame 1 of both cameras, 8 feature records equal to the model
+PASS trace: 114 entries read through READ_INDEX and DATA0 to DATA2, 8 engine slots equal to the model in order
+PASS 3 IMU records with the part's values, stamped 2 to 2 core cycles after the interrupt pin
+PASS ERROR_FLAGS clear at the end
+104 slots per engine, 4052.5 us simulated, 202527 core cycles in 148.0 s (1369 core cycles/s)
+netlist smoke: passed
+planted lost-byte: caught
+planted imu-miso: caught
+planted trace-readout: caught
+```
+
+The 96-slot build was not run through either check on this tree.
