@@ -325,10 +325,11 @@ crossing-check: $(BUILD)/crossings/vio_top.json
 
 PNR_CLOCKS := core_clock sdram_clock_internal usb_clock camera0_pixel_clock camera1_pixel_clock
 
-# The committed seed, whose routed figures the release quotes. nextpnr is stopped and
-# the target fails at PNR_TIME_LIMIT. Seed 3 of the release netlist took 55 minutes to
-# route after its placement, and seeds that stall in the router run on for hours.
-PNR_SEED       ?= 3
+# The committed seed, whose routed figures the release quotes: the one seed of four that
+# router1 finished on the 104-slot netlist, in 92 minutes after its placement
+# (runs/pnr-104-slots.md). nextpnr is stopped and the target fails at PNR_TIME_LIMIT,
+# since seeds that stall in the router run on for hours.
+PNR_SEED       ?= 1
 PNR_TIME_LIMIT ?= 150m
 
 # The flow places without the floorplan and routes with router1, as the committed seed

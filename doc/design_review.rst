@@ -609,7 +609,10 @@ was worked through case by case (DR-P5).
      - The engine was counted by part before anything was cut (``make utilization`` prints the
        engine's parts against their share of its estimate). The update shares one datapath
        between x and y, and four smaller changes follow from the count.
-     - ``runs/engine-logic.md``; FILL_RESULT
+     - ``runs/engine-logic.md``; ``runs/pnr-104-slots.md``: 57,603 placed cells (68.9%) on
+       af4effd, below the 72% aimed at, with ``make utilization`` at 51,373 LUT equivalents. Seed
+       1 routes and meets every clock, the other three seeds do not route, so a second seed is
+       still not met at this fill (README known issue 1).
    * - DR-P4
      - The plan gave two block RAMs for the inverse Hessians and one for slot state, while the RTL
        has three (416 x 78 bits) and two (104 x 40 bits).
@@ -634,10 +637,11 @@ was worked through case by case (DR-P5).
        the specification's "Build-reply reservation".
      - ``tb/top`` ``reservation_meet`` (both builders and a frame reservation request in one
        cycle while the host stalls, and each builder's request swept from -3 to +3 cycles around a
-       frame reservation, every record and build reply against the model), ``tb/builder`` grant timing checks
-       with the plant ``grant`` (the reserve state left on the unregistered grant), ``tb/host``
+       frame reservation, every record and build reply against the model), ``tb/builder`` grant
+       timing checks with the plant ``grant`` (the reserve state left on the unregistered grant), ``tb/host``
        early-grant check with the plant ``reserve`` (the queue granting on the unregistered
-       request).
+       request). No path between a builder and the queue is among the worst core paths of the
+       routed 104-slot seeds (``runs/pnr-104-slots-paths.md``).
 
 Review after release 1.0
 ------------------------
@@ -661,8 +665,10 @@ tree, and the row names the check that now fails without the fix.
      - ``make pnr`` runs ``PNR_SEED``, the committed seed, under a 150-minute limit that fails the
        target. ``make pnr-seeds`` prints every clock's routed Fmax and worst path per seed and
        fails unless two seeds, the committed one among them, meet every clock.
-     - ``make flow-checks`` in CI (four seed-table cases), the four-seed run in
-       ``runs/pnr-104-slots.md``.
+     - ``make flow-checks`` in CI (four seed-table cases); the four-seed run of the 104-slot
+       build, where ``make pnr-seeds`` failed with one seed of four and the committed seed 3
+       stopped at the limit, after which seed 1 became the committed seed
+       (``runs/pnr-104-slots.md``).
    * - DR-R2
      - ``flow/report.py`` checked each clock against the constraint in the report, never against
        the specification's, so an edited PLL divider passed. ``flow/crossings.py --report``

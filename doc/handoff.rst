@@ -97,16 +97,16 @@ each on its peers. No port accepts a transfer while the logic behind it is in re
 
 On the ASIC the slow interfaces run on divided clocks and idle units on gated clocks:
 
-=====================  ==========================  ================================================
-clock                  cell                        runs
-=====================  ==========================  ================================================
-SPI (IMU front end)    ``vio_clock_divider``, /2   always, the master acts on every divided edge
-I2C (each camera)      ``vio_clock_divider``, /125 always, a tick every 2.5 µs
-template builder c     ``vio_clock_gate``          while a build command is pending or running
-tracking engine e      ``vio_clock_gate``          from the pass start to its end, and while its
-                                                   camera's builder runs
-trace capture          ``vio_clock_gate``          while armed, in reset, or accessed by the host
-=====================  ==========================  ================================================
+=====================  ============================  ================================================
+clock                  cell                          runs
+=====================  ============================  ================================================
+SPI (IMU front end)    ``vio_clock_divider``, /2     always, the master acts on every divided edge
+I2C (each camera)      ``vio_clock_divider``, /125   always, a tick every 2.5 µs
+template builder c     ``vio_clock_gate``            while a build command is pending or running
+tracking engine e      ``vio_clock_gate``            from the pass start to its end, and while its
+                                                     camera's builder runs
+trace capture          ``vio_clock_gate``            while armed, in reset, or accessed by the host
+=====================  ============================  ================================================
 
 On the FPGA the same cells become enables of the core clock, so only the clocks of the first table
 exist there.
@@ -125,14 +125,14 @@ section gives every unit's sites and the checks that guard them.
 
 The floorplan binds only block RAMs and multipliers. nextpnr's static placer does not keep logic
 inside regions, and its legalizer did not finish the constrained logic of this design. The routed
-release build (seed 3) was placed without the floorplan, because on the earlier, fuller design the
-floorplan left more routing overuse than the placer's own layout (``runs/pnr-floorplan.md``). That
-build has 96 slots per engine, and the 104-slot build has not been placed with every unit. The
-picture below is that routed placement, coloured by unit. It follows the same rows closely:
-camera 0's engines in the upper half, camera 1's in the lower, the predictor along the top right,
-and the store and SDRAM controller at the lower right.
+104-slot build (seed 1, ``make pnr``) was placed without the floorplan, because on the earlier,
+fuller design the floorplan left more routing overuse than the placer's own layout
+(``runs/pnr-floorplan.md``). The picture below is that routed placement, coloured by unit. It
+keeps to the rows, with the cameras the other way round from the table: camera 1's engines in the
+upper half, camera 0's in the lower, the predictor along the top right, and the store and SDRAM
+controller at the lower right (``runs/pnr-104-slots.md``).
 
-.. image:: ../runs/pnr-all-units-routed-seed3.png
+.. image:: ../runs/pnr-104-slots-routed-seed1.png
 
 Interface budgets
 -----------------

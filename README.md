@@ -73,7 +73,7 @@ slots) is described in the records it names.
 | 208 features per camera on two cameras, every feature at the iteration cap, on the bridge pins within 8 ms of the last pixel | worst 4.196 ms over 300 frames per camera at 752x480 in gyro mode; the frame pair 3.03 and 3.12 ms | f569847 | `runs/fullrun.md`, `runs/fullsize-208.md` |
 | full-length RTL runs: 300 frames on both cameras at worst-case load, a pixel clock stopped mid-frame, a trace trigger | 303 frames per camera, 208 of 208 features in every measured frame and at least 188 of them at the cap on every level, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 200 of 208 across the gap, the trace trigger on a feature that chip and model report lost as diverged, 4,096 trace entries equal to the model, 97.98% of tracked features within 0.1 px of ground truth | f569847 | `runs/fullrun.md` |
 | the model places 90% of features within 0.1 px of ground truth, misses listed | at 208 features 97.81%, 97.77% with every feature at the cap, 97.84% with the fixed-point gyro prediction; misses in the record | 8cc9679 (model) | `runs/model-accuracy-208.md` |
-| core 50 MHz, SDRAM 100 MHz, bridge 60 MHz on the LFE5U-85F, every clock met on the committed seed and one other | PNR_FIGURES | af4effd | `runs/pnr-104-slots.md` |
+| core 50 MHz, SDRAM 100 MHz, bridge 60 MHz on the LFE5U-85F, every clock met on the committed seed and one other | seed 1 meets every clock: core 55.84, sdram 115.71, usb 131.41, pixel clocks 152.60 and 171.82 MHz; no second seed of the committed flow routed (known issue 1) | af4effd | `runs/pnr-104-slots.md` |
 | hold | nextpnr printed no hold violation on the routed seeds, which it would report as an error; its hold analysis is partial, as its section of the floorplan record shows on planted designs (known issue 6) | af4effd | `runs/pnr-104-slots.md`, `runs/pnr-floorplan.md` ("Hold") |
 | every clock crossing listed, synchronized and bounded in the routed delays | 101 routed crossing nets against the specification's list on every routed seed, no problem; `make crossing-check` in CI with three planted crossings, and the routed check fails on a missing synchronizer or no crossing net | af4effd | `runs/pnr-104-slots.md` |
 | every port with its pin and I/O standard, sensors at 1.8 V on the left, SDRAM and bridge at 3.3 V on the right, about 100 of 259 I/O | 101 pins, `make pin-check` and `make io-check` in CI, generated board tables | af4effd | `doc/handoff.rst` |
@@ -96,16 +96,18 @@ slots) is described in the records it names.
 
 Every missed target, failing test, unbuilt part and known weakness is listed here.
 
-1. **Only one seed of the whole design routes, so every clock is met on the committed seed alone.**
-   With the logic taken out at its cause the design fills 76.6% of the logic cells, and seed 3
-   routes and meets every clock (core 56.33 MHz, sdram 119.66, usb 151.10, pixel clocks 183.12 and
-   165.78 MHz) with the routed crossing check and the I/O budget met. Seeds 1, 2 and 4 of the same
-   netlist did not route: router1 stalled on congestion on seeds 2 and 4 and stopped converging with
-   543 arcs left on seed 1. The requirement of a second seed that meets every clock is therefore
-   not met. The worst core path (17.75 ns) runs from camera 1's template builder's reply into the
-   result queue's write enable, across the device, and a second register stage at the queue is the
-   next step; the floorplan by rows, placed on the same netlist, did not legalize its block RAMs in
-   35 minutes (`runs/pnr-all-units.md`).
+1. **Only one seed of the 104-slot design routes, so every clock is met on the committed seed
+   alone.** The design fills 68.9% of the logic cells, and from a clean clone of af4effd router1
+   routed seed 1 (core 55.84 MHz, sdram 115.71, usb 131.41, pixel clocks 152.60 and 171.82 MHz)
+   with the routed crossing check and the I/O budget met, in 92 minutes of routing. Seed 3 stopped
+   at the 150-minute limit with 10 arcs left, and seeds 2 and 4 were stopped with over 100,000
+   arcs left. Router2 routed seed 3 on the same netlist (core 53.13 MHz, sdram 105.44) and no other.
+   An earlier tree of the same build routed seed 2 alone. The requirement of a second seed is
+   therefore not met. The attempts toward it were the trace FIFOs in block RAM, the floorplan by
+   rows, the logic taken out for release 1.0, and for this release the tile buffers in block RAM,
+   the shared update and the registered reservation (76.6% to 68.9%) and router2. The fill is no
+   longer the limit: the routers stall on local congestion whose location was not mapped, and the
+   block RAM rows, 82.7% used, are the likely place (`runs/pnr-104-slots.md`).
 2. **LUT estimates exceeded.** The whole design takes 51,373 LUT equivalents by `make utilization`
    (57,603 placed logic cells, 68.9% of the LFE5U-85F) against the requirements' 47,400, and 172
    block RAMs against 138; it uses 106 multipliers against 114 (af4effd). Per unit: engines 25,274

@@ -104,3 +104,23 @@ The top-level set started only after the syntheses and most unit checks, so it s
 An earlier run of the same change, which also built the top-level models, took 1,619 s and failed
 `top-test` on `registers` and `planted_registers`, because the expected VALID[3] assumed 96 slots
 per engine. The expectation is now taken from the slots the test uses.
+
+## The 104-slot tree with every check of the review
+
+A fresh clone of 7288cc1 with an empty HOME (`env -i HOME=$(mktemp -d) PATH=/usr/bin:/bin CI=true
+bash .ci/run`), on a machine that also ran two place-and-route seeds and the coverage run:
+
+```
+=== synth: passed, 684 s
+=== synth-96: passed, 675 s
+=== asic-synth: passed, 373 s
+=== top-test: passed, 606 s
+=== planted-faults: passed, 270 s
+=== flow-checks: passed, 3 s
+ci wall time: 959 s
+ci: 27 passed, 0 failed
+```
+
+The 27th check is `flow-checks`, the routed-report checks on planted reports. `asic-synth` now
+also writes the generic netlist and has OpenSTA read the constraints, and `top-test` runs 54 tests
+on the 104-slot model.

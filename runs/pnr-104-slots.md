@@ -42,7 +42,7 @@ The fill is below the 72% (60,220 cells) that the build was to reach, and the sp
 
 ## First routed tree, 98cf01a
 
-Four seeds of `make pnr-seeds TOP_PARAMETERS=SLOTS=104` with router1, before the store's host
+Four seeds of `make pnr-seeds TOP_PARAMETERS=SLOTS=104` with router1 and seed 3 committed, before the store's host
 rows and the new routed checks. Seed 2 routed in 2,646 s and met every clock. The other three were
 stopped by hand after about 58 minutes of routing, to free the machine for the release candidate,
 with the router's batches slowing and arcs left:
@@ -64,7 +64,27 @@ single-cycle path, and it met.
 placer, router1, PNR_SEED 3, 150-minute limit per seed). Synthesis and placement took about 15
 minutes per seed, four side by side on a shared machine.
 
-SEED3_ROUTER1_TABLE
+| seed | placer's core estimate | outcome | core | sdram | usb | pixel 0 | pixel 1 |
+|---|---:|---|---:|---:|---:|---:|---:|
+| 1 | 42.46 | routed in 5,533 s, every clock met | 55.84 | 115.71 | 131.41 | 152.60 | 171.82 |
+| 2 | 38.39 | stopped by hand, 208,329 arcs left | | | | | |
+| 3 | 46.13 | stopped at the 150-minute limit, 10 arcs left | | | | | |
+| 4 | 38.30 | stopped by hand, 104,053 arcs left | | | | | |
+
+`make pnr-table` on the routed seed:
+
+```
+| seed | core_clock | sdram_clock_internal | usb_clock | camera0_pixel_clock | camera1_pixel_clock | every clock met |
+|---|---:|---:|---:|---:|---:|---|
+| 1 | 55.84 | 115.71 | 131.41 | 152.60 | 171.82 | yes |
+| seed | clock | worst path ns | from | to |
+|---|---|---:|---|---|
+| 1 | core_clock | 17.91 | core.control.width_TRELLIS_FF_Q_8 | core.video[0].builder.pixel_frame_tag_LUT4_Z_43_D_TRELLIS_FF_Q_1.CE |
+| 1 | sdram_clock_internal | 8.64 | pyramid.controller.next_hit_now_TRELLIS_FF_DI_Q_LUT4_Z_C_TRELLIS_FF_Q_1 | pyramid.controller.next_hit_now_TRELLIS_FF_DI_Q_LUT4_Z_1_C_TRELLIS_FF_Q_1.DI |
+| 1 | usb_clock | 7.61 | core.host.receive_fifo.write_binary_TRELLIS_FF_Q_2 | core.host.receive_fifo.storage.memory.0.0.WEA |
+| 1 | camera0_pixel_clock | 6.55 | core.video[0].capture.crossing.write_binary_TRELLIS_FF_Q_1 | core.video[0].capture.front.lost_now_LUT4_C_Z_TRELLIS_FF_CE.CE |
+| 1 | camera1_pixel_clock | 5.82 | core.video[1].capture.crossing.write_binary_TRELLIS_FF_Q_2 | core.video[1].capture.front.lost_now_LUT4_C_Z_TRELLIS_FF_CE.CE |
+```
 
 Seeds 2 and 4 were stopped by hand after 47 minutes of routing, with 208,329 and 104,053 arcs
 left and 1,000-arc batches taking 200 to 345 s, so they would not have finished in the limit. Their
@@ -72,14 +92,29 @@ placements were also the two worst by the placer's own estimate (38.39 and 38.30
 clock, against 42.46 and 46.13 MHz for seeds 1 and 3). Seed 1 routed in 5,533 s and met every
 clock with the routed crossing check (101 nets, no problem) and the I/O budget (10 of 10).
 
-SEED3_ROUTER1_TEXT
+Seed 3 came down to 52 arcs after 6,305 s of routing and then spent 1,575 s on one batch of
+1,000 arcs to reach 10, when the limit stopped it. `make pnr-seeds` failed as it must:
+
+```
+seeds: 1 of 4 meet every clock (1)
+seeds: the committed seed 3 does not meet every clock
+make: *** [Makefile:388: pnr-seeds] Error 1
+```
+
+Seed 1 is therefore the committed seed (`PNR_SEED ?= 1`), and `make pnr` from a clean checkout
+runs the same steps on the same netlist as this run's seed 1. The two-seed target is not met.
+
+Seed 1's worst core path (17.91 ns) runs from global control's WIDTH register to camera 0's
+pyramid builder, a register that changes only while both cameras are disabled. Its worst SDRAM
+path (8.64 ns) is inside the controller's next-command logic.
 
 ## Router2 on the same netlist
 
-While router1's seeds 2 and 4 stalled, the same placements' netlist was routed with router2
+While router1's seeds 2 and 4 stalled, the same netlist was placed and routed again with router2
 (`make pnr-seeds BUILD=build2 ROUTER=router2`, the synthesis copied so that the netlist is
-identical). Seed 3 routed in 409 s and met every clock with the crossing check and the I/O
-budget, but with less margin than router1 gives, since router2 weighs timing less:
+identical). Every seed's placement gave the same placer estimates as under router1, so the
+placements are the same. Seed 3 routed in 409 s and met every clock with the crossing check and
+the I/O budget, with less margin than router1's seed 1:
 
 | seed | outcome | core | sdram | usb | pixel 0 | pixel 1 |
 |---|---|---:|---:|---:|---:|---:|
@@ -88,21 +123,31 @@ budget, but with less margin than router1 gives, since router2 weighs timing les
 | 3 | routed, every clock met | 53.13 | 105.44 | 107.17 | 127.78 | 159.72 |
 | 4 | stopped at iteration 113, 2,858 wires overused and rising | | | | | |
 
-Router2 routed no seed that router1 could not, so the flow keeps router1.
+Router2 routed seed 3, which router1 left 10 arcs short, but no second seed, and with less
+margin on the core and SDRAM clocks, so the flow keeps router1. Router2's worst core path
+(18.82 ns) runs from engine 3's trace and record senders through the engine's clock enable into
+its context registers, 16.28 ns of it routing.
 
 ## What limits a second seed
 
-At 68.9% the routers fail on the same placements, so the fill alone is no longer the limit. The
-seeds that did not route have the worst placer estimates, and router1's batches there slow to
-minutes on a few thousand arcs that keep ripping each other up, which points at local congestion
-around the block RAM rows, now 82.7% used, rather than at total wire demand. Neither router
-reports where its overused wires are, and that was not mapped here. The next step is to find the
-congested tiles (router2's overuse by location) and to spread the engines' block RAMs across the
-rows, for which the committed floorplan table already gives each engine its sites.
+At 68.9% neither router finishes more than one seed of four, so the fill alone is not the limit.
+Router1's seeds 2 and 4, the two with the worst placer estimates, stalled with over 100,000 arcs
+left, and seed 3 stalled on its last 10. Its batches slow to minutes on arcs that keep ripping each
+other up, which suggests local congestion rather than total wire demand. The block RAM rows are
+82.7% used, with the engines' tile buffers now among them, which makes them a likely place, but
+neither router reports where its overused wires are and that was not mapped here. The next step
+is to find the congested tiles (router2's overuse by location) and to spread the engines' block
+RAMs over the rows, for which the committed floorplan table already gives each engine its sites.
+Timing is not the limit: every routed seed meets the core clock with 6 to 20% to spare.
 
 ## Placement
 
-SEED_PNG
+The routed placement of seed 1, coloured by unit. Camera 1's engines (2 and 3) take the upper
+left, camera 0's the lower left, the predictor the top right and the store and SDRAM controller
+the lower right. The placer put the cameras the other way round from the floorplan table, which
+was not used.
+
+![placement of seed 1](pnr-104-slots-routed-seed1.png)
 
 ## Not checked
 
