@@ -62,10 +62,12 @@ budgets, memory macros, clock cells and constraints) is `doc/handoff.rst`.
 ## Release 1.1
 
 Release 1.1 is the 104-slot product build, 208 features per camera, with every unit. Its commit is
-RELEASE_COMMIT. Its RTL is that of af4effd, which was placed and routed from a clean clone; the
-commits after it change the testbench, the flow's reports and the documents. Each figure below
-names the commit of the run that made it and the record that holds it. Release 1.0 (3318844, 96
-slots) is described in the records it names.
+the one that adds this section. Its RTL is that of af4effd, which was placed and routed from a clean clone with
+`make pnr-seeds`; the commits after it change the testbench, the flow's checks, the committed
+seed and the documents. `make pnr` on the release commit runs the same steps on the same netlist
+as that run's seed 1 and was not repeated from the release commit itself. Each figure below names
+the commit of the run that made it and the record that holds it. Release 1.0 (3318844, 96 slots)
+is described in the records it names.
 
 | target of the requirements | figure | commit | record |
 |---|---|---|---|
@@ -81,14 +83,14 @@ slots) is described in the records it names.
 | both cameras triggered in the same core cycle, IMU stamps on the core timebase to 20 µs | every top-level test times both EXPOSURE pins and every IMU stamp, which must lie at t+2 to t+3 from the edge that samples INT; `planted_exposure`, `planted_imu`, `planted_stamp_at_end` caught | af4effd | `doc/design_review.rst` |
 | a stopped pixel clock drops only that camera's frame | `gyro_pixel_stop` in CI and the 300-frame run's stopped clock | f569847 | `runs/fullrun.md` |
 | each reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each channel, each pixel domain, IMU and trace resets in the top-level or unit testbenches | af4effd | `doc/design_review.rst` |
-| testbench line coverage of 90% | COVERAGE_FIGURE | f569847 | `runs/coverage.md` |
+| testbench line coverage of 90% | 92% of lines (1,937 of 2,088), 91% of branches, over the 54 CI tests of the top-level testbench at 104 slots | f569847 | `runs/coverage.md` |
 | smoke test on the synthesized netlist | the pin-level bench passes at 104 slots with builds, one tracked frame pair, IMU records and the trace readout equal to the model, three plants caught | f569847 | `runs/release-checks.md` |
 | no unknown control output after reset (Icarus four-state run) | no unknown pin value at 23,184 clock edges over 30 µs at 104 slots, planted unknown caught | f569847 | `runs/release-checks.md` |
 | the bitstream packs | ecppack wrote the bitstream of every routed seed; CI packs both builds | af4effd | `runs/pnr-104-slots.md` |
 | planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent) with each row's verdict line, 7 constraint faults, 3 crossing faults, 8 planted routed reports, ASIC constraint faults (4 to the parser, 3 to OpenSTA), floorplan tables and each unit testbench's plants | 10fa1ec | `runs/planted-faults.md` |
 | protocols model-checked | frame buffer, store pipeline and bridge replay in Murphi, no error | 261335c | `runs/murphi-models.md` |
 | the ASIC top builds | `make asic-synth` in CI: the 104-slot ASIC top in generic gates with the macros and clock cells as black boxes, constraints in standard SDC checked against every clock cell and read by OpenSTA | af4effd | `doc/handoff.rst` |
-| CI at about twenty minutes | CI_FIGURE | RELEASE_COMMIT | `runs/ci-time.md` |
+| CI at about twenty minutes | a fresh clone with an empty HOME passed 27 checks in 959 s on a shared machine | 7288cc1 | `runs/ci-time.md` |
 | about 47,400 LUTs, 138 RAMs, 114 multipliers (estimates) | 51,373 LUT equivalents, 172 block RAMs, 106 multipliers; 57,603 placed logic cells (68.9%) | af4effd | `runs/pnr-104-slots.md` |
 | 208 features per camera at the same clocks and latency | the product build: the rows above are of 208 features per camera | af4effd, f569847 | `runs/fullrun.md` |
 

@@ -49,3 +49,29 @@ toggle: Total coverage (2345/2682) 87.00%
 The 518 new lines are the IMU units and trace capture, reached by the gyro-mode tests,
 `imu_reset`, `imu_gap` and `trace_diverging`, and the per-domain reset paths reached by
 `core_reset` and `pixel_reset`. The unit testbenches are not merged into this figure.
+
+## The 104-slot product build
+
+At f569847, with the tile buffers in block RAM, the shared update, the registered reservation,
+set-wins clears and the store's host rows on bare block RAM, `make -C tb/top coverage JOBS=12
+COVERAGE_TIMEOUT=9000` ran the 54 CI tests on the 104-slot model under coverage. The longest,
+`imu_gap`, took 3,408 s on a machine shared with place and route, and the set 3,409 s. A first
+attempt with three jobs and a second with five were stopped by hand, because at their rates the
+set would not have ended within the old 5,400 s limit, which is now `COVERAGE_TIMEOUT`.
+
+```
+54 passed, 0 failed
+Total coverage (6667/7417) 89.00%
+line: Total coverage (1937/2088) 92.00%
+branch: Total coverage (2359/2580) 91.00%
+toggle: Total coverage (2465/2799) 88.00%
+```
+
+| figure | a48b4fe | f569847 | target |
+|---|---|---|---|
+| line coverage of the RTL | 92% (1,864 of 2,016) | 92% (1,937 of 2,088) | 90% |
+| branch | 91% | 91% | |
+| toggle | 87% | 88% | |
+
+The unit testbenches are not merged into this figure, and the 96-slot model was not run under
+coverage on this tree.

@@ -170,3 +170,11 @@ constrained sites and had not legalized, so those runs were stopped before routi
 | third (c85a03f) | logic and buses that the function does not need | seed 3 meets every clock, seeds 1, 2 and 4 do not route |
 
 ![seed 3, routed](pnr-all-units-routed-seed3.png)
+
+## Reproduced
+
+`make pnr` of seed 3 was run again at 96 slots on a separate checkout of a8a92c7, whose RTL is
+release 1.0's, with the routed checks that now hold each clock to the specification's constraint
+and require every listed synchronizer. It gave the same figures as above: core 56.33, sdram
+119.66, usb 151.10, pixel clocks 183.12 and 165.78 MHz, a worst core path of 17.75 ns, 101 routed
+crossing nets with no problem and 10 of 10 I/O checks met, in 55 minutes 49 s.
