@@ -62,7 +62,7 @@ budgets, memory macros, clock cells and constraints) is `doc/handoff.rst`.
 ## Release 1.1
 
 Release 1.1 is the 104-slot product build, 208 features per camera, with every unit. Its commit is
-the one that adds this section. Its RTL is that of af4effd, which was placed and routed from a clean clone with
+aeb0bc0. Its RTL is that of af4effd, which was placed and routed from a clean clone with
 `make pnr-seeds`; the commits after it change the testbench, the flow's checks, the committed
 seed and the documents. `make pnr` on the release commit runs the same steps on the same netlist
 as that run's seed 1 and was not repeated from the release commit itself. Each figure below names
@@ -90,7 +90,7 @@ is described in the records it names.
 | planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent) with each row's verdict line, 7 constraint faults, 3 crossing faults, 8 planted routed reports, ASIC constraint faults (4 to the parser, 3 to OpenSTA), floorplan tables and each unit testbench's plants | 10fa1ec | `runs/planted-faults.md` |
 | protocols model-checked | frame buffer, store pipeline and bridge replay in Murphi, no error | 261335c | `runs/murphi-models.md` |
 | the ASIC top builds | `make asic-synth` in CI: the 104-slot ASIC top in generic gates with the macros and clock cells as black boxes, constraints in standard SDC checked against every clock cell and read by OpenSTA | af4effd | `doc/handoff.rst` |
-| CI at about twenty minutes | a fresh clone with an empty HOME passed 27 checks in 959 s on a shared machine | 7288cc1 | `runs/ci-time.md` |
+| CI at about twenty minutes | a fresh clone with an empty HOME passed 27 checks in 542 s | aeb0bc0 | `runs/ci-time.md` |
 | about 47,400 LUTs, 138 RAMs, 114 multipliers (estimates) | 51,373 LUT equivalents, 172 block RAMs, 106 multipliers; 57,603 placed logic cells (68.9%) | af4effd | `runs/pnr-104-slots.md` |
 | 208 features per camera at the same clocks and latency | the product build: the rows above are of 208 features per camera | af4effd, f569847 | `runs/fullrun.md` |
 

@@ -124,3 +124,19 @@ ci: 27 passed, 0 failed
 The 27th check is `flow-checks`, the routed-report checks on planted reports. `asic-synth` now
 also writes the generic netlist and has OpenSTA read the constraints, and `top-test` runs 54 tests
 on the 104-slot model.
+
+## Release 1.1
+
+A fresh clone of aeb0bc0, the release 1.1 commit, with an empty HOME, on a machine with no other
+run:
+
+```
+=== synth: passed, 326 s
+=== synth-96: passed, 339 s
+=== asic-synth: passed, 160 s
+=== top-test: passed, 372 s
+=== planted-faults: passed, 245 s
+=== flow-checks: passed, 0 s
+ci wall time: 542 s
+ci: 27 passed, 0 failed
+```
