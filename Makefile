@@ -27,8 +27,8 @@ YOSYS          := yosys
 NEXTPNR        := nextpnr-ecp5
 DEVICE         := --85k --package CABGA554 --speed 7
 
-# Unit testbenches, each run by its own make -C tb/<area> test
-UNIT_TESTS := video store sdram builder engine host imu imu_math trace
+# Unit testbenches and the ASIC top's bridge bench, each run by its own make -C tb/<area> test
+UNIT_TESTS := video store sdram builder engine host imu imu_math trace asic
 
 # Checks that CI runs. Every area appends its own targets here.
 CI_CHECKS := tools lint cell-inference cell-test cell-mutants pin-check model-test \
@@ -255,8 +255,9 @@ synth-96:
 # The ASIC top in Yosys's generic gates, with the memory macros, the pyramid
 # macro, the clock gates and the synchronizer cells left as black boxes. ABC is
 # left out, since it takes over ten minutes on the template builder alone. The
-# clock constraints are checked against the clock cells, and each planted fault
-# in a copy of them must be found.
+# clock constraints are checked against the clock cells and the port constraints
+# against the registers behind each port, and each planted fault in a copy of
+# them must be found.
 ASIC_SEARCH := -y rtl/asic -y rtl/core -Y .sv
 ASIC_CELLS  := vio_sram_dp\$$* vio_sram_2clock\$$* vio_regfile\$$* pyramid_macro\$$* \
                vio_clock_gate\$$* vio_sync_cell\$$*
@@ -277,7 +278,11 @@ asic-synth:
 	sed '$$a set_max_delay -datapath_only 16.667 -from [get_clocks $$core_group] -to [get_clocks usb_clock]' \
 	  flow/asic/vio_asic_top.sdc > $(BUILD)/asic/vendor.sdc
 	sed 's/ -allow_paths//' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/cut.sdc
-	for planted in divide gate vendor cut; do \
+	sed 's/-clock imu_spi_clock/-clock core_clock/' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/clock.sdc
+	sed 's/^  usb_send_immediate_n}/}/' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/missing.sdc
+	sed 's/camera1_pixel_clock -clock_fall/camera1_pixel_clock/' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/edge.sdc
+	sed '/camera0_pixel_clock -clock_fall -min/d' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/minimum.sdc
+	for planted in divide gate vendor cut clock missing edge minimum; do \
 	  if $(ASIC_CHECK) --constraints $(BUILD)/asic/$$planted.sdc > $(BUILD)/asic/$$planted.log; then \
 	    echo "planted $$planted constraint: not caught"; exit 1; \
 	  fi; \
@@ -290,10 +295,11 @@ asic-synth:
 	grep -E '\(MET\)$$' $(BUILD)/asic/sta.log
 	test $$(grep -cE '\(MET\)$$' $(BUILD)/asic/sta.log) -eq 6
 	grep '^constraints read' $(BUILD)/asic/sta.log
+	grep '^port paths: 57 ports timed, 12 without a path$$' $(BUILD)/asic/sta.log
 	sed 's/ camera1_pixel_clock}/}/; s/ -group camera1_pixel_clock//; /camera1_pixel_clock/d' \
 	  flow/asic/vio_asic_top.sdc > $(BUILD)/asic/unclocked.sdc
 	sed 's#spi_divider/clock_out#spi_divider/clock_output#' flow/asic/vio_asic_top.sdc > $(BUILD)/asic/pin.sdc
-	for planted in vendor unclocked pin; do \
+	for planted in vendor unclocked pin clock minimum; do \
 	  $(call STA_READ,$(BUILD)/asic/$$planted.sdc,sta_$$planted) || true; \
 	  found=$$(grep -m 1 -E '^(Warning|Error)' $(BUILD)/asic/sta_$$planted.log) \
 	    || { echo "planted $$planted constraint: not caught by OpenSTA"; exit 1; }; \

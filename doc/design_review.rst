@@ -732,3 +732,73 @@ tree, and the row names the check that now fails without the fix.
        place-and-route record of the 104-slot build with the run that made them, DR-10 names the
        208-feature runs, and the cell budget is set from the four-seed run of the 104-slot build.
      - Read against the records at release 1.1; no automatic check.
+
+Review after release 1.1
+------------------------
+
+Release 1.1 was read again at its pins and resets. Each case below was shown on the release RTL,
+and the row names the check that now fails without the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-S1
+     - ``vio_asic_top`` wired the bridge pins straight to the core, while the bridge counts its
+       replay and read rules from one register each way at the pins. With an FT232H at its
+       pins, RD# rose two edges early, the last bytes of a read burst were lost and an IDENTITY
+       read got no answer.
+     - serious
+     - The ASIC top has the bridge's boundary registers: RXF#, TXE# and D taken on the falling
+       edge and retimed, every bridge output through one usb_clock register with its reset
+       value. The interface document gives the ASIC top's port timing.
+     - ``make asic-test`` in CI: ``tb/asic`` with the FT232H model at the ASIC top's pins
+       (IDENTITY read, ten reads in one burst, 400 mixed accesses with RXF# gaps and TXE#
+       rises, the pin relation at every usb cycle) and two bench plants. ``flow/asic_check.py``
+       also fails on a combinational path from a port to a port.
+   * - DR-S2
+     - A channel reset during a sensor's acknowledge left the sensor holding SDA low, so the
+       next START made no SDA edge and the sensor took the address byte as data. Register 0x0D
+       was garbled while every byte was acknowledged. A reset during a read's zero bit made the
+       next transfer fail.
+     - serious
+     - Before a START the master checks SDA with SCL high and clocks SCL up to nine times while
+       a slave holds it low. A bus still low after that ends the command with I2C_STATUS bit 11.
+     - ``tb/video`` capture bench, whose sensor model keeps its state across a channel reset: a
+       write cut in its acknowledge and a read cut at a zero bit (each with SCL low and high), a
+       bus held low for good, and a check in every test that the master never pulls SDA low with
+       SCL high outside a START.
+   * - DR-S3
+     - With the usb clock stopped, LED 3 went dark and lit again in 96 of every 128 cycles,
+       because the bridge reset that the stop detector starts also clears its silent count.
+     - low
+     - The stop is remembered until a heartbeat arrives outside the bridge reset.
+     - ``tb/host`` ``usb_stop_led``: LED 3 sampled 170 times during a 20 µs stop, then lit again
+       within a bound after the clock returns.
+   * - DR-S4
+     - A PLL lock loss reset the core alone. The core side of the bridge's FIFOs dropped
+       ``write_ready`` inside a usb cycle, and the bridge's receive skid (or its transmit fill)
+       could take a host byte in some flip-flops and not in others, leaving the link shifted by
+       a byte until a bridge reset. The pixel side of each capture FIFO saw the same drop.
+     - serious
+     - A lock loss resets the usb and both pixel domains with the core, as the button does. Every
+       other reset of one domain alone is requested from a core register.
+     - ``tb/top`` ``lock_loss_link`` (each split forced at a lock loss on a usb edge that takes a
+       host byte, then a zero byte and reads that must all be answered in order) and
+       ``core_reset`` (a lock loss now restarts the host stream).
+   * - DR-S5
+     - The ASIC constraints held clocks, groups and crossing bounds only, so no bridge, sensor or
+       IMU port was timed, and ``flow/asic_check.py`` rejected any port constraint.
+     - moderate
+     - Input and output delays, minimum and maximum, from the interface document's budgets: the
+       bridge against usb_clock, each sensor against its pixel clock's falling edge, the IMU
+       against imu_spi_clock and the I2C lines against their divided clocks. Asynchronous and
+       quasi-static ports are cut and listed. The checker follows each port to its registers.
+     - ``make asic-synth`` in CI: four parser plants (wrong clock, missing port, wrong edge, no
+       minimum) and two OpenSTA plants, and OpenSTA must report a setup and a hold path for each
+       of the 57 timed ports.

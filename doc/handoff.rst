@@ -50,8 +50,9 @@ each on its peers. No port accepts a transfer while the logic behind it is in re
      - PLL CLKOP from the 25 MHz reference on W25
      - 50 MHz
      - button, PLL lock loss
-     - Clears every core unit and the far side of every FIFO. The store drops every buffer, the
-       queue loses its records, templates are lost, and the host must set the chip up again.
+     - Clears every core unit, and with the button or a lock loss the usb and pixel domains too.
+       The store drops every buffer, the queue loses its records, templates are lost, and the
+       host must set the chip up again.
    * - sdram
      - PLL CLKOS
      - 100 MHz
@@ -67,13 +68,13 @@ each on its peers. No port accepts a transfer while the logic behind it is in re
    * - usb
      - bridge CLKOUT on N21
      - 60 MHz
-     - button, RESET bit 3, usb clock detector
+     - button, PLL lock loss, RESET bit 3, usb clock detector
      - Resets the bridge and empties both byte crossings. The host stream restarts with a zero
        byte, and read answers already taken by the serializer are lost.
    * - pixel 0, pixel 1
      - sensor PIXCLK on N6 and H2
      - 27 MHz (36 MHz at most)
-     - button, RESET bit c or 5 + c
+     - button, PLL lock loss, RESET bit c or 5 + c
      - Clears that channel's frame tracker and the write side of its FIFO. A frame in progress is
        announced as dropped, and the other channel is not touched.
    * - camera core side
@@ -201,8 +202,8 @@ cell                   function
 ``vio_reset_sync``     asynchronous assertion, release after two edges of the domain's clock
 =====================  =============================================================================
 
-The clock constraints of the ASIC top are in ``flow/asic/vio_asic_top.sdc`` and use only
-standard SDC. The four primary clocks are the core, usb and pixel clock inputs, the pixel clocks
+The constraints of the ASIC top are in ``flow/asic/vio_asic_top.sdc`` and use only standard
+SDC. The four primary clocks are the core, usb and pixel clock inputs, the pixel clocks
 constrained at 36 MHz. The outputs of the three dividers and the seven clock gates are generated
 clocks of the core clock.
 
@@ -222,20 +223,72 @@ core and pixel 0       20.000 ns         ignored
 core and pixel 1       20.000 ns         ignored
 =====================  ================  ===============
 
+Every synchronous port has an input or output delay, with a minimum and a maximum, against the
+clock of the registers behind it, so a port on a divided clock is timed against that clock. The
+figures are the peer's and the board's at the pins, taken from the interface document's budgets
+("Sensor port", "USB bridge", "IMU port") without its ECP5 figures, because the chip's own pad and
+clock-tree delays come from its library.
+
+=========================================  ======================  ===============  ============
+ports                                      clock                   input delay      output delay
+=========================================  ======================  ===============  ============
+bridge RXF#, TXE#, D in                    usb_clock               1.0 to 7.15
+bridge RD#, WR#, OE#, SIWU#, D out, drive  usb_clock                                1.0 to 9.0
+camera c D, LINE_VALID, FRAME_VALID        pixel clock c, falling  -3.889 to 6.889
+IMU SCLK, MOSI, CS#                        imu_spi_clock                            0 to 11.5
+IMU MISO                                   imu_spi_clock           5.0 to 129.5
+I2C SCL and SDA pull-low of camera c       I2C clock c                              0 to 1250
+EXPOSURE                                   core_clock                               0 to 0
+=========================================  ======================  ===============  ============
+
+Delays are in ns. The bridge figures net out the 0.5 ns trace of CLKOUT, which the FT232H drives.
+The sensor figures include the 45 to 55 % high time of the pixel clock, because the clock is
+drawn at 50 %, and they count from its falling edge. MISO is sampled four ``imu_spi_clock`` cycles
+after the edge that sends SCLK low, at the least DATA_HALF_PERIOD of 2, so it has a multicycle path
+of four (hold three). Its 129.5 ns are the 28.5 ns that the IMU outputs may take to the pin, the
+part's 100 ns and two 0.5 ns traces. The I2C figures are the I2C-bus specification's standard-mode
+rise time (1000 ns) and data setup (250 ns). EXPOSURE has no setup figure, since each sensor
+samples it on its own clock, and its zero output delay keeps both pins inside the core cycle that
+launches them.
+
+The reset button, INT and the I2C line levels reach only reset synchronizers or two-flop
+synchronizers, and RESET_BAR and the LEDs are quasi-static, so these twelve ports are cut with
+``set_false_path``. The constraints set no load or drive. The ports of ``vio_asic_top`` meet the
+pad cells that the ASIC team adds, whose pin load and drive come from the pad library, and the
+delays of the generated Liberty described below depend on neither.
+
 ``make asic-synth``, which CI runs, elaborates the ASIC top, keeps the macros, the clock gates and
 the synchronizer cells as black boxes, synthesizes the rest into Yosys's generic gates, and checks
 the netlist for undriven and multiply driven nets. It then reads every command of the constraints
 and fails on a command or option outside the short list that the file needs. It compares the
 constraints with the clock cells of the elaborated design, instance by instance and divider ratio
 by ratio, fails on any clock cell without its generated clock, and checks that every clock is in
-one group and that each crossing direction has its bound. Four planted copies must fail: a wrong
-divider ratio, one engine's gated clock missing, the groups without ``-allow_paths``, and an added
-``set_max_delay -datapath_only`` line, an option of an FPGA vendor's format that an ASIC timer
-rejects.
+one group and that each crossing direction has its bound.
+
+It also follows every port through the elaborated netlist to the registers behind it. It fails on
+a port delay against a clock other than that of its registers, a delay without both a minimum and
+a maximum, a sensor input not launched on the falling edge, a port that is neither timed nor cut, a
+cut bridge, sensor or IMU port, a cut port that meets plain registers unless it is RESET_BAR or an
+LED, a multicycle path without its hold, and any combinational path from an input port to an
+output port, since every timed port must pass a register at the boundary for its budget to hold.
+Eight planted copies must fail: a wrong divider ratio, one engine's gated clock missing, the
+groups without ``-allow_paths``, an added ``set_max_delay -datapath_only`` line (an option of an
+FPGA vendor's format that an ASIC timer rejects), the IMU ports against ``core_clock``,
+SIWU# left out, camera 1's inputs launched on the rising edge, and camera 0's inputs without a
+minimum.
 
 OpenSTA then reads the netlist and the constraints. The netlist's cell types come from a Liberty
 that ``flow/asic/generic_liberty.py`` writes at run time for the generic gates and the black-box
-cells, with nominal delays, so the run shows that every command, clock and object is accepted and
-every register is clocked, but gives no timing figure. Any warning or error fails the check. Three
-planted copies must fail here: the ``-datapath_only`` line, camera 1's pixel clock removed (its
-registers are then unclocked), and a generated clock on a pin that does not exist.
+cells, with nominal delays. Any warning or error fails the check. It reports the worst setup and
+hold path of every port, and each timed port must have both, launched and captured on the clock
+of its delay, while a cut port has none (57 ports timed and 12 cut). Five planted copies must
+fail here: the ``-datapath_only`` line, camera 1's pixel clock removed (its registers are then
+unclocked), a generated clock on a pin that does not exist, the IMU ports against ``core_clock``
+and camera 0's inputs without a minimum.
+
+These runs show that every command, clock and object is accepted, every register is clocked and
+every port is constrained against the right clock, not that any of it is met. The generated
+Liberty's nominal delays (0.1 ns a gate) time nothing real, the pad cells are not in the netlist,
+so their delays are missing from every port path, and the peer and board figures are the
+interface document's assumed ones. The ports are timed once the ASIC team's library and pad ring
+replace the generic gates.

@@ -2195,9 +2195,10 @@ clock.
      - effect on the domain and its peers
    * - core
      - button, PLL not locked
-     - Clears every core unit with its registers, the SDRAM controller (with the 100 µs power-up
-       wait) and, through the joint FIFO resets, the far side of every FIFO. The pixel and usb
-       domains keep running but see no ready FIFO until the core is out of reset. The store clears
+     - Clears every core unit with its registers and the SDRAM controller (with the 100 µs
+       power-up wait). The button and a lock loss reset the usb and both pixel domains with it,
+       so both sides of every FIFO are cleared, and those domains see no ready FIFO until the
+       core is out of reset. The store clears
        every buffer, so no frame is published until a new one has been written, and the queue
        loses every record. The host sees what is described below the table.
    * - camera core c
@@ -2211,7 +2212,7 @@ clock.
        cut before that is announced by the channel, as "Sensor capture" describes. A frame whose
        FRAME_VALID rises later is whole. The other channel is not touched.
    * - pixel c
-     - button, RESET bit c, RESET bit 5 + c
+     - button, PLL not locked, RESET bit c, RESET bit 5 + c
      - RESET bit c resets this domain together with the channel. RESET bit 5 + c resets it alone
        for 64 core cycles. The tracker and the FIFO's write side are cleared, and the joint reset
        empties the FIFO on both sides before either accepts a beat again. The core side of the
@@ -2231,7 +2232,7 @@ clock.
        the next frame starts in a clean buffer. The controller reinitializes without the
        power-up wait, within 14 core cycles of the request's end.
    * - usb
-     - button, RESET bit 3, the usb clock detector
+     - button, PLL not locked, RESET bit 3, the usb clock detector
      - Resets the bridge and empties both byte crossings. The packet decoder abandons a frame in
        progress without a flag and discards every byte up to the next zero byte, and the words of
        a write packet that were complete before the break have been applied. The serializer
@@ -2264,7 +2265,11 @@ not-valid on both sides while either side is in reset, and it is emptied before 
 a transfer again. The write side becomes ready only after it has seen the read side out of reset,
 4 to 8 write edges after the later release at comparable clocks and up to 34 write edges when the
 read clock is ten times slower. A unit on the far side sees ``write_ready`` or ``read_valid`` drop
-without warning when the other side's reset is asserted, and treats that as a flush.
+without warning when the other side's reset is asserted, and treats that as a flush. A reset of
+one domain alone is requested from a core register, so the core side of a FIFO sees the flags drop
+at a core clock edge. A lock loss is not, and it resets the bridge and the pixel domains too,
+because their side of a FIFO would otherwise see its flags drop inside a cycle and could keep a
+transfer half taken (a byte in some flip-flops of the bridge's receive skid and not in others).
 
 After a core reset the host sees the following. The record being sent is cut short, and the
 serializer then sends a zero byte, so the host discards the partial frame. No record of the frames
@@ -2274,10 +2279,9 @@ byte up to the first zero byte, so the host starts again with a zero byte. Every
 reset value (generation 0, CAMERA_ENABLE 0, FRAME_PERIOD 833,333), and the first trigger after the
 reset is numbered 0. The host must write the geometry, the offset tables, the staging sets and a
 COMMIT again, and wait 100 µs for the SDRAM controller, before it enables the cameras. Templates are
-lost with the core, so tracking starts from new builds. After a reset by the button the bridge is
-reset as well, and the first byte the host receives is the zero byte. After a PLL lock loss the
-bridge keeps running and fills its four-byte receive skid, but no byte crosses to the core until the
-reset ends.
+lost with the core, so tracking starts from new builds. The bridge is reset as well, by the button
+and by a lock loss, so the bytes in flight are lost and the first byte the host receives is the zero
+byte.
 
 The first access after a reset has these outcomes. The store takes a tile request offered in the
 first cycle after ``macro_reset_active`` falls, and keeps ``tile_request_ready`` low until then.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks of the ASIC top: clock constraints against the netlist, and the memory macro list."""
+"""Checks of the ASIC top: constraints against the netlist, and the memory macro list."""
 import argparse
 import json
 import re
@@ -13,6 +13,21 @@ MACROS = {
     "pyramid_macro": "request, write-data and response streams",
 }
 CLOCK_CELLS = ("vio_clock_divider", "vio_clock_gate")
+SYNCHRONIZERS = ("vio_sync_cell", "vio_reset_sync")
+TOP = "vio_asic_top"
+
+# Ports that every constraint set must time, and the clock edge on which the peer launches
+# an input. The sensors launch on the falling PIXCLK edge (interface document, "Sensor port").
+INTERFACES = {
+    "bridge": (r"usb_(data_in|data_out|data_drive|receive_full_n|transmit_empty_n|read_n|write_n|"
+               r"output_enable_n|send_immediate_n)(\[\d+\])?", "rising"),
+    "sensor": (r"camera_(data|line_valid|frame_valid)\[\d+\]", "falling"),
+    "IMU": (r"imu_(serial_clock|serial_out|chip_select_n|serial_in)", "rising"),
+}
+
+# Outputs driven by plain core registers that may still be cut, because nothing samples them
+# on a clock: RESET_BAR follows CAMERA_ENABLE and the LEDs are for people
+QUASI_STATIC = r"(camera_reset_bar|led)\[\d+\]"
 
 
 def instances(design, kind):
@@ -41,14 +56,204 @@ def divide_ratio(module):
     raise SystemExit(f"divider without a constant reset value on its count")
 
 
+def instance_pin(path, pin):
+    """SDC name of a pin of an instance below the top."""
+    # generate scopes keep their dot, as in video[0].capture
+    return re.sub(r"(\[\d+\])/", r"\1.", path.replace(".", "/")) + "/" + pin
+
+
+def port_bit(module, port, position):
+    return port if len(module["ports"][port]["bits"]) == 1 else f"{port}[{position}]"
+
+
+class Netlist:
+    """Register and port reach of the elaborated ASIC top, followed through the hierarchy.
+
+    Every combinational cell is taken to connect each of its inputs to each of its outputs,
+    which can only add reach, never hide it."""
+
+    SEQUENTIAL = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe",
+                  "$sdffce", "$dffsr", "$dffsre", "$dlatch", "$adlatch", "$dlatchsr", "$memwr_v2"}
+    LATCHES = {"$dlatch", "$adlatch", "$dlatchsr"}
+    ASYNCHRONOUS_PINS = {"ARST", "ALOAD", "AD", "SET", "CLR"}
+
+    def __init__(self, design):
+        self.modules = design["modules"]
+        self.parent = {}
+        for name, module in self.modules.items():
+            for cell_name, cell in module["cells"].items():
+                if cell["type"] in self.modules:
+                    self.parent[cell["type"]] = (name, cell_name)
+        self.indexes = {}
+
+    def index(self, name):
+        """Sinks and driver of every bit of a module, and its port bits by direction."""
+        if name not in self.indexes:
+            module = self.modules[name]
+            sinks, drivers = defaultdict(list), {}
+            inputs, outputs = defaultdict(list), defaultdict(list)
+            for port, entry in module["ports"].items():
+                side = inputs if entry["direction"] == "input" else outputs
+                for position, bit in enumerate(entry["bits"]):
+                    if isinstance(bit, int):
+                        side[bit].append((port, position))
+            for cell_name, cell in module["cells"].items():
+                child = self.modules.get(cell["type"])
+                for pin, bits in cell["connections"].items():
+                    direction = child["ports"][pin]["direction"] if child \
+                        else cell["port_directions"][pin]
+                    for position, bit in enumerate(bits):
+                        if not isinstance(bit, int):
+                            continue
+                        if direction == "output":
+                            drivers[bit] = (cell_name, pin, position)
+                        else:
+                            sinks[bit].append((cell_name, pin, position))
+            self.indexes[name] = (sinks, drivers, inputs, outputs)
+        return self.indexes[name]
+
+    def up(self, name, port, position):
+        """The parent's bit on a port of the instance `name`, or None at the top or a constant."""
+        if name == TOP:
+            return None
+        parent, cell_name = self.parent[name]
+        bit = self.modules[parent]["cells"][cell_name]["connections"][port][position]
+        return (parent, bit) if isinstance(bit, int) else None
+
+    def clock_source(self, name, bit):
+        """Top port or clock cell pin that a clock net comes from, else the cell that makes it."""
+        for _ in range(10000):
+            sinks, drivers, inputs, outputs = self.index(name)
+            if bit in inputs:
+                port, position = inputs[bit][0]
+                if name == TOP:
+                    return port_bit(self.modules[TOP], port, position)
+                step = self.up(name, port, position)
+                if step is None:
+                    return "a constant"
+                name, bit = step
+                continue
+            if bit not in drivers:
+                return "an undriven net"
+            cell_name, pin, position = drivers[bit]
+            cell = self.modules[name]["cells"][cell_name]
+            if cell["type"] in self.modules:
+                if cell["type"].split("$")[0] in CLOCK_CELLS:
+                    return instance_pin(cell["type"].partition("$")[2][len(TOP) + 1:], pin)
+                name, bit = cell["type"], self.modules[cell["type"]]["ports"][pin]["bits"][position]
+                if not isinstance(bit, int):
+                    return "a constant"
+                continue
+            if cell["type"] in ("$buf", "$pos"):
+                bit = cell["connections"]["A"][position]
+                if not isinstance(bit, int):
+                    return "a constant"
+                continue
+            return f"{cell['type']} {cell_name} in {name.partition('$')[2] or name}"
+        raise SystemExit("clock trace does not end")
+
+    def element(self, name, cell, pin):
+        """(kind, clock, edge) of a register or memory write port met at `pin`."""
+        latch = cell["type"] in self.LATCHES
+        clock_pin = "EN" if latch else "CLK"
+        polarity = int(cell["parameters"].get("EN_POLARITY" if latch else "CLK_POLARITY", "1"), 2)
+        edge = ("high" if polarity else "low") if latch else ("rising" if polarity else "falling")
+        if pin == clock_pin:
+            kind = "clock"
+        elif pin in self.ASYNCHRONOUS_PINS:
+            kind = "reset"
+        elif name.split("$")[0] in SYNCHRONIZERS:
+            kind = "synchronizer"
+        else:
+            kind = "register"
+        bit = cell["connections"][clock_pin][0]
+        clock = self.clock_source(name, bit) if isinstance(bit, int) else "a constant"
+        return kind, clock, edge
+
+    def forward(self, bit):
+        """What a top input bit reaches: registers, synchronizers, resets and output ports."""
+        found, seen, stack = set(), set(), [(TOP, bit)]
+        while stack:
+            name, bit = stack.pop()
+            if (name, bit) in seen:
+                continue
+            seen.add((name, bit))
+            sinks, drivers, inputs, outputs = self.index(name)
+            cells = self.modules[name]["cells"]
+            for port, position in outputs.get(bit, []):
+                if name == TOP:
+                    found.add(("port", port_bit(self.modules[TOP], port, position), ""))
+                elif (step := self.up(name, port, position)) is not None:
+                    stack.append(step)
+            for cell_name, pin, position in sinks.get(bit, []):
+                cell = cells[cell_name]
+                kind = cell["type"]
+                if kind in self.modules:
+                    child_bit = self.modules[kind]["ports"][pin]["bits"][position]
+                    if isinstance(child_bit, int):
+                        stack.append((kind, child_bit))
+                elif kind in self.SEQUENTIAL or (kind == "$memrd_v2" and
+                                                 int(cell["parameters"]["CLK_ENABLE"], 2)):
+                    found.add(self.element(name, cell, pin))
+                else:
+                    for out_pin, direction in cell["port_directions"].items():
+                        if direction == "output":
+                            stack += [(name, out) for out in cell["connections"][out_pin]
+                                      if isinstance(out, int)]
+        return found
+
+    def backward(self, bit):
+        """What drives a top output bit: registers, synchronizers and input ports."""
+        found, seen, stack = set(), set(), [(TOP, bit)]
+        while stack:
+            name, bit = stack.pop()
+            if (name, bit) in seen:
+                continue
+            seen.add((name, bit))
+            sinks, drivers, inputs, outputs = self.index(name)
+            cells = self.modules[name]["cells"]
+            for port, position in inputs.get(bit, []):
+                if name == TOP:
+                    found.add(("port", port_bit(self.modules[TOP], port, position), ""))
+                elif (step := self.up(name, port, position)) is not None:
+                    stack.append(step)
+            if bit not in drivers:
+                continue
+            cell_name, pin, position = drivers[bit]
+            cell = cells[cell_name]
+            kind = cell["type"]
+            if kind in self.modules:
+                child_bit = self.modules[kind]["ports"][pin]["bits"][position]
+                if isinstance(child_bit, int):
+                    stack.append((kind, child_bit))
+            elif kind in self.SEQUENTIAL or (kind == "$memrd_v2" and
+                                             int(cell["parameters"]["CLK_ENABLE"], 2)):
+                found.add(self.element(name, cell, "Q"))
+            else:
+                if kind == "$memrd_v2":
+                    memory = cell["parameters"]["MEMID"]
+                    found |= {self.element(name, writer, "DATA") for writer in cells.values()
+                              if writer["type"] == "$memwr_v2"
+                              and writer["parameters"]["MEMID"] == memory}
+                for in_pin, direction in cell["port_directions"].items():
+                    if direction == "input":
+                        stack += [(name, source) for source in cell["connections"][in_pin]
+                                  if isinstance(source, int)]
+        return found
+
+
 # Commands and options of the constraints, each option with the number of values it takes.
 # Anything else is an error, since an ASIC timer may reject it or read it differently.
+PORT_DELAY = {"-clock": 1, "-clock_fall": 0, "-max": 0, "-min": 0}
 COMMANDS = {
     "create_clock": {"-name": 1, "-period": 1, "-waveform": 1},
     "create_generated_clock": {"-name": 1, "-source": 1, "-divide_by": 1},
     "set_clock_groups": {"-name": 1, "-asynchronous": 0, "-allow_paths": 0, "-group": 1},
     "set_max_delay": {"-ignore_clock_latency": 0, "-from": 1, "-to": 1},
     "set_false_path": {"-setup": 0, "-hold": 0, "-from": 1, "-to": 1},
+    "set_input_delay": PORT_DELAY,
+    "set_output_delay": PORT_DELAY,
+    "set_multicycle_path": {"-setup": 0, "-hold": 0, "-from": 1},
     "set": {},
 }
 QUERIES = {"get_ports", "get_pins", "get_clocks"}
@@ -116,11 +321,24 @@ def commands(path):
     return found
 
 
+def number(word, where):
+    if not re.fullmatch(r"-?\d+(\.\d+)?", word):
+        raise ValueError(f"{where}: expected a number, found {word}")
+    return float(word)
+
+
+class Constraints:
+    def __init__(self):
+        self.clocks, self.groups, self.bounds, self.hold_cuts = {}, [], [], []
+        self.delays, self.port_cuts, self.multicycles = [], [], []
+        self.variables, self.problems = {}, []
+
+
 def read_constraints(path):
-    clocks, groups, bounds, hold_cuts, variables = {}, [], [], [], {}
-    problems = []
-    for number, line in commands(path):
-        where = f"{path}:{number}"
+    found = Constraints()
+    clocks, variables = found.clocks, found.variables
+    for line_number, line in commands(path):
+        where = f"{path}:{line_number}"
         try:
             parts = words(line, where)
             command, arguments = parts[0], parts[1:]
@@ -169,30 +387,62 @@ def read_constraints(path):
             elif command == "set_clock_groups":
                 if "-asynchronous" not in options or positional:
                     raise ValueError(f"{where}: only asynchronous clock groups are expected")
-                groups.append({"paths": "-allow_paths" in options,
-                               "groups": [names(word, variables, where) for word in options["-group"]]})
+                found.groups.append({"paths": "-allow_paths" in options,
+                                     "groups": [names(word, variables, where)
+                                                for word in options["-group"]]})
+            elif command in ("set_input_delay", "set_output_delay"):
+                bounds = [bound for bound in ("-max", "-min") if bound in options]
+                if len(positional) != 2 or len(options["-clock"]) != 1 or len(bounds) != 1:
+                    raise ValueError(f"{where}: {command} needs -clock, one of -max and -min, "
+                                     "a value and ports")
+                kind, ports = query(positional[1], variables, where)
+                if kind != "get_ports":
+                    raise ValueError(f"{where}: {command} names {kind}, expected ports")
+                found.delays.append({"direction": command[4:-6], "clock": options["-clock"][0],
+                                     "fall": "-clock_fall" in options, "bound": bounds[0][1:],
+                                     "value": number(positional[0], where), "ports": ports,
+                                     "where": where})
+            elif command == "set_multicycle_path":
+                checks = [check for check in ("-setup", "-hold") if check in options]
+                if len(positional) != 1 or len(checks) != 1 or len(options["-from"]) != 1:
+                    raise ValueError(f"{where}: set_multicycle_path needs a count, one of -setup "
+                                     "and -hold, and -from")
+                kind, ports = query(options["-from"][0], variables, where)
+                if kind != "get_ports":
+                    raise ValueError(f"{where}: multicycle paths start only at ports here")
+                found.multicycles.append({"check": checks[0][1:], "ports": ports, "where": where,
+                                          "count": int(number(positional[0], where))})
             else:
-                ends = {}
+                ends = {side: query(options[side][0], variables, where)
+                        for side in ("-from", "-to") if len(options.get(side, [])) == 1}
+                kinds = [kind for kind, _ in ends.values()]
+                if command == "set_false_path" and "get_ports" in kinds:
+                    if len(ends) != 1 or positional or "-setup" in options or "-hold" in options:
+                        raise ValueError(f"{where}: a port is cut with -from or -to alone")
+                    side, (_, ports) = next(iter(ends.items()))
+                    found.port_cuts.append({"side": side[1:], "ports": ports, "where": where})
+                    continue
                 for side in ("-from", "-to"):
                     if len(options.get(side, [])) != 1:
                         raise ValueError(f"{where}: {command} needs one {side}")
-                    kind, objects = query(options[side][0], variables, where)
-                    if kind != "get_clocks":
-                        raise ValueError(f"{where}: {command} {side} names {kind}, expected clocks")
-                    ends[side] = objects
+                    if ends[side][0] != "get_clocks":
+                        raise ValueError(f"{where}: {command} {side} names {ends[side][0]}, "
+                                         "expected clocks")
                 if command == "set_max_delay":
                     if len(positional) != 1 or "-ignore_clock_latency" not in options:
                         raise ValueError(f"{where}: set_max_delay needs a value and "
                                          "-ignore_clock_latency")
-                    bounds.append((float(positional[0]), ends["-from"], ends["-to"], where))
+                    found.bounds.append((float(positional[0]), ends["-from"][1], ends["-to"][1],
+                                         where))
                 else:
                     if "-hold" not in options or positional:
                         raise ValueError(f"{where}: only hold paths between groups are cut")
-                    hold_cuts.append((ends["-from"], ends["-to"], where))
+                    found.hold_cuts.append((ends["-from"][1], ends["-to"][1], where))
         except (ValueError, IndexError) as error:
-            problems.append(str(error) if isinstance(error, ValueError) and str(error).startswith(path)
-                            else f"{where}: line not understood: {line}")
-    return clocks, groups, bounds, hold_cuts, problems
+            found.problems.append(str(error) if isinstance(error, ValueError)
+                                  and str(error).startswith(path)
+                                  else f"{where}: line not understood: {line}")
+    return found
 
 
 def check_crossings(clocks, groups, bounds, hold_cuts):
@@ -245,10 +495,10 @@ def check_crossings(clocks, groups, bounds, hold_cuts):
     return problems
 
 
-def check_constraints(design, constraints):
-    clocks, groups, bounds, hold_cuts, problems = read_constraints(constraints)
-    problems += check_crossings(clocks, groups, bounds, hold_cuts)
-    top = design["modules"]["vio_asic_top"]
+def check_clocks(design, found):
+    problems = check_crossings(found.clocks, found.groups, found.bounds, found.hold_cuts)
+    clocks, groups = found.clocks, found.groups
+    top = design["modules"][TOP]
     clock_ports = []
     for port, entry in top["ports"].items():
         if entry["direction"] == "input" and port.endswith("clock"):
@@ -263,10 +513,7 @@ def check_constraints(design, constraints):
     for kind in CLOCK_CELLS:
         for path, module in instances(design, kind).items():
             ratio = divide_ratio(module) if kind == "vio_clock_divider" else 1
-            pin = path.replace(".", "/")
-            # generate scopes keep their dot, as in video[0].capture
-            pin = re.sub(r"(\[\d+\])/", r"\1.", pin)
-            expected[pin + "/clock_out"] = (kind, ratio)
+            expected[instance_pin(path, "clock_out")] = (kind, ratio)
     generated = {entry["target"]: (name, entry) for name, entry in clocks.items()
                  if entry["kind"] == "generated"}
     for pin, (kind, ratio) in sorted(expected.items()):
@@ -286,6 +533,146 @@ def check_constraints(design, constraints):
         if clocks[name]["kind"] == "generated" and name not in core:
             problems.append(f"{name}: not in the core clock group")
     return problems, len(clock_ports), len(expected)
+
+
+def check_ports(design, found):
+    """Port delays and cuts against the registers that each port meets in the netlist."""
+    problems = []
+    top = design["modules"][TOP]
+    netlist = Netlist(design)
+    clock_targets = {entry["target"]: name for name, entry in found.clocks.items()}
+    bits = {port_bit(top, port, position): (entry["direction"], bit)
+            for port, entry in top["ports"].items() for position, bit in enumerate(entry["bits"])}
+    clock_ports = {target for target, name in clock_targets.items()
+                   if found.clocks[name]["kind"] == "port"}
+
+    def expand(pattern, where):
+        match = re.fullmatch(r"(\w+)(?:\[(\d+|\*)\])?", pattern)
+        entry = top["ports"].get(match.group(1)) if match else None
+        width = len(entry["bits"]) if entry else 0
+        if entry and match.group(2) is None:
+            return [port_bit(top, match.group(1), position) for position in range(width)]
+        if entry and width > 1 and match.group(2) == "*":
+            return [f"{match.group(1)}[{position}]" for position in range(width)]
+        if entry and width > 1 and int(match.group(2)) < width:
+            return [pattern]
+        problems.append(f"{where}: port {pattern} does not exist")
+        return []
+
+    # What each port meets: registers with their clocks and edges, synchronizers, other ports
+    reach = {}
+    for port, (direction, bit) in bits.items():
+        if port not in clock_ports and isinstance(bit, int):
+            reach[port] = netlist.forward(bit) if direction == "input" else netlist.backward(bit)
+
+    def clock_name(source):
+        return clock_targets.get(source, f"the unconstrained clock from {source}")
+
+    def registers(port):
+        return {clock_name(clock) for kind, clock, _ in reach.get(port, ()) if kind == "register"}
+
+    for port, found_reach in sorted(reach.items()):
+        for kind, other, _ in sorted(found_reach):
+            if kind == "port" and bits[port][0] == "input":
+                problems.append(f"{other}: combinational path from {port}, so the port passes no "
+                                "register at the boundary")
+
+    # Delays
+    timing = defaultdict(list)
+    for delay in found.delays:
+        if delay["clock"] not in found.clocks:
+            problems.append(f"{delay['where']}: clock {delay['clock']} is named but never created")
+        for pattern in delay["ports"]:
+            for port in expand(pattern, delay["where"]):
+                if port in clock_ports:
+                    problems.append(f"{delay['where']}: {port} is a clock input")
+                elif bits[port][0] != delay["direction"]:
+                    problems.append(f"{delay['where']}: {port} is an {bits[port][0]}, not an "
+                                    f"{delay['direction']}")
+                else:
+                    timing[port].append(delay)
+
+    interface_of = {}
+    for port in bits:
+        for interface, (pattern, edge) in INTERFACES.items():
+            if re.fullmatch(pattern, port):
+                interface_of[port] = (interface, edge)
+    for port, delays in sorted(timing.items()):
+        direction = bits[port][0]
+        relations = {(delay["clock"], delay["fall"]) for delay in delays}
+        if len(relations) > 1:
+            named = ", ".join(f"{'falling' if fall else 'rising'} {clock}"
+                              for clock, fall in sorted(relations))
+            problems.append(f"{port}: {direction} delays against the {named} edges, and a timer "
+                            "keeps only the last")
+            continue
+        clock, fall = relations.pop()
+        values = {}
+        for delay in delays:
+            if delay["bound"] in values:
+                problems.append(f"{delay['where']}: {port} has a second -{delay['bound']} "
+                                f"{direction} delay")
+            values[delay["bound"]] = delay["value"]
+        for bound in ("max", "min"):
+            if bound not in values:
+                problems.append(f"{port}: {direction} delay without -{bound}")
+        if len(values) == 2 and values["min"] > values["max"]:
+            problems.append(f"{port}: {direction} delay -min {values['min']} above "
+                            f"-max {values['max']}")
+
+        met = registers(port)
+        if met != {clock}:
+            side = "its registers run on" if direction == "input" else "it leaves registers on"
+            problems.append(f"{port}: {direction} delay against {clock}, but {side} "
+                            f"{', '.join(sorted(met)) or 'no clock'}")
+        edge = interface_of.get(port, (None, "rising"))[1] if direction == "input" else "rising"
+        if fall != (edge == "falling"):
+            action = "launches" if direction == "input" else "samples"
+            problems.append(f"{port}: the peer {action} on the {edge} edge of {clock}, but the "
+                            f"{direction} delay names the {'falling' if fall else 'rising'} edge")
+
+    # Cuts
+    cut = {}
+    for entry in found.port_cuts:
+        for pattern in entry["ports"]:
+            for port in expand(pattern, entry["where"]):
+                wanted = "input" if entry["side"] == "from" else "output"
+                if bits[port][0] != wanted:
+                    problems.append(f"{entry['where']}: {port} is cut with -{entry['side']}, but "
+                                    f"it is an {bits[port][0]}")
+                cut[port] = entry["where"]
+    for port, where in sorted(cut.items()):
+        met = registers(port)
+        if port in timing:
+            problems.append(f"{where}: {port} is both timed and cut")
+        elif port in interface_of:
+            problems.append(f"{where}: {port} is cut, but every {interface_of[port][0]} port "
+                            "is timed")
+        elif met and not re.fullmatch(QUASI_STATIC, port):
+            problems.append(f"{where}: {port} is cut, but it meets registers on "
+                            f"{', '.join(sorted(met))}, and only synchronizer inputs, resets and "
+                            "quasi-static outputs are cut")
+    for port in sorted(reach):
+        if port not in timing and port not in cut:
+            interface = interface_of.get(port, ("",))[0]
+            problems.append(f"{(interface + ' port ') if interface else ''}{port} is neither "
+                            "timed nor cut")
+
+    # Multicycle paths
+    counts = defaultdict(dict)
+    for entry in found.multicycles:
+        for pattern in entry["ports"]:
+            for port in expand(pattern, entry["where"]):
+                if bits[port][0] != "input" or port not in timing:
+                    problems.append(f"{entry['where']}: {port} is not a timed input")
+                counts[port][entry["check"]] = entry["count"]
+    for port, checks in sorted(counts.items()):
+        if "setup" not in checks:
+            problems.append(f"{port}: a multicycle hold without a multicycle setup")
+        elif checks.get("hold") != checks["setup"] - 1:
+            problems.append(f"{port}: a multicycle setup of {checks['setup']} needs a hold of "
+                            f"{checks['setup'] - 1}")
+    return problems, len(timing), len(cut)
 
 
 def collision_rule(kind, module):
@@ -340,11 +727,14 @@ def main():
     arguments = parser.parse_args()
 
     design = json.load(open(arguments.elaborated))
-    problems, ports, cells = check_constraints(design, arguments.constraints)
+    found = read_constraints(arguments.constraints)
+    problems, clock_ports, cells = check_clocks(design, found)
+    port_problems, timed, cut = check_ports(design, found)
+    problems = found.problems + problems + port_problems
     for problem in problems:
         print(problem)
-    print(f"constraints against the ASIC top: {ports} clock inputs, {cells} clock cells, "
-          f"{len(problems)} problems")
+    print(f"constraints against the ASIC top: {clock_ports} clock inputs, {cells} clock cells, "
+          f"{timed} ports timed, {cut} cut, {len(problems)} problems")
 
     rows = macro_table(design)
     if arguments.write_macros:
@@ -352,13 +742,14 @@ def main():
     if arguments.check_macros:
         committed = open(arguments.check_macros).read().splitlines()
         fresh = table_text(rows).splitlines()
-        for have, want in zip(committed, fresh):
-            if have != want:
-                problems.append(f"{arguments.check_macros}: '{have}' where the design gives '{want}'")
+        differences = [f"{arguments.check_macros}: '{have}' where the design gives '{want}'"
+                       for have, want in zip(committed, fresh) if have != want]
         if len(committed) != len(fresh):
-            problems.append(f"{arguments.check_macros}: {len(committed)} lines, the design gives {len(fresh)}")
-        for problem in problems[-5:]:
+            differences.append(f"{arguments.check_macros}: {len(committed)} lines, the design "
+                               f"gives {len(fresh)}")
+        for problem in differences[:5]:
             print(problem)
+        problems += differences
     print(f"memory macros: {len(rows)} instances")
     return 1 if problems else 0
 

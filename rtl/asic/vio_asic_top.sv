@@ -1,4 +1,5 @@
-// ASIC view of the feature matcher: the core, the behavioural pyramid macro and the domain resets
+// ASIC view of the feature matcher: the core, the behavioural pyramid macro, the domain resets
+// and the bridge's boundary registers
 module vio_asic_top #(
   parameter int SLOTS = 104
 ) (
@@ -69,6 +70,45 @@ module vio_asic_top #(
     );
   end
 
+  // USB FIFO bridge registers
+  //
+  // The bridge counts its replay and read rules from one register each way at the
+  // pins. The FT232H changes its outputs just after CLKOUT rises, so RXF#, TXE# and
+  // D are taken on the falling edge and retimed on the rising edge.
+  logic [7:0] usb_data_sample;
+  logic [1:0] usb_flag_sample;
+  logic [7:0] usb_read_data;
+  logic       usb_receive_full_registered_n;
+  logic       usb_transmit_empty_registered_n;
+  logic [7:0] usb_write_data;
+  logic       usb_drive_data;
+  logic [3:0] usb_strobes_n;              // {RD#, WR#, OE#, SIWU#}
+
+  always_ff @(negedge usb_clock)
+    usb_flag_sample <= {usb_receive_full_n, usb_transmit_empty_n};
+
+  always_ff @(posedge usb_clock)
+    {usb_receive_full_registered_n, usb_transmit_empty_registered_n} <= usb_flag_sample;
+
+  always_ff @(negedge usb_clock or negedge usb_reset_n)
+    if (!usb_reset_n)
+      usb_data_sample <= '0;
+    else
+      usb_data_sample <= usb_data_in;
+
+  always_ff @(posedge usb_clock or negedge usb_reset_n)
+    if (!usb_reset_n) begin
+      usb_read_data  <= '0;
+      usb_data_out   <= '0;
+      usb_data_drive <= 1'b0;
+      {usb_read_n, usb_write_n, usb_output_enable_n, usb_send_immediate_n} <= 4'b1111;
+    end else begin
+      usb_read_data  <= usb_data_sample;
+      usb_data_out   <= usb_write_data;
+      usb_data_drive <= usb_drive_data;
+      {usb_read_n, usb_write_n, usb_output_enable_n, usb_send_immediate_n} <= usb_strobes_n;
+    end
+
   // Core
   logic        macro_request_valid;
   logic        macro_request_ready;
@@ -95,15 +135,15 @@ module vio_asic_top #(
     .reset_n                      (core_reset_n),
     .usb_clock                    (usb_clock),
     .usb_reset_n                  (usb_reset_n),
-    .usb_data_in                  (usb_data_in),
-    .usb_receive_full_n           (usb_receive_full_n),
-    .usb_transmit_empty_n         (usb_transmit_empty_n),
-    .usb_data_out                 (usb_data_out),
-    .usb_data_drive               (usb_data_drive),
-    .usb_read_n                   (usb_read_n),
-    .usb_write_n                  (usb_write_n),
-    .usb_output_enable_n          (usb_output_enable_n),
-    .usb_send_immediate_n         (usb_send_immediate_n),
+    .usb_data_in                  (usb_read_data),
+    .usb_receive_full_n           (usb_receive_full_registered_n),
+    .usb_transmit_empty_n         (usb_transmit_empty_registered_n),
+    .usb_data_out                 (usb_write_data),
+    .usb_data_drive               (usb_drive_data),
+    .usb_read_n                   (usb_strobes_n[3]),
+    .usb_write_n                  (usb_strobes_n[2]),
+    .usb_output_enable_n          (usb_strobes_n[1]),
+    .usb_send_immediate_n         (usb_strobes_n[0]),
     .pixel_clock                  (pixel_clock),
     .pixel_reset_n                (pixel_reset_n),
     .camera_data                  (camera_data),

@@ -1,7 +1,9 @@
 // Byte-level I2C master for sensor setup. Each command sends an optional START or
 // repeated START, one byte out or in with its acknowledge bit, and an optional STOP,
 // then leaves SCL low while the bus is kept. A bit takes five ticks of the divided
-// clock, and SCL is released and waited for, so a slave may stretch any bit.
+// clock, and SCL is released and waited for, so a slave may stretch any bit. A slave
+// left holding SDA low by a reset is clocked free before a START, and a bus that
+// stays low ends the command with bus_held set.
 module capture_i2c (
   input  logic       clock,
   input  logic       clock_enable,
@@ -16,6 +18,7 @@ module capture_i2c (
   output logic       done_toggle,
   output logic [7:0] received_data,
   output logic       acknowledge_missing,
+  output logic       bus_held,
 
   input  logic       scl_in,
   input  logic       sda_in,
@@ -56,6 +59,7 @@ module capture_i2c (
       done_toggle         <= 1'b0;
       received_data       <= '0;
       acknowledge_missing <= 1'b0;
+      bus_held            <= 1'b0;
       scl_drive_low       <= 1'b0;
       sda_drive_low       <= 1'b0;
     end else if (clock_enable) begin
@@ -73,20 +77,42 @@ module capture_i2c (
             state     <= command_start ? START : BYTE;
 
             acknowledge_missing <= 1'b0;
+            bus_held            <= 1'b0;
           end
 
+        // Bus clear
+        //
+        // SDA is checked with SCL high, two ticks after SCL is seen high, so the line
+        // synchronizer's delay has passed. A slave that a reset cut inside its
+        // acknowledge or a read bit still holds SDA low, and a START would then be no
+        // edge at all. Up to nine SCL pulses let it finish its byte and release SDA.
+        // bit_index counts the pulses.
         START: begin
           unique case (step)
             3'd0: sda_drive_low <= 1'b0;
             3'd1: scl_drive_low <= 1'b0;
             3'd2: ;
-            3'd4: sda_drive_low <= 1'b1;
+            3'd4:
+              if (sda_in)
+                sda_drive_low <= 1'b1;
+              else if (bit_index != 4'd9)
+                scl_drive_low <= 1'b1;
             3'd6: scl_drive_low <= 1'b1;
             default: ;
           endcase
-          if (step == 3'd6) begin
-            step  <= '0;
-            state <= BYTE;
+          if (step == 3'd4 && !sda_in) begin
+            step <= '0;
+            if (bit_index == 4'd9) begin
+              bus_held    <= 1'b1;
+              state       <= IDLE;
+              done_toggle <= toggle;
+            end else begin
+              bit_index <= bit_index + 4'd1;
+            end
+          end else if (step == 3'd6) begin
+            step      <= '0;
+            bit_index <= '0;
+            state     <= BYTE;
           end else if (step != 3'd2 || scl_in) begin
             step <= step + 3'd1;
           end

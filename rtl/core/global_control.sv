@@ -317,9 +317,22 @@ module global_control #(
       error_flags <= error_flags | error_set;
 
   // LEDs, automatic unless bit 8 of the control register is clear
+  //
+  // The bridge reset that a stop starts holds silent_cycles at zero, so the count
+  // alone would light LED 3 again while the clock is still stopped. The stop is
+  // remembered until a heartbeat arrives outside that reset.
+  logic usb_silent;
   logic usb_alive;
 
-  assign usb_alive = (silent_cycles < STOP_BITS'(USB_STOP_CYCLES / 2));
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      usb_silent <= 1'b0;
+    else if (usb_stopped)
+      usb_silent <= 1'b1;
+    else if (heartbeat_synced != heartbeat_last && !reset_active[3])
+      usb_silent <= 1'b0;
+
+  assign usb_alive = ~usb_silent & (silent_cycles < STOP_BITS'(USB_STOP_CYCLES / 2));
 
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n)

@@ -261,6 +261,7 @@ module sensor_capture
   logic        done_toggle;
   logic [7:0]  received_data;
   logic        acknowledge_missing;
+  logic        bus_held;
   logic        i2c_busy;
 
   vio_clock_divider #(
@@ -323,6 +324,7 @@ module sensor_capture
     .done_toggle         (done_toggle),
     .received_data       (received_data),
     .acknowledge_missing (acknowledge_missing),
+    .bus_held            (bus_held),
     .scl_in              (i2c_lines[1]),
     .sda_in              (i2c_lines[0]),
     .scl_drive_low       (i2c_scl_drive_low),
@@ -371,7 +373,7 @@ module sensor_capture
       REGISTER_FRAMES:     register_data = {frames_aborted, frames_done};
       REGISTER_FLAT:       register_data = {21'd0, flat_error, flat_state, 4'd0, flat_rows_log2};
       REGISTER_I2C:        register_data = {20'd0, command};
-      REGISTER_I2C_STATUS: register_data = {21'd0, command_refused, acknowledge_missing,
+      REGISTER_I2C_STATUS: register_data = {20'd0, bus_held, command_refused, acknowledge_missing,
                                             i2c_busy, received_data};
       default: ;
     endcase

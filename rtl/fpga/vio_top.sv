@@ -120,17 +120,20 @@ module vio_top #(
     .reset_out_n (sdram_reset_n)
   );
 
-  // The bridge domain does not wait for the PLL, it has its own clock.
+  // A lock loss resets the bridge and pixel domains as well, although their clocks
+  // keep running. It drops the core side of their FIFOs at an arbitrary point of
+  // their own cycle, and only a reset of the far side clears what that can leave
+  // half taken there (the bridge's receive skid, for example).
   vio_reset_sync usb_reset_sync (
     .clock       (usb_clock),
-    .reset_in_n  (reset_button_n & ~usb_reset_request),
+    .reset_in_n  (board_reset_n & ~usb_reset_request),
     .reset_out_n (usb_reset_n)
   );
 
   for (genvar camera = 0; camera < 2; camera++) begin : camera_reset
     vio_reset_sync pixel_reset_sync (
       .clock       (pixel_clock[camera]),
-      .reset_in_n  (reset_button_n & ~camera_reset_request[camera]),
+      .reset_in_n  (board_reset_n & ~camera_reset_request[camera]),
       .reset_out_n (pixel_reset_n[camera])
     );
 

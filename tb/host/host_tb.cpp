@@ -1862,6 +1862,109 @@ bool test_usb_reset(std::string &why) {
   return protocol_clean(bench, why);
 }
 
+// LED 3 through a 20 us stop of the usb clock, with the LED register at its reset value
+bool test_usb_stop_led(std::string &why) {
+  Bench bench(63);
+  bench.write_register(REG_ERROR_FLAGS, 0xFFFF);
+  uint32_t led = 0;
+  if (!bench.read_register(REG_LED, led) || led != 0x100) {
+    why = "LED register reads " + std::to_string(led) + ", not its reset value 0x100";
+    return false;
+  }
+  bench.run_cycles(200);
+  if (!(bench.top->led >> 3 & 1)) {
+    why = "LED 3 dark with the usb clock running";
+    return false;
+  }
+
+  // Samples every 100 ns from 3 us to 20 us after the stop
+  bench.stop_usb_clock();
+  bench.run_cycles(150);
+  int lit = 0;
+  uint64_t first_lit = 0;
+  for (int sample = 0; sample < 170; sample++) {
+    if (bench.top->led >> 3 & 1) {
+      if (!lit++) first_lit = 150 + 5 * static_cast<uint64_t>(sample);
+    }
+    bench.run_cycles(5);
+  }
+  if (lit) {
+    why = "LED 3 lit in " + std::to_string(lit) + " of 170 samples while the usb clock was stopped, first at " +
+          std::to_string(first_lit * 20) + " ns";
+    return false;
+  }
+  if (bench.top->usb_reset_n) {
+    why = "stopped usb clock did not reset the bridge";
+    return false;
+  }
+
+  // The host starts its session again with a zero byte and a read
+  bench.ftdi.to_device.clear();
+  bench.ftdi.host_purge();
+  std::vector<uint8_t> session = {0x00};
+  std::vector<uint8_t> read = host::read_packet(REG_LED, 1);
+  session.insert(session.end(), read.begin(), read.end());
+  bench.send(session);
+  bench.start_usb_clock();
+  uint64_t restart = bench.core_cycles;
+
+  // The bridge restart is watched at every clock edge, since it comes before LED 3 lights
+  bool reset_high = false, read_taken = false;
+  uint64_t release = 0, first_read = 0;
+  size_t waiting = bench.ftdi.to_device.size();
+  auto watch = [&] {
+    if (bench.top->usb_reset_n && !reset_high) release = bench.usb_cycles;
+    reset_high = bench.top->usb_reset_n;
+    if (reset_high && !read_taken && bench.ftdi.to_device.size() < waiting) {
+      read_taken = true;
+      first_read = bench.usb_cycles;
+    }
+  };
+
+  // The detector can fire once more within its 64 silent cycles of the clock's return, and that
+  // bridge reset lasts 64 cycles. The first heartbeat edge after it and the synchronizers take
+  // under 16 more.
+  const uint64_t relight_bound = 64 + 64 + 16;
+  if (!bench.run_until([&] { watch(); return bench.top->led >> 3 & 1; }, relight_bound)) {
+    why = "LED 3 still dark " + std::to_string(relight_bound) + " core cycles after the usb clock returned";
+    return false;
+  }
+  uint64_t relit = bench.core_cycles - restart;
+  if (bench.run_until([&] { watch(); return !(bench.top->led >> 3 & 1); }, 4000)) {
+    why = "LED 3 dark again " + std::to_string(bench.core_cycles - restart) +
+          " core cycles after the usb clock returned";
+    return false;
+  }
+  if (!read_taken) {
+    why = "read after the restart not taken";
+    return false;
+  }
+  if (first_read - release > 8) {
+    why = "first byte after the restart read " + std::to_string(first_read - release) + " usb cycles later";
+    return false;
+  }
+  std::vector<uint32_t> values;
+  if (!bench.await_reads(0, REG_LED, 1, values) || values[0] != 0x100) {
+    why = "register read after the restart missing or wrong";
+    return false;
+  }
+  if (bench.ftdi.taken.empty() || bench.ftdi.taken.front() != 0) {
+    why = "first byte after the restart is not zero";
+    return false;
+  }
+  std::printf("    LED 3 dark in 170 of 170 samples, lit again %llu core cycles after the clock returned, "
+              "first byte read %llu usb cycles after the bridge reset\n",
+              static_cast<unsigned long long>(relit), static_cast<unsigned long long>(first_read - release));
+
+  uint32_t flags = 0;
+  bench.read_register(REG_ERROR_FLAGS, flags);
+  if (!(flags & ERROR_USB_STOPPED)) {
+    why = "usb stop not flagged";
+    return false;
+  }
+  return protocol_clean(bench, why);
+}
+
 bool test_global_control(std::string &why) {
   Bench bench(71);
   if (bench.top->width != 752 || bench.top->height != 480) {
@@ -2111,6 +2214,7 @@ int main(int argc, char **argv) {
       {"queue_marker_race", test_queue_marker_race},
       {"queue_keepout", test_queue_keepout},
       {"usb_reset", test_usb_reset},
+      {"usb_stop_led", test_usb_stop_led},
   };
 
   // Planted faults in the bench, each of which the named check must catch

@@ -169,6 +169,28 @@ unsigned Harness::pass_open() const { return CORE_NET(pass_open); }
 bool Harness::host_byte_taken() const {
   return CORE_NET(host__DOT__receive_valid) && CORE_NET(host__DOT__receive_ready);
 }
+uint8_t Harness::host_byte() const { return CORE_NET(host__DOT__receive_data); }
+
+#define BRIDGE_NET(name) CORE_NET(host__DOT__bridge__DOT__##name)
+
+bool Harness::bridge_receive_handover() const { return BRIDGE_NET(receive_valid) && BRIDGE_NET(receive_ready); }
+bool Harness::bridge_transmit_handover() const { return BRIDGE_NET(transmit_valid) && BRIDGE_NET(transmit_ready); }
+uint8_t Harness::bridge_receive_byte() const { return BRIDGE_NET(receive_data); }
+uint8_t Harness::bridge_transmit_byte() const { return BRIDGE_NET(transmit_data); }
+
+void Harness::split_receive_handover(bool head_moved) {
+  if (head_moved)
+    BRIDGE_NET(skid_head) = (BRIDGE_NET(skid_head) + 1) & 3;
+  else
+    BRIDGE_NET(skid_count) = (BRIDGE_NET(skid_count) - 1) & 7;
+}
+
+void Harness::split_transmit_handover(bool pointer_moved, uint8_t byte) {
+  if (pointer_moved)
+    BRIDGE_NET(fill_pointer) = (BRIDGE_NET(fill_pointer) + 1) & 3;
+  else
+    BRIDGE_NET(transmit_buffer)[BRIDGE_NET(fill_pointer) & 1] = byte;
+}
 
 bool Harness::imu_ready() const { return CORE_NET(imu__DOT__ready); }
 bool Harness::imu_bus_select() const { return CORE_NET(imu__DOT__bus_select); }
@@ -406,12 +428,7 @@ void Harness::core_rising() {
     check_exposure_alignment();
 
   drive_serial_lines();
-
-  bool usb_reset = !usb_reset_n();
-  if (usb_reset && !usb_reset_seen_ && on_usb_reset)
-    on_usb_reset();
-  usb_reset_seen_ = usb_reset;
-
+  watch_usb_reset();
   watch_resets();
   watch_tiles();
   watch_passes();
@@ -460,6 +477,13 @@ void Harness::core_rising() {
 
   if (on_core_edge)
     on_core_edge();
+}
+
+void Harness::watch_usb_reset() {
+  bool usb_reset = !usb_reset_n();
+  if (usb_reset && !usb_reset_seen_ && on_usb_reset)
+    on_usb_reset();
+  usb_reset_seen_ = usb_reset;
 }
 
 void Harness::watch_resets() {
@@ -819,6 +843,9 @@ void Harness::sdram_after_edge() {
   if (in_reset && !sdram_reset_seen_ && core_reset_n()) {
     sdram.expect_reinitialization();
     sdram_resets_++;
+  } else if (in_reset && !sdram_reset_seen_ && sdram.counts().refreshes > 0) {
+    // A core reset repeats the power-up wait, so the refresh rate count starts again.
+    sdram.restart();
   }
   sdram_reset_seen_ = in_reset;
 }
@@ -878,6 +905,10 @@ void Harness::usb_after_edge() {
   top->usb_transmit_empty_n = bridge.txe_n();
   top->usb_receive_full_n = bridge.rxf_n();
   top->usb_data = bridge.data_in(after);
+
+  // The core clock stops while the PLL is out of lock, so a bridge reset is seen here then.
+  if (!locked_)
+    watch_usb_reset();
   if (on_usb_edge)
     on_usb_edge();
 }

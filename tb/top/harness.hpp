@@ -85,7 +85,8 @@ public:
   std::function<void()> on_core_edge;
   std::function<void()> on_usb_edge;
   std::function<void(int camera)> on_pixel_edge;
-  // called in the first core cycle that sees the bridge's reset asserted
+  // called in the first core cycle that sees the bridge's reset asserted, or at the first usb
+  // edge while the PLL is out of lock
   std::function<void()> on_usb_reset;
 
   // clock control
@@ -131,8 +132,22 @@ public:
   unsigned tile_request_valid() const;
   unsigned tile_request_ready() const;
   unsigned pass_open() const;
-  // a host byte taken from the usb-to-core crossing in this cycle
+  // a host byte taken from the usb-to-core crossing in this cycle, and its value
   bool host_byte_taken() const;
+  uint8_t host_byte() const;
+
+  // Bridge handovers at the next usb edge, as the bridge's ports stand after the latest one:
+  // a host byte from the receive skid into the crossing, and a device byte from the crossing
+  // into the transmit buffer
+  bool bridge_receive_handover() const;
+  bool bridge_transmit_handover() const;
+  uint8_t bridge_receive_byte() const;
+  uint8_t bridge_transmit_byte() const;
+  // Outcomes of a handover that a reset edge splits between the flip-flops taking it, forced
+  // after the edge: the skid head moved and the count not, or the count and not the head; the
+  // fill pointer moved and the buffer entry not written, or the entry written with the byte
+  void split_receive_handover(bool head_moved);
+  void split_transmit_handover(bool pointer_moved, uint8_t byte);
 
   // IMU reset requests and the predictor's frame jobs, as the core saw them
   struct ImuReset {
@@ -287,6 +302,7 @@ private:
   void pixel_after_edge(int camera);
   void drive_serial_lines();
   void watch_resets();
+  void watch_usb_reset();
   void watch_tiles();
   void watch_passes();
   void watch_predictions();

@@ -55,6 +55,18 @@ public_flat_rd -module "host_interface" -var "reply_address"
 public_flat_rd -module "vio_core" -var "pass_open"
 public_flat_rd -module "host_interface" -var "receive_valid"
 public_flat_rd -module "host_interface" -var "receive_ready"
+public_flat_rd -module "host_interface" -var "receive_data"
+// Bridge handovers and the state that a reset edge can split, forced by the lock-loss test
+public_flat_rd -module "bridge_core" -var "receive_valid"
+public_flat_rd -module "bridge_core" -var "receive_ready"
+public_flat_rd -module "bridge_core" -var "receive_data"
+public_flat_rd -module "bridge_core" -var "transmit_valid"
+public_flat_rd -module "bridge_core" -var "transmit_ready"
+public_flat_rd -module "bridge_core" -var "transmit_data"
+public_flat_rw -module "bridge_core" -var "skid_head"
+public_flat_rw -module "bridge_core" -var "skid_count"
+public_flat_rw -module "bridge_core" -var "fill_pointer"
+public_flat_rw -module "bridge_core" -var "transmit_buffer"
 // IMU reset, predictor jobs and the IMU window's handshake
 public_flat_rd -module "vio_core" -var "imu_reset_request"
 public_flat_rd -module "vio_core" -var "gyro_frame_to"

@@ -2552,9 +2552,9 @@ TestOutcome test_planted_unfetched_rows(const TestArguments &arguments) {
 }
 
 // A core reset from the reset button and one from a PLL lock loss, each in the middle of a
-// tracking pass. The host then sees the rest of the record in progress, a zero byte and a device
-// at its reset values. A packet sent without a zero byte in front is discarded, the read behind
-// it is answered, and tracking starts again from the first trigger, numbered 0.
+// tracking pass, and each resetting the bridge as well. The host then sees a zero byte and a
+// device at its reset values. A packet sent without a zero byte in front is discarded, the read
+// behind it is answered, and tracking starts again from the first trigger, numbered 0.
 TestOutcome test_core_reset(const TestArguments &arguments) {
   Plan plan;
   Run run(plan, arguments, "core_reset");
@@ -2597,11 +2597,14 @@ TestOutcome test_core_reset(const TestArguments &arguments) {
       harness.drop_lock(5);
     else
       harness.press_button(5);
-    if (!harness.run_until([&] { return host.device_resets > device_resets && (cause.lock || host.bridge_resets > bridge_resets); },
-                           10)) {
+    if (!harness.run_until([&] { return host.device_resets > device_resets; }, 10)) {
       harness.fail(format("%s: no core reset", cause.name));
       break;
     }
+    // The bridge reset is seen at the next usb or core edge. A longer wait would let a running
+    // bridge take the host's zero byte ahead of the packet below.
+    if (!harness.run_until([&] { return host.bridge_resets > bridge_resets; }, 0.05))
+      harness.fail(format("%s: the bridge was not reset with the core", cause.name));
 
     // a write packet without a zero byte in front, then a read
     harness.bridge.to_device.clear();
@@ -2700,6 +2703,192 @@ TestOutcome test_planted_reset_lookup(const TestArguments &arguments) {
   planted.settings["planted_lookup"] = 1;
   return expect_failure(test_core_reset(planted), "header shows dropped 1 and overrun 0, but the frame was never sent",
                         "header of a frame from before the core reset", false);
+}
+
+// PLL lock losses in host read traffic, each at a usb edge at which the bridge hands a byte over.
+// Two-state simulation cannot show the joint FIFO reset racing that edge, so each outcome of the
+// race is forced after the edge: the receive skid's head moved and its count not, the count moved
+// and the head not, the transmit fill pointer moved with its buffer entry unwritten, and the entry
+// written with the pointer unmoved. The usb domain and both pixel-clock domains must be in reset
+// while the PLL is out of lock. After the relock and the core's reset the host drops what it had not
+// sent, sends a zero byte and reads registers one at a time. Every read must be answered once, in
+// order, in time and with its reset value, and the packet decoder must take every host byte from
+// that zero byte on, once and in order.
+TestOutcome test_lock_loss_link(const TestArguments &arguments) {
+  Plan plan;
+  plan.frame_period = 0;
+  Run run(plan, arguments, "lock_loss_link");
+  run.refill = false;
+  Harness &harness = *run.harness;
+  Host &host = *run.host;
+  run.power_up();
+
+  // registers with distinct reset values
+  const struct {
+    uint16_t address;
+    uint32_t value;
+  } reads[] = {{registers::identity, 0x5356494f}, {0x0001, 0x00010000}, {registers::width, 752},
+               {registers::height, 480},           {registers::frame_period, 833333},
+               {registers::exposure_length, 500},  {0x000E, 0x100}};
+  const size_t read_count = sizeof reads / sizeof reads[0];
+
+  enum class Split { receive_head, receive_count, transmit_pointer, transmit_entry };
+  const struct {
+    Split split;
+    const char *name;
+  } cases[] = {{Split::receive_head, "receive skid head moved, count not"},
+               {Split::receive_count, "receive skid count moved, head not"},
+               {Split::transmit_pointer, "transmit fill pointer moved, buffer entry not written"},
+               {Split::transmit_entry, "transmit buffer entry written, fill pointer not moved"}};
+
+  // bytes taken by the packet decoder
+  std::vector<uint8_t> decoder_bytes;
+  std::function<void()> run_edge = harness.on_core_edge;
+  harness.on_core_edge = [&] {
+    if (harness.host_byte_taken())
+      decoder_bytes.push_back(harness.host_byte());
+    run_edge();
+  };
+
+  // The lock is dropped after a usb edge when the bridge hands a byte over at the next one, and
+  // the split is forced after that next edge.
+  enum class Stage { idle, armed, split_due, done };
+  Stage stage = Stage::idle;
+  Split split = Split::receive_head;
+  uint8_t handed_byte = 0;
+  uint64_t split_edge = 0;
+  int unlocked_edges = 0;
+  int reset_edges[3] = {0, 0, 0};
+  const double lock_loss_us = arguments.setting("lock_loss_us", 5);
+  std::function<void()> host_edge = harness.on_usb_edge;
+  harness.on_usb_edge = [&] {
+    host_edge();
+    if (!harness.pll_locked()) {
+      unlocked_edges++;
+      reset_edges[0] += !harness.usb_reset_n();
+      reset_edges[1] += !harness.pixel_reset_n(0);
+      reset_edges[2] += !harness.pixel_reset_n(1);
+    }
+    bool receive = split == Split::receive_head || split == Split::receive_count;
+    if (stage == Stage::armed
+        && (receive ? harness.bridge_receive_handover() : harness.bridge_transmit_handover())) {
+      handed_byte = receive ? harness.bridge_receive_byte() : harness.bridge_transmit_byte();
+      split_edge = harness.usb_cycle() + 1;
+      harness.drop_lock(lock_loss_us);
+      stage = Stage::split_due;
+    } else if (stage == Stage::split_due) {
+      if (receive)
+        harness.split_receive_handover(split == Split::receive_head);
+      else
+        harness.split_transmit_handover(split == Split::transmit_pointer, handed_byte);
+      stage = Stage::done;
+    }
+  };
+
+  // The host's view of the device restarts at the core reset, and its unsent traffic runs on.
+  harness.on_core_reset = [&] {
+    std::deque<uint8_t> unsent = harness.bridge.to_device;
+    host.device_reset();
+    harness.bridge.to_device = unsent;
+  };
+
+  auto tail = [](const std::vector<uint8_t> &bytes, size_t count) {
+    std::string text;
+    for (size_t index = bytes.size() > count ? bytes.size() - count : 0; index < bytes.size(); index++)
+      text += format(" %02x", bytes[index]);
+    return text.empty() ? std::string(" none") : text;
+  };
+
+  const double answer_limit_us = arguments.setting("answer_limit_us", 10);
+  int traffic_answers = 0;
+  std::vector<uint32_t> answers;
+  const int case_mask = int(arguments.setting("cases", 15));
+  for (size_t index = 0; index < 4; index++) {
+    if (!((case_mask >> index) & 1))
+      continue;
+    const auto &entry = cases[index];
+    const size_t harness_failures = harness.failures.size(), host_failures = host.failures.size();
+
+    // read traffic, with the lock lost once a few answers are back
+    traffic_answers = 0;
+    for (int round = 0; round < 6; round++)
+      for (const auto &read : reads)
+        host.read(read.address, [&](uint32_t) { traffic_answers++; });
+    if (!harness.run_until([&] { return traffic_answers >= 8; }, 200)) {
+      harness.fail("read traffic not answered before the lock loss");
+      break;
+    }
+    split = entry.split;
+    unlocked_edges = 0;
+    std::fill(std::begin(reset_edges), std::end(reset_edges), 0);
+    stage = Stage::armed;
+    if (!harness.run_until([&] { return stage == Stage::done; }, 50)) {
+      harness.fail("no handover in the bridge to split within 50 us");
+      stage = Stage::idle;
+      break;
+    }
+    if (!harness.run_until([&] { return harness.pll_locked() && harness.core_reset_n() && harness.usb_reset_n(); },
+                           lock_loss_us + 50)) {
+      harness.fail("the core or the bridge did not leave reset after the relock");
+      break;
+    }
+    const char *domains[] = {"usb", "camera 0 pixel-clock", "camera 1 pixel-clock"};
+    for (int domain = 0; domain < 3; domain++)
+      if (unlocked_edges == 0 || reset_edges[domain] < unlocked_edges)
+        harness.fail(format("the %s domain was out of reset at %d of the %d usb edges while the PLL was out of lock",
+                            domains[domain], unlocked_edges - reset_edges[domain], unlocked_edges));
+
+    // The host drops what it had not sent and sends a zero byte, then one read at a time.
+    const size_t decoder_from = decoder_bytes.size();
+    std::vector<uint8_t> sent = {0};
+    harness.bridge.to_device.assign(1, 0);
+    answers.clear();
+    double slowest_us = 0;
+    for (size_t read = 0; read < read_count; read++) {
+      std::vector<uint8_t> packet = host::read_packet(reads[read].address, 1);
+      sent.insert(sent.end(), packet.begin(), packet.end());
+      const size_t before = answers.size();
+      const double sent_us = harness.now_us();
+      host.read(reads[read].address, [&answers](uint32_t value) { answers.push_back(value); });
+      if (harness.run_until([&] { return answers.size() > before; }, answer_limit_us))
+        slowest_us = std::max(slowest_us, harness.now_us() - sent_us);
+      else
+        harness.fail(format("read of 0x%04x not answered within %.0f us", reads[read].address, answer_limit_us));
+    }
+    harness.run_for_us(answer_limit_us);
+
+    // every read once, in order, with its reset value
+    if (answers.size() != read_count)
+      harness.fail(format("%zu answers to the %zu reads after the reset", answers.size(), read_count));
+    for (size_t position = 0; position < answers.size() && position < read_count; position++)
+      if (answers[position] != reads[position].value)
+        harness.fail(format("answer %zu after the reset is 0x%x, expected 0x%x from 0x%04x", position,
+                            answers[position], reads[position].value, reads[position].address));
+
+    // every host byte from the zero byte on reaches the decoder once, nothing else after it
+    std::vector<uint8_t> taken(decoder_bytes.begin() + long(decoder_from), decoder_bytes.end());
+    bool whole = taken.size() >= sent.size() && std::equal(sent.begin(), sent.end(), taken.end() - long(sent.size()));
+    if (!whole)
+      harness.fail(format("the packet decoder took %zu bytes after the reset, which do not end with the %zu the host "
+                          "sent from its zero byte on (last taken%s, last sent%s)",
+                          taken.size(), sent.size(), tail(taken, 8).c_str(), tail(sent, 8).c_str()));
+
+    bool receive = entry.split == Split::receive_head || entry.split == Split::receive_count;
+    run.outcome.figures.push_back(format("%s: lock lost before usb edge %llu, which hands over %s byte 0x%02x; %d usb "
+                                         "edges out of lock; %zu of %zu reads answered after the reset, the slowest "
+                                         "in %.2f us; the decoder took %zu bytes after the reset, %zu ahead of the "
+                                         "host's zero byte",
+                                         entry.name, (unsigned long long)split_edge, receive ? "host" : "device",
+                                         handed_byte, unlocked_edges, answers.size(), read_count, slowest_us,
+                                         taken.size(), taken.size() >= sent.size() ? taken.size() - sent.size() : 0));
+
+    // reports of this case carry its name
+    for (size_t report = harness_failures; report < harness.failures.size(); report++)
+      harness.failures[report] = std::string(entry.name) + ": " + harness.failures[report];
+    for (size_t report = host_failures; report < host.failures.size(); report++)
+      host.failures[report] = std::string(entry.name) + ": " + host.failures[report];
+  }
+  return run.finish();
 }
 
 // WIDTH and HEIGHT writes are refused and flagged while a camera is enabled or a pass is open
@@ -5496,6 +5685,7 @@ const std::vector<TestCase> &test_cases() {
       {"bridge_reset_packet", true, test_bridge_reset_packet},
       {"bridge_reset_read", true, test_bridge_reset_read},
       {"planted_cut_read", true, test_planted_cut_read},
+      {"lock_loss_link", true, test_lock_loss_link},
       {"planted_header", true, test_planted_header},
       {"planted_expectations", true, test_planted_expectations},
       {"pixel_stop", true, test_pixel_stop},

@@ -138,140 +138,169 @@ class Sensor {
   long position_ = 0, frame_clock_ = 0, blank_ = 200;
 };
 
-// I2C register slave with 16-bit registers and clock stretching
+// I2C register slave with 16-bit registers and clock stretching. Like a sensor on the board it
+// has no reset of its own, so a reset of the master leaves it where the bus left it.
 class I2cSlave {
  public:
   explicit I2cSlave(int address) : address_(address) {}
 
-  void update(bool scl, bool sda, long cycle) {
-    if (stretch_until_ > cycle) {
-      scl_low = true;
-    } else {
-      scl_low = false;
-    }
-    if (scl_last_ && scl && sda_last_ && !sda) {
-      state_ = State::address;  // START or repeated START
-      ++starts;
-      bits_ = 0;
-      shift_ = 0;
-      sda_low = false;
-    } else if (scl_last_ && scl && !sda_last_ && sda) {
-      state_ = State::idle;  // STOP
-      sda_low = false;
-    } else if (!scl_last_ && scl) {
+  void update(bool scl, bool sda, bool master_sda_low, long cycle) {
+    scl_low = stretch_until_ > cycle;
+    check_master(scl, sda, master_sda_low, cycle);
+    if (scl_last_ && scl && sda_last_ && !sda)
+      start();
+    else if (scl_last_ && scl && !sda_last_ && sda)
+      stop();
+    else if (!scl_last_ && scl)
       rising(sda);
-    } else if (scl_last_ && !scl) {
+    else if (scl_last_ && !scl)
       falling(cycle);
-    }
+    if (scl_last_ && !scl)
+      ++scl_falls;
     scl_last_ = scl;
     sda_last_ = sda;
+    master_sda_last_ = master_sda_low;
   }
 
+  bool sda_low() const { return sda_out_ || stuck_low; }
+  bool acknowledging() const { return state_ != State::send && sda_out_; }
+  bool sending_zero() const { return state_ == State::send && sda_out_; }
+
   std::map<int, int> registers;
-  bool scl_low = false, sda_low = false;
+  bool scl_low = false;
+  bool stuck_low = false;  // SDA held low for good
   int stretches = 0;
   int starts = 0;
+  int master_sda_pulls = 0;
+  int scl_falls = 0;
 
  private:
   enum class State { idle, address, pointer, data_high, data_low, send, ignore };
 
+  // A master may pull SDA low while SCL is high only for a START, with both lines high
+  // before. A data or acknowledge bit is set while SCL is low and held across its high phase.
+  void check_master(bool scl, bool sda, bool master_sda_low, long cycle) {
+    if (!master_sda_low || master_sda_last_)
+      return;
+    ++master_sda_pulls;
+    if (scl && !(scl_last_ && sda_last_ && !sda))
+      fail("I2C master pulled SDA low with SCL high outside a START, SDA " +
+           std::string(sda_last_ ? "high" : "already low") + " (cycle " + std::to_string(cycle) + ")");
+  }
+
+  void start() {
+    ++starts;
+    state_ = State::address;
+    bits_ = 0;
+    shift_ = 0;
+    sda_out_ = false;
+  }
+
+  void stop() {
+    state_ = State::idle;
+    sda_out_ = false;
+  }
+
+  // SCL rising: a data bit, or the acknowledge slot after it
   void rising(bool sda) {
     if (state_ == State::idle || state_ == State::ignore)
       return;
     if (bits_ < 8) {
-      shift_ = (shift_ << 1) | (sda ? 1 : 0);
+      shift_ = shift_ << 1 | (sda ? 1 : 0);
       ++bits_;
-    } else {
-      // acknowledge bit
-      if (state_ == State::send && sending_)
+    } else if (bits_ == 8) {
+      if (state_ == State::send)
         master_nack_ = sda;
       bits_ = 9;
     }
   }
 
+  // SCL falling: the slave changes SDA only here
   void falling(long cycle) {
     if (state_ == State::idle || state_ == State::ignore)
       return;
+
+    // next bit of a byte sent
+    if (bits_ < 8) {
+      if (state_ == State::send)
+        sda_out_ = !(send_byte_ >> (7 - bits_) & 1);
+      return;
+    }
+
+    // acknowledge slot
     if (bits_ == 8) {
-      // byte complete: acknowledge or pass
-      if (state_ == State::send && sending_) {
-        sda_low = false;  // master acknowledges
-        return;
-      }
-      bool ack = true;
-      int byte = shift_ & 0xff;
-      if (state_ == State::address) {
+      if (state_ == State::send)
+        sda_out_ = false;
+      else
+        sda_out_ = receive(shift_ & 0xff, cycle);
+      return;
+    }
+
+    // end of the acknowledge slot
+    bits_ = 0;
+    shift_ = 0;
+    sda_out_ = false;
+    if (state_ != State::send)
+      return;
+    if (address_acknowledged_) {
+      address_acknowledged_ = false;
+    } else if (master_nack_) {
+      state_ = State::ignore;
+      return;
+    } else if (send_high_) {
+      send_byte_ = registers[pointer_] & 0xff;
+      send_high_ = false;
+    } else {
+      pointer_ = (pointer_ + 1) & 0xff;
+      send_byte_ = registers[pointer_] >> 8;
+      send_high_ = true;
+    }
+    sda_out_ = !(send_byte_ >> 7 & 1);
+  }
+
+  // A byte received, true to acknowledge it
+  bool receive(int byte, long cycle) {
+    switch (state_) {
+      case State::address:
         if ((byte >> 1) != address_) {
-          ack = false;
           state_ = State::ignore;
-        } else if (byte & 1) {
+          return false;
+        }
+        if (byte & 1) {
           state_ = State::send;
-          sending_ = true;
           send_byte_ = registers[pointer_] >> 8;
           send_high_ = true;
+          address_acknowledged_ = true;
         } else {
           state_ = State::pointer;
         }
-      } else if (state_ == State::pointer) {
+        return true;
+      case State::pointer:
         pointer_ = byte;
         state_ = State::data_high;
         stretch_until_ = cycle + 3000;
         ++stretches;
-      } else if (state_ == State::data_high) {
+        return true;
+      case State::data_high:
         high_ = byte;
         state_ = State::data_low;
-      } else if (state_ == State::data_low) {
-        registers[pointer_] = (high_ << 8) | byte;
-        ++pointer_;
+        return true;
+      case State::data_low:
+        registers[pointer_] = high_ << 8 | byte;
+        pointer_ = (pointer_ + 1) & 0xff;
         state_ = State::data_high;
-      }
-      sda_low = ack;
-      return;
-    }
-    if (bits_ == 9 || (bits_ == 0 && state_ == State::send && sending_ && !started_send_)) {
-      // after the acknowledge bit
-      sda_low = false;
-      bits_ = 0;
-      shift_ = 0;
-      if (state_ == State::send) {
-        if (master_nack_ && started_send_) {
-          sending_ = false;
-          state_ = State::ignore;
-          return;
-        }
-        if (started_send_) {
-          if (send_high_) {
-            send_byte_ = registers[pointer_] & 0xff;
-            send_high_ = false;
-          } else {
-            ++pointer_;
-            send_byte_ = registers[pointer_] >> 8;
-            send_high_ = true;
-          }
-        }
-        started_send_ = true;
-        send_bit_ = 7;
-        sda_low = !((send_byte_ >> send_bit_) & 1);
-        --send_bit_;
-      }
-      return;
-    }
-    if (state_ == State::send && sending_ && bits_ < 8) {
-      if (send_bit_ >= 0) {
-        sda_low = !((send_byte_ >> send_bit_) & 1);
-        --send_bit_;
-      } else {
-        sda_low = false;
-      }
+        return true;
+      default:
+        return false;
     }
   }
 
   int address_;
   State state_ = State::idle;
-  int bits_ = 0, shift_ = 0, pointer_ = 0, high_ = 0;
-  bool scl_last_ = true, sda_last_ = true;
-  bool sending_ = false, send_high_ = true, started_send_ = false, master_nack_ = false;
-  int send_byte_ = 0, send_bit_ = 7;
+  int bits_ = 0, shift_ = 0, pointer_ = 0, high_ = 0, send_byte_ = 0;
+  bool sda_out_ = false;
+  bool send_high_ = true, address_acknowledged_ = false, master_nack_ = false;
+  bool scl_last_ = true, sda_last_ = true, master_sda_last_ = false;
   long stretch_until_ = 0;
 };
 
@@ -428,13 +457,9 @@ class Bench {
     }
 
     // I2C lines as seen by both ends
-    bool scl = !((top_.i2c_scl_drive_low & 1) || slave_.scl_low);
-    bool sda = !((top_.i2c_sda_drive_low & 1) || slave_.sda_low);
-    slave_.update(scl, sda, cycle_);
-    scl = !((top_.i2c_scl_drive_low & 1) || slave_.scl_low);
-    sda = !((top_.i2c_sda_drive_low & 1) || slave_.sda_low);
-    top_.i2c_scl_in = uint8_t(2 | (scl ? 1 : 0));
-    top_.i2c_sda_in = uint8_t(2 | (sda ? 1 : 0));
+    slave_.update(scl_line(), sda_line(), top_.i2c_sda_drive_low & 1, cycle_);
+    top_.i2c_scl_in = uint8_t(2 | (scl_line() ? 1 : 0));
+    top_.i2c_sda_in = uint8_t(2 | (sda_line() ? 1 : 0));
 
     // bus
     if (bus_busy_ && (top_.bus_ready >> bus_channel_ & 1)) {
@@ -498,6 +523,9 @@ class Bench {
 
   uint32_t read(int channel, int address) { return access(channel, false, address); }
   void write(int channel, int address, uint32_t data) { access(channel, true, address, data); }
+
+  bool scl_line() const { return !((top_.i2c_scl_drive_low & 1) || slave_.scl_low); }
+  bool sda_line() const { return !((top_.i2c_sda_drive_low & 1) || slave_.sda_low()); }
 
   // I2C command, waits for the master to finish
   uint32_t i2c(int data, bool start, bool stop, bool read_byte, bool nack) {
@@ -929,6 +957,111 @@ int main(int argc, char **argv) {
            std::string("I2C write ") + when + " not answered in the first cycle the window opens");
     expect(bench.slave_.starts == starts_before + 1 && !(i2c_status >> 9 & 1) && !(i2c_status >> 10 & 1),
            std::string("I2C command written ") + when + " not executed once");
+  }
+
+  // I2C transfers cut by a channel reset. The sensor keeps its place in the old transfer and may
+  // still hold SDA low, so the master must free the bus before its START or report that it could
+  // not. Every command is waited for by polling I2C_STATUS, as a host does.
+  auto &slave = bench.slave_;
+  const int address_byte = 0x5c << 1;
+  const uint32_t reported_bits = 1u << 9 | 1u << 11;
+  bench.top_.camera_enable |= 1;
+
+  auto cut_by_reset = [&](const std::string &name, const std::function<bool()> &sensor_drives,
+                          bool scl_high) {
+    bench.run_until([&] { return sensor_drives() && bench.scl_line() == scl_high; }, 20000,
+                    name + " cut point");
+    bench.reset_pending_[0] = true;
+    bench.run_until([&] { return !capture0.i2c_reset_n; }, 100, name + " master reset");
+    expect(sensor_drives(), name + ": the reset missed the sensor's SDA drive");
+    uint32_t i2c_status;
+    long polls = 0;
+    do {
+      bench.run(100);
+      i2c_status = bench.read(0, register_i2c_status);
+    } while ((i2c_status >> 8 & 1) && ++polls < 100);
+    expect(!(i2c_status >> 8 & 1), name + ": master busy after the reset");
+  };
+
+  for (bool scl_high : {false, true}) {
+    std::string name = std::string("I2C write cut in its acknowledge, SCL ") + (scl_high ? "high" : "low");
+    slave.registers[0x0d] = 0x0330;
+    slave.registers[0x0e] = 0x5a5a;
+    bench.i2c(address_byte, true, false, false, false);
+    bench.i2c(0x0d, false, false, false, false);
+    bench.write(0, register_i2c, 0x012);
+    cut_by_reset(name, [&] { return slave.acknowledging(); }, scl_high);
+
+    uint32_t reported = bench.i2c(address_byte, true, false, false, false);
+    reported |= bench.i2c(0x0d, false, false, false, false);
+    reported |= bench.i2c(0xa1, false, false, false, false);
+    reported |= bench.i2c(0x8e, false, true, false, false);
+    reported &= reported_bits;
+    int written = slave.registers[0x0d], next = slave.registers[0x0e];
+    std::printf("%s: register 0x0d 0x%04x, 0x0e 0x%04x, I2C_STATUS error bits 0x%03x\n", name.c_str(),
+                written, next, reported);
+    if ((written != 0xa18e || next != 0x5a5a) && !reported) {
+      char text[160];
+      std::snprintf(text, sizeof text,
+                    "%s: register 0x0d 0x%04x and 0x0e 0x%04x after writing 0xa18e, and I2C_STATUS "
+                    "reports no error",
+                    name.c_str(), written, next);
+      fail(text);
+    }
+  }
+
+  for (bool scl_high : {false, true}) {
+    std::string name = std::string("I2C read cut at a zero bit, SCL ") + (scl_high ? "high" : "low");
+    slave.registers[0x31] = 0xbeef;
+    bench.i2c(address_byte, true, false, false, false);
+    bench.i2c(0x31, false, false, false, false);
+    bench.i2c(address_byte | 1, true, false, false, false);
+    bench.write(0, register_i2c, 1u << 10);
+    cut_by_reset(name, [&] { return slave.sending_zero(); }, scl_high);
+
+    uint32_t status = bench.i2c(address_byte, true, false, false, false);
+    status |= bench.i2c(0x31, false, false, false, false);
+    status |= bench.i2c(address_byte | 1, true, false, false, false);
+    uint32_t high = bench.i2c(0, false, false, true, false);
+    uint32_t low = bench.i2c(0, false, true, true, true);
+    uint32_t value = (high & 0xff) << 8 | (low & 0xff);
+    uint32_t errors = (status | high | low) & reported_bits;
+    std::printf("%s: next read 0x%04x, I2C_STATUS error bits 0x%03x\n", name.c_str(), value, errors);
+    if (errors || value != 0xbeef) {
+      char text[160];
+      std::snprintf(text, sizeof text, "%s: next read returned 0x%04x with I2C_STATUS error bits 0x%03x",
+                    name.c_str(), value, errors);
+      fail(text);
+    }
+  }
+
+  {
+    const std::string name = "I2C START on a bus held low";
+    bench.run(1000);
+    slave.stuck_low = true;
+
+    // SDA falling on an idle bus is a START to the sensor itself
+    bench.run(10);
+    int falls = slave.master_sda_pulls, pulses = slave.scl_falls, starts_before = slave.starts;
+    uint32_t held = bench.i2c(address_byte, true, false, false, false);
+    pulses = slave.scl_falls - pulses;
+    std::printf("%s: I2C_STATUS 0x%03x after %d SCL pulses\n", name.c_str(), held, pulses);
+    expect(!(held >> 8 & 1), name + ": command never ended");
+    expect(held >> 11 & 1, name + ": not reported in I2C_STATUS bit 11");
+    expect(!(bench.top_.i2c_scl_drive_low & 1) && !(bench.top_.i2c_sda_drive_low & 1),
+           name + ": lines not released");
+    expect(slave.master_sda_pulls == falls, name + ": master drove SDA, so a START was sent");
+    expect(pulses <= 9, name + ": " + std::to_string(pulses) + " SCL pulses, more than nine");
+
+    slave.stuck_low = false;
+    bench.run(1000);
+    uint32_t freed = bench.i2c(address_byte, true, true, false, false);
+    if ((freed & reported_bits) || slave.starts != starts_before + 1) {
+      char text[160];
+      std::snprintf(text, sizeof text, "%s: command after the bus was freed gave I2C_STATUS 0x%03x and %d STARTs",
+                    name.c_str(), freed, slave.starts - starts_before);
+      fail(text);
+    }
   }
 
   // channel 1 must be untouched by everything on channel 0

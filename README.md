@@ -41,7 +41,7 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 
 | target | what it does | where |
 |---|---|---|
-| `make ci` | lint, unit testbenches, model tests, the top-level testbench on the 104-slot build, synthesis and pack check of the 104-slot and 96-slot builds, the floorplan against both, the ASIC top in generic gates with its clock constraints read by OpenSTA, pin, I/O and crossing checks, the routed-report checks on planted reports, planted faults | CI |
+| `make ci` | lint, unit testbenches, model tests, the top-level testbench on the 104-slot build, synthesis and pack check of the 104-slot and 96-slot builds, the floorplan against both, the ASIC top in generic gates with its clock and port constraints read by OpenSTA, pin, I/O and crossing checks, the routed-report checks on planted reports, planted faults | CI |
 | `make -C tb/top run-test TEST=name` | one test of the top-level testbench | outside CI |
 | `make model` | the Murphi models | outside CI |
 | `make pnr`, `make pnr-seeds`, `make pnr-table` | place and route of the whole design on the committed seed (`PNR_SEED=n` for another), with the routed crossing check, the I/O budget, each clock's worst paths and a placement picture coloured by unit; `pnr-seeds` runs four seeds side by side and fails unless two meet every clock; `FLOORPLAN=flow/floorplan.tsv` adds the floorplan | outside CI |
@@ -261,12 +261,17 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     on the store answering each tile request with exactly its rows. A stray row for a context in a
     turn would stop a simulation at the collision check but is not prevented in hardware. The
     engine bench's `held-tiles` run serves held tiles out of order, which the store never does.
-32. **The ASIC constraint checks time nothing.** OpenSTA reads the constraints against the generic
-    netlist with a generated Liberty of nominal delays, so it shows that every command, object and
-    clock is accepted, every register is clocked and the crossing bounds apply, not that they are
-    met. The asynchronous groups use `-allow_paths`, an SDC 2.1 option that an older timer would
-    reject. `flow/asic_check.py` knows a fixed command list, so a new kind of constraint fails
-    until it is added.
+32. **The ASIC constraint checks time nothing.** The ASIC top's constraints give every bridge,
+    sensor, IMU, I2C and EXPOSURE port an input or output delay from the interface budgets and
+    cut the reset button, INT, the I2C levels, RESET_BAR and the LEDs. OpenSTA reads them against
+    the generic netlist with a generated Liberty of nominal delays, so it shows that every
+    command, object and clock is accepted, every register is clocked, every timed port has a
+    setup and a hold path on its own clock and the crossing bounds apply, not that any of them is
+    met. The pad cells are not in the netlist, so their delays are missing from every port path,
+    the peer and board figures are the interface document's assumed ones, and no load or drive
+    is set, because those come from the ASIC team's pad library. The asynchronous groups use
+    `-allow_paths`, an SDC 2.1 option that an older timer would reject. `flow/asic_check.py` knows
+    a fixed command list, so a new kind of constraint fails until it is added.
 33. **Routed-report checks in CI run on generated reports.** `make flow-checks` builds its planted
     reports from the specification's lists and the placed pin shell, because CI has no routed
     design; the same plants were applied to a real routed report by hand once. The routed bit count
