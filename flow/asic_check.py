@@ -170,9 +170,12 @@ class Netlist:
         clock = self.clock_source(name, bit) if isinstance(bit, int) else "a constant"
         return kind, clock, edge
 
-    def forward(self, bit):
-        """What a top input bit reaches: registers, synchronizers, resets and output ports."""
+    def reach(self, bit, forward):
+        """Forward from a top input bit, the registers, synchronizers, resets and output ports
+        that it reaches. Backward from a top output bit, the registers, synchronizers and input
+        ports that drive it."""
         found, seen, stack = set(), set(), [(TOP, bit)]
+        onward = "output" if forward else "input"
         while stack:
             name, bit = stack.pop()
             if (name, bit) in seen:
@@ -180,12 +183,16 @@ class Netlist:
             seen.add((name, bit))
             sinks, drivers, inputs, outputs = self.index(name)
             cells = self.modules[name]["cells"]
-            for port, position in outputs.get(bit, []):
+            for port, position in (outputs if forward else inputs).get(bit, []):
                 if name == TOP:
                     found.add(("port", port_bit(self.modules[TOP], port, position), ""))
                 elif (step := self.up(name, port, position)) is not None:
                     stack.append(step)
-            for cell_name, pin, position in sinks.get(bit, []):
+            if forward:
+                ends = sinks.get(bit, [])
+            else:
+                ends = [drivers[bit]] if bit in drivers else []
+            for cell_name, pin, position in ends:
                 cell = cells[cell_name]
                 kind = cell["type"]
                 if kind in self.modules:
@@ -194,51 +201,18 @@ class Netlist:
                         stack.append((kind, child_bit))
                 elif kind in self.SEQUENTIAL or (kind == "$memrd_v2" and
                                                  int(cell["parameters"]["CLK_ENABLE"], 2)):
-                    found.add(self.element(name, cell, pin))
+                    found.add(self.element(name, cell, pin if forward else "Q"))
                 else:
-                    for out_pin, direction in cell["port_directions"].items():
-                        if direction == "output":
-                            stack += [(name, out) for out in cell["connections"][out_pin]
-                                      if isinstance(out, int)]
-        return found
-
-    def backward(self, bit):
-        """What drives a top output bit: registers, synchronizers and input ports."""
-        found, seen, stack = set(), set(), [(TOP, bit)]
-        while stack:
-            name, bit = stack.pop()
-            if (name, bit) in seen:
-                continue
-            seen.add((name, bit))
-            sinks, drivers, inputs, outputs = self.index(name)
-            cells = self.modules[name]["cells"]
-            for port, position in inputs.get(bit, []):
-                if name == TOP:
-                    found.add(("port", port_bit(self.modules[TOP], port, position), ""))
-                elif (step := self.up(name, port, position)) is not None:
-                    stack.append(step)
-            if bit not in drivers:
-                continue
-            cell_name, pin, position = drivers[bit]
-            cell = cells[cell_name]
-            kind = cell["type"]
-            if kind in self.modules:
-                child_bit = self.modules[kind]["ports"][pin]["bits"][position]
-                if isinstance(child_bit, int):
-                    stack.append((kind, child_bit))
-            elif kind in self.SEQUENTIAL or (kind == "$memrd_v2" and
-                                             int(cell["parameters"]["CLK_ENABLE"], 2)):
-                found.add(self.element(name, cell, "Q"))
-            else:
-                if kind == "$memrd_v2":
-                    memory = cell["parameters"]["MEMID"]
-                    found |= {self.element(name, writer, "DATA") for writer in cells.values()
-                              if writer["type"] == "$memwr_v2"
-                              and writer["parameters"]["MEMID"] == memory}
-                for in_pin, direction in cell["port_directions"].items():
-                    if direction == "input":
-                        stack += [(name, source) for source in cell["connections"][in_pin]
-                                  if isinstance(source, int)]
+                    # an asynchronous read is driven by the memory's write ports
+                    if not forward and kind == "$memrd_v2":
+                        memory = cell["parameters"]["MEMID"]
+                        found |= {self.element(name, writer, "DATA") for writer in cells.values()
+                                  if writer["type"] == "$memwr_v2"
+                                  and writer["parameters"]["MEMID"] == memory}
+                    for other_pin, direction in cell["port_directions"].items():
+                        if direction == onward:
+                            stack += [(name, other) for other in cell["connections"][other_pin]
+                                      if isinstance(other, int)]
         return found
 
 
@@ -563,7 +537,7 @@ def check_ports(design, found):
     reach = {}
     for port, (direction, bit) in bits.items():
         if port not in clock_ports and isinstance(bit, int):
-            reach[port] = netlist.forward(bit) if direction == "input" else netlist.backward(bit)
+            reach[port] = netlist.reach(bit, forward=direction == "input")
 
     def clock_name(source):
         return clock_targets.get(source, f"the unconstrained clock from {source}")

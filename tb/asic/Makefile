@@ -13,7 +13,7 @@ RTL_ROOT ?= $(ROOT)/rtl
 RTL := $(RTL_ROOT)/core/vio_pkg.sv $(RTL_ROOT)/asic/vio_asic_top.sv
 RTL_DEPENDENCIES := $(wildcard $(RTL_ROOT)/core/*.sv $(RTL_ROOT)/asic/*.sv)
 TESTBENCH := $(HERE)/asic_tb.cpp
-HEADERS   := $(ROOT)/tb/host/ft232h_model.hpp $(ROOT)/tb/host/host_packets.hpp
+HEADERS   := $(ROOT)/tb/host/ft232h_model.hpp $(ROOT)/tb/host/host_packets.hpp $(ROOT)/tb/host/host_bench.hpp
 
 VERILATOR_FLAGS := --cc --exe --build --top-module vio_asic_top -GSLOTS=$(SLOTS) \
                    -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \

@@ -1,15 +1,12 @@
 // Bridge testbench of the ASIC top, with the FT232H pin model of the host interface testbench
 #include "Vvio_asic_top.h"
 #include "Vvio_asic_top___024root.h"
-#include "ft232h_model.hpp"
+#include "host_bench.hpp"
 #include "host_packets.hpp"
-#include "verilated.h"
 
 #include <algorithm>
 #include <cstdio>
-#include <functional>
 #include <map>
-#include <memory>
 #include <random>
 #include <string>
 #include <vector>
@@ -19,28 +16,6 @@ using host::Record;
 #define BRIDGE_NET(name) top->rootp->vio_asic_top__DOT__core__DOT__host__DOT__bridge__DOT__##name
 
 namespace {
-
-constexpr uint64_t CORE_HALF_PS = 10000;  // 50 MHz
-constexpr uint64_t USB_HALF_PS = 8333;    // 60 MHz
-
-constexpr uint16_t REG_IDENTITY = 0x0000;
-constexpr uint16_t REG_VERSION = 0x0001;
-constexpr uint16_t REG_WIDTH = 0x0002;
-constexpr uint16_t REG_HEIGHT = 0x0003;
-constexpr uint16_t REG_CAMERA_ENABLE = 0x0004;
-constexpr uint16_t REG_FRAME_PERIOD = 0x0005;
-constexpr uint16_t REG_EXPOSURE_LENGTH = 0x0006;
-constexpr uint16_t REG_COMMIT = 0x000B;
-constexpr uint16_t REG_ERROR_FLAGS = 0x000D;
-constexpr uint16_t REG_LED = 0x000E;
-constexpr uint16_t REG_TRACE_TRIGGER_SLOT = 0x9003;
-constexpr uint16_t REG_TRACE_TRIGGER_STATUS = 0x9004;
-constexpr uint16_t REG_TRACE_TRIGGER_ITERATION = 0x9005;
-constexpr uint16_t REG_TRACE_TRIGGER_GROWTH = 0x9006;
-constexpr uint16_t REG_TRACE_PRE_DEPTH = 0x9007;
-
-constexpr uint32_t IDENTITY = 0x5356494F;
-constexpr uint32_t ERROR_FRAMING = 1u << 1;
 
 std::string hex(uint32_t value, int digits = 8) {
   char text[16];
@@ -174,16 +149,9 @@ struct Receiver {
   }
 };
 
-class Bench {
-  // The context must outlive the model, so it is declared first.
-  std::unique_ptr<VerilatedContext> context_;
-
+class Bench : public HostBench<Vvio_asic_top> {
 public:
-  explicit Bench(uint32_t seed) : context_(std::make_unique<VerilatedContext>()), ftdi(seed * 7 + 1) {
-    context_->randReset(2);
-    context_->randSeed(static_cast<int>(seed));
-    top = std::make_unique<Vvio_asic_top>(context_.get());
-
+  explicit Bench(uint32_t seed) : HostBench(seed, true) {
     // Idle sensors and IMU
     top->core_clock = 0;
     top->usb_clock = 0;
@@ -216,44 +184,12 @@ public:
     receiver = Receiver();
   }
 
-  ~Bench() { top->final(); }
+  ~Bench() override { top->final(); }
 
-  std::unique_ptr<Vvio_asic_top> top;
-  Ft232hModel ftdi;
   Receiver receiver;
   RelationMonitor relation;
-  uint64_t core_cycles = 0;
   uint64_t usb_edges = 0;
   bool planted_output_stage = false;  // the FT232H sees every chip output one edge late
-
-  void run_cycles(uint64_t count) {
-    uint64_t end = core_cycles + count;
-    while (core_cycles < end) step();
-  }
-
-  bool run_until(const std::function<bool()> &done, uint64_t limit) {
-    uint64_t end = core_cycles + limit;
-    while (core_cycles < end) {
-      if (done()) return true;
-      step();
-    }
-    return done();
-  }
-
-  void send(const std::vector<uint8_t> &bytes) {
-    ftdi.to_device.insert(ftdi.to_device.end(), bytes.begin(), bytes.end());
-    bytes_sent_ += bytes.size();
-  }
-
-  size_t bytes_read() const { return bytes_sent_ - ftdi.to_device.size(); }
-
-  // The host opens its session with a zero byte, which the decoder discards after a reset
-  bool open_session() {
-    send({0x00});
-    bool read = run_until([&] { return ftdi.to_device.empty(); }, 20000);
-    run_cycles(200);
-    return read;
-  }
 
   bool await_reads(size_t count, uint64_t limit) {
     bool done = run_until([&] { return receiver.read_count >= count; }, limit);
@@ -282,12 +218,6 @@ private:
     }
   }
 
-  uint64_t next_core_ = CORE_HALF_PS;
-  uint64_t next_usb_ = USB_HALF_PS / 2;
-  bool core_level_ = false;
-  bool usb_level_ = false;
-  size_t bytes_sent_ = 0;
-
   // Pin relation state
   unsigned edges_out_of_reset_ = 0;
   bool button_pressed_ = false;
@@ -295,23 +225,9 @@ private:
   Presented previous_presented_;
   Ft232hPins staged_;
 
-  void step() {
-    if (next_core_ <= next_usb_) {
-      next_core_ += CORE_HALF_PS;
-      core_level_ = !core_level_;
-      top->core_clock = core_level_;
-      top->eval();
-      if (core_level_) core_cycles++;
-    } else {
-      next_usb_ += USB_HALF_PS;
-      usb_level_ = !usb_level_;
-      if (usb_level_) {
-        usb_rising();
-      } else {
-        top->usb_clock = 0;
-        top->eval();
-      }
-    }
+  void set_core_clock(bool level) override {
+    top->core_clock = level;
+    top->eval();
   }
 
   Ft232hPins chip_pins() const {
@@ -340,7 +256,7 @@ private:
   }
 
   // Edge m: the levels just before it are those of cycle m-1
-  void usb_rising() {
+  void usb_rising() override {
     usb_edges++;
     uint64_t edge = usb_edges;
     Ft232hPins pins = chip_pins();
@@ -461,7 +377,14 @@ bool compare_reads(const std::vector<ReadReply> &got, const std::vector<ReadRepl
   return true;
 }
 
-using Test = std::function<bool(std::string &)>;
+// RXF# gaps and TXE# rises, both at one chance per edge
+void set_flow_control(Ft232hConfig &config, double chance, int rxf_gap_max, int txe_max_high) {
+  config.rxf_gap_chance = chance;
+  config.rxf_gap_max = rxf_gap_max;
+  config.txe_rise_chance = chance;
+  config.txe_min_high = 1;
+  config.txe_max_high = txe_max_high;
+}
 
 // A zero byte and one IDENTITY read in one frame burst after reset
 bool test_identity_read(std::string &why) {
@@ -527,11 +450,7 @@ bool test_ten_reads(std::string &why, bool planted_lost_byte) {
 // A few hundred writes and reads under RXF# gaps and TXE# rises
 bool test_mixed_traffic(std::string &why) {
   Bench bench(3);
-  bench.ftdi.config.rxf_gap_chance = 0.05;
-  bench.ftdi.config.rxf_gap_max = 8;
-  bench.ftdi.config.txe_rise_chance = 0.05;
-  bench.ftdi.config.txe_min_high = 1;
-  bench.ftdi.config.txe_max_high = 12;
+  set_flow_control(bench.ftdi.config, 0.05, 8, 12);
   if (!bench.open_session()) {
     why = "the session's zero byte was never read";
     return false;
@@ -576,11 +495,7 @@ bool test_mixed_traffic(std::string &why) {
 bool test_pin_relation(std::string &why, bool planted_output_stage) {
   Bench bench(4);
   bench.planted_output_stage = planted_output_stage;
-  bench.ftdi.config.rxf_gap_chance = 0.1;
-  bench.ftdi.config.rxf_gap_max = 4;
-  bench.ftdi.config.txe_rise_chance = 0.1;
-  bench.ftdi.config.txe_min_high = 1;
-  bench.ftdi.config.txe_max_high = 6;
+  set_flow_control(bench.ftdi.config, 0.1, 4, 6);
   if (!bench.open_session()) {
     why = "the session's zero byte was never read";
     return false;
@@ -630,38 +545,14 @@ int main(int argc, char **argv) {
       {"pin_relation", [](std::string &why) { return test_pin_relation(why, false); }},
   };
 
-  // Planted faults in the bench, each of which the named check must catch
-  struct Planted {
-    std::string name;
-    std::string caught_by;  // part of the failure text
-    Test test;
-  };
+  // Planted faults in the bench
   std::vector<Planted> planted = {
       {"planted_lost_byte", "replies", [](std::string &why) { return test_ten_reads(why, true); }},
       {"planted_output_stage", "sampled by the FT232H",
        [](std::string &why) { return test_pin_relation(why, true); }},
   };
 
-  std::string only = argc > 1 && argv[1][0] != '+' ? argv[1] : "";
-  int passed = 0;
-  int failed = 0;
-  for (auto &[name, test] : tests) {
-    if (!only.empty() && name != only) continue;
-    std::string why;
-    bool ok = test(why);
-    std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), why.empty() ? "" : ": ", why.c_str());
-    std::fflush(stdout);
-    (ok ? passed : failed)++;
-  }
-  for (auto &item : planted) {
-    if (!only.empty() && item.name != only) continue;
-    std::string why;
-    bool caught = !item.test(why) && why.find(item.caught_by) != std::string::npos;
-    std::printf("%s %s: %s\n", caught ? "PASS" : "FAIL", item.name.c_str(),
-                caught ? ("caught, " + why).c_str() : why.empty() ? "not caught" : ("other failure, " + why).c_str());
-    std::fflush(stdout);
-    (caught ? passed : failed)++;
-  }
-  std::printf("asic bridge tests: %d passed, %d failed\n", passed, failed);
-  return failed == 0 && passed > 0 ? 0 : 1;
+  TestCounts counts = run_tests(argc, argv, tests, planted);
+  std::printf("asic bridge tests: %d passed, %d failed\n", counts.passed, counts.failed);
+  return counts.failed == 0 && counts.passed > 0 ? 0 : 1;
 }

@@ -35,7 +35,7 @@ test: lint $(BUILD)/Vhost_tb_top planted-reserve
 PLANTED := $(BUILD)/planted-reserve
 PLANTED_RTL := $(patsubst $(RTL_ROOT)/core/result_queue.sv,$(PLANTED)/result_queue.sv,$(RTL))
 
-planted-reserve: $(RTL) host_tb_top.sv host_tb.cpp ft232h_model.hpp host_packets.hpp $(MODEL_SOURCES)
+planted-reserve: $(RTL) host_tb_top.sv host_tb.cpp ft232h_model.hpp host_packets.hpp host_bench.hpp $(MODEL_SOURCES)
 	mkdir -p $(PLANTED)
 	sed 's/reply_request\[\([01]\)\] && !reply_outstanding/reply_reserve_valid[\1] \&\& !reply_outstanding/' \
 	  $(RTL_ROOT)/core/result_queue.sv > $(PLANTED)/result_queue.sv
@@ -56,7 +56,7 @@ lint:
 	  yosys -q -p "read_slang -Werror $(RTL) --top $$unit; hierarchy -check -top $$unit; proc; check -assert" || exit 1; \
 	done
 
-$(BUILD)/Vhost_tb_top: $(RTL) host_tb_top.sv host_tb.cpp ft232h_model.hpp host_packets.hpp \
+$(BUILD)/Vhost_tb_top: $(RTL) host_tb_top.sv host_tb.cpp ft232h_model.hpp host_packets.hpp host_bench.hpp \
                       $(MODEL_SOURCES) $(MODEL)/include/vio/record.hpp
 	mkdir -p $(BUILD)
 	verilator --cc --exe --build -j 4 -Wno-fatal --top-module host_tb_top \

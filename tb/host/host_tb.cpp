@@ -1,17 +1,14 @@
 // Host interface, global control and result queue testbench
 #include "Vhost_tb_top.h"
-#include "ft232h_model.hpp"
+#include "host_bench.hpp"
 #include "host_packets.hpp"
-#include "verilated.h"
 #include "vio/record.hpp"
 
 #include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
-#include <functional>
 #include <map>
-#include <memory>
 #include <random>
 #include <set>
 #include <string>
@@ -20,32 +17,6 @@
 using host::Record;
 
 namespace {
-
-constexpr uint64_t CORE_HALF_PS = 10000;  // 50 MHz
-constexpr uint64_t USB_HALF_PS = 8333;    // 60 MHz, before drift
-
-// Control window registers
-constexpr uint16_t REG_IDENTITY = 0x000;
-constexpr uint16_t REG_WIDTH = 0x002;
-constexpr uint16_t REG_HEIGHT = 0x003;
-constexpr uint16_t REG_CAMERA_ENABLE = 0x004;
-constexpr uint16_t REG_FRAME_PERIOD = 0x005;
-constexpr uint16_t REG_EXPOSURE_LENGTH = 0x006;
-constexpr uint16_t REG_TRIGGER = 0x007;
-constexpr uint16_t REG_COMMIT = 0x00B;
-constexpr uint16_t REG_RESET = 0x00C;
-constexpr uint16_t REG_ERROR_FLAGS = 0x00D;
-constexpr uint16_t REG_LED = 0x00E;
-constexpr uint16_t QUEUE_FRAMES_DROPPED = 0x7002;
-constexpr uint16_t QUEUE_MARKERS = 0x7003;
-constexpr uint16_t QUEUE_IMU_DROPPED = 0x7004;
-
-constexpr uint32_t ERROR_ACCESS = 1u << 0;
-constexpr uint32_t ERROR_FRAMING = 1u << 1;
-constexpr uint32_t ERROR_RESERVED = 1u << 2;
-constexpr uint32_t ERROR_USB_STOPPED = 1u << 3;
-constexpr uint32_t ERROR_GEOMETRY = 1u << 4;
-constexpr uint32_t ERROR_TRIGGER = 1u << 5;
 
 // Header flags
 constexpr unsigned FLAG_DROPPED = 1;
@@ -127,14 +98,9 @@ struct ReplyJob {
   bool sent = false;
 };
 
-class Bench {
-  // The context must outlive the model, so it is declared first.
-  std::unique_ptr<VerilatedContext> context_;
-
+class Bench : public HostBench<Vhost_tb_top> {
 public:
-  explicit Bench(uint32_t seed, double usb_drift_ppm = 0.0)
-      : context_(std::make_unique<VerilatedContext>()), random_(seed), ftdi(seed * 7 + 1) {
-    top = std::make_unique<Vhost_tb_top>(context_.get());
+  explicit Bench(uint32_t seed, double usb_drift_ppm = 0.0) : HostBench(seed, false), random_(seed) {
     usb_half_ps_ = static_cast<uint64_t>(USB_HALF_PS * (1.0 + usb_drift_ppm * 1e-6));
     top->button_n = 0;
     top->usb_reset_force = 0;
@@ -146,17 +112,12 @@ public:
     top->button_n = 1;
     run_cycles(400);
 
-    // The host opens its session with a zero byte, which the decoder discards after a reset
-    send({0x00});
-    run_until([&] { return ftdi.to_device.empty(); }, 10000);
-    run_cycles(100);
+    open_session(10000, 100);
     ftdi.clear();
     monitor_bytes.clear();
   }
 
-  std::unique_ptr<Vhost_tb_top> top;
   std::mt19937 random_;
-  Ft232hModel ftdi;
 
   // Remote slave behind windows other than 0x0 and 0x7
   std::map<uint16_t, uint32_t> remote_memory;
@@ -183,29 +144,9 @@ public:
   uint64_t exposure_mismatch = 0;
   uint64_t exposure_rise_without_trigger = 0;
   std::vector<uint64_t> commit_cycles;
-  uint64_t core_cycles = 0;
   uint64_t usb_cycles = 0;
   uint64_t space_errors = 0;
   uint64_t early_reply_grants = 0;  // granted before the queue's request register saw the request
-  bool usb_clock_running = true;
-
-  void run_cycles(uint64_t count) {
-    uint64_t end = core_cycles + count;
-    while (core_cycles < end) step();
-  }
-
-  bool run_until(const std::function<bool()> &done, uint64_t limit) {
-    uint64_t end = core_cycles + limit;
-    while (core_cycles < end) {
-      if (done()) return true;
-      step();
-    }
-    return done();
-  }
-
-  void send(const std::vector<uint8_t> &bytes) {
-    ftdi.to_device.insert(ftdi.to_device.end(), bytes.begin(), bytes.end());
-  }
 
   // Read records of count words from address, looked for in what the host got after start
   bool await_reads(size_t start, uint16_t address, unsigned count, std::vector<uint32_t> &values,
@@ -332,53 +273,18 @@ public:
   }
 
 private:
-  uint64_t now_ = 0;
-  uint64_t next_core_ = CORE_HALF_PS;
-  uint64_t next_usb_ = USB_HALF_PS / 2;
-  uint64_t usb_half_ps_ = USB_HALF_PS;
-  bool core_level_ = false;
-  bool usb_level_ = false;
-
   // Remote slave state
   bool remote_busy_ = false;
   int remote_wait_ = 0;
   bool last_exposure_high_ = false;
   bool reply_requested_[2] = {false, false};
 
-  void step() {
-    bool core_first = !usb_clock_running || next_core_ <= next_usb_;
-    if (core_first) {
-      now_ = next_core_;
-      next_core_ += CORE_HALF_PS;
-      core_level_ = !core_level_;
-      if (core_level_)
-        core_rising();
-      else {
-        top->clock = 0;
-        top->eval();
-      }
-    } else {
-      now_ = next_usb_;
-      next_usb_ += usb_half_ps_;
-      usb_level_ = !usb_level_;
-      if (usb_level_)
-        usb_rising();
-      else {
-        top->usb_clock = 0;
-        top->eval();
-      }
-    }
+  void set_core_clock(bool level) override {
+    top->clock = level;
+    top->eval();
   }
 
-public:
-  void stop_usb_clock() { usb_clock_running = false; }
-  void start_usb_clock() {
-    usb_clock_running = true;
-    next_usb_ = now_ + usb_half_ps_;
-  }
-
-private:
-  void usb_rising() {
+  void usb_rising() override {
     Ft232hPins pins;
     pins.data_out = top->usb_data_pin_out;
     pins.data_drive = top->usb_data_pin_drive;
@@ -400,16 +306,7 @@ private:
     usb_cycles++;
   }
 
-  void core_rising() {
-    sample();
-    top->clock = 1;
-    top->eval();
-    core_cycles++;
-    drive();
-    top->eval();
-  }
-
-  void sample() {
+  void sample() override {
     if (top->monitor_byte_valid) monitor_bytes.push_back(top->monitor_byte);
     if (top->monitor_space_error) space_errors++;
 
@@ -475,7 +372,7 @@ private:
     if (top->commit) commit_cycles.push_back(core_cycles);
   }
 
-  void drive() {
+  void drive() override {
     // Remote slave answer
     top->remote_ready = 0;
     if (remote_busy_) {
@@ -542,6 +439,7 @@ private:
     // IMU samples
     top->imu_record_valid = imu_pending > 0;
     if (imu_pending) set_record(top->imu_record, 0, imu(imu_next));
+    top->eval();
   }
 };
 
@@ -768,14 +666,12 @@ bool protocol_clean(const Bench &bench, std::string &why) {
 
 // Tests
 
-using Test = std::function<bool(std::string &)>;
-
 bool test_packets(std::string &why) {
   Bench bench(11);
   bench.ftdi.config.drain_per_edge = 1.0;
 
   uint32_t identity = 0;
-  if (!bench.read_register(REG_IDENTITY, identity) || identity != 0x5356494F) {
+  if (!bench.read_register(REG_IDENTITY, identity) || identity != IDENTITY) {
     why = "identity read failed";
     return false;
   }
@@ -2217,12 +2113,7 @@ int main(int argc, char **argv) {
       {"usb_stop_led", test_usb_stop_led},
   };
 
-  // Planted faults in the bench, each of which the named check must catch
-  struct Planted {
-    std::string name;
-    std::string caught_by;  // part of the failure text
-    Test test;
-  };
+  // Planted faults in the bench
   std::vector<Planted> planted = {
       {"planted_txe_taken_while_high", "differs", [](std::string &why) { return test_txe_single_edge(why, true); }},
       {"planted_valid_frame_as_bad", "framing flag not set", [](std::string &why) { return test_framing(why, true); }},
@@ -2234,26 +2125,8 @@ int main(int argc, char **argv) {
       {"planted_unexpected_flag", "the model gives", [](std::string &why) { return test_queue_markers(why, true); }},
   };
 
-  std::string only = argc > 1 && argv[1][0] != '+' ? argv[1] : "";
-  int passed = 0;
-  int failed = 0;
-  for (auto &[name, test] : tests) {
-    if (!only.empty() && name != only) continue;
-    std::string why;
-    bool ok = test(why);
-    std::printf("%s %s%s%s\n", ok ? "PASS" : "FAIL", name.c_str(), ok ? "" : ": ", ok ? "" : why.c_str());
-    std::fflush(stdout);
-    (ok ? passed : failed)++;
-  }
-  for (auto &item : planted) {
-    if (!only.empty() && item.name != only) continue;
-    std::string why;
-    bool caught = !item.test(why) && why.find(item.caught_by) != std::string::npos;
-    std::printf("%s %s: %s\n", caught ? "PASS" : "FAIL", item.name.c_str(),
-                caught ? ("caught, " + why).c_str() : why.empty() ? "not caught" : ("other failure, " + why).c_str());
-    std::fflush(stdout);
-    (caught ? passed : failed)++;
-  }
-  std::printf("host tests: %d passed, %d failed, %s\n", passed, failed, failed == 0 && passed > 0 ? "PASS" : "FAIL");
-  return failed == 0 && passed > 0 ? 0 : 1;
+  TestCounts counts = run_tests(argc, argv, tests, planted);
+  bool passed = counts.failed == 0 && counts.passed > 0;
+  std::printf("host tests: %d passed, %d failed, %s\n", counts.passed, counts.failed, passed ? "PASS" : "FAIL");
+  return passed ? 0 : 1;
 }
