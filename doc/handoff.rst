@@ -73,7 +73,7 @@ each on its peers. No port accepts a transfer while the logic behind it is in re
        byte, and read answers already taken by the serializer are lost.
    * - pixel 0, pixel 1
      - sensor PIXCLK on N6 and H2
-     - 27 MHz (36 MHz at most)
+     - 27 MHz (input timing to 36 MHz)
      - button, PLL lock loss, RESET bit c or 5 + c
      - Clears that channel's frame tracker and the write side of its FIFO. A frame in progress is
        announced as dropped, and the other channel is not touched.

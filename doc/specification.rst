@@ -120,12 +120,12 @@ tracking control of camera c serve engines 2c and 2c+1.
      - bridge side of the host interface
    * - ``camera0_pixel_clock``
      - sensor 0
-     - 27 MHz, at most 36 MHz
+     - 27 MHz for whole frames under a full-load pass, input timing to 36 MHz
      - N6 (PCLKT7_0)
      - capture 0 front end
    * - ``camera1_pixel_clock``
      - sensor 1
-     - 27 MHz, at most 36 MHz
+     - 27 MHz for whole frames under a full-load pass, input timing to 36 MHz
      - H2 (PCLKT6_0)
      - capture 1 front end
 
@@ -134,6 +134,14 @@ The sensors are clocked by their own oscillator, so the two pixel clocks, ``usb_
 the parameter ``SDRAM_SHIFT_DEGREES`` of ``vio_top`` in steps of 7.5 degrees, an eighth of a VCO
 cycle. ``vio_top`` sets 202, which rounds to 202.5 degrees. The phase comes from the SDRAM budget
 in the interface document, section "SDRAM".
+
+Both tops keep a frame whole up to a 27 MHz pixel clock, the requirements' figure, while a
+full-load pass runs over its readout. On ``vio_top`` the 300-frame runs (``make -C tb/top
+fullrun``) show it at worst-case load. On ``vio_asic_top`` no run shows it. Its behavioural pyramid
+macro serves queued requests in order, so a segment write can wait behind tile reads, and with a
+faster pixel clock the pyramid builders can overrun (ERROR_FLAGS bits 10 and 11) and the frame is
+dropped. The 36 MHz of the sensor budget in the interface document covers the input registers
+alone.
 
 Divided and gated clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -631,7 +639,7 @@ Segments and the frame marks leave through one 16-entry queue in stream order, s
 A segment is copied from its packer's older buffer into the queue one word per cycle, four cycles
 in all, and level 0 goes first when several levels wait. Marks wait for a copy to end. One entry is
 kept for an abort mark, and the other 15 ride out about 500 core cycles (10 µs) of store stall at
-the sensor's pixel rate. When a level's pixel arrives while the buffer it writes still holds a
+a 27 MHz pixel clock. When a level's pixel arrives while the buffer it writes still holds a
 segment that the queue has not taken, the frame is overrun, so a level may finish one more segment
 before the queue takes the one before. Its remaining pixels are dropped and it ends in
 ``frame_abort`` after the segments already queued, or without any mark if not even its start was
@@ -867,7 +875,9 @@ used. The committed set holds, per camera: the valid mask, the prediction mode, 
 table, conv_threshold, resid_threshold and diverge_limit, the builder's det_log2_threshold and
 eig_threshold, and the gyro settings of "Gyro integration and projection". The builder uses the
 thresholds latched by the pass of the frame it builds from. After a reset every staging and
-committed field is zero except FOCAL_X and FOCAL_Y, which are 1024 as in the model. A
+committed field is zero except the prediction tables and FOCAL_X and FOCAL_Y, which are 1024 as in
+the model. No reset clears the macro that holds the prediction tables, so they have no defined
+value until the host writes them, and the first COMMIT copies the staging table as it stands. A
 resid_threshold of zero loses every feature with a nonzero residual, so the host stages every
 parameter before its first COMMIT.
 
@@ -986,7 +996,8 @@ A transfer lowers CS#, waits one SCLK half-period, and shifts its bytes out most
 first. SCLK idles high, MOSI changes as SCLK falls, and MISO is sampled at the end of each high
 phase, just before the next falling edge, which gives the part a whole SCLK period to answer
 through both pin registers. CS# rises 13 ticks (520 ns) after the last high phase and stays high
-for 25 ticks before the next transfer.
+for at least 25 ticks (1 µs) before the next transfer. The master's own gap is 25 ticks, and the
+sequencer's hand-off of the next command adds to it.
 
 .. list-table::
    :header-rows: 1
@@ -997,21 +1008,22 @@ for 25 ticks before the next transfer.
      - SCLK
    * - configuration write
      - table address with bit 7 clear, value
-     - CONFIG_HALF_PERIOD ticks per half-period, at least 13 (961.5 kHz), 18.68 µs a write
+     - CONFIG_HALF_PERIOD ticks per half-period, at least 13 (961.5 kHz), at least 18.68 µs a
+       write
    * - burst read
      - BURST_ADDRESS with bit 7 set, then six bytes read (x, y, z, high byte first)
      - DATA_HALF_PERIOD ticks, at least 2 (6.25 MHz). The default 3 (4.17 MHz) keeps CS# low
        for 14.08 µs
 
-After a reset the seven default table entries take 130.8 µs, and interrupts are not sampled until
-they are done. An INT rise is synchronized by a ``vio_sync_cell`` and stamped at once. If the
+After a reset the seven default table entries take at least 130.8 µs, and interrupts are not sampled
+until they are done. An INT rise is synchronized by a ``vio_sync_cell`` and stamped at once. If the
 synchronizer's first flop sees INT high at the edge that ends the cycle whose timebase is t, the
-stamp is t + 2, or t + 3 when that flop resolves a cycle late. The burst starts a few cycles
-later, and the sample enters the ring and is offered to the result queue 1 µs after CS# rises,
-about 15.1 µs after the edge at the default SCLK. Stamps are therefore within 60 ns of the pin and
-never depend on the transfer. The top-level testbench checks every stamp against t + 2 and t + 3,
-with t found from the first core edge that samples the INT level it drives, and against the
-requirement's 20 µs as the outer limit.
+stamp is t + 2, or t + 3 when that flop resolves a cycle late. The burst starts a few cycles later,
+and the sample enters the ring and is offered to the result queue 1 µs after CS# rises, about
+15.1 µs after the edge at the default SCLK. Stamps are therefore within 60 ns of the pin and never
+depend on the transfer. The top-level testbench checks every stamp against t + 2 and t + 3, with t
+found from the first core edge that samples the INT level it drives, and against the requirement's
+20 µs as the outer limit.
 
 An edge is accepted when the table has been written, CONTROL.ENABLE is set and no rerun is
 pending. An edge that comes while an accepted one still waits for its sample (from the accepted
@@ -1605,8 +1617,9 @@ Every cycle in which the request register is free, the arbiter loads one request
 wins when the write-data register is free, and the two cameras alternate when both wait. Otherwise
 the tile sequencer issues its next row part if it has a free row slot. The sequencer takes one tile
 request at a time, round robin over engines 0 to 3 and builders 0 and 1, and takes the host port
-only when none of them waits. So pyramid writes come first, then tile reads round robin, then host
-reads.
+only when none of them waits. So pyramid writes come first at the request register, then tile
+reads round robin, then host reads. Both macros serve their queued requests in order, so past the
+request register a segment write still waits behind the tile reads queued before it.
 
 Frame-buffer ownership
 ----------------------
@@ -1931,10 +1944,10 @@ exceeds about 770 cycles against the 781 that 8192 refreshes in 64 ms allow.
 After every reset the controller waits 8 cycles with NOP, enough for tRAS, tRC, tWR and tRFC of a
 command launched just before the reset, because the SDRAM may still hold open rows. It then issues
 PRECHARGE ALL, LOAD MODE REGISTER (0x020, burst length 1, sequential, CAS latency 2) and two AUTO
-REFRESH commands before it accepts work. Only a global reset adds the 100 µs power-up wait in
-front, because a wait that long after a controller reset alone would let refreshes lapse while the
-part still holds data. The part's timings are parameters of the RTL and the model, with the assumed
-figures listed in the interface document, section "SDRAM".
+REFRESH commands before it accepts work. A global reset adds the 100 µs power-up wait in front,
+and a controller reset skips it once it has run to its end, because a wait that long would then
+let refreshes lapse while the part still holds data. The part's timings are parameters of the RTL
+and the model, with the assumed figures listed in the interface document, section "SDRAM".
 
 =================================================  ===================================
 figure                                             value
@@ -2230,7 +2243,8 @@ clock.
        overlaps the time from its start at the store to its last write issued at the pins, and
        is whole otherwise. Tracking sees ``store_error`` on the features whose tiles failed, and
        the next frame starts in a clean buffer. The controller reinitializes without the
-       power-up wait, within 14 core cycles of the request's end.
+       power-up wait, within 14 core cycles of the request's end. A controller reset during the
+       power-up wait after a global reset starts that wait again.
    * - usb
      - button, PLL not locked, RESET bit 3, the usb clock detector
      - Resets the bridge and empties both byte crossings. The packet decoder abandons a frame in
@@ -2494,8 +2508,9 @@ slots, a full-load pass of 61,976 cycles (lane occupancy 99.2%) with tiles deliv
 then sometimes wait for tiles together, and the other two cannot fill every turn because a context
 takes at most one turn in three. Both are well inside the 4.57 ms of tile reads.
 
-The pyramid builder's queue rides out 10 µs of store stall during readout. A template build takes
-about 10 µs of computation plus four window reads, at most 601 cycles without the reads.
+The pyramid builder's queue rides out 10 µs of store stall during readout at 27 MHz. A template
+build takes about 10 µs of computation plus four window reads, at most 601 cycles without the
+reads.
 
 Projection time
 ~~~~~~~~~~~~~~~
