@@ -41,7 +41,7 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 
 | target | what it does | where |
 |---|---|---|
-| `make ci` | lint, unit testbenches, model tests, the top-level testbench on the 104-slot build, synthesis and pack check of the 104-slot and 96-slot builds, the floorplan against both, the ASIC top in generic gates with its clock and port constraints read by OpenSTA, pin, I/O and crossing checks, the routed-report checks on planted reports, planted faults | CI |
+| `make ci` | lint, unit testbenches, model tests, the top-level testbench on the 104-slot build, synthesis and pack check of the 104-slot and 96-slot builds, the floorplan against both, the ASIC top in generic gates with its clock and port constraints read by OpenSTA, the ASIC top's bridge bench, pin, I/O and crossing checks, the routed-report checks on planted reports, planted faults | CI |
 | `make -C tb/top run-test TEST=name` | one test of the top-level testbench | outside CI |
 | `make model` | the Murphi models | outside CI |
 | `make pnr`, `make pnr-seeds`, `make pnr-table` | place and route of the whole design on the committed seed (`PNR_SEED=n` for another), with the routed crossing check, the I/O budget, each clock's worst paths and a placement picture coloured by unit; `pnr-seeds` runs four seeds side by side and fails unless two meet every clock; `FLOORPLAN=flow/floorplan.tsv` adds the floorplan | outside CI |
@@ -59,65 +59,69 @@ nextpnr-ecp5 and ecppack are on the path, and runs `make ci`. The last line read
 The hand-off for the board and ASIC teams (pins and banks, clocks and resets, floorplan, interface
 budgets, memory macros, clock cells and constraints) is `doc/handoff.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the 104-slot product build, 208 features per camera, with every unit. Its commit is
-aeb0bc0. Its RTL is that of af4effd, which was placed and routed from a clean clone with
-`make pnr-seeds`; the commits after it change the testbench, the flow's checks, the committed
-seed and the documents. `make pnr` on the release commit runs the same steps on the same netlist
-as that run's seed 1 and was not repeated from the release commit itself. Each figure below names
-the commit of the run that made it and the record that holds it. Release 1.0 (3318844, 96 slots)
-is described in the records it names.
+Release 1.2 is the 104-slot product build, 208 features per camera, with every unit. It mends four
+faults of release 1.1 at the pins and resets (the ASIC top's bridge registers, the I2C master's bus
+clear, LED 3 during a usb clock stop, the lock loss that now resets the bridge and pixel domains)
+and constrains the ASIC top's ports. Its RTL is that of 1b61a29. The place-and-route runs were made
+from a clean clone of a commit with the same RTL, whose synthesized netlist is byte for byte that
+of 1b61a29 (`runs/pnr-release-1.2.md`). The 300-frame run, the four-state run and the netlist
+smoke test ran on a clean clone of that same RTL, and the coverage run on a clean clone of 1b61a29.
+The commits after 1b61a29 change the benches' shared code, the documents and the records. Each
+figure below names the commit of the run that made it and the record that holds it. Release 1.1
+(aeb0bc0) and release 1.0 (3318844, 96 slots) are described in the records they name.
 
 | target of the requirements | figure | commit | record |
 |---|---|---|---|
-| every position, iteration count and status flag equal to the bit-exact model | 54 top-level CI tests on the 104-slot build with 0 mismatches, among them planted RTL faults and misled expectations that must fail; the 300-frame run at 208 features, 157,712 records compared, 0 mismatches | af4effd, f569847 | `runs/fullrun.md`, `runs/planted-faults.md` |
-| 208 features per camera on two cameras, every feature at the iteration cap, on the bridge pins within 8 ms of the last pixel | worst 4.196 ms over 300 frames per camera at 752x480 in gyro mode; the frame pair 3.03 and 3.12 ms | f569847 | `runs/fullrun.md`, `runs/fullsize-208.md` |
-| full-length RTL runs: 300 frames on both cameras at worst-case load, a pixel clock stopped mid-frame, a trace trigger | 303 frames per camera, 208 of 208 features in every measured frame and at least 188 of them at the cap on every level, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 200 of 208 across the gap, the trace trigger on a feature that chip and model report lost as diverged, 4,096 trace entries equal to the model, 97.98% of tracked features within 0.1 px of ground truth | f569847 | `runs/fullrun.md` |
+| every position, iteration count and status flag equal to the bit-exact model | 55 top-level CI tests on the 104-slot build with 0 mismatches, among them planted RTL faults and misled expectations that must fail; the 300-frame run at 208 features, 157,712 records compared, 0 mismatches | 1b61a29 | `runs/fullrun.md`, `runs/planted-faults.md` |
+| 208 features per camera on two cameras, every feature at the iteration cap, on the bridge pins within 8 ms of the last pixel | worst 4.196 ms over 300 frames per camera at 752x480 in gyro mode; the frame pair 3.03 and 3.12 ms (f569847, the same tracking RTL) | 1b61a29 | `runs/fullrun.md`, `runs/fullsize-208.md` |
+| full-length RTL runs: 300 frames on both cameras at worst-case load, a pixel clock stopped mid-frame, a trace trigger | 303 frames per camera, 208 of 208 features in every measured frame and at least 188 of them at the cap on every level, camera 1's frame 150 dropped by its stopped clock and frame 151 tracking 200 of 208 across the gap, the trace trigger on a feature that chip and model report lost as diverged, 4,096 trace entries equal to the model, 97.98% of tracked features within 0.1 px of ground truth | 1b61a29 | `runs/fullrun.md` |
 | the model places 90% of features within 0.1 px of ground truth, misses listed | at 208 features 97.81%, 97.77% with every feature at the cap, 97.84% with the fixed-point gyro prediction; misses in the record | 8cc9679 (model) | `runs/model-accuracy-208.md` |
-| core 50 MHz, SDRAM 100 MHz, bridge 60 MHz on the LFE5U-85F, every clock met on the committed seed and one other | seed 1 meets every clock: core 55.84, sdram 115.71, usb 131.41, pixel clocks 152.60 and 171.82 MHz; no second seed of the committed flow routed (known issue 1) | af4effd | `runs/pnr-104-slots.md` |
-| hold | nextpnr printed no hold violation on the routed seeds, which it would report as an error; its hold analysis is partial, as its section of the floorplan record shows on planted designs (known issue 6) | af4effd | `runs/pnr-104-slots.md`, `runs/pnr-floorplan.md` ("Hold") |
-| every clock crossing listed, synchronized and bounded in the routed delays | 101 routed crossing nets against the specification's list on every routed seed, no problem; `make crossing-check` in CI with three planted crossings, and the routed check fails on a missing synchronizer or no crossing net | af4effd | `runs/pnr-104-slots.md` |
-| every port with its pin and I/O standard, sensors at 1.8 V on the left, SDRAM and bridge at 3.3 V on the right, about 100 of 259 I/O | 101 pins, `make pin-check` and `make io-check` in CI, generated board tables | af4effd | `doc/handoff.rst` |
-| each external interface budgeted, assumed figures marked | SDRAM 0.93 ns least slack, bridge 1.67 ns, sensor 6.0 ns; bridge falling-edge inputs at least 6.04 ns in the routed design, 10 of 10 checks | af4effd | `doc/interface.rst`, `runs/pnr-104-slots.md` |
-| both cameras triggered in the same core cycle, IMU stamps on the core timebase to 20 µs | every top-level test times both EXPOSURE pins and every IMU stamp, which must lie at t+2 to t+3 from the edge that samples INT; `planted_exposure`, `planted_imu`, `planted_stamp_at_end` caught | af4effd | `doc/design_review.rst` |
-| a stopped pixel clock drops only that camera's frame | `gyro_pixel_stop` in CI and the 300-frame run's stopped clock | f569847 | `runs/fullrun.md` |
-| each reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock, SDRAM controller, bridge, each channel, each pixel domain, IMU and trace resets in the top-level or unit testbenches | af4effd | `doc/design_review.rst` |
-| testbench line coverage of 90% | 92% of lines (1,937 of 2,088), 91% of branches, over the 54 CI tests of the top-level testbench at 104 slots | f569847 | `runs/coverage.md` |
-| smoke test on the synthesized netlist | the pin-level bench passes at 104 slots with builds, one tracked frame pair, IMU records and the trace readout equal to the model, three plants caught | f569847 | `runs/release-checks.md` |
-| no unknown control output after reset (Icarus four-state run) | no unknown pin value at 23,184 clock edges over 30 µs at 104 slots, planted unknown caught | f569847 | `runs/release-checks.md` |
-| the bitstream packs | ecppack wrote the bitstream of every routed seed; CI packs both builds | af4effd | `runs/pnr-104-slots.md` |
-| planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent) with each row's verdict line, 7 constraint faults, 3 crossing faults, 8 planted routed reports, ASIC constraint faults (4 to the parser, 3 to OpenSTA), floorplan tables and each unit testbench's plants | 10fa1ec | `runs/planted-faults.md` |
+| core 50 MHz, SDRAM 100 MHz, bridge 60 MHz on the LFE5U-85F, every clock met on the committed seed and one other | seeds 1, 3 and 4 of four meet every clock: seed 1 core 59.94, sdram 131.10, usb 156.49, pixel clocks 124.94 and 166.56 MHz; seed 3 core 55.86, seed 4 core 53.53; seed 2 routed with the core at 48.99 MHz (known issue 1) | 1b61a29 | `runs/pnr-release-1.2.md` |
+| hold | nextpnr printed no hold violation on the routed seeds, which it would report as an error; its hold analysis is partial, as its section of the floorplan record shows on planted designs (known issue 6) | 1b61a29 | `runs/pnr-release-1.2.md`, `runs/pnr-floorplan.md` ("Hold") |
+| every clock crossing listed, synchronized and bounded in the routed delays | 113 routed crossing nets against the specification's list on seeds 1, 3 and 4, no problem; `make crossing-check` in CI with three planted crossings, and the routed check fails on a missing synchronizer or no crossing net | 1b61a29 | `runs/pnr-release-1.2.md` |
+| every port with its pin and I/O standard, sensors at 1.8 V on the left, SDRAM and bridge at 3.3 V on the right, about 100 of 259 I/O | 101 pins, `make pin-check` and `make io-check` in CI, generated board tables | 1b61a29 | `doc/handoff.rst` |
+| each external interface budgeted, assumed figures marked | SDRAM 0.93 ns least slack, bridge 1.67 ns, sensor 6.0 ns; bridge falling-edge inputs at least 5.90 ns in the routed design, 10 of 10 checks; the ASIC top's ports constrained from the same budgets | 1b61a29 | `doc/interface.rst`, `runs/pnr-release-1.2.md` |
+| both cameras triggered in the same core cycle, IMU stamps on the core timebase to 20 µs | every top-level test times both EXPOSURE pins and every IMU stamp, which must lie at t+2 to t+3 from the edge that samples INT; `planted_exposure`, `planted_imu`, `planted_stamp_at_end` caught | 1b61a29 | `doc/design_review.rst` |
+| a stopped pixel clock drops only that camera's frame | `gyro_pixel_stop` in CI and the 300-frame run's stopped clock | 1b61a29 | `runs/fullrun.md` |
+| each reset alone, in mid-traffic, with an access in the first cycle after it | core, PLL lock (`lock_loss_link` with each split of the bridge forced), SDRAM controller, bridge, each channel (an I2C transfer cut in its acknowledge and in a read bit), each pixel domain, IMU and trace resets in the top-level or unit testbenches | 1b61a29 | `doc/design_review.rst` |
+| testbench line coverage of 90% | 92% of lines (1,944 of 2,099), 91% of branches, over the 55 CI tests of the top-level testbench at 104 slots | 1b61a29 | `runs/coverage.md` |
+| smoke test on the synthesized netlist | the pin-level bench passes at 104 slots with builds, one tracked frame pair, IMU records and the trace readout equal to the model, three plants caught | 1b61a29 | `runs/release-checks.md` |
+| no unknown control output after reset (Icarus four-state run) | no unknown pin value at 23,184 clock edges over 30 µs at 104 slots, planted unknown caught | 1b61a29 | `runs/release-checks.md` |
+| the bitstream packs | ecppack wrote the bitstream of every seed that routed; CI packs both builds | 1b61a29 | `runs/pnr-release-1.2.md` |
+| planted faults in copies of the design and the constraints, caught by their checks | 12 RTL and constraint rows (11 caught, 1 shown equivalent) with each row's verdict line, 7 constraint faults, 3 crossing faults, 8 planted routed reports, ASIC constraint faults (8 to the parser, 5 to OpenSTA), floorplan tables and each unit testbench's plants; every row runs in CI | 10fa1ec (verdict lines), 7edadca (CI) | `runs/planted-faults.md` |
 | protocols model-checked | frame buffer, store pipeline and bridge replay in Murphi, no error | 261335c | `runs/murphi-models.md` |
-| the ASIC top builds | `make asic-synth` in CI: the 104-slot ASIC top in generic gates with the macros and clock cells as black boxes, constraints in standard SDC checked against every clock cell and read by OpenSTA | af4effd | `doc/handoff.rst` |
-| CI at about twenty minutes | a fresh clone with an empty HOME passed 27 checks in 542 s | aeb0bc0 | `runs/ci-time.md` |
-| about 47,400 LUTs, 138 RAMs, 114 multipliers (estimates) | 51,373 LUT equivalents, 172 block RAMs, 106 multipliers; 57,603 placed logic cells (68.9%) | af4effd | `runs/pnr-104-slots.md` |
-| 208 features per camera at the same clocks and latency | the product build: the rows above are of 208 features per camera | af4effd, f569847 | `runs/fullrun.md` |
+| the ASIC top builds | `make asic-synth` in CI: the 104-slot ASIC top in generic gates with the macros and clock cells as black boxes, clock and port constraints in standard SDC checked against the netlist and read by OpenSTA; `make asic-test` runs the bridge at its pins | 1b61a29 | `doc/handoff.rst` |
+| CI at about twenty minutes | a fresh clone with an empty HOME passed 28 checks in 454 s | 7edadca | `runs/ci-time.md` |
+| about 47,400 LUTs, 138 RAMs, 114 multipliers (estimates) | 51,329 LUT equivalents, 172 block RAMs, 106 multipliers; 57,539 placed logic cells (68.8%) | 1b61a29 | `runs/pnr-release-1.2.md` |
+| 208 features per camera at the same clocks and latency | the product build: the rows above are of 208 features per camera | 1b61a29 | `runs/fullrun.md` |
 
 ## Known issues
 
 Every missed target, failing test, unbuilt part and known weakness is listed here.
 
-1. **Only one seed of the 104-slot design routes, so every clock is met on the committed seed
-   alone.** The design fills 68.9% of the logic cells, and from a clean clone of af4effd router1
-   routed seed 1 (core 55.84 MHz, sdram 115.71, usb 131.41, pixel clocks 152.60 and 171.82 MHz)
-   with the routed crossing check and the I/O budget met, in 92 minutes of routing. Seed 3 stopped
-   at the 150-minute limit with 10 arcs left, and seeds 2 and 4 were stopped with over 100,000
-   arcs left. Router2 routed seed 3 on the same netlist (core 53.13 MHz, sdram 105.44) and no other.
-   An earlier tree of the same build routed seed 2 alone. The requirement of a second seed is
-   therefore not met. The attempts toward it were the trace FIFOs in block RAM, the floorplan by
-   rows, the logic taken out for release 1.0, and for this release the tile buffers in block RAM,
-   the shared update and the registered reservation (76.6% to 68.9%) and router2. The fill is no
-   longer the limit: the routers stall on local congestion whose location was not mapped, and the
-   block RAM rows, 82.7% used, are the likely place (`runs/pnr-104-slots.md`).
-2. **LUT estimates exceeded.** The whole design takes 51,373 LUT equivalents by `make utilization`
-   (57,603 placed logic cells, 68.9% of the LFE5U-85F) against the requirements' 47,400, and 172
-   block RAMs against 138; it uses 106 multipliers against 114 (af4effd). Per unit: engines 25,274
-   against 24,000 (an engine alone with its hierarchy 6,665 against 6,000), the IMU unit 6,094
-   against 4,500, the store 4,215 against 3,500, the template builders 4,665 against 4,000 and the
-   host group 1,937 against 1,500 (`runs/pnr-104-slots.md`). The figures are estimates, and the
-   design was neither padded nor cut to meet them. The block RAM count is the tile buffers' move
-   out of LUT RAM, made to take logic cells out of the engines.
+1. **One seed of four misses the core clock, on a quasi-static path.** The design fills 68.8% of
+   the logic cells. From a clean clone of the release RTL router1 routed all four seeds, and seeds
+   1, 3 and 4 met every clock, so the committed seed and two others meet the requirement. Seed 2
+   routed with the core at 48.99 MHz, on the fan-out of the quasi-static WIDTH register into the
+   pyramid builders, which nextpnr times as a single-cycle path and which a register stage at the
+   builders would take out of the worst paths; that RTL change was not made. Seed 3 took 71
+   minutes to route, with its last few hundred arcs in batches of over 200 s, and the core's worst
+   paths are three quarters routing. On release 1.1 only one seed of four routed, and the routers
+   stalled on local congestion whose location was not mapped; the block RAM rows, 82.7% used, are
+   the likely place (`runs/pnr-release-1.2.md`, `runs/pnr-104-slots.md`).
+2. **LUT estimates exceeded.** The whole design takes 51,329 LUT equivalents by `make utilization`
+   (57,539 placed logic cells, 68.8% of the LFE5U-85F) against the requirements' 47,400, and 172
+   block RAMs against 138; it uses 106 multipliers against 114 (1b61a29). An engine alone with its
+   hierarchy takes 6,665 LUTs against 6,000. Per unit of the flattened design the engines take
+   23,758 against 24,000, the IMU unit 5,990 against 4,500, the store 4,279 against 3,500, the
+   template builders 5,508 against 4,000, capture 2,786 against 2,400 and the host group 1,929
+   against 1,500. These per-unit figures moved by up to 1,500 LUTs between release 1.1 and this
+   release although those units' RTL did not, because the split follows the names synthesis leaves
+   on shared logic, so they carry that uncertainty (`runs/pnr-release-1.2.md`). The figures are
+   estimates, and the design was neither padded nor cut to meet them. The block RAM count is the
+   tile buffers' move out of LUT RAM, made to take logic cells out of the engines.
 3. **Inner path of a fully registered multiplier cell.** nextpnr times a MULT18X18D's input and
    output registers but not the path between them when both are used. The specification bounds it
    from the timing data at 6.51 ns against the 20 ns core period, and nextpnr ignores the block's
@@ -229,12 +233,12 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     unit from signals inside it, and only when a waiting test times out, so renaming those signals
     breaks the benches. The planted-fault runner accepts any failing exit below 128 from a check
     that names its fault.
-25. **Release checks on the release RTL, not on the release commit.** The routed runs are of
-    af4effd from a clean clone; the 300-frame run, the frame pair, the four-state run, the netlist
-    smoke test and the coverage run are of f569847 and the planted-fault table of 10fa1ec, each
-    with the RTL of af4effd. The commits between them and the release change the testbench, the
-    flow's reports and the documents. The netlist smoke test ran with a bench fix (its IMU part's
-    seed) on the netlist synthesized before the fix.
+25. **Release checks on the release RTL, not on the release commit.** The routed runs, the
+    300-frame run, the four-state run and the netlist smoke test are of a clean clone of a commit
+    with the RTL of 1b61a29 (the same synthesized netlist), the coverage run of 1b61a29, and the
+    planted-fault table's verdict lines of 10fa1ec. The commits after 1b61a29 change the benches'
+    shared code, the documents and the records. The frame pair at 752x480 was not run again, since
+    its tracking RTL is unchanged since f569847.
 26. **Top-level CI set under load.** With three jobs on a machine loaded by other runs the CI set of
     the top-level testbench took up to 21 minutes, so its limit is 1,800 s and each test's 1,200 s.
 27. **Stamp checks in simulation.** The synchronizer never resolves late in simulation, so only the
@@ -271,10 +275,36 @@ Every missed target, failing test, unbuilt part and known weakness is listed her
     the peer and board figures are the interface document's assumed ones, and no load or drive
     is set, because those come from the ASIC team's pad library. The asynchronous groups use
     `-allow_paths`, an SDC 2.1 option that an older timer would reject. `flow/asic_check.py` knows
-    a fixed command list, so a new kind of constraint fails until it is added.
+    a fixed command list, so a new kind of constraint fails until it is added. It does not
+    recompute the delay figures from the interface document, so a mistyped figure passes it.
 33. **Routed-report checks in CI run on generated reports.** `make flow-checks` builds its planted
     reports from the specification's lists and the placed pin shell, because CI has no routed
     design; the same plants were applied to a real routed report by hand once. The routed bit count
     of a synchronizer relies on nextpnr's cell names.
 34. **Builds take two more cycles.** With the reservation registered at both ends a build waits
     two cycles longer before its hold request.
+35. **The memory wrappers' collision check is not gated by reset.** `lock_loss_link` with `--seed 8`
+    stops at simulation time 0, before the first reset has taken effect, because the random
+    initial state of camera 1's pyramid builder reads and writes one line-buffer word in that
+    cycle. The check in `vio_sram_dp` fires on any such cycle. CI runs seed 1, and
+    `bridge_reset_read` passes seeds 1 to 24.
+36. **The ASIC top is simulated at its bridge only.** `tb/asic` runs host traffic through
+    `vio_asic_top` with the cameras and the IMU idle, so whole frames under a full-load pass at 27
+    MHz, which the specification states for both tops, are shown on `vio_top` alone. The bench
+    checks the bridge's cycle relation at the pins, which a single rising-edge input register
+    would also give, not the hold margin that the falling-edge capture buys.
+37. **The lock-loss race is shown by forcing its outcomes.** Two-state simulation cannot show the
+    race, so `lock_loss_link` forces each split of the bridge's receive skid and transmit fill at
+    one position (the first handover after eight replies) and checks that the reset clears it.
+    On the release 1.1 RTL the receive splits leave the link shifted, while the transmit splits
+    left nothing shifted in simulation, since the stale byte falls inside the record that the
+    core reset cuts.
+38. **Limits of the new unit tests.** `usb_stop_led` lets the usb clock return at one point of the
+    detector's 128-cycle cycle, and its 144-cycle bound for LED 3 to light again is loose (about
+    82 by reasoning). The capture bench requests the channel reset for one cycle, which the
+    channel stretches, not with the 64-cycle pulse of a RESET write, and its check that SDA never
+    falls with SCL high outside a START samples once a core cycle.
+39. **Some documented outcomes are read from the RTL only.** The interface document's outcomes of
+    EXPOSURE_LENGTH 0, TIMEOUT 0, PREDICTION_MODE 3, a BUILD_SLOT above 2*SLOTS-1 and the periodic
+    trigger's schedule after a FRAME_PERIOD write were taken from reading the RTL, and no test
+    runs them.

@@ -140,3 +140,22 @@ run:
 ci wall time: 542 s
 ci: 27 passed, 0 failed
 ```
+
+## Release 1.2
+
+A fresh clone of 7edadca, whose code is that of the release 1.2 commit (the commits after it
+change the README and the records), with an empty HOME, beside no other run:
+
+```
+=== asic-test: passed, 52 s
+=== synth: passed, 273 s
+=== synth-96: passed, 277 s
+=== asic-synth: passed, 205 s
+=== top-test: passed, 315 s
+=== planted-faults: passed, 202 s
+ci wall time: 454 s
+ci: 28 passed, 0 failed
+```
+
+The 28th check is `asic-test`, the bridge bench of the ASIC top. `asic-synth` now also checks the
+port constraints and has OpenSTA report every timed port, and `top-test` runs 55 tests.

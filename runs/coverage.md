@@ -75,3 +75,27 @@ toggle: Total coverage (2465/2799) 88.00%
 
 The unit testbenches are not merged into this figure, and the 96-slot model was not run under
 coverage on this tree.
+
+## Release 1.2
+
+On a clean clone of 1b61a29, `make -C tb/top coverage JOBS=8` ran the 55 CI tests of the 104-slot
+model under coverage in 3,042 s, beside the place-and-route runs. The longest, `imu_gap`, took
+2,778 s. The new test is `lock_loss_link`, and the RTL adds the I2C master's bus clear, the stop
+flag of LED 3 and the lock-loss reset.
+
+```
+55 passed, 0 failed
+Total coverage (6680/7442) 89.00%
+line: Total coverage (1944/2099) 92.00%
+branch: Total coverage (2362/2591) 91.00%
+toggle: Total coverage (2468/2802) 88.00%
+```
+
+| figure | f569847 | 1b61a29 | target |
+|---|---|---|---|
+| line coverage of the RTL | 92% (1,937 of 2,088) | 92% (1,944 of 2,099) | 90% |
+| branch | 91% | 91% | |
+| toggle | 88% | 88% | |
+
+The I2C master's bus clear is reached by the capture unit bench, which is not merged into this
+figure, since no top-level test cuts an I2C transfer.

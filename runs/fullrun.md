@@ -304,3 +304,23 @@ before the changes of the 104-slot build, and passed with the same counts (157,7
 mismatch, the same traced feature) and a worst latency of 4.196 ms, 4.167 ms for camera 1; the two
 runs' records were not compared with each other. The 300-frame run at 192 features was not repeated with the
 stricter load check.
+
+## Release 1.2
+
+The RTL of 1b61a29 changes the I2C master, LED 3, the lock-loss reset and the ASIC top's bridge
+registers, none of which the tracking path uses. `make -C tb/top fullrun` ran on a clean clone of a
+commit with that RTL (the same synthesized netlist, `runs/pnr-release-1.2.md`) and the release 1.1
+testbench of this test, in 3,842 s. Its figures file equals that of f569847 line for line except
+the simulation times and the trace line, which the testbench now ends with the highest engine slot
+in the ring (27 of 104):
+
+```
+camera 0: 303 frames, 63119 records, 302 tracked frames measured, fewest features 208 of 208 (frame 1), fewest at the cap on every level 192 (frame 162), latency mean 3.991 ms, worst 4.196 ms (frame 132)
+camera 1: 303 frames, 62911 records, 301 tracked frames measured, fewest features 208 of 208 (frame 1), fewest at the cap on every level 188 (frame 82), latency mean 3.971 ms, worst 4.170 ms (frame 202)
+122359 tracked features against the scene's ground truth: 97.98% within 0.1 px, mean error 0.039 px; 28201 worn templates rebuilt at 0.20 px
+frames: camera 0 303, camera 1 303; 157712 records compared with the model, 0 mismatches; 325525 register reads checked, 0 wrong; 31682 builds: ok 31682
+5078.89 ms simulated, 253947857 core cycles in 3842.4 s (66092 core cycles/s)
+fullrun208: passed (3842.4 s)
+```
+
+The frame pair at 752x480 (`runs/fullsize-208.md`) was not run again.

@@ -202,3 +202,34 @@ planted trace-readout: caught
 ```
 
 The 96-slot build was not run through either check on this tree.
+
+## Release 1.2
+
+Both checks ran on a clean clone of a commit with the RTL of 1b61a29 (the same synthesized
+netlist, `runs/pnr-release-1.2.md`), whose four-state and netlist benches are those of 1b61a29.
+`make four-state` passed in 12 s of simulation with its plant caught:
+
+```
+PASS no unknown pin value at 23184 clock edges from 5.2 to 35.0 us
+no pin unknown from power-up to 5.2 us
+23184 clock edges checked, 23 bridge bytes written, 0 SDRAM writes
+four-state: passed
+planted unknown exposure register: caught
+```
+
+`make netlist-smoke` passed with its three plants caught (netlist model built in 810 s):
+
+```
+PASS frame 1 of both cameras, 8 feature records equal to the model
+PASS trace: 114 entries read through READ_INDEX and DATA0 to DATA2, 8 engine slots equal to the model in order
+PASS 3 IMU records with the part's values, stamped 2 to 2 core cycles after the interrupt pin
+PASS ERROR_FLAGS clear at the end
+104 slots per engine, 4052.5 us simulated, 202527 core cycles in 140.5 s (1441 core cycles/s)
+netlist smoke: passed
+planted lost-byte: caught
+planted imu-miso: caught
+planted trace-readout: caught
+```
+
+Neither bench exercises a lock loss, an I2C transfer or LED 3, the parts of the RTL that changed.
+The 96-slot build was not run through either check.
