@@ -61,16 +61,17 @@ budgets, memory macros, clock cells and constraints) is `doc/handoff.rst`.
 
 ## Release 1.2
 
-Release 1.2 is the 104-slot product build, 208 features per camera, with every unit. It mends four
-faults of release 1.1 at the pins and resets (the ASIC top's bridge registers, the I2C master's bus
-clear, LED 3 during a usb clock stop, the lock loss that now resets the bridge and pixel domains)
-and constrains the ASIC top's ports. Its RTL is that of 1b61a29. The place-and-route runs were made
-from a clean clone of a commit with the same RTL, whose synthesized netlist is byte for byte that
-of 1b61a29 (`runs/pnr-release-1.2.md`). The 300-frame run, the four-state run and the netlist
-smoke test ran on a clean clone of that same RTL, and the coverage run on a clean clone of 1b61a29.
-The commits after 1b61a29 change the benches' shared code, the documents and the records. Each
-figure below names the commit of the run that made it and the record that holds it. Release 1.1
-(aeb0bc0) and release 1.0 (3318844, 96 slots) are described in the records they name.
+Release 1.2 is the 104-slot product build, 208 features per camera, with every unit, at commit
+fa9b7b6. It mends four faults of release 1.1 at the pins and resets (the ASIC top's bridge
+registers, the I2C master's bus clear, LED 3 during a usb clock stop, the lock loss that now resets
+the bridge and pixel domains) and constrains the ASIC top's ports. Its RTL is that of 1b61a29. The
+place-and-route runs were made from a clean clone of a commit with the same RTL, whose synthesized
+netlist is byte for byte that of 1b61a29 (`runs/pnr-release-1.2.md`). The 300-frame run, the
+four-state run and the netlist smoke test ran on a clean clone of that same RTL, and the coverage
+run on a clean clone of 1b61a29. The commits after 1b61a29 change the benches' shared code, the
+documents and the records. Each figure below names the commit of the run that made it and the record
+that holds it. Release 1.1 (aeb0bc0) and release 1.0 (3318844, 96 slots) are described in the
+records they name.
 
 | target of the requirements | figure | commit | record |
 |---|---|---|---|
